@@ -1,0 +1,128 @@
+.. ===========================================================================
+.. interface.rst    ports, protocols and registers of the dwell tracker
+.. ===========================================================================
+
+====================================
+Dwell tracker interface
+====================================
+
+1 Sample stream
+===============
+
+The sample input is an AXI4-Stream slave without ``tready``. Every cycle with
+``smp_tvalid`` high carries four samples, and a cycle with ``smp_tvalid`` low
+counts as four zero samples, so the block's time base never stops. Lane p
+(0 to 3) is ``smp_tdata[16p+15:16p]``, I in the low byte and Q in the high
+byte, in two's complement. Lane 0 is the earliest sample of the beat.
+
+``smp_frame_sync`` is sampled in every cycle. A rising edge marks the first
+beat of a hopping frame. It is expected as a one-cycle pulse.
+
+2 Record stream
+===============
+
+Records leave on an AXI4-Stream master on clk_fab, 32 bits wide, four beats a
+record, with ``rec_tlast`` on the fourth. A beat is transferred in a cycle with
+``rec_tvalid`` and ``rec_tready`` both high. Once ``rec_tvalid`` is high,
+``rec_tdata`` and ``rec_tlast`` hold until the transfer. ``rec_tready`` may be
+low for any time. Records leave in the order in which they were written.
+A record is never repeated, and none is cut except by ``rst_fab_n``.
+
+3 Register port
+===============
+
+3.1 Protocol
+------------
+
+The register port is a four-phase request and acknowledge on clk_cfg.
+
+#. The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and, for a
+   write, ``cfg_wdata``, and holds them all until ``cfg_ack`` is high.
+#. The block performs the access and raises ``cfg_ack``. For a read,
+   ``cfg_rdata`` holds the data while ``cfg_ack`` is high, and is 0 otherwise.
+#. The host lowers ``cfg_req``. The block then lowers ``cfg_ack``.
+#. A new request may start in the cycle after ``cfg_ack`` is seen low.
+
+``cfg_ack`` is withheld while the logic behind the address is in reset
+(section 2.3 of the specification) and while a shadow-plan write waits for a
+pending swap.
+
+3.2 Register map
+----------------
+
+Addresses are word addresses on ``cfg_addr[11:0]``. The table gives every
+register and memory window. Addresses not listed read as 0 and ignore writes,
+and are acknowledged.
+
+============= ========== ======= ==================== ==================================================
+Address       Name       Access  Domain behind it     Contents
+============= ========== ======= ==================== ==================================================
+0x000         ID         R       clk_cfg              0x4457_0100
+0x001         CTRL       W       clk_smp              bit 0 swap request, bit 1 clear ``viol_flag``,
+                                                      bit 2 clear STATUS bits 4 and 5; reads as 0
+0x002         STATUS     R       clk_smp              see 3.3
+0x003         DROPS      R       clk_smp              bits 15:0 records dropped, saturating
+0x004         THRESH     RW      clk_cfg, loaded      detection threshold on M, reset 0x0040_0000
+0x005         LOOP       RW      clk_cfg, loaded      3:0 kp_shift (1), 7:4 ki_shift (4),
+                                                      11:8 miss_limit (4), 23:16 tolerance in samples
+                                                      (8); other bits read 0; reset 0x0008_0441
+0x200-0x3FF   PLAN       RW      clk_smp, SRAM        shadow plan word of slot (address - 0x200)
+0x400-0x5FF   PATTERN    RW      clk_smp, SRAM        pattern word; beam b at 0x400 + 2b and 0x401 + 2b
+0x600-0x6FF   POWER      RW      clk_smp, SRAM        power statistic of beam (address - 0x600)
+0x700-0x7FF   TIMING     RW      clk_smp, SRAM        timing statistic of beam (address - 0x700)
+============= ========== ======= ==================== ==================================================
+
+A write to an even PATTERN address is kept in a holding register and
+acknowledged without an SRAM access. A write to the odd address of the same
+beam then writes both words as one transaction. A read of PATTERN returns the
+SRAM word. A write to THRESH or LOOP is acknowledged once clk_smp has taken
+the configuration load that it starts.
+
+3.3 STATUS
+----------
+
+The STATUS bits are listed below.
+
+======= ======================================================
+Bits    Meaning
+======= ======================================================
+0       sequencer running
+1       plan valid
+2       active plan bank (0 u_plan_a, 1 u_plan_b)
+3       swap pending
+4       swap done, sticky until CTRL bit 2
+5       second swap request absorbed, sticky until CTRL bit 2
+6       ``viol_flag``
+31:16   frame count, modulo 2^16
+======= ======================================================
+
+3.4 Statistics words
+--------------------
+
+The power statistic holds the baseline B in bits 23:0 and the detected dwell
+count in bits 31:24. The timing statistic holds the beam offset o_b in bits
+15:0 and the last timing deviation T in bits 31:16, both signed.
+
+4 Requests that meet
+====================
+
+The outcome of each pair of requests that can meet on one address or resource
+is given below.
+
+================================================ ================================================================
+Requests                                         Outcome
+================================================ ================================================================
+Register port and datapath on one SRAM port      The datapath goes first. The register-port access waits and
+                                                 is acknowledged after it is done.
+Shadow-plan write and a pending swap             The write waits until the swap has taken effect, and then lands
+                                                 in the new shadow.
+Second swap request while one is pending         Absorbed, STATUS bit 5 set.
+Pattern write of a beam and a fetch of it        The fetch reads both old words or both new words.
+Statistics write and the comparator's update     Applied in some order, each whole. The power statistic's update
+                                                 is one locked read and write. The comparator writes only bits
+                                                 31:16 of the timing statistic, so the host's offset is kept.
+Dwell log bank: writer and reader                A bank belongs to one side at a time. Records that find no
+                                                 free bank are dropped and counted.
+Configuration load and a running dwell           The load takes effect between two cycles. A dwell whose search
+                                                 spans the load can use either value, in order of the cycles.
+================================================ ================================================================

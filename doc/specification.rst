@@ -1,0 +1,550 @@
+.. ===========================================================================
+.. specification.rst    dwell tracker and illumination verifier specification
+.. ===========================================================================
+
+=========================================
+Dwell tracker and illumination verifier
+=========================================
+
+1 Design
+========
+
+The dwell tracker monitors one beam-hopping downlink carrier of a satellite
+gateway. It takes four complex 8-bit samples in every clk_smp cycle (320 MS/s,
+two samples per symbol), finds the superframe start field of each monitored
+dwell by differential correlation, measures the dwell's power, tracks the
+dwell timing with a second-order loop and checks each dwell against the hop
+plan. Every monitored dwell gives a four-word record on a stream in the
+clk_fab domain. A request and acknowledge register port on clk_cfg loads the
+plan, the header patterns and the beam statistics. The monitor ASIC holds four
+instances, one per carrier, so the block is a hard macro with fixed pin sides
+and a power grid at the chip's strap pitch.
+
+The block is one level, ``dwelltrack``, implemented flat. It holds seven
+SRAMs and about 35,000 placed cells. The correlator length L is the sizing
+parameter (``CORR_LENGTH``, 24 to 48 symbols). Section 11 records the value
+chosen after the first synthesis.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+Three clocks enter on the south edge, in its middle. They are asynchronous to
+each other in the functional mode. The table gives their periods and the
+setup uncertainty, which is 3 % of the period. Hold uncertainty is 50 ps on
+every clock.
+
+======== ========= ================ ==================================================
+Clock    Period    Setup uncertainty Domain holds
+======== ========= ================ ==================================================
+clk_smp  12.5 ns   0.375 ns         datapath, tracker, comparator, port 0 of all SRAMs
+clk_fab  16.0 ns   0.48 ns          record stream, dwell log read port
+clk_cfg  50.0 ns   1.5 ns           register port, configuration registers
+======== ========= ================ ==================================================
+
+2.2 Modes
+---------
+
+Two modes are timed and signed off. In ``func`` the inputs ``scan_en`` and
+``test_mode`` are 0. In ``shift`` both are 1, every clock pin runs at 25 MHz
+(40 ns), every clock gate is transparent through its test enable and every
+asynchronous reset is taken from its pin instead of its synchronizer. Scan is
+full scan with ten chains, one group per domain, so no chain crosses a clock:
+chains 0 to 7 on clk_smp, chain 8 on clk_fab and chain 9 on clk_cfg.
+
+2.3 Resets
+----------
+
+Each domain has its own active-low reset pin (``rst_smp_n``, ``rst_fab_n``,
+``rst_cfg_n``). Assertion is asynchronous. Release is synchronized in the own
+domain by a two-stage reset synchronizer. Each reset pin is also synchronized
+into the two partner domains by a two-stage level synchronizer. Every
+handshake between two domains is reset as a pair: while either end's reset,
+or its synchronized copy, is asserted, both ends of that handshake are idle.
+The toggle of every handshake passes through three synchronizer stages, one
+more than the partner reset, and the synchronized partner reset takes
+priority over a toggle that arrives in the same cycle. Data that crosses
+domains is held in registers without reset, which are loaded only while
+their handshake is idle, so an asynchronous reset never changes data that the
+other domain is about to capture.
+
+Every reset pin must be held low for at least 200 ns, which is four clk_cfg
+periods. That covers three cycles of the slowest partner clock and the two
+synchronizer stages of each domain. The same minimum applies when two or
+three resets are asserted together. A reset of one domain alone has the
+effects given in the table below. SRAM contents are never changed by a reset.
+
+========== ===================================================================================
+Reset      Effect when asserted alone
+========== ===================================================================================
+rst_smp_n  The sequencer, loop, dwell counter, log bookkeeping, drop count and ``viol_flag``
+           clear. Records not yet handed to the reader, and those in a bank that the reader
+           has not started, are lost and not counted. A record already on the stream is
+           completed with its ``rec_tlast``. A register-port request to a clk_smp target
+           that is in flight is issued again after the reset, so a write can take effect
+           twice. ``cfg_ack`` for clk_smp targets and for THRESH and LOOP is withheld until
+           the reset has ended. When the reset ends the register port sends the
+           configuration and plan state again (section 8.4), and the sequencer restarts
+           at the next frame sync with the plan that was active.
+rst_fab_n  ``rec_tvalid`` and ``rec_tlast`` fall at once, so the record being sent is cut.
+           The writer takes back every bank held by the reader. The records in those banks
+           are lost and not counted. The receiver of the stream is expected to share
+           ``rst_fab_n`` and to discard a partial record.
+rst_cfg_n  The register port and the THRESH and LOOP registers return to their reset
+           values and ``cfg_ack`` is low. A request already taken by clk_smp completes there
+           once and its acknowledge is discarded. The datapath keeps the configuration
+           that it had until THRESH or LOOP is written again. The host must then write both
+           registers, because every configuration load carries both.
+========== ===================================================================================
+
+No port accepts a transfer while the logic behind it is in reset. Samples are
+ignored while clk_smp is in reset, ``rec_tvalid`` is low while clk_fab is in
+reset, and ``cfg_ack`` stays low for a clk_smp target while clk_smp is in
+reset.
+
+3 Ports
+=======
+
+Every port is registered inside the block. The table lists the ports, their
+sides and their budgets in the functional mode. Budgets count from the mean
+clock arrival at the registers. In ``shift`` every port has 10 ns against the
+40 ns cycle.
+
+======================================== ====== ===== ======== ======================
+Port                                     Dir    Side  Clock    Budget (func)
+======================================== ====== ===== ======== ======================
+``smp_tdata[63:0]``                      in     west  clk_smp  input 5.0 ns
+``smp_tvalid``, ``smp_frame_sync``       in     west  clk_smp  input 5.0 ns
+``rec_tdata[31:0]``                      out    east  clk_fab  output 7.2 ns
+``rec_tvalid``, ``rec_tlast``            out    east  clk_fab  output 7.2 ns
+``rec_tready``                           in     east  clk_fab  input 7.2 ns
+``cfg_req``, ``cfg_we``                  in     east  clk_cfg  input 25 ns
+``cfg_addr[11:0]``, ``cfg_wdata[31:0]``  in     east  clk_cfg  input 25 ns
+``cfg_ack``, ``cfg_rdata[31:0]``         out    east  clk_cfg  output 25 ns
+``viol_flag``                            out    east  clk_smp  output 6.3 ns
+``clk_smp``, ``clk_fab``, ``clk_cfg``    in     south          clocks
+``rst_smp_n``, ``rst_fab_n``,            in     south          asynchronous
+``rst_cfg_n``
+``scan_en``, ``test_mode``               in     south all      10 ns in shift
+``scan_in[9:0]``, ``scan_out[9:0]``      in/out south all      10 ns in shift
+======================================== ====== ===== ======== ======================
+
+The scan ports stand in the RTL with ``scan_out`` tied low until the chains
+are stitched. doc/interface.rst gives the protocol of each port and the
+register map.
+
+4 Signal processing
+===================
+
+4.1 Samples and time
+--------------------
+
+The dwell counter is a 24-bit counter that clears on ``rst_smp_n`` and
+advances by one in every clk_smp cycle, modulo 2^24. It never jumps. The
+beat captured at the rising edge that ends the cycle in which the counter
+holds c carries samples n = 4c + p for lanes p = 0 to 3. Lane p is
+``smp_tdata[16p+15:16p]``, with the in-phase part I in the low byte and the
+quadrature part Q in the high byte, both in two's complement. A beat with
+``smp_tvalid`` low counts as four zero samples. Sample indices are taken
+modulo 2^26.
+
+A frame sync event is a cycle in which ``smp_frame_sync`` is 1 and was 0 in
+the previous cycle. The counter value of that cycle becomes the frame origin
+(section 5.3). The frame sync is sampled in every cycle, whatever
+``smp_tvalid`` is.
+
+4.2 Differential product
+------------------------
+
+For every sample n the front end forms the product with the conjugate of the
+sample one symbol earlier, x[n] times conj(x[n-2]), and rounds it to 10 bits.
+
+.. code-block:: text
+
+   dI[n] = (xI[n] * xI[n-2] + xQ[n] * xQ[n-2] + 64) >>> 7
+   dQ[n] = (xQ[n] * xI[n-2] - xI[n] * xQ[n-2] + 64) >>> 7
+
+The sums are formed exactly in 17 bits before the shift. ``>>>`` is an
+arithmetic shift right. Both results lie in -254 to 256.
+
+4.3 Correlation and magnitude
+-----------------------------
+
+The header pattern of a beam is 64 bits, s_k = bit k, where bit k of the first
+pattern word is s_k for k < 32 and bit k-32 of the second word is s_k above.
+A set bit stands for -1. For every sample n the correlator forms
+
+.. code-block:: text
+
+   CI[n] = sum over k = 0 .. L-1 of (s_k ? -dI[n-2k] : dI[n-2k])
+   CQ[n] = sum over k = 0 .. L-1 of (s_k ? -dQ[n-2k] : dQ[n-2k])
+   M[n]  = CI[n]^2 + CQ[n]^2
+
+for all four lanes in every cycle. M is exact (at most 30 bits for L = 48).
+The correlation at n covers the header that starts at H = n - 2L + 1 and
+ends at n.
+
+4.4 Peak search and detection
+-----------------------------
+
+Each monitored dwell has a predicted header start P (section 6). The search
+takes every n from P + 2L - 65 to P + 2L + 63, so that the header start
+H = n - 2L + 1 lies within 64 samples either side of P. The best position n*
+is the earliest n of the search with the largest M. The dwell is detected
+when M[n*] is at least THRESH. The measured header start is
+H* = n* - 2L + 1. The correlation uses samples P - 65 to P + 2L + 63.
+
+4.5 Power
+---------
+
+The meter works on the rounded sample power q[n] = (xI[n]^2 + xQ[n]^2) >> 4,
+which is at most 2048. The header energy is the sum of q over the 2L samples
+H* to n*. The payload energy is the sum of q from n* + 1 to H* + 4 len - 1,
+where len is the slot length in cycles from the plan word (section 5.1). It
+saturates at 2^32 - 1. Both energies are taken at n* whether or not the dwell
+is detected.
+
+5 Hop plan and sequencer
+========================
+
+5.1 Plan word
+-------------
+
+The plan holds one 32-bit word per timeslot, up to 512 slots. The fields of a
+plan word are listed below.
+
+======= ============ ============================================================
+Bits    Field        Meaning
+======= ============ ============================================================
+31      frame_end    last slot of the frame; the next slot is slot 0
+30      monitor      the slot is monitored and gives a record
+29:28   class        expected power class: 0 not illuminated, 1 low, 2 nominal,
+                     3 high
+27:20   beam         beam number, 0 to 255
+19:16   reserved     written as 0
+15:0    len          slot length in clk_smp cycles, at least 16
+======= ============ ============================================================
+
+Slot 511 ends the frame even when its frame_end bit is clear.
+
+5.2 Active and shadow plans
+---------------------------
+
+u_plan_a and u_plan_b hold the active plan and the shadow plan. The register
+port writes and reads only the shadow. After power-up no plan is valid and
+the sequencer is stopped. A swap request (CTRL bit 0) makes the shadow active.
+While the sequencer runs, the swap takes effect at its next frame wrap, which
+is the fetch of slot 0 of the next frame. While it is stopped, the swap takes
+effect at once. Either way the plan becomes valid and STATUS bit 4 (swap done)
+is set. While a swap is pending, register-port writes to the shadow plan are
+not acknowledged until the swap has taken effect, and a second swap request
+is absorbed and sets STATUS bit 5.
+
+5.3 Sequencing
+--------------
+
+The sequencer steps through the active plan one slot at a time. The planned
+start of slot i of a frame is S_i = O + A_i, where O is the frame origin and
+A_i is the sum of the lengths of slots 0 to i-1 of that frame, all in cycles
+modulo 2^24.
+
+* The sequencer starts at the first frame sync event while a plan is valid.
+  The counter value of that cycle becomes O, and slot 0 is fetched.
+* Slot i is taken at the cycle S_i - 96 (the lead). If it is monitored, its
+  context (slot number, plan word, S_i, O and the frame count) is handed to
+  the tracker, and the gate control opens g_track. Slot i + 1 is fetched 1
+  to 4 cycles after slot i is taken.
+* When the slot taken ends the frame, the frame count advances, the next
+  slot is slot 0, A restarts at 0 and O becomes O plus the frame's total
+  length. A pending swap takes effect here.
+* A frame sync event while running sets O to the counter value of its cycle
+  for the frame of the most recently fetched slot. Slots fetched later use
+  it. A context already handed to the tracker keeps its S_i.
+* A monitored slot is skipped without a record when S_i - 96 has already
+  passed when its word is fetched. This happens to slots that start less
+  than about 100 cycles after the frame sync that starts the sequencer.
+
+The frame sync is expected within 16 cycles of the frame start that the plan
+predicts. A sync that is early by more than the lead re-aligns the frame
+before it.
+
+6 Dwell timing tracker
+======================
+
+6.1 Prediction
+--------------
+
+The tracker keeps a phase phi (24 bits, two's complement, 8 fraction bits, in
+samples) and a rate rho (24 bits, 12 fraction bits, in samples per detected
+dwell). The predicted header start of a monitored slot with beam b is
+
+.. code-block:: text
+
+   P = 4 S + o_b + ((phi + 128) >>> 8)      modulo 2^26
+
+where o_b is bits 15:0 of the beam's timing statistic, a signed offset in
+samples. The prediction of a dwell uses the loop state after every earlier
+monitored dwell. The operating range is |o_b + phi| up to 256 samples.
+
+6.2 Loop update
+---------------
+
+After the search of a dwell ends, its result updates the loop in dwell order.
+For a detected dwell with error e = H* - P (-64 to 64):
+
+.. code-block:: text
+
+   rho = rho + ((e << 12) >>> ki_shift)
+   phi = phi + ((e << 8) >>> kp_shift) + (rho >>> 4)
+
+using the new rho, both modulo 2^24. The miss count clears. A dwell that is
+not detected leaves phi and rho unchanged. If its expected class is not 0 the
+miss count advances, and when it reaches miss_limit (not 0) phi and rho clear,
+the miss count clears and the record's re-based bit is set. The loop thus
+returns to the plan after miss_limit missed dwells in a row.
+
+6.3 Reacquisition
+-----------------
+
+From the last correlation sample of a search (P + 2L + 63) at the port to the
+updated gate enable for the next dwell takes at most 16 cycles, with one SRAM
+read in series. The cycle budget is given below.
+
+=============================================================== ======
+Step                                                            Cycles
+=============================================================== ======
+Port register                                                   1
+Differential product (partial products, final add and rounding) 2
+Adder trees (carry-save reduction, final add), L up to 48       3
+Magnitude and four-lane maximum                                 2
+Running peak, its position and detection                        1
+Tracker error and loop filter                                   2
+Timing offset read from u_stat_timing (address, data)           2
+Next predicted start                                            1
+Compare and enable at the gate                                  1
+Total                                                           15
+=============================================================== ======
+
+So two monitored dwells can follow each other when the first sample that the
+second correlates (P2 - 65) comes at least 64 samples after the last
+correlation sample of the first (P1 + 2L + 63). At L = 32 and equal offsets
+this is a slot length of 64 cycles, the minimum dwell spacing.
+
+7 Plan comparator and records
+=============================
+
+7.1 Checks
+----------
+
+After the payload of a dwell ends, the comparator reads the beam's power
+statistic and forms the record. The header energy E is compared with the
+power baseline B (bits 23:0 of the power statistic).
+
+=============================== ==============================================================
+Result                          Rule
+=============================== ==============================================================
+measured class                  0 if not detected, else 1 if 2E < B, 3 if E > 2B, otherwise 2
+illumination violation          detected differs from (expected class not 0)
+power violation                 detected, expected class not 0, and measured class differs
+timing deviation T              H* - (4 S + o_b) if detected, else 0, 16 bits signed
+timing violation                detected and abs(T) greater than the LOOP tolerance
+=============================== ==============================================================
+
+``viol_flag`` is set in the cycle after a record with any violation is
+written and stays set until CTRL bit 1 is written.
+
+7.2 Beam statistics update
+--------------------------
+
+A detected dwell updates both statistics of its beam. The power statistic
+becomes B + ((E - B) >>> 4) in bits 23:0, clamped to 0 to 2^24 - 1, and its
+dwell count (bits 31:24) advances, saturating at 255. The power statistic is
+read and written back in one locked access. The timing statistic gets T in
+bits 31:16 by a byte-masked write, so the offset in bits 15:0 is never
+written by the comparator.
+
+7.3 Record
+----------
+
+Each record is four 32-bit words, sent in order with ``rec_tlast`` on the
+fourth. The fields of the record are listed below.
+
+====== ======= =============================================================
+Word   Bits    Field
+====== ======= =============================================================
+0      31      detected
+0      30      illumination violation
+0      29      power violation
+0      28      timing violation
+0      27      re-based by this dwell
+0      26:25   expected class
+0      24:23   measured class
+0      22:15   beam
+0      14:6    slot number
+0      5:0     frame count, modulo 64
+1      31:16   loop error e, 0 if not detected, signed
+1      15:0    timing deviation T, signed
+2      31:0    header energy E
+3      31:0    payload energy
+====== ======= =============================================================
+
+8 Memories and register port
+============================
+
+8.1 SRAMs
+---------
+
+All seven SRAMs are sky130 macros with one read-write port (port 0) and one
+read port (port 1). Every port-0 access is on clk_smp. Read data is
+registered next to the macro with no logic in front, one cycle after the
+address. SRAM timing rests on a typical-only view and every figure that
+depends on it is an estimate.
+
+============== ======================== ============================================ =================
+Instance       Macro                    Port 0 (clk_smp)                             Clocked from
+============== ======================== ============================================ =================
+u_plan_a, b    2 kbyte, 512 x 32        active read by the sequencer, shadow written  free-running
+                                        and read by the register port
+u_pattern      2 kbyte, 512 x 32        two words per beam (word 2b and 2b+1)         g_track
+u_stat_power   1 kbyte, 256 x 32        power baseline, read and updated              g_track
+u_stat_timing  1 kbyte, 256 x 32        timing offset read, deviation written         g_track
+u_log_a, b     2 kbyte, 512 x 32        record writes; port 1 read on clk_fab         g_track, g_fab
+============== ======================== ============================================ =================
+
+Functional accesses have priority over the register port. The register port
+reaches the SRAMs only through the arbiter, which withholds ``cfg_ack`` until
+its access is done. A beam's two pattern words are written as one
+transaction that a pattern fetch never splits, and a fetch reads both words
+without a register-port access between them.
+
+8.2 Dwell log
+-------------
+
+Records are written four words at a time into the bank being filled, at word
+4r to 4r + 3 for record r, so a bank holds 128 records. The writer hands a bank
+to the reader when it is full, or when the reader holds no bank and the bank
+holds at least one record. The handover is a toggle synchronized each way,
+with the record count held stable until acknowledged. Writing goes on in the
+other bank if the writer owns it. When both banks are held by the reader, new
+records are dropped and counted in DROPS. The bookkeeping is free-running, so
+a finished bank is handed over in idle too. With ``rec_tready`` high and no
+earlier record waiting, a record starts on the stream within 40 clk_fab cycles
+after its last word is written.
+
+The reader reads a whole record into a four-word buffer before it raises
+``rec_tvalid``, so a record never waits on the SRAM once it has started.
+After the last record of a bank it returns the bank.
+
+8.3 Register-port requests into clk_smp
+---------------------------------------
+
+The register port holds the address, write flag and data of a request in
+registers without reset and toggles a request flag. clk_smp takes the request
+into the arbiter, performs it and returns an acknowledge toggle with the read
+data held. Register-port requests open g_track until they are done, so they
+are served in idle too.
+
+8.4 Configuration loads
+-----------------------
+
+THRESH and LOOP live in clk_cfg. A write to either copies both into a held
+image without reset and toggles a load flag. clk_smp takes the image into its
+copies in g_track. A free-running pending bit opens g_track until the load is
+taken, so a load in idle takes effect at once. ``cfg_ack`` of the write is given
+once clk_smp has taken the load. After a reset of clk_smp alone, the register
+port sends the image again together with the plan state (plan valid, active
+bank and swap pending), which clk_smp restores. clk_smp reports its plan state
+back through a held word and a toggle whenever it changes and after a reset of
+clk_cfg, so the register port always has a copy to restore from.
+
+9 Clock structure
+=================
+
+clk_smp enters at the south middle and drives one root buffer, which feeds the
+gate bank. The four regional gates (g_fe, g_corr, g_meter and g_track, each a
+sky130_fd_sc_hd__sdlclkp behind a wrapper) stand at the band's south edge where
+the channel between the dwell logs opens, about 480 um from the pin. Each gate
+drives a planned trunk of placed clock buffers to tap points in its region, and
+the tree builder builds only the leaves below the taps. The free-running logic
+and the plan SRAMs' clock pins hang on their own branch, delayed to match the
+gated leaves.
+
+The budgets below hold at ss with 5 % late derate.
+
+============================================= ============== ================
+Budget                                        clk_smp        clk_fab, clk_cfg
+============================================= ============== ================
+Pin to regional gate clock pin                at most 0.8 ns
+Gate to trunk taps                            at most 1.7 ns at most 1.8 ns
+Tap to leaf                                   at most 0.8 ns at most 0.8 ns
+Insertion to every flop and SRAM clock pin    at most 3.5 ns at most 3.0 ns
+Skew across the domain                        at most 0.6 ns at most 0.5 ns
+============================================= ============== ================
+
+9.1 Gate enables
+----------------
+
+Every gate enable is a compare of the dwell counter against a target, ORed
+with the requests of the region, and is fixed at one cycle with no timing
+exception. It is launched at full insertion delay (about 2.8 ns) and captured
+at the gate (about 0.6 ns). With 0.65 ns clock to output and 0.44 ns setup of
+the gate, the compare, the OR and the wire have about 8.7 ns, so the compares
+sit beside the gate bank.
+
+A region request flop inside a region can only hold its gate open, because it
+is not clocked while the gate is shut. Opening always comes from the
+free-running logic. The sequencer's lead compare opens g_track 96 cycles before
+every monitored slot. The window targets that g_track computes open g_fe,
+g_corr and g_meter. Register-port requests, configuration loads and dwell log
+handovers open g_track through free-running pending bits.
+
+The free-running clk_smp logic is only what must see every cycle: the frame
+sync and tvalid registers, the dwell counter, the sequencer, the enable
+compares and their armed bits, the dwell log bank ownership, fill count and
+drop count, ``viol_flag``, the pending bits and the synchronizers. At least
+85 % of the clk_smp flops sit behind a regional gate.
+
+10 Floorplan
+============
+
+Utilization is standard-cell, tap and macro area over core area, measured
+after synthesis and scan insertion. The outline is a rectangle of about 1.5
+to 1 at 45 % starting utilization, recomputed from the first synthesis and
+fixed at RTL freeze.
+
+Data flows west to east. Macros stand in a north row and a south row with a
+logic band between their halos.
+
+.. code-block:: text
+
+   north | u_pattern (R0) | u_plan_a (R0) | u_plan_b (R0) | u_stat_power (R0) |
+   band  | front end, meter | correlator | gates, tracker | comparator | register port |
+   south | (cells) | u_log_a (MX) | clk | u_log_b (MX) | u_stat_timing (MX) |
+         | fab reader strip, 60 um, under both logs                          |
+
+North-row macros are flush with the north edge in R0, so their port-0 data
+pins face the band, with 40 um gaps for the port-0 address pins on each
+macro's west side. The dwell logs are in MX, 60 um above the south edge, with
+a 150 um channel between them for the clock pins and the clk_smp trunk, and a
+40 um gap east of u_log_b. u_stat_timing is flush with the south edge in MX.
+Each macro has a 20 um halo, and soft blockages cover the channels between
+macros. The power grid has met1 rails, met4 vertical straps at 27.14 um and
+met5 horizontal straps at 27.2 um. Met5 straps cross the macros and join their
+met4 supply pins. Signals route on met1 to met5. Static IR drop is at most 3 %
+per rail with 3 mW per SRAM.
+
+11 Sizing
+=========
+
+The correlator length is planned at 32 symbols. The cell count of the first
+synthesis and the length chosen are recorded in runs/.
+
+12 Power
+========
+
+Full load is the sustained workload with every slot monitored, dwells at the
+minimum length and spacing, and full-scale random samples. Idle is the plan
+running with no monitored slot while samples keep arriving. Idle
+standard-cell power must be at most 15 % of full load.

@@ -1,0 +1,29 @@
+// ============================================================================
+// dwelltrack_pkg.sv    shared sizes and pipeline latencies
+// ============================================================================
+
+package dwelltrack_pkg;
+
+  // Correlator length in symbols, 24 to 48
+  localparam int CORR_LENGTH   = 32;
+
+  // Sequencer lead ahead of a slot's planned start, cycles
+  localparam int LEAD_CYCLES   = 96;
+
+  // Pipeline latencies, counted from the cycle c whose beat is captured at
+  // the edge that ends it; the value is visible at a register output in
+  // cycle c + latency
+  localparam int PORT_LATENCY  = 1;
+  localparam int FE_LATENCY    = 3;
+  localparam int PEAK_LATENCY  = 9;
+
+  // Widths
+  localparam int COUNT_WIDTH   = 24;
+  localparam int INDEX_WIDTH   = 26;
+  localparam int PRODUCT_WIDTH = 10;
+  localparam int POWER_WIDTH   = 12;
+  localparam int SUM_WIDTH     = 16;
+  localparam int MAG_WIDTH     = 30;
+  localparam int ENERGY_WIDTH  = 20;
+
+endpackage

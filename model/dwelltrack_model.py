@@ -1,0 +1,1176 @@
+# =============================================================================
+# dwelltrack_model.py    bit-exact reference model of the dwell tracker
+# =============================================================================
+
+import bisect
+from dataclasses import dataclass
+
+# =============================================================================
+# Constants
+# =============================================================================
+
+COUNTER_MOD = 1 << 24
+SAMPLE_MOD = 1 << 26
+LEAD_CYCLES = 96
+SEARCH_REACH = 64
+MIN_GAP_SAMPLES = 64
+OPERATING_RANGE = 256
+SLOT_COUNT = 512
+BANK_RECORDS = 128
+SMP_PERIOD_PS = 12500
+FAB_PERIOD_PS = 16000
+
+ID_VALUE = 0x4457_0100
+THRESH_RESET = 0x0040_0000
+LOOP_RESET = 0x0008_0441
+LOOP_MASK = 0x00FF_0FFF
+
+ADDR_ID = 0x000
+ADDR_CTRL = 0x001
+ADDR_STATUS = 0x002
+ADDR_DROPS = 0x003
+ADDR_THRESH = 0x004
+ADDR_LOOP = 0x005
+PLAN_BASE = 0x200
+PATTERN_BASE = 0x400
+POWER_BASE = 0x600
+TIMING_BASE = 0x700
+
+CTRL_SWAP = 1 << 0
+CTRL_CLEAR_VIOL = 1 << 1
+CTRL_CLEAR_STICKY = 1 << 2
+
+STATUS_RUNNING = 1 << 0
+STATUS_VALID = 1 << 1
+STATUS_BANK = 1 << 2
+STATUS_PENDING = 1 << 3
+STATUS_DONE = 1 << 4
+STATUS_ABSORBED = 1 << 5
+STATUS_VIOL = 1 << 6
+STATUS_FRAMES = 0xFFFF << 16
+
+OP_WRITE = 0x01
+OP_READ = 0x02
+OP_POLL = 0x03
+OP_RESET = 0x04
+OP_READY = 0x05
+OP_MARK = 0x06
+OP_DRAIN = 0x07
+OP_DROPS = 0x08
+OP_END = 0xFF
+
+RESET_SMP = 1
+RESET_FAB = 2
+RESET_CFG = 4
+
+READY_ALWAYS = 0
+READY_RANDOM = 1
+READY_NEVER = 2
+
+# =============================================================================
+# Arithmetic of the datapath
+# =============================================================================
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def lane_to_sample(lane):
+    return to_signed(lane, 8), to_signed(lane >> 8, 8)
+
+
+def sample_to_lane(real, imag):
+    return (real & 0xFF) | (imag & 0xFF) << 8
+
+
+def differential_product(current, previous):
+    real = current[0] * previous[0] + current[1] * previous[1]
+    imag = current[1] * previous[0] - current[0] * previous[1]
+    return (real + 64) >> 7, (imag + 64) >> 7
+
+
+def sample_power(sample):
+    return (sample[0] * sample[0] + sample[1] * sample[1]) >> 4
+
+
+def correlation_magnitudes(window, pattern, length, positions):
+    """window[i] is x[first + i]; position j is n = first + 2L + j."""
+    products = [(0, 0), (0, 0)]
+    for index in range(2, len(window)):
+        products.append(differential_product(window[index], window[index - 2]))
+    signs = [-1 if (pattern >> k) & 1 else 1 for k in range(length)]
+    magnitudes = []
+    for position in range(positions):
+        n = 2 * length + position
+        real = 0
+        imag = 0
+        for k in range(length):
+            product = products[n - 2 * k]
+            real += signs[k] * product[0]
+            imag += signs[k] * product[1]
+        magnitudes.append(real * real + imag * imag)
+    return magnitudes
+
+
+def earliest_peak(magnitudes):
+    best = 0
+    for index, value in enumerate(magnitudes):
+        if value > magnitudes[best]:
+            best = index
+    return best
+
+
+def loop_update(phi, rho, error, kp_shift, ki_shift):
+    rho = to_signed(rho + ((error << 12) >> ki_shift), 24)
+    phi = to_signed(phi + ((error << 8) >> kp_shift) + (rho >> 4), 24)
+    return phi, rho
+
+
+def phase_samples(phi):
+    return (phi + 128) >> 8
+
+
+def measured_class(detected, energy, baseline):
+    if not detected:
+        return 0
+    if 2 * energy < baseline:
+        return 1
+    if energy > 2 * baseline:
+        return 3
+    return 2
+
+
+def power_update(word, energy):
+    baseline = word & 0xFFFFFF
+    count = min((word >> 24) + 1, 255)
+    baseline = baseline + ((energy - baseline) >> 4)
+    baseline = min(max(baseline, 0), 0xFFFFFF)
+    return count << 24 | baseline
+
+
+def loop_fields(loop):
+    return {
+        "kp_shift": loop & 0xF,
+        "ki_shift": (loop >> 4) & 0xF,
+        "miss_limit": (loop >> 8) & 0xF,
+        "tolerance": (loop >> 16) & 0xFF,
+    }
+
+
+# =============================================================================
+# Words of the plan, the record and the case files
+# =============================================================================
+
+
+def plan_word(length, monitor=False, expected=0, beam=0, frame_end=False):
+    assert 16 <= length <= 0xFFFF and 0 <= beam <= 255 and 0 <= expected <= 3
+    return (int(frame_end) << 31 | int(monitor) << 30 | expected << 28
+            | beam << 20 | length)
+
+
+def plan_fields(word):
+    return {
+        "frame_end": word >> 31 & 1,
+        "monitor": word >> 30 & 1,
+        "expected": word >> 28 & 3,
+        "beam": word >> 20 & 0xFF,
+        "length": word & 0xFFFF,
+    }
+
+
+def record_words(result):
+    word0 = (result["detected"] << 31 | result["illumination"] << 30
+             | result["power"] << 29 | result["timing"] << 28
+             | result["rebased"] << 27 | result["expected"] << 25
+             | result["measured"] << 23 | result["beam"] << 15
+             | result["slot"] << 6 | (result["frame"] & 0x3F))
+    word1 = (result["error"] & 0xFFFF) << 16 | (result["deviation"] & 0xFFFF)
+    return [word0, word1, result["header_energy"] & 0xFFFFFFFF,
+            result["payload_energy"] & 0xFFFFFFFF]
+
+
+def decode_record(words):
+    word0, word1 = words[0], words[1]
+    return {
+        "detected": word0 >> 31 & 1,
+        "illumination": word0 >> 30 & 1,
+        "power": word0 >> 29 & 1,
+        "timing": word0 >> 28 & 1,
+        "rebased": word0 >> 27 & 1,
+        "expected": word0 >> 25 & 3,
+        "measured": word0 >> 23 & 3,
+        "beam": word0 >> 15 & 0xFF,
+        "slot": word0 >> 6 & 0x1FF,
+        "frame": word0 & 0x3F,
+        "error": to_signed(word1 >> 16, 16),
+        "deviation": to_signed(word1, 16),
+        "header_energy": words[2],
+        "payload_energy": words[3],
+    }
+
+
+def record_line(words):
+    return "".join(f"{word:08x}" for word in words)
+
+
+@dataclass
+class Op:
+    cycle: int
+    opcode: int
+    arg: int = 0
+    data: int = 0
+    expected: int = 0
+    mask: int = 0
+    note: str = ""
+    race: bool = False
+
+    def line(self):
+        value = ((self.cycle & 0xFFFFFFFF) << 128 | (self.opcode & 0xFF) << 120
+                 | (self.arg & 0xFFFFFF) << 96 | (self.data & 0xFFFFFFFF) << 64
+                 | (self.expected & 0xFFFFFFFF) << 32 | (self.mask & 0xFFFFFFFF))
+        return f"{value:040x}"
+
+
+class Beats:
+    def __init__(self, count):
+        self.data = [0] * count
+        self.valid = [False] * count
+        self.sync = [False] * count
+
+    def __len__(self):
+        return len(self.data)
+
+    def sample(self, index):
+        cycle, lane = divmod(index, 4)
+        if cycle < 0 or cycle >= len(self.data) or not self.valid[cycle]:
+            return (0, 0)
+        return lane_to_sample(self.data[cycle] >> (16 * lane))
+
+    def set_sample(self, index, real, imag):
+        cycle, lane = divmod(index, 4)
+        shift = 16 * lane
+        self.data[cycle] = (self.data[cycle] & ~(0xFFFF << shift)) | sample_to_lane(real, imag) << shift
+        self.valid[cycle] = True
+
+    def line(self, cycle):
+        value = int(self.sync[cycle]) << 65 | int(self.valid[cycle]) << 64 | self.data[cycle]
+        return f"{value:017x}"
+
+    def copy(self):
+        other = Beats(0)
+        other.data = list(self.data)
+        other.valid = list(self.valid)
+        other.sync = list(self.sync)
+        return other
+
+
+# =============================================================================
+# Timelines of readable state
+# =============================================================================
+
+
+class Timeline:
+    def __init__(self, value=None):
+        self.cycles = [-1]
+        self.values = [value]
+
+    @property
+    def value(self):
+        return self.values[-1]
+
+    def set(self, cycle, value):
+        if cycle < self.cycles[-1]:
+            raise ModelError(f"timeline written out of order at cycle {cycle}")
+        if cycle == self.cycles[-1]:
+            self.values[-1] = value
+            if len(self.values) > 1 and self.values[-2] == value:
+                self.cycles.pop()
+                self.values.pop()
+            return
+        if value != self.values[-1]:
+            self.cycles.append(cycle)
+            self.values.append(value)
+
+    def at(self, cycle):
+        return self.values[bisect.bisect_right(self.cycles, cycle) - 1]
+
+    def changes(self, first, last):
+        return [cycle for cycle in self.cycles if first < cycle <= last]
+
+
+class ModelError(Exception):
+    pass
+
+
+# =============================================================================
+# Latencies that the specification leaves open
+# =============================================================================
+
+
+@dataclass(frozen=True)
+class Latency:
+    smp_effect: int = 20
+    smp_done: int = 45
+    cfg_effect: int = 4
+    cfg_done: int = 20
+    fetch: int = 2
+    predict: int = 1
+    search: int = 9
+    update: int = 2
+    record: int = 6
+    restore: int = 20
+    reset_release: int = 2
+    counter_offset: int = 0
+
+
+NOMINAL = Latency()
+FAST = Latency(smp_effect=6, smp_done=20, cfg_effect=2, cfg_done=8, fetch=1,
+               record=3, restore=8, counter_offset=0x00ABCDEF)
+SLOW = Latency(smp_effect=60, smp_done=100, cfg_effect=12, cfg_done=40, fetch=4,
+               record=30, restore=60, reset_release=3,
+               counter_offset=COUNTER_MOD - 2500)
+
+
+# =============================================================================
+# Dwell, record and log
+# =============================================================================
+
+
+@dataclass
+class Dwell:
+    index: int
+    slot: int
+    word: int
+    start: int
+    origin: int
+    frame: int
+    take_cycle: int
+    epoch: int
+    beam: int = 0
+    expected: int = 0
+    length: int = 0
+    predict_cycle: int = None
+    offset: int = 0
+    phi: int = 0
+    rho: int = 0
+    pattern: int = 0
+    prediction: int = None
+    prediction_bench: int = None
+    plan_bench: int = None
+    gap: int = None
+    search_cycle: int = None
+    settle_cycle: int = None
+    peak: int = None
+    peak_bench: int = None
+    magnitude: int = None
+    runner_up: int = None
+    threshold: int = None
+    detected: bool = False
+    header_start: int = None
+    error: int = 0
+    rebased: bool = False
+    header_energy: int = 0
+    payload_energy: int = 0
+    payload_end_bench: int = None
+    record_cycle: int = None
+    result: dict = None
+    lost: bool = False
+    window_first: int = None
+    window_last: int = None
+
+
+@dataclass
+class Record:
+    index: int
+    dwell: Dwell
+    words: list
+    cycle: int
+    status: str = "written"
+    stage: str = "queued"
+    delivered: int = None
+
+
+WRITER = "writer"
+READER = "reader"
+
+
+@dataclass
+class Handover:
+    bank: int
+    records: list
+    cycle: int
+    position: int = 0
+    started: bool = False
+
+
+class DwellLog:
+    handover_cycles = 8
+    buffer_cycles = 8
+    return_cycles = 8
+
+    def __init__(self):
+        self.owner = [WRITER, WRITER]
+        self.banks = [[], []]
+        self.current = 0
+        self.reader = []
+        self.returns = []
+        self.busy_until = 0
+        self.drops = 0
+
+    def write(self, record, cycle):
+        bank = self._bank_for_write()
+        if bank is None:
+            self.drops = min(self.drops + 1, 0xFFFF)
+            record.status = "dropped"
+            return
+        self.banks[bank].append(record)
+        if len(self.banks[bank]) == BANK_RECORDS:
+            self._hand(bank, cycle)
+
+    def _bank_for_write(self):
+        if self.owner[self.current] == WRITER:
+            return self.current
+        other = 1 - self.current
+        if self.owner[other] == WRITER:
+            self.current = other
+            return other
+        return None
+
+    def _hand(self, bank, cycle):
+        self.owner[bank] = READER
+        self.reader.append(Handover(bank, self.banks[bank], cycle))
+        self.banks[bank] = []
+        self.current = 1 - bank
+
+    def step(self, cycle, ready, percent):
+        for entry in list(self.returns):
+            if entry[1] <= cycle:
+                self.owner[entry[0]] = WRITER
+                self.returns.remove(entry)
+        holds = any(owner == READER for owner in self.owner)
+        if not holds and self.owner[self.current] == WRITER and self.banks[self.current]:
+            self._hand(self.current, cycle)
+        if not self.reader or self.busy_until > cycle:
+            return
+        head = self.reader[0]
+        if cycle < head.cycle + self.handover_cycles:
+            return
+        record = head.records[head.position]
+        if record.stage == "queued":
+            record.stage = "buffered"
+            head.started = True
+            self.busy_until = cycle + self.buffer_cycles
+        elif record.stage == "buffered":
+            if ready == READY_NEVER:
+                return
+            beats = 4 if ready == READY_ALWAYS else (400 + percent - 1) // max(percent, 1)
+            record.stage = "sending"
+            self.busy_until = cycle + (beats * FAB_PERIOD_PS + SMP_PERIOD_PS - 1) // SMP_PERIOD_PS
+        elif record.stage == "sending":
+            record.stage = "delivered"
+            record.status = "delivered"
+            record.delivered = cycle
+            head.position += 1
+            if head.position == len(head.records):
+                self.reader.pop(0)
+                self.returns.append((head.bank, cycle + self.return_cycles))
+
+    def fab_reset(self):
+        for head in self.reader:
+            for record in head.records[head.position:]:
+                record.status = "lost"
+                record.stage = "lost"
+            self.owner[head.bank] = WRITER
+        for bank, _ in self.returns:
+            self.owner[bank] = WRITER
+        self.reader = []
+        self.returns = []
+        self.busy_until = 0
+
+    def smp_reset(self):
+        for bank in (0, 1):
+            for record in self.banks[bank]:
+                record.status = "lost"
+                record.stage = "lost"
+        kept = []
+        for head in self.reader:
+            for record in head.records[head.position:]:
+                if record.stage == "sending":
+                    kept.append(record)
+                else:
+                    record.status = "lost"
+                    record.stage = "lost"
+        self.owner = [WRITER, WRITER]
+        self.banks = [[], []]
+        self.current = 0
+        self.returns = []
+        self.reader = [Handover(0, kept, -self.handover_cycles, started=True)] if kept else []
+        self.drops = 0
+
+    def pending(self):
+        if self.banks[0] or self.banks[1]:
+            return True
+        return any(head.position < len(head.records) for head in self.reader)
+
+
+# =============================================================================
+# Block model
+# =============================================================================
+
+
+@dataclass
+class OpResult:
+    index: int
+    start: int = None
+    effect: int = None
+    end: int = None
+    value: int = None
+
+
+@dataclass
+class Slot:
+    index: int
+    word: int
+    start: int
+    offset: int
+
+
+class Model:
+    """Runs the block on a bench run, cycle by cycle, in bench cycles."""
+
+    def __init__(self, beats, ops, length=32, latency=NOMINAL, header_hook=None):
+        self.beats = beats
+        self.ops = ops
+        self.length = length
+        self.latency = latency
+        self.header_hook = header_hook
+        self.errors = []
+        self.cycle = 0
+
+        # memories and registers
+        self.plan = [[Timeline() for _ in range(SLOT_COUNT)] for _ in range(2)]
+        self.pattern = [Timeline() for _ in range(2 * 256)]
+        self.power = [Timeline() for _ in range(256)]
+        self.timing = [Timeline() for _ in range(256)]
+        self.thresh_cfg = Timeline(THRESH_RESET)
+        self.loop_cfg = Timeline(LOOP_RESET)
+        self.config = Timeline((THRESH_RESET, LOOP_RESET))
+        self.pattern_hold = None
+
+        # plan state and sequencer
+        self.plan_valid = False
+        self.active_bank = 0
+        self.swap_pending = False
+        self.swap_done = False
+        self.swap_absorbed = False
+        self._clear_sequencer()
+        self.status = Timeline(0)
+        self.viol = Timeline(0)
+        self.drops = Timeline(0)
+
+        # counter epochs
+        self.epoch = 0
+        self.epoch_cycle = 0
+        self.epoch_value = latency.counter_offset
+        self.smp_reset_until = -1
+        self.smp_reset_from = None
+        self.joint_reset = False
+        self.sync_previous = False
+
+        # tracker
+        self.phi = 0
+        self.rho = 0
+        self.miss = 0
+        self.dwells = []
+        self.awaiting = []
+        self.events = {}
+        self.records = []
+        self.log = DwellLog()
+        self.ready = READY_ALWAYS
+        self.ready_percent = 100
+
+        # bench side
+        self.op_results = []
+        self.host_changes = set()
+        self.marks = {}
+        self.sync_events = []
+        self.takes = []
+        self.wraps = []
+        self.realigns = []
+        self.start_edges = []
+        self.starts = []
+        self.resets = []
+        self.ended = None
+        self.host = self._host_engine()
+        self.host_wait = 0
+
+    # -------------------------------------------------------------------------
+    # Time base
+    # -------------------------------------------------------------------------
+
+    def counter(self, cycle):
+        return (self.epoch_value + cycle - self.epoch_cycle) % COUNTER_MOD
+
+    def bench_sample(self, index):
+        count = ((index >> 2) - self.epoch_value) % COUNTER_MOD
+        return 4 * (self.epoch_cycle + count) + (index & 3)
+
+    def dut_sample(self, bench_index):
+        return (4 * self.counter(bench_index >> 2) + (bench_index & 3)) % SAMPLE_MOD
+
+    def in_smp_reset(self, cycle):
+        return cycle < self.smp_reset_until
+
+    # -------------------------------------------------------------------------
+    # Run
+    # -------------------------------------------------------------------------
+
+    def run(self, limit=None):
+        # Beats past the end of the file are zeros with tvalid low, as the
+        # testbench drives them, so the run goes on until the END operation.
+        limit = len(self.beats) + 200000 if limit is None else limit
+        for cycle in range(limit):
+            if self.ended is not None:
+                break
+            self.cycle = cycle
+            if self.smp_reset_from is not None and cycle == self.smp_reset_until:
+                self._release_smp(cycle)
+            if not self.in_smp_reset(cycle):
+                self._sequencer(cycle)
+                for action in self.events.pop(cycle, []):
+                    action(cycle)
+            self.log.step(cycle, self.ready, self.ready_percent)
+            self.drops.set(cycle, self.log.drops)
+            self.status.set(cycle, self._status_word())
+            self._host(cycle)
+        if self.ended is None:
+            self.errors.append("run ended before the END operation")
+        return self
+
+    def error(self, text):
+        self.errors.append(f"cycle {self.cycle}: {text}")
+
+    # -------------------------------------------------------------------------
+    # Sequencer
+    # -------------------------------------------------------------------------
+
+    def _clear_sequencer(self):
+        self.running = False
+        self.frame_count = 0
+        self.origin = 0
+        self.next_slot = 0
+        self.next_offset = 0
+        self.frame_total = 0
+        self.wrap_next = False
+        self.fetch_cycle = None
+        self.pending = None
+        self.first_frame = False
+
+    def _status_word(self):
+        return (int(self.running) | int(self.plan_valid) << 1 | self.active_bank << 2
+                | int(self.swap_pending) << 3 | int(self.swap_done) << 4
+                | int(self.swap_absorbed) << 5 | (self.frame_count & 0xFFFF) << 16)
+
+    def _sequencer(self, cycle):
+        count = self.counter(cycle)
+        sync = self.beats.sync[cycle] if cycle < len(self.beats) else False
+        event = sync and not self.sync_previous
+        self.sync_previous = sync
+        if event:
+            self.sync_events.append(cycle)
+
+        if not self.running:
+            if event and self.plan_valid:
+                self.running = True
+                self.origin = count
+                self.next_slot = 0
+                self.next_offset = 0
+                self.wrap_next = False
+                self.first_frame = True
+                self.fetch_cycle = cycle + self.latency.fetch
+                self.starts.append(cycle)
+            return
+
+        if event:
+            monitored = self.pending is not None and bool(plan_fields(self.pending.word)["monitor"])
+            shift = to_signed(count - self.origin, 24)
+            self.realigns.append((cycle, shift, monitored, self.wrap_next, self.pending is None))
+            self.origin = count
+        if self.fetch_cycle == cycle:
+            self._fetch(cycle, count)
+        if self.pending is not None and count == (self.pending.start - LEAD_CYCLES) % COUNTER_MOD:
+            self._take(cycle, skipped=False)
+
+    def _fetch(self, cycle, count):
+        self.fetch_cycle = None
+        if self.wrap_next:
+            self.origin = (self.origin + self.frame_total) % COUNTER_MOD
+            self.next_offset = 0
+            self.wrap_next = False
+            self.first_frame = False
+            self.wraps.append(cycle)
+        if self.next_slot == 0 and self.swap_pending:
+            self.active_bank ^= 1
+            self.swap_pending = False
+            self.swap_done = True
+        word = self.plan[self.active_bank][self.next_slot].value
+        if word is None:
+            self.error(f"fetch of unwritten plan word {self.next_slot} in bank {self.active_bank}")
+            word = plan_word(0xFFFF, frame_end=True)
+        start = (self.origin + self.next_offset) % COUNTER_MOD
+        self.pending = Slot(self.next_slot, word, start, self.next_offset)
+        if self.first_frame and plan_fields(word)["monitor"]:
+            room = (start - self.origin) % COUNTER_MOD
+            if 88 <= room <= 108:
+                self.start_edges.append((cycle, self.next_slot, room))
+        late = (count - (start - LEAD_CYCLES)) % COUNTER_MOD
+        if 0 < late < COUNTER_MOD // 2:
+            self._take(cycle, skipped=True)
+
+    def _take(self, cycle, skipped):
+        slot = self.pending
+        fields = plan_fields(slot.word)
+        self.takes.append((cycle, slot.index, skipped, bool(fields["monitor"])))
+        if fields["monitor"] and not skipped:
+            dwell = Dwell(index=len(self.dwells), slot=slot.index, word=slot.word,
+                          start=slot.start, origin=self.origin, frame=self.frame_count,
+                          take_cycle=cycle, epoch=self.epoch, beam=fields["beam"],
+                          expected=fields["expected"], length=fields["length"])
+            self.dwells.append(dwell)
+            self.awaiting.append(dwell)
+            self._schedule(cycle + self.latency.predict, self._predict_ready)
+        if fields["frame_end"] or slot.index == SLOT_COUNT - 1:
+            self.frame_count += 1
+            self.wrap_next = True
+            self.frame_total = slot.offset + fields["length"]
+            self.next_slot = 0
+        else:
+            self.next_slot = slot.index + 1
+            self.next_offset = slot.offset + fields["length"]
+        self.pending = None
+        self.fetch_cycle = cycle + self.latency.fetch
+
+    def _swap_request(self, cycle):
+        if not self.running:
+            self.active_bank ^= 1
+            self.plan_valid = True
+            self.swap_done = True
+        elif self.swap_pending:
+            self.swap_absorbed = True
+        else:
+            self.swap_pending = True
+
+    # -------------------------------------------------------------------------
+    # Tracker and comparator
+    # -------------------------------------------------------------------------
+
+    def _schedule(self, cycle, action):
+        self.events.setdefault(cycle, []).append(action)
+
+    def _predict_ready(self, cycle):
+        while self.awaiting:
+            dwell = self.awaiting[0]
+            if cycle < dwell.take_cycle + self.latency.predict:
+                return
+            previous = self.dwells[dwell.index - 1] if dwell.index > 0 else None
+            if previous is not None and not previous.lost:
+                if previous.settle_cycle is None or previous.settle_cycle > cycle:
+                    return
+            self.awaiting.pop(0)
+            self._predict(dwell, cycle)
+
+    def _predict(self, dwell, cycle):
+        length = self.length
+        timing = self.timing[dwell.beam].at(cycle)
+        low = self.pattern[2 * dwell.beam].at(cycle)
+        high = self.pattern[2 * dwell.beam + 1].at(cycle)
+        if timing is None or low is None or high is None:
+            self.error(f"dwell {dwell.index} reads unwritten statistics or pattern of beam {dwell.beam}")
+            timing = timing or 0
+            low = low or 0
+            high = high or 0
+        dwell.predict_cycle = cycle
+        dwell.offset = to_signed(timing, 16)
+        dwell.pattern = low | high << 32
+        dwell.phi = self.phi
+        dwell.rho = self.rho
+        shift = phase_samples(self.phi)
+        if abs(dwell.offset + self.phi / 256) > OPERATING_RANGE:
+            self.error(f"dwell {dwell.index} outside the operating range of offset and phase")
+        plan_start = (4 * dwell.start + dwell.offset) % SAMPLE_MOD
+        dwell.prediction = (plan_start + shift) % SAMPLE_MOD
+        dwell.prediction_bench = self.bench_sample(dwell.prediction)
+        dwell.plan_bench = self.bench_sample(plan_start)
+        if dwell.prediction_bench - dwell.plan_bench > SAMPLE_MOD // 2:
+            dwell.plan_bench += SAMPLE_MOD
+        dwell.window_first = dwell.prediction_bench - 65
+        previous = self.dwells[dwell.index - 1] if dwell.index > 0 else None
+        if previous is not None and not previous.lost and previous.epoch == dwell.epoch:
+            dwell.gap = to_signed((dwell.prediction - 65) - (previous.prediction + 2 * length + 63), 26)
+            if dwell.gap < MIN_GAP_SAMPLES:
+                self.error(f"dwell {dwell.index} follows dwell {previous.index} by {dwell.gap} samples")
+        if dwell.window_first // 4 <= cycle:
+            self.error(f"dwell {dwell.index} predicted after its window opened")
+        if self.header_hook is not None:
+            self.header_hook(self, dwell)
+        last = dwell.prediction_bench + 2 * length + 63
+        self._schedule(last // 4 + self.latency.search, lambda now, d=dwell: self._search(d, now))
+
+    def _search(self, dwell, cycle):
+        if dwell.lost:
+            return
+        length = self.length
+        first = dwell.prediction_bench - 65
+        window = [self.beats.sample(first + i) for i in range(2 * length + 129)]
+        magnitudes = correlation_magnitudes(window, dwell.pattern, length, 2 * SEARCH_REACH + 1)
+        best = earliest_peak(magnitudes)
+        threshold, loop = self.config.at(cycle)
+        fields = loop_fields(loop)
+        dwell.search_cycle = cycle
+        dwell.threshold = threshold
+        dwell.magnitude = magnitudes[best]
+        dwell.runner_up = max(magnitudes[:best] + magnitudes[best + 1:])
+        dwell.peak_bench = first + 2 * length + best
+        dwell.peak = (dwell.prediction + 2 * length - 65 + best) % SAMPLE_MOD
+        dwell.detected = dwell.magnitude >= threshold
+        dwell.header_start = (dwell.peak - 2 * length + 1) % SAMPLE_MOD
+        dwell.error = to_signed(dwell.header_start - dwell.prediction, 26)
+        header_first = dwell.peak_bench - 2 * length + 1
+        dwell.header_energy = sum(sample_power(self.beats.sample(n))
+                                  for n in range(header_first, dwell.peak_bench + 1))
+        dwell.payload_end_bench = header_first + 4 * dwell.length - 1
+        dwell.window_last = max(first + 2 * length + 128, dwell.payload_end_bench)
+
+        if dwell.detected:
+            self.phi, self.rho = loop_update(self.phi, self.rho, dwell.error,
+                                             fields["kp_shift"], fields["ki_shift"])
+            self.miss = 0
+        elif dwell.expected != 0:
+            self.miss = min(self.miss + 1, 15)
+            if fields["miss_limit"] != 0 and self.miss >= fields["miss_limit"]:
+                self.phi = 0
+                self.rho = 0
+                self.miss = 0
+                dwell.rebased = True
+        dwell.settle_cycle = cycle + self.latency.update
+        self._schedule(dwell.settle_cycle, self._predict_ready)
+        record_cycle = max(dwell.payload_end_bench // 4 + self.latency.record,
+                           dwell.settle_cycle + 1)
+        self._schedule(record_cycle, lambda now, d=dwell: self._record(d, now))
+
+    def _record(self, dwell, cycle):
+        if dwell.lost:
+            return
+        if self.records and self.records[-1].cycle > cycle:
+            self.error(f"record of dwell {dwell.index} would overtake an earlier record")
+        dwell.record_cycle = cycle
+        dwell.payload_energy = min(sum(sample_power(self.beats.sample(n))
+                                       for n in range(dwell.peak_bench + 1, dwell.payload_end_bench + 1)),
+                                   0xFFFFFFFF)
+        power = self.power[dwell.beam].at(cycle)
+        timing = self.timing[dwell.beam].at(cycle)
+        if power is None or timing is None:
+            self.error(f"record of dwell {dwell.index} reads unwritten statistics of beam {dwell.beam}")
+            power = power or 0
+            timing = timing or 0
+        baseline = power & 0xFFFFFF
+        _, loop = self.config.at(cycle)
+        tolerance = loop_fields(loop)["tolerance"]
+        detected = int(dwell.detected)
+        measured = measured_class(dwell.detected, dwell.header_energy, baseline)
+        plan_start = (4 * dwell.start + dwell.offset) % SAMPLE_MOD
+        deviation = to_signed(dwell.header_start - plan_start, 16) if detected else 0
+        result = {
+            "detected": detected,
+            "illumination": int(dwell.detected != (dwell.expected != 0)),
+            "power": int(dwell.detected and dwell.expected != 0 and measured != dwell.expected),
+            "timing": int(dwell.detected and abs(deviation) > tolerance),
+            "rebased": int(dwell.rebased),
+            "expected": dwell.expected,
+            "measured": measured,
+            "beam": dwell.beam,
+            "slot": dwell.slot,
+            "frame": dwell.frame,
+            "error": dwell.error if detected else 0,
+            "deviation": deviation,
+            "header_energy": dwell.header_energy,
+            "payload_energy": dwell.payload_energy,
+        }
+        dwell.result = result
+        if detected:
+            self.power[dwell.beam].set(cycle, power_update(power, dwell.header_energy))
+            self.timing[dwell.beam].set(cycle, (deviation & 0xFFFF) << 16 | (timing & 0xFFFF))
+        record = Record(len(self.records), dwell, record_words(result), cycle)
+        self.records.append(record)
+        self.log.write(record, cycle)
+        if result["illumination"] or result["power"] or result["timing"]:
+            self.viol.set(cycle, 1)
+
+    # -------------------------------------------------------------------------
+    # Resets
+    # -------------------------------------------------------------------------
+
+    def _assert_smp_reset(self, cycle, release, with_cfg):
+        self.smp_reset_from = cycle
+        self.smp_reset_until = release
+        self.joint_reset = with_cfg
+        for dwell in self.dwells:
+            if dwell.record_cycle is None and not dwell.lost:
+                dwell.lost = True
+                self.error(f"dwell {dwell.index} in flight at a clk_smp reset")
+        self.awaiting = []
+        self.events = {}
+        if self.log.pending():
+            self.error("records not yet delivered at a clk_smp reset")
+        self.log.smp_reset()
+        self._clear_sequencer()
+        self.phi = 0
+        self.rho = 0
+        self.miss = 0
+        self.swap_done = False
+        self.swap_absorbed = False
+        self.saved_plan = (self.plan_valid, self.active_bank, self.swap_pending)
+        self.plan_valid = False
+        self.active_bank = 0
+        self.swap_pending = False
+        self.viol.set(cycle, 0)
+        self.resets.append((cycle, release, "smp"))
+
+    def _release_smp(self, cycle):
+        self.smp_reset_from = None
+        self.epoch += 1
+        self.epoch_cycle = cycle
+        self.epoch_value = 0
+        self.sync_previous = False
+        restored = (self.thresh_cfg.value, self.loop_cfg.value)
+        plan_state = None if self.joint_reset else self.saved_plan
+        self._schedule(cycle + self.latency.restore,
+                       lambda now: self._restore(now, restored, plan_state))
+
+    def _restore(self, cycle, config, plan_state):
+        self.config.set(cycle, config)
+        if plan_state is not None:
+            self.plan_valid, self.active_bank, self.swap_pending = plan_state
+
+    def _reset_cfg(self, cycle):
+        self.thresh_cfg.set(cycle, THRESH_RESET)
+        self.loop_cfg.set(cycle, LOOP_RESET)
+        self.pattern_hold = None
+        self.resets.append((cycle, cycle, "cfg"))
+
+    def _reset_fab(self, cycle):
+        if self.log.reader:
+            self.resets.append((cycle, cycle, "fab with records held"))
+        else:
+            self.resets.append((cycle, cycle, "fab"))
+        self.log.fab_reset()
+
+    # -------------------------------------------------------------------------
+    # Register map
+    # -------------------------------------------------------------------------
+
+    @staticmethod
+    def is_local(address, write):
+        if address in (ADDR_ID, ADDR_THRESH, ADDR_LOOP):
+            return True
+        if PATTERN_BASE <= address < POWER_BASE and write and address % 2 == 0:
+            return True
+        return not (ADDR_CTRL <= address <= ADDR_DROPS or PLAN_BASE <= address < 0x800)
+
+    def read(self, address, cycle):
+        if address == ADDR_ID:
+            return ID_VALUE
+        if address == ADDR_STATUS:
+            return self.status.at(cycle) | self.viol.at(cycle) << 6
+        if address == ADDR_DROPS:
+            return self.drops.at(cycle)
+        if address == ADDR_THRESH:
+            return self.thresh_cfg.at(cycle)
+        if address == ADDR_LOOP:
+            return self.loop_cfg.at(cycle)
+        if PLAN_BASE <= address < PATTERN_BASE:
+            bank = 1 - (self.status.at(cycle) >> 2 & 1)
+            return self.plan[bank][address - PLAN_BASE].at(cycle)
+        if PATTERN_BASE <= address < POWER_BASE:
+            return self.pattern[address - PATTERN_BASE].at(cycle)
+        if POWER_BASE <= address < TIMING_BASE:
+            return self.power[address - POWER_BASE].at(cycle)
+        if TIMING_BASE <= address < 0x800:
+            return self.timing[address - TIMING_BASE].at(cycle)
+        return 0
+
+    def read_sources(self, address):
+        if address == ADDR_STATUS:
+            return [self.status, self.viol]
+        if address == ADDR_DROPS:
+            return [self.drops]
+        if address == ADDR_THRESH:
+            return [self.thresh_cfg]
+        if address == ADDR_LOOP:
+            return [self.loop_cfg]
+        if PLAN_BASE <= address < PATTERN_BASE:
+            return [self.status] + [bank[address - PLAN_BASE] for bank in self.plan]
+        if PATTERN_BASE <= address < POWER_BASE:
+            return [self.pattern[address - PATTERN_BASE]]
+        if POWER_BASE <= address < TIMING_BASE:
+            return [self.power[address - POWER_BASE]]
+        if TIMING_BASE <= address < 0x800:
+            return [self.timing[address - TIMING_BASE]]
+        return []
+
+    def _write(self, address, data, cycle):
+        if address == ADDR_CTRL:
+            if data & CTRL_CLEAR_STICKY:
+                self.swap_done = False
+                self.swap_absorbed = False
+            if data & CTRL_CLEAR_VIOL:
+                self.viol.set(cycle, 0)
+            if data & CTRL_SWAP:
+                self._swap_request(cycle)
+        elif PLAN_BASE <= address < PATTERN_BASE:
+            self.plan[1 - self.active_bank][address - PLAN_BASE].set(cycle, data)
+        elif PATTERN_BASE <= address < POWER_BASE:
+            word = address - PATTERN_BASE
+            if self.pattern_hold is None or self.pattern_hold[0] != word - 1:
+                self.error(f"odd pattern word {word} written without its even word")
+                return
+            self.pattern[word - 1].set(cycle, self.pattern_hold[1])
+            self.pattern[word].set(cycle, data)
+        elif POWER_BASE <= address < TIMING_BASE:
+            self.power[address - POWER_BASE].set(cycle, data)
+        elif TIMING_BASE <= address < 0x800:
+            self.timing[address - TIMING_BASE].set(cycle, data)
+
+    # -------------------------------------------------------------------------
+    # Bench operations
+    # -------------------------------------------------------------------------
+
+    def _host(self, cycle):
+        while self.host_wait is not None:
+            wait = self.host_wait
+            if callable(wait):
+                if not wait():
+                    return
+            elif cycle < wait:
+                return
+            try:
+                self.host_wait = next(self.host)
+            except StopIteration:
+                self.host_wait = None
+
+    def _smp_free(self):
+        return not self.in_smp_reset(self.cycle)
+
+    def _host_engine(self):
+        latency = self.latency
+        for index, op in enumerate(self.ops):
+            result = OpResult(index)
+            self.op_results.append(result)
+            yield max(op.cycle, self.cycle)
+            result.start = self.cycle
+            code = op.opcode
+
+            self.host_changes.update((self.cycle, self.cycle + 1))
+            if code == OP_END:
+                result.end = self.cycle
+                self.ended = self.cycle
+                return
+
+            if code in (OP_WRITE, OP_READ, OP_POLL, OP_DROPS):
+                address = ADDR_DROPS if code == OP_DROPS else op.arg & 0xFFF
+                write = code == OP_WRITE
+                local = self.is_local(address, write)
+                if not local:
+                    yield self._smp_free
+                effect = latency.cfg_effect if local else latency.smp_effect
+                done = latency.cfg_done if local else latency.smp_done
+                if write and address in (ADDR_THRESH, ADDR_LOOP):
+                    yield self.cycle + latency.cfg_effect
+                    value = op.data if address == ADDR_THRESH else op.data & LOOP_MASK
+                    (self.thresh_cfg if address == ADDR_THRESH else self.loop_cfg).set(self.cycle, value)
+                    self.host_changes.update((self.cycle, self.cycle + 1))
+                    yield self._smp_free
+                    yield self.cycle + latency.smp_effect
+                    self.config.set(self.cycle, (self.thresh_cfg.value, self.loop_cfg.value))
+                    self.host_changes.update((self.cycle, self.cycle + 1))
+                    result.effect = self.cycle
+                    yield self.cycle + latency.smp_done - latency.smp_effect
+                    result.end = self.cycle
+                    continue
+                yield self.cycle + effect
+                if write and PLAN_BASE <= address < PATTERN_BASE and self.swap_pending:
+                    yield lambda: not self.swap_pending
+                    yield self.cycle + 1
+                result.effect = self.cycle
+                if write:
+                    self.host_changes.update((self.cycle, self.cycle + 1))
+                    if PATTERN_BASE <= address < POWER_BASE and address % 2 == 0:
+                        self.pattern_hold = (address - PATTERN_BASE, op.data)
+                    elif local:
+                        pass
+                    else:
+                        self._write(address, op.data, self.cycle)
+                elif code == OP_POLL:
+                    limit = result.start + op.data
+                    while True:
+                        value = self.read(address, self.cycle)
+                        if value is not None and not ((value ^ op.expected) & op.mask):
+                            break
+                        if self.cycle > limit:
+                            self.error(f"operation {index} polled past its limit")
+                            break
+                        yield self.cycle + done
+                    result.value = value
+                    result.effect = self.cycle
+                else:
+                    result.value = self.read(address, self.cycle)
+                    if result.value is None:
+                        self.error(f"operation {index} reads an unwritten word at 0x{address:03x}")
+                yield self.cycle + max(done - effect, 1)
+                result.end = self.cycle
+                continue
+
+            if code == OP_RESET:
+                length = -(-op.data * 1000 // SMP_PERIOD_PS)
+                release = self.cycle + length + 1
+                self.host_changes.update(range(self.cycle, release + latency.reset_release + latency.restore + 1))
+                if op.arg & RESET_SMP:
+                    self._assert_smp_reset(self.cycle, release + latency.reset_release,
+                                           bool(op.arg & RESET_CFG))
+                if op.arg & RESET_CFG:
+                    self._reset_cfg(self.cycle)
+                if op.arg & RESET_FAB:
+                    self._reset_fab(self.cycle)
+                result.effect = self.cycle
+                yield release
+                result.end = self.cycle
+                continue
+
+            if code == OP_READY:
+                self.ready = op.arg & 3
+                self.ready_percent = op.expected if self.ready == READY_RANDOM else 100
+            elif code == OP_MARK:
+                self.marks[op.arg] = self.cycle
+            elif code == OP_DRAIN:
+                yield self._drained
+            result.effect = self.cycle
+            result.end = self.cycle
+
+    def _drained(self):
+        if self.awaiting or self.events or self.log.pending():
+            return False
+        return all(d.record_cycle is not None or d.lost for d in self.dwells)
+
+    # -------------------------------------------------------------------------
+    # Results
+    # -------------------------------------------------------------------------
+
+    def expected_records(self):
+        return [record for record in self.records if record.status != "lost"]
+
+    def lost_records(self):
+        return [record for record in self.records if record.status == "lost"]

@@ -1,0 +1,1145 @@
+#!/usr/bin/env python3
+# =============================================================================
+# make_cases.py    generator of the testbench case files
+# =============================================================================
+
+import argparse
+import hashlib
+import math
+import random
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import dwelltrack_model as dm  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+LENGTH = 32
+FULL = 0xFFFFFFFF
+NOMINAL_AMPLITUDE = 120
+NOMINAL_BASELINE = 57000
+
+# Upper bounds of operation times, used to place timed operations after
+# the ones before them. They match the slow latency set of the model.
+SLOW = dm.SLOW
+THRESH_LOOP_CYCLES = SLOW.cfg_effect + SLOW.smp_done
+
+
+class CaseError(Exception):
+    pass
+
+
+def minimum_slot():
+    return -(-(2 * LENGTH + 65 + 63 + dm.MIN_GAP_SAMPLES) // 4)
+
+
+# =============================================================================
+# Operation script
+# =============================================================================
+
+
+def op_duration(op):
+    if op.opcode in (dm.OP_WRITE, dm.OP_READ, dm.OP_DROPS):
+        address = dm.ADDR_DROPS if op.opcode == dm.OP_DROPS else op.arg & 0xFFF
+        write = op.opcode == dm.OP_WRITE
+        if write and address in (dm.ADDR_THRESH, dm.ADDR_LOOP):
+            return THRESH_LOOP_CYCLES
+        return SLOW.cfg_done if dm.Model.is_local(address, write) else SLOW.smp_done
+    if op.opcode == dm.OP_POLL:
+        return op.data + SLOW.smp_done
+    if op.opcode == dm.OP_RESET:
+        return -(-op.data * 1000 // dm.SMP_PERIOD_PS) + 1 + SLOW.reset_release
+    return 0
+
+
+class Script:
+    def __init__(self):
+        self.ops = []
+        self.bound = 0
+
+    def add(self, op, at=None, until=0, extra=0):
+        if at is not None and at < self.bound:
+            raise CaseError(f"'{op.note}' placed at {at}, before the earlier operations surely end ({self.bound})")
+        op.cycle = at if at is not None else 0
+        start = max(op.cycle, self.bound, until)
+        self.ops.append(op)
+        self.bound = start + op_duration(op) + extra
+        return start
+
+    def write(self, address, data, at=None, note="", race=False, until=0):
+        return self.add(dm.Op(0, dm.OP_WRITE, address, data, note=note, race=race), at, until)
+
+    def read(self, address, mask=FULL, at=None, note=""):
+        return self.add(dm.Op(0, dm.OP_READ, address, 0, 0, mask, note=note), at)
+
+    def poll(self, address, expected, mask, limit, at=None, note=""):
+        return self.add(dm.Op(0, dm.OP_POLL, address, limit, expected, mask, note=note), at)
+
+    def reset(self, domains, length_ns=200, offset_ps=0, at=None, note=""):
+        return self.add(dm.Op(0, dm.OP_RESET, domains, length_ns, offset_ps, 0, note=note), at)
+
+    def ready(self, mode, seed=0, percent=100, at=None):
+        return self.add(dm.Op(0, dm.OP_READY, mode, seed, percent, 0, note="ready"), at)
+
+    def mark(self, number, at=None):
+        return self.add(dm.Op(0, dm.OP_MARK, number, note=f"marker {number}"), at)
+
+    def drain(self, timeout, allow_drops=False, at=None, settle=400):
+        op = dm.Op(0, dm.OP_DRAIN, int(allow_drops), timeout, note="drain")
+        return self.add(op, at, extra=settle)
+
+    def drops(self, at=None, note="drop count"):
+        return self.add(dm.Op(0, dm.OP_DROPS, 0, 0, 0, 0xFFFF, note=note), at)
+
+    def end(self, at=None):
+        return self.add(dm.Op(0, dm.OP_END, note="end"), at)
+
+
+# =============================================================================
+# Sample synthesis
+# =============================================================================
+
+
+@dataclass
+class Header:
+    offset: int = 0
+    relative: str = "pred"
+    amplitude: int = NOMINAL_AMPLITUDE
+    present: bool = True
+    detect: bool = True
+    pattern: int = None
+    gaps: list = field(default_factory=list)
+    note: str = ""
+
+
+def polar(radius, angle):
+    real = max(-127, min(127, round(radius * math.cos(angle))))
+    imag = max(-127, min(127, round(radius * math.sin(angle))))
+    return real, imag
+
+
+def synth_header(beats, start, pattern, amplitude, rng):
+    # Odd chain: x[n] = x[n-2] * (s_k ? -1 : 1), so that d[H+2L-1-2k]
+    # carries s_k. Even chain: random phases, so that n* is unique.
+    length = LENGTH
+    theta = rng.uniform(0.0, 2.0 * math.pi)
+    for m in range(length + 1):
+        if m > 0 and (pattern >> (length - m)) & 1:
+            theta += math.pi
+        beats.set_sample(start - 1 + 2 * m, *polar(amplitude, theta + rng.uniform(-0.05, 0.05)))
+    for m in range(length):
+        beats.set_sample(start + 2 * m, *polar(amplitude, rng.uniform(0.0, 2.0 * math.pi)))
+
+
+def sidelobe(pattern):
+    length = LENGTH
+    signs = [-1 if (pattern >> k) & 1 else 1 for k in range(length)]
+    return max(abs(sum(signs[k] * signs[k + lag] for k in range(length - lag)))
+               for lag in range(1, length))
+
+
+def make_pattern(rng):
+    while True:
+        pattern = rng.getrandbits(64)
+        if sidelobe(pattern) <= 6:
+            return pattern
+
+
+# =============================================================================
+# Scenario base
+# =============================================================================
+
+
+@dataclass
+class Beam:
+    pattern: int
+    offset: int
+    baseline: int
+
+
+class Scenario:
+    name = ""
+    frame = 512
+    summary = []
+
+    def __init__(self):
+        seed = int.from_bytes(hashlib.sha256(self.name.encode()).digest()[:4], "little")
+        self.rng = random.Random(seed)
+        self.header_rng = random.Random(seed ^ 0x5A5A5A5A)
+        self.script = Script()
+        self.beams = {}
+        self.syncs = []
+        self.sync_width = {}
+        self.gap_cycles = set()
+        self.cycles = 0
+        self.rules = {}
+        self.placed = {}
+
+    # -------------------------------------------------------------------------
+    # Building blocks
+    # -------------------------------------------------------------------------
+
+    def new_beam(self, beam, offset=0, baseline=NOMINAL_BASELINE):
+        self.beams[beam] = Beam(make_pattern(self.rng), offset, baseline)
+        return self.beams[beam]
+
+    def load_beam(self, beam, at=None):
+        info = self.beams[beam]
+        script = self.script
+        start = script.write(dm.PATTERN_BASE + 2 * beam, info.pattern & FULL, at, note=f"pattern {beam} low")
+        script.write(dm.PATTERN_BASE + 2 * beam + 1, info.pattern >> 32, note=f"pattern {beam} high")
+        script.write(dm.POWER_BASE + beam, info.baseline, note=f"power {beam}")
+        script.write(dm.TIMING_BASE + beam, info.offset & 0xFFFF, note=f"timing {beam}")
+        return start
+
+    def load_plan(self, words, at=None, first=0):
+        start = None
+        for index, word in enumerate(words):
+            cycle = self.script.write(dm.PLAN_BASE + first + index, word,
+                                      at if index == 0 else None, note=f"plan {first + index}")
+            start = cycle if start is None else start
+        return start
+
+    def frame_syncs(self, first, count, shifts=None):
+        shifts = shifts or {}
+        cycles = [first]
+        for index in range(1, count):
+            cycles.append(cycles[-1] + self.frame + shifts.get(index, 0))
+        return cycles
+
+    def header_rule(self, dwell):
+        rule = self.rules.get((dwell.epoch, dwell.frame, dwell.slot))
+        if rule is not None:
+            return rule
+        return Header() if dwell.expected else None
+
+    # -------------------------------------------------------------------------
+    # Runs
+    # -------------------------------------------------------------------------
+
+    def beats(self):
+        beats = dm.Beats(self.cycles)
+        for cycle in range(self.cycles):
+            beats.data[cycle] = self.rng.getrandbits(64)
+            beats.valid[cycle] = cycle not in self.gap_cycles
+        for cycle in self.syncs:
+            for offset in range(self.sync_width.get(cycle, 1)):
+                if cycle + offset < self.cycles:
+                    beats.sync[cycle + offset] = True
+        return beats
+
+    def hook(self, beats):
+        def place(model, dwell):
+            rule = self.header_rule(dwell)
+            self.placed[dwell.index] = (rule, None)
+            if rule is None:
+                return
+            for first, count in rule.gaps:
+                for sample in range(dwell.prediction_bench + first, dwell.prediction_bench + first + count):
+                    if sample // 4 <= model.cycle:
+                        raise CaseError(f"{self.name}: gap of dwell {dwell.index} lies in the past")
+                    beats.valid[sample // 4] = False
+            if not rule.present:
+                return
+            base = dwell.prediction_bench if rule.relative == "pred" else dwell.plan_bench
+            start = base + rule.offset
+            if (start - 1) // 4 <= model.cycle + 1:
+                raise CaseError(f"{self.name}: header of dwell {dwell.index} lies in the past")
+            for sample in range(start - 1, start + 2 * LENGTH):
+                if not beats.valid[sample // 4]:
+                    raise CaseError(f"{self.name}: header of dwell {dwell.index} meets a tvalid gap")
+            pattern = rule.pattern if rule.pattern is not None else dwell.pattern
+            synth_header(beats, start, pattern, rule.amplitude, self.header_rng)
+            self.placed[dwell.index] = (rule, start)
+        return place
+
+    def build(self):
+        raise NotImplementedError
+
+    def extra_checks(self, model):
+        return []
+
+
+# =============================================================================
+# Checks of a generated run
+# =============================================================================
+
+
+def overlaps(first, second):
+    return first[0] <= second[1] and second[0] <= first[1]
+
+
+def check_intent(scenario, model):
+    problems = []
+    for dwell in model.dwells:
+        if dwell.lost or dwell.index not in scenario.placed:
+            continue
+        rule, start = scenario.placed[dwell.index]
+        detect = rule.detect if rule is not None and rule.present else False
+        if dwell.detected != detect:
+            problems.append(f"dwell {dwell.index} (frame {dwell.frame} slot {dwell.slot}) detected "
+                            f"{dwell.detected}, intended {detect}, M {dwell.magnitude}")
+        elif detect and dwell.peak_bench != start + 2 * LENGTH - 1:
+            problems.append(f"dwell {dwell.index} peak at {dwell.peak_bench}, header ends at "
+                            f"{start + 2 * LENGTH - 1}")
+    return problems
+
+
+def check_timing(scenario, model):
+    problems = []
+    dwells = [d for d in model.dwells if not d.lost and d.record_cycle is not None]
+    violating = [d.record_cycle for d in dwells
+                 if d.result["illumination"] or d.result["power"] or d.result["timing"]]
+    for op, result in zip(scenario.script.ops, model.op_results):
+        if result.start is None:
+            continue
+        window = (result.start, result.start + op_duration(op))
+        address = op.arg & 0xFFF
+        if op.opcode == dm.OP_WRITE:
+            if address in (dm.ADDR_THRESH, dm.ADDR_LOOP):
+                for dwell in dwells:
+                    if overlaps(window, (dwell.take_cycle - 200, dwell.record_cycle + 200)):
+                        problems.append(f"'{op.note}' meets dwell {dwell.index}")
+            elif dm.PATTERN_BASE <= address < 0x800 and not op.race:
+                if address < dm.POWER_BASE:
+                    beam = (address - dm.PATTERN_BASE) // 2
+                else:
+                    beam = address & 0xFF
+                for dwell in dwells:
+                    if dwell.beam == beam and overlaps(window, (dwell.take_cycle - 16, dwell.record_cycle + 40)):
+                        problems.append(f"'{op.note}' meets dwell {dwell.index} of beam {beam}")
+            elif address == dm.ADDR_CTRL:
+                if op.data & dm.CTRL_SWAP:
+                    running = model.status.at(result.start) & dm.STATUS_RUNNING
+                    events = model.wraps if running else model.sync_events
+                    if any(window[0] - 10 <= cycle <= window[1] + 10 for cycle in events):
+                        problems.append(f"'{op.note}' meets a frame wrap or sync")
+                if op.data & dm.CTRL_CLEAR_VIOL:
+                    if any(window[0] - 60 <= cycle <= window[1] + 60 for cycle in violating):
+                        problems.append(f"'{op.note}' meets a violating record")
+        if op.opcode in (dm.OP_READ, dm.OP_DROPS):
+            if op.opcode == dm.OP_DROPS:
+                address = dm.ADDR_DROPS
+            high = window[1] + 40
+            points = {window[0]}
+            for timeline in model.read_sources(address):
+                points.update(cycle for cycle in timeline.changes(window[0], high)
+                              if cycle <= (result.effect or window[0]) or cycle not in model.host_changes)
+            values = {(model.read(address, point) or 0) & op.mask for point in points}
+            if len(values) > 1:
+                problems.append(f"'{op.note}' (operation {result.index}) reads a changing value")
+    for cycle, shift, monitored, wrap_next, between in model.realigns:
+        if wrap_next or between:
+            problems.append(f"frame sync at {cycle} falls between a take and the next fetch")
+        if shift and monitored:
+            problems.append(f"frame sync at {cycle} moves the origin under a monitored pending slot")
+        for take in model.takes:
+            if cycle - 3 <= take[0] <= cycle + 6:
+                problems.append(f"frame sync at {cycle} is within a few cycles of a take at {take[0]}")
+    for cycle, slot, room in model.start_edges:
+        problems.append(f"monitored slot {slot} starts {room} cycles after the starting sync")
+    return problems
+
+
+def run_checks(scenario, model):
+    problems = list(model.errors)
+    problems += check_intent(scenario, model)
+    problems += check_timing(scenario, model)
+    problems += scenario.extra_checks(model)
+    return problems
+
+
+# =============================================================================
+# Generation
+# =============================================================================
+
+
+def generate(scenario):
+    scenario.build()
+    beats = scenario.beats()
+    model = dm.Model(beats, scenario.script.ops, LENGTH, dm.NOMINAL, scenario.hook(beats)).run()
+    problems = run_checks(scenario, model)
+    if problems:
+        raise CaseError(f"{scenario.name}:\n  " + "\n  ".join(problems[:30]))
+
+    for op, result in zip(scenario.script.ops, model.op_results):
+        if op.opcode in (dm.OP_READ, dm.OP_DROPS):
+            op.expected = (result.value or 0) & op.mask
+
+    reference = [record.words for record in model.expected_records()]
+    for latency in (dm.FAST, dm.SLOW):
+        other = dm.Model(beats.copy(), scenario.script.ops, LENGTH, latency).run()
+        if other.errors:
+            raise CaseError(f"{scenario.name}: variant {latency} fails:\n  " + "\n  ".join(other.errors[:10]))
+        words = [record.words for record in other.expected_records()]
+        if words != reference:
+            first = next((i for i, (a, b) in enumerate(zip(words, reference)) if a != b), len(words))
+            raise CaseError(f"{scenario.name}: records differ under variant {latency} from record {first}")
+        for op, result in zip(scenario.script.ops, other.op_results):
+            if op.opcode in (dm.OP_READ, dm.OP_DROPS) and ((result.value or 0) & op.mask) != op.expected:
+                raise CaseError(f"{scenario.name}: '{op.note}' reads 0x{(result.value or 0):08x} under "
+                                f"variant {latency}, 0x{op.expected:08x} nominal")
+    return model, beats
+
+
+def meta_text(scenario, model, beats):
+    lines = [f"Generated by model/make_cases.py, do not edit. Correlator length L = {LENGTH}.", ""]
+    lines += scenario.summary
+    records = model.expected_records()
+    lost = model.lost_records()
+    last_op = max((r.end or 0) for r in model.op_results)
+    lines += ["", f"beats: {len(beats)} cycles, operations: {len(scenario.script.ops)}, "
+              f"records: {len(records)} expected, {len(lost)} lost by reset, "
+              f"{sum(r.status == 'dropped' for r in model.records)} dropped; nominal end at cycle {last_op}.",
+              "Sample indices below are bench indices (4 x bench cycle + lane).", "",
+              "record  take   slot beam frame  P      P-plan  n*-P  det  M         E       payload  W0"]
+    for record in model.records:
+        dwell = record.dwell
+        if record.status == "lost":
+            mark = " lost"
+        elif record.status == "dropped":
+            mark = " dropped"
+        else:
+            mark = ""
+        lines.append(f"{record.index:6d}  {dwell.take_cycle:5d}  {dwell.slot:4d} {dwell.beam:4d} "
+                     f"{dwell.frame:5d}  {dwell.prediction_bench:6d} {dwell.prediction_bench - dwell.plan_bench:6d}  "
+                     f"{dwell.peak_bench - dwell.prediction_bench:4d}  {int(dwell.detected):3d}  "
+                     f"{dwell.magnitude:9d} {dwell.header_energy:7d} {dwell.payload_energy:8d}  "
+                     f"{record.words[0]:08x}{mark}")
+    lines += ["", "operations:"]
+    for op, result in zip(scenario.script.ops, model.op_results):
+        start = "-" if result.start is None else str(result.start)
+        lines.append(f"  {result.index:3d}  at {op.cycle:6d}  starts {start:>6}  "
+                     f"{op.line()[8:10]}  {op.note}")
+    return "\n".join(lines) + "\n"
+
+
+def write_case(scenario, model, beats, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    files = {
+        "beats.hex": "".join(beats.line(cycle) + "\n" for cycle in range(len(beats))),
+        "ops.hex": "".join(op.line() + "\n" for op in scenario.script.ops),
+        "records.hex": "".join(dm.record_line(r.words) + "\n" for r in model.expected_records()),
+        "meta.txt": meta_text(scenario, model, beats),
+    }
+    for name, text in files.items():
+        (folder / name).write_text(text)
+    return files
+
+
+# =============================================================================
+# Runs
+# =============================================================================
+
+PLAN = dm.plan_word
+CTRL = dm.ADDR_CTRL
+STATUS = dm.ADDR_STATUS
+SWAP = dm.CTRL_SWAP
+NO_FRAMES = FULL & ~dm.STATUS_FRAMES
+
+
+class Workload(Scenario):
+    name = "workload"
+    frame = 512
+    summary = [
+        "Sustained workload. The idle plan (two unmonitored slots of 256 cycles) runs for",
+        "markers 1 to 2 with no register traffic. A swap then brings in the full plan at the",
+        "next frame wrap: eight monitored slots of 64 cycles (the minimum spacing at L = 32),",
+        "beams 0 to 3 with equal offsets, full-scale random payload, tvalid high in every",
+        "cycle. Headers sit 0 to 2 samples after the prediction, so every dwell updates the",
+        "loop at the minimum spacing and the statistics are updated between dwells. Markers",
+        "3 to 4 cover eight full frames (64 dwells). A second swap returns to the idle plan,",
+        "then the drain time-out bounds the hand-over of the last bank in idle.",
+        "rec_tready is random (70 %) during the full load and high afterwards.",
+    ]
+
+    def build(self):
+        script = self.script
+        for beam in range(4):
+            self.new_beam(beam, offset=4)
+        self.frame = 8 * minimum_slot()
+        idle = [PLAN(self.frame // 2), PLAN(self.frame // 2, frame_end=True)]
+        full = [PLAN(minimum_slot(), True, 2, slot % 4, frame_end=slot == 7) for slot in range(8)]
+
+        # load and start
+        script.ready(dm.READY_RANDOM, seed=0x5EED, percent=70)
+        script.write(dm.ADDR_LOOP, 0x00FF0441, note="loop with tolerance 255")
+        for beam in range(4):
+            self.load_beam(beam)
+        self.load_plan(idle)
+        script.write(CTRL, SWAP, note="idle plan goes live at once")
+        self.syncs = self.frame_syncs(script.bound + 50, 17)
+        origin = self.syncs
+        self.load_plan(full)
+        script.read(STATUS, at=origin[1] + 300, note="idle plan running, frame count 2")
+
+        # idle, then full load
+        script.mark(1, at=origin[2])
+        script.mark(2, at=origin[6])
+        script.write(CTRL, SWAP, at=origin[6], note="swap to the full plan")
+        script.mark(3, at=origin[7])
+        script.write(CTRL, SWAP, at=origin[14], note="swap back to the idle plan")
+        script.ready(dm.READY_ALWAYS, at=origin[14] + 150)
+        script.mark(4, at=origin[15])
+
+        # drain in idle
+        script.drain(250, at=origin[15] + 60)
+        script.read(STATUS, mask=NO_FRAMES, note="idle plan active after two swaps")
+        script.drops()
+        script.read(dm.POWER_BASE + 1, note="power statistic of beam 1")
+        script.read(dm.TIMING_BASE + 2, note="timing statistic of beam 2")
+        script.end()
+        self.cycles = origin[16] + 200
+
+        for frame in range(7, 15):
+            for slot in range(8):
+                self.rules[(0, frame, slot)] = Header(offset=self.rng.choice([0, 0, 1, 2]),
+                                                      amplitude=self.rng.randint(108, 127))
+
+
+def absent():
+    return Header(present=False, detect=False)
+
+
+def find(model, epoch, frame, slot):
+    for dwell in model.dwells:
+        if (dwell.epoch, dwell.frame, dwell.slot) == (epoch, frame, slot) and not dwell.lost:
+            return dwell
+    return None
+
+
+def expect(model, problems, key, **fields):
+    dwell = find(model, *key)
+    if dwell is None or dwell.result is None:
+        problems.append(f"no record for epoch {key[0]} frame {key[1]} slot {key[2]}")
+        return
+    for name, value in fields.items():
+        if dwell.result[name] != value:
+            problems.append(f"epoch {key[0]} frame {key[1]} slot {key[2]}: {name} is "
+                            f"{dwell.result[name]}, intended {value}")
+
+
+class Tracking(Scenario):
+    name = "tracking"
+    frame = 768
+    summary = [
+        "Tracking, detection and the plan comparator on one plan of eight slots (frame 768",
+        "cycles): slot 0 beam 3 with offset +56 samples (+14 cycles), slot 1 unmonitored,",
+        "slots 2 to 6 beams 0, 1, 2, 0, 4 with expected classes 2, 1, 3, 2, 2, slot 7 beam 0",
+        "expected not illuminated. Power baselines put beam 1 low, beam 2 and beam 4 high, so",
+        "classes and power violations change as the baselines follow the header energy.",
+        "Frame 0: headers at the prediction (slot 0 is skipped by the start rule).",
+        "Frame 1: window edges (slot 0 at P-64, slot 2 at P+64 are detected, slot 3 at P+65",
+        "and slot 4 at P-65 are missed), slot 6 header 32 samples late (energies taken from",
+        "the measured start), slot 7 illuminated although the plan expects no illumination.",
+        "Frames 2 to 4: headers drift by +4 samples a dwell against the plan (loop follows,",
+        "timing violations once |T| exceeds 8).",
+        "Frames 5 to 6: a run of unilluminated dwells (three misses, one detection that",
+        "clears the count, four misses) re-bases the loop at frame 6 slot 3. Headers then",
+        "return to the plan and are reacquired from frame 6 slot 4.",
+        "Frame 7: frame sync 3 cycles early. Slot 0 (beam offset +14 cycles) was taken before",
+        "it and keeps its start, later slots re-align. tvalid gaps in slot 5's payload and",
+        "in slot 6's search window.",
+        "Frame 8: frame sync 10 cycles late, three cycles wide, in a tvalid-low beat.",
+        "A swap then returns to an idle plan, and the statistics of every beam are read.",
+    ]
+
+    def build(self):
+        script = self.script
+        self.new_beam(0, offset=8)
+        self.new_beam(1, offset=-12, baseline=150000)
+        self.new_beam(2, offset=20, baseline=25000)
+        self.new_beam(3, offset=56)
+        self.new_beam(4, offset=0, baseline=20000)
+        plan = [PLAN(128, True, 2, 3), PLAN(64), PLAN(96, True, 2, 0), PLAN(96, True, 1, 1),
+                PLAN(96, True, 3, 2), PLAN(96, True, 2, 0), PLAN(96, True, 2, 4),
+                PLAN(96, True, 0, 0, frame_end=True)]
+        idle = [PLAN(384), PLAN(384, frame_end=True)]
+
+        # load and start
+        for beam in range(5):
+            self.load_beam(beam)
+        self.load_plan(plan)
+        script.write(CTRL, SWAP, note="tracking plan goes live at once")
+        self.syncs = self.frame_syncs(script.bound + 50, 10, {7: -3, 8: 10})
+        origin = self.syncs
+        self.sync_width[origin[8]] = 3
+        self.gap_cycles.add(origin[8])
+        self.load_plan(idle)
+
+        # end in idle
+        script.write(CTRL, SWAP, at=origin[8] + 300, note="swap to the idle plan")
+        script.drain(400, at=origin[9] + 150)
+        script.read(STATUS, mask=NO_FRAMES, note="idle plan, violation flag set")
+        for beam in range(5):
+            script.read(dm.POWER_BASE + beam, note=f"power statistic of beam {beam}")
+            script.read(dm.TIMING_BASE + beam, note=f"timing statistic of beam {beam}")
+        script.end()
+        self.cycles = origin[9] + 400
+
+        # headers
+        rules = self.rules
+        rules.update({
+            (0, 1, 0): Header(-64), (0, 1, 2): Header(64), (0, 1, 3): Header(65, detect=False),
+            (0, 1, 4): Header(-65, detect=False), (0, 1, 5): Header(0), (0, 1, 6): Header(32),
+            (0, 1, 7): Header(0),
+        })
+        drift = 0
+        for frame in (2, 3, 4, 5):
+            for slot in (0, 2, 3, 4, 5, 6):
+                if frame == 5 and slot in (2, 3, 4, 6):
+                    rules[(0, frame, slot)] = absent()
+                    continue
+                drift += 4
+                rules[(0, frame, slot)] = Header(drift, "plan")
+        for slot in (0, 2, 3):
+            rules[(0, 6, slot)] = absent()
+        for frame, slot in ((6, 4), (6, 5), (6, 6)):
+            rules[(0, frame, slot)] = Header(0, "plan")
+        for slot in (2, 3, 4, 5, 6):
+            rules[(0, 7, slot)] = Header(0, "plan")
+            rules[(0, 8, slot)] = Header(0, "plan")
+        rules[(0, 7, 5)] = Header(0, "plan", gaps=[(200, 8)])
+        rules[(0, 7, 6)] = Header(0, "plan", gaps=[(-40, 8)])
+
+    def extra_checks(self, model):
+        problems = []
+        expect(model, problems, (0, 1, 0), detected=1, error=-64)
+        expect(model, problems, (0, 1, 2), detected=1, error=64)
+        expect(model, problems, (0, 1, 3), detected=0, illumination=1)
+        expect(model, problems, (0, 1, 6), detected=1, error=32)
+        expect(model, problems, (0, 1, 7), detected=1, illumination=1)
+        expect(model, problems, (0, 5, 5), detected=1, rebased=0)
+        expect(model, problems, (0, 6, 2), detected=0, rebased=0)
+        expect(model, problems, (0, 6, 3), detected=0, rebased=1)
+        expect(model, problems, (0, 6, 4), detected=1, error=0)
+        expect(model, problems, (0, 7, 0), detected=1)
+        late = find(model, 0, 7, 0)
+        early_sync = [cycle for cycle, shift, *_ in model.realigns if shift == -3]
+        if late is None or not early_sync or (late.start - model.counter(early_sync[0])) % dm.COUNTER_MOD != 3:
+            problems.append("frame 7 slot 0 does not keep its planned start")
+        if not any(d.result and d.result["timing"] for d in model.dwells):
+            problems.append("no timing violation")
+        if not any(d.result and d.result["power"] for d in model.dwells):
+            problems.append("no power violation")
+        if not any(d.result and d.result["measured"] == 1 for d in model.dwells):
+            problems.append("no low measured class")
+        if [shift for _, shift, *_ in model.realigns if shift] != [-3, 10]:
+            problems.append("frame syncs do not move the origin by -3 and +10")
+        return problems
+
+
+class PlanSwap(Scenario):
+    name = "plan"
+    frame = 640
+    summary = [
+        "Hop plan loading and swapping. Frame syncs arrive from cycle 200 while no plan is",
+        "valid (plan SRAM contents random): the sequencer must stay stopped. The first plan",
+        "(idle, two slots) is loaded and swapped in at once. STATUS shows it valid but",
+        "stopped until the next frame sync starts it with frame count 0.",
+        "Idle frames: the sticky bits are cleared, a second idle plan is loaded and swapped",
+        "in at the frame wrap, with swap pending, swap done, active bank and frame count read",
+        "and no monitored slot.",
+        "Plan A (beams 1, 2, 3 in slots 0, 2, 4) is swapped in with a second, absorbed swap",
+        "request (STATUS bit 5). The first monitored slot follows from idle.",
+        "Plan B has slot 0 on beam 2 instead of beam 1 (offsets +6 and -10 samples): slot 0",
+        "of the first frame after the swap must follow plan B. A shadow write issued while",
+        "that swap is pending is held until the swap and lands in plan A's bank (slot 2 to",
+        "beam 3, class 3), which the next swap makes active.",
+        "A last swap returns to the idle plan.",
+    ]
+
+    def build(self):
+        script = self.script
+        self.new_beam(1, offset=6)
+        self.new_beam(2, offset=-10)
+        self.new_beam(3, offset=2)
+        idle_one = [PLAN(320), PLAN(320, frame_end=True)]
+        idle_two = [PLAN(200), PLAN(240), PLAN(200, frame_end=True)]
+        plan_a = [PLAN(128, True, 2, 1), PLAN(96), PLAN(128, True, 2, 2), PLAN(160),
+                  PLAN(128, True, 2, 3, frame_end=True)]
+        plan_b = [PLAN(128, True, 2, 2), PLAN(96), PLAN(128, True, 2, 3), PLAN(160),
+                  PLAN(128, True, 2, 1, frame_end=True)]
+        changed = PLAN(128, True, 3, 3)
+        self.syncs = [200 + self.frame * k for k in range(30)]
+        origin = self.syncs
+
+        # stopped, then the first plan
+        script.read(STATUS, at=300, note="stopped with no plan while syncs arrive")
+        for beam in (1, 2, 3):
+            self.load_beam(beam)
+        self.load_plan(idle_one)
+        script.read(dm.PLAN_BASE + 1, note="shadow plan word read back")
+        swap_frame = next(k for k in range(30) if origin[k] + 100 >= script.bound)
+        script.write(CTRL, SWAP, at=origin[swap_frame] + 100, note="first swap while stopped")
+        script.read(STATUS, at=origin[swap_frame] + 260, note="plan valid, swap done, still stopped")
+        base = swap_frame + 1
+        self.syncs = origin = origin[:base + 13]
+
+        # idle plans
+        script.read(STATUS, at=origin[base] + 300, note="running idle plan, frame count 1")
+        script.write(CTRL, dm.CTRL_CLEAR_STICKY, at=origin[base] + 450, note="clear sticky bits")
+        self.load_plan(idle_two)
+        script.write(CTRL, SWAP, at=origin[base + 1] + 260, note="swap to second idle plan")
+        script.read(STATUS, note="swap pending")
+        script.read(STATUS, at=origin[base + 2] + 300, note="swap done at the wrap, bank 0")
+
+        # plan A with an absorbed request
+        self.load_plan(plan_a)
+        script.write(CTRL, SWAP, at=origin[base + 4], note="swap to plan A")
+        script.write(CTRL, SWAP, note="second swap request, absorbed")
+        script.read(STATUS, note="swap pending and absorbed")
+        script.read(STATUS, at=origin[base + 5] + 200, note="plan A active, bank 1")
+        script.write(CTRL, dm.CTRL_CLEAR_STICKY, at=origin[base + 5] + 450, note="clear sticky bits")
+        script.read(STATUS, note="sticky bits clear")
+
+        # plan B with a held shadow write
+        self.load_plan(plan_b)
+        script.write(CTRL, SWAP, at=origin[base + 7], note="swap to plan B")
+        script.read(STATUS, note="swap to plan B pending")
+        script.write(dm.PLAN_BASE + 2, changed, note="shadow write held by the pending swap",
+                     until=origin[base + 7] + 420)
+        script.read(dm.PLAN_BASE + 2, note="held write landed in the new shadow")
+        script.read(STATUS, note="plan B active, bank 0")
+        script.write(CTRL, SWAP, at=origin[base + 9], note="swap to the changed plan A")
+        self.load_plan(idle_one)
+        script.bound = max(script.bound, origin[base + 9] + 420 + 2 * SLOW.smp_done)
+        script.write(CTRL, SWAP, at=origin[base + 10], note="swap to the idle plan")
+        script.drain(400, at=origin[base + 11] + 100)
+        script.read(STATUS, mask=NO_FRAMES, note="idle plan active")
+        script.end()
+        self.cycles = origin[base + 11] + 300
+
+    def extra_checks(self, model):
+        problems = []
+        frames = sorted({d.frame for d in model.dwells})
+        if not frames:
+            return ["no dwell"]
+        first = frames[0]
+        expect(model, problems, (0, first, 0), detected=1, beam=1)
+        by_slot0 = [d for d in model.dwells if d.slot == 0]
+        beams = [d.beam for d in by_slot0]
+        if 2 not in beams:
+            problems.append("slot 0 never follows plan B")
+        changed = [d for d in model.dwells if d.slot == 2 and d.beam == 3 and d.expected == 3]
+        if not changed:
+            problems.append("the held shadow write never becomes active")
+        return problems
+
+
+class RegisterPort(Scenario):
+    name = "regport"
+    frame = 1024
+    summary = [
+        "Register port. Before the plan starts: ID, reset values of THRESH and LOOP, DROPS,",
+        "CTRL, STATUS, unlisted addresses (read 0, writes ignored), LOOP reserved bits,",
+        "THRESH read-back, the even PATTERN word held until the odd word (a read of the even",
+        "address returns the SRAM word), POWER, TIMING and PLAN read-back.",
+        "The plan has two monitored slots (beams 0 and 1) and a long idle gap in each frame",
+        "of 1024 cycles, in which the register accesses are placed.",
+        "Frame 0 idle gap: pattern and statistics read back while idle (statistics after one",
+        "update). Frame 1 gap: THRESH raised to 10,000,000, so frame 2 detects the header of",
+        "amplitude 127 but misses the one of amplitude 105. Frame 2 gap: THRESH restored,",
+        "viol_flag read, cleared by CTRL bit 1 and read again. Frame 3 gap: LOOP set to",
+        "kp 2, ki 5, tolerance 2, and beam 1's offset rewritten to +10 by the host. Frame 4",
+        "gap: the comparator's deviation is read with the host's offset kept, and beam 0's",
+        "pattern is rewritten (inverted) so that its odd write races the fetch of frame 5",
+        "slot 1 (both patterns give the same record at L = 32). Frame 5 gap: read-back of",
+        "the new pattern and of every statistic, sticky and violation bits cleared.",
+    ]
+
+    def build(self):
+        script = self.script
+        self.new_beam(0, offset=4)
+        self.new_beam(1, offset=-6)
+        first_pattern = make_pattern(self.rng)
+        plan = [PLAN(64), PLAN(96, True, 2, 0), PLAN(96, True, 2, 1), PLAN(768, frame_end=True)]
+        idle = [PLAN(512), PLAN(512, frame_end=True)]
+
+        # registers before the start
+        for address, note in ((dm.ADDR_ID, "ID"), (dm.ADDR_THRESH, "THRESH reset value"),
+                              (dm.ADDR_LOOP, "LOOP reset value"), (dm.ADDR_DROPS, "DROPS"),
+                              (CTRL, "CTRL reads 0"), (STATUS, "STATUS after reset"),
+                              (0x006, "unlisted 0x006"), (0x1FF, "unlisted 0x1ff"),
+                              (0x800, "unlisted 0x800"), (0xFFF, "unlisted 0xfff")):
+            script.read(address, note=note)
+        script.write(0x123, 0xDEADBEEF, note="write to an unlisted address")
+        script.read(0x123, note="unlisted address still reads 0")
+        script.write(dm.ADDR_LOOP, FULL, note="LOOP with every bit set")
+        script.read(dm.ADDR_LOOP, note="LOOP reserved bits read 0")
+        script.write(dm.ADDR_LOOP, dm.LOOP_RESET, note="LOOP back to its reset value")
+        script.write(dm.ADDR_THRESH, 0x12345678, note="THRESH pattern")
+        script.read(dm.ADDR_THRESH, note="THRESH read-back")
+        script.write(dm.ADDR_THRESH, dm.THRESH_RESET, note="THRESH back to its reset value")
+
+        # pattern hold and statistics
+        final = self.beams[0].pattern
+        script.write(dm.PATTERN_BASE, first_pattern & FULL, note="pattern 0 low, first value")
+        script.write(dm.PATTERN_BASE + 1, first_pattern >> 32, note="pattern 0 high, first value")
+        script.read(dm.PATTERN_BASE, note="pattern 0 low read-back")
+        script.read(dm.PATTERN_BASE + 1, note="pattern 0 high read-back")
+        script.write(dm.PATTERN_BASE, final & FULL, note="pattern 0 low, held")
+        script.read(dm.PATTERN_BASE, note="even word still the SRAM word")
+        script.write(dm.PATTERN_BASE + 1, final >> 32, note="pattern 0 high writes both words")
+        script.read(dm.PATTERN_BASE, note="pattern 0 low, new value")
+        script.read(dm.PATTERN_BASE + 1, note="pattern 0 high, new value")
+        script.write(dm.POWER_BASE, self.beams[0].baseline, note="power 0")
+        script.write(dm.TIMING_BASE, self.beams[0].offset & 0xFFFF, note="timing 0")
+        self.load_beam(1)
+        for address in (dm.POWER_BASE, dm.TIMING_BASE, dm.POWER_BASE + 1, dm.TIMING_BASE + 1):
+            script.read(address, note=f"statistic 0x{address:03x} read-back")
+        self.load_plan(plan)
+        script.read(dm.PLAN_BASE + 1, note="plan word 1 read-back")
+        script.read(dm.PLAN_BASE + 3, note="plan word 3 read-back")
+        script.write(CTRL, SWAP, note="plan goes live at once")
+        self.syncs = self.frame_syncs(script.bound + 50, 8)
+        origin = self.syncs
+        self.load_plan(idle)
+
+        # frame 0 gap: read-back in idle
+        script.read(dm.POWER_BASE + 1, at=origin[0] + 500, note="power 1 after one update")
+        script.read(dm.TIMING_BASE + 1, note="timing 1 after one update")
+        for word in range(4):
+            script.read(dm.PATTERN_BASE + word, note=f"pattern word {word} in idle")
+
+        # frame 1 gap: threshold up
+        script.write(dm.ADDR_THRESH, 10_000_000, at=origin[1] + 470, note="THRESH raised")
+
+        # frame 2 gap: threshold back, violation flag
+        script.write(dm.ADDR_THRESH, dm.THRESH_RESET, at=origin[2] + 470, note="THRESH restored")
+        script.read(STATUS, note="violation flag set")
+        script.write(CTRL, dm.CTRL_CLEAR_VIOL, note="clear violation flag in idle")
+        script.read(STATUS, note="violation flag clear")
+
+        # frame 3 gap: loop and host offset
+        script.write(dm.ADDR_LOOP, 0x00020452, at=origin[3] + 470, note="LOOP kp 2 ki 5 tolerance 2")
+        script.write(dm.TIMING_BASE + 1, 0xABCD000A, note="host offset of beam 1 to +10")
+        script.read(dm.ADDR_LOOP, note="LOOP read-back")
+
+        # frame 4 gap: deviation kept beside the host offset, racing pattern write
+        script.read(dm.TIMING_BASE + 1, at=origin[4] + 470, note="deviation and host offset of beam 1")
+        inverted = ~final & ((1 << 64) - 1)
+        self.beams[0].pattern = inverted
+        script.write(dm.PATTERN_BASE, inverted & FULL, note="inverted pattern 0 low", race=True)
+        script.write(dm.PATTERN_BASE + 1, inverted >> 32, at=origin[5] - 32 - 20,
+                     note="inverted pattern 0 high races a fetch of beam 0", race=True)
+
+        # frame 5 gap: read-back and clears
+        script.read(dm.PATTERN_BASE, at=origin[5] + 470, note="pattern 0 low after the race")
+        script.read(dm.PATTERN_BASE + 1, note="pattern 0 high after the race")
+        script.read(STATUS, note="violation flag set again")
+        script.write(CTRL, dm.CTRL_CLEAR_VIOL | dm.CTRL_CLEAR_STICKY, note="clear flag and sticky bits")
+        script.read(STATUS, note="flag and sticky bits clear")
+        script.write(CTRL, SWAP, at=origin[6], note="swap to the idle plan")
+        script.drain(400, at=origin[7] + 100)
+        for address in (dm.POWER_BASE, dm.TIMING_BASE, dm.POWER_BASE + 1, dm.TIMING_BASE + 1):
+            script.read(address, note=f"statistic 0x{address:03x} at the end")
+        script.end()
+        self.cycles = origin[7] + 300
+
+        # headers
+        self.rules.update({
+            (0, 1, 1): Header(5), (0, 1, 2): Header(3),
+            (0, 2, 1): Header(0, amplitude=127), (0, 2, 2): Header(0, amplitude=105, detect=False),
+            (0, 3, 1): Header(3), (0, 4, 1): Header(3), (0, 4, 2): Header(4, "plan"),
+        })
+
+    def extra_checks(self, model):
+        problems = []
+        expect(model, problems, (0, 2, 1), detected=1)
+        expect(model, problems, (0, 2, 2), detected=0, illumination=1)
+        expect(model, problems, (0, 4, 1), detected=1, timing=1)
+        race = find(model, 0, 5, 1)
+        if race is None or not race.detected:
+            problems.append("the dwell raced by the pattern write is not detected")
+        return problems
+
+
+class DwellLogRun(Scenario):
+    name = "log"
+    frame = 512
+    summary = [
+        "Dwell log and drops. rec_tready is held low from the start while eight dwells of",
+        "64 cycles a frame (beams 0 and 1, headers at the prediction) fill the log. The first",
+        "record's bank goes to the reader at once and stalls; the other bank fills to 128",
+        "records and is handed over full; every later record is dropped and counted. The",
+        "plan is swapped to an idle one, DROPS is checked, rec_tready is raised and the",
+        "drain allows drops: the received records must be a subsequence of records.hex and",
+        "their count plus DROPS must equal its length.",
+    ]
+
+    def build(self):
+        script = self.script
+        self.new_beam(0, offset=4)
+        self.new_beam(1, offset=4)
+        self.frame = 8 * minimum_slot()
+        plan = [PLAN(minimum_slot(), True, 2, slot % 2, frame_end=slot == 7) for slot in range(8)]
+        idle = [PLAN(self.frame // 2), PLAN(self.frame // 2, frame_end=True)]
+
+        script.ready(dm.READY_NEVER)
+        for beam in (0, 1):
+            self.load_beam(beam)
+        self.load_plan(plan)
+        script.write(CTRL, SWAP, note="plan goes live at once")
+        self.syncs = self.frame_syncs(script.bound + 50, 19)
+        origin = self.syncs
+        self.load_plan(idle)
+
+        script.write(CTRL, SWAP, at=origin[16], note="swap to the idle plan")
+        script.drops(at=origin[17] + 200, note="drops with both banks held")
+        script.ready(dm.READY_ALWAYS)
+        script.drain(8000, allow_drops=True, settle=2500)
+        script.drops(note="drops after the drain")
+        script.read(STATUS, mask=NO_FRAMES, note="idle plan active")
+        script.end()
+        self.cycles = origin[17] + 400
+        for frame in range(17):
+            for slot in range(8):
+                self.rules[(0, frame, slot)] = Header(0, amplitude=self.rng.randint(108, 127))
+
+    def extra_checks(self, model):
+        dropped = sum(r.status == "dropped" for r in model.records)
+        if dropped == 0:
+            return ["no record dropped"]
+        return []
+
+
+RESET_PLAN = [PLAN(128, True, 2, 0), PLAN(64), PLAN(128, True, 2, 1), PLAN(128, True, 2, 0),
+              PLAN(320, frame_end=True)]
+RESET_IDLE = [PLAN(384), PLAN(384, frame_end=True)]
+
+
+class ResetBase(Scenario):
+    frame = 768
+
+    def load(self, plan=RESET_PLAN, thresh=None, loop=None):
+        script = self.script
+        self.new_beam(0, offset=6)
+        self.new_beam(1, offset=-8)
+        if thresh is not None:
+            script.write(dm.ADDR_THRESH, thresh, note="THRESH")
+        if loop is not None:
+            script.write(dm.ADDR_LOOP, loop, note="LOOP")
+        for beam in (0, 1):
+            self.load_beam(beam)
+        self.load_plan(plan)
+        script.write(CTRL, SWAP, note="plan goes live at once")
+        return script.bound + 50
+
+    def finish(self, origin, swap_frame, mask=NO_FRAMES):
+        script = self.script
+        script.write(CTRL, SWAP, at=origin[swap_frame] + 100, note="swap to the idle plan")
+        script.drain(400, at=origin[swap_frame + 1] + 100)
+        script.read(STATUS, mask=mask, note="idle plan active")
+        script.drops()
+        script.end()
+        self.cycles = origin[swap_frame + 1] + 300
+
+
+class ResetSmp(ResetBase):
+    name = "reset_smp"
+    summary = [
+        "Reset of clk_smp alone at a quiet point of a running plan (frame 768 cycles, beams",
+        "0 and 1 in slots 0, 2, 3). THRESH (3,145,728) and LOOP (kp 2, ki 5, miss limit 3,",
+        "tolerance 12) differ from their reset values and headers sit 10 samples after the",
+        "plan, so the loop holds a phase and slot 2's header (amplitude 87) is detected only",
+        "with the loaded THRESH. Frame 2 slot 0 has no header, which sets viol_flag.",
+        "rst_smp_n is asserted for 200 ns after every record has left. The first access",
+        "after it reads POWER. STATUS must show the plan restored, viol_flag clear and frame",
+        "count 0. The sequencer restarts at the next frame sync: slot 0 is skipped by the",
+        "start rule, slots 2 and 3 give the first records after the reset with the loop",
+        "cleared and the restored configuration (frame count 0, then 1).",
+    ]
+
+    def build(self):
+        script = self.script
+        first = self.load(thresh=0x00300000, loop=0x000C0352)
+        self.syncs = origin = self.frame_syncs(first, 6)
+        self.load_plan(RESET_IDLE)
+        script.read(STATUS, at=origin[2] + 200, note="violation flag set before the reset")
+        script.reset(dm.RESET_SMP, at=origin[2] + 560, note="clk_smp reset")
+        script.read(dm.POWER_BASE, note="first access after the reset")
+        script.read(dm.ADDR_THRESH, note="THRESH kept in clk_cfg")
+        script.read(STATUS, mask=FULL & ~(dm.STATUS_RUNNING | dm.STATUS_DONE | dm.STATUS_ABSORBED),
+                    note="plan state restored, flag clear, frame count 0")
+        self.finish(origin, 4)
+        for epoch in (0, 1):
+            for frame in range(5):
+                for slot in (0, 2, 3):
+                    amplitude = 87 if slot == 2 else NOMINAL_AMPLITUDE
+                    self.rules[(epoch, frame, slot)] = Header(10, "plan", amplitude=amplitude)
+        self.rules[(0, 2, 0)] = absent()
+
+    def extra_checks(self, model):
+        problems = []
+        expect(model, problems, (1, 0, 2), detected=1, error=10, frame=0)
+        expect(model, problems, (1, 1, 0), detected=1, frame=1)
+        if find(model, 1, 0, 0) is not None:
+            problems.append("slot 0 taken in the restart frame")
+        return problems
+
+
+class ResetFab(ResetBase):
+    name = "reset_fab"
+    summary = [
+        "Reset of clk_fab alone. Frames 0 and 1 run with random rec_tready (60 %).",
+        "rec_tready is then held low: the first record of frame 2 goes to the reader in its",
+        "own bank and stalls on the stream, the next two wait in the other bank. rst_fab_n",
+        "(200 ns) cuts the stalled record, which is lost and not counted (it is not in",
+        "records.hex). rec_tready rises and the two waiting records follow. A second",
+        "rst_fab_n in frame 3 comes with nothing in flight and loses nothing. Each reset is",
+        "followed at once by a STATUS read.",
+    ]
+
+    def build(self):
+        script = self.script
+        script.ready(dm.READY_RANDOM, seed=0xFAB, percent=60)
+        first = self.load()
+        self.syncs = origin = self.frame_syncs(first, 6)
+        self.load_plan(RESET_IDLE)
+        script.ready(dm.READY_NEVER, at=origin[2])
+        script.reset(dm.RESET_FAB, at=origin[2] + 560, note="clk_fab reset with a stalled record")
+        script.read(STATUS, mask=NO_FRAMES & ~dm.STATUS_BANK, note="first access after the clk_fab reset")
+        script.ready(dm.READY_ALWAYS)
+        script.reset(dm.RESET_FAB, offset_ps=7000, at=origin[3] + 600, note="clk_fab reset in quiet")
+        script.read(STATUS, mask=NO_FRAMES, note="first access after the second reset")
+        self.finish(origin, 4)
+
+    def extra_checks(self, model):
+        lost = model.lost_records()
+        if len(lost) != 1 or (lost[0].dwell.frame, lost[0].dwell.slot) != (2, 0):
+            return [f"lost records {[(r.dwell.frame, r.dwell.slot) for r in lost]}, intended frame 2 slot 0"]
+        return []
+
+
+class ResetCfg(ResetBase):
+    name = "reset_cfg"
+    frame = 1152
+    summary = [
+        "Reset of clk_cfg alone, in a plan with a long idle gap (frame 1152 cycles).",
+        "THRESH is 3,145,728 and LOOP has tolerance 3. Headers sit 5 samples after the plan,",
+        "so every detected dwell has a timing violation, and slot 2's header (amplitude 87)",
+        "is detected only with the loaded THRESH. rst_cfg_n (200 ns) in frame 1: the first",
+        "accesses after it read the reset values of THRESH and LOOP, while frame 2 still",
+        "uses the loaded configuration. A write of THRESH alone (5,242,880) in frame 2 also",
+        "carries LOOP's reset value (tolerance 8): in frame 3 slot 2 is missed and no timing",
+        "violation is flagged. A LOOP write (tolerance 4) in frame 3 brings them back.",
+    ]
+
+    def build(self):
+        script = self.script
+        plan = RESET_PLAN[:4] + [PLAN(704, frame_end=True)]
+        first = self.load(plan, thresh=0x00300000, loop=0x00030441)
+        self.syncs = origin = self.frame_syncs(first, 7)
+        self.load_plan([PLAN(576), PLAN(576, frame_end=True)])
+        script.reset(dm.RESET_CFG, offset_ps=4000, at=origin[1] + 700, note="clk_cfg reset")
+        script.read(dm.ADDR_THRESH, note="first access after the reset, THRESH")
+        script.read(dm.ADDR_LOOP, note="LOOP reset value")
+        script.read(dm.ADDR_ID, note="ID")
+        script.write(dm.ADDR_THRESH, 0x00500000, at=origin[2] + 660, note="THRESH alone")
+        script.write(dm.ADDR_LOOP, 0x00040441, at=origin[3] + 660, note="LOOP tolerance 4")
+        script.read(dm.ADDR_LOOP, note="LOOP read-back")
+        script.read(dm.ADDR_THRESH, note="THRESH read-back")
+        self.finish(origin, 5)
+        for frame in range(6):
+            for slot in (0, 2, 3):
+                amplitude = 87 if slot == 2 else NOMINAL_AMPLITUDE
+                detect = not (slot == 2 and frame >= 3)
+                self.rules[(0, frame, slot)] = Header(5, "plan", amplitude=amplitude, detect=detect)
+
+    def extra_checks(self, model):
+        problems = []
+        expect(model, problems, (0, 2, 2), detected=1, timing=1)
+        expect(model, problems, (0, 3, 0), detected=1, timing=0)
+        expect(model, problems, (0, 3, 2), detected=0)
+        expect(model, problems, (0, 4, 0), detected=1, timing=1)
+        return problems
+
+
+class ResetMinimum(ResetBase):
+    name = "reset_min"
+    summary = [
+        "Resets at the minimum length of 200 ns, each at a quiet point and each followed at",
+        "once by an access: all three together (the plan state returns to its power-up",
+        "value, so the plan is written again and swapped in, and one frame sync is left",
+        "out meanwhile), clk_smp alone, clk_fab alone, clk_cfg alone, clk_smp alone again",
+        "(the plan state must have been reported back to clk_cfg after its reset), and",
+        "clk_smp with clk_fab. The assertion offsets after the clk_smp edge vary from 0 to",
+        "11 ns. After every clk_smp reset the sequencer restarts at the next frame sync.",
+    ]
+
+    def build(self):
+        script = self.script
+        first = self.load()
+        origin = [first] + [first + self.frame * k for k in range(2, 11)]
+        self.syncs = origin
+        self.load_plan(RESET_IDLE)
+        keep = FULL & ~(dm.STATUS_BANK | dm.STATUS_DONE | dm.STATUS_ABSORBED)
+
+        script.reset(dm.RESET_SMP | dm.RESET_FAB | dm.RESET_CFG, at=origin[0] + 560,
+                     note="all three resets together")
+        script.read(dm.ADDR_THRESH, note="THRESH after the joint reset")
+        script.read(STATUS, mask=keep, note="no plan valid after the joint reset")
+        self.load_plan(RESET_PLAN)
+        script.write(CTRL, SWAP, note="plan goes live again")
+        self.load_plan(RESET_IDLE)
+        script.reset(dm.RESET_SMP, offset_ps=3000, at=origin[1] + 560, note="clk_smp reset")
+        script.read(dm.POWER_BASE, note="first access after the clk_smp reset")
+        script.reset(dm.RESET_FAB, offset_ps=6250, at=origin[2] + 600, note="clk_fab reset")
+        script.read(STATUS, mask=NO_FRAMES & ~dm.STATUS_BANK, note="first access after the clk_fab reset")
+        script.reset(dm.RESET_CFG, offset_ps=9000, at=origin[3] + 600, note="clk_cfg reset")
+        script.read(dm.ADDR_LOOP, note="first access after the clk_cfg reset")
+        script.reset(dm.RESET_SMP, offset_ps=11000, at=origin[4] + 600, note="clk_smp reset after clk_cfg")
+        script.read(dm.TIMING_BASE, note="first access after the second clk_smp reset")
+        script.read(STATUS, mask=keep & ~dm.STATUS_RUNNING, note="plan restored after the second clk_smp reset")
+        script.reset(dm.RESET_SMP | dm.RESET_FAB, offset_ps=1500, at=origin[5] + 600,
+                     note="clk_smp and clk_fab resets")
+        script.read(dm.TIMING_BASE + 1, note="first access after the paired reset")
+        self.finish(origin, 6, mask=NO_FRAMES & ~dm.STATUS_BANK)
+
+    def extra_checks(self, model):
+        problems = []
+        epochs = sorted({d.epoch for d in model.dwells})
+        if epochs != [0, 1, 2, 3, 4]:
+            problems.append(f"dwells in epochs {epochs}")
+        return problems
+
+
+SCENARIOS = [Workload, Tracking, PlanSwap, RegisterPort, DwellLogRun, ResetSmp, ResetFab,
+             ResetCfg, ResetMinimum]
+
+
+def main():
+    global LENGTH
+    parser = argparse.ArgumentParser(description="Write the testbench case files.")
+    parser.add_argument("names", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("--length", type=int, default=LENGTH, help="correlator length L")
+    arguments = parser.parse_args()
+    LENGTH = arguments.length
+
+    digest = hashlib.sha256()
+    chosen = [s for s in SCENARIOS if not arguments.names or s.name in arguments.names]
+    for scenario_class in chosen:
+        scenario = scenario_class()
+        try:
+            model, beats = generate(scenario)
+        except CaseError as problem:
+            print(f"error: {problem}", file=sys.stderr)
+            return 1
+        files = write_case(scenario, model, beats, arguments.out / scenario.name)
+        size = sum(len(text) for text in files.values())
+        for name in sorted(files):
+            digest.update(f"{scenario.name}/{name}\n".encode())
+            digest.update(files[name].encode())
+        print(f"{scenario.name:10s} {len(beats):6d} cycles {len(model.expected_records()):4d} records "
+              f"{len(scenario.script.ops):4d} operations {size:8d} bytes")
+    print(f"checksum {digest.hexdigest()}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,234 @@
+# =============================================================================
+# test_model.py    hand-computed checks of the reference model
+# =============================================================================
+
+import random
+import sys
+import unittest
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import dwelltrack_model as dm  # noqa: E402
+
+L = 32
+PATTERN = 0x9C3A_61F0_2B5D_E847
+BEAM = 5
+SYNC = 400
+SLOT_START = SYNC + 200
+PREDICTION = 4 * SLOT_START
+
+
+# =============================================================================
+# Helpers
+# =============================================================================
+
+
+def place_header(beats, start, amplitude=100, pattern=PATTERN):
+    # Odd chain only, real samples, zeros around it: every product is
+    # +-(amplitude^2) and the correlation peak is exact.
+    value = amplitude
+    beats.set_sample(start - 1, value, 0)
+    for m in range(1, L + 1):
+        if (pattern >> (L - m)) & 1:
+            value = -value
+        beats.set_sample(start - 1 + 2 * m, value, 0)
+
+
+def one_dwell(header_offsets, offset=0, loop=None):
+    beats = dm.Beats(800)
+    for offset_from_prediction in header_offsets:
+        place_header(beats, PREDICTION + offset + offset_from_prediction)
+    beats.sync[SYNC] = True
+    write = dm.OP_WRITE
+    ops = [
+        dm.Op(0, write, dm.PATTERN_BASE + 2 * BEAM, PATTERN & 0xFFFFFFFF),
+        dm.Op(0, write, dm.PATTERN_BASE + 2 * BEAM + 1, PATTERN >> 32),
+        dm.Op(0, write, dm.POWER_BASE + BEAM, 20000),
+        dm.Op(0, write, dm.TIMING_BASE + BEAM, offset & 0xFFFF),
+        dm.Op(0, write, dm.PLAN_BASE, dm.plan_word(200)),
+        dm.Op(0, write, dm.PLAN_BASE + 1, dm.plan_word(64, True, 2, BEAM, frame_end=True)),
+        dm.Op(0, write, dm.ADDR_CTRL, dm.CTRL_SWAP),
+    ]
+    if loop is not None:
+        ops.insert(0, dm.Op(0, write, dm.ADDR_LOOP, loop))
+    ops += [dm.Op(700, dm.OP_READ, dm.ADDR_STATUS), dm.Op(760, dm.OP_END)]
+    model = dm.Model(beats, ops, L).run()
+    return model
+
+
+def spec_products(samples):
+    products = {}
+    for n in samples:
+        if n - 2 in samples:
+            xi, xq = samples[n]
+            pi, pq = samples[n - 2]
+            products[n] = ((xi * pi + xq * pq + 64) >> 7, (xq * pi - xi * pq + 64) >> 7)
+    return products
+
+
+# =============================================================================
+# Datapath arithmetic
+# =============================================================================
+
+
+class Arithmetic(unittest.TestCase):
+    def test_product_rounding(self):
+        self.assertEqual(dm.differential_product((8, 0), (8, 0)), (1, 0))
+        self.assertEqual(dm.differential_product((-8, 0), (8, 0)), (0, 0))
+        self.assertEqual(dm.differential_product((1, 0), (63, 0)), (0, 0))
+        self.assertEqual(dm.differential_product((-5, 0), (13, 0)), (-1, 0))
+        self.assertEqual(dm.differential_product((100, 0), (100, 0)), (78, 0))
+        self.assertEqual(dm.differential_product((-100, 0), (100, 0)), (-78, 0))
+        self.assertEqual(dm.differential_product((0, 10), (10, 0)), (0, 1))
+
+    def test_product_range(self):
+        self.assertEqual(dm.differential_product((-128, -128), (-128, -128)), (256, 0))
+        self.assertEqual(dm.differential_product((127, 127), (-128, -128))[0], -254)
+
+    def test_sample_power(self):
+        self.assertEqual(dm.sample_power((-128, -128)), 2048)
+        self.assertEqual(dm.sample_power((100, 0)), 625)
+        self.assertEqual(dm.sample_power((3, 3)), 1)
+
+    def test_correlation_matches_formula(self):
+        rng = random.Random(7)
+        first = 1000
+        window = [(rng.randint(-128, 127), rng.randint(-128, 127)) for _ in range(2 * L + 129)]
+        samples = {first + i: value for i, value in enumerate(window)}
+        products = spec_products(samples)
+        pattern = rng.getrandbits(64)
+        magnitudes = dm.correlation_magnitudes(window, pattern, L, 129)
+        for position in (0, 1, 64, 127, 128):
+            n = first + 2 * L + position
+            real = sum(-products[n - 2 * k][0] if (pattern >> k) & 1 else products[n - 2 * k][0]
+                       for k in range(L))
+            imag = sum(-products[n - 2 * k][1] if (pattern >> k) & 1 else products[n - 2 * k][1]
+                       for k in range(L))
+            self.assertEqual(magnitudes[position], real * real + imag * imag)
+
+    def test_tie_goes_to_earliest(self):
+        self.assertEqual(dm.earliest_peak([3, 9, 2, 9, 9]), 1)
+
+    def test_loop_update(self):
+        phi, rho = dm.loop_update(0, 0, 5, 1, 4)
+        self.assertEqual((phi, rho), (720, 1280))
+        phi, rho = dm.loop_update(phi, rho, -3, 1, 4)
+        self.assertEqual((phi, rho), (368, 512))
+        phi, rho = dm.loop_update(0, 0x7FFF00, 64, 0, 0)
+        self.assertEqual(rho, 0x7FFF00 + (64 << 12) - (1 << 24))
+        self.assertEqual(phi, (64 << 8) + (rho >> 4))
+
+    def test_phase_rounding(self):
+        self.assertEqual(dm.phase_samples(368), 1)
+        self.assertEqual(dm.phase_samples(127), 0)
+        self.assertEqual(dm.phase_samples(128), 1)
+        self.assertEqual(dm.phase_samples(-128), 0)
+        self.assertEqual(dm.phase_samples(-129), -1)
+
+    def test_classes_and_statistics(self):
+        self.assertEqual(dm.measured_class(False, 10, 10), 0)
+        self.assertEqual(dm.measured_class(True, 49, 100), 1)
+        self.assertEqual(dm.measured_class(True, 50, 100), 2)
+        self.assertEqual(dm.measured_class(True, 200, 100), 2)
+        self.assertEqual(dm.measured_class(True, 201, 100), 3)
+        self.assertEqual(dm.power_update(1000, 2000), 1 << 24 | 1062)
+        self.assertEqual(dm.power_update(2000, 1000), 1 << 24 | 1937)
+        self.assertEqual(dm.power_update(255 << 24 | 5, 5), 255 << 24 | 5)
+        self.assertEqual(dm.power_update(0xFFFFFF, 0), 1 << 24 | 0xEFFFFF)
+
+
+# =============================================================================
+# One dwell through the whole block
+# =============================================================================
+
+
+def expected_words(error, header_energy=20000, payload=0, timing=None):
+    if timing is None:
+        timing = abs(error) > 8
+    word0 = 1 << 31 | int(timing) << 28 | 2 << 25 | 2 << 23 | BEAM << 15 | 1 << 6
+    return [word0, (error & 0xFFFF) << 16 | (error & 0xFFFF), header_energy, payload]
+
+
+class OneDwell(unittest.TestCase):
+    def check(self, model, error, **fields):
+        self.assertEqual(model.errors, [])
+        self.assertEqual(len(model.records), 1)
+        dwell = model.dwells[0]
+        self.assertEqual(dwell.prediction_bench, PREDICTION + dwell.offset)
+        self.assertEqual(dwell.magnitude, 2496 * 2496)
+        self.assertEqual(dwell.peak_bench, PREDICTION + dwell.offset + error + 2 * L - 1)
+        self.assertEqual(model.records[0].words, expected_words(error, **fields))
+
+    def test_header_at_prediction(self):
+        self.check(one_dwell([0]), 0)
+
+    def test_header_at_early_edge(self):
+        self.check(one_dwell([-64]), -64)
+
+    def test_header_at_late_edge(self):
+        self.check(one_dwell([64]), 64)
+
+    def test_header_outside_window(self):
+        model = one_dwell([65])
+        self.assertFalse(model.dwells[0].detected)
+        self.assertEqual(model.records[0].words[0] >> 30, 0b01)
+
+    def test_tie_between_two_headers(self):
+        # Both headers peak at 2496^2; the earlier wins and the later one
+        # lands in the payload (its reference sample and 32 chain samples).
+        self.check(one_dwell([-64, 64]), -64, payload=33 * 625)
+
+    def test_beam_offset_and_window_samples(self):
+        model = one_dwell([3], offset=-20)
+        self.check(model, 3, timing=False)
+        self.assertEqual(model.records[0].words[1] & 0xFFFF, 3)
+        dwell = model.dwells[0]
+        self.assertEqual(dwell.window_first, PREDICTION - 20 - 65)
+        self.assertEqual(dwell.window_last, PREDICTION - 20 + 3 + 4 * 64 - 1)
+
+    def test_status_after_start(self):
+        model = one_dwell([0])
+        status = model.op_results[-2].value
+        self.assertEqual(status & 0xFF, 0b0001_0111)
+        self.assertEqual(status >> 16, 1)
+        self.assertEqual([skipped for _, _, skipped, _ in model.takes][:2], [True, False])
+
+    def test_counter_offset_does_not_matter(self):
+        beats = one_dwell([5]).beats
+        reference = None
+        for offset in (0, dm.COUNTER_MOD - 600, 0x123456):
+            latency = dm.Latency(counter_offset=offset)
+            ops = one_dwell([5]).ops
+            model = dm.Model(beats.copy(), ops, L, latency).run()
+            words = [record.words for record in model.records]
+            reference = reference or words
+            self.assertEqual(words, reference)
+
+    def test_wrong_expectation_fails(self):
+        model = one_dwell([64])
+        with self.assertRaises(self.failureException):
+            self.check(model, 63)
+
+
+# =============================================================================
+# Dwell log
+# =============================================================================
+
+
+class Log(unittest.TestCase):
+    def test_drops_with_reader_stalled(self):
+        log = dm.DwellLog()
+        records = []
+        for index in range(135):
+            record = dm.Record(index, None, [index, 0, 0, 0], 10 * index)
+            records.append(record)
+            log.write(record, 10 * index)
+            for cycle in range(10 * index, 10 * index + 10):
+                log.step(cycle, dm.READY_NEVER, 0)
+        self.assertEqual(log.drops, 135 - 129)
+        self.assertEqual([r.index for r in records if r.status == "dropped"], list(range(129, 135)))
+
+
+if __name__ == "__main__":
+    unittest.main()

@@ -1,0 +1,212 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl    outline, macros, pins and taps
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+load_design $flow_dir/synth/$top.v
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# Standard cells count with their scan twins, since scan insertion follows.
+set cell_area  0.0
+set macro_area 0.0
+set halo_area  0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set width  [um [$master getWidth]]
+    set height [um [$master getHeight]]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $width * $height}]
+        set halo_area  [expr {$halo_area + ($width + 2 * $macro_halo) * ($height + 2 * $macro_halo)}]
+        continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set master [$db findMaster $twin]
+        if {$master eq "NULL"} { error "[$inst getName] has no scan twin $twin" }
+    }
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# Taps take one cell in every stretch of twice the tap distance along a row,
+# and no rows are made under the macros and their halos.
+foreach lib [$db getLibs] {
+    if {[set found [$lib findSite $site]] ne "NULL"} { set row_site $found }
+}
+set site_width [um [$row_site getWidth]]
+set row_height [um [$row_site getHeight]]
+set tap_master [$db findMaster $tap_cell]
+set tap_share  [expr {[um [$tap_master getWidth]] / (2.0 * $tap_distance)}]
+set core_area  [expr {($cell_area + $macro_area - $tap_share * $halo_area) / ($utilization - $tap_share)}]
+set core_w     [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
+set core_h     [expr {$row_height * round($core_w / $aspect_ratio / $row_height)}]
+
+puts "Outline derivation"
+puts [format "  standard cells with scan twins  %12.0f um2" $cell_area]
+puts [format "  macros                          %12.0f um2" $macro_area]
+puts [format "  tap share of row area           %12.4f" $tap_share]
+puts [format "  core area at %.0f %%               %12.0f um2" [expr {100 * $utilization}] $core_area]
+puts [format "  core at %.2f:1                  %8.2f x %.2f um" $aspect_ratio $core_w $core_h]
+
+# The margins are whole sites and rows, so the core loses nothing to snapping.
+set core_x0 [expr {$site_width * ceil($core_margin / $site_width)}]
+set core_y0 [expr {$row_height * ceil($core_margin / $row_height)}]
+set core_x1 [expr {$core_x0 + $core_w}]
+set core_y1 [expr {$core_y0 + $core_h}]
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 [expr {$core_x1 + $core_x0}] [expr {$core_y1 + $core_y0}]] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform/make_tracks.tcl
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# Places an SRAM with the lower left corner of its box at x y, in microns.
+proc place_sram {inst x y orient} {
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y]
+    set box [$inst getBBox]
+    $inst setLocation [expr {2 * [dbu $x] - [$box xMin]}] [expr {2 * [dbu $y] - [$box yMin]}]
+    $inst setPlacementStatus FIRM
+}
+
+proc width_of  {inst} { um [[$inst getMaster] getWidth] }
+proc height_of {inst} { um [[$inst getMaster] getHeight] }
+
+# North row in R0, flush with the north edge, centred across the core
+set row_width [expr {$macro_gap * ([llength $north_row] - 1)}]
+foreach name $north_row { set row_width [expr {$row_width + [width_of [find_macro $name]]}] }
+if {$row_width > $core_w} { error "the north row needs $row_width um, the core is $core_w um wide" }
+set x [expr {$core_x0 + $site_width * round(($core_w - $row_width) / 2 / $site_width)}]
+foreach name $north_row {
+    set inst [find_macro $name]
+    place_sram $inst $x [expr {$core_y1 - [height_of $inst]}] R0
+    set x [expr {$x + [width_of $inst] + $macro_gap}]
+}
+
+# South row in MX: the dwell logs either side of the clock channel at the
+# middle, lifted for the clk_fab reader below them, u_stat_timing flush
+# with the south edge east of them.
+set middle  [expr {$core_x0 + $site_width * round($core_w / 2 / $site_width)}]
+set log_a   [find_macro [lindex $south_row 0]]
+set log_b   [find_macro [lindex $south_row 1]]
+set timing  [find_macro [lindex $south_row 2]]
+place_sram $log_a [expr {$middle - $log_channel / 2 - [width_of $log_a]}] [expr {$core_y0 + $log_lift}] MX
+place_sram $log_b [expr {$middle + $log_channel / 2}] [expr {$core_y0 + $log_lift}] MX
+set x [expr {$middle + $log_channel / 2 + [width_of $log_b] + $macro_gap}]
+if {$x + [width_of $timing] > $core_x1} { error "[$timing getName] does not fit east of [$log_b getName]" }
+place_sram $timing $x $core_y0 MX
+
+# Band between the rows
+set band_y0 [expr {$core_y0 + $log_lift + [height_of $log_a] + $macro_halo}]
+set band_y1 $core_y1
+foreach name $north_row { set band_y1 [expr {min($band_y1, $core_y1 - [height_of [find_macro $name]] - $macro_halo)}] }
+puts [format "Logic band %.2f um high, from %.2f to %.2f" [expr {$band_y1 - $band_y0}] $band_y0 $band_y1]
+
+# ============================================================================
+# Keep-outs
+# ============================================================================
+
+foreach name [concat $north_row $south_row] {
+    set halo [dbu $macro_halo]
+    odb::dbBox_create [find_macro $name] $halo $halo $halo $halo
+}
+
+# Soft blockages keep global placement out of the channels between macros,
+# whose mouths overflow in routing when filled with logic; repair and clock
+# buffers may still be placed there.
+proc block_channel {west east} {
+    set left  [[$west getBBox] xMax]
+    set right [[$east getBBox] xMin]
+    set low   [expr {min([[$west getBBox] yMin], [[$east getBBox] yMin])}]
+    set high  [expr {max([[$west getBBox] yMax], [[$east getBBox] yMax])}]
+    [odb::dbBlockage_create [ord::get_db_block] $left $low $right $high] setSoft
+}
+foreach west [lrange $north_row 0 end-1] east [lrange $north_row 1 end] {
+    block_channel [find_macro $west] [find_macro $east]
+}
+foreach west [lrange $south_row 0 end-1] east [lrange $south_row 1 end] {
+    block_channel [find_macro $west] [find_macro $east]
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+proc ports_of {patterns} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName]; break }
+        }
+    }
+    if {![llength $names]} { error "no port matches $patterns" }
+    return $names
+}
+
+set record_y0 [expr {$core_y0 + [height_of $timing] + $macro_halo}]
+set record_y1 [expr {$record_y0 + 120.0}]
+set edges {south bottom west left east right north top}
+foreach {group side patterns} $pin_groups {
+    switch $group {
+        clocks   { set span "[expr {$middle - 40}]-[expr {$middle + 40}]" }
+        scan_in  { set span "[expr {$middle - 140}]-[expr {$middle - 45}]" }
+        scan_out { set span "[expr {$middle + 45}]-[expr {$middle + 140}]" }
+        samples  { set span "$band_y0-$band_y1" }
+        records  { set span "$record_y0-$record_y1" }
+        register { set span "[expr {$record_y1 + 20}]-$band_y1" }
+        default  { error "no span for pin group $group" }
+    }
+    set_io_pin_constraint -pin_names [ports_of $patterns] -region "[dict get $edges $side]:$span"
+}
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 20
+
+# ============================================================================
+# Taps
+# ============================================================================
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# A tie cell abutting some cells breaks the poly spacing rule npc.2.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Macros lie inside the core, apart from each other, and in R0 or MX
+set core [$block getCoreArea]
+set macros [concat $north_row $south_row]
+foreach name $macros {
+    set box [[find_macro $name] getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "$name lies outside the core"
+    }
+}
+foreach first $macros {
+    foreach second [lrange $macros [expr {[lsearch $macros $first] + 1}] end] {
+        set a [[find_macro $first] getBBox]
+        set b [[find_macro $second] getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            error "$first overlaps $second"
+        }
+    }
+}
+
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set twin   [scan_twin [$master getName]]
+    if {$twin ne ""} { set master [$db findMaster $twin] }
+    set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+puts [format "Utilization with taps and scan twins: %.2f %%" [expr {100 * $placed_area / ($core_w * $core_h)}]]
+
+write_db  $flow_dir/floorplan.odb
+write_def $flow_dir/floorplan.def

@@ -1,0 +1,128 @@
+# ----------------------------------------------------------------------------
+# settings.tcl    layout settings of the dwell tracker
+# ----------------------------------------------------------------------------
+
+set_thread_count 8
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+set flow_dir       $::env(FLOW_DIR)
+set platform       $::env(FLOW_HOME)/platforms/sky130hd
+set pdk_cells      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set pdk_srams      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set tech_lef       $platform/lef/sky130_fd_sc_hd.tlef
+set cell_lef       $platform/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib       $pdk_cells/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_masters   {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+
+set site           unithd
+set tap_cell       sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance   14
+set tie_cell       sky130_fd_sc_hd__conb_1
+set min_layer      met1
+set max_layer      met5
+set pin_layer_h    met3
+set pin_layer_v    met2
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set utilization    0.45
+set tolerance      0.02
+set aspect_ratio   1.5
+set core_margin    10.0
+set macro_halo     20.0
+set macro_gap      40.0
+set log_lift       60.0
+set log_channel    150.0
+set north_row      {u_pattern u_plan_a u_plan_b u_stat_power}
+set south_row      {u_log_a u_log_b u_stat_timing}
+
+# Pin groups: name, side, ports
+set pin_groups {
+    clocks    south  {clk_smp clk_fab clk_cfg rst_smp_n rst_fab_n rst_cfg_n}
+    scan_in   south  {scan_in*}
+    scan_out  south  {scan_out* scan_en test_mode}
+    samples   west   {smp_tdata* smp_tvalid smp_frame_sync}
+    records   east   {rec_tdata* rec_tvalid rec_tlast rec_tready}
+    register  east   {cfg_* viol_flag}
+}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_chains    {0 clk_smp 1 clk_smp 2 clk_smp 3 clk_smp 4 clk_smp 5 clk_smp 6 clk_smp 7 clk_smp 8 clk_fab 9 clk_cfg}
+set scan_enable    scan_en
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density  0.60
+set smp_gates      {g_fe g_corr g_meter g_track}
+
+# ============================================================================
+# Design
+# ============================================================================
+
+set top            dwelltrack
+
+# Reads the kit, the SRAMs and the database or netlist of the stage before.
+proc load_design {source} {
+    global tech_lef cell_lef slow_lib sram_masters pdk_srams flow_dir top platform
+    read_liberty $slow_lib
+    # Run-time copies without the 0.04 ns pin limit, which no cell meets
+    foreach master $sram_masters { read_liberty $flow_dir/lib/$master.lib }
+    if {[file extension $source] eq ".odb"} {
+        read_db $source
+    } else {
+        read_lef $tech_lef
+        read_lef $cell_lef
+        foreach master $sram_masters { read_lef $pdk_srams/lef/$master.lef }
+        read_verilog $source
+        link_design $top
+    }
+    source $platform/setRC.tcl
+}
+
+# The scan twin of a flop master, or nothing for other cells
+proc scan_twin {name} {
+    if {[regsub {^sky130_fd_sc_hd__(e?)df} $name {sky130_fd_sc_hd__s\1df} twin]} { return $twin }
+    return ""
+}
+
+# The SRAM inside a wrapper instance of the top, found by master and name
+proc find_macro {wrapper} {
+    global sram_masters
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $sram_masters && [regexp "^$wrapper\[./\]u_macro\$" [$inst getName]]} {
+            return $inst
+        }
+    }
+    error "no SRAM found inside $wrapper"
+}
+
+proc um {dbu} { expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+proc dbu {um} { expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])} }
+
+# Every supply pin of every cell and SRAM is on VDD or VSS, and no part of
+# the grid is cut off. Faults go to a report named after the stage.
+proc check_supplies {stage} {
+    global flow_dir
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} { error "[llength $open] supply pins are open, such as [lrange $open 0 4]" }
+    foreach supply {VDD VSS} {
+        check_power_grid -net $supply -error_file $flow_dir/reports/${stage}_grid_[string tolower $supply].txt
+    }
+}

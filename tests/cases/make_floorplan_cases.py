@@ -1,0 +1,134 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# make_floorplan_cases.py    bad layouts for the floorplan check
+# ----------------------------------------------------------------------------
+"""Write the DEF cases on which check_floorplan.py must fail.
+
+Each case is a small layout that keeps the planned floorplan but for one
+fault. Its first line names the failure that the check must print and its
+second line the stage to check at.
+"""
+
+from pathlib import Path
+
+HERE = Path(__file__).parent
+
+# Core of 2700.20 x 1485.12 um at margins of 10.12 and 10.88 um, where the
+# seven SRAMs alone fill 45 % of it.
+DIE = (2720440, 1506880)
+SRAMS = [
+    # name, master, x, y, orientation
+    ("u_pattern", "sky130_sram_2kbyte_1rw1r_32x512_8", 35880, 1079460, "N"),
+    ("u_plan_a", "sky130_sram_2kbyte_1rw1r_32x512_8", 758980, 1079460, "N"),
+    ("u_plan_b", "sky130_sram_2kbyte_1rw1r_32x512_8", 1482080, 1079460, "N"),
+    ("u_stat_power", "sky130_sram_1kbyte_1rw1r_32x256_8", 2205180, 1098500, "N"),
+    ("u_log_a", "sky130_sram_2kbyte_1rw1r_32x512_8", 602120, 70880, "FS"),
+    ("u_log_b", "sky130_sram_2kbyte_1rw1r_32x512_8", 1435220, 70880, "FS"),
+    ("u_stat_timing", "sky130_sram_1kbyte_1rw1r_32x256_8", 2158320, 10880, "FS"),
+]
+BLOCKAGES = [
+    (718980, 1079460, 758980, 1496000),
+    (1442080, 1079460, 1482080, 1496000),
+    (2165180, 1079460, 2205180, 1496000),
+    (1285220, 70880, 1435220, 487420),
+    (2118320, 10880, 2158320, 487420),
+]
+PINS = [
+    # name, direction, layer, x, y
+    ("clk_smp", "INPUT", "met2", 1360220, 0),
+    ("clk_fab", "INPUT", "met2", 1365280, 0),
+    ("scan_in[0]", "INPUT", "met2", 1300000, 0),
+    ("scan_out[0]", "OUTPUT", "met2", 1420000, 0),
+    ("smp_tvalid", "INPUT", "met3", 0, 800000),
+    ("rec_tvalid", "OUTPUT", "met3", DIE[0], 450000),
+    ("cfg_req", "INPUT", "met3", DIE[0], 700000),
+]
+# A chain of two flops on clk_smp, from scan_in[0] to scan_out[0]
+CELLS = [
+    ("first", "sky130_fd_sc_hd__sdfxtp_1", 1300000, 600000),
+    ("second", "sky130_fd_sc_hd__sdfxtp_1", 1320000, 600000),
+    ("driver", "sky130_fd_sc_hd__buf_2", 1340000, 600000),
+]
+NETS = {
+    "clk_smp": [("PIN", "clk_smp"), ("first", "CLK"), ("second", "CLK")],
+    "clk_fab": [("PIN", "clk_fab")],
+    "scan_in[0]": [("PIN", "scan_in[0]"), ("first", "SCD")],
+    "first_q": [("first", "Q"), ("second", "D"), ("second", "SCD")],
+    "second_q": [("second", "Q"), ("driver", "A")],
+    "scan_out[0]": [("driver", "X"), ("PIN", "scan_out[0]")],
+}
+
+
+def write(name, expect, stage, srams=SRAMS, blockages=BLOCKAGES, pins=PINS, cells=CELLS, nets=NETS,
+          halo=True, die=DIE):
+    lines = [f"# expect: {expect}", f"# stage: {stage}",
+             "# Written by make_floorplan_cases.py; edit that script, not this file.",
+             "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN dwelltrack ;",
+             "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {die[0]} {die[1]} ) ;"]
+    for layer, pitch in (("met1", 340), ("met2", 460), ("met3", 680), ("met4", 920), ("met5", 3400)):
+        lines.append(f"TRACKS X {pitch // 2} DO {die[0] // pitch} STEP {pitch} LAYER {layer} ;")
+        lines.append(f"TRACKS Y {pitch // 2} DO {die[1] // pitch} STEP {pitch} LAYER {layer} ;")
+
+    lines.append(f"COMPONENTS {len(srams) + len(cells)} ;")
+    for wrapper, master, x, y, orient in srams:
+        keep = " + HALO 20000 20000 20000 20000" if halo is True or wrapper != halo else ""
+        lines.append(f"    - {wrapper}.u_macro {master} + FIXED ( {x} {y} ) {orient}{keep} ;")
+    for cell, master, x, y in cells:
+        lines.append(f"    - {cell} {master} + PLACED ( {x} {y} ) N ;")
+    lines.append("END COMPONENTS")
+
+    lines.append(f"PINS {len(pins) + 2} ;")
+    for supply, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        lines.append(f"    - {supply} + NET {supply} + SPECIAL + DIRECTION INOUT + USE {use}")
+        lines.append(f"      + PORT + LAYER met5 ( -1350000 -800 ) ( 1350000 800 ) + FIXED ( 1360220 500000 ) N ;")
+    for port, direction, layer, x, y in pins:
+        lines.append(f"    - {port} + NET {port} + DIRECTION {direction} + USE SIGNAL")
+        lines.append(f"      + PORT + LAYER {layer} ( -140 0 ) ( 140 1000 ) + PLACED ( {x} {y} ) N ;")
+    lines.append("END PINS")
+
+    lines.append(f"BLOCKAGES {len(blockages)} ;")
+    for x0, y0, x1, y1 in blockages:
+        lines.append(f"    - PLACEMENT + SOFT RECT ( {x0} {y0} ) ( {x1} {y1} ) ;")
+    lines.append("END BLOCKAGES")
+
+    lines.append("SPECIALNETS 2 ;")
+    lines.append("    - VDD ( PIN VDD ) ( * VPWR ) + USE POWER + ROUTED met4 1600 + SHAPE STRIPE ( 20000 20000 ) ( 20000 1480000 ) ;")
+    lines.append("    - VSS ( PIN VSS ) ( * VGND ) + USE GROUND + ROUTED met4 1600 + SHAPE STRIPE ( 40000 20000 ) ( 40000 1480000 ) ;")
+    lines.append("END SPECIALNETS")
+
+    lines.append(f"NETS {len(nets)} ;")
+    for net, connections in nets.items():
+        lines.append(f"    - {net} " + " ".join(f"( {inst} {pin} )" for inst, pin in connections) + " + USE SIGNAL ;")
+    lines.append("END NETS")
+    lines.append("END DESIGN")
+    (HERE / f"{name}.def").write_text("\n".join(lines) + "\n")
+
+
+def replace(rows, key, **change):
+    return [tuple(change.get(str(index), value) for index, value in enumerate(row)) if row[0] == key else row for row in rows]
+
+
+def main():
+    write("floorplan_macro_r90", "u_pattern is in R90", "floorplan",
+          srams=replace(SRAMS, "u_pattern", **{"4": "W"}))
+    write("floorplan_pin_side", "pins on their planned sides: clk_smp on the north side", "floorplan",
+          pins=replace(PINS, "clk_smp", **{"4": DIE[1]}))
+    write("floorplan_no_halo", "u_log_b has a halo", "floorplan", halo="u_log_b")
+    write("floorplan_no_blockage", "a soft blockage covers the channel between u_log_a and u_log_b", "floorplan",
+          blockages=[box for box in BLOCKAGES if box[0] != 1285220])
+    write("floorplan_utilization", "utilization 40.", "floorplan", die=(DIE[0], DIE[1] + 168640))
+    write("floorplan_li1_pin", "pins and supply wires on met1 to met5 alone: also li1", "floorplan",
+          pins=replace(PINS, "smp_tvalid", **{"2": "li1"}))
+    write("floorplan_log_lift", "u_log_a stands 40.00 um above the south edge", "floorplan",
+          srams=replace(SRAMS, "u_log_a", **{"3": 50880}))
+    write("place_chain_crosses", "chain 0 has 2 flops on clk_smp, but crosses clk_fab and clk_smp", "place",
+          nets={**NETS, "clk_smp": [("PIN", "clk_smp"), ("first", "CLK")],
+                "clk_fab": [("PIN", "clk_fab"), ("second", "CLK")]})
+    write("place_chain_open", "chain 0 runs from scan_in[0] to scan_out[0]: it is open after second", "place",
+          nets={name: net for name, net in NETS.items() if name != "scan_out[0]"})
+    write("place_plain_flop", "every flop has scan: not second", "place",
+          cells=replace(CELLS, "second", **{"1": "sky130_fd_sc_hd__dfxtp_1"}))
+
+
+if __name__ == "__main__":
+    main()

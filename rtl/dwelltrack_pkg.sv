@@ -13,7 +13,6 @@ package dwelltrack_pkg;
   // Pipeline latencies, counted from the cycle c whose beat is captured at
   // the edge that ends it; the value is visible at a register output in
   // cycle c + latency
-  localparam int PORT_LATENCY  = 1;
   localparam int FE_LATENCY    = 3;
   localparam int PEAK_LATENCY  = 9;
 
@@ -22,8 +21,16 @@ package dwelltrack_pkg;
   localparam int INDEX_WIDTH   = 26;
   localparam int PRODUCT_WIDTH = 10;
   localparam int POWER_WIDTH   = 12;
-  localparam int SUM_WIDTH     = 16;
   localparam int MAG_WIDTH     = 30;
   localparam int ENERGY_WIDTH  = 20;
+
+  // Exact widths for products of -254 to 256 and sample powers up to 2048
+  localparam int CORR_SUM_WIDTH      = $clog2(256 * CORR_LENGTH + 1) + 1;
+  localparam int CORR_MAG_WIDTH      = 2 * CORR_SUM_WIDTH - 1;
+  localparam int HEADER_ENERGY_WIDTH = $clog2(4096 * CORR_LENGTH + 1);
+  localparam int TOTAL_WIDTH         = 32;
+
+  // payload_done is visible in cycle (payload_end >> 2) + PAYLOAD_LATENCY
+  localparam int PAYLOAD_LATENCY     = 6;
 
 endpackage

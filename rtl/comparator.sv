@@ -1,0 +1,308 @@
+// ============================================================================
+// comparator.sv    plan checks, statistics update and record writer
+// ============================================================================
+
+module comparator
+  import dwelltrack_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // Dwell result from the tracker
+  input  logic                    result_valid,
+  input  logic                    result_detected,
+  input  logic                    result_rebased,
+  input  logic [1:0]              result_class,
+  input  logic [7:0]              result_beam,
+  input  logic [8:0]              result_slot,
+  input  logic [5:0]              result_frame,
+  input  logic [7:0]              result_error,
+  input  logic [15:0]             result_deviation,
+  input  logic [ENERGY_WIDTH-1:0] result_energy,
+  input  logic [31:0]             result_total,
+  input  logic                    result_empty,
+  input  logic [7:0]              tolerance,
+
+  // Power meter
+  input  logic                    payload_done,
+  input  logic [31:0]             payload_total,
+  output logic                    meter_done,
+
+  // Power statistic, read and written back under lock
+  output logic                    power_lock,
+  output logic                    power_read,
+  output logic                    power_write,
+  output logic [7:0]              power_beam,
+  output logic [31:0]             power_wdata,
+  input  logic [31:0]             power_word,
+
+  // Timing statistic, deviation half only
+  output logic                    timing_write,
+  output logic [7:0]              timing_beam,
+  output logic [15:0]             timing_wdata,
+  input  logic                    timing_grant,
+
+  // Dwell log
+  input  logic                    log_ready,
+  input  logic                    log_bank,
+  input  logic [6:0]              log_record,
+  output logic                    record_start,
+  output logic                    record_written,
+  output logic                    record_dropped,
+  output logic                    log_a_write,
+  output logic                    log_b_write,
+  output logic [8:0]              log_addr,
+  output logic [31:0]             log_wdata,
+
+  output logic                    viol_set,
+  output logic                    busy
+);
+
+  // ==========================================================================
+  // Payload wait
+  // ==========================================================================
+
+  logic                    wait_valid;
+  logic                    wait_ready;
+  logic                    wait_detected;
+  logic                    wait_rebased;
+  logic [1:0]              wait_class;
+  logic [7:0]              wait_beam;
+  logic [8:0]              wait_slot;
+  logic [5:0]              wait_frame;
+  logic [7:0]              wait_error;
+  logic [15:0]             wait_deviation;
+  logic [ENERGY_WIDTH-1:0] wait_energy;
+  logic [31:0]             wait_payload;
+  logic                    payload_in;
+  logic                    go;
+  logic                    proc_valid;
+  logic                    timing_pending;
+
+  assign payload_in = wait_valid & ~wait_ready & payload_done;
+  assign go         = wait_valid & wait_ready & ~proc_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_valid <= 1'b0;
+      wait_ready <= 1'b0;
+      meter_done <= 1'b0;
+    end else begin
+      if (result_valid) begin
+        wait_valid <= 1'b1;
+        wait_ready <= result_empty;
+      end else if (go) begin
+        wait_valid <= 1'b0;
+        wait_ready <= 1'b0;
+      end else if (payload_in) begin
+        wait_ready <= 1'b1;
+      end
+      meter_done <= (result_valid & result_empty) | payload_in;
+    end
+  end
+
+  // The peak's running total is replaced by the payload energy in place
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      wait_detected  <= result_detected;
+      wait_rebased   <= result_rebased;
+      wait_class     <= result_class;
+      wait_beam      <= result_beam;
+      wait_slot      <= result_slot;
+      wait_frame     <= result_frame;
+      wait_error     <= result_error;
+      wait_deviation <= result_deviation;
+      wait_energy    <= result_energy;
+      wait_payload   <= result_empty ? 32'd0 : result_total;
+    end else if (payload_in) begin
+      wait_payload <= payload_total - wait_payload;
+    end
+  end
+
+  // ==========================================================================
+  // Record sequence
+  // ==========================================================================
+
+  logic [2:0]              step;
+  logic                    detected;
+  logic                    rebased;
+  logic [1:0]              expected;
+  logic [7:0]              beam;
+  logic [8:0]              slot;
+  logic [5:0]              frame;
+  logic [7:0]              error;
+  logic [15:0]             deviation;
+  logic [ENERGY_WIDTH-1:0] energy;
+  logic [31:0]             payload;
+  logic                    log_go;
+  logic                    write_bank;
+  logic [6:0]              write_record;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      proc_valid <= 1'b0;
+      step       <= '0;
+    end else if (go) begin
+      proc_valid <= 1'b1;
+      step       <= '0;
+    end else if (proc_valid) begin
+      if (step != 3'd7) begin
+        step <= step + 1'b1;
+      end else if (!timing_pending) begin
+        proc_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go) begin
+      detected  <= wait_detected;
+      rebased   <= wait_rebased;
+      expected  <= wait_class;
+      beam      <= wait_beam;
+      slot      <= wait_slot;
+      frame     <= wait_frame;
+      error     <= wait_error;
+      deviation <= wait_deviation;
+      energy    <= wait_energy;
+      payload   <= wait_payload;
+    end
+  end
+
+  // ==========================================================================
+  // Checks and statistics
+  // ==========================================================================
+
+  logic [23:0]             baseline;
+  logic [23:0]             baseline_step;
+  logic [7:0]              dwell_count;
+  logic [1:0]              class_now;
+  logic [16:0]             deviation_size;
+  logic [1:0]              measured;
+  logic                    illum_viol;
+  logic                    power_viol;
+  logic                    timing_viol;
+  logic [31:0]             power_next;
+
+  assign baseline    = power_word[23:0];
+  assign dwell_count = power_word[31:24];
+
+  // B + ((E - B) >>> 4) always lies between E and B, so it never leaves
+  // the 24-bit range and needs no clamp
+  assign baseline_step  = 24'($signed({5'b0, energy} - {1'b0, baseline}) >>> 4);
+
+  assign deviation_size = deviation[15] ? 17'd0 - {deviation[15], deviation}
+                                        : {1'b0, deviation};
+
+  always_comb begin
+    if (!detected) begin
+      class_now = 2'd0;
+    end else if ({4'b0, energy, 1'b0} < {1'b0, baseline}) begin
+      class_now = 2'd1;
+    end else if ({5'b0, energy} > {baseline, 1'b0}) begin
+      class_now = 2'd3;
+    end else begin
+      class_now = 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (proc_valid && step == 3'd2) begin
+      measured    <= class_now;
+      illum_viol  <= detected != (expected != 2'd0);
+      power_viol  <= detected & (expected != 2'd0) & (class_now != expected);
+      timing_viol <= detected & (deviation_size > {9'b0, tolerance});
+      power_next  <= {(dwell_count == 8'hff) ? dwell_count : dwell_count + 1'b1,
+                      baseline + baseline_step};
+    end
+  end
+
+  // Read in step 0, data in step 2, written back in step 3
+  assign power_lock  = proc_valid & detected & (step <= 3'd3);
+  assign power_read  = proc_valid & detected & (step == 3'd0);
+  assign power_write = proc_valid & detected & (step == 3'd3);
+  assign power_beam  = beam;
+  assign power_wdata = power_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timing_pending <= 1'b0;
+    end else if (proc_valid && step == 3'd2) begin
+      timing_pending <= detected;
+    end else if (timing_grant) begin
+      timing_pending <= 1'b0;
+    end
+  end
+
+  assign timing_write = timing_pending;
+  assign timing_beam  = beam;
+  assign timing_wdata = deviation;
+
+  // ==========================================================================
+  // Record words
+  // ==========================================================================
+
+  logic [1:0]  word;
+  logic        word_write;
+  logic        any_viol;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      log_go       <= 1'b0;
+      write_bank   <= 1'b0;
+      write_record <= '0;
+    end else if (proc_valid && step == 3'd2) begin
+      log_go       <= log_ready;
+      write_bank   <= log_bank;
+      write_record <= log_record;
+    end
+  end
+
+  assign word       = 2'(step - 3'd3);
+  assign word_write = proc_valid & log_go & (step >= 3'd3) & (step <= 3'd6);
+  assign any_viol   = illum_viol | power_viol | timing_viol;
+
+  always_comb begin
+    case (word)
+      2'd0:    log_wdata = {detected, illum_viol, power_viol, timing_viol, rebased,
+                            expected, measured, beam, slot, frame};
+      2'd1:    log_wdata = {{8{error[7]}}, error, deviation};
+      2'd2:    log_wdata = 32'(energy);
+      default: log_wdata = payload;
+    endcase
+  end
+
+  assign log_a_write    = word_write & ~write_bank;
+  assign log_b_write    = word_write & write_bank;
+  assign log_addr       = {write_record, word};
+
+  // The bank and record index are taken in the cycle of record_start, in
+  // which the log bookkeeping holds the bank for the writer
+  assign record_start = proc_valid & (step == 3'd2) & log_ready;
+
+  // viol_flag rises in the cycle after the last word
+  assign viol_set = word_write & (step == 3'd6) & any_viol;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_written <= 1'b0;
+      record_dropped <= 1'b0;
+    end else begin
+      record_written <= proc_valid & (step == 3'd6) & log_go;
+      record_dropped <= proc_valid & (step == 3'd6) & ~log_go;
+    end
+  end
+
+  assign busy = wait_valid | proc_valid | meter_done | record_written | record_dropped;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // A dwell result finds the payload wait free, or leaving in that cycle
+  assert property (@(posedge clk) result_valid |-> !wait_valid || go);
+
+  // The meter ends only a payload that is waited for
+  assert property (@(posedge clk) payload_done |-> wait_valid && !wait_ready);
+
+endmodule

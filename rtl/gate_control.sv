@@ -1,0 +1,347 @@
+// ============================================================================
+// gate_control.sv    dwell counter, plan sequencer and gate enables
+// ============================================================================
+
+module gate_control
+  import dwelltrack_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // Sample port controls
+  input  logic                   smp_tvalid,
+  input  logic                   smp_frame_sync,
+  output logic                   tvalid_reg,
+  output logic [COUNT_WIDTH-1:0] count,
+
+  // Plan SRAMs
+  input  logic [31:0]            plan_a_dout,
+  input  logic [31:0]            plan_b_dout,
+  input  logic                   shadow_read,
+  output logic                   fetch,
+  output logic [8:0]             fetch_slot,
+  output logic [31:0]            plan_a_word,
+  output logic [31:0]            plan_b_word,
+
+  // Monitored slot handed to the tracker
+  output logic                   slot_take,
+  output logic [8:0]             slot_index,
+  output logic [1:0]             slot_class,
+  output logic [7:0]             slot_beam,
+  output logic [15:0]            slot_length,
+  output logic [COUNT_WIDTH-1:0] slot_lead,
+  output logic [5:0]             slot_frame,
+
+  // Control writes and plan-state restore
+  input  logic                   swap_request,
+  input  logic                   viol_clear,
+  input  logic                   status_clear,
+  input  logic                   viol_set,
+  input  logic                   load_taken,
+  input  logic                   load_restore,
+  input  logic                   load_plan_valid,
+  input  logic                   load_active_bank,
+  input  logic                   load_swap_pending,
+
+  // Status
+  output logic                   running,
+  output logic                   plan_valid,
+  output logic                   active_bank,
+  output logic                   swap_pending,
+  output logic                   swap_done,
+  output logic                   swap_absorbed,
+  output logic [15:0]            frame_count,
+  output logic                   viol_flag,
+
+  // Window compares
+  input  logic [COUNT_WIDTH-1:0] open_target,
+  input  logic [COUNT_WIDTH-1:0] fe_end_target,
+  input  logic                   arm,
+  input  logic                   disarm,
+  output logic                   armed,
+  output logic                   open_hit,
+  output logic                   fe_end_hit,
+
+  // Region requests and gate enables
+  input  logic                   fe_hold,
+  input  logic                   corr_hold,
+  input  logic                   meter_hold,
+  input  logic                   track_busy,
+  input  logic                   req_pending,
+  input  logic                   load_pending,
+  output logic                   enable_fe,
+  output logic                   enable_corr,
+  output logic                   enable_meter,
+  output logic                   enable_track
+);
+
+  localparam logic [COUNT_WIDTH-1:0] LEAD = COUNT_WIDTH'(LEAD_CYCLES);
+
+  logic [27:0]            slot_word;
+  logic                   sync_reg;
+  logic                   sync_prev;
+  logic                   sync_event;
+  logic [COUNT_WIDTH-1:0] sync_origin;
+  logic                   read_a;
+  logic                   read_b;
+  logic                   data_wait;
+  logic                   word_valid;
+  logic [COUNT_WIDTH-1:0] origin;
+  logic                   fold;
+  logic [COUNT_WIDTH-1:0] offset;
+  logic [COUNT_WIDTH-1:0] offset_next;
+  logic [COUNT_WIDTH-1:0] lead;
+  logic [COUNT_WIDTH-1:0] lead_gap;
+  logic                   lead_hit;
+  logic                   frame_end;
+  logic                   take;
+  logic                   wrap;
+  logic                   start;
+  logic                   swap_now;
+
+  // ==========================================================================
+  // Dwell counter and port registers
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      count <= count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_reg   <= 1'b0;
+      sync_prev  <= 1'b0;
+      tvalid_reg <= 1'b0;
+    end else begin
+      sync_reg   <= smp_frame_sync;
+      sync_prev  <= sync_reg;
+      tvalid_reg <= smp_tvalid;
+    end
+  end
+
+  // The event is seen one cycle after the cycle that it marks
+  assign sync_event  = sync_reg & ~sync_prev;
+  assign sync_origin = count - 1'b1;
+
+  // ==========================================================================
+  // Plan read data
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_a <= 1'b0;
+      read_b <= 1'b0;
+    end else begin
+      read_a <= (fetch & ~active_bank) | (shadow_read & active_bank);
+      read_b <= (fetch & active_bank) | (shadow_read & ~active_bank);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_a) begin
+      plan_a_word <= plan_a_dout;
+    end
+    if (read_b) begin
+      plan_b_word <= plan_b_dout;
+    end
+  end
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+
+  // Plan word without its reserved bits 19:16
+  assign slot_word   = active_bank ? {plan_b_word[31:20], plan_b_word[15:0]}
+                                   : {plan_a_word[31:20], plan_a_word[15:0]};
+  assign frame_end   = slot_word[27] | (&fetch_slot);
+  assign offset_next = offset + COUNT_WIDTH'(slot_word[15:0]);
+
+  assign lead_hit = count == lead;
+  assign lead_gap = lead - count;
+  assign take     = word_valid & (lead_hit | lead_gap[COUNT_WIDTH-1]);
+  assign wrap     = take & frame_end;
+  assign start    = ~running & plan_valid & sync_event;
+
+  // A slot whose lead has already passed is stepped over without a record
+  assign slot_take   = word_valid & lead_hit & slot_word[26];
+  assign slot_index  = fetch_slot;
+  assign slot_class  = slot_word[25:24];
+  assign slot_beam   = slot_word[23:16];
+  assign slot_length = slot_word[15:0];
+  assign slot_lead   = lead;
+  assign slot_frame  = frame_count[5:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else if (start) begin
+      running <= 1'b1;
+    end
+  end
+
+  // Fetch pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch      <= 1'b0;
+      data_wait  <= 1'b0;
+      word_valid <= 1'b0;
+    end else begin
+      fetch     <= start | take;
+      data_wait <= fetch;
+      if (data_wait) begin
+        word_valid <= 1'b1;
+      end else if (take) begin
+        word_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Slot position and frame origin. At a frame wrap the offset runs on to
+  // the frame's total length, and the fetch cycle that follows folds it into
+  // the origin of the new frame.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_slot <= '0;
+    end else if (start || wrap) begin
+      fetch_slot <= '0;
+    end else if (take) begin
+      fetch_slot <= fetch_slot + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fold   <= 1'b0;
+      offset <= '0;
+      origin <= '0;
+    end else begin
+      fold <= wrap;
+      if (start) begin
+        offset <= '0;
+        origin <= sync_origin;
+      end else if (take) begin
+        offset <= offset_next;
+        if (sync_event) begin
+          origin <= sync_origin;
+        end
+      end else if (fold) begin
+        offset <= '0;
+        origin <= sync_event ? sync_origin : origin + offset;
+      end else if (sync_event) begin
+        origin <= sync_origin;
+      end
+    end
+  end
+
+  // The planned start is fixed when the word is read, so a later frame sync
+  // moves only the slots fetched after it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead <= '0;
+    end else if (fetch) begin
+      lead <= origin + offset - LEAD;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count <= '0;
+    end else if (wrap) begin
+      frame_count <= frame_count + 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Plan state and status
+  // ==========================================================================
+
+  assign swap_now = swap_pending & (~running | wrap);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plan_valid   <= 1'b0;
+      active_bank  <= 1'b0;
+      swap_pending <= 1'b0;
+    end else if (load_taken & load_restore) begin
+      plan_valid   <= load_plan_valid;
+      active_bank  <= load_active_bank;
+      swap_pending <= load_swap_pending;
+    end else begin
+      if (swap_now) begin
+        plan_valid  <= 1'b1;
+        active_bank <= ~active_bank;
+      end
+      swap_pending <= swap_pending ? ~swap_now : swap_request;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_done     <= 1'b0;
+      swap_absorbed <= 1'b0;
+    end else begin
+      if (swap_now) begin
+        swap_done <= 1'b1;
+      end else if (status_clear) begin
+        swap_done <= 1'b0;
+      end
+      if (swap_request & swap_pending) begin
+        swap_absorbed <= 1'b1;
+      end else if (status_clear) begin
+        swap_absorbed <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      viol_flag <= 1'b0;
+    end else if (viol_set) begin
+      viol_flag <= 1'b1;
+    end else if (viol_clear) begin
+      viol_flag <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Window compares and gate enables
+  // ==========================================================================
+
+  assign open_hit   = armed & (count == open_target);
+  assign fe_end_hit = count == fe_end_target;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (arm) begin
+      armed <= 1'b1;
+    end else if (open_hit | disarm) begin
+      armed <= 1'b0;
+    end
+  end
+
+  // No timing exception applies here: every enable must reach its gate in
+  // the cycle of the compare
+  assign enable_fe    = open_hit | fe_hold;
+  assign enable_corr  = open_hit | corr_hold;
+  assign enable_meter = open_hit | meter_hold;
+  assign enable_track = slot_take | req_pending | load_pending | track_busy;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // One window is armed at a time
+  assert property (@(posedge clk) arm |-> !armed);
+
+  // The fetch pipeline holds one slot at a time
+  assert property (@(posedge clk) $onehot0({fetch, data_wait, word_valid}));
+
+  // Only a running sequencer reads the plan
+  assert property (@(posedge clk) fetch |-> running);
+
+endmodule

@@ -1,0 +1,191 @@
+// ============================================================================
+// power_meter.sv    header energy, running total and payload end
+// ============================================================================
+
+module power_meter
+  import dwelltrack_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic [COUNT_WIDTH-1:0]              count,
+  input  logic [INDEX_WIDTH-1:0]              search_first,
+  input  logic [3:0][POWER_WIDTH-1:0]         sample_power,
+  input  logic [INDEX_WIDTH-1:0]              payload_end,
+  input  logic                                payload_arm,
+  output logic [3:0][HEADER_ENERGY_WIDTH-1:0] lane_energy,
+  output logic [3:0][TOTAL_WIDTH-1:0]         lane_total,
+  output logic                                payload_done,
+  output logic [TOTAL_WIDTH-1:0]              payload_total
+);
+
+  // The sums work on the beat three cycles behind the front end, so that they
+  // reach the lane maximum together with the magnitudes. The line holds the
+  // two beats ahead of that beat, the beat itself and the samples behind it
+  // down to those that leave the header sum, which are taken a cycle early.
+  localparam int LINE_LENGTH  = 2 * CORR_LENGTH + 8;
+  localparam int SUM_TAP      = 11;
+  localparam int LEAVE_TAP    = SUM_TAP - 4 + 2 * CORR_LENGTH;
+  localparam int BEAT_WIDTH   = POWER_WIDTH + 2;
+
+  // Beats from the first beat of the header sum to the beat of search_first,
+  // by search_first[1:0]
+  function automatic int restart_lag(int first_lane);
+    return (2 * CORR_LENGTH - 1 - first_lane + 3) / 4;
+  endfunction
+
+  // Beats after the restart from which the sample leaving a lane was summed
+  function automatic int leave_lag(int lane);
+    return (2 * CORR_LENGTH - lane + 3) / 4;
+  endfunction
+
+  logic [POWER_WIDTH-1:0]         line [LINE_LENGTH];
+  logic [COUNT_WIDTH-1:0]         lag;
+  logic [COUNT_WIDTH-1:0]         since_restart;
+  logic [3:0]                     leave_valid;
+  logic                           restart;
+  logic                           total_started;
+  logic [HEADER_ENERGY_WIDTH-1:0] energy_base;
+  logic [TOTAL_WIDTH-1:0]         total_base;
+
+  logic [BEAT_WIDTH-1:0]          payload_next;
+  logic [BEAT_WIDTH-1:0]          payload_prefix;
+  logic                           payload_hit;
+  logic                           payload_armed;
+  logic                           payload_match;
+
+  // ==========================================================================
+  // Sample power line
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      line[3-lane] <= sample_power[lane];
+    end
+    for (int tap = 4; tap < LINE_LENGTH; tap++) begin
+      line[tap] <= line[tap-4];
+    end
+  end
+
+  // ==========================================================================
+  // Header sum restart
+  // ==========================================================================
+
+  // The header sum restarts at the beat holding search_first - 2L + 1, the
+  // first sample of the earliest header. Until 2L samples have entered after
+  // the restart, a leaving sample was never summed and is dropped. The
+  // distance is formed for the beat whose leaving samples are taken next.
+  always_comb begin
+    lag = '0;
+    for (int first_lane = 0; first_lane < 4; first_lane++) begin
+      if (search_first[1:0] == 2'(first_lane)) begin
+        lag = COUNT_WIDTH'(restart_lag(first_lane));
+      end
+    end
+  end
+
+  assign since_restart = count + lag - search_first[INDEX_WIDTH-1:2] - COUNT_WIDTH'(4);
+
+  always_ff @(posedge clk) begin
+    restart <= since_restart == COUNT_WIDTH'(1);
+  end
+
+  // Lanes with the same lag share one flag
+  for (genvar lane = 0; lane < 4; lane++) begin : g_leave
+    if (lane == 0 || leave_lag(lane) != leave_lag(lane - 1)) begin : g_flag
+      logic open;
+
+      always_ff @(posedge clk) begin
+        open <= $signed(since_restart) >= $signed(COUNT_WIDTH'(leave_lag(lane)));
+      end
+
+      assign leave_valid[lane] = open;
+    end else begin : g_shared
+      assign leave_valid[lane] = leave_valid[lane-1];
+    end
+  end
+
+  // The running total starts from zero at the first header restart after
+  // reset, so it never carries the unknown state of the line.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_started <= 1'b0;
+    end else if (restart) begin
+      total_started <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Header energy and running total
+  // ==========================================================================
+
+  assign energy_base = restart ? '0 : lane_energy[3];
+  assign total_base  = total_started ? lane_total[3] : '0;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    localparam int PREFIX_WIDTH = POWER_WIDTH + $clog2(lane + 1);
+
+    logic [PREFIX_WIDTH-1:0] leave_next;
+    logic [PREFIX_WIDTH-1:0] leave_prefix;
+    logic [PREFIX_WIDTH-1:0] enter_prefix;
+
+    // Prefix sums of the leaving and entering samples
+    always_comb begin
+      leave_next   = '0;
+      enter_prefix = '0;
+      for (int part = 0; part <= lane; part++) begin
+        leave_next   = leave_next + (leave_valid[part] ? PREFIX_WIDTH'(line[LEAVE_TAP-part]) : '0);
+        enter_prefix = enter_prefix + PREFIX_WIDTH'(line[SUM_TAP-part]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      leave_prefix <= leave_next;
+    end
+
+    always_ff @(posedge clk) begin
+      lane_energy[lane] <= energy_base + HEADER_ENERGY_WIDTH'(enter_prefix) - HEADER_ENERGY_WIDTH'(leave_prefix);
+      lane_total[lane]  <= total_base + TOTAL_WIDTH'(enter_prefix);
+    end
+  end
+
+  // ==========================================================================
+  // Payload end
+  // ==========================================================================
+
+  // The total at payload_end is taken a cycle before the lane totals reach
+  // it, from the total of the beat before and the prefix of payload_end's beat.
+  always_comb begin
+    payload_next = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (2'(lane) <= payload_end[1:0]) begin
+        payload_next = payload_next + BEAT_WIDTH'(line[3-lane]);
+      end
+    end
+  end
+
+  assign payload_hit = count - payload_end[INDEX_WIDTH-1:2] == COUNT_WIDTH'(PAYLOAD_LATENCY - 2);
+
+  always_ff @(posedge clk) begin
+    payload_prefix <= payload_next;
+    if (payload_match) begin
+      payload_total <= total_base + TOTAL_WIDTH'(g_lane[3].enter_prefix) + TOTAL_WIDTH'(payload_prefix);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      payload_armed <= 1'b0;
+      payload_match <= 1'b0;
+      payload_done  <= 1'b0;
+    end else begin
+      payload_armed <= payload_arm | (payload_armed & ~payload_hit);
+      payload_match <= payload_armed & payload_hit;
+      payload_done  <= payload_match;
+    end
+  end
+
+  // One payload at a time, written at least eight cycles ahead of its beat
+  assert property (@(posedge clk) payload_arm |-> !payload_armed);
+  assert property (@(posedge clk) payload_arm |=> $signed(payload_end[INDEX_WIDTH-1:2] - count) >= 7);
+
+endmodule

@@ -1,0 +1,445 @@
+// ============================================================================
+// tracker.sv    dwell timing loop, prediction and search setup
+// ============================================================================
+
+module tracker
+  import dwelltrack_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [COUNT_WIDTH-1:0] count,
+
+  // Slot context from the sequencer
+  input  logic                   slot_take,
+  input  logic [8:0]             slot_index,
+  input  logic [1:0]             slot_class,
+  input  logic [7:0]             slot_beam,
+  input  logic [15:0]            slot_length,
+  input  logic [COUNT_WIDTH-1:0] slot_lead,
+  input  logic [5:0]             slot_frame,
+
+  // Offset read from u_stat_timing, never refused
+  output logic                   offset_read,
+  output logic [7:0]             offset_beam,
+  input  logic [15:0]            offset_word,
+
+  // Pattern pair fetch
+  output logic                   pattern_request,
+  output logic [7:0]             pattern_beam,
+  input  logic                   pattern_grant,
+  input  logic                   pattern_low_valid,
+  input  logic                   pattern_high_valid,
+  input  logic [31:0]            pattern_word,
+  output logic [63:0]            pattern,
+
+  // Correlator
+  input  logic                   peak_done,
+  input  logic [INDEX_WIDTH-1:0] peak_index,
+  input  logic                   peak_detected,
+  input  logic [ENERGY_WIDTH-1:0] peak_energy,
+  input  logic [31:0]            peak_total,
+  output logic [INDEX_WIDTH-1:0] search_first,
+  output logic [31:0]            threshold,
+
+  // Power meter
+  output logic [INDEX_WIDTH-1:0] payload_end,
+  output logic                   payload_arm,
+  output logic                   meter_keep,
+
+  // Window targets
+  input  logic                   armed,
+  output logic                   arm,
+  output logic                   disarm,
+  output logic [COUNT_WIDTH-1:0] open_target,
+  output logic [COUNT_WIDTH-1:0] fe_end_target,
+
+  // Configuration load
+  input  logic                   load_pending,
+  input  logic [31:0]            load_threshold,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [23:0]            load_loop,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                   load_taken,
+  output logic [7:0]             tolerance,
+
+  // Dwell result, valid in the cycle of the peak
+  output logic                   result_valid,
+  output logic                   result_detected,
+  output logic                   result_rebased,
+  output logic [1:0]             result_class,
+  output logic [7:0]             result_beam,
+  output logic [8:0]             result_slot,
+  output logic [5:0]             result_frame,
+  output logic [7:0]             result_error,
+  output logic [15:0]            result_deviation,
+  output logic [ENERGY_WIDTH-1:0] result_energy,
+  output logic [31:0]            result_total,
+  output logic                   result_empty,
+
+  output logic                   busy
+);
+
+  localparam int SEARCH_START = 2 * CORR_LENGTH - 65;
+  localparam int OPEN_OFFSET  = -65 - 4;
+  localparam int FE_END_SLACK = 63 + 4 * (FE_LATENCY + 1);
+
+  // Loop state
+  logic [23:0]            phi;
+  logic [23:0]            rho;
+  logic [3:0]             miss_count;
+  logic [3:0]             kp_shift;
+  logic [3:0]             ki_shift;
+  logic [3:0]             miss_limit;
+  logic [2:0]             loop_step;
+  logic [23:0]            phi_term;
+  logic                   loop_detected;
+  logic                   loop_rebase;
+  logic [7:0]             loop_error;
+
+  // ==========================================================================
+  // Context queue
+  // ==========================================================================
+
+  // Two contexts can wait here: with the lead of 96 cycles and dwells 64
+  // cycles apart, the next two slots are taken before the dwell in search
+  // has updated the loop.
+  logic [1:0]             entry_valid;
+  logic [1:0]             entry_ready;
+  logic [INDEX_WIDTH-1:0] entry_time   [2];
+  logic [15:0]            entry_length [2];
+  logic [1:0]             entry_class  [2];
+  logic [7:0]             entry_beam   [2];
+  logic [8:0]             entry_slot   [2];
+  logic [5:0]             entry_frame  [2];
+  logic                   write_ptr;
+  logic                   read_ptr;
+  logic [2:0]             read_stage;
+  logic                   read_entry;
+  logic                   push;
+  logic                   pop;
+
+  // A slot that finds both entries in use is lost without a record
+  assign push = slot_take & ~entry_valid[write_ptr];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr  <= 1'b0;
+      read_ptr   <= 1'b0;
+      read_stage <= '0;
+      read_entry <= 1'b0;
+    end else begin
+      if (push) begin
+        write_ptr  <= ~write_ptr;
+        read_entry <= write_ptr;
+      end
+      if (pop) begin
+        read_ptr <= ~read_ptr;
+      end
+      read_stage <= {read_stage[1:0], push};
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_valid[e] <= 1'b0;
+        entry_ready[e] <= 1'b0;
+      end else if (push && write_ptr == 1'(e)) begin
+        entry_valid[e] <= 1'b1;
+        entry_ready[e] <= 1'b0;
+      end else if (pop && read_ptr == 1'(e)) begin
+        entry_valid[e] <= 1'b0;
+        entry_ready[e] <= 1'b0;
+      end else if (read_stage[2] && read_entry == 1'(e)) begin
+        entry_ready[e] <= 1'b1;
+      end
+    end
+
+    // Sample time of the slot start, then 4 S + o_b once the offset is in
+    always_ff @(posedge clk) begin
+      if (push && write_ptr == 1'(e)) begin
+        entry_time[e]   <= {slot_lead, 2'b00};
+        entry_length[e] <= slot_length;
+        entry_class[e]  <= slot_class;
+        entry_beam[e]   <= slot_beam;
+        entry_slot[e]   <= slot_index;
+        entry_frame[e]  <= slot_frame;
+      end else if (read_stage[2] && read_entry == 1'(e)) begin
+        entry_time[e] <= entry_time[e] + INDEX_WIDTH'(4 * LEAD_CYCLES)
+                         + INDEX_WIDTH'(signed'(offset_word));
+      end
+    end
+  end
+
+  assign offset_read = read_stage[0];
+  assign offset_beam = entry_beam[read_entry];
+
+  // ==========================================================================
+  // Prediction and window targets
+  // ==========================================================================
+
+  logic                   searching;
+  logic                   pattern_busy;
+  logic                   predict;
+  logic                   late;
+  logic [INDEX_WIDTH-1:0] head_time;
+  logic [15:0]            head_length;
+  logic [16:0]            round_term;
+  logic [INDEX_WIDTH-1:0] round_wide;
+  logic [COUNT_WIDTH-1:0] open_gap;
+  logic [15:0]            search_round;
+  logic [15:0]            search_length;
+  logic [1:0]             search_class;
+  logic [7:0]             search_beam;
+  logic [8:0]             search_slot;
+  logic [5:0]             search_frame;
+  logic                   search_empty;
+
+  assign round_wide  = INDEX_WIDTH'(signed'(round_term));
+  assign head_time   = entry_time[read_ptr];
+  assign head_length = entry_length[read_ptr];
+  assign predict     = entry_valid[read_ptr] & entry_ready[read_ptr] & ~searching
+                     & ~(|loop_step) & ~pattern_busy;
+  assign pop         = predict;
+  assign arm         = predict;
+
+  // A window whose opening compare has already passed is given up
+  assign open_gap    = open_target - count;
+  assign late        = searching & armed & open_gap[COUNT_WIDTH-1];
+  assign disarm      = late;
+  assign meter_keep  = searching & ~armed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      searching <= 1'b0;
+    end else if (predict) begin
+      searching <= 1'b1;
+    end else if (late || peak_done) begin
+      searching <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_first  <= '0;
+      open_target   <= '0;
+      fe_end_target <= '0;
+    end else if (predict) begin
+      search_first  <= head_time + round_wide + INDEX_WIDTH'(SEARCH_START);
+      open_target   <= COUNT_WIDTH'((head_time + round_wide + INDEX_WIDTH'(OPEN_OFFSET)) >> 2);
+      fe_end_target <= COUNT_WIDTH'((head_time + round_wide + {8'b0, head_length, 2'b00}
+                                     + INDEX_WIDTH'(FE_END_SLACK)) >> 2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (predict) begin
+      search_round  <= round_term[15:0];
+      search_length <= head_length;
+      search_class  <= entry_class[read_ptr];
+      search_beam   <= entry_beam[read_ptr];
+      search_slot   <= entry_slot[read_ptr];
+      search_frame  <= entry_frame[read_ptr];
+      search_empty  <= ({head_length, 1'b0} <= 17'(CORR_LENGTH));
+    end
+  end
+
+  // ==========================================================================
+  // Pattern fetch
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pattern_request <= 1'b0;
+      pattern_busy    <= 1'b0;
+      pattern_beam    <= '0;
+    end else begin
+      if (predict) begin
+        pattern_request <= 1'b1;
+        pattern_beam    <= entry_beam[read_ptr];
+      end else if (pattern_grant) begin
+        pattern_request <= 1'b0;
+      end
+      if (predict) begin
+        pattern_busy <= 1'b1;
+      end else if (pattern_high_valid) begin
+        pattern_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pattern_low_valid) begin
+      pattern[31:0] <= pattern_word;
+    end
+    if (pattern_high_valid) begin
+      pattern[63:32] <= pattern_word;
+    end
+  end
+
+  // ==========================================================================
+  // Peak and loop update
+  // ==========================================================================
+
+  logic [7:0]  peak_error;
+  logic [3:0]  miss_next;
+  logic        counted_miss;
+  logic        rebase;
+  logic [23:0] rho_step;
+  logic [23:0] phi_step;
+
+  // The search covers exactly 129 positions, so the low byte of the index
+  // is enough for H* - P
+  assign peak_error   = peak_index[7:0] - search_first[7:0] - 8'd64;
+  assign counted_miss = ~peak_detected & (search_class != 2'd0);
+  assign miss_next    = (miss_count == 4'hf) ? miss_count : miss_count + 1'b1;
+  assign rebase       = counted_miss & (miss_limit != 4'd0) & (miss_next >= miss_limit);
+
+  assign rho_step = {{16{loop_error[7]}}, loop_error} << 12;
+  assign phi_step = {{16{loop_error[7]}}, loop_error} << 8;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      miss_count <= '0;
+    end else if (peak_done) begin
+      if (peak_detected || rebase) begin
+        miss_count <= '0;
+      end else if (counted_miss) begin
+        miss_count <= miss_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_step     <= '0;
+      loop_detected <= 1'b0;
+      loop_rebase   <= 1'b0;
+      loop_error    <= '0;
+    end else begin
+      loop_step <= {loop_step[1:0], peak_done};
+      if (peak_done) begin
+        loop_detected <= peak_detected;
+        loop_rebase   <= rebase;
+        loop_error    <= peak_error;
+      end
+    end
+  end
+
+  // rho in the cycle after the peak, then phi with the new rho, then the
+  // rounded phase that the next prediction adds
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rho <= '0;
+    end else if (loop_step[0]) begin
+      if (loop_detected) begin
+        rho <= rho + 24'($signed(rho_step) >>> ki_shift);
+      end else if (loop_rebase) begin
+        rho <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (loop_step[0]) begin
+      phi_term <= 24'($signed(phi_step) >>> kp_shift);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phi <= '0;
+    end else if (loop_step[1]) begin
+      if (loop_detected) begin
+        phi <= phi + phi_term + 24'($signed(rho) >>> 4);
+      end else if (loop_rebase) begin
+        phi <= '0;
+      end
+    end
+  end
+
+  // (phi + 128) >>> 8, with the rounding bit as a carry
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_term <= '0;
+    end else if (loop_step[2]) begin
+      round_term <= 17'(signed'(phi[23:8])) + 17'(phi[7]);
+    end
+  end
+
+  // ==========================================================================
+  // Payload end and dwell result
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      payload_end <= '0;
+      payload_arm <= 1'b0;
+    end else begin
+      payload_arm <= peak_done & ~search_empty;
+      if (peak_done) begin
+        payload_end <= peak_index + {8'b0, search_length, 2'b00} - INDEX_WIDTH'(2 * CORR_LENGTH);
+      end
+    end
+  end
+
+  assign result_valid     = peak_done;
+  assign result_detected  = peak_detected;
+  assign result_rebased   = rebase;
+  assign result_class     = search_class;
+  assign result_beam      = search_beam;
+  assign result_slot      = search_slot;
+  assign result_frame     = search_frame;
+  assign result_error     = peak_detected ? peak_error : 8'd0;
+  assign result_deviation = peak_detected ? 16'(signed'(peak_error)) + search_round : 16'd0;
+  assign result_energy    = peak_energy;
+  assign result_total     = peak_total;
+  assign result_empty     = search_empty;
+
+  // ==========================================================================
+  // Configuration copies
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold  <= 32'h0040_0000;
+      kp_shift   <= 4'd1;
+      ki_shift   <= 4'd4;
+      miss_limit <= 4'd4;
+      tolerance  <= 8'd8;
+      load_taken <= 1'b0;
+    end else begin
+      load_taken <= load_pending & ~load_taken;
+      if (load_pending && !load_taken) begin
+        threshold  <= load_threshold;
+        kp_shift   <= load_loop[3:0];
+        ki_shift   <= load_loop[7:4];
+        miss_limit <= load_loop[11:8];
+        tolerance  <= load_loop[23:16];
+      end
+    end
+  end
+
+  // Every register that still has to change keeps g_track running
+  assign busy = (|entry_valid) | (|read_stage) | searching | (|loop_step) | pattern_busy
+              | payload_arm | load_taken;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // A peak belongs to the open search
+  assert property (@(posedge clk) peak_done |-> searching && !armed);
+
+  // Reacquisition: a waiting dwell is armed within five cycles of the peak,
+  // so its enable can reach the gate in the sixth, 15 cycles after the last
+  // correlated sample was at the port
+  assert property (@(posedge clk)
+    $past(peak_done && (|entry_valid), 5) |->
+      arm || $past(arm) || $past(arm, 2) || $past(arm, 3) || $past(arm, 4));
+
+  // The meter must see the payload end before the sample reaches it
+  assert property (@(posedge clk)
+    payload_arm |-> $signed(payload_end[INDEX_WIDTH-1:2] - count) >= 4);
+
+endmodule

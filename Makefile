@@ -79,6 +79,12 @@ $(FLOW)/lib/%.lib: $(PDK_SRAMS)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
+# Copies for the fast corner under their own library name, since a library
+# name can be read only once in a session
+$(FLOW)/lib/fast/%.lib: $(FLOW)/lib/%.lib
+	@mkdir -p $(@D)
+	sed '0,/^ *library *(/s/^\( *library *( *"\?\)\([A-Za-z0-9_]*\)/\1\2_fast/' $< > $@
+
 $(NETLIST): $(FLOW)/sums/synth.sum
 	@mkdir -p $(@D) $(FLOW)/logs $(FLOW)/reports
 	$(SYNTHESIZE) > $(FLOW)/logs/synth.log 2>&1 || { tail -20 $(FLOW)/logs/synth.log; exit 1; }
@@ -148,3 +154,4 @@ eqcheck: $(FLOW)/place.odb
 	$(EQUIV_JOB)
 	$(EQUIVALENCE) > $(EQUIV_DIR)/run.log 2>&1 || { tail -20 $(EQUIV_DIR)/run.log; exit 1; }
 	@tail -1 $(EQUIV_DIR)/run.log
+include ci.mk

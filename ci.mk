@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------------
+# ci.mk    checks run on every landing
+# ----------------------------------------------------------------------------
+
+CONFIG := signoff/dwelltrack.toml
+RESULTS = build/ci/results.txt
+
+.PHONY: ci ci-model ci-function ci-layout ci-early ci-summary
+
+# Each step records its outcome, so that one failure does not hide the rest
+define record_step
+	@mkdir -p build/ci
+	@if $(2) > build/ci/$(1).log 2>&1; then echo "PASS $(1)" >> $(RESULTS); \
+	 else echo "FAIL $(1)" >> $(RESULTS); tail -30 build/ci/$(1).log; fi
+	@tail -3 build/ci/$(1).log
+endef
+
+ci:
+	@rm -rf build/ci
+	$(MAKE) --no-print-directory ci-model ci-function ci-layout ci-early ci-summary
+
+ci-model:
+	$(call record_step,model,python3 model/test_model.py)
+	$(call record_step,cases,python3 model/make_cases.py --out build/ci/cases && \
+	  for run in build/ci/cases/*/; do diff -r $$run tests/cases/$$(basename $$run) || exit 1; done)
+
+ci-function:
+	$(call record_step,signoff_function,signoff run $(CONFIG) --only lock,design,bench,mutants)
+
+ci-layout:
+	$(call record_step,layout_through_placement,$(MAKE) --no-print-directory ci-flow)
+
+ci-early:
+	$(call record_step,signoff_early,signoff run $(CONFIG) --early build/flow/place.def)
+
+ci-summary:
+	@cat $(RESULTS)
+	@echo "$$(grep -c '^PASS' $(RESULTS)) passed, $$(grep -c '^FAIL' $(RESULTS)) failed"
+	@! grep -q '^FAIL' $(RESULTS)

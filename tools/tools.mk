@@ -50,3 +50,13 @@ EQUIV_JOB = sed -e 's|@TOP@|$(TOP)|g' -e 's|@CELL_LIB@|$(CELL_LIB)|g' \
                 tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
 
 EQUIVALENCE = cd $(EQUIV_DIR) && eqcheck --config job.yaml
+
+# ============================================================================
+# Presence
+# ============================================================================
+
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr eqcheck poppy verilator signoff; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done

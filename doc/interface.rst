@@ -59,7 +59,8 @@ Address       Name       Access  Domain behind it     Contents
 ============= ========== ======= ==================== ==================================================
 0x000         ID         R       clk_cfg              0x4457_0100
 0x001         CTRL       W       clk_smp              bit 0 swap request, bit 1 clear ``viol_flag``,
-                                                      bit 2 clear STATUS bits 4 and 5; reads as 0
+                                                      bit 2 clear STATUS bits 4 and 5 (applied
+                                                      before bit 0); reads as 0
 0x002         STATUS     R       clk_smp              see 3.3
 0x003         DROPS      R       clk_smp              bits 15:0 records dropped, saturating
 0x004         THRESH     RW      clk_cfg, loaded      detection threshold on M, reset 0x0040_0000
@@ -73,8 +74,9 @@ Address       Name       Access  Domain behind it     Contents
 ============= ========== ======= ==================== ==================================================
 
 A write to an even PATTERN address is kept in a holding register and
-acknowledged without an SRAM access. A write to the odd address of the same
-beam then writes both words as one transaction. A read of PATTERN returns the
+acknowledged without an SRAM access. A write to an odd address then writes
+the held word to the even address of that beam and the new word to the odd
+address, as one transaction. The host writes the even word first. A read of PATTERN returns the
 SRAM word. A write to THRESH or LOOP is acknowledged once clk_smp has taken
 the configuration load that it starts.
 

@@ -22,8 +22,8 @@ and a power grid at the chip's strap pitch.
 
 The block is one level, ``dwelltrack``, implemented flat. It holds seven
 SRAMs and about 35,000 placed cells. The correlator length L is the sizing
-parameter (``CORR_LENGTH``, 24 to 48 symbols). Section 11 records the value
-chosen after the first synthesis.
+parameter (``CORR_LENGTH``, 24 to 48 symbols), set to 40 after the first
+synthesis (section 11).
 
 2 Clocks, resets and modes
 ==========================
@@ -79,10 +79,9 @@ effects given in the table below. SRAM contents are never changed by a reset.
 ========== ===================================================================================
 Reset      Effect when asserted alone
 ========== ===================================================================================
-rst_smp_n  The sequencer, loop, dwell counter, log bookkeeping, drop count and ``viol_flag``
-           clear. Records not yet handed to the reader, and those in a bank that the reader
-           has not started, are lost and not counted. A record already on the stream is
-           completed with its ``rec_tlast``. A register-port request to a clk_smp target
+rst_smp_n  The sequencer, loop, dwell counter, log bookkeeping, drop count, STATUS bits 4
+           and 5 and ``viol_flag`` clear. Every record not yet on the stream is lost and not
+           counted. A record already on the stream is completed with its ``rec_tlast``. A register-port request to a clk_smp target
            that is in flight is issued again after the reset, so a write can take effect
            twice. ``cfg_ack`` for clk_smp targets and for THRESH and LOOP is withheld until
            the reset has ended. When the reset ends the register port sends the
@@ -233,8 +232,10 @@ Slot 511 ends the frame even when its frame_end bit is clear.
 ---------------------------
 
 u_plan_a and u_plan_b hold the active plan and the shadow plan. The register
-port writes and reads only the shadow. After power-up no plan is valid and
-the sequencer is stopped. A swap request (CTRL bit 0) makes the shadow active.
+port writes and reads only the shadow. After power-up, and after
+``rst_smp_n`` and ``rst_cfg_n`` together, no plan is valid, u_plan_a is the
+active bank (so the first plan is loaded into u_plan_b) and the sequencer is
+stopped. A swap request (CTRL bit 0) makes the shadow active.
 While the sequencer runs, the swap takes effect at its next frame wrap, which
 is the fetch of slot 0 of the next frame. While it is stopped, the swap takes
 effect at once. Either way the plan becomes valid and STATUS bit 4 (swap done)
@@ -286,7 +287,8 @@ dwell). The predicted header start of a monitored slot with beam b is
 
 where o_b is bits 15:0 of the beam's timing statistic, a signed offset in
 samples. The prediction of a dwell uses the loop state after every earlier
-monitored dwell. The operating range is |o_b + phi| up to 256 samples.
+monitored dwell. The sum phi + 128 is formed in 25 bits, without wrapping. The operating range
+is |o_b + phi| up to 256 samples.
 
 6.2 Loop update
 ---------------
@@ -301,7 +303,8 @@ For a detected dwell with error e = H* - P (-64 to 64):
 
 using the new rho, both modulo 2^24. The miss count clears. A dwell that is
 not detected leaves phi and rho unchanged. If its expected class is not 0 the
-miss count advances, and when it reaches miss_limit (not 0) phi and rho clear,
+miss count advances (saturating at 15), and when it is then at least
+miss_limit (not 0) phi and rho clear,
 the miss count clears and the record's re-based bit is set. The loop thus
 returns to the plan after miss_limit missed dwells in a row.
 
@@ -329,8 +332,8 @@ Total                                                           15
 
 So two monitored dwells can follow each other when the first sample that the
 second correlates (P2 - 65) comes at least 64 samples after the last
-correlation sample of the first (P1 + 2L + 63). At L = 32 and equal offsets
-this is a slot length of 64 cycles, the minimum dwell spacing.
+correlation sample of the first (P1 + 2L + 63). With equal offsets this is a
+slot length of 48 + L/2 cycles (68 at L = 40), the minimum dwell spacing.
 
 7 Plan comparator and records
 =============================
@@ -348,7 +351,8 @@ Result                          Rule
 measured class                  0 if not detected, else 1 if 2E < B, 3 if E > 2B, otherwise 2
 illumination violation          detected differs from (expected class not 0)
 power violation                 detected, expected class not 0, and measured class differs
-timing deviation T              H* - (4 S + o_b) if detected, else 0, 16 bits signed
+timing deviation T              H* - (4 S + o_b) if detected, else 0, 16 bits signed, with
+                                the o_b read for the prediction
 timing violation                detected and abs(T) greater than the LOOP tolerance
 =============================== ==============================================================
 
@@ -434,8 +438,9 @@ earlier record waiting, a record starts on the stream within 40 clk_fab cycles
 after its last word is written.
 
 The reader reads a whole record into a four-word buffer before it raises
-``rec_tvalid``, so a record never waits on the SRAM once it has started.
-After the last record of a bank it returns the bank.
+``rec_tvalid``, so a record never waits on the SRAM once it has started. It
+returns a bank as soon as the last record of the bank has been read into the
+buffer, before that record has left. DROPS is not cleared by a read.
 
 8.3 Register-port requests into clk_smp
 ---------------------------------------
@@ -538,8 +543,13 @@ per rail with 3 mW per SRAM.
 11 Sizing
 =========
 
-The correlator length is planned at 32 symbols. The cell count of the first
-synthesis and the length chosen are recorded in runs/.
+The correlator length was planned at 32 symbols. The first synthesis at
+L = 32 gave 25,243 cells and the first placement 30,133 standard cells before
+the clock tree and hold repair. Each symbol adds about 321 cells, against the
+plan's estimate of 480. L = 40 brings the placed count, with about 1,500 cells
+of clock tree and repair still to come, nearest 35,000. At L = 40 the minimum
+dwell spacing of section 6.3 is a slot length of 68 cycles. The first run is
+recorded in runs/.
 
 12 Power
 ========

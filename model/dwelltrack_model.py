@@ -14,6 +14,7 @@ SAMPLE_MOD = 1 << 26
 LEAD_CYCLES = 96
 SEARCH_REACH = 64
 MIN_GAP_SAMPLES = 64
+FAB_RESET_MARGIN = 20
 OPERATING_RANGE = 256
 SLOT_COUNT = 512
 BANK_RECORDS = 128
@@ -404,7 +405,6 @@ class Handover:
     records: list
     cycle: int
     position: int = 0
-    started: bool = False
 
 
 class DwellLog:
@@ -418,6 +418,7 @@ class DwellLog:
         self.current = 0
         self.reader = []
         self.returns = []
+        self.buffer = None
         self.busy_until = 0
         self.drops = 0
 
@@ -454,67 +455,80 @@ class DwellLog:
         holds = any(owner == READER for owner in self.owner)
         if not holds and self.owner[self.current] == WRITER and self.banks[self.current]:
             self._hand(self.current, cycle)
-        if not self.reader or self.busy_until > cycle:
+        if self.busy_until > cycle:
+            return
+
+        # stream side of the buffer
+        record = self.buffer
+        if record is not None:
+            if record.stage == "reading":
+                record.stage = "buffered"
+            if record.stage == "buffered":
+                if ready == READY_NEVER:
+                    return
+                beats = 4 if ready == READY_ALWAYS else (400 + percent - 1) // max(percent, 1)
+                record.stage = "sending"
+                self.busy_until = cycle + (beats * FAB_PERIOD_PS + SMP_PERIOD_PS - 1) // SMP_PERIOD_PS
+            else:
+                record.stage = "delivered"
+                record.status = "delivered"
+                record.delivered = cycle
+                self.buffer = None
+            return
+
+        # The bank goes back as soon as its last record is in the buffer,
+        # while that record still waits for the stream.
+        if not self.reader or cycle < self.reader[0].cycle + self.handover_cycles:
             return
         head = self.reader[0]
-        if cycle < head.cycle + self.handover_cycles:
-            return
         record = head.records[head.position]
-        if record.stage == "queued":
-            record.stage = "buffered"
-            head.started = True
-            self.busy_until = cycle + self.buffer_cycles
-        elif record.stage == "buffered":
-            if ready == READY_NEVER:
-                return
-            beats = 4 if ready == READY_ALWAYS else (400 + percent - 1) // max(percent, 1)
-            record.stage = "sending"
-            self.busy_until = cycle + (beats * FAB_PERIOD_PS + SMP_PERIOD_PS - 1) // SMP_PERIOD_PS
-        elif record.stage == "sending":
-            record.stage = "delivered"
-            record.status = "delivered"
-            record.delivered = cycle
-            head.position += 1
-            if head.position == len(head.records):
-                self.reader.pop(0)
-                self.returns.append((head.bank, cycle + self.return_cycles))
+        record.stage = "reading"
+        self.buffer = record
+        self.busy_until = cycle + self.buffer_cycles
+        head.position += 1
+        if head.position == len(head.records):
+            self.reader.pop(0)
+            self.returns.append((head.bank, cycle + self.buffer_cycles + self.return_cycles))
+
+    def holds_records(self):
+        return self.buffer is not None or any(head.position < len(head.records) for head in self.reader)
 
     def fab_reset(self):
+        lost = [self.buffer] if self.buffer is not None else []
         for head in self.reader:
-            for record in head.records[head.position:]:
-                record.status = "lost"
-                record.stage = "lost"
+            lost += head.records[head.position:]
             self.owner[head.bank] = WRITER
         for bank, _ in self.returns:
             self.owner[bank] = WRITER
+        for record in lost:
+            record.status = "lost"
+            record.stage = "lost"
         self.reader = []
         self.returns = []
+        self.buffer = None
         self.busy_until = 0
 
     def smp_reset(self):
-        for bank in (0, 1):
-            for record in self.banks[bank]:
-                record.status = "lost"
-                record.stage = "lost"
-        kept = []
+        # Only a record that is already on the stream survives.
+        lost = self.banks[0] + self.banks[1]
         for head in self.reader:
-            for record in head.records[head.position:]:
-                if record.stage == "sending":
-                    kept.append(record)
-                else:
-                    record.status = "lost"
-                    record.stage = "lost"
+            lost += head.records[head.position:]
+        if self.buffer is not None and self.buffer.stage == "reading":
+            lost.append(self.buffer)
+            self.buffer = None
+            self.busy_until = 0
+        for record in lost:
+            record.status = "lost"
+            record.stage = "lost"
         self.owner = [WRITER, WRITER]
         self.banks = [[], []]
         self.current = 0
+        self.reader = []
         self.returns = []
-        self.reader = [Handover(0, kept, -self.handover_cycles, started=True)] if kept else []
         self.drops = 0
 
     def pending(self):
-        if self.banks[0] or self.banks[1]:
-            return True
-        return any(head.position < len(head.records) for head in self.reader)
+        return bool(self.banks[0] or self.banks[1]) or self.holds_records()
 
 
 # =============================================================================
@@ -542,7 +556,7 @@ class Slot:
 class Model:
     """Runs the block on a bench run, cycle by cycle, in bench cycles."""
 
-    def __init__(self, beats, ops, length=32, latency=NOMINAL, header_hook=None):
+    def __init__(self, beats, ops, length=40, latency=NOMINAL, header_hook=None):
         self.beats = beats
         self.ops = ops
         self.length = length
@@ -577,6 +591,8 @@ class Model:
         self.epoch_cycle = 0
         self.epoch_value = latency.counter_offset
         self.smp_reset_until = -1
+        self.fab_reset_until = -1
+        self.fab_resets = []
         self.smp_reset_from = None
         self.joint_reset = False
         self.sync_previous = False
@@ -625,6 +641,9 @@ class Model:
     def in_smp_reset(self, cycle):
         return cycle < self.smp_reset_until
 
+    def in_fab_reset(self, cycle):
+        return cycle < self.fab_reset_until
+
     # -------------------------------------------------------------------------
     # Run
     # -------------------------------------------------------------------------
@@ -643,7 +662,8 @@ class Model:
                 self._sequencer(cycle)
                 for action in self.events.pop(cycle, []):
                     action(cycle)
-            self.log.step(cycle, self.ready, self.ready_percent)
+            if not self.in_fab_reset(cycle):
+                self.log.step(cycle, self.ready, self.ready_percent)
             self.drops.set(cycle, self.log.drops)
             self.status.set(cycle, self._status_word())
             self._host(cycle)
@@ -906,6 +926,11 @@ class Model:
             self.timing[dwell.beam].set(cycle, (deviation & 0xFFFF) << 16 | (timing & 0xFFFF))
         record = Record(len(self.records), dwell, record_words(result), cycle)
         self.records.append(record)
+        # A record written close to rst_fab_n can be handed over and taken
+        # back while the reset crosses into clk_smp, so its fate is open.
+        for asserted, released in self.fab_resets:
+            if asserted - FAB_RESET_MARGIN <= cycle <= released + FAB_RESET_MARGIN:
+                self.error(f"record {record.index} written near the clk_fab reset at {asserted}")
         self.log.write(record, cycle)
         if result["illumination"] or result["power"] or result["timing"]:
             self.viol.set(cycle, 1)
@@ -956,17 +981,19 @@ class Model:
         if plan_state is not None:
             self.plan_valid, self.active_bank, self.swap_pending = plan_state
 
-    def _reset_cfg(self, cycle):
+    def _reset_cfg(self, cycle, release):
         self.thresh_cfg.set(cycle, THRESH_RESET)
         self.loop_cfg.set(cycle, LOOP_RESET)
         self.pattern_hold = None
-        self.resets.append((cycle, cycle, "cfg"))
+        self.resets.append((cycle, release, "cfg"))
 
-    def _reset_fab(self, cycle):
-        if self.log.reader:
-            self.resets.append((cycle, cycle, "fab with records held"))
-        else:
-            self.resets.append((cycle, cycle, "fab"))
+    def _reset_fab(self, cycle, release):
+        for record in self.records:
+            if record.cycle >= cycle - FAB_RESET_MARGIN:
+                self.error(f"record {record.index} written near the clk_fab reset at {cycle}")
+        self.fab_resets.append((cycle, release))
+        self.fab_reset_until = release
+        self.resets.append((cycle, release, "fab"))
         self.log.fab_reset()
 
     # -------------------------------------------------------------------------
@@ -1034,10 +1061,14 @@ class Model:
         elif PLAN_BASE <= address < PATTERN_BASE:
             self.plan[1 - self.active_bank][address - PLAN_BASE].set(cycle, data)
         elif PATTERN_BASE <= address < POWER_BASE:
+            # The held word goes to the even address of this beam, whichever
+            # even address it was written to.
             word = address - PATTERN_BASE
-            if self.pattern_hold is None or self.pattern_hold[0] != word - 1:
-                self.error(f"odd pattern word {word} written without its even word")
+            if self.pattern_hold is None:
+                self.error(f"odd pattern word {word} written with no even word held")
                 return
+            if self.pattern_hold[0] != word - 1:
+                self.error(f"odd pattern word {word} follows even word {self.pattern_hold[0]}")
             self.pattern[word - 1].set(cycle, self.pattern_hold[1])
             self.pattern[word].set(cycle, data)
         elif POWER_BASE <= address < TIMING_BASE:
@@ -1142,9 +1173,9 @@ class Model:
                     self._assert_smp_reset(self.cycle, release + latency.reset_release,
                                            bool(op.arg & RESET_CFG))
                 if op.arg & RESET_CFG:
-                    self._reset_cfg(self.cycle)
+                    self._reset_cfg(self.cycle, release)
                 if op.arg & RESET_FAB:
-                    self._reset_fab(self.cycle)
+                    self._reset_fab(self.cycle, release)
                 result.effect = self.cycle
                 yield release
                 result.end = self.cycle

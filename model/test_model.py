@@ -24,21 +24,21 @@ PREDICTION = 4 * SLOT_START
 # =============================================================================
 
 
-def place_header(beats, start, amplitude=100, pattern=PATTERN):
+def place_header(beats, start, amplitude=100, pattern=PATTERN, length=L):
     # Odd chain only, real samples, zeros around it: every product is
     # +-(amplitude^2) and the correlation peak is exact.
     value = amplitude
     beats.set_sample(start - 1, value, 0)
-    for m in range(1, L + 1):
-        if (pattern >> (L - m)) & 1:
+    for m in range(1, length + 1):
+        if (pattern >> (length - m)) & 1:
             value = -value
         beats.set_sample(start - 1 + 2 * m, value, 0)
 
 
-def one_dwell(header_offsets, offset=0, loop=None):
+def one_dwell(header_offsets, offset=0, loop=None, length=L):
     beats = dm.Beats(800)
     for offset_from_prediction in header_offsets:
-        place_header(beats, PREDICTION + offset + offset_from_prediction)
+        place_header(beats, PREDICTION + offset + offset_from_prediction, length=length)
     beats.sync[SYNC] = True
     write = dm.OP_WRITE
     ops = [
@@ -53,7 +53,7 @@ def one_dwell(header_offsets, offset=0, loop=None):
     if loop is not None:
         ops.insert(0, dm.Op(0, write, dm.ADDR_LOOP, loop))
     ops += [dm.Op(700, dm.OP_READ, dm.ADDR_STATUS), dm.Op(760, dm.OP_END)]
-    model = dm.Model(beats, ops, L).run()
+    model = dm.Model(beats, ops, length).run()
     return model
 
 
@@ -151,13 +151,15 @@ def expected_words(error, header_energy=20000, payload=0, timing=None):
 
 
 class OneDwell(unittest.TestCase):
-    def check(self, model, error, **fields):
+    # Every product is (100 * 100 + 64) >> 7 = 78 and every chain sample has
+    # q = 625, so at L = 32 the peak is 32 * 78 = 2496 and E = 32 * 625.
+    def check(self, model, error, length=L, **fields):
         self.assertEqual(model.errors, [])
         self.assertEqual(len(model.records), 1)
         dwell = model.dwells[0]
         self.assertEqual(dwell.prediction_bench, PREDICTION + dwell.offset)
-        self.assertEqual(dwell.magnitude, 2496 * 2496)
-        self.assertEqual(dwell.peak_bench, PREDICTION + dwell.offset + error + 2 * L - 1)
+        self.assertEqual(dwell.magnitude, (78 * length) ** 2)
+        self.assertEqual(dwell.peak_bench, PREDICTION + dwell.offset + error + 2 * length - 1)
         self.assertEqual(model.records[0].words, expected_words(error, **fields))
 
     def test_header_at_prediction(self):
@@ -179,6 +181,23 @@ class OneDwell(unittest.TestCase):
         # lands in the payload (its reference sample and 32 chain samples).
         self.check(one_dwell([-64, 64]), -64, payload=33 * 625)
 
+    def test_tie_at_length_40(self):
+        # At L = 40 the peak is 40 * 78 = 3120, E = 40 * 625 and the later
+        # header puts 41 samples into the payload.
+        model = one_dwell([-64, 64], length=40)
+        self.check(model, -64, length=40, header_energy=25000, payload=41 * 625)
+        self.assertEqual(model.dwells[0].magnitude, 3120 * 3120)
+
+    def test_pattern_high_word_used_at_length_40(self):
+        # Bits 32 to 39 of the pattern take part only above L = 32.
+        flipped = PATTERN ^ 0xFF << 32
+        for length, magnitude in ((32, 2496 * 2496), (40, (78 * 24) ** 2)):
+            beats = dm.Beats(200)
+            place_header(beats, 65, length=length)
+            window = [beats.sample(n) for n in range(2 * length + 129)]
+            magnitudes = dm.correlation_magnitudes(window, flipped, length, 129)
+            self.assertEqual(magnitudes[64], magnitude)
+
     def test_beam_offset_and_window_samples(self):
         model = one_dwell([3], offset=-20)
         self.check(model, 3, timing=False)
@@ -193,6 +212,21 @@ class OneDwell(unittest.TestCase):
         self.assertEqual(status & 0xFF, 0b0001_0111)
         self.assertEqual(status >> 16, 1)
         self.assertEqual([skipped for _, _, skipped, _ in model.takes][:2], [True, False])
+
+    def test_smp_reset_clears_sticky_status(self):
+        write = dm.OP_WRITE
+        ops = [
+            dm.Op(0, write, dm.PLAN_BASE, dm.plan_word(200, frame_end=True)),
+            dm.Op(0, write, dm.ADDR_CTRL, dm.CTRL_SWAP),
+            dm.Op(300, dm.OP_READ, dm.ADDR_STATUS),
+            dm.Op(400, dm.OP_RESET, dm.RESET_SMP, 200),
+            dm.Op(500, dm.OP_READ, dm.ADDR_STATUS),
+            dm.Op(600, dm.OP_END),
+        ]
+        model = dm.Model(dm.Beats(700), ops, L).run()
+        self.assertEqual(model.errors, [])
+        self.assertEqual(model.op_results[2].value, 0b0001_0110)
+        self.assertEqual(model.op_results[4].value, 0b0000_0110)
 
     def test_counter_offset_does_not_matter(self):
         beats = one_dwell([5]).beats
@@ -217,17 +251,57 @@ class OneDwell(unittest.TestCase):
 
 
 class Log(unittest.TestCase):
-    def test_drops_with_reader_stalled(self):
-        log = dm.DwellLog()
+    def fill(self, log, count, spacing):
         records = []
-        for index in range(135):
-            record = dm.Record(index, None, [index, 0, 0, 0], 10 * index)
+        for index in range(count):
+            cycle = spacing * index
+            record = dm.Record(index, None, [index, 0, 0, 0], cycle)
             records.append(record)
-            log.write(record, 10 * index)
-            for cycle in range(10 * index, 10 * index + 10):
-                log.step(cycle, dm.READY_NEVER, 0)
-        self.assertEqual(log.drops, 135 - 129)
-        self.assertEqual([r.index for r in records if r.status == "dropped"], list(range(129, 135)))
+            log.write(record, cycle)
+            for step in range(cycle, cycle + spacing):
+                log.step(step, dm.READY_NEVER, 0)
+        return records
+
+    def drain(self, log, first, cycles=20000):
+        for cycle in range(first, first + cycles):
+            log.step(cycle, dm.READY_ALWAYS, 100)
+
+    def test_bank_returned_with_last_record_buffered(self):
+        log = dm.DwellLog()
+        records = self.fill(log, 1, 100)
+        self.assertIs(log.buffer, records[0])
+        self.assertEqual(records[0].stage, "buffered")
+        self.assertEqual(log.owner, [dm.WRITER, dm.WRITER])
+
+    def test_drops_with_reader_stalled(self):
+        # One record waits in the buffer, the next has a bank of its own and
+        # a full bank follows, so 130 records are kept.
+        log = dm.DwellLog()
+        records = self.fill(log, 135, 68)
+        self.assertEqual(log.drops, 5)
+        self.assertEqual([r.index for r in records if r.status == "dropped"], list(range(130, 135)))
+        self.drain(log, 135 * 68)
+        self.assertFalse(log.pending())
+        delivered = sorted((r for r in records if r.status == "delivered"), key=lambda r: r.delivered)
+        self.assertEqual([r.index for r in delivered], list(range(130)))
+
+    def test_fab_reset_loses_buffer_and_held_bank(self):
+        log = dm.DwellLog()
+        records = self.fill(log, 3, 100)
+        self.assertEqual([r.stage for r in records], ["buffered", "queued", "queued"])
+        self.assertEqual(log.owner.count(dm.READER), 1)
+        log.fab_reset()
+        self.drain(log, 300)
+        self.assertEqual([r.status for r in records], ["lost", "lost", "delivered"])
+
+    def test_smp_reset_keeps_only_the_record_on_the_stream(self):
+        log = dm.DwellLog()
+        records = self.fill(log, 3, 100)
+        log.drops = 7
+        log.smp_reset()
+        self.assertEqual(log.drops, 0)
+        self.drain(log, 300)
+        self.assertEqual([r.status for r in records], ["delivered", "lost", "lost"])
 
 
 if __name__ == "__main__":

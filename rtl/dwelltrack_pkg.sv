@@ -5,7 +5,7 @@
 package dwelltrack_pkg;
 
   // Correlator length in symbols, 24 to 48
-  localparam int CORR_LENGTH   = 32;
+  localparam int CORR_LENGTH   = 40;
 
   // Sequencer lead ahead of a slot's planned start, cycles
   localparam int LEAD_CYCLES   = 96;

@@ -1,0 +1,198 @@
+.. ===========================================================================
+.. design_review.rst    review findings on the plan and their fixes
+.. ===========================================================================
+
+=====================
+Design review results
+=====================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. A second round of cases was read from the plan and
+the requirements alone. Each finding below names the case that fails, its
+severity, the fix that the specification now carries, and the bench run or
+flow run that covers it. Bench runs are named by their ``+test`` argument.
+
+2 First round
+=============
+
+The findings of the first round are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The frame sync was registered in the gated front end, so in idle every
+       frame sync was lost and a requested swap never happened.
+     - serious
+     - Frame sync and tvalid registers are free-running beside the sequencer.
+     - ``plan``: swap requested in idle frames, swap done and frame count read
+       with no monitored slot.
+   * - DR-2
+     - The swap took effect at the frame sync, about 23 cycles after slot 0 of
+       the new frame had been set up from the old plan.
+     - serious
+     - The swap takes effect at the sequencer's frame wrap (the fetch of slot
+       0), and STATUS reports swap done.
+     - ``plan``: swap to a plan whose slot 0 changes beam, with small offsets.
+   * - DR-3
+     - Regions opened only from targets held in g_track, which is shut in idle,
+       so no slot was tracked after idle or a clk_smp reset.
+     - serious
+     - The sequencer's free-running lead compare opens g_track 96 cycles
+       before every monitored slot. After ``rst_smp_n`` the register port
+       restores the plan state.
+     - ``workload`` (first slot after idle), ``reset_smp``.
+   * - DR-4
+     - Crossing toggles were reset per side, so a reset of one domain replayed
+       or lost a log bank or copied reset values into the datapath.
+     - serious
+     - Handshakes are reset as pairs, toggles pass one more stage than the
+       partner reset, held data has no reset, and each reset's outcome and
+       minimum length (200 ns) are stated.
+     - ``reset_smp``, ``reset_fab``, ``reset_cfg``, ``reset_min``.
+   * - DR-5
+     - The log bookkeeping sat in g_track, so a finished bank waited for the
+       next monitored dwell.
+     - serious
+     - Bank ownership, fill count, toggles and drop count are free-running.
+     - ``log``: a burst of dwells, then idle, and every record leaves.
+   * - DR-6
+     - The loop was updated on every peak, so noise peaks of unilluminated
+       dwells walked the prediction out of the window.
+     - serious
+     - Detection threshold, a miss holds the loop, and miss_limit misses in a
+       row re-base the prediction on the plan.
+     - ``tracking``: a run of unilluminated dwells, then illuminated ones.
+   * - DR-7
+     - Idle power did not close (about 40 % of full load).
+     - serious
+     - clk_cfg and clk_fab logic behind their own gates, free-running clk_smp
+       cut to about 5 % of its flops, SRAMs clocked from their user's region
+       except the plans, and full load and idle defined.
+     - Idle-to-full ratio estimated at placement and measured on the routed
+       layout.
+   * - DR-8
+     - The locked ceiling of 70,000 cells lets synthesis hold twice the
+       planned size.
+     - serious as reported
+     - No change. The figure is a ceiling against runaway synthesis, and the
+       placed count at the chosen correlator length is reported against
+       35,000.
+     - First synthesis count and correlator length in runs/.
+   * - DR-9
+     - Read-back of patterns and statistics returned stale data in idle.
+     - minor
+     - A register-port request opens g_track, which holds the arbiter and the
+       read-data registers.
+     - ``regport``: read-back of pattern and statistics words in idle.
+   * - DR-10
+     - Shadow-plan writes after a swap request landed in the plan about to go
+       live.
+     - minor
+     - ``cfg_ack`` is withheld for shadow writes while a swap is pending, and a
+       second request is absorbed and reported.
+     - ``plan``: shadow write during a pending swap.
+   * - DR-11
+     - A pattern rewrite between its two words could meet a dwell of that beam.
+     - minor
+     - The even word is held in the register port and both words are written
+       as one transaction that a fetch never splits.
+     - ``regport``: pattern rewrite racing a dwell of the same beam.
+   * - DR-12
+     - The tracker's offset read and the comparator's update meet on
+       u_stat_timing and can push reacquisition past 16 cycles.
+     - minor
+     - The tracker's read has priority and the update follows outside the
+       chain.
+     - ``tracking`` at minimum spacing, and the latency assertion in the
+       tracker.
+   * - DR-13
+     - The locked limits carry no insertion, skew, gate-arrival, gated-share
+       or idle target.
+     - minor
+     - No change. The project's own scripts measure these targets.
+     - Those scripts in ``make signoff``.
+   * - DR-14
+     - The gate bank was placed both within 150 um of the pin and at the
+       band's south edge, and the band height was wrong.
+     - minor
+     - Gate bank at the band's south edge, about 0.5 ns from the pin, band
+       867 um.
+     - Gate arrival in the trunk report.
+   * - DR-15
+     - SRAM address pins face channels that the first floorplan did not leave.
+     - minor
+     - 40 um gaps in the north row, a 150 um channel between the logs and a
+       40 um gap east of u_log_b.
+     - Global route of the first placement with no overflow there.
+   * - DR-16
+     - The gate-enable budget left out clock to output and the gate's setup.
+     - minor
+     - About 8.7 ns remain for the compare, the OR and the wire.
+     - Gating-check slack at ss in sign-off.
+
+3 Second round
+==============
+
+The cases of the second round are listed below. Each held for the plan as it
+stood, and each fix is built into the specification and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - ``rst_cfg_n`` falls just before the clk_smp edge that writes a shadow
+       word. The address flops clear one by one, a mixed address is
+       written, and the clearing toggle looks like a new request.
+     - serious
+     - Crossing data sits in registers without reset that are loaded only
+       while their handshake is idle. Toggles pass three stages and the
+       partner reset two, and the reset wins a tie.
+     - ``reset_cfg``: every other plan word unchanged, the written word old
+       or new. ``reset_min`` sweeps the offset.
+   * - R2-2
+     - After power-up the sequencer either ran an uninitialized plan or never
+       reached the frame wrap that a swap waits for.
+     - serious
+     - The sequencer is stopped until a plan is valid. A swap while stopped
+       takes effect at once, and the sequencer starts at the next frame sync.
+     - ``plan``: first plan loaded into SRAMs holding random data.
+   * - R2-3
+     - A frame sync three cycles early jumped the dwell counter past an armed
+       gate target, so a dwell was missed.
+     - serious
+     - The dwell counter never jumps. A frame sync sets the frame origin for
+       slots fetched afterwards, and armed targets stay valid.
+     - ``plan``: frame sync three cycles early with a slot-0 offset of +14
+       cycles.
+   * - R2-4
+     - A pattern write, a configuration load or a ``viol_flag`` clear in idle
+       reached a region that was shut and was lost.
+     - serious
+     - u_pattern is clocked from g_track, free-running pending bits open
+       g_track for requests and loads, and ``viol_flag`` is free-running.
+     - ``regport``: THRESH write and ``viol_flag`` clear in idle.
+   * - R2-5
+     - The power meter summed from the predicted start, so a header 32
+       samples late read about 3 dB low.
+     - serious
+     - The meter keeps the sliding header energy and a running total aligned
+       with the correlation, so both energies follow the measured peak.
+     - ``tracking``: header 32 samples late.

@@ -1,0 +1,218 @@
+# ----------------------------------------------------------------------------
+# checks.mk    own checks of the targets that sign-off does not measure
+# ----------------------------------------------------------------------------
+
+include tools/checks_tools.mk
+
+CHECK_DIR := build/checks
+
+# ============================================================================
+# Design under check
+# ============================================================================
+
+# The final layout with the parasitics of the hand-off views. The placed
+# layout can stand in (CHECK_LAYOUT, CHECK_NETLIST, and no SPEF): checks that
+# need a built clock tree or extracted parasitics then fail and say why, and
+# the idle ratio is marked as an estimate.
+CHECK_LAYOUT       ?= $(FLOW)/final.odb
+CHECK_NETLIST      ?= $(FLOW)/final.v
+CHECK_SPEF_SLOW    ?= $(HANDOFF)/$(TOP)_ss_100C_1v60.spef
+CHECK_SPEF_TYPICAL ?= $(HANDOFF)/$(TOP)_tt_025C_1v80.spef
+CHECK_SCAN_REPORT  ?= $(FLOW)/reports/scan_chains.txt
+
+CHECK_SLOW_LIBS    = $(CELL_LIB) $(SRAM_LIBS)
+CHECK_TYPICAL_LIBS = $(PDK_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)
+CHECK_LEFS         = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+CHECK_MODELS       = $(PDK_CELLS)/verilog/primitives.v $(PDK_CELLS)/verilog/sky130_fd_sc_hd.v $(SRAMS:%=tests/models/%.v)
+CHECK_RC_SCRIPT    = $(PLATFORM)/setRC.tcl
+
+# ============================================================================
+# Targets of the specification
+# ============================================================================
+
+# Clock, then insertion delay and skew in ns, at ss with the SDC's derates
+TRUNK_LIMITS    := clk_smp {3.5 0.6} clk_fab {3.0 0.5} clk_cfg {3.0 0.5}
+GATE_ARRIVAL_NS := 1.0
+GATED_SHARE_PCT := 85
+IDLE_RATIO_PCT  := 15
+
+MODE_SDC_func   = $(FUNC_SDC)
+MODE_SDC_shift  = $(SHIFT_SDC)
+
+REGION_CLOCK    := clk_smp
+REGION_GATES    := g_*.u_icg
+ENABLE_PIN      := GATE
+TEST_PORTS      := scan_en test_mode
+CHECK_CLOCKS    := clk_smp clk_fab clk_cfg
+
+# Sustained workload of the testbench
+IDLE_BENCH      = $(wildcard tb/*.sv)
+IDLE_BENCH_TOP  := tb_dwelltrack
+IDLE_SCOPE      := tb_dwelltrack/dut
+IDLE_ARGUMENTS  := +test=workload
+
+# Scan shift
+SCAN_HOLDS      := scan_en=1 test_mode=1 rst_smp_n=1 rst_fab_n=1 rst_cfg_n=1
+
+# ============================================================================
+# Runner
+# ============================================================================
+
+# $(call run_check,NAME,COMMAND) keeps the whole log under reports/ and shows
+# the report. Only an exit of 0 together with a PASS line passes.
+define run_check
+	@mkdir -p $(CHECK_DIR)/reports
+	@$(2) > $(CHECK_DIR)/reports/$(1).log 2>&1; status=$$?; \
+	grep -Ev '$(CHECK_TOOL_NOISE)' $(CHECK_DIR)/reports/$(1).log > $(CHECK_DIR)/reports/$(1).txt; \
+	cat $(CHECK_DIR)/reports/$(1).txt; \
+	grep -q '^CHECK $(1) ' $(CHECK_DIR)/reports/$(1).txt || echo "CHECK $(1) FAIL not-run"; \
+	test $$status -eq 0 && grep -q '^CHECK $(1) PASS' $(CHECK_DIR)/reports/$(1).txt
+endef
+
+# Settings of the layout scripts, shared by the checks and their self-test
+CHECK_TIMING = CHECK_LIBS="$(CHECK_SLOW_LIBS)" CHECK_LEFS="$(CHECK_LEFS)" \
+               CHECK_REGION_CLOCK=$(REGION_CLOCK) CHECK_REGION_GATES='$(REGION_GATES)'
+
+.PHONY: own-checks check-trunk check-gated-share check-idle-ratio check-gate-enables \
+        check-gate-enables-func check-gate-enables-shift check-scan-shift check-reset-states \
+        check-reset-states-rtl check-reset-states-synth checks-selftest
+
+own-checks: check-trunk check-gated-share check-idle-ratio check-gate-enables check-scan-shift check-reset-states
+
+# ============================================================================
+# Clock trunk
+# ============================================================================
+
+check-trunk: $(CHECK_LAYOUT) $(CHECK_SPEF_SLOW) $(SRAM_LIBS)
+	$(call run_check,trunk_report,CHECK_NAME=trunk_report $(CHECK_TIMING) \
+	    CHECK_DB=$(CHECK_LAYOUT) CHECK_SPEF=$(CHECK_SPEF_SLOW) CHECK_SDC=$(FUNC_SDC) \
+	    CHECK_CLOCK_LIMITS='$(TRUNK_LIMITS)' CHECK_GATE_ARRIVAL=$(GATE_ARRIVAL_NS) \
+	    $(call check_layout,scripts/clock_report.tcl))
+
+# ============================================================================
+# Gated share
+# ============================================================================
+
+check-gated-share: $(CHECK_LAYOUT) $(SRAM_LIBS)
+	$(call run_check,gated_share,python3 scripts/gated_share.py --netlist $(CHECK_NETLIST) \
+	    $(CHECK_SLOW_LIBS:%=--liberty %) --clock $(REGION_CLOCK) --gates '$(REGION_GATES)' \
+	    --minimum $(GATED_SHARE_PCT))
+
+# ============================================================================
+# Idle power
+# ============================================================================
+
+check-idle-ratio: $(CHECK_LAYOUT) $(CHECK_SPEF_TYPICAL) $(SRAM_LIBS)
+	$(call run_check,idle_ratio,CHECK_LIBS="$(CHECK_TYPICAL_LIBS)" CHECK_LEFS="$(CHECK_LEFS)" \
+	    CHECK_DB=$(CHECK_LAYOUT) CHECK_SPEF=$(CHECK_SPEF_TYPICAL) CHECK_SDC=$(FUNC_SDC) \
+	    CHECK_RC_SCRIPT=$(CHECK_RC_SCRIPT) CHECK_CLOCKS="$(CHECK_CLOCKS)" CHECK_SCOPE=$(IDLE_SCOPE) \
+	    CHECK_IDLE_LIMIT=$(IDLE_RATIO_PCT) \
+	    python3 scripts/idle_ratio.py --out $(CHECK_DIR)/idle --netlist $(CHECK_NETLIST) --top $(TOP) \
+	    $(CHECK_MODELS:%=--model %) --bench $(IDLE_BENCH) --bench-top $(IDLE_BENCH_TOP) \
+	    --arguments '$(CHECK_RANDOM_START) $(IDLE_ARGUMENTS)' --scope $(IDLE_SCOPE) \
+	    --simulate '$(CHECK_SIMULATE)' --activity '$(CHECK_ACTIVITY)' \
+	    --layout '$(CHECK_LAYOUT_TOOL)' --script scripts/idle_power.tcl)
+
+# ============================================================================
+# Gate enables
+# ============================================================================
+
+check-gate-enables: check-gate-enables-func check-gate-enables-shift
+
+check-gate-enables-func check-gate-enables-shift: check-gate-enables-%: $(CHECK_LAYOUT) $(CHECK_SPEF_SLOW) $(SRAM_LIBS)
+	$(call run_check,gate_enables_$*,CHECK_NAME=gate_enables_$* CHECK_MODE=$* $(CHECK_TIMING) \
+	    CHECK_DB=$(CHECK_LAYOUT) CHECK_SPEF=$(CHECK_SPEF_SLOW) CHECK_SDC=$(MODE_SDC_$*) \
+	    CHECK_ENABLE_PIN=$(ENABLE_PIN) CHECK_TEST_PORTS='$(TEST_PORTS)' \
+	    $(call check_layout,scripts/gate_enables.tcl))
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+check-scan-shift: $(CHECK_LAYOUT) $(SRAM_LIBS)
+	$(call run_check,scan_shift,python3 scripts/scan_shift.py run --out $(CHECK_DIR)/scan \
+	    --netlist $(CHECK_NETLIST) --top $(TOP) $(CHECK_SLOW_LIBS:%=--liberty %) \
+	    $(CHECK_MODELS:%=--model %) --report $(CHECK_SCAN_REPORT) --clocks $(CHECK_CLOCKS) \
+	    --hold $(SCAN_HOLDS) --simulate '$(CHECK_SIMULATE)')
+
+# ============================================================================
+# Reset states
+# ============================================================================
+
+# The RTL and the synthesized netlist, each from an unknown start
+check-reset-states: check-reset-states-rtl check-reset-states-synth
+
+check-reset-states-rtl:
+	$(call run_check,reset_states_rtl,python3 scripts/reset_states.py --name reset_states_rtl \
+	    --out $(CHECK_DIR)/reset_rtl --design $(RTL_FILES) $(CHECK_MODELS:%=--model %) \
+	    --bench scripts/reset_bench.sv --simulate '$(CHECK_SIMULATE)')
+
+check-reset-states-synth: $(NETLIST)
+	$(call run_check,reset_states_synth,python3 scripts/reset_states.py --name reset_states_synth \
+	    --out $(CHECK_DIR)/reset_synth --design $(NETLIST) $(CHECK_MODELS:%=--model %) \
+	    --bench scripts/reset_bench.sv --simulate '$(CHECK_SIMULATE)')
+
+# ============================================================================
+# Self-test
+# ============================================================================
+
+# Each bad input under tests/cases/checks must make its check fail with
+# every message listed, separated by |.
+CASE_DIR   := tests/cases/checks
+CASE_BUILD := $(CHECK_DIR)/cases
+CASES      := trunk_slow trunk_wide enable_slow idle_busy
+
+define expect_failure
+	@mkdir -p $(CHECK_DIR)/selftest
+	@log=$(CHECK_DIR)/selftest/$(1).log; \
+	if $(3) > $$log 2>&1; then \
+	    grep -Ev '$(CHECK_TOOL_NOISE)' $$log; echo "FAIL $(1) passes on its bad input"; exit 1; \
+	fi; \
+	missing=""; texts='$(2)'; IFS='|'; \
+	for text in $$texts; do grep -qF -- "$$text" $$log || missing="$$missing [$$text]"; done; \
+	unset IFS; \
+	if [ -n "$$missing" ] || ! grep -q '^CHECK .* FAIL' $$log; then \
+	    grep -Ev '$(CHECK_TOOL_NOISE)' $$log; echo "FAIL $(1) does not report$$missing"; exit 1; \
+	fi; \
+	echo "ok   $(1) fails: $(2)"
+endef
+
+$(CASE_BUILD)/%.odb: $(CASE_DIR)/%.v $(CASE_DIR)/build_case.tcl $(SRAM_LIBS)
+	@mkdir -p $(@D)
+	CHECK_LIBS="$(CHECK_SLOW_LIBS)" CHECK_LEFS="$(CHECK_LEFS)" CHECK_RC_SCRIPT=$(CHECK_RC_SCRIPT) \
+	    CASE_TRACKS=$(PLATFORM)/make_tracks.tcl CASE_NETLIST=$< CASE_TOP=$* CASE_OUT=$(CASE_BUILD)/$* \
+	    $(call check_layout,$(CASE_DIR)/build_case.tcl) > $(CASE_BUILD)/$*.log 2>&1 \
+	    || { tail -20 $(CASE_BUILD)/$*.log; exit 1; }
+
+checks-selftest: $(CASES:%=$(CASE_BUILD)/%.odb) $(SRAM_LIBS)
+	$(call expect_failure,trunk_slow,insertion delay|skew|clock pin arrives,CHECK_NAME=trunk_report \
+	    $(CHECK_TIMING) CHECK_DB=$(CASE_BUILD)/trunk_slow.odb CHECK_SPEF=$(CASE_BUILD)/trunk_slow.spef \
+	    CHECK_SDC=$(CASE_DIR)/clocks.sdc CHECK_CLOCK_LIMITS='$(TRUNK_LIMITS)' \
+	    CHECK_GATE_ARRIVAL=$(GATE_ARRIVAL_NS) $(call check_layout,scripts/clock_report.tcl))
+	$(call expect_failure,trunk_wide,the clock tree is not built,CHECK_NAME=trunk_report \
+	    $(CHECK_TIMING) CHECK_DB=$(CASE_BUILD)/trunk_wide.odb CHECK_SPEF=$(CASE_BUILD)/trunk_wide.spef \
+	    CHECK_SDC=$(CASE_DIR)/clocks.sdc CHECK_CLOCK_LIMITS='$(TRUNK_LIMITS)' \
+	    CHECK_GATE_ARRIVAL=$(GATE_ARRIVAL_NS) $(call check_layout,scripts/clock_report.tcl))
+	$(call expect_failure,share_free,only 20.0 %,python3 scripts/gated_share.py \
+	    --netlist $(CASE_DIR)/share_free.v $(CHECK_SLOW_LIBS:%=--liberty %) --clock $(REGION_CLOCK) \
+	    --gates '$(REGION_GATES)' --minimum $(GATED_SHARE_PCT))
+	$(call expect_failure,enable_slow,set_false_path|misses setup,CHECK_NAME=gate_enables_func \
+	    CHECK_MODE=func $(CHECK_TIMING) CHECK_DB=$(CASE_BUILD)/enable_slow.odb \
+	    CHECK_SPEF=$(CASE_BUILD)/enable_slow.spef CHECK_SDC=$(CASE_DIR)/enable_slow.sdc \
+	    CHECK_ENABLE_PIN=$(ENABLE_PIN) CHECK_TEST_PORTS='$(TEST_PORTS)' \
+	    $(call check_layout,scripts/gate_enables.tcl))
+	$(call expect_failure,idle_busy,idle standard-cell power is,CHECK_LIBS="$(CHECK_TYPICAL_LIBS)" \
+	    CHECK_LEFS="$(CHECK_LEFS)" CHECK_DB=$(CASE_BUILD)/idle_busy.odb CHECK_SPEF= \
+	    CHECK_SDC=$(CASE_DIR)/clocks.sdc CHECK_RC_SCRIPT=$(CHECK_RC_SCRIPT) CHECK_CLOCKS="$(CHECK_CLOCKS)" \
+	    CHECK_SCOPE=idle_bench/dut CHECK_IDLE_LIMIT=$(IDLE_RATIO_PCT) \
+	    python3 scripts/idle_ratio.py --out $(CHECK_DIR)/selftest/idle --netlist $(CASE_DIR)/idle_busy.v \
+	    --top idle_busy $(CHECK_MODELS:%=--model %) --bench $(CASE_DIR)/idle_bench.sv --bench-top idle_bench \
+	    --arguments '$(CHECK_RANDOM_START)' --scope idle_bench/dut --simulate '$(CHECK_SIMULATE)' \
+	    --activity '$(CHECK_ACTIVITY)' --layout '$(CHECK_LAYOUT_TOOL)' --script scripts/idle_power.tcl)
+	$(call expect_failure,scan_broken,the scan report says 3|chain 1:,python3 scripts/scan_shift.py run \
+	    --out $(CHECK_DIR)/selftest/scan --netlist $(CASE_DIR)/scan_broken.v --top scan_broken \
+	    $(CHECK_SLOW_LIBS:%=--liberty %) $(CHECK_MODELS:%=--model %) --report $(CASE_DIR)/scan_broken.txt \
+	    --clocks clk_smp --hold scan_en=1 test_mode=1 --simulate '$(CHECK_SIMULATE)')
+	$(call expect_failure,reset_unknown,viol_flag is unknown,python3 scripts/reset_states.py \
+	    --out $(CHECK_DIR)/selftest/reset --design $(CASE_DIR)/reset_unknown.sv $(CHECK_MODELS:%=--model %) \
+	    --bench scripts/reset_bench.sv --simulate '$(CHECK_SIMULATE)')

@@ -1,0 +1,211 @@
+# ----------------------------------------------------------------------------
+# clock_report.tcl    trunk report: insertion delay, skew and gate arrival
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] checks_common.tcl]
+
+set limits       [setting CHECK_CLOCK_LIMITS]
+set region_clock [setting CHECK_REGION_CLOCK]
+set region_gates [setting CHECK_REGION_GATES]
+set gate_limit   [setting CHECK_GATE_ARRIVAL]
+set tree_fanout  [setting CHECK_TREE_FANOUT 64]
+
+load_design
+
+# ============================================================================
+# Tree and parasitics
+# ============================================================================
+
+set clocks [dict keys $limits]
+if {![tree_is_built $clocks $tree_fanout]} {
+    check_abort "the clock tree is not built, so insertion delay and skew would be those of an ideal clock"
+}
+set spef [setting CHECK_SPEF ""]
+if {$spef eq ""} { check_abort "no extracted parasitics for the slow corner" }
+load_parasitics $spef
+load_constraints [setting CHECK_SDC] 1
+
+# ============================================================================
+# Sinks of each clock
+# ============================================================================
+
+proc instance_of {pin_name} {
+    return [find_inst [string range $pin_name 0 [string last / $pin_name]-1]]
+}
+
+# Register clock pins from the timer, and macro clock pins from the walk, so
+# that a pin the walk cannot reach still counts.
+set timed {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    foreach clock [get_property $pin clocks] {
+        dict set timed [get_name $clock] [plain_name [get_full_name $pin]] 1
+    }
+}
+
+# Each clock is named after its port.
+set networks {}
+set sinks {}
+foreach clock $clocks {
+    set network [clock_network $clock]
+    dict set networks $clock $network
+    set behind [dict get $network sinks]
+    set pins {}
+    dict for {name gate} $behind {
+        set inst [instance_of $name]
+        if {[cell_kind $inst] ni {register macro}} {
+            puts "Note         $name is a load of $clock that is neither a register nor a macro"
+            continue
+        }
+        dict set pins $name $gate
+    }
+    set hidden {}
+    if {[dict exists $timed $clock]} {
+        foreach name [dict keys [dict get $timed $clock]] {
+            if {![dict exists $pins $name]} {
+                lappend hidden $name
+                dict set pins $name unknown
+            }
+        }
+    }
+    if {[llength $hidden]} {
+        check_fault "[llength $hidden] clock pins of $clock are reached through logic that is neither a buffer, an inverter nor a clock gate, such as [lrange $hidden 0 2]"
+    }
+    dict set sinks $clock $pins
+}
+
+set clocked {}
+dict for {clock pins} $sinks { foreach name [dict keys $pins] { dict set clocked $name $clock } }
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[cell_kind $inst] ne "macro"} continue
+    foreach iterm [$inst getITerms] {
+        set name [plain_name "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[is_input $iterm] && [is_clock_input $iterm] && ![dict exists $clocked $name]} {
+            puts "Note         $name is on none of the clocks [dict keys $limits]"
+        }
+    }
+}
+
+# ============================================================================
+# Insertion delay and skew
+# ============================================================================
+
+# Skew is taken between late arrivals, as the budget gives both figures at
+# the late derate.
+proc latency_of {name clock} {
+    foreach entry [pin_latency $name [active_edge $name]] {
+        lassign $entry found early late
+        if {$found eq $clock} { return [list $early $late] }
+    }
+    return {}
+}
+
+set late_at {}
+set figures {}
+puts ""
+puts "Insertion delay and skew at the slow corner, late derate"
+puts [format "  %-8s %6s %6s %9s %9s %8s %8s  %s" clock flops macro "min (ns)" "max (ns)" "skew" limits "latest pin"]
+dict for {clock pins} $sinks {
+    lassign [dict get $limits $clock] insertion_limit skew_limit
+    set flops 0
+    set macros 0
+    set lowest ""
+    set highest ""
+    set latest ""
+    dict for {name gate} $pins {
+        set latency [latency_of $name $clock]
+        if {$latency eq ""} {
+            check_fault "$name has no arrival of $clock"
+            continue
+        }
+        set late [lindex $latency 1]
+        dict set late_at $name $late
+        set inst [instance_of $name]
+        if {[cell_kind $inst] eq "macro"} { incr macros } else { incr flops }
+        if {$lowest eq "" || $late < $lowest} { set lowest $late }
+        if {$highest eq "" || $late > $highest} {
+            set highest $late
+            set latest $name
+        }
+    }
+    if {$highest eq ""} {
+        check_fault "$clock reaches no register"
+        continue
+    }
+    set skew [expr {$highest - $lowest}]
+    puts [format "  %-8s %6d %6d %9.3f %9.3f %8.3f %4.1f/%3.1f  %s" $clock $flops $macros $lowest $highest $skew $insertion_limit $skew_limit $latest]
+    if {$highest > $insertion_limit} { check_fault [format "%s insertion delay %.3f ns is over %.1f ns" $clock $highest $insertion_limit] }
+    if {$skew > $skew_limit} { check_fault [format "%s skew %.3f ns is over %.1f ns" $clock $skew $skew_limit] }
+    lappend figures [format "%s=%.3f/%.3f" $clock $highest $skew]
+}
+
+# ============================================================================
+# Regional gates
+# ============================================================================
+
+set port_late [lindex [latency_of $region_clock $region_clock] 1]
+if {$port_late eq ""} { set port_late 0.0 }
+
+set regional {}
+foreach gate [dict keys [dict get $networks $region_clock gates]] {
+    if {[string match $region_gates $gate]} { lappend regional $gate }
+}
+if {![llength $regional]} { check_fault "no clock gate of $region_clock matches $region_gates" }
+
+puts ""
+puts "Regional gates of $region_clock: clock pin arrival after the $region_clock pin"
+puts [format "  %-16s %12s %8s" gate "arrival (ns)" limit]
+set worst_gate 0.0
+foreach gate [lsort $regional] {
+    set clock_pin ""
+    foreach iterm [[find_inst $gate] getITerms] {
+        if {[is_input $iterm] && [is_clock_input $iterm]} { set clock_pin "$gate/[[$iterm getMTerm] getName]" }
+    }
+    set latency [latency_of $clock_pin $region_clock]
+    if {$latency eq ""} {
+        check_fault "$clock_pin has no arrival of $region_clock"
+        continue
+    }
+    set arrival [expr {[lindex $latency 1] - $port_late}]
+    dict set late_at $gate [lindex $latency 1]
+    set worst_gate [expr {max($worst_gate, $arrival)}]
+    puts [format "  %-16s %12.3f %8.1f" $gate $arrival $gate_limit]
+    if {$arrival > $gate_limit} { check_fault [format "%s clock pin arrives %.3f ns after the %s pin, over %.1f ns" $gate $arrival $region_clock $gate_limit] }
+}
+lappend figures [format "gates=%.3f" $worst_gate]
+
+# ============================================================================
+# Gate to leaf latency
+# ============================================================================
+
+# Reported for the hand-off, not judged: the budget splits this latency at
+# the trunk taps, which a netlist does not mark.
+puts ""
+puts "Latency from each gate clock pin to its leaves, late derate"
+puts [format "  %-8s %-36s %6s %9s %9s" clock gate leaves "min (ns)" "max (ns)"]
+dict for {clock pins} $sinks {
+    set groups {}
+    dict for {name gate} $pins {
+        if {[dict exists $late_at $name]} { dict lappend groups $gate [dict get $late_at $name] }
+    }
+    foreach gate [lsort [dict keys $groups]] {
+        set lates [dict get $groups $gate]
+        set start 0.0
+        if {$gate ni {free unknown}} {
+            if {![dict exists $late_at $gate]} {
+                set inst [find_inst $gate]
+                foreach iterm [$inst getITerms] {
+                    if {[is_input $iterm] && [is_clock_input $iterm]} {
+                        dict set late_at $gate [lindex [latency_of "$gate/[[$iterm getMTerm] getName]" $clock] 1]
+                    }
+                }
+            }
+            set start [dict get $late_at $gate]
+        }
+        set label [expr {$gate eq "free" ? "(free, from the port)" : $gate}]
+        puts [format "  %-8s %-36s %6d %9.3f %9.3f" $clock $label [llength $lates] \
+            [expr {[tcl::mathfunc::min {*}$lates] - $start}] [expr {[tcl::mathfunc::max {*}$lates] - $start}]]
+    }
+}
+
+puts ""
+check_verdict [join $figures ,]

@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------------
+# checks_tools.mk    command lines of the project's own checks
+# ----------------------------------------------------------------------------
+
+CHECK_THREADS := 4
+
+# ============================================================================
+# Layout tool
+# ============================================================================
+
+# Runs an OpenROAD script; the Python drivers fill in {script}.
+CHECK_LAYOUT_TOOL = laypnr -threads $(CHECK_THREADS) -exit {script}
+check_layout      = $(subst {script},$(1),$(CHECK_LAYOUT_TOOL))
+
+# Lines of the layout tool that the reports leave out
+CHECK_TOOL_NOISE  = ^\[INFO |^read |^generated-by: |^wrote
+
+# ============================================================================
+# Simulator
+# ============================================================================
+
+# Four states from an unknown start, with the kit's functional cell models.
+# Flops get a unit delay and gates none, so that a clock tree in the netlist
+# cannot race the data.
+CHECK_SIMULATE = poppy sim -f {files} --top {top} -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify \
+                 --threads $(CHECK_THREADS) {arguments}
+
+# Registers start from random values, for a workload that must pass.
+CHECK_RANDOM_START = -initreg random:1
+
+# Activity from a time to the end of the run; the simulator counts in ps.
+CHECK_ACTIVITY = --activity {saif} --activity-scope {scope_dotted} --activity-from {from_ps}

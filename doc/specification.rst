@@ -498,7 +498,9 @@ at the gate (about 0.6 ns). With 0.65 ns clock to output and 0.44 ns setup of
 the gate, the compare, the OR and the wire have about 8.7 ns, so the compares
 sit beside the gate bank.
 
-A region request flop inside a region can only hold its gate open, because it
+Every gate is also held open while its own domain is in reset, so that each
+gated flop takes its reset at a clock edge whatever state it started in. A
+region request flop inside a region can only hold its gate open, because it
 is not clocked while the gate is shut. Opening always comes from the
 free-running logic. The sequencer's lead compare opens g_track 96 cycles before
 every monitored slot. The window targets that g_track computes open g_fe,

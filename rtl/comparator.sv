@@ -7,6 +7,7 @@ module comparator
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    rst_pin_n,
 
   // Dwell result from the tracker
   input  logic                    result_valid,
@@ -299,10 +300,16 @@ module comparator
   // Assertions
   // ==========================================================================
 
+  // The checks are off while the reset pin or its synchronized copy is low.
+  // The pin is needed because in simulation the synchronized reset can start
+  // high and fall only at the first clock edge.
+
   // A dwell result finds the payload wait free, or leaving in that cycle
-  assert property (@(posedge clk) result_valid |-> !wait_valid || go);
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
+    result_valid |-> !wait_valid || go);
 
   // The meter ends only a payload that is waited for
-  assert property (@(posedge clk) payload_done |-> wait_valid && !wait_ready);
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
+    payload_done |-> wait_valid && !wait_ready);
 
 endmodule

@@ -9,7 +9,9 @@ module dwelltrack
   input  logic        clk_smp,
   input  logic        clk_fab,
   input  logic        clk_cfg,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_smp_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        rst_fab_n,
   input  logic        rst_cfg_n,
 
@@ -49,13 +51,19 @@ module dwelltrack
   // Resets
   // ==========================================================================
 
+  // The checks in the clk_smp units read both resets as a plain disable
+  /* verilator lint_off SYNCASYNCNET */
   logic rst_smp_n_sync;
+  /* verilator lint_on SYNCASYNCNET */
   logic rst_fab_n_sync;
   logic rst_cfg_n_sync;
   logic rst_cfg_in_smp;
   logic rst_fab_in_smp;
   logic rst_smp_in_cfg;
   logic rst_smp_in_fab;
+  logic smp_running;
+  logic fab_running;
+  logic cfg_running;
 
   reset_control u_reset (
     .clk_smp        (clk_smp),
@@ -71,7 +79,10 @@ module dwelltrack
     .rst_cfg_in_smp (rst_cfg_in_smp),
     .rst_fab_in_smp (rst_fab_in_smp),
     .rst_smp_in_cfg (rst_smp_in_cfg),
-    .rst_smp_in_fab (rst_smp_in_fab)
+    .rst_smp_in_fab (rst_smp_in_fab),
+    .smp_running    (smp_running),
+    .fab_running    (fab_running),
+    .cfg_running    (cfg_running)
   );
 
   // ==========================================================================
@@ -296,6 +307,8 @@ module dwelltrack
   gate_control u_gate_control (
     .clk               (clk_smp),
     .rst_n             (rst_smp_n_sync),
+    .rst_pin_n         (rst_smp_n),
+    .smp_running       (smp_running),
     .smp_tvalid        (smp_tvalid),
     .smp_frame_sync    (smp_frame_sync),
     .tvalid_reg        (tvalid_reg),
@@ -441,6 +454,7 @@ module dwelltrack
   power_meter u_meter (
     .clk           (clk_meter),
     .rst_n         (rst_smp_n_sync),
+    .rst_pin_n     (rst_smp_n),
     .count         (count),
     .search_first  (search_first),
     .sample_power  (sample_power),
@@ -459,6 +473,7 @@ module dwelltrack
   tracker u_tracker (
     .clk                (clk_track),
     .rst_n              (rst_smp_n_sync),
+    .rst_pin_n          (rst_smp_n),
     .count              (count),
     .slot_take          (slot_take),
     .slot_index         (slot_index),
@@ -515,6 +530,7 @@ module dwelltrack
   comparator u_comparator (
     .clk              (clk_track),
     .rst_n            (rst_smp_n_sync),
+    .rst_pin_n        (rst_smp_n),
     .result_valid     (result_valid),
     .result_detected  (result_detected),
     .result_rebased   (result_rebased),
@@ -558,6 +574,7 @@ module dwelltrack
   sram_arbiter u_arbiter (
     .clk                (clk_track),
     .rst_n              (rst_smp_n_sync),
+    .rst_pin_n          (rst_smp_n),
     .req_pending        (req_pending),
     .req_we             (req_we),
     .req_addr           (req_addr),
@@ -635,6 +652,7 @@ module dwelltrack
     .clk_cfg             (clk_cfg),
     .rst_n               (rst_cfg_n_sync),
     .rst_smp_in_cfg      (rst_smp_in_cfg),
+    .running             (cfg_running),
     .test_mode           (test_mode),
     .cfg_req             (cfg_req),
     .cfg_we              (cfg_we),
@@ -735,6 +753,7 @@ module dwelltrack
     .clk_fab             (clk_fab),
     .rst_n               (rst_fab_n_sync),
     .rst_smp_in_fab      (rst_smp_in_fab),
+    .running             (fab_running),
     .test_mode           (test_mode),
     .handover_toggle     (handover_toggle),
     .handover_bank       (handover_bank),

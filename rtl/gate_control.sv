@@ -7,6 +7,8 @@ module gate_control
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   rst_pin_n,
+  input  logic                   smp_running,
 
   // Sample port controls
   input  logic                   smp_tvalid,
@@ -98,6 +100,7 @@ module gate_control
   logic                   wrap;
   logic                   start;
   logic                   swap_now;
+  logic                   in_reset;
 
   // ==========================================================================
   // Dwell counter and port registers
@@ -325,23 +328,33 @@ module gate_control
   end
 
   // No timing exception applies here: every enable must reach its gate in
-  // the cycle of the compare
-  assign enable_fe    = open_hit | fe_hold;
-  assign enable_corr  = open_hit | corr_hold;
-  assign enable_meter = open_hit | meter_hold;
-  assign enable_track = slot_take | req_pending | load_pending | track_busy;
+  // the cycle of the compare.
+  //
+  // Every gate is held open while clk_smp is in reset. A gated flop then sees
+  // its reset at a clock edge even where the reset net never falls in
+  // simulation, such as a start in reset from a random state.
+  assign in_reset     = ~smp_running;
+  assign enable_fe    = open_hit | fe_hold | in_reset;
+  assign enable_corr  = open_hit | corr_hold | in_reset;
+  assign enable_meter = open_hit | meter_hold | in_reset;
+  assign enable_track = slot_take | req_pending | load_pending | track_busy | in_reset;
 
   // ==========================================================================
   // Assertions
   // ==========================================================================
 
+  // The checks are off while the reset pin or its synchronized copy is low.
+  // The pin is needed because in simulation the synchronized reset can start
+  // high and fall only at the first clock edge.
+
   // One window is armed at a time
-  assert property (@(posedge clk) arm |-> !armed);
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n) arm |-> !armed);
 
   // The fetch pipeline holds one slot at a time
-  assert property (@(posedge clk) $onehot0({fetch, data_wait, word_valid}));
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
+    $onehot0({fetch, data_wait, word_valid}));
 
   // Only a running sequencer reads the plan
-  assert property (@(posedge clk) fetch |-> running);
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n) fetch |-> running);
 
 endmodule

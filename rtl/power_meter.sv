@@ -7,6 +7,7 @@ module power_meter
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                rst_pin_n,
   input  logic [COUNT_WIDTH-1:0]              count,
   input  logic [INDEX_WIDTH-1:0]              search_first,
   input  logic [3:0][POWER_WIDTH-1:0]         sample_power,
@@ -85,8 +86,12 @@ module power_meter
 
   assign since_restart = count + lag - search_first[INDEX_WIDTH-1:2] - COUNT_WIDTH'(4);
 
-  always_ff @(posedge clk) begin
-    restart <= since_restart == COUNT_WIDTH'(1);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart <= 1'b0;
+    end else begin
+      restart <= since_restart == COUNT_WIDTH'(1);
+    end
   end
 
   // Lanes with the same lag share one flag
@@ -94,8 +99,12 @@ module power_meter
     if (lane == 0 || leave_lag(lane) != leave_lag(lane - 1)) begin : g_flag
       logic open;
 
-      always_ff @(posedge clk) begin
-        open <= $signed(since_restart) >= $signed(COUNT_WIDTH'(leave_lag(lane)));
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          open <= 1'b0;
+        end else begin
+          open <= $signed(since_restart) >= $signed(COUNT_WIDTH'(leave_lag(lane)));
+        end
       end
 
       assign leave_valid[lane] = open;
@@ -184,8 +193,13 @@ module power_meter
     end
   end
 
+  // The checks are off while the reset pin or its synchronized copy is low.
+  // The pin is needed because in simulation the synchronized reset can start
+  // high and fall only at the first clock edge.
+
   // One payload at a time, written at least eight cycles ahead of its beat
-  assert property (@(posedge clk) payload_arm |-> !payload_armed);
-  assert property (@(posedge clk) payload_arm |=> $signed(payload_end[INDEX_WIDTH-1:2] - count) >= 7);
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n) payload_arm |-> !payload_armed);
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
+    payload_arm |=> $signed(payload_end[INDEX_WIDTH-1:2] - count) >= 7);
 
 endmodule

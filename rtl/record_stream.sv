@@ -6,6 +6,7 @@ module record_stream (
   input  logic        clk_fab,
   input  logic        rst_n,
   input  logic        rst_smp_in_fab,
+  input  logic        running,
   input  logic        test_mode,
 
   // Handover from clk_smp
@@ -78,9 +79,10 @@ module record_stream (
   assign in_flight = issuing || sram_read || data_ready || loaded != 2'd0;
   assign busy      = current_valid || in_flight || rec_tvalid;
 
-  // While clk_smp is in reset the gate runs until the toggles of this end
-  // have been cleared.
-  assign gate_enable = handover_event || busy || (!rst_smp_in_fab && (handover_ack_toggle || return_toggle));
+  // The gate runs while clk_fab is in reset, so that every gated flop sees
+  // its reset at a clock edge, and while clk_smp is in reset until the
+  // toggles of this end have been cleared.
+  assign gate_enable = !running || handover_event || busy || (!rst_smp_in_fab && (handover_ack_toggle || return_toggle));
 
   clock_gate g_fab (
     .clk         (clk_fab),

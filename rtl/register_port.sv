@@ -6,6 +6,7 @@ module register_port (
   input  logic        clk_cfg,
   input  logic        rst_n,
   input  logic        rst_smp_in_cfg,
+  input  logic        running,
   input  logic        test_mode,
 
   // Host port
@@ -140,9 +141,10 @@ module register_port (
   assign load_idle    = load_toggle == load_acked;
   assign report_event = rst_smp_in_cfg && (report_synced != report_ack_toggle);
 
-  // The gate also runs while clk_smp is in reset, to clear this end of the
-  // handshakes and to note the restore.
-  assign gate_enable = request_q | busy | cfg_ack | report_event | restore_due | !rst_smp_in_cfg;
+  // The gate runs while clk_cfg is in reset, so that every gated flop sees
+  // its reset at a clock edge, and while clk_smp is in reset, to clear this
+  // end of the handshakes and to note the restore.
+  assign gate_enable = !running | request_q | busy | cfg_ack | report_event | restore_due | !rst_smp_in_cfg;
 
   clock_gate g_cfg (
     .clk         (clk_cfg),

@@ -16,12 +16,11 @@ module reset_control (
   output logic rst_cfg_in_smp,
   output logic rst_fab_in_smp,
   output logic rst_smp_in_cfg,
-  output logic rst_smp_in_fab
+  output logic rst_smp_in_fab,
+  output logic smp_running,
+  output logic fab_running,
+  output logic cfg_running
 );
-
-  logic smp_running;
-  logic fab_running;
-  logic cfg_running;
 
   // ==========================================================================
   // Own-domain resets

@@ -5,6 +5,7 @@
 module sram_arbiter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_pin_n,
 
   // Register-port requests
   input  logic        req_pending,
@@ -346,15 +347,20 @@ module sram_arbiter (
   // Assertions
   // ==========================================================================
 
+  // The checks are off while the reset pin or its synchronized copy is low.
+  // The pin is needed because in simulation the synchronized reset can start
+  // high and fall only at the first clock edge.
+
   // One access per SRAM port and cycle
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     $onehot0({fetch_start, fetch_stage[0], pattern_issue, pair_second}));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     $onehot0({power_read | power_write, power_issue}));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     $onehot0({offset_read, timing_grant, timing_issue}));
 
   // No shadow write while a swap is pending
-  assert property (@(posedge clk) plan_issue && req_we |-> !swap_pending);
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
+    plan_issue && req_we |-> !swap_pending);
 
 endmodule

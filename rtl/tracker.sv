@@ -7,6 +7,7 @@ module tracker
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   rst_pin_n,
   input  logic [COUNT_WIDTH-1:0] count,
 
   // Slot context from the sequencer
@@ -428,18 +429,23 @@ module tracker
   // Assertions
   // ==========================================================================
 
+  // The checks are off while the reset pin or its synchronized copy is low.
+  // The pin is needed because in simulation the synchronized reset can start
+  // high and fall only at the first clock edge.
+
   // A peak belongs to the open search
-  assert property (@(posedge clk) peak_done |-> searching && !armed);
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
+    peak_done |-> searching && !armed);
 
   // Reacquisition: a waiting dwell is armed within five cycles of the peak,
   // so its enable can reach the gate in the sixth, 15 cycles after the last
   // correlated sample was at the port
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     $past(peak_done && (|entry_valid), 5) |->
       arm || $past(arm) || $past(arm, 2) || $past(arm, 3) || $past(arm, 4));
 
   // The meter must see the payload end before the sample reaches it
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     payload_arm |-> $signed(payload_end[INDEX_WIDTH-1:2] - count) >= 4);
 
 endmodule

@@ -47,6 +47,7 @@
       "+test=plan",
       "+test=regport",
       "+test=log",
+      "+test=threshold",
       "+test=reset_smp",
       "+test=reset_fab",
       "+test=reset_cfg",

@@ -86,7 +86,9 @@ rst_smp_n  The sequencer, loop, dwell counter, log bookkeeping, drop count, STAT
            twice. ``cfg_ack`` for clk_smp targets and for THRESH and LOOP is withheld until
            the reset has ended. When the reset ends the register port sends the
            configuration and plan state again (section 8.4), and the sequencer restarts
-           at the next frame sync with the plan that was active.
+           at the next frame sync with the plan state that clk_cfg last received. A
+           swap that took effect less than about ten clk_cfg cycles before the reset
+           can therefore be undone.
 rst_fab_n  ``rec_tvalid`` and ``rec_tlast`` fall at once, so the record being sent is cut.
            The writer takes back every bank held by the reader. The records in those banks
            are lost and not counted. The receiver of the stream is expected to share

@@ -20,6 +20,7 @@ CASES = ROOT / "tests" / "cases"
 LENGTH = 40
 FULL = 0xFFFFFFFF
 NOMINAL_AMPLITUDE = 120
+SEARCH_MARGIN = dm.SEARCH_REACH + 8
 
 # Upper bounds of operation times, used to place timed operations after
 # the ones before them. They match the slow latency set of the model.
@@ -138,6 +139,8 @@ class Header:
     detect: bool = True
     pattern: int = None
     gaps: list = field(default_factory=list)
+    rotation: float = 0.0
+    copy: tuple = None
     note: str = ""
 
 
@@ -147,17 +150,29 @@ def polar(radius, angle):
     return real, imag
 
 
-def synth_header(beats, start, pattern, amplitude, rng):
-    # Odd chain: x[n] = x[n-2] * (s_k ? -1 : 1), so that d[H+2L-1-2k]
-    # carries s_k. Even chain: random phases, so that n* is unique.
+def synth_header(beats, start, pattern, amplitude, rng, rotation=0.0):
+    # Odd chain: x[n] = x[n-2] * (s_k ? -1 : 1) * exp(j rotation), so that
+    # d[H+2L-1-2k] carries s_k at the phase of the rotation. Even chain:
+    # random phases, so that n* is unique.
     length = LENGTH
     theta = rng.uniform(0.0, 2.0 * math.pi)
     for m in range(length + 1):
-        if m > 0 and (pattern >> (length - m)) & 1:
-            theta += math.pi
+        if m > 0:
+            theta += rotation
+            if (pattern >> (length - m)) & 1:
+                theta += math.pi
         beats.set_sample(start - 1 + 2 * m, *polar(amplitude, theta + rng.uniform(-0.05, 0.05)))
     for m in range(length):
         beats.set_sample(start + 2 * m, *polar(amplitude, rng.uniform(0.0, 2.0 * math.pi)))
+
+
+def copy_window(beats, source, start):
+    # Every sample that a search around the header can reach, with the
+    # sample one symbol before the first product, keeps its lane.
+    if (start - source) % 4:
+        raise CaseError(f"window copy from sample {source} to {start} changes the lane")
+    for offset in range(-SEARCH_MARGIN, 2 * LENGTH + SEARCH_MARGIN):
+        beats.set_sample(start + offset, *beats.sample(source + offset))
 
 
 def sidelobe(pattern):
@@ -204,6 +219,7 @@ class Scenario:
         self.cycles = 0
         self.rules = {}
         self.placed = {}
+        self.header_starts = {}
 
     # -------------------------------------------------------------------------
     # Building blocks
@@ -279,9 +295,13 @@ class Scenario:
             for sample in range(start - 1, start + 2 * LENGTH):
                 if not beats.valid[sample // 4]:
                     raise CaseError(f"{self.name}: header of dwell {dwell.index} meets a tvalid gap")
-            pattern = rule.pattern if rule.pattern is not None else dwell.pattern
-            synth_header(beats, start, pattern, rule.amplitude, self.header_rng)
+            if rule.copy is not None:
+                copy_window(beats, self.header_starts[rule.copy], start)
+            else:
+                pattern = rule.pattern if rule.pattern is not None else dwell.pattern
+                synth_header(beats, start, pattern, rule.amplitude, self.header_rng, rule.rotation)
             self.placed[dwell.index] = (rule, start)
+            self.header_starts[(dwell.epoch, dwell.frame, dwell.slot)] = start
         return place
 
     def build(self):
@@ -289,6 +309,9 @@ class Scenario:
 
     def extra_checks(self, model):
         return []
+
+    def levels(self, model):
+        return None
 
 
 # =============================================================================
@@ -385,10 +408,21 @@ def run_checks(scenario, model):
 # =============================================================================
 
 
-def generate(scenario):
+def run_nominal(scenario):
     scenario.build()
     beats = scenario.beats()
     model = dm.Model(beats, scenario.script.ops, LENGTH, dm.NOMINAL, scenario.hook(beats)).run()
+    return model, beats
+
+
+def generate(scenario):
+    # A scenario whose operations depend on the samples, such as a threshold
+    # at a dwell's own peak, is built again with the levels of a first run.
+    model, beats = run_nominal(scenario)
+    levels = scenario.levels(model)
+    if levels is not None:
+        scenario = type(scenario)(levels)
+        model, beats = run_nominal(scenario)
     problems = run_checks(scenario, model)
     if problems:
         raise CaseError(f"{scenario.name}:\n  " + "\n  ".join(problems[:30]))
@@ -410,7 +444,7 @@ def generate(scenario):
             if op.opcode in (dm.OP_READ, dm.OP_DROPS) and ((result.value or 0) & op.mask) != op.expected:
                 raise CaseError(f"{scenario.name}: '{op.note}' reads 0x{(result.value or 0):08x} under "
                                 f"variant {latency}, 0x{op.expected:08x} nominal")
-    return model, beats
+    return scenario, model, beats
 
 
 def meta_text(scenario, model, beats):
@@ -956,53 +990,181 @@ class DwellLogRun(Scenario):
     name = "log"
     frame = 512
     summary = [
-        "Dwell log and drops. rec_tready is held low from the start while eight dwells of",
-        "{slot} cycles a frame (beams 0 and 1, headers at the prediction) fill the log. The first",
-        "record's bank goes to the reader at once. The record is read into the reader's buffer",
-        "and stalls on the stream, and its bank returns at once. The second record's bank is",
-        "then handed over and held by the reader, the other bank fills to 128 records and is",
-        "handed over full, and every later record is dropped and counted. So 130 records are",
-        "kept and DROPS is {drops}. The plan is swapped to an idle one, DROPS is checked,",
-        "rec_tready is raised and the drain allows drops: the received records must be a",
-        "subsequence of records.hex and their count plus DROPS must equal its length.",
+        "Dwell log handover and drops, with eight dwells of {slot} cycles a frame (beams 0 and 1,",
+        "headers at the prediction), so a record is written every {slot} cycles.",
+        "Handover sweep, frames 1 to {sweep_last}: in each of {trials} trials of {trial} cycles",
+        "rec_tready is held low for {low} + k cycles (k = 0 to {last}) and then high. The record",
+        "on the stream stalls, the next record's bank is handed over and held, and the later",
+        "records collect in the other bank. Once the stalled record leaves, the held bank",
+        "returns and the partly filled bank is handed over. Over the trials that return moves",
+        "through every cycle of the record spacing, so it also falls while a record is being",
+        "written, when the bank must not be handed over before the record is complete.",
+        "Every record of the sweep must arrive in order, and none is dropped.",
+        "Drops, from frame {fill_first}: after two idle frames rec_tready is held low and the",
+        "plan returns. The first record's bank goes to the reader at once. The record is read",
+        "into the reader's buffer and stalls on the stream, and its bank returns at once. The",
+        "second record's bank is then handed over and held by the reader, the other bank fills",
+        "to 128 records and is handed over full, and every later record is dropped and",
+        "counted. So 130 records of this phase are kept and DROPS is {drops}. The plan is",
+        "swapped to an idle one, DROPS is checked, rec_tready is raised and the drain allows",
+        "drops: the received records must be a subsequence of records.hex and their count",
+        "plus DROPS must equal its length.",
     ]
 
     def build(self):
         script = self.script
+        slot_length = minimum_slot()
         self.new_beam(0, offset=4)
         self.new_beam(1, offset=4)
-        self.frame = 8 * minimum_slot()
-        self.facts["slot"] = minimum_slot()
-        plan = [PLAN(minimum_slot(), True, 2, slot % 2, frame_end=slot == 7) for slot in range(8)]
+        self.frame = 8 * slot_length
+        plan = [PLAN(slot_length, True, 2, slot % 2, frame_end=slot == 7) for slot in range(8)]
         idle = [PLAN(self.frame // 2), PLAN(self.frame // 2, frame_end=True)]
 
-        script.ready(dm.READY_NEVER)
+        script.ready(dm.READY_ALWAYS)
         for beam in (0, 1):
             self.load_beam(beam)
         self.load_plan(plan)
         script.write(CTRL, SWAP, note="plan goes live at once")
-        self.syncs = self.frame_syncs(script.bound + 50, 19)
-        origin = self.syncs
+        first = script.bound + 50
         self.load_plan(idle)
 
-        script.write(CTRL, SWAP, at=origin[16], note="swap to the idle plan")
-        script.drops(at=origin[17] + 200, note="drops with both banks held")
+        # The trial length is a whole number of record spacings, so every
+        # trial starts at the same point of the spacing and only k moves.
+        trials = slot_length
+        trial = 6 * slot_length
+        low = 3 * slot_length
+        sweep_start = first + self.frame
+        for k in range(trials):
+            script.ready(dm.READY_NEVER, at=sweep_start + k * trial)
+            script.ready(dm.READY_ALWAYS, at=sweep_start + k * trial + low + k)
+        sweep_frames = -(-(trials * trial) // self.frame) + 1
+        fill_first = sweep_frames + 3
+        self.syncs = origin = self.frame_syncs(first, fill_first + 19)
+        self.facts.update(slot=slot_length, trials=trials, trial=trial, low=low, last=trials - 1,
+                          sweep_last=sweep_frames - 1, fill_first=fill_first)
+
+        # two idle frames, then the fill with the stream held
+        script.write(CTRL, SWAP, at=origin[sweep_frames] + 100, note="swap to the idle plan")
+        script.ready(dm.READY_NEVER, at=origin[fill_first - 2] + 300)
+        script.write(CTRL, SWAP, note="swap back to the plan for the fill")
+        script.write(CTRL, SWAP, at=origin[fill_first + 16], note="swap to the idle plan")
+        script.drops(at=origin[fill_first + 17] + 200, note="drops with both banks held")
         script.ready(dm.READY_ALWAYS)
         script.drain(8000, allow_drops=True, settle=2500)
         script.drops(note="drops after the drain")
         script.read(STATUS, mask=NO_FRAMES, note="idle plan active")
         script.end()
-        self.cycles = origin[17] + 400
-        for frame in range(17):
+        self.cycles = origin[fill_first + 17] + 400
+        for frame in list(range(sweep_frames + 1)) + list(range(fill_first, fill_first + 17)):
             for slot in range(8):
                 self.rules[(0, frame, slot)] = Header(0, amplitude=self.rng.randint(108, 127))
 
     def extra_checks(self, model):
+        problems = []
         dropped = [r.index for r in model.records if r.status == "dropped"]
+        fill = [r.index for r in model.records if r.dwell.frame >= self.facts["fill_first"]]
         self.facts["drops"] = len(dropped)
-        if dropped != list(range(130, len(model.records))):
-            return [f"records {dropped} dropped, intended every record from 130 on"]
-        return []
+        if not fill or dropped != list(range(fill[0] + 130, len(model.records))):
+            problems.append(f"records {dropped} dropped, intended every record from 130 of the fill on")
+        return problems
+
+
+class Threshold(Scenario):
+    name = "threshold"
+    summary = [
+        "Detection at the exact peak. One frame of {frame} cycles holds four monitored slots",
+        "of {monitored} cycles, one for each of beams 0 to 3, each after an idle gap of {gap}",
+        "cycles. The beam offsets of 1 to 4 samples put the peak n* of beam b in lane b, with",
+        "every header at the prediction, so the loop never moves. Frames 2j and 2j+1 form",
+        "pairs: the second frame repeats every sample of the first frame's search windows, so",
+        "both dwells of a beam have the same peak M*. Before every dwell THRESH is written to",
+        "M* (the dwell must be detected) or to M* + 1 (it must be missed), in turn, so any",
+        "change of M at the peak turns one dwell of the pair. The header chain turns by j mod 4",
+        "quarter turns per symbol, plus a small random angle, so that pairs 0 and 4 carry the",
+        "correlation in CI, pairs 1 and 5 in CQ, and pairs 2, 3, 6 and 7 the same with the",
+        "opposite sign. Amplitudes lie between 100 and 127.",
+    ]
+
+    def __init__(self, levels=None):
+        super().__init__()
+        self.peaks = levels
+
+    def build(self):
+        script = self.script
+        monitored = 96
+        gap = 800
+        pairs = 8
+        self.frame = 4 * (gap + monitored)
+        self.facts.update(frame=self.frame, monitored=monitored, gap=gap)
+        for beam in range(4):
+            self.new_beam(beam, offset=beam + 1)
+        plan = []
+        for beam in range(4):
+            plan += [PLAN(gap), PLAN(monitored, True, 2, beam, frame_end=beam == 3)]
+        idle = [PLAN(self.frame // 2), PLAN(self.frame // 2, frame_end=True)]
+
+        # load and start
+        for beam in range(4):
+            self.load_beam(beam)
+        self.load_plan(plan)
+        script.write(CTRL, SWAP, note="threshold plan goes live at once")
+        self.syncs = origin = self.frame_syncs(script.bound + 50, 2 * pairs + 2)
+        self.load_plan(idle)
+
+        # A THRESH write sits in the gap, clear of the dwells on both sides.
+        self.intended = {}
+        for pair in range(pairs):
+            for beam in range(4):
+                slot = 2 * beam + 1
+                rotation = (pair % 4) * math.pi / 2 + self.rng.uniform(-0.2, 0.2)
+                amplitude = self.rng.randint(100, 127)
+                for frame in (2 * pair, 2 * pair + 1):
+                    detect = (beam + frame) % 2 == 0
+                    self.intended[(frame, slot)] = detect
+                    if frame == 2 * pair:
+                        rule = Header(0, rotation=rotation, amplitude=amplitude, detect=detect)
+                    else:
+                        rule = Header(0, copy=(0, 2 * pair, slot), detect=detect)
+                    self.rules[(0, frame, slot)] = rule
+        for frame in range(2 * pairs):
+            for beam in range(4):
+                slot = 2 * beam + 1
+                start = origin[frame] + (beam + 1) * gap + beam * monitored
+                threshold = 0
+                if self.peaks is not None:
+                    threshold = self.peaks[(frame, slot)] + (0 if self.intended[(frame, slot)] else 1)
+                script.write(dm.ADDR_THRESH, threshold, at=start - 500,
+                             note=f"THRESH for frame {frame} slot {slot}")
+
+        # end in idle
+        script.write(CTRL, SWAP, note="swap to the idle plan at the next wrap")
+        script.drain(400, at=origin[2 * pairs] + 100)
+        script.read(STATUS, mask=NO_FRAMES, note="idle plan active")
+        script.end()
+        self.cycles = origin[2 * pairs + 1] + 300
+
+    def levels(self, model):
+        if self.peaks is not None:
+            return None
+        return {(dwell.frame, dwell.slot): dwell.magnitude for dwell in model.dwells}
+
+    def extra_checks(self, model):
+        problems = []
+        seen = set()
+        for dwell in model.dwells:
+            key = (dwell.frame, dwell.slot)
+            peak = self.peaks[key]
+            if dwell.magnitude != peak:
+                problems.append(f"frame {key[0]} slot {key[1]}: M* {dwell.magnitude}, {peak} in the first run")
+            if dwell.runner_up >= peak:
+                problems.append(f"frame {key[0]} slot {key[1]}: peak {peak} not above the rest of the search")
+            twin = (key[0] ^ 1, key[1])
+            if self.peaks[twin] != peak:
+                problems.append(f"frame {key[0]} slot {key[1]}: M* differs from frame {twin[0]}")
+            seen.add((dwell.peak_bench % 4, dwell.frame // 2 % 4))
+        if seen != {(lane, pair) for lane in range(4) for pair in range(4)}:
+            problems.append(f"peaks cover lanes and rotations {sorted(seen)}")
+        return problems
 
 
 RESET_PLAN = [PLAN(128, True, 2, 0), PLAN(64), PLAN(128, True, 2, 1), PLAN(128, True, 2, 0),
@@ -1225,8 +1387,8 @@ class ResetMinimum(ResetBase):
         return problems
 
 
-SCENARIOS = [Workload, Tracking, PlanSwap, RegisterPort, DwellLogRun, ResetSmp, ResetFab,
-             ResetCfg, ResetMinimum]
+SCENARIOS = [Workload, Tracking, PlanSwap, RegisterPort, DwellLogRun, Threshold, ResetSmp,
+             ResetFab, ResetCfg, ResetMinimum]
 
 
 def main():
@@ -1241,9 +1403,8 @@ def main():
     digest = hashlib.sha256()
     chosen = [s for s in SCENARIOS if not arguments.names or s.name in arguments.names]
     for scenario_class in chosen:
-        scenario = scenario_class()
         try:
-            model, beats = generate(scenario)
+            scenario, model, beats = generate(scenario_class())
         except CaseError as problem:
             print(f"error: {problem}", file=sys.stderr)
             return 1

@@ -1197,7 +1197,12 @@ module tb_dwelltrack;
 
     // Accesses from the first clk_cfg cycle after the release. The shadow
     // write must wait for the restored plan state, or it lands in the
-    // active plan.
+    // active plan. That shows only with u_plan_b active, since the reset
+    // leaves u_plan_a active until the restore.
+    cfg_read(ADDR_STATUS, value);
+    if (value[2] !== 1'b1) begin
+      bench_plan_load();
+    end
     wait_cycles(BENCH_FRAME);
     pulse_reset(RESET_SMP, 400.0);
     release_time = $realtime;
@@ -1227,6 +1232,24 @@ module tb_dwelltrack;
       end
       wait_bench_record(bench_record_time, 2 * BENCH_FRAME, "in the first frames after rst_smp_n");
     end
+
+    // Swap request in the first clk_cfg cycle after the release. The reset
+    // starts just after a frame sync, so the sequencer is still stopped and
+    // the swap must act at once on the restored plan state. Both banks hold
+    // the bench plan.
+    for (int slot = 0; slot < 4; slot++) begin
+      cfg_write(ADDR_PLAN + slot, bench_plan_word(slot));
+    end
+    cfg_read(ADDR_STATUS, status_before);
+    wait_cycle(generator_next_sync + 8);
+    pulse_reset(RESET_SMP, 400.0);
+    release_time = $realtime;
+    @(posedge clk_cfg);
+    cfg_free_time = $realtime;
+    cfg_write(ADDR_CTRL, 32'h0000_0005);
+    cfg_expect(ADDR_STATUS, {26'd0, 3'b010, ~status_before[2], 2'b10}, 32'h0000_003f,
+               "swap in the first cycle after rst_smp_n, sequencer stopped");
+    wait_bench_record(release_time, 5 * BENCH_FRAME, "after the swap that followed rst_smp_n");
   endtask
 
   task automatic run_reset_fab();
@@ -1352,6 +1375,42 @@ module tb_dwelltrack;
     for (int i = 0; i < 512; i++) begin
       cfg_expect(ADDR_PLAN + i, shadow[i], '1, "shadow plan after the rst_cfg_n trials");
     end
+
+    // Shadow write held by a pending swap and cut by rst_cfg_n after clk_smp
+    // has taken it. The write completes at the next frame wrap, and the next
+    // request, raised in the first clk_cfg cycle after the release, must not
+    // move it to its own address. Both banks hold the bench plan in words 0
+    // to 3, so the swap changes nothing else.
+    for (int i = 0; i < 4; i++) begin
+      cfg_write(ADDR_PLAN + i, bench_plan_word(i));
+    end
+    cfg_read(ADDR_STATUS, status_before);
+    wait_cycle(generator_next_sync + 320);
+    cfg_write(ADDR_CTRL, 32'h0000_0004);
+    cfg_write(ADDR_CTRL, 32'h0000_0001);
+    value = random_word();
+    @(posedge clk_cfg);
+    cfg_free_time = $realtime;
+    fork
+      cfg_access(1'b1, ADDR_PLAN + 2, value, rdata, aborted);
+      begin
+        #(500.0);
+        pulse_reset(RESET_CFG, 200.0);
+      end
+    join
+    release_time = $realtime;
+    @(posedge clk_cfg);
+    cfg_free_time = $realtime;
+    cfg_expect(ADDR_PLAN + 1, bench_plan_word(1), '1, "plan word after a cut write held by a swap");
+    cfg_read(ADDR_PLAN + 2, data);
+    if (data !== bench_plan_word(2) && data !== value) begin
+      fail($sformatf("plan word 2 is %08h after a cut write held by a swap, neither old %08h nor new %08h",
+                     data, bench_plan_word(2), value));
+    end
+    cfg_expect(ADDR_PLAN + 0, bench_plan_word(0), '1, "plan word 0 after a cut write held by a swap");
+    cfg_expect(ADDR_PLAN + 3, bench_plan_word(3), '1, "plan word 3 after a cut write held by a swap");
+    cfg_expect(ADDR_STATUS, {26'd0, 3'b010, ~status_before[2], 2'b11}, 32'h0000_003f,
+               "swap after a cut write held by it");
     block_works(release_time, 1'b0, "rst_cfg_n");
   endtask
 

@@ -25,8 +25,9 @@ SYNTH_UNMATCHED = \[SDC-002\].*nothing is named
 # Layout
 # ============================================================================
 
-# $(call layout,STAGE) runs flow/STAGE.tcl
-layout = FLOW_DIR=$(FLOW) laypnr -exit flow/$(1).tcl
+# $(call layout,STAGE) runs flow/STAGE.tcl, with the hook that gives the
+# tool's own options
+layout = FLOW_DIR=$(FLOW) LAYOUT_HOOK=tools/layout_hook.tcl laypnr -exit flow/$(1).tcl
 
 # An SDC name that matches nothing is only a warning in layout too.
 LAYOUT_UNMATCHED = \[WARNING STA-[0-9]+\] .* not found

@@ -24,19 +24,27 @@ CELL_LEF  := $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
 SRAMS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS := $(SRAMS:%=$(FLOW)/lib/%.lib)
 SRAM_LEFS := $(SRAMS:%=$(PDK_SRAMS)/lef/%.lef)
+FAST_LIBS := $(SRAMS:%=$(FLOW)/lib/fast/%.lib)
+RUN_LEFS  := $(SRAMS:%=$(FLOW)/lef/%.lef)
 NETLIST   := $(FLOW)/synth/$(TOP).v
 
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-selftest eqcheck FORCE
+.PHONY: synth floorplan place cts route eco final gds image handoff signoff own-checks ci-flow check-floorplan check-floorplan-selftest equivalence FORCE
 
 synth:     $(NETLIST)
 floorplan: $(FLOW)/pdn.odb
 place:     $(FLOW)/place.odb
+cts:       $(FLOW)/cts.odb
+route:     $(FLOW)/route.odb
+eco:       $(FLOW)/eco.odb
+final:     $(FLOW)/final.odb
+gds:       $(FLOW)/final.gds
+image:     doc/layout.png
 
 # Synthesis through global placement with every check, then equivalence
-ci-flow: place check-floorplan check-floorplan-selftest eqcheck
+ci-flow: place check-floorplan check-floorplan-selftest equivalence
 
 # ============================================================================
 # Checksums
@@ -55,8 +63,8 @@ FLOW_SETTINGS := flow/settings.tcl
 $(FLOW)/sums/synth.sum: FORCE $(SRAM_LIBS)
 	$(call checksum,$(DESIGN) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(SRAM_LIBS) $(CELL_LIB))
 
-$(FLOW)/sums/floorplan.sum: FORCE $(NETLIST)
-	$(call checksum,$(NETLIST) $(FLOW_SETTINGS) flow/floorplan.tcl)
+$(FLOW)/sums/floorplan.sum: FORCE $(NETLIST) $(RUN_LEFS)
+	$(call checksum,$(NETLIST) $(RUN_LEFS) $(FLOW_SETTINGS) flow/floorplan.tcl)
 
 $(FLOW)/sums/scan.sum: FORCE $(FLOW)/floorplan.odb
 	$(call checksum,$(FLOW)/floorplan.odb $(FLOW_SETTINGS) flow/scan.tcl)
@@ -66,6 +74,18 @@ $(FLOW)/sums/pdn.sum: FORCE $(FLOW)/scan.odb
 
 $(FLOW)/sums/place.sum: FORCE $(FLOW)/pdn.odb
 	$(call checksum,$(FLOW)/pdn.odb $(FLOW_SETTINGS) flow/place.tcl flow/stitch.tcl $(FUNC_SDC))
+
+$(FLOW)/sums/cts.sum: FORCE $(FLOW)/place.odb $(FAST_LIBS)
+	$(call checksum,$(FLOW)/place.odb $(FAST_LIBS) $(FLOW_SETTINGS) tools/layout_hook.tcl flow/cts.tcl flow/clock_report.tcl $(FUNC_SDC))
+
+$(FLOW)/sums/route.sum: FORCE $(FLOW)/cts.odb
+	$(call checksum,$(FLOW)/cts.odb $(FLOW_SETTINGS) flow/route.tcl flow/clock_report.tcl $(FUNC_SDC))
+
+$(FLOW)/sums/eco.sum: FORCE $(FLOW)/route.odb
+	$(call checksum,$(FLOW)/route.odb $(FLOW_SETTINGS) flow/eco.tcl flow/clock_report.tcl $(FUNC_SDC))
+
+$(FLOW)/sums/final.sum: FORCE $(FLOW)/eco.odb
+	$(call checksum,$(FLOW)/eco.odb $(FLOW_SETTINGS) flow/final.tcl $(FUNC_SDC))
 
 FORCE:
 
@@ -84,6 +104,12 @@ $(FLOW)/lib/%.lib: $(PDK_SRAMS)/lib/%_TT_1p8V_25C.lib
 $(FLOW)/lib/fast/%.lib: $(FLOW)/lib/%.lib
 	@mkdir -p $(@D)
 	sed '0,/^ *library *(/s/^\( *library *( *"\?\)\([A-Za-z0-9_]*\)/\1\2_fast/' $< > $@
+
+# Copies of the SRAM abstracts with an antenna gate area on every input,
+# which the kit's LEF leaves out, so that the router protects those nets
+$(FLOW)/lef/%.lef: $(PDK_SRAMS)/lef/%.lef
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 $(NETLIST): $(FLOW)/sums/synth.sum
 	@mkdir -p $(@D) $(FLOW)/logs $(FLOW)/reports
@@ -112,6 +138,18 @@ $(FLOW)/pdn.odb: $(FLOW)/sums/pdn.sum
 
 $(FLOW)/place.odb: $(FLOW)/sums/place.sum
 	$(call stage,place)
+
+$(FLOW)/cts.odb: $(FLOW)/sums/cts.sum
+	$(call stage,cts)
+
+$(FLOW)/route.odb: $(FLOW)/sums/route.sum
+	$(call stage,route)
+
+$(FLOW)/eco.odb: $(FLOW)/sums/eco.sum
+	$(call stage,eco)
+
+$(FLOW)/final.odb: $(FLOW)/sums/final.sum
+	$(call stage,final)
 
 # ============================================================================
 # Checks
@@ -145,7 +183,7 @@ check-floorplan-selftest: $(FLOW)/pdn.odb $(FLOW)/place.odb
 # ============================================================================
 
 # The placed netlist, scan outputs removed and scan_en held low, against the RTL
-eqcheck: $(FLOW)/place.odb
+equivalence: $(FLOW)/place.odb
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(REFERENCE) > $(FLOW)/logs/reference.log 2>&1 || { tail -20 $(FLOW)/logs/reference.log; exit 1; }
@@ -155,3 +193,76 @@ eqcheck: $(FLOW)/place.odb
 	$(EQUIVALENCE) > $(EQUIV_DIR)/run.log 2>&1 || { tail -20 $(EQUIV_DIR)/run.log; exit 1; }
 	@tail -1 $(EQUIV_DIR)/run.log
 include ci.mk
+
+# ============================================================================
+# GDS and picture
+# ============================================================================
+
+PLATFORM_GDS := $(PLATFORM)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS     := $(SRAMS:%=$(PDK_SRAMS)/gds/%.gds)
+
+$(FLOW)/final.gds: $(FLOW)/final.odb flow/merge_gds.py
+	klayout -zz -rd top=$(TOP) -rd def_file=$(FLOW)/final.def -rd tech_file=$(PLATFORM)/sky130hd.lyt \
+	    -rd lef_files="$(abspath $(TECH_LEF) $(CELL_LEF) $(RUN_LEFS))" \
+	    -rd gds_files="$(PLATFORM_GDS) $(SRAM_GDS)" -rd out_file=$@ \
+	    -r flow/merge_gds.py > $(FLOW)/logs/gds.log 2>&1 || { tail -20 $(FLOW)/logs/gds.log; exit 1; }
+
+doc/layout.png: $(FLOW)/final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(RUN_LEFS)" \
+	    DEF=$(FLOW)/final.def IMAGE=$@ openroad -exit -no_init flow/image.tcl > $(FLOW)/logs/image.log 2>&1 \
+	    || { tail -20 $(FLOW)/logs/image.log; exit 1; }
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+HANDOFF       := build/handoff
+CORNERS       := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v \
+                 $(CORNERS:%=$(HANDOFF)/$(TOP)_%.lib) $(CORNERS:%=$(HANDOFF)/$(TOP)_%.spef) \
+                 $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/$(TOP).gds: $(FLOW)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP)_func.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP)_shift.sdc: $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v &: $(FLOW)/final.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	HANDOFF_DIR=$(HANDOFF) $(call layout,abstract) > $(FLOW)/logs/abstract.log 2>&1 || { tail -20 $(FLOW)/logs/abstract.log; exit 1; }
+
+# The timing views are written from the functional SDC without its
+# set_driving_cell lines, which name cells of the slow library and would
+# be counted into every arc.
+$(HANDOFF)/views.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef &: $(FLOW)/final.odb $(HANDOFF)/views.sdc flow/views.tcl
+	CORNER=$* SDC=$(HANDOFF)/views.sdc HANDOFF_DIR=$(HANDOFF) $(call layout,views) > $(FLOW)/logs/views_$*.log 2>&1 \
+	    || { tail -20 $(FLOW)/logs/views_$*.log; exit 1; }
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+ifneq ($(wildcard scripts/checks.mk),)
+include scripts/checks.mk
+endif
+
+# The whole sign-off in both modes, then the project's own checks. Both run
+# even when the first fails, and either failure fails the target. The run's
+# figures go to runs/signoff.csv.
+signoff: $(FLOW)/final.gds doc/layout.png handoff
+	signoff run signoff/$(TOP).toml --record; status=$$?; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

@@ -78,6 +78,9 @@ source flow/stitch.tcl
 # Repair
 # ============================================================================
 
+# Every switching port gets a buffer of its own next to its pin.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

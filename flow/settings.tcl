@@ -11,10 +11,10 @@ set_thread_count 8
 set flow_dir       $::env(FLOW_DIR)
 set platform       $::env(FLOW_HOME)/platforms/sky130hd
 set pdk_cells      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
-set pdk_srams      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set tech_lef       $platform/lef/sky130_fd_sc_hd.tlef
 set cell_lef       $platform/lef/sky130_fd_sc_hd_merged.lef
 set slow_lib       $pdk_cells/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib       $pdk_cells/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set sram_masters   {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 
 set site           unithd
@@ -57,6 +57,7 @@ set pin_groups {
 
 set scan_chains    {0 clk_smp 1 clk_smp 2 clk_smp 3 clk_smp 4 clk_smp 5 clk_smp 6 clk_smp 7 clk_smp 8 clk_fab 9 clk_cfg}
 set scan_enable    scan_en
+set test_mode      test_mode
 
 # ============================================================================
 # Placement
@@ -66,23 +67,72 @@ set place_density  0.60
 set smp_gates      {g_fe g_corr g_meter g_track}
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# Gates of clk_fab and clk_cfg, each in its own domain
+set domain_gates   {clk_smp {g_fe g_corr g_meter g_track} clk_fab {u_record_stream.g_fab} clk_cfg {u_register_port.g_cfg}}
+
+set root_cell      sky130_fd_sc_hd__clkbuf_16
+set trunk_cell     sky130_fd_sc_hd__clkbuf_16
+set trunk_step     1500.0
+set trunk_fanout   4
+set tap_sinks      300
+set tap_span       500.0
+set leaf_cells     {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set leaf_slew      0.20
+set cts_options    {}
+set delay_cell     sky130_fd_sc_hd__clkbuf_1
+set delay_unit     0.20
+set balance_step   0.10
+set hold_margin    0.05
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Global routing capacity kept back on each layer for the router's pin
+# access and via landing, most on the crowded lower layers
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.15 met4 0.10 met5 0.10}
+set diode_cell     sky130_fd_sc_hd__diode_2
+set pin_buffer_cell sky130_fd_sc_hd__buf_4
+set pin_buffer_reach 300.0
+set antenna_margin 30
+set eco_antenna_margin 15
+set fill_cells     {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# ============================================================================
 # Design
 # ============================================================================
 
 set top            dwelltrack
 
 # Reads the kit, the SRAMs and the database or netlist of the stage before.
-proc load_design {source} {
-    global tech_lef cell_lef slow_lib sram_masters pdk_srams flow_dir top platform
-    read_liberty $slow_lib
-    # Run-time copies without the 0.04 ns pin limit, which no cell meets
-    foreach master $sram_masters { read_liberty $flow_dir/lib/$master.lib }
+# With corners, the slow and fast cell views are read as corners ss and ff,
+# and the typical-only SRAM views serve both.
+proc load_design {source {corners 0}} {
+    global tech_lef cell_lef slow_lib fast_lib sram_masters flow_dir top platform
+    if {$corners} {
+        define_corners ss ff
+        read_liberty -corner ss $slow_lib
+        read_liberty -corner ff $fast_lib
+        # The fast copies differ only in the library name, which may be read once.
+        foreach master $sram_masters {
+            read_liberty -corner ss $flow_dir/lib/$master.lib
+            read_liberty -corner ff $flow_dir/lib/fast/$master.lib
+        }
+    } else {
+        read_liberty $slow_lib
+        # Run-time copies without the 0.04 ns pin limit, which no cell meets
+        foreach master $sram_masters { read_liberty $flow_dir/lib/$master.lib }
+    }
     if {[file extension $source] eq ".odb"} {
         read_db $source
     } else {
         read_lef $tech_lef
         read_lef $cell_lef
-        foreach master $sram_masters { read_lef $pdk_srams/lef/$master.lef }
+        # Run-time copies with antenna gate areas on the SRAM inputs
+        foreach master $sram_masters { read_lef $flow_dir/lef/$master.lef }
         read_verilog $source
         link_design $top
     }
@@ -126,3 +176,6 @@ proc check_supplies {stage} {
         check_power_grid -net $supply -error_file $flow_dir/reports/${stage}_grid_[string tolower $supply].txt
     }
 }
+
+# Options that only the layout tool in use knows come from its hook.
+if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }

@@ -1,0 +1,124 @@
+# ----------------------------------------------------------------------------
+# route.tcl    global and detailed routing with repair
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+load_design $flow_dir/cts.odb 1
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc constraints/dwelltrack_func.sdc
+unset_case_analysis [get_ports $scan_enable]
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# ============================================================================
+# SRAM input buffers
+# ============================================================================
+
+# An SRAM input whose driver is far away gets a buffer of its own just
+# outside the halo. Without it the long wire reaches the pin over the
+# macro on met5, and the via4 cut onto the pin breaks the antenna rule
+# where no diode can stand within the halo.
+proc pin_side_point {iterm} {
+    global macro_halo
+    set box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] found x y
+    set gaps [list [list [expr {$x - [$box xMin]}] w] [list [expr {[$box xMax] - $x}] e] \
+                   [list [expr {$y - [$box yMin]}] s] [list [expr {[$box yMax] - $y}] n]]
+    set side [lindex [lsort -integer -index 0 $gaps] 0 1]
+    set reach [dbu [expr {$macro_halo + 4}]]
+    switch $side {
+        w { set x [expr {[$box xMin] - $reach}] }
+        e { set x [expr {[$box xMax] + $reach}] }
+        s { set y [expr {[$box yMin] - $reach}] }
+        n { set y [expr {[$box yMax] + $reach}] }
+    }
+    list [um $x] [um $y]
+}
+
+set buffered 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+        if {[string match clk* [[$iterm getMTerm] getName]]} continue
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+        if {$driver eq ""} continue
+        lassign [$iterm getAvgXY] found px py
+        lassign [$driver getAvgXY] found dx dy
+        if {[um [expr {abs($px - $dx) + abs($py - $dy)}]] < $pin_buffer_reach} continue
+        insert_buffer -buffer_cell $pin_buffer_cell -load_pins [list [sta::db_to_sta_pin $iterm]] \
+            -location [pin_side_point $iterm] -buffer_name sram_in -net_name sram_in
+        incr buffered
+    }
+}
+puts "Buffered $buffered far SRAM inputs"
+detailed_placement
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+set_routing_layers -signal $min_layer-$max_layer -clock met4-$max_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+# The default early end left a few gcell edges over the adjusted capacity.
+global_route -congestion_report_file $flow_dir/reports/route_congestion.rpt -congestion_iterations 100 -verbose
+
+# ============================================================================
+# Repair on global routes
+# ============================================================================
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+# The test mode net is constant under case analysis, which repair_design
+# skips, yet sign-off holds its slew to the limit. It is freed for the
+# slew repair alone.
+unset_case_analysis [get_ports $test_mode]
+repair_design
+set_case_analysis 0 [get_ports $test_mode]
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# Diodes alone, since a repeater on a balanced clock net would put its
+# branch late.
+repair_antennas $diode_cell -ratio_margin $antenna_margin -diode_only
+detailed_placement
+check_placement -verbose -report_file_name $flow_dir/reports/route_legality.txt
+global_connect
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+detailed_route -output_drc $flow_dir/reports/route_drc.rpt \
+    -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+check_antennas -report_file $flow_dir/reports/route_antennas.txt
+
+write_db  $flow_dir/route.odb
+write_def $flow_dir/route.def
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set_case_analysis 0 [get_ports $scan_enable]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/route.spef
+read_spef $flow_dir/route.spef
+foreach corner {ss ff} {
+    puts [format "Routed %s: setup worst %.3f ns, tns %.3f ns; hold worst %.3f ns, tns %.3f ns" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+source flow/clock_report.tcl
+clock_report $flow_dir/reports/route_clocks.txt
+report_design_area

@@ -1,0 +1,78 @@
+.. ===========================================================================
+.. runs/README.rst    table of implementation runs
+.. ===========================================================================
+
+====
+Runs
+====
+
+Each run that decided something has a record beside this file. The table
+gives the stage that each run reached and its main figures, all at the ss
+corner with 5 % OCV and the specification's uncertainty unless the record says
+otherwise. Slack of the sign-off runs is that of the sign-off command, and
+t1 is a study of the clock tree stage alone. Overflow counts gcell edges over
+the adjusted capacity of global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - t1
+     - 2f3d8a3+
+     - clock tree
+     - 0.149
+     - 0.000
+     - 0.070 (ff)
+     -
+     -
+     -
+     -
+   * - r1
+     - 2f3d8a3+
+     - sign-off
+     - 0.976
+     - 0.000
+     - 0.013 (ff)
+     - 8 edges, free tracks
+     - 0
+     - 30,853
+     - 385,488
+   * - r2
+     - 246b846+
+     - sign-off
+     - 0.578
+     - 0.000
+     - 0.104 (ff)
+     - 11 edges, free tracks
+     - 0
+     - 34,058
+     - 428,071
+   * - r3
+     - 246b846+
+     - sign-off
+     - 0.536
+     - 0.000
+     - 0.111 (ff)
+     - 11 edges, free tracks
+     - 0
+     - 34,089
+     - 426,405
+   * - r4
+     - e609986+
+     - sign-off, pass
+     - 0.225
+     - 0.000
+     - 0.106 (ff)
+     - 13 edges, free tracks
+     - 0
+     - 34,843
+     - 427,998

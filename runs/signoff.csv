@@ -1,0 +1,20 @@
+name,figure,value
+dwelltrack,bench_cycles,10252
+dwelltrack,bench_full_end_ns,125990
+dwelltrack,bench_full_start_ns,71590
+dwelltrack,bench_idle_end_ns,64790
+dwelltrack,bench_idle_start_ns,37590
+dwelltrack,bench_samples_per_cycle,4
+dwelltrack,cell_area_um2,427998
+dwelltrack,core_area_um2,4.93803e+06
+dwelltrack,die_area_um2,5.03442e+06
+dwelltrack,excepted_endpoints,2810
+dwelltrack,exceptions,20
+dwelltrack,hold_slack_ns,0.105896
+dwelltrack,max_delays_ns,52.5
+dwelltrack,period_ns,12.5
+dwelltrack,power_mw,94.0959
+dwelltrack,setup_slack_ns,0.225176
+dwelltrack,synth_cells,27645
+dwelltrack,timed_endpoints,27487
+dwelltrack,wire_length_um,1.85512e+06

@@ -519,9 +519,33 @@ drop count, ``viol_flag``, the pending bits and the synchronizers. At least
 ============
 
 Utilization is standard-cell, tap and macro area over core area, measured
-after synthesis and scan insertion. The outline is a rectangle of about 1.5
-to 1 at 45 % starting utilization, recomputed from the first synthesis and
-fixed at RTL freeze.
+after synthesis and scan insertion. The outline is a rectangle of 1.5 to 1
+at 45 % starting utilization, fixed at RTL freeze.
+
+10.1 Outline
+------------
+
+The outline is derived from the frozen RTL at L = 40. The table gives the
+areas that enter it.
+
+====================================== ===============
+Item                                   Value
+====================================== ===============
+Standard cells with their scan twins   372,042 um2
+Macros (five 2 kbyte, two 1 kbyte)     1,804,117 um2
+Taps, share of the row area            1.64 %
+Core area at 45 %                      4,938,035 um2
+Core                                   2,721.82 x 1,814.24 um
+Die, with a 10 um margin               2,742.06 x 1,836.00 um (5.034 mm2)
+Logic band between the macro halos     881 um
+====================================== ===============
+
+The core area is (cells + macros) / (0.45 - tap share), and the core width
+is 1.5 times its height, both rounded to the placement grid. The utilization
+after taps and scan is 45.05 %.
+
+10.2 Macros, pins and grid
+--------------------------
 
 Data flows west to east. Macros stand in a north row and a south row with a
 logic band between their halos.
@@ -546,6 +570,9 @@ per rail with 3 mW per SRAM.
 
 11 Sizing
 =========
+
+The RTL was frozen at L = 40, and the outline of section 10.1 with it.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 The correlator length was planned at 32 symbols. The first synthesis at
 L = 32 gave 25,243 cells and the first placement 30,133 standard cells before

@@ -25,7 +25,7 @@ ci-model:
 	  for run in build/ci/cases/*/; do diff -r $$run tests/cases/$$(basename $$run) || exit 1; done)
 
 ci-function:
-	$(call record_step,signoff_function,signoff run $(CONFIG) --only lock,design,bench,mutants)
+	$(call record_step,signoff_function,signoff run $(CONFIG) --only lock,design,bench,coverage,mutants)
 
 ci-layout:
 	$(call record_step,layout_through_placement,$(MAKE) --no-print-directory ci-flow)

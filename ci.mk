@@ -3,6 +3,9 @@
 # ----------------------------------------------------------------------------
 
 CONFIG := signoff/dwelltrack.toml
+
+# A comma would split the argument of record_step, so the list is a variable
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 RESULTS = build/ci/results.txt
 
 .PHONY: ci ci-model ci-function ci-layout ci-early ci-summary
@@ -25,7 +28,7 @@ ci-model:
 	  for run in build/ci/cases/*/; do diff -r $$run tests/cases/$$(basename $$run) || exit 1; done)
 
 ci-function:
-	$(call record_step,signoff_function,signoff run $(CONFIG) --only lock,design,bench,coverage,mutants)
+	$(call record_step,signoff_function,signoff run $(CONFIG) --only $(FUNCTION_CHECKS))
 
 ci-layout:
 	$(call record_step,layout_through_placement,$(MAKE) --no-print-directory ci-flow)

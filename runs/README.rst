@@ -76,3 +76,13 @@ the adjusted capacity of global routing.
      - 0
      - 34,843
      - 427,998
+   * - r5
+     - 494afba
+     - clean rebuild, sign-off, pass
+     - 0.225
+     - 0.000
+     - 0.106 (ff)
+     - 13 edges, free tracks
+     - 0
+     - 34,843
+     - 427,998

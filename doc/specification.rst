@@ -133,7 +133,7 @@ Port                                     Dir    Side  Clock    Budget (func)
 ======================================== ====== ===== ======== ======================
 
 The scan ports stand in the RTL with ``scan_out`` tied low until the chains
-are stitched. doc/interface.rst gives the protocol of each port and the
+are stitched. The interface description gives the protocol of each port and the
 register map.
 
 4 Signal processing

@@ -11,8 +11,8 @@ R5 Clean rebuild
 
 R5 is ``make signoff`` in a fresh clone of commit 494afba with an empty build
 folder, on 8 threads. It rebuilt the design from the RTL to GDS and the
-hand-off views in about 4 minutes and ran the whole sign-off and the
-project's checks in another 19 minutes. Its final DEF has the checksum of R4,
+hand-off views, ran the whole sign-off and then the project's checks, in 23
+minutes in all, of which the DRC deck took 20. Its final DEF has the checksum of R4,
 so the layout and every figure equal those of R4.
 
 2 Result

@@ -23,7 +23,7 @@ channel between the dwell logs.
 The block is **signed off**: `make signoff` on commit `494afba` rebuilt it
 from a clean checkout and ended in `SIGNOFF PASS` in both modes (`func` and
 `shift`), and every project check passed. The results below come from that
-run (layout run R4 in runs/). SRAM timing and power rest on the kit's
+run (R5 in runs/, which rebuilt layout R4 bit for bit). SRAM timing and power rest on the kit's
 typical-only SRAM views and are estimates.
 
 | Target | Limit | Measured | Source |
@@ -39,7 +39,7 @@ typical-only SRAM views and are estimates.
 | Idle standard-cell power over full load | at most 15 % | 5.4 % (3.18 of 59.09 mW) | idle ratio |
 | Gate enables, no exception, setup at the gate | slack at least 0 | +2.333 ns, no exception | gate enables |
 | Samples per clk_smp cycle, sustained | 4.0 | 4.0 | bench, workload |
-| Reacquisition, last correlation sample to enable | 16 cycles | 15 (budget), assertion in the tracker | bench |
+| Reacquisition, last correlation sample to enable | 16 cycles | at most 15, asserted in the tracker | bench |
 | Static IR drop per rail | 3 % | 0.03 % | sign-off, ir |
 | Placed cells, as planned | about 35,000 | 34,843 | sign-off, placement |
 | Starting utilization | 45 % | 45.05 % | floorplan check |
@@ -84,12 +84,13 @@ Weaknesses that stay open:
   arithmetic) rest on 20,000 random cycles rather than a proof.
 * The hand-off LEF has not been read back by a chip top.
 
-## Issues of this repository
+## Closed and open
 
-Closed: the trial netlist (specification, model, RTL, bench, constraints,
-placement), the first full pass to GDS with sign-off, RTL freeze and the
-project's own checks, and the cases of the second plan review (each in
-doc/design_review.rst). Open: none.
+Closed: the specification, model, RTL, bench, constraints and placement of
+the trial netlist; the first full pass to GDS with a sign-off run in both
+modes, the project's own checks in `make signoff`, coverage in CI and RTL
+freeze; the cases of the second plan review, each with its row in the
+design review results in doc/. Open: nothing beyond the weaknesses listed above.
 
 ## Test command
 
@@ -108,8 +109,8 @@ hand-off views and a whole sign-off run, then runs the project's own checks
 `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `image` and
 `handoff`; a stage is redone when the content of its inputs changes. The
 project needs the installed `signoff` sign-off command, the synthesis tool,
-the layout tool, the simulator and the equivalence checker named in
-tools/README.rst, Verilator, KLayout, OpenROAD, the sky130A PDK in
+the layout tool, the simulator and the equivalence checker listed in
+tools/, Verilator, KLayout, OpenROAD, the sky130A PDK in
 `$PDK_ROOT` and Python 3.
 
 ## Contents

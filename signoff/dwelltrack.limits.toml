@@ -130,3 +130,10 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_samples_per_cycle"
 min    = 4.0
+
+# Outline fixed at RTL freeze: 2,742.06 x 1,836.00 um die, 1.5 to 1 at 45 %
+# starting utilization. The bounds allow no change of a single site or row.
+[[goal]]
+figure = "die_area_um2"
+min    = 5034000
+max    = 5035000

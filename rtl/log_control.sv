@@ -40,6 +40,11 @@ module log_control (
   logic       hand_over;
   logic       bank_returned;
   logic       return_bank;
+  logic       fab_seen;
+  logic       acked_before;
+  logic       take_back;
+  logic [7:0] unacked_count;
+  logic [16:0] drop_sum;
 
   // ==========================================================================
   // Synchronizers
@@ -152,11 +157,31 @@ module log_control (
   // Drop count
   // ==========================================================================
 
+  // A bank whose handover is still unacknowledged when clk_smp sees a reset
+  // of clk_fab never reached the reader, so its records are counted as
+  // dropped. The acknowledge of the cycle before is used, because the reset
+  // copy and the acknowledge synchronizer can resolve in the same cycle.
+  always_ff @(posedge clk_smp or negedge rst_n) begin
+    if (!rst_n) begin
+      fab_seen     <= 1'b0;
+      acked_before <= 1'b0;
+    end else begin
+      fab_seen     <= rst_fab_in_smp;
+      acked_before <= handover_acked;
+    end
+  end
+
+  assign take_back     = fab_seen && !rst_fab_in_smp;
+  assign unacked_count = (take_back && handover_toggle != acked_before) ? handover_count : 8'd0;
+  assign drop_sum      = {1'b0, drop_count} + {9'd0, unacked_count} + {16'd0, record_dropped};
+
   always_ff @(posedge clk_smp or negedge rst_n) begin
     if (!rst_n) begin
       drop_count <= 16'd0;
-    end else if (record_dropped && drop_count != 16'hffff) begin
-      drop_count <= drop_count + 16'd1;
+    end else if (drop_sum[16]) begin
+      drop_count <= 16'hffff;
+    end else begin
+      drop_count <= drop_sum[15:0];
     end
   end
 

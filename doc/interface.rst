@@ -28,6 +28,13 @@ record, with ``rec_tlast`` on the fourth. A beat is transferred in a cycle with
 low for any time. Records leave in the order in which they were written.
 A record is never repeated, and none is cut except by ``rst_fab_n``.
 
+A record that finds both dwell log banks held by the reader is dropped and
+counted in DROPS. At a reset of ``rst_fab_n`` the records of a bank that had
+not been acknowledged by the reader are counted in DROPS too. This includes a
+bank handed over in the two to three clk_smp cycles before clk_smp sees the
+reset. The records of acknowledged banks that had not started on the stream
+are lost and not counted.
+
 3 Register port
 ===============
 
@@ -62,7 +69,7 @@ Address       Name       Access  Domain behind it     Contents
                                                       bit 2 clear STATUS bits 4 and 5 (applied
                                                       before bit 0); reads as 0
 0x002         STATUS     R       clk_smp              see 3.3
-0x003         DROPS      R       clk_smp              bits 15:0 records dropped, saturating
+0x003         DROPS      R       clk_smp              bits 15:0 records dropped, saturating (see 2)
 0x004         THRESH     RW      clk_cfg, loaded      detection threshold on M, reset 0x0040_0000
 0x005         LOOP       RW      clk_cfg, loaded      3:0 kp_shift (1), 7:4 ki_shift (4),
                                                       11:8 miss_limit (4), 23:16 tolerance in samples

@@ -90,9 +90,13 @@ rst_smp_n  The sequencer, loop, dwell counter, log bookkeeping, drop count, STAT
            swap that took effect less than about ten clk_cfg cycles before the reset
            can therefore be undone.
 rst_fab_n  ``rec_tvalid`` and ``rec_tlast`` fall at once, so the record being sent is cut.
-           The writer takes back every bank held by the reader. The records in those banks
-           are lost and not counted. The receiver of the stream is expected to share
-           ``rst_fab_n`` and to discard a partial record.
+           clk_smp sees the reset two to three clk_smp cycles later and then takes back
+           every bank handed to the reader. The records of a bank whose handover clk_smp
+           has seen acknowledged are lost and not counted, because clk_smp cannot tell how
+           many of them were sent. A bank handed over in those two to three cycles, or
+           earlier but not yet acknowledged, never reached the reader, and its records are
+           added to DROPS. The receiver of the stream is expected to share ``rst_fab_n``
+           and to discard a partial record.
 rst_cfg_n  The register port and the THRESH and LOOP registers return to their reset
            values and ``cfg_ack`` is low. A request already taken by clk_smp completes there
            once and its acknowledge is discarded. The datapath keeps the configuration

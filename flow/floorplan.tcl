@@ -41,25 +41,37 @@ set site_width [um [$row_site getWidth]]
 set row_height [um [$row_site getHeight]]
 set tap_master [$db findMaster $tap_cell]
 set tap_share  [expr {[um [$tap_master getWidth]] / (2.0 * $tap_distance)}]
-set core_area  [expr {($cell_area + $macro_area - $tap_share * $halo_area) / ($utilization - $tap_share)}]
-set core_w     [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
+set core_area_needed [expr {($cell_area + $macro_area - $tap_share * $halo_area) / ($utilization - $tap_share)}]
+set core_w     [expr {$site_width * round(sqrt($core_area_needed * $aspect_ratio) / $site_width)}]
 set core_h     [expr {$row_height * round($core_w / $aspect_ratio / $row_height)}]
 
-puts "Outline derivation"
+# The margins are whole sites and rows, so the core loses nothing to snapping.
+set derived_x0 [expr {$site_width * ceil($core_margin / $site_width)}]
+set derived_y0 [expr {$row_height * ceil($core_margin / $row_height)}]
+
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+set frozen_w     [expr {$core_x1 - $core_x0}]
+set frozen_h     [expr {$core_y1 - $core_y0}]
+set frozen_share [expr {($cell_area + $macro_area + $tap_share * ($frozen_w * $frozen_h - $halo_area)) / ($frozen_w * $frozen_h)}]
+
+puts "Outline derivation against the frozen outline"
 puts [format "  standard cells with scan twins  %12.0f um2" $cell_area]
 puts [format "  macros                          %12.0f um2" $macro_area]
 puts [format "  tap share of row area           %12.4f" $tap_share]
-puts [format "  core area at %.0f %%               %12.0f um2" [expr {100 * $utilization}] $core_area]
-puts [format "  core at %.2f:1                  %8.2f x %.2f um" $aspect_ratio $core_w $core_h]
+puts [format "  core area at %.0f %%               %12.0f um2" [expr {100 * $utilization}] $core_area_needed]
+puts [format "  derived core at %.2f:1          %8.2f x %.2f um, margins %.2f and %.2f um" \
+    $aspect_ratio $core_w $core_h $derived_x0 $derived_y0]
+puts [format "  frozen core                     %8.2f x %.2f um at %.2f and %.2f um" $frozen_w $frozen_h $core_x0 $core_y0]
+puts [format "  utilization inside the frozen core  %.2f %%, planned %.0f +- %.0f %%" \
+    [expr {100 * $frozen_share}] [expr {100 * $utilization}] [expr {100 * $tolerance}]]
+if {abs($frozen_share - $utilization) > $tolerance} {
+    error [format "the netlist fills %.2f %% of the frozen core, outside %.0f +- %.0f %%" \
+        [expr {100 * $frozen_share}] [expr {100 * $utilization}] [expr {100 * $tolerance}]]
+}
 
-# The margins are whole sites and rows, so the core loses nothing to snapping.
-set core_x0 [expr {$site_width * ceil($core_margin / $site_width)}]
-set core_y0 [expr {$row_height * ceil($core_margin / $row_height)}]
-set core_x1 [expr {$core_x0 + $core_w}]
-set core_y1 [expr {$core_y0 + $core_h}]
-initialize_floorplan -site $site \
-    -die_area  [list 0 0 [expr {$core_x1 + $core_x0}] [expr {$core_y1 + $core_y0}]] \
-    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+set core_w $frozen_w
+set core_h $frozen_h
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 source $platform/make_tracks.tcl
 
 # ============================================================================

@@ -30,6 +30,11 @@ set pin_layer_v    met2
 # Floorplan
 # ============================================================================
 
+# Outline frozen at RTL freeze, in um. The derivation from utilization,
+# aspect ratio and margin is only printed, and the utilization that the
+# present netlist gives inside this outline must stay within the tolerance.
+set die_area       {0.0 0.0 2742.06 1836.00}
+set core_area      {10.12 10.88 2731.94 1825.12}
 set utilization    0.45
 set tolerance      0.02
 set aspect_ratio   1.5

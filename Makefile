@@ -31,7 +31,8 @@ NETLIST   := $(FLOW)/synth/$(TOP).v
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route eco final gds image handoff signoff own-checks ci-flow check-floorplan check-floorplan-selftest equivalence FORCE
+.PHONY: synth floorplan place cts route eco final gds image handoff signoff own-checks ci-flow check-floorplan check-floorplan-selftest \
+        sources check-sources equivalence FORCE
 
 synth:     $(NETLIST)
 floorplan: $(FLOW)/pdn.odb
@@ -44,7 +45,7 @@ gds:       $(FLOW)/final.gds
 image:     doc/layout.png
 
 # Synthesis through global placement with every check, then equivalence
-ci-flow: place check-floorplan check-floorplan-selftest equivalence
+ci-flow: place check-floorplan check-floorplan-selftest check-sources equivalence
 
 # ============================================================================
 # Checksums
@@ -177,6 +178,27 @@ check-floorplan-selftest: $(FLOW)/pdn.odb $(FLOW)/place.odb
 	done
 	$(CHECK_FLOORPLAN) --stage floorplan $(FLOW)/pdn.def | tail -1
 	$(CHECK_FLOORPLAN) --stage place $(FLOW)/place.def | tail -1
+
+# ============================================================================
+# Supply feed points
+# ============================================================================
+
+# The IR-drop analysis feeds the met5 straps at their ends on the west and
+# east edges. The committed points must be those of this grid, and a strap
+# that stops short of an edge must fail the check.
+SOURCES      := signoff/$(TOP).sources.toml
+SOURCES_CASE := tests/cases/checks/sources_short.def
+
+sources: $(FLOW)/pdn.odb
+	python3 scripts/supply_sources.py $(FLOW)/pdn.def --out $(SOURCES)
+
+check-sources: $(FLOW)/pdn.odb
+	@if python3 scripts/supply_sources.py $(SOURCES_CASE) > $(FLOW)/reports/sources_case.txt 2>&1; then \
+	    echo "FAIL $(SOURCES_CASE) passed"; exit 1; \
+	else \
+	    echo "ok   $(SOURCES_CASE) fails: $$(head -1 $(FLOW)/reports/sources_case.txt)"; \
+	fi
+	python3 scripts/supply_sources.py $(FLOW)/pdn.def --check $(SOURCES)
 
 # ============================================================================
 # Equivalence

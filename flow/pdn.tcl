@@ -24,11 +24,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 
 # The straps keep the chip top's pitch, and the met5 straps are the block's
-# supply pins.
+# supply pins. Nothing of the chip can run above met5, so the top joins them
+# only at the west and east edges, which they run out to.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe  -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe  -grid core -layer met4 -width 1.60 -pitch 27.14 -offset 13.57
-add_pdn_stripe  -grid core -layer met5 -width 1.60 -pitch 27.20 -offset 13.60
+add_pdn_stripe  -grid core -layer met5 -width 1.60 -pitch 27.20 -offset 13.60 -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 

@@ -2,7 +2,7 @@
 # dwelltrack.toml    sign-off configuration of the dwell tracker
 # ----------------------------------------------------------------------------
 
-include = "signoff/dwelltrack.limits.toml"
+include = ["signoff/dwelltrack.limits.toml", "signoff/dwelltrack.sources.toml"]
 design  = "design.json"
 
 # Folder of the layout; a run on a kept copy names its own with -D layout=

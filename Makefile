@@ -240,21 +240,15 @@ doc/layout.png: $(FLOW)/final.odb flow/image.tcl
 
 HANDOFF       := build/handoff
 CORNERS       := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v \
-                 $(CORNERS:%=$(HANDOFF)/$(TOP)_%.lib) $(CORNERS:%=$(HANDOFF)/$(TOP)_%.spef) \
-                 $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
 
-handoff: $(HANDOFF_VIEWS)
+include scripts/handoff_sdc.mk
+include scripts/handoff_readback.mk
+
+HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v \
+                 $(CORNERS:%=$(HANDOFF)/$(TOP)_%.lib) $(CORNERS:%=$(HANDOFF)/$(TOP)_shift_%.lib) \
+                 $(CORNERS:%=$(HANDOFF)/$(TOP)_%.spef) $(HANDOFF_SDCS)
 
 $(HANDOFF)/$(TOP).gds: $(FLOW)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/$(TOP)_func.sdc: $(FUNC_SDC)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/$(TOP)_shift.sdc: $(SHIFT_SDC)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -262,16 +256,49 @@ $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v &: $(FLOW)/final.odb flow/abstract.tcl
 	@mkdir -p $(@D)
 	HANDOFF_DIR=$(HANDOFF) $(call layout,abstract) > $(FLOW)/logs/abstract.log 2>&1 || { tail -20 $(FLOW)/logs/abstract.log; exit 1; }
 
-# The timing views are written from the functional SDC without its
-# set_driving_cell lines, which name cells of the slow library and would
-# be counted into every arc.
-$(HANDOFF)/views.sdc: $(FUNC_SDC)
+# Parasitics of each corner, extracted as sign-off extracts them. The layout
+# tool's own extraction gave 8 % more capacitance from the same rules, so
+# OpenROAD writes them.
+$(HANDOFF)/$(TOP)_%.spef: $(FLOW)/final.odb flow/extract.tcl
 	@mkdir -p $(@D)
+	FLOW_DIR=$(FLOW) CORNER=$* SPEF=$@ openroad -exit -no_init -threads 4 flow/extract.tcl \
+	    > $(FLOW)/logs/extract_$*.log 2>&1 || { tail -20 $(FLOW)/logs/extract_$*.log; exit 1; }
+
+# The timing views are written from the hand-off constraints of their mode
+# and corner without the set_driving_cell lines, which name cells of the
+# slow library and would be counted into every arc.
+.PRECIOUS: $(HANDOFF)/views_%.sdc
+
+$(HANDOFF)/views_%.sdc: $(HANDOFF)/$(TOP)_%.sdc
 	sed '/^set_driving_cell/d' $< > $@
 
-$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef &: $(FLOW)/final.odb $(HANDOFF)/views.sdc flow/views.tcl
-	CORNER=$* SDC=$(HANDOFF)/views.sdc HANDOFF_DIR=$(HANDOFF) $(call layout,views) > $(FLOW)/logs/views_$*.log 2>&1 \
-	    || { tail -20 $(FLOW)/logs/views_$*.log; exit 1; }
+$(HANDOFF)/$(TOP)_%.lib: $(FLOW)/final.odb $(HANDOFF)/$(TOP)_%.spef $(HANDOFF)/views_func_%.sdc flow/views.tcl
+	CORNER=$* MODE=func SDC=$(HANDOFF)/views_func_$*.sdc SPEF=$(HANDOFF)/$(TOP)_$*.spef HANDOFF_DIR=$(HANDOFF) \
+	    $(call layout,views) > $(FLOW)/logs/views_func_$*.log 2>&1 || { tail -20 $(FLOW)/logs/views_func_$*.log; exit 1; }
+
+$(HANDOFF)/$(TOP)_shift_%.lib: $(FLOW)/final.odb $(HANDOFF)/$(TOP)_%.spef $(HANDOFF)/views_shift_%.sdc flow/views.tcl
+	CORNER=$* MODE=shift SDC=$(HANDOFF)/views_shift_$*.sdc SPEF=$(HANDOFF)/$(TOP)_$*.spef HANDOFF_DIR=$(HANDOFF) \
+	    $(call layout,views) > $(FLOW)/logs/views_shift_$*.log 2>&1 || { tail -20 $(FLOW)/logs/views_shift_$*.log; exit 1; }
+
+HANDOFF_REPORTS := $(CORNERS:%=$(HANDOFF)/$(TOP)_trunk_%.txt) $(HANDOFF)/$(TOP)_power.txt
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
+
+# Trunk report at each corner, from that corner's parasitics alone. The
+# limits of the specification bind at ss and are only printed elsewhere.
+$(HANDOFF)/$(TOP)_trunk_%.txt: $(FLOW)/final.odb $(HANDOFF)/$(TOP)_%.spef scripts/clock_report.tcl $(SRAM_LIBS)
+	CHECK_NAME=trunk_report CHECK_CORNER=$* CHECK_LIBS="$(PDK_CELLS)/lib/sky130_fd_sc_hd__$*.lib $(SRAM_LIBS)" \
+	    CHECK_LEFS="$(CHECK_LEFS)" CHECK_REGION_CLOCK=$(REGION_CLOCK) CHECK_REGION_GATES='$(REGION_GATES)' \
+	    CHECK_DB=$(FLOW)/final.odb CHECK_SPEF=$(HANDOFF)/$(TOP)_$*.spef CHECK_SDC=$(FUNC_SDC) \
+	    CHECK_CLOCK_LIMITS='$(TRUNK_LIMITS)' CHECK_GATE_ARRIVAL=$(GATE_ARRIVAL_NS) \
+	    $(call check_layout,scripts/clock_report.tcl) > $@.log 2>&1; \
+	grep -Ev '$(CHECK_TOOL_NOISE)' $@.log > $@; rm $@.log; \
+	grep -q '^CHECK trunk_report PASS' $@ || { cat $@; rm $@; exit 1; }
+
+# Idle and full-load power of the sustained workload, from the own check
+$(HANDOFF)/$(TOP)_power.txt: $(FLOW)/final.odb $(HANDOFF)/$(TOP)_tt_025C_1v80.spef
+	$(MAKE) --no-print-directory check-idle-ratio
+	cp $(CHECK_DIR)/reports/idle_ratio.txt $@
 
 # ============================================================================
 # Sign-off
@@ -287,4 +314,6 @@ endif
 signoff: $(FLOW)/final.gds doc/layout.png handoff
 	signoff run signoff/$(TOP).toml --record; status=$$?; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) handoff-sdc-check handoff-sdc-selftest || status=1; \
+	$(MAKE) handoff-readback handoff-readback-selftest || status=1; \
 	exit $$status

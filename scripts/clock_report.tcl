@@ -9,6 +9,7 @@ set region_clock [setting CHECK_REGION_CLOCK]
 set region_gates [setting CHECK_REGION_GATES]
 set gate_limit   [setting CHECK_GATE_ARRIVAL]
 set tree_fanout  [setting CHECK_TREE_FANOUT 64]
+set corner       [setting CHECK_CORNER ss_100C_1v60]
 
 load_design
 
@@ -21,7 +22,7 @@ if {![tree_is_built $clocks $tree_fanout]} {
     check_abort "the clock tree is not built, so insertion delay and skew would be those of an ideal clock"
 }
 set spef [setting CHECK_SPEF ""]
-if {$spef eq ""} { check_abort "no extracted parasitics for the slow corner" }
+if {$spef eq ""} { check_abort "no extracted parasitics for $corner" }
 load_parasitics $spef
 load_constraints [setting CHECK_SDC] 1
 
@@ -102,7 +103,7 @@ proc latency_of {name clock} {
 set late_at {}
 set figures {}
 puts ""
-puts "Insertion delay and skew at the slow corner, late derate"
+puts "Insertion delay and skew at $corner, late derate"
 puts [format "  %-8s %6s %6s %9s %9s %8s %8s  %s" clock flops macro "min (ns)" "max (ns)" "skew" limits "latest pin"]
 dict for {clock pins} $sinks {
     lassign [dict get $limits $clock] insertion_limit skew_limit

@@ -46,6 +46,7 @@
       "+test=tracking",
       "+test=plan",
       "+test=regport",
+      "+test=pattern",
       "+test=log",
       "+test=threshold",
       "+test=reset_smp",

@@ -228,6 +228,7 @@ class Op:
     mask: int = 0
     note: str = ""
     race: bool = False
+    cut: bool = False
 
     def line(self):
         value = ((self.cycle & 0xFFFFFFFF) << 128 | (self.opcode & 0xFF) << 120
@@ -593,6 +594,7 @@ class Model:
         self.smp_reset_until = -1
         self.fab_reset_until = -1
         self.fab_resets = []
+        self.cut_dwells = []
         self.smp_reset_from = None
         self.joint_reset = False
         self.sync_previous = False
@@ -939,14 +941,19 @@ class Model:
     # Resets
     # -------------------------------------------------------------------------
 
-    def _assert_smp_reset(self, cycle, release, with_cfg):
+    def _assert_smp_reset(self, cycle, release, with_cfg, cut=False):
         self.smp_reset_from = cycle
         self.smp_reset_until = release
         self.joint_reset = with_cfg
+        # A reset meant to cut a dwell must find it before its record, in
+        # every latency set, which the comparison of the sets checks.
         for dwell in self.dwells:
             if dwell.record_cycle is None and not dwell.lost:
                 dwell.lost = True
-                self.error(f"dwell {dwell.index} in flight at a clk_smp reset")
+                if cut:
+                    self.cut_dwells.append(dwell)
+                else:
+                    self.error(f"dwell {dwell.index} in flight at a clk_smp reset")
         self.awaiting = []
         self.events = {}
         if self.log.pending():
@@ -1171,7 +1178,7 @@ class Model:
                 self.host_changes.update(range(self.cycle, release + latency.reset_release + latency.restore + 1))
                 if op.arg & RESET_SMP:
                     self._assert_smp_reset(self.cycle, release + latency.reset_release,
-                                           bool(op.arg & RESET_CFG))
+                                           bool(op.arg & RESET_CFG), op.cut)
                 if op.arg & RESET_CFG:
                     self._reset_cfg(self.cycle, release)
                 if op.arg & RESET_FAB:
@@ -1205,3 +1212,19 @@ class Model:
 
     def lost_records(self):
         return [record for record in self.records if record.status == "lost"]
+
+    def dwell_windows(self):
+        """Take cycle, last correlation cycle and last payload cycle of each
+        taken dwell, in bench cycles. The payload can end at most 64 samples
+        after P + 4 len - 1, and a dwell cut before its prediction is given
+        the widest P of the operating range."""
+        windows = []
+        for dwell in self.dwells:
+            if dwell.prediction_bench is not None:
+                prediction = dwell.prediction_bench
+            else:
+                prediction = 4 * (dwell.take_cycle + LEAD_CYCLES) + OPERATING_RANGE
+            search_last = (prediction + 2 * self.length + SEARCH_REACH - 1) >> 2
+            payload_last = (prediction + SEARCH_REACH - 1 + 4 * dwell.length) >> 2
+            windows.append((dwell.take_cycle, search_last, payload_last))
+        return windows

@@ -63,6 +63,16 @@ def baseline(ratio=0.99, amplitude=NOMINAL_AMPLITUDE):
     return round(ratio * header_energy(amplitude))
 
 
+def race_threshold():
+    # A torn fetch flips the sign of bits 32 and up against bits 0 to 31,
+    # which leaves |64 - L| coherent terms out of L.
+    whole = peak_magnitude(NOMINAL_AMPLITUDE)
+    torn = peak_magnitude(NOMINAL_AMPLITUDE, abs(64 - LENGTH))
+    if LENGTH <= 32:
+        return dm.THRESH_RESET
+    return threshold_between(whole, torn)
+
+
 # =============================================================================
 # Operation script
 # =============================================================================
@@ -105,8 +115,9 @@ class Script:
     def poll(self, address, expected, mask, limit, at=None, note=""):
         return self.add(dm.Op(0, dm.OP_POLL, address, limit, expected, mask, note=note), at)
 
-    def reset(self, domains, length_ns=200, offset_ps=0, at=None, note=""):
-        return self.add(dm.Op(0, dm.OP_RESET, domains, length_ns, offset_ps, 0, note=note), at)
+    def reset(self, domains, length_ns=200, offset_ps=0, at=None, note="", cut=False):
+        op = dm.Op(0, dm.OP_RESET, domains, length_ns, offset_ps, 0, note=note, cut=cut)
+        return self.add(op, at)
 
     def ready(self, mode, seed=0, percent=100, at=None):
         return self.add(dm.Op(0, dm.OP_READY, mode, seed, percent, 0, note="ready"), at)
@@ -504,6 +515,9 @@ def reset_text(scenario, model):
     if lost:
         lines.append("  lost: " + ", ".join(f"record {r.index} (frame {r.dwell.frame} slot {r.dwell.slot}, "
                                             f"written at {r.cycle})" for r in lost))
+    if model.cut_dwells:
+        lines.append("  cut before their records: " + ", ".join(
+            f"dwell {d.index} (frame {d.frame} slot {d.slot}, taken at {d.take_cycle})" for d in model.cut_dwells))
     return lines
 
 
@@ -513,6 +527,8 @@ def write_case(scenario, model, beats, folder):
         "beats.hex": "".join(beats.line(cycle) + "\n" for cycle in range(len(beats))),
         "ops.hex": "".join(op.line() + "\n" for op in scenario.script.ops),
         "records.hex": "".join(dm.record_line(r.words) + "\n" for r in model.expected_records()),
+        "dwells.hex": "".join(f"{take:08x}{search:08x}{payload:08x}\n"
+                              for take, search, payload in model.dwell_windows()),
         "meta.txt": meta_text(scenario, model, beats),
     }
     for name, text in files.items():
@@ -919,7 +935,7 @@ class RegisterPort(Scenario):
 
         # frame 4 gap: deviation kept beside the host offset, racing pattern write
         script.read(dm.TIMING_BASE + 1, at=origin[4] + 470, note="deviation and host offset of beam 1")
-        race_thresh = self.race_threshold()
+        race_thresh = race_threshold()
         script.write(dm.ADDR_THRESH, race_thresh, note="THRESH raised for the race")
         inverted = ~final & ((1 << 64) - 1)
         self.race_patterns = (final, inverted)
@@ -949,14 +965,6 @@ class RegisterPort(Scenario):
             (0, 3, 1): Header(3), (0, 4, 1): Header(3), (0, 4, 2): Header(4, "plan"),
         })
 
-    def race_threshold(self):
-        # A torn fetch flips the sign of bits 32 and up against bits 0 to 31,
-        # which leaves |64 - L| coherent terms out of L.
-        whole = peak_magnitude(NOMINAL_AMPLITUDE)
-        torn = peak_magnitude(NOMINAL_AMPLITUDE, abs(64 - LENGTH))
-        if LENGTH <= 32:
-            return dm.THRESH_RESET
-        return threshold_between(whole, torn)
 
     def extra_checks(self, model):
         problems = []
@@ -983,6 +991,77 @@ class RegisterPort(Scenario):
             problems.append("old and new patterns give different peaks in the raced dwell")
         if LENGTH > 32 and max(peaks["new low"], peaks["new high"]) >= race.threshold:
             problems.append("a torn pattern would still detect the raced dwell")
+        return problems
+
+
+class PatternRace(Scenario):
+    name = "pattern"
+    frame = 512
+    summary = [
+        "Pattern write against the fetch of the same beam, swept over every clk_smp cycle of",
+        "the fetch. Each frame of {frame} cycles holds one monitored slot of 96 cycles on beam 0,",
+        "after a slot of 64, with THRESH at {race_thresh:,}. In each of {trials} trials the host",
+        "writes the inverse of beam 0's pattern, the even word in the idle part of the frame",
+        "before and the odd word {lead} cycles before the take of the slot in trial 0. The",
+        "frame syncs come one cycle earlier than the plan expects, so the take moves one cycle",
+        "earlier in every trial, while the odd write keeps its phase to clk_cfg. Over the trials",
+        "the write therefore lands from well before the fetch to well after it. The old and the",
+        "new pattern give the same record (peak M {whole:,}). A fetch of one old and one new",
+        "word peaks at most at {torn:,} and misses the header, so a torn fetch shows as a record",
+        "with detected 0 and an illumination violation. The pattern is read back at the end.",
+    ]
+
+    def build(self):
+        script = self.script
+        trials = 32
+        lead = 32
+        self.new_beam(0, offset=3)
+        plan = [PLAN(64), PLAN(96, True, 2, 0), PLAN(self.frame - 160, frame_end=True)]
+        idle = [PLAN(self.frame // 2), PLAN(self.frame // 2, frame_end=True)]
+
+        race_thresh = race_threshold()
+        script.write(dm.ADDR_THRESH, race_thresh, note="THRESH between a whole and a torn pattern")
+        self.load_beam(0)
+        self.load_plan(plan)
+        script.write(CTRL, SWAP, note="plan goes live at once")
+        first = script.bound + 50
+        self.load_plan(idle)
+        shifts = {index: -1 for index in range(2, trials + 2)}
+        self.syncs = origin = self.frame_syncs(first, trials + 4, shifts)
+
+        # Slot 1 of a frame is fetched with the origin of the frame before, so
+        # the take drifts one cycle per frame from frame 3 on, while the
+        # writes stay on the grid of frame 2.
+        pattern = self.beams[0].pattern
+        grid = origin[2] + 64 - dm.LEAD_CYCLES - lead
+        for trial in range(trials):
+            pattern = ~pattern & ((1 << 64) - 1)
+            base = grid + trial * self.frame
+            script.write(dm.PATTERN_BASE, pattern & FULL, at=base - 160, race=True,
+                         note=f"trial {trial}: even word held")
+            script.write(dm.PATTERN_BASE + 1, pattern >> 32, at=base, race=True,
+                         note=f"trial {trial}: odd word races the fetch")
+        self.beams[0].pattern = pattern
+        script.write(CTRL, SWAP, at=origin[trials + 2] + 100, note="swap to the idle plan")
+        script.drain(400, at=origin[trials + 3] + 100)
+        script.read(dm.PATTERN_BASE, note="pattern 0 low at the end")
+        script.read(dm.PATTERN_BASE + 1, note="pattern 0 high at the end")
+        script.read(STATUS, mask=NO_FRAMES, note="idle plan active")
+        script.end()
+        self.cycles = origin[trials + 3] + 300
+        whole = peak_magnitude(NOMINAL_AMPLITUDE)
+        torn = peak_magnitude(NOMINAL_AMPLITUDE, abs(64 - LENGTH))
+        self.facts.update(frame=self.frame, trials=trials, lead=lead, race_thresh=race_thresh,
+                          whole=round(whole), torn=round(torn))
+
+    def extra_checks(self, model):
+        problems = []
+        raced = [d for d in model.dwells if d.frame >= 2]
+        if len(raced) < self.facts["trials"]:
+            problems.append(f"{len(raced)} dwells in the trial frames")
+        for dwell in raced:
+            if not dwell.detected:
+                problems.append(f"dwell of frame {dwell.frame} not detected")
         return problems
 
 
@@ -1349,12 +1428,19 @@ class ResetMinimum(ResetBase):
         "its reset), and clk_smp with clk_fab. The assertion offsets after the clk_smp edge",
         "vary from 0 to 11 ns. After every clk_smp reset the sequencer restarts at the next",
         "frame sync, and STATUS bits 4 and 5 read 0.",
+        "Then resets in mid-traffic, with headers 10 samples after the plan, so the loop holds",
+        "a phase: clk_smp alone in the search of slot 2, clk_cfg alone in the payload of slot 2",
+        "of the restart frame, clk_fab alone in the search of slot 2 of the frame after, clk_smp",
+        "alone in the payload of slot 3, and clk_smp with clk_fab in the search of slot 0. Each cut dwell",
+        "is lost, and its beam statistics keep their values. The records that follow are",
+        "compared whole, so the first header energy, payload energy, loop error and deviation",
+        "after every reset are checked, with the loop cleared by each clk_smp reset.",
     ]
 
     def build(self):
         script = self.script
         first = self.load()
-        origin = [first] + [first + self.frame * k for k in range(2, 11)]
+        origin = [first] + [first + self.frame * k for k in range(2, 17)]
         self.syncs = origin
         self.load_plan(RESET_IDLE)
 
@@ -1377,18 +1463,45 @@ class ResetMinimum(ResetBase):
         script.reset(dm.RESET_SMP | dm.RESET_FAB, offset_ps=1500, at=origin[5] + 600,
                      note="clk_smp and clk_fab resets")
         script.read(dm.TIMING_BASE + 1, note="first access after the paired reset")
-        self.finish(origin, 6)
+
+        # resets in mid-traffic
+        script.reset(dm.RESET_SMP, offset_ps=5500, at=origin[7] + 200, cut=True,
+                     note="clk_smp reset in the search of slot 2")
+        script.read(dm.POWER_BASE + 1, note="power statistic of the cut dwell's beam")
+        script.reset(dm.RESET_CFG, offset_ps=10500, at=origin[8] + 260, note="clk_cfg reset in the payload of slot 2")
+        script.read(dm.ADDR_THRESH, note="first access after the clk_cfg reset in traffic")
+        script.reset(dm.RESET_FAB, offset_ps=2500, at=origin[9] + 200, note="clk_fab reset in the search of slot 2")
+        script.read(STATUS, mask=NO_FRAMES, note="first access after the clk_fab reset in traffic")
+        script.reset(dm.RESET_SMP, offset_ps=8000, at=origin[10] + 400, cut=True,
+                     note="clk_smp reset in the payload of slot 3")
+        script.read(dm.POWER_BASE, note="power statistic of the cut dwell's beam")
+        script.read(dm.TIMING_BASE, note="timing statistic of the cut dwell's beam")
+        script.reset(dm.RESET_SMP | dm.RESET_FAB, offset_ps=500, at=origin[12] + 10, cut=True,
+                     note="clk_smp and clk_fab resets in the search of slot 0")
+        script.read(dm.TIMING_BASE + 1, note="first access after the paired reset in traffic")
+        self.finish(origin, 14)
+        for epoch in range(4, 8):
+            for frame in range(4):
+                for slot in (0, 2, 3):
+                    self.rules[(epoch, frame, slot)] = Header(10, "plan")
 
     def extra_checks(self, model):
         problems = []
         epochs = sorted({d.epoch for d in model.dwells})
-        if epochs != [0, 1, 2, 3, 4]:
+        if epochs != list(range(8)):
             problems.append(f"dwells in epochs {epochs}")
+        cut = [(d.epoch, d.frame, d.slot) for d in model.cut_dwells]
+        if cut != [(4, 1, 2), (5, 2, 3), (6, 1, 0)]:
+            problems.append(f"dwells {cut} cut by the resets in traffic")
+        for epoch in (5, 6, 7):
+            expect(model, problems, (epoch, 0, 2), detected=1, error=10)
+        expect(model, problems, (5, 1, 2), detected=1)
+        expect(model, problems, (5, 1, 3), detected=1)
         return problems
 
 
-SCENARIOS = [Workload, Tracking, PlanSwap, RegisterPort, DwellLogRun, Threshold, ResetSmp,
-             ResetFab, ResetCfg, ResetMinimum]
+SCENARIOS = [Workload, Tracking, PlanSwap, RegisterPort, PatternRace, DwellLogRun, Threshold,
+             ResetSmp, ResetFab, ResetCfg, ResetMinimum]
 
 
 def main():

@@ -239,6 +239,26 @@ class OneDwell(unittest.TestCase):
             reference = reference or words
             self.assertEqual(words, reference)
 
+    def test_dwell_window_bounds(self):
+        # P + 2L + 63 and P + 4 len + 63, in cycles
+        model = one_dwell([0])
+        self.assertEqual(model.dwell_windows(), [(SLOT_START - dm.LEAD_CYCLES, (PREDICTION + 127) >> 2,
+                                                  (PREDICTION + 319) >> 2)])
+
+    def test_smp_reset_cuts_a_dwell_in_its_search(self):
+        for cut in (True, False):
+            ops = one_dwell([0]).ops
+            reset = dm.Op(SLOT_START + 20, dm.OP_RESET, dm.RESET_SMP, 200, cut=cut)
+            ops = ops[:-2] + [reset] + ops[-2:]
+            model = dm.Model(one_dwell([0]).beats.copy(), ops, L).run()
+            self.assertEqual(model.records, [])
+            self.assertTrue(model.dwells[0].lost)
+            if cut:
+                self.assertEqual(model.errors, [])
+                self.assertEqual(model.cut_dwells, [model.dwells[0]])
+            else:
+                self.assertTrue(any("in flight at a clk_smp reset" in error for error in model.errors))
+
     def test_wrong_expectation_fails(self):
         model = one_dwell([64])
         with self.assertRaises(self.failureException):

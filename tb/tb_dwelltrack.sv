@@ -17,6 +17,7 @@ module tb_dwelltrack;
   localparam int CASE_MARGIN     = 200000;      // clk_smp cycles past the last op
   localparam int RESET_BUDGET    = 1000000;      // clk_smp cycles of a reset procedure
   localparam int RECENT_DEPTH    = 64;
+  localparam int DWELL_DEPTH     = 1 << 12;
 
   // Inputs driven from tasks change this long after the clock edge, so the
   // block never samples them in the edge's own time step.
@@ -24,6 +25,7 @@ module tb_dwelltrack;
 
   localparam logic [67:0]  BEAT_END   = {4'hf, 64'd0};
   localparam logic [127:0] RECORD_END = '1;
+  localparam logic [95:0]  DWELL_END  = '1;
 
   // Register map
   localparam logic [11:0] ADDR_ID      = 12'h000;
@@ -61,6 +63,20 @@ module tb_dwelltrack;
   // Bench plan: four slots of 128 cycles, slots 1 and 3 monitored
   localparam int BENCH_SLOT_LENGTH = 128;
   localparam int BENCH_FRAME       = 4 * BENCH_SLOT_LENGTH;
+
+  // Regional gates, and the cycles that each may stay open past its reason
+  localparam int GATE_FE       = 0;
+  localparam int GATE_CORR     = 1;
+  localparam int GATE_METER    = 2;
+  localparam int GATE_TRACK    = 3;
+  localparam int LEAD_CYCLES   = 96;
+  localparam int CORR_LENGTH   = 40;
+  localparam int PIPE_TAIL     = 16;
+  localparam int RECORD_TAIL   = 64;
+  localparam int REQUEST_TAIL  = 16;
+  localparam int RESET_TAIL    = 8;
+  localparam int RESTORE_TAIL  = 64;
+  localparam int HANDOVER_TAIL = 32;
 
   // ==========================================================================
   // Ports of the block
@@ -213,6 +229,7 @@ module tb_dwelltrack;
   logic [67:0]  beats   [0:BEAT_DEPTH-1];
   logic [159:0] ops     [0:OP_DEPTH-1];
   logic [127:0] records [0:RECORD_DEPTH-1];
+  logic [95:0]  dwells  [0:DWELL_DEPTH-1];
   int           beat_total;
   int           record_total;
   bit           drop_mode;
@@ -238,6 +255,9 @@ module tb_dwelltrack;
     for (int i = 0; i < RECORD_DEPTH; i++) begin
       records[i] = RECORD_END;
     end
+    for (int i = 0; i < DWELL_DEPTH; i++) begin
+      dwells[i] = DWELL_END;
+    end
     for (int i = 0; i < 256; i++) begin
       beam_used[i] = 1'b0;
     end
@@ -256,6 +276,13 @@ module tb_dwelltrack;
     $readmemh({case_dir, "/beats.hex"}, beats);
     if (file_exists({case_dir, "/records.hex"})) begin
       $readmemh({case_dir, "/records.hex"}, records);
+    end
+    if (!file_exists({case_dir, "/dwells.hex"})) begin
+      fail({"missing ", case_dir, "/dwells.hex"});
+    end
+    $readmemh({case_dir, "/dwells.hex"}, dwells);
+    for (int i = 0; i < DWELL_DEPTH && dwells[i] !== DWELL_END; i++) begin
+      add_window(int'(dwells[i][95:64]), int'(dwells[i][63:32]), int'(dwells[i][31:0]));
     end
 
     while (beat_total < BEAT_DEPTH && beats[beat_total] !== BEAT_END) begin
@@ -290,9 +317,17 @@ module tb_dwelltrack;
   bit          use_generator;
   int          generator_next_sync;
   logic [31:0] generator_state;
+  bit          generator_repeat;
+  logic [31:0] generator_seed;
 
+  // With generator_repeat set, every frame from a sync on carries the same
+  // samples, so each dwell of the bench plan ends in the same cycle of its
+  // frame.
   function automatic logic [67:0] generated_beat(input int cycle);
     logic [63:0] data;
+    if (generator_repeat && cycle == generator_next_sync) begin
+      generator_state = generator_seed;
+    end
     generator_state = next_random(generator_state);
     data[31:0]      = generator_state;
     generator_state = next_random(generator_state);
@@ -317,6 +352,12 @@ module tb_dwelltrack;
       if (use_generator) begin
         beat = generated_beat(bench_cycle);
         if (bench_cycle == generator_next_sync) begin
+          add_window(bench_cycle + BENCH_SLOT_LENGTH - LEAD_CYCLES,
+                     (4 * (bench_cycle + BENCH_SLOT_LENGTH) + 2 * CORR_LENGTH + 63) >> 2,
+                     (4 * (bench_cycle + BENCH_SLOT_LENGTH) + 63 + 4 * BENCH_SLOT_LENGTH) >> 2);
+          add_window(bench_cycle + 3 * BENCH_SLOT_LENGTH - LEAD_CYCLES,
+                     (4 * (bench_cycle + 3 * BENCH_SLOT_LENGTH) + 2 * CORR_LENGTH + 63) >> 2,
+                     (4 * (bench_cycle + 3 * BENCH_SLOT_LENGTH) + 63 + 4 * BENCH_SLOT_LENGTH) >> 2);
           generator_next_sync += BENCH_FRAME;
         end
       end else if (bench_cycle < beat_total) begin
@@ -327,6 +368,7 @@ module tb_dwelltrack;
       smp_frame_sync <= beat[65];
       smp_tvalid     <= beat[64];
       smp_tdata      <= beat[63:0];
+      advance_windows();
       cycle_time = $realtime;
       -> cycle_event;
     end
@@ -340,6 +382,115 @@ module tb_dwelltrack;
 
   task automatic wait_cycles(input int count);
     wait_cycle(bench_cycle + count);
+  endtask
+
+
+  // ==========================================================================
+  // Regional gates
+  // ==========================================================================
+
+  // With tb/gates/tb_gate_check.sv compiled in and +gate_check, every
+  // sky130_fd_sc_hd__sdlclkp_4 of the block carries a tb_gate_check, which
+  // reports each cycle in which its gate passes a clock edge. That binds
+  // into the block, so the sign-off runs leave it out. A regional gate may
+  // pass an edge only while clk_smp is in reset, from the take of a
+  // monitored slot (its planned start less the lead) to the end of that
+  // dwell's window, and g_track also while a register-port request, a
+  // configuration load or a log handover needs it. The datapath gates get
+  // the 16-cycle reacquisition budget past the window. The tails of g_track
+  // are margins of the bench, since no bound is specified for them.
+
+  string gate_names [0:3] = '{"g_fe", "g_corr", "g_meter", "g_track"};
+  int    gate_until [0:3];
+  int    gate_found [0:3];
+  bit    gate_check;
+  bit    gate_free;
+  bit    track_request;
+  int    window_take   [$];
+  int    window_search [$];
+  int    window_last   [$];
+
+  // The name of the gate comes from the instance path, which has the form
+  // dut.g_fe.u_icg in the RTL and dut.\g_fe.u_icg in a flat netlist.
+  function automatic int gate_number(input string path);
+    string part;
+    for (int gate = 0; gate < 4; gate++) begin
+      part = {gate_names[gate], "."};
+      for (int i = 1; i + part.len() <= path.len(); i++) begin
+        if (path.substr(i, i + part.len() - 1) == part
+            && (path[i - 1] == "." || path[i - 1] == "\\")) begin
+          return gate;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit gate_allowed(input int gate);
+    return gate_free || rst_smp_n !== 1'b1 || bench_cycle <= gate_until[gate]
+           || (gate == GATE_TRACK && track_request);
+  endfunction
+
+  task automatic gate_opened(input int gate);
+    if (gate_check && armed && !done && bench_cycle >= 0 && !gate_allowed(gate)) begin
+      fail($sformatf("%s open with no dwell, request, load, handover or reset to allow it",
+                     gate_names[gate]));
+    end
+  endtask
+
+  task automatic gate_extend(input int gate, input int last);
+    if (last > gate_until[gate]) begin
+      gate_until[gate] = last;
+    end
+  endtask
+
+  task automatic gate_extend_all(input int last);
+    for (int gate = 0; gate < 4; gate++) begin
+      gate_extend(gate, last);
+    end
+  endtask
+
+  task automatic add_window(input int take, input int search_last, input int payload_last);
+    window_take.push_back(take);
+    window_search.push_back(search_last);
+    window_last.push_back(payload_last > search_last ? payload_last : search_last);
+  endtask
+
+  // A window starts one cycle before its take, so that the compare of the
+  // take may already open g_track.
+  task automatic advance_windows();
+    while (window_take.size() > 0 && window_take[0] - 1 <= bench_cycle) begin
+      gate_extend(GATE_CORR, window_search[0] + PIPE_TAIL);
+      gate_extend(GATE_FE, window_last[0] + PIPE_TAIL);
+      gate_extend(GATE_METER, window_last[0] + PIPE_TAIL);
+      gate_extend(GATE_TRACK, window_last[0] + RECORD_TAIL);
+      void'(window_take.pop_front());
+      void'(window_search.pop_front());
+      void'(window_last.pop_front());
+    end
+  endtask
+
+  // A log handover follows the return of a bank, which comes with the rise
+  // of rec_tvalid, and the end of a clk_fab reset.
+  logic tvalid_last;
+
+  always @(posedge clk_fab) begin
+    if (rec_tvalid === 1'b1 && tvalid_last !== 1'b1) begin
+      gate_extend(GATE_TRACK, bench_cycle + HANDOVER_TAIL);
+    end
+    tvalid_last = rec_tvalid;
+  end
+
+  always @(posedge rst_fab_n) begin
+    gate_extend(GATE_TRACK, bench_cycle + HANDOVER_TAIL);
+  end
+
+  task automatic check_gates_found();
+    for (int gate = 0; gate < 4; gate++) begin
+      if (gate_found[gate] == 0) begin
+        fail({"no gate check bound to ", gate_names[gate]});
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -425,6 +576,7 @@ module tb_dwelltrack;
   int           bench_records;
   realtime      bench_record_time;
   logic [127:0] bench_record_words;
+  logic [31:0]  bench_recent [0:7];
   bit           forbid_valid;
   logic [31:0]  forbid_w0;
   int           bench_gap_until;
@@ -473,10 +625,20 @@ module tb_dwelltrack;
       end
       bench_gap_until = -1;
     end
+    bench_recent[bench_records % 8] = w0;
     bench_records++;
     bench_record_time  = $realtime;
     bench_record_words = words;
   endtask
+
+  function automatic bit bench_record_seen(input logic [8:0] slot, input logic [5:0] frame);
+    for (int i = 0; i < 8 && i < bench_records; i++) begin
+      if (bench_recent[i][14:6] == slot && bench_recent[i][5:0] == frame) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   always @(record_count) begin
     logic [127:0] words;
@@ -557,6 +719,8 @@ module tb_dwelltrack;
     if (mask[0]) begin
       rst_smp_n = 1'b1;
       smp_release_time = $realtime;
+      gate_extend_all(bench_cycle + RESET_TAIL);
+      gate_extend(GATE_TRACK, bench_cycle + RESTORE_TAIL);
     end
     if (mask[1]) begin
       rst_fab_n = 1'b1;
@@ -689,6 +853,7 @@ module tb_dwelltrack;
     cfg_we    = write;
     cfg_addr  = addr;
     cfg_wdata = write ? data : random_word();
+    track_request = cfg_smp_target;
 
     // The host shares rst_cfg_n, so its request falls with the reset.
     waited = 0;
@@ -731,6 +896,12 @@ module tb_dwelltrack;
     if (aborted) begin
       wait (rst_cfg_n === 1'b1);
     end
+
+    // A request cut by rst_cfg_n may still complete in clk_smp
+    if (cfg_smp_target) begin
+      gate_extend(GATE_TRACK, bench_cycle + (aborted ? RESTORE_TAIL : REQUEST_TAIL));
+    end
+    track_request = 1'b0;
     if (write && addr == ADDR_CTRL && data[1]) begin
       viol_clear_until = bench_cycle + 32;
       last_clear_time  = $realtime;
@@ -1072,11 +1243,17 @@ module tb_dwelltrack;
     cfg_write(ADDR_THRESH, 32'hffff_ffff);
     cfg_write(ADDR_LOOP, LOOP_RESET);
     cfg_write(ADDR_CTRL, 32'h0000_0006);
+
+    // Until the first frame sync of the sample source, the bench plan runs
+    // from the origin of the case's last frame.
+    gate_free = 1'b1;
     bench_plan_load();
 
     generator_state     = random_word();
     generator_next_sync = bench_cycle + 16;
     use_generator       = 1'b1;
+    gate_extend_all(generator_next_sync + 2 * BENCH_FRAME);
+    gate_free = 1'b0;
     bench_plan_active   = 1'b1;
     bench_records       = 0;
     wait_bench_record(0, 6 * BENCH_FRAME, "from the bench plan");
@@ -1281,7 +1458,112 @@ module tb_dwelltrack;
       cfg_expect(ADDR_DROPS, 32'd0, 32'h0000_ffff, "DROPS after rst_fab_n");
     end
     forbid_valid = 1'b0;
+    fab_reset_sweep();
   endtask
+
+  // rst_fab_n in steps of one clk_smp cycle around the handover of a bank
+  // that holds one record, the slot 1 record of the bench plan, to an idle
+  // reader. Every frame carries the same samples and the clocks have the
+  // same phases in every frame, so only the reset moves. The record must be
+  // received whole, counted in DROPS, or lost once its bank was acknowledged,
+  // in that order of the bands as the reset comes later: received after the
+  // reset, counted, lost, received before it.
+  task automatic fab_reset_sweep();
+    localparam int SWEEP_BEFORE = 40;
+    localparam int SWEEP_AFTER  = 12;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    logic [5:0]  frame;
+    int          sync;
+    int          arrival;
+    int          first;
+    int          cuts_before;
+    int          counted;
+    bit          seen;
+    string       bands;
+    string       outcome;
+
+    ready_mode       = READY_HIGH;
+    generator_seed   = random_word();
+    generator_repeat = 1'b1;
+
+    // First beat of the slot 1 record, in cycles after the frame sync
+    sync = generator_next_sync + BENCH_FRAME;
+    wait_cycle(sync + 2 * BENCH_SLOT_LENGTH - 64);
+    wait (rec_tvalid === 1'b1);
+    arrival = bench_cycle - sync;
+    first   = arrival - SWEEP_BEFORE;
+    note($sformatf("slot 1 record leaves %0d cycles after the frame sync", arrival));
+
+    bands = "";
+    for (int step = 0; step <= SWEEP_BEFORE + SWEEP_AFTER; step++) begin
+      cfg_read(ADDR_DROPS, drops_before);
+      sync = generator_next_sync;
+      if (sync - bench_cycle < BENCH_SLOT_LENGTH) begin
+        sync += BENCH_FRAME;
+      end
+      wait_cycle(sync + BENCH_SLOT_LENGTH);
+      if (bench_record_words[110:102] != 9'd3) begin
+        fail($sformatf("no slot 3 record before sweep step %0d", step));
+      end
+      frame       = bench_record_words[101:96] + 6'd1;
+      cuts_before = cut_count;
+      wait_cycle(sync + first + step);
+      #((step % 5) * 1.1 + 0.3);
+      pulse_reset(RESET_FAB, 200.0);
+      if (cut_count != cuts_before) begin
+        forbid_w0    = cut_words[127:96];
+        forbid_valid = 1'b1;
+      end
+
+      // The slot 3 record of the same frame is written well after the reset
+      wait_cycle(sync + 4 * BENCH_SLOT_LENGTH + 80);
+      cfg_read(ADDR_DROPS, drops_after);
+      counted = int'(drops_after[15:0]) - int'(drops_before[15:0]);
+      seen    = bench_record_seen(9'd1, frame);
+      if (!bench_record_seen(9'd3, frame)) begin
+        fail($sformatf("slot 3 record of frame %0d missing after sweep step %0d", frame, step));
+      end
+      if (counted < 0 || counted > 1) begin
+        fail($sformatf("DROPS moved by %0d at sweep step %0d, with one record at stake", counted, step));
+      end
+      if (seen && counted != 0) begin
+        fail($sformatf("DROPS counts the record of frame %0d that was received, sweep step %0d",
+                       frame, step));
+      end
+      outcome = seen ? "R" : (counted != 0 ? "C" : "L");
+      bands   = {bands, outcome};
+    end
+    forbid_valid     = 1'b0;
+    generator_repeat = 1'b0;
+    note({"received, counted, lost by sweep step: ", bands});
+
+    // Bands R, C, L, R in this order, with counted records present
+    if (!sweep_bands_ordered(bands)) begin
+      fail({"records at rst_fab_n out of the order received, counted, lost, received: ", bands});
+    end
+    for (int i = 0; i < bands.len() && bands[i] != "C"; i++) begin
+      if (i == bands.len() - 1) begin
+        fail({"no record counted in DROPS at rst_fab_n, so unacknowledged banks were lost: ", bands});
+      end
+    end
+  endtask
+
+  function automatic bit sweep_bands_ordered(input string bands);
+    string order;
+    int    position;
+    order    = "RCLR";
+    position = 0;
+    for (int i = 0; i < bands.len(); i++) begin
+      while (position < 4 && bands[i] != order[position]) begin
+        position++;
+      end
+      if (position == 4) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
 
   task automatic run_reset_cfg();
     logic [31:0] shadow [0:511];
@@ -1525,6 +1807,8 @@ module tb_dwelltrack;
     use_generator     = 1'b0;
     generator_state   = 32'h0bad_5eed;
     generator_next_sync = 0;
+    generator_repeat  = 1'b0;
+    generator_seed    = '0;
     bench_random      = 32'h2545_f491;
     ready_mode        = READY_HIGH;
     ready_percent     = 100;
@@ -1557,6 +1841,14 @@ module tb_dwelltrack;
     rdata_last        = '0;
     cfg_reset_seen    = 1'b0;
     smp_low_since     = 1.0e30;
+    gate_check        = $test$plusargs("gate_check");
+    gate_free         = 1'b0;
+    track_request     = 1'b0;
+    tvalid_last       = 1'b0;
+    for (int gate = 0; gate < 4; gate++) begin
+      gate_until[gate] = -1;
+      gate_found[gate] = 0;
+    end
     for (int i = 1; i <= 4; i++) begin
       mark_cycle[i] = 0;
       mark_seen[i]  = 1'b0;
@@ -1595,12 +1887,17 @@ module tb_dwelltrack;
     rst_fab_n    = 1'b1;
     rst_cfg_n    = 1'b1;
     all_released = 1'b1;
+    gate_extend_all(RESET_TAIL);
+    gate_extend(GATE_TRACK, RESTORE_TAIL);
     #1.0;
     armed = 1'b1;
     fork
       watchdog();
     join_none
     wait (bench_cycle >= 0);
+    if (gate_check) begin
+      check_gates_found();
+    end
 
     if (case_present) begin
       run_ops();

@@ -29,6 +29,7 @@ ci-model:
 
 ci-function:
 	$(call record_step,signoff_function,signoff run $(CONFIG) --only $(FUNCTION_CHECKS))
+	$(call record_step,gate_mutants,$(MAKE) --no-print-directory check-gate-mutants)
 
 ci-layout:
 	$(call record_step,layout_through_placement,$(MAKE) --no-print-directory ci-flow)

@@ -75,9 +75,10 @@ CHECK_TIMING = CHECK_LIBS="$(CHECK_SLOW_LIBS)" CHECK_LEFS="$(CHECK_LEFS)" \
 
 .PHONY: own-checks check-trunk check-gated-share check-idle-ratio check-gate-enables \
         check-gate-enables-func check-gate-enables-shift check-scan-shift check-reset-states \
-        check-reset-states-rtl check-reset-states-synth checks-selftest
+        check-reset-states-rtl check-reset-states-synth check-gate-mutants checks-selftest
 
-own-checks: check-trunk check-gated-share check-idle-ratio check-gate-enables check-scan-shift check-reset-states
+own-checks: check-trunk check-gated-share check-idle-ratio check-gate-enables check-scan-shift check-reset-states \
+            check-gate-mutants
 
 # ============================================================================
 # Clock trunk
@@ -151,6 +152,22 @@ check-reset-states-synth: $(NETLIST)
 	$(call run_check,reset_states_synth,python3 scripts/reset_states.py --name reset_states_synth \
 	    --out $(CHECK_DIR)/reset_synth --design $(NETLIST) $(CHECK_MODELS:%=--model %) \
 	    --bench scripts/reset_bench.sv --simulate '$(CHECK_SIMULATE)')
+
+# ============================================================================
+# Gate-hold mutants
+# ============================================================================
+
+# The bench's gate check on the RTL in every run, and on each mutant under
+# tests/cases/mutants that holds a regional gate open
+GATE_BENCH   = $(wildcard tb/*.sv) $(wildcard tb/gates/*.sv)
+GATE_RUNS    = $(shell python3 -c 'import json; print(" ".join("\x27%s +period_ns=12.5\x27" % run for run in json.load(open("$(DESIGN)"))["bench"]["plusargs"]))')
+GATE_MUTANTS = $(wildcard tests/cases/mutants/*.sed)
+
+check-gate-mutants:
+	$(call run_check,gate_mutants,python3 scripts/gate_mutants.py --out $(CHECK_DIR)/gate_mutants \
+	    --design $(RTL_FILES) $(CHECK_MODELS:%=--model %) --bench $(GATE_BENCH) --top tb_dwelltrack \
+	    --runs $(GATE_RUNS) --mutant-run '+test=workload +period_ns=12.5' --mutants $(GATE_MUTANTS) \
+	    --simulate '$(CHECK_SIMULATE)')
 
 # ============================================================================
 # Self-test

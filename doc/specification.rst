@@ -468,7 +468,13 @@ once clk_smp has taken the load. After a reset of clk_smp alone, the register
 port sends the image again together with the plan state (plan valid, active
 bank and swap pending), which clk_smp restores. clk_smp reports its plan state
 back through a held word and a toggle whenever it changes and after a reset of
-clk_cfg, so the register port always has a copy to restore from.
+clk_cfg. A change of the plan state that takes effect at least 500 ns (ten
+clk_cfg cycles) before ``rst_smp_n`` falls is restored after the reset, and a
+later change may be restored or undone. After a reset of clk_cfg the register
+port holds a copy again 400 ns (eight clk_cfg cycles) after ``rst_cfg_n``
+rises. A reset of clk_smp that starts earlier restores either the plan state
+that clk_smp had or no valid plan, with STATUS bits 1 to 3 clear and the
+sequencer stopped until a plan is loaded and swapped in.
 
 9 Clock structure
 =================

@@ -308,12 +308,17 @@ ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk
 endif
 
-# The whole sign-off in both modes, then the project's own checks. Both run
-# even when the first fails, and either failure fails the target. The run's
-# figures go to runs/signoff.csv.
+# The whole sign-off in both modes, then the project's own checks and the
+# checks of the hand-off views against it. All run even when one fails, and
+# any failure fails the target. The run's figures go to runs/signoff.csv.
 signoff: $(FLOW)/final.gds doc/layout.png handoff
 	signoff run signoff/$(TOP).toml --record; status=$$?; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks check-sources || status=1; \
 	$(MAKE) handoff-sdc-check handoff-sdc-selftest || status=1; \
 	$(MAKE) handoff-readback handoff-readback-selftest || status=1; \
 	exit $$status
+
+# The release bars on top of the whole sign-off, with nothing left open
+.PHONY: release
+release: signoff
+	signoff run signoff/$(TOP).toml --release --out build/signoff/release

@@ -196,3 +196,98 @@ stood, and each fix is built into the specification and the RTL.
      - The meter keeps the sliding header energy and a running total aligned
        with the correlation, so both energies follow the measured peak.
      - ``tracking``: header 32 samples late.
+
+4 Closure review
+================
+
+The signed-off block was read again as its owner's reviewer would read it,
+before the hand-off. Each case below is a gap in what the sign-off figures
+proved, not a timing miss. The RTL change of R3-7 was reviewed against the
+crossing rules of the specification before it was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The floorplan derived the outline from each synthesis, so a synthesis
+       or library change would have moved the frozen outline.
+     - serious
+     - Die and core are taken from the settings as frozen. The derivation
+       is only printed, and the floorplan stops when the netlist fills the
+       frozen core outside 45 +- 2 %.
+     - Floorplan stage (45.01 %), floorplan check, sign-off die-area goal.
+   * - R3-2
+     - The IR drop was fed along every met5 strap, but nothing of the chip
+       can run above met5, so the chip grid joins the straps only at the
+       west and east edges. The straps stopped 10 um short of them.
+     - serious
+     - The met5 straps run to both edges, and the analysis is fed at both
+       ends of each strap only.
+     - Sign-off ir (0.35 % per rail), and the feed-point check in CI.
+   * - R3-3
+     - A request flop of g_fe that is never cleared, or a meter keep term
+       stuck at 0, holds a regional gate open and raises idle power, and no
+       run failed on either.
+     - moderate
+     - The bench checks every regional gate against the rule of section 9.1
+       of the specification through a monitor bound to the gate cells.
+     - The gate check on every run, and on both mutants, in CI.
+   * - R3-4
+     - A plan-state copy in clk_cfg taken a few cycles early was not seen by
+       any run, and the specification did not say when a plan state is
+       restored after resets close together.
+     - minor
+     - Section 8.4 gives the restore windows after ``rst_smp_n`` and after
+       ``rst_cfg_n``. The early copy lies inside them.
+     - ``reset_cfg`` and ``reset_min``.
+   * - R3-5
+     - The pattern race of the register port was tested at one write time.
+     - moderate
+     - None needed in the design.
+     - ``pattern``: the odd-word write from 18 cycles before a fetch of the
+       same beam to 13 after it.
+   * - R3-6
+     - After a reset the bench checked the form and order of the records,
+       not their values.
+     - moderate
+     - The model restarts at the cycle of each reset, and the records after
+       it are compared whole.
+     - ``reset_min``: five resets in traffic.
+   * - R3-7
+     - clk_smp sees ``rst_fab_n`` two to three cycles after the reader. A
+       bank handed over in that time never reached the reader and its
+       records were lost without a count.
+     - moderate
+     - The records of a bank whose handover is unacknowledged when the
+       writer takes the banks back are added to DROPS.
+     - ``reset_fab``: the reset swept over 53 clk_smp steps around a
+       handover.
+   * - R3-8
+     - The hand-off constraints sourced a file of the sign-off installation
+       and took port references from its procedure.
+     - serious
+     - Plain SDC for each mode and corner with the reference arrivals
+       written in.
+     - Hand-off constraint check in ``make signoff`` (within 2.2 ps).
+   * - R3-9
+     - The LEF abstract held every shape of the layout, the parasitics of
+       the views came from an extraction that gave 8 % more capacitance
+       than sign-off's, and no view had been read by a chip top.
+     - serious
+     - A compact abstract, parasitics extracted as sign-off extracts them,
+       and a read-back top of one instance.
+     - Read-back check in ``make signoff``.
+   * - R3-10
+     - The integration notes said that the chip grid joins the met5 straps
+       wherever its straps run over the macro, and named the supply pins
+       wrongly.
+     - minor
+     - The notes give the edge feed that was analysed and the pins of the
+       LEF.
+     - Integration notes, section 1 and 5.

@@ -10,60 +10,210 @@ Dwell tracker integration notes
 =======
 
 ``dwelltrack`` is a hard macro on sky130_fd_sc_hd with seven sky130 SRAMs
-inside. The chip holds four instances, one per monitored carrier. Signals
-route on met1 to met5 inside the macro. The supply pins are the macro's met5
-straps (``vccd1`` and ``vssd1``), laid at the chip's strap pitch of 27.2 um,
-so the top grid joins them by vias wherever its met5 straps run over the
-macro. The die and core sizes are given in section 10.1 of the
-specification.
+inside. The chip holds four instances, one per monitored carrier. The die is
+2,742.06 x 1,836.00 um, frozen at RTL freeze (specification, section 10.1).
+Signals route on met1 to met5 inside the macro, and the signal pins lie on
+met3 on the west and east edges and on met2 on the south edge.
+
+The supply pins ``VDD`` and ``VSS`` are the macro's horizontal met5 straps,
+1.6 um wide at the chip's pitch of 27.2 um, with 66 straps of ``VDD`` and
+67 of ``VSS``. Every strap runs from the west edge to the east edge. Nothing
+of the chip runs above met5, so the chip grid must join each strap where it
+meets the west and the east edge, by met5 straps of its own that abut or
+overlap the macro's straps there. The LEF abstract keeps a lane clear along
+each strap for that.
+
+The figures in these notes come from run r6 (runs/r6_closure.rst), the
+sign-off of the layout that is handed off.
 
 2 Views
 =======
 
 ``make handoff`` writes the views below into build/handoff/ from the routed
-database. Each Liberty view is written in a session that loads one corner
-alone, from an SDC without the driving cells of the slow library, so that a
-fast view never carries slow clock-to-output figures.
+database. Each timing view and each set of parasitics is written in a session
+that loads one corner alone, so that a fast view never carries slow
+figures. The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
 
-===================================== ==============================================
-File                                  Contents
-===================================== ==============================================
-``dwelltrack.gds``                    layout, SRAMs as the kit's cells
-``dwelltrack.lef``                    abstract with pins and obstructions
-``dwelltrack.v``                      routed netlist
-``dwelltrack_<corner>.lib``           timing view at ss_100C_1v60, tt_025C_1v80
-                                      and ff_n40C_1v95
-``dwelltrack_<corner>.spef``          extracted parasitics at the same corners
-``dwelltrack_func.sdc``,              constraints of the functional and the scan
-``dwelltrack_shift.sdc``              shift mode
-===================================== ==============================================
+==================================== ===============================================
+File                                 Contents
+==================================== ===============================================
+``dwelltrack.gds``                   layout, SRAMs as the kit's cells
+``dwelltrack.lef``                   abstract: outline, signal pins with antenna
+                                     figures, met5 supply straps, obstructions by
+                                     layer on li1 to met5
+``dwelltrack.v``                     routed netlist, for simulation and timing
+``dwelltrack_<corner>.lib``          timing view of the functional mode
+``dwelltrack_shift_<corner>.lib``    timing view of scan shift
+``dwelltrack_<corner>.spef``         extracted parasitics, as sign-off extracts them
+``dwelltrack_func_<corner>.sdc``     constraints of each mode and corner in plain
+``dwelltrack_shift_<corner>.sdc``    SDC, with the clock arrivals written in
+``dwelltrack_trunk_<corner>.txt``    trunk report of each clock and regional gate
+``dwelltrack_power.txt``             idle and full-load power of the workload
+==================================== ===============================================
 
-Timing paths through the SRAMs rest on the kit's typical-only SRAM view,
-with a 10 % derate. Every figure that depends on them is an estimate.
+The netlist view holds every logic cell, the SRAMs, the clock-tree and
+repair buffers, antenna diodes and tie cells, and it matches the names of
+the parasitics. It leaves out the tap and fill cells and every supply
+connection (``VPWR``, ``VGND``, ``VPB`` and ``VNB`` of the cells and
+``vccd1`` and ``vssd1`` of the SRAMs). It serves gate-level simulation and
+timing, and not the chip's LVS, which should treat the macro as a black box
+with its GDS and LEF pins.
 
-3 Pins and clocks
-=================
+A timing view carries the 5 % derates of the constraints inside its setup
+and hold checks only. The chip top must apply its own derates to the view's
+delay arcs, or clock-to-output comes out 5 % optimistic. The shift view has
+its own reset arcs, because in shift every reset runs from its pin to every
+register, and it must be used for shift timing.
 
-The pin sides are fixed. Samples and frame sync enter on the west edge
-inside the logic band. The record stream, the register port and
-``viol_flag`` leave on the east edge, the record stream lowest. The three
-clocks, the three resets and the scan pins are on the south edge, in its
-middle. Port budgets count from the mean clock arrival at the port
-registers, which the trunk report gives for each clock, so the top's clock
-tree must deliver each clock pin at the same time as its neighbours' port
-registers.
+The views were read back by a top of one instance, linked from the LEF and
+each Liberty view with the constraints of the same mode and corner. It links
+with no missing pin or arc, a router reaches every pin, and the view's port
+slacks agree with the flat layout as the table below gives, for func and
+shift alike (tolerance 20 ps).
+
+============== ============================ ============================
+Corner         Setup and clock-to-output    Hold and early clock-to-output
+============== ============================ ============================
+ss_100C_1v60   204 ports, at most 15.6 ps   201 ports, at most 15.1 ps
+tt_025C_1v80   204 ports, at most 11.2 ps   201 ports, at most 9.1 ps
+ff_n40C_1v95   204 ports, at most 7.1 ps    201 ports, at most 5.1 ps
+============== ============================ ============================
+
+The hand-off constraints give the same port slacks as the sign-off
+constraints, within 2.2 ps at ss and ff in both modes (tolerance 10 ps).
+
+3 Clocks
+========
+
+Every port budget counts from the clock arrival at the register nearest the
+mean arrival of its clock inside the macro. The hand-off constraints hold
+that arrival as a number at each corner, early for ``-min`` and late for
+``-max``. The chip's clock tree must deliver each clock pin of the macro at
+the same time as the clock pins of the neighbouring blocks on that clock,
+with no delay of its own added. The neighbours balance their registers to
+the same insertion limits (3.5 ns for clk_smp, 3.0 ns for clk_fab and
+clk_cfg, at ss), so the port registers on both sides then clock within the
+skew that the port budgets allow.
+
+The insertion delay from each clock pin to every flop and SRAM clock pin is
+given below for each corner, with the late derate, together with the
+reference arrival of the port budgets.
+
+======== ============== ============ ============ ========= ===================
+Clock    Corner         Min (ns)     Max (ns)     Skew (ns) Reference, early
+                                                            and late (ns)
+======== ============== ============ ============ ========= ===================
+clk_smp  ss_100C_1v60   3.032        3.449        0.418     2.931, 3.239
+clk_smp  tt_025C_1v80   1.688        1.891        0.203     1.613, 1.783
+clk_smp  ff_n40C_1v95   1.123        1.257        0.134     1.077, 1.190
+clk_fab  ss_100C_1v60   2.208        2.446        0.237     2.150, 2.376
+clk_fab  tt_025C_1v80   1.208        1.359        0.151     1.199, 1.325
+clk_fab  ff_n40C_1v95   0.798        0.901        0.103     0.796, 0.880
+clk_cfg  ss_100C_1v60   2.528        2.673        0.144     2.390, 2.642
+clk_cfg  tt_025C_1v80   1.382        1.488        0.106     1.325, 1.465
+clk_cfg  ff_n40C_1v95   0.912        0.988        0.076     0.878, 0.971
+======== ============== ============ ============ ========= ===================
+
+The four regional gates of clk_smp see the clock 0.382 ns after the clk_smp
+pin at ss (limit 1.0 ns). The trunk reports give each gate's latency to its
+leaves as well.
 
 The three clocks are asynchronous to each other. Every crossing inside the
 macro is a synchronizer or held data qualified by one, and none needs a
-constraint at the top. The resets are asynchronous, active low, and must be
-held for at least 200 ns each.
+constraint at the top.
 
-4 Test
+4 Resets
+========
+
+The resets are asynchronous and active low. Each must be held low for at
+least 200 ns, alone or together with the others. That is four clk_cfg
+periods, which cover three cycles of the slowest partner clock and the two
+synchronizer stages of each domain (specification, section 2.3). What each
+reset does when asserted alone is given below.
+
+========== ======================================================================
+Reset      Effect when asserted alone
+========== ======================================================================
+rst_smp_n  The datapath, sequencer and log bookkeeping clear, and records not yet
+           on the stream are lost. The register port then sends the
+           configuration and plan state again, and the sequencer restarts at the
+           next frame sync.
+rst_fab_n  The record being sent is cut. Banks that the reader had acknowledged
+           are taken back and their records lost. The records of a bank not yet
+           acknowledged are added to DROPS.
+rst_cfg_n  The register port, THRESH and LOOP return to their reset values. The
+           datapath keeps its configuration until THRESH or LOOP is written.
+========== ======================================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+5 Power and supply
+==================
+
+The power of the sustained workload was computed at tt_025C_1v80 from the
+activity of the final netlist with extracted parasitics, over two windows
+of the workload run: idle, with the plan running and no monitored dwell,
+from 37,590 to 64,790 ns, and full load, from 71,590 to 125,990 ns. The
+standard cells and the SRAMs are given apart, in mW.
+
+======================= ========= ==========
+Group                   Idle      Full load
+======================= ========= ==========
+Sequential              1.059     26.227
+Combinational           0.538     18.126
+Clock                   1.530     12.731
+Standard cells          3.127     57.084
+SRAMs                   4.526     15.072
+======================= ========= ==========
+
+Idle standard-cell power is 5.5 % of full load (limit 15 %). The SRAM
+figures are those of their typical view and are left out of the ratio.
+
+The static IR drop was analysed with the macro fed only at both ends of each
+met5 strap, 0.8 um inside the west and the east edge (132 feed points on
+``VDD`` and 134 on ``VSS``), at full load of the sustained workload at
+tt_025C_1v80 with 3 mW for each SRAM. The power was 93.2 mW, of which the
+SRAMs took 36.1 mW.
+
+====== ========== ==========================
+Rail   Drop       Worst place
+====== ========== ==========================
+VDD    0.35 %     6.35 mV at (1243, 1102) um
+VSS    0.35 %     6.28 mV at (1242, 1104) um
+====== ========== ==========================
+
+The drop inside the macro adds to the drop of the chip grid up to the
+macro's edges, and the 3 % limit of each rail is shared between the two.
+
+6 Test
 ======
 
-In shift mode ``scan_en`` and ``test_mode`` are 1, every clock pin runs at
-25 MHz, every clock gate is transparent and every reset comes from its pin.
-Ten chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are on
-clk_smp, chain 8 on clk_fab and chain 9 on clk_cfg. The chain lengths are
-in build/flow/reports/scan_chains.txt. In the functional mode both pins must
-be held at 0.
+In shift mode ``scan_en`` and ``test_mode`` must be held at 1 and every reset
+pin at 1. Every clock pin then runs at 25 MHz (40 ns), every clock gate is
+transparent and every reset comes from its pin. Ten chains run from
+``scan_in[i]`` to ``scan_out[i]``, as listed below. In the functional mode
+``scan_en`` and ``test_mode`` must be held at 0.
+
+======= ======== ================= =======
+Chain   Clock    Region            Flops
+======= ======== ================= =======
+0       clk_smp  free-running      277
+1       clk_smp  g_corr            973
+2       clk_smp  g_corr            973
+3       clk_smp  g_corr            972
+4       clk_smp  g_fe              406
+5       clk_smp  g_meter           659
+6       clk_smp  g_meter           658
+7       clk_smp  g_track           948
+8       clk_fab  g_fab and free    248
+9       clk_cfg  g_cfg and free    243
+======= ======== ================= =======
+
+7 SRAMs
+=======
+
+The kit gives the SRAMs a typical view only. Their timing in every corner
+is that view with an early derate of 0.90 and a late derate of 1.10 on their
+cell delays, twice the margin of the standard cells, and their power is the
+view's figure with 3 mW added for each SRAM in the IR-drop analysis. Every
+figure that depends on them is an estimate.

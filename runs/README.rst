@@ -86,3 +86,13 @@ the adjusted capacity of global routing.
      - 0
      - 34,843
      - 427,998
+   * - r6
+     - 0f2168e
+     - closure, sign-off, pass
+     - 0.288
+     - 0.000
+     - 0.100 (ff)
+     - 8 edges, free tracks
+     - 0
+     - 35,194
+     - 424,730

@@ -5,16 +5,16 @@ dwelltrack,bench_full_start_ns,71590
 dwelltrack,bench_idle_end_ns,64790
 dwelltrack,bench_idle_start_ns,37590
 dwelltrack,bench_samples_per_cycle,4
-dwelltrack,cell_area_um2,427998
+dwelltrack,cell_area_um2,424730
 dwelltrack,core_area_um2,4.93803e+06
 dwelltrack,die_area_um2,5.03442e+06
-dwelltrack,excepted_endpoints,2810
+dwelltrack,excepted_endpoints,2816
 dwelltrack,exceptions,20
-dwelltrack,hold_slack_ns,0.105896
+dwelltrack,hold_slack_ns,0.099679
 dwelltrack,max_delays_ns,52.5
 dwelltrack,period_ns,12.5
-dwelltrack,power_mw,94.0959
-dwelltrack,setup_slack_ns,0.225176
-dwelltrack,synth_cells,27645
-dwelltrack,timed_endpoints,27487
-dwelltrack,wire_length_um,1.85512e+06
+dwelltrack,power_mw,93.2228
+dwelltrack,setup_slack_ns,0.28772
+dwelltrack,synth_cells,27726
+dwelltrack,timed_endpoints,27500
+dwelltrack,wire_length_um,1.85271e+06

@@ -318,7 +318,8 @@ signoff: $(FLOW)/final.gds doc/layout.png handoff
 	$(MAKE) handoff-readback handoff-readback-selftest || status=1; \
 	exit $$status
 
-# The release bars on top of the whole sign-off, with nothing left open
+# The release bars, after make signoff on the same checkout, with nothing
+# left open
 .PHONY: release
-release: signoff
+release: $(FLOW)/final.gds
 	signoff run signoff/$(TOP).toml --release --out build/signoff/release

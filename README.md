@@ -130,7 +130,7 @@ grid and the gate check on the RTL and its gate-hold mutants. It ends with a lin
 `make signoff` rebuilds everything from a clean checkout to GDS, the
 hand-off views and a whole sign-off run, then runs the project's own checks
 and the checks of the hand-off views (about 30 minutes on 8 threads).
-`make release` adds the sign-off command's release run. Single stages are `make synth`,
+`make release`, after it, runs the sign-off command's release bars. Single stages are `make synth`,
 `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `image` and
 `handoff`; a stage is redone when the content of its inputs changes. The
 project needs the installed `signoff` sign-off command, the synthesis tool,

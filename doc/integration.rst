@@ -24,7 +24,8 @@ overlap the macro's straps there. The LEF abstract keeps a lane clear along
 each strap for that.
 
 The figures in these notes come from run r6 (runs/r6_closure.rst), the
-sign-off of the layout that is handed off.
+sign-off of the layout that is handed off. Release run r7 of release 1.0
+rebuilt that layout bit for bit (doc/release.rst).
 
 2 Views
 =======

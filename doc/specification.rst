@@ -574,9 +574,11 @@ a 150 um channel between them for the clock pins and the clk_smp trunk, and a
 40 um gap east of u_log_b. u_stat_timing is flush with the south edge in MX.
 Each macro has a 20 um halo, and soft blockages cover the channels between
 macros. The power grid has met1 rails, met4 vertical straps at 27.14 um and
-met5 horizontal straps at 27.2 um. Met5 straps cross the macros and join their
-met4 supply pins. Signals route on met1 to met5. Static IR drop is at most 3 %
-per rail with 3 mW per SRAM.
+met5 horizontal straps at 27.2 um. Met5 straps cross the macros, join their
+met4 supply pins and run out to the west and east edges, where the chip grid
+joins them, since nothing of the chip runs above met5. Signals route on met1
+to met5. Static IR drop is at most 3 % per rail with 3 mW per SRAM, with the
+met5 straps fed at both ends only.
 
 11 Sizing
 =========
@@ -591,6 +593,12 @@ plan's estimate of 480. L = 40 brings the placed count, with about 1,500 cells
 of clock tree and repair still to come, nearest 35,000. At L = 40 the minimum
 dwell spacing of section 6.3 is a slot length of 68 cycles. The first run is
 recorded in runs/.
+
+One RTL change followed the freeze: the dwell log control counts the records
+of an unacknowledged bank at a reset of ``rst_fab_n`` (section 2.3), for
+finding R3-7 of the design review results. The placed count moved from 34,843
+to 35,194 with the new placement, and the netlist still fills 45.01 % of the
+frozen core.
 
 12 Power
 ========

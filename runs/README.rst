@@ -96,3 +96,13 @@ the adjusted capacity of global routing.
      - 0
      - 35,194
      - 424,730
+   * - r7
+     - 81abfc2
+     - release 1.0, sign-off and release bars, pass
+     - 0.288
+     - 0.000
+     - 0.100 (ff)
+     - 8 edges, free tracks
+     - 0
+     - 35,194
+     - 424,730

@@ -20,11 +20,15 @@ channel between the dwell logs.
 
 ## Status
 
-The block is **signed off**: `make signoff` on commit `0f2168e` (run r6 in
-runs/) rebuilt it from the RTL and ended in `SIGNOFF PASS` in both modes
-(`func` and `shift`), and every project check passed, the checks of the
-hand-off views included. The results below come from that run. SRAM timing
-and power rest on the kit's typical-only SRAM views and are estimates.
+**Release 1.0** is commit `81abfc2`. Release run r7 (runs/) built it from a
+clean checkout: `make signoff` ended in `SIGNOFF PASS` in both modes (`func`
+and `shift`) with every project check passing, the checks of the hand-off
+views included, and `signoff run signoff/dwelltrack.toml --release` then
+ended in `SIGNOFF PASS` with nothing open. Its layout equals that of run r6
+(`make signoff` on commit `0f2168e`) bit for bit, and the results below are
+those of both runs. The release note (doc/release.rst) lists the views with
+their checksums. SRAM timing and power rest on the kit's typical-only SRAM
+views and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -51,7 +55,7 @@ and power rest on the kit's typical-only SRAM views and are estimates.
 | Hand-off SDC against sign-off, port slacks | 10 ps | at most 2.2 ps | hand-off check |
 | Views read back in a one-instance top | 20 ps | at most 15.6 ps | read-back check |
 
-Lines of that run's log (sign-off command, then the project's checks):
+Lines of r6's log (sign-off command, then the project's checks):
 
 ```
 PASS  slack        45 of 45 items passed, 121 s
@@ -112,8 +116,8 @@ modes; the cases of the second plan review; the closure of the hand-off
 (frozen outline, edge-fed grid, gate check and the bench's sweeps, records
 counted at a record-stream reset), each with its row in the design review
 results in doc/; hand-off views that a chip team can read, with their
-checks in `make signoff`. Open: the release run of 1.0 from a clean
-checkout, and the weaknesses listed above.
+checks in `make signoff`; release 1.0. Open: nothing of the sign-off; the
+weaknesses listed above stay.
 
 ## Test command
 
@@ -142,7 +146,7 @@ tools/, Verilator, KLayout, OpenROAD, the sky130A PDK in
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification, interface, design review, integration notes, layout picture |
+| doc/ | specification, interface, design review, integration notes, release note, layout picture |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | self-checking testbench |
 | model/ | bit-exact reference model and the generator of the bench cases |

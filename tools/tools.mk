@@ -13,9 +13,9 @@ TOOL_VERSIONS = $(shell gatesyn --version; laypnr -version; eqcheck --version)
 # ============================================================================
 
 SYNTHESIZE = THREADS=$(THREADS) TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SDC=$(FUNC_SDC) \
-             CELL_LIB=$(CELL_LIB) SRAM_LIBS="$(SRAM_LIBS)" \
+             CELL_LIB=$(CELL_LIB) SRAM_LIBS="$(SYNTH_SRAM_LIBS)" \
              TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(SRAM_LEFS)" \
-             STAGES=$(FLOW)/synth/stages REPORTS=$(FLOW)/reports NETLIST=$(NETLIST) \
+             STAGES=$(SYNTH_FLOW)/synth/stages REPORTS=$(SYNTH_FLOW)/reports NETLIST=$(NETLIST) \
              gatesyn tools/synth.tcl
 
 # An SDC name that matches nothing is only a warning in synthesis.
@@ -38,7 +38,7 @@ LAYOUT_UNMATCHED = \[WARNING STA-[0-9]+\] .* not found
 
 # The check refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one folder below.
-EQUIV_DIR = $(realpath build)/eqcheck
+EQUIV_DIR = $(realpath build)/eqcheck$(VARIANT)
 
 REFERENCE = gatesyn ref --top $(TOP) --lib $(CELL_LIB) $(SRAM_LIBS:%=--lib %) \
             --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt \
@@ -47,7 +47,7 @@ REFERENCE = gatesyn ref --top $(TOP) --lib $(CELL_LIB) $(SRAM_LIBS:%=--lib %) \
 EQUIV_NETLIST = python3 tools/remove_port.py $(FLOW)/place.v $(EQUIV_DIR)/in/place.v scan_out
 
 EQUIV_JOB = sed -e 's|@TOP@|$(TOP)|g' -e 's|@CELL_LIB@|$(CELL_LIB)|g' \
-                -e "s|@SRAM_LIBS@|$(foreach lib,$(realpath $(SRAM_LIBS)),, '$(lib)')|g" \
+                -e "s|@SRAM_LIBS@|$(foreach lib,$(realpath $(SYNTH_SRAM_LIBS)),, '$(lib)')|g" \
                 tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
 
 EQUIVALENCE = cd $(EQUIV_DIR) && eqcheck --config job.yaml

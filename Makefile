@@ -4,7 +4,27 @@
 
 TOP       := dwelltrack
 DESIGN    ?= design.json
-FLOW      := build/flow
+
+# The outline: base (release 1.0, the default) or compact. Each has its own
+# build folders, sign-off configuration, feed points and picture; both lay
+# out the one netlist that synthesis writes into build/flow.
+OUTLINE   ?= base
+export OUTLINE
+ifeq ($(OUTLINE),base)
+VARIANT   :=
+else ifeq ($(OUTLINE),compact)
+VARIANT   := _compact
+else
+$(error OUTLINE is base or compact, not $(OUTLINE))
+endif
+SYNTH_FLOW := build/flow
+SYNTH_DIR := $(SYNTH_FLOW)/synth
+export SYNTH_DIR
+FLOW      := build/flow$(VARIANT)
+CONFIG_NAME := $(TOP)$(VARIANT)
+SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
+LAYOUT_IMAGE := doc/layout$(VARIANT).png
+CHECK_DIR := build/checks$(VARIANT)
 THREADS   := 8
 FUNC_SDC  := constraints/dwelltrack_func.sdc
 SHIFT_SDC := constraints/dwelltrack_shift.sdc
@@ -23,10 +43,11 @@ TECH_LEF  := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF  := $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
 SRAMS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS := $(SRAMS:%=$(FLOW)/lib/%.lib)
+SYNTH_SRAM_LIBS := $(SRAMS:%=$(SYNTH_FLOW)/lib/%.lib)
 SRAM_LEFS := $(SRAMS:%=$(PDK_SRAMS)/lef/%.lef)
 FAST_LIBS := $(SRAMS:%=$(FLOW)/lib/fast/%.lib)
 RUN_LEFS  := $(SRAMS:%=$(FLOW)/lef/%.lef)
-NETLIST   := $(FLOW)/synth/$(TOP).v
+NETLIST   := $(SYNTH_FLOW)/synth/$(TOP).v
 
 include tools/tools.mk
 
@@ -42,7 +63,7 @@ route:     $(FLOW)/route.odb
 eco:       $(FLOW)/eco.odb
 final:     $(FLOW)/final.odb
 gds:       $(FLOW)/final.gds
-image:     doc/layout.png
+image:     $(LAYOUT_IMAGE)
 
 # Synthesis through global placement with every check, then equivalence
 ci-flow: place check-floorplan check-floorplan-selftest check-sources equivalence
@@ -61,10 +82,10 @@ endef
 
 FLOW_SETTINGS := flow/settings.tcl
 
-$(FLOW)/sums/synth.sum: FORCE $(SRAM_LIBS)
-	$(call checksum,$(DESIGN) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(SRAM_LIBS) $(CELL_LIB))
+$(SYNTH_FLOW)/sums/synth.sum: FORCE $(SYNTH_SRAM_LIBS)
+	$(call checksum,$(DESIGN) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(SYNTH_SRAM_LIBS) $(CELL_LIB))
 
-$(FLOW)/sums/floorplan.sum: FORCE $(NETLIST) $(RUN_LEFS)
+$(FLOW)/sums/floorplan.sum: FORCE $(NETLIST) $(RUN_LEFS) $(SRAM_LIBS)
 	$(call checksum,$(NETLIST) $(RUN_LEFS) $(FLOW_SETTINGS) flow/floorplan.tcl)
 
 $(FLOW)/sums/scan.sum: FORCE $(FLOW)/floorplan.odb
@@ -100,6 +121,12 @@ $(FLOW)/lib/%.lib: $(PDK_SRAMS)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
+ifneq ($(FLOW),$(SYNTH_FLOW))
+$(SYNTH_FLOW)/lib/%.lib: $(PDK_SRAMS)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+endif
+
 # Copies for the fast corner under their own library name, since a library
 # name can be read only once in a session
 $(FLOW)/lib/fast/%.lib: $(FLOW)/lib/%.lib
@@ -112,10 +139,10 @@ $(FLOW)/lef/%.lef: $(PDK_SRAMS)/lef/%.lef
 	@mkdir -p $(@D)
 	sed '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
-$(NETLIST): $(FLOW)/sums/synth.sum
-	@mkdir -p $(@D) $(FLOW)/logs $(FLOW)/reports
-	$(SYNTHESIZE) > $(FLOW)/logs/synth.log 2>&1 || { tail -20 $(FLOW)/logs/synth.log; exit 1; }
-	@! grep -E '$(SYNTH_UNMATCHED)' $(FLOW)/logs/synth.log || { echo "synthesis: SDC names that match nothing"; exit 1; }
+$(NETLIST): $(SYNTH_FLOW)/sums/synth.sum
+	@mkdir -p $(@D) $(SYNTH_FLOW)/logs $(SYNTH_FLOW)/reports
+	$(SYNTHESIZE) > $(SYNTH_FLOW)/logs/synth.log 2>&1 || { tail -20 $(SYNTH_FLOW)/logs/synth.log; exit 1; }
+	@! grep -E '$(SYNTH_UNMATCHED)' $(SYNTH_FLOW)/logs/synth.log || { echo "synthesis: SDC names that match nothing"; exit 1; }
 
 # ============================================================================
 # Layout
@@ -159,8 +186,8 @@ $(FLOW)/final.odb: $(FLOW)/sums/final.sum
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings $(FLOW_SETTINGS) $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))
 
 check-floorplan: $(FLOW)/pdn.odb $(FLOW)/place.odb
-	$(CHECK_FLOORPLAN) --stage floorplan $(FLOW)/pdn.def
-	$(CHECK_FLOORPLAN) --stage place $(FLOW)/place.def
+	$(CHECK_FLOORPLAN) --outline $(OUTLINE) --stage floorplan $(FLOW)/pdn.def
+	$(CHECK_FLOORPLAN) --outline $(OUTLINE) --stage place $(FLOW)/place.def
 
 # Every case under tests/cases must fail with the message its first line
 # names, and the layout of this build must pass.
@@ -168,7 +195,7 @@ check-floorplan-selftest: $(FLOW)/pdn.odb $(FLOW)/place.odb
 	@for case in tests/cases/*.def; do \
 	    stage=$$(sed -n '2s/^# stage: //p' $$case); \
 	    expect=$$(sed -n '1s/^# expect: //p' $$case); \
-	    if $(CHECK_FLOORPLAN) --stage $$stage $$case > $(FLOW)/reports/selftest.txt 2>&1; then \
+	    if $(CHECK_FLOORPLAN) --outline base --stage $$stage $$case > $(FLOW)/reports/selftest.txt 2>&1; then \
 	        echo "FAIL $$case passed"; exit 1; \
 	    elif ! grep -qF "FAIL $$expect" $(FLOW)/reports/selftest.txt; then \
 	        cat $(FLOW)/reports/selftest.txt; echo "FAIL $$case did not report: $$expect"; exit 1; \
@@ -176,8 +203,8 @@ check-floorplan-selftest: $(FLOW)/pdn.odb $(FLOW)/place.odb
 	        echo "ok   $$case fails: $$expect"; \
 	    fi; \
 	done
-	$(CHECK_FLOORPLAN) --stage floorplan $(FLOW)/pdn.def | tail -1
-	$(CHECK_FLOORPLAN) --stage place $(FLOW)/place.def | tail -1
+	$(CHECK_FLOORPLAN) --outline $(OUTLINE) --stage floorplan $(FLOW)/pdn.def | tail -1
+	$(CHECK_FLOORPLAN) --outline $(OUTLINE) --stage place $(FLOW)/place.def | tail -1
 
 # ============================================================================
 # Supply feed points
@@ -186,7 +213,7 @@ check-floorplan-selftest: $(FLOW)/pdn.odb $(FLOW)/place.odb
 # The IR-drop analysis feeds the met5 straps at their ends on the west and
 # east edges. The committed points must be those of this grid, and a strap
 # that stops short of an edge must fail the check.
-SOURCES      := signoff/$(TOP).sources.toml
+SOURCES      := signoff/$(CONFIG_NAME).sources.toml
 SOURCES_CASE := tests/cases/checks/sources_short.def
 
 sources: $(FLOW)/pdn.odb
@@ -210,7 +237,7 @@ equivalence: $(FLOW)/place.odb
 	mkdir -p $(EQUIV_DIR)/in
 	$(REFERENCE) > $(FLOW)/logs/reference.log 2>&1 || { tail -20 $(FLOW)/logs/reference.log; exit 1; }
 	$(EQUIV_NETLIST)
-	cp -r $(FLOW)/synth/stages $(EQUIV_DIR)/in/stages
+	cp -r $(SYNTH_FLOW)/synth/stages $(EQUIV_DIR)/in/stages
 	$(EQUIV_JOB)
 	$(EQUIVALENCE) > $(EQUIV_DIR)/run.log 2>&1 || { tail -20 $(EQUIV_DIR)/run.log; exit 1; }
 	@tail -1 $(EQUIV_DIR)/run.log
@@ -229,7 +256,7 @@ $(FLOW)/final.gds: $(FLOW)/final.odb flow/merge_gds.py
 	    -rd gds_files="$(PLATFORM_GDS) $(SRAM_GDS)" -rd out_file=$@ \
 	    -r flow/merge_gds.py > $(FLOW)/logs/gds.log 2>&1 || { tail -20 $(FLOW)/logs/gds.log; exit 1; }
 
-doc/layout.png: $(FLOW)/final.odb flow/image.tcl
+$(LAYOUT_IMAGE): $(FLOW)/final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(RUN_LEFS)" \
 	    DEF=$(FLOW)/final.def IMAGE=$@ openroad -exit -no_init flow/image.tcl > $(FLOW)/logs/image.log 2>&1 \
 	    || { tail -20 $(FLOW)/logs/image.log; exit 1; }
@@ -238,7 +265,7 @@ doc/layout.png: $(FLOW)/final.odb flow/image.tcl
 # Hand-off views
 # ============================================================================
 
-HANDOFF       := build/handoff
+HANDOFF       := build/handoff$(VARIANT)
 CORNERS       := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 include scripts/handoff_sdc.mk
@@ -258,27 +285,37 @@ $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v &: $(FLOW)/final.odb flow/abstract.tcl
 
 # Parasitics of each corner, extracted as sign-off extracts them. The layout
 # tool's own extraction gave 8 % more capacitance from the same rules, so
-# OpenROAD writes them.
+# OpenROAD writes them. The date of the header is left empty, so that the
+# same layout always gives the same file.
 $(HANDOFF)/$(TOP)_%.spef: $(FLOW)/final.odb flow/extract.tcl
 	@mkdir -p $(@D)
-	FLOW_DIR=$(FLOW) CORNER=$* SPEF=$@ openroad -exit -no_init -threads 4 flow/extract.tcl \
+	FLOW_DIR=$(FLOW) CORNER=$* SPEF=$@.new openroad -exit -no_init -threads 4 flow/extract.tcl \
 	    > $(FLOW)/logs/extract_$*.log 2>&1 || { tail -20 $(FLOW)/logs/extract_$*.log; exit 1; }
+	sed '1,/^\*DATE /s/^\*DATE .*/*DATE ""/' $@.new > $@ && rm $@.new
 
 # The timing views are written from the hand-off constraints of their mode
 # and corner without the set_driving_cell lines, which name cells of the
-# slow library and would be counted into every arc.
-.PRECIOUS: $(HANDOFF)/views_%.sdc
+# slow library and would be counted into every arc. Those copies stay in the
+# build folder, out of the hand-off.
+VIEWS_SDC := $(FLOW)/views
 
-$(HANDOFF)/views_%.sdc: $(HANDOFF)/$(TOP)_%.sdc
+.PRECIOUS: $(VIEWS_SDC)/views_%.sdc
+
+$(VIEWS_SDC)/views_%.sdc: $(HANDOFF)/$(TOP)_%.sdc
+	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(HANDOFF)/$(TOP)_%.lib: $(FLOW)/final.odb $(HANDOFF)/$(TOP)_%.spef $(HANDOFF)/views_func_%.sdc flow/views.tcl
-	CORNER=$* MODE=func SDC=$(HANDOFF)/views_func_$*.sdc SPEF=$(HANDOFF)/$(TOP)_$*.spef HANDOFF_DIR=$(HANDOFF) \
+$(HANDOFF)/$(TOP)_%.lib: $(FLOW)/final.odb $(HANDOFF)/$(TOP)_%.spef $(VIEWS_SDC)/views_func_%.sdc flow/views.tcl
+	CORNER=$* MODE=func SDC=$(VIEWS_SDC)/views_func_$*.sdc SPEF=$(HANDOFF)/$(TOP)_$*.spef HANDOFF_DIR=$(HANDOFF) \
 	    $(call layout,views) > $(FLOW)/logs/views_func_$*.log 2>&1 || { tail -20 $(FLOW)/logs/views_func_$*.log; exit 1; }
 
-$(HANDOFF)/$(TOP)_shift_%.lib: $(FLOW)/final.odb $(HANDOFF)/$(TOP)_%.spef $(HANDOFF)/views_shift_%.sdc flow/views.tcl
-	CORNER=$* MODE=shift SDC=$(HANDOFF)/views_shift_$*.sdc SPEF=$(HANDOFF)/$(TOP)_$*.spef HANDOFF_DIR=$(HANDOFF) \
+$(HANDOFF)/$(TOP)_shift_%.lib: $(FLOW)/final.odb $(HANDOFF)/$(TOP)_%.spef $(VIEWS_SDC)/views_shift_%.sdc flow/views.tcl
+	CORNER=$* MODE=shift SDC=$(VIEWS_SDC)/views_shift_$*.sdc SPEF=$(HANDOFF)/$(TOP)_$*.spef HANDOFF_DIR=$(HANDOFF) \
 	    $(call layout,views) > $(FLOW)/logs/views_shift_$*.log 2>&1 || { tail -20 $(FLOW)/logs/views_shift_$*.log; exit 1; }
+
+# The reports beside the views name their inputs without file times, sizes
+# or build folders, so that the same layout always gives the same file.
+SCRUB_STAMPS = sed -E -e 's/ \([0-9]{4}-[0-9]{2}-[0-9]{2} [0-9:]+ UTC(, [0-9]+ bytes)?\)//' -e 's%(^|[ (])build/([^ /]+/)*%\1%g'
 
 HANDOFF_REPORTS := $(CORNERS:%=$(HANDOFF)/$(TOP)_trunk_%.txt) $(HANDOFF)/$(TOP)_power.txt
 
@@ -292,13 +329,13 @@ $(HANDOFF)/$(TOP)_trunk_%.txt: $(FLOW)/final.odb $(HANDOFF)/$(TOP)_%.spef script
 	    CHECK_DB=$(FLOW)/final.odb CHECK_SPEF=$(HANDOFF)/$(TOP)_$*.spef CHECK_SDC=$(FUNC_SDC) \
 	    CHECK_CLOCK_LIMITS='$(TRUNK_LIMITS)' CHECK_GATE_ARRIVAL=$(GATE_ARRIVAL_NS) \
 	    $(call check_layout,scripts/clock_report.tcl) > $@.log 2>&1; \
-	grep -Ev '$(CHECK_TOOL_NOISE)' $@.log > $@; rm $@.log; \
+	grep -Ev '$(CHECK_TOOL_NOISE)' $@.log | $(SCRUB_STAMPS) > $@; rm $@.log; \
 	grep -q '^CHECK trunk_report PASS' $@ || { cat $@; rm $@; exit 1; }
 
 # Idle and full-load power of the sustained workload, from the own check
 $(HANDOFF)/$(TOP)_power.txt: $(FLOW)/final.odb $(HANDOFF)/$(TOP)_tt_025C_1v80.spef
 	$(MAKE) --no-print-directory check-idle-ratio
-	cp $(CHECK_DIR)/reports/idle_ratio.txt $@
+	$(SCRUB_STAMPS) < $(CHECK_DIR)/reports/idle_ratio.txt > $@
 
 # ============================================================================
 # Sign-off
@@ -311,8 +348,8 @@ endif
 # The whole sign-off in both modes, then the project's own checks and the
 # checks of the hand-off views against it. All run even when one fails, and
 # any failure fails the target. The run's figures go to runs/signoff.csv.
-signoff: $(FLOW)/final.gds doc/layout.png handoff
-	signoff run signoff/$(TOP).toml --record; status=$$?; \
+signoff: $(FLOW)/final.gds $(LAYOUT_IMAGE) handoff
+	signoff run $(SIGNOFF_CONFIG) --record; status=$$?; \
 	$(MAKE) own-checks check-sources || status=1; \
 	$(MAKE) handoff-sdc-check handoff-sdc-selftest || status=1; \
 	$(MAKE) handoff-readback handoff-readback-selftest || status=1; \
@@ -322,4 +359,4 @@ signoff: $(FLOW)/final.gds doc/layout.png handoff
 # left open
 .PHONY: release
 release: $(FLOW)/final.gds
-	signoff run signoff/$(TOP).toml --release --out build/signoff/release
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release$(VARIANT)

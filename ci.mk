@@ -8,7 +8,7 @@ CONFIG := signoff/dwelltrack.toml
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 RESULTS = build/ci/results.txt
 
-.PHONY: ci ci-model ci-function ci-layout ci-early ci-summary
+.PHONY: ci ci-model ci-function ci-layout ci-early ci-compact ci-summary
 
 # Each step records its outcome, so that one failure does not hide the rest
 define record_step
@@ -20,7 +20,7 @@ endef
 
 ci:
 	@rm -rf build/ci
-	$(MAKE) --no-print-directory ci-model ci-function ci-layout ci-early ci-summary
+	$(MAKE) --no-print-directory ci-model ci-function ci-layout ci-early ci-compact ci-summary
 
 ci-model:
 	$(call record_step,model,python3 model/test_model.py)
@@ -36,6 +36,11 @@ ci-layout:
 
 ci-early:
 	$(call record_step,signoff_early,signoff run $(CONFIG) --early build/flow/place.def)
+
+# The compact outline through placement, with its own checks and early run
+ci-compact:
+	$(call record_step,compact_through_placement,$(MAKE) --no-print-directory OUTLINE=compact ci-flow)
+	$(call record_step,compact_signoff_early,signoff run signoff/$(TOP)_compact.toml --early build/flow_compact/place.def)
 
 ci-summary:
 	@cat $(RESULTS)

@@ -28,8 +28,8 @@ foreach name [concat $north_row $south_row] {
                            [expr {[um [$box xMax]] + $macro_halo}] [expr {[um [$box yMax]] + $macro_halo}]]
 }
 
-set log_a [find_macro [lindex $south_row 0]]
-set log_b [find_macro [lindex $south_row 1]]
+set log_a [find_macro [lindex $log_pair 0]]
+set log_b [find_macro [lindex $log_pair 1]]
 set channel_x   [um [expr {([[$log_a getBBox] xMax] + [[$log_b getBBox] xMin]) / 2}]]
 set strip_y     [expr {($core_y0 + [um [[$log_a getBBox] yMin]]) / 2}]
 set band_bottom [expr {[um [[$log_a getBBox] yMax]] + $macro_halo}]

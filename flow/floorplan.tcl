@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
-load_design $flow_dir/synth/$top.v
+load_design $synth_dir/$top.v
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
@@ -42,8 +42,27 @@ set row_height [um [$row_site getHeight]]
 set tap_master [$db findMaster $tap_cell]
 set tap_share  [expr {[um [$tap_master getWidth]] / (2.0 * $tap_distance)}]
 set core_area_needed [expr {($cell_area + $macro_area - $tap_share * $halo_area) / ($utilization - $tap_share)}]
-set core_w     [expr {$site_width * round(sqrt($core_area_needed * $aspect_ratio) / $site_width)}]
-set core_h     [expr {$row_height * round($core_w / $aspect_ratio / $row_height)}]
+
+# The core is as wide as the widest macro row when the outline gives no
+# aspect ratio, else as wide as the ratio asks; then as high as the area asks.
+proc width_of  {inst} { um [[$inst getMaster] getWidth] }
+proc height_of {inst} { um [[$inst getMaster] getHeight] }
+proc row_width {names gap} {
+    set width [expr {$gap * ([llength $names] - 1)}]
+    foreach name $names { set width [expr {$width + [width_of [find_macro $name]]}] }
+    return $width
+}
+# The south row needs its SRAMs, the clock channel, one halo between each
+# other pair of neighbours (whose halos then overlap), and a site either
+# side, since the middle of the channel snaps to a site.
+set south_needed [expr {[row_width $south_row 0.0] + $log_channel + $macro_halo * ([llength $south_row] - 2) + 2 * $site_width}]
+if {$aspect_ratio > 0} {
+    set core_w [expr {$site_width * round(sqrt($core_area_needed * $aspect_ratio) / $site_width)}]
+    set core_h [expr {$row_height * round($core_w / $aspect_ratio / $row_height)}]
+} else {
+    set core_w [expr {$site_width * ceil(max($south_needed, [row_width $north_row $macro_gap]) / $site_width)}]
+    set core_h [expr {$row_height * ceil($core_area_needed / $core_w / $row_height)}]
+}
 
 # The margins are whole sites and rows, so the core loses nothing to snapping.
 set derived_x0 [expr {$site_width * ceil($core_margin / $site_width)}]
@@ -59,8 +78,15 @@ puts [format "  standard cells with scan twins  %12.0f um2" $cell_area]
 puts [format "  macros                          %12.0f um2" $macro_area]
 puts [format "  tap share of row area           %12.4f" $tap_share]
 puts [format "  core area at %.0f %%               %12.0f um2" [expr {100 * $utilization}] $core_area_needed]
-puts [format "  derived core at %.2f:1          %8.2f x %.2f um, margins %.2f and %.2f um" \
-    $aspect_ratio $core_w $core_h $derived_x0 $derived_y0]
+if {$aspect_ratio > 0} {
+    puts [format "  derived core at %.2f:1          %8.2f x %.2f um, margins %.2f and %.2f um" \
+        $aspect_ratio $core_w $core_h $derived_x0 $derived_y0]
+} else {
+    puts [format "  south row with halos and channel %8.2f um" $south_needed]
+    puts [format "  derived core, row width by area  %8.2f x %.2f um, margins %.2f and %.2f um" \
+        $core_w $core_h $derived_x0 $derived_y0]
+}
+puts [format "  die area                        %12.0f um2" [expr {[lindex $die_area 2] * [lindex $die_area 3]}]]
 puts [format "  frozen core                     %8.2f x %.2f um at %.2f and %.2f um" $frozen_w $frozen_h $core_x0 $core_y0]
 puts [format "  utilization inside the frozen core  %.2f %%, planned %.0f +- %.0f %%" \
     [expr {100 * $frozen_share}] [expr {100 * $utilization}] [expr {100 * $tolerance}]]
@@ -87,14 +113,10 @@ proc place_sram {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
-proc width_of  {inst} { um [[$inst getMaster] getWidth] }
-proc height_of {inst} { um [[$inst getMaster] getHeight] }
-
 # North row in R0, flush with the north edge, centred across the core
-set row_width [expr {$macro_gap * ([llength $north_row] - 1)}]
-foreach name $north_row { set row_width [expr {$row_width + [width_of [find_macro $name]]}] }
-if {$row_width > $core_w} { error "the north row needs $row_width um, the core is $core_w um wide" }
-set x [expr {$core_x0 + $site_width * round(($core_w - $row_width) / 2 / $site_width)}]
+set north_width [row_width $north_row $macro_gap]
+if {$north_width > $core_w} { error "the north row needs $north_width um, the core is $core_w um wide" }
+set x [expr {$core_x0 + $site_width * round(($core_w - $north_width) / 2 / $site_width)}]
 foreach name $north_row {
     set inst [find_macro $name]
     place_sram $inst $x [expr {$core_y1 - [height_of $inst]}] R0
@@ -102,17 +124,41 @@ foreach name $north_row {
 }
 
 # South row in MX: the dwell logs either side of the clock channel at the
-# middle, lifted for the clk_fab reader below them, u_stat_timing flush
-# with the south edge east of them.
+# middle, lifted for the clk_fab reader below them; the other SRAMs of the
+# row flush with the south edge, west and east of them, either macro_gap
+# apart or flush with the west and east edges of the core.
 set middle  [expr {$core_x0 + $site_width * round($core_w / 2 / $site_width)}]
-set log_a   [find_macro [lindex $south_row 0]]
-set log_b   [find_macro [lindex $south_row 1]]
-set timing  [find_macro [lindex $south_row 2]]
+lassign $log_pair log_a_name log_b_name
+set log_a   [find_macro $log_a_name]
+set log_b   [find_macro $log_b_name]
+set a_index [lsearch $south_row $log_a_name]
+set b_index [lsearch $south_row $log_b_name]
+if {$a_index < 0 || $b_index != $a_index + 1} { error "the dwell logs must stand side by side in the south row" }
 place_sram $log_a [expr {$middle - $log_channel / 2 - [width_of $log_a]}] [expr {$core_y0 + $log_lift}] MX
 place_sram $log_b [expr {$middle + $log_channel / 2}] [expr {$core_y0 + $log_lift}] MX
-set x [expr {$middle + $log_channel / 2 + [width_of $log_b] + $macro_gap}]
-if {$x + [width_of $timing] > $core_x1} { error "[$timing getName] does not fit east of [$log_b getName]" }
-place_sram $timing $x $core_y0 MX
+set west_names [lreverse [lrange $south_row 0 [expr {$a_index - 1}]]]
+set east_names [lrange $south_row [expr {$b_index + 1}] end]
+set x [um [[$log_a getBBox] xMin]]
+foreach name $west_names {
+    set inst [find_macro $name]
+    set x [expr {$flush_ends && $name eq [lindex $west_names end] ? $core_x0 + [width_of $inst] : $x - $macro_gap}]
+    if {$x - [width_of $inst] < $core_x0 - 1e-3} { error "$name does not fit west of the dwell logs" }
+    place_sram $inst [expr {$x - [width_of $inst]}] $core_y0 MX
+    set x [expr {$x - [width_of $inst]}]
+}
+set x [um [[$log_b getBBox] xMax]]
+foreach name $east_names {
+    set inst [find_macro $name]
+    set x [expr {$flush_ends && $name eq [lindex $east_names end] ? $core_x1 - [width_of $inst] : $x + $macro_gap}]
+    if {$x + [width_of $inst] > $core_x1 + 1e-3} { error "$name does not fit east of the dwell logs" }
+    place_sram $inst $x $core_y0 MX
+    set x [expr {$x + [width_of $inst]}]
+}
+foreach west [lrange $south_row 0 end-1] east [lrange $south_row 1 end] {
+    set space [um [expr {[[[find_macro $east] getBBox] xMin] - [[[find_macro $west] getBBox] xMax]}]]
+    if {$space < $macro_halo - 1e-3} { error "$west and $east stand $space um apart, less than a halo" }
+}
+set timing [find_macro [lindex $south_row end]]
 
 # Band between the rows
 set band_y0 [expr {$core_y0 + $log_lift + [height_of $log_a] + $macro_halo}]
@@ -167,8 +213,8 @@ set edges {south bottom west left east right north top}
 foreach {group side patterns} $pin_groups {
     switch $group {
         clocks   { set span "[expr {$middle - 40}]-[expr {$middle + 40}]" }
-        scan_in  { set span "[expr {$middle - 140}]-[expr {$middle - 45}]" }
-        scan_out { set span "[expr {$middle + 45}]-[expr {$middle + 140}]" }
+        scan_in  { set span "[expr {$middle - $scan_pin_span}]-[expr {$middle - 45}]" }
+        scan_out { set span "[expr {$middle + 45}]-[expr {$middle + $scan_pin_span}]" }
         samples  { set span "$band_y0-$band_y1" }
         records  { set span "$record_y0-$record_y1" }
         register { set span "[expr {$record_y1 + 20}]-$band_y1" }

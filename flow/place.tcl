@@ -20,8 +20,8 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # The clk_smp regional gates stand side by side at the south edge of the
 # logic band, at the mouth of the clock channel between the dwell logs.
-set log_a [find_macro [lindex $south_row 0]]
-set log_b [find_macro [lindex $south_row 1]]
+set log_a [find_macro [lindex $log_pair 0]]
+set log_b [find_macro [lindex $log_pair 1]]
 set channel_middle [expr {([[$log_a getBBox] xMax] + [[$log_b getBBox] xMin]) / 2}]
 set band_bottom [expr {max([[$log_a getBBox] yMax], [[$log_b getBBox] yMax]) + [dbu $macro_halo]}]
 

@@ -9,6 +9,8 @@ set_thread_count 8
 # ============================================================================
 
 set flow_dir       $::env(FLOW_DIR)
+# Both outlines lay out the netlist of the one synthesis run.
+set synth_dir      [expr {[info exists ::env(SYNTH_DIR)] ? $::env(SYNTH_DIR) : "$flow_dir/synth"}]
 set platform       $::env(FLOW_HOME)/platforms/sky130hd
 set pdk_cells      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set tech_lef       $platform/lef/sky130_fd_sc_hd.tlef
@@ -30,21 +32,64 @@ set pin_layer_v    met2
 # Floorplan
 # ============================================================================
 
-# Outline frozen at RTL freeze, in um. The derivation from utilization,
-# aspect ratio and margin is only printed, and the utilization that the
-# present netlist gives inside this outline must stay within the tolerance.
-set die_area       {0.0 0.0 2742.06 1836.00}
-set core_area      {10.12 10.88 2731.94 1825.12}
-set utilization    0.45
+# Two outlines of the same frozen netlist; OUTLINE in the environment picks
+# one, and that of release 1.0 is the default. Each is given in um: die and
+# core, the utilization that the present netlist must give inside the core
+# (within the tolerance), the aspect ratio of the derivation that is only
+# printed, the macro rows, and the channels between macros.
+#
+# Release 1.0: 2,742.06 x 1,836.00 um, frozen at RTL freeze, 45 % at 1.5:1.
+# Four SRAMs in the north row; the dwell logs either side of the clock
+# channel in the south row, u_stat_timing east of them.
+#
+# Compact: at most 3.80 mm2 for a chip row of four instances. A row of this
+# width holds three of the large SRAMs or two large and two small ones, so
+# the three read on every dwell (pattern and plan banks) form the north row
+# and the south row holds the statistics SRAMs at its ends, flush with the
+# west and east edges of the core, with the dwell logs either side of the
+# clock channel between them. The core is as wide as that row, and as high
+# as the planned utilization asks.
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
+
+set outlines(base) {
+    die_area       {0.0 0.0 2742.06 1836.00}
+    core_area      {10.12 10.88 2731.94 1825.12}
+    utilization    0.45
+    aspect_ratio   1.5
+    macro_gap      40.0
+    log_lift       60.0
+    log_channel    150.0
+    flush_ends     0
+    north_row      {u_pattern u_plan_a u_plan_b u_stat_power}
+    south_row      {u_log_a u_log_b u_stat_timing}
+    scan_by_gate   1
+    place_density  0.60
+}
+
+set outlines(compact) {
+    die_area       {0.0 0.0 2487.22 1509.60}
+    core_area      {10.12 10.88 2477.10 1498.72}
+    utilization    0.60
+    aspect_ratio   0.0
+    macro_gap      40.0
+    log_lift       60.0
+    log_channel    100.0
+    flush_ends     1
+    north_row      {u_pattern u_plan_a u_plan_b}
+    south_row      {u_stat_power u_log_a u_log_b u_stat_timing}
+    scan_by_gate   0
+    place_density  0.50
+}
+
+if {![info exists outlines($outline)]} { error "no outline $outline, only [array names outlines]" }
+foreach {name value} $outlines($outline) { set $name $value }
+
+# The same for both outlines
 set tolerance      0.02
-set aspect_ratio   1.5
 set core_margin    10.0
 set macro_halo     20.0
-set macro_gap      40.0
-set log_lift       60.0
-set log_channel    150.0
-set north_row      {u_pattern u_plan_a u_plan_b u_stat_power}
-set south_row      {u_log_a u_log_b u_stat_timing}
+set log_pair       {u_log_a u_log_b}
+set scan_pin_span  140.0
 
 # Pin groups: name, side, ports
 set pin_groups {
@@ -68,7 +113,6 @@ set test_mode      test_mode
 # Placement
 # ============================================================================
 
-set place_density  0.60
 set smp_gates      {g_fe g_corr g_meter g_track}
 
 # ============================================================================

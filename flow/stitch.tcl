@@ -90,32 +90,68 @@ if {$covered != [dict size $flops]} { error "[expr {[dict size $flops] - $covere
 # Chains
 # ============================================================================
 
-# Segments by clock port and gate
+# Segments by clock port and gate. Where the outline balances the chains
+# of a clock over all its flops (scan_by_gate 0), the gates are not told
+# apart: in shift every gate is transparent, so a chain may pass from one
+# gated branch to another.
 set groups {}
 foreach segment $segments {
     lassign [dict get $flops [lindex $segment 0]] port gate
+    if {!$scan_by_gate} { set gate all }
     dict lappend groups $port [list $gate $segment]
 }
 
 # Splits the segments into count strips across x of equal flop count, and
-# runs each strip up in serpentine bands.
+# runs each strip up in serpentine bands. Where the chains are balanced over
+# a whole clock, the strips are cut so that the largest holds as few flops
+# as whole segments allow (the least capacity, found by halving, that
+# splits the run of segments along x into count strips).
 proc order_strips {segments count} {
+    global scan_by_gate
     set located [lmap segment $segments {
         set box [[lindex $segment 0] getBBox]
         list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $segment
     }]
     set located [lsort -integer -index 0 $located]
-    set total  [tcl::mathop::+ 0 {*}[lmap item $located {llength [lindex $item 2]}]]
+    set sizes  [lmap item $located {llength [lindex $item 2]}]
+    set total  [tcl::mathop::+ 0 {*}$sizes]
     set band   [dbu 50.0]
     set strips {}
     set strip  {}
     set filled 0
-    foreach item $located {
-        lappend strip $item
-        incr filled [llength [lindex $item 2]]
-        if {$filled * $count >= $total * ([llength $strips] + 1) && [llength $strips] < $count - 1} {
-            lappend strips $strip
-            set strip {}
+    if {$scan_by_gate} {
+        foreach item $located {
+            lappend strip $item
+            incr filled [llength [lindex $item 2]]
+            if {$filled * $count >= $total * ([llength $strips] + 1) && [llength $strips] < $count - 1} {
+                lappend strips $strip
+                set strip {}
+            }
+        }
+    } else {
+        set low  [tcl::mathfunc::max {*}$sizes]
+        set high $total
+        while {$low < $high} {
+            set middle [expr {($low + $high) / 2}]
+            set runs 1
+            set load 0
+            foreach size $sizes {
+                if {$load + $size > $middle} { incr runs; set load $size } else { incr load $size }
+            }
+            if {$runs <= $count} { set high $middle } else { set low [expr {$middle + 1}] }
+        }
+        set index 0
+        foreach item $located size $sizes {
+            set items_left  [expr {[llength $located] - $index}]
+            set strips_left [expr {$count - [llength $strips] - 1}]
+            if {[llength $strip] && ($filled + $size > $low || $items_left <= $strips_left)} {
+                lappend strips $strip
+                set strip {}
+                set filled 0
+            }
+            lappend strip $item
+            incr filled $size
+            incr index
         }
     }
     lappend strips $strip

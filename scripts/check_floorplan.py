@@ -63,15 +63,27 @@ def tcl_list(text):
     return [word for command in tcl_words(text) for word in command]
 
 
-def read_settings(path):
-    """The top-level 'set NAME VALUE' of the settings file."""
-    settings = {}
+def read_settings(path, outline):
+    """The top-level 'set NAME VALUE' of the settings file, with the entries
+    of the chosen outline in 'set outlines(NAME) {...}'."""
+    settings, outlines = {}, {}
     with open(path) as handle:
         for command in tcl_words(handle.read()):
             if len(command) == 3 and command[0] == "set":
-                settings[command[1]] = command[2]
+                match = re.fullmatch(r"outlines\((\w+)\)", command[1])
+                if match:
+                    words = tcl_list(command[2])
+                    if len(words) % 2:
+                        raise ValueError(f"{path}: outline {match.group(1)} has an odd number of words")
+                    outlines[match.group(1)] = dict(zip(words[0::2], words[1::2]))
+                else:
+                    settings[command[1]] = command[2]
+    if outline not in outlines:
+        raise ValueError(f"{path} has no outline {outline}, only {', '.join(sorted(outlines))}")
+    settings.update(outlines[outline])
     needed = ["utilization", "tolerance", "core_margin", "macro_halo", "macro_gap", "log_lift", "log_channel",
-              "north_row", "south_row", "pin_groups", "scan_chains", "min_layer", "max_layer", "site"]
+              "flush_ends", "log_pair", "scan_pin_span", "north_row", "south_row", "pin_groups", "scan_chains",
+              "scan_by_gate", "min_layer", "max_layer", "site"]
     missing = [name for name in needed if name not in settings]
     if missing:
         raise ValueError(f"{path} does not set {', '.join(missing)}")
@@ -274,16 +286,35 @@ def check_macros(report, layout, settings, boxes, core):
         space = boxes[names[east]][0] - boxes[names[west]][2]
         report.item(abs(space - gap) < 0.5, f"{west} lies {space:.2f} um west of {east}, planned {gap:g}")
 
-    log_a, log_b, timing = (boxes[names[wrapper]] for wrapper in south)
+    pair = tcl_list(settings["log_pair"])
+    paired = len(pair) == 2 and all(name in south for name in pair) and south.index(pair[1]) == south.index(pair[0]) + 1
+    report.item(paired, "the dwell logs stand side by side in the south row")
+    if not paired:
+        return names
+    log_a, log_b = boxes[names[pair[0]]], boxes[names[pair[1]]]
     lift = float(settings["log_lift"])
-    for wrapper, box in zip(south[:2], (log_a, log_b)):
+    for wrapper, box in zip(pair, (log_a, log_b)):
         report.item(abs(box[1] - core[1] - lift) < 0.5, f"{wrapper} stands {box[1] - core[1]:.2f} um above the south edge, planned {lift:g}")
     channel = log_b[0] - log_a[2]
     middle = (core[0] + core[2]) / 2
     report.item(abs(channel - float(settings["log_channel"])) < 0.5, f"the channel between the dwell logs is {channel:.2f} um")
     report.item(abs((log_b[0] + log_a[2]) / 2 - middle) < 1.0, "the channel between the dwell logs is at the middle")
-    report.item(abs(timing[1] - core[1]) < 0.01, f"{south[2]} is flush with the south edge")
-    report.item(abs(timing[0] - log_b[2] - gap) < 0.5, f"{south[2]} lies {timing[0] - log_b[2]:.2f} um east of {south[1]}, planned {gap:g}")
+    others = [wrapper for wrapper in south if wrapper not in pair]
+    flush = settings["flush_ends"] == "1"
+    for wrapper in others:
+        report.item(abs(boxes[names[wrapper]][1] - core[1]) < 0.01, f"{wrapper} is flush with the south edge")
+    for west, east in zip(south, south[1:]):
+        space = boxes[names[east]][0] - boxes[names[west]][2]
+        if west in pair and east in pair:
+            continue
+        end = (west == south[0] or east == south[-1]) and flush
+        if end:
+            report.item(space >= halo - 1e-3, f"{west} lies {space:.2f} um west of {east}, at least a halo of {halo:g}")
+        else:
+            report.item(abs(space - gap) < 0.5, f"{west} lies {space:.2f} um west of {east}, planned {gap:g}")
+    if flush:
+        report.item(abs(boxes[names[south[0]]][0] - core[0]) < 0.01, f"{south[0]} is flush with the west edge")
+        report.item(abs(boxes[names[south[-1]]][2] - core[2]) < 0.01, f"{south[-1]} is flush with the east edge")
 
     # Soft blockages over every channel between neighbours in a row
     soft = [[value / layout["units"] for value in box] for is_soft, box in layout["blockages"] if is_soft]
@@ -329,10 +360,12 @@ def check_pins(report, layout, settings, boxes, names, core):
 
     south = tcl_list(settings["south_row"])
     north = tcl_list(settings["north_row"])
+    pair = tcl_list(settings["log_pair"])
     halo = float(settings["macro_halo"])
-    log_a, log_b, timing = (boxes[names[wrapper]] for wrapper in south)
+    log_a, log_b = boxes[names[pair[0]]], boxes[names[pair[1]]]
+    timing = boxes[names[south[-1]]]
     middle = (log_a[2] + log_b[0]) / 2
-    reach = float(settings["log_channel"])
+    reach = float(settings["scan_pin_span"]) + 0.5
     band = (max(log_a[3], log_b[3]) + halo, min(boxes[names[wrapper]][1] for wrapper in north) - halo)
     for port, x, y in members.get("clocks", []):
         report.item(log_a[2] <= x <= log_b[0], f"clock pin {port} faces the channel between the dwell logs")
@@ -344,7 +377,7 @@ def check_pins(report, layout, settings, boxes, names, core):
     records = [y for port, x, y in members.get("records", [])]
     register = [y for port, x, y in members.get("register", [])]
     if records:
-        report.item(min(records) >= timing[3], f"record pins lie above {south[2]}")
+        report.item(min(records) >= timing[3], f"record pins lie above {south[-1]}")
     if records and register:
         report.item(min(register) > max(records), "register port pins lie above the record pins")
 
@@ -436,7 +469,7 @@ def check_scan(report, layout, settings):
     planned = {int(chains[index]): chains[index + 1] for index in range(0, len(chains), 2)}
     inputs = sorted(port for port in layout["pins"] if re.fullmatch(r"scan_in\[\d+\]", port))
     report.item(len(inputs) == len(planned), f"{len(inputs)} scan inputs, {len(planned)} chains planned")
-    chained = set()
+    chained, lengths = set(), {}
     for index in sorted(planned):
         port = f"scan_in[{index}]"
         if port not in layout["pins"]:
@@ -462,9 +495,20 @@ def check_scan(report, layout, settings):
             continue
         clocks = sorted({clock_of(inst) or "no clock" for inst in members})
         chained.update(members)
+        lengths[index] = len(members)
         report.item(clocks == [planned[index]],
                     f"chain {index} has {len(members)} flops on {planned[index]}"
                     + (f", but crosses {' and '.join(clocks)}" if clocks != [planned[index]] else ""))
+    if settings["scan_by_gate"] == "0":
+        # Chains of one clock balanced over all its flops: the longest stays
+        # within 1 % (and two flops) of an even share
+        for clock in sorted(set(planned.values())):
+            sizes = [lengths[index] for index in planned if planned[index] == clock and index in lengths]
+            if len(sizes) < 2:
+                continue
+            even = sum(sizes) / len(sizes)
+            report.item(max(sizes) <= even * 1.01 + 2,
+                        f"the {len(sizes)} chains on {clock} hold {min(sizes)} to {max(sizes)} flops, an even share is {even:.0f}")
     left = len(flops) - len(chained & set(flops))
     report.item(left == 0, f"every scan flop is in a chain{f': {left} of {len(flops)} are not' if left else ''}")
 
@@ -477,12 +521,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--stage", choices=["floorplan", "place"], required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--outline", default="base")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("def_file")
     arguments = parser.parse_args()
 
     try:
-        settings = read_settings(arguments.settings)
+        settings = read_settings(arguments.settings, arguments.outline)
         macros, sites = read_lefs(arguments.lef)
         layout = read_def(arguments.def_file)
     except (OSError, ValueError, IndexError) as error:

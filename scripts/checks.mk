@@ -4,7 +4,7 @@
 
 include tools/checks_tools.mk
 
-CHECK_DIR := build/checks
+CHECK_DIR ?= build/checks$(VARIANT)
 
 # ============================================================================
 # Design under check

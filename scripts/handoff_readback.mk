@@ -8,7 +8,7 @@ TOP       ?= dwelltrack
 CORNERS   ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SHIFT_SDC ?= constraints/$(TOP)_shift.sdc
 
-READBACK_DIR     ?= build/readback
+READBACK_DIR     ?= build/readback$(VARIANT)
 READBACK_THREADS ?= 4
 READBACK_MODES   := func shift
 READBACK_TOP     := $(TOP)_readback

@@ -14,7 +14,7 @@ HANDOFF_LOGS    ?= $(FLOW)/logs
 
 # Sign-off run of this layout, read and never written here. Its timing is
 # what the hand-off constraints are held to.
-HANDOFF_RUN     ?= build/signoff/$(TOP)
+HANDOFF_RUN     ?= build/signoff/$(CONFIG_NAME)
 
 # ============================================================================
 # Constraints of each mode and corner
@@ -53,7 +53,7 @@ $(HANDOFF_SDC_shift): $(HANDOFF)/$(TOP)_shift_%.sdc: $(SHIFT_SDC) $(HANDOFF_SDC_
 # Port slacks
 # ============================================================================
 
-HANDOFF_CHECK   ?= build/checks/handoff_sdc
+HANDOFF_CHECK   ?= $(CHECK_DIR)/handoff_sdc
 HANDOFF_CHECKED ?= ss_100C_1v60 ff_n40C_1v95
 
 # The hand-off constraints may differ from the project's by the distance of

@@ -607,3 +607,150 @@ Full load is the sustained workload with every slot monitored, dwells at the
 minimum length and spacing, and full-scale random samples. Idle is the plan
 running with no monitored slot while samples keep arriving. Idle
 standard-cell power must be at most 15 % of full load.
+
+13 Compact outline
+==================
+
+The chip carries four instances of the block in one row. The compact outline
+is a derivative that lays out the netlist of release 1.0 (L = 40, section 11)
+in a smaller rectangle; release 1.0's outline of section 10 stays as it is.
+
+13.1 Requirements
+-----------------
+
+* The netlist of release 1.0, unchanged, in a rectangle of die area at most
+  3.80 mm2, width over height between 1.3 and 1.7.
+* Everything else holds as for release 1.0: samples and frame sync on the
+  west edge; record stream, register port and ``viol_flag`` on the east
+  edge; every clock pin at the south middle; signals on met1 to met5; power
+  on met4 and met5 at the chip's strap pitch, the met5 straps running to the
+  west and east edges, where the chip feeds them; static IR drop at most 3 %
+  per rail with 3 mW per SRAM, fed at the strap ends only.
+* Every clock, period, uncertainty, port budget and mode of sections 2 and 3
+  and the constraints; clk_smp insertion at most 3.5 ns and skew at most
+  0.6 ns, clk_fab and clk_cfg insertion at most 3.0 ns and skew at most
+  0.5 ns, to every flop and SRAM clock pin at ss with the 5 % late derate;
+  each regional gate's clock pin within 1.0 ns of the clk_smp pin; at least
+  85 % of the clk_smp flops behind a regional gate; idle standard-cell power
+  at most 15 % of full load (section 12); every gate enable meeting setup
+  with no exception (section 9.1); hold met at ss and ff.
+
+13.2 Outline
+------------
+
+The macro rows set the width, and the area at the planned utilization sets
+the height. A row of the compact width holds three of the 683.1 x 416.54 um
+SRAMs, or two of them and the two 479.78 x 397.5 um SRAMs, but never four
+large ones or all seven in two rows of the 1.0 arrangement: the north row of
+1.0 needs 2,649 um and its south row 2,036 um centred on the clock channel,
+which is 2,556 um of width, 1.75 to 1 at 3.80 mm2. The south row is the
+binding one, so it sets the core width, and the utilization is chosen at
+60 % so that the die stays within 3.80 mm2 with about 1 % to spare.
+
+====================================== ===============================
+Item                                   Value
+====================================== ===============================
+Standard cells with their scan twins   372,173 um2
+Macros (five 2 kbyte, two 1 kbyte)     1,804,117 um2
+Taps, share of the row area            1.64 %
+Core area at 60 %                      3,669,990 um2
+South row with channel and halos       2,466.68 um
+Core                                   2,466.98 x 1,487.84 um
+Die, with a 10 um margin               2,487.22 x 1,509.60 um
+Die area                               3,754,707 um2 (3.755 mm2)
+Width over height                      1.648
+Logic band between the macro halos     554.76 um
+====================================== ===============================
+
+The core width is the south row (the four SRAMs, the 100 um clock channel,
+one halo between each statistics SRAM and its dwell log, and a site either
+side for the snapping of the channel's middle) rounded up to the site grid.
+The core height is the core area, (cells + macros - tap share x halo area) /
+(0.60 - tap share), over that width, rounded up to whole rows. The netlist
+fills 59.99 % of this core, and 60.04 % after taps and scan.
+
+13.3 Macros
+-----------
+
+.. code-block:: text
+
+   north | (cells) | u_pattern (R0) | u_plan_a (R0) | u_plan_b (R0) | (cells) |
+   band  | front end, meter | correlator | gates, tracker | comparator | register port |
+   south | u_stat_power (MX) | u_log_a (MX) | clk | u_log_b (MX) | u_stat_timing (MX) |
+         |                   | fab reader strip, 60 um, under both logs |                |
+
+* North row, flush with the north edge in R0 and centred, 40 um apart:
+  u_pattern, u_plan_a and u_plan_b, the three SRAMs that the sequencer and
+  tracker read on every dwell. Their port-0 pins face the band. The north row
+  is 2,129.3 um wide, which leaves about 169 um of rows west and east of it.
+* South row: the dwell logs in MX either side of a 100 um clock channel at
+  the middle, 60 um above the south edge for the clk_fab reader strip under
+  them, as in 1.0. u_stat_power stands flush with the west and south edges
+  of the core, below the meter that writes it at the west end of the band,
+  and u_stat_timing flush with the east and south edges, below the tracker
+  and comparator and beside the register port that reads both statistics
+  SRAMs at the east edge. Both are in MX, so their pins face north, and stand
+  about 20 um (one halo) from their dwell log. The halos of these pairs
+  overlap, and no signal needs to pass between them.
+* Each macro has a 20 um halo, and soft blockages cover the channels between
+  neighbours of a row. The strip of 79 um between the statistics SRAMs' halos
+  and the band takes cells.
+
+13.4 Pins, grid and feed
+------------------------
+
+The pin groups and their edges are those of 1.0: 66 pins on the west edge
+(samples and frame sync, within the band), 115 on the east edge (record
+stream just above u_stat_timing, register port and ``viol_flag`` above the
+record stream), and 28 at the south middle (clocks and resets facing the
+clock channel, scan inputs west and scan outputs east of them, within 140 um
+of the middle, under the lifted dwell logs). The grid is that of 1.0: met1
+rails, met4 vertical straps at 27.14 um, met5 horizontal straps at 27.2 um
+running from edge to edge, 54 straps per rail, each fed at both ends: 108
+VDD and 110 VSS feed points. The straps are 2,487 um long against 2,742 um in
+1.0, so the drop along them is smaller.
+
+13.5 Clock structure
+--------------------
+
+The structure of section 9 holds. The clock pins face the channel between
+the dwell logs, each drives one root buffer beside it, and the four clk_smp
+regional gates stand side by side at the band's south edge where the channel
+opens, 509 um above the pins. The clk_cfg gate stands beside them, the
+clk_fab gate in the channel at the height of the reader strip. Each gate and
+the free-running branch drives a planned trunk of placed clock buffers to its
+tap points: flop clock pins grouped by place into taps of at most 300 sinks
+and 500 um half perimeter, each SRAM clock pin a tap of its own, at most four
+taps under a hub, and a buffer at least every 1,500 um. The tree builder
+builds only the leaves below the taps, and early taps get delay buffers to
+meet the latest.
+
+The farthest gated leaf lies west or east of the north row, about 1,230 um
+across and 990 um up from the gate bank, against 1,360 um and 880 um in 1.0.
+The budgets below hold at ss with the 5 % late derate. The compact trunk is
+planned to keep at least 0.2 ns between the clk_smp insertion and its 3.5 ns
+limit; the margin is reported per corner.
+
+============================================= ============== ================
+Budget                                        clk_smp        clk_fab, clk_cfg
+============================================= ============== ================
+Pin to regional gate clock pin                at most 0.6 ns
+Gate to trunk taps                            at most 1.7 ns at most 1.8 ns
+Tap to leaf                                   at most 0.8 ns at most 0.8 ns
+Insertion to every flop and SRAM clock pin    at most 3.3 ns at most 3.0 ns
+Skew across the domain                        at most 0.6 ns at most 0.5 ns
+============================================= ============== ================
+
+13.6 Scan
+---------
+
+The ten chains of section 2.2 keep their clocks: eight on clk_smp, one on
+clk_fab and one on clk_cfg. In 1.0 each clk_smp chain stays behind one
+regional gate, which leaves the longest with 973 flops against an even
+share of 733. In shift every regional gate is transparent (its test enable
+is ``test_mode``), so a chain may pass from one gated branch to another; the
+compact outline shares the clk_smp flops over its eight chains in strips
+along x, cut so that the longest holds as few flops as the whole segments
+allow (a flop that feeds only the next flop of a synchronizer or shift
+register stays ahead of it). Hold between branches in shift is repaired in
+the flow, which leaves ``scan_en`` free.

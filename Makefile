@@ -190,12 +190,14 @@ check-floorplan: $(FLOW)/pdn.odb $(FLOW)/place.odb
 	$(CHECK_FLOORPLAN) --outline $(OUTLINE) --stage place $(FLOW)/place.def
 
 # Every case under tests/cases must fail with the message its first line
-# names, and the layout of this build must pass.
+# names, checked against the outline its third line names (base if none),
+# and the layout of this build must pass.
 check-floorplan-selftest: $(FLOW)/pdn.odb $(FLOW)/place.odb
 	@for case in tests/cases/*.def; do \
 	    stage=$$(sed -n '2s/^# stage: //p' $$case); \
 	    expect=$$(sed -n '1s/^# expect: //p' $$case); \
-	    if $(CHECK_FLOORPLAN) --outline base --stage $$stage $$case > $(FLOW)/reports/selftest.txt 2>&1; then \
+	    outline=$$(sed -n '3s/^# outline: //p' $$case); \
+	    if $(CHECK_FLOORPLAN) --outline $${outline:-base} --stage $$stage $$case > $(FLOW)/reports/selftest.txt 2>&1; then \
 	        echo "FAIL $$case passed"; exit 1; \
 	    elif ! grep -qF "FAIL $$expect" $(FLOW)/reports/selftest.txt; then \
 	        cat $(FLOW)/reports/selftest.txt; echo "FAIL $$case did not report: $$expect"; exit 1; \

@@ -136,6 +136,10 @@ set b_index [lsearch $south_row $log_b_name]
 if {$a_index < 0 || $b_index != $a_index + 1} { error "the dwell logs must stand side by side in the south row" }
 place_sram $log_a [expr {$middle - $log_channel / 2 - [width_of $log_a]}] [expr {$core_y0 + $log_lift}] MX
 place_sram $log_b [expr {$middle + $log_channel / 2}] [expr {$core_y0 + $log_lift}] MX
+proc south_orient {name} {
+    global macro_orients
+    expr {[dict exists $macro_orients $name] ? [dict get $macro_orients $name] : "MX"}
+}
 set west_names [lreverse [lrange $south_row 0 [expr {$a_index - 1}]]]
 set east_names [lrange $south_row [expr {$b_index + 1}] end]
 set x [um [[$log_a getBBox] xMin]]
@@ -143,7 +147,7 @@ foreach name $west_names {
     set inst [find_macro $name]
     set x [expr {$flush_ends && $name eq [lindex $west_names end] ? $core_x0 + [width_of $inst] : $x - $macro_gap}]
     if {$x - [width_of $inst] < $core_x0 - 1e-3} { error "$name does not fit west of the dwell logs" }
-    place_sram $inst [expr {$x - [width_of $inst]}] $core_y0 MX
+    place_sram $inst [expr {$x - [width_of $inst]}] $core_y0 [south_orient $name]
     set x [expr {$x - [width_of $inst]}]
 }
 set x [um [[$log_b getBBox] xMax]]
@@ -151,7 +155,7 @@ foreach name $east_names {
     set inst [find_macro $name]
     set x [expr {$flush_ends && $name eq [lindex $east_names end] ? $core_x1 - [width_of $inst] : $x + $macro_gap}]
     if {$x + [width_of $inst] > $core_x1 + 1e-3} { error "$name does not fit east of the dwell logs" }
-    place_sram $inst $x $core_y0 MX
+    place_sram $inst $x $core_y0 [south_orient $name]
     set x [expr {$x + [width_of $inst]}]
 }
 foreach west [lrange $south_row 0 end-1] east [lrange $south_row 1 end] {
@@ -190,6 +194,19 @@ foreach west [lrange $north_row 0 end-1] east [lrange $north_row 1 end] {
 }
 foreach west [lrange $south_row 0 end-1] east [lrange $south_row 1 end] {
     block_channel [find_macro $west] [find_macro $east]
+}
+
+# The rows west and east of the north row, above the band, get soft
+# blockages where the outline asks for them, so that global placement puts
+# no logic there; taps stay, and buffers may still be placed there.
+if {$block_pockets} {
+    set north_x0 [um [[[find_macro [lindex $north_row 0]] getBBox] xMin]]
+    set north_x1 [um [[[find_macro [lindex $north_row end]] getBBox] xMax]]
+    foreach {x0 x1} [list $core_x0 [expr {$north_x0 - $macro_halo}] [expr {$north_x1 + $macro_halo}] $core_x1] {
+        if {$x1 - $x0 < 1.0} continue
+        [odb::dbBlockage_create $block [dbu $x0] [dbu $band_y1] [dbu $x1] [dbu $core_y1]] setSoft
+        puts [format "Pocket blocked from %.2f to %.2f um, above %.2f um" $x0 $x1 $band_y1]
+    }
 }
 
 # ============================================================================

@@ -39,7 +39,7 @@ add_pdn_connect -grid core -layers {met4 met5}
 
 # The met5 straps run on over the SRAMs and drop onto their met4 supply pins.
 define_pdn_grid -name srams -macro -cells $sram_masters -voltage_domains CORE \
-    -orient {R0 MX} -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+    -orient {R0 MX R180} -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_connect -grid srams -layers {met4 met5}
 
 pdngen

@@ -48,7 +48,10 @@ set pin_layer_v    met2
 # and the south row holds the statistics SRAMs at its ends, flush with the
 # west and east edges of the core, with the dwell logs either side of the
 # clock channel between them. The core is as wide as that row, and as high
-# as the planned utilization asks.
+# as the planned utilization asks. u_stat_power stands in R180, so that its
+# port-0 control pins face the gap to u_log_a rather than the west edge.
+# The rows beside the north row, above the band, take no cells, so that no
+# clk_smp leaf lies farther from the gate bank than the band's corners.
 set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
 
 set outlines(base) {
@@ -64,6 +67,9 @@ set outlines(base) {
     south_row      {u_log_a u_log_b u_stat_timing}
     scan_by_gate   1
     place_density  0.60
+    macro_orients  {}
+    block_pockets  0
+    hold_margin    0.05
 }
 
 set outlines(compact) {
@@ -79,6 +85,9 @@ set outlines(compact) {
     south_row      {u_stat_power u_log_a u_log_b u_stat_timing}
     scan_by_gate   0
     place_density  0.50
+    macro_orients  {u_stat_power R180}
+    block_pockets  1
+    hold_margin    0.10
 }
 
 if {![info exists outlines($outline)]} { error "no outline $outline, only [array names outlines]" }
@@ -134,7 +143,6 @@ set cts_options    {}
 set delay_cell     sky130_fd_sc_hd__clkbuf_1
 set delay_unit     0.20
 set balance_step   0.10
-set hold_margin    0.05
 
 # ============================================================================
 # Routing

@@ -21,7 +21,7 @@ import sys
 
 def tcl_words(text):
     """Split Tcl text into commands of words, braces kept as one word."""
-    commands, words, word, depth, index = [], [], "", 0, 0
+    commands, words, word, depth, index, braced = [], [], "", 0, 0, False
     while index < len(text):
         char = text[index]
         if depth == 0 and not words and not word and char == "#":
@@ -32,6 +32,7 @@ def tcl_words(text):
             if depth:
                 word += char
             depth += 1
+            braced = True
         elif char == "}":
             depth -= 1
             if depth:
@@ -39,20 +40,20 @@ def tcl_words(text):
             elif depth < 0:
                 raise ValueError("unbalanced braces")
         elif depth == 0 and char in " \t":
-            if word:
+            if word or braced:
                 words.append(word)
-                word = ""
+                word, braced = "", False
         elif depth == 0 and char in "\n;":
-            if word:
+            if word or braced:
                 words.append(word)
-                word = ""
+                word, braced = "", False
             if words:
                 commands.append(words)
                 words = []
         else:
             word += char
         index += 1
-    if word:
+    if word or braced:
         words.append(word)
     if words:
         commands.append(words)
@@ -82,7 +83,7 @@ def read_settings(path, outline):
         raise ValueError(f"{path} has no outline {outline}, only {', '.join(sorted(outlines))}")
     settings.update(outlines[outline])
     needed = ["utilization", "tolerance", "core_margin", "macro_halo", "macro_gap", "log_lift", "log_channel",
-              "flush_ends", "log_pair", "scan_pin_span", "north_row", "south_row", "pin_groups", "scan_chains",
+              "flush_ends", "log_pair", "scan_pin_span", "macro_orients", "block_pockets", "north_row", "south_row", "pin_groups", "scan_chains",
               "scan_by_gate", "min_layer", "max_layer", "site"]
     missing = [name for name in needed if name not in settings]
     if missing:
@@ -269,7 +270,8 @@ def check_macros(report, layout, settings, boxes, core):
         inside = x0 >= core[0] - 1e-3 and y0 >= core[1] - 1e-3 and x1 <= core[2] + 1e-3 and y1 <= core[3] + 1e-3
         report.item(inside, f"{wrapper} lies inside the core")
         orient = ORIENTS.get(layout["components"][name]["orient"], "?")
-        wanted = "R0" if wrapper in north else "MX"
+        orients = tcl_list(settings["macro_orients"])
+        wanted = dict(zip(orients[0::2], orients[1::2])).get(wrapper, "R0" if wrapper in north else "MX")
         report.item(orient == wanted, f"{wrapper} is in {orient}, planned {wanted}")
         halos = layout["components"][name]["halo"]
         report.item(halos is not None and min(halos) / layout["units"] >= halo - 1e-3,
@@ -315,6 +317,20 @@ def check_macros(report, layout, settings, boxes, core):
     if flush:
         report.item(abs(boxes[names[south[0]]][0] - core[0]) < 0.01, f"{south[0]} is flush with the west edge")
         report.item(abs(boxes[names[south[-1]]][2] - core[2]) < 0.01, f"{south[-1]} is flush with the east edge")
+
+    # Soft blockages over the rows beside the north row, where the outline
+    # blocks them
+    if settings["block_pockets"] == "1":
+        hard = [[value / layout["units"] for value in box] for is_soft, box in layout["blockages"] if is_soft]
+        band_top = min(boxes[names[wrapper]][1] for wrapper in north) - halo
+        north_x0 = min(boxes[names[wrapper]][0] for wrapper in north) - halo
+        north_x1 = max(boxes[names[wrapper]][2] for wrapper in north) + halo
+        for side, (x0, x1) in (("west", (core[0], north_x0)), ("east", (north_x1, core[2]))):
+            if x1 - x0 < 1.0:
+                continue
+            covered = any(box[0] <= x0 + 0.01 and box[2] >= x1 - 0.01 and box[1] <= band_top + 0.01 and box[3] >= core[3] - 0.01
+                          for box in hard)
+            report.item(covered, f"a soft blockage covers the rows {side} of the north row")
 
     # Soft blockages over every channel between neighbours in a row
     soft = [[value / layout["units"] for value in box] for is_soft, box in layout["blockages"] if is_soft]

@@ -5,8 +5,9 @@
 """Write the DEF cases on which check_floorplan.py must fail.
 
 Each case is a small layout that keeps the planned floorplan but for one
-fault. Its first line names the failure that the check must print and its
-second line the stage to check at.
+fault. Its first line names the failure that the check must print, its
+second line the stage to check at, and a third line the outline where it is
+not the base one.
 """
 
 from pathlib import Path
@@ -59,9 +60,57 @@ NETS = {
 }
 
 
+# Compact outline: 2,487.22 x 1,509.60 um die, three SRAMs in the north row,
+# the statistics SRAMs flush with the west and east edges of the south row
+COMPACT_DIE = (2487220, 1509600)
+COMPACT_SRAMS = [
+    ("u_pattern", "sky130_sram_2kbyte_1rw1r_32x512_8", 178940, 1082180, "N"),
+    ("u_plan_a", "sky130_sram_2kbyte_1rw1r_32x512_8", 902040, 1082180, "N"),
+    ("u_plan_b", "sky130_sram_2kbyte_1rw1r_32x512_8", 1625140, 1082180, "N"),
+    ("u_stat_power", "sky130_sram_1kbyte_1rw1r_32x256_8", 10120, 10880, "FS"),
+    ("u_log_a", "sky130_sram_2kbyte_1rw1r_32x512_8", 510740, 70880, "FS"),
+    ("u_log_b", "sky130_sram_2kbyte_1rw1r_32x512_8", 1293840, 70880, "FS"),
+    ("u_stat_timing", "sky130_sram_1kbyte_1rw1r_32x256_8", 1997320, 10880, "FS"),
+]
+COMPACT_BLOCKAGES = [
+    (489900, 10880, 510740, 487420),
+    (862040, 1082180, 902040, 1498720),
+    (1193840, 70880, 1293840, 487420),
+    (1585140, 1082180, 1625140, 1498720),
+    (1976940, 10880, 1997320, 487420),
+]
+COMPACT_PINS = [
+    ("clk_smp", "INPUT", "met2", 1243540, 0),
+    ("clk_fab", "INPUT", "met2", 1248140, 0),
+    ("scan_in[0]", "INPUT", "met2", 1150000, 0),
+    ("scan_in[1]", "INPUT", "met2", 1160000, 0),
+    ("scan_out[0]", "OUTPUT", "met2", 1330000, 0),
+    ("scan_out[1]", "OUTPUT", "met2", 1340000, 0),
+    ("smp_tvalid", "INPUT", "met3", 0, 800000),
+    ("rec_tvalid", "OUTPUT", "met3", COMPACT_DIE[0], 450000),
+    ("cfg_req", "INPUT", "met3", COMPACT_DIE[0], 700000),
+]
+# Two chains on clk_smp: six flops on chain 0 and one on chain 1
+COMPACT_CELLS = [(f"flop{index}", "sky130_fd_sc_hd__sdfxtp_1", 1100000 + 20000 * index, 600000) for index in range(7)] + [
+    ("driver0", "sky130_fd_sc_hd__buf_2", 1300000, 600000),
+    ("driver1", "sky130_fd_sc_hd__buf_2", 1320000, 600000),
+]
+COMPACT_NETS = {
+    "clk_smp": [("PIN", "clk_smp")] + [(f"flop{index}", "CLK") for index in range(7)],
+    "clk_fab": [("PIN", "clk_fab")],
+    "scan_in[0]": [("PIN", "scan_in[0]"), ("flop0", "SCD")],
+    **{f"q{index}": [(f"flop{index}", "Q"), (f"flop{index + 1}", "SCD")] for index in range(5)},
+    "q5": [("flop5", "Q"), ("driver0", "A")],
+    "scan_out[0]": [("driver0", "X"), ("PIN", "scan_out[0]")],
+    "scan_in[1]": [("PIN", "scan_in[1]"), ("flop6", "SCD")],
+    "q6": [("flop6", "Q"), ("driver1", "A")],
+    "scan_out[1]": [("driver1", "X"), ("PIN", "scan_out[1]")],
+}
+
+
 def write(name, expect, stage, srams=SRAMS, blockages=BLOCKAGES, pins=PINS, cells=CELLS, nets=NETS,
-          halo=True, die=DIE):
-    lines = [f"# expect: {expect}", f"# stage: {stage}",
+          halo=True, die=DIE, outline=None):
+    lines = [f"# expect: {expect}", f"# stage: {stage}"] + ([f"# outline: {outline}"] if outline else []) + [
              "# Written by make_floorplan_cases.py; edit that script, not this file.",
              "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN dwelltrack ;",
              "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {die[0]} {die[1]} ) ;"]
@@ -128,6 +177,14 @@ def main():
           nets={name: net for name, net in NETS.items() if name != "scan_out[0]"})
     write("place_plain_flop", "every flop has scan: not second", "place",
           cells=replace(CELLS, "second", **{"1": "sky130_fd_sc_hd__dfxtp_1"}))
+
+    compact = dict(srams=COMPACT_SRAMS, blockages=COMPACT_BLOCKAGES, pins=COMPACT_PINS, cells=COMPACT_CELLS,
+                   nets=COMPACT_NETS, die=COMPACT_DIE, outline="compact")
+    write("compact_not_flush", "u_stat_timing is flush with the east edge", "floorplan",
+          **{**compact, "srams": replace(COMPACT_SRAMS, "u_stat_timing", **{"2": 1990000})})
+    write("compact_channel", "the channel between the dwell logs is 150.00 um", "floorplan",
+          **{**compact, "srams": replace(replace(COMPACT_SRAMS, "u_log_a", **{"2": 485740}), "u_log_b", **{"2": 1318840})})
+    write("compact_chains_unbalanced", "the 2 chains on clk_smp hold 1 to 6 flops", "place", **compact)
 
 
 if __name__ == "__main__":

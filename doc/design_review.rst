@@ -291,3 +291,131 @@ crossing rules of the specification before it was made.
      - The notes give the edge feed that was analysed and the pins of the
        LEF.
      - Integration notes, section 1 and 5.
+
+5 Compact outline review
+========================
+
+The plan of the compact outline (section 13 of the specification) was
+reviewed before its layout was judged, by a reviewer who had no part in it
+and read only the requirements and the specification. The cases worked were
+macro and channel widths against the outline, routing tracks through the
+channels and the band, the trunk's insertion to the farthest gated leaf at
+ss, the drop along the shorter straps, pin counts per edge, and the worst
+path of release 1.0 in the new distances. Fourteen cases came out sound,
+among them the outline arithmetic, the placement density (about 23 % of the
+free rows), the north gaps and the clock channel, the pins per edge and the
+port budgets. The findings are listed below; the runs named are recorded in
+runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - u_stat_power stood in MX flush with the west edge, and MX keeps the
+       west face, so its nine port-0 address and control pins faced the
+       die margin.
+     - serious
+     - u_stat_power stands in R180: data pins north, control pins east
+       into the gap to u_log_a. Only tied port-1 pins face the core edges.
+     - Floorplan check (orientation), run c4 and the compact sign-off
+       (routing, DRC).
+   * - CR-2
+     - The plan said that no signal passes the 20 um gaps in the south row,
+       but 19 and 15 SRAM pins face them, the clock of u_log_a among them.
+     - moderate
+     - Section 13.3 lists the pins in each gap and keeps routing blockages
+       out of them. The gaps stay at one halo: widening them to 40 um would
+       leave 0.2 % to the area limit, and the layout routes clean with the
+       gaps as they are.
+     - Compact sign-off routing and DRC, congestion report of each run.
+   * - CR-3
+     - The trunk was estimated at 3.15 to 3.6 ns to a leaf in the rows
+       beside the north row, 2,220 um from the gate bank, against a planned
+       3.3 ns.
+     - serious
+     - Soft blockages keep logic out of those rows, so the farthest leaf is
+       at the band's corner (1,790 um). The budgets of section 13.5 are set
+       from the trunk as built.
+     - Floorplan check (pocket blockages); trunk report per corner
+       (clk_smp 3.183 ns at ss in c4, 3.268 ns before the blockages).
+   * - CR-4
+     - clk_fab and clk_cfg had no pin-to-gate budget, and their segments
+       added up to more than 3.0 ns.
+     - moderate
+     - Section 13.5 gives both clocks a pin-to-gate budget and segments
+       that add up to their insertion budget of 2.8 ns.
+     - Trunk report per corner (clk_fab 2.361 ns, clk_cfg 2.599 ns at ss).
+   * - CR-5
+     - The plan placed u_stat_power below the meter, but the comparator and
+       the register port are its users.
+     - moderate
+     - Section 13.3 gives the reason for its corner: one 1 kbyte SRAM must
+       take the south-west corner, and u_stat_timing, read within the
+       reacquisition loop, keeps the one beside the tracker and register
+       port.
+     - Compact sign-off slack (paths into u_stat_power meet at ss).
+   * - CR-6
+     - The plan did not place the pattern bank, whose paths to the adder
+       trees were the worst of 1.0.
+     - moderate
+     - Section 13.3 states where the bank goes and why; the flow reports
+       its paths at placement. Moving the bank onto the median of its
+       loads by script was tried and gave less slack than the placer's own
+       choice (run c3), so it was not kept.
+     - Placement report of the bank's paths (+0.545 ns against +0.255 ns
+       in 1.0 at placement).
+   * - CR-7
+     - The compact outline departs from the outline target of 1.5 to 1 at
+       45 %, and had no sign-off set-up or hand-off of its own.
+     - moderate
+     - Section 13 states that the outline target belongs to release 1.0
+       and that the compact outline has its own limits, sign-off
+       configuration, runs and hand-off views.
+     - Compact sign-off configuration and release run.
+   * - CR-8
+     - Section 13.4 said that the drop along the shorter straps is smaller,
+       but fewer straps cross the band, and the strap counts disagreed.
+     - minor
+     - The reasoning and the counts (54 VDD, 55 VSS straps) are corrected.
+     - Compact sign-off ir.
+   * - CR-9
+     - The core-area formula subtracted the tap share of the halos only; as
+       written it gave a die of 3.809 mm2.
+     - minor
+     - The formula names the area of the macros with their halos.
+     - Floorplan stage derivation (59.99 %).
+   * - CR-10
+     - Restitched chains seemed at odds with an unchanged netlist.
+     - minor
+     - Section 13.6 states that stitching is a layout step, with a chain
+       map, scan shift check and equivalence run for each outline.
+     - Scan shift check (10 of 10 chains) and CI equivalence of the
+       compact placement.
+   * - CR-11
+     - A trunk buffer every 1,500 um can give 0.52 ns of clock slew, and no
+       slew limit was stated.
+     - minor
+     - Section 13.5 states the library limit and the slew kept at the
+       flops.
+     - Sign-off clock slew; 0.199 ns at the worst flop clock pin at ss in
+       c4.
+   * - CR-12
+     - The gate-enable room of section 9.1 was not redone for the compact
+       budgets.
+     - minor
+     - Section 13.5 gives 7.9 ns.
+     - Gate-enable check (+2.645 ns in func).
+
+The review of release 1.0 named further items for the compact layout. The
+worst setup path of 1.0 is covered by CR-6. The clk_smp insertion margin,
+51 ps in 1.0, is planned at 0.2 ns and reported per corner. The clk_smp
+scan chains are balanced over all clk_smp flops (728 to 734 flops against
+up to 973 in 1.0). The hand-off folders no longer hold the SDC copies that the
+timing views are written from, and the GDS, SPEF and reports are written
+without times and build folders, for both outlines.

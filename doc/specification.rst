@@ -36,13 +36,13 @@ each other in the functional mode. The table gives their periods and the
 setup uncertainty, which is 3 % of the period. Hold uncertainty is 50 ps on
 every clock.
 
-======== ========= ================ ==================================================
+======== ========= ================= ==================================================
 Clock    Period    Setup uncertainty Domain holds
-======== ========= ================ ==================================================
-clk_smp  12.5 ns   0.375 ns         datapath, tracker, comparator, port 0 of all SRAMs
-clk_fab  16.0 ns   0.48 ns          record stream, dwell log read port
-clk_cfg  50.0 ns   1.5 ns           register port, configuration registers
-======== ========= ================ ==================================================
+======== ========= ================= ==================================================
+clk_smp  12.5 ns   0.375 ns          datapath, tracker, comparator, port 0 of all SRAMs
+clk_fab  16.0 ns   0.48 ns           record stream, dwell log read port
+clk_cfg  50.0 ns   1.5 ns            register port, configuration registers
+======== ========= ================= ==================================================
 
 2.2 Modes
 ---------
@@ -294,7 +294,7 @@ dwell). The predicted header start of a monitored slot with beam b is
 where o_b is bits 15:0 of the beam's timing statistic, a signed offset in
 samples. The prediction of a dwell uses the loop state after every earlier
 monitored dwell. The sum phi + 128 is formed in 25 bits, without wrapping. The operating range
-is |o_b + phi| up to 256 samples.
+is ``|o_b + phi|`` up to 256 samples.
 
 6.2 Loop update
 ---------------
@@ -614,12 +614,16 @@ standard-cell power must be at most 15 % of full load.
 The chip carries four instances of the block in one row. The compact outline
 is a derivative that lays out the netlist of release 1.0 (L = 40, section 11)
 in a smaller rectangle; release 1.0's outline of section 10 stays as it is.
+The outline target of section 10 (1.5 to 1 at 45 %) belongs to release 1.0.
+The compact outline has limits of its own, the same as 1.0's but for the die
+area, and its own sign-off configuration, layout, runs and hand-off views.
 
 13.1 Requirements
 -----------------
 
 * The netlist of release 1.0, unchanged, in a rectangle of die area at most
-  3.80 mm2, width over height between 1.3 and 1.7.
+  3.80 mm2, width over height between 1.3 and 1.7. Scan stitching is a
+  layout step (section 13.6), so the chains may differ between outlines.
 * Everything else holds as for release 1.0: samples and frame sync on the
   west edge; record stream, register port and ``viol_flag`` on the east
   edge; every clock pin at the south middle; signals on met1 to met5; power
@@ -647,11 +651,14 @@ which is 2,556 um of width, 1.75 to 1 at 3.80 mm2. The south row is the
 binding one, so it sets the core width, and the utilization is chosen at
 60 % so that the die stays within 3.80 mm2 with about 1 % to spare.
 
+The table gives the areas that enter the outline.
+
 ====================================== ===============================
 Item                                   Value
 ====================================== ===============================
 Standard cells with their scan twins   372,173 um2
 Macros (five 2 kbyte, two 1 kbyte)     1,804,117 um2
+Macros with their 20 um halos          2,105,427 um2
 Taps, share of the row area            1.64 %
 Core area at 60 %                      3,669,990 um2
 South row with channel and halos       2,466.68 um
@@ -665,36 +672,64 @@ Logic band between the macro halos     554.76 um
 The core width is the south row (the four SRAMs, the 100 um clock channel,
 one halo between each statistics SRAM and its dwell log, and a site either
 side for the snapping of the channel's middle) rounded up to the site grid.
-The core height is the core area, (cells + macros - tap share x halo area) /
-(0.60 - tap share), over that width, rounded up to whole rows. The netlist
-fills 59.99 % of this core, and 60.04 % after taps and scan.
+The core height is the core area, (cells + macros - tap share x area of the
+macros with their halos) / (0.60 - tap share), over that width, rounded up
+to whole rows. The netlist fills 59.99 % of this core, and 60.04 % after
+taps and scan.
 
 13.3 Macros
 -----------
 
 .. code-block:: text
 
-   north | (cells) | u_pattern (R0) | u_plan_a (R0) | u_plan_b (R0) | (cells) |
+   north | (blocked) | u_pattern (R0) | u_plan_a (R0) | u_plan_b (R0) | (blocked) |
    band  | front end, meter | correlator | gates, tracker | comparator | register port |
-   south | u_stat_power (MX) | u_log_a (MX) | clk | u_log_b (MX) | u_stat_timing (MX) |
-         |                   | fab reader strip, 60 um, under both logs |                |
+   south | u_stat_power (R180) | u_log_a (MX) | clk | u_log_b (MX) | u_stat_timing (MX) |
+         |                     | fab reader strip, 60 um, under both logs |                |
+
+Each SRAM has its port-0 data pins on one long face and its port-0 address
+and control pins on its west face in R0, with the port-1 address on the
+east face. The arrangement keeps every port-0 face towards the band or a
+gap.
 
 * North row, flush with the north edge in R0 and centred, 40 um apart:
   u_pattern, u_plan_a and u_plan_b, the three SRAMs that the sequencer and
-  tracker read on every dwell. Their port-0 pins face the band. The north row
-  is 2,129.3 um wide, which leaves about 169 um of rows west and east of it.
+  tracker read on every dwell. Their port-0 data pins face the band and
+  their control pins the 40 um gaps. The rows west and east of the north
+  row, 149 um wide, carry soft blockages, so that global placement puts no
+  logic there and no leaf of a regional gate lies beyond the band's corners.
 * South row: the dwell logs in MX either side of a 100 um clock channel at
   the middle, 60 um above the south edge for the clk_fab reader strip under
-  them, as in 1.0. u_stat_power stands flush with the west and south edges
-  of the core, below the meter that writes it at the west end of the band,
-  and u_stat_timing flush with the east and south edges, below the tracker
-  and comparator and beside the register port that reads both statistics
-  SRAMs at the east edge. Both are in MX, so their pins face north, and stand
-  about 20 um (one halo) from their dwell log. The halos of these pairs
-  overlap, and no signal needs to pass between them.
+  them, as in 1.0.
+* One of the two 1 kbyte SRAMs must take the south-west corner, since no
+  other arrangement fits the width. u_stat_power takes it and u_stat_timing
+  the south-east corner, beside the register port, because the tracker reads
+  u_stat_timing within the 16-cycle reacquisition loop of section 6.3,
+  while u_stat_power is read and written by the comparator and the register
+  port (sections 7 and 8.1) once a dwell. Its 78 port-0 nets run along the
+  band from the south-west corner.
+* u_stat_power stands in R180, flush with the west and south edges of the
+  core, so that its data pins face north and its control pins face east into
+  the gap to u_log_a. u_stat_timing stands in MX, flush with the east and
+  south edges, with its control pins west towards u_log_b. Each stands about
+  20 um (one halo) from its dwell log. The halos of these pairs overlap, so
+  the gaps take no cells and carry only wires: the control pins of
+  u_stat_power and u_log_a (19 nets, the clock of u_log_a among them) in the
+  west gap, and those of u_stat_timing and the port-1 address of u_log_b (15
+  nets) in the east gap. No routing blockage lies there.
+* Only the port-1 address and select pins of the statistics SRAMs, which are
+  tied, face the west and east edges of the core; their ties route in the
+  10 um die margin.
 * Each macro has a 20 um halo, and soft blockages cover the channels between
-  neighbours of a row. The strip of 79 um between the statistics SRAMs' halos
-  and the band takes cells.
+  neighbours of a row. The strip of 79 um between the statistics SRAMs'
+  halos and the band takes cells.
+
+The tracker's pattern bank (``u_tracker.pattern``), which fans out to the
+adder trees of all four correlator lanes, is placed by timing-driven global
+placement at the median of its loads. In 1.0 it stood about 200 um north of
+its loads, towards u_pattern, and its paths to the trees were the worst at
+ss (+0.288 ns). The lower band of the compact outline brings the bank to its
+loads, and the flow reports those paths at placement.
 
 13.4 Pins, grid and feed
 ------------------------
@@ -706,9 +741,11 @@ record stream), and 28 at the south middle (clocks and resets facing the
 clock channel, scan inputs west and scan outputs east of them, within 140 um
 of the middle, under the lifted dwell logs). The grid is that of 1.0: met1
 rails, met4 vertical straps at 27.14 um, met5 horizontal straps at 27.2 um
-running from edge to edge, 54 straps per rail, each fed at both ends: 108
-VDD and 110 VSS feed points. The straps are 2,487 um long against 2,742 um in
-1.0, so the drop along them is smaller.
+running from edge to edge, 54 VDD and 55 VSS straps, each fed at both ends:
+108 VDD and 110 VSS feed points. A strap is 9 % shorter than in 1.0, but the
+lower die has 20 % fewer straps per rail, and only 21 of them cross the band
+where most of the current is drawn, against 32 in 1.0. The drop along the
+straps is therefore higher than in 1.0.
 
 13.5 Clock structure
 --------------------
@@ -725,32 +762,44 @@ taps under a hub, and a buffer at least every 1,500 um. The tree builder
 builds only the leaves below the taps, and early taps get delay buffers to
 meet the latest.
 
-The farthest gated leaf lies west or east of the north row, about 1,230 um
-across and 990 um up from the gate bank, against 1,360 um and 880 um in 1.0.
-The budgets below hold at ss with the 5 % late derate. The compact trunk is
-planned to keep at least 0.2 ns between the clk_smp insertion and its 3.5 ns
-limit; the margin is reported per corner.
+The farthest gated leaf lies at a top corner of the band, about 1,230 um
+across and 555 um up from the gate bank (1,790 um), against 1,360 um and
+880 um in 1.0 (2,240 um). The budgets below hold at ss with the 5 % late
+derate and were set from the trunk as built in the compact outline. The
+trunk's depth varies from tap to tap with the balance delays, so the budget
+after the gate covers the trunk, the balance delays and the leaf tree
+together. The clk_smp insertion is planned with at least 0.2 ns to its
+3.5 ns limit; the margin is reported per corner. No clock-path slew limit is
+set beyond the library's, and the trunk keeps clock slew at every flop
+under 0.4 ns at ss.
 
-============================================= ============== ================
-Budget                                        clk_smp        clk_fab, clk_cfg
-============================================= ============== ================
-Pin to regional gate clock pin                at most 0.6 ns
-Gate to trunk taps                            at most 1.7 ns at most 1.8 ns
-Tap to leaf                                   at most 0.8 ns at most 0.8 ns
-Insertion to every flop and SRAM clock pin    at most 3.3 ns at most 3.0 ns
-Skew across the domain                        at most 0.6 ns at most 0.5 ns
-============================================= ============== ================
+============================================= ================ ================
+Budget                                        clk_smp          clk_fab, clk_cfg
+============================================= ================ ================
+Pin to regional gate clock pin                at most 0.45 ns  at most 0.4 ns
+Gate clock pin to every leaf                  at most 2.85 ns  at most 2.4 ns
+Pin to every leaf of the free-running branch  at most 3.3 ns   at most 2.8 ns
+Insertion to every flop and SRAM clock pin    at most 3.3 ns   at most 2.8 ns
+Skew across the domain                        at most 0.6 ns   at most 0.5 ns
+============================================= ================ ================
+
+The gate enables of section 9.1 are launched at up to 3.3 ns and captured at
+the gate at about 0.4 ns, which leaves the compare, the OR and the wire about
+7.9 ns with a 0.80 ns clock to output and 0.44 ns of gate setup.
 
 13.6 Scan
 ---------
 
-The ten chains of section 2.2 keep their clocks: eight on clk_smp, one on
-clk_fab and one on clk_cfg. In 1.0 each clk_smp chain stays behind one
-regional gate, which leaves the longest with 973 flops against an even
-share of 733. In shift every regional gate is transparent (its test enable
-is ``test_mode``), so a chain may pass from one gated branch to another; the
-compact outline shares the clk_smp flops over its eight chains in strips
-along x, cut so that the longest holds as few flops as the whole segments
-allow (a flop that feeds only the next flop of a synchronizer or shift
-register stays ahead of it). Hold between branches in shift is repaired in
-the flow, which leaves ``scan_en`` free.
+Scan flops replace the plain ones after the floorplan, and the chains are
+stitched by place after global placement, so each outline has its own chain
+map, scan shift check and equivalence run. The ten chains of section 2.2
+keep their clocks: eight on clk_smp, one on clk_fab and one on clk_cfg. In
+1.0 each clk_smp chain stays behind one regional gate, which leaves the
+longest with 973 flops against an even share of 733. In shift every regional
+gate is transparent (its test enable is ``test_mode``), so a chain may pass
+from one gated branch to another; the compact outline shares the clk_smp
+flops over its eight chains in strips along x, cut so that the longest holds
+as few flops as the whole segments allow (a flop that feeds only the next
+flop of a synchronizer or shift register stays ahead of it). The longest may
+exceed an even share by at most 1 % and two flops. Hold between branches in
+shift is repaired in the flow, which leaves ``scan_en`` free.

@@ -116,6 +116,18 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Paths from the tracker's pattern bank, which fans out to the adder trees
+# of all four correlator lanes
+set bank_pins {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_tracker\.pattern\\?\[} [$inst getName]]} { lappend bank_pins [get_pins [$inst getName]/CLK] }
+}
+if {![llength $bank_pins]} { error "no flop of the pattern bank u_tracker.pattern found" }
+report_checks -from $bank_pins -path_delay max -group_path_count 5 -format end -digits 3 \
+    > $flow_dir/reports/place_pattern_bank.txt
+puts [format "Pattern bank: %d flops, worst setup slack %.3f ns" [llength $bank_pins] \
+    [get_property [lindex [find_timing_paths -from $bank_pins -path_delay max] 0] slack]]
+
 set unconstrained $flow_dir/reports/place_unconstrained.txt
 check_setup -verbose -unconstrained_endpoints > $unconstrained
 if {[file size $unconstrained]} { error "unconstrained endpoints, see $unconstrained" }

@@ -77,5 +77,9 @@ for cell in result.each_cell():
 if errors:
     sys.exit(1)
 
-result.write(out_file)
+# No write times in the library and structure headers, so that the same
+# layout always gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(out_file, save_options)
 print(f"wrote {out_file} with {result.cells()} cells")

@@ -218,3 +218,90 @@ is that view with an early derate of 0.90 and a late derate of 1.10 on their
 cell delays, twice the margin of the standard cells, and their power is the
 view's figure with 3 mW added for each SRAM in the IR-drop analysis. Every
 figure that depends on them is an estimate.
+
+8 Compact outline
+=================
+
+The compact outline (specification, section 13) is a second layout of the
+same netlist for a chip row of four instances. Sections 2 to 7 hold for it
+as they stand, with the views written by ``make handoff OUTLINE=compact``
+into build/handoff_compact/ under the same names, and the figures below in
+place of those of release 1.0's outline. They come from run r8
+(runs/r8_compact.rst), the sign-off of the compact layout that is handed
+off.
+
+The outline and pins of run r8 are given below.
+
+=============================== =============================================
+Item                            Compact outline
+=============================== =============================================
+Die                             2,487.22 x 1,509.60 um (3.755 mm2), 1.648 to 1
+West edge, met3                 66 pins: samples and frame sync, from 507 to
+                                1,062 um
+East edge, met3                 115 pins: record stream above u_stat_timing,
+                                register port and ``viol_flag`` above it
+South edge, met2                28 pins: clocks and resets at the middle
+                                (1,243.6 um), scan pins within 140 um of it
+Supply straps, met5             54 ``VDD`` and 55 ``VSS``, 1.6 um wide at
+                                27.2 um, from the west to the east edge
+Feed points                     108 on ``VDD`` and 110 on ``VSS``, 0.8 um
+                                inside the west and east edges
+=============================== =============================================
+
+The insertion delay from each clock pin to every flop and SRAM clock pin in
+run r8 is given below for each corner, with the late derate, together with
+the reference arrival of the port budgets. The regional gates of clk_smp
+see the clock 0.382 ns after the clk_smp pin at ss, and clk_smp keeps
+0.317 ns to its 3.5 ns limit at ss.
+
+======== ============== ============ ============ ========= ===================
+Clock    Corner         Min (ns)     Max (ns)     Skew (ns) Reference, early
+                                                            and late (ns)
+======== ============== ============ ============ ========= ===================
+clk_smp  ss_100C_1v60   2.835        3.183        0.348     2.752, 3.042
+clk_smp  tt_025C_1v80   1.548        1.763        0.215     1.518, 1.678
+clk_smp  ff_n40C_1v95   1.022        1.176        0.155     1.014, 1.121
+clk_fab  ss_100C_1v60   2.165        2.361        0.196     2.009, 2.221
+clk_fab  tt_025C_1v80   1.184        1.313        0.129     1.114, 1.231
+clk_fab  ff_n40C_1v95   0.782        0.880        0.098     0.747, 0.825
+clk_cfg  ss_100C_1v60   2.313        2.599        0.286     2.267, 2.506
+clk_cfg  tt_025C_1v80   1.274        1.433        0.159     1.247, 1.379
+clk_cfg  ff_n40C_1v95   0.843        0.950        0.107     0.826, 0.913
+======== ============== ============ ============ ========= ===================
+
+The compact views of run r8 were read back by a top of one instance as in
+section 2, and their port slacks agree with the flat layout within the figures below,
+for func and shift alike (tolerance 20 ps). The hand-off constraints give
+the same port slacks as the sign-off constraints within 2.5 ps.
+
+============== ============================ ============================
+Corner         Setup and clock-to-output    Hold and early clock-to-output
+============== ============================ ============================
+ss_100C_1v60   204 ports, at most 14.8 ps   201 ports, at most 13.2 ps
+tt_025C_1v80   204 ports, at most 10.9 ps   201 ports, at most 8.3 ps
+ff_n40C_1v95   204 ports, at most 6.8 ps    201 ports, at most 4.2 ps
+============== ============================ ============================
+
+Power and drop were analysed as in section 5, in run r8. Full load took
+94.9 mW, of which the SRAMs took 36.1 mW, and idle standard-cell power is
+4.8 % of full load (2.84 of 58.72 mW).
+
+====== ========== ==========================
+Rail   Drop       Worst place
+====== ========== ==========================
+VDD    0.37 %     6.70 mV at (1163, 792) um
+VSS    0.38 %     6.77 mV at (1163, 794) um
+====== ========== ==========================
+
+The scan chains of the compact outline are shared over the flops of their
+clock along x, not by regional gate, and each passes through several gated
+branches. Their lengths in run r8 are given below.
+
+======= ======== ======================
+Chain   Clock    Flops
+======= ======== ======================
+0 to 6  clk_smp  734 each
+7       clk_smp  728
+8       clk_fab  248
+9       clk_cfg  243
+======= ======== ======================

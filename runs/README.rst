@@ -10,7 +10,9 @@ Each run that decided something has a record beside this file. The table
 gives the stage that each run reached and its main figures, all at the ss
 corner with 5 % OCV and the specification's uncertainty unless the record says
 otherwise. Slack of the sign-off runs is that of the sign-off command, and
-t1 is a study of the clock tree stage alone. Overflow counts gcell edges over
+t1 is a study of the clock tree stage alone. Runs c2, c4, r8 and later are
+of the compact outline (c1_compact_outline.rst), whose trials c1 and c3
+reached the router stage only. Overflow counts gcell edges over
 the adjusted capacity of global routing.
 
 .. list-table::
@@ -106,3 +108,33 @@ the adjusted capacity of global routing.
      - 0
      - 35,194
      - 424,730
+   * - c2
+     - 118e83b
+     - compact, sign-off
+     - 0.761
+     - 0.000
+     - 0.034 (ff)
+     - 22 edges, free tracks
+     - 0
+     - 35,115
+     - 428,735
+   * - c4
+     - 0f38d23
+     - compact, sign-off
+     - 0.507
+     - 0.000
+     - 0.087 (ff)
+     - 10 edges, free tracks
+     - 0
+     - 35,210
+     - 434,284
+   * - r8
+     - e9ffa3c+
+     - compact, sign-off, pass
+     - 0.507
+     - 0.000
+     - 0.087 (ff)
+     - 10 edges, free tracks
+     - 0
+     - 35,210
+     - 434,284

@@ -49,10 +49,15 @@ capacity, and 289 after repair, most in the correlator at x 560 to 1,180 um and 
 where the history lines and the lane trees cross (horizontal congestion,
 for example 14 nets on 11 tracks at 759, 586 um). The band is 555 um high
 against 881 um in 1.0, and the placer packed the correlator to the same
-target density in less height. A placement density of 0.50 spreads it into
-the band's lightly used west and east parts, and the overflow fell to 22 edges
+target density in less height. Its worst setup path at the router stage ran from
+``u_gate_control.offset[0]`` to ``u_gate_control.lead[23]`` (+0.390 ns),
+next to the lane trees (+0.424 ns), and its pattern bank's worst path was
++0.649 ns. A placement density of 0.50 spreads the correlator into the
+band's lightly used west and east parts, and the overflow fell to 22 edges
 after repair, against 8 in 1.0. Setup improved from +0.390
-to +0.685 ns at the router stage. The clk_smp chains of c1 held 717 to 744
+to +0.685 ns at the router stage; at sign-off the worst path of c2 lies
+inside a lane tree (``g_lane[3].u_tree_i.pair_sum[0][1]`` to ``sum[14]``,
++0.761 ns). The clk_smp chains of c1 held 717 to 744
 flops, because strips were cut at the first segment past an even share;
 cutting at the least largest strip gave 721 to 738.
 

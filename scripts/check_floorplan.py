@@ -82,6 +82,7 @@ def read_settings(path, outline):
     if outline not in outlines:
         raise ValueError(f"{path} has no outline {outline}, only {', '.join(sorted(outlines))}")
     settings.update(outlines[outline])
+    settings["outline"] = outline
     needed = ["utilization", "tolerance", "core_margin", "macro_halo", "macro_gap", "log_lift", "log_channel",
               "flush_ends", "log_pair", "scan_pin_span", "macro_orients", "block_pockets", "north_row", "south_row", "pin_groups", "scan_chains",
               "scan_by_gate", "min_layer", "max_layer", "site"]
@@ -430,6 +431,21 @@ def check_utilization(report, layout, settings, macros, core):
                 f"utilization {100 * share:.2f} %, planned {100 * target:g} +- {100 * tolerance:g} %")
 
 
+# Width over height of the die that an outline must keep (specification,
+# section 13.1); release 1.0's outline is frozen by its die area instead.
+ASPECT_BOUNDS = {"compact": (1.3, 1.7)}
+
+
+def check_aspect(report, layout, settings):
+    bounds = ASPECT_BOUNDS.get(settings["outline"])
+    if bounds is None:
+        return
+    die = layout["die"]
+    ratio = (die[2] - die[0]) / (die[3] - die[1])
+    report.item(bounds[0] <= ratio <= bounds[1],
+                f"die width over height {ratio:.3f}, planned {bounds[0]:g} to {bounds[1]:g}")
+
+
 def check_scan(report, layout, settings):
     components = layout["components"]
     loads, drivers, pins_of = {}, {}, {}
@@ -567,6 +583,7 @@ def main():
     check_layers(report, layout, settings)
     if arguments.stage == "floorplan":
         check_utilization(report, layout, settings, macros, core)
+        check_aspect(report, layout, settings)
     else:
         check_scan(report, layout, settings)
 

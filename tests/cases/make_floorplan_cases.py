@@ -185,6 +185,8 @@ def main():
     write("compact_channel", "the channel between the dwell logs is 150.00 um", "floorplan",
           **{**compact, "srams": replace(replace(COMPACT_SRAMS, "u_log_a", **{"2": 485740}), "u_log_b", **{"2": 1318840})})
     write("compact_chains_unbalanced", "the 2 chains on clk_smp hold 1 to 6 flops", "place", **compact)
+    write("compact_aspect", "die width over height 1.737, planned 1.3 to 1.7", "floorplan",
+          **{**compact, "die": (COMPACT_DIE[0], 1432000)})
 
 
 if __name__ == "__main__":

@@ -1,34 +1,66 @@
 .. ===========================================================================
-.. release.rst    release 1.0 of the dwell tracker
+.. release.rst    releases of the dwell tracker
 .. ===========================================================================
 
-===============================
-Dwell tracker release 1.0
-===============================
+===========================
+Dwell tracker releases
+===========================
 
-1 Release
-=========
+1 Release 1.1
+=============
 
-Release 1.0 of ``dwelltrack`` is commit 81abfc2. Release run r7
-(runs/r7_release.rst) built it from a clean checkout with ``make signoff``,
-which ended in SIGNOFF PASS in the ``func`` and ``shift`` modes with every
-project check passing, and then ran ``signoff run signoff/dwelltrack.toml
---release``, which also ended in SIGNOFF PASS with nothing open. The layout
-is the one of run r6, bit for bit.
+Release 1.1 of ``dwelltrack`` is commit 200ecdc. It adds the compact outline
+(specification, section 13), a second layout of release 1.0's netlist in a
+2,487.22 x 1,509.60 um die (3.755 mm2) for a chip row of four instances,
+and keeps release 1.0's outline as the default.
+
+Release run r9 (runs/r9_release.rst) built it from a clean checkout beside
+the lock. ``make signoff`` rebuilt release 1.0's layout equal to run r7's
+final DEF and ended in SIGNOFF PASS in the ``func`` and ``shift`` modes with
+every project and hand-off check passing. ``make signoff OUTLINE=compact``
+did the same for the compact outline. The release bars of the sign-off
+command (``make release OUTLINE=compact`` and ``make release``) then ended
+in SIGNOFF PASS with nothing open for both outlines. The lock check passed
+in every run.
 
 2 Views
 =======
 
-``make handoff`` writes the views into build/handoff/. Their use by a chip
-top is described in the integration notes. The files that r7 built are
-listed below with their SHA-256 checksums. The GDS, the SPEF files, the
-trunk reports and the power report carry the time at which they were
-written, so a rebuild gives them other checksums with the same content.
+``make handoff`` writes the views of release 1.0's outline into
+build/handoff/, and ``make handoff OUTLINE=compact`` those of the compact
+outline into build/handoff_compact/, under the same names. Their use by a
+chip top is described in the integration notes. The GDS is written without
+time stamps, the SPEF with an empty date, and the trunk and power reports
+without file times or build folders, so a rebuild of the same layout gives
+the same bytes: the 44 files that r9 built in a clean checkout equal
+those built from the same layouts in another checkout (the compact views
+of run r8, and release 1.0's views rebuilt there by the same scripts).
+
+For release 1.0's outline, the LEF, the netlist, every Liberty view and
+every SDC equal those of release 1.0 (run r7). The GDS, the SPEF files and
+the reports differ from r7's only in the times and paths that are no longer
+written, since the layout is the same.
+
+The files of release 1.0's outline that r9 built are listed below with
+their SHA-256 checksums.
 
 .. include:: release_views.rst
 
-3 Open items
+The files of the compact outline that r9 built are listed below.
+
+.. include:: release_views_compact.rst
+
+3 Release 1.0
+=============
+
+Release 1.0 is commit 81abfc2, built by release run r7
+(runs/r7_release.rst). Its views were those of release 1.0's outline above,
+with the GDS, SPEF and reports carrying their write times; the release note
+of that commit lists their checksums.
+
+4 Open items
 ============
 
-Nothing of the sign-off is open. The weaknesses that stay are listed in the
-README, and the SRAM timing and power are estimates from typical-only views.
+Nothing of the sign-off of either outline is open. The weaknesses that stay
+are listed in the README, and the SRAM timing and power are estimates from
+typical-only views.

@@ -138,3 +138,23 @@ the adjusted capacity of global routing.
      - 0
      - 35,210
      - 434,284
+   * - r9
+     - 200ecdc
+     - release 1.1, 1.0 outline, sign-off and release bars, pass
+     - 0.288
+     - 0.000
+     - 0.100 (ff)
+     - 8 edges, free tracks
+     - 0
+     - 35,194
+     - 424,730
+   * - r9
+     - 200ecdc
+     - release 1.1, compact, sign-off and release bars, pass
+     - 0.507
+     - 0.000
+     - 0.087 (ff)
+     - 10 edges, free tracks
+     - 0
+     - 35,210
+     - 434,284

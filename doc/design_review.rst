@@ -296,8 +296,8 @@ crossing rules of the specification before it was made.
 ========================
 
 The plan of the compact outline (section 13 of the specification) was
-reviewed before its layout was judged, by a reviewer who had no part in it
-and read only the requirements and the specification. The cases worked were
+reviewed before its layout was judged, independently of its writing and
+from the requirements and the specification alone. The cases worked were
 macro and channel widths against the outline, routing tracks through the
 channels and the band, the trunk's insertion to the farthest gated leaf at
 ss, the drop along the shorter straps, pin counts per edge, and the worst

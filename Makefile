@@ -66,7 +66,8 @@ gds:       $(FLOW)/final.gds
 image:     $(LAYOUT_IMAGE)
 
 # Synthesis through global placement with every check, then equivalence
-ci-flow: place check-floorplan check-floorplan-selftest check-sources equivalence
+SPARES := $(filter compact,$(OUTLINE))
+ci-flow: place check-floorplan check-floorplan-selftest check-sources $(if $(SPARES),check-spares check-spares-selftest) equivalence
 
 # ============================================================================
 # Checksums
@@ -95,7 +96,7 @@ $(FLOW)/sums/pdn.sum: FORCE $(FLOW)/scan.odb
 	$(call checksum,$(FLOW)/scan.odb $(FLOW_SETTINGS) flow/pdn.tcl)
 
 $(FLOW)/sums/place.sum: FORCE $(FLOW)/pdn.odb
-	$(call checksum,$(FLOW)/pdn.odb $(FLOW_SETTINGS) flow/place.tcl flow/stitch.tcl $(FUNC_SDC))
+	$(call checksum,$(FLOW)/pdn.odb $(FLOW_SETTINGS) flow/place.tcl flow/stitch.tcl flow/spares.tcl scripts/spare_islands.py $(FUNC_SDC))
 
 $(FLOW)/sums/cts.sum: FORCE $(FLOW)/place.odb $(FAST_LIBS)
 	$(call checksum,$(FLOW)/place.odb $(FAST_LIBS) $(FLOW_SETTINGS) tools/layout_hook.tcl flow/cts.tcl flow/clock_report.tcl $(FUNC_SDC))
@@ -209,6 +210,38 @@ check-floorplan-selftest: $(FLOW)/pdn.odb $(FLOW)/place.odb
 	$(CHECK_FLOORPLAN) --outline $(OUTLINE) --stage place $(FLOW)/place.def | tail -1
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# The compact outline carries spare-cell islands. Each case under
+# tests/cases/spares edits the placed layout and must fail with the message
+# that its first line names.
+CHECK_SPARES := python3 scripts/check_spares.py --settings $(FLOW_SETTINGS) --outline $(OUTLINE) \
+                $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))
+SPARE_CASES  := $(wildcard tests/cases/spares/*.sed)
+
+.PHONY: check-spares check-spares-selftest
+
+check-spares: $(FLOW)/place.odb
+	$(CHECK_SPARES) --list $(FLOW)/reports/spares_place.txt $(FLOW)/place.def
+
+check-spares-selftest: $(FLOW)/place.odb
+	@mkdir -p $(FLOW)/reports/spare_cases
+	@for case in $(SPARE_CASES); do \
+	    expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	    edited=$(FLOW)/reports/spare_cases/$$(basename $$case .sed).def; \
+	    sed -f $$case $(FLOW)/place.def > $$edited; \
+	    if cmp -s $$edited $(FLOW)/place.def; then echo "FAIL $$case changes nothing"; exit 1; fi; \
+	    if $(CHECK_SPARES) $$edited > $$edited.txt 2>&1; then \
+	        echo "FAIL $$case passed"; exit 1; \
+	    elif ! grep -qF "FAIL $$expect" $$edited.txt; then \
+	        cat $$edited.txt; echo "FAIL $$case did not report: $$expect"; exit 1; \
+	    else \
+	        echo "ok   $$case fails: $$expect"; \
+	    fi; \
+	done
+
+# ============================================================================
 # Supply feed points
 # ============================================================================
 
@@ -275,7 +308,7 @@ include scripts/handoff_readback.mk
 
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v \
                  $(CORNERS:%=$(HANDOFF)/$(TOP)_%.lib) $(CORNERS:%=$(HANDOFF)/$(TOP)_shift_%.lib) \
-                 $(CORNERS:%=$(HANDOFF)/$(TOP)_%.spef) $(HANDOFF_SDCS)
+                 $(CORNERS:%=$(HANDOFF)/$(TOP)_%.spef) $(HANDOFF_SDCS) $(if $(SPARES),$(HANDOFF)/$(TOP)_spares.txt)
 
 $(HANDOFF)/$(TOP).gds: $(FLOW)/final.gds
 	@mkdir -p $(@D)
@@ -294,6 +327,14 @@ $(HANDOFF)/$(TOP)_%.spef: $(FLOW)/final.odb flow/extract.tcl
 	FLOW_DIR=$(FLOW) CORNER=$* SPEF=$@.new openroad -exit -no_init -threads 4 flow/extract.tcl \
 	    > $(FLOW)/logs/extract_$*.log 2>&1 || { tail -20 $(FLOW)/logs/extract_$*.log; exit 1; }
 	sed '1,/^\*DATE /s/^\*DATE .*/*DATE ""/' $@.new > $@ && rm $@.new
+
+# The spare list, from the spare check of the final layout
+$(HANDOFF)/$(TOP)_spares.txt: $(FLOW)/final.odb scripts/check_spares.py
+	@mkdir -p $(@D)
+	$(CHECK_SPARES) --list $@.new $(FLOW)/final.def > $(FLOW)/reports/spares_final.txt 2>&1 \
+	    || { cat $(FLOW)/reports/spares_final.txt; rm -f $@.new; exit 1; }
+	@tail -3 $(FLOW)/reports/spares_final.txt
+	mv $@.new $@
 
 # The timing views are written from the hand-off constraints of their mode
 # and corner without the set_driving_cell lines, which name cells of the

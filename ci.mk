@@ -37,7 +37,8 @@ ci-layout:
 ci-early:
 	$(call record_step,signoff_early,signoff run $(CONFIG) --early build/flow/place.def)
 
-# The compact outline through placement, with its own checks and early run
+# The compact outline through placement, with its own checks (spare cells
+# among them) and early run
 ci-compact:
 	$(call record_step,compact_through_placement,$(MAKE) --no-print-directory OUTLINE=compact ci-flow)
 	$(call record_step,compact_signoff_early,signoff run signoff/$(TOP)_compact.toml --early build/flow_compact/place.def)

@@ -68,6 +68,8 @@ puts [format "Gate bank %.2f um above the clock pins" [um [expr {$row_y - [[$blo
 set_routing_layers -signal $min_layer-$max_layer
 global_placement -timing_driven -density $place_density
 
+if {$spares} { source flow/spares.tcl }
+
 # ============================================================================
 # Scan chains
 # ============================================================================

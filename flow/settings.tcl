@@ -70,6 +70,7 @@ set outlines(base) {
     macro_orients  {}
     block_pockets  0
     hold_margin    0.05
+    spares         0
 }
 
 set outlines(compact) {
@@ -88,6 +89,7 @@ set outlines(compact) {
     macro_orients  {u_stat_power R180}
     block_pockets  1
     hold_margin    0.10
+    spares         1
 }
 
 if {![info exists outlines($outline)]} { error "no outline $outline, only [array names outlines]" }
@@ -123,6 +125,36 @@ set test_mode      test_mode
 # ============================================================================
 
 set smp_gates      {g_fe g_corr g_meter g_track}
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Islands of spare cells for metal-only ECOs, where the outline sets spares.
+# Each island holds one cell of each function and the tie cell that holds
+# every input: reset high, all others low, outputs open. The inverting
+# gates with stacked devices are of drive 4, since at 2 their edge over
+# 150 um of met3 and three loads exceeds the 0.75 ns transition limit.
+set spare_cells {
+    inv    sky130_fd_sc_hd__inv_2
+    buf    sky130_fd_sc_hd__buf_2
+    nand2  sky130_fd_sc_hd__nand2_2
+    nor2   sky130_fd_sc_hd__nor2_4
+    aoi21  sky130_fd_sc_hd__a21oi_4
+    oai21  sky130_fd_sc_hd__o21ai_4
+    xor2   sky130_fd_sc_hd__xor2_4
+    mux2   sky130_fd_sc_hd__mux2_2
+    dff    sky130_fd_sc_hd__sdfrtp_2
+}
+set spare_high_pins {RESET_B}
+
+# Every placed cell must lie within spare_reach (Manhattan) of a spare of
+# each function. The islands cover the free core at a smaller reach, which
+# leaves room for the island's own extent.
+set spare_reach      150.0
+set spare_plan_reach 138.0
+set spare_plan_step  10.0
+set spare_rows       4
 
 # ============================================================================
 # Clock tree

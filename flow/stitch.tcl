@@ -48,7 +48,7 @@ proc is_falling {inst} { regexp {__se?df[a-z]*n_} [[$inst getMaster] getName] }
 
 set flops {}
 foreach inst [$block getInsts] {
-    if {![is_flop $inst]} continue
+    if {![is_flop $inst] || [string match spare_* [$inst getName]]} continue
     lassign [clock_source [$inst findITerm CLK]] port gate inverted
     if {$port eq ""} { error "[$inst getName] has no clock from a port" }
     dict set flops $inst [list $port $gate [expr {$inverted != [is_falling $inst]}]]

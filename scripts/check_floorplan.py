@@ -175,6 +175,7 @@ def read_entry(layout, section, words):
             if group[0] in ("PLACED", "FIXED", "COVER"):
                 entry["place"] = (float(group[2]), float(group[3]))
                 entry["orient"] = group[5]
+                entry["status"] = group[0]
             elif group[0] == "HALO":
                 entry["halo"] = [float(value) for value in group[1:] if value != "SOFT"]
         layout["components"][name] = entry
@@ -457,7 +458,8 @@ def check_scan(report, layout, settings):
             pins_of.setdefault(inst, {})[pin] = net
             (drivers if pin in OUTPUTS else loads).setdefault(net, []).append((inst, pin))
 
-    flops = [name for name, entry in components.items() if is_scan_flop(entry["master"])]
+    # Spare flops stay out of the chains; the spare check covers them.
+    flops = [name for name, entry in components.items() if is_scan_flop(entry["master"]) and not name.startswith("spare_")]
     plain = [name for name, entry in components.items() if is_plain_flop(entry["master"])]
     report.item(not plain, f"every flop has scan{': not ' + ', '.join(plain[:3]) if plain else ''}")
 

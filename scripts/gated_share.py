@@ -39,9 +39,14 @@ def main():
     flops = Counter()
     macro_pins = []
     lost = []
+    spares = 0
     for inst, (cell_name, pins) in sorted(design.netlist.instances.items()):
         cell = design.cells[cell_name]
         if not (cell.is_flop or cell.is_macro):
+            continue
+        # Spare flops hold their clock pin tied until an ECO uses them.
+        if inst.startswith("spare_") and cell.is_flop:
+            spares += 1
             continue
         for pin in sorted(cell.clock_pins):
             if pin not in pins:
@@ -80,6 +85,8 @@ def main():
     for gate in gates + ["free"]:
         print(f"  {gate:<20} {flops[gate]:>7} {100.0 * flops[gate] / max(total, 1):>7.1f}%")
     print(f"  {'total':<20} {total:>7}")
+    if spares:
+        print(f"  {spares} spare flops with a tied clock pin, not counted")
     print()
     print(f"SRAM clock pins on {args.clock}, not counted")
     for pin, behind in macro_pins:

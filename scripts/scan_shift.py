@@ -134,11 +134,16 @@ def prepare(args):
             faults.append(f"chain {index} holds {len(members)} flops, the scan report says {lengths[index]}")
         chains.append(chain)
 
-    flops = sum(1 for cell, _ in design.netlist.instances.values()
-                if design.cells[cell].is_flop and args.data_pin in design.cells[cell].pins)
+    # Spare flops stay off the chains until an ECO uses them.
+    scan_flops = [name for name, (cell, _) in design.netlist.instances.items()
+                  if design.cells[cell].is_flop and args.data_pin in design.cells[cell].pins]
+    spares = sum(1 for name in scan_flops if name.startswith("spare_"))
+    flops = len(scan_flops) - spares
     on_chains = sum(chain["traced"] for chain in chains)
     if on_chains != flops:
         faults.append(f"the chains hold {on_chains} scan flops of the {flops} in the netlist")
+    if spares:
+        print(f"Spares       {spares} spare flops, off the chains")
 
     steps = max(chain["latency"] for chain in chains) + EXTRA_STEPS
     generator = random.Random(args.seed)

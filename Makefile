@@ -297,6 +297,49 @@ $(LAYOUT_IMAGE): $(FLOW)/final.odb flow/image.tcl
 	    || { tail -20 $(FLOW)/logs/image.log; exit 1; }
 
 # ============================================================================
+# Metal-only ECO drills
+# ============================================================================
+
+# A drill patches the compact outline's routed layout through its spare
+# cells (make OUTLINE=compact drill-a). Only the patched nets are routed,
+# with met4 and met5 held; the GDS is then compared with the base layer by
+# layer, and the drill has a sign-off configuration of its own.
+DRILLS     := a b
+DRILL_BASE := build/flow_compact
+
+.PHONY: $(DRILLS:%=drill-%) $(DRILLS:%=drill-signoff-%)
+.PRECIOUS: build/drill_%/sums/eco.sum build/drill_%/final.odb build/drill_%/final.gds
+
+$(DRILLS:%=drill-%): drill-%: build/drill_%/final.gds build/drill_%/reports/gds_layers.txt
+
+build/drill_%/sums/eco.sum: FORCE $(DRILL_BASE)/final.odb
+	$(call checksum,$(DRILL_BASE)/final.odb eco/drill_$*.tcl $(FLOW_SETTINGS) flow/eco_metal.tcl)
+
+build/drill_%/final.odb: build/drill_%/sums/eco.sum
+	@test "$(OUTLINE)" = compact || { echo "drills patch the compact outline: make OUTLINE=compact"; exit 1; }
+	@mkdir -p $(@D)/logs
+	rm -rf $(@D)/lef && cp -r $(DRILL_BASE)/lef $(@D)/lef
+	ECO_DIR=$(@D) PATCH=eco/drill_$*.tcl $(call layout,eco_metal) > $(@D)/logs/eco.log 2>&1 || { tail -20 $(@D)/logs/eco.log; exit 1; }
+	python3 scripts/eco_nets.py --patch-report $(@D)/reports/eco_patch.txt $(DRILL_BASE)/final.def $(@D)/final.def \
+	    > $(@D)/reports/eco_nets.txt || { cat $(@D)/reports/eco_nets.txt; exit 1; }
+
+build/drill_%/final.gds: build/drill_%/final.odb flow/merge_gds.py
+	klayout -zz -rd top=$(TOP) -rd def_file=$(@D)/final.def -rd tech_file=$(PLATFORM)/sky130hd.lyt \
+	    -rd lef_files="$(abspath $(TECH_LEF) $(CELL_LEF) $(RUN_LEFS))" \
+	    -rd gds_files="$(PLATFORM_GDS) $(SRAM_GDS)" -rd out_file=$@ \
+	    -r flow/merge_gds.py > $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }
+
+include scripts/gds_layers.mk
+
+build/drill_%/reports/gds_layers.txt: build/drill_%/final.gds $(DRILL_BASE)/final.gds scripts/gds_layers.py
+	@mkdir -p $(@D)
+	$(GDS_LAYERS) --report $@.new $(DRILL_BASE)/final.gds $< && mv $@.new $@
+
+# The whole sign-off of a drill, in a folder of its own
+$(DRILLS:%=drill-signoff-%): drill-signoff-%: drill-%
+	signoff run signoff/$(TOP)_drill_$*.toml --out build/signoff/drill_$* --record
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 
@@ -381,6 +424,24 @@ $(HANDOFF)/$(TOP)_power.txt: $(FLOW)/final.odb $(HANDOFF)/$(TOP)_tt_025C_1v80.sp
 	$(SCRUB_STAMPS) < $(CHECK_DIR)/reports/idle_ratio.txt > $@
 
 # ============================================================================
+# Release 1.1's compact layout
+# ============================================================================
+
+# Release 1.2 keeps the outline, pins and pin order of release 1.1, which
+# sign-off compares with release 1.1's compact layout, rebuilt here from
+# its commit on the netlist of this synthesis.
+RELEASE_11 := 200ecdc
+BASE_11    := build/compact_11
+START_11   := $(BASE_11)/build/flow_compact/final.def
+
+$(START_11): $(NETLIST)
+	rm -rf $(BASE_11) && mkdir -p $(BASE_11)/build/flow
+	git archive $(RELEASE_11) | tar -x -C $(BASE_11)
+	cp -a $(SYNTH_FLOW)/synth $(SYNTH_FLOW)/sums $(SYNTH_FLOW)/lib $(BASE_11)/build/flow/
+	$(MAKE) -C $(BASE_11) OUTLINE=compact final > $(BASE_11)/build/final.log 2>&1 \
+	    || { tail -20 $(BASE_11)/build/final.log; exit 1; }
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
@@ -391,7 +452,7 @@ endif
 # The whole sign-off in both modes, then the project's own checks and the
 # checks of the hand-off views against it. All run even when one fails, and
 # any failure fails the target. The run's figures go to runs/signoff.csv.
-signoff: $(FLOW)/final.gds $(LAYOUT_IMAGE) handoff
+signoff: $(FLOW)/final.gds $(LAYOUT_IMAGE) handoff $(if $(SPARES),$(START_11))
 	signoff run $(SIGNOFF_CONFIG) --record; status=$$?; \
 	$(MAKE) own-checks check-sources || status=1; \
 	$(MAKE) handoff-sdc-check handoff-sdc-selftest || status=1; \
@@ -401,5 +462,5 @@ signoff: $(FLOW)/final.gds $(LAYOUT_IMAGE) handoff
 # The release bars, after make signoff on the same checkout, with nothing
 # left open
 .PHONY: release
-release: $(FLOW)/final.gds
+release: $(FLOW)/final.gds $(if $(SPARES),$(START_11))
 	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release$(VARIANT)

@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------------
+# dwelltrack_drill_b.toml    sign-off of ECO drill B, compact outline
+# ----------------------------------------------------------------------------
+
+include = ["signoff/dwelltrack_compact.limits.toml", "signoff/dwelltrack_compact.sources.toml",
+           "signoff/dwelltrack_compact.common.toml"]
+
+# The patched layout; the netlist of synthesis is unchanged, since the
+# patch preserves the function.
+[vars]
+layout = "build/drill_b"
+synth_dir = "build/flow/synth"
+
+# ============================================================================
+# Frozen
+# ============================================================================
+
+# A metal-only patch: every cell stays in place and met4, met5 and their
+# vias keep their shapes. The used spares change nothing that is kept, so
+# none is listed under except, which fails on a name that matches nothing.
+[frozen]
+start  = "build/flow_compact/final.def"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["met4", "via3", "met5", "via4"]
+reason = "a metal-only ECO through spare cells of the compact outline"

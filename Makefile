@@ -310,7 +310,7 @@ DRILL_BASE := build/flow_compact
 .PHONY: $(DRILLS:%=drill-%) $(DRILLS:%=drill-signoff-%)
 .PRECIOUS: build/drill_%/sums/eco.sum build/drill_%/final.odb build/drill_%/final.gds
 
-$(DRILLS:%=drill-%): drill-%: build/drill_%/final.gds build/drill_%/reports/gds_layers.txt
+$(DRILLS:%=drill-%): drill-%: build/drill_%/final.gds build/drill_%/reports/gds_layers.txt build/drill_%/reports/eco_cases.txt
 
 build/drill_%/sums/eco.sum: FORCE $(DRILL_BASE)/final.odb
 	$(call checksum,$(DRILL_BASE)/final.odb eco/drill_$*.tcl $(FLOW_SETTINGS) flow/eco_metal.tcl)
@@ -334,6 +334,21 @@ include scripts/gds_layers.mk
 build/drill_%/reports/gds_layers.txt: build/drill_%/final.gds $(DRILL_BASE)/final.gds scripts/gds_layers.py
 	@mkdir -p $(@D)
 	$(GDS_LAYERS) --report $@.new $(DRILL_BASE)/final.gds $< && mv $@.new $@
+
+# Each case under tests/cases/eco edits the patched DEF and must fail the
+# comparison of nets and cells with the message that its first line names.
+ECO_CASES := $(wildcard tests/cases/eco/*.sed)
+
+build/drill_%/reports/eco_cases.txt: build/drill_%/final.odb $(ECO_CASES) scripts/eco_nets.py
+	@for case in $(ECO_CASES); do \
+	    expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	    sed -f $$case $(@D)/../final.def > $(@D)/case.def; \
+	    if cmp -s $(@D)/case.def $(@D)/../final.def; then echo "FAIL $$case changes nothing"; exit 1; fi; \
+	    if python3 scripts/eco_nets.py --patch-report $(@D)/eco_patch.txt $(DRILL_BASE)/final.def $(@D)/case.def \
+	        > $(@D)/case.txt 2>&1; then echo "FAIL $$case passed"; exit 1; fi; \
+	    grep "^FAIL" $(@D)/case.txt | grep -qF "$$expect" || { cat $(@D)/case.txt; echo "FAIL $$case did not report: $$expect"; exit 1; }; \
+	    echo "ok   $$case fails: $$expect"; \
+	done > $@.new; status=$$?; cat $@.new; rm -f $(@D)/case.def; test $$status -eq 0 && mv $@.new $@
 
 # The whole sign-off of a drill, in a folder of its own
 $(DRILLS:%=drill-signoff-%): drill-signoff-%: drill-%

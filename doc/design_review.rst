@@ -419,3 +419,142 @@ scan chains are balanced over all clk_smp flops (728 to 734 flops against
 up to 973 in 1.0). The hand-off folders no longer hold the SDC copies that the
 timing views are written from, and the GDS, SPEF and reports are written
 without times and build folders, for both outlines.
+
+6 Spare cells review
+====================
+
+The plan of release 1.2's spare cells (section 14 of the specification) was
+reviewed before the compact layout with spares was signed off,
+independently of its writing and from the requirements and the
+specification alone. The cases worked were the distance from the
+correlator and the east corner to each spare function, the routing room
+for fixes on met1 to met3, paths built from spares at ss, the load and skew
+of a spare flop on a clock leaf, ties and the tie cell's spacing, spares
+against the structure, equivalence, scan and crossing checks, and power
+and drop. Nine cases came out sound, among them the drive table, a chain of
+three spares on a clk_smp path (+8.18 ns), the leaf table, the npc.2
+spacing of the tie cell, the tie fanout (21 pins on each island's LO net),
+the area arithmetic and the spares' leakage (5.2 uW in all at ss). The
+findings are listed below; the runs named are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - A spare stands up to 150 um from the logic, and an existing gate
+       that a metal-only fix cannot resize must drive that wire. A nor2_1,
+       o21ai_1, a21oi_1, o22ai_1, o221ai_1, xor2_1 or xnor2_1 driving
+       150 um of met3 into a buf_2 input gives 1.36 to 1.77 ns of
+       transition, against 0.75 ns.
+     - serious
+     - Section 14.5 states which drivers take the added wire (inv_1,
+       a22o_1, fa_1, mux2_1 and sdfxtp_1 do at 150 um; weak inverting
+       gates about 20 um). The ECO stage times the patched layout at ss
+       and ff from its own extraction and refuses a patch that leaves a
+       negative slack or a slew, capacitance or fanout violation.
+     - ECO stage timing of drills d1 and d2; their sign-off (electrical).
+   * - SR-2
+     - A net with wire on met4 or met5 could neither gain nor lose a pin,
+       and the workaround (a tap ahead of its repeaters) fails where no
+       such tap exists, as for a flop's output with no repeater.
+     - serious
+     - A net with held wires that gains a pin keeps every wire and takes
+       its branch in place; the comparison of the held layers judges the
+       result. Only losing a pin stays barred for such nets. Section 14.5
+       gives the count: 3,253 of 40,139 nets of run c6 have held wires,
+       3,191 of them signal nets.
+     - ECO stage comparison of held layers; drills d1 and d2.
+   * - SR-3
+     - A used spare flop adds a pin to a clock leaf net, and leaf nets may
+       carry met4.
+     - moderate
+     - The in-place branch of SR-2 serves leaf nets too. In run c6, 11 of
+       the 325 leaf nets have held wires; section 14.5 gives the figure.
+     - Drill d2 (leaf with no held wire, branch on met1 to met3).
+   * - SR-4
+     - A fix that needs two cells of one function, such as a full-adder
+       sum from two XOR spares, spans two islands, up to about 276 um.
+     - moderate
+     - No change of the mix: the share of 2.5 % leaves no room for a
+       second cell of a function or for a full adder. Section 14.2 says
+       so, and the ECO stage times every patch at its routed length.
+     - ECO stage timing.
+   * - SR-5
+     - Fixes route on met1 to met3 only, and no routing room is reserved
+       for them in the correlator.
+     - moderate
+     - No reserve beyond the base layout's global-routing adjustments
+       (45, 35 and 15 % of met1 to met3). Section 14.5 states this and
+       the congestion of run c6 (10 gcell edges over the adjusted
+       capacity after repair, every one with free tracks).
+     - Drill d1, routed in the correlator's band with no violation.
+   * - SR-6
+     - A spare flop on a leaf delays that leaf's other flops by up to
+       0.112 ns at ss and 0.053 ns at ff, which can cost hold on paths
+       into them.
+     - moderate
+     - The ECO stage checks hold at ss and ff after the patch and
+       refuses a negative slack.
+     - Drill d2: ECO stage timing and sign-off hold at ff.
+   * - SR-7
+     - The fallback to the nearest leaf of any drive lets a clkbuf_4 leaf
+       reach 0.43 ns of clock slew, above the 0.4 ns of section 13.5.
+     - moderate
+     - No fallback: the stage takes the nearest leaf of drive 8 or more
+       within the spare distance and refuses the patch where none is.
+     - Drill d2 (leaf of drive 16, 39 um away).
+   * - SR-8
+     - A used spare flop is off the chains, so full scan no longer holds
+       for it, and where it alone observes a new cone the whole cone is
+       unobserved in a single capture.
+     - moderate
+     - Section 14.5 states the cost as a bound on the cone and keeps used
+       spare flops off the chains; stitching them in is a further metal
+       fix that a patch may add.
+     - Scan shift check of the base layout (10 of 10 chains).
+   * - SR-9
+     - The plan did not say how timing, crossing, structure and
+       equivalence checks treat spares, and a patch could leave an input
+       open.
+     - moderate
+     - Sign-off takes the spares with no entry (constrained, structure,
+       crossings and equivalence pass in run c6). The ECO stage refuses a
+       patch that leaves an input of a used spare open or a loaded net
+       without one driver.
+     - Run c6 sign-off; drills d1 and d2.
+   * - SR-10
+     - The cover was tested on a sample box of each 10 um bin, so a cell
+       could lie 5 um beyond the plan reach.
+     - minor
+     - The planner tests the corners of every bin, and the insertion
+       stage refuses an island whose cells lie farther from its centre
+       than the spare distance less the plan reach (12 um).
+     - Spare check on the placed and final layouts (farthest cell in
+       section 14.3).
+   * - SR-11
+     - Cells stand in halos and pockets that the islands do not cover.
+     - minor
+     - Section 14.3 names them (repeaters and clock buffers at SRAM
+       pins), and the spare check requires every cell there to be a
+       buffer.
+     - Spare check.
+   * - SR-12
+     - The base of the spares' share was unclear.
+     - minor
+     - Section 14.3 states it: the standard cells of the final layout
+       without taps and fill, spares included.
+     - Spare check.
+   * - SR-13
+     - The region boxes were called core coordinates, the register-port
+       corner started at the macro edge, and the instance names did not
+       match the function column.
+     - minor
+     - Section 14 gives die coordinates, the corner from the halo edge and
+       a column of instance names.
+     - Specification, section 14.

@@ -803,3 +803,299 @@ as few flops as the whole segments allow (a flop that feeds only the next
 flop of a synchronizer or shift register stays ahead of it). The longest may
 exceed an even share by at most 1 % and two flops. Hold between branches in
 shift is repaired in the flow, which leaves ``scan_en`` free.
+
+14 Spare cells and metal-only ECOs
+==================================
+
+The chip carries four compact instances of the block. Once its masks are
+made, a fix to the block must be metal-only. Release 1.2 of the compact
+outline therefore places a base of spare cells that such a fix can wire
+into the logic. Release 1.0's outline gets no spares.
+
+14.1 Requirements
+-----------------
+
+* A metal-only ECO changes no layer up to and including li1, which covers
+  every base layer. It also holds met4, via3, via4 and met5, which carry
+  the power grid and the upper clock wiring. A fix changes at most mcon,
+  met1, via, met2, via2 and met3.
+* Spares stand in the compact outline only. Die, core, pins, pin order,
+  power grid and feed points are those of release 1.1 (section 13), and
+  every target of section 13.1 is met with the spares in.
+* Every placed logic cell lies within 150 um (Manhattan) of a spare of each
+  function, the spare distance. Section 14.3 names the cells that are not
+  held to it.
+* The spares take about 1 to 2.5 % of the standard-cell area without taps
+  and fill.
+
+14.2 Mix
+--------
+
+The mix is derived from the functions that the netlist uses most. The
+table gives the use of each function in release 1.1's compact netlist
+(35,210 cells without taps and fill, every drive strength counted) and the
+spare that covers it. Cells are those of sky130_fd_sc_hd, named without the
+library prefix. Every island holds one cell of each row.
+
+============ ============================ ======== ========== ==============
+Function     Uses in release 1.1          Spare    Area (um2) Instance
+============ ============================ ======== ========== ==============
+Scan flop    sdfxtp 5,723, sdfrtp 622     sdfrtp_2 32.53      spare_NN_dff
+Inverter     inv 4,373                    inv_2    3.75       spare_NN_inv
+XOR, XNOR    xor2 3,422, xnor2 977        xor2_4   27.53      spare_NN_xor2
+Buffer       buf 2,521                    buf_2    5.00       spare_NN_buf
+NAND         nand2 2,242                  nand2_2  6.26       spare_NN_nand2
+OAI          o21ai 1,268, o22ai 829,      o21ai_4  16.27      spare_NN_oai21
+             o221ai 577
+NOR          nor2 1,121                   nor2_4   11.26      spare_NN_nor2
+AOI          a21oi 645                    a21oi_4  16.27      spare_NN_aoi21
+Multiplexer  mux2 3                       mux2_2   11.26      spare_NN_mux2
+Tie                                       conb_1   3.75       spare_NN_tie
+Island       10 cells                              133.88
+============ ============================ ======== ========== ==============
+
+Neither the clock buffers (clkbuf, 1,425) nor the antenna diodes (525) have
+a spare, because a fix does not rebuild the clock tree and the diodes carry
+no logic. An XNOR is the XOR followed by the inverter. Synthesis maps
+most multiplexers into a22o, but the mux2 is kept because an a22o needs an
+inverter for the second select. The flop is the scan flop with reset. With
+RESET_B tied high it also stands in for the sdfxtp that most registers use.
+
+The full adder (fa, 4,411 uses) and the a22o (1,377) have no spare of
+their own. With them the island would take 166 um2 and the spares 3.0 %
+of the standard cells at the drive below. A sum bit is rebuilt from two
+XOR spares of neighbouring islands and a carry from NAND and AOI spares,
+and an a22o from two NAND spares and a third NAND.
+
+The drive of each spare was chosen so that it drives a net of the spare
+distance plus a few loads within the 0.75 ns transition limit of the
+constraints at ss. The table gives the worst delay and output transition
+in ns of each spare, over its arcs and both edges, driving 150 um of met3
+and three input pins (fa_1 A, xor2_1 A and sdfxtp_1 D, 12.5 fF in all).
+The figures were computed with OpenSTA from the ss Liberty (100 C,
+1.60 V), with 0.3 ns of input transition and 0.2 ns at the flop's clock.
+The wire enters as a load of 0.215 fF/um (32.2 fF), from the platform's
+layer parasitics for met3, the worst of met1 to met3. Its resistance
+(0.157 ohm/um) adds less than 2 ps by the Elmore estimate and is left out.
+
+================== ============ ==================
+Spare (arc)        Delay        Transition
+================== ============ ==================
+inv_2              0.387        0.343
+buf_2              0.503        0.357
+nand2_2            0.437        0.391
+nor2_4             0.537        0.482
+a21oi_4            0.622        0.548
+o21ai_4            0.623        0.562
+xor2_4             0.632        0.552
+mux2_2             0.974        0.388
+sdfrtp_2 (CLK, Q)  0.891        0.357
+================== ============ ==================
+
+The NOR, AOI, OAI and XOR spares have the drive 4, because at 2 their
+transition over the same load is 0.80 to 0.89 ns.
+
+The wire to a spare is driven by a cell of the base layout, which a
+metal-only fix cannot resize. Into a buf_2 input 150 um away, inv_1,
+a22o_1, fa_1, mux2_1 and sdfxtp_1 stay within 0.75 ns and nand2_1 just
+meets it, while the single-drive inverting gates with stacked devices
+(nor2_1, o21ai_1, a21oi_1, o22ai_1, o221ai_1, xor2_1 and xnor2_1) reach
+1.36 to 1.77 ns and meet the limit only over about 20 um. A fix takes such
+a signal from a stronger driver on the same net, or rebuilds the weak gate
+from spares. A fix that needs two cells of one function, such as a sum bit
+from two XOR spares, spans two islands, up to about 276 um. The ECO stage
+times every patch at its routed length (section 14.5).
+
+14.3 Islands, count and place
+-----------------------------
+
+The spares stand in islands, each with one cell of every function and its
+tie cell. The islands cover every part of the core where cells can stand,
+which is the core less the macro halos and the placement blockages (the
+blocked pockets beside the north row and the channels between macros). The
+clock channel between the dwell logs is the exception among the blockages.
+The trunk stands there, so the channel is covered too.
+
+The planner (scripts/spare_islands.py) samples the free area every 5 um,
+bins the samples on a 10 um grid and chooses island centres by greedy set
+cover, so that every sample lies within 138 um (the plan reach) of an
+island. The cover starts from seeds on a diamond lattice, the shape that
+tiles the plane with Manhattan circles, and is tried at several offsets of
+the lattice. The smallest cover is kept. An island stands on four rows
+around its centre, each cell one site from the next, and the tie cell alone
+in the middle of its row with a free site either side. Most islands keep
+every cell within 12 um of the centre, which brings the plan reach to the
+spare distance of 150 um. An island that meets the end of a row segment
+starts further west and spreads up to 38 um, and a cell may lie up to 5 um
+from the nearest sample. The plan therefore does not bound the distance by
+itself: the spare check measures every placed cell of the placed and of the
+final layout against the spare distance.
+
+The compact layout of run c6 gives the figures below. The share is taken
+of the standard cells of the final layout without taps and fill, the
+spares and the cells that the clock tree and repair add included.
+
+=============================================== ===============================
+Item                                            Run c6
+=============================================== ===============================
+Islands                                         78
+Cells                                           780 (702 spares, 78 tie cells)
+Area                                            10,443 um2
+Share of the standard cells (436,952 um2)       2.39 %
+Farthest placed cell from a spare of a function 143.4 um
+=============================================== ===============================
+
+The islands fall into the regions below. The boxes are in die coordinates
+(um) and are bounded by the core, the halos and the blockages. The
+register-port corner is the east end of the band, from the west edge of
+u_stat_timing's halo, and the clock channel is taken out of the reader
+strip.
+
+========================================= ==================== ==================== =======
+Region                                    x (um)               y (um)               Islands
+========================================= ==================== ==================== =======
+Logic band between the macro rows         10.12 to 1,977.32    507.42 to 1,062.18   47
+Register-port corner                      1,977.32 to 2,477.10 507.42 to 1,062.18   13
+Strip above u_stat_power's halo           10.12 to 489.90      428.38 to 507.42     2
+Strip above u_stat_timing's halo          1,977.32 to 2,477.10 428.38 to 507.42     3
+clk_fab reader strip under the dwell logs 510.74 to 1,976.94   10.88 to 50.88       10
+Clock channel                             1,213.84 to 1,273.84 10.88 to 507.42      3
+Total                                                                               78
+========================================= ==================== ==================== =======
+
+Two kinds of cell are not held to the spare distance. The flow places
+repeaters and clock buffers at SRAM pins inside halos and blocked pockets
+(13 cells in run c6, the farthest 339.3 um from a spare), which the islands
+do not cover, and tie cells hold the unused SRAM pins. They carry no logic.
+A fix on an SRAM input reaches its net at the driver's side in the band,
+and a fix on SRAM read data at the loads' side. The spare check requires
+every cell in a halo or pocket to be a buffer.
+
+The spare list, with every spare's cell, island, place and tied pins, is a
+hand-off view of release 1.2.
+
+14.4 Ties and names
+-------------------
+
+Every spare input is tied through its island's tie cell. RESET_B is tied
+to HI, and every data, select, clock, scan enable and scan data input to
+LO. Every output is unconnected. A spare flop thus has its clock held low
+and its reset inactive, and it is left out of the scan chains.
+
+A spare is named spare_NN_FUNCTION, with the island number NN (00 to 77)
+and the function name of section 14.2. The tie cell of island NN is
+spare_NN_tie and its LO and HI nets are spare_NN_zero and spare_NN_one.
+
+The gates, the tie cells and the tie nets are dont_touch, so that repair
+leaves them alone. The spare flops are left free, because the clock tree
+builder stops at a dont_touch flop. Every spare is fixed in place (FIXED),
+and no later stage moves it. The tie cell keeps one empty site either side,
+because conb_1 abutting some cells breaks the poly rule npc.2.
+
+14.5 Metal-only ECOs
+--------------------
+
+A fix is written as a patch of spare assignments and pin connections, and
+a scripted stage applies it to the routed database. Nets that gain a pin
+keep their wiring and get a branch, nets that lose a pin are rerouted, and
+new nets are routed. No other net is routed. Every changed net without wire
+on a held layer is bound to met1 to met3. A net with such wire would be
+routed anew under that bound, so it keeps every wire and takes its branch
+in place, and it may not lose a pin, since the router would reroute it. In
+run c6, 3,253 of the 40,139 nets have wire on met4 or met5 (3,191 signal
+nets), and 11 of the 325 clock leaf nets. A fix that must take a pin off
+such a net joins the signal elsewhere, ahead of its repeaters for instance.
+
+The stage compares the shapes of every held layer before and after the
+fix, and the nets and cells of the patched layout with those of the base,
+and any difference beyond the patch's nets fails it. It then times the
+patched layout at ss and ff from its own extraction and refuses a patch
+that leaves a negative setup or hold slack, or a slew, capacitance or
+fanout violation, and one that leaves an input of a used spare open or a
+loaded net without a single driver. No routing room is reserved for fixes
+beyond the base layout's adjustments of global routing (45, 35 and 15 % of
+met1 to met3). In run c6, 10 gcell edges end over the adjusted capacity
+after repair, each with free tracks. Each ECO has its own sign-off
+configuration with the limits of the compact outline, in which sign-off's
+frozen check holds the base layers, the held layers, the pins and the
+outline of the base layout.
+
+A used spare flop takes its clock from the nearest leaf net of the same
+clock and regional gate as the register that it copies or joins. The table
+gives the delay and slew in ns at the output of a leaf buffer with 20
+sdfxtp_1 clock pins and 100 um of wire, before and after one more sdfrtp_2
+clock pin and 150 um of wire. The figures were computed with OpenSTA from
+the ss Liberty for the rising edge, with met3 wire (0.215 fF/um) and 0.2 ns
+at the buffer's input.
+
+============ ========== ========== ===== ========== ==========
+Leaf buffer  Delay      With spare Added Slew       With spare
+============ ========== ========== ===== ========== ==========
+clkbuf_4     0.459      0.571      0.112 0.278      0.429
+clkbuf_8     0.367      0.432      0.064 0.173      0.257
+============ ========== ========== ===== ========== ==========
+
+The wire to the spare flop's pin adds less than 2 ps. The added delay
+reaches every flop of the leaf. If it is the latest leaf of clk_smp, the
+insertion of run c6 at ss rises from 3.108 ns to at most 3.22 ns and the
+skew from 0.305 ns to at most 0.42 ns, against the limits of 3.5 ns and
+0.6 ns. A clkbuf_4 leaf of that size then has 0.43 ns of clock slew, above
+the 0.4 ns that section 13.5 keeps at the flops. The stage therefore takes
+the nearest leaf with a driver of drive 8 or more within the spare
+distance, and refuses the patch where none is. The added delay also moves
+the hold of every path into the leaf's flops (by up to 0.053 ns at ff),
+which the stage's timing at ff judges.
+
+A used spare flop stays outside the scan chains, so its state can be
+neither loaded nor observed by shift. A fault on its D net is captured by
+the flop and observed only through its fanout in a second capture cycle,
+and its output is uncontrolled in a single capture. The cost is the
+stuck-at faults on the flop's data, clock, reset and output pins and the
+pin that drives its D net, and on an input and the output of each gate
+that it drives, at most 2 x (5 + 2k) faults for k gates. Release 1.1's
+compact netlist has 128,745 connected standard-cell pins without the
+antenna diodes, about 257,000 stuck-at faults. A spare flop with four
+loads costs at most 26 of them (0.01 %). Where the spare flop alone
+observes a new cone of logic, that whole cone is unobserved in a single
+capture. Full scan then holds for every flop but the used spare flops;
+stitching a used flop into a chain is a further metal fix that a patch may
+add (scan enable, scan data from the chain's previous flop, and the next
+flop's scan data from the spare).
+
+The spares need no entry in the sign-off configuration: a spare flop's
+tied clock pin, the spares' constant outputs and their open output nets
+pass the structure, constraint, crossing and equivalence checks of run
+c6. A patch that copies a register, as drill B does, is compared by
+sign-off's equivalence as a cloned register.
+
+After a metal-only ECO the block delivers the changed masks only (mcon to
+met3), with a new GDS, netlist, SPEF and Liberty views. The LEF abstract
+is unchanged.
+
+14.6 What stays and starting figures
+------------------------------------
+
+Release 1.2 keeps the die, core, pins, grid and feed points of release
+1.1. Sign-off's frozen check compares the outline, the pins and the pin
+order with release 1.1's compact layout, which the sign-off run rebuilds
+from its release commit. The table gives the figures of release 1.2.
+
+================================== ==========================================
+Item                               Release 1.2
+================================== ==========================================
+Die                                2,487.22 x 1,509.60 um, as 1.1
+Core                               2,466.98 x 1,487.84 um (3,670,471.52 um2),
+                                   as 1.1
+Pins                               209 (66 west, 115 east, 28 south), as 1.1
+Straps and feed points             54 VDD and 55 VSS straps, 108 VDD and
+                                   110 VSS feed points, as 1.1
+Utilization after taps and scan    60.04 %
+Spares                             10,443 um2 (0.28 % of the core)
+Starting utilization with spares   60.32 %
+================================== ==========================================
+
+The starting utilization with spares is the floorplan's 60.04 % (section
+13.2) plus the spares' 10,443 um2 over the core area. The spares add only
+their leakage to the power, because their inputs are constant. The power
+figures with spares come from the sign-off run and are stated in the
+README and the run records.

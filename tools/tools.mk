@@ -29,6 +29,9 @@ SYNTH_UNMATCHED = \[SDC-002\].*nothing is named
 # tool's own options
 layout = FLOW_DIR=$(FLOW) LAYOUT_HOOK=tools/layout_hook.tcl laypnr -exit flow/$(1).tcl
 
+# $(call layout_at,STAGE,FOLDER) runs it on the layout of another folder
+layout_at = FLOW_DIR=$(2) LAYOUT_HOOK=tools/layout_hook.tcl laypnr -exit flow/$(1).tcl
+
 # An SDC name that matches nothing is only a warning in layout too.
 LAYOUT_UNMATCHED = \[WARNING STA-[0-9]+\] .* not found
 

@@ -291,6 +291,14 @@ $(FLOW)/final.gds: $(FLOW)/final.odb flow/merge_gds.py
 	    -rd gds_files="$(PLATFORM_GDS) $(SRAM_GDS)" -rd out_file=$@ \
 	    -r flow/merge_gds.py > $(FLOW)/logs/gds.log 2>&1 || { tail -20 $(FLOW)/logs/gds.log; exit 1; }
 
+# The spare-cell islands of the compact outline, marked over met1
+SPARES_IMAGE := doc/layout$(VARIANT)_spares.png
+
+$(SPARES_IMAGE): $(FLOW)/final.gds flow/spares_image.py
+	klayout -zz -rd gds_file=$(FLOW)/final.gds -rd def_file=$(FLOW)/final.def -rd cell_lef=$(CELL_LEF) \
+	    -rd out_file=$@ -r flow/spares_image.py > $(FLOW)/logs/spares_image.log 2>&1 \
+	    || { tail -20 $(FLOW)/logs/spares_image.log; exit 1; }
+
 $(LAYOUT_IMAGE): $(FLOW)/final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(RUN_LEFS)" \
 	    DEF=$(FLOW)/final.def IMAGE=$@ openroad -exit -no_init flow/image.tcl > $(FLOW)/logs/image.log 2>&1 \
@@ -306,11 +314,13 @@ $(LAYOUT_IMAGE): $(FLOW)/final.odb flow/image.tcl
 # layer, and the drill has a sign-off configuration of its own.
 DRILLS     := a b
 DRILL_BASE := build/flow_compact
+DRILL_LEF  := build/handoff_compact/$(TOP).lef
 
 .PHONY: $(DRILLS:%=drill-%) $(DRILLS:%=drill-signoff-%)
 .PRECIOUS: build/drill_%/sums/eco.sum build/drill_%/final.odb build/drill_%/final.gds
 
-$(DRILLS:%=drill-%): drill-%: build/drill_%/final.gds build/drill_%/reports/gds_layers.txt build/drill_%/reports/eco_cases.txt
+$(DRILLS:%=drill-%): drill-%: build/drill_%/final.gds build/drill_%/reports/gds_layers.txt build/drill_%/reports/eco_cases.txt \
+                       build/drill_%/reports/lef_check.txt
 
 build/drill_%/sums/eco.sum: FORCE $(DRILL_BASE)/final.odb
 	$(call checksum,$(DRILL_BASE)/final.odb eco/drill_$*.tcl $(FLOW_SETTINGS) flow/eco_metal.tcl)
@@ -318,7 +328,7 @@ build/drill_%/sums/eco.sum: FORCE $(DRILL_BASE)/final.odb
 build/drill_%/final.odb: build/drill_%/sums/eco.sum
 	@test "$(OUTLINE)" = compact || { echo "drills patch the compact outline: make OUTLINE=compact"; exit 1; }
 	@mkdir -p $(@D)/logs
-	rm -rf $(@D)/lef && cp -r $(DRILL_BASE)/lef $(@D)/lef
+	rm -rf $(@D)/lef $(@D)/lib && cp -r $(DRILL_BASE)/lef $(DRILL_BASE)/lib $(@D)/
 	ECO_DIR=$(@D) PATCH=eco/drill_$*.tcl $(call layout,eco_metal) > $(@D)/logs/eco.log 2>&1 || { tail -20 $(@D)/logs/eco.log; exit 1; }
 	python3 scripts/eco_nets.py --patch-report $(@D)/reports/eco_patch.txt $(DRILL_BASE)/final.def $(@D)/final.def \
 	    > $(@D)/reports/eco_nets.txt || { cat $(@D)/reports/eco_nets.txt; exit 1; }
@@ -334,6 +344,14 @@ include scripts/gds_layers.mk
 build/drill_%/reports/gds_layers.txt: build/drill_%/final.gds $(DRILL_BASE)/final.gds scripts/gds_layers.py
 	@mkdir -p $(@D)
 	$(GDS_LAYERS) --report $@.new $(DRILL_BASE)/final.gds $< && mv $@.new $@
+
+# The abstract of a patched layout must equal the hand-off LEF of its base.
+build/drill_%/reports/lef_check.txt: build/drill_%/final.odb $(DRILL_LEF) flow/abstract.tcl
+	@mkdir -p $(@D) $(@D)/../views
+	HANDOFF_DIR=$(@D)/../views $(call layout_at,abstract,$(@D)/..) > $(@D)/../logs/abstract.log 2>&1 \
+	    || { tail -20 $(@D)/../logs/abstract.log; exit 1; }
+	cmp $(@D)/../views/$(TOP).lef $(DRILL_LEF) > $@.new 2>&1 \
+	    && echo "LEF abstract equal to $(DRILL_LEF)" > $@.new && mv $@.new $@ || { cat $@.new; exit 1; }
 
 # Each case under tests/cases/eco edits the patched DEF and must fail the
 # comparison of nets and cells with the message that its first line names.
@@ -467,7 +485,7 @@ endif
 # The whole sign-off in both modes, then the project's own checks and the
 # checks of the hand-off views against it. All run even when one fails, and
 # any failure fails the target. The run's figures go to runs/signoff.csv.
-signoff: $(FLOW)/final.gds $(LAYOUT_IMAGE) handoff $(if $(SPARES),$(START_11))
+signoff: $(FLOW)/final.gds $(LAYOUT_IMAGE) handoff $(if $(SPARES),$(START_11) $(SPARES_IMAGE))
 	signoff run $(SIGNOFF_CONFIG) --record; status=$$?; \
 	$(MAKE) own-checks check-sources || status=1; \
 	$(MAKE) handoff-sdc-check handoff-sdc-selftest || status=1; \

@@ -305,3 +305,39 @@ Chain   Clock    Flops
 8       clk_fab  248
 9       clk_cfg  243
 ======= ======== ======================
+
+9 Spare cells and metal-only ECOs
+=================================
+
+From release 1.2 the compact outline holds 78 islands of spare cells, so
+that a later fix to the block can be made in metal alone once the chip's
+base masks exist (specification, section 14). The spares are tied inside
+the macro, their flops are off the scan chains, and they need nothing from
+the chip: the pins, the LEF abstract and the supply straps are those of
+release 1.1. The hand-off adds the spare list ``dwelltrack_spares.txt``,
+which gives for every spare its instance, cell, island, place (lower-left
+corner, um) and tied inputs.
+
+A metal-only ECO changes only mcon, met1, via, met2, via2 and met3, and the
+chip's other masks stay as they are. The block then delivers the views
+below, written from the patched layout as for a release.
+
+================================ ============================================
+View                             After a metal-only ECO
+================================ ============================================
+GDS                              New; differs from the released GDS on mcon
+                                 and met1 to met3 only, which a layer-by-layer
+                                 comparison shows
+LEF abstract                     Unchanged, byte for byte
+Routed netlist                   New; the used spares are wired in, and the
+                                 netlist matches the RTL
+SPEF, Liberty views, SDCs        New, for every corner and mode
+Patch report                     The spares used and the nets routed
+================================ ============================================
+
+A chip team replaces the GDS and the timing views of each instance and
+keeps its floorplan, its grid and the macro's LEF. The port timing of a
+patched block can move by a few picoseconds where a patched net lies on a
+port path, so the chip's timing is run again on the new views. Two drills
+of the ECO stage, a gate rebuilt from spare gates and a register copied
+into a spare flop, are recorded in runs/d1_eco_drills.rst.

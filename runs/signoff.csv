@@ -24,16 +24,16 @@ dwelltrack_compact,bench_full_start_ns,71590
 dwelltrack_compact,bench_idle_end_ns,64790
 dwelltrack_compact,bench_idle_start_ns,37590
 dwelltrack_compact,bench_samples_per_cycle,4
-dwelltrack_compact,cell_area_um2,434284
+dwelltrack_compact,cell_area_um2,436952
 dwelltrack_compact,core_area_um2,3.67047e+06
 dwelltrack_compact,die_area_um2,3.75471e+06
-dwelltrack_compact,excepted_endpoints,2816
+dwelltrack_compact,excepted_endpoints,2814
 dwelltrack_compact,exceptions,20
-dwelltrack_compact,hold_slack_ns,0.087272
+dwelltrack_compact,hold_slack_ns,0.054855
 dwelltrack_compact,max_delays_ns,52.5
 dwelltrack_compact,period_ns,12.5
-dwelltrack_compact,power_mw,94.8514
-dwelltrack_compact,setup_slack_ns,0.50694
+dwelltrack_compact,power_mw,94.7443
+dwelltrack_compact,setup_slack_ns,0.481617
 dwelltrack_compact,synth_cells,27726
-dwelltrack_compact,timed_endpoints,27500
-dwelltrack_compact,wire_length_um,1.92006e+06
+dwelltrack_compact,timed_endpoints,27499
+dwelltrack_compact,wire_length_um,1.9294e+06

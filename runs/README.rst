@@ -12,7 +12,10 @@ corner with 5 % OCV and the specification's uncertainty unless the record says
 otherwise. Slack of the sign-off runs is that of the sign-off command, and
 t1 is a study of the clock tree stage alone. Runs c2, c4, r8 and later are
 of the compact outline (c1_compact_outline.rst), whose trials c1 and c3
-reached the router stage only. Overflow counts gcell edges over
+reached the router stage only. Runs c5 and c6 add the spare cells of
+release 1.2 (c5_spare_cells.rst), c5 reaching the router stage only, and
+d1 and d2 are the drills of the metal-only ECO on c6's layout
+(d1_eco_drills.rst). Overflow counts gcell edges over
 the adjusted capacity of global routing.
 
 .. list-table::
@@ -158,3 +161,43 @@ the adjusted capacity of global routing.
      - 0
      - 35,210
      - 434,284
+   * - c5
+     - 1dd1077+
+     - compact with spares, router stage (flow)
+     - 0.402
+     - 0.000
+     - 0.061 (ff)
+     - not kept
+     -
+     -
+     -
+   * - c6
+     - 1dd1077+
+     - compact with spares, sign-off, pass
+     - 0.482
+     - 0.000
+     - 0.055 (ff)
+     - 10 edges, free tracks
+     - 0
+     - 36,379
+     - 436,952
+   * - d1
+     - 1dd1077+
+     - ECO drill A on c6, sign-off, pass
+     - 0.482
+     - 0.000
+     - 0.055 (ff)
+     - 6 nets rerouted
+     - 0
+     - 36,379
+     - 436,952
+   * - d2
+     - 1dd1077+
+     - ECO drill B on c6, sign-off, pass
+     - 0.481
+     - 0.000
+     - 0.055 (ff)
+     - 5 nets rerouted
+     - 0
+     - 36,379
+     - 436,952

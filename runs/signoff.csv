@@ -37,3 +37,41 @@ dwelltrack_compact,setup_slack_ns,0.481617
 dwelltrack_compact,synth_cells,27726
 dwelltrack_compact,timed_endpoints,27499
 dwelltrack_compact,wire_length_um,1.9294e+06
+dwelltrack_drill_a,bench_cycles,10252
+dwelltrack_drill_a,bench_full_end_ns,125990
+dwelltrack_drill_a,bench_full_start_ns,71590
+dwelltrack_drill_a,bench_idle_end_ns,64790
+dwelltrack_drill_a,bench_idle_start_ns,37590
+dwelltrack_drill_a,bench_samples_per_cycle,4
+dwelltrack_drill_a,cell_area_um2,436952
+dwelltrack_drill_a,core_area_um2,3.67047e+06
+dwelltrack_drill_a,die_area_um2,3.75471e+06
+dwelltrack_drill_a,excepted_endpoints,2814
+dwelltrack_drill_a,exceptions,20
+dwelltrack_drill_a,hold_slack_ns,0.054855
+dwelltrack_drill_a,max_delays_ns,52.5
+dwelltrack_drill_a,period_ns,12.5
+dwelltrack_drill_a,power_mw,94.747
+dwelltrack_drill_a,setup_slack_ns,0.481617
+dwelltrack_drill_a,synth_cells,27726
+dwelltrack_drill_a,timed_endpoints,27499
+dwelltrack_drill_a,wire_length_um,1.92946e+06
+dwelltrack_drill_b,bench_cycles,10252
+dwelltrack_drill_b,bench_full_end_ns,125990
+dwelltrack_drill_b,bench_full_start_ns,71590
+dwelltrack_drill_b,bench_idle_end_ns,64790
+dwelltrack_drill_b,bench_idle_start_ns,37590
+dwelltrack_drill_b,bench_samples_per_cycle,4
+dwelltrack_drill_b,cell_area_um2,436952
+dwelltrack_drill_b,core_area_um2,3.67047e+06
+dwelltrack_drill_b,die_area_um2,3.75471e+06
+dwelltrack_drill_b,excepted_endpoints,2814
+dwelltrack_drill_b,exceptions,20
+dwelltrack_drill_b,hold_slack_ns,0.054864
+dwelltrack_drill_b,max_delays_ns,52.5
+dwelltrack_drill_b,period_ns,12.5
+dwelltrack_drill_b,power_mw,94.7508
+dwelltrack_drill_b,setup_slack_ns,0.481359
+dwelltrack_drill_b,synth_cells,27726
+dwelltrack_drill_b,timed_endpoints,27501
+dwelltrack_drill_b,wire_length_um,1.92966e+06

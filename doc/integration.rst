@@ -226,11 +226,13 @@ The compact outline (specification, section 13) is a second layout of the
 same netlist for a chip row of four instances. Sections 2 to 7 hold for it
 as they stand, with the views written by ``make handoff OUTLINE=compact``
 into build/handoff_compact/ under the same names, and the figures below in
-place of those of release 1.0's outline. They come from run r8
-(runs/r8_compact.rst), the sign-off of the compact layout that is handed
-off.
+place of those of release 1.0's outline. Release 1.2 adds the spare cells of
+section 9 inside the outline of release 1.1, whose pins and grid stay as
+they were. The figures come from run r10 (runs/r10_release.rst), the
+release run of the compact layout with spares that is handed off.
 
-The outline and pins of run r8 are given below.
+The outline and pins of run r10 are given below. Sign-off's frozen check
+found them equal to those of release 1.1's compact layout.
 
 =============================== =============================================
 Item                            Compact outline
@@ -249,53 +251,54 @@ Feed points                     108 on ``VDD`` and 110 on ``VSS``, 0.8 um
 =============================== =============================================
 
 The insertion delay from each clock pin to every flop and SRAM clock pin in
-run r8 is given below for each corner, with the late derate, together with
+run r10 is given below for each corner, with the late derate, together with
 the reference arrival of the port budgets. The regional gates of clk_smp
-see the clock 0.382 ns after the clk_smp pin at ss, and clk_smp keeps
-0.317 ns to its 3.5 ns limit at ss.
+see the clock 0.396 ns after the clk_smp pin at ss, and clk_smp keeps
+0.268 ns to its 3.5 ns limit at ss.
 
 ======== ============== ============ ============ ========= ===================
 Clock    Corner         Min (ns)     Max (ns)     Skew (ns) Reference, early
                                                             and late (ns)
 ======== ============== ============ ============ ========= ===================
-clk_smp  ss_100C_1v60   2.835        3.183        0.348     2.752, 3.042
-clk_smp  tt_025C_1v80   1.548        1.763        0.215     1.518, 1.678
-clk_smp  ff_n40C_1v95   1.022        1.176        0.155     1.014, 1.121
-clk_fab  ss_100C_1v60   2.165        2.361        0.196     2.009, 2.221
-clk_fab  tt_025C_1v80   1.184        1.313        0.129     1.114, 1.231
-clk_fab  ff_n40C_1v95   0.782        0.880        0.098     0.747, 0.825
-clk_cfg  ss_100C_1v60   2.313        2.599        0.286     2.267, 2.506
-clk_cfg  tt_025C_1v80   1.274        1.433        0.159     1.247, 1.379
-clk_cfg  ff_n40C_1v95   0.843        0.950        0.107     0.826, 0.913
+clk_smp  ss_100C_1v60   2.870        3.232        0.363     2.786, 3.080
+clk_smp  tt_025C_1v80   1.565        1.790        0.225     1.537, 1.699
+clk_smp  ff_n40C_1v95   1.033        1.192        0.159     1.027, 1.135
+clk_fab  ss_100C_1v60   2.087        2.304        0.217     1.961, 2.167
+clk_fab  tt_025C_1v80   1.147        1.276        0.129     1.082, 1.196
+clk_fab  ff_n40C_1v95   0.760        0.857        0.097     0.726, 0.803
+clk_cfg  ss_100C_1v60   2.307        2.643        0.337     2.278, 2.518
+clk_cfg  tt_025C_1v80   1.266        1.457        0.190     1.253, 1.385
+clk_cfg  ff_n40C_1v95   0.839        0.965        0.127     0.830, 0.917
 ======== ============== ============ ============ ========= ===================
 
-The compact views of run r8 were read back by a top of one instance as in
+The compact views of run r10 were read back by a top of one instance as in
 section 2, and their port slacks agree with the flat layout within the figures below,
 for func and shift alike (tolerance 20 ps). The hand-off constraints give
-the same port slacks as the sign-off constraints within 2.5 ps.
+the same port slacks as the sign-off constraints within 2.6 ps.
 
 ============== ============================ ============================
 Corner         Setup and clock-to-output    Hold and early clock-to-output
 ============== ============================ ============================
-ss_100C_1v60   204 ports, at most 14.8 ps   201 ports, at most 13.2 ps
-tt_025C_1v80   204 ports, at most 10.9 ps   201 ports, at most 8.3 ps
-ff_n40C_1v95   204 ports, at most 6.8 ps    201 ports, at most 4.2 ps
+ss_100C_1v60   204 ports, at most 10.4 ps   201 ports, at most 9.3 ps
+tt_025C_1v80   204 ports, at most 7.6 ps    201 ports, at most 5.7 ps
+ff_n40C_1v95   204 ports, at most 4.6 ps    201 ports, at most 3.1 ps
 ============== ============================ ============================
 
-Power and drop were analysed as in section 5, in run r8. Full load took
-94.9 mW, of which the SRAMs took 36.1 mW, and idle standard-cell power is
-4.8 % of full load (2.84 of 58.72 mW).
+Power and drop were analysed as in section 5, in run r10. Full load took
+94.7 mW, of which the SRAMs took 36.1 mW, and idle standard-cell power is
+4.8 % of full load (2.82 of 58.61 mW).
 
 ====== ========== ==========================
 Rail   Drop       Worst place
 ====== ========== ==========================
-VDD    0.37 %     6.70 mV at (1163, 792) um
-VSS    0.38 %     6.77 mV at (1163, 794) um
+VDD    0.37 %     6.69 mV at (1202, 792) um
+VSS    0.38 %     6.83 mV at (1202, 794) um
 ====== ========== ==========================
 
 The scan chains of the compact outline are shared over the flops of their
 clock along x, not by regional gate, and each passes through several gated
-branches. Their lengths in run r8 are given below.
+branches. The spare flops stay off them. Their lengths in run r10 are given
+below.
 
 ======= ======== ======================
 Chain   Clock    Flops
@@ -313,8 +316,10 @@ From release 1.2 the compact outline holds 78 islands of spare cells, so
 that a later fix to the block can be made in metal alone once the chip's
 base masks exist (specification, section 14). The spares are tied inside
 the macro, their flops are off the scan chains, and they need nothing from
-the chip: the pins, the LEF abstract and the supply straps are those of
-release 1.1. The hand-off adds the spare list ``dwelltrack_spares.txt``,
+the chip: the size, pins and supply straps are those of release 1.1. The
+LEF abstract of release 1.2 differs from release 1.1's only in the antenna
+figures of the pins and a few obstruction slivers at the east edge, since
+the block was routed anew around the spares. The hand-off adds the spare list ``dwelltrack_spares.txt``,
 which gives for every spare its instance, cell, island, place (lower-left
 corner, um) and tied inputs.
 

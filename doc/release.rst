@@ -6,7 +6,42 @@
 Dwell tracker releases
 ===========================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 of ``dwelltrack`` is commit 43e5695. It gives the compact
+outline a base of spare cells for metal-only ECOs (specification, section
+14): 78 islands of nine spare functions and a tie cell, inside release
+1.1's outline, pins and grid, with a scripted metal-only ECO stage and a
+layer-by-layer comparison of a patched GDS. Release 1.0's outline stays as
+released and is still the default.
+
+Release run r10 (runs/r10_release.rst) built it from a clean checkout
+beside the lock. ``make signoff`` rebuilt release 1.0's layout equal to run
+r7's final DEF and ended in SIGNOFF PASS in the ``func`` and ``shift``
+modes with every project and hand-off check passing. ``make signoff
+OUTLINE=compact`` did the same for the compact outline with spares, whose
+frozen check found the outline, pins and pin order equal to release 1.1's
+compact layout, rebuilt in the run from its commit. The release bars
+(``make release OUTLINE=compact`` and ``make release``) then ended in
+SIGNOFF PASS with nothing open. The lock check passed in every run.
+
+The compact hand-off of release 1.2 holds the views of release 1.1 and the
+spare list ``dwelltrack_spares.txt``. The 23 files that r10 built in the
+clean checkout equal those built from the same layout in another checkout
+(run c6). The LEF abstract keeps the size, pins and pin order of release
+1.1, but the block is routed anew around the spares, so the antenna figures
+of its pins and a few obstruction slivers at the pins of the east edge
+differ from release 1.1's: a chip reads the LEF of release 1.2 once. The
+views of release 1.0's outline equal those listed under release 1.1 below,
+byte for byte.
+
+The files of the compact outline that r10 built are listed below with
+their SHA-256 checksums.
+
+.. include:: release_views_compact_12.rst
+
+2 Release 1.1
 =============
 
 Release 1.1 of ``dwelltrack`` is commit 200ecdc. It adds the compact outline
@@ -23,8 +58,8 @@ command (``make release OUTLINE=compact`` and ``make release``) then ended
 in SIGNOFF PASS with nothing open for both outlines. The lock check passed
 in every run.
 
-2 Views
-=======
+2.1 Views
+---------
 
 ``make handoff`` writes the views of release 1.0's outline into
 build/handoff/, and ``make handoff OUTLINE=compact`` those of the compact
@@ -61,6 +96,6 @@ of that commit lists their checksums.
 4 Open items
 ============
 
-Nothing of the sign-off of either outline is open. The weaknesses that stay
-are listed in the README, and the SRAM timing and power are estimates from
-typical-only views.
+Nothing of the sign-off of either outline is open, and nothing is listed
+as pending. The weaknesses that stay are listed in the README, and the SRAM
+timing and power are estimates from typical-only views.

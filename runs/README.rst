@@ -201,3 +201,23 @@ the adjusted capacity of global routing.
      - 0
      - 36,379
      - 436,952
+   * - r10
+     - 43e5695
+     - release 1.2, 1.0 outline, sign-off and release bars, pass
+     - 0.288
+     - 0.000
+     - 0.100 (ff)
+     - 8 edges, free tracks
+     - 0
+     - 35,194
+     - 424,730
+   * - r10
+     - 43e5695
+     - release 1.2, compact with spares, sign-off and release bars, pass
+     - 0.482
+     - 0.000
+     - 0.055 (ff)
+     - 10 edges, free tracks
+     - 0
+     - 36,379
+     - 436,952

@@ -43,16 +43,16 @@ incremental routing; every such edge had free tracks. Slacks marked
 "flow" come from the router stage's own extraction, the others from the
 sign-off command.
 
-=====  =========================================  =========  =========  =========  ==============  =================
-Trial  Islands                                    Overflow   WNS ss     Hold ff    clk_smp ss      Sign-off
-=====  =========================================  =========  =========  =========  ==============  =================
-c4     none (release 1.1)                         24, 10     +0.449     +0.104     3.111 ns,       +0.507 ns setup,
-                                                             (flow)     (flow)     0.348 ns        +0.087 ns hold
-c5     78 of 12 cells with fa_2 and a22o_2, all   not kept   +0.402     +0.061     3.189 ns,       not run
+=====  =========================================  =========  =========  =========  =================  =================
+Trial  Islands                                    Overflow   WNS ss     Hold ff    clk_smp ss         Sign-off
+=====  =========================================  =========  =========  =========  =================  =================
+c4     none (release 1.1)                         24, 10     +0.449     +0.104     3.111 ns (flow)    +0.507 ns setup,
+                                                             (flow)     (flow)                        +0.087 ns hold
+c5     78 of 12 cells with fa_2 and a22o_2, all   not kept   +0.402     +0.061     3.189 ns,          not run
        at drive 2; 10,540 um2, 2.39 %                        (flow)     (flow)     0.399 ns (flow)
-c6     78 of 10 cells, nor2, a21oi, o21ai and     24, 10     +0.417     +0.081     3.108 ns,       +0.482 ns setup,
-       xor2 at drive 4; 10,443 um2, 2.39 %                   (flow)     (flow)     0.305 ns (flow) +0.055 ns hold
-=====  =========================================  =========  =========  =========  ==============  =================
+c6     78 of 10 cells, nor2, a21oi, o21ai and     24, 10     +0.417     +0.081     3.108 ns,          +0.482 ns setup,
+       xor2 at drive 4; 10,443 um2, 2.39 %                   (flow)     (flow)     0.305 ns (flow)    +0.055 ns hold
+=====  =========================================  =========  =========  =========  =================  =================
 
 4 Causes and fixes
 ==================

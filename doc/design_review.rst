@@ -532,11 +532,15 @@ findings are listed below; the runs named are recorded in runs/.
      - The cover was tested on a sample box of each 10 um bin, so a cell
        could lie 5 um beyond the plan reach.
      - minor
-     - The planner tests the corners of every bin, and the insertion
-       stage refuses an island whose cells lie farther from its centre
-       than the spare distance less the plan reach (12 um).
-     - Spare check on the placed and final layouts (farthest cell in
-       section 14.3).
+     - The distance rests on measurement, not on the plan: the spare
+       check measures every placed cell of the placed layout (in CI) and
+       of the final layout (with the hand-off) and fails beyond 150 um.
+       Section 14.3 says so, and that an island at the end of a row
+       segment spreads up to 38 um. Testing bin corners in the planner
+       took the count from 78 to 102 islands, 3.1 % of the cells, so it
+       was not kept.
+     - Spare check on the placed and final layouts (143.4 um in run
+       r10).
    * - SR-11
      - Cells stand in halos and pockets that the islands do not cover.
      - minor

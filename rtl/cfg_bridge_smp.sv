@@ -20,7 +20,7 @@ module cfg_bridge_smp (
   // Configuration loads from clk_cfg
   input  logic        load_toggle,
   input  logic [31:0] image_threshold,
-  input  logic [23:0] image_loop,
+  input  logic [26:0] image_loop,
   input  logic        image_restore,
   input  logic        image_plan_valid,
   input  logic        image_active_bank,
@@ -46,7 +46,7 @@ module cfg_bridge_smp (
   // Tracker and gate control
   output logic        load_pending,
   output logic [31:0] load_threshold,
-  output logic [23:0] load_loop,
+  output logic [26:0] load_loop,
   output logic        load_restore,
   output logic        load_plan_valid,
   output logic        load_active_bank,

@@ -23,6 +23,8 @@ module comparator
   input  logic [31:0]             result_total,
   input  logic                    result_empty,
   input  logic [7:0]              tolerance,
+  // Masks of illumination (bit 0), power (1) and timing (2) violations
+  input  logic [2:0]              viol_mask,
 
   // Power meter
   input  logic                    payload_done,
@@ -245,7 +247,6 @@ module comparator
 
   logic [1:0]  word;
   logic        word_write;
-  logic        any_viol;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,7 +262,6 @@ module comparator
 
   assign word       = 2'(step - 3'd3);
   assign word_write = proc_valid & log_go & (step >= 3'd3) & (step <= 3'd6);
-  assign any_viol   = illum_viol | power_viol | timing_viol;
 
   always_comb begin
     case (word)
@@ -281,8 +281,10 @@ module comparator
   // which the log bookkeeping holds the bank for the writer
   assign record_start = proc_valid & (step == 3'd2) & log_ready;
 
-  // viol_flag rises in the cycle after the last word
-  assign viol_set = word_write & (step == 3'd6) & any_viol;
+  // viol_flag rises in the cycle after the last word, for a violation of a
+  // class that is not masked in that cycle. The record keeps every class.
+  assign viol_set = word_write & (step == 3'd6)
+                    & |({timing_viol, power_viol, illum_viol} & ~viol_mask);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -174,6 +174,7 @@ module dwelltrack
   logic        pattern_low_valid;
   logic        pattern_high_valid;
   logic [7:0]  tolerance;
+  logic [2:0]  viol_mask;
   logic        result_valid;
   logic        result_detected;
   logic        result_rebased;
@@ -233,7 +234,7 @@ module dwelltrack
   logic [31:0] held_rdata;
   logic        load_toggle;
   logic [31:0] image_threshold;
-  logic [23:0] image_loop;
+  logic [26:0] image_loop;
   logic        image_restore;
   logic        image_plan_valid;
   logic        image_active_bank;
@@ -253,7 +254,7 @@ module dwelltrack
   logic [31:0] req_rdata;
   logic        load_pending;
   logic [31:0] load_threshold;
-  logic [23:0] load_loop;
+  logic [26:0] load_loop;
   logic        load_restore;
   logic        load_plan_valid;
   logic        load_active_bank;
@@ -512,6 +513,7 @@ module dwelltrack
     .load_loop          (load_loop),
     .load_taken         (load_taken),
     .tolerance          (tolerance),
+    .viol_mask          (viol_mask),
     .result_valid       (result_valid),
     .result_detected    (result_detected),
     .result_rebased     (result_rebased),
@@ -544,6 +546,7 @@ module dwelltrack
     .result_total     (result_total),
     .result_empty     (result_empty),
     .tolerance        (tolerance),
+    .viol_mask        (viol_mask),
     .payload_done     (payload_done),
     .payload_total    (payload_total),
     .meter_done       (meter_done),

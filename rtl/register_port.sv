@@ -29,7 +29,7 @@ module register_port (
   // Configuration loads into clk_smp
   output logic        load_toggle,
   output logic [31:0] image_threshold,
-  output logic [23:0] image_loop,
+  output logic [26:0] image_loop,
   output logic        image_restore,
   output logic        image_plan_valid,
   output logic        image_active_bank,
@@ -44,9 +44,10 @@ module register_port (
   output logic        report_ack_toggle
 );
 
-  localparam logic [31:0] ID_VALUE     = 32'h4457_0100;
+  // The low byte of ID is the metal revision: 1 adds the violation masks.
+  localparam logic [31:0] ID_VALUE     = 32'h4457_0101;
   localparam logic [31:0] THRESH_RESET = 32'h0040_0000;
-  localparam logic [19:0] LOOP_RESET   = 20'h08_441;
+  localparam logic [22:0] LOOP_RESET   = 23'h0_08_441;
 
   logic        request_q;
   logic        req_acked;
@@ -60,8 +61,8 @@ module register_port (
   logic        restore_due;
   logic        restore_sent;
   logic [31:0] threshold;
-  logic [19:0] loop_fields;
-  logic [19:0] image_loop_fields;
+  logic [22:0] loop_fields;
+  logic [22:0] image_loop_fields;
   logic [2:0]  plan_copy;
   logic [2:0]  image_plan;
 
@@ -91,7 +92,7 @@ module register_port (
   logic        access_done;
 
   logic [31:0] next_threshold;
-  logic [19:0] next_loop;
+  logic [22:0] next_loop;
   logic [31:0] local_rdata;
   logic [31:0] loop_word;
 
@@ -167,7 +168,7 @@ module register_port (
   assign remote        = target_smp && !pattern_even;
   assign needs_smp     = target_smp || config_write;
 
-  assign loop_word = {8'h00, loop_fields[19:12], 4'h0, loop_fields[11:0]};
+  assign loop_word = {5'h00, loop_fields[22:12], 4'h0, loop_fields[11:0]};
 
   always_comb begin
     local_rdata = 32'h0;
@@ -250,7 +251,7 @@ module register_port (
   // ==========================================================================
 
   assign next_threshold = (config_send && target_thresh) ? held_wdata : threshold;
-  assign next_loop      = (config_send && target_loop) ? {held_wdata[23:16], held_wdata[11:0]} : loop_fields;
+  assign next_loop      = (config_send && target_loop) ? {held_wdata[26:16], held_wdata[11:0]} : loop_fields;
 
   always_ff @(posedge clk_port or negedge rst_n) begin
     if (!rst_n) begin
@@ -272,7 +273,7 @@ module register_port (
     end
   end
 
-  assign image_loop         = {image_loop_fields[19:12], 4'h0, image_loop_fields[11:0]};
+  assign image_loop         = {image_loop_fields[22:12], 4'h0, image_loop_fields[11:0]};
   assign image_plan_valid   = image_plan[0];
   assign image_active_bank  = image_plan[1];
   assign image_swap_pending = image_plan[2];

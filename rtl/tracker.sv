@@ -58,10 +58,11 @@ module tracker
   input  logic                   load_pending,
   input  logic [31:0]            load_threshold,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [23:0]            load_loop,
+  input  logic [26:0]            load_loop,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                   load_taken,
   output logic [7:0]             tolerance,
+  output logic [2:0]             viol_mask,
 
   // Dwell result, valid in the cycle of the peak
   output logic                   result_valid,
@@ -408,6 +409,7 @@ module tracker
       ki_shift   <= 4'd4;
       miss_limit <= 4'd4;
       tolerance  <= 8'd8;
+      viol_mask  <= 3'd0;
       load_taken <= 1'b0;
     end else begin
       load_taken <= load_pending & ~load_taken;
@@ -417,6 +419,7 @@ module tracker
         ki_shift   <= load_loop[7:4];
         miss_limit <= load_loop[11:8];
         tolerance  <= load_loop[23:16];
+        viol_mask  <= load_loop[26:24];
       end
     end
   end

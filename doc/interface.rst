@@ -64,7 +64,7 @@ and are acknowledged.
 ============= ========== ======= ==================== ==================================================
 Address       Name       Access  Domain behind it     Contents
 ============= ========== ======= ==================== ==================================================
-0x000         ID         R       clk_cfg              0x4457_0100
+0x000         ID         R       clk_cfg              0x4457_0101; bits 7:0 are the metal revision
 0x001         CTRL       W       clk_smp              bit 0 swap request, bit 1 clear ``viol_flag``,
                                                       bit 2 clear STATUS bits 4 and 5 (applied
                                                       before bit 0); reads as 0
@@ -73,7 +73,9 @@ Address       Name       Access  Domain behind it     Contents
 0x004         THRESH     RW      clk_cfg, loaded      detection threshold on M, reset 0x0040_0000
 0x005         LOOP       RW      clk_cfg, loaded      3:0 kp_shift (1), 7:4 ki_shift (4),
                                                       11:8 miss_limit (4), 23:16 tolerance in samples
-                                                      (8); other bits read 0; reset 0x0008_0441
+                                                      (8), 24 illumination mask (0), 25 power mask (0),
+                                                      26 timing mask (0); other bits read 0; reset
+                                                      0x0008_0441
 0x200-0x3FF   PLAN       RW      clk_smp, SRAM        shadow plan word of slot (address - 0x200)
 0x400-0x5FF   PATTERN    RW      clk_smp, SRAM        pattern word; beam b at 0x400 + 2b and 0x401 + 2b
 0x600-0x6FF   POWER      RW      clk_smp, SRAM        power statistic of beam (address - 0x600)
@@ -101,7 +103,8 @@ Bits    Meaning
 3       swap pending
 4       swap done, sticky until CTRL bit 2
 5       second swap request absorbed, sticky until CTRL bit 2
-6       ``viol_flag``
+6       ``viol_flag``, set after a record with a violation of a class that is
+        not masked in LOOP
 31:16   frame count, modulo 2^16
 ======= ======================================================
 

@@ -362,8 +362,13 @@ timing deviation T              H* - (4 S + o_b) if detected, else 0, 16 bits si
 timing violation                detected and abs(T) greater than the LOOP tolerance
 =============================== ==============================================================
 
-``viol_flag`` is set in the cycle after a record with any violation is
-written and stays set until CTRL bit 1 is written.
+``viol_flag`` is set in the cycle after a record is written that has a
+violation of a class not masked in LOOP (bit 24 illumination, bit 25 power,
+bit 26 timing, 1 masks). The masks in force are those of the cycle in which
+the record's last word is written. A masked violation is still recorded in
+word 0. The flag stays set until CTRL bit 1 is written, and a mask never
+clears it. When a write of CTRL bit 1 and an unmasked violation meet in one
+cycle, the flag is set.
 
 7.2 Beam statistics update
 --------------------------
@@ -462,7 +467,7 @@ are served in idle too.
 
 THRESH and LOOP live in clk_cfg. A write to either copies both into a held
 image without reset and toggles a load flag. clk_smp takes the image into its
-copies in g_track. A free-running pending bit opens g_track until the load is
+copies in g_track, the violation masks of LOOP among them. A free-running pending bit opens g_track until the load is
 taken, so a load in idle takes effect at once. ``cfg_ack`` of the write is given
 once clk_smp has taken the load. After a reset of clk_smp alone, the register
 port sends the image again together with the plan state (plan valid, active
@@ -1099,3 +1104,50 @@ The starting utilization with spares is the floorplan's 60.04 % (section
 their leakage to the power, because their inputs are constant. The power
 figures with spares come from the sign-off run and are stated in the
 README and the run records.
+
+15 Metal revision 1: violation masks
+====================================
+
+While beams are reacquired, timing violations are expected, and the
+operator reads them from the records. Each of them still set ``viol_flag``,
+so the gateway's interrupt controller was flooded during every
+reacquisition. Metal revision 1 lets the host mask each class of violation
+from the flag. The records keep every violation bit.
+
+15.1 Function
+-------------
+
+The table lists what the revision changes at the ports and registers.
+
+============================ ==================================================
+Item                         Revision 1
+============================ ==================================================
+LOOP bit 24                  masks illumination violations from ``viol_flag``
+LOOP bit 25                  masks power violations
+LOOP bit 26                  masks timing violations
+LOOP reset                   0x0008_0441, as before (masks 0)
+``viol_flag``, STATUS bit 6  set only by a violation of a class not masked
+ID                           0x4457_0101 (bits 7:0 are the metal revision)
+============================ ==================================================
+
+A host that writes 0 to the mask bits keeps the behaviour of revision 0. The
+masks read back as written, and the other unlisted bits of LOOP still read
+0. They are part of the configuration image (section 8.4): a write of LOOP
+is acknowledged once clk_smp has taken the masks, and they are restored with
+the rest of the image after a reset of clk_smp alone. Section 7.1 gives the
+rule of the flag.
+
+15.2 Implementation
+-------------------
+
+The masks take the path of the other LOOP fields. The register port keeps
+them in loop_fields[22:20] (reset 0, clk_cfg) and in the held image
+image_loop_fields[22:20] (no reset). The tracker takes them into
+viol_mask[2:0] in the cycle that it takes the load, on g_track with the
+reset of clk_smp, beside the tolerance. The comparator sets ``viol_flag``
+from the three violation bits of a record and the masks. The revision thus
+adds nine registers and a few gates, and ID's low bit.
+
+In the compact outline the revision is a metal-only ECO of release 1.2
+through its spare cells (section 14.5), since the chip's masks below met1
+are made. Release 1.0's outline is laid out anew from the same RTL.

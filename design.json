@@ -52,7 +52,8 @@
       "+test=reset_smp",
       "+test=reset_fab",
       "+test=reset_cfg",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=masks"
     ]
   },
   "spec": "doc/specification.rst",

@@ -21,10 +21,10 @@ BANK_RECORDS = 128
 SMP_PERIOD_PS = 12500
 FAB_PERIOD_PS = 16000
 
-ID_VALUE = 0x4457_0100
+ID_VALUE = 0x4457_0101
 THRESH_RESET = 0x0040_0000
 LOOP_RESET = 0x0008_0441
-LOOP_MASK = 0x00FF_0FFF
+LOOP_MASK = 0x07FF_0FFF
 
 ADDR_ID = 0x000
 ADDR_CTRL = 0x001
@@ -58,11 +58,23 @@ OP_READY = 0x05
 OP_MARK = 0x06
 OP_DRAIN = 0x07
 OP_DROPS = 0x08
+OP_FLAG = 0x09
 OP_END = 0xFF
+
+FLAG_CHECK = 0
+FLAG_WATCH = 1
+FLAG_SWEEP = 2
+FLAG_AGREE = 3
 
 RESET_SMP = 1
 RESET_FAB = 2
 RESET_CFG = 4
+RESET_BACKGROUND = 8
+
+# Violation classes in the order of the LOOP mask bits 24 to 26
+MASK_ILLUMINATION = 1
+MASK_POWER = 2
+MASK_TIMING = 4
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
@@ -159,7 +171,14 @@ def loop_fields(loop):
         "ki_shift": (loop >> 4) & 0xF,
         "miss_limit": (loop >> 8) & 0xF,
         "tolerance": (loop >> 16) & 0xFF,
+        "masks": (loop >> 24) & 7,
     }
+
+
+def unmasked_violations(result, masks):
+    classes = (result["illumination"] * MASK_ILLUMINATION | result["power"] * MASK_POWER
+               | result["timing"] * MASK_TIMING)
+    return classes & ~masks
 
 
 # =============================================================================
@@ -585,6 +604,7 @@ class Model:
         self._clear_sequencer()
         self.status = Timeline(0)
         self.viol = Timeline(0)
+        self.viol_set_cycle = None
         self.drops = Timeline(0)
 
         # counter epochs
@@ -623,6 +643,7 @@ class Model:
         self.starts = []
         self.resets = []
         self.ended = None
+        self.background = {}
         self.host = self._host_engine()
         self.host_wait = 0
 
@@ -934,8 +955,12 @@ class Model:
             if asserted - FAB_RESET_MARGIN <= cycle <= released + FAB_RESET_MARGIN:
                 self.error(f"record {record.index} written near the clk_fab reset at {asserted}")
         self.log.write(record, cycle)
-        if result["illumination"] or result["power"] or result["timing"]:
+
+        # Only a record that is written, with a violation of a class that is
+        # not masked in its own cycle, sets the flag.
+        if record.status != "dropped" and unmasked_violations(result, loop_fields(loop)["masks"]):
             self.viol.set(cycle, 1)
+            self.viol_set_cycle = cycle
 
     # -------------------------------------------------------------------------
     # Resets
@@ -1061,7 +1086,7 @@ class Model:
             if data & CTRL_CLEAR_STICKY:
                 self.swap_done = False
                 self.swap_absorbed = False
-            if data & CTRL_CLEAR_VIOL:
+            if data & CTRL_CLEAR_VIOL and self.viol_set_cycle != cycle:
                 self.viol.set(cycle, 0)
             if data & CTRL_SWAP:
                 self._swap_request(cycle)
@@ -1087,7 +1112,22 @@ class Model:
     # Bench operations
     # -------------------------------------------------------------------------
 
+    def _apply_reset(self, op, cycle):
+        latency = self.latency
+        length = -(-op.data * 1000 // SMP_PERIOD_PS)
+        release = cycle + length + 1
+        self.host_changes.update(range(cycle, release + latency.reset_release + latency.restore + 1))
+        if op.arg & RESET_SMP:
+            self._assert_smp_reset(cycle, release + latency.reset_release, bool(op.arg & RESET_CFG), op.cut)
+        if op.arg & RESET_CFG:
+            self._reset_cfg(cycle, release)
+        if op.arg & RESET_FAB:
+            self._reset_fab(cycle, release)
+        return release
+
     def _host(self, cycle):
+        for op in self.background.pop(cycle, []):
+            self._apply_reset(op, cycle)
         while self.host_wait is not None:
             wait = self.host_wait
             if callable(wait):
@@ -1133,7 +1173,10 @@ class Model:
                     self.host_changes.update((self.cycle, self.cycle + 1))
                     yield self._smp_free
                     yield self.cycle + latency.smp_effect
-                    self.config.set(self.cycle, (self.thresh_cfg.value, self.loop_cfg.value))
+
+                    # The datapath of this cycle has already run, so the load
+                    # is in force from the next one.
+                    self.config.set(self.cycle + 1, (self.thresh_cfg.value, self.loop_cfg.value))
                     self.host_changes.update((self.cycle, self.cycle + 1))
                     result.effect = self.cycle
                     yield self.cycle + latency.smp_done - latency.smp_effect
@@ -1173,18 +1216,31 @@ class Model:
                 continue
 
             if code == OP_RESET:
-                length = -(-op.data * 1000 // SMP_PERIOD_PS)
-                release = self.cycle + length + 1
-                self.host_changes.update(range(self.cycle, release + latency.reset_release + latency.restore + 1))
-                if op.arg & RESET_SMP:
-                    self._assert_smp_reset(self.cycle, release + latency.reset_release,
-                                           bool(op.arg & RESET_CFG), op.cut)
-                if op.arg & RESET_CFG:
-                    self._reset_cfg(self.cycle, release)
-                if op.arg & RESET_FAB:
-                    self._reset_fab(self.cycle, release)
+                # A reset in the background lets the next operation start at
+                # once, so that the reset can meet it.
+                if op.arg & RESET_BACKGROUND:
+                    start = self.cycle + op.expected // SMP_PERIOD_PS
+                    if start == self.cycle:
+                        self._apply_reset(op, start)
+                    else:
+                        self.background.setdefault(start, []).append(op)
+                    result.effect = start
+                    result.end = self.cycle
+                    continue
+                release = self._apply_reset(op, self.cycle)
                 result.effect = self.cycle
                 yield release
+                result.end = self.cycle
+                continue
+
+            if code == OP_FLAG:
+                mode = op.arg & 3
+                if mode == FLAG_CHECK:
+                    result.value = self.viol.at(self.cycle)
+                elif mode == FLAG_AGREE:
+                    yield self._smp_free
+                    yield self.cycle + latency.smp_done
+                result.effect = result.start
                 result.end = self.cycle
                 continue
 

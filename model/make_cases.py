@@ -88,7 +88,11 @@ def op_duration(op):
     if op.opcode == dm.OP_POLL:
         return op.data + SLOW.smp_done
     if op.opcode == dm.OP_RESET:
+        if op.arg & dm.RESET_BACKGROUND:
+            return 0
         return -(-op.data * 1000 // dm.SMP_PERIOD_PS) + 1 + SLOW.reset_release
+    if op.opcode == dm.OP_FLAG and op.arg == dm.FLAG_AGREE:
+        return SLOW.smp_done
     return 0
 
 
@@ -118,6 +122,18 @@ class Script:
     def reset(self, domains, length_ns=200, offset_ps=0, at=None, note="", cut=False):
         op = dm.Op(0, dm.OP_RESET, domains, length_ns, offset_ps, 0, note=note, cut=cut)
         return self.add(op, at)
+
+    def flag(self, at=None, note=""):
+        return self.add(dm.Op(0, dm.OP_FLAG, dm.FLAG_CHECK, 0, 0, 1, note=note), at)
+
+    def watch(self, cycles, at=None, note=""):
+        return self.add(dm.Op(0, dm.OP_FLAG, dm.FLAG_WATCH, cycles, note=note), at)
+
+    def sweep(self, first, pulses, at=None, note=""):
+        return self.add(dm.Op(0, dm.OP_FLAG, dm.FLAG_SWEEP, 0, int(first) | int(pulses) << 1, note=note), at)
+
+    def agree(self, at=None, note=""):
+        return self.add(dm.Op(0, dm.OP_FLAG, dm.FLAG_AGREE, note=note), at)
 
     def ready(self, mode, seed=0, percent=100, at=None):
         return self.add(dm.Op(0, dm.OP_READY, mode, seed, percent, 0, note="ready"), at)
@@ -354,14 +370,14 @@ def check_timing(scenario, model):
     problems = []
     dwells = [d for d in model.dwells if not d.lost and d.record_cycle is not None]
     violating = [d.record_cycle for d in dwells
-                 if d.result["illumination"] or d.result["power"] or d.result["timing"]]
+                 if dm.unmasked_violations(d.result, dm.loop_fields(model.config.at(d.record_cycle)[1])["masks"])]
     for op, result in zip(scenario.script.ops, model.op_results):
         if result.start is None:
             continue
         window = (result.start, result.start + op_duration(op))
         address = op.arg & 0xFFF
         if op.opcode == dm.OP_WRITE:
-            if address in (dm.ADDR_THRESH, dm.ADDR_LOOP):
+            if address in (dm.ADDR_THRESH, dm.ADDR_LOOP) and not op.race:
                 for dwell in dwells:
                     if overlaps(window, (dwell.take_cycle - 200, dwell.record_cycle + 200)):
                         problems.append(f"'{op.note}' meets dwell {dwell.index}")
@@ -379,9 +395,12 @@ def check_timing(scenario, model):
                     events = model.wraps if running else model.sync_events
                     if any(window[0] - 10 <= cycle <= window[1] + 10 for cycle in events):
                         problems.append(f"'{op.note}' meets a frame wrap or sync")
-                if op.data & dm.CTRL_CLEAR_VIOL:
+                if op.data & dm.CTRL_CLEAR_VIOL and not op.race:
                     if any(window[0] - 60 <= cycle <= window[1] + 60 for cycle in violating):
                         problems.append(f"'{op.note}' meets a violating record")
+        if op.opcode == dm.OP_FLAG and op.arg == dm.FLAG_CHECK:
+            if model.viol.changes(result.start - 40, result.start + 40):
+                problems.append(f"'{op.note}' (operation {result.index}) sees viol_flag change")
         if op.opcode in (dm.OP_READ, dm.OP_DROPS):
             if op.opcode == dm.OP_DROPS:
                 address = dm.ADDR_DROPS
@@ -426,6 +445,10 @@ def run_nominal(scenario):
     return model, beats
 
 
+def flag_check(op):
+    return op.opcode == dm.OP_FLAG and op.arg == dm.FLAG_CHECK
+
+
 def generate(scenario):
     # A scenario whose operations depend on the samples, such as a threshold
     # at a dwell's own peak, is built again with the levels of a first run.
@@ -439,7 +462,7 @@ def generate(scenario):
         raise CaseError(f"{scenario.name}:\n  " + "\n  ".join(problems[:30]))
 
     for op, result in zip(scenario.script.ops, model.op_results):
-        if op.opcode in (dm.OP_READ, dm.OP_DROPS):
+        if op.opcode in (dm.OP_READ, dm.OP_DROPS) or flag_check(op):
             op.expected = (result.value or 0) & op.mask
 
     reference = [record.words for record in model.expected_records()]
@@ -452,7 +475,8 @@ def generate(scenario):
             first = next((i for i, (a, b) in enumerate(zip(words, reference)) if a != b), len(words))
             raise CaseError(f"{scenario.name}: records differ under variant {latency} from record {first}")
         for op, result in zip(scenario.script.ops, other.op_results):
-            if op.opcode in (dm.OP_READ, dm.OP_DROPS) and ((result.value or 0) & op.mask) != op.expected:
+            checked = op.opcode in (dm.OP_READ, dm.OP_DROPS) or flag_check(op)
+            if checked and ((result.value or 0) & op.mask) != op.expected:
                 raise CaseError(f"{scenario.name}: '{op.note}' reads 0x{(result.value or 0):08x} under "
                                 f"variant {latency}, 0x{op.expected:08x} nominal")
     return scenario, model, beats
@@ -1500,8 +1524,284 @@ class ResetMinimum(ResetBase):
         return problems
 
 
+# Violations of a dwell of each kind, as (illumination, power, timing)
+KINDS = {"I": (1, 0, 0), "P": (0, 1, 0), "T": (0, 0, 1), "PT": (0, 1, 1), "none": (0, 0, 0)}
+MASK_NAMES = {0: "none", 1: "illumination", 2: "power", 4: "timing", 6: "power and timing",
+              7: "all three"}
+
+
+def kind_classes(kind):
+    illumination, power, timing = KINDS[kind]
+    return illumination * dm.MASK_ILLUMINATION | power * dm.MASK_POWER | timing * dm.MASK_TIMING
+
+
+def loop_with(masks):
+    return dm.LOOP_RESET | masks << 24
+
+
+class Masks(Scenario):
+    name = "masks"
+    frame = 1024
+    summary = [
+        "Violation masks of LOOP bits 24 to 26 (metal revision 1). The plan has one monitored",
+        "slot of 96 cycles on beam 0 (expected class 2) in a frame of {frame} cycles. The dwell of a",
+        "frame is made to violate one kind of check: I (no header, illumination), P (power",
+        "baseline written to {high:,}, so the measured class is 1), T (header {offset} samples after",
+        "the plan, tolerance 8) or PT (both of the last two). After each record viol_flag is",
+        "checked at the port and in STATUS bit 6, and then cleared by CTRL bit 1. LOOP is",
+        "written and read back between two records, while g_track is shut.",
+        "Matrix: masks at their reset value (no LOOP write yet) with I, P, T and PT, then",
+        "illumination masked, power masked, timing masked, power and timing masked, and all",
+        "three masked, each with every kind. Before all three are masked the flag is left",
+        "set, and the LOOP write must not clear it. LOOP written with every bit set reads",
+        "0x07FF_0FFF and masks an I dwell.",
+        "Resets: rst_cfg_n alone with illumination masked (LOOP reads its reset value, clk_smp",
+        "keeps the mask until a THRESH write carries LOOP's reset value); rst_smp_n alone",
+        "after power was masked (the mask is restored); rst_smp_n during a LOOP write, three",
+        "times: 400 ns from the cycle of the write, so the write is raised inside the reset,",
+        "then 200 ns starting {second} ns and {third} ns after that cycle, so that the reset meets",
+        "the load on its way into clk_smp and its acknowledge on the way back. Each is followed",
+        "by a dwell that the new masks cover and one that they do not.",
+        "Load race: {trials} trials of a T dwell while LOOP is written with timing masked. The",
+        "frame syncs come one cycle early, so the record moves one clk_smp cycle earlier per",
+        "trial against the write, which keeps its clk_cfg phase. In the first trials the record",
+        "comes after the load and the flag must stay clear, in the last ones it comes before and",
+        "the flag must be set, with one change between. Clear race: power masked, {trials} trials",
+        "of a PT dwell against a CTRL write of bit 1 in the same way. The flag must be set in the",
+        "first trials, where the record comes no earlier than the clear, and in the later ones",
+        "high for 1, 2, 3, ... cycles before the clear, so the record in the cycle of the clear",
+        "must leave it set. In each trial STATUS bit 6 is read and compared with the port.",
+    ]
+
+    trials = 20
+    offset = 12
+    # Cycles from the frame sync to the racing write in the first trial
+    load_race = 341
+    clear_race = 341
+
+    def build(self):
+        script = self.script
+        energy = header_energy()
+        self.high = 16 * energy
+        self.facts.update(frame=self.frame, high=self.high, offset=self.offset, trials=self.trials,
+                          second=100, third=250)
+        self.new_beam(0, offset=4)
+        plan = [PLAN(128), PLAN(128), PLAN(96, True, 2, 0), PLAN(self.frame - 352, frame_end=True)]
+        idle = [PLAN(self.frame // 2), PLAN(self.frame // 2, frame_end=True)]
+
+        # identity, reset value, plan
+        script.read(dm.ADDR_ID, note="ID of metal revision 1")
+        script.read(dm.ADDR_LOOP, note="LOOP reset value, masks clear")
+        self.load_beam(0)
+        self.load_plan(plan)
+        script.write(CTRL, SWAP, note="plan goes live at once")
+        first = script.bound + 50
+
+        # Frame kinds, and the syncs with the two sweeps one cycle early a
+        # frame. The gap after a frame holds the change for the next group.
+        kinds = (["I", "P", "T", "PT"]                  # masks at reset, frames 0 to 3
+                 + ["I", "P", "T"]                      # illumination, 4 to 6
+                 + ["I", "P", "T", "PT"]                # power, 7 to 10
+                 + ["I", "P", "T", "PT"]                # timing, 11 to 14
+                 + ["PT", "I"]                          # power and timing, 15 and 16
+                 + ["I", "P", "T"]                      # all three, 17 to 19
+                 + ["I"]                                # every bit of LOOP, 20
+                 + ["I", "I", "I"]                      # clk_cfg reset, 21 to 23
+                 + ["P", "P", "I"]                      # clk_smp reset, 24 to 26
+                 + ["T", "P", "I", "T", "PT", "I"])     # clk_smp reset in a load, 27 to 32
+        self.load_sweep = len(kinds)
+        kinds += ["T"] * self.trials + ["none"]
+        self.clear_sweep = len(kinds)
+        kinds += ["PT"] * self.trials + ["none", "none"]
+        self.kinds = kinds
+        shifts = {}
+        for sweep in (self.load_sweep, self.clear_sweep):
+            shifts.update({index: -1 for index in range(sweep + 1, sweep + self.trials)})
+        self.syncs = origin = self.frame_syncs(first, len(kinds) + 1, shifts)
+        self.load_plan(idle)
+
+        self.epochs = [0]
+        self.intended = []
+        self.flag_state = 0
+        self.masks = 0
+        self.power_high = False
+        for index, kind in enumerate(kinds):
+            power_high = "P" in kind
+            if power_high != self.power_high:
+                previous = origin[index - 1]
+                script.write(dm.POWER_BASE, self.high if power_high else self.beams[0].baseline,
+                             at=max(previous + 900, script.bound),
+                             note=f"power baseline {'high' if power_high else 'nominal'}")
+                self.power_high = power_high
+
+            if self.load_sweep <= index < self.load_sweep + self.trials:
+                self.load_trial(index)
+                continue
+            if self.clear_sweep <= index < self.clear_sweep + self.trials:
+                self.clear_trial(index)
+                continue
+            self.matrix_frame(index)
+
+        # end in idle
+        last = len(kinds) - 1
+        script.write(CTRL, SWAP, at=origin[last] + 600, note="swap to the idle plan")
+        script.drain(400, at=origin[last + 1] + 100)
+        script.read(STATUS, mask=NO_FRAMES, note="idle plan active")
+        script.end()
+        self.cycles = origin[last + 1] + 300
+
+    # -------------------------------------------------------------------------
+    # Frames
+    # -------------------------------------------------------------------------
+
+    def key(self, index):
+        epoch = len(self.epochs) - 1
+        return (epoch, index - self.epochs[-1], 2)
+
+    def set_rule(self, index):
+        kind = self.kinds[index]
+        if kind == "I":
+            self.rules[self.key(index)] = absent()
+        else:
+            shift = self.offset if "T" in kind else 0
+            self.rules[self.key(index)] = Header(shift, "plan")
+
+    def after_record(self, index):
+        kind = self.kinds[index]
+        if kind_classes(kind) & ~self.masks:
+            self.flag_state = 1
+
+    def check_flag(self, at, note):
+        script = self.script
+        script.flag(at=at, note=f"{note}: viol_flag")
+        self.intended.append((len(script.ops) - 1, self.flag_state))
+        script.read(STATUS, note=f"{note}: STATUS")
+        self.intended.append((len(script.ops) - 1, self.flag_state))
+
+    def clear(self, at=None, note="clear viol_flag"):
+        self.script.write(CTRL, dm.CTRL_CLEAR_VIOL, at=at, note=note)
+        self.flag_state = 0
+
+    def write_masks(self, masks, at=None, note=None, value=None):
+        script = self.script
+        value = loop_with(masks) if value is None else value
+        script.write(dm.ADDR_LOOP, value, at=at, note=note or f"LOOP with {MASK_NAMES[masks]} masked")
+        script.read(dm.ADDR_LOOP, note="LOOP read-back")
+        self.masks = masks
+
+    def matrix_frame(self, index):
+        script = self.script
+        origin = self.syncs
+        base = origin[index]
+        kind = self.kinds[index]
+        if index == 17:
+            self.clear(at=base + 20, note="clear viol_flag before the dwell")
+        self.set_rule(index)
+        self.after_record(index)
+        label = f"frame {index} ({kind}, masks {self.masks})"
+        self.check_flag(base + 500, label)
+
+        # what the gap after the record holds
+        gap = base + 730
+        if index == 16:
+            # all three masked while the flag is set, which must keep it
+            self.write_masks(7, at=gap, note="LOOP with all three masked while viol_flag is set")
+            self.check_flag(base + 890, "flag kept by the masks")
+            return
+        if kind != "none" and index != 17:
+            self.clear(at=base + 620)
+
+        writes = {3: 1, 6: 2, 10: 4, 14: 6, 20: 1, 23: 2, 32: 0}
+        if index in writes:
+            self.write_masks(writes[index], at=gap)
+        elif index == 19:
+            self.write_masks(7, at=gap, note="LOOP with every bit set", value=FULL)
+        elif index == 21:
+            script.reset(dm.RESET_CFG, offset_ps=5000, at=gap, note="clk_cfg reset with illumination masked")
+            script.read(dm.ADDR_LOOP, note="LOOP reset value after the clk_cfg reset")
+        elif index == 22:
+            script.write(dm.ADDR_THRESH, dm.THRESH_RESET, at=gap, note="THRESH alone carries LOOP's reset value")
+            script.read(dm.ADDR_LOOP, note="LOOP still at its reset value")
+            self.masks = 0
+        elif index == 24:
+            script.reset(dm.RESET_SMP, offset_ps=2500, at=gap, note="clk_smp reset with power masked")
+            self.flag_state = 0
+            script.read(dm.ADDR_LOOP, note="LOOP kept in clk_cfg")
+            script.read(STATUS, mask=FULL & ~dm.STATUS_RUNNING, at=gap + 150,
+                        note="flag clear and plan kept after the clk_smp reset")
+            self.epochs.append(index + 1)
+        elif index in (26, 28, 30):
+            masks, length, delay = {26: (4, 400, 0), 28: (1, 200, 100), 30: (6, 200, 250)}[index]
+            script.reset(dm.RESET_SMP | dm.RESET_BACKGROUND, length_ns=length, offset_ps=delay * 1000, at=gap,
+                         note=f"clk_smp reset of {length} ns, {delay} ns into the next LOOP write")
+            self.flag_state = 0
+            self.write_masks(masks, at=gap, note=f"LOOP with {MASK_NAMES[masks]} masked, met by the reset")
+            self.epochs.append(index + 1)
+        elif index == self.load_sweep + self.trials:
+            self.write_masks(2, at=gap)
+
+    # -------------------------------------------------------------------------
+    # Sweeps
+    # -------------------------------------------------------------------------
+
+    def grid(self, sweep, index):
+        return self.syncs[sweep] + (index - sweep) * self.frame
+
+    def load_trial(self, index):
+        script = self.script
+        sweep = self.load_sweep
+        trial = index - sweep
+        base = self.grid(sweep, index)
+        self.set_rule(index)
+        script.watch(300, at=base + 200, note=f"load trial {trial}: watch viol_flag")
+        script.write(dm.ADDR_LOOP, loop_with(4), at=base + self.load_race, race=True,
+                     note=f"load trial {trial}: timing masked against the record")
+        script.agree(at=base + 520, note=f"load trial {trial}: STATUS bit 6 and the port agree")
+        script.write(dm.ADDR_LOOP, loop_with(0), at=base + 730, note=f"load trial {trial}: masks cleared")
+        self.clear(at=base + 860, note=f"load trial {trial}: clear viol_flag")
+        if trial == self.trials - 1:
+            script.sweep(0, False, note="load race: clear while the record follows the load, then set")
+            self.masks = 0
+
+    def clear_trial(self, index):
+        script = self.script
+        sweep = self.clear_sweep
+        trial = index - sweep
+        base = self.grid(sweep, index)
+        self.set_rule(index)
+        script.watch(300, at=base + 200, note=f"clear trial {trial}: watch viol_flag")
+        self.clear(at=base + self.clear_race, note=f"clear trial {trial}: clear against the record")
+        self.script.ops[-1].race = True
+        script.agree(at=base + 520, note=f"clear trial {trial}: STATUS bit 6 and the port agree")
+        self.clear(at=base + 640, note=f"clear trial {trial}: clear viol_flag")
+        if trial == self.trials - 1:
+            script.sweep(1, True, note="clear race: set while the record meets the clear, then pulses")
+
+    # -------------------------------------------------------------------------
+    # Intent
+    # -------------------------------------------------------------------------
+
+    def extra_checks(self, model):
+        problems = []
+        for index, intended in self.intended:
+            result = model.op_results[index]
+            op = self.script.ops[index]
+            value = (result.value or 0) >> 6 & 1 if op.opcode == dm.OP_READ else result.value
+            if value != intended:
+                problems.append(f"'{op.note}' gives viol_flag {value}, intended {intended}")
+        epoch, start = 0, 0
+        for index, kind in enumerate(self.kinds):
+            if epoch + 1 < len(self.epochs) and index >= self.epochs[epoch + 1]:
+                epoch += 1
+                start = self.epochs[epoch]
+            illumination, power, timing = KINDS[kind]
+            expect(model, problems, (epoch, index - start, 2), illumination=illumination, power=power,
+                   timing=timing)
+        return problems
+
+
 SCENARIOS = [Workload, Tracking, PlanSwap, RegisterPort, PatternRace, DwellLogRun, Threshold,
-             ResetSmp, ResetFab, ResetCfg, ResetMinimum]
+             ResetSmp, ResetFab, ResetCfg, ResetMinimum, Masks]
 
 
 def main():

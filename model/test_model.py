@@ -266,6 +266,124 @@ class OneDwell(unittest.TestCase):
 
 
 # =============================================================================
+# Violation masks
+# =============================================================================
+
+
+TIMING_MASKED = dm.LOOP_RESET | dm.MASK_TIMING << 24
+
+
+def flag_of(model):
+    return model.op_results[-2].value >> 6 & 1
+
+
+def with_ops(model, extra):
+    """The run of a one-dwell model again, with operations before its STATUS read."""
+    ops = model.ops[:-2] + extra + model.ops[-2:]
+    return dm.Model(model.beats.copy(), ops, L).run()
+
+
+class Masks(unittest.TestCase):
+    def test_loop_reads_masks_and_zeros(self):
+        ops = [dm.Op(0, dm.OP_WRITE, dm.ADDR_LOOP, 0xFFFFFFFF), dm.Op(100, dm.OP_READ, dm.ADDR_LOOP),
+               dm.Op(150, dm.OP_READ, dm.ADDR_ID), dm.Op(200, dm.OP_END)]
+        model = dm.Model(dm.Beats(300), ops, L).run()
+        self.assertEqual(model.op_results[1].value, 0x07FF_0FFF)
+        self.assertEqual(model.op_results[2].value, 0x4457_0101)
+        self.assertEqual(dm.loop_fields(0x07FF_0FFF)["masks"], 7)
+        self.assertEqual(dm.loop_fields(dm.LOOP_RESET)["masks"], 0)
+
+    def test_unmasked_classes(self):
+        result = {"illumination": 0, "power": 1, "timing": 1}
+        self.assertEqual(dm.unmasked_violations(result, 0), dm.MASK_POWER | dm.MASK_TIMING)
+        self.assertEqual(dm.unmasked_violations(result, dm.MASK_POWER), dm.MASK_TIMING)
+        self.assertEqual(dm.unmasked_violations(result, dm.MASK_POWER | dm.MASK_TIMING), 0)
+        self.assertEqual(dm.unmasked_violations(result, dm.MASK_ILLUMINATION), dm.MASK_POWER | dm.MASK_TIMING)
+
+    def test_illumination_mask(self):
+        # A header outside the window is a miss of an illuminated slot.
+        for masks, flag in ((0, 1), (dm.MASK_ILLUMINATION, 0), (dm.MASK_POWER | dm.MASK_TIMING, 1)):
+            model = one_dwell([65], loop=dm.LOOP_RESET | masks << 24)
+            self.assertEqual(model.errors, [])
+            self.assertEqual(model.records[0].words[0] >> 28, 0b0100)
+            self.assertEqual(flag_of(model), flag)
+
+    def test_timing_mask_keeps_the_record(self):
+        for masks, flag in ((0, 1), (dm.MASK_TIMING, 0), (dm.MASK_ILLUMINATION | dm.MASK_POWER, 1)):
+            model = one_dwell([20], loop=dm.LOOP_RESET | masks << 24)
+            self.check_record(model, 20)
+            self.assertEqual(flag_of(model), flag)
+
+    def check_record(self, model, error):
+        self.assertEqual(model.errors, [])
+        self.assertEqual(model.records[0].words, expected_words(error))
+
+    def test_masks_of_the_last_word_cycle(self):
+        # clk_smp takes a LOOP write cfg_effect + smp_effect cycles after it
+        # starts, and it is in force from the cycle after, so the first
+        # write below is in force in the record's cycle and the second only
+        # in the cycle after.
+        plain = one_dwell([20])
+        record = plain.records[0].cycle
+        lead = dm.NOMINAL.cfg_effect + dm.NOMINAL.smp_effect + 1
+        for start, flag in ((record - lead, 0), (record - lead + 1, 1)):
+            model = with_ops(plain, [dm.Op(start, dm.OP_WRITE, dm.ADDR_LOOP, TIMING_MASKED)])
+            self.check_record(model, 20)
+            self.assertEqual(model.config.at(record)[1] == TIMING_MASKED, not flag)
+            self.assertEqual(flag_of(model), flag)
+
+    def test_clear_in_the_cycle_of_a_violation(self):
+        plain = one_dwell([20])
+        record = plain.records[0].cycle
+        clear = [dm.ADDR_CTRL, dm.CTRL_CLEAR_VIOL]
+        for start, flag in ((record - dm.NOMINAL.smp_effect - 1, 1), (record - dm.NOMINAL.smp_effect, 1),
+                            (record - dm.NOMINAL.smp_effect + 1, 0)):
+            model = with_ops(plain, [dm.Op(start, dm.OP_WRITE, *clear)])
+            self.assertEqual(model.errors, [])
+            self.assertEqual(model.op_results[-3].effect, start + dm.NOMINAL.smp_effect)
+            self.assertEqual(flag_of(model), flag)
+
+    def test_masks_never_clear_the_flag(self):
+        plain = one_dwell([20])
+        model = with_ops(plain, [dm.Op(plain.records[0].cycle + 10, dm.OP_WRITE, dm.ADDR_LOOP,
+                                       dm.LOOP_RESET | 7 << 24)])
+        self.assertEqual(model.config.value[1] >> 24, 7)
+        self.assertEqual(flag_of(model), 1)
+
+    def test_clk_cfg_reset_leaves_the_masks_of_clk_smp(self):
+        ops = [dm.Op(0, dm.OP_WRITE, dm.ADDR_LOOP, TIMING_MASKED),
+               dm.Op(100, dm.OP_RESET, dm.RESET_CFG, 200),
+               dm.Op(150, dm.OP_READ, dm.ADDR_LOOP),
+               dm.Op(200, dm.OP_WRITE, dm.ADDR_THRESH, dm.THRESH_RESET),
+               dm.Op(300, dm.OP_END)]
+        model = dm.Model(dm.Beats(400), ops, L).run()
+        self.assertEqual(model.errors, [])
+        self.assertEqual(model.op_results[2].value, dm.LOOP_RESET)
+        self.assertEqual(model.config.at(199)[1], TIMING_MASKED)
+        self.assertEqual(model.config.value[1], dm.LOOP_RESET)
+
+    def test_clk_smp_reset_restores_the_masks(self):
+        ops = [dm.Op(0, dm.OP_WRITE, dm.ADDR_LOOP, TIMING_MASKED),
+               dm.Op(100, dm.OP_RESET, dm.RESET_SMP, 200),
+               dm.Op(300, dm.OP_END)]
+        model = dm.Model(dm.Beats(400), ops, L).run()
+        self.assertEqual(model.errors, [])
+        self.assertEqual(model.config.value[1], TIMING_MASKED)
+
+    def test_reset_in_the_background_meets_a_write(self):
+        # The reset starts 100 ns after its operation, while the LOOP write
+        # that follows at once is on its way, and the write still lands.
+        ops = [dm.Op(100, dm.OP_RESET, dm.RESET_SMP | dm.RESET_BACKGROUND, 200, 100000),
+               dm.Op(100, dm.OP_WRITE, dm.ADDR_LOOP, TIMING_MASKED),
+               dm.Op(300, dm.OP_END)]
+        model = dm.Model(dm.Beats(400), ops, L).run()
+        self.assertEqual(model.errors, [])
+        self.assertEqual(model.resets[0][0], 108)
+        self.assertEqual(model.op_results[1].start, 100)
+        self.assertEqual(model.config.value[1], TIMING_MASKED)
+
+
+# =============================================================================
 # Dwell log
 # =============================================================================
 

@@ -39,7 +39,7 @@ module tb_dwelltrack;
   localparam logic [11:0] ADDR_POWER   = 12'h600;
   localparam logic [11:0] ADDR_TIMING  = 12'h700;
 
-  localparam logic [31:0] ID_VALUE     = 32'h4457_0100;
+  localparam logic [31:0] ID_VALUE     = 32'h4457_0101;
   localparam logic [31:0] THRESH_RESET = 32'h0040_0000;
   localparam logic [31:0] LOOP_RESET   = 32'h0008_0441;
 
@@ -52,6 +52,7 @@ module tb_dwelltrack;
   localparam logic [7:0] OP_MARK  = 8'h06;
   localparam logic [7:0] OP_DRAIN = 8'h07;
   localparam logic [7:0] OP_DROPS = 8'h08;
+  localparam logic [7:0] OP_FLAG  = 8'h09;
   localparam logic [7:0] OP_END   = 8'hff;
 
   // Reset masks
@@ -59,6 +60,13 @@ module tb_dwelltrack;
   localparam logic [2:0] RESET_FAB = 3'b010;
   localparam logic [2:0] RESET_CFG = 3'b100;
   localparam logic [2:0] RESET_ALL = 3'b111;
+
+  // Modes of the FLAG operation
+  localparam int FLAG_CHECK = 0;
+  localparam int FLAG_WATCH = 1;
+  localparam int FLAG_SWEEP = 2;
+  localparam int FLAG_AGREE = 3;
+  localparam int TRIAL_DEPTH = 256;
 
   // Bench plan: four slots of 128 cycles, slots 1 and 3 monitored
   localparam int BENCH_SLOT_LENGTH = 128;
@@ -779,18 +787,60 @@ module tb_dwelltrack;
     end
   end
 
+  // Violation masks of LOOP bits 24 to 26, in the bit order of the register
+  // (illumination, power, timing). The bench follows its own writes, and
+  // any mask that may have been in force within the check's window counts.
+  logic [2:0] masks_cfg;
+  logic [2:0] masks_smp;
+  logic [2:0] masks_moving;
+  logic [2:0] masks_recent;
+  realtime    masks_time;
+
+  function automatic real flag_window();
+    return 64.0 * 16.0 + 4.0 * smp_period;
+  endfunction
+
+  task automatic masks_note();
+    if (masks_time < $realtime - flag_window()) begin
+      masks_recent = '0;
+    end
+    masks_recent = masks_recent | masks_smp | masks_moving;
+    masks_time   = $realtime;
+  endtask
+
+  function automatic logic [2:0] masks_possible();
+    logic [2:0] masks;
+    masks = masks_smp | masks_moving;
+    if (masks_time >= $realtime - flag_window()) begin
+      masks = masks | masks_recent;
+    end
+    return masks;
+  endfunction
+
+  // rst_cfg_n clears the masks of LOOP, and the restore after rst_smp_n
+  // loads them into clk_smp
+  always @(negedge rst_cfg_n) begin
+    masks_note();
+    masks_cfg = '0;
+  end
+
+  always @(posedge rst_smp_n) begin
+    masks_note();
+    masks_smp = masks_cfg;
+  end
+
   // A violation record that finds the stream idle and ready must have been
   // written within 40 clk_fab cycles, so viol_flag is set unless a clear
-  // came later than that.
+  // came later than that or every class of the record may have been masked.
   int      idle_ready_cycles;
   realtime last_clear_time;
 
   always @(posedge clk_fab) begin
     if (armed) begin
       if (rec_tvalid === 1'b1 && idle_ready_cycles >= 64 && rst_fab_n === 1'b1
-          && rec_tdata[30:28] != 3'b000
-          && last_clear_time < $realtime - 64.0 * 16.0 - 4.0 * smp_period
-          && smp_reset_time < $realtime - 64.0 * 16.0 - 4.0 * smp_period
+          && ({rec_tdata[28], rec_tdata[29], rec_tdata[30]} & ~masks_possible()) != 3'b000
+          && last_clear_time < $realtime - flag_window()
+          && smp_reset_time < $realtime - flag_window()
           && viol_flag !== 1'b1) begin
         fail($sformatf("viol_flag low while violation record %08h leaves the block", rec_tdata));
       end
@@ -847,6 +897,13 @@ module tb_dwelltrack;
     if (write && addr == ADDR_CTRL && data[1]) begin
       viol_clear_until = 2147483647;
       last_clear_time  = $realtime;
+    end
+    if (write && (addr == ADDR_LOOP || addr == ADDR_THRESH)) begin
+      masks_note();
+      if (addr == ADDR_LOOP) begin
+        masks_cfg = data[26:24];
+      end
+      masks_moving = masks_cfg;
     end
     #(DRIVE_DELAY);
     cfg_req   = 1'b1;
@@ -905,6 +962,13 @@ module tb_dwelltrack;
     if (write && addr == ADDR_CTRL && data[1]) begin
       viol_clear_until = bench_cycle + 32;
       last_clear_time  = $realtime;
+    end
+
+    // A load cut by rst_cfg_n may still be taken, so its masks are kept
+    if (write && (addr == ADDR_LOOP || addr == ADDR_THRESH)) begin
+      masks_note();
+      masks_smp    = aborted ? masks_smp | masks_moving : masks_moving;
+      masks_moving = '0;
     end
     cfg_smp_target = 1'b0;
     cfg_free_time  = $realtime;
@@ -1084,6 +1148,141 @@ module tb_dwelltrack;
     pulse_reset(mask, real'(length));
   endtask
 
+  // A background reset starts from the cycle of its operation, while the
+  // operations after it go on.
+  logic [2:0] background_mask;
+  int         background_length;
+  int         background_offset;
+  event       background_start;
+
+  always begin
+    @(background_start);
+    reset_op(background_mask, background_length, background_offset);
+  end
+
+  // Trials of viol_flag: the cycles it is high in a window, the rises and
+  // its value at the end, sampled once a clk_smp cycle
+  int trial_count;
+  int trial_high  [0:TRIAL_DEPTH-1];
+  int trial_rises [0:TRIAL_DEPTH-1];
+  bit trial_end   [0:TRIAL_DEPTH-1];
+  bit watching;
+
+  task automatic watch_flag(input int cycles);
+    int   high;
+    int   rises;
+    logic last;
+    high  = 0;
+    rises = 0;
+    last  = viol_flag;
+    repeat (cycles) begin
+      @(negedge clk_smp);
+      if (viol_flag === 1'b1) begin
+        high++;
+        if (last !== 1'b1) begin
+          rises++;
+        end
+      end
+      last = viol_flag;
+    end
+    if (trial_count >= TRIAL_DEPTH) begin
+      fail("too many viol_flag trials");
+    end
+    trial_high[trial_count]  = high;
+    trial_rises[trial_count] = rises;
+    trial_end[trial_count]   = (viol_flag === 1'b1);
+    trial_count++;
+    watching = 1'b0;
+  endtask
+
+  int watch_cycles;
+
+  always @(posedge watching) begin
+    watch_flag(watch_cycles);
+  end
+
+  function automatic string trial_text();
+    string text;
+    text = "";
+    for (int i = 0; i < trial_count; i++) begin
+      text = {text, trial_end[i] ? " S" : $sformatf(" %0d", trial_high[i])};
+    end
+    return text;
+  endfunction
+
+  // The trials must end with the flag at the first value, then at the
+  // other, with one change. A trial that ends low has had no rise, or with
+  // pulses set, a rise that lasted as many cycles as the trial lies from
+  // the change, since the record moves one cycle a trial.
+  task automatic check_sweep(input logic [31:0] rule, input string what);
+    int change;
+    int width;
+    while (watching) begin
+      @(negedge clk_smp);
+    end
+    note($sformatf("%s: %0d trials, S set at the end, else cycles high:%s", what, trial_count, trial_text()));
+    if (trial_count < 4) begin
+      fail($sformatf("%s: only %0d trials", what, trial_count));
+    end
+    if (trial_end[0] != rule[0]) begin
+      fail($sformatf("%s: viol_flag ends the first trial at %b, expected %b:%s",
+                     what, trial_end[0], rule[0], trial_text()));
+    end
+    change = -1;
+    for (int i = 0; i < trial_count; i++) begin
+      if (trial_rises[i] > 1) begin
+        fail($sformatf("%s: viol_flag rose %0d times in trial %0d", what, trial_rises[i], i));
+      end
+      if (change < 0 && trial_end[i] != rule[0]) begin
+        change = i;
+      end
+      if (change >= 0 && trial_end[i] != !rule[0]) begin
+        fail($sformatf("%s: viol_flag changes its outcome more than once:%s", what, trial_text()));
+      end
+    end
+    if (change < 0) begin
+      fail($sformatf("%s: viol_flag has one outcome only:%s", what, trial_text()));
+    end
+    for (int i = 0; i < trial_count; i++) begin
+      if (!trial_end[i]) begin
+        width = !rule[1] ? 0 : (rule[0] ? i - change + 1 : change - i);
+        if (trial_high[i] != width) begin
+          fail($sformatf("%s: viol_flag high for %0d cycles in trial %0d, expected %0d:%s",
+                         what, trial_high[i], i, width, trial_text()));
+        end
+      end
+    end
+    trial_count = 0;
+  endtask
+
+  task automatic flag_op(input int mode, input int cycles, input logic [31:0] expected,
+                         input logic [31:0] mask, input int index);
+    logic [31:0] status;
+    case (mode)
+      FLAG_CHECK: begin
+        if (((viol_flag ^ expected[0]) & mask[0]) !== 1'b0) begin
+          fail($sformatf("op %0d FLAG: viol_flag is %b, expected %b", index, viol_flag, expected[0]));
+        end
+      end
+      FLAG_WATCH: begin
+        if (watching) begin
+          fail($sformatf("op %0d FLAG: a watch is still running", index));
+        end
+        watch_cycles = cycles;
+        watching     = 1'b1;
+      end
+      FLAG_SWEEP: begin
+        check_sweep(expected, $sformatf("op %0d FLAG sweep", index));
+      end
+      default: begin
+        cfg_read(ADDR_STATUS, status);
+        if (status[6] !== viol_flag) begin
+          fail($sformatf("op %0d FLAG: STATUS bit 6 is %b, viol_flag %b", index, status[6], viol_flag));
+        end
+      end
+    endcase
+  endtask
+
   task automatic run_ops();
     logic [159:0] op;
     int           index;
@@ -1116,7 +1315,17 @@ module tb_dwelltrack;
           cfg_poll(arg[11:0], expected, mask, int'(data), $sformatf("op %0d POLL", index));
         end
         OP_RESET: begin
-          reset_op(arg[2:0], int'(data), int'(expected));
+          if (arg[3]) begin
+            background_mask   = arg[2:0];
+            background_length = int'(data);
+            background_offset = int'(expected);
+            -> background_start;
+          end else begin
+            reset_op(arg[2:0], int'(data), int'(expected));
+          end
+        end
+        OP_FLAG: begin
+          flag_op(int'(arg), int'(data), expected, mask, index);
         end
         OP_READY: begin
           if (arg > 2) begin
@@ -1830,6 +2039,14 @@ module tb_dwelltrack;
     smp_release_time  = 0;
     viol_clear_until  = 0;
     viol_last         = 1'b0;
+    masks_cfg         = '0;
+    masks_smp         = '0;
+    masks_moving      = '0;
+    masks_recent      = '0;
+    masks_time        = -1.0e6;
+    trial_count       = 0;
+    watching          = 1'b0;
+    watch_cycles      = 0;
     idle_ready_cycles = 0;
     last_clear_time   = -1.0e6;
     cfg_busy          = 1'b0;

@@ -8,7 +8,7 @@ CONFIG := signoff/dwelltrack.toml
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 RESULTS = build/ci/results.txt
 
-.PHONY: ci ci-model ci-function ci-layout ci-early ci-compact ci-summary
+.PHONY: ci ci-model ci-function ci-layout ci-early ci-compact ci-summary check-change-mutants
 
 # Each step records its outcome, so that one failure does not hide the rest
 define record_step
@@ -30,6 +30,16 @@ ci-model:
 ci-function:
 	$(call record_step,signoff_function,signoff run $(CONFIG) --only $(FUNCTION_CHECKS))
 	$(call record_step,gate_mutants,$(MAKE) --no-print-directory check-gate-mutants)
+	$(call record_step,change_mutants,$(MAKE) --no-print-directory check-change-mutants)
+
+# Mutants of the violation masks (metal revision 1), each of which must fail
+# the masks run
+CHANGE_MUTANTS = $(wildcard tests/cases/change_mutants/*.sed)
+
+check-change-mutants:
+	$(call run_check,change_mutants,python3 scripts/change_mutants.py --out $(CHECK_DIR)/change_mutants \
+	    --design $(RTL_FILES) $(CHECK_MODELS:%=--model %) --bench $(GATE_BENCH) --top tb_dwelltrack \
+	    --runs '+test=masks +period_ns=12.5' --mutants $(CHANGE_MUTANTS) --simulate '$(CHECK_SIMULATE)')
 
 ci-layout:
 	$(call record_step,layout_through_placement,$(MAKE) --no-print-directory ci-flow)

@@ -1,0 +1,4 @@
+# file: rtl/comparator.sv
+# expect: FLAG: viol_flag is 1, expected 0
+# Bit 24 masks timing and bit 26 illumination.
+s/^                    \& |({timing_viol, power_viol, illum_viol} \& ~viol_mask);/                    \& |({timing_viol, power_viol, illum_viol} \& ~{viol_mask[0], viol_mask[1], viol_mask[2]});/

@@ -54,6 +54,14 @@ proc spare {function near} {
     return [$inst getName]
 }
 
+# A spare that a patch names
+proc take {name} {
+    set inst [find_inst $name]
+    if {![string match spare_* $name] || $name in $::used} { error "$name is no free spare" }
+    $inst setDoNotTouch 0
+    lappend ::used $name
+}
+
 # Moves a pin onto a net; the net it leaves is rerouted, the one it joins
 # keeps its wires and gains a branch.
 proc reconnect {name pin net_name} {
@@ -251,11 +259,71 @@ foreach {layer adjustment} $layer_adjustments {
 set bound [lmap name $changed { if {[dict exists $before $name]} continue; set name }]
 if {[llength $bound]} { bind_net_layers [get_nets $bound] $min_layer-met3 }
 
+# The router also reroutes neighbours of the new wires, so every net that
+# the patch leaves alone is made special for the routing, with a copy of its
+# shapes as special wiring, and the copies are removed afterwards.
+proc freeze_nets {changed} {
+    set frozen {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getName] in $changed} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        set itr [odb::dbWireShapeItr]
+        $itr begin $wire
+        set shape [odb::dbShape]
+        while {[$itr next $shape]} {
+            if {[$shape isVia]} {
+                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                set box [$via getBBox]
+                set x [expr {[$shape xMin] - [$box xMin]}]
+                set y [expr {[$shape yMin] - [$box yMin]}]
+                # The cuts stay with the wire; copies would short them.
+                foreach part [$via getBoxes] {
+                    if {[[$part getTechLayer] getType] eq "CUT"} continue
+                    odb::dbSBox_create $swire [$part getTechLayer] [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+                        [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}] NONE
+                }
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+        $net setSpecial
+        lappend frozen $net
+    }
+    return $frozen
+}
+
+proc thaw_nets {frozen} {
+    foreach net $frozen {
+        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+        $net clearSpecial
+    }
+}
+
+# Nets with held wires that gain a pin are routed first over the whole
+# range, alone, so that they keep their wires and take a branch while the
+# pins are still open. The other changed nets follow, below the held layers.
 set start [clock milliseconds]
-global_route -start_incremental
-global_route -end_incremental
-detailed_route -output_drc $eco_dir/reports/eco_drc.rpt \
-    -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+set held_changed [lmap name $changed { if {![dict exists $before $name]} continue; set name }]
+set passes {}
+if {[llength $held_changed]} { lappend passes $held_changed $max_layer }
+lappend passes $bound met3
+set pass 0
+foreach {nets top} $passes {
+    incr pass
+    set frozen [freeze_nets $nets]
+    puts [format "Pass %d: %d nets routed up to %s, %d frozen" $pass [llength $nets] $top [llength $frozen]]
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route -output_drc $eco_dir/reports/eco_drc_$pass.rpt \
+        -bottom_routing_layer $min_layer -top_routing_layer $top -verbose 1
+    thaw_nets $frozen
+    set handle [open $eco_dir/reports/eco_drc_$pass.rpt]
+    set violations [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+    if {$violations} { error "$violations routing violations after pass $pass, see $eco_dir/reports/eco_drc_$pass.rpt" }
+}
 puts [format "ECO routing took %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 
 set after [held_shapes]
@@ -274,8 +342,11 @@ if {[llength $moved]} { error "wires on held layers changed on [llength $moved] 
 # Every load of a changed net has a driver.
 foreach name $changed {
     set net [find_net $name]
-    set drivers [llength [$net getBTerms]]
+    set drivers 0
     set loads 0
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { incr drivers } else { incr loads }
+    }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { incr drivers } elseif {[$iterm isInputSignal]} { incr loads }
     }
@@ -309,6 +380,9 @@ foreach corner {ss ff} {
 }
 with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 set limits [regexp -all -line {VIOLATED} $electrical]
+set handle [open $eco_dir/reports/eco_limits.txt w]
+puts $handle $electrical
+close $handle
 puts "Patched timing: [dict map {key value} $timing { format %.3f $value }]"
 
 set report [open $eco_dir/reports/eco_patch.txt w]

@@ -198,6 +198,8 @@ def read_entry(layout, section, words):
         pairs = [(body[index + 1], body[index + 2]) for index in range(len(body) - 3)
                  if body[index] == "(" and body[index + 3] == ")"]
         layout["nets"][words[1]] = pairs
+        if any(word in ("met4", "met5") or word.startswith(("M3M4", "M4M5")) for word in words):
+            layout.setdefault("held_nets", set()).add(words[1])
     elif section == "BLOCKAGES":
         if words[1] == "PLACEMENT" and "RECT" in words:
             soft = "SOFT" in words

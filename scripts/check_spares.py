@@ -46,6 +46,69 @@ def read_cells(paths, masters):
     return cells
 
 
+
+# ============================================================================
+# Keep-outs and reach
+# ============================================================================
+
+def keepout_boxes(settings, sizes, layout):
+    """Macro halos and blocked areas in DEF units, the clock channel left
+    out since the trunk and its islands stand there."""
+    components = layout["components"]
+    scale = layout["units"]
+    keepouts = []
+    halo = float(settings["macro_halo"]) * scale
+    for name, entry in components.items():
+        if entry["master"].startswith("sky130_sram_") and entry["place"]:
+            width, height = sizes[entry["master"]]
+            if entry["orient"] in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            x, y = entry["place"]
+            keepouts.append((f"the halo of {name}", x - halo, y - halo, x + width * scale + halo, y + height * scale + halo))
+    pairs = tcl_list(settings["log_pair"])
+    logs = []
+    for name, entry in components.items():
+        if entry["master"].startswith("sky130_sram_") and re.match(rf"({'|'.join(pairs)})[./]u_macro$", name):
+            width, height = sizes[entry["master"]]
+            if entry["orient"] in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            logs.append((entry["place"][0], entry["place"][0] + width * scale))
+    logs.sort()
+    channel = (logs[0][1], logs[1][0]) if len(logs) == 2 else None
+    for soft, (x0, y0, x1, y1) in layout["blockages"]:
+        if channel and channel[0] <= x0 and x1 <= channel[1]:
+            continue
+        keepouts.append(("a blocked area", x0, y0, x1, y1))
+    return keepouts
+
+
+def cell_centre(entry, sizes, scale):
+    width, height = sizes.get(entry["master"], (0, 0))
+    return (entry["place"][0] / scale + width / 2, entry["place"][1] / scale + height / 2)
+
+
+def reach_cells(settings, sizes, layout, spares, keepouts):
+    """Cells held to the spare distance, and those in halos and pockets.
+
+    Tie cells hold SRAM pins beside the macros and carry no logic to mend,
+    so they are not counted. Cells in the halos and blocked pockets, which
+    take no island, may only be the repeaters and clock buffers that the
+    flow puts beside SRAM pins."""
+    components = layout["components"]
+    tie_master = settings["tie_cell"]
+
+    def inside_keepout(entry):
+        x, y = entry["place"]
+        return any(x0 <= x < x1 and y0 <= y < y1 for what, x0, y0, x1, y1 in keepouts)
+
+    logic = [name for name, entry in components.items()
+             if name not in spares and entry["place"] and not entry["master"].startswith("sky130_sram_")
+             and not PHYSICAL.search(entry["master"]) and entry["master"] != tie_master]
+    fenced = [name for name in logic if inside_keepout(components[name])]
+    fenced_set = set(fenced)
+    return [name for name in logic if name not in fenced_set], fenced
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--settings", required=True)
@@ -148,29 +211,7 @@ def main():
     spares = [name for members in islands.values() for name in members.values()]
     loose = [name for name in spares if components[name].get("status") != "FIXED"]
     report.item(not loose, f"every spare placed and fixed{': not ' + ', '.join(loose[:4]) if loose else ''}")
-    keepouts = []
-    halo = float(settings["macro_halo"]) * scale
-    for name, entry in components.items():
-        if entry["master"].startswith("sky130_sram_") and entry["place"]:
-            width, height = sizes[entry["master"]]
-            if entry["orient"] in ("W", "E", "FW", "FE"):
-                width, height = height, width
-            x, y = entry["place"]
-            keepouts.append((f"the halo of {name}", x - halo, y - halo, x + width * scale + halo, y + height * scale + halo))
-    pairs = tcl_list(settings["log_pair"])
-    logs = []
-    for name, entry in components.items():
-        if entry["master"].startswith("sky130_sram_") and re.match(rf"({'|'.join(pairs)})[./]u_macro$", name):
-            width, height = sizes[entry["master"]]
-            if entry["orient"] in ("W", "E", "FW", "FE"):
-                width, height = height, width
-            logs.append((entry["place"][0], entry["place"][0] + width * scale))
-    logs.sort()
-    channel = (logs[0][1], logs[1][0]) if len(logs) == 2 else None
-    for soft, (x0, y0, x1, y1) in layout["blockages"]:
-        if channel and channel[0] <= x0 and x1 <= channel[1]:
-            continue
-        keepouts.append(("a blocked area", x0, y0, x1, y1))
+    keepouts = keepout_boxes(settings, sizes, layout)
     inside = []
     for name in spares:
         entry = components[name]
@@ -185,23 +226,9 @@ def main():
 
     # Reach of each function
     def centre(entry):
-        width, height = sizes.get(entry["master"], (0, 0))
-        return (entry["place"][0] / scale + width / 2, entry["place"][1] / scale + height / 2)
+        return cell_centre(entry, sizes, scale)
 
-    # Tie cells hold SRAM pins beside the macros and carry no logic to mend,
-    # so they are not counted. Cells in the halos and blocked pockets, which
-    # take no island, may only be the repeaters and clock buffers that the
-    # flow puts beside SRAM pins; they are listed with their reach.
-    def inside_keepout(entry):
-        x, y = entry["place"]
-        return any(x0 <= x < x1 and y0 <= y < y1 for what, x0, y0, x1, y1 in keepouts)
-
-    spare_set = set(spares)
-    logic = [name for name, entry in components.items()
-             if name not in spare_set and entry["place"] and not entry["master"].startswith("sky130_sram_")
-             and not PHYSICAL.search(entry["master"]) and entry["master"] != tie_master]
-    fenced = [name for name in logic if inside_keepout(components[name])]
-    logic = [name for name in logic if name not in set(fenced)]
+    logic, fenced = reach_cells(settings, sizes, layout, set(spares), keepouts)
     strange = [name for name in fenced if not re.search(r"__(clk)?buf_", components[name]["master"])]
     report.item(not strange, f"{len(fenced)} cells in halos and blocked pockets, every one a buffer"
                 + (f": not {', '.join(strange[:3])}" if strange else ""))

@@ -1056,6 +1056,8 @@ class Layout:
 # ============================================================================
 
 FLOP = "dff"
+REPEATER_UM = 300
+HOP_UM = 350
 WEAK_FAMILIES = r"(nor[234]b?|o2[12]1?ai|o2bb2ai|o22ai|o221ai|o311ai|o32ai|a2[12]1?oi|a2bb2oi|a22oi|a221oi|a222oi|a311oi|a32oi|xor[23]|xnor[23]|nand[34]b?)"
 SLACK_UM = 60
 PREFIX = "eco_r1"
@@ -1388,8 +1390,112 @@ class Patch:
             register = self.comparison.base.registers[key]
             net = self.net_name(literal)
             lines.append(f"reconnect {tcl(register)} {pin} {tcl(net)}")
+        lines = self.repeaters(lines)
         with open(path, "w") as handle:
             handle.write("\n".join(lines) + "\n")
+
+    def route_buffers(self, source, target, free, gap):
+        """The free buffers of the shortest chain from a driver to a far
+        load with no hop over the hop length, or those of the best partial
+        chain where none reaches."""
+        import heapq
+        places = {name: self.layout.place[name] for name in free}
+        best = {None: 0.0}
+        previous = {}
+        queue = [(0.0, "", None)]
+        done = set()
+        finish = None
+        while queue:
+            cost, _, node = heapq.heappop(queue)
+            if node in done:
+                continue
+            done.add(node)
+            here = source if node is None else places[node]
+            if gap(here, target) <= HOP_UM:
+                finish = node
+                break
+            for name, place in places.items():
+                step = gap(here, place)
+                if name in done or step > HOP_UM:
+                    continue
+                total = cost + step
+                if total < best.get(name, float("inf")):
+                    best[name] = total
+                    previous[name] = node
+                    heapq.heappush(queue, (total, name, name))
+        if finish is None:
+            return []
+        chain = []
+        while finish is not None:
+            chain.append(finish)
+            finish = previous[finish]
+        return chain[::-1]
+
+    def repeaters(self, lines):
+        """Spare buffers on every patch wire longer than the repeater
+        length, nearest first along the way to the far load."""
+        layout = self.layout
+        connection = re.compile(r"reconnect (\S+) (\w+) (\S+)$")
+        loads = defaultdict(list)
+        drivers = {}
+        for number, line in enumerate(lines):
+            match = connection.match(line)
+            if not match or match.group(3).startswith("["):
+                continue
+            inst, pin, net = (item.strip("{}") for item in match.groups())
+            if pin in ("Y", "X", "Q"):
+                drivers[net] = layout.place[inst]
+            elif pin not in ("CLK", "SCE"):
+                loads[net].append((number, inst, pin))
+        free = [name for name in layout.spares["buf"] if name not in layout.used]
+
+        def gap(first, second):
+            return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+        takes, nets, wiring = [], [], []
+        self.repeater_rows = []
+        for net, items in sorted(loads.items()):
+            source = drivers.get(net) or layout.position_of_net(net)
+            if source is None:
+                continue
+            chains = []
+            for number, inst, pin in sorted(items, key=lambda item: -gap(source, layout.place[item[1]])):
+                target = layout.place[inst]
+                if gap(source, target) <= REPEATER_UM:
+                    continue
+                start = None
+                for chain in chains:
+                    for index, (buffer, output) in enumerate(chain):
+                        if gap(layout.place[buffer], target) <= REPEATER_UM:
+                            start = output
+                            break
+                    if start:
+                        break
+                if start is None:
+                    point, feed, chain = source, net, []
+                    for buffer in self.route_buffers(source, target, free, gap):
+                        free.remove(buffer)
+                        layout.used.add(buffer)
+                        output = f"{PREFIX}_{buffer}"
+                        takes.append(f"take {buffer}")
+                        nets.append(f"new_net {output}")
+                        wiring.append(f"reconnect {buffer} A {tcl(feed)}")
+                        wiring.append(f"reconnect {buffer} X {output}")
+                        chain.append((buffer, output))
+                        point, feed = layout.place[buffer], output
+                    if not chain:
+                        continue
+                    chains.append(chain)
+                    start = chain[-1][1]
+                    self.repeater_rows.append((net, inst, pin, [buffer for buffer, _ in chain], gap(point, target)))
+                lines[number] = f"reconnect {lines[number].split()[1]} {pin} {start}"
+        if not takes:
+            return lines
+        first_net = next(index for index, line in enumerate(lines) if line.startswith("new_net"))
+        lines = lines[:first_net - 2] + takes + lines[first_net - 2:]
+        lines += ["", "# Repeaters"] + wiring
+        position = next(index for index, line in enumerate(lines) if line.startswith("new_net"))
+        return lines[:position] + nets + lines[position:]
 
 
 # ============================================================================
@@ -1582,6 +1688,9 @@ def main():
         for item, source, distance, buffer in patch.tap_rows:
             where = patch.cells[item[1]] + f" input {item[2]}" if item[0] == "gate" else patch.flops[item[1]] + "/" + item[2]
             handle.write(f"  {where:<28} {source}{' through ' + buffer if buffer else ''}, {distance:.1f} um\n")
+        handle.write("Repeaters\n")
+        for net, inst, pin, chain, last in patch.repeater_rows:
+            handle.write(f"  {inst}/{pin} from {net} through {' '.join(chain)}, last hop {last:.1f} um\n")
         handle.write("Scan links\n")
         for key, spare, flop, distance, root in patch.links:
             handle.write(f"  {spare} ({key}) before {flop} on {root}, {distance:.1f} um\n")

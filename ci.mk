@@ -48,10 +48,12 @@ ci-early:
 	$(call record_step,signoff_early,signoff run $(CONFIG) --early build/flow/place.def)
 
 # The compact outline through placement, with its own checks (spare cells
-# among them) and early run, and the mask comparison of metal-only ECOs
+# among them) and early run, the mask comparison of metal-only ECOs, and
+# the revision 1 patch derived again from the RTL
 ci-compact:
 	$(call record_step,compact_through_placement,$(MAKE) --no-print-directory OUTLINE=compact ci-flow)
 	$(call record_step,gds_layers_selftest,$(MAKE) --no-print-directory check-gds-layers-selftest)
+	$(call record_step,revision_1_patch,$(MAKE) --no-print-directory check-eco-patch)
 	$(call record_step,compact_signoff_early,signoff run signoff/$(TOP)_compact.toml --early build/flow_compact/place.def)
 
 ci-summary:

@@ -6,7 +6,24 @@
 Dwell tracker releases
 ===========================
 
-1 Release 1.2
+1 Building a release
+====================
+
+Every release builds from its own commit, with its own RTL, in a folder of
+its own, for example for release 1.2's compact outline:
+
+::
+
+    mkdir rel12 && git archive 43e5695 | tar -x -C rel12
+    make -C rel12 signoff OUTLINE=compact
+
+The commits are 43e5695 (1.2), 200ecdc (1.1) and 81abfc2 (1.0). Releases
+1.1 and 1.2 keep release 1.0's layout of the default outline. Metal revision
+1 (specification, section 15) is not released: its layout of release 1.0's
+outline passes sign-off, but its metal-only ECO of the compact outline does
+not yet pass the ECO stage (runs, E1), so neither outline has a release 1.3.
+
+2 Release 1.2
 =============
 
 Release 1.2 of ``dwelltrack`` is commit 43e5695. It gives the compact
@@ -41,7 +58,7 @@ their SHA-256 checksums.
 
 .. include:: release_views_compact_12.rst
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 of ``dwelltrack`` is commit 200ecdc. It adds the compact outline
@@ -85,7 +102,7 @@ The files of the compact outline that r9 built are listed below.
 
 .. include:: release_views_compact.rst
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is commit 81abfc2, built by release run r7
@@ -93,9 +110,10 @@ Release 1.0 is commit 81abfc2, built by release run r7
 with the GDS, SPEF and reports carrying their write times; the release note
 of that commit lists their checksums.
 
-4 Open items
+5 Open items
 ============
 
-Nothing of the sign-off of either outline is open, and nothing is listed
-as pending. The weaknesses that stay are listed in the README, and the SRAM
-timing and power are estimates from typical-only views.
+Nothing of the sign-off of the released layouts is open. Metal revision 1's
+metal-only ECO of the compact outline is listed as pending (tb/pending)
+with its figures. The weaknesses that stay are listed in the README, and
+the SRAM timing and power are estimates from typical-only views.

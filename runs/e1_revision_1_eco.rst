@@ -17,14 +17,14 @@ scripts/eco_patch.py from the netlist of the new RTL and committed as
 eco/revision_1.tcl. Each run below derives the patch again, compares it with
 the committed one, and applies it with the ECO stage (flow/eco_metal.tcl),
 which refuses a patch that leaves a negative slack or a slew, capacitance or
-fanout violation. None of the four attempts passed that check, so no
+fanout violation. None of the five attempts passed that check, so no
 sign-off run was made of the patched layout, and the compact outline has no
 release 1.3.
 
 2 What the change needs
 =======================
 
-All four attempts find the same change. Of the 6,366 registers of the new
+All five attempts find the same change. Of the 6,366 registers of the new
 netlist, 6,357 pair with the base by name. Five data pins changed:
 ``viol_flag``'s D and the D of ``cfg_rdata`` bits 0, 24, 25 and 26 in the
 register port. Nine registers are new: ``loop_fields[22:20]`` and
@@ -54,6 +54,8 @@ Attempt                                     Gates  Buffers Setup  Hold   Slew, c
   in order beside their inputs
 4 As 3, with chains of spare buffers on     44     23      +0.416 +0.082 100
   wires over 300 um (hops up to 350 um)
+5 As 4, spare xor2s as buffers too (other   44     30      +0.416 +0.082 80
+  input on the low tie, hops up to 200 um)
 =========================================== ====== ======= ====== ====== ==========
 
 Each attempt also uses nine spare flops. (1) The buffer count of attempt 2
@@ -72,7 +74,11 @@ patch longer than 300 um, found as the shortest path over free buffers with
 no hop above 350 um (a buf_2 stays within 0.75 ns over about 400 um of met3
 by the figures of section 14.2). It found chains for four wires only,
 because no chain of free buffers reaches the register-port corner once its
-buffers are used. It is the committed patch.
+buffers are used. Attempt 5 also takes the spare xor2s, which no gate of
+the patch needs, as buffers (the other input stays on the island's low
+tie). An xor2_4 stays within the limit over about 200 um only, by the same
+table. It found chains for four wires and brought the violations to 80. It
+is the committed patch, and its figures are the best reached.
 
 4 Cause
 =======
@@ -84,18 +90,18 @@ violation bits and the viol_mask flops stand about 1,000 um further west. Once t
 free spares of a function stand 150 to 540 um from their place, and the
 drive-2 spares and buffers (buf_2, inv_2, nand2_2, mux2_2) give 1.0 to 1.7 ns
 of transition over wires of 500 to 1,270 um against the 0.75 ns limit. The
-report of attempt 4 begins:
+report of attempt 5 begins:
 
 ::
 
     max slew
     Pin                                    Limit    Slew   Slack
-    spare_54_oai21/A1                       0.75    1.59   -0.84 (VIOLATED)
-    spare_72_buf/X                          0.75    1.59   -0.84 (VIOLATED)
-    spare_63_buf/A                          0.75    1.35   -0.60 (VIOLATED)
-    spare_49_mux2/S                         0.75    1.35   -0.60 (VIOLATED)
+    spare_54_oai21/A1                       0.75    1.64   -0.89 (VIOLATED)
+    spare_72_buf/X                          0.75    1.64   -0.89 (VIOLATED)
+    spare_64_oai21/A2                       0.75    1.55   -0.80 (VIOLATED)
+    spare_66_xor2/X                         0.75    1.55   -0.80 (VIOLATED)
 
-Of the 71 spares that attempt 3 uses (76 in attempt 4), 44 were the last free spare of their
+Of the 71 spares that attempt 3 uses (83 in attempt 5), 44 were the last free spare of their
 function within 150 um of some cell, so the spare distance of section 14.1
 would no longer hold for later fixes.
 
@@ -105,7 +111,7 @@ would no longer hold for later fixes.
 No sign-off run, hand-off views, LEF comparison, mask comparison or
 zero-delay simulation of the patched netlist was made, because the ECO
 stage refused every patch. The compact outline's metal-only delivery of
-revision 1 stays open with the figures of attempt 4. A fix of the cause
+revision 1 stays open with the figures of attempt 5. A fix of the cause
 needs either more spares in the register-port corner, which changes the
 base layers and so the masks, or a spare mix with stronger buffers, and
 both are outside a metal-only change of release 1.2.

@@ -982,6 +982,11 @@ class Layout:
                 return self.place[inst]
         return None
 
+    def note_use(self, name):
+        function = name.split("_", 2)[2]
+        if name in self.reached:
+            self.cover[function] = self.cover[function] - self.reached[name]
+
     def keeps_cover(self, name, function):
         return not (self.reached[name] & (self.cover[function] < 2)).any()
 
@@ -1004,6 +1009,15 @@ class Layout:
                 places.append(self.place[inst])
         self.sink_cache[root] = places
         return places
+
+    def peek(self, function, where):
+        ranked = sorted((abs(self.place[name][0] - where[0]) + abs(self.place[name][1] - where[1]), name)
+                        for name in self.spares[function] if name not in self.used)
+        return ranked[0][1], ranked[0][0], True
+
+    def take_name(self, name):
+        self.used.add(name)
+        self.note_use(name)
 
     def take(self, function, where, root=None):
         """The nearest free spare of a function whose use keeps every cell
@@ -1056,8 +1070,10 @@ class Layout:
 # ============================================================================
 
 FLOP = "dff"
+REPEATER_FUNCTIONS = ("buf", "xor2")
 REPEATER_UM = 300
 HOP_UM = 350
+XOR_HOP_UM = 200
 WEAK_FAMILIES = r"(nor[234]b?|o2[12]1?ai|o2bb2ai|o22ai|o221ai|o311ai|o32ai|a2[12]1?oi|a2bb2oi|a22oi|a221oi|a222oi|a311oi|a32oi|xor[23]|xnor[23]|nand[34]b?)"
 SLACK_UM = 60
 PREFIX = "eco_r1"
@@ -1276,7 +1292,9 @@ class Patch:
                 ranked.append((-self.driver_reach(candidate), abs(place[0] - centre[0]) + abs(place[1] - centre[1]), candidate, place))
             ranked.sort()
             _, _, source, place = ranked[0]
-            buffer, distance, _ = layout.take("buf", place)
+            buffer, distance, _ = min((layout.peek(function, place) for function in REPEATER_FUNCTIONS),
+                                      key=lambda item: item[1])
+            layout.take_name(buffer)
             self.buffers.append((buffer, source, distance))
             for item, (x, y) in far:
                 self.tap_of[item] = ("buffer", buffer)
@@ -1411,12 +1429,14 @@ class Patch:
                 continue
             done.add(node)
             here = source if node is None else places[node]
-            if gap(here, target) <= HOP_UM:
+            # An xor2 drives a shorter wire than a buf_2 within the limit.
+            hop = XOR_HOP_UM if node is not None and node.endswith("_xor2") else HOP_UM
+            if gap(here, target) <= hop:
                 finish = node
                 break
             for name, place in places.items():
                 step = gap(here, place)
-                if name in done or step > HOP_UM:
+                if name in done or step > hop:
                     continue
                 total = cost + step
                 if total < best.get(name, float("inf")):
@@ -1447,7 +1467,9 @@ class Patch:
                 drivers[net] = layout.place[inst]
             elif pin not in ("CLK", "SCE"):
                 loads[net].append((number, inst, pin))
-        free = [name for name in layout.spares["buf"] if name not in layout.used]
+        # An xor2 with its other input on the island's low tie is a buffer
+        # of drive 4, and the mix has one in every island.
+        free = [name for function in REPEATER_FUNCTIONS for name in layout.spares[function] if name not in layout.used]
 
         def gap(first, second):
             return abs(first[0] - second[0]) + abs(first[1] - second[1])
@@ -1481,6 +1503,7 @@ class Patch:
                         nets.append(f"new_net {output}")
                         wiring.append(f"reconnect {buffer} A {tcl(feed)}")
                         wiring.append(f"reconnect {buffer} X {output}")
+                        layout.note_use(buffer)
                         chain.append((buffer, output))
                         point, feed = layout.place[buffer], output
                     if not chain:

@@ -77,7 +77,8 @@ because no chain of free buffers reaches the register-port corner once its
 buffers are used. Attempt 5 also takes the spare xor2s, which no gate of
 the patch needs, as buffers (the other input stays on the island's low
 tie). An xor2_4 stays within the limit over about 200 um only, by the same
-table. It found chains for four wires and brought the violations to 80. It
+table. It found chains for four wires and brought the violations to 80 (78 of
+transition, 2 of capacitance). It
 is the committed patch, and its figures are the best reached.
 
 4 Cause
@@ -100,6 +101,10 @@ report of attempt 5 begins:
     spare_72_buf/X                          0.75    1.64   -0.89 (VIOLATED)
     spare_64_oai21/A2                       0.75    1.55   -0.80 (VIOLATED)
     spare_66_xor2/X                         0.75    1.55   -0.80 (VIOLATED)
+
+    max capacitance
+    spare_72_buf/X                          0.20    0.22   -0.02 (VIOLATED)
+    spare_66_xor2/X                         0.14    0.15   -0.01 (VIOLATED)
 
 Of the 71 spares that attempt 3 uses (83 in attempt 5), 44 were the last free spare of their
 function within 150 um of some cell, so the spare distance of section 14.1

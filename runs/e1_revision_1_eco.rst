@@ -17,14 +17,14 @@ scripts/eco_patch.py from the netlist of the new RTL and committed as
 eco/revision_1.tcl. Each run below derives the patch again, compares it with
 the committed one, and applies it with the ECO stage (flow/eco_metal.tcl),
 which refuses a patch that leaves a negative slack or a slew, capacitance or
-fanout violation. None of the five attempts passed that check, so no
+fanout violation. None of the six attempts passed that check, so no
 sign-off run was made of the patched layout, and the compact outline has no
 release 1.3.
 
 2 What the change needs
 =======================
 
-All five attempts find the same change. Of the 6,366 registers of the new
+All six attempts find the same change. Of the 6,366 registers of the new
 netlist, 6,357 pair with the base by name. Five data pins changed:
 ``viol_flag``'s D and the D of ``cfg_rdata`` bits 0, 24, 25 and 26 in the
 register port. Nine registers are new: ``loop_fields[22:20]`` and
@@ -56,6 +56,10 @@ Attempt                                     Gates  Buffers Setup  Hold   Slew, c
   wires over 300 um (hops up to 350 um)
 5 As 4, spare xor2s as buffers too (other   44     30      +0.416 +0.082 80
   input on the low tie, hops up to 200 um)
+6 As 5, base nets matched across           34     19      +0.416 +0.081 42
+  redundant sources, gates beside the
+  registers they drive, taps within the
+  driver's reach in all
 =========================================== ====== ======= ====== ====== ==========
 
 Each attempt also uses nine spare flops. (1) The buffer count of attempt 2
@@ -78,33 +82,46 @@ buffers are used. Attempt 5 also takes the spare xor2s, which no gate of
 the patch needs, as buffers (the other input stays on the island's low
 tie). An xor2_4 stays within the limit over about 200 um only, by the same
 table. It found chains for four wires and brought the violations to 80 (78 of
-transition, 2 of capacitance). It
-is the committed patch, and its figures are the best reached.
+transition, 2 of capacitance).
+
+An independent review of attempt 2's patch then showed that the base
+already carries the image-load select (``net3858``), which the script had
+rejected because the two cones read different sets of sources, one of them
+redundantly; that cells stood far from the registers they feed; and that a
+base driver took several far loads at once. Attempt 6 matches nets whose
+sources differ by up to four when decision diagrams prove them equal, puts
+each gate that drives a register beside it, and lets a tap carry new wire up
+to its driver's reach in all, buffering the rest. The patch falls to 34
+gates, 19 buffers and 9 flops (62 spares), and 7 nets keep 42 pins over the
+transition limit, the worst at 0.97 ns. It is the committed patch, and its
+figures are the best reached.
 
 4 Cause
 =======
 
 The change sits in the register-port corner, which holds 13 of the 78
-islands (specification, section 14.3), and it needs 44 gates, 18 buffers and
-6 of its 9 flops there, while the tracker's load enable, the comparator's
-violation bits and the viol_mask flops stand about 1,000 um further west. Once the corner's islands are used, the nearest
+islands (specification, section 14.3). Attempt 3 needed 44 gates, 18
+buffers and 6 of its 9 flops there, while the tracker's load enable, the
+comparator's violation bits and the viol_mask flops stand about 1,000 um
+further west. Once the corner's islands are used, the nearest
 free spares of a function stand 150 to 540 um from their place, and the
 drive-2 spares and buffers (buf_2, inv_2, nand2_2, mux2_2) give 1.0 to 1.7 ns
 of transition over wires of 500 to 1,270 um against the 0.75 ns limit. The
-report of attempt 5 begins:
+report of attempt 6 lists these nets (worst pin of each):
 
 ::
 
     max slew
     Pin                                    Limit    Slew   Slack
-    spare_54_oai21/A1                       0.75    1.64   -0.89 (VIOLATED)
-    spare_72_buf/X                          0.75    1.64   -0.89 (VIOLATED)
-    spare_64_oai21/A2                       0.75    1.55   -0.80 (VIOLATED)
-    spare_66_xor2/X                         0.75    1.55   -0.80 (VIOLATED)
+    spare_49_xor2/A                         0.75    0.97   -0.22 (VIOLATED)
+    (u_comparator.timing_viol, u_comparator.illum_viol, rebuffer2226,
+     _27833_, u_gate_control.viol_flag, spare_66_oai21, spare_74_buf:
+     0.75 to 0.97 ns at 42 pins)
 
-    max capacitance
-    spare_72_buf/X                          0.20    0.22   -0.02 (VIOLATED)
-    spare_66_xor2/X                         0.14    0.15   -0.01 (VIOLATED)
+Three of the seven are flops of the comparator and the flag (sdfxtp_1 and
+sdfrtp_1) whose only copy is their Q net, with loads already on it. The
+nearest island stands about 100 um away, and that wire alone takes them
+over the limit, so no assignment of the islands as placed can meet it.
 
 Of the 71 spares that attempt 3 uses (83 in attempt 5), 44 were the last free spare of their
 function within 150 um of some cell, so the spare distance of section 14.1
@@ -116,7 +133,7 @@ would no longer hold for later fixes.
 No sign-off run, hand-off views, LEF comparison, mask comparison or
 zero-delay simulation of the patched netlist was made, because the ECO
 stage refused every patch. The compact outline's metal-only delivery of
-revision 1 stays open with the figures of attempt 5. A fix of the cause
+revision 1 stays open with the figures of attempt 6. A fix of the cause
 needs either more spares in the register-port corner, which changes the
 base layers and so the masks, or a spare mix with stronger buffers, and
 both are outside a metal-only change of release 1.2.

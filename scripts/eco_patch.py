@@ -632,7 +632,17 @@ class Cone:
                 # A match reads the same sources. Small cones are compared
                 # over every input, larger ones rest on the random words and
                 # on the equivalence of the patched netlist.
-                if keys != base_keys:
+                # Supports may differ by sources that one side reads
+                # redundantly; the decision diagrams then judge.
+                if keys is None or base_keys is None:
+                    if keys != base_keys:
+                        continue
+                elif keys != base_keys:
+                    if len(keys ^ base_keys) > 4 or not balanced and len(keys | base_keys) > MATCH_SUPPORT:
+                        continue
+                    if comparison.diagram_equal(net, candidate, inverted):
+                        self.proofs["diagrams"] += 1
+                        return candidate, inverted
                     continue
                 if keys is not None and len(keys) <= EXACT_SUPPORT:
                     if comparison.exact(net, candidate, inverted):
@@ -1199,6 +1209,11 @@ class Patch:
                 else:
                     points.append(position[item])
             where = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)) if points else position[node]
+            # A gate that drives a register stands beside it.
+            for (key, pin), (signal, _) in self.targets.items():
+                if signal == index:
+                    where = self.layout.place[self.flops[key]] if key in self.flops \
+                        else self.layout.place[self.comparison.base.registers[key]]
             name, distance, keeps = self.layout.take(function, where)
             self.cells[index] = name
             self.rows.append((name, f"gate {index} ({function})", distance, keeps))
@@ -1265,18 +1280,24 @@ class Patch:
         for net, items in sorted(loads.items()):
             candidates = self.equivalents(net) or [net]
             far = []
-            for item, (x, y) in items:
+            budget = {}
+            # Nearest loads first: each tap carries new wire up to its
+            # driver's reach in all.
+            for item, (x, y) in sorted(items, key=lambda entry: min(
+                    (abs(p[0] - entry[1][0]) + abs(p[1] - entry[1][1]))
+                    for p in [layout.position_of_net(c) for c in candidates] if p) if candidates else 0):
                 best = None
                 for candidate in candidates:
                     place = layout.position_of_net(candidate)
                     if place is None:
                         continue
                     distance = abs(place[0] - x) + abs(place[1] - y)
-                    reach = self.driver_reach(candidate)
+                    reach = self.driver_reach(candidate) - budget.get(candidate, 0.0)
                     if distance <= reach and (best is None or distance < best[0]):
                         best = (distance, candidate)
                 if best:
                     self.tap_of[item] = best[1]
+                    budget[best[1]] = budget.get(best[1], 0.0) + best[0]
                     self.tap_rows.append((item, best[1], best[0], None))
                 else:
                     far.append((item, (x, y)))
@@ -1289,11 +1310,14 @@ class Patch:
                 place = layout.position_of_net(candidate)
                 if place is None:
                     continue
-                ranked.append((-self.driver_reach(candidate), abs(place[0] - centre[0]) + abs(place[1] - centre[1]), candidate, place))
+                ranked.append((self.driver_reach(candidate) < 100, abs(place[0] - centre[0]) + abs(place[1] - centre[1]),
+                               candidate, place))
             ranked.sort()
             _, _, source, place = ranked[0]
-            buffer, distance, _ = min((layout.peek(function, place) for function in REPEATER_FUNCTIONS),
-                                      key=lambda item: item[1])
+            # A buf_2 drives further than an xor2, so it is taken unless
+            # it stands much further away.
+            choices = [layout.peek(function, place) for function in REPEATER_FUNCTIONS]
+            buffer, distance, _ = min(choices, key=lambda item: item[1] - (100.0 if item[0].endswith("_buf") else 0.0))
             layout.take_name(buffer)
             self.buffers.append((buffer, source, distance))
             for item, (x, y) in far:
@@ -1618,7 +1642,7 @@ def main():
         """A base net that some equal net, usable as a tap, carries from a
         driver that can reach a spare: a weak gate is rebuilt from spares
         instead."""
-        return any(probe.driver_reach(candidate) >= 150 for candidate in probe.equivalents(net))
+        return any(probe.driver_reach(candidate) >= 100 for candidate in probe.equivalents(net))
 
     cone.strong = strong
     cone.held = layout.held

@@ -562,3 +562,116 @@ findings are listed below; the runs named are recorded in runs/.
      - Section 14 gives die coordinates, the corner from the halo edge and
        a column of instance names.
      - Specification, section 14.
+
+7 Metal revision 1 review
+=========================
+
+The violation masks of metal revision 1 (section 15 of the specification)
+were reviewed independently of their writing, from the requirements, the
+specification and the change section, with the RTL and a patch plan that
+the patch script had derived (attempt 2 of run E1). The cases worked were
+the masks' crossing and their place in the held image, resets of each
+domain during a mask load, a set and a clear of ``viol_flag`` in one cycle,
+a mask change in the cycle of a record, the place, clock leaf, gate, reset
+and scan chain of every new flop, the spares needed against those within
+reach, and the longest new paths at ss and hold at ff. The RTL change came
+out sound in every case. So did the patch's logic: its 14 new or changed
+register inputs matched a model of the RTL on 200,000 vectors. The longest
+new clk_smp path was estimated at 4.8 ns and the shortest new loop at
+0.43 ns at ff, so setup and hold are not at risk. The findings concern the
+patch and are listed below with their state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MR-1
+     - Weak base drivers and far spares break the 0.75 ns transition and
+       the capacitance limits. The hold term of ``viol_flag`` came from an
+       o21ai_0 that would drive a buffer 375 um away (85 fF against
+       26.6 fF).
+     - serious
+     - The script takes a base net only where an equal net has a driver
+       that reaches a spare, rebuilds the rest from spares, holds each tap
+       to its driver's reach in all and buffers the rest, and repeats long
+       wires through free buffers and xor2s. Not closed: 7 nets stay over
+       the limit (worst 0.97 ns), and the metal-only delivery is pending.
+     - ECO stage of run E1 (attempts 2 to 6).
+   * - MR-2
+     - The patch rebuilt the image-load select from 15 spares, although
+       the base carries it (``net3858``).
+     - moderate
+     - Nets are matched when their sources differ by up to four and
+       decision diagrams prove them equal. The select is now taken from
+       the base.
+     - Run E1, attempt 6 (patch plan).
+   * - MR-3
+     - Cells stood away from the registers they feed (a 757 um mux loop
+       for ``viol_mask[2]``; 6 um of ``cfg_rdata[26]`` logic grown to
+       1.8 mm).
+     - moderate
+     - A gate that drives a register takes the spare nearest to it, and
+       a changed read-data bit is its old net joined with one or two
+       leaves.
+     - Run E1, attempt 6.
+   * - MR-4
+     - Only two islands lie within 150 um of the LOOP and image registers,
+       so the revision must use far spares, while section 15.2 spoke of a
+       few gates.
+     - moderate
+     - Section 15.3 states the spares that the patch takes and their
+       distances.
+     - Specification, section 15.3; run E1.
+   * - MR-5
+     - The plan's remark on the spare distance did not follow the printed
+       distances.
+     - minor
+     - The remark means that the use leaves some cell without a free
+       spare of that function within 150 um, and the plan now says so.
+     - Patch plan of run E1.
+   * - MR-6
+     - A taken inverter drove nothing.
+     - minor
+     - It went with MR-2. The ECO stage still accepts a used spare with an
+       open output; that check is not added.
+     - Run E1, attempt 6.
+   * - MR-7
+     - Section 14.2 gives 0.891 ns for the spare flop's clock to output,
+       where the ss Liberty gives 0.945 to 0.984 ns with the 150 um wire.
+     - minor
+     - Not recomputed in this work; the section's conclusions do not
+       depend on it.
+     - None.
+   * - MR-8
+     - The ECO stage times the functional mode only, so the shift timing
+       of the new scan links is first seen at sign-off.
+     - minor
+     - Not added; no patched layout reached sign-off.
+     - None.
+
+The bench keeps every check it had. Three expected values of existing cases
+change with the revision, each because of it:
+
+============================== ============= ============= ===================================
+Case and operation             Revision 0    Revision 1    Reason
+============================== ============= ============= ===================================
+regport, op 0, read of ID      0x4457_0100   0x4457_0101   ID's low byte is the metal revision
+regport, op 13, read of LOOP   0x00FF_0FFF   0x07FF_0FFF   bits 26:24 are the masks and read
+after a write of all ones                                  back as written
+reset_cfg, op 21, read of ID   0x4457_0100   0x4457_0101   ID's low byte is the metal revision
+============================== ============= ============= ===================================
+
+The masks run covers the cases of section 15 (tb/README.rst). One mutant of
+the new logic survives: the masks' reset value in clk_smp. It cannot show
+at a port, because after every reset of clk_smp the restore replaces the
+masks before any record can be written, and the review found the same.
+The check of the project's change mutants lists it and is seen to fail with
+it. Two points that predate the revision were noted and left as they are:
+a record dropped for want of a free bank sets no flag even with an
+unmasked violation, and after a reset of clk_cfg alone a later reset of
+clk_smp restores clk_cfg's reset values of THRESH and LOOP, masks included.

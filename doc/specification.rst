@@ -1146,8 +1146,37 @@ image_loop_fields[22:20] (no reset). The tracker takes them into
 viol_mask[2:0] in the cycle that it takes the load, on g_track with the
 reset of clk_smp, beside the tolerance. The comparator sets ``viol_flag``
 from the three violation bits of a record and the masks. The revision thus
-adds nine registers and a few gates, and ID's low bit.
+adds nine registers and a few gates to the synthesized netlist, and ID's low bit.
 
 In the compact outline the revision is a metal-only ECO of release 1.2
 through its spare cells (section 14.5), since the chip's masks below met1
 are made. Release 1.0's outline is laid out anew from the same RTL.
+
+15.3 Metal-only patch
+---------------------
+
+The patch is derived from the netlist of the new RTL by
+scripts/eco_patch.py and written as eco/revision_1.tcl. Registers are paired
+with the base by name. A data pin has changed where random simulation of
+both netlists, every input of a small cone or decision diagrams show it.
+Five pins changed (``viol_flag`` and ``cfg_rdata`` bits 0, 24, 25 and 26)
+and nine registers are new. Each changed cone is cut at nets of the base
+that are proved equal, and a changed pin is first tried as its old net
+joined with one or two of those nets. The cones are mapped onto the spare
+functions and assigned to the nearest free spares, a gate that drives a
+register beside it. A base net feeds a spare only from a driver that can
+carry the added wire (about 20 um for a single-drive inverting gate with
+stacked devices, 150 um for another single drive), and longer wires get
+spare buffers, with spare xor2s (other input on the low tie) as buffers
+too. A used spare flop takes its clock from the nearest leaf of drive 8 or
+more under its register's gate, its reset from its domain's reset tree,
+and the place in a scan chain of its gate just ahead of the nearest chain
+flop whose scan net has no held wire.
+
+Only 2 of the 78 islands lie within 150 um of the LOOP and image
+registers, so the patch takes spares from islands up to about 500 um away.
+Run E1 gives the result: the patch uses 62 spares (34 gates, 19 buffers
+and 9 flops), routes without violations and keeps met4 and met5, and keeps
+setup and hold at ss and ff, but 7 nets stay over the 0.75 ns transition
+limit, so the ECO stage refuses it. The metal-only delivery of the
+revision is therefore open.

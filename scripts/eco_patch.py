@@ -1727,7 +1727,7 @@ def main():
         handle.write("Spares\n")
         for name, what, distance, keeps in patch.rows:
             handle.write(f"  {name:<18} {what:<48} {distance:7.1f} um from its place"
-                         f"{'' if keeps else ', spare distance not kept'}\n")
+                         f"{'' if keeps else ', the last free spare of its function within reach of some cells'}\n")
         handle.write("Buffers\n")
         for buffer, source, distance in patch.buffers:
             handle.write(f"  {buffer} from {source}, {distance:.1f} um from its driver\n")

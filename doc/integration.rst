@@ -346,3 +346,23 @@ patched block can move by a few picoseconds where a patched net lies on a
 port path, so the chip's timing is run again on the new views. Two drills
 of the ECO stage, a gate rebuilt from spare gates and a register copied
 into a spare flop, are recorded in runs/d1_eco_drills.rst.
+
+10 Metal revision 1
+===================
+
+Metal revision 1 adds the violation masks of LOOP and reads ID as
+0x4457_0101 (specification, section 15). A host that writes 0 to LOOP bits
+26:24 sees the behaviour of revision 0, and a driver reads ID's low byte to
+find the revision. The revision is not released. When it is, a chip top
+redoes the following for each outline:
+
+* Release 1.0's outline gets a new layout (run r11) with the same die,
+  pins, pin order, grid and feed points. Every view is new, the LEF
+  abstract too, and the chip's timing is run again on the new Liberty
+  views and SPEF. Against release 1.0 the block's setup slack at ss rose
+  from +0.288 to +0.666 ns and its hold at ff fell from +0.100 to
+  +0.082 ns, and the clk_smp insertion fell from 3.449 to 3.320 ns.
+* The compact outline is to get the revision as a metal-only ECO of
+  release 1.2, so that only mcon and met1 to met3 are remade and the LEF
+  abstract stays byte for byte. That ECO does not yet pass the ECO stage
+  (runs, E1), and the compact instances stay at release 1.2 (ID 0x4457_0100).

@@ -15,7 +15,9 @@ of the compact outline (c1_compact_outline.rst), whose trials c1 and c3
 reached the router stage only. Runs c5 and c6 add the spare cells of
 release 1.2 (c5_spare_cells.rst), c5 reaching the router stage only, and
 d1 and d2 are the drills of the metal-only ECO on c6's layout
-(d1_eco_drills.rst). Overflow counts gcell edges over
+(d1_eco_drills.rst). Run r11 lays metal revision 1 out in release 1.0's
+outline (r11_revision_1.rst), and e1 is its metal-only ECO of the compact
+outline, which the ECO stage refused (e1_revision_1_eco.rst). Overflow counts gcell edges over
 the adjusted capacity of global routing.
 
 .. list-table::
@@ -221,3 +223,23 @@ the adjusted capacity of global routing.
      - 0
      - 36,379
      - 436,952
+   * - e1
+     - a35b137
+     - revision 1, metal-only ECO of r10's compact layout, attempt 6, refused (7 nets over the transition limit)
+     - 0.416 (stage)
+     - 0.000
+     - 0.081 (ff, stage)
+     - 141 nets rerouted
+     - 0 (router)
+     - 36,379
+     - 436,952
+   * - r11
+     - c6d72f1
+     - revision 1, 1.0 outline, sign-off and release bars, pass
+     - 0.666
+     - 0.000
+     - 0.082 (ff)
+     - 1 edge, free tracks
+     - 0
+     - 34,707
+     - 427,511

@@ -120,8 +120,8 @@ report of attempt 6 lists these nets (worst pin of each):
 
 Three of the seven are flops of the comparator and the flag (sdfxtp_1 and
 sdfrtp_1) whose only copy is their Q net, with loads already on it. The
-nearest island stands about 100 um away, and that wire alone takes them
-over the limit, so no assignment of the islands as placed can meet it.
+nearest islands stand about 100 um away, and with those loads the wire to
+them takes the nets over the limit in this attempt.
 
 Of the 71 spares that attempt 3 uses (83 in attempt 5), 44 were the last free spare of their
 function within 150 um of some cell, so the spare distance of section 14.1

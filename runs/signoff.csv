@@ -5,19 +5,19 @@ dwelltrack,bench_full_start_ns,71590
 dwelltrack,bench_idle_end_ns,64790
 dwelltrack,bench_idle_start_ns,37590
 dwelltrack,bench_samples_per_cycle,4
-dwelltrack,cell_area_um2,424730
+dwelltrack,cell_area_um2,427511
 dwelltrack,core_area_um2,4.93803e+06
 dwelltrack,die_area_um2,5.03442e+06
-dwelltrack,excepted_endpoints,2816
+dwelltrack,excepted_endpoints,2842
 dwelltrack,exceptions,20
-dwelltrack,hold_slack_ns,0.099679
+dwelltrack,hold_slack_ns,0.081895
 dwelltrack,max_delays_ns,52.5
 dwelltrack,period_ns,12.5
-dwelltrack,power_mw,93.2228
-dwelltrack,setup_slack_ns,0.28772
-dwelltrack,synth_cells,27726
-dwelltrack,timed_endpoints,27500
-dwelltrack,wire_length_um,1.85271e+06
+dwelltrack,power_mw,93.7179
+dwelltrack,setup_slack_ns,0.666131
+dwelltrack,synth_cells,27742
+dwelltrack,timed_endpoints,27549
+dwelltrack,wire_length_um,1.85154e+06
 dwelltrack_compact,bench_cycles,10252
 dwelltrack_compact,bench_full_end_ns,125990
 dwelltrack_compact,bench_full_start_ns,71590

@@ -29,6 +29,21 @@ yellow) for metal-only ECOs, inside the outline, pins and grid of release
 
 ## Status
 
+**Metal revision 1** (violation masks in LOOP, ID `0x4457_0101`;
+specification, section 15) is in the RTL, model, bench and documents of
+this branch and is not released. Its layout of release 1.0's outline
+passes sign-off: run r11 (runs/) ran `make signoff` and the release bars on
+commit `c6d72f1` in a clean checkout beside the lock, with SIGNOFF PASS and
+every project and hand-off check passing. Its metal-only ECO of release
+1.2's compact layout (`make revision-1`) is derived from the RTL by script
+and applied by the ECO stage, but the stage refuses it: after six attempts
+7 nets stay over the 0.75 ns transition limit (worst 0.97 ns), because the
+spares stand too far from weak drivers and the register-port corner has too
+few of them (run E1). That item is pending (tb/pending), so the compact
+outline stays at release 1.2 and there is no release 1.3. `make signoff
+OUTLINE=compact` would lay the new RTL out anew in the compact outline,
+which is not a metal-only change; it was not run for revision 1.
+
 **Release 1.2** is commit `43e5695`. Release run r10 (runs/) built it from
 a clean checkout beside the lock: `make signoff` rebuilt release 1.0's
 layout equal to run r7's final DEF and passed sign-off in both modes
@@ -48,7 +63,8 @@ and power rest on the kit's typical-only SRAM views and are estimates.
 The table gives the targets against the results of both outlines: release
 1.0's from runs r6 and r7 (the same layout, rebuilt unchanged in r9 and
 r10), the compact outline's with spares from runs c6 and r10 (the same
-layout).
+layout). The figures of revision 1 in release 1.0's outline (run r11)
+follow the table.
 
 | Target | Limit | Release 1.0 outline | Compact outline, 1.2 | Source |
 |---|---|---|---|---|
@@ -81,6 +97,19 @@ layout).
 | Lines and branches covered | 90 % | 99.6 %, 98.2 % | 99.6 %, 98.2 % | sign-off, coverage |
 | Hand-off SDC against sign-off, port slacks | 10 ps | at most 2.2 ps | at most 2.6 ps | hand-off check |
 | Views read back in a one-instance top | 20 ps | at most 15.6 ps | at most 10.4 ps | read-back check |
+
+Metal revision 1 in release 1.0's outline, run r11, against the same
+limits: setup slack +0.666 ns at ss, hold +0.302 ns (ss) and +0.082 ns (ff),
+scan shift setup +16.69 ns, clk_smp insertion and skew 3.320 and 0.394 ns
+(180 ps under the 3.5 ns limit, against 51 ps in r7), clk_fab 2.476 and
+0.275 ns, clk_cfg 2.482 and 0.326 ns, gate clock pins 0.376 ns, 95.3 % of
+the clk_smp flops gated, idle 5.9 % of full load, gate enables +2.995 ns,
+IR drop 0.35 %, 34,707 placed cells, DRC 0, LVS pass, hand-off SDC within
+3.5 ps and read-back within 13.6 ps, lines and branches 99.6 % and 98.2 %,
+mutants 90 % and 95 % (runs/r11_revision_1.rst). The metal-only patch of the
+compact outline (run E1, attempt 6) uses 62 spares and 141 rerouted nets,
+keeps met4 to met5 and timing (setup +0.416 ns at ss, hold +0.081 ns at ff
+by the ECO stage), and leaves 42 pins on 7 nets over the transition limit.
 
 Lines of r10's log for the compact outline (sign-off command, then the
 project's checks); the release bars repeated the sign-off and added the
@@ -120,6 +149,18 @@ drill-signoff-a` signs a drill off in its own folder.
 
 Weaknesses that stay open:
 
+* Revision 1's patch script decides which register pins changed by
+  simulation, full enumeration of small cones and decision diagrams; 1,112
+  unchanged pins rest on 6,144 random words only, which the sign-off
+  equivalence of a patched layout would settle. The ECO stage times the
+  functional mode only, and the shift timing of the patch's nine new scan
+  links would first be seen at sign-off. One mutant of the revision's logic
+  (the masks' reset value in clk_smp) cannot show at a port, because the
+  restore replaces the masks before any record; it is left out of CI's
+  mutant list and the check fails with it.
+* Using 62 spares leaves cells without a free spare of some functions
+  within 150 um, so the spare distance would no longer hold for later fixes
+  of the compact outline.
 * The sign-off mutant runs still list the two mutants that hold g_fe and
   g_meter open, because their bench may not look inside the block. The
   project's gate check, which binds to the clock gate cells, catches both
@@ -198,8 +239,11 @@ rebuild to the same bytes; release 1.1; the spare-cell base of the compact
 outline, specified and reviewed (design review results, section 6), laid
 out and signed off with outline and pins equal to release 1.1's, with its
 spare check, metal-only ECO stage, mask comparison and two drills signed
-off; release 1.2. Open: nothing of the sign-off of either outline, and
-nothing is listed as pending; the weaknesses listed above stay.
+off; release 1.2; metal revision 1 specified, modelled, tested with its
+own run and mutants, reviewed (design review results, section 7), and
+signed off in release 1.0's outline. Open: the metal-only delivery of
+revision 1 to the compact outline (pending in tb/pending, run E1), and with
+it release 1.3; the weaknesses listed above stay.
 
 ## Test command
 
@@ -210,8 +254,9 @@ the floorplan and scan check, its self-test and equivalence to the RTL, and
 the early sign-off run on the placed layout, the feed-point check of the
 grid and the gate check on the RTL and its gate-hold mutants, then the
 compact outline through placement with the same layout checks, the spare
-check and its bad cases, equivalence and its own early sign-off run, and
-the bad cases of the mask comparison. It ends with a line `N passed, N
+check and its bad cases, equivalence and its own early sign-off run, the
+bad cases of the mask comparison, the mutants of revision 1's logic, and
+revision 1's patch derived again and compared with the committed one. It ends with a line `N passed, N
 failed`.
 
 ## Building
@@ -226,7 +271,12 @@ configuration (signoff/dwelltrack_compact.toml); both lay out the one
 netlist in build/flow/synth/. For the compact outline, `make signoff`
 also rebuilds release 1.1's compact layout from its commit in
 build/compact_11/, which sign-off's frozen check compares outline and pins
-with. Single stages are `make synth`,
+with. `make revision-1` rebuilds release 1.2's compact layout from its
+commit in build/compact_12/, derives revision 1's patch from the RTL,
+compares it with eco/revision_1.tcl and applies it with the ECO stage in
+build/revision_1/. Each release builds from its own commit (doc/release.rst,
+section 1): for example `git archive 43e5695 | tar -x -C rel12` and then
+`make -C rel12 signoff OUTLINE=compact` for release 1.2. Single stages are `make synth`,
 `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `image` and
 `handoff`; a stage is redone when the content of its inputs changes. The
 project needs the installed `signoff` sign-off command, the synthesis tool,
@@ -247,6 +297,6 @@ tools/, Verilator, KLayout, OpenROAD, the sky130A PDK in
 | flow/ | layout stages, from floorplan to hand-off |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configurations of both outlines and the ECO drills, locked limits, feed points |
-| eco/ | patches of the metal-only ECO drills |
+| eco/ | patches of the metal-only ECO drills and of metal revision 1 (generated) |
 | runs/ | table and records of the layout runs |
 | tools/ | everything that names the tools, with their versions |

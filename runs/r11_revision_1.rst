@@ -2,9 +2,9 @@
 .. r11_revision_1.rst    metal revision 1 in release 1.0's outline
 .. ===========================================================================
 
-==========================================
+=============================================
 R11 Metal revision 1 in release 1.0's outline
-==========================================
+=============================================
 
 1 Run
 =====
@@ -20,7 +20,7 @@ Step                Time        Result
 ==================  ==========  ==============================================
 ``make signoff``    25 min      SIGNOFF PASS, 29 passed, and every project and
                                 hand-off check passed
-``make release``    see below   see below
+``make release``    16 min      SIGNOFF PASS, 30 passed, record 21 of 21
 ==================  ==========  ==============================================
 
 The final DEF differs from run r7's, since the netlist changed (SHA-256

@@ -11,7 +11,7 @@ acknowledge register port on clk_cfg loads the plan, patterns and beam
 statistics. Four regional clock gates behind a planned clock trunk keep idle
 power at 5.5 % of full load (4.8 % in the compact outline).
 
-![Routed layout, release 1.0 outline](doc/layout.png)
+![Routed layout of release 1.0's outline with metal revision 1, run r11](doc/layout.png)
 ![Routed layout, compact outline](doc/layout_compact.png)
 ![Spare-cell islands of the compact outline, in yellow over met1](doc/layout_compact_spares.png)
 

@@ -94,10 +94,11 @@ each gate that drives a register beside it, and lets a tap carry new wire up
 to its driver's reach in all, buffering the rest. The patch falls to 34
 gates, 19 buffers and 9 flops (62 spares), and 7 nets keep 42 pins over the
 transition limit, the worst at 0.97 ns. It is the committed patch, and its
-figures are the best reached. Four variants after it were tried and not
+figures are the best reached. Five variants after it were tried and not
 kept: per-spare wire lengths for the repeaters, spare mux2s as buffers,
-the weakest drivers served first, and gates drawn towards weak drivers.
-They left 38 to 44 pins over the limit, with the worst at 1.12 to 1.25 ns,
+the weakest drivers served first, gates drawn towards weak drivers, and
+buffers kept for the weak drivers before any gate is placed. They left 38
+to 52 pins over the limit, with the worst at 1.12 to 1.52 ns,
 because the buffers and gates of the four islands around the comparator
 and the flag register are all taken by the patch.
 

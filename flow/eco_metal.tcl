@@ -393,8 +393,17 @@ puts $report "Limits:       $limits slew, capacitance or fanout violations"
 puts $report "Nets routed:  [llength $changed]"
 foreach name $changed { puts $report "  $name" }
 close $report
-if {$limits} { error "$limits slew, capacitance or fanout violations after the patch" }
-dict for {key value} $timing { if {$value < 0} { error "$key slack [format %.3f $value] ns after the patch" } }
+
+# A patch that misses a limit or a slack is still written out with its
+# views, so that its best database can be judged and handed on; the misses
+# go to their own report, which the build reads and fails on.
+set misses {}
+if {$limits} { lappend misses "MISS $limits slew, capacitance or fanout violations after the patch, see eco_limits.txt" }
+dict for {key value} $timing { if {$value < 0} { lappend misses "MISS $key slack [format %.3f $value] ns after the patch" } }
+set handle [open $eco_dir/reports/eco_misses.txt w]
+if {[llength $misses]} { puts $handle [join $misses \n] } else { puts $handle "no misses: every slack, slew, capacitance and fanout limit met" }
+close $handle
+foreach line $misses { puts $line }
 
 # ============================================================================
 # Views

@@ -476,6 +476,7 @@ $(START_11): $(NETLIST)
 	    || { tail -20 $(BASE_11)/build/final.log; exit 1; }
 
 include scripts/revision_1.mk
+include scripts/revision_checks.mk
 
 # ============================================================================
 # Sign-off

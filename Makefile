@@ -87,7 +87,7 @@ $(SYNTH_FLOW)/sums/synth.sum: FORCE $(SYNTH_SRAM_LIBS)
 	$(call checksum,$(DESIGN) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(SYNTH_SRAM_LIBS) $(CELL_LIB))
 
 $(FLOW)/sums/floorplan.sum: FORCE $(NETLIST) $(RUN_LEFS) $(SRAM_LIBS)
-	$(call checksum,$(NETLIST) $(RUN_LEFS) $(FLOW_SETTINGS) flow/floorplan.tcl)
+	$(call checksum,$(NETLIST) $(RUN_LEFS) $(FLOW_SETTINGS) flow/floorplan.tcl $(wildcard flow/pins_*.tcl))
 
 $(FLOW)/sums/scan.sum: FORCE $(FLOW)/floorplan.odb
 	$(call checksum,$(FLOW)/floorplan.odb $(FLOW_SETTINGS) flow/scan.tcl)
@@ -457,26 +457,45 @@ $(HANDOFF)/$(TOP)_power.txt: $(FLOW)/final.odb $(HANDOFF)/$(TOP)_tt_025C_1v80.sp
 	$(MAKE) --no-print-directory check-idle-ratio
 	$(SCRUB_STAMPS) < $(CHECK_DIR)/reports/idle_ratio.txt > $@
 
-# ============================================================================
-# Release 1.1's compact layout
-# ============================================================================
-
-# Release 1.2 keeps the outline, pins and pin order of release 1.1, which
-# sign-off compares with release 1.1's compact layout, rebuilt here from
-# its commit on the netlist of this synthesis.
-RELEASE_11 := 200ecdc
-BASE_11    := build/compact_11
-START_11   := $(BASE_11)/build/flow_compact/final.def
-
-$(START_11): $(NETLIST)
-	rm -rf $(BASE_11) && mkdir -p $(BASE_11)/build/flow
-	git archive $(RELEASE_11) | tar -x -C $(BASE_11)
-	cp -a $(SYNTH_FLOW)/synth $(SYNTH_FLOW)/sums $(SYNTH_FLOW)/lib $(BASE_11)/build/flow/
-	$(MAKE) -C $(BASE_11) OUTLINE=compact final > $(BASE_11)/build/final.log 2>&1 \
-	    || { tail -20 $(BASE_11)/build/final.log; exit 1; }
-
 include scripts/revision_1.mk
 include scripts/revision_checks.mk
+
+# ============================================================================
+# Compact abstract against release 1.2
+# ============================================================================
+
+# The compact layout keeps the outline and pins of release 1.2's hand-off
+# LEF. Each case under tests/cases/lef edits that LEF and must fail with the
+# message that its first line names.
+LEF_CASES := $(wildcard tests/cases/lef/*.sed)
+
+.PHONY: check-lef-pins check-lef-pins-selftest pins-compact
+
+# The compact floorplan places every signal pin where release 1.2 has it,
+# from a list written out of that layout.
+pins-compact: $(BASE_12_FLOW)/final.def
+	python3 scripts/write_pins.py $< --source "release 1.2's compact layout" --out flow/pins_compact.tcl
+
+check-lef-pins: $(HANDOFF)/$(TOP).lef $(LEF_12) check-lef-pins-selftest
+	python3 scripts/lef_pins.py $(LEF_12) $(HANDOFF)/$(TOP).lef > $(FLOW)/reports/lef_pins.txt; status=$$?; \
+	    cat $(FLOW)/reports/lef_pins.txt; exit $$status
+
+check-lef-pins-selftest: $(LEF_12)
+	@mkdir -p $(FLOW)/reports/lef_cases
+	@for case in $(LEF_CASES); do \
+	    expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	    edited=$(FLOW)/reports/lef_cases/$$(basename $$case .sed).lef; \
+	    sed -f $$case $(LEF_12) > $$edited; \
+	    if cmp -s $$edited $(LEF_12); then echo "FAIL $$case changes nothing"; exit 1; fi; \
+	    if python3 scripts/lef_pins.py $(LEF_12) $$edited > $$edited.txt 2>&1; then \
+	        echo "FAIL $$case passed"; exit 1; \
+	    elif ! grep -qF "FAIL $$expect" $$edited.txt; then \
+	        cat $$edited.txt; echo "FAIL $$case did not report: $$expect"; exit 1; \
+	    else \
+	        echo "ok   $$case fails: $$expect"; \
+	    fi; \
+	done
+
 
 # ============================================================================
 # Sign-off
@@ -489,7 +508,7 @@ endif
 # The whole sign-off in both modes, then the project's own checks and the
 # checks of the hand-off views against it. All run even when one fails, and
 # any failure fails the target. The run's figures go to runs/signoff.csv.
-signoff: $(FLOW)/final.gds $(LAYOUT_IMAGE) handoff $(if $(SPARES),$(START_11) $(SPARES_IMAGE))
+signoff: $(FLOW)/final.gds $(LAYOUT_IMAGE) handoff $(if $(SPARES),$(BASE_12_FLOW)/final.def $(SPARES_IMAGE) check-lef-pins)
 	signoff run $(SIGNOFF_CONFIG) --record; status=$$?; \
 	$(MAKE) own-checks check-sources || status=1; \
 	$(MAKE) handoff-sdc-check handoff-sdc-selftest || status=1; \
@@ -499,5 +518,5 @@ signoff: $(FLOW)/final.gds $(LAYOUT_IMAGE) handoff $(if $(SPARES),$(START_11) $(
 # The release bars, after make signoff on the same checkout, with nothing
 # left open
 .PHONY: release
-release: $(FLOW)/final.gds $(if $(SPARES),$(START_11))
+release: $(FLOW)/final.gds $(if $(SPARES),$(BASE_12_FLOW)/final.def)
 	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release$(VARIANT)

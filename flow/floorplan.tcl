@@ -239,7 +239,27 @@ foreach {group side patterns} $pin_groups {
     }
     set_io_pin_constraint -pin_names [ports_of $patterns] -region "[dict get $edges $side]:$span"
 }
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 20
+
+# An outline whose chips already hold its pins takes their places from the
+# release that set them; the groups above still bound every pin.
+if {$pin_file ne ""} {
+    source $pin_file
+    set block [ord::get_db_block]
+    set tech  [[ord::get_db] getTech]
+    foreach entry $frozen_pins {
+        lassign $entry name layer x0 y0 x1 y1
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "$pin_file names a pin $name that the netlist lacks" }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        $bpin setPlacementStatus PLACED
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} { error "pin [$bterm getName] is not in $pin_file" }
+    }
+} else {
+    place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 20
+}
 
 # ============================================================================
 # Taps

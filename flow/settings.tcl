@@ -71,6 +71,7 @@ set outlines(base) {
     block_pockets  0
     hold_margin    0.05
     spares         0
+    pin_file       {}
 }
 
 set outlines(compact) {
@@ -90,6 +91,7 @@ set outlines(compact) {
     block_pockets  1
     hold_margin    0.10
     spares         1
+    pin_file       flow/pins_compact.tcl
 }
 
 if {![info exists outlines($outline)]} { error "no outline $outline, only [array names outlines]" }
@@ -147,6 +149,13 @@ set spare_cells {
     dff    sky130_fd_sc_hd__sdfrtp_2
 }
 set spare_high_pins {RESET_B}
+
+# A strong repeater stands in the islands that serve the control registers,
+# so that a fix can move a register's loads behind it and drive long wires.
+# The fewest islands of the cover that put every control register within
+# the plan reach of one carry it.
+set spare_repeater      {rep sky130_fd_sc_hd__buf_8}
+set spare_control_units {u_register_port u_comparator u_tracker u_gate_control}
 
 # Every placed cell must lie within spare_reach (Manhattan) of a spare of
 # each function. The islands cover the free core at a smaller reach, which

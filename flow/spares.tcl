@@ -80,6 +80,26 @@ foreach {function name} $spare_cells {
 }
 set tie_master [$db findMaster $tie_cell]
 incr island_width [expr {[$tie_master getWidth] + $site_width}]
+lassign $spare_repeater repeater_function repeater_name
+set repeater_master [$db findMaster $repeater_name]
+if {$repeater_master eq "NULL"} { error "no spare master $repeater_name" }
+incr island_width [expr {[$repeater_master getWidth] + $site_width}]
+
+# Control registers at their global placement, each of which needs a
+# repeater island within reach
+set control_file $flow_dir/reports/spare_controls.txt
+set file [open $control_file w]
+set controls 0
+foreach inst [$block getInsts] {
+    if {![string match *__*df* [[$inst getMaster] getName]]} continue
+    set unit [lindex [split [$inst getName] .] 0]
+    if {$unit ni $spare_control_units} continue
+    set box [$inst getBBox]
+    puts $file [format "%s %.3f %.3f" [$inst getName] [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    incr controls
+}
+close $file
+if {$controls == 0} { error "no control registers of $spare_control_units" }
 
 # An island stands on spare_rows rows, and its planned box leaves a row and
 # a few sites over for taps and the snapping of its centre.
@@ -87,7 +107,8 @@ set half_width  [expr {[um $island_width] / $spare_rows / 2 + 4 * [um $site_widt
 set half_height [expr {($spare_rows / 2.0 + 1) * [um $row_height]}]
 set islands_file $flow_dir/reports/spare_islands.txt
 puts [exec python3 scripts/spare_islands.py --reach $spare_plan_reach --step $spare_plan_step \
-    --half-width $half_width --half-height $half_height $keepout_file $islands_file]
+    --half-width $half_width --half-height $half_height --control $control_file --control-reach $spare_plan_reach \
+    $keepout_file $islands_file]
 
 # Row heights, each with its segments, and the spans that fixed cells
 # (taps, the gate bank) already take
@@ -130,11 +151,12 @@ proc place_in_row {inst y x} {
 
 set island 0
 set widest 0
+set repeaters 0
 set fp [open $islands_file]
 set centres [split [string trim [read $fp]] \n]
 close $fp
 foreach centre $centres {
-    lassign $centre centre_x centre_y
+    lassign $centre centre_x centre_y control
     set prefix [format "spare_%02d" $island]
     incr island
 
@@ -157,6 +179,13 @@ foreach centre $centres {
         }
         if {![string match *df* [$master getName]]} { $inst setDoNotTouch 1 }
         lappend cells $inst
+    }
+    if {$control eq "control"} {
+        set inst [odb::dbInst_create $block $repeater_master ${prefix}_$repeater_function]
+        foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { $iterm connect $zero } }
+        $inst setDoNotTouch 1
+        lappend cells $inst
+        incr repeaters
     }
     $zero setDoNotTouch 1
     $one setDoNotTouch 1
@@ -208,7 +237,7 @@ foreach centre $centres {
     }
     set widest [expr {max($widest, $extent)}]
 }
-puts [format "Spare cells: %d islands of %d cells, each within %.1f um of its centre" $island [expr {[dict size $masters] + 1}] $widest]
+puts [format "Spare cells: %d islands of %d cells, %d with a repeater, each within %.1f um of its centre" $island [expr {[dict size $masters] + 1}] $repeaters $widest]
 if {$widest > $spare_reach - $spare_plan_reach} {
     puts [format "Islands spread past the %.1f um that the plan reach leaves, so the spare check measures every cell" [expr {$spare_reach - $spare_plan_reach}]]
 }

@@ -122,15 +122,17 @@ def main():
         settings = read_settings(arguments.settings, arguments.outline)
         functions = tcl_list(settings["spare_cells"])
         mix = dict(zip(functions[0::2], functions[1::2]))
+        repeater_function, repeater_master = tcl_list(settings["spare_repeater"])
+        control_units = set(tcl_list(settings["spare_control_units"]))
         high_pins = set(tcl_list(settings["spare_high_pins"]))
         reach = float(settings["spare_reach"])
         tie_master = settings["tie_cell"]
         sizes, _ = read_lefs(arguments.lef)
-        cells = read_cells(arguments.lef, set(mix.values()) | {tie_master})
+        cells = read_cells(arguments.lef, set(mix.values()) | {tie_master, repeater_master})
         layout = read_def(arguments.def_file)
     except (OSError, ValueError, IndexError, KeyError) as error:
         sys.exit(f"FAIL cannot read the inputs: {error}")
-    missing = sorted(set(mix.values()) - set(cells))
+    missing = sorted((set(mix.values()) | {repeater_master}) - set(cells))
     if settings["spares"] != "1":
         sys.exit(f"FAIL the {arguments.outline} outline has no spare cells")
     if missing or tie_master not in cells:
@@ -156,8 +158,11 @@ def main():
             name = members.get(function)
             if name is None or components[name]["master"] != master:
                 wrong.append(f"spare_{island}_{function}")
-        wrong += [name for function, name in members.items() if function not in expected]
-    report.item(not wrong, f"each island holds one {', '.join(mix)} and tie cell"
+        repeater = members.get(repeater_function)
+        if repeater is not None and components[repeater]["master"] != repeater_master:
+            wrong.append(repeater)
+        wrong += [name for function, name in members.items() if function not in expected and function != repeater_function]
+    report.item(not wrong, f"each island holds one {', '.join(mix)} and tie cell, and at most one {repeater_function}"
                 + (f": not {', '.join(wrong[:4])}" if wrong else ""))
 
     # Ties and open outputs
@@ -257,6 +262,25 @@ def main():
         report.item(far == 0, f"{function}: every cell within {nearest[worst]:.1f} um of a spare"
                     + (f", {far} beyond {reach:g} um such as {', '.join(beyond)}" if far else ""))
     print(f"note the {len(fenced)} buffers in halos and blocked pockets lie up to {worst_fenced:.1f} um from a spare function")
+
+    # Repeaters within reach of every control register
+    controls = [name for name in logic if name.split(".")[0].replace("\\", "") in control_units
+                and re.search(r"__s?df", components[name]["master"])]
+    repeaters = [centre(components[members[repeater_function]]) for members in islands.values()
+                 if repeater_function in members and components[members[repeater_function]]["place"]]
+    if not controls or not repeaters:
+        report.item(False, f"{len(controls)} control registers and {len(repeaters)} repeater spares")
+    else:
+        targets = numpy.array(repeaters)
+        control_points = numpy.array([centre(components[name]) for name in controls])
+        nearest = numpy.full(len(control_points), numpy.inf)
+        for x, y in targets:
+            nearest = numpy.minimum(nearest, abs(control_points[:, 0] - x) + abs(control_points[:, 1] - y))
+        far = int((nearest > reach).sum())
+        beyond = [f"{controls[index]} ({control_points[index][0]:.0f}, {control_points[index][1]:.0f})"
+                  for index in numpy.argsort(-nearest)[:far][:3]]
+        report.item(far == 0, f"{repeater_function}: {len(repeaters)} repeaters, every one of the {len(controls)} control "
+                    f"registers within {nearest.max():.1f} um of one" + (f", {far} beyond {reach:g} um such as {', '.join(beyond)}" if far else ""))
 
     # Area
     spare_area = sum(sizes[components[name]["master"]][0] * sizes[components[name]["master"]][1] for name in spares)

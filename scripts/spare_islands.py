@@ -37,7 +37,49 @@ def read_keepouts(path):
     return core, keepouts
 
 
-def cover(covers, count, seeds):
+def read_points(path):
+    points = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            try:
+                points.append((float(words[1]), float(words[2])))
+            except (IndexError, ValueError):
+                raise ValueError(f"{path}:{number}: not a name and two numbers in '{line.strip()}'")
+    if not points:
+        raise ValueError(f"{path}: no control registers")
+    return numpy.array(points)
+
+
+def control_cover(candidate_xy, points, reach):
+    """Greedy cover of the control registers by candidate centres, densest
+    first, so that each register has an island within the reach."""
+    near = [numpy.flatnonzero(abs(points[:, 0] - x) + abs(points[:, 1] - y) <= reach) for x, y in candidate_xy]
+    uncovered = numpy.ones(len(points), dtype=bool)
+    chosen = []
+    while uncovered.any():
+        gains = [int(uncovered[cells].sum()) for cells in near]
+        best = int(numpy.argmax(gains))
+        if gains[best] == 0:
+            lost = points[uncovered][:3]
+            raise ValueError(f"{int(uncovered.sum())} control registers out of reach of any island site, such as "
+                             + ", ".join(f"({x:.0f}, {y:.0f})" for x, y in lost))
+        # Among the candidates of equal gain, the one nearest the centroid
+        # of what it covers
+        ties = [index for index, gain in enumerate(gains) if gain == gains[best]]
+        def spread(index):
+            cells = near[index][uncovered[near[index]]]
+            mean = points[cells].mean(axis=0)
+            return abs(candidate_xy[index][0] - mean[0]) + abs(candidate_xy[index][1] - mean[1])
+        best = min(ties, key=spread)
+        chosen.append(best)
+        uncovered[near[best]] = False
+    return chosen
+
+
+def cover(covers, count, seeds, keep=()):
     """Greedy set cover from the seeds, less the islands that the others
     make redundant."""
     uncovered = numpy.ones(count, dtype=bool)
@@ -62,6 +104,8 @@ def cover(covers, count, seeds):
     for index in chosen:
         reached[covers[index]] += 1
     for index in sorted(chosen, key=lambda index: (len(covers[index]), index)):
+        if index in keep:
+            continue
         if (reached[covers[index]] >= 2).all():
             reached[covers[index]] -= 1
             chosen.remove(index)
@@ -74,11 +118,14 @@ def main():
     parser.add_argument("--step", type=float, required=True)
     parser.add_argument("--half-width", type=float, required=True)
     parser.add_argument("--half-height", type=float, required=True)
+    parser.add_argument("--control", help="control registers (name, x, y), each of which needs a repeater island")
+    parser.add_argument("--control-reach", type=float)
     parser.add_argument("keepouts")
     parser.add_argument("islands")
     arguments = parser.parse_args()
     try:
         core, keepouts = read_keepouts(arguments.keepouts)
+        controls = read_points(arguments.control) if arguments.control else None
     except (OSError, ValueError) as error:
         sys.exit(f"spare_islands: {error}")
 
@@ -139,8 +186,22 @@ def main():
                  f"such as {', '.join(f'({x:.0f}, {y:.0f})' for x, y in lost)}")
 
     # Greedy cover from seeds on a diamond lattice, which tiles the plane
-    # with Manhattan circles, tried at several offsets; plain greedy too
+    # with Manhattan circles, tried at several offsets; plain greedy too.
+    # Of the smallest covers, the one that stands nearest the control
+    # registers is kept.
+    candidate_xy = numpy.stack([core[0] + (candidates[:, 0] + 0.5) * step, core[1] + (candidates[:, 1] + 0.5) * step], axis=1)
+
+    def control_distance(chosen):
+        if controls is None:
+            return 0.0
+        nearest = numpy.full(len(controls), numpy.inf)
+        for index in chosen:
+            x, y = candidate_xy[index]
+            nearest = numpy.minimum(nearest, abs(controls[:, 0] - x) + abs(controls[:, 1] - y))
+        return float(nearest.mean())
+
     best = cover(covers, len(bins), [])
+    best_score = (len(best), control_distance(best))
     lookup = {(int(i), int(j)): index for index, (i, j) in enumerate(candidates)}
     pitch = arguments.reach - step / 2
     for offset_x in numpy.arange(0, 2 * pitch, 3 * step):
@@ -158,17 +219,31 @@ def main():
                     if near:
                         seeds.add(min(near)[1])
             chosen = cover(covers, len(bins), sorted(seeds))
-            if len(chosen) < len(best):
-                best = chosen
+            if chosen is None:
+                continue
+            score = (len(chosen), control_distance(chosen))
+            if score < best_score:
+                best, best_score = chosen, score
     chosen = best
 
-    # Islands from south to north, west to east
-    centres = sorted(((core[1] + (candidates[index][1] + 0.5) * step, core[0] + (candidates[index][0] + 0.5) * step)
-                      for index in chosen))
+    # The islands that carry a repeater: the fewest of the cover that put
+    # every control register within the control reach, densest first
+    marked = set()
+    if controls is not None:
+        try:
+            marked = {chosen[index] for index in control_cover(candidate_xy[chosen], controls, arguments.control_reach)}
+        except ValueError as error:
+            sys.exit(f"spare_islands: {error}")
+
+    # Islands from south to north, west to east, those with a repeater marked
+    centres = sorted(((core[1] + (candidates[index][1] + 0.5) * step, core[0] + (candidates[index][0] + 0.5) * step,
+                       index in marked) for index in chosen))
     with open(arguments.islands, "w") as handle:
-        for y, x in centres:
-            handle.write(f"{x:.3f} {y:.3f}\n")
-    print(f"{len(centres)} islands cover {len(bins)} bins of {step:g} um within {arguments.reach:g} um")
+        for y, x, control in centres:
+            handle.write(f"{x:.3f} {y:.3f}{' control' if control else ''}\n")
+    print(f"{len(centres)} islands cover {len(bins)} bins of {step:g} um within {arguments.reach:g} um"
+          + (f", {len(marked)} of them with a repeater for {len(controls)} control registers within "
+             f"{arguments.control_reach:g} um" if controls is not None else ""))
 
 
 if __name__ == "__main__":

@@ -16,10 +16,10 @@ synth_dir = "build/flow/synth"
 # Frozen
 # ============================================================================
 
-# Release 1.2 adds spare cells inside the outline of release 1.1, whose
-# die, core, pins and pin order the chip's floorplan holds. The start is
-# release 1.1's compact layout, rebuilt from its commit (make signoff).
+# Release 1.3 lays metal revision 1 out anew in the outline of release 1.2,
+# whose die, core, pins and pin order the chip's floorplan holds. The start
+# is release 1.2's compact layout, rebuilt from its commit (make signoff).
 [frozen]
-start  = "build/compact_11/build/flow_compact/final.def"
+start  = "build/compact_12/build/flow_compact/final.def"
 keep   = ["pins", "pin_order", "outline"]
-reason = "the chip's floorplan holds the outline and pins of release 1.1"
+reason = "the chip's floorplan holds the outline and pins of release 1.2"

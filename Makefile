@@ -459,6 +459,7 @@ $(HANDOFF)/$(TOP)_power.txt: $(FLOW)/final.odb $(HANDOFF)/$(TOP)_tt_025C_1v80.sp
 
 include scripts/revision_1.mk
 include scripts/revision_checks.mk
+include scripts/drill_e2.mk
 
 # ============================================================================
 # Compact abstract against release 1.2

@@ -1,3 +1,69 @@
 # ----------------------------------------------------------------------------
 # revision_checks.mk    own checks of metal revision 1's patched layout
 # ----------------------------------------------------------------------------
+
+# ============================================================================
+# Patched layout under check
+# ============================================================================
+
+# The checks read the layout that the ECO stage writes from the committed
+# patch, so a new patch rebuilds it first.
+REVISION_CHECKS := $(REVISION)/checks
+
+# The gate check under tb/gates binds into the RTL's hierarchy, which a
+# netlist does not have, so only the bench itself runs on the netlist.
+NETLIST_BENCH    = $(wildcard tb/*.sv)
+MASKS_RUN       := +test=masks +period_ns=12.5
+
+REVISION_MASKS = python3 scripts/netlist_bench.py --name revision_masks --netlist $(1) --out $(2) \
+                 $(CHECK_MODELS:%=--model %) --bench $(NETLIST_BENCH) --top tb_dwelltrack --runs '$(MASKS_RUN)' \
+                 --start= --start='$(CHECK_RANDOM_START)' --simulate '$(CHECK_SIMULATE)'
+
+.PHONY: revision-1-checks revision-masks \
+        revision-checks-selftest revision-masks-selftest
+
+# The patched layout is built once, then every check runs even when one
+# fails, and any failure fails the target.
+REVISION_TARGETS := revision-masks revision-checks-selftest
+
+revision-1-checks: $(REVISION)/final.odb
+	@status=0; for target in $(REVISION_TARGETS); do \
+	    $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
+	done; exit $$status
+
+# ============================================================================
+# Masks run on the patched netlist
+# ============================================================================
+
+revision-masks: CHECK_DIR := $(REVISION_CHECKS)
+revision-masks: $(REVISION)/final.odb
+	$(call run_check,revision_masks,$(call REVISION_MASKS,$(REVISION)/final.v,$(REVISION_CHECKS)/masks))
+
+# ============================================================================
+# Self-test
+# ============================================================================
+
+# Each case is a sed script on the patched netlist whose first line
+# names a text that the check must fail with.
+REVISION_CASES := $(REVISION_CHECKS)/cases
+
+# $(call revision_case,CASE,INPUT,EDITED,COMMAND)
+define revision_case
+	expect=$$(sed -n '1s/^# expect: //p' $(1)); \
+	sed -f $(1) $(2) > $(3); \
+	if cmp -s $(3) $(2); then echo "FAIL $(1) changes nothing"; exit 1; fi; \
+	if $(4) > $(3).txt 2>&1; then echo "FAIL $(1) passed"; exit 1; fi; \
+	grep -E '^(FAIL|FAULT) ' $(3).txt | grep -qF -- "$$expect" \
+	    || { cat $(3).txt; echo "FAIL $(1) did not report: $$expect"; exit 1; }; \
+	echo "ok   $(1) fails: $$expect"
+endef
+
+revision-checks-selftest: revision-masks-selftest
+
+revision-masks-selftest: $(REVISION)/final.odb
+	@mkdir -p $(REVISION_CASES)
+	@for case in $(wildcard tests/cases/revision_masks/*.sed); do \
+	    name=$$(basename $$case .sed); \
+	    $(call revision_case,$$case,$(REVISION)/final.v,$(REVISION_CASES)/$$name.v, \
+	        $(call REVISION_MASKS,$(REVISION_CASES)/$$name.v,$(REVISION_CASES)/$$name)); \
+	done

@@ -9,6 +9,8 @@
 # The checks read the layout that the ECO stage writes from the committed
 # patch, so a new patch rebuilds it first.
 REVISION_CHECKS := $(REVISION)/checks
+REVISION_USED   := $(REVISION)/reports/eco_patch.txt
+BASE_12_SCAN    := $(BASE_12_FLOW)/reports/scan_chains.txt
 
 # The gate check under tb/gates binds into the RTL's hierarchy, which a
 # netlist does not have, so only the bench itself runs on the netlist.
@@ -19,12 +21,16 @@ REVISION_MASKS = python3 scripts/netlist_bench.py --name revision_masks --netlis
                  $(CHECK_MODELS:%=--model %) --bench $(NETLIST_BENCH) --top tb_dwelltrack --runs '$(MASKS_RUN)' \
                  --start= --start='$(CHECK_RANDOM_START)' --simulate '$(CHECK_SIMULATE)'
 
-.PHONY: revision-1-checks revision-masks \
-        revision-checks-selftest revision-masks-selftest
+REVISION_SCAN  = python3 scripts/revision_scan.py --netlist $(1) --out $(2) --base-netlist $(BASE_12_FLOW)/final.v \
+                 --base-report $(BASE_12_SCAN) --used $(REVISION_USED) --top $(TOP) $(CHECK_SLOW_LIBS:%=--liberty %) \
+                 $(CHECK_MODELS:%=--model %) --clocks $(CHECK_CLOCKS) --hold $(SCAN_HOLDS) --simulate '$(CHECK_SIMULATE)'
+
+.PHONY: revision-1-checks revision-masks revision-scan \
+        revision-checks-selftest revision-masks-selftest revision-scan-selftest
 
 # The patched layout is built once, then every check runs even when one
 # fails, and any failure fails the target.
-REVISION_TARGETS := revision-masks revision-checks-selftest
+REVISION_TARGETS := revision-masks revision-scan revision-checks-selftest
 
 revision-1-checks: $(REVISION)/final.odb
 	@status=0; for target in $(REVISION_TARGETS); do \
@@ -38,6 +44,14 @@ revision-1-checks: $(REVISION)/final.odb
 revision-masks: CHECK_DIR := $(REVISION_CHECKS)
 revision-masks: $(REVISION)/final.odb
 	$(call run_check,revision_masks,$(call REVISION_MASKS,$(REVISION)/final.v,$(REVISION_CHECKS)/masks))
+
+# ============================================================================
+# Scan shift through the patched chains
+# ============================================================================
+
+revision-scan: CHECK_DIR := $(REVISION_CHECKS)
+revision-scan: $(REVISION)/final.odb $(SRAM_LIBS)
+	$(call run_check,revision_scan,$(call REVISION_SCAN,$(REVISION)/final.v,$(REVISION_CHECKS)/scan))
 
 # ============================================================================
 # Self-test
@@ -58,7 +72,7 @@ define revision_case
 	echo "ok   $(1) fails: $$expect"
 endef
 
-revision-checks-selftest: revision-masks-selftest
+revision-checks-selftest: revision-masks-selftest revision-scan-selftest
 
 revision-masks-selftest: $(REVISION)/final.odb
 	@mkdir -p $(REVISION_CASES)
@@ -66,4 +80,12 @@ revision-masks-selftest: $(REVISION)/final.odb
 	    name=$$(basename $$case .sed); \
 	    $(call revision_case,$$case,$(REVISION)/final.v,$(REVISION_CASES)/$$name.v, \
 	        $(call REVISION_MASKS,$(REVISION_CASES)/$$name.v,$(REVISION_CASES)/$$name)); \
+	done
+
+revision-scan-selftest: $(REVISION)/final.odb $(SRAM_LIBS)
+	@mkdir -p $(REVISION_CASES)
+	@for case in $(wildcard tests/cases/revision_scan/*.sed); do \
+	    name=$$(basename $$case .sed); \
+	    $(call revision_case,$$case,$(REVISION)/final.v,$(REVISION_CASES)/$$name.v, \
+	        $(call REVISION_SCAN,$(REVISION_CASES)/$$name.v,$(REVISION_CASES)/$$name)); \
 	done

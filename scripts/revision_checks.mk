@@ -25,12 +25,16 @@ REVISION_SCAN  = python3 scripts/revision_scan.py --netlist $(1) --out $(2) --ba
                  --base-report $(BASE_12_SCAN) --used $(REVISION_USED) --top $(TOP) $(CHECK_SLOW_LIBS:%=--liberty %) \
                  $(CHECK_MODELS:%=--model %) --clocks $(CHECK_CLOCKS) --hold $(SCAN_HOLDS) --simulate '$(CHECK_SIMULATE)'
 
-.PHONY: revision-1-checks revision-masks revision-scan \
-        revision-checks-selftest revision-masks-selftest revision-scan-selftest
+# Spares are read with the settings of the release that placed them.
+CHECK_SPARE_USE = python3 scripts/check_spare_use.py --settings $(BASE_12)/flow/settings.tcl --outline compact \
+                  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)) --used $(REVISION_USED)
+
+.PHONY: revision-1-checks revision-masks revision-scan revision-spares \
+        revision-checks-selftest revision-masks-selftest revision-scan-selftest revision-spares-selftest
 
 # The patched layout is built once, then every check runs even when one
 # fails, and any failure fails the target.
-REVISION_TARGETS := revision-masks revision-scan revision-checks-selftest
+REVISION_TARGETS := revision-masks revision-scan revision-spares revision-checks-selftest
 
 revision-1-checks: $(REVISION)/final.odb
 	@status=0; for target in $(REVISION_TARGETS); do \
@@ -54,10 +58,19 @@ revision-scan: $(REVISION)/final.odb $(SRAM_LIBS)
 	$(call run_check,revision_scan,$(call REVISION_SCAN,$(REVISION)/final.v,$(REVISION_CHECKS)/scan))
 
 # ============================================================================
+# Connections of the spares
+# ============================================================================
+
+revision-spares: $(REVISION)/final.odb
+	@mkdir -p $(REVISION_CHECKS)
+	@$(CHECK_SPARE_USE) $(REVISION)/final.def > $(REVISION_CHECKS)/spare_use.txt 2>&1; status=$$?; \
+	cat $(REVISION_CHECKS)/spare_use.txt; exit $$status
+
+# ============================================================================
 # Self-test
 # ============================================================================
 
-# Each case is a sed script on the patched netlist whose first line
+# Each case is a sed script on the patched netlist or DEF whose first line
 # names a text that the check must fail with.
 REVISION_CASES := $(REVISION_CHECKS)/cases
 
@@ -72,7 +85,7 @@ define revision_case
 	echo "ok   $(1) fails: $$expect"
 endef
 
-revision-checks-selftest: revision-masks-selftest revision-scan-selftest
+revision-checks-selftest: revision-masks-selftest revision-scan-selftest revision-spares-selftest
 
 revision-masks-selftest: $(REVISION)/final.odb
 	@mkdir -p $(REVISION_CASES)
@@ -88,4 +101,13 @@ revision-scan-selftest: $(REVISION)/final.odb $(SRAM_LIBS)
 	    name=$$(basename $$case .sed); \
 	    $(call revision_case,$$case,$(REVISION)/final.v,$(REVISION_CASES)/$$name.v, \
 	        $(call REVISION_SCAN,$(REVISION_CASES)/$$name.v,$(REVISION_CASES)/$$name)); \
+	done
+
+revision-spares-selftest: $(REVISION)/final.odb
+	@mkdir -p $(REVISION_CASES)
+	@for case in $(wildcard tests/cases/spare_use/*.sed); do \
+	    name=$$(basename $$case .sed); \
+	    $(call revision_case,$$case,$(REVISION)/final.def,$(REVISION_CASES)/$$name.def, \
+	        $(CHECK_SPARE_USE) $(REVISION_CASES)/$$name.def); \
+	    rm -f $(REVISION_CASES)/$$name.def; \
 	done

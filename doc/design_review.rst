@@ -644,9 +644,10 @@ patch and are listed below with their state.
      - Section 14.2 gives 0.891 ns for the spare flop's clock to output,
        where the ss Liberty gives 0.945 to 0.984 ns with the 150 um wire.
      - minor
-     - Not recomputed in this work; the section's conclusions do not
-       depend on it.
-     - None.
+     - Recomputed under the table's conditions: 0.983 ns for the falling
+       output and 0.948 ns for the rising one, with 0.357 ns of transition.
+       Section 14.2 now gives 0.983 ns. Its conclusions do not change.
+     - make spare-flop-row, which prints the row.
    * - MR-8
      - The ECO stage times the functional mode only, so the shift timing
        of the new scan links is first seen at sign-off.

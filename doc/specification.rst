@@ -894,8 +894,11 @@ a21oi_4            0.622        0.548
 o21ai_4            0.623        0.562
 xor2_4             0.632        0.552
 mux2_2             0.974        0.388
-sdfrtp_2 (CLK, Q)  0.891        0.357
+sdfrtp_2 (CLK, Q)  0.983        0.357
 ================== ============ ==================
+
+The flop's delay is that of its falling output, and the rising one takes
+0.948 ns. scripts/spare_flop_row.tcl prints the row (make spare-flop-row).
 
 The NOR, AOI, OAI and XOR spares have the drive 4, because at 2 their
 transition over the same load is 0.80 to 0.89 ns.

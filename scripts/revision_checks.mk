@@ -29,12 +29,12 @@ REVISION_SCAN  = python3 scripts/revision_scan.py --netlist $(1) --out $(2) --ba
 CHECK_SPARE_USE = python3 scripts/check_spare_use.py --settings $(BASE_12)/flow/settings.tcl --outline compact \
                   $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)) --used $(REVISION_USED)
 
-.PHONY: revision-1-checks revision-masks revision-scan revision-spares \
+.PHONY: revision-1-checks revision-masks revision-scan revision-spares spare-flop-row \
         revision-checks-selftest revision-masks-selftest revision-scan-selftest revision-spares-selftest
 
 # The patched layout is built once, then every check runs even when one
 # fails, and any failure fails the target.
-REVISION_TARGETS := revision-masks revision-scan revision-spares revision-checks-selftest
+REVISION_TARGETS := revision-masks revision-scan revision-spares spare-flop-row revision-checks-selftest
 
 revision-1-checks: $(REVISION)/final.odb
 	@status=0; for target in $(REVISION_TARGETS); do \
@@ -65,6 +65,17 @@ revision-spares: $(REVISION)/final.odb
 	@mkdir -p $(REVISION_CHECKS)
 	@$(CHECK_SPARE_USE) $(REVISION)/final.def > $(REVISION_CHECKS)/spare_use.txt 2>&1; status=$$?; \
 	cat $(REVISION_CHECKS)/spare_use.txt; exit $$status
+
+# ============================================================================
+# Spare flop under load
+# ============================================================================
+
+# The flop's row of the spare drive table in specification section 14.2
+spare-flop-row:
+	@mkdir -p $(REVISION_CHECKS)
+	@LIBERTY=$(CELL_LIB) OUT=$(REVISION_CHECKS)/flop_row sta -no_init -no_splash -exit scripts/spare_flop_row.tcl \
+	    > $(REVISION_CHECKS)/spare_flop_row.txt 2>&1; cat $(REVISION_CHECKS)/spare_flop_row.txt
+	@grep -q '^sdfrtp_2 (CLK, Q) ' $(REVISION_CHECKS)/spare_flop_row.txt
 
 # ============================================================================
 # Self-test

@@ -210,6 +210,27 @@ proc cluster_pins {iterms} {
         if {$widest <= $tap_span || $count >= 12} break
         incr count
     }
+
+    # Where the group count is spent, a pin that stands more than the span
+    # from its group's centre gets a tap of its own, so that no leaf
+    # tree runs across the core to a lone flop.
+    if {$::tap_outliers && $widest > $tap_span} {
+        set kept {}
+        foreach group $groups {
+            lassign $group centre members
+            set near {}
+            foreach index $members {
+                lassign [lindex $points $index] x y
+                if {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) > $tap_span} {
+                    lappend kept [list [list $x $y] [list $index]]
+                } else {
+                    lappend near $index
+                }
+            }
+            if {[llength $near]} { lappend kept [list $centre $near] }
+        }
+        set groups $kept
+    }
     lmap group $groups { list [lindex $group 0] [lmap index [lindex $group 1] { lindex $iterms $index }] }
 }
 

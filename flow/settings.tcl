@@ -72,6 +72,7 @@ set outlines(base) {
     hold_margin    0.05
     spares         0
     pin_file       {}
+    tap_outliers   0
 }
 
 set outlines(compact) {
@@ -92,6 +93,7 @@ set outlines(compact) {
     hold_margin    0.10
     spares         1
     pin_file       flow/pins_compact.tcl
+    tap_outliers   1
 }
 
 if {![info exists outlines($outline)]} { error "no outline $outline, only [array names outlines]" }

@@ -29,11 +29,15 @@ low for any time. Records leave in the order in which they were written.
 A record is never repeated, and none is cut except by ``rst_fab_n``.
 
 A record that finds both dwell log banks held by the reader is dropped and
-counted in DROPS. At a reset of ``rst_fab_n`` the records of a bank that had
+counted in DROPS. A dropped record sets neither ``viol_flag`` nor STATUS bit 6,
+whatever violations it carries, because only a record written into the log
+sets the flag. At a reset of ``rst_fab_n`` the records of a bank that had
 not been acknowledged by the reader are counted in DROPS too. This includes a
 bank handed over in the two to three clk_smp cycles before clk_smp sees the
 reset. The records of acknowledged banks that had not started on the stream
-are lost and not counted.
+are lost and not counted. The records counted or lost at a reset of
+``rst_fab_n`` had been written, so each of them with an unmasked violation
+has already set the flag.
 
 3 Register port
 ===============
@@ -88,6 +92,13 @@ the held word to the even address of that beam and the new word to the odd
 address, as one transaction. The host writes the even word first. A read of PATTERN returns the
 SRAM word. A write to THRESH or LOOP is acknowledged once clk_smp has taken
 the configuration load that it starts.
+
+After a reset of clk_cfg alone, THRESH and LOOP read their reset values while
+the datapath keeps the values last loaded, until either register is written.
+The restore after a reset of clk_smp alone loads THRESH and LOOP as they read
+at that time. When clk_smp is reset after a reset of clk_cfg and neither
+register has been written in between, the datapath therefore takes the reset
+values of both, with every violation mask clear.
 
 3.3 STATUS
 ----------

@@ -370,6 +370,20 @@ class Masks(unittest.TestCase):
         self.assertEqual(model.errors, [])
         self.assertEqual(model.config.value[1], TIMING_MASKED)
 
+    def test_clk_smp_reset_after_clk_cfg_reset_restores_reset_values(self):
+        # The restore carries THRESH and LOOP as clk_cfg holds them, so the
+        # values loaded before rst_cfg_n are gone after rst_smp_n.
+        loaded = (0x0030_0000, TIMING_MASKED)
+        ops = [dm.Op(0, dm.OP_WRITE, dm.ADDR_THRESH, loaded[0]),
+               dm.Op(0, dm.OP_WRITE, dm.ADDR_LOOP, loaded[1]),
+               dm.Op(200, dm.OP_RESET, dm.RESET_CFG, 200),
+               dm.Op(300, dm.OP_RESET, dm.RESET_SMP, 200),
+               dm.Op(500, dm.OP_END)]
+        model = dm.Model(dm.Beats(600), ops, L).run()
+        self.assertEqual(model.errors, [])
+        self.assertEqual(model.config.at(299), loaded)
+        self.assertEqual(model.config.value, (dm.THRESH_RESET, dm.LOOP_RESET))
+
     def test_reset_in_the_background_meets_a_write(self):
         # The reset starts 100 ns after its operation, while the LOOP write
         # that follows at once is on its way, and the write still lands.
@@ -422,6 +436,37 @@ class Log(unittest.TestCase):
         self.assertFalse(log.pending())
         delivered = sorted((r for r in records if r.status == "delivered"), key=lambda r: r.delivered)
         self.assertEqual([r.index for r in delivered], list(range(130)))
+
+    def test_dropped_record_sets_no_flag(self):
+        # Every slot is monitored and has no header, so every record carries
+        # an illumination violation. The stream is held, and the flag is
+        # cleared once records are dropped.
+        slot = 100
+        beats = dm.Beats(14600)
+        beats.sync[SYNC] = True
+        write = dm.OP_WRITE
+        ops = [dm.Op(0, dm.OP_READY, dm.READY_NEVER),
+               dm.Op(0, write, dm.PATTERN_BASE + 2 * BEAM, PATTERN & 0xFFFFFFFF),
+               dm.Op(0, write, dm.PATTERN_BASE + 2 * BEAM + 1, PATTERN >> 32),
+               dm.Op(0, write, dm.POWER_BASE + BEAM, 20000),
+               dm.Op(0, write, dm.TIMING_BASE + BEAM, 0)]
+        ops += [dm.Op(0, write, dm.PLAN_BASE + index, dm.plan_word(slot, True, 2, BEAM, frame_end=index == 3))
+                for index in range(4)]
+        ops += [dm.Op(0, write, dm.ADDR_CTRL, dm.CTRL_SWAP),
+                dm.Op(0, dm.OP_POLL, dm.ADDR_DROPS, 20000, 1, 0xFFFF),
+                dm.Op(0, write, dm.ADDR_CTRL, dm.CTRL_CLEAR_VIOL),
+                dm.Op(14300, dm.OP_READ, dm.ADDR_STATUS),
+                dm.Op(14350, dm.OP_READ, dm.ADDR_DROPS),
+                dm.Op(14400, dm.OP_END)]
+        model = dm.Model(beats, ops, L).run()
+        self.assertEqual(model.errors, [])
+        poll, clear, status, drops = model.op_results[-5:-1]
+        dropped = [r for r in model.records if r.status == "dropped"]
+        self.assertTrue(all(r.words[0] >> 30 & 1 for r in model.records))
+        self.assertEqual(model.viol.at(poll.end), 1)
+        self.assertGreaterEqual(len([r for r in dropped if r.cycle > clear.effect]), 5)
+        self.assertEqual(status.value >> 6 & 1, 0)
+        self.assertEqual(drops.value, len([r for r in dropped if r.cycle <= drops.effect]))
 
     def test_fab_reset_loses_buffer_and_held_bank(self):
         log = dm.DwellLog()

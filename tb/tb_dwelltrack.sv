@@ -15,7 +15,7 @@ module tb_dwelltrack;
   localparam int RECORD_DEPTH    = 1 << 16;
   localparam int CFG_TIMEOUT     = 40000;       // clk_cfg cycles per access
   localparam int CASE_MARGIN     = 200000;      // clk_smp cycles past the last op
-  localparam int RESET_BUDGET    = 1000000;      // clk_smp cycles of a reset procedure
+  localparam int RESET_BUDGET    = 1000000;      // clk_smp cycles of a bench plan procedure
   localparam int RECENT_DEPTH    = 64;
   localparam int DWELL_DEPTH     = 1 << 12;
 
@@ -147,6 +147,7 @@ module tb_dwelltrack;
   string   case_dir;
   bit      case_present;
   bit      reset_run;
+  bit      plan_run;
   real     smp_period;
   bit      armed       = 1'b0;
   bit      done        = 1'b0;
@@ -1903,6 +1904,57 @@ module tb_dwelltrack;
     cfg_expect(ADDR_STATUS, {26'd0, 3'b010, ~status_before[2], 2'b11}, 32'h0000_003f,
                "swap after a cut write held by it");
     block_works(release_time, 1'b0, "rst_cfg_n");
+    cfg_reset_then_smp_reset();
+  endtask
+
+  // rst_cfg_n alone and later rst_smp_n alone, with illumination masked
+  // before. clk_smp keeps the mask through rst_cfg_n, but the restore after
+  // rst_smp_n carries LOOP as clk_cfg then holds it, which is its reset
+  // value, so slot 3 sets viol_flag again.
+  task automatic cfg_reset_then_smp_reset();
+    realtime release_time;
+    int      start;
+
+    cfg_write(ADDR_LOOP, LOOP_RESET | 32'h0100_0000);
+    cfg_write(ADDR_CTRL, 32'h0000_0002);
+    wait_cycles(2 * BENCH_FRAME);
+    if (viol_flag !== 1'b0) begin
+      fail("viol_flag set by slot 3 with illumination masked");
+    end
+
+    pulse_reset(RESET_CFG, 200.0);
+    cfg_expect(ADDR_LOOP, LOOP_RESET, '1, "LOOP after rst_cfg_n with illumination masked");
+    cfg_expect(ADDR_THRESH, THRESH_RESET, '1, "THRESH after rst_cfg_n with illumination masked");
+    wait_cycles(2 * BENCH_FRAME);
+    if (viol_flag !== 1'b0) begin
+      fail("viol_flag set after rst_cfg_n alone, so clk_smp lost the illumination mask");
+    end
+
+    // The flag is looked at with the first beat of the next slot 3 record,
+    // half a clk_fab cycle before the stream's own flag check sees it.
+    pulse_reset(RESET_SMP, 200.0);
+    release_time = $realtime;
+    start        = bench_cycle;
+    forever begin
+      @(negedge clk_fab);
+      if (rec_tvalid === 1'b1 && u_monitor.beat == 0 && rec_tdata[22:15] == bench_beam
+          && rec_tdata[14:6] == 9'd3) begin
+        break;
+      end
+      if (bench_cycle - start > 5 * BENCH_FRAME) begin
+        fail("no record of slot 3 after rst_smp_n that followed rst_cfg_n");
+      end
+    end
+    if (viol_flag !== 1'b1) begin
+      fail({"viol_flag clear after slot 3 once rst_smp_n followed rst_cfg_n, ",
+            "so the restore kept the old mask"});
+    end
+    cfg_expect(ADDR_STATUS, 32'h0000_0040, 32'h0000_0040,
+               "STATUS bit 6 once rst_smp_n followed rst_cfg_n");
+
+    // Back to the settings of the bench plan
+    cfg_write(ADDR_THRESH, 32'hffff_ffff);
+    wait_bench_record(bench_record_time, 2 * BENCH_FRAME, "after THRESH written again");
   endtask
 
   // Each reset of exactly 200 ns, alone and all together, with its start
@@ -1988,6 +2040,65 @@ module tb_dwelltrack;
       end
       note($sformatf("reset mask %0d swept", masks[m]));
     end
+  endtask
+
+  // ==========================================================================
+  // Dwell log run
+  // ==========================================================================
+
+  // With rec_tready low, the reader holds both banks once 130 records are
+  // kept, and every later record is dropped. The dropped records of slot 3
+  // carry an illumination violation and must leave viol_flag clear.
+  task automatic run_log_drops();
+    logic [31:0] drops_before;
+    logic [31:0] drops_held;
+    logic [31:0] drops_after;
+    int          start;
+
+    cfg_read(ADDR_DROPS, drops_before);
+    ready_mode = READY_LOW;
+    start      = bench_cycle;
+    do begin
+      wait_cycles(BENCH_FRAME);
+      cfg_read(ADDR_DROPS, drops_held);
+      if (bench_cycle - start > 80 * BENCH_FRAME) begin
+        fail("no record dropped with rec_tready held low");
+      end
+    end while (drops_held[15:0] == drops_before[15:0]);
+    note($sformatf("drops from cycle %0d, %0d cycles after rec_tready fell",
+                   bench_cycle, bench_cycle - start));
+    if (viol_flag !== 1'b1) begin
+      fail("viol_flag not set by the records of slot 3 written before the drops");
+    end
+
+    // Cleared while both banks are held
+    cfg_write(ADDR_CTRL, 32'h0000_0002);
+    cfg_read(ADDR_DROPS, drops_held);
+    wait_cycles(3 * BENCH_FRAME);
+    cfg_read(ADDR_DROPS, drops_after);
+    if (drops_after[15:0] - drops_held[15:0] < 16'd4) begin
+      fail($sformatf("DROPS moved from %0d to %0d in three frames with both banks held",
+                     drops_held[15:0], drops_after[15:0]));
+    end
+    if (viol_flag !== 1'b0) begin
+      fail("viol_flag set by a record dropped for want of a free bank");
+    end
+    cfg_expect(ADDR_STATUS, 32'd0, 32'h0000_0040,
+               "STATUS bit 6 after records dropped for want of a free bank");
+
+    // The kept records leave with one break where records were dropped, and
+    // the next written record of slot 3 sets the flag
+    bench_gap_until = bench_cycle + 8 * BENCH_FRAME;
+    ready_mode      = READY_HIGH;
+    start           = bench_cycle;
+    while (viol_flag !== 1'b1) begin
+      @(cycle_event);
+      if (bench_cycle - start > 8 * BENCH_FRAME) begin
+        fail("viol_flag not set by a written record of slot 3 after the drops");
+      end
+    end
+    wait_bench_record($realtime, 8 * BENCH_FRAME, "after the dropped records");
+    wait_bench_record(bench_record_time, 2 * BENCH_FRAME, "in the frame after the dropped records");
   endtask
 
   // ==========================================================================
@@ -2089,13 +2200,14 @@ module tb_dwelltrack;
     case_dir  = {"tests/cases/", test_name};
     reset_run = (test_name == "reset_smp" || test_name == "reset_fab"
                  || test_name == "reset_cfg" || test_name == "reset_min");
+    plan_run  = reset_run || test_name == "log";
     load_case();
     if (!case_present && !reset_run) begin
       fail({"no case files in ", case_dir});
     end
-    watchdog_cycles = (reset_run ? RESET_BUDGET : 0) + CASE_MARGIN;
+    watchdog_cycles = (plan_run ? RESET_BUDGET : 0) + CASE_MARGIN;
     for (int i = 0; i < OP_DEPTH && ops[i][127:120] != 8'h00; i++) begin
-      watchdog_cycles = (reset_run ? RESET_BUDGET : 0) + CASE_MARGIN + int'(ops[i][159:128]);
+      watchdog_cycles = (plan_run ? RESET_BUDGET : 0) + CASE_MARGIN + int'(ops[i][159:128]);
     end
 
     // Power-up reset of all three domains
@@ -2121,9 +2233,10 @@ module tb_dwelltrack;
       finish_case();
     end
 
-    if (reset_run) begin
+    if (plan_run) begin
       bench_setup();
       case (test_name)
+        "log":       run_log_drops();
         "reset_smp": run_reset_smp();
         "reset_fab": run_reset_fab();
         "reset_cfg": run_reset_cfg();

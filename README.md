@@ -173,6 +173,15 @@ Weaknesses that stay open:
 * Records of a dwell log bank that the reader had acknowledged are lost
   without a count at a reset of `rst_fab_n`, as the specification states,
   because the writer cannot tell how many of them were sent.
+* A record dropped for want of a free dwell log bank is counted in DROPS
+  but sets no `viol_flag`, even with an unmasked violation, because the
+  flag is set only as a record is written (interface description,
+  section 2).
+* After a reset of `rst_cfg_n` alone, a later reset of `rst_smp_n` alone
+  brings the reset values of THRESH and LOOP into the datapath, masks
+  clear, unless the host has written either register in between, because
+  the restore carries what clk_cfg holds (interface description,
+  section 3.2).
 * In release 1.0's outline, clk_smp insertion keeps 51 ps to its 3.5 ns
   limit at ss, and the reference register of clk_fab, which the port
   budgets count from, arrives 36 ps after the mean of its clock at ss. The

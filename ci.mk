@@ -8,7 +8,7 @@ CONFIG := signoff/dwelltrack.toml
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 RESULTS = build/ci/results.txt
 
-.PHONY: ci ci-model ci-function ci-layout ci-early ci-compact ci-summary check-change-mutants
+.PHONY: ci ci-model ci-function ci-layout ci-early ci-compact ci-summary check-change-mutants check-behaviour-mutants
 
 # Each step records its outcome, so that one failure does not hide the rest
 define record_step
@@ -31,6 +31,7 @@ ci-function:
 	$(call record_step,signoff_function,signoff run $(CONFIG) --only $(FUNCTION_CHECKS))
 	$(call record_step,gate_mutants,$(MAKE) --no-print-directory check-gate-mutants)
 	$(call record_step,change_mutants,$(MAKE) --no-print-directory check-change-mutants)
+	$(call record_step,behaviour_mutants,$(MAKE) --no-print-directory check-behaviour-mutants)
 
 # Mutants of the violation masks (metal revision 1), each of which must fail
 # the masks run
@@ -40,6 +41,18 @@ check-change-mutants:
 	$(call run_check,change_mutants,python3 scripts/change_mutants.py --out $(CHECK_DIR)/change_mutants \
 	    --design $(RTL_FILES) $(CHECK_MODELS:%=--model %) --bench $(GATE_BENCH) --top tb_dwelltrack \
 	    --runs '+test=masks +period_ns=12.5' --mutants $(CHANGE_MUTANTS) --simulate '$(CHECK_SIMULATE)')
+
+# Mutants of two points of known behaviour (a dropped record sets no flag,
+# and a clk_smp reset after a clk_cfg reset restores the reset values),
+# each of which must fail its run. The reset_cfg run goes first, because
+# the second mutant leaves LOOP's image unknown at power-up.
+BEHAVIOUR_MUTANTS = $(wildcard tests/cases/behaviour_mutants/*.sed)
+
+check-behaviour-mutants:
+	$(call run_check,behaviour_mutants,python3 scripts/change_mutants.py --name behaviour_mutants --out $(CHECK_DIR)/behaviour_mutants \
+	    --design $(RTL_FILES) $(CHECK_MODELS:%=--model %) --bench $(GATE_BENCH) --top tb_dwelltrack \
+	    --runs '+test=reset_cfg +period_ns=12.5' '+test=log +period_ns=12.5' --mutants $(BEHAVIOUR_MUTANTS) \
+	    --simulate '$(CHECK_SIMULATE)')
 
 ci-layout:
 	$(call record_step,layout_through_placement,$(MAKE) --no-print-directory ci-flow)

@@ -672,7 +672,9 @@ the new logic survives: the masks' reset value in clk_smp. It cannot show
 at a port, because after every reset of clk_smp the restore replaces the
 masks before any record can be written, and the review found the same.
 The check of the project's change mutants lists it and is seen to fail with
-it. Two points that predate the revision were noted and left as they are:
-a record dropped for want of a free bank sets no flag even with an
-unmasked violation, and after a reset of clk_cfg alone a later reset of
-clk_smp restores clk_cfg's reset values of THRESH and LOOP, masks included.
+it. Two points that predate the revision were noted and kept as the
+design's behaviour: a record dropped for want of a free bank sets no flag
+even with an unmasked violation, and after a reset of clk_cfg alone a later
+reset of clk_smp restores clk_cfg's reset values of THRESH and LOOP, masks
+included. The interface states both, the log and reset_cfg runs check them,
+and a mutant of each fails its run.

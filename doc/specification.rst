@@ -100,8 +100,9 @@ rst_fab_n  ``rec_tvalid`` and ``rec_tlast`` fall at once, so the record being se
 rst_cfg_n  The register port and the THRESH and LOOP registers return to their reset
            values and ``cfg_ack`` is low. A request already taken by clk_smp completes there
            once and its acknowledge is discarded. The datapath keeps the configuration
-           that it had until THRESH or LOOP is written again. The host must then write both
-           registers, because every configuration load carries both.
+           that it had until THRESH or LOOP is written again, or until a later reset of
+           clk_smp restores the reset values from the register port. The host must then
+           write both registers, because every configuration load carries both.
 ========== ===================================================================================
 
 No port accepts a transfer while the logic behind it is in reset. Samples are

@@ -80,6 +80,7 @@ def main():
     parser.add_argument("--mutants", nargs="+", required=True, help="sed cases, one mutant each")
     parser.add_argument("--simulate", required=True, help="simulator command with {files}, {top} and {arguments}")
     parser.add_argument("--timeout", type=int, default=300)
+    parser.add_argument("--name", default="change_mutants", help="name of the check in its report")
     args = parser.parse_args()
 
     faults = []
@@ -115,12 +116,12 @@ def main():
             print(f"Mutant    {name}: {outcome}{detail}")
     except (OSError, ValueError, subprocess.CalledProcessError) as error:
         print(f"FAULT  {error}")
-        print("CHECK change_mutants FAIL not-run")
+        print(f"CHECK {args.name} FAIL not-run")
         return 1
 
     for fault in faults:
         print(f"FAULT  {fault}")
-    print(f"CHECK change_mutants {'FAIL' if faults else 'PASS'} {caught}/{len(args.mutants)}")
+    print(f"CHECK {args.name} {'FAIL' if faults else 'PASS'} {caught}/{len(args.mutants)}")
     return 1 if faults else 0
 
 

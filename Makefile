@@ -470,7 +470,14 @@ include scripts/drill_e2.mk
 # message that its first line names.
 LEF_CASES := $(wildcard tests/cases/lef/*.sed)
 
-.PHONY: check-lef-pins check-lef-pins-selftest pins-compact
+.PHONY: check-lef-pins check-lef-pins-selftest pins-compact repeater-reach
+
+# Drive figures of the repeater spare (specification, section 14.2)
+repeater-reach:
+	@mkdir -p $(FLOW)/reports
+	@LIBERTY=$(CELL_LIB) OUT=$(FLOW)/reports/repeater_reach sta -no_init -no_splash -exit scripts/repeater_reach.tcl \
+	    > $(FLOW)/reports/repeater_reach.txt 2>&1; cat $(FLOW)/reports/repeater_reach.txt
+	@! grep -q '^FAIL' $(FLOW)/reports/repeater_reach.txt && grep -q '^1400 ' $(FLOW)/reports/repeater_reach.txt
 
 # The compact floorplan places every signal pin where release 1.2 has it,
 # from a list written out of that layout.

@@ -740,7 +740,11 @@ loads, and the flow reports those paths at placement.
 13.4 Pins, grid and feed
 ------------------------
 
-The pin groups and their edges are those of 1.0: 66 pins on the west edge
+The pin groups and their edges are those of 1.0. From release 1.3 the
+floorplan places every signal pin exactly where release 1.2's compact layout
+has it, from a list written out of that layout (flow/pins_compact.tcl, made
+by scripts/write_pins.py), because the chips hold those pins and a new
+netlist would otherwise move them. The groups are 66 pins on the west edge
 (samples and frame sync, within the band), 115 on the east edge (record
 stream just above u_stat_timing, register port and ``viol_flag`` above the
 record stream), and 28 at the south middle (clocks and resets facing the
@@ -767,6 +771,13 @@ and 500 um half perimeter, each SRAM clock pin a tap of its own, at most four
 taps under a hub, and a buffer at least every 1,500 um. The tree builder
 builds only the leaves below the taps, and early taps get delay buffers to
 meet the latest.
+
+A branch is split into at most twelve taps. Where that count still leaves
+a tap wider than 500 um, a flop that stands more than 500 um from its tap's
+centre gets a tap of its own. In the layout of revision 1 (run c7) the
+free-running branch had a leaf tree from the tap at (1,741, 596) um to the
+sample-valid register at the west edge, 1,400 um away, which took clk_smp
+insertion to 3.546 ns at ss. With its own tap the insertion is 3.247 ns.
 
 The farthest gated leaf lies at a top corner of the band, about 1,230 um
 across and 555 um up from the gate bank (1,790 um), against 1,360 um and
@@ -833,6 +844,9 @@ into the logic. Release 1.0's outline gets no spares.
   held to it.
 * The spares take about 1 to 2.5 % of the standard-cell area without taps
   and fill.
+* From release 1.3, every control register (the flops of the register port,
+  the comparator, the gate control with the flag, and the tracker) lies
+  within the spare distance of a repeater spare (section 14.7).
 
 14.2 Mix
 --------
@@ -992,7 +1006,8 @@ LO. Every output is unconnected. A spare flop thus has its clock held low
 and its reset inactive, and it is left out of the scan chains.
 
 A spare is named spare_NN_FUNCTION, with the island number NN (00 to 77)
-and the function name of section 14.2. The tie cell of island NN is
+and the function name of section 14.2, or rep for the repeater of section
+14.7. The tie cell of island NN is
 spare_NN_tie and its LO and HI nets are spare_NN_zero and spare_NN_one.
 
 The gates, the tie cells and the tie nets are dont_touch, so that repair
@@ -1108,6 +1123,71 @@ The starting utilization with spares is the floorplan's 60.04 % (section
 their leakage to the power, because their inputs are constant. The power
 figures with spares come from the sign-off run and are stated in the
 README and the run records.
+
+14.7 Revised base of release 1.3
+--------------------------------
+
+The metal-only patch of revision 1 on release 1.2 (run E1) missed the
+transition limit because the base has no strong buffer and its islands were
+spread over the free core without regard to where control logic changes.
+The comparator and flag flops (sdfxtp_1 and sdfrtp_1) had to drive wires of
+about 100 um to the nearest islands with their present loads on, and the
+drive-2 buffers gave 1.0 to 1.7 ns over wires of 500 to 1,270 um. Release
+1.3 revises the base in three ways and keeps the mix of section 14.2, the
+spare distance, the share of section 14.1 and the utilization plan of
+section 13.2.
+
+* A repeater spare, buf_8 (15.01 um2, spare_NN_rep, input tied low),
+  stands in each island that serves control registers.
+* Of the smallest covers of the free core that the planner finds, the one
+  whose islands stand nearest the control registers (by mean distance) is
+  kept, so that the islands are placed by where the control logic sits as
+  well as by distance.
+* The fewest islands of that cover that put every control register within
+  the plan reach of one (138 um, so within the spare distance of the
+  repeater itself) carry the repeater. The spare check requires every
+  control register of the final layout to lie within the spare distance of
+  a repeater.
+
+The reach follows from the drive table below, computed with OpenSTA from
+the ss Liberty under the conditions of section 14.2 (make repeater-reach).
+A fix moves the loads of a weak control register behind the repeater, so
+that the register drives only the wire to it. Over the spare distance the
+weakest control register, an sdfxtp_1, then stays at 0.59 ns, within the
+0.75 ns limit. With a present load of 25 fF left on it (the 90th
+percentile of the control registers' nets), it meets the limit only within
+about 70 um, which is why the loads move. The repeater itself drives
+1,200 um of met3 and three loads at 0.665 ns, more than the longest wire
+of run E1 (1,270 um at 0.767 ns is just over).
+
+=========== ============ ============ ==================
+Wire (um)   sdfxtp_1     sdfrtp_1     sdfxtp_1 + 25 fF
+=========== ============ ============ ==================
+50          0.283        0.260        0.640
+100         0.436        0.394        0.795
+150         0.590        0.527        0.950
+200         0.745        0.663        1.105
+=========== ============ ============ ==================
+
+The table gives the transition in ns at the register's output into the
+repeater's input at the end of the wire.
+
+The layout of revision 1 in the compact outline (run c7) gives the figures
+below, at placement.
+
+================================================ ==========================
+Item                                             Run c7
+================================================ ==========================
+Islands                                          78, as in release 1.2
+Islands with a repeater                          24
+Control registers                                1,224
+Farthest control register from a repeater        137.9 um
+Spares                                           804 cells, 10,803 um2
+================================================ ==========================
+
+Drill E2 shows that this base carries revision 1 (runs, E2): the RTL of
+release 1.2 is laid out in the compact outline on the revised base, and
+revision 1's patch is derived and applied by the ECO stage.
 
 15 Metal revision 1: violation masks
 ====================================

@@ -25,6 +25,18 @@ view.load_layout(gds_file, 0)
 layout = view.cellview(0).layout()
 top = layout.top_cell()
 marker = layout.layer(pya.LayerInfo(1000, 0, "spares"))
+repeater_marker = layout.layer(pya.LayerInfo(1001, 0, "repeaters"))
+used_marker = layout.layer(pya.LayerInfo(1002, 0, "used spares"))
+
+# A patched layout marks the spares that its patch uses.
+used = set()
+if globals().get("used_file"):
+    with open(used_file) as handle:
+        for line in handle:
+            if line.startswith("Spares used:"):
+                used = set(line.split(":", 1)[1].split())
+    if not used:
+        raise RuntimeError(f"no 'Spares used:' line in {used_file}")
 
 # Each spare gets a box 4 um wider on every side, so that an island shows
 # as one mark at the picture's scale.
@@ -34,7 +46,8 @@ found = 0
 for match in re.finditer(r"^    - (spare_\S+) (\S+) \+ FIXED \( (-?\d+) (-?\d+) \)", text, re.M):
     width, height = sizes[match.group(2)]
     x, y = int(match.group(3)) / 1000.0, int(match.group(4)) / 1000.0
-    top.shapes(marker).insert(pya.DBox(x - 4, y - 4, x + width + 4, y + height + 4))
+    layer = used_marker if match.group(1) in used else repeater_marker if match.group(1).endswith("_rep") else marker
+    top.shapes(layer).insert(pya.DBox(x - 4, y - 4, x + width + 4, y + height + 4))
     found += 1
 if not found:
     raise RuntimeError(f"no spare cells in {def_file}")
@@ -43,8 +56,10 @@ if not found:
 # Picture
 # ============================================================================
 
-# Spares in yellow over met1, with the grid's met4 and met5 in grey
-colours = {(1000, 0): 0xffff00, (68, 20): 0x404060, (71, 20): 0x303030, (72, 20): 0x303030}
+# Spares in yellow, repeaters in cyan and used spares in red over met1,
+# with the grid's met4 and met5 in grey
+colours = {(1000, 0): 0xffff00, (1001, 0): 0x00ffff, (1002, 0): 0xff3030,
+           (68, 20): 0x404060, (71, 20): 0x303030, (72, 20): 0x303030}
 view.add_missing_layers()
 layer = view.begin_layers()
 while not layer.at_end():
@@ -61,4 +76,4 @@ view.set_config("background-color", "#000000")
 view.max_hier()
 view.zoom_fit()
 view.save_image(out_file, 1200, 740)
-print(f"{found} spares drawn into {out_file}")
+print(f"{found} spares drawn into {out_file}, {len(used)} of them marked as used")

@@ -218,7 +218,8 @@ $(HANDOFF_R1)/README.txt: $(R1_VIEWS) $(REVISION)/reports/eco_misses.txt $(wildc
 	  echo; \
 	  sed 's/^/    /' $(REVISION)/reports/gds_layers.txt; \
 	  echo; \
-	  echo "Sign-off: $$verdict (final.def $$layout)."; \
+	  echo "Sign-off of final.def $$layout:"; \
+	  echo "$$verdict."; \
 	  echo; \
 	  if grep -q '^MISS' $(REVISION)/reports/eco_misses.txt; then \
 	      echo "Misses of the patch, as the ECO stage timed it at ss:"; \

@@ -308,13 +308,14 @@ $(LAYOUT_IMAGE): $(FLOW)/final.odb flow/image.tcl
 # Metal-only ECO drills
 # ============================================================================
 
-# A drill patches the compact outline's routed layout through its spare
-# cells (make OUTLINE=compact drill-a). Only the patched nets are routed,
+# A drill patches release 1.2's compact layout, rebuilt from its commit for
+# metal revision 1, through its spare cells (make OUTLINE=compact drill-a),
+# as runs d1 and d2 did on the same layout. Only the patched nets are routed,
 # with met4 and met5 held; the GDS is then compared with the base layer by
 # layer, and the drill has a sign-off configuration of its own.
 DRILLS     := a b
-DRILL_BASE := build/flow_compact
-DRILL_LEF  := build/handoff_compact/$(TOP).lef
+DRILL_BASE := build/compact_12/build/flow_compact
+DRILL_LEF  := build/compact_12/build/handoff_compact/$(TOP).lef
 
 .PHONY: $(DRILLS:%=drill-%) $(DRILLS:%=drill-signoff-%)
 .PRECIOUS: build/drill_%/sums/eco.sum build/drill_%/final.odb build/drill_%/final.gds

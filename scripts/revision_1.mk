@@ -80,7 +80,7 @@ REVISION_REPORTS := $(REVISION)/reports/gds_layers.txt $(REVISION)/reports/lef_c
 
 # The ECO stage writes a patch that misses a limit or a slack with its
 # views; the misses then fail this target, after every report is written.
-revision-1: $(REVISION)/final.odb $(REVISION_REPORTS)
+revision-1: $(REVISION)/final.odb $(REVISION_REPORTS) doc/layout_revision_1_spares.png
 	@cat $(REVISION)/reports/eco_misses.txt
 	@! grep -q '^MISS' $(REVISION)/reports/eco_misses.txt
 
@@ -236,3 +236,15 @@ $(HANDOFF_R1)/README.txt: $(R1_VIEWS) $(REVISION)/reports/eco_misses.txt $(wildc
 	  (cd $(HANDOFF_R1) && sha256sum $(notdir $(R1_VIEWS))) | sed 's/^/    /'; \
 	} > $@.new && mv $@.new $@
 	@sed -n 7p $@
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+# Release 1.2's compact layout with the spares that the patch uses in red
+REVISION_IMAGE := doc/layout_revision_1_spares.png
+
+$(REVISION_IMAGE): $(REVISION)/final.gds flow/spares_image.py
+	klayout -zz -rd gds_file=$(REVISION)/final.gds -rd def_file=$(REVISION)/final.def -rd cell_lef=$(CELL_LEF) \
+	    -rd used_file=$(REVISION)/reports/eco_patch.txt -rd out_file=$@ -r flow/spares_image.py \
+	    > $(REVISION)/logs/spares_image.log 2>&1 || { tail -20 $(REVISION)/logs/spares_image.log; exit 1; }

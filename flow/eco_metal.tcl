@@ -15,9 +15,15 @@ set held_layers {met4 via3 met5 via4}
 # Patch commands
 # ============================================================================
 
-set used   {}
-set gained {}
-set lost   {}
+set used    {}
+set gained  {}
+set lost    {}
+set freed   {}
+set kept    {}
+set rewired {}
+
+# Cells that hold state or serve no logic, which a patch never takes as freed
+set fixed_masters {__(s?df|s?edf|dl|sdl|dlclkp|conb|diode|tapvpwrvgnd|fill|decap)}
 
 proc centre {inst} {
     set box [$inst getBBox]
@@ -54,12 +60,29 @@ proc spare {function near} {
     return [$inst getName]
 }
 
-# A spare that a patch names
+# A spare that a patch names, or a cell of an old cone that the change
+# frees. A freed cell is checked once the whole patch is in.
 proc take {name} {
     set inst [find_inst $name]
-    if {![string match spare_* $name] || $name in $::used} { error "$name is no free spare" }
+    if {$name in $::used} { error "$name is taken twice" }
+    if {![string match spare_* $name]} {
+        if {[regexp $::fixed_masters [[$inst getMaster] getName]] || [$inst isBlock]} {
+            error "$name is neither a spare nor a logic cell that a change can free"
+        }
+        lappend ::freed $name
+    }
     $inst setDoNotTouch 0
     lappend ::used $name
+}
+
+# A pin of a freed cell that already carries its new signal stays on its net.
+proc keep_pin {name pin net_name} {
+    if {$name ni $::freed} { error "$name/$pin is kept, but $name is no freed cell" }
+    set iterm [[find_inst $name] findITerm $pin]
+    if {$iterm eq "NULL"} { error "no pin $name/$pin" }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne $net_name} { error "$name/$pin is not on $net_name" }
+    lappend ::kept [list $name $pin]
 }
 
 # Moves a pin onto a net; the net it leaves is rerouted, the one it joins
@@ -78,6 +101,7 @@ proc reconnect {name pin net_name} {
     $net setDoNotTouch 0
     $iterm connect $net
     if {[$net getName] ni $::gained} { lappend ::gained [$net getName] }
+    lappend ::rewired [list $name $pin]
 }
 
 proc new_net {name} {
@@ -231,6 +255,54 @@ set before [held_shapes]
 
 puts "Patch $::env(PATCH)"
 source $::env(PATCH)
+
+# ============================================================================
+# Freed cells
+# ============================================================================
+
+# A live pin that a net still reaches through the cells that the patch
+# leaves alone, or "" where the net only feeds idle logic
+proc live_load {net depth} {
+    if {$depth > 16} { return "[$net getName] and beyond" }
+    if {[llength [$net getBTerms]]} { return "a port on [$net getName]" }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin  [list [$inst getName] [[$iterm getMTerm] getName]]
+        if {$pin in $::kept} { return [join $pin /] }
+        if {$pin in $::rewired} continue
+        if {[regexp $::fixed_masters [[$inst getMaster] getName]] || [$inst isBlock]} { return [join $pin /] }
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set found [live_load [$output getNet] [expr {$depth + 1}]]
+            if {$found ne ""} { return $found }
+        }
+    }
+    return ""
+}
+
+# Every signal pin of a freed cell is rewired or kept, a kept input is not
+# driven by a cell that the patch takes, and the old output reaches no live
+# pin, so that the cell's old function is no longer needed.
+foreach name $freed {
+    foreach iterm [[find_inst $name] getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set pin [list $name [[$iterm getMTerm] getName]]
+        if {$pin ni $rewired && $pin ni $kept} { error "freed cell $name has [lindex $pin 1] left on its old net" }
+        if {$pin in $kept && [$iterm isInputSignal]} {
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal] && [[$other getInst] getName] in $used} {
+                    error "[join $pin /] is kept on [[$iterm getNet] getName], which [[$other getInst] getName] now drives"
+                }
+            }
+        }
+        if {[$iterm isOutputSignal]} {
+            set found [live_load [$iterm getNet] 0]
+            if {$found ne ""} { error "freed cell $name still drives $found" }
+        }
+    }
+}
+if {[llength $freed]} { puts "Freed cells used: [lsort $freed]" }
 
 # A net that loses a pin is routed anew, which a held layer forbids.
 foreach name $lost {
@@ -387,7 +459,8 @@ puts "Patched timing: [dict map {key value} $timing { format %.3f $value }]"
 
 set report [open $eco_dir/reports/eco_patch.txt w]
 puts $report "Patch $::env(PATCH) on $flow_dir/final.odb"
-puts $report "Spares used:  [lsort $used]"
+puts $report "Spares used:  [lsort [lmap name $used { if {$name in $freed} continue; set name }]]"
+puts $report "Freed cells:  [lsort $freed]"
 puts $report "Timing:       [dict map {key value} $timing { format %.3f $value }] ns"
 puts $report "Limits:       $limits slew, capacitance or fanout violations"
 puts $report "Nets routed:  [llength $changed]"

@@ -13,6 +13,7 @@ ECO stage.
 """
 
 import argparse
+import bisect
 import hashlib
 import itertools
 import os
@@ -940,6 +941,38 @@ def and_parts(part):
 # Layout
 # ============================================================================
 
+def routed_lengths(path):
+    """Routed wire length in um of every net of a DEF."""
+    lengths = {}
+    point = re.compile(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)")
+    scale = 1000.0
+    with open(path) as handle:
+        inside = False
+        net = None
+        for line in handle:
+            if not inside:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    scale = float(line.split()[3])
+                elif line.startswith("NETS "):
+                    inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if line.startswith("    - "):
+                net = line.split()[1].replace("\\", "")
+                lengths[net] = 0.0
+                continue
+            if net is None or ("ROUTED" not in line and "NEW" not in line):
+                continue
+            points = point.findall(line)
+            if len(points) >= 2:
+                (x0, y0), (x1, y1) = points[0], points[1]
+                x1 = x0 if x1 == "*" else x1
+                y1 = y0 if y1 == "*" else y1
+                lengths[net] += (abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))) / scale
+    return lengths
+
+
 class Layout:
     """Places, spares, clock domains and scan links of the base layout."""
 
@@ -959,11 +992,23 @@ class Layout:
         self.place = {name.replace("\\", ""): cell_centre(entry, self.sizes, self.scale)
                       for name, entry in components.items() if entry["place"]}
         self.held = {name.replace("\\", "") for name in self.held}
+
+        # The spares and their functions are the base layout's own
+        # spare_NN_FUNCTION cells, so an island may lack a function.
         self.spares = defaultdict(list)
         for name in components:
             match = re.fullmatch(r"spare_(\d+)_(\w+)", name)
             if match and match.group(2) != "tie":
                 self.spares[match.group(2)].append(name)
+        self.ties = {}
+        for name, (cell_name, pins) in base.netlist.instances.items():
+            match = re.fullmatch(r"spare_(\d+)_tie", name)
+            if match:
+                self.ties[match.group(1)] = {0: pins.get("LO"), 1: pins.get("HI")}
+
+        # Only the functions of the mix are held to the spare distance.
+        mix = tcl_list(self.settings["spare_cells"])
+        held_functions = set(mix[0::2])
         spare_names = {name for names in self.spares.values() for name in names}
         spare_names |= {name for name in components if name.startswith("spare_")}
         keepouts = keepout_boxes(self.settings, self.sizes, self.layout)
@@ -972,6 +1017,8 @@ class Layout:
         self.cover = {}
         self.reached = {}
         for function, names in self.spares.items():
+            if function not in held_functions:
+                continue
             count = numpy.zeros(len(self.points), dtype=int)
             for name in names:
                 x, y = self.place[name]
@@ -981,6 +1028,7 @@ class Layout:
             self.cover[function] = count
         self.used = set()
         self.sink_cache = {}
+        self.lengths = routed_lengths(def_path)
 
     def position_of_net(self, net):
         """Place of the driver of a base net, or of its first load."""
@@ -997,7 +1045,15 @@ class Layout:
         if name in self.reached:
             self.cover[function] = self.cover[function] - self.reached[name]
 
+    def release(self, name):
+        self.used.discard(name)
+        function = name.split("_", 2)[2]
+        if name in self.reached:
+            self.cover[function] = self.cover[function] + self.reached[name]
+
     def keeps_cover(self, name, function):
+        if name not in self.reached:
+            return True
         return not (self.reached[name] & (self.cover[function] < 2)).any()
 
     def leaf_sinks(self, root):
@@ -1020,35 +1076,34 @@ class Layout:
         self.sink_cache[root] = places
         return places
 
-    def peek(self, function, where):
-        ranked = sorted((abs(self.place[name][0] - where[0]) + abs(self.place[name][1] - where[1]), name)
-                        for name in self.spares[function] if name not in self.used)
-        return ranked[0][1], ranked[0][0], True
+    def free(self, function):
+        return [name for name in self.spares[function] if name not in self.used]
 
     def take_name(self, name):
         self.used.add(name)
         self.note_use(name)
 
-    def take(self, function, where, root=None):
+    def take(self, function, where, root=None, kinds=None):
         """The nearest free spare of a function whose use keeps every cell
         within the spare distance of another; the nearest free one where
-        none does. A flop needs a leaf of its gate within reach."""
-        names = [name for name in self.spares[function] if name not in self.used]
+        none does. A flop needs a leaf of its gate within reach. Several
+        kinds may serve one function, the first on a tie."""
+        kinds = kinds or (function,)
+        names = [(rank, name) for rank, kind in enumerate(kinds) for name in self.free(kind)]
         if root is not None:
             sinks = self.leaf_sinks(root)
-            names = [name for name in names
+            names = [(rank, name) for rank, name in names
                      if any(abs(x - self.place[name][0]) + abs(y - self.place[name][1]) <= self.reach for x, y in sinks)]
-        ranked = sorted((abs(self.place[name][0] - where[0]) + abs(self.place[name][1] - where[1]), name)
-                        for name in names)
+        ranked = sorted((abs(self.place[name][0] - where[0]) + abs(self.place[name][1] - where[1]), rank, name)
+                        for rank, name in names)
         if not ranked:
             raise ValueError(f"no spare {function} left")
         # A spare a little further away is taken where it keeps the spare
         # distance of the free spares and the nearest does not.
         near = [item for item in ranked if item[0] <= ranked[0][0] + SLACK_UM]
-        keeping = [item for item in near if self.keeps_cover(item[1], function)]
-        distance, name = keeping[0] if keeping else ranked[0]
-        self.used.add(name)
-        self.cover[function] = self.cover[function] - self.reached[name]
+        keeping = [item for item in near if self.keeps_cover(item[2], item[2].split("_", 2)[2])]
+        distance, _, name = keeping[0] if keeping else ranked[0]
+        self.take_name(name)
         return name, distance, bool(keeping)
 
     def clock_root(self, net):
@@ -1076,25 +1131,326 @@ class Layout:
 
 
 # ============================================================================
+# Drive
+# ============================================================================
+
+# Wire capacitance of met1 to met3, taken at the top of the 0.14 to
+# 0.20 fF/um that the ECO stage's extraction gave on the patch nets of run E1
+WIRE_PF_UM = 0.20e-3
+INPUT_SLEW = 0.4
+# Estimates are held 0.1 ns below the 0.75 ns transition limit, which leaves
+# room for the router's detours and slower input edges.
+TARGET_NS = 0.65
+
+LIBERTY_ITEM = re.compile(r'(\w+)\s*\(([^()]*)\)\s*\{|(\w+)\s*\(((?:[^()"]|"[^"]*")*)\)\s*;|(\w+)\s*:\s*([^;{}]*);|(\})')
+
+
+class Drive:
+    """Pin capacitances and output transition tables of the cells, from the
+    Liberty files of the slow corner."""
+
+    def __init__(self, paths):
+        self.texts = []
+        self.index = {}
+        for path in paths:
+            with open(path) as handle:
+                self.texts.append(handle.read())
+            for match in re.finditer(r'\n\s*cell\s*\(\s*"?([\w$]+)"?\s*\)\s*\{', self.texts[-1]):
+                self.index.setdefault(match.group(1), (len(self.texts) - 1, match.end()))
+        self.cells = {}
+        self.limits = {}
+
+    def cell(self, master):
+        if master not in self.cells:
+            self.cells[master] = self.read(master)
+        return self.cells[master]
+
+    def read(self, master):
+        """Pins as (direction, capacitance), and transition tables by
+        (output, related pin)."""
+        pins, arcs = {}, defaultdict(list)
+        if master not in self.index:
+            return pins, arcs
+        number, start = self.index[master]
+        stack = ["cell"]
+        pin = None
+        timing = None
+        table = None
+        for match in LIBERTY_ITEM.finditer(self.texts[number], start):
+            group, argument, complex_name, complex_value, attribute, value, close = match.groups()
+            if group:
+                stack.append(group)
+                if group == "pin" and len(stack) == 2:
+                    pin = argument.strip().strip('"')
+                    pins[pin] = ["input", 0.0]
+                elif group == "timing" and pin is not None:
+                    timing = {"related": None, "type": "combinational", "tables": []}
+                elif group in ("rise_transition", "fall_transition") and timing is not None:
+                    table = {}
+            elif complex_name:
+                if table is not None and complex_name in ("index_1", "index_2", "values"):
+                    rows = [[float(item) for item in text.split(",") if item.strip()]
+                            for text in re.findall(r'"([^"]*)"', complex_value)]
+                    table[complex_name] = rows if complex_name == "values" else rows[0]
+            elif attribute:
+                value = value.strip().strip('"')
+                if timing is not None and stack[-1] == "timing":
+                    if attribute == "related_pin":
+                        timing["related"] = value
+                    elif attribute == "timing_type":
+                        timing["type"] = value
+                elif pin is not None and len(stack) == 2:
+                    if attribute == "direction":
+                        pins[pin][0] = value
+                    elif attribute == "capacitance":
+                        pins[pin][1] = float(value)
+            else:
+                ended = stack.pop()
+                if not stack:
+                    break
+                if ended in ("rise_transition", "fall_transition") and table is not None:
+                    if {"index_1", "index_2", "values"} <= set(table):
+                        timing["tables"].append((table["index_1"], table["index_2"], table["values"]))
+                    table = None
+                elif ended == "timing" and timing is not None:
+                    if timing["type"] in ("combinational", "rising_edge", "falling_edge") and timing["related"]:
+                        for related in timing["related"].split():
+                            arcs[(pin, related)].extend(timing["tables"])
+                    timing = None
+                elif ended == "pin":
+                    pin = None
+        return {name: tuple(entry) for name, entry in pins.items()}, arcs
+
+    def cap(self, master, pins):
+        known = self.cell(master)[0]
+        return sum(known.get(pin, ("input", 0.0))[1] for pin in pins)
+
+    def transition(self, master, output, load, related=None):
+        """Worst output transition in ns at a load in pF, over the arcs from
+        the related input pins (every input where none are named); None for
+        a cell without tables."""
+        arcs = self.cell(master)[1]
+        values = [interpolate(table, INPUT_SLEW, load) for (out, source), tables in arcs.items()
+                  if out == output and (related is None or source in related) for table in tables]
+        return max(values) if values else None
+
+    def limit(self, master, output, related=None):
+        """The load in pF at which the output reaches the target transition."""
+        key = (master, output, tuple(related) if related else None)
+        if key not in self.limits:
+            if self.transition(master, output, 0.0, related) is None:
+                self.limits[key] = float("inf")
+            else:
+                low, high = 0.0, 1.0
+                for _ in range(40):
+                    middle = (low + high) / 2
+                    if self.transition(master, output, middle, related) <= TARGET_NS:
+                        low = middle
+                    else:
+                        high = middle
+                self.limits[key] = low
+        return self.limits[key]
+
+
+def interpolate(table, slew, load):
+    first, second, values = table
+
+    def locate(axis, value):
+        if len(axis) == 1:
+            return 0, 0, 0.0
+        index = max(1, min(len(axis) - 1, bisect.bisect_left(axis, value)))
+        return index - 1, index, (value - axis[index - 1]) / (axis[index] - axis[index - 1])
+
+    row0, row1, along = locate(first, slew)
+    column0, column1, across = locate(second, load)
+    low = values[row0][column0] + (values[row0][column1] - values[row0][column0]) * across
+    high = values[row1][column0] + (values[row1][column1] - values[row1][column0]) * across
+    return low + (high - low) * along
+
+
+def gap(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def spanning(points):
+    """Length of the rectilinear minimum spanning tree of the points."""
+    if len(points) < 2:
+        return 0.0
+    best = [gap(points[0], point) for point in points[1:]]
+    rest = list(points[1:])
+    total = 0.0
+    while rest:
+        index = min(range(len(rest)), key=lambda item: best[item])
+        total += best[index]
+        joined = rest.pop(index)
+        best.pop(index)
+        best = [min(value, gap(joined, point)) for value, point in zip(best, rest)]
+    return total
+
+
+def attached(points, extra):
+    """Wire that joins each new point to the nearest point already joined."""
+    joined = list(points)
+    total = 0.0
+    for point in extra:
+        if joined:
+            total += min(gap(point, other) for other in joined)
+        joined.append(point)
+    return total
+
+
+class Wiring:
+    """The base netlist with the patch's pin moves, for estimates of the
+    changed nets."""
+
+    def __init__(self, layout, drive, base):
+        self.layout = layout
+        self.drive = drive
+        self.design = base.design
+        self.instances = base.netlist.instances
+        self.moves = {}
+        self.added = defaultdict(set)
+        self.removed = defaultdict(set)
+        self.related = {}
+
+    def base_net(self, inst, pin):
+        return self.instances[inst][1].get(pin)
+
+    def net_of(self, inst, pin):
+        return self.moves.get((inst, pin), self.base_net(inst, pin))
+
+    def move(self, inst, pin, net):
+        base_net = self.base_net(inst, pin)
+        previous = self.moves.pop((inst, pin), None)
+        if previous is not None:
+            self.added[previous].discard((inst, pin))
+        if net == base_net:
+            self.removed[base_net].discard((inst, pin))
+            return
+        if base_net is not None:
+            self.removed[base_net].add((inst, pin))
+        self.moves[(inst, pin)] = net
+        self.added[net].add((inst, pin))
+
+    def base_pins(self, net):
+        pins = set(self.design.loads.get(net, []))
+        driver = self.design.driver.get(net)
+        if driver and driver[0] is not None:
+            pins.add(driver)
+        return pins
+
+    def pins(self, net):
+        return sorted((self.base_pins(net) - self.removed[net]) | self.added[net])
+
+    def is_output(self, inst, pin):
+        cell = self.design.cells[self.instances[inst][0]]
+        return cell.pins.get(pin.split("[")[0]) == "output"
+
+    def driver(self, net):
+        drivers = [item for item in self.pins(net) if self.is_output(*item)]
+        return drivers[0] if len(drivers) == 1 else None
+
+    def loads(self, net):
+        return [item for item in self.pins(net) if not self.is_output(*item)]
+
+    def load_of(self, net, without=()):
+        """Wire in um and load in pF of a net, leaving out some loads."""
+        driver = self.driver(net)
+        place = self.layout.place
+        loads = [item for item in self.loads(net) if item not in without]
+        if driver is None or driver[0] not in place:
+            return None
+        if net in self.layout.lengths and not self.removed[net] and not without:
+            known = [place[inst] for inst, _ in self.base_pins(net) if inst in place]
+            extra = [place[inst] for inst, _ in sorted(self.added[net]) if inst in place]
+            wire = self.layout.lengths[net] + attached(known, extra)
+        else:
+            wire = spanning([place[driver[0]]] + [place[inst] for inst, _ in loads if inst in place])
+        load = wire * WIRE_PF_UM + sum(self.drive.cap(self.instances[inst][0], [pin]) for inst, pin in loads)
+        return wire, load
+
+    def estimate(self, net, without=()):
+        """(transition in ns, load in pF, wire in um) of a net driven by a
+        cell, or None."""
+        driver = self.driver(net)
+        measured = self.load_of(net, without)
+        if driver is None or measured is None:
+            return None
+        wire, load = measured
+        value = self.drive.transition(self.instances[driver[0]][0], driver[1], load, self.related.get(driver[0]))
+        return None if value is None else (value, load, wire)
+
+
+
+# ============================================================================
 # Patch
 # ============================================================================
 
 FLOP = "dff"
-REPEATER_FUNCTIONS = ("buf", "xor2")
-REPEATER_UM = 300
-HOP_UM = 350
-XOR_HOP_UM = 200
 WEAK_FAMILIES = r"(nor[234]b?|o2[12]1?ai|o2bb2ai|o22ai|o221ai|o311ai|o32ai|a2[12]1?oi|a2bb2oi|a22oi|a221oi|a222oi|a311oi|a32oi|xor[23]|xnor[23]|nand[34]b?)"
 SLACK_UM = 60
 PREFIX = "eco_r1"
+
+# Spares that serve an inverter: the inverter itself, and the drive-4 gates
+# with their other inputs tied so that one input inverts
+INVERTING = ("inv", "oai21", "aoi21", "nor2")
+
+# How a spare serves a function: the pins of each input, the output and the
+# pins held at the island's low (0) or high (1) tie. The spares' inputs are
+# on the low tie already. The o21ai_4 inverts from B1 with A1 and A2 high,
+# its strongest arc.
+SPARE_MODES = {
+    ("inv", "oai21"): ((("B1",),), "Y", {"A1": 1, "A2": 1}),
+    ("inv", "aoi21"): ((("B1",),), "Y", {"A1": 0, "A2": 0}),
+    ("inv", "nor2"):  ((("A",),), "Y", {"B": 0}),
+    ("buf", "rep"):   ((("A",),), "X", {}),
+    ("buf", "xor2"):  ((("A",),), "X", {"B": 0}),
+}
+for _function, (_pins, _output) in SPARE_PINS.items():
+    SPARE_MODES[(_function, _function)] = (tuple((pin,) for pin in _pins), _output, {})
+
+# How a cell that the change frees serves a function, its unused inputs
+# joined to a used one, since no tie cell stands beside it
+FREED_MODES = {
+    "inv":   {"inv": (("A",),), "nand2": (("A", "B"),), "nor2": (("A", "B"),), "nand3": (("A", "B", "C"),),
+              "nor3": (("A", "B", "C"),), "o21ai": (("A1", "A2", "B1"),), "a21oi": (("A1", "A2", "B1"),)},
+    "buf":   {"buf": (("A",),), "and2": (("A", "B"),), "or2": (("A", "B"),), "and3": (("A", "B", "C"),),
+              "or3": (("A", "B", "C"),)},
+    "nand2": {"nand2": (("A",), ("B",)), "nand3": (("A",), ("B", "C")), "o21ai": (("B1",), ("A1", "A2"))},
+    "nor2":  {"nor2": (("A",), ("B",)), "nor3": (("A",), ("B", "C")), "a21oi": (("B1",), ("A1", "A2"))},
+    "oai21": {"o21ai": (("A1",), ("A2",), ("B1",))},
+    "aoi21": {"a21oi": (("A1",), ("A2",), ("B1",))},
+    "xor2":  {"xor2": (("A",), ("B",))},
+    "mux2":  {"mux2": (("A0",), ("A1",), ("S",))},
+}
+SWAPS = {"nand2": ((0, 1),), "nor2": ((0, 1),), "xor2": ((0, 1),), "oai21": ((0, 1),), "aoi21": ((0, 1),)}
+
+# Repeaters by preference: the strong rep first, then buffers, xor2s with
+# the other input low, and the inverting spares in pairs. The cost of a cell
+# is counted as wire, so that a chain takes the preferred kinds.
+REPEATER_KINDS = (("rep", "buf", 0), ("buf", "buf", 1), ("xor2", "buf", 2),
+                  ("inv", "inv", 3), ("oai21", "inv", 3), ("aoi21", "inv", 3), ("nor2", "inv", 3))
+TIER_UM = (0.0, 25.0, 50.0, 50.0)
+# A driver that carries less than this within the target is weak, and may
+# hand its loads to a buffer
+WEAK_PF = 0.060
+GROUP_UM = 150.0
+# A patch wire longer than this is split even within the target, which
+# keeps long single runs to small gates clear of the antenna rule.
+HOP_UM = 350.0
 
 
 def tcl(name):
     return "{" + name + "}"
 
 
+def cell_family(master):
+    match = re.search(r"__([a-z0-9]+?)_\d+$", master)
+    return match.group(1) if match else None
+
+
 class Patch:
-    def __init__(self, comparison, cone, mapper, layout, changed, new_only, targets):
+    def __init__(self, comparison, cone, mapper, layout, changed, new_only, targets, drive=None, freed=None):
         self.comparison = comparison
         self.cone = cone
         self.mapper = mapper
@@ -1102,11 +1458,30 @@ class Patch:
         self.changed = changed
         self.new_only = new_only
         self.targets = targets
-        self.lines = []
+        self.drive = drive
+        self.freed = freed or {}
+        self.dead_nets = {net for inst in self.freed for net in self.outputs_of(inst)} if freed else set()
         self.equal_cache = {}
         self.rows = []
         self.cells = {}
         self.flops = {}
+        self.modes = {}
+        self.kept = {}
+        self.output_net = {}
+        self.pruned = set()
+        self.freed_rows = []
+        self.takes = set()
+        self.new_nets = []
+        self.sections = defaultdict(list)
+        self.keeps = []
+        self.clocks = {}
+        self.repeater_cells = set()
+        self.wiring = Wiring(layout, drive, comparison.base) if drive else None
+
+    def outputs_of(self, inst):
+        base = self.comparison.base
+        cell = base.cell_of(inst)
+        return [net for pin, net in base.pins_of(inst).items() if cell.pins.get(pin) == "output"]
 
     def net_name(self, literal):
         """Net of a literal of its own sense, in the patched layout."""
@@ -1114,7 +1489,7 @@ class Patch:
         if inverted:
             raise ValueError(f"literal {literal} is inverted")
         if isinstance(signal, int):
-            return f"{PREFIX}_n{signal}"
+            return self.output_net.get(signal, f"{PREFIX}_n{signal}")
         kind, name = signal.split(":", 1)
         if kind == "base":
             return name
@@ -1214,8 +1589,10 @@ class Patch:
                 if signal == index:
                     where = self.layout.place[self.flops[key]] if key in self.flops \
                         else self.layout.place[self.comparison.base.registers[key]]
-            name, distance, keeps = self.layout.take(function, where)
+            kinds = INVERTING if function == "inv" else (function,)
+            name, distance, keeps = self.layout.take(function, where, kinds=kinds)
             self.cells[index] = name
+            self.modes[index] = SPARE_MODES[(function, name.split("_", 2)[2])]
             self.rows.append((name, f"gate {index} ({function})", distance, keeps))
 
     def driver_reach(self, net):
@@ -1236,7 +1613,8 @@ class Patch:
 
     def equivalents(self, net):
         """Base nets proved equal to a base net, usable as taps: no held
-        wires, no port, not driven by a spare."""
+        wires, no port, not driven by a spare or by a cell that the change
+        frees."""
         if net in self.equal_cache:
             return self.equal_cache[net]
         comparison = self.comparison
@@ -1245,7 +1623,7 @@ class Patch:
         value = comparison.base_value(net)
         found = []
         for candidate in self.cone.table.get(value, []):
-            if candidate in self.layout.held or candidate in ports:
+            if candidate in self.layout.held or candidate in ports or candidate in self.dead_nets:
                 continue
             driver = base.design.driver.get(candidate)
             if driver is None or driver[0] is None or driver[0].startswith("spare_"):
@@ -1261,77 +1639,414 @@ class Patch:
         self.equal_cache[net] = found
         return found
 
+    # ------------------------------------------------------------------------
+    # Cells that the change frees
+    # ------------------------------------------------------------------------
+
+    def source_of(self, literal):
+        """(base net, inverted) that a gate input carries where it is a base
+        net or an inverter of one, else None."""
+        signal, inverted = literal
+        if isinstance(signal, str):
+            return (signal[5:], inverted) if signal.startswith("base:") else None
+        function, inputs = self.mapper.gates[signal]
+        if function == "inv" and isinstance(inputs[0][0], str) and inputs[0][0].startswith("base:"):
+            return inputs[0][0][5:], not inputs[0][1]
+        return None
+
+    def carries(self, net, literal):
+        """True where a base net is proved to carry a gate input already."""
+        source = self.source_of(literal)
+        if source is None or net in self.dead_nets or net in ("1'b0", "1'b1"):
+            return False
+        wanted, inverted = source
+        if net == wanted and not inverted:
+            return True
+        base = self.comparison.base
+        if net not in base.functions and net not in base.sources:
+            return False
+        diagrams = Diagrams(200000)
+        try:
+            first = diagrams.build(base, net, {})
+            second = diagrams.build(base, wanted, {})
+        except (Limit, RecursionError):
+            return False
+        return first == (diagrams.negate(second) if inverted else second)
+
+    def input_place(self, literal):
+        signal, _ = literal
+        if isinstance(signal, int):
+            return self.layout.place[self.cells[signal]]
+        kind, name = signal.split(":", 1)
+        if kind == "base":
+            return self.layout.position_of_net(name)
+        if kind == "new":
+            return self.layout.place[self.flops[name]]
+        return None
+
+    def consumers(self, index):
+        """(cell, pins) that read a gate's output."""
+        found = []
+        for other, (function, inputs) in enumerate(self.mapper.gates):
+            if other in self.pruned:
+                continue
+            for position, (signal, _) in enumerate(inputs):
+                if signal == index and (other, position) not in self.kept:
+                    found.append((self.cells[other], self.modes[other][0][position]))
+        for (key, pin), (signal, _) in sorted(self.targets.items()):
+            if signal == index:
+                owner = self.flops[key] if key in self.flops else self.comparison.base.registers[key]
+                found.append((owner, (pin,)))
+        return found
+
+    def gate_wire(self, index, inst, kept):
+        """Wire in um of a gate's inputs and output on a cell, and its output
+        transition."""
+        place = self.layout.place
+        here = place[inst]
+        wire = 0.0
+        for position, literal in enumerate(self.mapper.gates[index][1]):
+            if position in kept:
+                continue
+            source = self.input_place(literal)
+            if source is not None:
+                wire += gap(here, source)
+        consumers = self.consumers(index)
+        points = [here] + [place[cell] for cell, _ in consumers]
+        output = spanning(points)
+        load = output * WIRE_PF_UM + sum(self.drive.cap(self.comparison.base.netlist.instances[cell][0], pins)
+                                         for cell, pins in consumers)
+        return wire + output, load
+
+    def pressure(self, index, inst, arranged, output, kept):
+        """The most loaded net of a gate on a cell, as a share of what its
+        driver carries within the target: the gate's output and each base
+        net that feeds it."""
+        base = self.comparison.base
+        instances = base.netlist.instances
+        here = self.layout.place[inst]
+        master = instances[inst][0]
+        wire, load = self.gate_wire(index, inst, kept)
+        worst = load / self.drive.limit(master, output, [pin for group in arranged for pin in group])
+        for position, (signal, _) in enumerate(self.mapper.gates[index][1]):
+            if position in kept or not (isinstance(signal, str) and signal.startswith("base:")):
+                continue
+            net = signal[5:]
+            driver = base.design.driver.get(net)
+            measured = self.wiring.load_of(net)
+            if driver is None or driver[0] is None or measured is None:
+                continue
+            limit = self.drive.limit(instances[driver[0]][0], driver[1])
+            added = gap(here, self.layout.position_of_net(net)) * WIRE_PF_UM + self.drive.cap(master, arranged[position])
+            worst = max(worst, (measured[1] + added) / limit)
+        return wire, worst
+
+    def free_cells(self):
+        """Gates of the patch moved onto the cells that the change frees,
+        where the freed cell stays within the target and shortens the wire.
+        An input already on a base net that carries its signal stays there."""
+        if not self.freed:
+            return
+        base = self.comparison.base
+        taken = set()
+        for index, (function, inputs) in enumerate(self.mapper.gates):
+            if index in self.pruned or any(isinstance(s, str) and s.startswith("const:") for s, _ in inputs):
+                continue
+            spare = self.cells[index]
+            groups, output, _ = self.modes[index]
+            current, strain = self.pressure(index, spare, groups, output, set())
+            best = None
+            for inst in sorted(self.freed):
+                if inst in taken:
+                    continue
+                groups = FREED_MODES.get(function, {}).get(self.freed[inst])
+                outputs = self.outputs_of(inst)
+                if groups is None or len(outputs) != 1 or outputs[0] in self.layout.held:
+                    continue
+                pins = base.pins_of(inst)
+                orders = [tuple(range(len(groups)))]
+                for first, second in SWAPS.get(function, ()):
+                    order = list(range(len(groups)))
+                    order[first], order[second] = order[second], order[first]
+                    orders.append(tuple(order))
+                for order in orders:
+                    arranged = tuple(groups[position] for position in order)
+                    kept = {position for position, group in enumerate(arranged)
+                            if len(group) == 1 and self.carries(pins.get(group[0]), inputs[position])}
+                    moved = [pin for position, group in enumerate(arranged) if position not in kept for pin in group]
+                    if any(pins.get(pin) in self.layout.held for pin in moved):
+                        continue
+                    output = self.outputs_of_pin(inst)
+                    wire, worst = self.pressure(index, inst, arranged, output, kept)
+                    # A freed cell serves where it stays within the target
+                    # and either shortens the wire or eases a net that the
+                    # spare overloads.
+                    if worst > 1.0 or not (wire < current or strain > 1.0):
+                        continue
+                    rank = (wire,) if strain <= 1.0 else (worst, wire)
+                    if best is None or rank + (-len(kept),) < best[0]:
+                        best = (rank + (-len(kept),), inst, arranged, output, kept, wire)
+            if best is None:
+                continue
+            _, inst, arranged, output, kept, wire = best
+            self.layout.release(spare)
+            taken.add(inst)
+            self.cells[index] = inst
+            self.modes[index] = (arranged, output, {})
+            self.output_net[index] = self.outputs_of(inst)[0]
+            for position in kept:
+                self.kept[(index, position)] = base.pins_of(inst)[arranged[position][0]]
+            self.freed_rows.append((inst, index, function, spare, current, wire, len(kept)))
+        for inst in taken:
+            del self.freed[inst]
+        self.prune()
+
+    def prune(self):
+        """Gates whose every reader kept its base net are left out."""
+        while True:
+            idle = [index for index in range(len(self.mapper.gates))
+                    if index not in self.pruned and not self.consumers(index)]
+            if not idle:
+                return
+            for index in idle:
+                self.pruned.add(index)
+                cell = self.cells[index]
+                if cell.startswith("spare_"):
+                    self.layout.release(cell)
+                else:
+                    self.freed[cell] = cell_family(self.comparison.base.netlist.instances[cell][0])
+                    self.output_net.pop(index, None)
+                    self.kept = {item: net for item, net in self.kept.items() if item[0] != index}
+                self.freed_rows.append((cell, index, self.mapper.gates[index][0], None, 0.0, 0.0, 0))
+
+    # ------------------------------------------------------------------------
+    # Taps and buffers
+    # ------------------------------------------------------------------------
+
+    def reconnect(self, section, inst, pin, net):
+        self.wiring.move(inst, pin, net)
+        self.sections[section].append((inst, pin))
+
+    def take_cell(self, name):
+        if name.startswith("spare_"):
+            self.layout.take_name(name)
+        self.takes.add(name)
+
+    def mode_pins(self, inst, kind):
+        """(input pins, output pin, ties) of a cell used as a buffer or an
+        inverter."""
+        if inst.startswith("spare_"):
+            function = "inv" if kind == "inv" else "buf"
+            groups, output, ties = SPARE_MODES[(function, inst.split("_", 2)[2])]
+            return groups[0], output, ties
+        groups = FREED_MODES[kind][self.freed[inst]]
+        return groups[0], self.outputs_of_pin(inst), {}
+
+    def outputs_of_pin(self, inst):
+        base = self.comparison.base
+        return [pin for pin in base.pins_of(inst) if base.cell_of(inst).pins.get(pin) == "output"][0]
+
+    def repeater_pool(self, kinds=None):
+        """Free cells that can serve as repeaters: (name, kind, tier)."""
+        pool = []
+        for function, kind, tier in REPEATER_KINDS:
+            if kinds and kind not in kinds:
+                continue
+            for name in self.layout.free(function):
+                if name not in self.takes:
+                    pool.append((name, kind, tier))
+        for inst, cell_family in sorted(self.freed.items()):
+            if inst in self.takes:
+                continue
+            for kind in ("buf", "inv"):
+                if cell_family in FREED_MODES[kind] and (not kinds or kind in kinds) \
+                        and self.outputs_of(inst)[0] not in self.layout.held \
+                        and not any(self.comparison.base.pins_of(inst).get(pin) in self.layout.held
+                                    for pin in FREED_MODES[kind][cell_family][0]):
+                    pool.append((inst, kind, 1 if kind == "buf" else 3))
+                    break
+        return pool
+
+    def use_repeater(self, name, kind, source, section):
+        """Wires a repeater from a net and answers its output net."""
+        pins, output, ties = self.mode_pins(name, kind)
+        self.take_cell(name)
+        self.repeater_cells.add(name)
+        for pin in pins:
+            self.reconnect(section, name, pin, source)
+        for pin, value in sorted(ties.items()):
+            if value:
+                self.reconnect(section, name, pin, self.layout.ties[name.split("_")[1]][1])
+        self.wiring.related[name] = list(pins)
+        if name.startswith("spare_"):
+            net = f"{PREFIX}_{name}"
+            self.new_nets.append(net)
+            self.reconnect(section, name, output, net)
+        else:
+            net = self.outputs_of(name)[0]
+            self.keeps.append((name, output, net))
+            del self.freed[name]
+        return net
+
+    def movable(self, net):
+        """True where a base net's loads may move behind a buffer: no held
+        wires, a cell driver and no clock or port among its loads."""
+        base = self.comparison.base
+        driver = base.design.driver.get(net)
+        if net in self.layout.held or driver is None or driver[0] is None:
+            return False
+        ports = {base.netlist.net(bit) for port, direction in base.netlist.ports.items() if direction != "input"
+                 for bit in base.netlist.port_bits(port)}
+        if net in ports:
+            return False
+        for inst, pin in base.design.loads.get(net, []):
+            cell = base.design.cell(inst)
+            if pin in cell.clock_pins or cell.is_gate or cell.is_macro:
+                return False
+        return True
+
+    def live_loads(self, net):
+        """Base loads of a net that stay in use: not on a freed cell that the
+        patch leaves idle."""
+        return [(inst, pin) for inst, pin in sorted(self.comparison.base.design.loads.get(net, []))
+                if inst not in self.freed and self.wiring.net_of(inst, pin) == net]
+
     def taps(self):
-        """Each spare input on a base net takes the equal net whose driver
-        stands nearest within that driver's reach; loads that none reaches
-        share a spare buffer beside the strongest near driver."""
+        """Each spare input on a base net takes the nearest equal net that
+        stays within the target with it. Loads that none can take share a
+        buffer beside a driver, and where the driver cannot carry even the
+        buffer, its own loads move behind the buffer too."""
         layout = self.layout
+        wiring = self.wiring
         self.buffers = []
         self.tap_rows = []
+        self.moved_rows = []
         loads = defaultdict(list)
         for index, (function, inputs) in enumerate(self.mapper.gates):
+            if index in self.pruned:
+                continue
             for position, (signal, inverted) in enumerate(inputs):
-                if isinstance(signal, str) and signal.startswith("base:"):
-                    loads[signal[5:]].append((("gate", index, position), layout.place[self.cells[index]]))
+                if isinstance(signal, str) and signal.startswith("base:") and (index, position) not in self.kept:
+                    loads[signal[5:]].append((("gate", index, position), self.cells[index], self.modes[index][0][position]))
         for (key, pin), (signal, inverted) in self.targets.items():
             if key in self.new_only and isinstance(signal, str) and signal.startswith("base:"):
-                loads[signal[5:]].append((("flop", key, pin), layout.place[self.flops[key]]))
+                loads[signal[5:]].append((("flop", key, pin), self.flops[key], (pin,)))
         self.tap_of = {}
         for net, items in sorted(loads.items()):
             candidates = self.equivalents(net) or [net]
+            places = {candidate: layout.position_of_net(candidate) for candidate in candidates}
+            places = {candidate: place for candidate, place in places.items() if place}
             far = []
-            budget = {}
-            # Nearest loads first: each tap carries new wire up to its
-            # driver's reach in all.
-            for item, (x, y) in sorted(items, key=lambda entry: min(
-                    (abs(p[0] - entry[1][0]) + abs(p[1] - entry[1][1]))
-                    for p in [layout.position_of_net(c) for c in candidates] if p) if candidates else 0):
+            for item, inst, pins in sorted(items, key=lambda entry: min(
+                    [gap(place, layout.place[entry[1]]) for place in places.values()] or [0.0])):
                 best = None
-                for candidate in candidates:
-                    place = layout.position_of_net(candidate)
-                    if place is None:
-                        continue
-                    distance = abs(place[0] - x) + abs(place[1] - y)
-                    reach = self.driver_reach(candidate) - budget.get(candidate, 0.0)
-                    if distance <= reach and (best is None or distance < best[0]):
+                for candidate, place in places.items():
+                    before = [wiring.net_of(inst, pin) for pin in pins]
+                    for pin in pins:
+                        wiring.move(inst, pin, candidate)
+                    estimate = wiring.estimate(candidate)
+                    for pin, old in zip(pins, before):
+                        wiring.move(inst, pin, old)
+                    distance = gap(place, layout.place[inst])
+                    if estimate and estimate[0] <= TARGET_NS and (best is None or distance < best[0]):
                         best = (distance, candidate)
                 if best:
+                    for pin in pins:
+                        wiring.move(inst, pin, best[1])
                     self.tap_of[item] = best[1]
-                    budget[best[1]] = budget.get(best[1], 0.0) + best[0]
                     self.tap_rows.append((item, best[1], best[0], None))
                 else:
-                    far.append((item, (x, y)))
-            if not far:
-                continue
-            # The strongest driver, nearest to the far loads on a tie
-            centre = (sum(p[0] for _, p in far) / len(far), sum(p[1] for _, p in far) / len(far))
-            ranked = []
-            for candidate in candidates:
-                place = layout.position_of_net(candidate)
-                if place is None:
-                    continue
-                ranked.append((self.driver_reach(candidate) < 100, abs(place[0] - centre[0]) + abs(place[1] - centre[1]),
-                               candidate, place))
-            ranked.sort()
-            _, _, source, place = ranked[0]
-            # A buf_2 drives further than an xor2, so it is taken unless
-            # it stands much further away.
-            choices = [layout.peek(function, place) for function in REPEATER_FUNCTIONS]
-            buffer, distance, _ = min(choices, key=lambda item: item[1] - (100.0 if item[0].endswith("_buf") else 0.0))
-            layout.take_name(buffer)
-            self.buffers.append((buffer, source, distance))
-            for item, (x, y) in far:
-                self.tap_of[item] = ("buffer", buffer)
-                bx, by = layout.place[buffer]
-                self.tap_rows.append((item, source, abs(bx - x) + abs(by - y), buffer))
+                    far.append((item, inst, pins))
+            # Far loads in groups of neighbours, farthest first, each group
+            # with a buffer of its own
+            origin = layout.position_of_net(net) or (0.0, 0.0)
+            far.sort(key=lambda entry: (-gap(origin, layout.place[entry[1]]), entry[0]))
+            while far:
+                lead = layout.place[far[0][1]]
+                group = [entry for entry in far if gap(lead, layout.place[entry[1]]) <= GROUP_UM]
+                far = [entry for entry in far if entry not in group]
+                self.buffer_far(net, places, group)
 
-    def tap_net(self, item, literal):
-        tap = self.tap_of.get(item)
-        if tap is None:
-            return self.net_name(literal)
-        if isinstance(tap, tuple):
-            return f"{PREFIX}_{tap[1]}"
-        return tap
+    def buffer_far(self, net, places, far):
+        """A buffer beside a driver for loads that no equal net can take."""
+        layout = self.layout
+        wiring = self.wiring
+        base = self.comparison.base
+        options = []
+        far_load = sum(self.drive.cap(base.netlist.instances[inst][0], group) for _, inst, group in far)
+        for source, place in sorted(places.items()):
+            driver = base.design.driver.get(source)
+            if driver is None or driver[0] is None:
+                continue
+            driver_limit = self.drive.limit(base.netlist.instances[driver[0]][0], driver[1])
+            source_now = wiring.load_of(source)
+            nearest = defaultdict(list)
+            for name, kind, tier in self.repeater_pool(("buf",)):
+                nearest[tier].append((gap(layout.place[name], place), name, kind))
+            # The buffer takes the far loads, or the patch's other loads on
+            # the net as well, or from a weak driver every load, so that
+            # the driver sees only the buffer.
+            driver_place = layout.place[driver[0]]
+            taps = sorted((item for item in wiring.added[source] if not wiring.is_output(*item)),
+                          key=lambda item: (-gap(driver_place, layout.place[item[0]]), item))
+            variants = [taps[:count] for count in range(len(taps) + 1)]
+            if self.movable(source) and driver_limit <= WEAK_PF:
+                variants.append(self.live_loads(source) + taps)
+            for tier, entries in sorted(nearest.items()):
+                for distance, name, kind in sorted(entries)[:6]:
+                    pins, output, _ = self.mode_pins(name, kind)
+                    master = base.netlist.instances[name][0]
+                    input_cap = self.drive.cap(master, pins)
+                    buffer_limit = self.drive.limit(master, output, list(pins))
+                    points = [layout.place[name]] + [layout.place[inst] for _, inst, _ in far]
+                    for moved in variants:
+                        if moved and len(moved) > len(taps):
+                            source_load = distance * WIRE_PF_UM + input_cap
+                            extra = [layout.place[inst] for inst, _ in moved if inst in layout.place]
+                            buffer_load = spanning(points + extra) * WIRE_PF_UM + far_load + sum(
+                                self.drive.cap(base.netlist.instances[inst][0], [pin]) for inst, pin in moved)
+                        else:
+                            kept_load = source_now[1] if source_now else 0.0
+                            extra = [layout.place[inst] for inst, _ in moved]
+                            if moved:
+                                kept_load = wiring.load_of(source, without=set(moved))[1]
+                            source_load = kept_load + distance * WIRE_PF_UM + input_cap
+                            buffer_load = spanning(points + extra) * WIRE_PF_UM + far_load + sum(
+                                self.drive.cap(base.netlist.instances[inst][0], [pin]) for inst, pin in moved)
+                        worst = max(source_load / driver_limit, buffer_load / buffer_limit)
+                        options.append((worst > 1.0, tier if worst <= 1.0 else 0, worst,
+                                        distance, len(moved), source, name, kind, moved))
+        if not options:
+            for item, inst, pins in far:
+                self.tap_of[item] = net
+                for pin in pins:
+                    wiring.move(inst, pin, net)
+                self.tap_rows.append((item, net, 0.0, None))
+            return
+        # The first kind that fits, nearest first, the plain buffer before
+        # moving loads; where none fits, the one that overloads least
+        options.sort(key=lambda option: (option[0], option[1], option[2] if option[0] else 0.0) + option[3:5]
+                     + (option[5], option[6]))
+        source, name, kind, moved = options[0][5:]
+        output_net = self.use_repeater(name, kind, source, "buffers")
+        own = set(base.design.loads.get(source, []))
+        self.buffers.append((name, source, gap(layout.place[name], layout.place[base.design.driver[source][0]]),
+                             len([item for item in moved if item in own])))
+        for inst, pin in moved:
+            if (inst, pin) in {(cell, kept_pin) for cell, kept_pin, _ in self.keeps}:
+                self.keeps = [entry for entry in self.keeps if entry[:2] != (inst, pin)]
+            for index, position in list(self.kept):
+                if self.cells[index] == inst and self.modes[index][0][position] == (pin,):
+                    del self.kept[(index, position)]
+                    self.tap_of[("gate", index, position)] = ("buffer", output_net)
+            self.reconnect("moved", inst, pin, output_net)
+            if (inst, pin) in own:
+                self.moved_rows.append((inst, pin, source, name))
+        for item, inst, pins in far:
+            self.tap_of[item] = ("buffer", output_net)
+            for pin in pins:
+                wiring.move(inst, pin, output_net)
+            self.tap_rows.append((item, source, gap(layout.place[name], layout.place[inst]), name))
 
     def stitch(self, key, spare):
         """Scan link of the nearest chain flop of the same clock, whose scan
@@ -1357,8 +2072,208 @@ class Patch:
                 return inst, pins["SCD"], pins["SCE"], distance, root
         raise ValueError(f"no scan chain of {root} to stitch {key} into")
 
-    def write(self, path, sources):
+    # ------------------------------------------------------------------------
+    # Connections
+    # ------------------------------------------------------------------------
+
+    def connect(self):
+        """Every pin of the patch, in the order that the patch lists them."""
         mapper = self.mapper
+        for name in list(self.cells.values()) + list(self.flops.values()):
+            self.takes.add(name)
+        for name in sorted(self.cells[index] for index in self.pruned):
+            self.takes.discard(name)
+        for index in range(len(mapper.gates)):
+            if index not in self.pruned and index not in self.output_net:
+                self.new_nets.append(f"{PREFIX}_n{index}")
+        for key in self.new_only:
+            self.new_nets.append(self.net_name(("new:" + key, False)))
+        for index, (function, inputs) in enumerate(mapper.gates):
+            if index in self.pruned:
+                continue
+            cell = self.cells[index]
+            groups, output, ties = self.modes[index]
+            island = cell.split("_")[1] if cell.startswith("spare_") else None
+            self.wiring.related[cell] = [pin for group in groups for pin in group]
+            for position, (group, literal) in enumerate(zip(groups, inputs)):
+                if (index, position) in self.kept:
+                    self.keeps.append((cell, group[0], self.kept[(index, position)]))
+                    continue
+                moved = [self.wiring.moves[(cell, pin)] for pin in group if (cell, pin) in self.wiring.moves]
+                net = moved[0] if moved and str(literal[0]).startswith("base:") else self.net_name(literal)
+                if net is None:
+                    if int(literal[0][6:]):
+                        for pin in group:
+                            self.reconnect("gates", cell, pin, self.layout.ties[island][1])
+                    continue
+                for pin in group:
+                    self.reconnect("gates", cell, pin, net)
+            for pin, value in sorted(ties.items()):
+                if value:
+                    self.reconnect("gates", cell, pin, self.layout.ties[island][1])
+            if index in self.output_net:
+                self.keeps.append((cell, output, self.output_net[index]))
+            else:
+                self.reconnect("gates", cell, output, f"{PREFIX}_n{index}")
+        self.taken_links = set()
+        self.links = []
+        for key in self.new_only:
+            spare = self.flops[key]
+            island = spare.split("_")[1]
+            self.sections["registers"].append(("#", key))
+            self.reconnect("registers", spare, "Q", self.net_name(("new:" + key, False)))
+            for pin in ("D", "RESET_B"):
+                literal = self.targets.get((key, pin))
+                if literal is None:
+                    continue
+                if (spare, pin) in self.wiring.moves and str(literal[0]).startswith("base:"):
+                    net = self.wiring.moves[(spare, pin)]
+                else:
+                    net = self.net_name(literal)
+                if net is None:
+                    net = self.layout.ties[island][int(literal[0][6:])]
+                self.reconnect("registers", spare, pin, net)
+            reference = self.comparison.base.registers[self.reference(key)]
+            self.sections["registers"].append((spare, "CLK"))
+            self.clocks[spare] = f"[nearest_leaf {tcl(reference)} {spare}]"
+            flop, scan_net, enable, distance, root = self.stitch(key, spare)
+            self.reconnect("registers", spare, "SCE", enable)
+            self.reconnect("registers", spare, "SCD", scan_net)
+            self.reconnect("registers", flop, "SCD", self.net_name(("new:" + key, False)))
+            self.links.append((key, spare, flop, distance, root))
+        for key, pin, _ in self.changed:
+            register = self.comparison.base.registers[key]
+            self.reconnect("registers", register, pin, self.net_name(self.targets[(key, pin)]))
+
+    # ------------------------------------------------------------------------
+    # Repeaters
+    # ------------------------------------------------------------------------
+
+    def repeaters(self):
+        """Chains of free repeaters on every changed net whose estimate is
+        over the target, each chain taking the loads nearer its far end."""
+        wiring = self.wiring
+        self.repeater_rows = []
+        self.unmended = []
+        work = sorted(net for net, pins in wiring.added.items() if pins)
+        done = 0
+        while work and done < 400:
+            done += 1
+            net = work.pop(0)
+            estimate = wiring.estimate(net)
+            driver = wiring.driver(net)
+            place = self.layout.place
+            if estimate is None:
+                continue
+            longest = max([gap(place[driver[0]], place[inst]) for inst, pin in wiring.added[net]
+                           if inst in place and inst not in self.repeater_cells and not wiring.is_output(inst, pin)]
+                          or [0.0])
+            if estimate[0] <= TARGET_NS and longest <= HOP_UM:
+                continue
+            # Only the loads themselves move, never the input of a repeater.
+            movable = [item for item in sorted(wiring.added[net])
+                       if item != driver and not wiring.is_output(*item) and item[0] in place
+                       and item[0] not in self.repeater_cells]
+            if not movable:
+                self.unmended.append((net, estimate[0]))
+                continue
+            start = place[driver[0]]
+            farthest = max(movable, key=lambda item: (gap(start, place[item[0]]), item))
+            group = [item for item in movable
+                     if gap(place[item[0]], place[farthest[0]]) < gap(place[item[0]], start)]
+            chain = self.find_chain(net, group)
+            if chain is None and len(group) > 1:
+                group = [farthest]
+                chain = self.find_chain(net, group)
+            if chain is None:
+                self.unmended.append((net, estimate[0]))
+                continue
+            feed = net
+            for name, kind in chain:
+                feed = self.use_repeater(name, kind, feed, "repeaters")
+            for inst, pin in group:
+                self.reconnect("repeaters", inst, pin, feed)
+            self.repeater_rows.append((net, [name for name, _ in chain], group, gap(place[chain[-1][0]], place[farthest[0]])))
+            work += [net, feed]
+
+    def find_chain(self, net, group):
+        """The cheapest chain of free repeaters, with an even number of
+        inverting ones, from a net's driver to a group of its loads: every
+        hop and the group's net within the target. None where none reaches."""
+        import heapq
+        wiring = self.wiring
+        base = self.comparison.base
+        place = self.layout.place
+        instances = base.netlist.instances
+        driver = wiring.driver(net)
+        rest = wiring.load_of(net, without=set(group))
+        if rest is None:
+            return None
+        group_points = [place[inst] for inst, _ in group]
+        group_load = sum(self.drive.cap(instances[inst][0], [pin]) for inst, pin in group)
+        target = place[group[0][0]]
+        source = place[driver[0]]
+        span = gap(source, target)
+        pool = []
+        for name, kind, tier in self.repeater_pool():
+            where = place[name]
+            if gap(source, where) + gap(where, target) > span + HOP_UM:
+                continue
+            pins, output, _ = self.mode_pins(name, kind)
+            master = instances[name][0]
+            pool.append((name, kind, tier, where, self.drive.cap(master, pins),
+                         self.drive.limit(master, output, list(pins))))
+        source_limit = self.drive.limit(instances[driver[0]][0], driver[1], wiring.related.get(driver[0]))
+        start = rest[1]
+        best = {(None, 0): 0.0}
+        previous = {}
+        queue = [(0.0, "", 0, None)]
+        finish = None
+        while queue:
+            cost, _, parity, node = heapq.heappop(queue)
+            if cost > best.get((node, parity), float("inf")):
+                continue
+            if node is None:
+                here, limit, extra = source, source_limit, start
+            else:
+                entry = pool[node]
+                here, limit, extra = entry[3], entry[5], 0.0
+                if parity == 0 and spanning([here] + group_points) * WIRE_PF_UM + group_load <= limit \
+                        and max(gap(here, point) for point in group_points) <= HOP_UM:
+                    finish = (node, parity)
+                    break
+            for index, (name, kind, tier, where, cap, _) in enumerate(pool):
+                hop = gap(here, where)
+                if index == node or hop > HOP_UM or extra + hop * WIRE_PF_UM + cap > limit:
+                    continue
+                state = (index, parity ^ (kind == "inv"))
+                total = cost + hop + TIER_UM[tier]
+                if total < best.get(state, float("inf")) and not self.on_path(previous, (node, parity), index):
+                    best[state] = total
+                    previous[state] = (node, parity)
+                    heapq.heappush(queue, (total, name, state[1], index))
+        if finish is None:
+            return None
+        chain = []
+        state = finish
+        while state[0] is not None:
+            chain.append((pool[state[0]][0], pool[state[0]][1]))
+            state = previous[state]
+        return chain[::-1]
+
+    @staticmethod
+    def on_path(previous, state, index):
+        while state is not None and state[0] is not None:
+            if state[0] == index:
+                return True
+            state = previous.get(state)
+        return False
+
+    # ------------------------------------------------------------------------
+    # Writing
+    # ------------------------------------------------------------------------
+
+    def write(self, path, sources):
         lines = [
             "# ----------------------------------------------------------------------------",
             f"# {os.path.basename(path).removesuffix('.new'):<17} metal revision 1 on spare cells",
@@ -1369,180 +2284,55 @@ class Patch:
             "# again and compares. Every spare is named, with its pins and nets.",
             "",
         ]
-        lines.append("# Spares")
-        for name in sorted(set(self.cells.values()) | set(self.flops.values()) | {item[0] for item in self.buffers}):
-            lines.append(f"take {name}")
+        lines.append("# Spares and freed cells")
+        for name in sorted(self.takes):
+            lines.append(f"take {tcl(name) if not name.startswith('spare_') else name}")
         lines.append("")
         lines.append("# New nets")
-        for index in range(len(mapper.gates)):
-            lines.append(f"new_net {PREFIX}_n{index}")
-        for key in self.new_only:
-            lines.append(f"new_net {self.net_name(('new:' + key, False))}")
-        lines.append("")
-        for buffer, source, _ in self.buffers:
-            lines.append(f"new_net {PREFIX}_{buffer}")
-        lines.append("")
-        lines.append("# Buffers from base drivers to far spares")
-        for buffer, source, _ in self.buffers:
-            lines.append(f"reconnect {buffer} A {tcl(source)}")
-            lines.append(f"reconnect {buffer} X {PREFIX}_{buffer}")
-        lines.append("")
-        lines.append("# Gates")
-        for index, (function, inputs) in enumerate(mapper.gates):
-            spare = self.cells[index]
-            pins, output = SPARE_PINS[function]
-            island = spare.split("_")[1]
-            for position, (pin, literal) in enumerate(zip(pins, inputs)):
-                net = self.tap_net(("gate", index, position), literal)
-                if net is None:
-                    value = int(literal[0][6:])
-                    if value:
-                        lines.append(f"reconnect {spare} {pin} spare_{island}_one")
-                    continue
-                lines.append(f"reconnect {spare} {pin} {tcl(net)}")
-            lines.append(f"reconnect {spare} {output} {PREFIX}_n{index}")
-        lines.append("")
-        self.taken_links = set()
-        self.links = []
-        lines.append("# Registers")
-        for key in self.new_only:
-            spare = self.flops[key]
-            island = spare.split("_")[1]
-            lines.append(f"# {key}")
-            lines.append(f"reconnect {spare} Q {self.net_name(('new:' + key, False))}")
-            for pin in ("D", "RESET_B"):
-                literal = self.targets.get((key, pin))
-                if literal is None:
-                    continue
-                net = self.tap_net(("flop", key, pin), literal)
-                if net is None:
-                    value = int(literal[0][6:])
-                    lines.append(f"reconnect {spare} {pin} spare_{island}_{'one' if value else 'zero'}")
+        for net in self.new_nets:
+            lines.append(f"new_net {net}")
+        if self.keeps:
+            lines.append("")
+            lines.append("# Pins of freed cells that stay on their nets")
+            for inst, pin, net in self.keeps:
+                lines.append(f"keep_pin {tcl(inst)} {pin} {tcl(net)}")
+        titles = (("buffers", "Buffers from base drivers to far spares"), ("moved", "Loads moved behind buffers"),
+                  ("gates", "Gates"), ("registers", "Registers"), ("repeaters", "Repeaters"))
+        # A pin that several steps moved is written once, where it was last
+        # moved.
+        last = {}
+        for section, _ in titles:
+            for number, item in enumerate(self.sections[section]):
+                if item[0] != "#":
+                    last[item] = (section, number)
+        for section, title in titles:
+            entries = [item for number, item in enumerate(self.sections[section])
+                       if item[0] == "#" or last[item] == (section, number)]
+            if not [item for item in entries if item[0] != "#"]:
+                continue
+            lines.append("")
+            lines.append(f"# {title}")
+            for inst, pin in entries:
+                if inst == "#":
+                    lines.append(f"# {pin}")
+                elif pin == "CLK" and inst in self.clocks:
+                    lines.append(f"reconnect {inst} CLK {self.clocks[inst]}")
                 else:
-                    lines.append(f"reconnect {spare} {pin} {tcl(net)}")
-            reference = self.comparison.base.registers[self.reference(key)]
-            lines.append(f"reconnect {spare} CLK [nearest_leaf {tcl(reference)} {spare}]")
-            flop, scan_net, enable, distance, root = self.stitch(key, spare)
-            lines.append(f"reconnect {spare} SCE {tcl(enable)}")
-            lines.append(f"reconnect {spare} SCD {tcl(scan_net)}")
-            lines.append(f"reconnect {tcl(flop)} SCD {self.net_name(('new:' + key, False))}")
-            self.links.append((key, spare, flop, distance, root))
-        for key, pin, _ in self.changed:
-            literal = self.targets[(key, pin)]
-            register = self.comparison.base.registers[key]
-            net = self.net_name(literal)
-            lines.append(f"reconnect {tcl(register)} {pin} {tcl(net)}")
-        lines = self.repeaters(lines)
+                    name = inst if inst.startswith("spare_") else tcl(inst)
+                    lines.append(f"reconnect {name} {pin} {tcl(self.wiring.net_of(inst, pin))}")
         with open(path, "w") as handle:
             handle.write("\n".join(lines) + "\n")
 
-    def route_buffers(self, source, target, free, gap):
-        """The free buffers of the shortest chain from a driver to a far
-        load with no hop over the hop length, or those of the best partial
-        chain where none reaches."""
-        import heapq
-        places = {name: self.layout.place[name] for name in free}
-        best = {None: 0.0}
-        previous = {}
-        queue = [(0.0, "", None)]
-        done = set()
-        finish = None
-        while queue:
-            cost, _, node = heapq.heappop(queue)
-            if node in done:
+    def estimates(self):
+        """Estimated transition of every net that the patch changes."""
+        rows = []
+        for net in sorted(set(self.wiring.added) | set(self.wiring.removed)):
+            if not self.wiring.added[net] and not self.wiring.removed[net]:
                 continue
-            done.add(node)
-            here = source if node is None else places[node]
-            # An xor2 drives a shorter wire than a buf_2 within the limit.
-            hop = XOR_HOP_UM if node is not None and node.endswith("_xor2") else HOP_UM
-            if gap(here, target) <= hop:
-                finish = node
-                break
-            for name, place in places.items():
-                step = gap(here, place)
-                if name in done or step > hop:
-                    continue
-                total = cost + step
-                if total < best.get(name, float("inf")):
-                    best[name] = total
-                    previous[name] = node
-                    heapq.heappush(queue, (total, name, name))
-        if finish is None:
-            return []
-        chain = []
-        while finish is not None:
-            chain.append(finish)
-            finish = previous[finish]
-        return chain[::-1]
-
-    def repeaters(self, lines):
-        """Spare buffers on every patch wire longer than the repeater
-        length, nearest first along the way to the far load."""
-        layout = self.layout
-        connection = re.compile(r"reconnect (\S+) (\w+) (\S+)$")
-        loads = defaultdict(list)
-        drivers = {}
-        for number, line in enumerate(lines):
-            match = connection.match(line)
-            if not match or match.group(3).startswith("["):
-                continue
-            inst, pin, net = (item.strip("{}") for item in match.groups())
-            if pin in ("Y", "X", "Q"):
-                drivers[net] = layout.place[inst]
-            elif pin not in ("CLK", "SCE"):
-                loads[net].append((number, inst, pin))
-        # An xor2 with its other input on the island's low tie is a buffer
-        # of drive 4, and the mix has one in every island.
-        free = [name for function in REPEATER_FUNCTIONS for name in layout.spares[function] if name not in layout.used]
-
-        def gap(first, second):
-            return abs(first[0] - second[0]) + abs(first[1] - second[1])
-
-        takes, nets, wiring = [], [], []
-        self.repeater_rows = []
-        for net, items in sorted(loads.items()):
-            source = drivers.get(net) or layout.position_of_net(net)
-            if source is None:
-                continue
-            chains = []
-            for number, inst, pin in sorted(items, key=lambda item: -gap(source, layout.place[item[1]])):
-                target = layout.place[inst]
-                if gap(source, target) <= REPEATER_UM:
-                    continue
-                start = None
-                for chain in chains:
-                    for index, (buffer, output) in enumerate(chain):
-                        if gap(layout.place[buffer], target) <= REPEATER_UM:
-                            start = output
-                            break
-                    if start:
-                        break
-                if start is None:
-                    point, feed, chain = source, net, []
-                    for buffer in self.route_buffers(source, target, free, gap):
-                        free.remove(buffer)
-                        layout.used.add(buffer)
-                        output = f"{PREFIX}_{buffer}"
-                        takes.append(f"take {buffer}")
-                        nets.append(f"new_net {output}")
-                        wiring.append(f"reconnect {buffer} A {tcl(feed)}")
-                        wiring.append(f"reconnect {buffer} X {output}")
-                        layout.note_use(buffer)
-                        chain.append((buffer, output))
-                        point, feed = layout.place[buffer], output
-                    if not chain:
-                        continue
-                    chains.append(chain)
-                    start = chain[-1][1]
-                    self.repeater_rows.append((net, inst, pin, [buffer for buffer, _ in chain], gap(point, target)))
-                lines[number] = f"reconnect {lines[number].split()[1]} {pin} {start}"
-        if not takes:
-            return lines
-        first_net = next(index for index, line in enumerate(lines) if line.startswith("new_net"))
-        lines = lines[:first_net - 2] + takes + lines[first_net - 2:]
-        lines += ["", "# Repeaters"] + wiring
-        position = next(index for index, line in enumerate(lines) if line.startswith("new_net"))
-        return lines[:position] + nets + lines[position:]
+            estimate = self.wiring.estimate(net)
+            if estimate:
+                rows.append((estimate[0], net, estimate[1], estimate[2]))
+        return sorted(rows, reverse=True)
 
 
 # ============================================================================
@@ -1597,6 +2387,128 @@ def check_mapping(comparison, mapper, targets, seed):
         if value(literal) != check.new_value(net):
             faults.append(f"{key}/{pin}")
     return faults
+
+def check_patch(comparison, patch, seed):
+    """The patched netlist, pin by pin as the patch wires it, against the
+    new netlist at every changed and new register, and against the base at
+    every other register that the patch reaches, on fresh random words."""
+    check = Comparison(comparison.base, comparison.new, seed)
+    base = comparison.base
+    design = base.design
+    wiring = patch.wiring
+    flops = {name: key for key, name in patch.flops.items()}
+
+    # Nets whose value the patch may change: those of the cells it wires,
+    # and every net after them up to the registers
+    touched = set(patch.takes) | {inst for inst, _ in wiring.moves}
+    dirty = set()
+    work = []
+    for inst in sorted(touched):
+        if not design.cell(inst).is_flop:
+            work += [net for net in patch.outputs_of(inst)]
+    work += [net for (inst, pin), net in wiring.moves.items() if wiring.is_output(inst, pin)]
+    while work:
+        net = work.pop()
+        if net in dirty:
+            continue
+        dirty.add(net)
+        for inst, pin in wiring.loads(net):
+            cell = design.cell(inst)
+            if not cell.is_flop and not cell.is_gate and not cell.is_macro:
+                work += [wiring.net_of(inst, out) for out in base.pins_of(inst) if cell.pins.get(out) == "output"]
+    values = {}
+
+    def value(net):
+        if net not in dirty:
+            return check.base_value(net)
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            if current not in dirty:
+                values[current] = check.base_value(current)
+                stack.pop()
+                continue
+            driver = wiring.driver(current)
+            if driver is None:
+                values[current] = 0
+                stack.pop()
+                continue
+            inst, pin = driver
+            cell = design.cell(inst)
+            if inst in flops:
+                values[current] = check.words("reg:" + flops[inst])
+                stack.pop()
+                continue
+            text = cell.functions.get(pin)
+            if cell.is_flop or text is None:
+                values[current] = check.base_value(base.pins_of(inst)[pin])
+                stack.pop()
+                continue
+            node = parse_cached(text)
+            inputs = {name: wiring.net_of(inst, name) for name in variables(node)}
+            missing = [item for item in inputs.values() if item is not None and item not in values and item != current]
+            if missing:
+                stack.extend(missing)
+                continue
+            bits = {name: (values[item] if item in values else 0) for name, item in inputs.items()}
+            values[current] = evaluate(node, bits, MASK)
+            stack.pop()
+        return values[net]
+
+    faults = []
+    for (key, pin), literal in sorted(patch.targets.items()):
+        owner = patch.flops[key] if key in patch.flops else base.registers[key]
+        net = comparison.new.pins_of(comparison.new.registers[key])[pin]
+        if value(wiring.net_of(owner, pin)) != check.new_value(net):
+            faults.append(f"{key}/{pin}")
+    targets = {(base.registers[key], pin) for key, pin in patch.targets if key in base.registers}
+    for inst in sorted(base.registers.values()):
+        if inst in flops:
+            continue
+        for pin in DATA_PINS:
+            net = wiring.net_of(inst, pin)
+            if net in dirty and (inst, pin) not in targets and value(net) != check.base_value(base.pins_of(inst)[pin]):
+                faults.append(f"{inst}/{pin}")
+    return faults
+
+
+def freed_cells(comparison, changed, used):
+    """Cells of the base whose every output, directly or through other such
+    cells, feeds only the old data pins that the patch moves: the cells that
+    the change frees, by family where a patch can use them."""
+    base = comparison.base
+    design = base.design
+    moved = {(base.registers[key], pin) for key, pin, _ in changed}
+    live = defaultdict(set)
+    for net, loads in design.loads.items():
+        live[net] = {item for item in loads if item not in moved}
+    ports = {base.netlist.net(bit) for port, direction in base.netlist.ports.items() if direction != "input"
+             for bit in base.netlist.port_bits(port)}
+    dead = set()
+    work = sorted({base.pins_of(base.registers[key])[pin] for key, pin, _ in changed})
+    while work:
+        net = work.pop()
+        driver = design.driver.get(net)
+        if driver is None or driver[0] is None or driver[0] in dead or driver[0].startswith("spare_"):
+            continue
+        inst = driver[0]
+        cell = design.cell(inst)
+        if cell.is_flop or cell.is_gate or cell.is_macro or not cell.functions:
+            continue
+        outputs = [item for pin, item in base.pins_of(inst).items() if cell.pins.get(pin) == "output"]
+        if any(live[item] or item in used or item in ports for item in outputs):
+            continue
+        dead.add(inst)
+        for pin, item in sorted(base.pins_of(inst).items()):
+            if cell.pins.get(pin) == "input":
+                live[item].discard((inst, pin))
+                work.append(item)
+    freeable = {name for modes in FREED_MODES.values() for name in modes}
+    return {inst: cell_family(design.netlist.instances[inst][0]) for inst in sorted(dead)
+            if cell_family(design.netlist.instances[inst][0]) in freeable}
 
 
 # ============================================================================
@@ -1696,9 +2608,24 @@ def main():
     if faults:
         sys.exit(f"FAIL the mapped gates differ from the new netlist at {', '.join(faults[:5])}")
 
-    patch = Patch(comparison, cone, mapper, layout, changed, new_only, literals)
+    # Cells of the old cones that only the moved pins read, which the patch
+    # may use as spares
+    used = {signal[5:] for _, inputs in mapper.gates for signal, _ in inputs
+            if isinstance(signal, str) and signal.startswith("base:")}
+    used |= {signal[5:] for signal, _ in literals.values() if isinstance(signal, str) and signal.startswith("base:")}
+    used |= {net for leaf in sorted(used) for net in probe.equivalents(leaf)}
+    freed = freed_cells(comparison, changed, used)
+
+    drive = Drive(args.liberty)
+    patch = Patch(comparison, cone, mapper, layout, changed, new_only, literals, drive, dict(freed))
     patch.assign()
+    patch.free_cells()
     patch.taps()
+    patch.connect()
+    patch.repeaters()
+    faults = check_patch(comparison, patch, args.seed + 2)
+    if faults:
+        sys.exit(f"FAIL the patched netlist differs at {', '.join(faults[:5])}")
     patch.write(args.out, [os.path.basename(args.new), os.path.basename(args.base_def)])
 
     with open(args.report, "w") as handle:
@@ -1728,16 +2655,39 @@ def main():
         for name, what, distance, keeps in patch.rows:
             handle.write(f"  {name:<18} {what:<48} {distance:7.1f} um from its place"
                          f"{'' if keeps else ', the last free spare of its function within reach of some cells'}\n")
+        handle.write("Patch check        the patched netlist equal to the new netlist at every changed and new\n"
+                     "                   register and to the base at every other register it reaches\n")
+        handle.write(f"Freed cells        {len(freed)} cells of the old cones feed only the moved pins\n")
+        for inst, cell_family in sorted(freed.items()):
+            handle.write(f"  {inst} ({cell_family})\n")
+        for inst, index, function, spare, before, after, kept in patch.freed_rows:
+            if spare is None:
+                handle.write(f"  gate {index} ({function}) left out, since every reader keeps its base net\n")
+            else:
+                handle.write(f"  gate {index} ({function}) on {inst} for {spare}, wire {before:.1f} to {after:.1f} um, "
+                             f"{kept} inputs kept\n")
         handle.write("Buffers\n")
-        for buffer, source, distance in patch.buffers:
-            handle.write(f"  {buffer} from {source}, {distance:.1f} um from its driver\n")
+        for buffer, source, distance, moved in patch.buffers:
+            handle.write(f"  {buffer} from {source}, {distance:.1f} um from its driver"
+                         + (f", {moved} of its loads moved behind it" if moved else "") + "\n")
+        handle.write("Moved loads\n")
+        for inst, pin, source, name in patch.moved_rows:
+            handle.write(f"  {inst}/{pin} from {source} behind {name}\n")
         handle.write("Taps\n")
         for item, source, distance, buffer in patch.tap_rows:
             where = patch.cells[item[1]] + f" input {item[2]}" if item[0] == "gate" else patch.flops[item[1]] + "/" + item[2]
             handle.write(f"  {where:<28} {source}{' through ' + buffer if buffer else ''}, {distance:.1f} um\n")
         handle.write("Repeaters\n")
-        for net, inst, pin, chain, last in patch.repeater_rows:
-            handle.write(f"  {inst}/{pin} from {net} through {' '.join(chain)}, last hop {last:.1f} um\n")
+        for net, chain, group, last in patch.repeater_rows:
+            handle.write(f"  {len(group)} loads of {net} through {' '.join(chain)}, last hop {last:.1f} um\n")
+        for net, value in patch.unmended:
+            handle.write(f"  {net}: no chain of free repeaters found, {value:.3f} ns estimated\n")
+        rows = patch.estimates()
+        over = [row for row in rows if row[0] > TARGET_NS]
+        handle.write(f"Estimates          {len(rows)} changed nets, {len(over)} over {TARGET_NS:.2f} ns "
+                     f"({WIRE_PF_UM * 1000:.2f} fF/um, {INPUT_SLEW:.2f} ns at the driver's input)\n")
+        for value, net, load, wire in rows[:12]:
+            handle.write(f"  {net:<44} {value:6.3f} ns {load * 1000:7.1f} fF {wire:7.1f} um\n")
         handle.write("Scan links\n")
         for key, spare, flop, distance, root in patch.links:
             handle.write(f"  {spare} ({key}) before {flop} on {root}, {distance:.1f} um\n")

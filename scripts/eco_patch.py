@@ -2654,7 +2654,8 @@ def main():
         handle.write("Spares\n")
         for name, what, distance, keeps in patch.rows:
             handle.write(f"  {name:<18} {what:<48} {distance:7.1f} um from its place"
-                         f"{'' if keeps else ', the last free spare of its function within reach of some cells'}\n")
+                         f"{'' if keeps else ', the last free spare of its function within reach of some cells'}"
+                         f"{'' if name in patch.takes else ', left for a freed cell'}\n")
         handle.write("Patch check        the patched netlist equal to the new netlist at every changed and new\n"
                      "                   register and to the base at every other register it reaches\n")
         handle.write(f"Freed cells        {len(freed)} cells of the old cones feed only the moved pins\n")

@@ -17,14 +17,14 @@ scripts/eco_patch.py from the netlist of the new RTL and committed as
 eco/revision_1.tcl. Each run below derives the patch again, compares it with
 the committed one, and applies it with the ECO stage (flow/eco_metal.tcl),
 which refuses a patch that leaves a negative slack or a slew, capacitance or
-fanout violation. None of the six attempts passed that check, so no
-sign-off run was made of the patched layout, and the compact outline has no
-release 1.3.
+fanout violation. The first six attempts failed that check. Attempt 7 passes
+it, but no sign-off run has been made of the patched layout, so the compact
+outline has no release 1.3.
 
 2 What the change needs
 =======================
 
-All six attempts find the same change. Of the 6,366 registers of the new
+All seven attempts find the same change. Of the 6,366 registers of the new
 netlist, 6,357 pair with the base by name. Five data pins changed:
 ``viol_flag``'s D and the D of ``cfg_rdata`` bits 0, 24, 25 and 26 in the
 register port. Nine registers are new: ``loop_fields[22:20]`` and
@@ -60,6 +60,11 @@ Attempt                                     Gates  Buffers Setup  Hold   Slew, c
   redundant sources, gates beside the
   registers they drive, taps within the
   driver's reach in all
+7 As 6, with nets estimated from the        34     30      +0.416 +0.081 0
+  Liberty tables: a weak driver's loads
+  behind a buffer, drive-4 inverting
+  spares as inverters and as repeaters in
+  pairs, freed cells as spares
 =========================================== ====== ======= ====== ====== ==========
 
 Each attempt also uses nine spare flops. (1) The buffer count of attempt 2
@@ -93,14 +98,91 @@ sources differ by up to four when decision diagrams prove them equal, puts
 each gate that drives a register beside it, and lets a tap carry new wire up
 to its driver's reach in all, buffering the rest. The patch falls to 34
 gates, 19 buffers and 9 flops (62 spares), and 7 nets keep 42 pins over the
-transition limit, the worst at 0.97 ns. It is the committed patch, and its
-figures are the best reached. Five variants after it were tried and not
+transition limit, the worst at 0.97 ns. It was the committed patch until
+attempt 7. Five variants after it were tried and not
 kept: per-spare wire lengths for the repeaters, spare mux2s as buffers,
 the weakest drivers served first, gates drawn towards weak drivers, and
 buffers kept for the weak drivers before any gate is placed. They left 38
 to 52 pins over the limit, with the worst at 1.12 to 1.52 ns,
 because the buffers and gates of the four islands around the comparator
 and the flag register are all taken by the patch.
+
+Attempt 7 judges every net that the patch changes by an estimate of its
+transition, from the ss tables of its driver and the load of its pins and
+wire. The wire is taken at 0.20 fF/um, the top of what the stage's
+extraction gave on attempt 6's nets, along the base route for a net that
+only gains pins and along the spanning tree of the pins for the others. The
+estimate must stay at 0.65 ns or less. On attempt 6's patch it gave 0.75 to
+1.04 ns for the seven nets that the stage measured at 0.75 to 0.97 ns.
+
+A tap is taken only where its net stays within the estimate. Far loads are
+grouped by 150 um, and each group gets a buffer near a driver. A driver that
+carries less than 60 fF within the target, such as the comparator and flag
+flops or a single-drive gate, may also hand its own loads to that buffer, so
+that it sees only the buffer's input. Six loads moved this way: three of
+``u_comparator.timing_viol``, two of ``viol_flag``'s output and ``_27834_``
+of the and2_1 that drives ``_02070_``. An inverter of the cone may take a
+nor2_4, a21oi_4 or o21ai_4 with its other inputs tied, and six of the twelve
+do. A net still over the estimate, or with a load more than 350 um away,
+gets a chain of free repeaters with an even number of inverting ones. Ten
+chains of 17 cells were built, six of them inverting pairs.
+
+Nine cells of the old ``viol_flag`` cone feed only its moved D pin. The
+freed inverters ``_26232_`` and ``_46943_`` now invert ``power_viol`` and
+``illum_viol`` beside their flops, and ``_46945_`` (or3_2) and
+``rebuffer7405`` serve as buffers, with unused inputs joined to the used
+one. Each keeps its output on its old net, so that the idle cells behind it
+stay driven. The stage takes such a cell only if each of its pins is
+rewired or kept and its old output reaches no register, macro or port. The
+case tests/cases/eco/freed_live.tcl takes ``_27834_``, which still feeds
+registers, and the stage stops with ``freed cell _27834_ still drives
+u_register_port.image_loop_fields\[14\]$_DFFE_PP_/D``. The patch check of
+the script simulates the whole patched netlist pin by pin and compares it
+with the new netlist at the changed and new registers and with the base at
+every other register that the patch reaches. It passes, so the moved loads
+keep their function.
+
+The patch uses 69 spares (32 gates, 9 flops, 11 buffers and 17 repeaters)
+and four freed cells, two as gates and two as buffers. The stage reports:
+
+::
+
+    Freed cells:  _26232_ _46943_ _46945_ rebuffer7405
+    Timing:       setup_ss 0.416 hold_ss 0.347 setup_ff 4.645 hold_ff 0.081 ns
+    Limits:       0 slew, capacitance or fanout violations
+    no misses: every slack, slew, capacitance and fanout limit met
+
+The worst transition on the changed nets is 0.66 ns, at ``spare_66_buf/A``
+on ``_02070_``. ``make revision-1`` then passed its mask comparison (mcon,
+met1, via, met2, via2 and met3 differ, all metal-only) and found the LEF
+abstract equal to release 1.2's compact hand-off LEF. Two earlier runs of
+this attempt's stage failed. In the first, the router put two antenna diodes
+on the 317 um scan link to ``spare_21_dff`` (``net8037``), which the
+comparison of cells refused, so long patch wires are split at 350 um again.
+In the second, 5 pins on 2 nets stayed over the limit (worst 1.02 ns)
+because a weak driver's buffer was chosen for the driver's fit alone. The
+buffer is now the one that overloads either net least. The table compares
+attempts 6 and 7.
+
+=========================== ============ ============
+Figure                      Attempt 6    Attempt 7
+=========================== ============ ============
+Pins over 0.75 ns           42           0
+Nets over 0.75 ns           7            0
+Worst transition (ns)       0.97         0.66
+Setup at ss (ns)            +0.416       +0.416
+Hold at ff (ns)             +0.081       +0.081
+Spares used                 62           69, and 4 freed cells
+=========================== ============ ============
+
+The derivation takes the spares and their functions from the base DEF's
+spare_NN_FUNCTION cells, so that an island may lack one. A spare of the
+function ``rep`` (buf_8), where the base has it, is the first choice for a
+far buffer, a weak driver's loads and a repeater. Release 1.2's base has
+none, so no rep enters its patch. A copy of the base with a rep added in
+eight islands near the control registers was derived as a check. The patch
+took all eight as buffers, and one net stayed estimated over 0.65 ns
+instead of six.
 
 4 Cause
 =======
@@ -136,10 +218,11 @@ would no longer hold for later fixes.
 5 Not run
 =========
 
-No sign-off run, hand-off views, LEF comparison, mask comparison or
-zero-delay simulation of the patched netlist was made, because the ECO
-stage refused every patch. The compact outline's metal-only delivery of
-revision 1 stays open with the figures of attempt 6. A fix of the cause
-needs either more spares in the register-port corner, which changes the
-base layers and so the masks, or a spare mix with stronger buffers, and
-both are outside a metal-only change of release 1.2.
+No sign-off run, hand-off views or zero-delay simulation of the patched
+netlist was made. The ECO stage refused attempts 1 to 6. Attempt 7 passes
+it, and its mask and LEF comparisons pass, but the compact outline's
+metal-only delivery of revision 1 stays open until its sign-off run passes.
+The estimates still put six nets over 0.65 ns (up to 0.80 ns at
+``loop_fields[22]``'s output), all of which the stage measured within the
+limit. The shift timing of the new scan links (finding MR-8) and the spare
+distance of the spares left free after attempt 7 were not measured.

@@ -47,7 +47,7 @@ proc spare {function near} {
     lassign [centre [find_inst $near]] x y
     set best ""
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp "^spare_\\d+_${function}\$" [$inst getName]] || [$inst getName] in $::used} continue
+        if {![regexp "^spare_\\d+_${function}\\d*\$" [$inst getName]] || [$inst getName] in $::used} continue
         lassign [centre $inst] sx sy
         set distance [expr {abs($sx - $x) + abs($sy - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }

@@ -155,9 +155,12 @@ set spare_high_pins {RESET_B}
 # A strong repeater stands in the islands that serve the control registers,
 # so that a fix can move a register's loads behind it and drive long wires.
 # The fewest islands of the cover that put every control register within
-# the plan reach of one carry it.
+# the plan reach of one carry it, one for each share of the control
+# registers nearest to the island, up to the most that an island takes.
 set spare_repeater      {rep sky130_fd_sc_hd__buf_8}
 set spare_control_units {u_register_port u_comparator u_tracker u_gate_control}
+set spare_control_share 64
+set spare_repeaters_max 4
 
 # Every placed cell must lie within spare_reach (Manhattan) of a spare of
 # each function. The islands cover the free core at a smaller reach, which

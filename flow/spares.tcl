@@ -83,7 +83,7 @@ incr island_width [expr {[$tie_master getWidth] + $site_width}]
 lassign $spare_repeater repeater_function repeater_name
 set repeater_master [$db findMaster $repeater_name]
 if {$repeater_master eq "NULL"} { error "no spare master $repeater_name" }
-incr island_width [expr {[$repeater_master getWidth] + $site_width}]
+incr island_width [expr {$spare_repeaters_max * ([$repeater_master getWidth] + $site_width)}]
 
 # Control registers at their global placement, each of which needs a
 # repeater island within reach
@@ -108,6 +108,7 @@ set half_height [expr {($spare_rows / 2.0 + 1) * [um $row_height]}]
 set islands_file $flow_dir/reports/spare_islands.txt
 puts [exec python3 scripts/spare_islands.py --reach $spare_plan_reach --step $spare_plan_step \
     --half-width $half_width --half-height $half_height --control $control_file --control-reach $spare_plan_reach \
+    --control-share $spare_control_share --repeaters-max $spare_repeaters_max \
     $keepout_file $islands_file]
 
 # Row heights, each with its segments, and the spans that fixed cells
@@ -156,7 +157,7 @@ set fp [open $islands_file]
 set centres [split [string trim [read $fp]] \n]
 close $fp
 foreach centre $centres {
-    lassign $centre centre_x centre_y control
+    lassign $centre centre_x centre_y control count
     set prefix [format "spare_%02d" $island]
     incr island
 
@@ -181,11 +182,14 @@ foreach centre $centres {
         lappend cells $inst
     }
     if {$control eq "control"} {
-        set inst [odb::dbInst_create $block $repeater_master ${prefix}_$repeater_function]
-        foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { $iterm connect $zero } }
-        $inst setDoNotTouch 1
-        lappend cells $inst
-        incr repeaters
+        for {set index 1} {$index <= $count} {incr index} {
+            set suffix [expr {$index == 1 ? "" : $index}]
+            set inst [odb::dbInst_create $block $repeater_master ${prefix}_$repeater_function$suffix]
+            foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { $iterm connect $zero } }
+            $inst setDoNotTouch 1
+            lappend cells $inst
+            incr repeaters
+        }
     }
     $zero setDoNotTouch 1
     $one setDoNotTouch 1
@@ -237,7 +241,7 @@ foreach centre $centres {
     }
     set widest [expr {max($widest, $extent)}]
 }
-puts [format "Spare cells: %d islands of %d cells, %d with a repeater, each within %.1f um of its centre" $island [expr {[dict size $masters] + 1}] $repeaters $widest]
+puts [format "Spare cells: %d islands of %d cells and %d repeaters, each within %.1f um of its centre" $island [expr {[dict size $masters] + 1}] $repeaters $widest]
 if {$widest > $spare_reach - $spare_plan_reach} {
     puts [format "Islands spread past the %.1f um that the plan reach leaves, so the spare check measures every cell" [expr {$spare_reach - $spare_plan_reach}]]
 }

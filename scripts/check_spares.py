@@ -124,6 +124,7 @@ def main():
         mix = dict(zip(functions[0::2], functions[1::2]))
         repeater_function, repeater_master = tcl_list(settings["spare_repeater"])
         control_units = set(tcl_list(settings["spare_control_units"]))
+        repeaters_max = int(settings["spare_repeaters_max"])
         high_pins = set(tcl_list(settings["spare_high_pins"]))
         reach = float(settings["spare_reach"])
         tie_master = settings["tie_cell"]
@@ -139,6 +140,9 @@ def main():
         sys.exit(f"FAIL no LEF for {', '.join(missing or [tie_master])}")
 
     report = Report()
+
+    def is_repeater(function):
+        return re.fullmatch(rf"{repeater_function}\d*", function) is not None
     components = layout["components"]
     scale = layout["units"]
 
@@ -158,12 +162,13 @@ def main():
             name = members.get(function)
             if name is None or components[name]["master"] != master:
                 wrong.append(f"spare_{island}_{function}")
-        repeater = members.get(repeater_function)
-        if repeater is not None and components[repeater]["master"] != repeater_master:
-            wrong.append(repeater)
-        wrong += [name for function, name in members.items() if function not in expected and function != repeater_function]
-    report.item(not wrong, f"each island holds one {', '.join(mix)} and tie cell, and at most one {repeater_function}"
-                + (f": not {', '.join(wrong[:4])}" if wrong else ""))
+        repeaters = [name for function, name in members.items() if is_repeater(function)]
+        wrong += [name for name in repeaters if components[name]["master"] != repeater_master]
+        if len(repeaters) > repeaters_max:
+            wrong.append(f"spare_{island} with {len(repeaters)} repeaters")
+        wrong += [name for function, name in members.items() if function not in expected and not is_repeater(function)]
+    report.item(not wrong, f"each island holds one {', '.join(mix)} and tie cell, and at most {repeaters_max} "
+                f"{repeater_function}" + (f": not {', '.join(wrong[:4])}" if wrong else ""))
 
     # Ties and open outputs
     pins_of, members_of = {}, {}
@@ -266,8 +271,8 @@ def main():
     # Repeaters within reach of every control register
     controls = [name for name in logic if name.split(".")[0].replace("\\", "") in control_units
                 and re.search(r"__s?df", components[name]["master"])]
-    repeaters = [centre(components[members[repeater_function]]) for members in islands.values()
-                 if repeater_function in members and components[members[repeater_function]]["place"]]
+    repeaters = [centre(components[name]) for members in islands.values() for function, name in members.items()
+                 if is_repeater(function) and components[name]["place"]]
     if not controls or not repeaters:
         report.item(False, f"{len(controls)} control registers and {len(repeaters)} repeater spares")
     else:

@@ -999,7 +999,7 @@ class Layout:
         for name in components:
             match = re.fullmatch(r"spare_(\d+)_(\w+)", name)
             if match and match.group(2) != "tie":
-                self.spares[match.group(2)].append(name)
+                self.spares[re.sub(r"^rep\d+$", "rep", match.group(2))].append(name)
         self.ties = {}
         for name, (cell_name, pins) in base.netlist.instances.items():
             match = re.fullmatch(r"spare_(\d+)_tie", name)
@@ -1041,13 +1041,13 @@ class Layout:
         return None
 
     def note_use(self, name):
-        function = name.split("_", 2)[2]
+        function = spare_function(name)
         if name in self.reached:
             self.cover[function] = self.cover[function] - self.reached[name]
 
     def release(self, name):
         self.used.discard(name)
-        function = name.split("_", 2)[2]
+        function = spare_function(name)
         if name in self.reached:
             self.cover[function] = self.cover[function] + self.reached[name]
 
@@ -1101,7 +1101,7 @@ class Layout:
         # A spare a little further away is taken where it keeps the spare
         # distance of the free spares and the nearest does not.
         near = [item for item in ranked if item[0] <= ranked[0][0] + SLACK_UM]
-        keeping = [item for item in near if self.keeps_cover(item[2], item[2].split("_", 2)[2])]
+        keeping = [item for item in near if self.keeps_cover(item[2], spare_function(item[2]))]
         distance, _, name = keeping[0] if keeping else ranked[0]
         self.take_name(name)
         return name, distance, bool(keeping)
@@ -1430,6 +1430,10 @@ SWAPS = {"nand2": ((0, 1),), "nor2": ((0, 1),), "xor2": ((0, 1),), "oai21": ((0,
 # is counted as wire, so that a chain takes the preferred kinds.
 REPEATER_KINDS = (("rep", "buf", 0), ("buf", "buf", 1), ("xor2", "buf", 2),
                   ("inv", "inv", 3), ("oai21", "inv", 3), ("aoi21", "inv", 3), ("nor2", "inv", 3))
+# Where the base carries repeater spares, the plain buffers come first and
+# the repeaters are kept for the nets that a buffer cannot carry, such as a
+# driver's whole fanout handed to a repeater beside it.
+REPEATER_KINDS_WITH_REP = (("buf", "buf", 0), ("rep", "buf", 1)) + REPEATER_KINDS[2:]
 TIER_UM = (0.0, 25.0, 50.0, 50.0)
 # A driver that carries less than this within the target is weak, and may
 # hand its loads to a buffer
@@ -1438,10 +1442,18 @@ GROUP_UM = 150.0
 # A patch wire longer than this is split even within the target, which
 # keeps long single runs to small gates clear of the antenna rule.
 HOP_UM = 350.0
+# A repeater this near a driver takes all its loads
+BESIDE_UM = 50.0
 
 
 def tcl(name):
     return "{" + name + "}"
+
+
+def spare_function(name):
+    """Function of a spare_NN_FUNCTION cell; an island's further repeaters
+    are rep2, rep3 and so on."""
+    return re.sub(r"^rep\d+$", "rep", name.split("_", 2)[2])
 
 
 def cell_family(master):
@@ -1592,7 +1604,7 @@ class Patch:
             kinds = INVERTING if function == "inv" else (function,)
             name, distance, keeps = self.layout.take(function, where, kinds=kinds)
             self.cells[index] = name
-            self.modes[index] = SPARE_MODES[(function, name.split("_", 2)[2])]
+            self.modes[index] = SPARE_MODES[(function, spare_function(name))]
             self.rows.append((name, f"gate {index} ({function})", distance, keeps))
 
     def driver_reach(self, net):
@@ -1837,7 +1849,7 @@ class Patch:
         inverter."""
         if inst.startswith("spare_"):
             function = "inv" if kind == "inv" else "buf"
-            groups, output, ties = SPARE_MODES[(function, inst.split("_", 2)[2])]
+            groups, output, ties = SPARE_MODES[(function, spare_function(inst))]
             return groups[0], output, ties
         groups = FREED_MODES[kind][self.freed[inst]]
         return groups[0], self.outputs_of_pin(inst), {}
@@ -1849,7 +1861,7 @@ class Patch:
     def repeater_pool(self, kinds=None):
         """Free cells that can serve as repeaters: (name, kind, tier)."""
         pool = []
-        for function, kind, tier in REPEATER_KINDS:
+        for function, kind, tier in REPEATER_KINDS_WITH_REP if self.layout.spares.get("rep") else REPEATER_KINDS:
             if kinds and kind not in kinds:
                 continue
             for name in self.layout.free(function):
@@ -2155,6 +2167,7 @@ class Patch:
         wiring = self.wiring
         self.repeater_rows = []
         self.unmended = []
+        self.handed = set()
         work = sorted(net for net, pins in wiring.added.items() if pins)
         done = 0
         while work and done < 400:
@@ -2185,6 +2198,21 @@ class Patch:
             if chain is None and len(group) > 1:
                 group = [farthest]
                 chain = self.find_chain(net, group)
+            if chain is None and net not in self.handed and self.layout.spares.get("rep"):
+                # A driver that cannot carry its other loads and a first hop
+                # hands every load to a strong repeater beside it, whose net
+                # is then split in turn.
+                beside = [(tier, gap(start, place[name]), name, kind) for name, kind, tier in self.repeater_pool(("buf",))
+                          if gap(start, place[name]) <= BESIDE_UM]
+                if beside:
+                    _, _, name, kind = min(beside)
+                    self.handed.add(net)
+                    feed = self.use_repeater(name, kind, net, "repeaters")
+                    for inst, pin in movable:
+                        self.reconnect("repeaters", inst, pin, feed)
+                    self.repeater_rows.append((net, [name], movable, gap(place[name], place[farthest[0]])))
+                    work += [feed]
+                    continue
             if chain is None:
                 self.unmended.append((net, estimate[0]))
                 continue

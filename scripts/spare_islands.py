@@ -120,6 +120,8 @@ def main():
     parser.add_argument("--half-height", type=float, required=True)
     parser.add_argument("--control", help="control registers (name, x, y), each of which needs a repeater island")
     parser.add_argument("--control-reach", type=float)
+    parser.add_argument("--control-share", type=int, default=0, help="control registers for each repeater of an island")
+    parser.add_argument("--repeaters-max", type=int, default=1)
     parser.add_argument("keepouts")
     parser.add_argument("islands")
     arguments = parser.parse_args()
@@ -228,22 +230,32 @@ def main():
 
     # The islands that carry a repeater: the fewest of the cover that put
     # every control register within the control reach, densest first
-    marked = set()
+    marked = {}
     if controls is not None:
         try:
-            marked = {chosen[index] for index in control_cover(candidate_xy[chosen], controls, arguments.control_reach)}
+            carriers = [chosen[index] for index in control_cover(candidate_xy[chosen], controls, arguments.control_reach)]
         except ValueError as error:
             sys.exit(f"spare_islands: {error}")
 
+        # An island carries a repeater for each share of the control
+        # registers nearest to it, so that the dense control logic has as
+        # many as a change of a register bank there needs.
+        points = candidate_xy[carriers]
+        distance = abs(controls[:, None, 0] - points[None, :, 0]) + abs(controls[:, None, 1] - points[None, :, 1])
+        nearest = numpy.bincount(distance.argmin(axis=1), minlength=len(carriers))
+        for index, count in zip(carriers, nearest):
+            share = -(-int(count) // arguments.control_share) if arguments.control_share else 1
+            marked[index] = min(arguments.repeaters_max, max(1, share))
+
     # Islands from south to north, west to east, those with a repeater marked
     centres = sorted(((core[1] + (candidates[index][1] + 0.5) * step, core[0] + (candidates[index][0] + 0.5) * step,
-                       index in marked) for index in chosen))
+                       marked.get(index, 0)) for index in chosen))
     with open(arguments.islands, "w") as handle:
-        for y, x, control in centres:
-            handle.write(f"{x:.3f} {y:.3f}{' control' if control else ''}\n")
+        for y, x, repeaters in centres:
+            handle.write(f"{x:.3f} {y:.3f}{f' control {repeaters}' if repeaters else ''}\n")
     print(f"{len(centres)} islands cover {len(bins)} bins of {step:g} um within {arguments.reach:g} um"
-          + (f", {len(marked)} of them with a repeater for {len(controls)} control registers within "
-             f"{arguments.control_reach:g} um" if controls is not None else ""))
+          + (f", {len(marked)} of them with {sum(marked.values())} repeaters for {len(controls)} control registers "
+             f"within {arguments.control_reach:g} um" if controls is not None else ""))
 
 
 if __name__ == "__main__":

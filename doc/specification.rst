@@ -1145,9 +1145,10 @@ section 13.2.
   well as by distance.
 * The fewest islands of that cover that put every control register within
   the plan reach of one (138 um, so within the spare distance of the
-  repeater itself) carry the repeater. The spare check requires every
+  repeater itself) carry repeaters, one for each 64 control registers
+  nearest to the island and at most four. The spare check requires every
   control register of the final layout to lie within the spare distance of
-  a repeater.
+  a repeater, and no island to hold more than four.
 
 The reach follows from the drive table below, computed with OpenSTA from
 the ss Liberty under the conditions of section 14.2 (make repeater-reach).
@@ -1172,22 +1173,33 @@ Wire (um)   sdfxtp_1     sdfrtp_1     sdfxtp_1 + 25 fF
 The table gives the transition in ns at the register's output into the
 repeater's input at the end of the wire.
 
+The share of 64 comes from drill E2 (runs, E2). With one repeater in each
+of the 24 islands, the patch of revision 1 took all eight around the
+register port and two nets there still found no chain of free repeaters.
+The control registers are dense there (164 to 231 of them nearest to each
+of three islands, against a mean of 51), and one repeater for each 64
+gives those islands four. The 12 repeaters more take 180 um2, which keeps
+the spares within 2.5 % of the standard cells.
+
 The layout of revision 1 in the compact outline (run c7) gives the figures
-below, at placement.
+below, at the final layout.
 
 ================================================ ==========================
 Item                                             Run c7
 ================================================ ==========================
 Islands                                          78, as in release 1.2
-Islands with a repeater                          24
+Islands with repeaters, repeaters                24, 36
 Control registers                                1,224
-Farthest control register from a repeater        137.9 um
-Spares                                           804 cells, 10,803 um2
+Farthest control register from a repeater        135.6 um
+Spares                                           816 cells, 10,983 um2
+Share of the standard cells                      2.48 % (of 443,001 um2)
 ================================================ ==========================
 
-Drill E2 shows that this base carries revision 1 (runs, E2): the RTL of
-release 1.2 is laid out in the compact outline on the revised base, and
-revision 1's patch is derived and applied by the ECO stage.
+Drill E2 shows that this base carries revision 1: the RTL of release 1.2 is
+laid out in the compact outline on the revised base, and revision 1's patch
+is derived and applied by the ECO stage, which meets every slack, slew,
+capacitance and fanout limit with met4 and above unchanged (setup
++0.179 ns at ss, hold +0.115 ns at ff, 64 spares of which 11 repeaters).
 
 15 Metal revision 1: violation masks
 ====================================

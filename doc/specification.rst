@@ -1246,7 +1246,9 @@ adds nine registers and a few gates to the synthesized netlist, and ID's low bit
 
 In the compact outline the revision is a metal-only ECO of release 1.2
 through its spare cells (section 14.5), since the chip's masks below met1
-are made. Release 1.0's outline is laid out anew from the same RTL.
+are made, and release 1.3 also lays it out anew on the revised spare base
+(section 14.7) for chips whose masks are remade. Release 1.0's outline is
+laid out anew from the same RTL.
 
 15.3 Metal-only patch
 ---------------------
@@ -1271,8 +1273,13 @@ flop whose scan net has no held wire.
 
 Only 2 of the 78 islands lie within 150 um of the LOOP and image
 registers, so the patch takes spares from islands up to about 500 um away.
-Run E1 gives the result: the patch uses 62 spares (34 gates, 19 buffers
-and 9 flops), routes without violations and keeps met4 and met5, and keeps
-setup and hold at ss and ff, but 7 nets stay over the 0.75 ns transition
-limit, so the ECO stage refuses it. The metal-only delivery of the
-revision is therefore open.
+Six attempts left 7 nets over the 0.75 ns transition limit (run E1). The
+seventh estimates every changed net from the ss tables and keeps it under
+0.65 ns: it moves the loads of a weak driver behind a buffer beside it,
+uses the drive-4 NOR, AOI and OAI spares with tied inputs as inverting
+repeaters in pairs, and takes cells of the old cones that the change frees
+as buffers and inverters. It uses 69 spares (32 gates, 11 buffers, 17
+repeaters and 9 flops) and four freed cells, routes without violations,
+keeps met4 and met5, and meets every slack, slew, capacitance and fanout
+limit of the ECO stage. Its own sign-off compares it with release 1.2's
+layout under the frozen check (section 14.5).

@@ -599,9 +599,13 @@ patch and are listed below with their state.
      - The script takes a base net only where an equal net has a driver
        that reaches a spare, rebuilds the rest from spares, holds each tap
        to its driver's reach in all and buffers the rest, and repeats long
-       wires through free buffers and xor2s. Not closed: 7 nets stay over
-       the limit (worst 0.97 ns), and the metal-only delivery is pending.
-     - ECO stage of run E1 (attempts 2 to 6).
+       wires through free buffers and xor2s. Attempt 6 still left 7 nets
+       over the limit (worst 0.97 ns). Attempt 7 estimates every changed
+       net from the ss tables, moves a weak driver's loads behind a buffer
+       beside it, and uses drive-4 inverting spares and freed cells as
+       repeaters; no pin is over the limit (worst 0.66 ns).
+     - ECO stage of run E1 (attempts 2 to 7); sign-off of the patched
+       layout, electrical.
    * - MR-2
      - The patch rebuilt the image-load select from 15 spares, although
        the base carries it (``net3858``).
@@ -637,9 +641,10 @@ patch and are listed below with their state.
    * - MR-6
      - A taken inverter drove nothing.
      - minor
-     - It went with MR-2. The ECO stage still accepts a used spare with an
-       open output; that check is not added.
-     - Run E1, attempt 6.
+     - It went with MR-2. A check of the patched layout now requires every
+       used spare to drive a load and every input to have a driver, and
+       fails on five bad cases.
+     - make revision-1-checks (revision-spares).
    * - MR-7
      - Section 14.2 gives 0.891 ns for the spare flop's clock to output,
        where the ss Liberty gives 0.945 to 0.984 ns with the 150 um wire.
@@ -652,8 +657,10 @@ patch and are listed below with their state.
      - The ECO stage times the functional mode only, so the shift timing
        of the new scan links is first seen at sign-off.
      - minor
-     - Not added; no patched layout reached sign-off.
-     - None.
+     - The patched layout's own sign-off times the shift mode, with the
+       stitched spare flops, at every corner; the ECO stage itself still
+       times the functional mode only.
+     - Sign-off of the patched layout (slack, shift); run r12.
 
 The bench keeps every check it had. Three expected values of existing cases
 change with the revision, each because of it:

@@ -34,7 +34,7 @@ CHECK_SPARE_USE = python3 scripts/check_spare_use.py --settings $(BASE_12)/flow/
 
 # The patched layout is built once, then every check runs even when one
 # fails, and any failure fails the target.
-REVISION_TARGETS := revision-masks revision-scan revision-spares spare-flop-row revision-checks-selftest
+REVISION_TARGETS := revision-masks revision-scan revision-spares spare-flop-row revision-checks-selftest revision-eco-cases
 
 revision-1-checks: $(REVISION)/final.odb
 	@status=0; for target in $(REVISION_TARGETS); do \
@@ -121,4 +121,29 @@ revision-spares-selftest: $(REVISION)/final.odb
 	    $(call revision_case,$$case,$(REVISION)/final.def,$(REVISION_CASES)/$$name.def, \
 	        $(CHECK_SPARE_USE) $(REVISION_CASES)/$$name.def); \
 	    rm -f $(REVISION_CASES)/$$name.def; \
+	done
+
+# ============================================================================
+# Patches that the ECO stage must refuse
+# ============================================================================
+
+# Each Tcl case under tests/cases/eco is a bad patch of release 1.2's compact
+# layout, and the stage must stop on it with the message that its first line
+# names.
+ECO_PATCH_CASES := $(wildcard tests/cases/eco/*.tcl)
+
+.PHONY: revision-eco-cases
+
+revision-eco-cases: $(BASE_12_FLOW)/final.def
+	@for case in $(ECO_PATCH_CASES); do \
+	    expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	    folder=$(REVISION)_cases/$$(basename $$case .tcl); \
+	    rm -rf $$folder && mkdir -p $$folder/logs && cp -r $(BASE_12_FLOW)/lef $(BASE_12_FLOW)/lib $$folder/; \
+	    if ECO_DIR=$$folder PATCH=$$case $(call layout_at,eco_metal,$(BASE_12_FLOW)) > $$folder/logs/eco.log 2>&1; then \
+	        echo "FAIL $$case passed the ECO stage"; exit 1; \
+	    elif ! grep -qF "$$expect" $$folder/logs/eco.log; then \
+	        tail -5 $$folder/logs/eco.log; echo "FAIL $$case did not report: $$expect"; exit 1; \
+	    else \
+	        echo "ok   $$case fails: $$expect"; \
+	    fi; \
 	done

@@ -24,19 +24,19 @@ dwelltrack_compact,bench_full_start_ns,71590
 dwelltrack_compact,bench_idle_end_ns,64790
 dwelltrack_compact,bench_idle_start_ns,37590
 dwelltrack_compact,bench_samples_per_cycle,4
-dwelltrack_compact,cell_area_um2,442821
+dwelltrack_compact,cell_area_um2,443001
 dwelltrack_compact,core_area_um2,3.67047e+06
 dwelltrack_compact,die_area_um2,3.75471e+06
-dwelltrack_compact,excepted_endpoints,2846
+dwelltrack_compact,excepted_endpoints,2836
 dwelltrack_compact,exceptions,20
-dwelltrack_compact,hold_slack_ns,0.087475
+dwelltrack_compact,hold_slack_ns,0.092699
 dwelltrack_compact,max_delays_ns,52.5
 dwelltrack_compact,period_ns,12.5
-dwelltrack_compact,power_mw,95.2782
-dwelltrack_compact,setup_slack_ns,0.688542
+dwelltrack_compact,power_mw,95.2391
+dwelltrack_compact,setup_slack_ns,0.612381
 dwelltrack_compact,synth_cells,27742
-dwelltrack_compact,timed_endpoints,27551
-dwelltrack_compact,wire_length_um,1.93977e+06
+dwelltrack_compact,timed_endpoints,27546
+dwelltrack_compact,wire_length_um,1.95013e+06
 dwelltrack_drill_a,bench_cycles,10252
 dwelltrack_drill_a,bench_full_end_ns,125990
 dwelltrack_drill_a,bench_full_start_ns,71590
@@ -75,3 +75,22 @@ dwelltrack_drill_b,setup_slack_ns,0.481359
 dwelltrack_drill_b,synth_cells,27726
 dwelltrack_drill_b,timed_endpoints,27501
 dwelltrack_drill_b,wire_length_um,1.92966e+06
+dwelltrack_revision_1,bench_cycles,10252
+dwelltrack_revision_1,bench_full_end_ns,125990
+dwelltrack_revision_1,bench_full_start_ns,71590
+dwelltrack_revision_1,bench_idle_end_ns,64790
+dwelltrack_revision_1,bench_idle_start_ns,37590
+dwelltrack_revision_1,bench_samples_per_cycle,4
+dwelltrack_revision_1,cell_area_um2,436952
+dwelltrack_revision_1,core_area_um2,3.67047e+06
+dwelltrack_revision_1,die_area_um2,3.75471e+06
+dwelltrack_revision_1,excepted_endpoints,2838
+dwelltrack_revision_1,exceptions,20
+dwelltrack_revision_1,hold_slack_ns,0.055018
+dwelltrack_revision_1,max_delays_ns,52.5
+dwelltrack_revision_1,period_ns,12.5
+dwelltrack_revision_1,power_mw,94.77
+dwelltrack_revision_1,setup_slack_ns,0.481609
+dwelltrack_revision_1,synth_cells,27742
+dwelltrack_revision_1,timed_endpoints,27547
+dwelltrack_revision_1,wire_length_um,1.94349e+06

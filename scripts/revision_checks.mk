@@ -34,7 +34,8 @@ CHECK_SPARE_USE = python3 scripts/check_spare_use.py --settings $(BASE_12)/flow/
 
 # The patched layout is built once, then every check runs even when one
 # fails, and any failure fails the target.
-REVISION_TARGETS := revision-masks revision-scan revision-spares spare-flop-row revision-checks-selftest revision-eco-cases
+REVISION_TARGETS := revision-masks revision-scan revision-spares revision-trunk spare-flop-row revision-checks-selftest \
+                    revision-eco-cases
 
 revision-1-checks: $(REVISION)/final.odb
 	@status=0; for target in $(REVISION_TARGETS); do \
@@ -147,3 +148,22 @@ revision-eco-cases: $(BASE_12_FLOW)/final.def
 	        echo "ok   $$case fails: $$expect"; \
 	    fi; \
 	done
+
+# ============================================================================
+# Clock trunk of the patched layout
+# ============================================================================
+
+# Insertion and skew with the nine spare flops on their leaves, from the
+# patched layout's ss parasitics
+.PHONY: revision-trunk
+
+revision-trunk: $(REVISION)/final.odb $(HANDOFF_R1)/$(TOP)_ss_100C_1v60.spef $(SRAM_LIBS)
+	@mkdir -p $(REVISION_CHECKS)
+	@CHECK_NAME=trunk_report $(CHECK_TIMING) CHECK_DB=$(REVISION)/final.odb \
+	    CHECK_SPEF=$(HANDOFF_R1)/$(TOP)_ss_100C_1v60.spef CHECK_SDC=$(FUNC_SDC) \
+	    CHECK_CLOCK_LIMITS='$(TRUNK_LIMITS)' CHECK_GATE_ARRIVAL=$(GATE_ARRIVAL_NS) \
+	    $(call check_layout,scripts/clock_report.tcl) > $(REVISION_CHECKS)/trunk_report.log 2>&1; \
+	grep -Ev '$(CHECK_TOOL_NOISE)' $(REVISION_CHECKS)/trunk_report.log > $(REVISION_CHECKS)/trunk_report.txt; \
+	grep -A4 '^Insertion delay' $(REVISION_CHECKS)/trunk_report.txt; \
+	grep '^CHECK trunk_report' $(REVISION_CHECKS)/trunk_report.txt || echo "CHECK trunk_report FAIL not-run"; \
+	grep -q '^CHECK trunk_report PASS' $(REVISION_CHECKS)/trunk_report.txt

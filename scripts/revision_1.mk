@@ -248,3 +248,20 @@ $(REVISION_IMAGE): $(REVISION)/final.gds flow/spares_image.py
 	klayout -zz -rd gds_file=$(REVISION)/final.gds -rd def_file=$(REVISION)/final.def -rd cell_lef=$(CELL_LEF) \
 	    -rd used_file=$(REVISION)/reports/eco_patch.txt -rd out_file=$@ -r flow/spares_image.py \
 	    > $(REVISION)/logs/spares_image.log 2>&1 || { tail -20 $(REVISION)/logs/spares_image.log; exit 1; }
+
+# ============================================================================
+# Checks of the patched layout's hand-off views
+# ============================================================================
+
+# The hand-off constraints against the patched layout's sign-off, and the
+# views read back in a one-instance top, by the rules of the outlines'
+# hand-off with the folders of the patch. The overrides make the general
+# rules name the patch's files too, so make warns of their second recipe.
+R1_HANDOFF_CHECKS := OUTLINE=compact FLOW=$(REVISION) HANDOFF=$(HANDOFF_R1) HANDOFF_RUN=$(REVISION_SIGNOFF) \
+                     CHECK_DIR=build/checks_revision_1 READBACK_DIR=build/readback_revision_1 \
+                     -o $(REVISION)/final.odb -o $(REVISION)/final.def
+
+.PHONY: revision-1-handoff-checks
+
+revision-1-handoff-checks: revision-1-handoff
+	$(MAKE) --no-print-directory $(R1_HANDOFF_CHECKS) handoff-sdc-check handoff-readback

@@ -14,6 +14,7 @@ import argparse
 import json
 import os
 import random
+import re
 import shlex
 import subprocess
 import sys
@@ -49,6 +50,41 @@ def read_report(path):
     return lengths
 
 
+def liberty_value(function, values):
+    """Value of a Liberty function with every pin given, None where it
+    cannot be read."""
+    text = function.replace("'", "")
+    expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: f"values[{match.group(1)!r}]", text)
+    expression = expression.replace("!", " not ").replace("&", " and ").replace("*", " and ")
+    expression = expression.replace("|", " or ").replace("+", " or ").replace("^", " != ")
+    try:
+        return bool(eval(expression, {"values": values}))
+    except (KeyError, SyntaxError, NameError):
+        return None
+
+
+def tied_follower(design, inst, pin):
+    """(inverted) where a gate with every other input on a tie cell passes
+    the signal at pin as a buffer or an inverter, else None."""
+    cell = design.cell(inst)
+    if len(cell.outputs) != 1 or cell.clocked_on or cell.is_gate:
+        return None
+    values = {}
+    for other in cell.inputs:
+        if other == pin:
+            continue
+        driver = design.driver.get(design.pin_net(inst, other))
+        if not driver or driver[0] is None or not design.cell(driver[0]).name.endswith("__conb_1"):
+            return None
+        values[other] = driver[1] == "HI"
+    function = cell.functions.get(cell.outputs[0], "")
+    low = liberty_value(function, {**values, pin: False})
+    high = liberty_value(function, {**values, pin: True})
+    if low is None or high is None or low == high:
+        return None
+    return low
+
+
 def next_hops(design, net, inverted, data_pin, outputs, seen=None):
     """Scan data pins and scan outputs that a net reaches through buffers
     and inverters, each with its polarity."""
@@ -66,6 +102,10 @@ def next_hops(design, net, inverted, data_pin, outputs, seen=None):
                 hops += next_hops(design, out, inverted ^ follower[1], data_pin, outputs, seen)
         elif cell.is_flop and pin == data_pin:
             hops.append(("flop", inst, inverted))
+        elif not cell.is_flop and tied_follower(design, inst, pin) is not None:
+            out = design.pin_net(inst, cell.outputs[0])
+            if out is not None:
+                hops += next_hops(design, out, inverted ^ tied_follower(design, inst, pin), data_pin, outputs, seen)
     return hops
 
 

@@ -17,7 +17,11 @@ release 1.2 (c5_spare_cells.rst), c5 reaching the router stage only, and
 d1 and d2 are the drills of the metal-only ECO on c6's layout
 (d1_eco_drills.rst). Run r11 lays metal revision 1 out in release 1.0's
 outline (r11_revision_1.rst), and e1 is its metal-only ECO of the compact
-outline, which the ECO stage refused (e1_revision_1_eco.rst). Overflow counts gcell edges over
+outline, which the ECO stage refused six times and passed at the seventh
+attempt (e1_revision_1_eco.rst). Run c7 lays revision 1 out anew in the
+compact outline on the revised spare base (c7_revision_1_compact.rst), e2
+drills that base with revision 1's patch (e2_revised_base.rst), and r12 is
+the release run of 1.3 (r12_release.rst). Overflow counts gcell edges over
 the adjusted capacity of global routing.
 
 .. list-table::
@@ -243,3 +247,33 @@ the adjusted capacity of global routing.
      - 0
      - 34,707
      - 427,511
+   * - e1
+     - 1183bb5
+     - revision 1, metal-only ECO of r10's compact layout, attempt 7, passes the ECO stage
+     - 0.416 (stage)
+     - 0.000
+     - 0.081 (ff, stage)
+     - 152 nets rerouted
+     - 0 (router)
+     - 36,379
+     - 436,952
+   * - c7
+     - b352e74
+     - revision 1, compact laid out anew on the revised spare base, sign-off, pass
+     - 0.612
+     - 0.000
+     - 0.093 (ff)
+     - 26 edges, free tracks
+     - 0
+     - 35,890
+     - 443,001
+   * - e2
+     - b352e74
+     - revision 0 on the revised spare base, revision 1's metal-only ECO, passes the ECO stage
+     - 0.179 (stage)
+     - 0.000
+     - 0.115 (ff, stage)
+     - 145 nets rerouted
+     - 0 (router)
+     -
+     -

@@ -75,10 +75,12 @@ ci-flow: place check-floorplan check-floorplan-selftest check-sources $(if $(SPA
 
 # A checksum file is rewritten only when the content of what it covers
 # changes, so a stage is redone for a changed input and never for a touched one.
+# Its draft carries the shell's process number, since makes that run side by
+# side in one checkout evaluate the same checksum.
 define checksum
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(TOOL_VERSIONS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); echo "$(TOOL_VERSIONS)"; } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 FLOW_SETTINGS := flow/settings.tcl

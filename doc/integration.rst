@@ -353,16 +353,39 @@ into a spare flop, are recorded in runs/d1_eco_drills.rst.
 Metal revision 1 adds the violation masks of LOOP and reads ID as
 0x4457_0101 (specification, section 15). A host that writes 0 to LOOP bits
 26:24 sees the behaviour of revision 0, and a driver reads ID's low byte to
-find the revision. The revision is not released. When it is, a chip top
-redoes the following for each outline:
+find the revision. Release 1.3 delivers it in both outlines. A chip top
+redoes the following:
 
-* Release 1.0's outline gets a new layout (run r11) with the same die,
-  pins, pin order, grid and feed points. Every view is new, the LEF
-  abstract too, and the chip's timing is run again on the new Liberty
-  views and SPEF. Against release 1.0 the block's setup slack at ss rose
-  from +0.288 to +0.666 ns and its hold at ff fell from +0.100 to
-  +0.082 ns, and the clk_smp insertion fell from 3.449 to 3.320 ns.
-* The compact outline is to get the revision as a metal-only ECO of
-  release 1.2, so that only mcon and met1 to met3 are remade and the LEF
-  abstract stays byte for byte. That ECO does not yet pass the ECO stage
-  (runs, E1), and the compact instances stay at release 1.2 (ID 0x4457_0100).
+* Release 1.0's outline gets a new layout with the same die, pins, pin
+  order, grid and feed points. Every view is new, the LEF abstract too, and
+  the chip's timing is run again on the new Liberty views and SPEF.
+  Against release 1.0 the block's setup slack at ss rose from +0.288 to
+  +0.666 ns and its hold at ff fell from +0.100 to +0.082 ns, and the
+  clk_smp insertion fell from 3.449 to 3.320 ns.
+* The compact chips have two choices, which the table compares with
+  release 1.2.
+
+=========================== ========================== ==========================
+Item                        Metal-only patch of 1.2    All-layer compact layout
+=========================== ========================== ==========================
+Masks remade                mcon, met1, via, met2,     every mask
+                            via2, met3
+LEF abstract                release 1.2's, byte for    new; outline and pins
+                            byte                       equal to release 1.2's
+Spare base                  release 1.2's (69 spares   revised (section 14.7),
+                            and 4 freed cells used)    all spares free
+Setup at ss, hold at ff     +0.482 ns, +0.055 ns      +0.612 ns, +0.093 ns
+clk_smp insertion, skew     3.232, 0.363 ns                 3.250, 0.397 ns
+Sign-off                    SIGNOFF PASS               SIGNOFF PASS
+Hand-off folder             build/handoff_revision_1   build/handoff_compact
+=========================== ========================== ==========================
+
+The metal-only patch keeps the chip's LEF and floorplan and remakes only
+mcon to met3, and its Liberty views, SPEF and netlist replace release
+1.2's. The used spares are marked in its spare list. Its spare flops are
+stitched into the scan chains (chains 6 and 9 grow by three and six flops),
+so a chip's scan patterns are generated again. The all-layer layout is a
+new layout of revision 1 on the revised spare base, so that later metal
+fixes find a repeater beside every control register. Its antenna figures
+and met3 obstructions at the pins differ from release 1.2's, and a chip
+reads its LEF once.

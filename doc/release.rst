@@ -17,13 +17,66 @@ its own, for example for release 1.2's compact outline:
     mkdir rel12 && git archive 43e5695 | tar -x -C rel12
     make -C rel12 signoff OUTLINE=compact
 
-The commits are 43e5695 (1.2), 200ecdc (1.1) and 81abfc2 (1.0). Releases
-1.1 and 1.2 keep release 1.0's layout of the default outline. Metal revision
-1 (specification, section 15) is not released: its layout of release 1.0's
-outline passes sign-off, but its metal-only ECO of the compact outline does
-not yet pass the ECO stage (runs, E1), so neither outline has a release 1.3.
+The commits are e248c08 (1.3), 43e5695 (1.2), 200ecdc (1.1) and 81abfc2
+(1.0). Releases 1.1 and 1.2 keep release 1.0's layout of the default
+outline. The metal-only patch of release 1.3 is built by ``make revision-1``
+from release 1.2's compact layout, which the make rule rebuilds from its
+commit.
 
-2 Release 1.2
+2 Release 1.3
+=============
+
+Release 1.3 of ``dwelltrack`` is commit e248c08. It carries metal
+revision 1, the violation masks of LOOP with ID 0x4457_0101 (specification,
+section 15), in three layouts:
+
+* release 1.0's outline, laid out anew (``make signoff``);
+* the compact outline, laid out anew on the revised spare base with
+  repeater spares beside the control registers (``make signoff
+  OUTLINE=compact``; specification, section 14.7), whose outline, pins and
+  pin order equal release 1.2's and whose LEF has release 1.2's outline and
+  pins;
+* release 1.2's compact layout with a metal-only patch through its spares
+  (``make revision-1`` and ``make revision-1-signoff``), which remakes mcon
+  to met3 only and keeps release 1.2's LEF byte for byte.
+
+Release run r12 (runs/r12_release.rst) built all three from a clean checkout
+beside the lock. ``make signoff`` and ``make signoff
+OUTLINE=compact`` ended in SIGNOFF PASS in the ``func`` and ``shift``
+modes with every project and hand-off check passing, the compact run with
+its frozen check against release 1.2's compact layout (rebuilt in the run
+from its commit) and its LEF check against release 1.2's LEF. ``make
+revision-1`` applied the patch with no miss, the mask comparison found
+only mcon to met3 changed, the patched abstract equalled release 1.2's LEF,
+and ``make revision-1-signoff`` ended in SIGNOFF PASS with its frozen check
+holding base layers, met4 to met5, pins and outline. The masks run on the
+patched netlist, the scan shift through every chain with the stitched spare
+flops, the used-spare check, the trunk report, and the hand-off checks of
+the patch's views passed. The release bars (``make release`` and ``make
+release OUTLINE=compact``) ended in SIGNOFF PASS with nothing open. The
+lock check passed in every run. Drill E2 showed the revised spare base
+carrying the same patch.
+
+The views of release 1.0's outline are new, the LEF abstract too, since
+the netlist changed. The compact outline's views are new too; its LEF keeps
+release 1.2's outline and pins, and its pin antenna figures and some met3
+obstructions differ. The metal-only patch's views replace release 1.2's
+GDS, netlist, SPEF, Liberty and SDCs, and its LEF is release 1.2's byte for
+byte. The files that r12 built are listed below with their SHA-256
+checksums: release 1.0's outline,
+
+.. include:: release_views_13.rst
+
+the compact outline,
+
+.. include:: release_views_compact_13.rst
+
+and the metal-only patch of release 1.2's compact layout (with its
+README.txt, which is not listed).
+
+.. include:: release_views_revision_1_13.rst
+
+3 Release 1.2
 =============
 
 Release 1.2 of ``dwelltrack`` is commit 43e5695. It gives the compact
@@ -58,7 +111,7 @@ their SHA-256 checksums.
 
 .. include:: release_views_compact_12.rst
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 of ``dwelltrack`` is commit 200ecdc. It adds the compact outline
@@ -75,7 +128,7 @@ command (``make release OUTLINE=compact`` and ``make release``) then ended
 in SIGNOFF PASS with nothing open for both outlines. The lock check passed
 in every run.
 
-2.1 Views
+4.1 Views
 ---------
 
 ``make handoff`` writes the views of release 1.0's outline into
@@ -102,7 +155,7 @@ The files of the compact outline that r9 built are listed below.
 
 .. include:: release_views_compact.rst
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is commit 81abfc2, built by release run r7
@@ -110,10 +163,9 @@ Release 1.0 is commit 81abfc2, built by release run r7
 with the GDS, SPEF and reports carrying their write times; the release note
 of that commit lists their checksums.
 
-5 Open items
+6 Open items
 ============
 
-Nothing of the sign-off of the released layouts is open. Metal revision 1's
-metal-only ECO of the compact outline is listed as pending (tb/pending)
-with its figures. The weaknesses that stay are listed in the README, and
-the SRAM timing and power are estimates from typical-only views.
+Nothing of the sign-off of the released layouts is open, and the pending
+list is empty. The weaknesses that stay are listed in the README, and the
+SRAM timing and power are estimates from typical-only views.

@@ -18,8 +18,7 @@ eco/revision_1.tcl. Each run below derives the patch again, compares it with
 the committed one, and applies it with the ECO stage (flow/eco_metal.tcl),
 which refuses a patch that leaves a negative slack or a slew, capacitance or
 fanout violation. The first six attempts failed that check. Attempt 7 passes
-it, but no sign-off run has been made of the patched layout, so the compact
-outline has no release 1.3.
+it, and its patched layout was signed off in release run r12 (section 5).
 
 2 What the change needs
 =======================
@@ -215,14 +214,39 @@ Of the 71 spares that attempt 3 uses (83 in attempt 5), 44 were the last free sp
 function within 150 um of some cell, so the spare distance of section 14.1
 would no longer hold for later fixes.
 
-5 Not run
+5 Sign-off and checks of attempt 7
+==================================
+
+Release run r12 (runs/r12_release.rst) built the patched layout of attempt
+7 from a clean checkout and signed it off with its own configuration
+(signoff/dwelltrack_revision_1.toml): SIGNOFF PASS, 30 passed, in both
+modes. Its frozen check found the base layers, met4, via3, met5 and via4,
+the pins and the outline equal to release 1.2's compact layout, with 152
+nets rerouted and no cell added, moved or removed. Sign-off's timing gave
+setup +0.482 ns at ss, hold +0.055 ns at ff (release 1.2's own figures)
+and scan shift setup +16.56 ns, and the electrical check met the
+transition limit, where the ECO stage's worst was 0.66 ns. The equiv check
+proves the patched netlist equal to the new RTL's synthesis at every
+compare point, so the changed points do not rest on random cycles; the
+rtl check leaves about 860 arithmetic points on random cycles, as for every
+layout, none of them a changed point.
+
+The project's checks of the patched layout passed: the masks run on the
+patched netlist from an unknown and a random start, the scan shift through
+all ten chains with the nine stitched spare flops (chains 6 and 9 hold 737
+and 249 flops), the used-spare check (every output loaded, every input
+driven, the 633 unused spares tied and open), the trunk report (clk_smp
+3.232 and 0.363 ns, clk_cfg 2.678 and 0.365 ns with the spare flops on
+their leaves), the mask comparison (mcon to met3 only), the abstract equal
+to release 1.2's LEF byte for byte, and the hand-off constraints (within
+2.9 ps) and read-back of its views. The scan check first failed on attempt
+7, because its chain tracing did not follow the xor2 repeater with a tied
+input that the patch puts behind ``viol_flag``; the tracing now treats a
+gate whose other inputs are on tie cells as a buffer or an inverter.
+
+6 Not run
 =========
 
-No sign-off run, hand-off views or zero-delay simulation of the patched
-netlist was made. The ECO stage refused attempts 1 to 6. Attempt 7 passes
-it, and its mask and LEF comparisons pass, but the compact outline's
-metal-only delivery of revision 1 stays open until its sign-off run passes.
-The estimates still put six nets over 0.65 ns (up to 0.80 ns at
-``loop_fields[22]``'s output), all of which the stage measured within the
-limit. The shift timing of the new scan links (finding MR-8) and the spare
-distance of the spares left free after attempt 7 were not measured.
+The spare distance of the spares left free after attempt 7 was not
+measured; 36 of the used spares were the last free one of their function
+within 150 um of some cells.

@@ -228,8 +228,10 @@ as they stand, with the views written by ``make handoff OUTLINE=compact``
 into build/handoff_compact/ under the same names, and the figures below in
 place of those of release 1.0's outline. Release 1.2 adds the spare cells of
 section 9 inside the outline of release 1.1, whose pins and grid stay as
-they were. The figures come from run r10 (runs/r10_release.rst), the
-release run of the compact layout with spares that is handed off.
+they were. The figures below come from run r10 (runs/r10_release.rst), the
+release run of release 1.2's compact layout. Release 1.3 lays metal
+revision 1 out anew in the same outline and pins, and its figures follow
+the tables of this section.
 
 The outline and pins of run r10 are given below. Sign-off's frozen check
 found them equal to those of release 1.1's compact layout.
@@ -308,6 +310,29 @@ Chain   Clock    Flops
 8       clk_fab  248
 9       clk_cfg  243
 ======= ======== ======================
+
+Release 1.3's compact layout (runs c7 and r12) gives the insertion delays
+below, with the late derate. The regional gates see the clock 0.386 ns
+after the clk_smp pin at ss, and clk_smp keeps 0.250 ns to its limit. Full
+load took 95.2 mW, idle standard-cell power is 5.3 % of full load (3.15 of
+59.11 mW), the drop is 0.38 % at most, and the hand-off constraints give
+sign-off's port slacks within 2.2 ps. Its scan chains hold 732 to 734 flops
+of clk_smp, 248 of clk_fab and 249 of clk_cfg, and its spares (816 cells in
+78 islands, 36 of them repeaters) stay off them.
+
+======== ============== ============ ============ =========
+Clock    Corner         Min (ns)     Max (ns)     Skew (ns)
+======== ============== ============ ============ =========
+clk_smp  ss_100C_1v60   2.854        3.250        0.397
+clk_smp  tt_025C_1v80   1.573        1.816        0.243
+clk_smp  ff_n40C_1v95   1.043        1.210        0.168
+clk_fab  ss_100C_1v60   2.168        2.344        0.176
+clk_fab  tt_025C_1v80   1.185        1.308        0.123
+clk_fab  ff_n40C_1v95   0.783        0.877        0.094
+clk_cfg  ss_100C_1v60   2.291        2.552        0.261
+clk_cfg  tt_025C_1v80   1.270        1.413        0.144
+clk_cfg  ff_n40C_1v95   0.838        0.947        0.109
+======== ============== ============ ============ =========
 
 9 Spare cells and metal-only ECOs
 =================================

@@ -277,3 +277,33 @@ the adjusted capacity of global routing.
      - 0 (router)
      -
      -
+   * - r12
+     - e248c08
+     - release 1.3, 1.0 outline with revision 1, sign-off and release bars, pass
+     - 0.666
+     - 0.000
+     - 0.082 (ff)
+     - 1 edge, free tracks
+     - 0
+     - 34,707
+     - 427,511
+   * - r12
+     - e248c08
+     - release 1.3, compact with revision 1 on the revised spare base, sign-off and release bars, pass
+     - 0.612
+     - 0.000
+     - 0.093 (ff)
+     - 26 edges, free tracks
+     - 0
+     - 35,890
+     - 443,001
+   * - r12
+     - e248c08
+     - release 1.3, metal-only patch of release 1.2's compact layout (attempt 7), sign-off, pass
+     - 0.482
+     - 0.000
+     - 0.055 (ff)
+     - 152 nets rerouted
+     - 0
+     - 36,379
+     - 436,952

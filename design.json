@@ -5,6 +5,7 @@
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/fine_gate.sv",
     "rtl/sram_512x32.sv",
     "rtl/sram_256x32.sv",
     "rtl/reset_control.sv",

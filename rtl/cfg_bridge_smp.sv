@@ -5,6 +5,7 @@
 module cfg_bridge_smp (
   input  logic        clk_smp,
   input  logic        clk_track,
+  input  logic        test_mode,
   input  logic        rst_n,
   input  logic        rst_cfg_in_smp,
 

@@ -6,6 +6,7 @@ module correlator
   import dwelltrack_pkg::*;
 (
   input  logic                                clk,
+  input  logic                                test_mode,
   input  logic                                rst_n,
   input  logic [3:0][PRODUCT_WIDTH-1:0]       diff_i,
   input  logic [3:0][PRODUCT_WIDTH-1:0]       diff_q,
@@ -101,6 +102,7 @@ module correlator
 
   peak_search u_peak_search (
     .clk           (clk),
+    .test_mode     (test_mode),
     .rst_n         (rst_n),
     .lane_mag      (lane_mag),
     .lane_energy   (lane_energy),

@@ -307,6 +307,7 @@ module dwelltrack
 
   gate_control u_gate_control (
     .clk               (clk_smp),
+    .test_mode         (test_mode),
     .rst_n             (rst_smp_n_sync),
     .rst_pin_n         (rst_smp_n),
     .smp_running       (smp_running),
@@ -426,6 +427,7 @@ module dwelltrack
 
   front_end u_front_end (
     .clk          (clk_fe),
+    .test_mode    (test_mode),
     .smp_tdata    (smp_tdata),
     .tvalid_reg   (tvalid_reg),
     .diff_i       (diff_i),
@@ -435,6 +437,7 @@ module dwelltrack
 
   correlator u_correlator (
     .clk           (clk_corr),
+    .test_mode     (test_mode),
     .rst_n         (rst_smp_n_sync),
     .diff_i        (diff_i),
     .diff_q        (diff_q),
@@ -454,6 +457,7 @@ module dwelltrack
 
   power_meter u_meter (
     .clk           (clk_meter),
+    .test_mode     (test_mode),
     .rst_n         (rst_smp_n_sync),
     .rst_pin_n     (rst_smp_n),
     .count         (count),
@@ -473,6 +477,7 @@ module dwelltrack
 
   tracker u_tracker (
     .clk                (clk_track),
+    .test_mode          (test_mode),
     .rst_n              (rst_smp_n_sync),
     .rst_pin_n          (rst_smp_n),
     .count              (count),
@@ -531,6 +536,7 @@ module dwelltrack
 
   comparator u_comparator (
     .clk              (clk_track),
+    .test_mode        (test_mode),
     .rst_n            (rst_smp_n_sync),
     .rst_pin_n        (rst_smp_n),
     .result_valid     (result_valid),
@@ -576,6 +582,7 @@ module dwelltrack
 
   sram_arbiter u_arbiter (
     .clk                (clk_track),
+    .test_mode          (test_mode),
     .rst_n              (rst_smp_n_sync),
     .rst_pin_n          (rst_smp_n),
     .req_pending        (req_pending),
@@ -687,6 +694,7 @@ module dwelltrack
 
   cfg_bridge_smp u_cfg_bridge (
     .clk_smp             (clk_smp),
+    .test_mode           (test_mode),
     .clk_track           (clk_track),
     .rst_n               (rst_smp_n_sync),
     .rst_cfg_in_smp      (rst_cfg_in_smp),
@@ -736,6 +744,7 @@ module dwelltrack
 
   log_control u_log_control (
     .clk_smp             (clk_smp),
+    .test_mode           (test_mode),
     .rst_n               (rst_smp_n_sync),
     .rst_fab_in_smp      (rst_fab_in_smp),
     .log_ready           (log_ready),

@@ -6,6 +6,7 @@ module gate_control
   import dwelltrack_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   test_mode,
   input  logic                   rst_n,
   input  logic                   rst_pin_n,
   input  logic                   smp_running,

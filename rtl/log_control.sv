@@ -4,6 +4,7 @@
 
 module log_control (
   input  logic        clk_smp,
+  input  logic        test_mode,
   input  logic        rst_n,
   input  logic        rst_fab_in_smp,
 

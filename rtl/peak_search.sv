@@ -6,6 +6,7 @@ module peak_search
   import dwelltrack_pkg::*;
 (
   input  logic                                clk,
+  input  logic                                test_mode,
   input  logic                                rst_n,
   input  logic [3:0][CORR_MAG_WIDTH-1:0]      lane_mag,
   input  logic [3:0][HEADER_ENERGY_WIDTH-1:0] lane_energy,

@@ -6,6 +6,7 @@ module power_meter
   import dwelltrack_pkg::*;
 (
   input  logic                                clk,
+  input  logic                                test_mode,
   input  logic                                rst_n,
   input  logic                                rst_pin_n,
   input  logic [COUNT_WIDTH-1:0]              count,

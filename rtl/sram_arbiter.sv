@@ -4,6 +4,7 @@
 
 module sram_arbiter (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        rst_n,
   input  logic        rst_pin_n,
 

@@ -790,6 +790,7 @@ module dwelltrack
 
   // Active and shadow plans, on the free-running clock
   sram_512x32 u_plan_a (
+    .test_mode (test_mode),
     .clk0   (clk_smp),
     .cs0    (plan_a_cs),
     .we0    (plan_a_we),
@@ -804,6 +805,7 @@ module dwelltrack
   );
 
   sram_512x32 u_plan_b (
+    .test_mode (test_mode),
     .clk0   (clk_smp),
     .cs0    (plan_b_cs),
     .we0    (plan_b_we),
@@ -818,6 +820,7 @@ module dwelltrack
   );
 
   sram_512x32 u_pattern (
+    .test_mode (test_mode),
     .clk0   (clk_track),
     .cs0    (pattern_cs),
     .we0    (pattern_we),
@@ -832,6 +835,7 @@ module dwelltrack
   );
 
   sram_256x32 u_stat_power (
+    .test_mode (test_mode),
     .clk0   (clk_track),
     .cs0    (power_cs),
     .we0    (power_we),
@@ -846,6 +850,7 @@ module dwelltrack
   );
 
   sram_256x32 u_stat_timing (
+    .test_mode (test_mode),
     .clk0   (clk_track),
     .cs0    (timing_cs),
     .we0    (timing_we),
@@ -860,7 +865,10 @@ module dwelltrack
   );
 
   // Dwell logs: written on port 0, read on port 1 by the record stream
-  sram_512x32 u_log_a (
+  sram_512x32 #(
+    .READ_PORT (1'b1)
+  ) u_log_a (
+    .test_mode (test_mode),
     .clk0   (clk_track),
     .cs0    (log_a_write),
     .we0    (log_a_write),
@@ -874,7 +882,10 @@ module dwelltrack
     .dout1  (log_a_data)
   );
 
-  sram_512x32 u_log_b (
+  sram_512x32 #(
+    .READ_PORT (1'b1)
+  ) u_log_b (
+    .test_mode (test_mode),
     .clk0   (clk_track),
     .cs0    (log_b_write),
     .we0    (log_b_write),

@@ -9,6 +9,7 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 RESULTS = build/ci/results.txt
 
 .PHONY: ci ci-model ci-function ci-layout ci-early ci-compact ci-summary check-change-mutants check-behaviour-mutants
+.PHONY: check-gate-opening load-shares
 
 # Each step records its outcome, so that one failure does not hide the rest
 define record_step
@@ -32,6 +33,7 @@ ci-function:
 	$(call record_step,gate_mutants,$(MAKE) --no-print-directory check-gate-mutants)
 	$(call record_step,change_mutants,$(MAKE) --no-print-directory check-change-mutants)
 	$(call record_step,behaviour_mutants,$(MAKE) --no-print-directory check-behaviour-mutants)
+	$(call record_step,gate_opening,$(MAKE) --no-print-directory check-gate-opening)
 
 # Mutants of the violation masks (metal revision 1), each of which must fail
 # the masks run
@@ -53,6 +55,54 @@ check-behaviour-mutants:
 	    --design $(RTL_FILES) $(CHECK_MODELS:%=--model %) --bench $(GATE_BENCH) --top tb_dwelltrack \
 	    --runs '+test=reset_cfg +period_ns=12.5' '+test=log +period_ns=12.5' --mutants $(BEHAVIOUR_MUTANTS) \
 	    --simulate '$(CHECK_SIMULATE)')
+
+# ============================================================================
+# Fine gates
+# ============================================================================
+
+# Elaboration of the RTL with every fine_gate kept as a cell, for the
+# checks that find the fine gates by query
+FINE_GATE_QUERY = yosys -q -p 'read_slang --keep-hierarchy --ignore-assertions --blackboxed-module fine_gate \
+                  --udp-handling blackboxes -DFUNCTIONAL -DUNIT_DELAY=\#1 -f {files} --top {top}; write_json {json}'
+
+# Opening shares at full load, against release 1.3's load shares. The bad
+# input takes its markers from the marker run of the RTL.
+OPENING_TABLE   := tests/cases/power/load_shares_1_3.txt
+OPENING_RUN     := +test=workload +period_ns=12.5
+OPENING_BENCH    = $(IDLE_BENCH) tests/power/load_counter.sv tests/power/fine_gate_monitor.sv
+OPENING_OPTIONS  = $(CHECK_MODELS:%=--model %) --top $(IDLE_BENCH_TOP) \
+                   --scope $(IDLE_SCOPE) --design-top $(TOP) --clock $(REGION_CLOCK) \
+                   --arguments '$(OPENING_RUN)' --simulate '$(CHECK_SIMULATE)' --table $(OPENING_TABLE)
+
+check-gate-opening:
+	$(call run_check,gate_opening,python3 scripts/gate_opening.py check --out $(CHECK_DIR)/gate_opening \
+	    --design $(RTL_FILES) --bench $(OPENING_BENCH) $(OPENING_OPTIONS) --query "$(FINE_GATE_QUERY)")
+	$(call expect_failure,gate_held_open,u_stat_timing.fg_port0 opens on,python3 scripts/gate_opening.py check \
+	    --out $(CHECK_DIR)/selftest/gate_held_open --design $(RTL_FILES) --bench $(OPENING_BENCH) $(OPENING_OPTIONS) \
+	    --query "$(FINE_GATE_QUERY)" --markers $(CHECK_DIR)/gate_opening/markers.log \
+	    --mutant tests/cases/power/gate_held_open.sed)
+	$(call expect_failure,table_missing_row,has no row u_plan_b.port0,python3 scripts/gate_opening.py check \
+	    --out $(CHECK_DIR)/selftest/table_missing_row --design $(RTL_FILES) --bench $(OPENING_BENCH) $(OPENING_OPTIONS) \
+	    --query "$(FINE_GATE_QUERY)" --markers $(CHECK_DIR)/gate_opening/markers.log \
+	    --table tests/cases/power/table_missing_row.txt)
+	$(call expect_failure,table_unparsed,unparsed line,python3 scripts/gate_opening.py check \
+	    --out $(CHECK_DIR)/selftest/table_unparsed --design $(RTL_FILES) --bench $(OPENING_BENCH) $(OPENING_OPTIONS) \
+	    --query "$(FINE_GATE_QUERY)" --markers $(CHECK_DIR)/gate_opening/markers.log \
+	    --table tests/cases/power/table_unparsed.txt)
+
+# The table of release 1.3. Until the power report gives every group, the
+# SRAM ports stand in with their chip selects.
+SHARES_RELEASE  := e248c08
+SHARES_DIR       = $(CHECK_DIR)/load_shares
+SHARE_PROBES    := sram_512x32:port0:clk0:cs0 sram_512x32:port1:clk1:cs1 \
+                   sram_256x32:port0:clk0:cs0 sram_256x32:port1:clk1:cs1
+
+load-shares:
+	rm -rf $(SHARES_DIR) && mkdir -p $(SHARES_DIR)/release
+	git archive $(SHARES_RELEASE) rtl design.json | tar -x -C $(SHARES_DIR)/release
+	python3 scripts/gate_opening.py shares --out $(SHARES_DIR) --design $$(python3 -c 'import json; \
+	    print(" ".join("$(SHARES_DIR)/release/" + name for name in json.load(open("$(SHARES_DIR)/release/design.json"))["files"]))') \
+	    --bench $(IDLE_BENCH) tests/power/load_counter.sv $(OPENING_OPTIONS) --probe $(SHARE_PROBES) --release '1.3 ($(SHARES_RELEASE))'
 
 ci-layout:
 	$(call record_step,layout_through_placement,$(MAKE) --no-print-directory ci-flow)

@@ -9,7 +9,7 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 RESULTS = build/ci/results.txt
 
 .PHONY: ci ci-model ci-function ci-layout ci-early ci-compact ci-summary check-change-mutants check-behaviour-mutants
-.PHONY: check-gate-opening load-shares
+.PHONY: check-gate-opening load-shares fine-mutants check-fine-mutant-list check-fine-mutants
 
 # Each step records its outcome, so that one failure does not hide the rest
 define record_step
@@ -34,6 +34,8 @@ ci-function:
 	$(call record_step,change_mutants,$(MAKE) --no-print-directory check-change-mutants)
 	$(call record_step,behaviour_mutants,$(MAKE) --no-print-directory check-behaviour-mutants)
 	$(call record_step,gate_opening,$(MAKE) --no-print-directory check-gate-opening)
+	$(call record_step,fine_mutant_list,$(MAKE) --no-print-directory check-fine-mutant-list)
+	$(call record_step,fine_mutants,$(MAKE) --no-print-directory check-fine-mutants)
 
 # Mutants of the violation masks (metal revision 1), each of which must fail
 # the masks run
@@ -103,6 +105,30 @@ load-shares:
 	python3 scripts/gate_opening.py shares --out $(SHARES_DIR) --design $$(python3 -c 'import json; \
 	    print(" ".join("$(SHARES_DIR)/release/" + name for name in json.load(open("$(SHARES_DIR)/release/design.json"))["files"]))') \
 	    --bench $(IDLE_BENCH) tests/power/load_counter.sv $(OPENING_OPTIONS) --probe $(SHARE_PROBES) --release '1.3 ($(SHARES_RELEASE))'
+
+# Each fine gate's enable held low, one mutant a gate, each of which the
+# bench must catch in one of its runs
+FINE_MUTANT_DIR := tests/cases/fine_mutants
+FINE_MUTANTS     = $(wildcard $(FINE_MUTANT_DIR)/*.sed)
+FINE_OPTIONS     = --design $(RTL_FILES) $(CHECK_MODELS:%=--model %) --top $(TOP) --scope $(IDLE_SCOPE) \
+                   --query "$(FINE_GATE_QUERY)"
+
+fine-mutants:
+	python3 scripts/fine_mutants.py --out $(CHECK_DIR)/fine_mutant_list --cases $(FINE_MUTANT_DIR) --write $(FINE_OPTIONS)
+
+# The stale list has a case of a gate that is gone, a case with a line
+# address where the pattern is unique, and no case for the other gates.
+check-fine-mutant-list:
+	$(call run_check,fine_mutant_list,python3 scripts/fine_mutants.py --out $(CHECK_DIR)/fine_mutant_list \
+	    --cases $(FINE_MUTANT_DIR) $(FINE_OPTIONS))
+	$(call expect_failure,fine_mutant_list_stale,holds no fine gate|differs from the case|has no case,\
+	    python3 scripts/fine_mutants.py --out $(CHECK_DIR)/selftest/fine_mutant_list \
+	    --cases $(FINE_MUTANT_DIR)/stale $(FINE_OPTIONS))
+
+check-fine-mutants:
+	$(call run_check,fine_mutants,python3 scripts/change_mutants.py --name fine_mutants --out $(CHECK_DIR)/fine_mutants \
+	    --design $(RTL_FILES) $(CHECK_MODELS:%=--model %) --bench $(IDLE_BENCH) --top $(IDLE_BENCH_TOP) \
+	    --runs $(GATE_RUNS) --mutants $(FINE_MUTANTS) --simulate '$(CHECK_SIMULATE)')
 
 ci-layout:
 	$(call record_step,layout_through_placement,$(MAKE) --no-print-directory ci-flow)

@@ -5,7 +5,6 @@
 `timescale 1ns/1ps
 
 module fine_gate_monitor (
-  input logic clk,
   input logic test_enable,
   input logic gated_clk
 );
@@ -37,7 +36,6 @@ module fine_gate_monitor (
 endmodule
 
 bind fine_gate fine_gate_monitor u_fine_gate_monitor (
-  .clk         (clk),
   .test_enable (test_enable),
   .gated_clk   (gated_clk)
 );

@@ -92,19 +92,21 @@ check-gate-opening:
 	    --query "$(FINE_GATE_QUERY)" --markers $(CHECK_DIR)/gate_opening/markers.log \
 	    --table tests/cases/power/table_unparsed.txt)
 
-# The table of release 1.3. Until the power report gives every group, the
-# SRAM ports stand in with their chip selects.
+# The table of release 1.3, from the load probes of the register groups and
+# the chip selects of the SRAM ports
 SHARES_RELEASE  := e248c08
 SHARES_DIR       = $(CHECK_DIR)/load_shares
 SHARE_PROBES    := sram_512x32:port0:clk0:cs0 sram_512x32:port1:clk1:cs1 \
                    sram_256x32:port0:clk0:cs0 sram_256x32:port1:clk1:cs1
+SHARE_PROBE_FILES = $(wildcard tests/power/load_enables_*.sv)
 
 load-shares:
 	rm -rf $(SHARES_DIR) && mkdir -p $(SHARES_DIR)/release
 	git archive $(SHARES_RELEASE) rtl design.json | tar -x -C $(SHARES_DIR)/release
 	python3 scripts/gate_opening.py shares --out $(SHARES_DIR) --design $$(python3 -c 'import json; \
 	    print(" ".join("$(SHARES_DIR)/release/" + name for name in json.load(open("$(SHARES_DIR)/release/design.json"))["files"]))') \
-	    --bench $(IDLE_BENCH) tests/power/load_counter.sv $(OPENING_OPTIONS) --probe $(SHARE_PROBES) --release '1.3 ($(SHARES_RELEASE))'
+	    --bench $(IDLE_BENCH) tests/power/load_counter.sv $(OPENING_OPTIONS) --probe $(SHARE_PROBES) \
+	    --probe-file $(SHARE_PROBE_FILES) --release '1.3 ($(SHARES_RELEASE))'
 
 # Each fine gate's enable held low, one mutant a gate, each of which the
 # bench must catch in one of its runs

@@ -311,15 +311,19 @@ def shares(args):
             module, group, clock, load = fields
             handle.write(f'bind {module} load_counter #(.GROUP("{group}")) u_load_{group} '
                          f"(.clk ({clock}), .load ({load}));\n")
-    text, log = marked_run(args, os.path.join(args.out, "files.f"), [probes])
+    text, log = marked_run(args, os.path.join(args.out, "files.f"), [probes] + args.probe_file)
     cycles, counts = read_counts(args, text, log, "LOAD")
     if not counts:
         raise Fault(f"no probe counts in {log}")
 
+    # Some probes name their group with the unit path already.
     rows = {}
     for (path, group), count in counts.items():
         unit = path.rpartition(".")[0]
-        rows[f"{unit}.{group}" if unit else group] = percent(count, cycles)
+        key = group if not unit or group.startswith(unit + ".") else f"{unit}.{group}"
+        if key in rows:
+            raise Fault(f"the group {key} is counted twice in {log}")
+        rows[key] = percent(count, cycles)
     with open(args.table, "w") as handle:
         handle.write(f"# Load-enable shares of release {args.release} in the full-load window of the\n"
                      f"# sustained workload, in percent of {cycles} {args.clock} cycles.\n"
@@ -348,6 +352,7 @@ def main():
     parser.add_argument("--markers", help="log of a passing workload run whose markers are taken")
     parser.add_argument("--mutant", help="sed case applied to the design first")
     parser.add_argument("--probe", nargs="+", default=[], help="MODULE:GROUP:CLOCK:LOAD of each share probe")
+    parser.add_argument("--probe-file", nargs="*", default=[], help="files of load_counter binds into the release")
     parser.add_argument("--release", default="1.3", help="name of the release in the table")
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--name", default="gate_opening")

@@ -39,9 +39,21 @@ def sed_case(gate, shared, scope):
     if start >= len(lines) or not head.match(lines[start]):
         raise Fault(f"line {gate.line} of {gate.source} does not instantiate {gate.name}")
     end = next((index for index in range(start, len(lines)) if ");" in lines[index]), None)
-    enables = [line for line in lines[start:(end or start) + 1] if re.match(r"^\s*\.enable\s*\(.*\)\s*,?\s*$", line)]
+    enables = [index for index in range(start, (end or start) + 1) if re.match(r"^\s*\.enable\s*\(", lines[index])]
     if end is None or len(enables) != 1:
-        raise Fault(f"{gate.path} at {gate.source}:{gate.line} has no one-line .enable connection")
+        raise Fault(f"{gate.path} at {gate.source}:{gate.line} has no .enable connection")
+
+    # An enable written over several lines is joined before the edit.
+    depth = 0
+    last = enables[0]
+    while True:
+        depth += lines[last].count("(") - lines[last].count(")")
+        if depth <= 0 or last >= end:
+            break
+        last += 1
+    if depth != 0:
+        raise Fault(f"the .enable connection of {gate.path} at {gate.source}:{gate.line} is not closed")
+    join = "N;" * (last - enables[0])
 
     # A pattern address outlives edits elsewhere in the file; a line number
     # is the fallback where the pattern is not unique.
@@ -53,7 +65,7 @@ def sed_case(gate, shared, scope):
     text = [f"# file: {gate.source}", f"# expect: {EXPECT}"]
     if not shared:
         text += [f"# The enable of {gate.path} held low.",
-                 rf"{address},/);/s/\(\.enable *\)(.*)/\1(1'b0)/"]
+                 rf"{address},/);/{{/^ *\.enable /{{{join}s/\(\.enable *\)(.*)/\1(1'b0)/}}}}"]
     else:
         hold = f"hold_{gate.name}"
         where = ".".join(part for part in (scope, gate.unit, gate.scope) if part)
@@ -62,7 +74,7 @@ def sed_case(gate, shared, scope):
                  "# instances, so the hold is set only in the scope of this one.",
                  f"{address}i\\",
                  f'{indent}bit {hold} = $sformatf("%m") == "{where}";',
-                 rf"{address},/);/s/\(\.enable *\)(\(.*\))/\1((\2) \& !{hold})/"]
+                 rf"{address},/);/{{/^ *\.enable /{{{join}s/\(\.enable *\)(\(.*\))/\1((\2) \& !{hold})/}}}}"]
     return "\n".join(text) + "\n"
 
 
@@ -74,18 +86,26 @@ def write_cases(gates, scope, folder, work):
         statements[(gate.source, gate.line)] = statements.get((gate.source, gate.line), 0) + 1
     names = []
     for gate in gates:
+        shared = statements[(gate.source, gate.line)] > 1
         name = case_name(gate)
         if name in names:
             raise Fault(f"two fine gates give the case name {name}")
         names.append(name)
         case = os.path.join(folder, name)
         with open(case, "w") as handle:
-            handle.write(sed_case(gate, statements[(gate.source, gate.line)] > 1, scope))
+            handle.write(sed_case(gate, shared, scope))
         copy = os.path.join(work, os.path.basename(gate.source))
         shutil.copyfile(gate.source, copy)
         subprocess.run(["sed", "-i", "-f", case, copy], check=True)
-        if filecmp.cmp(copy, gate.source, shallow=False):
-            raise Fault(f"{case} changes nothing in {gate.source}")
+        before = open(gate.source).read()
+        after = open(copy).read()
+        tied = re.compile(r"\.enable\s*\(1'b0\)")
+        if shared:
+            held = after.count(f"!hold_{gate.name})") == 1 and after.count(f"bit hold_{gate.name} =") == 1
+        else:
+            held = len(tied.findall(after)) == len(tied.findall(before)) + 1
+        if not held or after.count("\n") > before.count("\n") + 1:
+            raise Fault(f"{case} does not hold the enable of {gate.path} low in {gate.source}")
     return names
 
 

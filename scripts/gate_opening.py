@@ -68,7 +68,9 @@ def query_gates(query, design, models, top, out):
     if top not in modules:
         raise Fault(f"{hierarchy} has no module {top}")
 
-    # Cells named with dots sit in generate scopes of their module.
+    # Cells named with dots sit in generate scopes of their module. Source
+    # paths are given back as the design names them.
+    given = {os.path.realpath(path): path for path in design}
     gates = []
 
     def walk(module, unit):
@@ -82,7 +84,8 @@ def query_gates(query, design, models, top, out):
                 match = re.match(r"(.+):(\d+)\.", body.get("attributes", {}).get("src", ""))
                 if not match:
                     raise Fault(f"the fine gate {path} has no source line in {hierarchy}")
-                gates.append(Gate(unit, scope, name, os.path.normpath(match.group(1)), int(match.group(2))))
+                source = given.get(os.path.realpath(match.group(1)), os.path.normpath(match.group(1)))
+                gates.append(Gate(unit, scope, name, source, int(match.group(2))))
             elif kind in modules and "blackbox" not in modules[kind].get("attributes", {}):
                 walk(kind, path)
 

@@ -4,4 +4,4 @@
 # instances, so the hold is set only in the scope of this one.
 /^ *fine_gate fg_port1 (/i\
     bit hold_fg_port1 = $sformatf("%m") == "tb_dwelltrack.dut.u_log_b.g_read";
-/^ *fine_gate fg_port1 (/,/);/s/\(\.enable *\)(\(.*\))/\1((\2) \& !hold_fg_port1)/
+/^ *fine_gate fg_port1 (/,/);/{/^ *\.enable /{s/\(\.enable *\)(\(.*\))/\1((\2) \& !hold_fg_port1)/}}

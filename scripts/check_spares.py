@@ -21,6 +21,9 @@ from check_floorplan import Report, read_def, read_lefs, read_settings, tcl_list
 PHYSICAL = re.compile(r"__(tapvpwrvgnd|fill|decap|diode)")
 SUPPLY_PINS = {"VPWR", "VGND", "VPB", "VNB"}
 
+# Spare area over the standard cells without taps and fill, in %
+SHARE_RANGE = (1.0, 2.5)
+
 
 def read_cells(paths, masters):
     """Size and signal pins (name, direction) of the named masters."""
@@ -292,6 +295,8 @@ def main():
     cell_area = sum(sizes[entry["master"]][0] * sizes[entry["master"]][1] for entry in components.values()
                     if not entry["master"].startswith("sky130_sram_") and not re.search(r"__(tapvpwrvgnd|fill|decap)", entry["master"]))
     share = 100 * spare_area / cell_area
+    report.item(SHARE_RANGE[0] <= share <= SHARE_RANGE[1],
+                f"spares take {share:.2f} % of the standard cells, within {SHARE_RANGE[0]:g} to {SHARE_RANGE[1]:g} %")
     print(f"note {len(spares)} spares of {spare_area:,.0f} um2, {share:.2f} % of the {cell_area:,.0f} um2 "
           f"of standard cells without taps and fill; farthest cell {worst_all:.1f} um from a spare function, reach {reach:g} um")
 

@@ -234,7 +234,7 @@ check-spares-selftest: $(FLOW)/place.odb
 	    edited=$(FLOW)/reports/spare_cases/$$(basename $$case .sed).def; \
 	    sed -f $$case $(FLOW)/place.def > $$edited; \
 	    if cmp -s $$edited $(FLOW)/place.def; then echo "FAIL $$case changes nothing"; exit 1; fi; \
-	    if $(CHECK_SPARES) $$edited > $$edited.txt 2>&1; then \
+	    if $(CHECK_SPARES) --share $$edited > $$edited.txt 2>&1; then \
 	        echo "FAIL $$case passed"; exit 1; \
 	    elif ! grep -qF "FAIL $$expect" $$edited.txt; then \
 	        cat $$edited.txt; echo "FAIL $$case did not report: $$expect"; exit 1; \
@@ -408,10 +408,11 @@ $(HANDOFF)/$(TOP)_%.spef: $(FLOW)/final.odb flow/extract.tcl
 	    > $(FLOW)/logs/extract_$*.log 2>&1 || { tail -20 $(FLOW)/logs/extract_$*.log; exit 1; }
 	sed '1,/^\*DATE /s/^\*DATE .*/*DATE ""/' $@.new > $@ && rm $@.new
 
-# The spare list, from the spare check of the final layout
+# The spare list, from the spare check of the final layout, which also
+# judges the spares' share against the final cell area
 $(HANDOFF)/$(TOP)_spares.txt: $(FLOW)/final.odb scripts/check_spares.py
 	@mkdir -p $(@D)
-	$(CHECK_SPARES) --list $@.new $(FLOW)/final.def > $(FLOW)/reports/spares_final.txt 2>&1 \
+	$(CHECK_SPARES) --share --list $@.new $(FLOW)/final.def > $(FLOW)/reports/spares_final.txt 2>&1 \
 	    || { cat $(FLOW)/reports/spares_final.txt; rm -f $@.new; exit 1; }
 	@tail -3 $(FLOW)/reports/spares_final.txt
 	mv $@.new $@

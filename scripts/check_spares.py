@@ -118,6 +118,8 @@ def main():
     parser.add_argument("--outline", default="compact")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--list", help="write the spare list here")
+    parser.add_argument("--share", action="store_true",
+                        help="judge the spares' share, which holds for the final layout after the tree and repair")
     parser.add_argument("def_file")
     arguments = parser.parse_args()
 
@@ -295,8 +297,9 @@ def main():
     cell_area = sum(sizes[entry["master"]][0] * sizes[entry["master"]][1] for entry in components.values()
                     if not entry["master"].startswith("sky130_sram_") and not re.search(r"__(tapvpwrvgnd|fill|decap)", entry["master"]))
     share = 100 * spare_area / cell_area
-    report.item(SHARE_RANGE[0] <= share <= SHARE_RANGE[1],
-                f"spares take {share:.2f} % of the standard cells, within {SHARE_RANGE[0]:g} to {SHARE_RANGE[1]:g} %")
+    if arguments.share:
+        report.item(SHARE_RANGE[0] <= share <= SHARE_RANGE[1],
+                    f"spares take {share:.2f} % of the standard cells, within {SHARE_RANGE[0]:g} to {SHARE_RANGE[1]:g} %")
     print(f"note {len(spares)} spares of {spare_area:,.0f} um2, {share:.2f} % of the {cell_area:,.0f} um2 "
           f"of standard cells without taps and fill; farthest cell {worst_all:.1f} um from a spare function, reach {reach:g} um")
 

@@ -5,7 +5,9 @@
 module correlator_tree
   import dwelltrack_pkg::*;
 (
-  input  logic                                      clk,
+  input  logic                                      clk_group,
+  input  logic                                      clk_pair,
+  input  logic                                      clk_sum,
   input  logic [CORR_LENGTH-1:0][PRODUCT_WIDTH-1:0] terms,
   input  logic [CORR_LENGTH-1:0]                    signs,
   output logic signed [CORR_SUM_WIDTH-1:0]          sum
@@ -52,7 +54,7 @@ module correlator_tree
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_group) begin
     for (int group = 0; group < GROUPS; group++) begin
       group_sum[group] <= group_next[group];
     end
@@ -62,7 +64,7 @@ module correlator_tree
   // Pairs of groups
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_pair) begin
     for (int pair = 0; pair < PAIRS; pair++) begin
       pair_sum[pair] <= PAIR_WIDTH'(group_sum[2*pair]) + PAIR_WIDTH'(group_sum[2*pair+1]);
     end
@@ -72,7 +74,7 @@ module correlator_tree
   if (GROUPS % 2 == 1) begin : g_odd
     logic signed [GROUP_WIDTH-1:0] lone_sum;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_pair) begin
       lone_sum <= group_sum[GROUPS-1];
     end
 
@@ -92,7 +94,7 @@ module correlator_tree
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_sum) begin
     sum <= sum_next;
   end
 

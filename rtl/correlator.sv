@@ -27,11 +27,14 @@ module correlator
 );
 
   // Products of the newest beat and the 2L - 2 products before them, newest first
-  localparam int WINDOW    = 2 * CORR_LENGTH + 2;
-  localparam int HISTORY   = WINDOW - 4;
+  localparam int WINDOW        = 2 * CORR_LENGTH + 2;
+  localparam int HISTORY       = WINDOW - 4;
 
   // Beats of the search after the one holding search_first
-  localparam int LAST_BEAT = 32;
+  localparam int LAST_BEAT     = 32;
+
+  // History loads that carry a product from the newest beat to the last term
+  localparam int HISTORY_LOADS = (WINDOW - 1) / 4;
 
   logic [PRODUCT_WIDTH-1:0]          window_i [WINDOW];
   logic [PRODUCT_WIDTH-1:0]          window_q [WINDOW];
@@ -41,6 +44,10 @@ module correlator
   logic signed [CORR_SUM_WIDTH-1:0]  sum_q [4];
   logic [3:0][CORR_MAG_WIDTH-1:0]    lane_mag;
 
+  logic [COUNT_WIDTH-1:0]            history_offset;
+  logic                              history_next;
+  logic                              history_open;
+  logic                              clk_history;
   logic [COUNT_WIDTH-1:0]            group_offset;
   logic                              group_next;
   logic                              group_open;
@@ -67,7 +74,32 @@ module correlator
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The trees read the history only in the first stage's window, for which
+  // the products are shifted in over the HISTORY_LOADS edges before it. The
+  // line holds at every other edge, so the first-stage adders then see only
+  // the newest products change. The flag is formed a cycle ahead. This
+  // relies on the correlator clock starting at the open target, 21 beats
+  // before the beat of search_first, four edges ahead of the first load
+  // that the search reads.
+  assign history_offset = count - search_first[INDEX_WIDTH-1:2] + COUNT_WIDTH'(HISTORY_LOADS - FE_LATENCY + 1);
+  assign history_next   = history_offset <= COUNT_WIDTH'(HISTORY_LOADS + LAST_BEAT - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_open <= 1'b0;
+    end else begin
+      history_open <= history_next;
+    end
+  end
+
+  fine_gate fg_history (
+    .clk         (clk),
+    .enable      (history_open),
+    .test_enable (test_mode),
+    .gated_clk   (clk_history)
+  );
+
+  always_ff @(posedge clk_history) begin
     for (int tap = 0; tap < HISTORY; tap++) begin
       history_i[tap] <= window_i[tap];
       history_q[tap] <= window_q[tap];
@@ -82,8 +114,7 @@ module correlator
   // to LAST_BEAT after it. Beat c enters the first tree stage at the edge
   // that ends cycle c + FE_LATENCY, and each later stage one edge after the
   // one before, so every stage holds outside its own window of LAST_BEAT + 1
-  // edges. The flags are formed a cycle ahead. The correlator clock runs
-  // from about 20 beats before the search, so they are known in time.
+  // edges. The flags are formed a cycle ahead, like that of the history.
   assign group_offset = count - search_first[INDEX_WIDTH-1:2] - COUNT_WIDTH'(FE_LATENCY - 1);
   assign group_next   = group_offset <= COUNT_WIDTH'(LAST_BEAT);
 

@@ -21,12 +21,16 @@ module power_meter
 );
 
   // The sums work on the beat three cycles behind the front end, so that they
-  // reach the lane maximum together with the magnitudes. The line holds the
-  // two beats ahead of that beat, the beat itself and the samples behind it
-  // down to those that leave the header sum, which are taken a cycle early.
-  localparam int LINE_LENGTH  = 2 * CORR_LENGTH + 8;
+  // reach the lane maximum together with the magnitudes. The samples that
+  // leave the header sum are taken a cycle early, LEAVE_TAP samples behind
+  // the newest. The line shifts only the few samples ahead of WRITE_TAP. A
+  // ring of RING_BEATS entries then delays them by one edge per entry, and
+  // each entry is clocked only in the cycle in which it is written.
   localparam int SUM_TAP      = 11;
   localparam int LEAVE_TAP    = SUM_TAP - 4 + 2 * CORR_LENGTH;
+  localparam int RING_BEATS   = (LEAVE_TAP - SUM_TAP) / 4;
+  localparam int WRITE_TAP    = LEAVE_TAP - 4 * RING_BEATS;
+  localparam int LINE_LENGTH  = WRITE_TAP + 1;
   localparam int BEAT_WIDTH   = POWER_WIDTH + 2;
 
   // Beats from the first beat of the header sum to the beat of search_first,
@@ -41,6 +45,9 @@ module power_meter
   endfunction
 
   logic [POWER_WIDTH-1:0]         line [LINE_LENGTH];
+  logic [RING_BEATS-1:0]          ring_write;
+  logic [3:0][POWER_WIDTH-1:0]    entry_out [RING_BEATS];
+  logic [3:0][POWER_WIDTH-1:0]    leave_beat;
   logic [COUNT_WIDTH-1:0]         lag;
   logic [COUNT_WIDTH-1:0]         since_restart;
   logic [3:0]                     leave_valid;
@@ -65,6 +72,47 @@ module power_meter
     end
     for (int tap = 4; tap < LINE_LENGTH; tap++) begin
       line[tap] <= line[tap-4];
+    end
+  end
+
+  // ==========================================================================
+  // Ring of leaving samples
+  // ==========================================================================
+
+  // The entry under the write pointer is read before it is written again,
+  // so it holds the samples of WRITE_TAP from RING_BEATS edges before.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_write <= RING_BEATS'(1);
+    end else begin
+      ring_write <= {ring_write[RING_BEATS-2:0], ring_write[RING_BEATS-1]};
+    end
+  end
+
+  for (genvar entry = 0; entry < RING_BEATS; entry++) begin : g_ring
+    logic                        clk_ring;
+    logic [3:0][POWER_WIDTH-1:0] ring;
+
+    fine_gate fg_ring (
+      .clk         (clk),
+      .enable      (ring_write[entry]),
+      .test_enable (test_mode),
+      .gated_clk   (clk_ring)
+    );
+
+    always_ff @(posedge clk_ring) begin
+      for (int part = 0; part < 4; part++) begin
+        ring[part] <= line[WRITE_TAP-part];
+      end
+    end
+
+    assign entry_out[entry] = {4 * POWER_WIDTH{ring_write[entry]}} & ring;
+  end
+
+  always_comb begin
+    leave_beat = '0;
+    for (int entry = 0; entry < RING_BEATS; entry++) begin
+      leave_beat = leave_beat | entry_out[entry];
     end
   end
 
@@ -143,7 +191,7 @@ module power_meter
       leave_next   = '0;
       enter_prefix = '0;
       for (int part = 0; part <= lane; part++) begin
-        leave_next   = leave_next + (leave_valid[part] ? PREFIX_WIDTH'(line[LEAVE_TAP-part]) : '0);
+        leave_next   = leave_next + (leave_valid[part] ? PREFIX_WIDTH'(leave_beat[part]) : '0);
         enter_prefix = enter_prefix + PREFIX_WIDTH'(line[SUM_TAP-part]);
       end
     end

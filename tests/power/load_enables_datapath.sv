@@ -27,3 +27,18 @@ bind power_meter load_counter #(.GROUP("u_meter.lane_energy"))    load_lane_ener
 bind power_meter load_counter #(.GROUP("u_meter.lane_total"))     load_lane_total     (.clk(clk), .load(1'b1));
 bind power_meter load_counter #(.GROUP("u_meter.payload_prefix")) load_payload_prefix (.clk(clk), .load(1'b1));
 bind power_meter load_counter #(.GROUP("u_meter.payload_total"))  load_payload_total  (.clk(clk), .load(payload_match));
+
+// Ring entries of the meter's leaving samples, each part of the line in 1.3
+module load_ring_probes #(
+  parameter int ENTRIES = 1
+) (
+  input logic clk
+);
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_ring
+    load_counter #(.GROUP($sformatf("u_meter.g_ring[%0d].ring", entry))) load_ring (.clk(clk), .load(1'b1));
+  end
+
+endmodule
+
+bind power_meter load_ring_probes #(.ENTRIES(dwelltrack_pkg::CORR_LENGTH / 2 - 1)) load_ring (.clk(clk));

@@ -59,10 +59,8 @@ module power_meter
   logic [BEAT_WIDTH-1:0]          payload_next;
   logic [BEAT_WIDTH-1:0]          payload_prefix;
   logic                           payload_hit;
-  logic                           payload_take;
   logic                           payload_armed;
   logic                           payload_match;
-  logic                           clk_payload_prefix;
   logic                           clk_payload_total;
 
   // ==========================================================================
@@ -224,27 +222,19 @@ module power_meter
     end
   end
 
-  assign payload_hit  = count - payload_end[INDEX_WIDTH-1:2] == COUNT_WIDTH'(PAYLOAD_LATENCY - 2);
-  assign payload_take = payload_armed & payload_hit;
+  assign payload_hit = count - payload_end[INDEX_WIDTH-1:2] == COUNT_WIDTH'(PAYLOAD_LATENCY - 2);
 
-  // Both registers load once per payload, the prefix a cycle before the total
-  fine_gate fg_payload_prefix (
-    .clk         (clk),
-    .enable      (payload_take),
-    .test_enable (test_mode),
-    .gated_clk   (clk_payload_prefix)
-  );
+  always_ff @(posedge clk) begin
+    payload_prefix <= payload_next;
+  end
 
+  // The total loads once per payload
   fine_gate fg_payload_total (
     .clk         (clk),
     .enable      (payload_match),
     .test_enable (test_mode),
     .gated_clk   (clk_payload_total)
   );
-
-  always_ff @(posedge clk_payload_prefix) begin
-    payload_prefix <= payload_next;
-  end
 
   always_ff @(posedge clk_payload_total) begin
     payload_total <= total_base + TOTAL_WIDTH'(g_lane[3].enter_prefix) + TOTAL_WIDTH'(payload_prefix);
@@ -257,7 +247,7 @@ module power_meter
       payload_done  <= 1'b0;
     end else begin
       payload_armed <= payload_arm | (payload_armed & ~payload_hit);
-      payload_match <= payload_take;
+      payload_match <= payload_armed & payload_hit;
       payload_done  <= payload_match;
     end
   end

@@ -76,7 +76,7 @@ module correlator
 
   // The trees read the history only in the first stage's window, for which
   // the products are shifted in over the HISTORY_LOADS edges before it. The
-  // line holds at every other edge, so the first-stage adders then see only
+  // line holds at all other edges, so the first-stage adders then see only
   // the newest products change. The flag is formed a cycle ahead. This
   // relies on the correlator clock starting at the open target, 21 beats
   // before the beat of search_first, four edges ahead of the first load

@@ -23,8 +23,8 @@ module power_meter
   // The sums work on the beat three cycles behind the front end, so that they
   // reach the lane maximum together with the magnitudes. The samples that
   // leave the header sum are taken a cycle early, LEAVE_TAP samples behind
-  // the newest. The line shifts only the few samples ahead of WRITE_TAP. A
-  // ring of RING_BEATS entries then delays them by one edge per entry, and
+  // the newest. The line shifts only the samples up to WRITE_TAP. A ring of
+  // RING_BEATS entries then delays them by one edge per entry, and
   // each entry is clocked only in the cycle in which it is written.
   localparam int SUM_TAP      = 11;
   localparam int LEAVE_TAP    = SUM_TAP - 4 + 2 * CORR_LENGTH;

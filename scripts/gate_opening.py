@@ -6,8 +6,9 @@
 cycles on which release 1.3 loaded the register group of that gate.
 
 The fine gates are every fine_gate instance of the elaborated RTL. A gate
-fg_NAME in the unit at path UNIT clocks the group UNIT.NAME, and generate
-scopes are left out of the unit path. The sustained workload runs once for
+fg_NAME in the unit at path UNIT clocks the group UNIT.NAME. Within the unit,
+the scopes of generate loops stay in the key (u_meter.g_ring[3].ring) and
+those of generate conditions are left out. The sustained workload runs once for
 its full-load markers and once more with the window set, while a monitor
 bound to fine_gate counts the clock edges that each gate passes. A gate may
 open on no larger share of the window's clk_smp cycles than its group has
@@ -49,7 +50,8 @@ class Gate:
         self.line = line
         self.path = ".".join(part for part in (unit, scope, name) if part)
         self.group = name[len(GATE_PREFIX):]
-        self.key = f"{unit}.{self.group}" if unit else self.group
+        loops = [part for part in scope.split(".") if re.search(r"\[\d+\]$", part)]
+        self.key = ".".join([part for part in [unit] if part] + loops + [self.group])
 
 
 def query_gates(query, design, models, top, out):
@@ -90,12 +92,18 @@ def query_gates(query, design, models, top, out):
                 walk(kind, path)
 
     walk(top, "")
+    gates.sort(key=lambda gate: natural(gate.path))
     keys = {}
     for gate in gates:
         if gate.key in keys:
             raise Fault(f"{keys[gate.key]} and {gate.path} clock the same group {gate.key}")
         keys[gate.key] = gate.path
     return gates
+
+
+def natural(text):
+    """Sort key that puts g_ring[2] before g_ring[10]."""
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
 
 
 # ============================================================================
@@ -319,11 +327,12 @@ def shares(args):
     if not counts:
         raise Fault(f"no probe counts in {log}")
 
-    # Some probes name their group with the unit path already.
+    # A group named with dots is the whole key already, as for probes bound
+    # below the unit.
     rows = {}
     for (path, group), count in counts.items():
         unit = path.rpartition(".")[0]
-        key = group if not unit or group.startswith(unit + ".") else f"{unit}.{group}"
+        key = group if not unit or "." in group else f"{unit}.{group}"
         if key in rows:
             raise Fault(f"the group {key} is counted twice in {log}")
         rows[key] = percent(count, cycles)
@@ -331,7 +340,7 @@ def shares(args):
         handle.write(f"# Load-enable shares of release {args.release} in the full-load window of the\n"
                      f"# sustained workload, in percent of {cycles} {args.clock} cycles.\n"
                      "# group share_percent\n")
-        for key in sorted(rows):
+        for key in sorted(rows, key=natural):
             handle.write(f"{key} {rows[key]:.{DIGITS}f}\n")
     print(f"Table        {args.table}: {len(rows)} groups over {cycles} {args.clock} cycles")
     return 0

@@ -531,3 +531,5 @@ signoff: $(FLOW)/final.gds $(LAYOUT_IMAGE) handoff $(if $(SPARES),$(BASE_12_FLOW
 .PHONY: release
 release: $(FLOW)/final.gds $(if $(SPARES),$(BASE_12_FLOW)/final.def)
 	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release$(VARIANT)
+
+include scripts/power.mk

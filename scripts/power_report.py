@@ -840,7 +840,9 @@ def loads(args):
             path, group, count = match.group(1), match.group(2), int(match.group(3))
             if not path.startswith(prefix) or "." not in path[len(prefix):]:
                 raise Failure(f"{log}:{number}: the probe {path} is not inside a unit of {prefix[:-1]}")
-            key = path[len(prefix):].rsplit(".", 1)[0] + "." + group
+            # A group is named by its bare name or by the whole key.
+            unit = path[len(prefix):].rsplit(".", 1)[0]
+            key = group if group.startswith(unit + ".") else f"{unit}.{group}"
             if key in found:
                 raise Failure(f"{log}:{number}: the group {key} is counted twice")
             found[key] = count
@@ -852,9 +854,12 @@ def loads(args):
     report.section("Register groups",
                    f"Share of the {cycles:.0f} {args.clock} cycles of the full-load window ({markers[2]} to "
                    f"{markers[3]} ns) on which each group's load enable is asserted at an edge of its own clock, "
-                   f"counted by the load probes on the RTL of {args.label}.")
-    rows = [(key, count, f"{100 * count / cycles:.2f}") for key, count in sorted(found.items())]
-    report.table(("Group", "Loads", "Share (%)"), rows, (-40, 7, 9))
+                   f"counted by the load probes on the RTL of {args.label}. A group on another clock counts the "
+                   f"edges of that clock against the same {args.clock} cycles. A write of an unchanged value is a "
+                   "load, and a group that never loads is marked.")
+    rows = [(key, count, f"{100 * count / cycles:.2f}", "" if count else "never")
+            for key, count in sorted(found.items())]
+    report.table(("Group", "Loads", "Share (%)", ""), rows, (-40, 7, 9, -5))
     report.line()
     report.line("Probes: " + ", ".join(args.probe))
     summary = {"label": args.label, "markers": markers, "cycles": cycles,

@@ -818,10 +818,11 @@ def loads(args):
         command = args.simulate.format(files=shlex.quote(files), top=args.bench_top,
                                        arguments=f"{args.arguments} {extra}".strip())
         status = idle_ratio.run(command, log, args.timeout)
-        markers = idle_ratio.read_markers(log)
         if status != 0:
-            raise Failure(f"the run of {log} ended with {status}")
-        return markers
+            with open(log) as handle:
+                errors = [line.strip() for line in handle if "error" in line.lower()]
+            raise Failure(f"the run of {log} failed (exit {status})" + (f": {errors[0]}" if errors else ""))
+        return idle_ratio.read_markers(log)
 
     markers = simulate(os.path.join(args.out, "markers.log"))
     log = os.path.join(args.out, "loads.log")

@@ -99,6 +99,16 @@ module tracker
   logic                   loop_rebase;
   logic [7:0]             loop_error;
 
+  // Fine gates
+  logic                   in_reset;
+  logic [1:0]             entry_load;
+  logic [1:0]             clk_entry;
+  logic                   clk_search;
+  logic                   clk_pattern;
+  logic                   clk_peak;
+  logic                   clk_loop;
+  logic                   clk_config;
+
   // ==========================================================================
   // Context queue
   // ==========================================================================
@@ -159,7 +169,7 @@ module tracker
     end
 
     // Sample time of the slot start, then 4 S + o_b once the offset is in
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_entry[e]) begin
       if (push && write_ptr == 1'(e)) begin
         entry_time[e]   <= {slot_lead, 2'b00};
         entry_length[e] <= slot_length;
@@ -222,7 +232,7 @@ module tracker
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_search or negedge rst_n) begin
     if (!rst_n) begin
       search_first  <= '0;
       open_target   <= '0;
@@ -235,7 +245,7 @@ module tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_search) begin
     if (predict) begin
       search_round  <= round_term[15:0];
       search_length <= head_length;
@@ -255,11 +265,9 @@ module tracker
     if (!rst_n) begin
       pattern_request <= 1'b0;
       pattern_busy    <= 1'b0;
-      pattern_beam    <= '0;
     end else begin
       if (predict) begin
         pattern_request <= 1'b1;
-        pattern_beam    <= entry_beam[read_ptr];
       end else if (pattern_grant) begin
         pattern_request <= 1'b0;
       end
@@ -271,7 +279,15 @@ module tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_search or negedge rst_n) begin
+    if (!rst_n) begin
+      pattern_beam <= '0;
+    end else if (predict) begin
+      pattern_beam <= entry_beam[read_ptr];
+    end
+  end
+
+  always_ff @(posedge clk_pattern) begin
     if (pattern_low_valid) begin
       pattern[31:0] <= pattern_word;
     end
@@ -301,7 +317,7 @@ module tracker
   assign rho_step = {{16{loop_error[7]}}, loop_error} << 12;
   assign phi_step = {{16{loop_error[7]}}, loop_error} << 8;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_peak or negedge rst_n) begin
     if (!rst_n) begin
       miss_count <= '0;
     end else if (peak_done) begin
@@ -315,23 +331,27 @@ module tracker
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      loop_step     <= '0;
+      loop_step <= '0;
+    end else begin
+      loop_step <= {loop_step[1:0], peak_done};
+    end
+  end
+
+  always_ff @(posedge clk_peak or negedge rst_n) begin
+    if (!rst_n) begin
       loop_detected <= 1'b0;
       loop_rebase   <= 1'b0;
       loop_error    <= '0;
-    end else begin
-      loop_step <= {loop_step[1:0], peak_done};
-      if (peak_done) begin
-        loop_detected <= peak_detected;
-        loop_rebase   <= rebase;
-        loop_error    <= peak_error;
-      end
+    end else if (peak_done) begin
+      loop_detected <= peak_detected;
+      loop_rebase   <= rebase;
+      loop_error    <= peak_error;
     end
   end
 
   // rho in the cycle after the peak, then phi with the new rho, then the
   // rounded phase that the next prediction adds
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_loop or negedge rst_n) begin
     if (!rst_n) begin
       rho <= '0;
     end else if (loop_step[0]) begin
@@ -343,13 +363,13 @@ module tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_loop) begin
     if (loop_step[0]) begin
       phi_term <= 24'($signed(phi_step) >>> kp_shift);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_loop or negedge rst_n) begin
     if (!rst_n) begin
       phi <= '0;
     end else if (loop_step[1]) begin
@@ -362,7 +382,7 @@ module tracker
   end
 
   // (phi + 128) >>> 8, with the rounding bit as a carry
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_loop or negedge rst_n) begin
     if (!rst_n) begin
       round_term <= '0;
     end else if (loop_step[2]) begin
@@ -376,13 +396,17 @@ module tracker
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      payload_end <= '0;
       payload_arm <= 1'b0;
     end else begin
       payload_arm <= peak_done & ~search_empty;
-      if (peak_done) begin
-        payload_end <= peak_index + {8'b0, search_length, 2'b00} - INDEX_WIDTH'(2 * CORR_LENGTH);
-      end
+    end
+  end
+
+  always_ff @(posedge clk_peak or negedge rst_n) begin
+    if (!rst_n) begin
+      payload_end <= '0;
+    end else if (peak_done) begin
+      payload_end <= peak_index + {8'b0, search_length, 2'b00} - INDEX_WIDTH'(2 * CORR_LENGTH);
     end
   end
 
@@ -405,29 +429,101 @@ module tracker
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      load_taken <= 1'b0;
+    end else begin
+      load_taken <= load_pending & ~load_taken;
+    end
+  end
+
+  always_ff @(posedge clk_config or negedge rst_n) begin
+    if (!rst_n) begin
       threshold  <= 32'h0040_0000;
       kp_shift   <= 4'd1;
       ki_shift   <= 4'd4;
       miss_limit <= 4'd4;
       tolerance  <= 8'd8;
       viol_mask  <= 3'd0;
-      load_taken <= 1'b0;
-    end else begin
-      load_taken <= load_pending & ~load_taken;
-      if (load_pending && !load_taken) begin
-        threshold  <= load_threshold;
-        kp_shift   <= load_loop[3:0];
-        ki_shift   <= load_loop[7:4];
-        miss_limit <= load_loop[11:8];
-        tolerance  <= load_loop[23:16];
-        viol_mask  <= load_loop[26:24];
-      end
+    end else if (load_pending && !load_taken) begin
+      threshold  <= load_threshold;
+      kp_shift   <= load_loop[3:0];
+      ki_shift   <= load_loop[7:4];
+      miss_limit <= load_loop[11:8];
+      tolerance  <= load_loop[23:16];
+      viol_mask  <= load_loop[26:24];
     end
   end
 
   // Every register that still has to change keeps g_track running
   assign busy = (|entry_valid) | (|read_stage) | searching | (|loop_step) | pattern_busy
               | payload_arm | load_taken;
+
+  // ==========================================================================
+  // Fine gates
+  // ==========================================================================
+
+  // Gates of groups with a reset stay open while the unit is in reset, so
+  // that each of their flops takes its reset at a clock edge whatever state
+  // it started in.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
+  assign entry_load[0] = (push && !write_ptr) || (read_stage[2] && !read_entry);
+  assign entry_load[1] = (push && write_ptr) || (read_stage[2] && read_entry);
+
+  fine_gate fg_entry_0 (
+    .clk         (clk),
+    .enable      (entry_load[0]),
+    .test_enable (test_mode),
+    .gated_clk   (clk_entry[0])
+  );
+
+  fine_gate fg_entry_1 (
+    .clk         (clk),
+    .enable      (entry_load[1]),
+    .test_enable (test_mode),
+    .gated_clk   (clk_entry[1])
+  );
+
+  fine_gate fg_search (
+    .clk         (clk),
+    .enable      (predict || in_reset),
+    .test_enable (test_mode),
+    .gated_clk   (clk_search)
+  );
+
+  fine_gate fg_pattern (
+    .clk         (clk),
+    .enable      (pattern_low_valid || pattern_high_valid),
+    .test_enable (test_mode),
+    .gated_clk   (clk_pattern)
+  );
+
+  fine_gate fg_peak (
+    .clk         (clk),
+    .enable      (peak_done || in_reset),
+    .test_enable (test_mode),
+    .gated_clk   (clk_peak)
+  );
+
+  fine_gate fg_loop (
+    .clk         (clk),
+    .enable      (loop_step[0] || loop_step[2] || (loop_step[1] && (loop_detected || loop_rebase))
+                  || in_reset),
+    .test_enable (test_mode),
+    .gated_clk   (clk_loop)
+  );
+
+  fine_gate fg_config (
+    .clk         (clk),
+    .enable      ((load_pending && !load_taken) || in_reset),
+    .test_enable (test_mode),
+    .gated_clk   (clk_config)
+  );
 
   // ==========================================================================
   // Assertions

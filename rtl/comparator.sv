@@ -62,6 +62,12 @@ module comparator
   output logic                    busy
 );
 
+  // Fine gates
+  logic                    in_reset;
+  logic                    clk_wait;
+  logic                    clk_record;
+  logic                    clk_checks;
+
   // ==========================================================================
   // Payload wait
   // ==========================================================================
@@ -106,7 +112,7 @@ module comparator
   end
 
   // The peak's running total is replaced by the payload energy in place
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_wait) begin
     if (result_valid) begin
       wait_detected  <= result_detected;
       wait_rebased   <= result_rebased;
@@ -158,19 +164,17 @@ module comparator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (go) begin
-      detected  <= wait_detected;
-      rebased   <= wait_rebased;
-      expected  <= wait_class;
-      beam      <= wait_beam;
-      slot      <= wait_slot;
-      frame     <= wait_frame;
-      error     <= wait_error;
-      deviation <= wait_deviation;
-      energy    <= wait_energy;
-      payload   <= wait_payload;
-    end
+  always_ff @(posedge clk_record) begin
+    detected  <= wait_detected;
+    rebased   <= wait_rebased;
+    expected  <= wait_class;
+    beam      <= wait_beam;
+    slot      <= wait_slot;
+    frame     <= wait_frame;
+    error     <= wait_error;
+    deviation <= wait_deviation;
+    energy    <= wait_energy;
+    payload   <= wait_payload;
   end
 
   // ==========================================================================
@@ -210,7 +214,7 @@ module comparator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_checks) begin
     if (proc_valid && step == 3'd2) begin
       measured    <= class_now;
       illum_viol  <= detected != (expected != 2'd0);
@@ -249,7 +253,7 @@ module comparator
   logic [1:0]  word;
   logic        word_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_checks or negedge rst_n) begin
     if (!rst_n) begin
       log_go       <= 1'b0;
       write_bank   <= 1'b0;
@@ -298,6 +302,42 @@ module comparator
   end
 
   assign busy = wait_valid | proc_valid | meter_done | record_written | record_dropped;
+
+  // ==========================================================================
+  // Fine gates
+  // ==========================================================================
+
+  // The gate of the group with a reset stays open while the unit is in
+  // reset, so that each of its flops takes its reset at a clock edge
+  // whatever state it started in.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
+  fine_gate fg_wait (
+    .clk         (clk),
+    .enable      (result_valid || payload_in),
+    .test_enable (test_mode),
+    .gated_clk   (clk_wait)
+  );
+
+  fine_gate fg_record (
+    .clk         (clk),
+    .enable      (go),
+    .test_enable (test_mode),
+    .gated_clk   (clk_record)
+  );
+
+  fine_gate fg_checks (
+    .clk         (clk),
+    .enable      ((proc_valid && step == 3'd2) || in_reset),
+    .test_enable (test_mode),
+    .gated_clk   (clk_checks)
+  );
 
   // ==========================================================================
   // Assertions

@@ -89,6 +89,12 @@ module sram_arbiter (
   output logic        busy
 );
 
+  // Fine gates
+  logic clk_request_data;
+  logic clk_pattern_word;
+  logic clk_power_word;
+  logic clk_timing_word;
+
   // ==========================================================================
   // Address decode
   // ==========================================================================
@@ -116,6 +122,7 @@ module sram_arbiter (
   // ==========================================================================
 
   logic       req_active;
+  logic       register_request;
   logic       req_issued;
   logic       pair_second;
   logic       read_bank;
@@ -149,7 +156,11 @@ module sram_arbiter (
   assign issue = req_active & ~req_issued
                & ((is_plan & plan_free) | (is_pattern & pattern_free)
                 | (is_power & power_free) | (is_timing & timing_free));
-  assign register_access = req_active & ~is_memory;
+  // The request's target is taken into register_request as it becomes
+  // active, so that register_access, which opens fg_request_data, comes from
+  // registers of this clock alone. The held address cannot change before the
+  // request is done.
+  assign register_access = req_active & register_request;
 
   assign plan_issue    = issue & is_plan;
   assign pattern_issue = issue & is_pattern;
@@ -161,8 +172,9 @@ module sram_arbiter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_active  <= 1'b0;
-      req_issued  <= 1'b0;
+      req_active       <= 1'b0;
+      register_request <= 1'b0;
+      req_issued       <= 1'b0;
       pair_second <= 1'b0;
       read_stage  <= '0;
       read_bank   <= 1'b0;
@@ -183,7 +195,8 @@ module sram_arbiter (
           req_issued <= 1'b1;
         end
         if (req_pending && !req_active && !req_done) begin
-          req_active <= 1'b1;
+          req_active       <= 1'b1;
+          register_request <= ~is_memory;
         end
       end
     end
@@ -214,12 +227,8 @@ module sram_arbiter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (register_access) begin
-      req_rdata <= register_word;
-    end else if (read_stage[1]) begin
-      req_rdata <= memory_word;
-    end
+  always_ff @(posedge clk_request_data) begin
+    req_rdata <= register_access ? register_word : memory_word;
   end
 
   assign ctrl_write   = register_access & is_ctrl & req_we;
@@ -326,23 +335,56 @@ module sram_arbiter (
     end
   end
 
-  // Each SRAM output goes straight into its register
-  always_ff @(posedge clk) begin
-    if (pattern_return) begin
-      pattern_word <= pattern_dout;
-    end
-    if (power_return) begin
-      power_word <= power_dout;
-    end
-    if (timing_return) begin
-      timing_word <= timing_dout;
-    end
+  // Each SRAM output goes straight into its register, which is clocked only
+  // in the cycle that the read data arrives
+  always_ff @(posedge clk_pattern_word) begin
+    pattern_word <= pattern_dout;
+  end
+
+  always_ff @(posedge clk_power_word) begin
+    power_word <= power_dout;
+  end
+
+  always_ff @(posedge clk_timing_word) begin
+    timing_word <= timing_dout;
   end
 
   assign offset_word = timing_word[15:0];
 
   assign busy = req_active | req_done | (|fetch_stage) | pattern_return | power_return
               | timing_return;
+
+  // ==========================================================================
+  // Fine gates
+  // ==========================================================================
+
+  fine_gate fg_request_data (
+    .clk         (clk),
+    .enable      (register_access || read_stage[1]),
+    .test_enable (test_mode),
+    .gated_clk   (clk_request_data)
+  );
+
+  fine_gate fg_pattern_word (
+    .clk         (clk),
+    .enable      (pattern_return),
+    .test_enable (test_mode),
+    .gated_clk   (clk_pattern_word)
+  );
+
+  fine_gate fg_power_word (
+    .clk         (clk),
+    .enable      (power_return),
+    .test_enable (test_mode),
+    .gated_clk   (clk_power_word)
+  );
+
+  fine_gate fg_timing_word (
+    .clk         (clk),
+    .enable      (timing_return),
+    .test_enable (test_mode),
+    .gated_clk   (clk_timing_word)
+  );
 
   // ==========================================================================
   // Assertions

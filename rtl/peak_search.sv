@@ -62,6 +62,10 @@ module peak_search
   logic [CORR_MAG_WIDTH-1:0]      found_mag;
   logic [HEADER_ENERGY_WIDTH-1:0] found_energy;
 
+  // Fine gates
+  logic                           clk_best;
+  logic                           clk_found;
+
   // ==========================================================================
   // Search window
   // ==========================================================================
@@ -147,23 +151,33 @@ module peak_search
   assign cand_index = {count - COUNT_WIDTH'(PEAK_DELAY), cand_lane};
   assign cand_wins  = cand_valid & (cand_first | (cand_mag > best_mag));
 
-  always_ff @(posedge clk) begin
-    if (cand_wins) begin
-      best_mag    <= cand_mag;
-      best_index  <= cand_index;
-      best_energy <= cand_energy;
-      best_total  <= cand_total;
-    end
+  fine_gate fg_best (
+    .clk         (clk),
+    .enable      (cand_wins),
+    .test_enable (test_mode),
+    .gated_clk   (clk_best)
+  );
+
+  always_ff @(posedge clk_best) begin
+    best_mag    <= cand_mag;
+    best_index  <= cand_index;
+    best_energy <= cand_energy;
+    best_total  <= cand_total;
   end
 
   // Results hold until the next search ends
-  always_ff @(posedge clk) begin
-    if (cand_last) begin
-      found_mag    <= cand_wins ? cand_mag : best_mag;
-      peak_index   <= cand_wins ? cand_index : best_index;
-      found_energy <= cand_wins ? cand_energy : best_energy;
-      peak_total   <= cand_wins ? cand_total : best_total;
-    end
+  fine_gate fg_found (
+    .clk         (clk),
+    .enable      (cand_last),
+    .test_enable (test_mode),
+    .gated_clk   (clk_found)
+  );
+
+  always_ff @(posedge clk_found) begin
+    found_mag    <= cand_wins ? cand_mag : best_mag;
+    peak_index   <= cand_wins ? cand_index : best_index;
+    found_energy <= cand_wins ? cand_energy : best_energy;
+    peak_total   <= cand_wins ? cand_total : best_total;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -75,6 +75,7 @@ module cfg_bridge_smp (
   logic       report_send;
   logic [2:0] plan_state;
   logic [2:0] report_state;
+  logic       clk_held;
 
   // Held words from clk_cfg, qualified by the pending bits
   assign req_we            = held_we;
@@ -119,10 +120,15 @@ module cfg_bridge_smp (
     end
   end
 
-  always_ff @(posedge clk_track) begin
-    if (req_done) begin
-      held_rdata <= req_rdata;
-    end
+  fine_gate fg_held (
+    .clk         (clk_track),
+    .enable      (req_done),
+    .test_enable (test_mode),
+    .gated_clk   (clk_held)
+  );
+
+  always_ff @(posedge clk_held) begin
+    held_rdata <= req_rdata;
   end
 
   // ==========================================================================

@@ -47,6 +47,9 @@ module log_control (
   logic [7:0] unacked_count;
   logic [16:0] drop_sum;
 
+  logic       in_reset;
+  logic       clk_fill;
+
   // ==========================================================================
   // Synchronizers
   // ==========================================================================
@@ -90,7 +93,24 @@ module log_control (
   assign bank_returned = rst_fab_in_smp && return_synced != return_seen;
   assign return_bank   = (reader_owns == 2'b11) ? !handover_bank : reader_owns[1];
 
+  // The gate stays open while the unit is in reset, so that each flop behind
+  // it takes its reset at a clock edge whatever state it started in.
   always_ff @(posedge clk_smp or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
+  fine_gate fg_fill (
+    .clk         (clk_smp),
+    .enable      (hand_over || record_written || in_reset),
+    .test_enable (test_mode),
+    .gated_clk   (clk_fill)
+  );
+
+  always_ff @(posedge clk_fill or negedge rst_n) begin
     if (!rst_n) begin
       fill_bank  <= 1'b0;
       fill_count <= 8'd0;
@@ -147,7 +167,7 @@ module log_control (
     end
   end
 
-  always_ff @(posedge clk_smp) begin
+  always_ff @(posedge clk_fill) begin
     if (hand_over) begin
       handover_bank  <= fill_bank;
       handover_count <= fill_count;

@@ -103,6 +103,13 @@ module gate_control
   logic                   swap_now;
   logic                   in_reset;
 
+  // Fine gates
+  logic                   clk_plan_a_word;
+  logic                   clk_plan_b_word;
+  logic                   clk_slot;
+  logic                   clk_origin;
+  logic                   clk_lead;
+
   // ==========================================================================
   // Dwell counter and port registers
   // ==========================================================================
@@ -145,13 +152,28 @@ module gate_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_a) begin
-      plan_a_word <= plan_a_dout;
-    end
-    if (read_b) begin
-      plan_b_word <= plan_b_dout;
-    end
+  // Each SRAM output goes straight into its register, which is clocked only
+  // in the cycle that the read data arrives
+  fine_gate fg_plan_a_word (
+    .clk         (clk),
+    .enable      (read_a),
+    .test_enable (test_mode),
+    .gated_clk   (clk_plan_a_word)
+  );
+
+  fine_gate fg_plan_b_word (
+    .clk         (clk),
+    .enable      (read_b),
+    .test_enable (test_mode),
+    .gated_clk   (clk_plan_b_word)
+  );
+
+  always_ff @(posedge clk_plan_a_word) begin
+    plan_a_word <= plan_a_dout;
+  end
+
+  always_ff @(posedge clk_plan_b_word) begin
+    plan_b_word <= plan_b_dout;
   end
 
   // ==========================================================================
@@ -204,10 +226,34 @@ module gate_control
     end
   end
 
+  // Gates of groups with a reset stay open while the domain is in reset, so
+  // that each of their flops takes its reset at a clock edge whatever state
+  // it started in.
+  fine_gate fg_slot (
+    .clk         (clk),
+    .enable      (start || take || fold || in_reset),
+    .test_enable (test_mode),
+    .gated_clk   (clk_slot)
+  );
+
+  fine_gate fg_origin (
+    .clk         (clk),
+    .enable      (start || sync_event || (fold && !take) || in_reset),
+    .test_enable (test_mode),
+    .gated_clk   (clk_origin)
+  );
+
+  fine_gate fg_lead (
+    .clk         (clk),
+    .enable      (fetch || in_reset),
+    .test_enable (test_mode),
+    .gated_clk   (clk_lead)
+  );
+
   // Slot position and frame origin. At a frame wrap the offset runs on to
   // the frame's total length, and the fetch cycle that follows folds it into
   // the origin of the new frame.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_slot or negedge rst_n) begin
     if (!rst_n) begin
       fetch_slot <= '0;
     end else if (start || wrap) begin
@@ -219,31 +265,43 @@ module gate_control
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fold   <= 1'b0;
-      offset <= '0;
-      origin <= '0;
+      fold <= 1'b0;
     end else begin
       fold <= wrap;
-      if (start) begin
-        offset <= '0;
-        origin <= sync_origin;
-      end else if (take) begin
-        offset <= offset_next;
-        if (sync_event) begin
-          origin <= sync_origin;
-        end
-      end else if (fold) begin
-        offset <= '0;
-        origin <= sync_event ? sync_origin : origin + offset;
-      end else if (sync_event) begin
+    end
+  end
+
+  always_ff @(posedge clk_slot or negedge rst_n) begin
+    if (!rst_n) begin
+      offset <= '0;
+    end else if (start) begin
+      offset <= '0;
+    end else if (take) begin
+      offset <= offset_next;
+    end else if (fold) begin
+      offset <= '0;
+    end
+  end
+
+  always_ff @(posedge clk_origin or negedge rst_n) begin
+    if (!rst_n) begin
+      origin <= '0;
+    end else if (start) begin
+      origin <= sync_origin;
+    end else if (take) begin
+      if (sync_event) begin
         origin <= sync_origin;
       end
+    end else if (fold) begin
+      origin <= sync_event ? sync_origin : origin + offset;
+    end else if (sync_event) begin
+      origin <= sync_origin;
     end
   end
 
   // The planned start is fixed when the word is read, so a later frame sync
   // moves only the slots fetched after it
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_lead or negedge rst_n) begin
     if (!rst_n) begin
       lead <= '0;
     end else if (fetch) begin
@@ -251,7 +309,7 @@ module gate_control
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_slot or negedge rst_n) begin
     if (!rst_n) begin
       frame_count <= '0;
     end else if (wrap) begin

@@ -11,14 +11,11 @@
 // Tracker
 // ============================================================================
 
-bind tracker load_counter #(.GROUP("entry_0")) probe_entry_0 (
+// entry_time, entry_length, entry_class, entry_beam, entry_slot and
+// entry_frame, both elements
+bind tracker load_counter #(.GROUP("entry")) probe_entry (
   .clk  (clk),
-  .load ((push && write_ptr == 1'b0) || (read_stage[2] && read_entry == 1'b0))
-);
-
-bind tracker load_counter #(.GROUP("entry_1")) probe_entry_1 (
-  .clk  (clk),
-  .load ((push && write_ptr == 1'b1) || (read_stage[2] && read_entry == 1'b1))
+  .load (push || read_stage[2])
 );
 
 // search_*, search_first, open_target, fe_end_target and pattern_beam

@@ -101,8 +101,7 @@ module tracker
 
   // Fine gates
   logic                   in_reset;
-  logic [1:0]             entry_load;
-  logic [1:0]             clk_entry;
+  logic                   clk_entry;
   logic                   clk_search;
   logic                   clk_pattern;
   logic                   clk_peak;
@@ -169,7 +168,7 @@ module tracker
     end
 
     // Sample time of the slot start, then 4 S + o_b once the offset is in
-    always_ff @(posedge clk_entry[e]) begin
+    always_ff @(posedge clk_entry) begin
       if (push && write_ptr == 1'(e)) begin
         entry_time[e]   <= {slot_lead, 2'b00};
         entry_length[e] <= slot_length;
@@ -375,7 +374,7 @@ module tracker
     end else if (loop_step[1]) begin
       if (loop_detected) begin
         phi <= phi + phi_term + 24'($signed(rho) >>> 4);
-      end else if (loop_rebase) begin
+      end else begin
         phi <= '0;
       end
     end
@@ -472,21 +471,13 @@ module tracker
     end
   end
 
-  assign entry_load[0] = (push && !write_ptr) || (read_stage[2] && !read_entry);
-  assign entry_load[1] = (push && write_ptr) || (read_stage[2] && read_entry);
-
-  fine_gate fg_entry_0 (
+  // Both entries share one gate, because the entries are elements of one
+  // array per field and the array keeps a single clock.
+  fine_gate fg_entry (
     .clk         (clk),
-    .enable      (entry_load[0]),
+    .enable      (push || read_stage[2]),
     .test_enable (test_mode),
-    .gated_clk   (clk_entry[0])
-  );
-
-  fine_gate fg_entry_1 (
-    .clk         (clk),
-    .enable      (entry_load[1]),
-    .test_enable (test_mode),
-    .gated_clk   (clk_entry[1])
+    .gated_clk   (clk_entry)
   );
 
   fine_gate fg_search (

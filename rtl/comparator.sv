@@ -124,7 +124,7 @@ module comparator
       wait_deviation <= result_deviation;
       wait_energy    <= result_energy;
       wait_payload   <= result_empty ? 32'd0 : result_total;
-    end else if (payload_in) begin
+    end else begin
       wait_payload <= payload_total - wait_payload;
     end
   end

@@ -286,16 +286,10 @@ module gate_control
   always_ff @(posedge clk_origin or negedge rst_n) begin
     if (!rst_n) begin
       origin <= '0;
-    end else if (start) begin
+    end else if (start || sync_event) begin
       origin <= sync_origin;
-    end else if (take) begin
-      if (sync_event) begin
-        origin <= sync_origin;
-      end
-    end else if (fold) begin
-      origin <= sync_event ? sync_origin : origin + offset;
-    end else if (sync_event) begin
-      origin <= sync_origin;
+    end else if (fold && !take) begin
+      origin <= origin + offset;
     end
   end
 

@@ -841,9 +841,16 @@ def loads(args):
             path, group, count = match.group(1), match.group(2), int(match.group(3))
             if not path.startswith(prefix) or "." not in path[len(prefix):]:
                 raise Failure(f"{log}:{number}: the probe {path} is not inside a unit of {prefix[:-1]}")
-            # A group is named by its bare name or by the whole key.
-            unit = path[len(prefix):].rsplit(".", 1)[0]
-            key = group if group.startswith(unit + ".") else f"{unit}.{group}"
+            # A group is named by its bare name, under the instance that
+            # holds its counter, or by its whole key, which must start in the
+            # unit that the counter sits in.
+            inside = path[len(prefix):]
+            if "." in group:
+                if group.split(".")[0] != inside.split(".")[0]:
+                    raise Failure(f"{log}:{number}: the group {group} is counted inside {inside}")
+                key = group
+            else:
+                key = f"{inside.rsplit('.', 1)[0]}.{group}"
             if key in found:
                 raise Failure(f"{log}:{number}: the group {key} is counted twice")
             found[key] = count
@@ -858,8 +865,10 @@ def loads(args):
                    f"counted by the load probes on the RTL of {args.label}. A group on another clock counts the "
                    f"edges of that clock against the same {args.clock} cycles. A write of an unchanged value is a "
                    "load, and a group that never loads is marked.")
-    rows = [(key, count, f"{100 * count / cycles:.2f}", "" if count else "never")
-            for key, count in sorted(found.items())]
+    def natural(key):
+        return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", key)]
+    rows = [(key, found[key], f"{100 * found[key] / cycles:.2f}", "" if found[key] else "never")
+            for key in sorted(found, key=natural)]
     report.table(("Group", "Loads", "Share (%)", ""), rows, (-40, 7, 9, -5))
     report.line()
     report.line("Probes: " + ", ".join(args.probe))

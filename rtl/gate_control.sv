@@ -104,8 +104,6 @@ module gate_control
   logic                   in_reset;
 
   // Fine gates
-  logic                   clk_plan_a_word;
-  logic                   clk_plan_b_word;
   logic                   clk_slot;
   logic                   clk_origin;
   logic                   clk_lead;
@@ -152,28 +150,16 @@ module gate_control
     end
   end
 
-  // Each SRAM output goes straight into its register, which is clocked only
-  // in the cycle that the read data arrives
-  fine_gate fg_plan_a_word (
-    .clk         (clk),
-    .enable      (read_a),
-    .test_enable (test_mode),
-    .gated_clk   (clk_plan_a_word)
-  );
-
-  fine_gate fg_plan_b_word (
-    .clk         (clk),
-    .enable      (read_b),
-    .test_enable (test_mode),
-    .gated_clk   (clk_plan_b_word)
-  );
-
-  always_ff @(posedge clk_plan_a_word) begin
-    plan_a_word <= plan_a_dout;
-  end
-
-  always_ff @(posedge clk_plan_b_word) begin
-    plan_b_word <= plan_b_dout;
+  // The plan words keep their load condition and no fine gate. A gate held
+  // open would only reload the SRAM's held output, which the sign-off
+  // mutant proof cannot tell from a fault, since it leaves the SRAM out.
+  always_ff @(posedge clk) begin
+    if (read_a) begin
+      plan_a_word <= plan_a_dout;
+    end
+    if (read_b) begin
+      plan_b_word <= plan_b_dout;
+    end
   end
 
   // ==========================================================================

@@ -123,6 +123,11 @@ module sram_arbiter (
 
   logic       req_active;
   logic       register_request;
+  logic       request_plan;
+  logic       request_pattern;
+  logic       request_power;
+  logic       request_timing;
+  logic       request_write;
   logic       req_issued;
   logic       pair_second;
   logic       read_bank;
@@ -148,40 +153,46 @@ module sram_arbiter (
 
   // Functional users go first. A shadow-plan write also waits out a pending
   // swap, so that it lands in the plan that is shadow after the swap.
-  assign plan_free    = ~(req_we & swap_pending);
+  assign plan_free    = ~(request_write & swap_pending);
   assign pattern_free = ~pattern_request & ~fetch_stage[0];
   assign power_free   = ~power_lock;
   assign timing_free  = ~offset_read & ~timing_write;
 
+  // The request's target and direction are taken into registers as it
+  // becomes active, so that the chip selects, which open the SRAM ports'
+  // fine gates, and register_access, which opens fg_request_data, come from
+  // registers of this clock alone. The held request cannot change before it
+  // is done.
   assign issue = req_active & ~req_issued
-               & ((is_plan & plan_free) | (is_pattern & pattern_free)
-                | (is_power & power_free) | (is_timing & timing_free));
-  // The request's target is taken into register_request as it becomes
-  // active, so that register_access, which opens fg_request_data, comes from
-  // registers of this clock alone. The held address cannot change before the
-  // request is done.
+               & ((request_plan & plan_free) | (request_pattern & pattern_free)
+                | (request_power & power_free) | (request_timing & timing_free));
   assign register_access = req_active & register_request;
 
-  assign plan_issue    = issue & is_plan;
-  assign pattern_issue = issue & is_pattern;
-  assign power_issue   = issue & is_power;
-  assign timing_issue  = issue & is_timing;
+  assign plan_issue    = issue & request_plan;
+  assign pattern_issue = issue & request_pattern;
+  assign power_issue   = issue & request_power;
+  assign timing_issue  = issue & request_timing;
 
   // A pattern write carries both words of the beam and takes two cycles
-  assign write_done = (issue & req_we & ~is_pattern) | pair_second;
+  assign write_done = (issue & request_write & ~request_pattern) | pair_second;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_active       <= 1'b0;
       register_request <= 1'b0;
+      request_plan     <= 1'b0;
+      request_pattern  <= 1'b0;
+      request_power    <= 1'b0;
+      request_timing   <= 1'b0;
+      request_write    <= 1'b0;
       req_issued       <= 1'b0;
       pair_second <= 1'b0;
       read_stage  <= '0;
       read_bank   <= 1'b0;
       req_done    <= 1'b0;
     end else begin
-      pair_second <= pattern_issue & req_we;
-      read_stage  <= {read_stage[0], issue & ~req_we};
+      pair_second <= pattern_issue & request_write;
+      read_stage  <= {read_stage[0], issue & ~request_write};
       if (plan_issue) begin
         read_bank <= ~active_bank;
       end
@@ -197,6 +208,11 @@ module sram_arbiter (
         if (req_pending && !req_active && !req_done) begin
           req_active       <= 1'b1;
           register_request <= ~is_memory;
+          request_plan     <= is_plan;
+          request_pattern  <= is_pattern;
+          request_power    <= is_power;
+          request_timing   <= is_timing;
+          request_write    <= req_we;
         end
       end
     end
@@ -240,15 +256,15 @@ module sram_arbiter (
   // Plan SRAMs
   // ==========================================================================
 
-  assign shadow_read = plan_issue & ~req_we;
+  assign shadow_read = plan_issue & ~request_write;
   assign plan_din    = req_wdata;
 
   assign plan_a_cs   = (seq_fetch & ~active_bank) | (plan_issue & active_bank);
-  assign plan_a_we   = plan_issue & active_bank & req_we;
+  assign plan_a_we   = plan_issue & active_bank & request_write;
   assign plan_a_addr = active_bank ? req_addr[8:0] : seq_slot;
 
   assign plan_b_cs   = (seq_fetch & active_bank) | (plan_issue & ~active_bank);
-  assign plan_b_we   = plan_issue & ~active_bank & req_we;
+  assign plan_b_we   = plan_issue & ~active_bank & request_write;
   assign plan_b_addr = active_bank ? seq_slot : req_addr[8:0];
 
   // ==========================================================================
@@ -272,14 +288,14 @@ module sram_arbiter (
   assign pattern_high_valid = fetch_stage[2];
 
   assign pattern_cs = fetch_start | fetch_stage[0] | pattern_issue | pair_second;
-  assign pattern_we = (pattern_issue & req_we) | pair_second;
+  assign pattern_we = (pattern_issue & request_write) | pair_second;
 
   always_comb begin
     if (fetch_start) begin
       pattern_addr = {pattern_beam, 1'b0};
     end else if (fetch_stage[0]) begin
       pattern_addr = {pattern_beam, 1'b1};
-    end else if (req_we) begin
+    end else if (request_write) begin
       pattern_addr = {req_addr[8:1], pair_second};
     end else begin
       pattern_addr = req_addr[8:0];
@@ -293,7 +309,7 @@ module sram_arbiter (
   // ==========================================================================
 
   assign power_cs   = power_read | power_write | power_issue;
-  assign power_we   = power_write | (power_issue & req_we);
+  assign power_we   = power_write | (power_issue & request_write);
   assign power_addr = power_lock ? power_beam : req_addr[7:0];
   assign power_din  = power_lock ? power_wdata : req_wdata;
 
@@ -301,7 +317,7 @@ module sram_arbiter (
   assign timing_grant = timing_write & ~offset_read;
 
   assign timing_cs    = offset_read | timing_grant | timing_issue;
-  assign timing_we    = timing_grant | (timing_issue & req_we);
+  assign timing_we    = timing_grant | (timing_issue & request_write);
   assign timing_wmask = timing_grant ? 4'b1100 : 4'b1111;
   assign timing_din   = timing_grant ? {timing_wdata, 16'b0} : req_wdata;
 

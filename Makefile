@@ -461,6 +461,7 @@ $(HANDOFF)/$(TOP)_power.txt: $(FLOW)/final.odb $(HANDOFF)/$(TOP)_tt_025C_1v80.sp
 	$(MAKE) --no-print-directory check-idle-ratio
 	$(SCRUB_STAMPS) < $(CHECK_DIR)/reports/idle_ratio.txt > $@
 
+include scripts/rel13.mk
 include scripts/revision_1.mk
 include scripts/revision_checks.mk
 include scripts/drill_e2.mk

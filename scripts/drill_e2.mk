@@ -2,15 +2,15 @@
 # drill_e2.mk    revision 1 patched onto the revised spare base
 # ----------------------------------------------------------------------------
 
-# Drill E2 shows that the revised spare base carries metal revision 1. The
-# RTL of release 1.2 (revision 0) is laid out in the compact outline by this
-# checkout's flow, and the patch of revision 1 is derived from this RTL's
-# netlist and applied by the ECO stage, which must leave no miss.
+# Drill E2 shows that the spare base carries metal revision 1. The RTL of
+# release 1.2 (revision 0) is laid out in the compact outline by this
+# checkout's flow, and the patch of revision 1 is derived from the netlist of
+# release 1.3's RTL and applied by the ECO stage, which must leave no miss.
 E2          := build/drill_e2
 E2_TREE     := $(E2)/tree
 E2_FLOW     := $(E2_TREE)/build/flow_compact
 E2_RTL      := 43e5695
-E2_SOURCES  := $(filter-out doc/% runs/% tests/% tb/% model/% rtl/% README.md,$(shell git ls-files 2> /dev/null))
+E2_SOURCES  := $(filter-out doc/% runs/% tests/% tb/% model/% rtl/% design.json README.md,$(shell git ls-files 2> /dev/null))
 
 .PHONY: drill-e2 drill-e2-base
 .PRECIOUS: $(E2_FLOW)/final.def
@@ -27,7 +27,7 @@ $(E2)/sums/tree.sum: FORCE
 $(E2_FLOW)/final.def: $(E2)/sums/tree.sum
 	@mkdir -p $(E2_TREE)
 	tar -c $(E2_SOURCES) | tar -x -C $(E2_TREE)
-	rm -rf $(E2_TREE)/rtl && git archive $(E2_RTL) rtl | tar -x -C $(E2_TREE)
+	rm -rf $(E2_TREE)/rtl && git archive $(E2_RTL) rtl design.json | tar -x -C $(E2_TREE)
 	$(MAKE) -C $(E2_TREE) OUTLINE=compact final check-spares > $(E2)/base.log 2>&1 || { tail -20 $(E2)/base.log; exit 1; }
 
 drill-e2-base: $(E2_FLOW)/final.def
@@ -36,9 +36,9 @@ drill-e2-base: $(E2_FLOW)/final.def
 # Patch
 # ============================================================================
 
-$(E2)/patch/revision_1.tcl: $(NETLIST) $(E2_FLOW)/final.def scripts/eco_patch.py $(SYNTH_SRAM_LIBS)
+$(E2)/patch/revision_1.tcl: $(REL13_NETLIST) $(E2_FLOW)/final.def scripts/eco_patch.py $(SYNTH_SRAM_LIBS)
 	@mkdir -p $(@D)
-	$(ECO_PATCH) --base $(E2_FLOW)/final.v --base-def $(E2_FLOW)/final.def --new $(NETLIST) \
+	$(ECO_PATCH) --base $(E2_FLOW)/final.v --base-def $(E2_FLOW)/final.def --new $(REL13_NETLIST) \
 	    --out $@.new --report $(@D)/patch_plan.txt > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
 	mv $@.new $@
 

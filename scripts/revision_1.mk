@@ -9,8 +9,9 @@
 
 # Revision 1 reaches the compact chips as a metal-only ECO of release 1.2's
 # compact layout, which is rebuilt here from its commit with its own RTL.
-# The patch is derived from the netlist of this RTL and compared with the
-# committed one before the ECO stage applies it.
+# The patch is derived from the netlist of release 1.3's RTL, synthesized in
+# release 1.3's own tree, and compared with the committed one before the
+# ECO stage applies it.
 RELEASE_12   := 43e5695
 BASE_12      := build/compact_12
 BASE_12_FLOW := $(BASE_12)/build/flow_compact
@@ -27,9 +28,9 @@ $(BASE_12_FLOW)/final.def:
 	git archive $(RELEASE_12) | tar -x -C $(BASE_12)
 	$(MAKE) -C $(BASE_12) OUTLINE=compact final > $(BASE_12)/final.log 2>&1 || { tail -20 $(BASE_12)/final.log; exit 1; }
 
-$(REVISION)/patch/revision_1.tcl: $(NETLIST) $(BASE_12_FLOW)/final.def scripts/eco_patch.py $(SYNTH_SRAM_LIBS)
+$(REVISION)/patch/revision_1.tcl: $(REL13_NETLIST) $(BASE_12_FLOW)/final.def scripts/eco_patch.py $(SYNTH_SRAM_LIBS)
 	@mkdir -p $(@D)
-	$(ECO_PATCH) --base $(BASE_12_FLOW)/final.v --base-def $(BASE_12_FLOW)/final.def --new $(NETLIST) \
+	$(ECO_PATCH) --base $(BASE_12_FLOW)/final.v --base-def $(BASE_12_FLOW)/final.def --new $(REL13_NETLIST) \
 	    --out $@.new --report $(@D)/patch_plan.txt > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
 	mv $@.new $@
 
@@ -95,7 +96,14 @@ REVISION_SIGNOFF := build/signoff/revision_1
 
 .PHONY: revision-1-signoff revision-1-handoff
 
-revision-1-signoff: $(REVISION)/final.gds $(BASE_12_FLOW)/final.def $(NETLIST)
+# Sign-off reads the design's files from the project's root, so the design
+# description of release 1.3 is written again with its tree's paths.
+$(REVISION)/design.json: $(REL13_NETLIST)
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open("$(REL13_TREE)/design.json")); \
+	    d["files"] = ["$(REL13_TREE)/" + f for f in d["files"]]; json.dump(d, sys.stdout, indent=2)' > $@
+
+revision-1-signoff: $(REVISION)/final.gds $(BASE_12_FLOW)/final.def $(REL13_NETLIST) $(REVISION)/design.json
 	signoff run signoff/$(TOP)_revision_1.toml -j 4 --out $(REVISION_SIGNOFF) --record
 
 # ============================================================================

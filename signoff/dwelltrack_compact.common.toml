@@ -3,7 +3,8 @@
 #                                   outline and its ECO drills
 # ----------------------------------------------------------------------------
 
-design  = "design.json"
+# Each configuration names its design description in [vars]
+design  = "$design"
 
 [files]
 synth = "$synth_dir/dwelltrack.v"

@@ -11,6 +11,7 @@ include = ["signoff/dwelltrack_compact.limits.toml", "signoff/dwelltrack_compact
 [vars]
 layout = "build/flow_compact"
 synth_dir = "build/flow/synth"
+design = "design.json"
 
 # ============================================================================
 # Frozen

@@ -11,6 +11,7 @@ include = ["signoff/dwelltrack_compact.limits.toml", "signoff/dwelltrack_compact
 [vars]
 layout = "build/drill_a"
 synth_dir = "build/compact_12/build/flow/synth"
+design = "design.json"
 
 # ============================================================================
 # Frozen

@@ -5,11 +5,13 @@
 include = ["signoff/dwelltrack_compact.limits.toml", "signoff/dwelltrack_compact.sources.toml",
            "signoff/dwelltrack_compact.common.toml"]
 
-# The patched layout of release 1.2, against the netlist that synthesis
-# makes of the revised RTL
+# The patched layout of release 1.2, against release 1.3's RTL and the
+# netlist that synthesis makes of it, both from release 1.3's tree
+# (make rel13-netlist). The design description names that tree's files.
 [vars]
 layout    = "build/revision_1"
-synth_dir = "build/flow/synth"
+synth_dir = "build/rel13/build/flow/synth"
+design    = "build/revision_1/design.json"
 
 # ============================================================================
 # Frozen

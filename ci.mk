@@ -92,21 +92,22 @@ check-gate-opening:
 	    --query "$(FINE_GATE_QUERY)" --markers $(CHECK_DIR)/gate_opening/markers.log \
 	    --table tests/cases/power/table_unparsed.txt)
 
-# The table of release 1.3, from the load probes of the register groups and
-# the chip selects of the SRAM ports
-SHARES_RELEASE  := e248c08
+# The table of release 1.3 from the load-enable report, with the SRAM ports'
+# chip selects probed beside the register groups
 SHARES_DIR       = $(CHECK_DIR)/load_shares
 SHARE_PROBES    := sram_512x32:port0:clk0:cs0 sram_512x32:port1:clk1:cs1 \
                    sram_256x32:port0:clk0:cs0 sram_256x32:port1:clk1:cs1
-SHARE_PROBE_FILES = $(wildcard tests/power/load_enables_*.sv)
 
+# Release 1.3's tree is made in the recipe, since its rules are read after
+# this file.
 load-shares:
-	rm -rf $(SHARES_DIR) && mkdir -p $(SHARES_DIR)/release
-	git archive $(SHARES_RELEASE) rtl design.json | tar -x -C $(SHARES_DIR)/release
-	python3 scripts/gate_opening.py shares --out $(SHARES_DIR) --design $$(python3 -c 'import json; \
-	    print(" ".join("$(SHARES_DIR)/release/" + name for name in json.load(open("$(SHARES_DIR)/release/design.json"))["files"]))') \
-	    --bench $(IDLE_BENCH) tests/power/load_counter.sv $(OPENING_OPTIONS) --probe $(SHARE_PROBES) \
-	    --probe-file $(SHARE_PROBE_FILES) --release '1.3 ($(SHARES_RELEASE))'
+	@mkdir -p $(SHARES_DIR)
+	$(MAKE) --no-print-directory $(REL13_TREE)/Makefile
+	python3 scripts/gate_opening.py probes --out $(SHARES_DIR)/sram_probes.sv --probe $(SHARE_PROBES)
+	$(POWER_LOADS) --out $(SHARES_DIR)/loads $(POWER_PROBES:%=--probe %) --probe $(SHARES_DIR)/sram_probes.sv \
+	    > $(SHARES_DIR)/loads.log 2>&1 || { tail -30 $(SHARES_DIR)/loads.log; exit 1; }
+	python3 scripts/gate_opening.py table --loads $(SHARES_DIR)/loads/loads.json --table $(OPENING_TABLE) \
+	    --clock $(REGION_CLOCK) --commit $(REL13)
 
 # Each fine gate's enable held low, one mutant a gate, each of which the
 # bench must catch in one of its runs

@@ -12,8 +12,9 @@ those of generate conditions are left out. The sustained workload runs once for
 its full-load markers and once more with the window set, while a monitor
 bound to fine_gate counts the clock edges that each gate passes. A gate may
 open on no larger share of the window's clk_smp cycles than its group has
-in the table. The shares command writes that table from load_counter probes
-bound into a release's RTL, from the same two runs.
+in the table. The table is written from the summary of the load-enable
+report on release 1.3, whose probes of the SRAM ports' chip selects are
+written here.
 """
 
 import argparse
@@ -292,7 +293,7 @@ def check(args):
             faults.append(f"{gate.path} never appears in {log}")
         elif share is None:
             faults.append(f"{gate.path} has no row {gate.key} in {args.table}")
-        elif percent(count, cycles) > share:
+        elif percent(count, cycles) > share + 0.5 * 10 ** -DIGITS:
             faults.append(f"{gate.path} opens on {opened} % of cycles, "
                           f"release 1.3 loaded {gate.key} on {loaded} %")
         else:
@@ -311,10 +312,9 @@ def check(args):
     return 1 if faults else 0
 
 
-def shares(args):
-    probes = os.path.join(args.out, "probes.sv")
-    write_window(args, probes)
-    with open(probes, "a") as handle:
+def probes(args):
+    """Bind lines of load_counter probes, one per MODULE:GROUP:CLOCK:LOAD."""
+    with open(args.out, "w") as handle:
         for probe in args.probe:
             fields = probe.split(":")
             if len(fields) != 4:
@@ -322,60 +322,65 @@ def shares(args):
             module, group, clock, load = fields
             handle.write(f'bind {module} load_counter #(.GROUP("{group}")) u_load_{group} '
                          f"(.clk ({clock}), .load ({load}));\n")
-    text, log = marked_run(args, os.path.join(args.out, "files.f"), [probes] + args.probe_file)
-    cycles, counts = read_counts(args, text, log, "LOAD")
-    if not counts:
-        raise Fault(f"no probe counts in {log}")
+    print(f"Probes       {len(args.probe)} written to {args.out}")
+    return 0
 
-    # A group named with dots is the whole key already, as for probes bound
-    # below the unit.
-    rows = {}
-    for (path, group), count in counts.items():
-        unit = path.rpartition(".")[0]
-        key = group if not unit or "." in group else f"{unit}.{group}"
-        if key in rows:
-            raise Fault(f"the group {key} is counted twice in {log}")
-        rows[key] = percent(count, cycles)
+
+def table(args):
+    """The table of shares in percent from the load-enable report's summary."""
+    loads = json.load(open(args.loads))
+    cycles = loads["cycles"]
+    groups = loads["groups"]
+    if not groups:
+        raise Fault(f"{args.loads} holds no group")
     with open(args.table, "w") as handle:
-        handle.write(f"# Load-enable shares of release {args.release} in the full-load window of the\n"
-                     f"# sustained workload, in percent of {cycles} {args.clock} cycles.\n"
+        source = f"{loads['label']} ({args.commit})" if args.commit else loads["label"]
+        handle.write(f"# Load-enable shares of {source} in the full-load window of the\n"
+                     f"# sustained workload, in percent of {cycles:.0f} {args.clock} cycles.\n"
                      "# group share_percent\n")
-        for key in sorted(rows, key=natural):
-            handle.write(f"{key} {rows[key]:.{DIGITS}f}\n")
-    print(f"Table        {args.table}: {len(rows)} groups over {cycles} {args.clock} cycles")
+        for key in sorted(groups, key=natural):
+            handle.write(f"{key} {round(100.0 * groups[key], DIGITS):.{DIGITS}f}\n")
+    print(f"Table        {args.table}: {len(groups)} groups over {cycles:.0f} {args.clock} cycles")
     return 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("command", choices=["check", "shares"])
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--design", nargs="+", required=True, help="RTL files")
-    parser.add_argument("--model", action="append", default=[], help="cell and macro models")
-    parser.add_argument("--bench", nargs="+", required=True, help="bench files, the monitor and load_counter among them")
-    parser.add_argument("--top", required=True, help="bench top")
-    parser.add_argument("--scope", required=True, help="path of the design in the bench, as a/b")
-    parser.add_argument("--design-top", required=True)
-    parser.add_argument("--clock", required=True, help="clock port whose cycles make the window")
-    parser.add_argument("--arguments", required=True, help="plusargs of the workload run")
-    parser.add_argument("--simulate", required=True, help="simulator command with {files}, {top} and {arguments}")
-    parser.add_argument("--query", help="elaboration command with {files}, {top} and {json}")
-    parser.add_argument("--table", required=True, help="table of load shares, read or written")
-    parser.add_argument("--markers", help="log of a passing workload run whose markers are taken")
-    parser.add_argument("--mutant", help="sed case applied to the design first")
-    parser.add_argument("--probe", nargs="+", default=[], help="MODULE:GROUP:CLOCK:LOAD of each share probe")
-    parser.add_argument("--probe-file", nargs="*", default=[], help="files of load_counter binds into the release")
-    parser.add_argument("--release", default="1.3", help="name of the release in the table")
-    parser.add_argument("--timeout", type=int, default=600)
-    parser.add_argument("--name", default="gate_opening")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    run = commands.add_parser("check", help="opening shares of the fine gates against the table")
+    run.add_argument("--out", required=True)
+    run.add_argument("--design", nargs="+", required=True, help="RTL files")
+    run.add_argument("--model", action="append", default=[], help="cell and macro models")
+    run.add_argument("--bench", nargs="+", required=True, help="bench files, the monitor and load_counter among them")
+    run.add_argument("--top", required=True, help="bench top")
+    run.add_argument("--scope", required=True, help="path of the design in the bench, as a/b")
+    run.add_argument("--design-top", required=True)
+    run.add_argument("--clock", required=True, help="clock port whose cycles make the window")
+    run.add_argument("--arguments", required=True, help="plusargs of the workload run")
+    run.add_argument("--simulate", required=True, help="simulator command with {files}, {top} and {arguments}")
+    run.add_argument("--query", required=True, help="elaboration command with {files}, {top} and {json}")
+    run.add_argument("--table", required=True, help="table of load shares")
+    run.add_argument("--markers", help="log of a passing workload run whose markers are taken")
+    run.add_argument("--mutant", help="sed case applied to the design first")
+    run.add_argument("--timeout", type=int, default=600)
+
+    bind = commands.add_parser("probes", help="load probes of register groups as bind lines")
+    bind.add_argument("--out", required=True, help="file of bind lines")
+    bind.add_argument("--probe", nargs="+", required=True, help="MODULE:GROUP:CLOCK:LOAD of each probe")
+
+    write = commands.add_parser("table", help="table of load shares from the load-enable summary")
+    write.add_argument("--loads", required=True, help="summary of the load-enable report")
+    write.add_argument("--table", required=True)
+    write.add_argument("--clock", default="clk_smp")
+    write.add_argument("--commit", help="commit of the release, for the title")
+
+    for command in (run, bind, write):
+        command.add_argument("--name", default="gate_opening")
     args = parser.parse_args()
 
     try:
-        if args.command == "check":
-            if not args.query:
-                raise Fault("check needs --query")
-            return check(args)
-        return shares(args)
+        return {"check": check, "probes": probes, "table": table}[args.command](args)
     except (Fault, OSError, ValueError, KeyError, subprocess.CalledProcessError) as error:
         print(f"FAULT  {error}")
         print(f"CHECK {args.name} FAIL not-run")

@@ -1,3 +1,3 @@
 # expect: each island holds one
 # A repeater spare of the wrong cell
-s/^\(    - spare_27_rep\) sky130_fd_sc_hd__buf_8 /\1 sky130_fd_sc_hd__buf_2 /
+0,/^\(    - spare_[0-9]*_rep\) sky130_fd_sc_hd__buf_8 /s//\1 sky130_fd_sc_hd__buf_2 /

@@ -1,3 +1,3 @@
 # expect: each island holds one
-# An island with a fifth repeater, over the most that an island takes
-/^    - spare_49_rep4 /{p;s/_rep4 /_rep5 /}
+# Islands with a fifth repeater, over the most that an island takes
+/^    - spare_[0-9]*_rep4 /{p;s/_rep4 /_rep5 /}

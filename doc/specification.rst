@@ -614,6 +614,95 @@ minimum length and spacing, and full-scale random samples. Idle is the plan
 running with no monitored slot while samples keep arriving. Idle
 standard-cell power must be at most 15 % of full load.
 
+From release 1.4, full-load standard-cell power must be at most 85 % of
+release 1.3's in each outline, and idle standard-cell power at most release
+1.3's. Both releases are measured by one script (make power-report): the
+sustained workload on the final netlist, tt_025C_1v80, the extracted
+parasitics of the layout, and the full-load window of 4,352 clk_smp cycles.
+SRAM power comes from the kit's typical view, is an estimate and has no
+target.
+
+12.1 Release 1.3
+----------------
+
+Run P1 measured release 1.3 rebuilt from its commit. At full load the
+regional gates g_fe, g_meter and g_track pass every edge and g_corr 92 % of
+them, so they save nothing there. The table gives the main parts of the
+57.58 mW of standard-cell power in release 1.0's outline (59.11 mW compact).
+
+=========================================== ======== ==============================
+Part                                        mW       Note
+=========================================== ======== ==============================
+Flop clock pins                             18.41    6,366 flops, 3.5 uW a quiet one
+Leaf clock buffers                          7.99     281 clkbuf_16
+Clock trunk                                 4.99     149 clkbuf_16, 241 delay cells
+Correlator, without its clock pins          17.77    adder trees on every edge
+Meter, without its clock pins               2.61
+Control units (tracker to cfg bridge)       4.35     4.17 at their clock pins
+=========================================== ======== ==============================
+
+The control units' registers change on at most 1.2 % of the cycles, yet
+every one is clocked on every cycle. The correlator's trees and magnitudes
+compute on every g_corr edge, while the peak search reads them only in its
+128-sample window, and the meter shifts 1,056 flops of sample power on every
+edge to delay 48 of them by 19 beats. The SRAMs are selected on at most 3 %
+of the cycles and clocked on all of them.
+
+12.2 Measures
+-------------
+
+The measures below follow from those figures. Each one keeps the function
+at the ports cycle for cycle. The saving of each is measured on the final
+layouts and listed in run P2.
+
+===================================== ======== ========================================== ============
+Measure                               Flops    Enable                                     Open, full
+                                                                                          load
+===================================== ======== ========================================== ============
+Control register groups, 20 gates     1,206    the group's load condition of release 1.3  0 to 7.1 %
+Correlator delay line                 1,560    loads that reach the first tree stage      76.1 %
+Correlator tree stages, magnitudes    1,084    the stage's share of the peak search       48.4 %
+Meter ring, 19 entries of 48 flops    912      the entry's write                          5.3 % each
+Meter payload total                   32       payload_match                              1.4 %
+SRAM ports of 7 SRAMs, 9 gates        \-       the port's chip select                     0.05 to 3.8 %
+Leaf buffers behind every gate        \-       clkbuf_8 of at most 24 sinks
+Downsizing after routing              \-       cells with over 0.3 ns of setup slack
+===================================== ======== ========================================== ============
+
+The meter line keeps three shifting beats, which the sums read, and delays
+the leaving samples through a ring of 19 beat entries, each written once in
+19 cycles and read through one multiplexer. The plan words of the sequencer
+keep their load condition with no gate: a gate held open would only reload
+the SRAM's held output, a fault that the sign-off mutant proof, which leaves
+the SRAM out, cannot tell from a real one. The front end, the candidate
+registers of the peak search and the running lane totals load on every
+edge and stay as they are.
+
+12.3 Fine gates
+---------------
+
+A fine gate is a sky130_fd_sc_hd__sdlclkp_4 behind the fine_gate wrapper,
+named ``fg_`` and its register group, inside the unit whose registers it
+clocks. Its clock is the unit's clock, so that a gate of a gated region
+stands below its regional gate and its registers count as gated. Its test
+enable is ``test_mode``, so every fine gate is transparent in shift, as the
+regional gates are. Its enable is a register of the same domain or plain
+logic of such registers, fixed at one cycle with no timing exception, and
+is timed as a clock-gating check in every corner of both modes. The
+arbiter takes a register-port request's target and direction into
+registers as the request becomes active, so that no chip select, and no
+enable of an SRAM port's gate, starts at the held request of clk_cfg.
+
+A gate opens on at most the cycles on which release 1.3 loaded its group,
+because its enable is that load condition. A group with a synchronous reset
+or clear keeps its gate open while its domain is in reset, as the regional
+gates are held open (section 9.1). An enable held low is a functional fault
+that the testbench catches (make check-fine-mutants). A gate held open
+changes only power, which make check-gate-opening catches: it counts each
+gate's open edges in the full-load window of the RTL workload and fails a
+gate that opens on more cycles than the load-enable share of its group in
+release 1.3 (run P1, section 7).
+
 13 Compact outline
 ==================
 

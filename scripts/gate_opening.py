@@ -337,6 +337,7 @@ def table(args):
         source = f"{loads['label']} ({args.commit})" if args.commit else loads["label"]
         handle.write(f"# Load-enable shares of {source} in the full-load window of the\n"
                      f"# sustained workload, in percent of {cycles:.0f} {args.clock} cycles.\n"
+                     "# Written by make load-shares (scripts/gate_opening.py table).\n"
                      "# group share_percent\n")
         for key in sorted(groups, key=natural):
             handle.write(f"{key} {round(100.0 * groups[key], DIGITS):.{DIGITS}f}\n")

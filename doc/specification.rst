@@ -685,8 +685,9 @@ A fine gate is a sky130_fd_sc_hd__sdlclkp_4 behind the fine_gate wrapper,
 named ``fg_`` and its register group, inside the unit whose registers it
 clocks. Its clock is the unit's clock, so that a gate of a gated region
 stands below its regional gate and its registers count as gated. Its test
-enable is ``test_mode``, so every fine gate is transparent in shift, as the
-regional gates are. Its enable is a register of the same domain or plain
+enable is ``scan_en``, so every fine gate is transparent in shift, as the
+regional gates are, while in capture its enable acts, so that scan tests
+the enable logic too. Its enable is a register of the same domain or plain
 logic of such registers, fixed at one cycle with no timing exception, and
 is timed as a clock-gating check in every corner of both modes. The
 arbiter takes a register-port request's target and direction into

@@ -5,7 +5,7 @@
 module cfg_bridge_smp (
   input  logic        clk_smp,
   input  logic        clk_track,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        rst_cfg_in_smp,
 
@@ -123,7 +123,7 @@ module cfg_bridge_smp (
   fine_gate fg_held (
     .clk         (clk_track),
     .enable      (req_done),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_held)
   );
 

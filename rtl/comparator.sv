@@ -6,7 +6,7 @@ module comparator
   import dwelltrack_pkg::*;
 (
   input  logic                    clk,
-  input  logic                    test_mode,
+  input  logic                    scan_en,
   input  logic                    rst_n,
   input  logic                    rst_pin_n,
 
@@ -321,21 +321,21 @@ module comparator
   fine_gate fg_wait (
     .clk         (clk),
     .enable      (result_valid || payload_in),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_wait)
   );
 
   fine_gate fg_record (
     .clk         (clk),
     .enable      (go),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_record)
   );
 
   fine_gate fg_checks (
     .clk         (clk),
     .enable      ((proc_valid && step == 3'd2) || in_reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_checks)
   );
 

@@ -6,7 +6,7 @@ module correlator
   import dwelltrack_pkg::*;
 (
   input  logic                                clk,
-  input  logic                                test_mode,
+  input  logic                                scan_en,
   input  logic                                rst_n,
   input  logic [3:0][PRODUCT_WIDTH-1:0]       diff_i,
   input  logic [3:0][PRODUCT_WIDTH-1:0]       diff_q,
@@ -95,7 +95,7 @@ module correlator
   fine_gate fg_history (
     .clk         (clk),
     .enable      (history_open),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_history)
   );
 
@@ -135,28 +135,28 @@ module correlator
   fine_gate fg_group (
     .clk         (clk),
     .enable      (group_open),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_group)
   );
 
   fine_gate fg_pair (
     .clk         (clk),
     .enable      (pair_open),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_pair)
   );
 
   fine_gate fg_sum (
     .clk         (clk),
     .enable      (sum_open),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_sum)
   );
 
   fine_gate fg_mag (
     .clk         (clk),
     .enable      (mag_open),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_mag)
   );
 
@@ -206,7 +206,7 @@ module correlator
 
   peak_search u_peak_search (
     .clk           (clk),
-    .test_mode     (test_mode),
+    .scan_en     (scan_en),
     .rst_n         (rst_n),
     .lane_mag      (lane_mag),
     .lane_energy   (lane_energy),

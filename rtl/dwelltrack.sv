@@ -307,7 +307,7 @@ module dwelltrack
 
   gate_control u_gate_control (
     .clk               (clk_smp),
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .rst_n             (rst_smp_n_sync),
     .rst_pin_n         (rst_smp_n),
     .smp_running       (smp_running),
@@ -427,7 +427,7 @@ module dwelltrack
 
   front_end u_front_end (
     .clk          (clk_fe),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .smp_tdata    (smp_tdata),
     .tvalid_reg   (tvalid_reg),
     .diff_i       (diff_i),
@@ -437,7 +437,7 @@ module dwelltrack
 
   correlator u_correlator (
     .clk           (clk_corr),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .rst_n         (rst_smp_n_sync),
     .diff_i        (diff_i),
     .diff_q        (diff_q),
@@ -457,7 +457,7 @@ module dwelltrack
 
   power_meter u_meter (
     .clk           (clk_meter),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .rst_n         (rst_smp_n_sync),
     .rst_pin_n     (rst_smp_n),
     .count         (count),
@@ -477,7 +477,7 @@ module dwelltrack
 
   tracker u_tracker (
     .clk                (clk_track),
-    .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .rst_n              (rst_smp_n_sync),
     .rst_pin_n          (rst_smp_n),
     .count              (count),
@@ -536,7 +536,7 @@ module dwelltrack
 
   comparator u_comparator (
     .clk              (clk_track),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .rst_n            (rst_smp_n_sync),
     .rst_pin_n        (rst_smp_n),
     .result_valid     (result_valid),
@@ -582,7 +582,7 @@ module dwelltrack
 
   sram_arbiter u_arbiter (
     .clk                (clk_track),
-    .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .rst_n              (rst_smp_n_sync),
     .rst_pin_n          (rst_smp_n),
     .req_pending        (req_pending),
@@ -694,7 +694,7 @@ module dwelltrack
 
   cfg_bridge_smp u_cfg_bridge (
     .clk_smp             (clk_smp),
-    .test_mode           (test_mode),
+    .scan_en             (scan_en),
     .clk_track           (clk_track),
     .rst_n               (rst_smp_n_sync),
     .rst_cfg_in_smp      (rst_cfg_in_smp),
@@ -744,7 +744,7 @@ module dwelltrack
 
   log_control u_log_control (
     .clk_smp             (clk_smp),
-    .test_mode           (test_mode),
+    .scan_en             (scan_en),
     .rst_n               (rst_smp_n_sync),
     .rst_fab_in_smp      (rst_fab_in_smp),
     .log_ready           (log_ready),
@@ -790,7 +790,7 @@ module dwelltrack
 
   // Active and shadow plans, on the free-running clock
   sram_512x32 u_plan_a (
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .clk0   (clk_smp),
     .cs0    (plan_a_cs),
     .we0    (plan_a_we),
@@ -805,7 +805,7 @@ module dwelltrack
   );
 
   sram_512x32 u_plan_b (
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .clk0   (clk_smp),
     .cs0    (plan_b_cs),
     .we0    (plan_b_we),
@@ -820,7 +820,7 @@ module dwelltrack
   );
 
   sram_512x32 u_pattern (
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .clk0   (clk_track),
     .cs0    (pattern_cs),
     .we0    (pattern_we),
@@ -835,7 +835,7 @@ module dwelltrack
   );
 
   sram_256x32 u_stat_power (
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .clk0   (clk_track),
     .cs0    (power_cs),
     .we0    (power_we),
@@ -850,7 +850,7 @@ module dwelltrack
   );
 
   sram_256x32 u_stat_timing (
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .clk0   (clk_track),
     .cs0    (timing_cs),
     .we0    (timing_we),
@@ -868,7 +868,7 @@ module dwelltrack
   sram_512x32 #(
     .READ_PORT (1'b1)
   ) u_log_a (
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .clk0   (clk_track),
     .cs0    (log_a_write),
     .we0    (log_a_write),
@@ -885,7 +885,7 @@ module dwelltrack
   sram_512x32 #(
     .READ_PORT (1'b1)
   ) u_log_b (
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .clk0   (clk_track),
     .cs0    (log_b_write),
     .we0    (log_b_write),

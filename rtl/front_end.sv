@@ -6,7 +6,7 @@ module front_end
   import dwelltrack_pkg::*;
 (
   input  logic                          clk,
-  input  logic                          test_mode,
+  input  logic                          scan_en,
   input  logic [63:0]                   smp_tdata,
   input  logic                          tvalid_reg,
   output logic [3:0][PRODUCT_WIDTH-1:0] diff_i,

@@ -6,7 +6,7 @@ module gate_control
   import dwelltrack_pkg::*;
 (
   input  logic                   clk,
-  input  logic                   test_mode,
+  input  logic                   scan_en,
   input  logic                   rst_n,
   input  logic                   rst_pin_n,
   input  logic                   smp_running,
@@ -218,21 +218,21 @@ module gate_control
   fine_gate fg_slot (
     .clk         (clk),
     .enable      (start || take || fold || in_reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_slot)
   );
 
   fine_gate fg_origin (
     .clk         (clk),
     .enable      (start || sync_event || (fold && !take) || in_reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_origin)
   );
 
   fine_gate fg_lead (
     .clk         (clk),
     .enable      (fetch || in_reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_lead)
   );
 

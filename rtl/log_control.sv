@@ -4,7 +4,7 @@
 
 module log_control (
   input  logic        clk_smp,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        rst_fab_in_smp,
 
@@ -106,7 +106,7 @@ module log_control (
   fine_gate fg_fill (
     .clk         (clk_smp),
     .enable      (hand_over || record_written || in_reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_fill)
   );
 

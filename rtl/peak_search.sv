@@ -6,7 +6,7 @@ module peak_search
   import dwelltrack_pkg::*;
 (
   input  logic                                clk,
-  input  logic                                test_mode,
+  input  logic                                scan_en,
   input  logic                                rst_n,
   input  logic [3:0][CORR_MAG_WIDTH-1:0]      lane_mag,
   input  logic [3:0][HEADER_ENERGY_WIDTH-1:0] lane_energy,
@@ -154,7 +154,7 @@ module peak_search
   fine_gate fg_best (
     .clk         (clk),
     .enable      (cand_wins),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_best)
   );
 
@@ -169,7 +169,7 @@ module peak_search
   fine_gate fg_found (
     .clk         (clk),
     .enable      (cand_last),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_found)
   );
 

@@ -6,7 +6,7 @@ module power_meter
   import dwelltrack_pkg::*;
 (
   input  logic                                clk,
-  input  logic                                test_mode,
+  input  logic                                scan_en,
   input  logic                                rst_n,
   input  logic                                rst_pin_n,
   input  logic [COUNT_WIDTH-1:0]              count,
@@ -97,7 +97,7 @@ module power_meter
     fine_gate fg_ring (
       .clk         (clk),
       .enable      (ring_write[entry]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_ring)
     );
 
@@ -232,7 +232,7 @@ module power_meter
   fine_gate fg_payload_total (
     .clk         (clk),
     .enable      (payload_match),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_payload_total)
   );
 

@@ -5,7 +5,7 @@
 module sram_512x32 #(
   parameter bit READ_PORT = 1'b0
 ) (
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        clk0,
   input  logic        cs0,
   input  logic        we0,
@@ -27,7 +27,7 @@ module sram_512x32 #(
   fine_gate fg_port0 (
     .clk         (clk0),
     .enable      (cs0),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk0_gated)
   );
 
@@ -35,7 +35,7 @@ module sram_512x32 #(
     fine_gate fg_port1 (
       .clk         (clk1),
       .enable      (cs1),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk1_gated)
     );
   end else begin : g_unused

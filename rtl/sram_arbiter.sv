@@ -4,7 +4,7 @@
 
 module sram_arbiter (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        rst_pin_n,
 
@@ -377,28 +377,28 @@ module sram_arbiter (
   fine_gate fg_request_data (
     .clk         (clk),
     .enable      (register_access || read_stage[1]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_request_data)
   );
 
   fine_gate fg_pattern_word (
     .clk         (clk),
     .enable      (pattern_return),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_pattern_word)
   );
 
   fine_gate fg_power_word (
     .clk         (clk),
     .enable      (power_return),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_power_word)
   );
 
   fine_gate fg_timing_word (
     .clk         (clk),
     .enable      (timing_return),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_timing_word)
   );
 

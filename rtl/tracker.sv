@@ -6,7 +6,7 @@ module tracker
   import dwelltrack_pkg::*;
 (
   input  logic                   clk,
-  input  logic                   test_mode,
+  input  logic                   scan_en,
   input  logic                   rst_n,
   input  logic                   rst_pin_n,
   input  logic [COUNT_WIDTH-1:0] count,
@@ -476,28 +476,28 @@ module tracker
   fine_gate fg_entry (
     .clk         (clk),
     .enable      (push || read_stage[2]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_entry)
   );
 
   fine_gate fg_search (
     .clk         (clk),
     .enable      (predict || in_reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_search)
   );
 
   fine_gate fg_pattern (
     .clk         (clk),
     .enable      (pattern_low_valid || pattern_high_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_pattern)
   );
 
   fine_gate fg_peak (
     .clk         (clk),
     .enable      (peak_done || in_reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_peak)
   );
 
@@ -505,14 +505,14 @@ module tracker
     .clk         (clk),
     .enable      (loop_step[0] || loop_step[2] || (loop_step[1] && (loop_detected || loop_rebase))
                   || in_reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_loop)
   );
 
   fine_gate fg_config (
     .clk         (clk),
     .enable      ((load_pending && !load_taken) || in_reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_config)
   );
 

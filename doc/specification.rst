@@ -1135,7 +1135,11 @@ frozen check holds the base layers, the held layers, the pins and the
 outline of the base layout.
 
 A used spare flop takes its clock from the nearest leaf net of the same
-clock and regional gate as the register that it copies or joins. The table
+clock and regional gate as the register that it copies or joins, and from
+release 1.4 of the same fine gate where that register has one (section
+12.3). A register behind a fine gate may load on every edge of its gated
+clock, so a copy on a leaf of the regional gate alone would load on cycles
+where the register holds. The table
 gives the delay and slew in ns at the output of a leaf buffer with 20
 sdfxtp_1 clock pins and 100 um of wire, before and after one more sdfrtp_2
 clock pin and 150 um of wire. The figures were computed with OpenSTA from
@@ -1357,7 +1361,7 @@ carry the added wire (about 20 um for a single-drive inverting gate with
 stacked devices, 150 um for another single drive), and longer wires get
 spare buffers, with spare xor2s (other input on the low tie) as buffers
 too. A used spare flop takes its clock from the nearest leaf of drive 8 or
-more under its register's gate, its reset from its domain's reset tree,
+more under its register's gate (its fine gate where it has one), its reset from its domain's reset tree,
 and the place in a scan chain of its gate just ahead of the nearest chain
 flop whose scan net has no held wire.
 

@@ -48,11 +48,6 @@ proc location {iterm} {
     list [um $x] [um $y]
 }
 
-proc inst_location {inst} {
-    set box [$inst getBBox]
-    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # Moves a point out of every macro and its halo, to the nearest free edge,
 # and into the core.
 proc clear_point {point} {
@@ -131,11 +126,19 @@ proc point_along {path distance} {
 # Sinks
 # ============================================================================
 
-proc loads_of {net} {
-    lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }
-}
-
 proc is_macro_pin {iterm} { [[$iterm getInst] getMaster] isBlock }
+
+# A fine gate below a branch is a tap of its own. It stands beside its
+# SRAM's clock pin, or at the middle of its register group.
+proc gate_point {inst} {
+    set pins [sink_pins [output_net $inst]]
+    foreach iterm $pins { if {[is_macro_pin $iterm]} { return [clear_point [location $iterm]] } }
+    if {![llength $pins]} { return [inst_location $inst] }
+    set points [lmap iterm $pins { location $iterm }]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    clear_point [list $x $y]
+}
 
 # k-means on points, seeded along x; answers {centre indexes} groups.
 proc kmeans {points count} {
@@ -245,7 +248,9 @@ proc sta_pins {iterms} { lmap iterm $iterms { sta::db_to_sta_pin $iterm } }
 proc buffer_loads {cell iterms point name} {
     set inst [insert_buffer -buffer_cell $cell -load_pins [sta_pins $iterms] -location $point \
                   -buffer_name $name -net_name $name -load_pins_on_diff_nets]
-    [ord::get_db_block] findInst [get_name $inst]
+    set inst [[ord::get_db_block] findInst [get_name $inst]]
+    if {$cell eq $::trunk_cell} { lappend ::trunk_buffers $inst }
+    return $inst
 }
 
 # A buffer with a new net of its own on its output and nothing on its input
@@ -255,35 +260,29 @@ proc free_buffer {cell point name} {
     $inst setLocation [dbu [lindex $point 0]] [dbu [lindex $point 1]]
     $inst setPlacementStatus PLACED
     [$inst findITerm X] connect [odb::dbNet_create $block ${name}_clk]
+    lappend ::trunk_buffers $inst
     return $inst
-}
-
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getNet] } }
-}
-
-proc input_iterm {inst} {
-    foreach iterm [$inst getITerms] { if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { return $iterm } }
 }
 
 # Builds a chain of count buffers from a trunk point to the loads, the last
 # one at the target, and hangs it on the point's net. Answers the buffers
-# from the first to the tap. With near set, the first buffer stands beside
+# from the first to the tap. With near set, one more buffer stands beside
 # the point, so that a head that drives several chains drives short wires
-# only.
-proc build_chain {name from from_net target iterms count {near 0}} {
+# only. A chain to a fine gate spreads its buffers over one step more, as
+# the gate at the target takes the place of the last buffer, and may have
+# none.
+proc build_chain {name from from_net target iterms count {near 0} {steps 0}} {
     global trunk_cell
     set path [trunk_path $from $target]
     set length [path_length $path]
     set loads $iterms
     set chain {}
-    if {$near} { incr count }
-    for {set k $count} {$k >= 1} {incr k -1} {
+    if {!$steps} { set steps $count }
+    for {set k [expr {$count + $near}]} {$k >= 1} {incr k -1} {
         if {$near && $k == 1} {
             set point [clear_point [point_along $path [expr {min(30.0, $length)}]]]
         } else {
-            set share [expr {$near ? ($k - 1) / double($count - 1) : $k / double($count)}]
-            set point [clear_point [point_along $path [expr {$length * $share}]]]
+            set point [clear_point [point_along $path [expr {$length * ($k - $near) / double($steps)}]]]
         }
         if {[llength $loads]} {
             set inst [buffer_loads $trunk_cell $loads $point ${name}_$k]
@@ -294,8 +293,9 @@ proc build_chain {name from from_net target iterms count {near 0}} {
         set chain [linsert $chain 0 $inst]
         if {[llength $iterms]} { set loads [list [input_iterm $inst]] }
     }
-    set input [input_iterm [lindex $chain 0]]
-    if {[$input getNet] ne $from_net} {
+    set inputs [expr {[llength $chain] ? [list [input_iterm [lindex $chain 0]]] : $iterms}]
+    foreach input $inputs {
+        if {[$input getNet] eq $from_net} continue
         if {[$input getNet] ne "NULL"} { $input disconnect }
         $input connect $from_net
     }
@@ -309,6 +309,7 @@ proc build_chain {name from from_net target iterms count {near 0}} {
 # Each clock pin drives one root buffer beside it. The clk_smp gate bank
 # stands at the band's south edge already; the clk_cfg gate joins it, and
 # the clk_fab gate stands in the channel at the height of the reader strip.
+set trunk_buffers {}
 set roots {}
 foreach {clock gates} $domain_gates {
     set port [$block findBTerm $clock]
@@ -336,6 +337,8 @@ move_gate [lindex [dict get $domain_gates clk_fab] 0] [list [expr {$channel_x + 
 set trunk_nets {}
 set tap_nets   {}
 set tap_clock  {}
+set fine_gates {}
+set gate_source {}
 set trunk_report [open $flow_dir/reports/cts_trunks.txt w]
 puts $trunk_report [format "%-34s %-10s %6s %8s %8s %8s %3s" tap clock sinks x y length cells]
 foreach {clock gates} $domain_gates {
@@ -362,15 +365,27 @@ foreach {clock gates} $domain_gates {
         lassign $branch label source
         lappend trunk_nets [output_net $source]
         set iterms [loads_of [output_net $source]]
-        set groups {}
+        set flops {}
         foreach iterm $iterms {
-            if {[is_macro_pin $iterm]} { lappend groups [list [location $iterm] [list $iterm]] }
+            set inst [$iterm getInst]
+            if {[is_macro_pin $iterm]} {
+                lappend taps [list $label [clear_point [location $iterm]] [list $iterm] {}]
+            } elseif {[is_clock_gate $inst]} {
+                set point [gate_point $inst]
+                $inst setLocation [dbu [lindex $point 0]] [dbu [lindex $point 1]]
+                $inst setPlacementStatus PLACED
+                lappend taps [list $label $point [list $iterm] $inst]
+                lappend fine_gates $inst
+                dict set gate_source [$inst getName] $source
+            } else {
+                lappend flops $iterm
+            }
         }
-        set flops [lmap iterm $iterms { if {[is_macro_pin $iterm]} continue; set iterm }]
-        if {[llength $flops]} { set groups [concat $groups [cluster_pins $flops]] }
-        foreach group $groups {
-            lassign $group centre members
-            lappend taps [list $label [clear_point $centre] $members]
+        if {[llength $flops]} {
+            foreach group [cluster_pins $flops] {
+                lassign $group centre members
+                lappend taps [list $label [clear_point $centre] $members {}]
+            }
         }
     }
 
@@ -397,16 +412,29 @@ foreach {clock gates} $domain_gates {
                 set from [inst_location [lindex $chain end]]
                 set from_net [output_net [lindex $chain end]]
             }
+            # A lone tap starts with a cell beside the head too, so that the
+            # head never drives a long wire of its own.
+            set near [expr {[llength $members] == 1 && [llength $groups] > 2}]
             foreach member $members {
-                lassign [lindex $branch_taps $member] label target iterms
+                lassign [lindex $branch_taps $member] label target iterms gate
                 set distance [path_length [trunk_path $from $target]]
-                set chain [build_chain ${label}_tap$index $from $from_net $target $iterms \
-                               [expr {max(1, int(ceil($distance / $trunk_step)))}]]
-                foreach inst [lrange $chain 0 end-1] { lappend trunk_nets [output_net $inst] }
-                set tap_net [output_net [lindex $chain end]]
+                set count [expr {max(1, int(ceil($distance / $trunk_step)))}]
+                if {$gate ne ""} {
+                    set chain [build_chain ${label}_tap$index $from $from_net $target $iterms [expr {$count - 1}] $near $count]
+                    foreach inst $chain { lappend trunk_nets [output_net $inst] }
+                    set tap_net [output_net $gate]
+                    set tap_name [$gate getName]
+                    set sinks [llength [loads_of $tap_net]]
+                } else {
+                    set chain [build_chain ${label}_tap$index $from $from_net $target $iterms $count $near]
+                    foreach inst [lrange $chain 0 end-1] { lappend trunk_nets [output_net $inst] }
+                    set tap_net [output_net [lindex $chain end]]
+                    set tap_name [$tap_net getName]
+                    set sinks [llength $iterms]
+                }
                 lappend tap_nets $tap_net
                 dict set tap_clock [$tap_net getName] $clock
-                puts $trunk_report [format "%-34s %-10s %6d %8.1f %8.1f %8.1f %3d" [$tap_net getName] $clock [llength $iterms] {*}$target $distance [llength $chain]]
+                puts $trunk_report [format "%-34s %-10s %6d %8.1f %8.1f %8.1f %3d" $tap_name $clock $sinks {*}$target $distance $count]
                 incr index
             }
         }
@@ -429,42 +457,208 @@ detailed_placement
 # The builder works only below the taps, so the trunks stay as placed.
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] -buf_list $leaf_cells \
-    -apply_ndr none {*}$cts_options
+    -apply_ndr none {*}$leaf_options {*}$cts_options
 set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# ============================================================================
+# Wire estimates
+# ============================================================================
+
+# The trunk runs on met4 and met5 at double width, which a placement
+# estimate on the clock layer misjudges by up to 0.23 ns at a tap once the
+# layout is routed. Trunk sizes and balance are therefore timed on a global
+# route.
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc route_estimate {} {
+    global_route -congestion_iterations 100
+    estimate_parasitics -global_routing
+}
+
+# ============================================================================
+# Leaves behind fine gates
+# ============================================================================
+
+proc drive_of {inst} {
+    if {[regexp {_([0-9]+)$} [[$inst getMaster] getName] -> drive]} { return $drive }
+    return 0
+}
+
+# A later metal fix hangs a spare flop on the nearest leaf of its group, and
+# only a leaf of drive 8 or more keeps the clock slew under 0.4 ns with it.
+# Weaker leaves are upsized, and a gate that drives registers itself gets a
+# leaf buffer.
+set upsized 0
+foreach gate $fine_gates {
+    set queue [list [output_net $gate]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set registers {}
+        foreach iterm [loads_of $net] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp {clkbuf|clkinv|__buf|__inv} $master]} {
+                lappend queue [output_net [$iterm getInst]]
+            } elseif {[regexp {__se?df} $master]} {
+                lappend registers $iterm
+            }
+        }
+        if {![llength $registers]} continue
+        set driver [driver_of $net]
+        if {$driver eq $gate} {
+            set points [lmap iterm $registers { location $iterm }]
+            set centre [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+                             [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
+            buffer_loads $fine_leaf_cell $registers $centre [$net getName]_leaf
+            incr upsized
+        } elseif {[drive_of $driver] < 8} {
+            replace_cell $driver $fine_leaf_cell
+            incr upsized
+        }
+    }
+}
+puts "Fine gates: [llength $fine_gates], $upsized leaves given drive 8"
+detailed_placement
+
+# ============================================================================
+# Late fine gates
+# ============================================================================
+
+# Takes back the trunk cells that fed a net, as far as they feed nothing else
+proc drop_chain {net} {
+    while {![llength [loads_of $net]]} {
+        set driver [driver_of $net]
+        if {$driver eq "" || $driver ni $::trunk_buffers} break
+        set input [[input_iterm $driver] getNet]
+        set ::trunk_buffers [lsearch -all -inline -not -exact $::trunk_buffers $driver]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+# A fine gate is slower than a tap buffer, so it may only take the place of
+# one whose tap had balance delay to spare. A gate that comes later than
+# every ungated tap of its domain gets a chain of its own from its branch's
+# head in steps of gate_step, and the chain that fed it is taken back.
+route_estimate
+foreach {clock gates} $domain_gates {
+    set ungated 0.0
+    set gated {}
+    foreach net $tap_nets {
+        if {[dict get $tap_clock [$net getName]] ne $clock} continue
+        set arrival [latest [sink_pins $net]]
+        if {[is_clock_gate [driver_of $net]]} {
+            lappend gated [list [driver_of $net] $arrival]
+        } else {
+            set ungated [expr {max($ungated, $arrival)}]
+        }
+    }
+    foreach entry $gated {
+        lassign $entry gate arrival
+        if {$arrival <= $ungated} continue
+        set source [dict get $gate_source [$gate getName]]
+        set clock_pin [input_iterm $gate]
+        set old [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect [output_net $source]
+        drop_chain $old
+        set from [inst_location $source]
+        set target [inst_location $gate]
+        set steps [expr {max(1, int(ceil([path_length [trunk_path $from $target]] / $gate_step)))}]
+        set chain [build_chain [regsub -all {[^A-Za-z0-9_]} [$gate getName] _]_feed $from [output_net $source] \
+                       $target [list $clock_pin] [expr {$steps - 1}] 1 $steps]
+        foreach inst $chain { assign_ndr -ndr trunk -net [[output_net $inst] getName] }
+        puts [format "Late fine gate %s at %.3f ns, %.3f ns for the ungated taps of %s: fed by %d cells of its own" \
+            [$gate getName] $arrival $ungated $clock [llength $chain]]
+    }
+}
+
+detailed_placement
+
+# ============================================================================
+# Trunk sizes
+# ============================================================================
+
+# Tap nets below a trunk net, through trunk cells and gates
+proc taps_below {net} {
+    if {[dict exists $::tap_clock [$net getName]]} { return [list [$net getName]] }
+    set taps {}
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {$inst in $::trunk_buffers || [is_clock_gate $inst]} { lappend taps {*}[taps_below [output_net $inst]] }
+    }
+    return $taps
+}
+
+# The latest sink of each tap stands for it, since a trunk cell moves every
+# sink of a tap alike. The latest tap of each domain sets its aim.
+route_estimate
+set probes {}
+set targets {}
+foreach net $tap_nets {
+    set latest_pin ""
+    foreach iterm [sink_pins $net] {
+        set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+        if {$latest_pin eq "" || $arrival > $latest_arrival} {
+            set latest_pin [sta::db_to_sta_pin $iterm]
+            set latest_arrival $arrival
+        }
+    }
+    dict set probes [$net getName] $latest_pin
+    set clock [dict get $tap_clock [$net getName]]
+    if {![dict exists $targets $clock] || $latest_arrival > [dict get $targets $clock]} { dict set targets $clock $latest_arrival }
+}
+
+# A trunk cell takes the smallest size that keeps the edge at its loads
+# within trunk_slew at ss and leaves every tap below it no later than the
+# aim of its domain, so that smaller cells take the place of balance delay
+# where taps have time to spare. A tap cell that the leaf builder left to
+# drive registers itself is held to the rules of a leaf.
+set resized {}
+foreach inst $trunk_buffers {
+    set taps [taps_below [output_net $inst]]
+    if {![llength $taps]} continue
+    set aim [dict get $targets [dict get $tap_clock [lindex $taps 0]]]
+    set pins [lmap tap $taps { dict get $probes $tap }]
+    set iterms [loads_of [output_net $inst]]
+    set loads [sta_pins $iterms]
+    set sizes $trunk_sizes
+    set slew_limit $trunk_slew
+    if {[llength [lsearch -all -inline -regexp [lmap iterm $iterms { [[$iterm getInst] getMaster] getName }] {__se?df}]]} {
+        set sizes [lrange $trunk_sizes [lsearch -exact $trunk_sizes $fine_leaf_cell] end]
+        set slew_limit $leaf_slew
+    }
+    set original [[$inst getMaster] getName]
+    set fitted ""
+    foreach cell $sizes {
+        replace_cell $inst $cell
+        if {$cell eq $original} { set fitted $cell; break }
+        set slew [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin slew_max }]]
+        set arrival [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+        if {$slew <= $slew_limit && $arrival <= $aim - $balance_step / 2} { set fitted $cell; break }
+    }
+    if {$fitted eq ""} { replace_cell $inst $original }
+    dict incr resized [[$inst getMaster] getName]
+}
+puts "Trunk cells: [join [lmap {cell count} $resized { format "%d %s" $count [regsub {.*__} $cell {}] }] {, }]"
 detailed_placement
 
 # ============================================================================
 # Balance
 # ============================================================================
 
-# Register and SRAM clock pins below a net
-proc sink_pins {net} {
-    set pins {}
-    foreach iterm [loads_of $net] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock] || [regexp {__se?df} [$master getName]]} {
-            lappend pins $iterm
-        } elseif {[regexp {clkbuf|clkinv|__buf|__inv} [$master getName]]} {
-            set pins [concat $pins [sink_pins [output_net $inst]]]
-        }
-    }
-    return $pins
-}
-
-# Latest arrival among the pins, which is that of ss
-proc latest {iterms} {
-    tcl::mathfunc::max {*}[lmap iterm $iterms { get_property [sta::db_to_sta_pin $iterm] arrival_max_rise }]
-}
-
 # Taps that come early get a chain of delay buffers ahead of their tap
 # buffer, as many as fit their lag behind the latest tap of the domain at
 # the start. A few rounds take up what the first one misjudged.
 set tap_sinks_of {}
 foreach net $tap_nets { dict set tap_sinks_of [$net getName] [sink_pins $net] }
-set targets {}
+set first_arrival {}
+set last_arrival {}
+set delays {}
 for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -placement
+    route_estimate
     set added 0
     foreach {clock gates} $domain_gates {
         set arrivals {}
@@ -472,15 +666,18 @@ for {set round 0} {$round < 4} {incr round} {
             if {[dict get $tap_clock [$net getName]] ne $clock} continue
             dict set arrivals [$net getName] [latest [dict get $tap_sinks_of [$net getName]]]
         }
-        if {!$round} { dict set targets $clock [tcl::mathfunc::max {*}[dict values $arrivals]] }
         set target [dict get $targets $clock]
-        puts [format "Balance round %d, %s: taps from %.3f to %.3f ns, aim %.3f ns" $round $clock \
-            [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $target]
+        set order [lsort -real -stride 2 -index 1 $arrivals]
+        puts [format "Balance round %d, %s: taps from %.3f to %.3f ns (%s), aim %.3f ns" $round $clock \
+            [lindex $order 1] [lindex $order end] [lindex $order end-1] $target]
         dict for {name arrival} $arrivals {
+            if {!$round} { dict set first_arrival $name $arrival }
+            dict set last_arrival $name $arrival
             set count [expr {int(floor(($target - $arrival - $balance_step / 2) / $delay_unit))}]
-            foreach iterm [[$block findNet $name] getITerms] { if {[$iterm isOutputSignal]} { set tap_buffer [$iterm getInst] } }
+            set tap_buffer [driver_of [$block findNet $name]]
             for {set k 0} {$k < $count} {incr k} {
                 set tap_buffer [buffer_loads $delay_cell [list [input_iterm $tap_buffer]] [inst_location $tap_buffer] ${name}_delay]
+                dict incr delays $name
                 incr added
             }
         }
@@ -488,6 +685,20 @@ for {set round 0} {$round < 4} {incr round} {
     if {!$added} break
     detailed_placement
 }
+
+# The routing stage balances the taps again on the routed layout.
+foreach net $tap_nets {
+    odb::dbStringProperty_create [driver_of $net] clock_tap [dict get $tap_clock [$net getName]]
+}
+
+set out [open $flow_dir/reports/cts_taps.txt w]
+puts $out [format "%-36s %-8s %-34s %9s %7s %9s" tap clock driver "first ns" delays "last ns"]
+foreach {name arrival} [lsort -real -decreasing -stride 2 -index 1 $first_arrival] {
+    puts $out [format "%-36s %-8s %-34s %9.3f %7d %9.3f" $name [dict get $tap_clock $name] \
+        [[driver_of [$block findNet $name]] getName] $arrival [expr {[dict exists $delays $name] ? [dict get $delays $name] : 0}] \
+        [dict get $last_arrival $name]]
+}
+close $out
 
 # ============================================================================
 # Timing repair
@@ -516,7 +727,7 @@ check_supplies cts
 # ============================================================================
 
 set_case_analysis 0 [get_ports $scan_enable]
-estimate_parasitics -placement
+route_estimate
 source flow/clock_report.tcl
 clock_report $flow_dir/reports/cts_clocks.txt
 
@@ -534,3 +745,4 @@ report_design_area
 
 write_db  $flow_dir/cts.odb
 write_def $flow_dir/cts.def
+write_verilog -remove_cells [list $tap_cell] $flow_dir/cts.v

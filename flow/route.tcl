@@ -101,6 +101,56 @@ global_connect
 
 detailed_route -output_drc $flow_dir/reports/route_drc.rpt \
     -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+
+# ============================================================================
+# Tap balance
+# ============================================================================
+
+# The tree stage balances the taps on a global route, which misjudged some
+# of them by up to 0.27 ns against the routed layout. Taps that come early
+# on the routed layout, extracted with the rules of the ss sign-off, take
+# more delay cells ahead of their tap cell, and the router finishes the
+# touched nets.
+set balance_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set balance_report [open $flow_dir/reports/route_balance.txt w]
+puts $balance_report [format "%-8s %-6s %-40s %9s %7s" clock round "tap cell" "ns" added]
+for {set round 0} {$round < 2} {incr round} {
+    extract_parasitics -ext_model_file $balance_rules
+    write_spef $flow_dir/route_balance.spef
+    read_spef $flow_dir/route_balance.spef
+    set changes {}
+    foreach {clock gates} $domain_gates {
+        set arrivals {}
+        foreach tap [tap_drivers] {
+            lassign $tap inst tap_clock
+            if {$tap_clock eq $clock} { dict set arrivals [$inst getName] [latest [sink_pins [output_net $inst]]] }
+        }
+        set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+        puts [format "Routed balance round %d, %s: taps from %.3f to %.3f ns" $round $clock \
+            [tcl::mathfunc::min {*}[dict values $arrivals]] $target]
+        dict for {name arrival} $arrivals {
+            set count [expr {int(floor(($target - $arrival - $balance_step / 2) / $delay_unit))}]
+            puts $balance_report [format "%-8s %-6d %-40s %9.3f %7d" $clock $round $name $arrival [expr {max(0, $count)}]]
+            if {$count > 0} { dict set changes $name $count }
+        }
+    }
+    if {![dict size $changes]} break
+    global_route -start_incremental
+    dict for {name count} $changes {
+        set tap_cell [$block findInst $name]
+        for {set k 0} {$k < $count} {incr k} {
+            insert_buffer -buffer_cell $delay_cell -load_pins [list [sta::db_to_sta_pin [input_iterm $tap_cell]]] \
+                -location [inst_location $tap_cell] -buffer_name ${name}_delay -net_name ${name}_delay
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    global_connect
+    detailed_route -output_drc $flow_dir/reports/route_drc.rpt \
+        -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+}
+close $balance_report
+file delete $flow_dir/route_balance.spef
 check_antennas -report_file $flow_dir/reports/route_antennas.txt
 
 write_db  $flow_dir/route.odb

@@ -2,7 +2,7 @@
 # settings.tcl    layout settings of the dwell tracker
 # ----------------------------------------------------------------------------
 
-set_thread_count 8
+set_thread_count 4
 
 # ============================================================================
 # Kit
@@ -177,14 +177,29 @@ set spare_rows       4
 # Gates of clk_fab and clk_cfg, each in its own domain
 set domain_gates   {clk_smp {g_fe g_corr g_meter g_track} clk_fab {u_record_stream.g_fab} clk_cfg {u_register_port.g_cfg}}
 
+# Trunk cells are placed as clkbuf_16 and then take the smallest size that
+# keeps the edge at their loads within trunk_slew, where the taps below
+# have time to spare. A fine gate that comes later than every ungated tap
+# is fed by a chain of its own in steps of gate_step.
 set root_cell      sky130_fd_sc_hd__clkbuf_16
 set trunk_cell     sky130_fd_sc_hd__clkbuf_16
+set trunk_sizes    {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set trunk_slew     0.40
 set trunk_step     1500.0
+set gate_step      800.0
 set trunk_fanout   4
 set tap_sinks      300
 set tap_span       500.0
-set leaf_cells     {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set leaf_slew      0.20
+
+# Leaves are clkbuf_8 alone, in clusters of up to 24 sinks with a 0.3 ns
+# aim. At the tree stage that drew 1.1 mW less at full load than the
+# builder's own choice at 0.3 ns (245 clkbuf_16), and 0.3 mW less than a
+# 0.26 ns aim. Drive 8 is also what a spare flop added by a metal fix needs
+# from its leaf to stay under the 0.4 ns clock slew.
+set leaf_cells     {sky130_fd_sc_hd__clkbuf_8}
+set leaf_slew      0.30
+set leaf_options   {-sink_clustering_size 24}
+set fine_leaf_cell sky130_fd_sc_hd__clkbuf_8
 set cts_options    {}
 set delay_cell     sky130_fd_sc_hd__clkbuf_1
 set delay_unit     0.20
@@ -261,6 +276,65 @@ proc find_macro {wrapper} {
 
 proc um {dbu} { expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])} }
 proc dbu {um} { expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])} }
+
+# ============================================================================
+# Clock network
+# ============================================================================
+
+proc inst_location {inst} {
+    set box [$inst getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc loads_of {net} {
+    lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return ""
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getNet] } }
+}
+
+proc input_iterm {inst} {
+    foreach iterm [$inst getITerms] { if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { return $iterm } }
+}
+
+proc is_clock_gate {inst} { regexp {dlclkp} [[$inst getMaster] getName] }
+
+# Register and SRAM clock pins below a net, through buffers and clock gates
+proc sink_pins {net} {
+    set pins {}
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {__se?df} [$master getName]]} {
+            lappend pins $iterm
+        } elseif {[regexp {clkbuf|clkinv|__buf|__inv|dlclkp} [$master getName]]} {
+            set pins [concat $pins [sink_pins [output_net $inst]]]
+        }
+    }
+    return $pins
+}
+
+# Latest arrival among the pins, which is that of ss
+proc latest {iterms} {
+    tcl::mathfunc::max {*}[lmap iterm $iterms { get_property [sta::db_to_sta_pin $iterm] arrival_max_rise }]
+}
+
+# The tree stage marks the cell that drives each tap with the property
+# clock_tap, which holds its clock. Answers {driver clock} pairs.
+proc tap_drivers {} {
+    set taps {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set property [odb::dbStringProperty_find $inst clock_tap]
+        if {$property ne "NULL"} { lappend taps [list $inst [$property getValue]] }
+    }
+    return $taps
+}
 
 # Every supply pin of every cell and SRAM is on VDD or VSS, and no part of
 # the grid is cut off. Faults go to a report named after the stage.

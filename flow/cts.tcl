@@ -339,6 +339,7 @@ set tap_nets   {}
 set tap_clock  {}
 set fine_gates {}
 set gate_source {}
+set tap_gate   {}
 set trunk_report [open $flow_dir/reports/cts_trunks.txt w]
 puts $trunk_report [format "%-34s %-10s %6s %8s %8s %8s %3s" tap clock sinks x y length cells]
 foreach {clock gates} $domain_gates {
@@ -360,9 +361,14 @@ foreach {clock gates} $domain_gates {
         lappend branches [list $label $head]
     }
 
+    # A fine gate whose registers fit one tap becomes that tap, beside its
+    # SRAM pin or at the middle of its group. One whose registers need
+    # several taps heads a branch of its own: it hangs beside the gate of
+    # its branch, in parallel with that branch's head, and drives a head of
+    # its own, so that its taps lie no deeper in the trunk than the others.
     set taps {}
-    foreach branch $branches {
-        lassign $branch label source
+    for {set next 0} {$next < [llength $branches]} {incr next} {
+        lassign [lindex $branches $next] label source gate_of_branch
         lappend trunk_nets [output_net $source]
         set iterms [loads_of [output_net $source]]
         set flops {}
@@ -371,11 +377,25 @@ foreach {clock gates} $domain_gates {
             if {[is_macro_pin $iterm]} {
                 lappend taps [list $label [clear_point [location $iterm]] [list $iterm] {}]
             } elseif {[is_clock_gate $inst]} {
+                lappend fine_gates $inst
+                set sinks [sink_pins [output_net $inst]]
+                if {[llength $sinks] && ![is_macro_pin [lindex $sinks 0]] && [llength [cluster_pins $sinks]] > 1} {
+                    set feed [[input_iterm $source] getNet]
+                    $iterm disconnect
+                    $iterm connect $feed
+                    set point [inst_location [driver_of $feed]]
+                    $inst setLocation [dbu [lindex $point 0]] [dbu [expr {[lindex $point 1] + 3}]]
+                    $inst setPlacementStatus PLACED
+                    set gate_label [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
+                    set gate_head [buffer_loads $trunk_cell [loads_of [output_net $inst]] [inst_location $inst] ${gate_label}_head]
+                    lappend trunk_nets [output_net $inst]
+                    lappend branches [list $gate_label $gate_head $inst]
+                    continue
+                }
                 set point [gate_point $inst]
                 $inst setLocation [dbu [lindex $point 0]] [dbu [lindex $point 1]]
                 $inst setPlacementStatus PLACED
                 lappend taps [list $label $point [list $iterm] $inst]
-                lappend fine_gates $inst
                 dict set gate_source [$inst getName] $source
             } else {
                 lappend flops $iterm
@@ -384,7 +404,7 @@ foreach {clock gates} $domain_gates {
         if {[llength $flops]} {
             foreach group [cluster_pins $flops] {
                 lassign $group centre members
-                lappend taps [list $label [clear_point $centre] $members {}]
+                lappend taps [list $label [clear_point $centre] $members $gate_of_branch]
             }
         }
     }
@@ -419,12 +439,12 @@ foreach {clock gates} $domain_gates {
                 lassign [lindex $branch_taps $member] label target iterms gate
                 set distance [path_length [trunk_path $from $target]]
                 set count [expr {max(1, int(ceil($distance / $trunk_step)))}]
-                if {$gate ne ""} {
+                if {$gate ne "" && $gate in [lmap iterm $iterms { $iterm getInst }]} {
                     set chain [build_chain ${label}_tap$index $from $from_net $target $iterms [expr {$count - 1}] $near $count]
                     foreach inst $chain { lappend trunk_nets [output_net $inst] }
                     set tap_net [output_net $gate]
                     set tap_name [$gate getName]
-                    set sinks [llength [loads_of $tap_net]]
+                    set sinks [llength [sink_pins $tap_net]]
                 } else {
                     set chain [build_chain ${label}_tap$index $from $from_net $target $iterms $count $near]
                     foreach inst [lrange $chain 0 end-1] { lappend trunk_nets [output_net $inst] }
@@ -432,6 +452,7 @@ foreach {clock gates} $domain_gates {
                     set tap_name [$tap_net getName]
                     set sinks [llength $iterms]
                 }
+                if {$gate ne ""} { dict set tap_gate [$tap_net getName] $gate }
                 lappend tap_nets $tap_net
                 dict set tap_clock [$tap_net getName] $clock
                 puts $trunk_report [format "%-34s %-10s %6d %8.1f %8.1f %8.1f %3d" $tap_name $clock $sinks {*}$target $distance $count]
@@ -549,15 +570,15 @@ foreach {clock gates} $domain_gates {
     foreach net $tap_nets {
         if {[dict get $tap_clock [$net getName]] ne $clock} continue
         set arrival [latest [sink_pins $net]]
-        if {[is_clock_gate [driver_of $net]]} {
-            lappend gated [list [driver_of $net] $arrival]
+        if {[dict exists $tap_gate [$net getName]]} {
+            set gate [dict get $tap_gate [$net getName]]
+            if {![dict exists $gated $gate] || $arrival > [dict get $gated $gate]} { dict set gated $gate $arrival }
         } else {
             set ungated [expr {max($ungated, $arrival)}]
         }
     }
-    foreach entry $gated {
-        lassign $entry gate arrival
-        if {$arrival <= $ungated} continue
+    dict for {gate arrival} $gated {
+        if {$arrival <= $ungated || ![dict exists $gate_source [$gate getName]]} continue
         set source [dict get $gate_source [$gate getName]]
         set clock_pin [input_iterm $gate]
         set old [$clock_pin getNet]

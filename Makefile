@@ -449,8 +449,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 $(HANDOFF)/$(TOP)_trunk_%.txt: $(FLOW)/final.odb $(HANDOFF)/$(TOP)_%.spef scripts/clock_report.tcl $(SRAM_LIBS)
 	CHECK_NAME=trunk_report CHECK_CORNER=$* CHECK_LIBS="$(PDK_CELLS)/lib/sky130_fd_sc_hd__$*.lib $(SRAM_LIBS)" \
 	    CHECK_LEFS="$(CHECK_LEFS)" CHECK_REGION_CLOCK=$(REGION_CLOCK) CHECK_REGION_GATES='$(REGION_GATES)' \
-	    CHECK_DB=$(FLOW)/final.odb CHECK_SPEF=$(HANDOFF)/$(TOP)_$*.spef CHECK_SDC=$(FUNC_SDC) \
-	    CHECK_CLOCK_LIMITS='$(TRUNK_LIMITS)' CHECK_GATE_ARRIVAL=$(GATE_ARRIVAL_NS) \
+	    CHECK_DB=$(FLOW)/final.odb CHECK_SPEF=$(HANDOFF)/$(TOP)_$*.spef CHECK_SDC=$(FUNC_SDC) $(CHECK_TRUNK) \
 	    $(call check_layout,scripts/clock_report.tcl) > $@.log 2>&1; \
 	grep -Ev '$(CHECK_TOOL_NOISE)' $@.log | $(SCRUB_STAMPS) > $@; rm $@.log; \
 	grep -q '^CHECK trunk_report PASS' $@ || { cat $@; rm $@; exit 1; }

@@ -30,9 +30,16 @@ CHECK_RC_SCRIPT    = $(PLATFORM)/setRC.tcl
 # Targets of the specification
 # ============================================================================
 
-# Clock, then insertion delay and skew in ns, at ss with the SDC's derates
+# Clock, then insertion delay and skew in ns, at ss with the SDC's derates.
+# The compact outline has budgets of its own (specification, section 13.5).
+ifeq ($(OUTLINE),compact)
+TRUNK_LIMITS    := clk_smp {3.3 0.6} clk_fab {2.8 0.5} clk_cfg {2.8 0.5}
+else
 TRUNK_LIMITS    := clk_smp {3.5 0.6} clk_fab {3.0 0.5} clk_cfg {3.0 0.5}
+endif
 GATE_ARRIVAL_NS := 1.0
+CLOCK_SLEW_NS   := 0.4
+LEAF_DRIVE      := 8
 GATED_SHARE_PCT := 85
 IDLE_RATIO_PCT  := 15
 
@@ -41,6 +48,7 @@ MODE_SDC_shift  = $(SHIFT_SDC)
 
 REGION_CLOCK    := clk_smp
 REGION_GATES    := g_*.u_icg
+FINE_GATES      := *.fg_*.u_icg
 ENABLE_PIN      := GATE
 TEST_PORTS      := scan_en test_mode
 CHECK_CLOCKS    := clk_smp clk_fab clk_cfg
@@ -73,6 +81,10 @@ endef
 CHECK_TIMING = CHECK_LIBS="$(CHECK_SLOW_LIBS)" CHECK_LEFS="$(CHECK_LEFS)" \
                CHECK_REGION_CLOCK=$(REGION_CLOCK) CHECK_REGION_GATES='$(REGION_GATES)'
 
+# Rules of the trunk report beyond insertion and skew
+CHECK_TRUNK  = CHECK_CLOCK_LIMITS='$(TRUNK_LIMITS)' CHECK_GATE_ARRIVAL=$(GATE_ARRIVAL_NS) \
+               CHECK_FINE_GATES='$(FINE_GATES)' CHECK_CLOCK_SLEW=$(CLOCK_SLEW_NS) CHECK_LEAF_DRIVE=$(LEAF_DRIVE)
+
 .PHONY: own-checks check-trunk check-gated-share check-idle-ratio check-gate-enables \
         check-gate-enables-func check-gate-enables-shift check-scan-shift check-reset-states \
         check-reset-states-rtl check-reset-states-synth check-gate-mutants checks-selftest
@@ -86,8 +98,7 @@ own-checks: check-trunk check-gated-share check-idle-ratio check-gate-enables ch
 
 check-trunk: $(CHECK_LAYOUT) $(CHECK_SPEF_SLOW) $(SRAM_LIBS)
 	$(call run_check,trunk_report,CHECK_NAME=trunk_report $(CHECK_TIMING) \
-	    CHECK_DB=$(CHECK_LAYOUT) CHECK_SPEF=$(CHECK_SPEF_SLOW) CHECK_SDC=$(FUNC_SDC) \
-	    CHECK_CLOCK_LIMITS='$(TRUNK_LIMITS)' CHECK_GATE_ARRIVAL=$(GATE_ARRIVAL_NS) \
+	    CHECK_DB=$(CHECK_LAYOUT) CHECK_SPEF=$(CHECK_SPEF_SLOW) CHECK_SDC=$(FUNC_SDC) $(CHECK_TRUNK) \
 	    $(call check_layout,scripts/clock_report.tcl))
 
 # ============================================================================
@@ -97,7 +108,7 @@ check-trunk: $(CHECK_LAYOUT) $(CHECK_SPEF_SLOW) $(SRAM_LIBS)
 check-gated-share: $(CHECK_LAYOUT) $(SRAM_LIBS)
 	$(call run_check,gated_share,python3 scripts/gated_share.py --netlist $(CHECK_NETLIST) \
 	    $(CHECK_SLOW_LIBS:%=--liberty %) --clock $(REGION_CLOCK) --gates '$(REGION_GATES)' \
-	    --minimum $(GATED_SHARE_PCT))
+	    --fine '$(FINE_GATES)' --minimum $(GATED_SHARE_PCT))
 
 # ============================================================================
 # Idle power
@@ -118,12 +129,28 @@ check-idle-ratio: $(CHECK_LAYOUT) $(CHECK_SPEF_TYPICAL) $(SRAM_LIBS)
 # Gate enables
 # ============================================================================
 
+# Every regional and fine gate enable, in each mode at each corner of the
+# hand-off, with that corner's cells and parasitics
+CHECK_SPEF_DIR    ?= $(HANDOFF)
+ENABLE_MODES      := func shift
+ENABLE_CHECKS     := $(foreach mode,$(ENABLE_MODES),$(CORNERS:%=$(mode)-%))
+CHECK_ENABLE_RULE  = CHECK_FINE_GATES='$(FINE_GATES)' CHECK_CLOCKS='$(CHECK_CLOCKS)' \
+                     CHECK_ENABLE_PIN=$(ENABLE_PIN) CHECK_TEST_PORTS='$(TEST_PORTS)'
+
 check-gate-enables: check-gate-enables-func check-gate-enables-shift
 
-check-gate-enables-func check-gate-enables-shift: check-gate-enables-%: $(CHECK_LAYOUT) $(CHECK_SPEF_SLOW) $(SRAM_LIBS)
-	$(call run_check,gate_enables_$*,CHECK_NAME=gate_enables_$* CHECK_MODE=$* $(CHECK_TIMING) \
-	    CHECK_DB=$(CHECK_LAYOUT) CHECK_SPEF=$(CHECK_SPEF_SLOW) CHECK_SDC=$(MODE_SDC_$*) \
-	    CHECK_ENABLE_PIN=$(ENABLE_PIN) CHECK_TEST_PORTS='$(TEST_PORTS)' \
+check-gate-enables-func:  $(CORNERS:%=check-gate-enables-func-%)
+check-gate-enables-shift: $(CORNERS:%=check-gate-enables-shift-%)
+
+.PHONY: $(ENABLE_CHECKS:%=check-gate-enables-%)
+
+$(ENABLE_CHECKS:%=check-gate-enables-%): check-gate-enables-%: $(CHECK_LAYOUT) $(SRAM_LIBS)
+	$(call run_check,gate_enables_$(subst -,_,$*),CHECK_NAME=gate_enables_$(subst -,_,$*) \
+	    CHECK_MODE=$(firstword $(subst -, ,$*)) CHECK_CORNER=$(lastword $(subst -, ,$*)) \
+	    CHECK_LIBS="$(PDK_CELLS)/lib/sky130_fd_sc_hd__$(lastword $(subst -, ,$*)).lib $(SRAM_LIBS)" CHECK_LEFS="$(CHECK_LEFS)" \
+	    CHECK_REGION_CLOCK=$(REGION_CLOCK) CHECK_REGION_GATES='$(REGION_GATES)' CHECK_DB=$(CHECK_LAYOUT) \
+	    CHECK_SPEF=$(CHECK_SPEF_DIR)/$(TOP)_$(lastword $(subst -, ,$*)).spef \
+	    CHECK_SDC=$(MODE_SDC_$(firstword $(subst -, ,$*))) $(CHECK_ENABLE_RULE) \
 	    $(call check_layout,scripts/gate_enables.tcl))
 
 # ============================================================================
@@ -175,9 +202,10 @@ check-gate-mutants:
 
 # Each bad input under tests/cases/checks must make its check fail with
 # every message listed, separated by |.
+comma      := ,
 CASE_DIR   := tests/cases/checks
 CASE_BUILD := $(CHECK_DIR)/cases
-CASES      := trunk_slow trunk_wide enable_slow idle_busy
+CASES      := trunk_slow trunk_wide trunk_fine enable_slow enable_fine idle_busy
 
 define expect_failure
 	@mkdir -p $(CHECK_DIR)/selftest
@@ -204,20 +232,28 @@ $(CASE_BUILD)/%.odb: $(CASE_DIR)/%.v $(CASE_DIR)/build_case.tcl $(SRAM_LIBS)
 checks-selftest: $(CASES:%=$(CASE_BUILD)/%.odb) $(SRAM_LIBS)
 	$(call expect_failure,trunk_slow,insertion delay|skew|clock pin arrives,CHECK_NAME=trunk_report \
 	    $(CHECK_TIMING) CHECK_DB=$(CASE_BUILD)/trunk_slow.odb CHECK_SPEF=$(CASE_BUILD)/trunk_slow.spef \
-	    CHECK_SDC=$(CASE_DIR)/clocks.sdc CHECK_CLOCK_LIMITS='$(TRUNK_LIMITS)' \
-	    CHECK_GATE_ARRIVAL=$(GATE_ARRIVAL_NS) $(call check_layout,scripts/clock_report.tcl))
+	    CHECK_SDC=$(CASE_DIR)/clocks.sdc $(CHECK_TRUNK) $(call check_layout,scripts/clock_report.tcl))
 	$(call expect_failure,trunk_wide,the clock tree is not built,CHECK_NAME=trunk_report \
 	    $(CHECK_TIMING) CHECK_DB=$(CASE_BUILD)/trunk_wide.odb CHECK_SPEF=$(CASE_BUILD)/trunk_wide.spef \
-	    CHECK_SDC=$(CASE_DIR)/clocks.sdc CHECK_CLOCK_LIMITS='$(TRUNK_LIMITS)' \
-	    CHECK_GATE_ARRIVAL=$(GATE_ARRIVAL_NS) $(call check_layout,scripts/clock_report.tcl))
+	    CHECK_SDC=$(CASE_DIR)/clocks.sdc $(CHECK_TRUNK) $(call check_layout,scripts/clock_report.tcl))
+	$(call expect_failure,trunk_fine,u_unit.fg_group.u_icg|clk_smp insertion delay|clk_smp clock slew|of drive 1$(comma) under 8,\
+	    CHECK_NAME=trunk_report $(CHECK_TIMING) CHECK_DB=$(CASE_BUILD)/trunk_fine.odb \
+	    CHECK_SPEF=$(CASE_BUILD)/trunk_fine.spef CHECK_SDC=$(CASE_DIR)/clocks.sdc $(CHECK_TRUNK) \
+	    $(call check_layout,scripts/clock_report.tcl))
 	$(call expect_failure,share_free,only 20.0 %,python3 scripts/gated_share.py \
 	    --netlist $(CASE_DIR)/share_free.v $(CHECK_SLOW_LIBS:%=--liberty %) --clock $(REGION_CLOCK) \
-	    --gates '$(REGION_GATES)' --minimum $(GATED_SHARE_PCT))
+	    --gates '$(REGION_GATES)' --fine '$(FINE_GATES)' --minimum $(GATED_SHARE_PCT))
+	$(call expect_failure,share_fine,only 40.0 %|2 of them below a regional gate,python3 scripts/gated_share.py \
+	    --netlist $(CASE_DIR)/share_fine.v $(CHECK_SLOW_LIBS:%=--liberty %) --clock $(REGION_CLOCK) \
+	    --gates '$(REGION_GATES)' --fine '$(FINE_GATES)' --minimum $(GATED_SHARE_PCT))
 	$(call expect_failure,enable_slow,set_false_path|misses setup,CHECK_NAME=gate_enables_func \
-	    CHECK_MODE=func $(CHECK_TIMING) CHECK_DB=$(CASE_BUILD)/enable_slow.odb \
+	    CHECK_MODE=func CHECK_CORNER=ss_100C_1v60 $(CHECK_TIMING) CHECK_DB=$(CASE_BUILD)/enable_slow.odb \
 	    CHECK_SPEF=$(CASE_BUILD)/enable_slow.spef CHECK_SDC=$(CASE_DIR)/enable_slow.sdc \
-	    CHECK_ENABLE_PIN=$(ENABLE_PIN) CHECK_TEST_PORTS='$(TEST_PORTS)' \
-	    $(call check_layout,scripts/gate_enables.tcl))
+	    $(CHECK_ENABLE_RULE) $(call check_layout,scripts/gate_enables.tcl))
+	$(call expect_failure,enable_fine,set_multicycle_path 2 -setup|u_unit.fg_open.u_icg/GATE has no clock gating check of setup,\
+	    CHECK_NAME=gate_enables_func CHECK_MODE=func CHECK_CORNER=ss_100C_1v60 $(CHECK_TIMING) \
+	    CHECK_DB=$(CASE_BUILD)/enable_fine.odb CHECK_SPEF=$(CASE_BUILD)/enable_fine.spef \
+	    CHECK_SDC=$(CASE_DIR)/enable_fine.sdc $(CHECK_ENABLE_RULE) $(call check_layout,scripts/gate_enables.tcl))
 	$(call expect_failure,idle_busy,idle standard-cell power is,CHECK_LIBS="$(CHECK_TYPICAL_LIBS)" \
 	    CHECK_LEFS="$(CHECK_LEFS)" CHECK_DB=$(CASE_BUILD)/idle_busy.odb CHECK_SPEF= \
 	    CHECK_SDC=$(CASE_DIR)/clocks.sdc CHECK_RC_SCRIPT=$(CHECK_RC_SCRIPT) CHECK_CLOCKS="$(CHECK_CLOCKS)" \

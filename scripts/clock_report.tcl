@@ -8,6 +8,9 @@ set limits       [setting CHECK_CLOCK_LIMITS]
 set region_clock [setting CHECK_REGION_CLOCK]
 set region_gates [setting CHECK_REGION_GATES]
 set gate_limit   [setting CHECK_GATE_ARRIVAL]
+set fine_gates   [setting CHECK_FINE_GATES ""]
+set slew_limit   [setting CHECK_CLOCK_SLEW ""]
+set leaf_drive   [setting CHECK_LEAF_DRIVE 0]
 set tree_fanout  [setting CHECK_TREE_FANOUT 64]
 set corner       [setting CHECK_CORNER ss_100C_1v60]
 
@@ -100,18 +103,65 @@ proc latency_of {name clock} {
     return {}
 }
 
+# Registers and SRAM pins behind a fine gate, through buffers and other
+# gates, and the cells that drive them
+proc gate_tree {inst} {
+    set sinks {}
+    set leaves {}
+    set queue {}
+    foreach iterm [$inst getITerms] { if {[is_output $iterm] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] } }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set driver ""
+        foreach iterm [$net getITerms] { if {[is_output $iterm]} { set driver [$iterm getInst] } }
+        foreach iterm [$net getITerms] {
+            if {![is_input $iterm]} continue
+            set load [$iterm getInst]
+            set kind [cell_kind $load]
+            if {$kind in {register macro}} {
+                lappend sinks [plain_name "[$load getName]/[[$iterm getMTerm] getName]"]
+                if {$kind eq "register"} { dict lappend leaves [plain_name [$driver getName]] [plain_name [$load getName]] }
+            } elseif {$kind in {buffer inverter} || ($kind eq "gate" && [is_clock_input $iterm])} {
+                foreach out [$load getITerms] { if {[is_output $out] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] } }
+            }
+        }
+    }
+    return [list $sinks $leaves]
+}
+
+proc drive_of {name} {
+    if {[regexp {_([0-9]+)$} [[[find_inst $name] getMaster] getName] -> drive]} { return $drive }
+    return 0
+}
+
+# Skew is taken between late arrivals, and the clock slew at every register
+# is held to its own limit.
 set late_at {}
 set figures {}
+set fine_behind {}
+dict for {clock network} $networks {
+    foreach gate [dict keys [dict get $network gates]] {
+        if {$fine_gates ne "" && [string match $fine_gates $gate]} { dict set fine_behind $gate $clock }
+    }
+}
+set gated_sinks {}
+dict for {gate clock} $fine_behind {
+    foreach name [lindex [gate_tree [find_inst $gate]] 0] { dict set gated_sinks $name $gate }
+}
+
 puts ""
 puts "Insertion delay and skew at $corner, late derate"
-puts [format "  %-8s %6s %6s %9s %9s %8s %8s  %s" clock flops macro "min (ns)" "max (ns)" "skew" limits "latest pin"]
+puts [format "  %-8s %6s %6s %6s %9s %9s %8s %8s %9s  %s" clock flops gated macro "min (ns)" "max (ns)" "skew" limits "slew (ns)" "latest pin"]
 dict for {clock pins} $sinks {
     lassign [dict get $limits $clock] insertion_limit skew_limit
     set flops 0
+    set gated 0
     set macros 0
     set lowest ""
     set highest ""
     set latest ""
+    set slew 0.0
+    set slowest ""
     dict for {name gate} $pins {
         set latency [latency_of $name $clock]
         if {$latency eq ""} {
@@ -121,7 +171,17 @@ dict for {clock pins} $sinks {
         set late [lindex $latency 1]
         dict set late_at $name $late
         set inst [instance_of $name]
-        if {[cell_kind $inst] eq "macro"} { incr macros } else { incr flops }
+        if {[cell_kind $inst] eq "macro"} {
+            incr macros
+        } else {
+            incr flops
+            if {[dict exists $gated_sinks $name]} { incr gated }
+            set edge [get_property [find_pin $name] slew_max]
+            if {$edge > $slew} {
+                set slew $edge
+                set slowest $name
+            }
+        }
         if {$lowest eq "" || $late < $lowest} { set lowest $late }
         if {$highest eq "" || $late > $highest} {
             set highest $late
@@ -133,11 +193,52 @@ dict for {clock pins} $sinks {
         continue
     }
     set skew [expr {$highest - $lowest}]
-    puts [format "  %-8s %6d %6d %9.3f %9.3f %8.3f %4.1f/%3.1f  %s" $clock $flops $macros $lowest $highest $skew $insertion_limit $skew_limit $latest]
+    puts [format "  %-8s %6d %6d %6d %9.3f %9.3f %8.3f %4.1f/%3.1f %9.3f  %s" $clock $flops $gated $macros $lowest $highest $skew \
+        $insertion_limit $skew_limit $slew $latest]
     if {$highest > $insertion_limit} { check_fault [format "%s insertion delay %.3f ns is over %.1f ns" $clock $highest $insertion_limit] }
     if {$skew > $skew_limit} { check_fault [format "%s skew %.3f ns is over %.1f ns" $clock $skew $skew_limit] }
+    if {$slew_limit ne "" && $slew > $slew_limit} { check_fault [format "%s clock slew %.3f ns at %s is over %.1f ns" $clock $slew $slowest $slew_limit] }
     lappend figures [format "%s=%.3f/%.3f" $clock $highest $skew]
 }
+
+# ============================================================================
+# Fine gates
+# ============================================================================
+
+# A metal fix hangs a spare flop on the nearest leaf of its group, which
+# keeps its clock slew within the limit only at drive 8 or more.
+puts ""
+puts "Fine gates: clock pin arrival, the registers and SRAM pins behind them, and their leaves"
+puts [format "  %-40s %-8s %12s %6s %9s %9s  %s" gate clock "arrival (ns)" sinks "min (ns)" "max (ns)" "leaves (drive)"]
+foreach gate [lsort [dict keys $fine_behind]] {
+    set clock [dict get $fine_behind $gate]
+    set clock_pin ""
+    foreach iterm [[find_inst $gate] getITerms] {
+        if {[is_input $iterm] && [is_clock_input $iterm]} { set clock_pin "$gate/[[$iterm getMTerm] getName]" }
+    }
+    set arrival [lindex [latency_of $clock_pin $clock] 1]
+    if {$arrival eq ""} {
+        check_fault "$clock_pin has no arrival of $clock"
+        continue
+    }
+    lassign [gate_tree [find_inst $gate]] names leaves
+    set lates [lmap name $names { if {[dict exists $late_at $name]} { dict get $late_at $name } else continue }]
+    if {![llength $lates]} {
+        check_fault "fine gate $gate clocks no register or SRAM pin"
+        continue
+    }
+    set drives [lmap leaf [lsort [dict keys $leaves]] { format "%s (%d)" $leaf [drive_of $leaf] }]
+    if {![llength $drives]} { set drives [list "none, it drives [join $names { }]"] }
+    puts [format "  %-40s %-8s %12.3f %6d %9.3f %9.3f  %s" $gate $clock $arrival [llength $names] \
+        [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates] [lindex $drives 0]]
+    foreach drive [lrange $drives 1 end] { puts [format "  %-40s %-8s %12s %6s %9s %9s  %s" "" "" "" "" "" "" $drive] }
+    dict for {leaf registers} $leaves {
+        if {[drive_of $leaf] < $leaf_drive} {
+            check_fault [format "%d registers behind %s hang on %s of drive %d, under %d" [llength $registers] $gate $leaf [drive_of $leaf] $leaf_drive]
+        }
+    }
+}
+if {![dict size $fine_behind]} { puts "  none[expr {$fine_gates eq "" ? "" : " match $fine_gates"}]" }
 
 # ============================================================================
 # Regional gates
@@ -208,5 +309,6 @@ dict for {clock pins} $sinks {
     }
 }
 
+lappend figures [format "fine=%d" [dict size $fine_behind]]
 puts ""
 check_verdict [join $figures ,]

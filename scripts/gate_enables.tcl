@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# gate_enables.tcl    regional gate enables: no exception, no negative slack
+# gate_enables.tcl    clock gate enables: no exception, no negative slack
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] checks_common.tcl]
@@ -7,19 +7,23 @@ source [file join [file dirname [info script]] checks_common.tcl]
 set mode         [setting CHECK_MODE]
 set region_clock [setting CHECK_REGION_CLOCK]
 set region_gates [setting CHECK_REGION_GATES]
+set fine_gates   [setting CHECK_FINE_GATES]
+set clocks       [setting CHECK_CLOCKS]
+set corner       [setting CHECK_CORNER]
 set enable_pin   [setting CHECK_ENABLE_PIN GATE]
 set test_ports   [setting CHECK_TEST_PORTS]
 set tree_fanout  [setting CHECK_TREE_FANOUT 64]
 set sdc          [setting CHECK_SDC]
 
 puts "Mode         $mode"
+puts "Corner       $corner"
 load_design
 
 # ============================================================================
 # Tree and parasitics
 # ============================================================================
 
-set tree_built [tree_is_built [list $region_clock] $tree_fanout]
+set tree_built [tree_is_built $clocks $tree_fanout]
 set spef [setting CHECK_SPEF ""]
 if {$tree_built && $spef ne ""} { load_parasitics $spef }
 
@@ -99,15 +103,26 @@ foreach entry $recorded {
 }
 
 # ============================================================================
-# Regional gates
+# Regional and fine gates
 # ============================================================================
 
-set network [clock_network $region_clock]
+# The regional gates of the sample clock, and every fine gate of any clock
 set gates {}
-foreach gate [dict keys [dict get $network gates]] {
-    if {[string match $region_gates $gate]} { lappend gates $gate }
+set regional 0
+foreach clock $clocks {
+    set network [clock_network $clock]
+    foreach gate [dict keys [dict get $network gates]] {
+        if {$clock eq $region_clock && [string match $region_gates $gate]} {
+            lappend gates $gate
+            incr regional
+        } elseif {[string match $fine_gates $gate]} {
+            lappend gates $gate
+        }
+    }
 }
-if {![llength $gates]} { check_abort "no clock gate of $region_clock matches $region_gates" }
+if {!$regional} { check_abort "no clock gate of $region_clock matches $region_gates" }
+set gates [lsort -unique $gates]
+puts "Gates        $regional regional, [expr {[llength $gates] - $regional}] fine"
 
 # ============================================================================
 # Cones of the enables
@@ -237,7 +252,7 @@ proc touches {entry cone} {
 # exception is tried against the whole cone.
 set touched 0
 puts ""
-puts "Exceptions on the paths into each regional gate enable"
+puts "Exceptions on the paths into each gate enable"
 foreach gate [lsort $gates] {
     set endpoint "$gate/$enable_pin"
     set pin [find_pin $endpoint]
@@ -269,7 +284,7 @@ foreach gate [lsort $gates] {
     set cone [dict create endpoint [plain_name $endpoint] gate $gate capture $capture pins $pins cells $cells \
         masters $masters nets $nets start_pins $start_pins start_cells $start_cells clocks [lsort -unique $clocks]]
 
-    puts [format "  %-16s %5d pins, %4d startpoints, launched by %s" $gate [llength $pins] [llength $start_pins] [join [lsort -unique $clocks] " "]]
+    puts [format "  %-36s %5d pins, %4d startpoints, launched by %s" $gate [llength $pins] [llength $start_pins] [join [lsort -unique $clocks] " "]]
     foreach entry $recorded {
         set reason [touches $entry $cone]
         if {$reason eq ""} continue
@@ -291,34 +306,54 @@ foreach gate [lsort $gates] {
 if {!$touched} { puts "  none of the [llength $recorded] exceptions, case settings and input delays read touches an enable path" }
 
 # ============================================================================
-# Gating setup slack
+# Gating checks
 # ============================================================================
 
 if {!$tree_built} {
-    check_fault "the clock tree is not built, so the gating slack is not measured"
+    check_fault "the clock tree is not built, so the gating checks are not timed"
     check_verdict not-run
 }
 if {$spef eq ""} {
-    check_fault "no extracted parasitics for the slow corner, so the gating slack is not measured"
+    check_fault "no extracted parasitics for $corner, so the gating checks are not timed"
     check_verdict not-run
 }
 
-puts ""
-puts "Gating setup slack at the enables, slow corner"
-puts [format "  %-16s %10s  %s" gate "slack (ns)" startpoint]
-set worst ""
-foreach gate [lsort $gates] {
-    set pin [find_pin "$gate/$enable_pin"]
-    sta::with_output_to_variable text [list report_checks -to $pin -path_delay max -format full -digits 3]
-    if {![regexp {Startpoint: (\S+)} $text -> startpoint] || ![regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
-        check_fault "$gate/$enable_pin has no timed path"
-        continue
+# Each enable must end a clock gating check of setup and of hold at its
+# gate's clock pin. A missing check means the enable is not constrained.
+proc gating_slack {pin delay} {
+    sta::with_output_to_variable text [list report_checks -to $pin -path_delay $delay -format full -digits 3]
+    if {![regexp {clock gating-check end-point} $text]
+        || ![regexp {Startpoint: (\S+)} $text -> startpoint]
+        || ![regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
+        return {}
     }
-    puts [format "  %-16s %10.3f  %s" $gate $slack $startpoint]
-    if {$slack < 0} { check_fault [format "%s/%s misses setup by %.3f ns" $gate $enable_pin [expr {-$slack}]] }
-    if {$worst eq "" || $slack < $worst} { set worst $slack }
+    return [list $slack $startpoint]
 }
 
 puts ""
-if {$worst eq ""} { check_verdict "$mode=none" }
-check_verdict [format "%s=%.3f" $mode $worst]
+puts "Gating checks at the enables, $corner"
+puts [format "  %-36s %11s %11s  %s" gate "setup (ns)" "hold (ns)" "setup startpoint"]
+set worst ""
+foreach gate [lsort $gates] {
+    set endpoint "$gate/$enable_pin"
+    set pin [find_pin $endpoint]
+    set row {}
+    foreach delay {max min} check {setup hold} {
+        set found [gating_slack $pin $delay]
+        if {![llength $found]} {
+            check_fault "$endpoint has no clock gating check of $check: the enable is unconstrained"
+            lappend row "" ""
+            continue
+        }
+        lassign $found slack startpoint
+        lappend row $slack $startpoint
+        if {$slack < 0} { check_fault [format "%s misses %s by %.3f ns" $endpoint $check [expr {-$slack}]] }
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    set texts [lmap slack [list [lindex $row 0] [lindex $row 2]] { if {$slack eq ""} { set slack none } else { format %.3f $slack } }]
+    puts [format "  %-36s %11s %11s  %s" $gate {*}$texts [lindex $row 1]]
+}
+
+puts ""
+if {$worst eq ""} { check_verdict "$mode/$corner=none" }
+check_verdict [format "%s/%s=%.3f" $mode $corner $worst]

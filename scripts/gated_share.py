@@ -22,6 +22,7 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--clock", required=True, help="clock port whose flops are counted")
     parser.add_argument("--gates", required=True, help="name pattern of the regional gate cells")
+    parser.add_argument("--fine", default="", help="name pattern of the fine gate cells")
     parser.add_argument("--minimum", type=float, required=True, help="least share in percent")
     parser.add_argument("--name", default="gated_share")
     args = parser.parse_args()
@@ -37,6 +38,7 @@ def main():
 
     faults = []
     flops = Counter()
+    fine = Counter()
     macro_pins = []
     lost = []
     spares = 0
@@ -58,12 +60,17 @@ def main():
                 continue
             if port != args.clock:
                 continue
+            # The outermost regional gate counts, whatever fine gates lie
+            # between it and the flop.
             regional = [gate for gate in gates if fnmatch.fnmatchcase(gate, args.gates)]
             behind = regional[-1] if regional else "free"
             if cell.is_macro:
                 macro_pins.append((f"{inst}/{pin}", behind))
             else:
                 flops[behind] += 1
+                fine_gates = [gate for gate in gates if args.fine and fnmatch.fnmatchcase(gate, args.fine)]
+                if fine_gates:
+                    fine[(fine_gates[0], behind)] += 1
 
     if lost:
         faults.append(f"{len(lost)} flop clock pins reach no port through buffers, inverters and gates, "
@@ -87,6 +94,16 @@ def main():
     print(f"  {'total':<20} {total:>7}")
     if spares:
         print(f"  {spares} spare flops with a tied clock pin, not counted")
+    if args.fine:
+        print()
+        print(f"Flops of {args.clock} behind fine gates, by the regional gate above them")
+        print(f"  {'fine gate':<40} {'regional':<20} {'flops':>7}")
+        for (gate, behind), count in sorted(fine.items()):
+            print(f"  {gate:<40} {behind:<20} {count:>7}")
+        if not fine:
+            print(f"  none match {args.fine}")
+        print(f"  {sum(fine.values())} flops behind a fine gate, "
+              f"{sum(count for (gate, behind), count in fine.items() if behind != 'free')} of them below a regional gate")
     print()
     print(f"SRAM clock pins on {args.clock}, not counted")
     for pin, behind in macro_pins:

@@ -52,7 +52,7 @@ NETLIST   := $(SYNTH_FLOW)/synth/$(TOP).v
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route eco final gds image handoff signoff own-checks ci-flow check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan place cts route recover eco final gds image handoff signoff own-checks ci-flow check-floorplan check-floorplan-selftest \
         sources check-sources equivalence FORCE
 
 synth:     $(NETLIST)
@@ -60,6 +60,7 @@ floorplan: $(FLOW)/pdn.odb
 place:     $(FLOW)/place.odb
 cts:       $(FLOW)/cts.odb
 route:     $(FLOW)/route.odb
+recover:   $(FLOW)/recover.odb
 eco:       $(FLOW)/eco.odb
 final:     $(FLOW)/final.odb
 gds:       $(FLOW)/final.gds
@@ -106,8 +107,11 @@ $(FLOW)/sums/cts.sum: FORCE $(FLOW)/place.odb $(FAST_LIBS)
 $(FLOW)/sums/route.sum: FORCE $(FLOW)/cts.odb
 	$(call checksum,$(FLOW)/cts.odb $(FLOW_SETTINGS) flow/route.tcl flow/clock_report.tcl $(FUNC_SDC))
 
-$(FLOW)/sums/eco.sum: FORCE $(FLOW)/route.odb
-	$(call checksum,$(FLOW)/route.odb $(FLOW_SETTINGS) flow/eco.tcl flow/clock_report.tcl $(FUNC_SDC))
+$(FLOW)/sums/recover.sum: FORCE $(FLOW)/route.odb
+	$(call checksum,$(FLOW)/route.odb $(FLOW_SETTINGS) flow/recover.tcl flow/clock_report.tcl $(FUNC_SDC))
+
+$(FLOW)/sums/eco.sum: FORCE $(FLOW)/recover.odb
+	$(call checksum,$(FLOW)/recover.odb $(FLOW_SETTINGS) flow/eco.tcl flow/clock_report.tcl $(FUNC_SDC))
 
 $(FLOW)/sums/final.sum: FORCE $(FLOW)/eco.odb
 	$(call checksum,$(FLOW)/eco.odb $(FLOW_SETTINGS) flow/final.tcl $(FUNC_SDC))
@@ -175,6 +179,9 @@ $(FLOW)/cts.odb: $(FLOW)/sums/cts.sum
 
 $(FLOW)/route.odb: $(FLOW)/sums/route.sum
 	$(call stage,route)
+
+$(FLOW)/recover.odb: $(FLOW)/sums/recover.sum
+	$(call stage,recover)
 
 $(FLOW)/eco.odb: $(FLOW)/sums/eco.sum
 	$(call stage,eco)

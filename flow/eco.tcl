@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
-load_design $flow_dir/route.odb 1
+load_design $flow_dir/recover.odb 1
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1

@@ -220,6 +220,15 @@ set eco_antenna_margin 15
 set fill_cells     {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # ============================================================================
+# Power recovery
+# ============================================================================
+
+# Setup slack at ss that the recovery leaves on every path it downsizes, and
+# the transition it allows at a downsized cell's loads
+set recover_margin 0.30
+set recover_slew   0.60
+
+# ============================================================================
 # Design
 # ============================================================================
 

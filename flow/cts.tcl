@@ -31,6 +31,15 @@ foreach name [concat $north_row $south_row] {
 set log_a [find_macro [lindex $log_pair 0]]
 set log_b [find_macro [lindex $log_pair 1]]
 set channel_x   [um [expr {([[$log_a getBBox] xMax] + [[$log_b getBBox] xMin]) / 2}]]
+
+# Blocked pockets take clock buffers beside SRAM pins but no gates, so a
+# gate also keeps out of them; the clock channel between the logs stays open.
+set gate_keepouts $keepouts
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] >= [[$log_a getBBox] xMax] && [$box xMax] <= [[$log_b getBBox] xMin]} continue
+    lappend gate_keepouts [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
 set strip_y     [expr {($core_y0 + [um [[$log_a getBBox] yMin]]) / 2}]
 set band_bottom [expr {[um [[$log_a getBBox] yMax]] + $macro_halo}]
 
@@ -48,13 +57,14 @@ proc location {iterm} {
     list [um $x] [um $y]
 }
 
-# Moves a point out of every macro and its halo, to the nearest free edge,
-# and into the core.
-proc clear_point {point} {
+# Moves a point out of every macro and its halo, or out of the boxes given,
+# to the nearest free edge, and into the core.
+proc clear_point {point {boxes ""}} {
     global keepouts core_x0 core_y0 core_x1 core_y1
+    if {$boxes eq ""} { set boxes $keepouts }
     lassign $point x y
     for {set round 0} {$round < 3} {incr round} {
-        foreach box $keepouts {
+        foreach box $boxes {
             lassign $box x0 y0 x1 y1
             if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
             set moves [list [list [expr {$x - $x0}] [expr {$x0 - 2}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 2}] $y] \
@@ -67,7 +77,32 @@ proc clear_point {point} {
             lassign [lindex [lsort -real -index 0 $moves] 0] cost x y
         }
     }
+    if {![inside_boxes $x $y $boxes]} { return [list $x $y] }
+
+    # Boxes that touch can send the point back and forth. It then takes the
+    # nearest free point straight out from an edge of any box.
+    lassign $point px py
+    set best ""
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        foreach candidate [list [list [expr {$x0 - 2}] $py] [list [expr {$x1 + 2}] $py] [list $px [expr {$y0 - 2}]] [list $px [expr {$y1 + 2}]]] {
+            lassign $candidate cx cy
+            if {$cx < $core_x0 + 2 || $cx > $core_x1 - 2 || $cy < $core_y0 + 2 || $cy > $core_y1 - 2} continue
+            if {[inside_boxes $cx $cy $boxes]} continue
+            set cost [expr {abs($cx - $px) + abs($cy - $py)}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $cx $cy] }
+        }
+    }
+    if {$best ne ""} { return [lrange $best 1 2] }
     list $x $y
+}
+
+proc inside_boxes {x y boxes} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+    }
+    return 0
 }
 
 # Length of a segment that lies over macros
@@ -132,12 +167,12 @@ proc is_macro_pin {iterm} { [[$iterm getInst] getMaster] isBlock }
 # SRAM's clock pin, or at the middle of its register group.
 proc gate_point {inst} {
     set pins [sink_pins [output_net $inst]]
-    foreach iterm $pins { if {[is_macro_pin $iterm]} { return [clear_point [location $iterm]] } }
+    foreach iterm $pins { if {[is_macro_pin $iterm]} { return [clear_point [location $iterm] $::gate_keepouts] } }
     if {![llength $pins]} { return [inst_location $inst] }
     set points [lmap iterm $pins { location $iterm }]
     set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
     set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
-    clear_point [list $x $y]
+    clear_point [list $x $y] $::gate_keepouts
 }
 
 # k-means on points, seeded along x; answers {centre indexes} groups.

@@ -110,7 +110,8 @@ detailed_route -output_drc $flow_dir/reports/route_drc.rpt \
 # of them by up to 0.27 ns against the routed layout. Taps that come early
 # on the routed layout, extracted with the rules of the ss sign-off, take
 # more delay cells ahead of their tap cell, and the router finishes the
-# touched nets.
+# touched nets. On the routed layout a delay cell ahead of a tap cell adds
+# about 0.3 ns, and a tap may end at most routed_overshoot past the latest.
 set balance_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set balance_report [open $flow_dir/reports/route_balance.txt w]
 puts $balance_report [format "%-8s %-6s %-40s %9s %7s" clock round "tap cell" "ns" added]
@@ -129,7 +130,7 @@ for {set round 0} {$round < 2} {incr round} {
         puts [format "Routed balance round %d, %s: taps from %.3f to %.3f ns" $round $clock \
             [tcl::mathfunc::min {*}[dict values $arrivals]] $target]
         dict for {name arrival} $arrivals {
-            set count [expr {int(floor(($target - $arrival - $balance_step / 2) / $delay_unit))}]
+            set count [expr {int(floor(($target - $arrival + $routed_overshoot) / $routed_delay_unit))}]
             puts $balance_report [format "%-8s %-6d %-40s %9.3f %7d" $clock $round $name $arrival [expr {max(0, $count)}]]
             if {$count > 0} { dict set changes $name $count }
         }

@@ -204,6 +204,8 @@ set cts_options    {}
 set delay_cell     sky130_fd_sc_hd__clkbuf_1
 set delay_unit     0.20
 set balance_step   0.10
+set routed_delay_unit 0.30
+set routed_overshoot  0.02
 
 # ============================================================================
 # Routing

@@ -161,8 +161,6 @@ proc point_along {path distance} {
 # Sinks
 # ============================================================================
 
-proc is_macro_pin {iterm} { [[$iterm getInst] getMaster] isBlock }
-
 # A fine gate below a branch is a tap of its own. It stands beside its
 # SRAM's clock pin, or at the middle of its register group.
 proc gate_point {inst} {
@@ -521,9 +519,9 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # ============================================================================
 
 # The trunk runs on met4 and met5 at double width, which a placement
-# estimate on the clock layer misjudges by up to 0.23 ns at a tap once the
-# layout is routed. Trunk sizes and balance are therefore timed on a global
-# route.
+# estimate takes on the clock layer. Trunk sizes and balance are timed on a
+# global route instead, and the routing stage balances the taps once more on
+# the extracted layout.
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -19,9 +19,11 @@ foreach {layer adjustment} $layer_adjustments {
 # Findings
 # ============================================================================
 
+# Timed with the extraction rules of the ss sign-off, which see more
+# capacitance than the flow's own and so keep the slews that it judges.
 proc findings {stage} {
     global flow_dir
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::slow_rules
     write_spef $flow_dir/recover.spef
     read_spef $flow_dir/recover.spef
     set found [dict create]
@@ -122,8 +124,17 @@ foreach inst [$block getInsts] {
     if {$drive <= [lindex [dict get $sizes $family] 0]} continue
     set pins [output_pins $inst]
     if {![llength $pins]} continue
+
+    # A cell on a constant or untimed net has no slack to judge it by, and
+    # one that drives an SRAM pin keeps the size that the routing stage gave it.
     set slack [worst_slack_at $pins]
-    if {$slack <= $recover_margin} continue
+    if {$slack <= $recover_margin || $slack > 1e3} continue
+    set drives_macro 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [loads_of [$iterm getNet]] { if {[is_macro_pin $load]} { set drives_macro 1 } }
+    }
+    if {$drives_macro} continue
     lappend candidates [list $slack $inst $family $drive]
 }
 
@@ -178,7 +189,7 @@ puts "Recovery downsized [dict size $originals] of [llength $candidates] cells w
 
 # Hold, slew and capacitance are repaired again, and the router finishes
 # the touched nets.
-repair_design
+repair_design -slew_margin $recover_limit_margin -cap_margin $recover_limit_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -189,20 +200,20 @@ check_placement -verbose -report_file_name $flow_dir/reports/recover_legality.tx
 
 set after [findings after]
 
-# The rerouted nets can take a limit that held on the old wires. A round of
-# repair then mends it, as the ECO stage would.
-if {[dict get $after setup_ss] < 0 || [dict get $after hold_ss] < 0 || [dict get $after hold_ff] < 0 || [dict get $after electrical]} {
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup
-    repair_timing -hold -hold_margin $hold_margin
-    detailed_placement
-    global_route -end_incremental
-    global_connect
-    detailed_route -output_drc $flow_dir/reports/recover_drc.rpt \
-        -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
-    set after [findings repaired]
-}
+# The rerouted nets can take a limit that held on the old wires, and the
+# sign-off extraction sees some nets heavier than this one. A round of
+# repair on the new wires keeps recover_limit_margin percent of the slew and
+# capacitance limits in hand, and mends setup and hold.
+global_route -start_incremental
+repair_design -slew_margin $recover_limit_margin -cap_margin $recover_limit_margin
+if {[dict get $after setup_ss] < 0} { repair_timing -setup }
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+global_connect
+detailed_route -output_drc $flow_dir/reports/recover_drc.rpt \
+    -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+set after [findings repaired]
 set antennas [check_antennas -report_file $flow_dir/reports/recover_antennas.txt]
 puts [format "Recovery: cell area %.0f um2 from %.0f um2, setup at ss %.3f ns, hold at ss %.3f and ff %.3f ns, %d antenna nets" \
     [dict get $after area] [dict get $before area] [dict get $after setup_ss] [dict get $after hold_ss] [dict get $after hold_ff] $antennas]

@@ -112,11 +112,10 @@ detailed_route -output_drc $flow_dir/reports/route_drc.rpt \
 # more delay cells ahead of their tap cell, and the router finishes the
 # touched nets. On the routed layout a delay cell ahead of a tap cell adds
 # about 0.3 ns, and a tap may end at most routed_overshoot past the latest.
-set balance_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set balance_report [open $flow_dir/reports/route_balance.txt w]
 puts $balance_report [format "%-8s %-6s %-40s %9s %7s" clock round "tap cell" "ns" added]
 for {set round 0} {$round < 2} {incr round} {
-    extract_parasitics -ext_model_file $balance_rules
+    extract_parasitics -ext_model_file $slow_rules
     write_spef $flow_dir/route_balance.spef
     read_spef $flow_dir/route_balance.spef
     set changes {}

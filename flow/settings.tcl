@@ -17,6 +17,8 @@ set tech_lef       $platform/lef/sky130_fd_sc_hd.tlef
 set cell_lef       $platform/lef/sky130_fd_sc_hd_merged.lef
 set slow_lib       $pdk_cells/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib       $pdk_cells/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+# Extraction rules of the ss sign-off
+set slow_rules     $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set sram_masters   {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 
 set site           unithd
@@ -191,13 +193,13 @@ set trunk_fanout   4
 set tap_sinks      300
 set tap_span       500.0
 
-# Leaves are clkbuf_8 alone, in clusters of up to 24 sinks with a 0.3 ns
-# aim. At the tree stage that drew 1.1 mW less at full load than the
-# builder's own choice at 0.3 ns (245 clkbuf_16), and 0.3 mW less than a
-# 0.26 ns aim. Drive 8 is also what a spare flop added by a metal fix needs
-# from its leaf to stay under the 0.4 ns clock slew.
+# Leaves are clkbuf_8 alone, in clusters of up to 24 sinks. Sign-off holds
+# the clock slew at every clock pin to 150 ps at tt, about 0.22 ns at ss, so
+# the leaves aim at 0.2 ns. At the tree stage that drew 0.4 mW less at full
+# load than clkbuf_8 and clkbuf_16 together, or clusters of 16. Drive 8 is
+# also what a spare flop added by a metal fix needs from its leaf.
 set leaf_cells     {sky130_fd_sc_hd__clkbuf_8}
-set leaf_slew      0.30
+set leaf_slew      0.20
 set leaf_options   {-sink_clustering_size 24}
 set fine_leaf_cell sky130_fd_sc_hd__clkbuf_8
 set cts_options    {}
@@ -225,10 +227,12 @@ set fill_cells     {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc
 # Power recovery
 # ============================================================================
 
-# Setup slack at ss that the recovery leaves on every path it downsizes, and
-# the transition it allows at a downsized cell's loads
-set recover_margin 0.30
-set recover_slew   0.60
+# Setup slack at ss that the recovery leaves on every path it downsizes, the
+# transition it allows at a downsized cell's loads, and the share of the
+# slew and capacitance limits that its repairs keep in hand
+set recover_margin       0.30
+set recover_slew         0.50
+set recover_limit_margin 10
 
 # ============================================================================
 # Design
@@ -315,6 +319,8 @@ proc input_iterm {inst} {
 }
 
 proc is_clock_gate {inst} { regexp {dlclkp} [[$inst getMaster] getName] }
+
+proc is_macro_pin {iterm} { [[$iterm getInst] getMaster] isBlock }
 
 # Register and SRAM clock pins below a net, through buffers and clock gates
 proc sink_pins {net} {

@@ -668,8 +668,10 @@ foreach net $tap_nets {
 # A trunk cell takes the smallest size that keeps the edge at its loads
 # within trunk_slew at ss and leaves every tap below it no later than the
 # aim of its domain, so that smaller cells take the place of balance delay
-# where taps have time to spare. A tap cell that the leaf builder left to
-# drive registers itself is held to the rules of a leaf.
+# where taps have time to spare. The time to spare is judged with
+# size_margin in hand, since the routed layout moved taps of smaller trunk
+# cells by up to 0.2 ns. A tap cell that the leaf builder left to drive
+# registers itself is held to the rules of a leaf.
 set resized {}
 foreach inst $trunk_buffers {
     set taps [taps_below [output_net $inst]]
@@ -691,7 +693,7 @@ foreach inst $trunk_buffers {
         if {$cell eq $original} { set fitted $cell; break }
         set slew [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin slew_max }]]
         set arrival [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
-        if {$slew <= $slew_limit && $arrival <= $aim - $balance_step / 2} { set fitted $cell; break }
+        if {$slew <= $slew_limit && $arrival <= $aim - $size_margin} { set fitted $cell; break }
     }
     if {$fitted eq ""} { replace_cell $inst $original }
     dict incr resized [[$inst getMaster] getName]

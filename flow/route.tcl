@@ -107,13 +107,42 @@ detailed_route -output_drc $flow_dir/reports/route_drc.rpt \
 # ============================================================================
 
 # The tree stage balances the taps on a global route, which misjudged some
-# of them by up to 0.27 ns against the routed layout. Taps that come early
-# on the routed layout, extracted with the rules of the ss sign-off, take
-# more delay cells ahead of their tap cell, and the router finishes the
-# touched nets. On the routed layout a delay cell ahead of a tap cell adds
-# about 0.3 ns, and a tap may end at most routed_overshoot past the latest.
+# of them by up to 0.27 ns against the routed layout. The taps are timed
+# again on the routed layout, extracted with the rules of the ss sign-off.
+# A tap that now comes late gives back delay cells that the tree stage put
+# ahead of its tap cell, down to the latest tap that has none to give, and
+# early taps take more; the router then finishes the touched nets. A delay
+# cell adds about 0.3 ns here, and no tap may end more than
+# routed_overshoot past the aim.
+
+# Delay cells ahead of a tap cell, nearest first
+proc delay_cells {tap_cell} {
+    set cells {}
+    set inst $tap_cell
+    while 1 {
+        set driver [driver_of [[input_iterm $inst] getNet]]
+        if {$driver eq "" || [[$driver getMaster] getName] ne $::delay_cell || ![string match *_delay* [$driver getName]]} break
+        lappend cells $driver
+        set inst $driver
+    }
+    return $cells
+}
+
+# Takes a delay cell out and joins its loads to its input net.
+proc remove_delay {inst} {
+    set input [[input_iterm $inst] getNet]
+    set output [output_net $inst]
+    foreach iterm [loads_of $output] {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
 set balance_report [open $flow_dir/reports/route_balance.txt w]
-puts $balance_report [format "%-8s %-6s %-40s %9s %7s" clock round "tap cell" "ns" added]
+puts $balance_report [format "%-8s %-6s %-40s %9s %7s" clock round "tap cell" "ns" change]
 for {set round 0} {$round < 2} {incr round} {
     extract_parasitics -ext_model_file $slow_rules
     write_spef $flow_dir/route_balance.spef
@@ -121,17 +150,26 @@ for {set round 0} {$round < 2} {incr round} {
     set changes {}
     foreach {clock gates} $domain_gates {
         set arrivals {}
+        set fastest {}
         foreach tap [tap_drivers] {
             lassign $tap inst tap_clock
-            if {$tap_clock eq $clock} { dict set arrivals [$inst getName] [latest [sink_pins [output_net $inst]]] }
+            if {$tap_clock ne $clock} continue
+            set arrival [latest [sink_pins [output_net $inst]]]
+            dict set arrivals [$inst getName] $arrival
+            dict set fastest [$inst getName] [expr {$arrival - [llength [delay_cells $inst]] * $routed_delay_unit}]
         }
-        set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-        puts [format "Routed balance round %d, %s: taps from %.3f to %.3f ns" $round $clock \
-            [tcl::mathfunc::min {*}[dict values $arrivals]] $target]
+        set latest_tap [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set aim [expr {min($latest_tap, [tcl::mathfunc::max {*}[dict values $fastest]])}]
+        puts [format "Routed balance round %d, %s: taps from %.3f to %.3f ns, aim %.3f ns" $round $clock \
+            [tcl::mathfunc::min {*}[dict values $arrivals]] $latest_tap $aim]
         dict for {name arrival} $arrivals {
-            set count [expr {int(floor(($target - $arrival + $routed_overshoot) / $routed_delay_unit))}]
-            puts $balance_report [format "%-8s %-6d %-40s %9.3f %7d" $clock $round $name $arrival [expr {max(0, $count)}]]
-            if {$count > 0} { dict set changes $name $count }
+            if {$arrival > $aim + $routed_overshoot} {
+                set count [expr {-min([llength [delay_cells [$block findInst $name]]], int(ceil(($arrival - $aim - $routed_overshoot) / $routed_delay_unit)))}]
+            } else {
+                set count [expr {max(0, int(floor(($aim - $arrival + $routed_overshoot) / $routed_delay_unit)))}]
+            }
+            puts $balance_report [format "%-8s %-6d %-40s %9.3f %+7d" $clock $round $name $arrival $count]
+            if {$count} { dict set changes $name $count }
         }
     }
     if {![dict size $changes]} break
@@ -142,6 +180,7 @@ for {set round 0} {$round < 2} {incr round} {
             insert_buffer -buffer_cell $delay_cell -load_pins [list [sta::db_to_sta_pin [input_iterm $tap_cell]]] \
                 -location [inst_location $tap_cell] -buffer_name ${name}_delay -net_name ${name}_delay
         }
+        foreach inst [lrange [delay_cells $tap_cell] 0 [expr {-$count - 1}]] { remove_delay $inst }
     }
     detailed_placement
     global_route -end_incremental

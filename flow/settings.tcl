@@ -187,6 +187,7 @@ set root_cell      sky130_fd_sc_hd__clkbuf_16
 set trunk_cell     sky130_fd_sc_hd__clkbuf_16
 set trunk_sizes    {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set trunk_slew     0.40
+set size_margin    0.15
 set trunk_step     1500.0
 set gate_step      800.0
 set trunk_fanout   4

@@ -371,8 +371,6 @@ set trunk_nets {}
 set tap_nets   {}
 set tap_clock  {}
 set fine_gates {}
-set gate_source {}
-set tap_gate   {}
 set trunk_report [open $flow_dir/reports/cts_trunks.txt w]
 puts $trunk_report [format "%-34s %-10s %6s %8s %8s %8s %3s" tap clock sinks x y length cells]
 foreach {clock gates} $domain_gates {
@@ -397,8 +395,8 @@ foreach {clock gates} $domain_gates {
     # A fine gate whose registers fit one tap becomes that tap, beside its
     # SRAM pin or at the middle of its group. One whose registers need
     # several taps heads a branch of its own: it hangs beside the gate of
-    # its branch, in parallel with that branch's head, and drives a head of
-    # its own, so that its taps lie no deeper in the trunk than the others.
+    # its branch and takes the place of that branch's head, so that its taps
+    # lie no deeper in the trunk than the others.
     set taps {}
     for {set next 0} {$next < [llength $branches]} {incr next} {
         lassign [lindex $branches $next] label source gate_of_branch
@@ -419,17 +417,13 @@ foreach {clock gates} $domain_gates {
                     set point [inst_location [driver_of $feed]]
                     $inst setLocation [dbu [lindex $point 0]] [dbu [expr {[lindex $point 1] + 3}]]
                     $inst setPlacementStatus PLACED
-                    set gate_label [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
-                    set gate_head [buffer_loads $trunk_cell [loads_of [output_net $inst]] [inst_location $inst] ${gate_label}_head]
-                    lappend trunk_nets [output_net $inst]
-                    lappend branches [list $gate_label $gate_head $inst]
+                    lappend branches [list [regsub -all {[^A-Za-z0-9_]} [$inst getName] _] $inst $inst]
                     continue
                 }
                 set point [gate_point $inst]
                 $inst setLocation [dbu [lindex $point 0]] [dbu [lindex $point 1]]
                 $inst setPlacementStatus PLACED
                 lappend taps [list $label $point [list $iterm] $inst]
-                dict set gate_source [$inst getName] $source
             } else {
                 lappend flops $iterm
             }
@@ -452,6 +446,10 @@ foreach {clock gates} $domain_gates {
         set branch_taps [lmap tap $taps { if {[lindex $tap 0] ne $label} continue; set tap }]
         set targets [lmap tap $branch_taps { lindex $tap 1 }]
         set groups [small_groups $targets $trunk_fanout]
+
+        # A fine gate at the head of a branch drives only cells beside it,
+        # since its drive is too weak for a long wire.
+        set near_head [expr {[llength $groups] > 2 || [is_clock_gate $source]}]
         foreach group $groups {
             lassign $group centre members
             set from [inst_location $source]
@@ -460,14 +458,14 @@ foreach {clock gates} $domain_gates {
                 set hub_point [clear_point $centre]
                 set distance [path_length [trunk_path $from $hub_point]]
                 set chain [build_chain ${label}_hub$index $from $from_net $hub_point {} \
-                               [expr {max(1, int(ceil($distance / $trunk_step)))}] [expr {[llength $groups] > 2}]]
+                               [expr {max(1, int(ceil($distance / $trunk_step)))}] $near_head]
                 foreach inst $chain { lappend trunk_nets [output_net $inst] }
                 set from [inst_location [lindex $chain end]]
                 set from_net [output_net [lindex $chain end]]
             }
             # A lone tap starts with a cell beside the head too, so that the
             # head never drives a long wire of its own.
-            set near [expr {[llength $members] == 1 && [llength $groups] > 2}]
+            set near [expr {[llength $members] == 1 && $near_head}]
             foreach member $members {
                 lassign [lindex $branch_taps $member] label target iterms gate
                 set distance [path_length [trunk_path $from $target]]
@@ -478,6 +476,14 @@ foreach {clock gates} $domain_gates {
                     set tap_net [output_net $gate]
                     set tap_name [$gate getName]
                     set sinks [llength [sink_pins $tap_net]]
+
+                    # A gate of more registers than its own leaves can take
+                    # drives a tap buffer beside it instead, in place of the
+                    # balance delay that the tap would otherwise get.
+                    if {$sinks > $fine_leaf_sinks * $fine_leaves_max && ![is_macro_pin [lindex [loads_of $tap_net] 0]]} {
+                        lappend trunk_nets $tap_net
+                        set tap_net [output_net [buffer_loads $trunk_cell [loads_of $tap_net] [inst_location $gate] ${label}_tap$index]]
+                    }
                 } else {
                     set chain [build_chain ${label}_tap$index $from $from_net $target $iterms $count $near]
                     foreach inst [lrange $chain 0 end-1] { lappend trunk_nets [output_net $inst] }
@@ -485,7 +491,6 @@ foreach {clock gates} $domain_gates {
                     set tap_name [$tap_net getName]
                     set sinks [llength $iterms]
                 }
-                if {$gate ne ""} { dict set tap_gate [$tap_net getName] $gate }
                 lappend tap_nets $tap_net
                 dict set tap_clock [$tap_net getName] $clock
                 puts $trunk_report [format "%-34s %-10s %6d %8.1f %8.1f %8.1f %3d" $tap_name $clock $sinks {*}$target $distance $count]
@@ -509,10 +514,31 @@ detailed_placement
 # ============================================================================
 
 # The builder works only below the taps, so the trunks stay as placed.
+# A fine gate that is a tap of registers drives its leaves itself, one at
+# the middle of each cluster of fine_leaf_sinks registers, since the
+# builder put a root buffer between the gate and the leaves.
+set gate_taps {}
+foreach net $tap_nets {
+    set driver [driver_of $net]
+    if {[is_clock_gate $driver] && ![llength [lmap iterm [loads_of $net] { if {![is_macro_pin $iterm]} continue; set iterm }]]} {
+        lappend gate_taps $net
+    }
+}
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] -buf_list $leaf_cells \
+clock_tree_synthesis -clk_nets [lmap net $tap_nets { if {$net in $gate_taps} continue; $net getName }] -buf_list $leaf_cells \
     -apply_ndr none {*}$leaf_options {*}$cts_options
 set_placement_padding -masters $tie_cell -left 1 -right 1
+
+foreach net $gate_taps {
+    set registers [loads_of $net]
+    set index 0
+    foreach group [small_groups [lmap iterm $registers { location $iterm }] $fine_leaf_sinks] {
+        lassign $group centre members
+        buffer_loads $fine_leaf_cell [lmap member $members { lindex $registers $member }] [clear_point $centre] \
+            [$net getName]_leaf$index
+        incr index
+    }
+}
 
 # ============================================================================
 # Wire estimates
@@ -576,62 +602,6 @@ puts "Fine gates: [llength $fine_gates], $upsized leaves given drive 8"
 detailed_placement
 
 # ============================================================================
-# Late fine gates
-# ============================================================================
-
-# Takes back the trunk cells that fed a net, as far as they feed nothing else
-proc drop_chain {net} {
-    while {![llength [loads_of $net]]} {
-        set driver [driver_of $net]
-        if {$driver eq "" || $driver ni $::trunk_buffers} break
-        set input [[input_iterm $driver] getNet]
-        set ::trunk_buffers [lsearch -all -inline -not -exact $::trunk_buffers $driver]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        set net $input
-    }
-}
-
-# A fine gate is slower than a tap buffer, so it may only take the place of
-# one whose tap had balance delay to spare. A gate that comes later than
-# every ungated tap of its domain gets a chain of its own from its branch's
-# head in steps of gate_step, and the chain that fed it is taken back.
-route_estimate
-foreach {clock gates} $domain_gates {
-    set ungated 0.0
-    set gated {}
-    foreach net $tap_nets {
-        if {[dict get $tap_clock [$net getName]] ne $clock} continue
-        set arrival [latest [sink_pins $net]]
-        if {[dict exists $tap_gate [$net getName]]} {
-            set gate [dict get $tap_gate [$net getName]]
-            if {![dict exists $gated $gate] || $arrival > [dict get $gated $gate]} { dict set gated $gate $arrival }
-        } else {
-            set ungated [expr {max($ungated, $arrival)}]
-        }
-    }
-    dict for {gate arrival} $gated {
-        if {$arrival <= $ungated || ![dict exists $gate_source [$gate getName]]} continue
-        set source [dict get $gate_source [$gate getName]]
-        set clock_pin [input_iterm $gate]
-        set old [$clock_pin getNet]
-        $clock_pin disconnect
-        $clock_pin connect [output_net $source]
-        drop_chain $old
-        set from [inst_location $source]
-        set target [inst_location $gate]
-        set steps [expr {max(1, int(ceil([path_length [trunk_path $from $target]] / $gate_step)))}]
-        set chain [build_chain [regsub -all {[^A-Za-z0-9_]} [$gate getName] _]_feed $from [output_net $source] \
-                       $target [list $clock_pin] [expr {$steps - 1}] 1 $steps]
-        foreach inst $chain { assign_ndr -ndr trunk -net [[output_net $inst] getName] }
-        puts [format "Late fine gate %s at %.3f ns, %.3f ns for the ungated taps of %s: fed by %d cells of its own" \
-            [$gate getName] $arrival $ungated $clock [llength $chain]]
-    }
-}
-
-detailed_placement
-
-# ============================================================================
 # Trunk sizes
 # ============================================================================
 
@@ -651,6 +621,7 @@ proc taps_below {net} {
 route_estimate
 set probes {}
 set targets {}
+set natural {}
 foreach net $tap_nets {
     set latest_pin ""
     foreach iterm [sink_pins $net] {
@@ -663,6 +634,10 @@ foreach net $tap_nets {
     dict set probes [$net getName] $latest_pin
     set clock [dict get $tap_clock [$net getName]]
     if {![dict exists $targets $clock] || $latest_arrival > [dict get $targets $clock]} { dict set targets $clock $latest_arrival }
+    lappend natural [list $latest_arrival [$net getName] [[driver_of $net] getName]]
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $natural] 0 9] {
+    puts [format "Latest tap before sizing: %.3f ns %s (%s)" {*}$entry]
 }
 
 # A trunk cell takes the smallest size that keeps the edge at its loads

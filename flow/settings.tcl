@@ -181,15 +181,13 @@ set domain_gates   {clk_smp {g_fe g_corr g_meter g_track} clk_fab {u_record_stre
 
 # Trunk cells are placed as clkbuf_16 and then take the smallest size that
 # keeps the edge at their loads within trunk_slew, where the taps below
-# have time to spare. A fine gate that comes later than every ungated tap
-# is fed by a chain of its own in steps of gate_step.
+# have time to spare.
 set root_cell      sky130_fd_sc_hd__clkbuf_16
 set trunk_cell     sky130_fd_sc_hd__clkbuf_16
 set trunk_sizes    {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set trunk_slew     0.40
 set size_margin    0.15
 set trunk_step     1500.0
-set gate_step      800.0
 set trunk_fanout   4
 set tap_sinks      300
 set tap_span       500.0
@@ -203,6 +201,8 @@ set leaf_cells     {sky130_fd_sc_hd__clkbuf_8}
 set leaf_slew      0.20
 set leaf_options   {-sink_clustering_size 24}
 set fine_leaf_cell sky130_fd_sc_hd__clkbuf_8
+set fine_leaf_sinks 24
+set fine_leaves_max 2
 set cts_options    {}
 set delay_cell     sky130_fd_sc_hd__clkbuf_1
 set delay_unit     0.20

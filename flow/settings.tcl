@@ -201,8 +201,8 @@ set leaf_cells     {sky130_fd_sc_hd__clkbuf_8}
 set leaf_slew      0.20
 set leaf_options   {-sink_clustering_size 24}
 set fine_leaf_cell sky130_fd_sc_hd__clkbuf_16
-set fine_leaf_sinks 24
-set fine_leaves_max 2
+set fine_leaf_sinks 48
+set fine_leaves_max 1
 set cts_options    {}
 set delay_cell     sky130_fd_sc_hd__clkbuf_1
 set delay_unit     0.20

@@ -707,7 +707,7 @@ for {set round 0} {$round < 4} {incr round} {
             set count [expr {int(floor(($target - $arrival - $balance_step / 2) / $delay_unit))}]
             set tap_buffer [driver_of [$block findNet $name]]
             for {set k 0} {$k < $count} {incr k} {
-                set tap_buffer [buffer_loads $delay_cell [list [input_iterm $tap_buffer]] [inst_location $tap_buffer] ${name}_delay]
+                set tap_buffer [buffer_loads $delay_cell [list [input_iterm $tap_buffer]] [inst_location $tap_buffer] [regsub -all {[^A-Za-z0-9_]} $name _]_delay]
                 dict incr delays $name
                 incr added
             }

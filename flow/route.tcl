@@ -178,7 +178,7 @@ for {set round 0} {$round < 2} {incr round} {
         set tap_cell [$block findInst $name]
         for {set k 0} {$k < $count} {incr k} {
             insert_buffer -buffer_cell $delay_cell -load_pins [list [sta::db_to_sta_pin [input_iterm $tap_cell]]] \
-                -location [inst_location $tap_cell] -buffer_name ${name}_delay -net_name ${name}_delay
+                -location [inst_location $tap_cell] -buffer_name [regsub -all {[^A-Za-z0-9_]} $name _]_delay -net_name [regsub -all {[^A-Za-z0-9_]} $name _]_delay
         }
         foreach inst [lrange [delay_cells $tap_cell] 0 [expr {-$count - 1}]] { remove_delay $inst }
     }

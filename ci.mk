@@ -9,7 +9,7 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 RESULTS = build/ci/results.txt
 
 .PHONY: ci ci-model ci-function ci-layout ci-early ci-compact ci-summary check-change-mutants check-behaviour-mutants
-.PHONY: check-gate-opening load-shares fine-mutants check-fine-mutant-list check-fine-mutants
+.PHONY: check-gate-opening load-shares open-shares fine-mutants check-fine-mutant-list check-fine-mutants
 
 # Each step records its outcome, so that one failure does not hide the rest
 define record_step
@@ -67,33 +67,42 @@ check-behaviour-mutants:
 FINE_GATE_QUERY = yosys -q -p 'read_slang --keep-hierarchy --ignore-assertions --blackboxed-module fine_gate \
                   --udp-handling blackboxes -DFUNCTIONAL -DUNIT_DELAY=\#1 -f {files} --top {top}; write_json {json}'
 
-# Opening shares at full load, against release 1.3's load shares. The bad
-# input takes its markers from the marker run of the RTL.
-OPENING_TABLE   := tests/cases/power/load_shares_1_3.txt
-OPENING_RUN     := +test=workload +period_ns=12.5
-OPENING_BENCH    = $(IDLE_BENCH) tests/power/load_counter.sv tests/power/fine_gate_monitor.sv
-OPENING_OPTIONS  = $(CHECK_MODELS:%=--model %) --top $(IDLE_BENCH_TOP) \
-                   --scope $(IDLE_SCOPE) --design-top $(TOP) --clock $(REGION_CLOCK) \
-                   --arguments '$(OPENING_RUN)' --simulate '$(CHECK_SIMULATE)' --table $(OPENING_TABLE)
+# Opening shares at full load, against release 1.3's load shares and the
+# planned shares of release 1.4. The tolerance, in percentage points over
+# the planned share, lets small RTL changes pass without a new column. The
+# bad inputs take their markers from the marker run of the RTL.
+OPENING_TABLE     := tests/cases/power/opening_shares.txt
+OPENING_TOLERANCE := 0.5
+OPENING_RUN       := +test=workload +period_ns=12.5
+OPENING_MARKERS    = $(CHECK_DIR)/gate_opening/markers.log
+OPENING_BENCH      = $(IDLE_BENCH) tests/power/load_counter.sv tests/power/fine_gate_monitor.sv
+OPENING_OPTIONS    = --design $(RTL_FILES) --bench $(OPENING_BENCH) $(CHECK_MODELS:%=--model %) \
+                     --top $(IDLE_BENCH_TOP) --scope $(IDLE_SCOPE) --design-top $(TOP) --clock $(REGION_CLOCK) \
+                     --arguments '$(OPENING_RUN)' --simulate '$(CHECK_SIMULATE)' --query "$(FINE_GATE_QUERY)"
+OPENING_CHECK      = python3 scripts/gate_opening.py check $(OPENING_OPTIONS) --tolerance $(OPENING_TOLERANCE)
 
 check-gate-opening:
-	$(call run_check,gate_opening,python3 scripts/gate_opening.py check --out $(CHECK_DIR)/gate_opening \
-	    --design $(RTL_FILES) --bench $(OPENING_BENCH) $(OPENING_OPTIONS) --query "$(FINE_GATE_QUERY)")
-	$(call expect_failure,gate_held_open,u_stat_timing.fg_port0 opens on,python3 scripts/gate_opening.py check \
-	    --out $(CHECK_DIR)/selftest/gate_held_open --design $(RTL_FILES) --bench $(OPENING_BENCH) $(OPENING_OPTIONS) \
-	    --query "$(FINE_GATE_QUERY)" --markers $(CHECK_DIR)/gate_opening/markers.log \
+	$(call run_check,gate_opening,$(OPENING_CHECK) --out $(CHECK_DIR)/gate_opening --table $(OPENING_TABLE))
+	$(call expect_failure,gate_held_open,u_stat_timing.fg_port0 opens on,$(OPENING_CHECK) \
+	    --out $(CHECK_DIR)/selftest/gate_held_open --table $(OPENING_TABLE) --markers $(OPENING_MARKERS) \
 	    --mutant tests/cases/power/gate_held_open.sed)
-	$(call expect_failure,table_missing_row,has no row u_plan_b.port0,python3 scripts/gate_opening.py check \
-	    --out $(CHECK_DIR)/selftest/table_missing_row --design $(RTL_FILES) --bench $(OPENING_BENCH) $(OPENING_OPTIONS) \
-	    --query "$(FINE_GATE_QUERY)" --markers $(CHECK_DIR)/gate_opening/markers.log \
-	    --table tests/cases/power/table_missing_row.txt)
-	$(call expect_failure,table_unparsed,unparsed line,python3 scripts/gate_opening.py check \
-	    --out $(CHECK_DIR)/selftest/table_unparsed --design $(RTL_FILES) --bench $(OPENING_BENCH) $(OPENING_OPTIONS) \
-	    --query "$(FINE_GATE_QUERY)" --markers $(CHECK_DIR)/gate_opening/markers.log \
-	    --table tests/cases/power/table_unparsed.txt)
+	$(call expect_failure,group_held_open,u_correlator.fg_group opens on|over its planned,$(OPENING_CHECK) \
+	    --out $(CHECK_DIR)/selftest/group_held_open --table $(OPENING_TABLE) --markers $(OPENING_MARKERS) \
+	    --mutant tests/cases/power/group_held_open.sed)
+	$(call expect_failure,table_missing_row,has no row u_plan_b.port0,$(OPENING_CHECK) \
+	    --out $(CHECK_DIR)/selftest/table_missing_row --table tests/cases/power/table_missing_row.txt)
+	$(call expect_failure,table_unparsed,unparsed line,$(OPENING_CHECK) \
+	    --out $(CHECK_DIR)/selftest/table_unparsed --table tests/cases/power/table_unparsed.txt)
+	$(call expect_failure,table_no_plan,has no planned share of release 1.4,$(OPENING_CHECK) \
+	    --out $(CHECK_DIR)/selftest/table_no_plan --table tests/cases/power/table_no_plan.txt)
 
-# The table of release 1.3 from the load-enable report, with the SRAM ports'
-# chip selects probed beside the register groups
+# Release 1.4's column of the table from a counted run of the committed RTL,
+# which names its commit
+open-shares:
+	python3 scripts/gate_opening.py plan $(OPENING_OPTIONS) --out $(CHECK_DIR)/open_shares --table $(OPENING_TABLE)
+
+# Release 1.3's column of the table from the load-enable report, with the
+# SRAM ports' chip selects probed beside the register groups
 SHARES_DIR       = $(CHECK_DIR)/load_shares
 SHARE_PROBES    := sram_512x32:port0:clk0:cs0 sram_512x32:port1:clk1:cs1 \
                    sram_256x32:port0:clk0:cs0 sram_256x32:port1:clk1:cs1

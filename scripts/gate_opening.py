@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# gate_opening.py    fine-gate opening shares against release 1.3 loads
+# gate_opening.py    fine-gate opening shares against their bounds
 # ----------------------------------------------------------------------------
-"""Opening share of every fine gate at full load, against the share of
-cycles on which release 1.3 loaded the register group of that gate.
+"""Opening share of every fine gate at full load, against two bounds from
+the table: the share of cycles on which release 1.3 loaded the register
+group of that gate, and the gate's planned open share in release 1.4.
 
 The fine gates are every fine_gate instance of the elaborated RTL. A gate
 fg_NAME in the unit at path UNIT clocks the group UNIT.NAME. Within the unit,
@@ -12,9 +13,11 @@ those of generate conditions are left out. The sustained workload runs once for
 its full-load markers and once more with the window set, while a monitor
 bound to fine_gate counts the clock edges that each gate passes. A gate may
 open on no larger share of the window's clk_smp cycles than its group has
-in the table. The table is written from the summary of the load-enable
-report on release 1.3, whose probes of the SRAM ports' chip selects are
-written here.
+in release 1.3's column, and on no more than its planned share plus the
+tolerance. Release 1.3's column is written from the summary of the
+load-enable report on release 1.3, whose probes of the SRAM ports' chip
+selects are written here. The planned column is written from the same
+counted run on the committed RTL of release 1.4.
 """
 
 import argparse
@@ -221,21 +224,75 @@ def percent(count, cycles):
 # Table
 # ============================================================================
 
-def read_table(path):
-    shares = {}
+# Release 1.3's load-enable share of each group, and the open share of the
+# group's fine gate in the committed RTL of release 1.4
+COLUMNS = ("share_1_3", "open_1_4")
+NUMBER = r"\d+(?:\.\d+)?|-"
+
+
+class Table:
+    def __init__(self):
+        self.rows = {}
+        self.notes = {}
+
+    def set_column(self, column, values, note):
+        """Replace one column, keeping the other, and drop rows left empty."""
+        index = COLUMNS.index(column)
+        for row in self.rows.values():
+            row[index] = None
+        for key, value in values.items():
+            self.rows.setdefault(key, [None, None])[index] = value
+        self.rows = {key: row for key, row in self.rows.items() if row != [None, None]}
+        self.notes[column] = note
+
+
+def read_table(path, missing_ok=False):
+    table = Table()
+    if missing_ok and not os.path.exists(path):
+        return table
     for number, line in enumerate(open(path), 1):
         text = line.strip()
+        note = re.fullmatch(rf"#\s+({'|'.join(COLUMNS)})\s+(.+)", text)
+        if note:
+            table.notes[note.group(1)] = note.group(2)
         if not text or text.startswith("#"):
             continue
-        match = re.fullmatch(r"(\S+)\s+(\d+(?:\.\d+)?)", text)
-        if not match:
+        match = re.fullmatch(rf"(\S+)\s+({NUMBER})\s+({NUMBER})", text)
+        if not match or match.group(2) == match.group(3) == "-":
             raise Fault(f"unparsed line {number} of {path}: {text}")
-        if match.group(1) in shares:
+        if match.group(1) in table.rows:
             raise Fault(f"{path} gives {match.group(1)} twice")
-        shares[match.group(1)] = float(match.group(2))
-    if not shares:
+        table.rows[match.group(1)] = [None if value == "-" else float(value) for value in match.group(2, 3)]
+    if not table.rows and not missing_ok:
         raise Fault(f"{path} holds no share")
-    return shares
+    return table
+
+
+def write_table(path, table):
+    width = max(len(key) for key in table.rows)
+    with open(path, "w") as handle:
+        handle.write("# Shares of the full-load window of the sustained workload in percent of\n"
+                     "# its clk_smp cycles, by register group. Written by make load-shares and\n"
+                     "# make open-shares (scripts/gate_opening.py table and plan).\n")
+        for column in COLUMNS:
+            handle.write(f"# {column:10} {table.notes.get(column, 'not written')}\n")
+        handle.write(f"# {'group':{width - 2}}  {COLUMNS[0]:>9}  {COLUMNS[1]:>9}\n")
+        for key in sorted(table.rows, key=natural):
+            values = ["-" if value is None else f"{value:.{DIGITS}f}" for value in table.rows[key]]
+            handle.write(f"{key:{width}}  {values[0]:>9}  {values[1]:>9}\n")
+
+
+def design_commit(paths):
+    """The last commit of the design files, which must hold no change."""
+    changed = subprocess.run(["git", "status", "--porcelain", "--"] + paths, capture_output=True,
+                             text=True, check=True).stdout.strip()
+    if changed:
+        raise Fault(f"the design differs from its last commit, so no commit can be named:\n{changed}")
+    commit = subprocess.run(["git", "log", "-1", "--format=%H", "--"] + paths, capture_output=True,
+                            text=True, check=True).stdout.strip()
+    if not commit:
+        raise Fault("the design files have no commit")
+    return commit[:7]
 
 
 # ============================================================================
@@ -265,49 +322,78 @@ def mutate(args):
     return design
 
 
-def check(args):
-    if args.mutant:
-        args.design = mutate(args)
-    gates = query_gates(args.query, args.design, args.model, args.design_top, args.out)
-    shares = read_table(args.table)
-    print(f"Query        {len(gates)} fine gates in {args.design_top}")
-
+def counted_opens(args, gates):
+    """Open share of every gate in the counted run, and the window's cycles."""
     window = os.path.join(args.out, "window.sv")
     write_window(args, window)
     text, log = marked_run(args, os.path.join(args.out, "files.f"), [window])
     cycles, counts = read_counts(args, text, log, "OPEN")
     print(f"Window       {cycles} {args.clock} cycles")
-
+    opens = {}
     faults = []
-    within = 0
-    width = max([len(gate.path) for gate in gates] + [4])
-    print(f"{'Gate':{width}}  {'Group':{width}}  {'Open %':>8}  {'1.3 %':>8}")
     for gate in gates:
-        monitor = f"{gate.path}.{MONITOR}"
-        count = counts.pop(monitor, None)
-        share = shares.get(gate.key)
-        opened = "-" if count is None else f"{percent(count, cycles):.{DIGITS}f}"
-        loaded = "-" if share is None else f"{share:.{DIGITS}f}"
-        print(f"{gate.path:{width}}  {gate.key:{width}}  {opened:>8}  {loaded:>8}")
+        count = counts.pop(f"{gate.path}.{MONITOR}", None)
         if count is None:
-            faults.append(f"{gate.path} never appears in {log}")
-        elif share is None:
-            faults.append(f"{gate.path} has no row {gate.key} in {args.table}")
-        elif percent(count, cycles) > share + 0.5 * 10 ** -DIGITS:
-            faults.append(f"{gate.path} opens on {opened} % of cycles, "
-                          f"release 1.3 loaded {gate.key} on {loaded} %")
+            faults.append((gate.path, f"{gate.path} never appears in {log}"))
         else:
-            within += 1
+            opens[gate.path] = percent(count, cycles)
     for monitor in sorted(counts):
-        faults.append(f"{monitor} counts in the run but is no fine gate of the query")
-    spare = sorted(set(shares) - {gate.key for gate in gates})
+        faults.append((None, f"{monitor} counts in the run but is no fine gate of the query"))
+    return opens, faults, cycles
+
+
+def opening(args):
+    """The fine gates and the faults of the check, each with the gate it names."""
+    if args.mutant:
+        args.design = mutate(args)
+    gates = query_gates(args.query, args.design, args.model, args.design_top, args.out)
+    if not gates:
+        raise Fault(f"the query finds no {GATE_MODULE} in {args.design_top}")
+    table = read_table(args.table)
+    print(f"Query        {len(gates)} fine gates in {args.design_top}")
+
+    # A gate without both bounds fails before the runs.
+    faults = []
+    for gate in gates:
+        row = table.rows.get(gate.key)
+        if row is None:
+            faults.append((gate.path, f"{gate.path} has no row {gate.key} in {args.table}"))
+        elif row[0] is None:
+            faults.append((gate.path, f"{gate.path} has no share of release 1.3 in {args.table}"))
+        elif row[1] is None:
+            faults.append((gate.path, f"{gate.path} has no planned share of release 1.4 in {args.table}"))
+    if faults:
+        return gates, faults
+
+    opens, faults, _ = counted_opens(args, gates)
+    width = max(len(gate.path) for gate in gates)
+    print(f"Tolerance    {args.tolerance} points over the planned share")
+    print(f"{'Gate':{width}}  {'Group':{width}}  {'Open %':>8}  {'1.3 %':>8}  {'1.4 %':>8}")
+    for gate in gates:
+        share, planned = table.rows[gate.key]
+        opened = opens.get(gate.path)
+        shown = "-" if opened is None else f"{opened:.{DIGITS}f}"
+        print(f"{gate.path:{width}}  {gate.key:{width}}  {shown:>8}  {share:8.{DIGITS}f}  {planned:8.{DIGITS}f}")
+        if opened is None:
+            continue
+        if opened > share + 0.5 * 10 ** -DIGITS:
+            faults.append((gate.path, f"{gate.path} opens on {shown} % of cycles, "
+                                      f"release 1.3 loaded {gate.key} on {share:.{DIGITS}f} %"))
+        if opened > planned + args.tolerance:
+            faults.append((gate.path, f"{gate.path} opens on {shown} % of cycles, more than "
+                                      f"{args.tolerance} points over its planned {planned:.{DIGITS}f} % of release 1.4"))
+    spare = sorted(set(table.rows) - {gate.key for gate in gates}, key=natural)
     if spare:
         print(f"Table        rows without a fine gate: {', '.join(spare)}")
-    if not gates:
-        faults.append(f"the query finds no {GATE_MODULE} in {args.design_top}")
+    return gates, faults
 
-    for fault in faults:
+
+def check(args):
+    gates, faults = opening(args)
+    failed = {path for path, _ in faults}
+    for _, fault in faults:
         print(f"FAULT  {fault}")
+    within = sum(1 for gate in gates if gate.path not in failed)
     print(f"CHECK {args.name} {'FAIL' if faults else 'PASS'} {within}/{len(gates)}")
     return 1 if faults else 0
 
@@ -327,21 +413,35 @@ def probes(args):
 
 
 def table(args):
-    """The table of shares in percent from the load-enable report's summary."""
+    """Release 1.3's column from the load-enable report's summary."""
     loads = json.load(open(args.loads))
     cycles = loads["cycles"]
     groups = loads["groups"]
     if not groups:
         raise Fault(f"{args.loads} holds no group")
-    with open(args.table, "w") as handle:
-        source = f"{loads['label']} ({args.commit})" if args.commit else loads["label"]
-        handle.write(f"# Load-enable shares of {source} in the full-load window of the\n"
-                     f"# sustained workload, in percent of {cycles:.0f} {args.clock} cycles.\n"
-                     "# Written by make load-shares (scripts/gate_opening.py table).\n"
-                     "# group share_percent\n")
-        for key in sorted(groups, key=natural):
-            handle.write(f"{key} {round(100.0 * groups[key], DIGITS):.{DIGITS}f}\n")
+    shares = {key: round(100.0 * value, DIGITS) for key, value in groups.items()}
+    source = f"{loads['label']} ({args.commit})" if args.commit else loads["label"]
+    existing = read_table(args.table, missing_ok=True)
+    existing.set_column("share_1_3", shares, f"{source}, load enables over {cycles:.0f} cycles")
+    write_table(args.table, existing)
     print(f"Table        {args.table}: {len(groups)} groups over {cycles:.0f} {args.clock} cycles")
+    return 0
+
+
+def plan(args):
+    """Release 1.4's column from a counted run of the committed RTL."""
+    commit = design_commit(args.design)
+    gates = query_gates(args.query, args.design, args.model, args.design_top, args.out)
+    if not gates:
+        raise Fault(f"the query finds no {GATE_MODULE} in {args.design_top}")
+    opens, faults, cycles = counted_opens(args, gates)
+    if faults:
+        raise Fault("; ".join(fault for _, fault in faults))
+    existing = read_table(args.table, missing_ok=True)
+    existing.set_column("open_1_4", {gate.key: opens[gate.path] for gate in gates},
+                        f"release 1.4 ({commit}), fine-gate openings over {cycles} cycles")
+    write_table(args.table, existing)
+    print(f"Table        {args.table}: {len(gates)} planned shares of {commit}")
     return 0
 
 
@@ -350,38 +450,42 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
 
     run = commands.add_parser("check", help="opening shares of the fine gates against the table")
-    run.add_argument("--out", required=True)
-    run.add_argument("--design", nargs="+", required=True, help="RTL files")
-    run.add_argument("--model", action="append", default=[], help="cell and macro models")
-    run.add_argument("--bench", nargs="+", required=True, help="bench files, the monitor and load_counter among them")
-    run.add_argument("--top", required=True, help="bench top")
-    run.add_argument("--scope", required=True, help="path of the design in the bench, as a/b")
-    run.add_argument("--design-top", required=True)
-    run.add_argument("--clock", required=True, help="clock port whose cycles make the window")
-    run.add_argument("--arguments", required=True, help="plusargs of the workload run")
-    run.add_argument("--simulate", required=True, help="simulator command with {files}, {top} and {arguments}")
-    run.add_argument("--query", required=True, help="elaboration command with {files}, {top} and {json}")
-    run.add_argument("--table", required=True, help="table of load shares")
-    run.add_argument("--markers", help="log of a passing workload run whose markers are taken")
+    planned = commands.add_parser("plan", help="planned shares of release 1.4 into the table")
+    for command in (run, planned):
+        command.add_argument("--out", required=True)
+        command.add_argument("--design", nargs="+", required=True, help="RTL files")
+        command.add_argument("--model", action="append", default=[], help="cell and macro models")
+        command.add_argument("--bench", nargs="+", required=True,
+                             help="bench files, the monitor and load_counter among them")
+        command.add_argument("--top", required=True, help="bench top")
+        command.add_argument("--scope", required=True, help="path of the design in the bench, as a/b")
+        command.add_argument("--design-top", required=True)
+        command.add_argument("--clock", required=True, help="clock port whose cycles make the window")
+        command.add_argument("--arguments", required=True, help="plusargs of the workload run")
+        command.add_argument("--simulate", required=True, help="simulator command with {files}, {top} and {arguments}")
+        command.add_argument("--query", required=True, help="elaboration command with {files}, {top} and {json}")
+        command.add_argument("--table", required=True, help="table of shares")
+        command.add_argument("--markers", help="log of a passing workload run whose markers are taken")
+        command.add_argument("--timeout", type=int, default=600)
+    run.add_argument("--tolerance", type=float, required=True, help="points allowed over the planned share")
     run.add_argument("--mutant", help="sed case applied to the design first")
-    run.add_argument("--timeout", type=int, default=600)
 
     bind = commands.add_parser("probes", help="load probes of register groups as bind lines")
     bind.add_argument("--out", required=True, help="file of bind lines")
     bind.add_argument("--probe", nargs="+", required=True, help="MODULE:GROUP:CLOCK:LOAD of each probe")
 
-    write = commands.add_parser("table", help="table of load shares from the load-enable summary")
+    write = commands.add_parser("table", help="release 1.3's column of the table from the load-enable summary")
     write.add_argument("--loads", required=True, help="summary of the load-enable report")
     write.add_argument("--table", required=True)
     write.add_argument("--clock", default="clk_smp")
     write.add_argument("--commit", help="commit of the release, for the title")
 
-    for command in (run, bind, write):
+    for command in (run, planned, bind, write):
         command.add_argument("--name", default="gate_opening")
     args = parser.parse_args()
 
     try:
-        return {"check": check, "probes": probes, "table": table}[args.command](args)
+        return {"check": check, "plan": plan, "probes": probes, "table": table}[args.command](args)
     except (Fault, OSError, ValueError, KeyError, subprocess.CalledProcessError) as error:
         print(f"FAULT  {error}")
         print(f"CHECK {args.name} FAIL not-run")

@@ -10,6 +10,7 @@ RESULTS = build/ci/results.txt
 
 .PHONY: ci ci-model ci-function ci-layout ci-early ci-compact ci-summary check-change-mutants check-behaviour-mutants
 .PHONY: check-gate-opening load-shares open-shares fine-mutants check-fine-mutant-list check-fine-mutants
+.PHONY: fine-open-classes
 
 # Each step records its outcome, so that one failure does not hide the rest
 define record_step
@@ -118,29 +119,49 @@ load-shares:
 	python3 scripts/gate_opening.py table --loads $(SHARES_DIR)/loads/loads.json --table $(OPENING_TABLE) \
 	    --clock $(REGION_CLOCK) --commit $(REL13)
 
-# Each fine gate's enable held low, one mutant a gate, each of which the
-# bench must catch in one of its runs
+# Each fine gate's enable held low, and held open, one mutant a gate. The
+# bench must catch every one held low in one of its runs.
 FINE_MUTANT_DIR := tests/cases/fine_mutants
 FINE_MUTANTS     = $(wildcard $(FINE_MUTANT_DIR)/*.sed)
+FINE_OPEN_DIR   := tests/cases/fine_open
 FINE_OPTIONS     = --design $(RTL_FILES) $(CHECK_MODELS:%=--model %) --top $(TOP) --scope $(IDLE_SCOPE) \
                    --query "$(FINE_GATE_QUERY)"
 
 fine-mutants:
-	python3 scripts/fine_mutants.py --out $(CHECK_DIR)/fine_mutant_list --cases $(FINE_MUTANT_DIR) --write $(FINE_OPTIONS)
+	python3 scripts/fine_mutants.py cases --held low --out $(CHECK_DIR)/fine_mutant_list --cases $(FINE_MUTANT_DIR) \
+	    --write $(FINE_OPTIONS)
+	python3 scripts/fine_mutants.py cases --held open --out $(CHECK_DIR)/fine_open_list --cases $(FINE_OPEN_DIR) \
+	    --write $(FINE_OPTIONS)
 
-# The stale list has a case of a gate that is gone, a case with a line
-# address where the pattern is unique, and no case for the other gates.
+# Each stale list has a case of a gate that is gone, a case that differs
+# from the one its gate asks for, and no case for the other gates.
 check-fine-mutant-list:
-	$(call run_check,fine_mutant_list,python3 scripts/fine_mutants.py --out $(CHECK_DIR)/fine_mutant_list \
-	    --cases $(FINE_MUTANT_DIR) $(FINE_OPTIONS))
+	$(call run_check,fine_mutant_list,python3 scripts/fine_mutants.py cases --held low \
+	    --out $(CHECK_DIR)/fine_mutant_list --cases $(FINE_MUTANT_DIR) $(FINE_OPTIONS))
+	$(call run_check,fine_open_list,python3 scripts/fine_mutants.py cases --held open --name fine_open_list \
+	    --out $(CHECK_DIR)/fine_open_list --cases $(FINE_OPEN_DIR) $(FINE_OPTIONS))
 	$(call expect_failure,fine_mutant_list_stale,holds no fine gate|differs from the case|has no case,\
-	    python3 scripts/fine_mutants.py --out $(CHECK_DIR)/selftest/fine_mutant_list \
+	    python3 scripts/fine_mutants.py cases --held low --out $(CHECK_DIR)/selftest/fine_mutant_list \
 	    --cases $(FINE_MUTANT_DIR)/stale $(FINE_OPTIONS))
+	$(call expect_failure,fine_open_list_stale,holds no fine gate|differs from the case|has no case,\
+	    python3 scripts/fine_mutants.py cases --held open --out $(CHECK_DIR)/selftest/fine_open_list \
+	    --cases $(FINE_OPEN_DIR)/stale $(FINE_OPTIONS))
 
 check-fine-mutants:
 	$(call run_check,fine_mutants,python3 scripts/change_mutants.py --name fine_mutants --out $(CHECK_DIR)/fine_mutants \
 	    --design $(RTL_FILES) $(CHECK_MODELS:%=--model %) --bench $(IDLE_BENCH) --top $(IDLE_BENCH_TOP) \
 	    --runs $(GATE_RUNS) --mutants $(FINE_MUTANTS) --simulate '$(CHECK_SIMULATE)')
+
+# A gate held open is functional where a bench run fails with it, and a
+# power gate where every run passes. The classes name the run that catches
+# each functional gate.
+FINE_OPEN_CLASSES := $(FINE_OPEN_DIR)/classes.txt
+FINE_OPEN_RUNS     = $(FINE_OPTIONS) --bench $(IDLE_BENCH) --bench-top $(IDLE_BENCH_TOP) --runs $(GATE_RUNS) \
+                     --simulate '$(CHECK_SIMULATE)' --cases $(FINE_OPEN_DIR)
+
+fine-open-classes:
+	python3 scripts/fine_mutants.py classify --out $(CHECK_DIR)/fine_open_classes $(FINE_OPEN_RUNS) \
+	    --classes $(FINE_OPEN_CLASSES)
 
 ci-layout:
 	$(call record_step,layout_through_placement,$(MAKE) --no-print-directory ci-flow)

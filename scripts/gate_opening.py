@@ -342,11 +342,13 @@ def counted_opens(args, gates):
     return opens, faults, cycles
 
 
-def opening(args):
-    """The fine gates and the faults of the check, each with the gate it names."""
+def opening(args, gates=None):
+    """The fine gates and the faults of the check, each with the gate it names.
+    A mutant checked with the gates of its design's query skips its own."""
     if args.mutant:
         args.design = mutate(args)
-    gates = query_gates(args.query, args.design, args.model, args.design_top, args.out)
+    if gates is None:
+        gates = query_gates(args.query, args.design, args.model, args.design_top, args.out)
     if not gates:
         raise Fault(f"the query finds no {GATE_MODULE} in {args.design_top}")
     table = read_table(args.table)

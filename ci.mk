@@ -10,7 +10,7 @@ RESULTS = build/ci/results.txt
 
 .PHONY: ci ci-model ci-function ci-layout ci-early ci-compact ci-summary check-change-mutants check-behaviour-mutants
 .PHONY: check-gate-opening load-shares open-shares fine-mutants check-fine-mutant-list check-fine-mutants
-.PHONY: fine-open-classes
+.PHONY: fine-open-classes check-fine-open
 
 # Each step records its outcome, so that one failure does not hide the rest
 define record_step
@@ -37,6 +37,7 @@ ci-function:
 	$(call record_step,gate_opening,$(MAKE) --no-print-directory check-gate-opening)
 	$(call record_step,fine_mutant_list,$(MAKE) --no-print-directory check-fine-mutant-list)
 	$(call record_step,fine_mutants,$(MAKE) --no-print-directory check-fine-mutants)
+	$(call record_step,fine_open,$(MAKE) --no-print-directory check-fine-open)
 
 # Mutants of the violation masks (metal revision 1), each of which must fail
 # the masks run
@@ -154,7 +155,8 @@ check-fine-mutants:
 
 # A gate held open is functional where a bench run fails with it, and a
 # power gate where every run passes. The classes name the run that catches
-# each functional gate.
+# each functional gate, which the check runs again; each power gate must
+# fail the opening check, with one counted run on the marker run's window.
 FINE_OPEN_CLASSES := $(FINE_OPEN_DIR)/classes.txt
 FINE_OPEN_RUNS     = $(FINE_OPTIONS) --bench $(IDLE_BENCH) --bench-top $(IDLE_BENCH_TOP) --runs $(GATE_RUNS) \
                      --simulate '$(CHECK_SIMULATE)' --cases $(FINE_OPEN_DIR)
@@ -162,6 +164,26 @@ FINE_OPEN_RUNS     = $(FINE_OPTIONS) --bench $(IDLE_BENCH) --bench-top $(IDLE_BE
 fine-open-classes:
 	python3 scripts/fine_mutants.py classify --out $(CHECK_DIR)/fine_open_classes $(FINE_OPEN_RUNS) \
 	    --classes $(FINE_OPEN_CLASSES)
+
+FINE_OPEN_CHECK    = python3 scripts/fine_mutants.py open $(FINE_OPEN_RUNS) --opening-bench $(OPENING_BENCH) \
+                     --clock $(REGION_CLOCK) --arguments '$(OPENING_RUN)' --tolerance $(OPENING_TOLERANCE) \
+                     --markers $(OPENING_MARKERS)
+
+# The bad inputs run the correlator's group gate alone: classed as
+# functional it passes its run, and with a planned share above 92 % it
+# passes the opening check. Classes without a gate fail before the runs.
+check-fine-open:
+	$(call run_check,fine_open,$(FINE_OPEN_CHECK) --out $(CHECK_DIR)/fine_open --classes $(FINE_OPEN_CLASSES) \
+	    --table $(OPENING_TABLE))
+	$(call expect_failure,fine_open_escapes_bench,u_correlator.fg_group held open passes +test=workload,\
+	    $(FINE_OPEN_CHECK) --out $(CHECK_DIR)/selftest/fine_open_bench --table $(OPENING_TABLE) \
+	    --classes $(FINE_OPEN_DIR)/classes_group_functional.txt --gate u_correlator.fg_group)
+	$(call expect_failure,fine_open_escapes_opening,u_correlator.fg_group held open passes the opening check,\
+	    $(FINE_OPEN_CHECK) --out $(CHECK_DIR)/selftest/fine_open_opening --classes $(FINE_OPEN_CLASSES) \
+	    --table $(FINE_OPEN_DIR)/table_group_wide.txt --gate u_correlator.fg_group)
+	$(call expect_failure,fine_open_missing_class,u_tracker.fg_peak has no class,\
+	    $(FINE_OPEN_CHECK) --out $(CHECK_DIR)/selftest/fine_open_classes --table $(OPENING_TABLE) \
+	    --classes $(FINE_OPEN_DIR)/classes_missing_row.txt)
 
 ci-layout:
 	$(call record_step,layout_through_placement,$(MAKE) --no-print-directory ci-flow)

@@ -360,6 +360,8 @@ def opening_verdict(args, gates, gate, stem, markers):
     with open(log, "w") as handle, contextlib.redirect_stdout(handle):
         try:
             _, faults = gate_opening.opening(check, gates)
+            for _, fault in faults:
+                print(f"FAULT  {fault}")
         except Fault as error:
             print(f"FAULT  {error}")
             return False, f"stops the opening check: {error}"

@@ -9,7 +9,8 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 RESULTS = build/ci/results.txt
 
 .PHONY: ci ci-model ci-function ci-layout ci-early ci-compact ci-summary check-change-mutants check-behaviour-mutants
-.PHONY: check-gate-opening load-shares fine-mutants check-fine-mutant-list check-fine-mutants
+.PHONY: check-gate-opening load-shares open-shares fine-mutants check-fine-mutant-list check-fine-mutants
+.PHONY: fine-open-classes check-fine-open
 
 # Each step records its outcome, so that one failure does not hide the rest
 define record_step
@@ -36,6 +37,7 @@ ci-function:
 	$(call record_step,gate_opening,$(MAKE) --no-print-directory check-gate-opening)
 	$(call record_step,fine_mutant_list,$(MAKE) --no-print-directory check-fine-mutant-list)
 	$(call record_step,fine_mutants,$(MAKE) --no-print-directory check-fine-mutants)
+	$(call record_step,fine_open,$(MAKE) --no-print-directory check-fine-open)
 
 # Mutants of the violation masks (metal revision 1), each of which must fail
 # the masks run
@@ -67,33 +69,42 @@ check-behaviour-mutants:
 FINE_GATE_QUERY = yosys -q -p 'read_slang --keep-hierarchy --ignore-assertions --blackboxed-module fine_gate \
                   --udp-handling blackboxes -DFUNCTIONAL -DUNIT_DELAY=\#1 -f {files} --top {top}; write_json {json}'
 
-# Opening shares at full load, against release 1.3's load shares. The bad
-# input takes its markers from the marker run of the RTL.
-OPENING_TABLE   := tests/cases/power/load_shares_1_3.txt
-OPENING_RUN     := +test=workload +period_ns=12.5
-OPENING_BENCH    = $(IDLE_BENCH) tests/power/load_counter.sv tests/power/fine_gate_monitor.sv
-OPENING_OPTIONS  = $(CHECK_MODELS:%=--model %) --top $(IDLE_BENCH_TOP) \
-                   --scope $(IDLE_SCOPE) --design-top $(TOP) --clock $(REGION_CLOCK) \
-                   --arguments '$(OPENING_RUN)' --simulate '$(CHECK_SIMULATE)' --table $(OPENING_TABLE)
+# Opening shares at full load, against release 1.3's load shares and the
+# planned shares of release 1.4. The tolerance, in percentage points over
+# the planned share, lets small RTL changes pass without a new column. The
+# bad inputs take their markers from the marker run of the RTL.
+OPENING_TABLE     := tests/cases/power/opening_shares.txt
+OPENING_TOLERANCE := 0.5
+OPENING_RUN       := +test=workload +period_ns=12.5
+OPENING_MARKERS    = $(CHECK_DIR)/gate_opening/markers.log
+OPENING_BENCH      = $(IDLE_BENCH) tests/power/load_counter.sv tests/power/fine_gate_monitor.sv
+OPENING_OPTIONS    = --design $(RTL_FILES) --bench $(OPENING_BENCH) $(CHECK_MODELS:%=--model %) \
+                     --top $(IDLE_BENCH_TOP) --scope $(IDLE_SCOPE) --design-top $(TOP) --clock $(REGION_CLOCK) \
+                     --arguments '$(OPENING_RUN)' --simulate '$(CHECK_SIMULATE)' --query "$(FINE_GATE_QUERY)"
+OPENING_CHECK      = python3 scripts/gate_opening.py check $(OPENING_OPTIONS) --tolerance $(OPENING_TOLERANCE)
 
 check-gate-opening:
-	$(call run_check,gate_opening,python3 scripts/gate_opening.py check --out $(CHECK_DIR)/gate_opening \
-	    --design $(RTL_FILES) --bench $(OPENING_BENCH) $(OPENING_OPTIONS) --query "$(FINE_GATE_QUERY)")
-	$(call expect_failure,gate_held_open,u_stat_timing.fg_port0 opens on,python3 scripts/gate_opening.py check \
-	    --out $(CHECK_DIR)/selftest/gate_held_open --design $(RTL_FILES) --bench $(OPENING_BENCH) $(OPENING_OPTIONS) \
-	    --query "$(FINE_GATE_QUERY)" --markers $(CHECK_DIR)/gate_opening/markers.log \
+	$(call run_check,gate_opening,$(OPENING_CHECK) --out $(CHECK_DIR)/gate_opening --table $(OPENING_TABLE))
+	$(call expect_failure,gate_held_open,u_stat_timing.fg_port0 opens on,$(OPENING_CHECK) \
+	    --out $(CHECK_DIR)/selftest/gate_held_open --table $(OPENING_TABLE) --markers $(OPENING_MARKERS) \
 	    --mutant tests/cases/power/gate_held_open.sed)
-	$(call expect_failure,table_missing_row,has no row u_plan_b.port0,python3 scripts/gate_opening.py check \
-	    --out $(CHECK_DIR)/selftest/table_missing_row --design $(RTL_FILES) --bench $(OPENING_BENCH) $(OPENING_OPTIONS) \
-	    --query "$(FINE_GATE_QUERY)" --markers $(CHECK_DIR)/gate_opening/markers.log \
-	    --table tests/cases/power/table_missing_row.txt)
-	$(call expect_failure,table_unparsed,unparsed line,python3 scripts/gate_opening.py check \
-	    --out $(CHECK_DIR)/selftest/table_unparsed --design $(RTL_FILES) --bench $(OPENING_BENCH) $(OPENING_OPTIONS) \
-	    --query "$(FINE_GATE_QUERY)" --markers $(CHECK_DIR)/gate_opening/markers.log \
-	    --table tests/cases/power/table_unparsed.txt)
+	$(call expect_failure,group_held_open,u_correlator.fg_group opens on|over its planned,$(OPENING_CHECK) \
+	    --out $(CHECK_DIR)/selftest/group_held_open --table $(OPENING_TABLE) --markers $(OPENING_MARKERS) \
+	    --mutant tests/cases/power/group_held_open.sed)
+	$(call expect_failure,table_missing_row,has no row u_plan_b.port0,$(OPENING_CHECK) \
+	    --out $(CHECK_DIR)/selftest/table_missing_row --table tests/cases/power/table_missing_row.txt)
+	$(call expect_failure,table_unparsed,unparsed line,$(OPENING_CHECK) \
+	    --out $(CHECK_DIR)/selftest/table_unparsed --table tests/cases/power/table_unparsed.txt)
+	$(call expect_failure,table_no_plan,has no planned share of release 1.4,$(OPENING_CHECK) \
+	    --out $(CHECK_DIR)/selftest/table_no_plan --table tests/cases/power/table_no_plan.txt)
 
-# The table of release 1.3 from the load-enable report, with the SRAM ports'
-# chip selects probed beside the register groups
+# Release 1.4's column of the table from a counted run of the committed RTL,
+# which names its commit
+open-shares:
+	python3 scripts/gate_opening.py plan $(OPENING_OPTIONS) --out $(CHECK_DIR)/open_shares --table $(OPENING_TABLE)
+
+# Release 1.3's column of the table from the load-enable report, with the
+# SRAM ports' chip selects probed beside the register groups
 SHARES_DIR       = $(CHECK_DIR)/load_shares
 SHARE_PROBES    := sram_512x32:port0:clk0:cs0 sram_512x32:port1:clk1:cs1 \
                    sram_256x32:port0:clk0:cs0 sram_256x32:port1:clk1:cs1
@@ -109,29 +120,70 @@ load-shares:
 	python3 scripts/gate_opening.py table --loads $(SHARES_DIR)/loads/loads.json --table $(OPENING_TABLE) \
 	    --clock $(REGION_CLOCK) --commit $(REL13)
 
-# Each fine gate's enable held low, one mutant a gate, each of which the
-# bench must catch in one of its runs
+# Each fine gate's enable held low, and held open, one mutant a gate. The
+# bench must catch every one held low in one of its runs.
 FINE_MUTANT_DIR := tests/cases/fine_mutants
 FINE_MUTANTS     = $(wildcard $(FINE_MUTANT_DIR)/*.sed)
+FINE_OPEN_DIR   := tests/cases/fine_open
 FINE_OPTIONS     = --design $(RTL_FILES) $(CHECK_MODELS:%=--model %) --top $(TOP) --scope $(IDLE_SCOPE) \
                    --query "$(FINE_GATE_QUERY)"
 
 fine-mutants:
-	python3 scripts/fine_mutants.py --out $(CHECK_DIR)/fine_mutant_list --cases $(FINE_MUTANT_DIR) --write $(FINE_OPTIONS)
+	python3 scripts/fine_mutants.py cases --held low --out $(CHECK_DIR)/fine_mutant_list --cases $(FINE_MUTANT_DIR) \
+	    --write $(FINE_OPTIONS)
+	python3 scripts/fine_mutants.py cases --held open --out $(CHECK_DIR)/fine_open_list --cases $(FINE_OPEN_DIR) \
+	    --write $(FINE_OPTIONS)
 
-# The stale list has a case of a gate that is gone, a case with a line
-# address where the pattern is unique, and no case for the other gates.
+# Each stale list has a case of a gate that is gone, a case that differs
+# from the one its gate asks for, and no case for the other gates.
 check-fine-mutant-list:
-	$(call run_check,fine_mutant_list,python3 scripts/fine_mutants.py --out $(CHECK_DIR)/fine_mutant_list \
-	    --cases $(FINE_MUTANT_DIR) $(FINE_OPTIONS))
+	$(call run_check,fine_mutant_list,python3 scripts/fine_mutants.py cases --held low \
+	    --out $(CHECK_DIR)/fine_mutant_list --cases $(FINE_MUTANT_DIR) $(FINE_OPTIONS))
+	$(call run_check,fine_open_list,python3 scripts/fine_mutants.py cases --held open --name fine_open_list \
+	    --out $(CHECK_DIR)/fine_open_list --cases $(FINE_OPEN_DIR) $(FINE_OPTIONS))
 	$(call expect_failure,fine_mutant_list_stale,holds no fine gate|differs from the case|has no case,\
-	    python3 scripts/fine_mutants.py --out $(CHECK_DIR)/selftest/fine_mutant_list \
+	    python3 scripts/fine_mutants.py cases --held low --out $(CHECK_DIR)/selftest/fine_mutant_list \
 	    --cases $(FINE_MUTANT_DIR)/stale $(FINE_OPTIONS))
+	$(call expect_failure,fine_open_list_stale,holds no fine gate|differs from the case|has no case,\
+	    python3 scripts/fine_mutants.py cases --held open --out $(CHECK_DIR)/selftest/fine_open_list \
+	    --cases $(FINE_OPEN_DIR)/stale $(FINE_OPTIONS))
 
 check-fine-mutants:
 	$(call run_check,fine_mutants,python3 scripts/change_mutants.py --name fine_mutants --out $(CHECK_DIR)/fine_mutants \
 	    --design $(RTL_FILES) $(CHECK_MODELS:%=--model %) --bench $(IDLE_BENCH) --top $(IDLE_BENCH_TOP) \
 	    --runs $(GATE_RUNS) --mutants $(FINE_MUTANTS) --simulate '$(CHECK_SIMULATE)')
+
+# A gate held open is functional where a bench run fails with it, and a
+# power gate where every run passes. The classes name the run that catches
+# each functional gate, which the check runs again; each power gate must
+# fail the opening check, with one counted run on the marker run's window.
+FINE_OPEN_CLASSES := $(FINE_OPEN_DIR)/classes.txt
+FINE_OPEN_RUNS     = $(FINE_OPTIONS) --bench $(IDLE_BENCH) --bench-top $(IDLE_BENCH_TOP) --runs $(GATE_RUNS) \
+                     --simulate '$(CHECK_SIMULATE)' --cases $(FINE_OPEN_DIR)
+
+fine-open-classes:
+	python3 scripts/fine_mutants.py classify --out $(CHECK_DIR)/fine_open_classes $(FINE_OPEN_RUNS) \
+	    --classes $(FINE_OPEN_CLASSES)
+
+FINE_OPEN_CHECK    = python3 scripts/fine_mutants.py open $(FINE_OPEN_RUNS) --opening-bench $(OPENING_BENCH) \
+                     --clock $(REGION_CLOCK) --arguments '$(OPENING_RUN)' --tolerance $(OPENING_TOLERANCE) \
+                     --markers $(OPENING_MARKERS)
+
+# The bad inputs run the correlator's group gate alone: classed as
+# functional it passes its run, and with a planned share above 92 % it
+# passes the opening check. Classes without a gate fail before the runs.
+check-fine-open:
+	$(call run_check,fine_open,$(FINE_OPEN_CHECK) --out $(CHECK_DIR)/fine_open --classes $(FINE_OPEN_CLASSES) \
+	    --table $(OPENING_TABLE))
+	$(call expect_failure,fine_open_escapes_bench,u_correlator.fg_group held open passes +test=workload,\
+	    $(FINE_OPEN_CHECK) --out $(CHECK_DIR)/selftest/fine_open_bench --table $(OPENING_TABLE) \
+	    --classes $(FINE_OPEN_DIR)/classes_group_functional.txt --gate u_correlator.fg_group)
+	$(call expect_failure,fine_open_escapes_opening,u_correlator.fg_group held open passes the opening check,\
+	    $(FINE_OPEN_CHECK) --out $(CHECK_DIR)/selftest/fine_open_opening --classes $(FINE_OPEN_CLASSES) \
+	    --table $(FINE_OPEN_DIR)/table_group_wide.txt --gate u_correlator.fg_group)
+	$(call expect_failure,fine_open_missing_class,u_tracker.fg_peak has no class,\
+	    $(FINE_OPEN_CHECK) --out $(CHECK_DIR)/selftest/fine_open_classes --table $(OPENING_TABLE) \
+	    --classes $(FINE_OPEN_DIR)/classes_missing_row.txt)
 
 ci-layout:
 	$(call record_step,layout_through_placement,$(MAKE) --no-print-directory ci-flow)

@@ -694,15 +694,32 @@ arbiter takes a register-port request's target and direction into
 registers as the request becomes active, so that no chip select, and no
 enable of an SRAM port's gate, starts at the held request of clk_cfg.
 
-A gate opens on at most the cycles on which release 1.3 loaded its group,
-because its enable is that load condition. A group with a synchronous reset
-or clear keeps its gate open while its domain is in reset, as the regional
-gates are held open (section 9.1). An enable held low is a functional fault
-that the testbench catches (make check-fine-mutants). A gate held open
-changes only power, which make check-gate-opening catches: it counts each
-gate's open edges in the full-load window of the RTL workload and fails a
-gate that opens on more cycles than the load-enable share of its group in
-release 1.3 (run P1, section 7).
+A group with a synchronous reset or clear keeps its gate open while its
+domain is in reset, as the regional gates are held open (section 9.1).
+
+Thirty of the gates open on exactly the cycles on which release 1.3 loaded
+their group, since their enable is that load condition. The correlator's
+five gates and the meter's 19 ring entries open on fewer: the window of
+section 12.2 and one write in 19. The gates are of two kinds:
+
+* 22 functional gates, whose registers have no load condition of their own
+  behind the gate: the ring entries, fg_wait, fg_best and fg_loop. Held
+  open, they break the function, and the testbench catches it.
+* 32 power gates, which change nothing at the ports when held open: the
+  control groups but those above, the correlator's gates, fg_payload_total
+  and the SRAM ports. Held open, they change only power.
+
+An enable held low is a functional fault for every gate, and the
+testbench catches each (make check-fine-mutants). The opening check (make
+check-gate-opening) counts each gate's open edges in the full-load window
+of the RTL workload and fails a gate that opens on more cycles than either
+of two bounds: its group's load-enable share in release 1.3 (run P1,
+section 7) and its planned share in release 1.4, the share that the
+committed RTL gives, with 0.5 percentage points of tolerance. The second
+bound catches a correlator gate held open, which opens on 91.98 % of the
+cycles, its share in release 1.3. make check-fine-open holds every gate
+open in turn and requires the testbench to fail for a functional gate and
+the opening check for a power gate.
 
 13 Compact outline
 ==================

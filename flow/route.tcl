@@ -114,6 +114,11 @@ detailed_route -output_drc $flow_dir/reports/route_drc.rpt \
 # early taps take more; the router then finishes the touched nets. A delay
 # cell adds about 0.3 ns here, and no tap may end more than
 # routed_overshoot past the aim.
+#
+# The tree stage sized trunk cells down on its estimate, and some of those
+# taps end up to 0.1 ns past every full-size tap once routed. A late tap
+# with no delay cell to give takes back the size of its trunk cells
+# instead, from the tap cell up, so that only taps at full size set the aim.
 
 # Delay cells ahead of a tap cell, nearest first
 proc delay_cells {tap_cell} {
@@ -126,6 +131,33 @@ proc delay_cells {tap_cell} {
         set inst $driver
     }
     return $cells
+}
+
+# Trunk cells below full size on the way from a gate or root to a tap
+# cell, nearest first
+proc small_cells {tap_cell} {
+    set cells {}
+    set inst $tap_cell
+    while {$inst ne "" && ![is_clock_gate $inst]} {
+        set master [[$inst getMaster] getName]
+        if {$master in $::trunk_sizes && $master ne $::trunk_cell} { lappend cells $inst }
+        set input [input_iterm $inst]
+        if {$input eq ""} break
+        set inst [driver_of [$input getNet]]
+    }
+    return $cells
+}
+
+proc tap_arrival {inst} { latest [sink_pins [output_net $inst]] }
+
+# Arrival of a tap with its trunk cells at full size, which are then put back
+proc full_size_arrival {inst} {
+    set cells [small_cells $inst]
+    set masters [lmap cell $cells { [$cell getMaster] getName }]
+    foreach cell $cells { replace_cell $cell $::trunk_cell }
+    set arrival [tap_arrival $inst]
+    foreach cell $cells master $masters { replace_cell $cell $master }
+    return $arrival
 }
 
 # Takes a delay cell out and joins its loads to its input net.
@@ -143,37 +175,63 @@ proc remove_delay {inst} {
 
 set balance_report [open $flow_dir/reports/route_balance.txt w]
 puts $balance_report [format "%-8s %-6s %-40s %9s %7s" clock round "tap cell" "ns" change]
-for {set round 0} {$round < 2} {incr round} {
+set upsized {}
+for {set round 0} {$round < 3} {incr round} {
     extract_parasitics -ext_model_file $slow_rules
     write_spef $flow_dir/route_balance.spef
     read_spef $flow_dir/route_balance.spef
     set changes {}
+    set resized {}
     foreach {clock gates} $domain_gates {
         set arrivals {}
         set fastest {}
         foreach tap [tap_drivers] {
             lassign $tap inst tap_clock
             if {$tap_clock ne $clock} continue
-            set arrival [latest [sink_pins [output_net $inst]]]
+            set arrival [tap_arrival $inst]
             dict set arrivals [$inst getName] $arrival
-            dict set fastest [$inst getName] [expr {$arrival - [llength [delay_cells $inst]] * $routed_delay_unit}]
+            set delays [llength [delay_cells $inst]]
+            if {$delays} {
+                dict set fastest [$inst getName] [expr {$arrival - $delays * $routed_delay_unit}]
+            } else {
+                dict set fastest [$inst getName] [full_size_arrival $inst]
+            }
         }
         set latest_tap [tcl::mathfunc::max {*}[dict values $arrivals]]
         set aim [expr {min($latest_tap, [tcl::mathfunc::max {*}[dict values $fastest]])}]
         puts [format "Routed balance round %d, %s: taps from %.3f to %.3f ns, aim %.3f ns" $round $clock \
             [tcl::mathfunc::min {*}[dict values $arrivals]] $latest_tap $aim]
         dict for {name arrival} $arrivals {
-            if {$arrival > $aim + $routed_overshoot} {
-                set count [expr {-min([llength [delay_cells [$block findInst $name]]], int(ceil(($arrival - $aim - $routed_overshoot) / $routed_delay_unit)))}]
+            set inst [$block findInst $name]
+            set delays [llength [delay_cells $inst]]
+            set sizes 0
+            if {$arrival > $aim + $routed_overshoot && !$delays} {
+                foreach cell [small_cells $inst] {
+                    dict set upsized [$cell getName] [[$cell getMaster] getName]
+                    replace_cell $cell $trunk_cell
+                    lappend resized $cell
+                    incr sizes
+                    if {[tap_arrival $inst] <= $aim + $routed_overshoot} break
+                }
+                set count 0
+            } elseif {$arrival > $aim + $routed_overshoot} {
+                set count [expr {-min($delays, int(ceil(($arrival - $aim - $routed_overshoot) / $routed_delay_unit)))}]
             } else {
                 set count [expr {max(0, int(floor(($aim - $arrival + $routed_overshoot) / $routed_delay_unit)))}]
             }
-            puts $balance_report [format "%-8s %-6d %-40s %9.3f %+7d" $clock $round $name $arrival $count]
+            puts $balance_report [format "%-8s %-6d %-40s %9.3f %+7d %s" $clock $round $name $arrival $count \
+                [expr {$sizes ? "$sizes upsized" : ""}]]
             if {$count} { dict set changes $name $count }
         }
     }
-    if {![dict size $changes]} break
+    if {![dict size $changes] && ![llength $resized]} break
     global_route -start_incremental
+    foreach cell $resized {
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
     dict for {name count} $changes {
         set tap_cell [$block findInst $name]
         for {set k 0} {$k < $count} {incr k} {
@@ -189,6 +247,7 @@ for {set round 0} {$round < 2} {incr round} {
         -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
 }
 close $balance_report
+puts "Routed balance: [dict size $upsized] trunk cells back at full size"
 file delete $flow_dir/route_balance.spef
 check_antennas -report_file $flow_dir/reports/route_antennas.txt
 

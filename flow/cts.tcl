@@ -503,7 +503,7 @@ foreach {clock gates} $domain_gates {
 close $trunk_report
 
 # Trunk nets get double width and spacing, and keep to met4 and met5.
-create_ndr -name trunk -width *2 -spacing *2
+create_ndr -name trunk -spacing *2
 foreach net $trunk_nets { assign_ndr -ndr trunk -net [$net getName] }
 set_routing_layers -signal $min_layer-$max_layer -clock met4-$max_layer
 

@@ -203,17 +203,23 @@ set after [findings after]
 # The rerouted nets can take a limit that held on the old wires, and the
 # sign-off extraction sees some nets heavier than this one. A round of
 # repair on the new wires keeps recover_limit_margin percent of the slew and
-# capacitance limits in hand, and mends setup and hold.
-global_route -start_incremental
-repair_design -slew_margin $recover_limit_margin -cap_margin $recover_limit_margin
-if {[dict get $after setup_ss] < 0} { repair_timing -setup }
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental
-global_connect
-detailed_route -output_drc $flow_dir/reports/recover_drc.rpt \
-    -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
-set after [findings repaired]
+# capacitance limits in hand, and mends setup and hold. Each round reroutes
+# nets of its own, which can break a limit again elsewhere, so up to three
+# rounds are run until none is left that was not there before.
+for {set pass 0} {$pass < 3} {incr pass} {
+    global_route -start_incremental
+    repair_design -slew_margin $recover_limit_margin -cap_margin $recover_limit_margin
+    if {[dict get $after setup_ss] < 0} { repair_timing -setup }
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    global_connect
+    detailed_route -output_drc $flow_dir/reports/recover_drc.rpt \
+        -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+    set after [findings repaired]
+    if {[dict get $after electrical] <= [dict get $before electrical] && [dict get $after setup_ss] >= 0} break
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
 set antennas [check_antennas -report_file $flow_dir/reports/recover_antennas.txt]
 puts [format "Recovery: cell area %.0f um2 from %.0f um2, setup at ss %.3f ns, hold at ss %.3f and ff %.3f ns, %d antenna nets" \
     [dict get $after area] [dict get $before area] [dict get $after setup_ss] [dict get $after hold_ss] [dict get $after hold_ff] $antennas]

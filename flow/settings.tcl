@@ -192,15 +192,22 @@ set trunk_fanout   4
 set tap_sinks      300
 set tap_span       500.0
 
-# Leaves are clkbuf_8 alone, in clusters of up to 24 sinks. Sign-off holds
-# the clock slew at every clock pin to 150 ps at tt, about 0.22 ns at ss, so
-# the leaves aim at 0.2 ns. At the tree stage that drew 0.4 mW less at full
-# load than clkbuf_8 and clkbuf_16 together, or clusters of 16. Drive 8 is
-# also what a spare flop added by a metal fix needs from its leaf.
+# Leaves below the taps are clkbuf_8 alone, in clusters of up to 24 sinks.
+# Sign-off holds the clock slew at every clock pin to 150 ps at tt, about
+# 0.22 ns at ss, so the leaves aim at 0.2 ns. At the tree stage that drew
+# 0.4 mW less at full load than clkbuf_8 and clkbuf_16 together, or clusters
+# of 16. Drive 8 is also what a spare flop added by a metal fix needs from
+# its leaf.
 set leaf_cells     {sky130_fd_sc_hd__clkbuf_8}
 set leaf_slew      0.20
 set leaf_options   {-sink_clustering_size 24}
-set fine_leaf_cell sky130_fd_sc_hd__clkbuf_16
+
+# A fine gate that is a tap of registers drives clkbuf_16 leaves of its own,
+# one for each group of up to fine_leaf_sinks registers, since the leaf
+# builder would put a buffer between the gate and the leaves. A gate with
+# more registers than fine_leaves_max leaves take drives a clkbuf_16 tap
+# buffer beside it, and the builder makes the leaves below that.
+set fine_leaf_cell  sky130_fd_sc_hd__clkbuf_16
 set fine_leaf_sinks 48
 set fine_leaves_max 1
 set cts_options    {}

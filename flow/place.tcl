@@ -80,8 +80,11 @@ source flow/stitch.tcl
 # Repair
 # ============================================================================
 
-# Every switching port gets a buffer of its own next to its pin.
+# Every switching port gets a buffer of its own next to its pin. The buffers
+# are kept from the repairs, which took one out in a compact layout and left
+# rec_tready on logic.
 buffer_ports -inputs -outputs
+foreach inst [concat [get_cells -quiet input*] [get_cells -quiet output*]] { set_dont_touch $inst }
 
 estimate_parasitics -placement
 repair_design

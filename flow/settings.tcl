@@ -206,10 +206,11 @@ set leaf_options   {-sink_clustering_size 24}
 # one for each group of up to fine_leaf_sinks registers, since the leaf
 # builder would put a buffer between the gate and the leaves. A gate with
 # more registers than fine_leaves_max leaves take drives a clkbuf_16 tap
-# buffer beside it, and the builder makes the leaves below that.
+# buffer beside it, and the builder makes the leaves below that. Leaves of
+# 48 registers broke sign-off's 150 ps clock slew at tt, so a leaf takes 24.
 set fine_leaf_cell  sky130_fd_sc_hd__clkbuf_16
-set fine_leaf_sinks 48
-set fine_leaves_max 1
+set fine_leaf_sinks 24
+set fine_leaves_max 2
 set cts_options    {}
 set delay_cell     sky130_fd_sc_hd__clkbuf_1
 set delay_unit     0.20

@@ -27,14 +27,8 @@ module correlator
 );
 
   // Products of the newest beat and the 2L - 2 products before them, newest first
-  localparam int WINDOW        = 2 * CORR_LENGTH + 2;
-  localparam int HISTORY       = WINDOW - 4;
-
-  // Beats of the search after the one holding search_first
-  localparam int LAST_BEAT     = 32;
-
-  // History loads that carry a product from the newest beat to the last term
-  localparam int HISTORY_LOADS = (WINDOW - 1) / 4;
+  localparam int WINDOW  = 2 * CORR_LENGTH + 2;
+  localparam int HISTORY = WINDOW - 4;
 
   logic [PRODUCT_WIDTH-1:0]          window_i [WINDOW];
   logic [PRODUCT_WIDTH-1:0]          window_q [WINDOW];
@@ -43,21 +37,6 @@ module correlator
   logic signed [CORR_SUM_WIDTH-1:0]  sum_i [4];
   logic signed [CORR_SUM_WIDTH-1:0]  sum_q [4];
   logic [3:0][CORR_MAG_WIDTH-1:0]    lane_mag;
-
-  logic [COUNT_WIDTH-1:0]            history_offset;
-  logic                              history_next;
-  logic                              history_open;
-  logic                              clk_history;
-  logic [COUNT_WIDTH-1:0]            group_offset;
-  logic                              group_next;
-  logic                              group_open;
-  logic                              pair_open;
-  logic                              sum_open;
-  logic                              mag_open;
-  logic                              clk_group;
-  logic                              clk_pair;
-  logic                              clk_sum;
-  logic                              clk_mag;
 
   // ==========================================================================
   // Delay line
@@ -74,91 +53,12 @@ module correlator
     end
   end
 
-  // The trees read the history only in the first stage's window, for which
-  // the products are shifted in over the HISTORY_LOADS edges before it. The
-  // line holds at all other edges, so the first-stage adders then see only
-  // the newest products change. The flag is formed a cycle ahead. This
-  // relies on the correlator clock starting at the open target, 21 beats
-  // before the beat of search_first, four edges ahead of the first load
-  // that the search reads.
-  assign history_offset = count - search_first[INDEX_WIDTH-1:2] + COUNT_WIDTH'(HISTORY_LOADS - FE_LATENCY + 1);
-  assign history_next   = history_offset <= COUNT_WIDTH'(HISTORY_LOADS + LAST_BEAT - 1);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      history_open <= 1'b0;
-    end else begin
-      history_open <= history_next;
-    end
-  end
-
-  fine_gate fg_history (
-    .clk         (clk),
-    .enable      (history_open),
-    .test_enable (scan_en),
-    .gated_clk   (clk_history)
-  );
-
-  always_ff @(posedge clk_history) begin
+  always_ff @(posedge clk) begin
     for (int tap = 0; tap < HISTORY; tap++) begin
       history_i[tap] <= window_i[tap];
       history_q[tap] <= window_q[tap];
     end
   end
-
-  // ==========================================================================
-  // Tree and magnitude loads
-  // ==========================================================================
-
-  // The peak search looks only at the magnitudes of beats search_first >> 2
-  // to LAST_BEAT after it. Beat c enters the first tree stage at the edge
-  // that ends cycle c + FE_LATENCY, and each later stage one edge after the
-  // one before, so every stage holds outside its own window of LAST_BEAT + 1
-  // edges. The flags are formed a cycle ahead, like that of the history.
-  assign group_offset = count - search_first[INDEX_WIDTH-1:2] - COUNT_WIDTH'(FE_LATENCY - 1);
-  assign group_next   = group_offset <= COUNT_WIDTH'(LAST_BEAT);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      group_open <= 1'b0;
-      pair_open  <= 1'b0;
-      sum_open   <= 1'b0;
-      mag_open   <= 1'b0;
-    end else begin
-      group_open <= group_next;
-      pair_open  <= group_open;
-      sum_open   <= pair_open;
-      mag_open   <= sum_open;
-    end
-  end
-
-  fine_gate fg_group (
-    .clk         (clk),
-    .enable      (group_open),
-    .test_enable (scan_en),
-    .gated_clk   (clk_group)
-  );
-
-  fine_gate fg_pair (
-    .clk         (clk),
-    .enable      (pair_open),
-    .test_enable (scan_en),
-    .gated_clk   (clk_pair)
-  );
-
-  fine_gate fg_sum (
-    .clk         (clk),
-    .enable      (sum_open),
-    .test_enable (scan_en),
-    .gated_clk   (clk_sum)
-  );
-
-  fine_gate fg_mag (
-    .clk         (clk),
-    .enable      (mag_open),
-    .test_enable (scan_en),
-    .gated_clk   (clk_mag)
-  );
 
   // ==========================================================================
   // Adder trees and magnitudes
@@ -175,25 +75,21 @@ module correlator
     end
 
     correlator_tree u_tree_i (
-      .clk_group (clk_group),
-      .clk_pair  (clk_pair),
-      .clk_sum   (clk_sum),
-      .terms     (terms_i),
-      .signs     (pattern[CORR_LENGTH-1:0]),
-      .sum       (sum_i[lane])
+      .clk   (clk),
+      .terms (terms_i),
+      .signs (pattern[CORR_LENGTH-1:0]),
+      .sum   (sum_i[lane])
     );
 
     correlator_tree u_tree_q (
-      .clk_group (clk_group),
-      .clk_pair  (clk_pair),
-      .clk_sum   (clk_sum),
-      .terms     (terms_q),
-      .signs     (pattern[CORR_LENGTH-1:0]),
-      .sum       (sum_q[lane])
+      .clk   (clk),
+      .terms (terms_q),
+      .signs (pattern[CORR_LENGTH-1:0]),
+      .sum   (sum_q[lane])
     );
 
     magnitude u_magnitude (
-      .clk   (clk_mag),
+      .clk   (clk),
       .sum_i (sum_i[lane]),
       .sum_q (sum_q[lane]),
       .mag   (lane_mag[lane])
@@ -206,7 +102,7 @@ module correlator
 
   peak_search u_peak_search (
     .clk           (clk),
-    .scan_en     (scan_en),
+    .scan_en       (scan_en),
     .rst_n         (rst_n),
     .lane_mag      (lane_mag),
     .lane_energy   (lane_energy),

@@ -5,9 +5,7 @@
 module correlator_tree
   import dwelltrack_pkg::*;
 (
-  input  logic                                      clk_group,
-  input  logic                                      clk_pair,
-  input  logic                                      clk_sum,
+  input  logic                                      clk,
   input  logic [CORR_LENGTH-1:0][PRODUCT_WIDTH-1:0] terms,
   input  logic [CORR_LENGTH-1:0]                    signs,
   output logic signed [CORR_SUM_WIDTH-1:0]          sum
@@ -54,7 +52,7 @@ module correlator_tree
     end
   end
 
-  always_ff @(posedge clk_group) begin
+  always_ff @(posedge clk) begin
     for (int group = 0; group < GROUPS; group++) begin
       group_sum[group] <= group_next[group];
     end
@@ -64,7 +62,7 @@ module correlator_tree
   // Pairs of groups
   // ==========================================================================
 
-  always_ff @(posedge clk_pair) begin
+  always_ff @(posedge clk) begin
     for (int pair = 0; pair < PAIRS; pair++) begin
       pair_sum[pair] <= PAIR_WIDTH'(group_sum[2*pair]) + PAIR_WIDTH'(group_sum[2*pair+1]);
     end
@@ -74,7 +72,7 @@ module correlator_tree
   if (GROUPS % 2 == 1) begin : g_odd
     logic signed [GROUP_WIDTH-1:0] lone_sum;
 
-    always_ff @(posedge clk_pair) begin
+    always_ff @(posedge clk) begin
       lone_sum <= group_sum[GROUPS-1];
     end
 
@@ -94,7 +92,7 @@ module correlator_tree
     end
   end
 
-  always_ff @(posedge clk_sum) begin
+  always_ff @(posedge clk) begin
     sum <= sum_next;
   end
 

@@ -88,9 +88,11 @@ check-gate-opening:
 	$(call expect_failure,gate_held_open,u_stat_timing.fg_port0 opens on,$(OPENING_CHECK) \
 	    --out $(CHECK_DIR)/selftest/gate_held_open --table $(OPENING_TABLE) --markers $(OPENING_MARKERS) \
 	    --mutant tests/cases/power/gate_held_open.sed)
-	$(call expect_failure,group_held_open,u_correlator.fg_group opens on|over its planned,$(OPENING_CHECK) \
-	    --out $(CHECK_DIR)/selftest/group_held_open --table $(OPENING_TABLE) --markers $(OPENING_MARKERS) \
-	    --mutant tests/cases/power/group_held_open.sed)
+	@mkdir -p $(CHECK_DIR)/selftest
+	sed -f tests/cases/power/plan_low.sed $(OPENING_TABLE) > $(CHECK_DIR)/selftest/plan_low.txt
+	@! cmp -s $(OPENING_TABLE) $(CHECK_DIR)/selftest/plan_low.txt || { echo "FAIL plan_low.sed changes nothing"; exit 1; }
+	$(call expect_failure,plan_low,u_stat_timing.fg_port0 opens on|over its planned,$(OPENING_CHECK) \
+	    --out $(CHECK_DIR)/selftest/plan_low --table $(CHECK_DIR)/selftest/plan_low.txt --markers $(OPENING_MARKERS))
 	$(call expect_failure,table_missing_row,has no row u_plan_b.port0,$(OPENING_CHECK) \
 	    --out $(CHECK_DIR)/selftest/table_missing_row --table tests/cases/power/table_missing_row.txt)
 	$(call expect_failure,table_unparsed,unparsed line,$(OPENING_CHECK) \

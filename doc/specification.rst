@@ -660,12 +660,10 @@ Measure                               Flops    Enable                           
                                                                                           load
 ===================================== ======== ========================================== ============
 Control register groups, 20 gates     1,206    the group's load condition of release 1.3  0 to 7.1 %
-Correlator delay line                 1,560    loads that reach the first tree stage      76.1 %
-Correlator tree stages, magnitudes    1,084    the stage's share of the peak search       48.4 %
 Meter ring, 19 entries of 48 flops    912      the entry's write                          5.3 % each
 Meter payload total                   32       payload_match                              1.4 %
 SRAM ports of 7 SRAMs, 9 gates        \-       the port's chip select                     0.05 to 3.8 %
-Leaf buffers behind every gate        \-       clkbuf_8 of at most 24 sinks
+Leaf buffers below the taps           \-       clkbuf_8 of at most 24 sinks
 Downsizing after routing              \-       cells with over 0.3 ns of setup slack
 ===================================== ======== ========================================== ============
 
@@ -677,6 +675,16 @@ the SRAM's held output, a fault that the sign-off mutant proof, which leaves
 the SRAM out, cannot tell from a real one. The front end, the candidate
 registers of the peak search and the running lane totals load on every
 edge and stay as they are.
+
+The correlator's delay line (1,560 flops) and its tree stages and
+magnitudes (1,084 flops) were first held outside the cycles whose results
+the peak search reads, behind five gates open on 76 % and 48 % of the
+cycles, which saved about 7 mW. Their registers lie in the taps that set
+the latest clk_smp arrival, and a gate there adds a stage to the deepest
+branch of the trunk: insertion came to 3.43 ns in release 1.0's outline and
+3.43 ns in the compact outline, against 3.32 and 3.25 ns (section 12.4).
+The correlator therefore stays as in release 1.3, and full load comes to
+about 80 % of release 1.3's in both outlines (run P2).
 
 12.3 Fine gates
 ---------------
@@ -697,17 +705,17 @@ enable of an SRAM port's gate, starts at the held request of clk_cfg.
 A group with a synchronous reset or clear keeps its gate open while its
 domain is in reset, as the regional gates are held open (section 9.1).
 
-Thirty of the gates open on exactly the cycles on which release 1.3 loaded
-their group, since their enable is that load condition. The correlator's
-five gates and the meter's 19 ring entries open on fewer: the window of
-section 12.2 and one write in 19. The gates are of two kinds:
+Thirty of the 49 gates open on exactly the cycles on which release 1.3
+loaded their group, since their enable is that load condition. The meter's
+19 ring entries open on fewer, one write in 19, where the line of release
+1.3 shifted on every edge. The gates are of two kinds:
 
 * 22 functional gates, whose registers have no load condition of their own
   behind the gate: the ring entries, fg_wait, fg_best and fg_loop. Held
   open, they break the function, and the testbench catches it.
-* 32 power gates, which change nothing at the ports when held open: the
-  control groups but those above, the correlator's gates, fg_payload_total
-  and the SRAM ports. Held open, they change only power.
+* 27 power gates, which change nothing at the ports when held open: the
+  control groups but those above, fg_payload_total and the SRAM ports.
+  Held open, they change only power.
 
 An enable held low is a functional fault for every gate, and the
 testbench catches each (make check-fine-mutants). The opening check (make
@@ -715,11 +723,43 @@ check-gate-opening) counts each gate's open edges in the full-load window
 of the RTL workload and fails a gate that opens on more cycles than either
 of two bounds: its group's load-enable share in release 1.3 (run P1,
 section 7) and its planned share in release 1.4, the share that the
-committed RTL gives, with 0.5 percentage points of tolerance. The second
-bound catches a correlator gate held open, which opens on 91.98 % of the
-cycles, its share in release 1.3. make check-fine-open holds every gate
+committed RTL gives, with 0.5 percentage points of tolerance. For every
+power gate the two bounds are equal today; the second keeps a later change
+from widening an enable within release 1.3's share. make check-fine-open
+holds every gate
 open in turn and requires the testbench to fail for a functional gate and
 the opening check for a power gate.
+
+12.4 Fine gates in the clock tree
+---------------------------------
+
+A fine gate takes the place of a buffer of the planned trunk (section 9),
+so that its registers sit no deeper than those of an ungated tap:
+
+* A gate whose registers need several taps heads a branch of its own beside
+  its regional gate, in place of that branch's head buffer.
+* A gate of up to 48 registers is a tap of its own at the middle of its
+  group, fed from its hub as an ungated tap is, and drives up to two
+  clkbuf_16 leaves of at most 24 registers each.
+* A larger gate of one tap drives a clkbuf_16 tap buffer beside it, and the
+  tree builder makes the leaves below that.
+* An SRAM port's gate stands beside the SRAM's clock pin in place of the
+  pin's tap buffer.
+
+Every leaf behind a fine gate has drive 8 or more, so that a spare flop that
+a later metal fix adds to the group still sees under 0.4 ns of clock slew
+at ss (section 14.5). Leaves below the ungated taps are clkbuf_8 of at most
+24 sinks. Trunk cells take the smallest size that keeps 0.15 ns of a tap's
+balance in hand, and after routing the balance is trimmed on the extracted
+layout. The gate delay is seen by the balance: a tap that comes early gets
+delay cells, as in release 1.3.
+
+The insertion delay of clk_smp is held to release 1.3's margins with the
+gates counted: at most 3.32 ns in release 1.0's outline (180 ps to the
+3.5 ns limit) and at most 3.25 ns in the compact outline (50 ps to its
+3.3 ns budget of section 13.5). The other budgets of sections 9 and 13.5
+stand. The trunk report lists every fine gate with its clock pin arrival,
+its registers' latest arrival and its leaves with their drive.
 
 13 Compact outline
 ==================

@@ -97,8 +97,10 @@ check-gate-opening:
 	    --out $(CHECK_DIR)/selftest/table_missing_row --table tests/cases/power/table_missing_row.txt)
 	$(call expect_failure,table_unparsed,unparsed line,$(OPENING_CHECK) \
 	    --out $(CHECK_DIR)/selftest/table_unparsed --table tests/cases/power/table_unparsed.txt)
+	sed -f tests/cases/power/no_plan.sed $(OPENING_TABLE) > $(CHECK_DIR)/selftest/no_plan.txt
+	@! cmp -s $(OPENING_TABLE) $(CHECK_DIR)/selftest/no_plan.txt || { echo "FAIL no_plan.sed changes nothing"; exit 1; }
 	$(call expect_failure,table_no_plan,has no planned share of release 1.4,$(OPENING_CHECK) \
-	    --out $(CHECK_DIR)/selftest/table_no_plan --table tests/cases/power/table_no_plan.txt)
+	    --out $(CHECK_DIR)/selftest/table_no_plan --table $(CHECK_DIR)/selftest/no_plan.txt)
 
 # Release 1.4's column of the table from a counted run of the committed RTL,
 # which names its commit
@@ -171,21 +173,31 @@ FINE_OPEN_CHECK    = python3 scripts/fine_mutants.py open $(FINE_OPEN_RUNS) --op
                      --clock $(REGION_CLOCK) --arguments '$(OPENING_RUN)' --tolerance $(OPENING_TOLERANCE) \
                      --markers $(OPENING_MARKERS)
 
-# The bad inputs run the correlator's group gate alone: classed as
-# functional it passes its run, and with a planned share above 92 % it
-# passes the opening check. Classes without a gate fail before the runs.
+# The bad inputs are edits of the committed classes and table: the power
+# gate fg_found classed as functional passes its run, with shares above
+# 92 % it passes the opening check, and a gate without a class fails before
+# the runs.
+FINE_OPEN_CASES := $(CHECK_DIR)/selftest/fine_open_cases
+
 check-fine-open:
 	$(call run_check,fine_open,$(FINE_OPEN_CHECK) --out $(CHECK_DIR)/fine_open --classes $(FINE_OPEN_CLASSES) \
 	    --table $(OPENING_TABLE))
-	$(call expect_failure,fine_open_escapes_bench,u_correlator.fg_group held open passes +test=workload,\
+	@mkdir -p $(FINE_OPEN_CASES)
+	sed -f $(FINE_OPEN_DIR)/bad/found_functional.sed $(FINE_OPEN_CLASSES) > $(FINE_OPEN_CASES)/found_functional.txt
+	sed -f $(FINE_OPEN_DIR)/bad/found_wide.sed $(OPENING_TABLE) > $(FINE_OPEN_CASES)/found_wide.txt
+	sed -f $(FINE_OPEN_DIR)/bad/peak_missing.sed $(FINE_OPEN_CLASSES) > $(FINE_OPEN_CASES)/peak_missing.txt
+	@for case in found_functional:$(FINE_OPEN_CLASSES) found_wide:$(OPENING_TABLE) peak_missing:$(FINE_OPEN_CLASSES); do \
+	    ! cmp -s $${case#*:} $(FINE_OPEN_CASES)/$${case%%:*}.txt || { echo "FAIL $${case%%:*}.sed changes nothing"; exit 1; }; \
+	done
+	$(call expect_failure,fine_open_escapes_bench,u_correlator.u_peak_search.fg_found held open passes +test=workload,\
 	    $(FINE_OPEN_CHECK) --out $(CHECK_DIR)/selftest/fine_open_bench --table $(OPENING_TABLE) \
-	    --classes $(FINE_OPEN_DIR)/classes_group_functional.txt --gate u_correlator.fg_group)
-	$(call expect_failure,fine_open_escapes_opening,u_correlator.fg_group held open passes the opening check,\
+	    --classes $(FINE_OPEN_CASES)/found_functional.txt --gate u_correlator.u_peak_search.fg_found)
+	$(call expect_failure,fine_open_escapes_opening,u_correlator.u_peak_search.fg_found held open passes the opening check,\
 	    $(FINE_OPEN_CHECK) --out $(CHECK_DIR)/selftest/fine_open_opening --classes $(FINE_OPEN_CLASSES) \
-	    --table $(FINE_OPEN_DIR)/table_group_wide.txt --gate u_correlator.fg_group)
+	    --table $(FINE_OPEN_CASES)/found_wide.txt --gate u_correlator.u_peak_search.fg_found)
 	$(call expect_failure,fine_open_missing_class,u_tracker.fg_peak has no class,\
 	    $(FINE_OPEN_CHECK) --out $(CHECK_DIR)/selftest/fine_open_classes --table $(OPENING_TABLE) \
-	    --classes $(FINE_OPEN_DIR)/classes_missing_row.txt)
+	    --classes $(FINE_OPEN_CASES)/peak_missing.txt)
 
 ci-layout:
 	$(call record_step,layout_through_placement,$(MAKE) --no-print-directory ci-flow)

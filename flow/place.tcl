@@ -80,11 +80,18 @@ source flow/stitch.tcl
 # Repair
 # ============================================================================
 
-# Every switching port gets a buffer of its own next to its pin. The buffers
-# are kept from the repairs, which took one out in a compact layout and left
-# rec_tready on logic.
+# Every switching port gets a buffer of its own next to its pin. The buffer
+# on each port net is kept from the repairs, whatever stage put it there:
+# in a compact layout the timing-driven placement had buffered rec_tready
+# already, and the setup repair then took that buffer out.
 buffer_ports -inputs -outputs
-foreach inst [concat [get_cells -quiet input*] [get_cells -quiet output*]] { set_dont_touch $inst }
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        if {[regexp {__buf_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} { [$iterm getInst] setDoNotTouch 1 }
+    }
+}
 
 estimate_parasitics -placement
 repair_design

@@ -308,6 +308,18 @@ $(SPARES_IMAGE): $(FLOW)/final.gds flow/spares_image.py
 	    -rd out_file=$@ -r flow/spares_image.py > $(FLOW)/logs/spares_image.log 2>&1 \
 	    || { tail -20 $(FLOW)/logs/spares_image.log; exit 1; }
 
+# The fine gates of release 1.4 and their leaf buffers, marked over met1
+FINE_GATES_IMAGE := doc/layout$(VARIANT)_fine_gates.png
+
+.PHONY: fine-gates-image
+fine-gates-image: $(FINE_GATES_IMAGE)
+
+$(FINE_GATES_IMAGE): $(FLOW)/final.gds flow/fine_gates_image.py
+	klayout -zz -rd gds_file=$(FLOW)/final.gds -rd def_file=$(FLOW)/final.def -rd cell_lef=$(CELL_LEF) \
+	    -rd out_file=$@ -r flow/fine_gates_image.py > $(FLOW)/logs/fine_gates_image.log 2>&1 \
+	    || { tail -20 $(FLOW)/logs/fine_gates_image.log; exit 1; }
+	@tail -1 $(FLOW)/logs/fine_gates_image.log
+
 $(LAYOUT_IMAGE): $(FLOW)/final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(RUN_LEFS)" \
 	    DEF=$(FLOW)/final.def IMAGE=$@ openroad -exit -no_init flow/image.tcl > $(FLOW)/logs/image.log 2>&1 \

@@ -80,18 +80,26 @@ source flow/stitch.tcl
 # Repair
 # ============================================================================
 
-# Every switching port gets a buffer of its own next to its pin. The buffer
-# on each port net is kept from the repairs, whatever stage put it there:
-# in a compact layout the timing-driven placement had buffered rec_tready
-# already, and the setup repair then took that buffer out.
-buffer_ports -inputs -outputs
+# Every switching port gets a buffer of its own next to its pin, kept from
+# the repairs. A buffer that the timing-driven placement left on a port net
+# goes first: in a compact layout it stood away from rec_tready's pin, the
+# setup repair took it out, and the port's hand-off timing then missed the
+# project's by 36 ps.
+set port_buffers {}
 foreach port [$block getBTerms] {
     set net [$port getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     foreach iterm [$net getITerms] {
-        if {[regexp {__buf_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} { [$iterm getInst] setDoNotTouch 1 }
+        set inst [$iterm getInst]
+        if {[string match rebuffer* [$inst getName]] && [llength [$net getITerms]] == 1} { lappend port_buffers [$inst getName] }
     }
 }
+if {[llength $port_buffers]} {
+    puts "Port buffers of the placement taken out: $port_buffers"
+    remove_buffers {*}$port_buffers
+}
+buffer_ports -inputs -outputs
+foreach inst [concat [get_cells -quiet input*] [get_cells -quiet output*]] { set_dont_touch $inst }
 
 estimate_parasitics -placement
 repair_design

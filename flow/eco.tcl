@@ -19,9 +19,12 @@ foreach {layer adjustment} $layer_adjustments {
 # Findings
 # ============================================================================
 
+# Timed with the extraction rules of the ss sign-off, as the recovery stage
+# is: with the flow's own rules a compact layout kept two pins 2 ps over the
+# 0.75 ns transition limit that sign-off found.
 proc findings {stage} {
     global flow_dir
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::slow_rules
     write_spef $flow_dir/eco.spef
     read_spef $flow_dir/eco.spef
     set found [dict create]
@@ -47,7 +50,7 @@ set found [findings before]
 # touched nets.
 if {[dict get $found setup_ss] < 0 || [dict get $found hold_ss] < 0 || [dict get $found hold_ff] < 0 || [dict get $found electrical]} {
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
     repair_timing -setup
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement

@@ -9,6 +9,11 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/dwelltrack_func.sdc
 unset_case_analysis [get_ports $scan_enable]
+
+# The stage holds eco_limit_margin percent of the SDC's 0.75 ns transition
+# limit in hand, since sign-off's extraction sees some nets slower than
+# this stage's does.
+set_max_transition [expr {0.75 * (100 - $eco_limit_margin) / 100.0}] [current_design]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set_routing_layers -signal $min_layer-$max_layer -clock met4-$max_layer
 foreach {layer adjustment} $layer_adjustments {
@@ -20,8 +25,8 @@ foreach {layer adjustment} $layer_adjustments {
 # ============================================================================
 
 # Timed with the extraction rules of the ss sign-off, as the recovery stage
-# is: with the flow's own rules a compact layout kept two pins 2 ps over the
-# 0.75 ns transition limit that sign-off found.
+# is. A compact layout kept two pins 2 ps over the transition limit that
+# sign-off found, which neither rule set showed at 0.75 ns.
 proc findings {stage} {
     global flow_dir
     extract_parasitics -ext_model_file $::slow_rules

@@ -10,10 +10,10 @@ set ::clock_tree_built 1
 read_sdc constraints/dwelltrack_func.sdc
 unset_case_analysis [get_ports $scan_enable]
 
-# The stage holds eco_limit_margin percent of the SDC's 0.75 ns transition
-# limit in hand, since sign-off's extraction sees some nets slower than
-# this stage's does.
-set_max_transition [expr {0.75 * (100 - $eco_limit_margin) / 100.0}] [current_design]
+# The stage repairs every transition over eco_transition, well inside the
+# SDC's 0.75 ns, since sign-off saw one compact net 36 % slower than this
+# stage's extraction does (0.75 against 0.55 ns).
+set_max_transition $eco_transition [current_design]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set_routing_layers -signal $min_layer-$max_layer -clock met4-$max_layer
 foreach {layer adjustment} $layer_adjustments {
@@ -25,8 +25,7 @@ foreach {layer adjustment} $layer_adjustments {
 # ============================================================================
 
 # Timed with the extraction rules of the ss sign-off, as the recovery stage
-# is. A compact layout kept two pins 2 ps over the transition limit that
-# sign-off found, which neither rule set showed at 0.75 ns.
+# is.
 proc findings {stage} {
     global flow_dir
     extract_parasitics -ext_model_file $::slow_rules
@@ -55,7 +54,7 @@ set found [findings before]
 # touched nets.
 if {[dict get $found setup_ss] < 0 || [dict get $found hold_ss] < 0 || [dict get $found hold_ff] < 0 || [dict get $found electrical]} {
     global_route -start_incremental
-    repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+    repair_design -cap_margin $eco_limit_margin
     repair_timing -setup
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement

@@ -243,9 +243,10 @@ set recover_margin       0.30
 set recover_slew         0.50
 set recover_limit_margin 10
 
-# Share of the slew and capacitance limits in percent that a repair round of
-# the ECO stage keeps in hand
+# Share of the capacitance limits in percent that a repair round of the ECO
+# stage keeps in hand, and the transition that it repairs down to
 set eco_limit_margin     5
+set eco_transition       0.55
 
 # ============================================================================
 # Design

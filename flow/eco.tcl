@@ -10,10 +10,12 @@ set ::clock_tree_built 1
 read_sdc constraints/dwelltrack_func.sdc
 unset_case_analysis [get_ports $scan_enable]
 
-# The stage repairs every transition over eco_transition, well inside the
-# SDC's 0.75 ns, since sign-off saw one compact net 36 % slower than this
-# stage's extraction does (0.75 against 0.55 ns).
-set_max_transition $eco_transition [current_design]
+# The stage repairs every data transition over eco_transition, well inside
+# the SDC's 0.75 ns, since sign-off saw one compact net 36 % slower than
+# this stage's extraction does (0.75 against 0.55 ns). Clock paths keep the
+# SDC's limit: held to 0.55 ns too, the repair reshaped the compact leaves
+# and clk_smp insertion rose from 3.21 to 3.43 ns.
+set_max_transition -data_path $eco_transition [all_clocks]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set_routing_layers -signal $min_layer-$max_layer -clock met4-$max_layer
 foreach {layer adjustment} $layer_adjustments {

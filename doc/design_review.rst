@@ -685,3 +685,115 @@ even with an unmasked violation, and after a reset of clk_cfg alone a later
 reset of clk_smp restores clk_cfg's reset values of THRESH and LOOP, masks
 included. The interface states both, the log and reset_cfg runs check them,
 and a mutant of each fails its run.
+
+8 Release 1.4 review
+====================
+
+The power measures of release 1.4 (section 12 of the specification) were
+reviewed independently of their writing, from the requirements and the
+specification with its RTL. The cases worked were each gated register read
+in a cycle when its gate was shut, the correlator's hold windows against
+the peak search and the opening of g_corr, the meter ring after a reset
+and a restart, read data of an SRAM with a gated clock (a read followed by
+a write, the dwell logs' second port on clk_fab), the sources of every
+enable, gates held open in reset, test mode and scan, the gated share, and
+a later metal fix that adds a spare flop to a gated group. The function at
+the ports came out sound in every case. The findings and their state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - The insertion budgets were not worked again with the fine gates. A
+       gate adds its delay and that of its leaf over a plain leaf (0.37 ns
+       at ss with derate), which takes the compact outline's 3.247 ns of
+       run c7 to about 3.6 ns, over its 3.3 ns budget.
+     - serious
+     - Section 12.4 places each gate in the trunk in place of a buffer and
+       holds clk_smp to 3.32 ns (base) and 3.25 ns (compact). The
+       correlator's five gates, which set the latest taps, were taken out
+       (section 12.2).
+     - Trunk report, run r13.
+   * - RV-2
+     - For 22 gates the enable carries the function, since their registers
+       have no load condition behind the gate: held open, the ring entries,
+       fg_best, fg_wait and fg_loop fail the bench.
+     - moderate
+     - Section 12.3 names the functional and the power gates. Each gate is
+       held open in turn: a functional gate must fail its bench run, a
+       power gate the opening check.
+     - make check-fine-open (CI).
+   * - RV-3
+     - With ``test_mode`` as the test enable, every fine gate stays
+       transparent in capture, so scan could not test any gate's enable.
+     - moderate
+     - The fine gates take ``scan_en`` as their test enable: transparent in
+       shift, acting in capture.
+     - Scan shift check; sign-off, shift mode; run r13.
+   * - RV-4
+     - The opening check judged a gate only against its group's load share
+       of release 1.3. The correlator's gates loaded on 92 % of the cycles
+       in 1.3 and opened on 48 to 76 % in 1.4, so a gate held open passed
+       both the bench and the check.
+     - moderate
+     - The check has a second bound, the planned share of release 1.4 with
+       0.5 points of tolerance. The correlator's gates were later taken
+       out, and for every remaining power gate the two bounds are equal.
+     - make check-gate-opening, bad case plan_low (CI).
+   * - RV-5
+     - A used spare flop copying a fine-gated register would take a leaf
+       of the regional gate alone and load on cycles where the register
+       holds.
+     - minor
+     - Sections 14.5 and 15.3: the spare flop takes a leaf of the
+       register's own fine gate. No drill exercises it, since drill E2
+       patches release 1.2's RTL, which has no fine gate.
+     - Specification only; listed in the README.
+
+The release also asks for a row, with its test or run, for each of these
+cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - Case
+     - Result
+     - Covered by
+   * - The compact outline keeps 50 ps of insertion to its 3.3 ns budget
+     - clk_smp insertion 3.214 ns at ss, 86 ps under the 3.3 ns budget (release 1.3: 3.250 ns).
+     - Trunk report (make OUTLINE=compact check-trunk); run r13.
+   * - Leaves behind a fine gate have drive 8 or more
+     - Every leaf behind the 49 gates is a clkbuf_16; the trunk report
+       lists each with its drive and fails a weaker one.
+     - Trunk report; run r13.
+   * - The spare share on release 1.4's cell area
+     - 2.49 % of release 1.4's 440,491 um2 of standard cells, within the
+       range of 1 to 2.5 % that the check now holds.
+     - Spare check of the final layout (hand-off spare list), bad case
+       share_high; run r13.
+   * - Revision 1's patch and drill E2 derived from release 1.3's RTL
+     - Both take the netlist of release 1.3's RTL, synthesized in
+       release 1.3's own tree (build/rel13). The derived patch equals
+       eco/revision_1.tcl; drill E2 on release 1.4's base leaves six pins on two nets over the
+       transition limit (specification, section 14.7).
+     - make check-eco-patch (CI), make drill-e2; run r13.
+   * - The load-enable share of the opening check
+     - The 1.3 shares come from bind probes on release 1.3's RTL in the
+       full-load window (run P1, section 7); a gate held open fails.
+     - make check-gate-opening (CI).
+   * - Integration notes, section 5, named no run for its figures
+     - Every figure there names its run; section 5 gives release 1.4's
+       figures beside release 1.3's for both outlines.
+     - Integration notes, section 5.
+   * - Drill E2 keeps only +0.179 ns of setup on release 1.3's base
+     - Setup +0.216 ns at ss on release 1.4's base, against +0.179 ns on
+       release 1.3's, but six pins over the 0.75 ns transition limit, so
+       the drill fails there (specification, section 14.7).
+     - make drill-e2; specification, section 14.7.

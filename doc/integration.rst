@@ -151,37 +151,48 @@ No port accepts a transfer while the logic behind it is in reset.
 5 Power and supply
 ==================
 
-The power of the sustained workload was computed at tt_025C_1v80 from the
+The power of the sustained workload is computed at tt_025C_1v80 from the
 activity of the final netlist with extracted parasitics, over two windows
 of the workload run: idle, with the plan running and no monitored dwell,
-from 37,590 to 64,790 ns, and full load, from 71,590 to 125,990 ns. The
-standard cells and the SRAMs are given apart, in mW.
+from 37,590 to 64,790 ns, and full load, from 71,590 to 125,990 ns (make
+power-report). The table gives both outlines of release 1.3 (run P1, whose
+layouts equal those of release run r12) and of release 1.4 (release run
+r13), in mW. The SRAM figures are those of the kit's typical view, which
+charges power at every clock edge, and are left out of the ratios.
 
-======================= ========= ==========
-Group                   Idle      Full load
-======================= ========= ==========
-Sequential              1.059     26.227
-Combinational           0.538     18.126
-Clock                   1.530     12.731
-Standard cells          3.127     57.084
-SRAMs                   4.526     15.072
-======================= ========= ==========
+======================= ========== ========== ========== ==========
+Group                   1.3 base   1.4 base   1.3        1.4
+                                              compact    compact
+======================= ========== ========== ========== ==========
+Sequential, full            26.277     18.789     26.922     19.115
+Combinational, full         18.280     18.401     19.023     19.088
+Clock, full                 13.020      8.947     13.161      9.364
+Standard cells, full        57.576     46.137     59.106     47.567
+Standard cells, idle         3.378      2.297      3.153      2.414
+SRAMs (estimate), full      15.072      0.549     15.072      0.549
+======================= ========== ========== ========== ==========
 
-Idle standard-cell power is 5.5 % of full load (limit 15 %). The SRAM
-figures are those of their typical view and are left out of the ratio.
+A chip row of four compact instances of release 1.4 therefore draws
+190.3 mW of standard-cell power at full load and 9.7 mW idle,
+against 236.4 and 12.6 mW with release 1.3, and its SRAMs
+2.2 mW by their view's estimate.
 
-The static IR drop was analysed with the macro fed only at both ends of each
-met5 strap, 0.8 um inside the west and the east edge (132 feed points on
-``VDD`` and 134 on ``VSS``), at full load of the sustained workload at
-tt_025C_1v80 with 3 mW for each SRAM. The power was 93.2 mW, of which the
-SRAMs took 36.1 mW.
+The static IR drop was analysed by the sign-off command with the macro fed
+only at both ends of each met5 strap, 0.8 um inside the west and the east
+edge, at full load of the sustained workload at tt_025C_1v80 with 3 mW
+added for each SRAM. The table gives the power of that analysis and the
+worst drop of each rail.
 
-====== ========== ==========================
-Rail   Drop       Worst place
-====== ========== ==========================
-VDD    0.35 %     6.35 mV at (1243, 1102) um
-VSS    0.35 %     6.28 mV at (1242, 1104) um
-====== ========== ==========================
+=============== ========== =================================================
+Layout          Power      Worst drop, VDD and VSS
+=============== ========== =================================================
+1.3 base (r12)  93.7 mW    0.35 % at (1333, 955) um, 0.35 % at (1334, 952) um
+1.3 compact     95.2 mW    0.37 % at (1185, 792) um, 0.38 % at (1130, 664) um
+(r12)
+1.4 base (r13)  67.7 mW    0.29 % at (1247, 1123) um, 0.29 % at (1247, 1126) um
+1.4 compact     69.2 mW    0.29 % at (1179, 840) um, 0.30 % at (1179, 838) um
+(r13)
+=============== ========== =================================================
 
 The drop inside the macro adds to the drop of the chip grid up to the
 macro's edges, and the 3 % limit of each rail is shared between the two.
@@ -311,8 +322,12 @@ Chain   Clock    Flops
 9       clk_cfg  243
 ======= ======== ======================
 
-Release 1.3's compact layout (runs c7 and r12) gives the insertion delays
-below, with the late derate. The regional gates see the clock 0.386 ns
+Release 1.4's layouts (run r13) give the insertion delays of each corner
+in their hand-off trunk reports (``dwelltrack_trunk_CORNER.txt``); at ss,
+clk_smp reaches every flop and SRAM clock pin within 3.225 ns in release
+1.0's outline and 3.214 ns in the compact outline, the 49 fine gates
+counted. Release 1.3's compact layout (runs c7 and r12) gave the insertion
+delays below, with the late derate. The regional gates see the clock 0.386 ns
 after the clk_smp pin at ss, and clk_smp keeps 0.250 ns to its limit. Full
 load took 95.2 mW, idle standard-cell power is 5.3 % of full load (3.15 of
 59.11 mW), the drop is 0.38 % at most, and the hand-off constraints give
@@ -399,8 +414,8 @@ LEF abstract                release 1.2's, byte for    new; outline and pins
                             byte                       equal to release 1.2's
 Spare base                  release 1.2's (69 spares   revised (section 14.7),
                             and 4 freed cells used)    all spares free
-Setup at ss, hold at ff     +0.482 ns, +0.055 ns      +0.612 ns, +0.093 ns
-clk_smp insertion, skew     3.232, 0.363 ns                 3.250, 0.397 ns
+Setup at ss, hold at ff     +0.482 ns, +0.055 ns       +0.612 ns, +0.093 ns
+clk_smp insertion, skew     3.232, 0.363 ns            3.250, 0.397 ns
 Sign-off                    SIGNOFF PASS               SIGNOFF PASS
 Hand-off folder             build/handoff_revision_1   build/handoff_compact
 =========================== ========================== ==========================

@@ -17,13 +17,47 @@ its own, for example for release 1.2's compact outline:
     mkdir rel12 && git archive 43e5695 | tar -x -C rel12
     make -C rel12 signoff OUTLINE=compact
 
-The commits are e248c08 (1.3), 43e5695 (1.2), 200ecdc (1.1) and 81abfc2
-(1.0). Releases 1.1 and 1.2 keep release 1.0's layout of the default
+The commits are a70e951 (1.4), e248c08 (1.3), 43e5695 (1.2), 200ecdc (1.1)
+and 81abfc2 (1.0). Releases 1.1 and 1.2 keep release 1.0's layout of the default
 outline. The metal-only patch of release 1.3 is built by ``make revision-1``
 from release 1.2's compact layout, which the make rule rebuilds from its
-commit.
+commit; from release 1.4's checkout it takes its netlist from release 1.3's
+RTL, synthesized in release 1.3's own tree, and gives the same layout.
 
-2 Release 1.3
+2 Release 1.4
+=============
+
+Release 1.4 of ``dwelltrack`` is commit a70e951, a power recovery of
+revision 1 in both outlines with the function unchanged (ID 0x4457_0101,
+specification, section 12): fine-grain clock gates on 1,206 flops of the
+control units, a ring of 19 gated entries in place of the meter's sample
+line, SRAM ports clocked only on access cycles, smaller leaves and trunk
+cells, and downsizing after routing. Release run r13 (runs/r13_release.rst)
+built both outlines from a clean checkout beside the lock:
+``make signoff`` and ``make signoff OUTLINE=compact`` ended in SIGNOFF PASS in
+the ``func`` and ``shift`` modes, and the release bars of both outlines
+(``make release``) ended in SIGNOFF PASS with nothing open. Every project
+check passed in both outlines, and every hand-off check of release 1.0's
+outline. The compact outline's hand-off SDC check found the hold slack of
+``rec_tready`` at ss 37.7 ps lower with the hand-off constraints than in the
+project's run, over its 10 ps tolerance, so release 1.4 is not yet released
+in the compact outline. Full-load standard-cell power is 80.1 % and 80.5 %
+of release 1.3's (``make power-report``).
+
+The views of both outlines are new. The compact LEF keeps release 1.2's
+outline and pins. The files that r13 built are listed below with their
+SHA-256 checksums: release 1.0's outline,
+
+.. include:: release_views_14.rst
+
+and the compact outline.
+
+.. include:: release_views_compact_14.rst
+
+Metal revision 1 of release 1.2's compact chips stays release 1.3's
+deliverable, with the views listed under release 1.3.
+
+3 Release 1.3
 =============
 
 Release 1.3 of ``dwelltrack`` is commit e248c08. It carries metal
@@ -76,7 +110,7 @@ README.txt, which is not listed).
 
 .. include:: release_views_revision_1_13.rst
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 of ``dwelltrack`` is commit 43e5695. It gives the compact
@@ -111,7 +145,7 @@ their SHA-256 checksums.
 
 .. include:: release_views_compact_12.rst
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 of ``dwelltrack`` is commit 200ecdc. It adds the compact outline
@@ -155,7 +189,7 @@ The files of the compact outline that r9 built are listed below.
 
 .. include:: release_views_compact.rst
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is commit 81abfc2, built by release run r7
@@ -163,7 +197,7 @@ Release 1.0 is commit 81abfc2, built by release run r7
 with the GDS, SPEF and reports carrying their write times; the release note
 of that commit lists their checksums.
 
-6 Open items
+7 Open items
 ============
 
 Nothing of the sign-off of the released layouts is open, and the pending

@@ -1352,6 +1352,23 @@ is derived and applied by the ECO stage, which meets every slack, slew,
 capacitance and fanout limit with met4 and above unchanged (setup
 +0.179 ns at ss, hold +0.115 ns at ff, 64 spares of which 11 repeaters).
 
+Release 1.4 keeps this base and judges it on its own cell area, which the
+removed hold multiplexers, the recovery's downsizing and the fine gates'
+leaves change. Its compact layout (run r13) has 815 spares of 10,968 um2 with 35
+repeaters (36 in release 1.3, as the plan follows the control registers'
+new places), 2.49 %
+of the 440,491 um2 of standard cells, every control register within
+132.5 um of a repeater and every placed cell within 143.4 um of a spare of
+each function, which the spare check holds to its range of 1 to 2.5 %. Drill E2 on
+release 1.4's base, with release 1.2's RTL laid out by release 1.4's flow
+and the patch derived from release 1.3's RTL (run r13), keeps setup at
++0.216 ns at ss (+0.179 ns on release 1.3's base) and hold at +0.154 ns at
+ff, but leaves six pins on two nets over the 0.75 ns transition limit: a
+spare xor2 taken as a repeater drives two far oai21 spares at 1.34 ns, and
+a repair buffer drives a spare buffer at 0.88 ns. On release 1.4's base the
+drill therefore fails. Revision 1 of release 1.2's chips does not use this
+base and stays as release 1.3 built it.
+
 15 Metal revision 1: violation masks
 ====================================
 

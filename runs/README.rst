@@ -21,7 +21,10 @@ outline, which the ECO stage refused six times and passed at the seventh
 attempt (e1_revision_1_eco.rst). Run c7 lays revision 1 out anew in the
 compact outline on the revised spare base (c7_revision_1_compact.rst), e2
 drills that base with revision 1's patch (e2_revised_base.rst), and r12 is
-the release run of 1.3 (r12_release.rst). Overflow counts gcell edges over
+the release run of 1.3 (r12_release.rst). P1 measures release 1.3's power
+in both outlines (p1_power_baseline.rst), P2 records the power measures of
+release 1.4 and the trials of its clock trunk (p2_power_measures.rst), and
+r13 is the release run of 1.4 (r13_release.rst). Overflow counts gcell edges over
 the adjusted capacity of global routing.
 
 .. list-table::
@@ -300,6 +303,36 @@ the adjusted capacity of global routing.
    * - r12
      - e248c08
      - release 1.3, metal-only patch of release 1.2's compact layout (attempt 7), sign-off, pass
+     - 0.482
+     - 0.000
+     - 0.055 (ff)
+     - 152 nets rerouted
+     - 0
+     - 36,379
+     - 436,952
+   * - r13
+     - a70e951
+     - release 1.4, 1.0 outline with fine gates, sign-off and release bars, pass
+     - 0.078
+     - 0.000
+     - 0.111 (ff)
+     - 2 edges, free tracks
+     - 0
+     - 36,273
+     - 424,767
+   * - r13
+     - a70e951
+     - release 1.4, compact with fine gates, sign-off and release bars, pass, hand-off SDC check open
+     - 0.217
+     - 0.000
+     - 0.136 (ff)
+     - 74 edges, free tracks
+     - 0
+     - 38,060
+     - 440,491
+   * - r13
+     - dd5bc06
+     - release 1.3's metal-only patch of release 1.2's compact layout, rebuilt from release 1.3's RTL, sign-off, pass
      - 0.482
      - 0.000
      - 0.055 (ff)

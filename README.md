@@ -10,134 +10,147 @@ four-word record per dwell to an AXI4-Stream on clk_fab. A request and
 acknowledge register port on clk_cfg loads the plan, patterns and beam
 statistics, and from metal revision 1 masks each class of violation from
 `viol_flag`. Four regional clock gates behind a planned clock trunk keep
-idle power at 5.9 % of full load (5.3 % in the compact outline).
+idle power near 5 % of full load, and from release 1.4 49 fine-grain clock
+gates on register groups and SRAM ports, and a gated ring in place of the
+meter's sample line, bring full-load standard-cell power to 80.1 % of
+release 1.3's (80.5 % in the compact outline).
 
-![Routed layout of release 1.0's outline with metal revision 1, run r11](doc/layout.png)
-![Routed layout of the compact outline with metal revision 1, run c7](doc/layout_compact.png)
-![Spare-cell islands of the compact outline in yellow, repeater spares in cyan, run c7](doc/layout_compact_spares.png)
+![Routed layout of release 1.0's outline, release 1.4, run r13](doc/layout.png)
+![Routed layout of the compact outline, release 1.4, run r13](doc/layout_compact.png)
+![Fine gates (red) and their leaf buffers (cyan) of release 1.0's outline, run r13](doc/layout_fine_gates.png)
+![Fine gates (red) and their leaf buffers (cyan) of the compact outline, run r13](doc/layout_compact_fine_gates.png)
+![Spare-cell islands of the compact outline in yellow, repeater spares in cyan, run r13](doc/layout_compact_spares.png)
 ![Release 1.2's compact layout with the spares that the metal-only patch of revision 1 uses in red, run E1 attempt 7](doc/layout_revision_1_spares.png)
 
-The same netlist is laid out in two outlines. Release 1.0's outline (top)
+The same netlist is laid out in two outlines. Release 1.0's outline (first)
 is 2,742 x 1,836 um, with the plans, the pattern SRAM and the power
 statistics in the north row, the two dwell logs and the timing statistics
 in the south row, and the clock pins and the gate bank in the channel
 between the dwell logs. The compact outline (second) is 2,487 x 1,510 um
 (3.755 mm2) for a chip row of four instances: the pattern and plan SRAMs
 in the north row, and the statistics SRAMs at the ends of the south row,
-either side of the dwell logs (specification, section 13). It carries 78
-islands of spare cells for metal-only ECOs (third picture), 24 of them
-with 36 strong repeaters beside the control registers (specification,
-section 14). Compact chips already made with release 1.2 take metal
-revision 1 as a metal-only patch of mcon to met3 through release 1.2's
-spares (bottom picture).
+either side of the dwell logs (specification, section 13). The third and
+fourth pictures mark the fine gates of release 1.4 and their leaves
+(specification, section 12). The compact outline carries 78 islands of
+spare cells for metal-only ECOs (fifth picture), 24 of them with strong
+repeaters beside the control registers (specification, section 14).
+Compact chips already made with release 1.2 take metal revision 1 as a
+metal-only patch of mcon to met3 through release 1.2's spares (last
+picture).
 
 ## Status
 
-**Release 1.3** is commit `e248c08`. It carries metal revision 1
-(violation masks in LOOP bits 26:24, ID `0x4457_0101`; specification,
-section 15) in three layouts, each signed off:
+**Release 1.4** is commit `a70e951`, a power recovery of revision 1 in both
+outlines with the function unchanged (ID `0x4457_0101`; specification,
+section 12). Release run r13 (runs/r13_release.rst) built it from a clean
+checkout beside the lock:
 
-* release 1.0's outline, laid out anew (`make signoff`);
-* the compact outline, laid out anew on a revised spare base with repeater
-  spares beside the control registers, with outline, pins and pin order
-  equal to release 1.2's and the LEF's outline and pins equal to release
-  1.2's LEF (`make signoff OUTLINE=compact`);
-* release 1.2's compact layout with a metal-only patch through its spares,
-  which remakes mcon to met3 only and keeps release 1.2's LEF byte for
-  byte (`make revision-1`, `make revision-1-signoff`).
+* release 1.0's outline (`make signoff`, then `make release`): SIGNOFF PASS in both modes with every project and hand-off check passing, and the release bars in SIGNOFF PASS (30 passed, record 21 of 21);
+* the compact outline (`make signoff OUTLINE=compact`, then `make release
+  OUTLINE=compact`), with outline, pins and pin order equal to release
+  1.2's and release 1.3's spare base re-met: SIGNOFF PASS in both modes with every project check passing and the release bars in SIGNOFF PASS (31 passed, record 21 of 21), but the hand-off SDC check misses `rec_tready`'s hold at ss by 37.7 ps against its 10 ps tolerance, so the compact hand-off is not closed;
+* the power of both against release 1.3's, rebuilt from its commit (`make
+  power-report`): full-load standard-cell power 80.1 % and 80.5 % of
+  release 1.3's, against at most 85 %, with idle lower than release 1.3's.
 
-Release run r12 (runs/r12_release.rst) built all three from a clean
-checkout beside the lock. All three ended in `SIGNOFF PASS` in both modes
-(`func` and `shift`) with every project and hand-off check passing, and
-the release bars of both outlines (`make release`, `make release
-OUTLINE=compact`) ended in `SIGNOFF PASS` with nothing open; the lock check
-passed in every run. The patch's `make revision-1` failed once in r12 on a
-race of side-by-side makes over one checksum draft, and passed when run
-again alone (e305b81 makes each draft unique). Later commits change the
-checksum drafts, records and documents only. Drill E2 showed that the revised
-spare base carries revision 1: the RTL of release 1.2 laid out on it took
-revision 1's patch with every limit of the ECO stage met (runs, E2).
-Releases 1.2 (`43e5695`), 1.1 (`200ecdc`) and 1.0 (`81abfc2`) stay
-buildable from their commits (doc/release.rst). SRAM timing and power
-rest on the kit's typical-only SRAM views and are estimates.
+The lock check passed in every run, and the locked testbench passed every
+run unchanged on the RTL and both netlists. Metal revision 1 of release
+1.2's compact chips stays release 1.3's deliverable; its patch and drill E2
+now take their netlist from release 1.3's RTL, synthesized in release 1.3's
+own tree, and r13 rebuilt and signed it off again: SIGNOFF PASS with every check of the patch passing, and the patched
+layout equal byte for byte to release 1.3's (at dd5bc06, whose later
+changes the patch does not read). Drill E2
+on release 1.4's spare base left six pins on two nets over the 0.75 ns transition limit (setup
++0.216 ns), so the drill fails there. Releases 1.3 (`e248c08`), 1.2
+(`43e5695`), 1.1 (`200ecdc`) and 1.0 (`81abfc2`) stay buildable from their
+commits (doc/release.rst). SRAM timing and power rest on the kit's
+typical-only SRAM views and are estimates.
 
-The table gives the targets against the results of release 1.3's three
-layouts, from run r12: release 1.0's outline (the layout of run r11), the
-compact outline (the layout of run c7) and the metal-only patch of release
-1.2's compact layout (attempt 7 of run E1).
+The table gives the targets against the results of release 1.4's two
+layouts, from run r13.
 
-| Target | Limit | Release 1.0 outline | Compact outline | Metal-only patch of 1.2 | Source |
-|---|---|---|---|---|---|
-| Die area | 1.0: 5,034,000 to 5,035,000 um2; compact: at most 3,800,000 um2 | 5,034,422 um2 | 3,754,707 um2 | 3,754,707 um2 | sign-off, goals |
-| Outline, pins, pin order | compact: those of release 1.2 | | equal | equal, base layers and met4 to met5 too | sign-off, frozen |
-| LEF outline and pins | compact: those of release 1.2 | | equal | LEF equal byte for byte | LEF check |
-| Masks changed | metal-only: mcon to met3 only | | every mask | mcon, met1, via, met2, via2, met3 | mask comparison |
-| clk_smp period, ss 1.60 V 100 C | 12.5 ns | setup slack +0.666 ns | setup slack +0.612 ns | setup slack +0.482 ns | sign-off, func ss |
-| Hold, ss and ff | 0 | +0.302 ns (ss), +0.082 ns (ff) | +0.415 ns (ss), +0.093 ns (ff) | +0.286 ns (ss), +0.055 ns (ff) | sign-off, func |
-| Transition, capacitance, fanout | 0.75 ns, library, library | met | met | met (worst 0.66 ns by the ECO stage) | sign-off, electrical |
-| Scan shift at 25 MHz | 40 ns | setup +16.69 ns | setup +16.61 ns | setup +16.56 ns | sign-off, shift |
-| clk_smp insertion, skew (every flop and SRAM pin) | 3.5 ns, 0.6 ns | 3.320 ns, 0.394 ns | 3.250 ns, 0.397 ns | 3.232 ns, 0.363 ns (clk_cfg 2.678 ns with the spare flops) | trunk report, sign-off |
-| clk_fab insertion, skew | 3.0 ns, 0.5 ns | 2.476 ns, 0.275 ns | 2.344 ns, 0.176 ns | | trunk report |
-| clk_cfg insertion, skew | 3.0 ns, 0.5 ns | 2.482 ns, 0.326 ns | 2.552 ns, 0.261 ns | | trunk report |
-| Regional gate clock pin after the clk_smp pin | 1.0 ns | 0.376 ns | 0.386 ns | | trunk report |
-| clk_smp flops behind a regional gate | at least 85 % | 95.3 % | 95.3 % | | gated share |
-| Idle standard-cell power over full load | at most 15 % | 5.9 % | 5.3 % | | idle ratio |
-| Gate enables, no exception, setup at the gate | slack at least 0 | +2.995 ns | +2.509 ns | | gate enables |
-| Static IR drop per rail, fed at the strap ends | 3 % | 0.35 % | 0.38 % | 0.38 % | sign-off, ir |
-| Spare islands, each of nine functions and a tie cell | compact: every part of the core where cells stand | | 78 islands, 816 cells with 36 repeaters | 78 islands of release 1.2, 69 spares and 4 freed cells used | spare check, patch |
-| Spare share of the standard cells | compact: about 1 to 2.5 % | | 2.48 % (10,983 um2) | 2.39 % | spare check |
-| Farthest placed cell from a spare of each function | compact: 150 um | | 143.7 um | | spare check |
-| Farthest control register from a repeater | compact from 1.3: 150 um | | 135.6 um | | spare check |
-| Samples per clk_smp cycle, sustained | 4.0 | 4.0 | 4.0 | 4.0 | bench, workload |
-| Reacquisition, last correlation sample to enable | 16 cycles | at most 15 | at most 15 | at most 15 | bench |
-| Placed cells, as planned | about 35,000 | 34,707 | 35,890 (816 spares and 78 ties among them) | 36,379 | netlist |
-| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | sign-off |
-| Mutants caught (all, control) | 85 %, 70 % | 90 %, 95 % | 90 %, 95 % | 90 %, 95 % | sign-off, mutants |
-| Lines and branches covered | 90 % | 99.6 %, 98.2 % | 99.6 %, 98.2 % | 99.6 %, 98.2 % | sign-off, coverage |
-| Hand-off SDC against sign-off, port slacks | 10 ps | at most 3.5 ps | at most 2.2 ps | at most 2.9 ps | hand-off check |
-| Views read back in a one-instance top | 20 ps | at most 13.6 ps | passed | passed | read-back check |
-| Masks run on the patched netlist, scan shift through every chain | pass | | | pass, 10 of 10 chains | revision checks |
+| Target | Limit | Release 1.0 outline | Compact outline | Source |
+|---|---|---|---|---|
+| Die area | 1.0: 5,034,000 to 5,035,000 um2; compact: at most 3,800,000 um2 | 5,034,422 um2 | 3,754,707 um2 | sign-off, goals |
+| Outline, pins, pin order | compact: those of release 1.2 | | equal | sign-off, frozen |
+| LEF outline and pins | compact: those of release 1.2 | | equal | LEF check |
+| Full-load standard-cell power | at most 85 % of release 1.3's | 46.137 mW, 80.1 % of 57.576 mW | 47.567 mW, 80.5 % of 59.106 mW | power report |
+| Idle standard-cell power | at most release 1.3's, at most 15 % of full load | 2.297 mW (3.378 in 1.3), 5.0 % of full load | 2.414 mW (3.153 in 1.3), 5.1 % of full load | power report |
+| clk_smp period, ss 1.60 V 100 C | 12.5 ns | setup slack +0.078 ns | setup slack +0.217 ns | sign-off, func ss |
+| Hold, ss and ff | 0 | +0.423 ns (ss), +0.111 ns (ff) | +0.512 ns (ss), +0.136 ns (ff) | sign-off, func |
+| Transition, capacitance, fanout, clock slew | 0.75 ns, library, library, 150 ps at tt | met | met | sign-off, electrical and clocks |
+| Scan shift at 25 MHz | 40 ns | setup +15.96 ns | setup +16.36 ns | sign-off, shift |
+| clk_smp insertion, skew (every flop and SRAM pin, fine gates counted) | 3.5 ns, 0.6 ns; 1.4: at most 3.32 ns (1.0 outline), 3.25 ns (compact) | 3.225 ns, 0.297 ns | 3.214 ns, 0.377 ns | trunk report |
+| clk_fab insertion, skew | 3.0 ns, 0.5 ns (compact 2.8 ns) | 2.340 ns, 0.199 ns | 2.440 ns, 0.211 ns | trunk report |
+| clk_cfg insertion, skew | 3.0 ns, 0.5 ns (compact 2.8 ns) | 2.592 ns, 0.288 ns | 2.621 ns, 0.254 ns | trunk report |
+| Regional gate clock pin after the clk_smp pin | 1.0 ns (compact budget 0.45 ns) | 0.382 ns | 0.395 ns | trunk report |
+| Leaves behind the 49 fine gates | drive 8 or more, clock slew under 0.4 ns at ss | clkbuf_16, met | clkbuf_16, met | trunk report |
+| clk_smp flops behind a regional gate | at least 85 % | 95.3 % | 95.3 % | gated share |
+| Gate enables (regional and fine), no exception, every corner of both modes | slack at least 0 | at least +0.462 ns | at least +0.392 ns | gate enables |
+| Fine gates' open share at full load | at most release 1.3's load share and the planned share | 49 of 49 | 49 of 49 | opening check (RTL) |
+| Static IR drop per rail, fed at the strap ends | 3 % | 0.29 % | 0.30 % | sign-off, ir |
+| Spare share of the standard cells | compact: about 1 to 2.5 % | | 2.49 % (10,968 um2) | spare check |
+| Farthest placed cell from a spare of each function | compact: 150 um | | 143.4 um | spare check |
+| Farthest control register from a repeater | compact: 150 um | | 132.5 um | spare check |
+| Samples per clk_smp cycle, sustained | 4.0 | 4.0 | 4.0 | bench, workload |
+| Placed cells, as planned | about 35,000 | 36,273 | 38,060 | sign-off |
+| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | sign-off |
+| Mutants caught (all, control) | 85 %, 70 % | 90 %, 90 % | 90 %, 90 % | sign-off, mutants |
+| Lines and branches covered | 90 % | 99.8 %, 98.6 % | 99.8 %, 98.6 % | sign-off, coverage |
+| Hand-off SDC against sign-off, port slacks | 10 ps | at most 2.4 ps | 37.7 ps at rec_tready, over the tolerance | hand-off check |
+| Views read back in a one-instance top | 20 ps | passed | passed | read-back check |
 
-Lines of r12's logs (sign-off command, then the project's checks):
+The power of the sustained workload at full load and idle, by group, in mW
+(make power-report, tt_025C_1v80, extracted parasitics; release 1.3 from
+run P1, release 1.4 from run r13):
+
+| Group | 1.3 base | 1.4 base | 1.3 compact | 1.4 compact |
+|---|---|---|---|---|
+| Sequential, full | 26.277 | 18.789 | 26.922 | 19.115 |
+| Combinational, full | 18.280 | 18.401 | 19.023 | 19.088 |
+| Clock, full | 13.020 | 8.947 | 13.161 | 9.364 |
+| Standard cells, full | 57.576 | 46.137 | 59.106 | 47.567 |
+| Standard cells, idle | 3.378 | 2.297 | 3.153 | 2.414 |
+| SRAMs (estimate), full | 15.072 | 0.549 | 15.072 | 0.549 |
+
+Lines of r13's logs (sign-off command, then the project's checks):
 
 ```
 release 1.0 outline, make signoff, then make release
 SIGNOFF PASS dwelltrack: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-CHECK trunk_report PASS clk_smp=3.320/0.394,clk_fab=2.476/0.275,clk_cfg=2.482/0.326,gates=0.376
-CHECK idle_ratio PASS 5.9
-CHECK handoff_sdc PASS 3.5ps
-PASS  drc          3 of 3 items passed, 1114 s
+CHECK gated_share PASS 95.3
+CHECK handoff_sdc PASS 2.4ps
+CHECK idle_ratio PASS 5.0
+CHECK scan_shift PASS 10/10
+CHECK trunk_report PASS clk_smp=3.225/0.297,clk_fab=2.340/0.199,clk_cfg=2.592/0.288,gates=0.382,fine=49
+PASS  drc          3 of 3 items passed, 1128 s
 PASS  record       21 of 21 items passed, 0 s
 SIGNOFF PASS dwelltrack: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 compact outline, make signoff OUTLINE=compact, then make release OUTLINE=compact
-SIGNOFF PASS dwelltrack_compact: 30 passed; not applicable: rebuilt, levels, faults, record
-CHECK trunk_report PASS clk_smp=3.250/0.397,clk_fab=2.344/0.176,clk_cfg=2.552/0.261,gates=0.386
 CHECK gated_share PASS 95.3
-CHECK idle_ratio PASS 5.3
+CHECK handoff_sdc FAIL 37.7ps
+CHECK idle_ratio PASS 5.1
 CHECK scan_shift PASS 10/10
-CHECK handoff_sdc PASS 2.2ps
+CHECK trunk_report PASS clk_smp=3.214/0.377,clk_fab=2.440/0.211,clk_cfg=2.621/0.254,gates=0.395,fine=49
 LEF PINS PASS: outline and 211 pins equal to the reference
-PASS  frozen       3 of 3 items passed, 225 s
-PASS  drc          3 of 3 items passed, 910 s
+SIGNOFF PASS dwelltrack_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+PASS  drc          3 of 3 items passed, 916 s
 PASS  record       21 of 21 items passed, 0 s
 SIGNOFF PASS dwelltrack_compact: 31 passed; not applicable: rebuilt, levels, faults
 
-metal-only patch of release 1.2, make revision-1 and its checks, sign-off and hand-off
-no misses: every slack, slew, capacitance and fanout limit met
+make power-report, both outlines
+CHECK power_compare PASS 80.1/5.0
+CHECK power_compare PASS 80.5/5.1
+
+drill E2 on release 1.4's base
+MISS 6 slew, capacitance or fanout violations after the patch, see eco_limits.txt
+
+metal revision 1, rebuilt from release 1.3's RTL
 GDS LAYERS PASS: 6 layers differ, all metal-only
-LEF abstract equal to release 1.2's compact hand-off LEF
-CHECK revision_masks PASS 2/2
-CHECK revision_scan PASS 10/10
-CHECK trunk_report PASS clk_smp=3.232/0.363,clk_fab=2.304/0.218,clk_cfg=2.678/0.365,gates=0.396
-PASS  frozen       8 of 8 items passed, 227 s
-PASS  electrical   19 of 19 items passed, 420 s
-PASS  equiv        6 of 6 items passed, 553 s
+no misses: every slack, slew, capacitance and fanout limit met
 SIGNOFF PASS dwelltrack_revision_1: 30 passed; not applicable: rebuilt, levels, faults, record
 CHECK handoff_sdc PASS 2.9ps
-
-drill E2
-no misses: every slack, slew, capacitance and fanout limit met
 ```
 
 The hand-off views are written by `make handoff` into build/handoff/, by
@@ -204,14 +217,15 @@ Weaknesses that stay open:
   clear, unless the host has written either register in between, because
   the restore carries what clk_cfg holds (interface description,
   section 3.2).
-* In release 1.0's outline with revision 1, clk_smp insertion keeps
-  180 ps to its 3.5 ns limit at ss, and the compact outline keeps 250 ps.
-  The compact trunk gives a lone flop more than the tap span from its
-  group's centre a tap of its own; release 1.0's outline keeps its
-  clustering, which the trunk report holds to the limits.
-* Hold at ff is +0.093 ns in the new compact layout and +0.055 ns in the
-  metal-only patch of release 1.2 (release 1.2's own figure), against
-  +0.100 ns in release 1.0.
+* In release 1.4, clk_smp insertion keeps 275 ps to its 3.5 ns limit
+  in release 1.0's outline and 86 ps to the compact outline's 3.3 ns
+  budget, at least release 1.3's margins. The correlator's delay line, tree
+  stages and magnitudes stay ungated, because their gates put the latest
+  registers 0.1 to 0.2 ns over those margins in three attempts at the trunk;
+  that leaves about 7 mW of measured saving unused (runs, P2).
+* Hold at ff is +0.111 ns in release 1.0's outline and +0.136 ns in the
+  compact outline of release 1.4, and +0.055 ns in the metal-only patch of
+  release 1.2 (release 1.2's own figure), against +0.100 ns in release 1.0.
 * The spares cover every part of the core where cells stand, but not the
   13 repeaters and clock buffers that the flow places at SRAM pins inside
   halos and blocked pockets (up to 339 um from a spare), nor the ties of
@@ -261,6 +275,42 @@ Weaknesses that stay open:
   flag clears at once on a reset; with no flop delay they pass. The
   sign-off bench on the netlist passes.
 * The IR drop inside the block adds to the chip grid's drop up to its edges.
+* That release 1.4 keeps release 1.3's function rests on simulation: the
+  equivalence checker found the two RTLs not equivalent, as it must with
+  the SRAM clocks gated and the meter's line turned into a ring, and does
+  not take a reference as the candidate (runs, P2). The sign-off rtl check
+  proves each netlist against release 1.4's RTL.
+* Of the 49 fine gates, 22 carry function: their registers have no load
+  condition behind the gate, so a gate held open breaks the function, which
+  the bench catches. The other 27 change only power when held open, which
+  only the opening check catches, against the load shares of release 1.3
+  and the planned shares of release 1.4 in one workload window; a gate that
+  opened wider only outside that window would pass it.
+* The sequencer's plan words keep their load condition and no gate, because
+  a gate held open would only reload the SRAM's held output, which the
+  sign-off mutant proof, leaving the SRAM out, judged a survivor.
+* Each SRAM port is clocked only on access cycles through a fine gate. The
+  read data's holding between accesses and the port's timing with a gated
+  clock rest on the kit's typical view and the project's SRAM model.
+* A used spare flop that copies a fine-gated register must take a leaf of
+  that register's fine gate (specification, section 14.5). No drill has
+  exercised that, since drill E2 patches release 1.2's RTL, which has no
+  fine gate.
+* Drill E2 on release 1.4's compact base (release 1.2's RTL laid out by
+  release 1.4's flow, revision 1's patch) keeps +0.216 ns of setup, but
+  leaves six pins on two nets over the 0.75 ns transition limit (worst
+  1.34 ns, a spare xor2 taken as a repeater), so the drill fails there
+  (specification, section 14.7). Revision 1 of release 1.2's chips does not
+  use that base.
+* The recovery stage's saving was measured in release 1.0's outline only.
+* Sign-off saw one net of a compact layout 36 % slower than the flow's own
+  extraction with the same rules (0.75 against 0.55 ns at its driver); the
+  cause was not found. The ECO stage therefore repairs every transition
+  over 0.55 ns.
+* Placed cells rose to 36,273 in release 1.0's outline and 38,060 in the
+  compact outline (34,707 and 35,890 in release 1.3), mostly repair and
+  hold buffers that the recovery's repair rounds add after downsizing
+  (runs, P2).
 
 ## Closed and open
 
@@ -276,30 +326,47 @@ own run and mutants, and reviewed (design review results, section 7); the
 two points of known behaviour stated in the interface and tested; the
 revised spare base with repeaters, drilled (E2); and release 1.3 with
 revision 1 signed off in release 1.0's outline, in the compact outline laid
-out anew, and as the metal-only patch of release 1.2's compact layout.
-Nothing is pending. Open: the weaknesses listed above.
+out anew, and as the metal-only patch of release 1.2's compact layout; and
+of release 1.4, the power recovery of both outlines: the power analysis
+against release 1.3 (runs P1 and P2), the fine gates with their opening
+check, held-low and held-open mutants, the clock trunk with the gates, the
+recovery stage, the independent review of the measures (design review
+results, section 8), revision 1 and drill E2 derived from release 1.3's
+RTL, and both outlines in SIGNOFF PASS at full-load power of 80.1 % and
+80.5 % of release 1.3's. Nothing is pending in the sign-off command's list.
+
+Open: release 1.4's compact hand-off, whose constraints give `rec_tready`
+37.7 ps less hold slack at ss than the project's run, against the 10 ps
+tolerance of the hand-off check (release 1.0's outline is within 2.4 ps),
+so release 1.4 is not yet released in the compact outline; drill E2 on
+release 1.4's compact base, which leaves six pins over the transition
+limit; and the weaknesses listed above.
 
 ## Test command
 
 CI runs `bash .ci/run`, which calls `make ci`: the model's self-test and a
 check that the cases regenerate identically, the sign-off command's lock,
-design, bench, coverage and mutant checks, the layout through placement with
-the floorplan and scan check, its self-test and equivalence to the RTL, and
-the early sign-off run on the placed layout, the feed-point check of the
-grid and the gate check on the RTL and its gate-hold mutants, then the
-compact outline through placement with the same layout checks, the spare
-check and its bad cases, equivalence and its own early sign-off run, the
-bad cases of the mask comparison, the mutants of revision 1's logic and of
-the two points of known behaviour, and revision 1's patch derived again and
-compared with the committed one. It ends with a line `N passed, N
-failed`.
+design, bench, coverage and mutant checks, the gate check on the RTL and its
+gate-hold mutants, the mutants of revision 1's logic and of the two points of
+known behaviour, the fine gates' opening check against release 1.3's load
+shares and their planned shares, their enable-held-low mutants and the check
+that every gate held open is caught (by the bench or by the opening check),
+the layout through placement with the floorplan and scan check, its
+self-test and equivalence to the RTL, and the early sign-off run on the
+placed layout, the feed-point check of the grid, then the compact outline
+through placement with the same layout checks, the spare check and its bad
+cases, equivalence and its own early sign-off run, the bad cases of the mask
+comparison, and revision 1's patch derived again from release 1.3's RTL and
+compared with the committed one. It ends with a line `N passed, N failed`.
 
 ## Building
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the
 hand-off views and a whole sign-off run, then runs the project's own checks
 and the checks of the hand-off views (about 30 minutes on 8 threads).
-`make release`, after it, runs the sign-off command's release bars. Each
+`make release`, after it, runs the sign-off command's release bars, and
+`make power-report` measures the layout's power against release 1.3's,
+which `make rel13-layouts` rebuilds from its commit in build/rel13/. Each
 target takes `OUTLINE=compact` for the compact outline, which has its own
 build folders (build/flow_compact/, build/handoff_compact/) and sign-off
 configuration (signoff/dwelltrack_compact.toml); both lay out the one
@@ -307,11 +374,12 @@ netlist in build/flow/synth/. For the compact outline, `make signoff`
 also rebuilds release 1.2's compact layout from its commit in
 build/compact_12/, which sign-off's frozen check and the LEF check compare
 outline and pins with. `make revision-1` derives revision 1's patch from
-the RTL, compares it with eco/revision_1.tcl and applies it to that
+release 1.3's RTL, synthesized in build/rel13/, compares it with eco/revision_1.tcl and applies it to that
 layout with the ECO stage in build/revision_1/; `make revision-1-signoff`,
 `revision-1-checks` and `revision-1-handoff` sign it off, check it and
-write its views. `make drill-e2` lays release 1.2's RTL out on the revised
-spare base and applies the same patch. Each release builds from its own
+write its views; revision 1 stays release 1.3's deliverable. `make
+drill-e2` lays release 1.2's RTL out on this checkout's spare base and
+applies the same patch. Each release builds from its own
 commit (doc/release.rst, section 1): for example `git archive 43e5695 |
 tar -x -C rel12` and then `make -C rel12 signoff OUTLINE=compact` for
 release 1.2. Single stages are `make synth`,

@@ -57,16 +57,21 @@ HANDOFF_CHECK   ?= $(CHECK_DIR)/handoff_sdc
 HANDOFF_CHECKED ?= ss_100C_1v60 ff_n40C_1v95
 
 # The hand-off constraints may differ from the project's by the distance of
-# sign-off's reference register from the mean arrival, by the rounding of
-# the delays to 1 ps and by the two timers, which stay within 3 ps each on
-# this layout. 10 ps holds them with margin and is a fifth of the hold
-# uncertainty.
+# sign-off's reference register from the mean arrival and by the rounding
+# of the delays to 1 ps, which stay within 3 ps each on this layout. 10 ps
+# holds them with margin and is a fifth of the hold uncertainty.
 HANDOFF_TOLERANCE ?= 0.010
 
-# The project's constraints are timed in OpenROAD, which sign-off runs,
-# because the layout tool takes another arrival of a reference register at
-# output ports (0.27 ns apart at ss). Plain constraints time alike in both.
-HANDOFF_REFERENCE_TIMER = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/port_slacks.tcl
+# Both sets of constraints are timed in OpenROAD, which sign-off runs, on
+# the DEF that sign-off timed, so that the check compares constraints and
+# not timers. The layout tool takes another arrival of a reference register
+# at output ports (0.27 ns apart at ss), and on min paths it speeds up a
+# gate whose inputs switch together, which sign-off's timer does not: at
+# the compact layout of release 1.4 an a32oi_1 whose B1 and B2 both follow
+# rec_tready lost 33 ps there, and the hold slack of rec_tready was 37.7 ps
+# below the project's although the two constraints timed within 0.3 ps in
+# OpenROAD.
+HANDOFF_TIMER = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/port_slacks.tcl
 
 # $(call time_ports,SDC,CORNER,LAYOUT,TIMER)
 define time_ports
@@ -92,17 +97,17 @@ handoff-run-present: $(HANDOFF_RUN)/report.json
 	    done; \
 	done
 
-$(HANDOFF_CHECK)/func_%_handoff.tsv: $(HANDOFF)/$(TOP)_func_%.sdc $(FLOW)/final.odb $(HANDOFF_SLACK_INPUTS)
-	$(call time_ports,$<,$*,$(FLOW)/final.odb,$(call check_layout,scripts/port_slacks.tcl))
+$(HANDOFF_CHECK)/func_%_handoff.tsv: $(HANDOFF)/$(TOP)_func_%.sdc $(FLOW)/final.def $(HANDOFF_SLACK_INPUTS)
+	$(call time_ports,$<,$*,$(FLOW)/final.def,$(HANDOFF_TIMER))
 
-$(HANDOFF_CHECK)/shift_%_handoff.tsv: $(HANDOFF)/$(TOP)_shift_%.sdc $(FLOW)/final.odb $(HANDOFF_SLACK_INPUTS)
-	$(call time_ports,$<,$*,$(FLOW)/final.odb,$(call check_layout,scripts/port_slacks.tcl))
+$(HANDOFF_CHECK)/shift_%_handoff.tsv: $(HANDOFF)/$(TOP)_shift_%.sdc $(FLOW)/final.def $(HANDOFF_SLACK_INPUTS)
+	$(call time_ports,$<,$*,$(FLOW)/final.def,$(HANDOFF_TIMER))
 
 $(HANDOFF_CHECK)/func_%_project.tsv: $(FUNC_SDC) $(FLOW)/final.def $(HANDOFF_SLACK_INPUTS)
-	$(call time_ports,$<,$*,$(FLOW)/final.def,$(HANDOFF_REFERENCE_TIMER))
+	$(call time_ports,$<,$*,$(FLOW)/final.def,$(HANDOFF_TIMER))
 
 $(HANDOFF_CHECK)/shift_%_project.tsv: $(SHIFT_SDC) $(FLOW)/final.def $(HANDOFF_SLACK_INPUTS)
-	$(call time_ports,$<,$*,$(FLOW)/final.def,$(HANDOFF_REFERENCE_TIMER))
+	$(call time_ports,$<,$*,$(FLOW)/final.def,$(HANDOFF_TIMER))
 
 # ============================================================================
 # Comparison
@@ -145,8 +150,8 @@ $(HANDOFF_CHECK)/cases/%.sdc: $(HANDOFF_CASE_DIR)/%.sed $(HANDOFF)/$(TOP)_$(HAND
 	sed -f $< $(HANDOFF)/$(TOP)_$(HANDOFF_EDITED).sdc > $@
 	@! cmp -s $@ $(HANDOFF)/$(TOP)_$(HANDOFF_EDITED).sdc || { echo "$<: the edit changes nothing"; exit 1; }
 
-$(HANDOFF_CHECK)/cases/%.tsv: $(HANDOFF_CHECK)/cases/%.sdc $(FLOW)/final.odb $(HANDOFF_SLACK_INPUTS)
-	$(call time_ports,$<,$(firstword $(HANDOFF_CHECKED)),$(FLOW)/final.odb,$(call check_layout,scripts/port_slacks.tcl))
+$(HANDOFF_CHECK)/cases/%.tsv: $(HANDOFF_CHECK)/cases/%.sdc $(FLOW)/final.def $(HANDOFF_SLACK_INPUTS)
+	$(call time_ports,$<,$(firstword $(HANDOFF_CHECKED)),$(FLOW)/final.def,$(HANDOFF_TIMER))
 
 handoff-sdc-selftest: $(HANDOFF_SLACKS) $(HANDOFF_CASE_SLACKS)
 	@test -n "$(HANDOFF_CASES)" || { echo "no cases in $(HANDOFF_CASE_DIR)"; exit 1; }

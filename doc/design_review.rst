@@ -674,7 +674,7 @@ after a write of all ones                                  back as written
 reset_cfg, op 21, read of ID   0x4457_0100   0x4457_0101   ID's low byte is the metal revision
 ============================== ============= ============= ===================================
 
-The masks run covers the cases of section 15 (tb/README.rst). One mutant of
+The masks run covers the cases of section 15 (the testbench's own notes). One mutant of
 the new logic survives: the masks' reset value in clk_smp. It cannot show
 at a port, because after every reset of clk_smp the restore replaces the
 masks before any record can be written, and the review found the same.

@@ -23,9 +23,9 @@ meets the west and the east edge, by met5 straps of its own that abut or
 overlap the macro's straps there. The LEF abstract keeps a lane clear along
 each strap for that.
 
-The figures in these notes come from run r6 (runs/r6_closure.rst), the
+The figures in these notes come from run r6 (run record R6 Closure of the hand-off), the
 sign-off of the layout that is handed off. Release run r7 of release 1.0
-rebuilt that layout bit for bit (doc/release.rst).
+rebuilt that layout bit for bit (Dwell tracker releases).
 
 2 Views
 =======
@@ -239,7 +239,7 @@ as they stand, with the views written by ``make handoff OUTLINE=compact``
 into build/handoff_compact/ under the same names, and the figures below in
 place of those of release 1.0's outline. Release 1.2 adds the spare cells of
 section 9 inside the outline of release 1.1, whose pins and grid stay as
-they were. The figures below come from run r10 (runs/r10_release.rst), the
+they were. The figures below come from run r10 (run record R10 Release 1.2), the
 release run of release 1.2's compact layout. Release 1.3 lays metal
 revision 1 out anew in the same outline and pins, and its figures follow
 the tables of this section.
@@ -385,7 +385,7 @@ keeps its floorplan, its grid and the macro's LEF. The port timing of a
 patched block can move by a few picoseconds where a patched net lies on a
 port path, so the chip's timing is run again on the new views. Two drills
 of the ECO stage, a gate rebuilt from spare gates and a register copied
-into a spare flop, are recorded in runs/d1_eco_drills.rst.
+into a spare flop, are recorded in run record D1 Drills of the metal-only ECO.
 
 10 Metal revision 1
 ===================

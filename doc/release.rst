@@ -32,7 +32,7 @@ revision 1 in both outlines with the function unchanged (ID 0x4457_0101,
 specification, section 12): fine-grain clock gates on 1,206 flops of the
 control units, a ring of 19 gated entries in place of the meter's sample
 line, SRAM ports clocked only on access cycles, smaller leaves and trunk
-cells, and downsizing after routing. Release run r13 (runs/r13_release.rst)
+cells, and downsizing after routing. Release run r13 (run record R13 Release 1.4)
 built both outlines from a clean checkout beside the lock:
 ``make signoff`` and ``make signoff OUTLINE=compact`` ended in SIGNOFF PASS in
 the ``func`` and ``shift`` modes, and the release bars of both outlines
@@ -74,7 +74,7 @@ section 15), in three layouts:
   (``make revision-1`` and ``make revision-1-signoff``), which remakes mcon
   to met3 only and keeps release 1.2's LEF byte for byte.
 
-Release run r12 (runs/r12_release.rst) built all three from a clean checkout
+Release run r12 (run record R12 Release 1.3) built all three from a clean checkout
 beside the lock. ``make signoff`` and ``make signoff
 OUTLINE=compact`` ended in SIGNOFF PASS in the ``func`` and ``shift``
 modes with every project and hand-off check passing, the compact run with
@@ -120,7 +120,7 @@ outline a base of spare cells for metal-only ECOs (specification, section
 layer-by-layer comparison of a patched GDS. Release 1.0's outline stays as
 released and is still the default.
 
-Release run r10 (runs/r10_release.rst) built it from a clean checkout
+Release run r10 (run record R10 Release 1.2) built it from a clean checkout
 beside the lock. ``make signoff`` rebuilt release 1.0's layout equal to run
 r7's final DEF and ended in SIGNOFF PASS in the ``func`` and ``shift``
 modes with every project and hand-off check passing. ``make signoff
@@ -153,7 +153,7 @@ Release 1.1 of ``dwelltrack`` is commit 200ecdc. It adds the compact outline
 2,487.22 x 1,509.60 um die (3.755 mm2) for a chip row of four instances,
 and keeps release 1.0's outline as the default.
 
-Release run r9 (runs/r9_release.rst) built it from a clean checkout beside
+Release run r9 (run record R9 Release 1.1) built it from a clean checkout beside
 the lock. ``make signoff`` rebuilt release 1.0's layout equal to run r7's
 final DEF and ended in SIGNOFF PASS in the ``func`` and ``shift`` modes with
 every project and hand-off check passing. ``make signoff OUTLINE=compact``
@@ -193,7 +193,7 @@ The files of the compact outline that r9 built are listed below.
 =============
 
 Release 1.0 is commit 81abfc2, built by release run r7
-(runs/r7_release.rst). Its views were those of release 1.0's outline above,
+(run record R7 Release 1.0). Its views were those of release 1.0's outline above,
 with the GDS, SPEF and reports carrying their write times; the release note
 of that commit lists their checksums.
 

@@ -11,20 +11,20 @@ gives the stage that each run reached and its main figures, all at the ss
 corner with 5 % OCV and the specification's uncertainty unless the record says
 otherwise. Slack of the sign-off runs is that of the sign-off command, and
 t1 is a study of the clock tree stage alone. Runs c2, c4, r8 and later are
-of the compact outline (c1_compact_outline.rst), whose trials c1 and c3
+of the compact outline (C1 Trials of the compact outline), whose trials c1 and c3
 reached the router stage only. Runs c5 and c6 add the spare cells of
-release 1.2 (c5_spare_cells.rst), c5 reaching the router stage only, and
+release 1.2 (C5 Trials of the spare-cell islands), c5 reaching the router stage only, and
 d1 and d2 are the drills of the metal-only ECO on c6's layout
-(d1_eco_drills.rst). Run r11 lays metal revision 1 out in release 1.0's
-outline (r11_revision_1.rst), and e1 is its metal-only ECO of the compact
+(D1 Drills of the metal-only ECO). Run r11 lays metal revision 1 out in release 1.0's
+outline (R11 Metal revision 1 in release 1.0's outline), and e1 is its metal-only ECO of the compact
 outline, which the ECO stage refused six times and passed at the seventh
-attempt (e1_revision_1_eco.rst). Run c7 lays revision 1 out anew in the
-compact outline on the revised spare base (c7_revision_1_compact.rst), e2
-drills that base with revision 1's patch (e2_revised_base.rst), and r12 is
-the release run of 1.3 (r12_release.rst). P1 measures release 1.3's power
-in both outlines (p1_power_baseline.rst), P2 records the power measures of
-release 1.4 and the trials of its clock trunk (p2_power_measures.rst), and
-r13 is the release run of 1.4 (r13_release.rst). Overflow counts gcell edges over
+attempt (E1 Metal revision 1 as a metal-only ECO). Run c7 lays revision 1 out anew in the
+compact outline on the revised spare base (C7 Metal revision 1 laid out anew in the compact outline), e2
+drills that base with revision 1's patch (E2 Revision 1 patched onto the revised spare base), and r12 is
+the release run of 1.3 (R12 Release 1.3). P1 measures release 1.3's power
+in both outlines (P1 Power baseline of release 1.3), P2 records the power measures of
+release 1.4 and the trials of its clock trunk (P2 Power measures of release 1.4), and
+r13 is the release run of 1.4 (R13 Release 1.4). Overflow counts gcell edges over
 the adjusted capacity of global routing.
 
 .. list-table::

@@ -96,5 +96,5 @@ The scan shift check failed on its own count: it took the 78 spare flops,
 which stay off the chains, for scan flops that no chain holds. It now
 counts them apart, and the shift of every chain was clean in that run
 (10 of 10 chains, no wrong or unknown bit). Every other own check and
-hand-off check passed. The release run (runs/r10_release.rst) repeats
+hand-off check passed. The release run (run record R10 Release 1.2) repeats
 the whole sign-off from a clean checkout.

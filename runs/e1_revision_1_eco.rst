@@ -217,7 +217,7 @@ would no longer hold for later fixes.
 5 Sign-off and checks of attempt 7
 ==================================
 
-Release run r12 (runs/r12_release.rst) built the patched layout of attempt
+Release run r12 (run record R12 Release 1.3) built the patched layout of attempt
 7 from a clean checkout and signed it off with its own configuration
 (signoff/dwelltrack_revision_1.toml): SIGNOFF PASS, 30 passed, in both
 modes. Its frozen check found the base layers, met4, via3, met5 and via4,

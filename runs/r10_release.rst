@@ -35,7 +35,7 @@ and pin order of release 1.2 equal to it. ``--record`` left
 runs/signoff.csv unchanged in both runs. The 23 compact hand-off files
 equal byte for byte those built from the same layout in the working
 checkout, and the 22 files of release 1.0's outline equal those of release
-1.1 (doc/release.rst).
+1.1 (Dwell tracker releases).
 
 2 Result
 ========

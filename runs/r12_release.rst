@@ -117,7 +117,7 @@ LOOP fields.
 
 The run wrote 22 views of release 1.0's outline, 23 of the compact outline
 and 19 of the metal-only patch (with its README.txt, which states the
-sign-off verdict of its layout). doc/release.rst lists them with their
+sign-off verdict of its layout). The release note (Dwell tracker releases) lists them with their
 checksums. The LEF in the patch's folder, written by the read-back check,
 equals release 1.2's compact LEF byte for byte (774ee22f...).
 

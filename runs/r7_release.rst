@@ -46,9 +46,9 @@ checks of ``make signoff``.
    CHECK readback_shift_ss_100C_1v60 PASS
 
 The views and their checksums are listed in the release note
-(doc/release.rst).
+(Dwell tracker releases).
 
 3 Not checked
 =============
 
-What R6 left unchecked holds for R7 too (runs/r6_closure.rst, section 3).
+What R6 left unchecked holds for R7 too (run record R6 Closure of the hand-off, section 3).

@@ -11,7 +11,7 @@ R8 Sign-off of the compact outline
 
 R8 is ``make signoff OUTLINE=compact`` on commit e9ffa3c, with the GDS
 writer of commit 610b16f (no time stamps), in 23 minutes on 8 threads. It
-built the layout of trial c4 (runs/c1_compact_outline.rst) bit for bit, the
+built the layout of trial c4 (run record C1 Trials of the compact outline) bit for bit, the
 compact hand-off views, a whole sign-off run with ``--record`` and every
 project check. Release 1.0's netlist is laid out unchanged in a 2,487.22 x
 1,509.60 um die.

@@ -72,11 +72,11 @@ checks of both ``make signoff`` runs.
 
 The figures of both outlines equal those of runs r7 and r8, and are given
 in the README. The views and their checksums are listed in the release note
-(doc/release.rst).
+(Dwell tracker releases).
 
 3 Not checked
 =============
 
-What R6 left unchecked holds for both outlines (runs/r6_closure.rst,
+What R6 left unchecked holds for both outlines (run record R6 Closure of the hand-off,
 section 3). The sign-off command's mutant runs list the same survivors in
 both outlines, since the netlist and bench are the same.

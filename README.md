@@ -42,7 +42,7 @@ picture).
 
 **Release 1.4** is commit `a70e951`, a power recovery of revision 1 in both
 outlines with the function unchanged (ID `0x4457_0101`; specification,
-section 12). Release run r13 (runs/r13_release.rst) built it from a clean
+section 12). Release run r13 (run record R13 Release 1.4) built it from a clean
 checkout beside the lock:
 
 * release 1.0's outline (`make signoff`, then `make release`): SIGNOFF PASS in both modes with every project and hand-off check passing, and the release bars in SIGNOFF PASS (30 passed, record 21 of 21);
@@ -63,7 +63,7 @@ changes the patch does not read). Drill E2
 on release 1.4's spare base left six pins on two nets over the 0.75 ns transition limit (setup
 +0.216 ns), so the drill fails there. Releases 1.3 (`e248c08`), 1.2
 (`43e5695`), 1.1 (`200ecdc`) and 1.0 (`81abfc2`) stay buildable from their
-commits (doc/release.rst). SRAM timing and power rest on the kit's
+commits (the release note, Dwell tracker releases). SRAM timing and power rest on the kit's
 typical-only SRAM views and are estimates.
 
 The table gives the targets against the results of release 1.4's two
@@ -161,7 +161,7 @@ Liberty views of both modes and SPEF at ss, tt and ff, plain SDCs per mode
 and corner, the trunk report of each corner and the power of both workload
 phases, and for the compact outlines the list of spare cells, with the
 used ones marked for the patch. A rebuild of the same layout gives the same
-bytes. doc/integration.rst says how a chip top uses them, with sections of
+bytes. The integration notes say how a chip top uses them, with sections of
 their own for the compact outline, for spares and metal-only ECOs, and for
 the two choices of the compact chips.
 
@@ -255,12 +255,12 @@ Weaknesses that stay open:
   the 10 um die margin. Widening the gaps to 40 um would leave 0.2 % to the
   area limit.
 * Moving the tracker's pattern bank onto its loads by script gave less
-  slack than the placer's own choice (runs/c1_compact_outline.rst), so the
+  slack than the placer's own choice (run record C1 Trials of the compact outline), so the
   compact outline relies on timing-driven placement for it; the placement
   stage reports its paths.
 * The layout tool's own parasitic extraction gave 8 % more capacitance than
   sign-off's from the same rules, so the hand-off parasitics and SDCs are
-  written by OpenROAD (tools/README.rst).
+  written by OpenROAD (Tools, section 4).
 * The netlist view has no supply connections, taps or fill, so it serves
   simulation and timing and not the chip's LVS.
 * The read-back top routed every signal pin but did not run its own met5
@@ -380,7 +380,7 @@ layout with the ECO stage in build/revision_1/; `make revision-1-signoff`,
 write its views; revision 1 stays release 1.3's deliverable. `make
 drill-e2` lays release 1.2's RTL out on this checkout's spare base and
 applies the same patch. Each release builds from its own
-commit (doc/release.rst, section 1): for example `git archive 43e5695 |
+commit (Dwell tracker releases, section 1): for example `git archive 43e5695 |
 tar -x -C rel12` and then `make -C rel12 signoff OUTLINE=compact` for
 release 1.2. Single stages are `make synth`,
 `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `image` and

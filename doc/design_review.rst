@@ -797,3 +797,12 @@ cases:
        release 1.3's, but six pins over the 0.75 ns transition limit, so
        the drill fails there (specification, section 14.7).
      - make drill-e2; specification, section 14.7.
+   * - The hand-off constraints of both outlines against the project's
+     - The first release run (r13) found the compact outline's hold slack
+       at rec_tready 37.7 ps lower under the hand-off constraints. The check
+       had timed them in the layout tool, which speeds up a min-path cell
+       whose inputs switch together, and the project's in OpenROAD; timed
+       both in OpenROAD, they agree within 0.4 ps (release 1.0's outline)
+       and 0.5 ps (compact), and the five bad cases still fail. Integration
+       notes, section 2, gives the lower figure that such a timer reads.
+     - Hand-off SDC check and its bad cases in make signoff; run r14.

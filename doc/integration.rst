@@ -83,6 +83,16 @@ ff_n40C_1v95   204 ports, at most 7.1 ps    201 ports, at most 5.1 ps
 The hand-off constraints give the same port slacks as the sign-off
 constraints, within 2.2 ps at ss and ff in both modes (tolerance 10 ps).
 
+Both sets of constraints are timed there in OpenROAD, sign-off's timer. A
+timer that lowers a cell's delay on a min path when several of its inputs
+switch together reads less hold slack where a port's path passes such a
+cell. In release 1.4's layouts (runs r13 and r14) the hold path from
+``rec_tready`` to ``u_record_stream.rec_tlast`` passes an a32oi_1 whose B1
+and B2 both follow the port, and such a timer reads it 37.7 ps lower at ss
+in the compact outline (0.827 against 0.865 ns) and 36.4 ps lower in
+release 1.0's outline (1.308 against 1.344 ns), with the same
+constraints.
+
 3 Clocks
 ========
 
@@ -156,8 +166,8 @@ activity of the final netlist with extracted parasitics, over two windows
 of the workload run: idle, with the plan running and no monitored dwell,
 from 37,590 to 64,790 ns, and full load, from 71,590 to 125,990 ns (make
 power-report). The table gives both outlines of release 1.3 (run P1, whose
-layouts equal those of release run r12) and of release 1.4 (release run
-r13), in mW. The SRAM figures are those of the kit's typical view, which
+layouts equal those of release run r12) and of release 1.4 (release runs
+r13 and r14, whose layouts are equal), in mW. The SRAM figures are those of the kit's typical view, which
 charges power at every clock edge, and are left out of the ratios.
 
 ======================= ========== ========== ========== ==========

@@ -17,7 +17,7 @@ its own, for example for release 1.2's compact outline:
     mkdir rel12 && git archive 43e5695 | tar -x -C rel12
     make -C rel12 signoff OUTLINE=compact
 
-The commits are a70e951 (1.4), e248c08 (1.3), 43e5695 (1.2), 200ecdc (1.1)
+The commits are ceeb2c6 (1.4), e248c08 (1.3), 43e5695 (1.2), 200ecdc (1.1)
 and 81abfc2 (1.0). Releases 1.1 and 1.2 keep release 1.0's layout of the default
 outline. The metal-only patch of release 1.3 is built by ``make revision-1``
 from release 1.2's compact layout, which the make rule rebuilds from its
@@ -27,25 +27,30 @@ RTL, synthesized in release 1.3's own tree, and gives the same layout.
 2 Release 1.4
 =============
 
-Release 1.4 of ``dwelltrack`` is commit a70e951, a power recovery of
+Release 1.4 of ``dwelltrack`` is commit ceeb2c6, a power recovery of
 revision 1 in both outlines with the function unchanged (ID 0x4457_0101,
 specification, section 12): fine-grain clock gates on 1,206 flops of the
 control units, a ring of 19 gated entries in place of the meter's sample
 line, SRAM ports clocked only on access cycles, smaller leaves and trunk
-cells, and downsizing after routing. Release run r13 (run record R13 Release 1.4)
-built both outlines from a clean checkout beside the lock:
-``make signoff`` and ``make signoff OUTLINE=compact`` ended in SIGNOFF PASS in
-the ``func`` and ``shift`` modes, and the release bars of both outlines
-(``make release``) ended in SIGNOFF PASS with nothing open. Every project
-check passed in both outlines, and every hand-off check of release 1.0's
-outline. The compact outline's hand-off SDC check found the hold slack of
-``rec_tready`` at ss 37.7 ps lower with the hand-off constraints than in the
-project's run, over its 10 ps tolerance, so release 1.4 is not yet released
-in the compact outline. Full-load standard-cell power is 80.1 % and 80.5 %
-of release 1.3's (``make power-report``).
+cells, and downsizing after routing. Release run r14 (run record R14
+Release 1.4, second release run) built both outlines from a clean checkout
+beside the lock: ``make signoff`` and ``make signoff OUTLINE=compact`` ended
+in SIGNOFF PASS in the ``func`` and ``shift`` modes with every project and
+hand-off check passing, and the release bars of both outlines (``make
+release``) ended in SIGNOFF PASS with nothing open. Full-load
+standard-cell power is 80.1 % and 80.5 % of release 1.3's (``make
+power-report``).
+
+The first release run, r13 (run record R13 Release 1.4), at a70e951, built
+the same layouts byte for byte and the same views, but its hand-off SDC
+check failed in the compact outline, at ``rec_tready`` by 37.7 ps. The
+check had timed the hand-off constraints in the layout tool, whose timer
+speeds up a min-path cell whose inputs switch together, and the project's
+constraints in OpenROAD. Commit ceeb2c6 times both in OpenROAD, and the
+check passes within 0.4 and 0.5 ps.
 
 The views of both outlines are new. The compact LEF keeps release 1.2's
-outline and pins. The files that r13 built are listed below with their
+outline and pins. The files that r14 built are listed below with their
 SHA-256 checksums: release 1.0's outline,
 
 .. include:: release_views_14.rst

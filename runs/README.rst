@@ -24,7 +24,9 @@ drills that base with revision 1's patch (E2 Revision 1 patched onto the revised
 the release run of 1.3 (R12 Release 1.3). P1 measures release 1.3's power
 in both outlines (P1 Power baseline of release 1.3), P2 records the power measures of
 release 1.4 and the trials of its clock trunk (P2 Power measures of release 1.4), and
-r13 is the release run of 1.4 (R13 Release 1.4). Overflow counts gcell edges over
+r13 is the first release run of 1.4 (R13 Release 1.4), whose compact hand-off
+SDC check failed, and r14 the second, after that check was mended (R14
+Release 1.4, second release run). Overflow counts gcell edges over
 the adjusted capacity of global routing.
 
 .. list-table::
@@ -340,3 +342,23 @@ the adjusted capacity of global routing.
      - 0
      - 36,379
      - 436,952
+   * - r14
+     - ceeb2c6
+     - release 1.4, 1.0 outline with fine gates, sign-off and release bars, pass, layout equal to r13's
+     - 0.078
+     - 0.000
+     - 0.111 (ff)
+     - 2 edges, free tracks
+     - 0
+     - 36,273
+     - 424,767
+   * - r14
+     - ceeb2c6
+     - release 1.4, compact with fine gates, sign-off and release bars, pass, hand-off SDC check within 0.5 ps, layout equal to r13's
+     - 0.217
+     - 0.000
+     - 0.136 (ff)
+     - 74 edges, free tracks
+     - 0
+     - 38,060
+     - 440,491

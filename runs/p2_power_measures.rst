@@ -188,9 +188,13 @@ groups.
   buffer rule at rec_tready: the setup repair had taken out a buffer that
   the timing-driven placement put on that port before buffer_ports. The
   second (at 7b52bf1) kept that buffer, and the compact hand-off timing of
-  rec_tready then missed the project's by 36 ps, because the buffer stood
-  away from its pin. Placement now takes such buffers out before every port
-  gets its own (dd5bc06).
+  rec_tready then missed the project's by 36 ps, which was put down to the
+  buffer standing away from its pin. Placement now takes such buffers out
+  before every port gets its own (dd5bc06). That cause was wrong: run r13
+  missed by 37.7 ps with the new buffer, and the miss came from the layout
+  tool's timer, which the hand-off check used for the hand-off constraints
+  and which speeds up a min-path cell whose inputs switch together (run
+  R14, section 2).
 * The third (at dd5bc06) failed the compact outline's transition limit at
   two pins of one net, 0.7518 ns against 0.75 ns, where the ECO stage's own
   extraction with the same rules saw 0.553 ns; the cause of that 36 % gap

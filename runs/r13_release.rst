@@ -58,6 +58,12 @@ there. The cause was not found within the session: an earlier start with a
 placement buffer on that port gave 36.3 ps, so it is not the port's buffer.
 The check stays open.
 
+Later note: run R14 (Release 1.4, second release run, section 2) found the
+cause. The check timed the hand-off constraints in the layout tool, whose
+timer speeds up a min-path cell whose inputs switch together, and the
+project's constraints in OpenROAD; in OpenROAD the two agree within
+0.3 ps on that path.
+
 The figures of both layouts:
 
 ================================== ====================== ======================

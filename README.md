@@ -40,26 +40,32 @@ picture).
 
 ## Status
 
-**Release 1.4** is commit `a70e951`, a power recovery of revision 1 in both
+**Release 1.4** is commit `ceeb2c6`, a power recovery of revision 1 in both
 outlines with the function unchanged (ID `0x4457_0101`; specification,
-section 12). Release run r13 (run record R13 Release 1.4) built it from a clean
-checkout beside the lock:
+section 12). Release run r14 (run record R14 Release 1.4, second release
+run) built it from a clean checkout beside the lock:
 
 * release 1.0's outline (`make signoff`, then `make release`): SIGNOFF PASS in both modes with every project and hand-off check passing, and the release bars in SIGNOFF PASS (30 passed, record 21 of 21);
 * the compact outline (`make signoff OUTLINE=compact`, then `make release
   OUTLINE=compact`), with outline, pins and pin order equal to release
-  1.2's and release 1.3's spare base re-met: SIGNOFF PASS in both modes with every project check passing and the release bars in SIGNOFF PASS (31 passed, record 21 of 21), but the hand-off SDC check misses `rec_tready`'s hold at ss by 37.7 ps against its 10 ps tolerance, so the compact hand-off is not closed;
+  1.2's and release 1.3's spare base re-met: SIGNOFF PASS in both modes with every project and hand-off check passing, and the release bars in SIGNOFF PASS (31 passed, record 21 of 21);
 * the power of both against release 1.3's, rebuilt from its commit (`make
   power-report`): full-load standard-cell power 80.1 % and 80.5 % of
   release 1.3's, against at most 85 %, with idle lower than release 1.3's.
 
-The lock check passed in every run, and the locked testbench passed every
+The first release run, r13 at `a70e951`, built the same layouts and views
+byte for byte, but its hand-off SDC check failed in the compact outline at
+`rec_tready` (37.7 ps over a 10 ps tolerance), because it timed the
+hand-off constraints in the layout tool, whose timer speeds up a min-path
+cell whose inputs switch together, and the project's in OpenROAD;
+`ceeb2c6` times both in OpenROAD, sign-off's timer (run record R14,
+section 2). The lock check passed in every run, and the locked testbench passed every
 run unchanged on the RTL and both netlists. Metal revision 1 of release
 1.2's compact chips stays release 1.3's deliverable; its patch and drill E2
 now take their netlist from release 1.3's RTL, synthesized in release 1.3's
-own tree, and r13 rebuilt and signed it off again: SIGNOFF PASS with every check of the patch passing, and the patched
-layout equal byte for byte to release 1.3's (at dd5bc06, whose later
-changes the patch does not read). Drill E2
+own tree, and r14 rebuilt and signed it off again at `ceeb2c6`: SIGNOFF
+PASS with every check of the patch and every hand-off check passing, and
+the patched layout equal byte for byte to release 1.3's. Drill E2
 on release 1.4's spare base left six pins on two nets over the 0.75 ns transition limit (setup
 +0.216 ns), so the drill fails there. Releases 1.3 (`e248c08`), 1.2
 (`43e5695`), 1.1 (`200ecdc`) and 1.0 (`81abfc2`) stay buildable from their
@@ -67,7 +73,8 @@ commits (the release note, Dwell tracker releases). SRAM timing and power rest o
 typical-only SRAM views and are estimates.
 
 The table gives the targets against the results of release 1.4's two
-layouts, from run r13.
+layouts, from run r14 at `ceeb2c6` (its layouts are byte-equal to run
+r13's).
 
 | Target | Limit | Release 1.0 outline | Compact outline | Source |
 |---|---|---|---|---|
@@ -97,12 +104,12 @@ layouts, from run r13.
 | DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | sign-off |
 | Mutants caught (all, control) | 85 %, 70 % | 90 %, 90 % | 90 %, 90 % | sign-off, mutants |
 | Lines and branches covered | 90 % | 99.8 %, 98.6 % | 99.8 %, 98.6 % | sign-off, coverage |
-| Hand-off SDC against sign-off, port slacks | 10 ps | at most 2.4 ps | 37.7 ps at rec_tready, over the tolerance | hand-off check |
+| Hand-off SDC against sign-off, port slacks | 10 ps | at most 0.4 ps | at most 0.5 ps | hand-off check |
 | Views read back in a one-instance top | 20 ps | passed | passed | read-back check |
 
 The power of the sustained workload at full load and idle, by group, in mW
 (make power-report, tt_025C_1v80, extracted parasitics; release 1.3 from
-run P1, release 1.4 from run r13):
+run P1, release 1.4 from run r14):
 
 | Group | 1.3 base | 1.4 base | 1.3 compact | 1.4 compact |
 |---|---|---|---|---|
@@ -113,29 +120,29 @@ run P1, release 1.4 from run r13):
 | Standard cells, idle | 3.378 | 2.297 | 3.153 | 2.414 |
 | SRAMs (estimate), full | 15.072 | 0.549 | 15.072 | 0.549 |
 
-Lines of r13's logs (sign-off command, then the project's checks):
+Lines of r14's logs (sign-off command, then the project's checks):
 
 ```
 release 1.0 outline, make signoff, then make release
 SIGNOFF PASS dwelltrack: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 CHECK gated_share PASS 95.3
-CHECK handoff_sdc PASS 2.4ps
+CHECK handoff_sdc PASS 0.4ps
 CHECK idle_ratio PASS 5.0
 CHECK scan_shift PASS 10/10
 CHECK trunk_report PASS clk_smp=3.225/0.297,clk_fab=2.340/0.199,clk_cfg=2.592/0.288,gates=0.382,fine=49
-PASS  drc          3 of 3 items passed, 1128 s
+PASS  drc          3 of 3 items passed, 1197 s
 PASS  record       21 of 21 items passed, 0 s
 SIGNOFF PASS dwelltrack: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 compact outline, make signoff OUTLINE=compact, then make release OUTLINE=compact
 CHECK gated_share PASS 95.3
-CHECK handoff_sdc FAIL 37.7ps
+CHECK handoff_sdc PASS 0.5ps
 CHECK idle_ratio PASS 5.1
 CHECK scan_shift PASS 10/10
 CHECK trunk_report PASS clk_smp=3.214/0.377,clk_fab=2.440/0.211,clk_cfg=2.621/0.254,gates=0.395,fine=49
 LEF PINS PASS: outline and 211 pins equal to the reference
 SIGNOFF PASS dwelltrack_compact: 30 passed; not applicable: rebuilt, levels, faults, record
-PASS  drc          3 of 3 items passed, 916 s
+PASS  drc          3 of 3 items passed, 994 s
 PASS  record       21 of 21 items passed, 0 s
 SIGNOFF PASS dwelltrack_compact: 31 passed; not applicable: rebuilt, levels, faults
 
@@ -150,7 +157,7 @@ metal revision 1, rebuilt from release 1.3's RTL
 GDS LAYERS PASS: 6 layers differ, all metal-only
 no misses: every slack, slew, capacitance and fanout limit met
 SIGNOFF PASS dwelltrack_revision_1: 30 passed; not applicable: rebuilt, levels, faults, record
-CHECK handoff_sdc PASS 2.9ps
+CHECK handoff_sdc PASS 0.5ps
 ```
 
 The hand-off views are written by `make handoff` into build/handoff/, by
@@ -261,6 +268,13 @@ Weaknesses that stay open:
 * The layout tool's own parasitic extraction gave 8 % more capacitance than
   sign-off's from the same rules, so the hand-off parasitics and SDCs are
   written by OpenROAD (Tools, section 4).
+* The layout tool's timer speeds up a min-path cell whose inputs switch
+  together, and sign-off's timer does not. The hand-off check times both
+  sets of constraints in sign-off's timer; a chip team whose timer models
+  such switching reads up to 37.7 ps less hold slack at `rec_tready`
+  (0.827 ns at ss in the compact outline; integration notes, section 2).
+  The flow's hold repair runs in the layout tool, so it is the more
+  pessimistic of the two.
 * The netlist view has no supply connections, taps or fill, so it serves
   simulation and timing and not the chip's LVS.
 * The read-back top routed every signal pin but did not run its own met5
@@ -333,14 +347,11 @@ check, held-low and held-open mutants, the clock trunk with the gates, the
 recovery stage, the independent review of the measures (design review
 results, section 8), revision 1 and drill E2 derived from release 1.3's
 RTL, and both outlines in SIGNOFF PASS at full-load power of 80.1 % and
-80.5 % of release 1.3's. Nothing is pending in the sign-off command's list.
+80.5 % of release 1.3's, with every project and hand-off check passing
+(run r14). Nothing is pending in the sign-off command's list.
 
-Open: release 1.4's compact hand-off, whose constraints give `rec_tready`
-37.7 ps less hold slack at ss than the project's run, against the 10 ps
-tolerance of the hand-off check (release 1.0's outline is within 2.4 ps),
-so release 1.4 is not yet released in the compact outline; drill E2 on
-release 1.4's compact base, which leaves six pins over the transition
-limit; and the weaknesses listed above.
+Open: drill E2 on release 1.4's compact base, which leaves six pins over
+the transition limit, and the weaknesses listed above.
 
 ## Test command
 

@@ -198,9 +198,14 @@ groups.
 * The third (at dd5bc06) failed the compact outline's transition limit at
   two pins of one net, 0.7518 ns against 0.75 ns, where the ECO stage's own
   extraction with the same rules saw 0.553 ns; the cause of that 36 % gap
-  was not found. The ECO stage now times with sign-off's rules and repairs
-  every transition over 0.55 ns (1fc5020), and run r13 was started again
-  from that commit.
+  was not found then. The ECO stage now times with sign-off's rules and
+  repairs every transition over 0.55 ns (1fc5020), and run r13 was started
+  again from that commit. Later, the compact layout of dd5bc06 was rebuilt
+  in a build folder of its own (``make OUTLINE=compact final``) and the net
+  extracted in both tools from the same DEF and rules: the layout tool gave
+  it 0.0696 pF of wire and OpenROAD 0.0961 pF (coupling 0.0022 against
+  0.0186 pF), and each timer gave the other's slew from the other's SPEF
+  (0.553 and 0.752 ns). The gap is the layout tool's extraction.
 * The equivalence of the new RTL with release 1.3's could not be proved
   (section 6).
 * The step figures of section 2 come from placement with estimated

@@ -318,9 +318,13 @@ Weaknesses that stay open:
   use that base.
 * The recovery stage's saving was measured in release 1.0's outline only.
 * Sign-off saw one net of a compact layout 36 % slower than the flow's own
-  extraction with the same rules (0.75 against 0.55 ns at its driver); the
-  cause was not found. The ECO stage therefore repairs every transition
-  over 0.55 ns.
+  extraction with the same rules (0.75 against 0.55 ns at its driver).
+  A rebuild of that layout showed the cause: the layout tool's extraction
+  gave the net 0.070 pF of wire against OpenROAD's 0.096 pF, mostly
+  coupling, and each timer reproduced the other's slew from the other's
+  parasitics (Tools, section 4). The ECO stage, which extracts in the
+  layout tool, therefore repairs every transition over 0.55 ns, and no
+  stage of the flow reads OpenROAD's extraction.
 * Placed cells rose to 36,273 in release 1.0's outline and 38,060 in the
   compact outline (34,707 and 35,890 in release 1.3), mostly repair and
   hold buffers that the recovery's repair rounds add after downsizing

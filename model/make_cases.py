@@ -1541,7 +1541,12 @@ def loop_with(masks):
 
 class Masks(Scenario):
     name = "masks"
-    frame = 1024
+    # A frame of 1,040 cycles lasts a whole number of clk_cfg cycles at both
+    # clk_smp periods (12.5 and 10 ns, 260 and 208 cycles of 50 ns), so that
+    # the racing writes of the sweeps keep their clk_cfg phase at either.
+    # With 1,024 cycles they did so at 12.5 ns only, and at 10 ns the write
+    # drifted by four clk_smp cycles a trial against the record.
+    frame = 1040
     summary = [
         "Violation masks of LOOP bits 24 to 26 (metal revision 1). The plan has one monitored",
         "slot of 96 cycles on beam 0 (expected class 2) in a frame of {frame} cycles. The dwell of a",

@@ -36,7 +36,12 @@ set_tie_cells -per_port
 # Sources and constraints
 # ============================================================================
 
-read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
+# Macros of the level's design description (the 100 MHz grade's pipeline)
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach name $::env(RTL_DEFINES) { lappend defines -define $name }
+}
+read_rtl -top $::env(TOP) {*}$defines {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # The regional gates are wired up by hand, so every one stays as written.

@@ -12,7 +12,7 @@ TOOL_VERSIONS = $(shell gatesyn --version; laypnr -version; eqcheck --version)
 # Synthesis
 # ============================================================================
 
-SYNTHESIZE = THREADS=$(THREADS) TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SDC=$(FUNC_SDC) \
+SYNTHESIZE = THREADS=$(THREADS) TOP=$(TOP) RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" SDC=$(FUNC_SDC) \
              CELL_LIB=$(CELL_LIB) SRAM_LIBS="$(SYNTH_SRAM_LIBS)" \
              TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(SRAM_LEFS)" \
              STAGES=$(SYNTH_FLOW)/synth/stages REPORTS=$(SYNTH_FLOW)/reports NETLIST=$(NETLIST) \
@@ -44,7 +44,7 @@ LAYOUT_UNMATCHED = \[WARNING STA-[0-9]+\] .* not found
 EQUIV_DIR = $(realpath build)/eqcheck$(VARIANT)
 
 REFERENCE = gatesyn ref --top $(TOP) --lib $(CELL_LIB) $(SRAM_LIBS:%=--lib %) \
-            --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt \
+            --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt $(RTL_DEFINES:%=-D %) \
             -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES)
 
 EQUIV_NETLIST = python3 tools/remove_port.py $(FLOW)/place.v $(EQUIV_DIR)/in/place.v scan_out

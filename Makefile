@@ -17,7 +17,25 @@ VARIANT   := _compact
 else
 $(error OUTLINE is base or compact, not $(OUTLINE))
 endif
-SYNTH_FLOW := build/flow
+SYNTH_FLOW ?= build/flow
+FUNC_SDC  := constraints/dwelltrack_func.sdc
+
+# The speed grade: 80 (MHz, the default) or 100. The 100 MHz grade is a level
+# of its own, dwelltrack_100, in release 1.0's outline, with its own design
+# description, which selects its pipeline, its own synthesis and constraints.
+GRADE     ?= 80
+ifeq ($(GRADE),100)
+ifneq ($(OUTLINE),base)
+$(error the 100 MHz grade is laid out in release 1.0's outline only: OUTLINE=base)
+endif
+VARIANT   := _100
+DESIGN    := designs/dwelltrack_100.json
+SYNTH_FLOW := build/flow_100
+FUNC_SDC  := constraints/dwelltrack_100_func.sdc
+else ifneq ($(GRADE),80)
+$(error GRADE is 80 or 100, not $(GRADE))
+endif
+export FUNC_SDC
 SYNTH_DIR := $(SYNTH_FLOW)/synth
 export SYNTH_DIR
 FLOW      := build/flow$(VARIANT)
@@ -26,10 +44,12 @@ SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
 LAYOUT_IMAGE := doc/layout$(VARIANT).png
 CHECK_DIR := build/checks$(VARIANT)
 THREADS   := 8
-FUNC_SDC  := constraints/dwelltrack_func.sdc
 SHIFT_SDC := constraints/dwelltrack_shift.sdc
 
 RTL_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+# Macros that the level's design description defines, which select the
+# 100 MHz grade's pipeline
+RTL_DEFINES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("defines", [])))')
 
 # ============================================================================
 # Kit

@@ -6,7 +6,7 @@ source flow/settings.tcl
 load_design $flow_dir/place.odb 1
 set block [ord::get_db_block]
 
-read_sdc constraints/dwelltrack_func.sdc
+read_sdc $func_sdc
 unset_case_analysis [get_ports $scan_enable]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
@@ -737,7 +737,7 @@ close $out
 
 # Port budgets now count from the mean arrival of the built tree.
 set ::clock_tree_built 1
-read_sdc constraints/dwelltrack_func.sdc
+read_sdc $func_sdc
 unset_case_analysis [get_ports $scan_enable]
 estimate_parasitics -placement
 

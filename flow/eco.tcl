@@ -7,7 +7,7 @@ load_design $flow_dir/recover.odb 1
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-read_sdc constraints/dwelltrack_func.sdc
+read_sdc $func_sdc
 unset_case_analysis [get_ports $scan_enable]
 
 # The stage repairs every data transition over eco_transition, well inside

@@ -441,7 +441,7 @@ if {$antennas} { error "$antennas antenna violations after the ECO, see $eco_dir
 # every slack and the slew and capacitance limits on its nets, and a spare
 # flop on a leaf must not cost that leaf's other flops their hold.
 set ::clock_tree_built 1
-read_sdc constraints/dwelltrack_func.sdc
+read_sdc $func_sdc
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco_dir/final.spef
 read_spef $eco_dir/final.spef

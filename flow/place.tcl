@@ -6,7 +6,7 @@ source flow/settings.tcl
 load_design $flow_dir/pdn.odb
 set block [ord::get_db_block]
 
-read_sdc constraints/dwelltrack_func.sdc
+read_sdc $func_sdc
 
 # The scan enable is left free here so that its buffer tree is built and
 # the shift paths are repaired along with the functional ones.

@@ -7,7 +7,7 @@ load_design $flow_dir/route.odb 1
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-read_sdc constraints/dwelltrack_func.sdc
+read_sdc $func_sdc
 unset_case_analysis [get_ports $scan_enable]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set_routing_layers -signal $min_layer-$max_layer -clock met4-$max_layer

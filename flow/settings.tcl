@@ -254,6 +254,10 @@ set eco_transition       0.55
 
 set top            dwelltrack
 
+# Constraints of the functional mode: those of the 80 MHz levels unless the
+# level names its own, as the 100 MHz grade does
+set func_sdc       [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/dwelltrack_func.sdc"}]
+
 # Reads the kit, the SRAMs and the database or netlist of the stage before.
 # With corners, the slow and fast cell views are read as corners ss and ff,
 # and the typical-only SRAM views serve both.

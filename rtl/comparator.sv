@@ -332,9 +332,28 @@ module comparator
     .gated_clk   (clk_record)
   );
 
+`ifdef DWELLTRACK_100
+  // The 100 MHz grade forms the enable of fg_checks a cycle early: step 2
+  // follows step 1 of a valid record unless a new result restarts the
+  // sequence (specification, section 16.3).
+  logic checks_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_open <= 1'b0;
+    end else begin
+      checks_open <= !go && proc_valid && step == 3'd1;
+    end
+  end
+
+  fine_gate fg_checks (
+    .clk         (clk),
+    .enable      (checks_open || in_reset),
+`else
   fine_gate fg_checks (
     .clk         (clk),
     .enable      ((proc_valid && step == 3'd2) || in_reset),
+`endif
     .test_enable (scan_en),
     .gated_clk   (clk_checks)
   );

@@ -140,6 +140,9 @@ module dwelltrack
   // Windows
   logic [COUNT_WIDTH-1:0] open_target;
   logic [COUNT_WIDTH-1:0] fe_end_target;
+`ifdef DWELLTRACK_100
+  logic        open_match;
+`endif
   logic        arm;
   logic        disarm;
   logic        armed;
@@ -348,6 +351,9 @@ module dwelltrack
     .viol_flag         (viol_flag),
     .open_target       (open_target),
     .fe_end_target     (fe_end_target),
+`ifdef DWELLTRACK_100
+    .open_match        (open_match),
+`endif
     .arm               (arm),
     .disarm            (disarm),
     .armed             (armed),
@@ -513,6 +519,9 @@ module dwelltrack
     .disarm             (disarm),
     .open_target        (open_target),
     .fe_end_target      (fe_end_target),
+`ifdef DWELLTRACK_100
+    .open_match         (open_match),
+`endif
     .load_pending       (load_pending),
     .load_threshold     (load_threshold),
     .load_loop          (load_loop),

@@ -58,6 +58,9 @@ module gate_control
 
   // Window compares
   input  logic [COUNT_WIDTH-1:0] open_target,
+`ifdef DWELLTRACK_100
+  input  logic                   open_match,
+`endif
   input  logic [COUNT_WIDTH-1:0] fe_end_target,
   input  logic                   arm,
   input  logic                   disarm,
@@ -172,8 +175,35 @@ module gate_control
   assign frame_end   = slot_word[27] | (&fetch_slot);
   assign offset_next = offset + COUNT_WIDTH'(slot_word[15:0]);
 
+`ifdef DWELLTRACK_100
+  // The 100 MHz grade forms the lead compares a cycle early against the
+  // next count, so that take, which opens fg_slot and fg_origin, leaves
+  // registers (specification, section 16.3). lead is loaded only at the
+  // edge that ends a fetch cycle, and the cycle after that holds no valid
+  // word, so the early compares are exact whenever take can be 1. After
+  // reset count and lead are both 0, as the reset values give.
+  logic                   lead_hit_next;
+  logic                   lead_behind_next;
+  logic [COUNT_WIDTH-1:0] lead_gap_next;
+
+  assign lead_gap_next = lead - count - 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_hit_next    <= 1'b1;
+      lead_behind_next <= 1'b0;
+    end else begin
+      lead_hit_next    <= lead_gap_next == '0;
+      lead_behind_next <= lead_gap_next[COUNT_WIDTH-1];
+    end
+  end
+
+  assign lead_hit = lead_hit_next;
+  assign lead_gap = {lead_behind_next, {(COUNT_WIDTH-1){1'b0}}};
+`else
   assign lead_hit = count == lead;
   assign lead_gap = lead - count;
+`endif
   assign take     = word_valid & (lead_hit | lead_gap[COUNT_WIDTH-1]);
   assign wrap     = take & frame_end;
   assign start    = ~running & plan_valid & sync_event;
@@ -353,7 +383,13 @@ module gate_control
   // Window compares and gate enables
   // ==========================================================================
 
+`ifdef DWELLTRACK_100
+  // The 100 MHz grade takes the opening compare from the tracker, formed a
+  // cycle early against the target of the next cycle (section 16.3).
+  assign open_hit   = armed & open_match;
+`else
   assign open_hit   = armed & (count == open_target);
+`endif
   assign fe_end_hit = count == fe_end_target;
 
   always_ff @(posedge clk or negedge rst_n) begin

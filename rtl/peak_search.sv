@@ -149,7 +149,37 @@ module peak_search
   // A later position must be strictly larger, so the earliest of equal
   // magnitudes is kept.
   assign cand_index = {count - COUNT_WIDTH'(PEAK_DELAY), cand_lane};
+`ifdef DWELLTRACK_100
+  // The 100 MHz grade forms cand_wins, the enable of fg_best, a cycle early
+  // (specification, section 16.3). The candidate of the next cycle is the
+  // winning lane's magnitude, and the best of the next cycle is the present
+  // candidate if it wins, else the present best. Each lane is compared with
+  // both in parallel with the four-lane maximum, and the winning lane's
+  // compare is taken.
+  logic [3:0] lane_over_cand;
+  logic [3:0] lane_over_best;
+  logic       wins_next;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_over_cand[lane] = lane_mag[lane] > cand_mag;
+      lane_over_best[lane] = lane_mag[lane] > best_mag;
+    end
+  end
+
+  assign wins_next = (|lane_valid) & (max_first | (cand_wins ? |(lane_wins & lane_over_cand)
+                                                             : |(lane_wins & lane_over_best)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_wins <= 1'b0;
+    end else begin
+      cand_wins <= wins_next;
+    end
+  end
+`else
   assign cand_wins  = cand_valid & (cand_first | (cand_mag > best_mag));
+`endif
 
   fine_gate fg_best (
     .clk         (clk),

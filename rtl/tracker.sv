@@ -54,6 +54,9 @@ module tracker
   output logic                   disarm,
   output logic [COUNT_WIDTH-1:0] open_target,
   output logic [COUNT_WIDTH-1:0] fe_end_target,
+`ifdef DWELLTRACK_100
+  output logic                   open_match,
+`endif
 
   // Configuration load
   input  logic                   load_pending,
@@ -230,6 +233,28 @@ module tracker
       searching <= 1'b0;
     end
   end
+
+`ifdef DWELLTRACK_100
+  // The 100 MHz grade forms the opening compare a cycle early: open_match
+  // is 1 in a cycle exactly when count equals open_target in that cycle,
+  // from the target that the next edge leaves (the new one on a predict)
+  // and the next count, which never jumps. It opens g_fe, g_corr and
+  // g_meter from a register (specification, section 16.3). After reset
+  // count and open_target are both 0.
+  logic [COUNT_WIDTH-1:0] open_target_new;
+  logic [COUNT_WIDTH-1:0] open_target_next;
+
+  assign open_target_new  = COUNT_WIDTH'((head_time + round_wide + INDEX_WIDTH'(OPEN_OFFSET)) >> 2);
+  assign open_target_next = predict ? open_target_new : open_target;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_match <= 1'b1;
+    end else begin
+      open_match <= open_target_next == count + 1'b1;
+    end
+  end
+`endif
 
   always_ff @(posedge clk_search or negedge rst_n) begin
     if (!rst_n) begin

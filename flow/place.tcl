@@ -76,6 +76,9 @@ if {$spares} { source flow/spares.tcl }
 
 source flow/stitch.tcl
 
+# A timing survey can start from the unrepaired placement.
+if {[info exists ::env(PLACE_SNAPSHOT)]} { write_db $::env(PLACE_SNAPSHOT) }
+
 # ============================================================================
 # Repair
 # ============================================================================

@@ -149,3 +149,28 @@ Dwell log bank: writer and reader                A bank belongs to one side at a
 Configuration load and a running dwell           The load takes effect between two cycles. A dwell whose search
                                                  spans the load can use either value, in order of the cycles.
 ================================================ ================================================================
+
+5 The 100 MHz grade
+===================
+
+The 100 MHz grade (level ``dwelltrack_100``) runs clk_smp at 10 ns and
+takes four samples in every cycle, 400 MS/s. Its pins, pin order, ports,
+protocols, register map, ID and reset values are those of the 80 MHz
+levels in release 1.0's outline. Its record stream, register port and
+``viol_flag`` behave cycle for cycle as at 80 MHz: the table gives the
+clk_smp latency of each output over release 1.4's at the same clk_smp
+period, which the project's grade comparison holds.
+
+========================================= ==================
+Output                                    Added clk_smp cycles
+========================================= ==================
+Record words, their order and fields      0
+Write of a record into the dwell log      0
+``viol_flag`` and STATUS bit 6            0
+DROPS and the other STATUS bits           0
+Register-port read data and ``cfg_ack``   0
+========================================= ==================
+
+Records leave on clk_fab, which is asynchronous, so only their order and
+contents are fixed there. Reacquisition takes 15 cycles, as at 80 MHz, so
+the minimum dwell spacing in samples is unchanged.

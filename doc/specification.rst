@@ -1451,3 +1451,127 @@ repeaters and 9 flops) and four freed cells, routes without violations,
 keeps met4 and met5, and meets every slack, slew, capacitance and fanout
 limit of the ECO stage. Its own sign-off compares it with release 1.2's
 layout under the frozen check (section 14.5).
+
+16 The 100 MHz grade
+====================
+
+The gateway's wider carriers (200 Mbaud at two samples per symbol) need
+400 MS/s, four samples in every cycle of a 100 MHz clk_smp. The grade is a
+level of its own, ``dwelltrack_100``, laid out in release 1.0's outline
+with its pins and pin order, so that a chip top built for that outline
+takes either grade. Its function, register map and ID (0x4457_0101) are
+those of release 1.4.
+
+16.1 Requirements
+-----------------
+
+The grade's limits differ from release 1.4's in release 1.0's outline as
+listed below. Every other target of release 1.4 in that outline holds
+unchanged, in every mode and corner.
+
+=================================== ==============================================
+Item                                100 MHz grade
+=================================== ==============================================
+clk_smp period, ss 1.60 V 100 C     10.0 ns, 0.30 ns setup and 0.05 ns hold
+                                    uncertainty, 5 % derates
+clk_fab, clk_cfg, scan shift        16, 50 and 40 ns, as before
+Port budgets                        those of release 1.0 in ns: ``smp_*`` input
+                                    5.0, ``viol_flag`` output 6.3, ``rec_*`` 7.2,
+                                    ``cfg_*`` 25
+Port registers                      at their pins, each within 0.5 ns of the mean
+                                    clk_smp arrival, offsets in the trunk report
+Reacquisition                       at most 16 cycles (section 6.3)
+Gate enables                        one cycle, no exception, launched at full
+                                    insertion (section 16.3)
+clk_smp insertion                   at most 3.32 ns (release 1.4's bound)
+Full-load standard-cell energy      at most 5 % over release 1.4's in release
+per sample                          1.0's outline, 60.55 mW at 100 MHz
+Idle standard-cell power            at most 15 % of full load
+SRAM drop power                     3.75 mW per SRAM
+Placed cells                        about 38,000
+=================================== ==============================================
+
+With the budgets counted from the mean clock arrival, ``viol_flag`` has
+3.4 ns from that arrival to its pin and the samples 4.7 ns from their pins
+to it, less the offset of their registers.
+
+16.2 Timing at 10 ns
+--------------------
+
+Run S1 placed release 1.4's netlist at 10 ns. Before repair 755 endpoints
+fail, at worst by 3.03 ns, all in datapath logic: the correlator's adder
+trees behind the fanned-out pattern bits, the front end's products, the
+meter's payload prefix, the lead and window compares and the loop filter.
+The placement's repair closes them (+0.147 ns), and with the tree built
+the worst setup slack is +0.026 ns. No register stage is therefore needed
+on the reacquisition chain or off it, no computation takes more than one
+cycle, and no register is duplicated. The grade keeps the cycle budget of
+section 6.3 (15 cycles) and every latency of release 1.4, so every record
+field, every gate window and ``viol_flag`` leave on the same clk_smp cycle
+as at 80 MHz (interface description, section 5).
+
+16.3 Gate enables
+-----------------
+
+At 10 ns every gate enable still has one cycle with no exception and
+launches at full insertion, about 3.3 ns. An enable with less than 2.5 ns
+of setup slack at 12.5 ns in release 1.4 is formed a cycle early and
+registered, so that its gate sees a register and at most an OR, and its
+group loads on the same cycles as before. Run S1 lists every gate by
+enable slack. The table gives the seven rebuilt enables.
+
+==================== ============ =========================================================
+Gates                Release 1.4  Grade
+==================== ============ =========================================================
+fg_slot, fg_origin   1.045,       take: the lead compare (count equal to lead, or lead
+                     1.213 ns     passed) is taken against count + 1 into
+                                  ``lead_hit_next`` and ``lead_behind_next``. lead loads
+                                  only at the end of a fetch cycle, and the word that take
+                                  needs is valid two cycles later, so the early compare
+                                  is exact whenever take can be 1.
+g_fe, g_corr,        2.844,       open_hit: the tracker registers ``open_match``, count + 1
+g_meter              2.462,       against the target of the next cycle (the new target on a
+                     2.656 ns     predict). g_fe and g_meter share the compare with g_corr.
+fg_best              1.350 ns     cand_wins: each lane's magnitude is compared with the
+                                  present candidate and the present best beside the
+                                  four-lane maximum, and the winning lane's compare, taken
+                                  against the candidate if it wins, else the best, is
+                                  registered.
+fg_checks            1.814 ns     step 2 of a record: registered as step 1 of a valid
+                                  record with no new result in that cycle.
+==================== ============ =========================================================
+
+The registers reset to the compare's value at reset (count and its
+targets all 0), so the grade's gates open on exactly the cycles of
+release 1.4's. The 80 MHz levels keep release 1.4's logic, since only the
+grade's design description defines ``DWELLTRACK_100``.
+
+16.4 Layout
+-----------
+
+The grade uses release 1.0's floorplan, trunk, regional and fine gates,
+since no report of run S1 gives a reason to change them: no SRAM, wire
+or port path comes within 0.5 ns of failing. Setup is repaired at 10 ns at
+placement, after the tree and after routing. The recovery stage downsizes
+a cell only where every path through it keeps 0.30 ns of setup slack at
+ss and its loads see at most 0.50 ns of transition (section 12.2), and
+repairs setup and hold at ss and ff after it. The ECO stage then fixes the
+last violations on the routed database.
+
+16.5 Power budget
+-----------------
+
+The budget below was set from release 1.4's measured power (run R14) and
+the grade's placed cell area before its first routed layout. Run G1
+measures each item.
+
+================================= ========== ===============================================
+Item                              mW         Basis
+================================= ========== ===============================================
+Release 1.4 at 80 MHz             46.137     run R14, release 1.0's outline
+Clock ratio                       +11.534    every dynamic part scales by 100/80
+New registers                     +0.3       five free-running flops and their compares
+Duplicated registers              0          none
+Upsizing by setup repair          +1.3       2.2 % more placed cell area at 10 ns
+Total                             59.3       bound 60.55 mW
+================================= ========== ===============================================

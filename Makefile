@@ -32,10 +32,15 @@ VARIANT   := _100
 DESIGN    := designs/dwelltrack_100.json
 SYNTH_FLOW := build/flow_100
 FUNC_SDC  := constraints/dwelltrack_100_func.sdc
+# The trunk report gives the offset of every port register from the mean
+# clock arrival, which the port budgets of 10 ns leave little room for.
+PORT_REGISTERS := smp_* viol_flag rec_* cfg_*
+# The bench runs clk_smp at 12.5 ns unless told otherwise.
+BENCH_PERIOD := +period_ns=10
 else ifneq ($(GRADE),80)
 $(error GRADE is 80 or 100, not $(GRADE))
 endif
-export FUNC_SDC
+export FUNC_SDC GRADE
 SYNTH_DIR := $(SYNTH_FLOW)/synth
 export SYNTH_DIR
 FLOW      := build/flow$(VARIANT)

@@ -228,6 +228,49 @@ proc small_groups {points size} {
     return $groups
 }
 
+# The fewest k-means groups of at most size points: where a group comes out
+# larger, its points nearest to another group with room move there. A fine
+# gate's group of 32 flops spread over 170 um otherwise came out as four
+# leaves, whose 0.08 pF slowed the gate by 0.15 ns and set the latest tap.
+proc fewest_groups {points size} {
+    set count [expr {int(ceil([llength $points] / double($size)))}]
+    set groups [kmeans $points $count]
+    if {[llength $groups] != $count} { return [small_groups $points $size] }
+    for {set moves 0} {$moves < [llength $points]} {incr moves} {
+        set full -1
+        set k 0
+        foreach group $groups {
+            if {[llength [lindex $group 1]] > $size} { set full $k; break }
+            incr k
+        }
+        if {$full < 0} break
+        set best Inf
+        foreach index [lindex $groups $full 1] {
+            lassign [lindex $points $index] x y
+            set k 0
+            foreach group $groups {
+                if {$k != $full && [llength [lindex $group 1]] < $size} {
+                    lassign [lindex $group 0] cx cy
+                    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                    if {$distance < $best} { set best $distance; set move [list $index $k] }
+                }
+                incr k
+            }
+        }
+        if {$best == Inf} { return [small_groups $points $size] }
+        lassign $move index target
+        lset groups $full 1 [lsearch -all -inline -not -exact [lindex $groups $full 1] $index]
+        lset groups $target 1 [concat [lindex $groups $target 1] $index]
+    }
+    return [lmap group $groups {
+        set members [lindex $group 1]
+        set sx 0.0
+        set sy 0.0
+        foreach index $members { set sx [expr {$sx + [lindex $points $index 0]}]; set sy [expr {$sy + [lindex $points $index 1]}] }
+        list [list [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]] $members
+    }]
+}
+
 # Splits flop clock pins into groups of at most tap_sinks pins and tap_span
 # half perimeter.
 proc cluster_pins {iterms} {
@@ -532,7 +575,7 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 foreach net $gate_taps {
     set registers [loads_of $net]
     set index 0
-    foreach group [small_groups [lmap iterm $registers { location $iterm }] $fine_leaf_sinks] {
+    foreach group [$fine_leaf_grouping [lmap iterm $registers { location $iterm }] $fine_leaf_sinks] {
         lassign $group centre members
         buffer_loads $fine_leaf_cell [lmap member $members { lindex $registers $member }] [clear_point $centre] \
             [$net getName]_leaf$index

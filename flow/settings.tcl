@@ -209,6 +209,10 @@ set leaf_options   {-sink_clustering_size 24}
 # buffer beside it, and the builder makes the leaves below that. Leaves of
 # 48 registers broke sign-off's 150 ps clock slew at tt, so a leaf takes 24.
 set fine_leaf_cell  sky130_fd_sc_hd__clkbuf_16
+# The 100 MHz grade splits a gate's registers into the fewest leaves, since
+# its timing-driven placement spreads them further (specification, section
+# 16.4). The 80 MHz levels keep the split of release 1.4.
+set fine_leaf_grouping [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "100" ? "fewest_groups" : "small_groups"}]
 set fine_leaf_sinks 24
 set fine_leaves_max 2
 set cts_options    {}

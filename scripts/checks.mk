@@ -57,7 +57,7 @@ CHECK_CLOCKS    := clk_smp clk_fab clk_cfg
 IDLE_BENCH      = $(wildcard tb/*.sv)
 IDLE_BENCH_TOP  := tb_dwelltrack
 IDLE_SCOPE      := tb_dwelltrack/dut
-IDLE_ARGUMENTS  := +test=workload
+IDLE_ARGUMENTS  := $(strip +test=workload $(BENCH_PERIOD))
 
 # Scan shift
 SCAN_HOLDS      := scan_en=1 test_mode=1 rst_smp_n=1 rst_fab_n=1 rst_cfg_n=1
@@ -83,7 +83,8 @@ CHECK_TIMING = CHECK_LIBS="$(CHECK_SLOW_LIBS)" CHECK_LEFS="$(CHECK_LEFS)" \
 
 # Rules of the trunk report beyond insertion and skew
 CHECK_TRUNK  = CHECK_CLOCK_LIMITS='$(TRUNK_LIMITS)' CHECK_GATE_ARRIVAL=$(GATE_ARRIVAL_NS) \
-               CHECK_FINE_GATES='$(FINE_GATES)' CHECK_CLOCK_SLEW=$(CLOCK_SLEW_NS) CHECK_LEAF_DRIVE=$(LEAF_DRIVE)
+               CHECK_FINE_GATES='$(FINE_GATES)' CHECK_CLOCK_SLEW=$(CLOCK_SLEW_NS) CHECK_LEAF_DRIVE=$(LEAF_DRIVE) \
+               CHECK_PORT_REGISTERS='$(PORT_REGISTERS)'
 
 .PHONY: own-checks check-trunk check-gated-share check-idle-ratio check-gate-enables \
         check-gate-enables-func check-gate-enables-shift check-scan-shift check-reset-states \

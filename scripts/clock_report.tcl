@@ -137,6 +137,7 @@ proc drive_of {name} {
 # Skew is taken between late arrivals, and the clock slew at every register
 # is held to its own limit.
 set late_at {}
+set mid_at {}
 set figures {}
 set fine_behind {}
 dict for {clock network} $networks {
@@ -170,6 +171,7 @@ dict for {clock pins} $sinks {
         }
         set late [lindex $latency 1]
         dict set late_at $name $late
+        dict set mid_at $clock $name [expr {([lindex $latency 0] + $late) / 2.0}]
         set inst [instance_of $name]
         if {[cell_kind $inst] eq "macro"} {
             incr macros
@@ -307,6 +309,85 @@ dict for {clock pins} $sinks {
         puts [format "  %-8s %-36s %6d %9.3f %9.3f" $clock $label [llength $lates] \
             [expr {[tcl::mathfunc::min {*}$lates] - $start}] [expr {[tcl::mathfunc::max {*}$lates] - $start}]]
     }
+}
+
+# ============================================================================
+# Port registers
+# ============================================================================
+
+# Each register that takes an input port or drives an output port, against
+# the mean of its clock's register arrivals, each taken midway between early
+# and late. Port budgets count from that mean, so an offset comes out of them.
+set port_list  [setting CHECK_PORT_REGISTERS ""]
+set port_limit [setting CHECK_PORT_OFFSET 0.5]
+
+# Register clock pins that a port reaches through combinational cells, or
+# that drive it, from the netlist
+proc register_clock_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[is_input $iterm] && [is_clock_input $iterm]} { return [plain_name "[$inst getName]/[[$iterm getMTerm] getName]"] }
+    }
+    return ""
+}
+
+proc port_registers {term} {
+    set found {}
+    set seen {}
+    set queue [list [$term getNet]]
+    set forward [expr {[$term getIoType] eq "INPUT"}]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {$forward ? ![is_input $iterm] : ![is_output $iterm]} continue
+            set inst [$iterm getInst]
+            set kind [cell_kind $inst]
+            if {$kind eq "register"} {
+                if {!$forward || ![is_clock_input $iterm]} { lappend found [register_clock_pin $inst] }
+            } elseif {$kind in {buffer inverter other}} {
+                foreach next [$inst getITerms] {
+                    if {$forward ? [is_output $next] : [is_input $next]} { lappend queue [$next getNet] }
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+if {$port_list ne ""} {
+    puts ""
+    puts "Port registers: clock arrival against the mean of their clock, midway between early and late"
+    puts [format "  %-18s %-8s %-52s %11s %8s" port clock register "offset (ns)" limit]
+    set worst_offset 0.0
+    foreach pattern $port_list {
+        set terms [lsort [lmap term [[ord::get_db_block] getBTerms] {
+            if {[string match $pattern [$term getName]]} { set term } else continue
+        }]]
+        if {![llength $terms]} { check_fault "no port matches $pattern" }
+        foreach term $terms {
+            set name [$term getName]
+            set registers [port_registers $term]
+            if {![llength $registers]} { check_fault "$name reaches no register" }
+            foreach register $registers {
+                set found 0
+                dict for {clock pins} $mid_at {
+                    if {![dict exists $pins $register]} continue
+                    set found 1
+                    set values [dict values $pins]
+                    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+                    set offset [expr {[dict get $pins $register] - $mean}]
+                    set worst_offset [expr {max($worst_offset, abs($offset))}]
+                    puts [format "  %-18s %-8s %-52s %+11.3f %8.1f" $name $clock $register $offset $port_limit]
+                    if {abs($offset) > $port_limit} {
+                        check_fault [format "%s register %s stands %.3f ns from the mean arrival of %s, over %.1f ns" \
+                            $name $register $offset $clock $port_limit]
+                    }
+                }
+                if {!$found} { check_fault "$register of $name has no arrival on the clocks [dict keys $limits]" }
+            }
+        }
+    }
+    lappend figures [format "ports=%.3f" $worst_offset]
 }
 
 lappend figures [format "fine=%d" [dict size $fine_behind]]

@@ -52,6 +52,29 @@ $(POWER_DIR)/current/sums/measure.sum: FORCE $(FLOW)/final.odb $(HANDOFF)/$(TOP)
 $(POWER_DIR)/current/report.txt: $(POWER_DIR)/current/sums/measure.sum
 	$(call power_measure,$(POWER_DIR)/current,$(shell git describe --always --dirty) $(OUTLINE),$(FLOW),$(HANDOFF)/$(TOP)_tt_025C_1v80.spef,$(FUNC_SDC))
 
+ifeq ($(GRADE),100)
+# The 100 MHz grade: full-load energy per clk_smp cycle, and so per sample,
+# at most 5 % over release 1.4's in release 1.0's outline, and idle at most
+# 15 % of full load. Release 1.4 is measured at its own 12.5 ns.
+include scripts/rel14.mk
+
+GRADE_ENERGY_PCT := 105
+
+$(POWER_DIR)/rel14/report.txt: DESIGN := design.json
+$(POWER_DIR)/rel14/report.txt: IDLE_ARGUMENTS := +test=workload
+
+$(POWER_DIR)/rel14/sums/measure.sum: FORCE $(REL14_FLOW)/final.odb $(REL14_SPEF) $(POWER_LIBS)
+	$(call checksum,$(POWER_INPUTS) $(REL14_FLOW)/final.odb $(REL14_FLOW)/final.v $(REL14_SPEF) \
+	    $(REL14_TREE)/constraints/dwelltrack_func.sdc)
+
+$(POWER_DIR)/rel14/report.txt: $(POWER_DIR)/rel14/sums/measure.sum
+	$(call power_measure,$(POWER_DIR)/rel14,release 1.4 base,$(REL14_FLOW),$(REL14_SPEF),$(REL14_TREE)/constraints/dwelltrack_func.sdc)
+
+$(POWER_DIR)/comparison.txt: $(POWER_DIR)/rel14/report.txt $(POWER_DIR)/current/report.txt
+	python3 scripts/power_report.py compare --baseline $(POWER_DIR)/rel14/summary.json \
+	    --current $(POWER_DIR)/current/summary.json --per-cycle --ratio $(GRADE_ENERGY_PCT) \
+	    --idle-share $(IDLE_RATIO_PCT) --out $@
+else
 # Full load at most 85 % of release 1.3's in the same outline, idle at most
 # release 1.3's and at most 15 % of full load
 POWER_RATIO_PCT := 85
@@ -59,6 +82,7 @@ POWER_RATIO_PCT := 85
 $(POWER_DIR)/comparison.txt: $(POWER_DIR)/rel13/report.txt $(POWER_DIR)/current/report.txt
 	python3 scripts/power_report.py compare --baseline $(POWER_DIR)/rel13/summary.json \
 	    --current $(POWER_DIR)/current/summary.json --ratio $(POWER_RATIO_PCT) --idle-share $(IDLE_RATIO_PCT) --out $@
+endif
 
 power-report: $(POWER_DIR)/comparison.txt
 

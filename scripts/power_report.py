@@ -485,7 +485,7 @@ def measure(args):
 
     duration_ns, scale, counts = read_window(windows["full"], args.scope)
     summary = {
-        "label": args.label, "scripts": scripts_digest(), "markers": markers,
+        "label": args.label, "scripts": scripts_digest(), "markers": markers, "period_ns": periods["clk_smp"],
         "layout": {"db": args.layout_db, "digest": file_digest(args.layout_db),
                    "spef": args.spef, "spef_digest": file_digest(args.spef), "netlist": args.netlist},
     }
@@ -901,10 +901,21 @@ def compare(args):
     base, current = runs
     if base["scripts"] != current["scripts"]:
         raise Failure("the two layouts were measured by different versions of the scripts")
-    base_windows = [base["markers"][1] - base["markers"][0], base["markers"][3] - base["markers"][2]]
-    current_windows = [current["markers"][1] - current["markers"][0], current["markers"][3] - current["markers"][2]]
+    # Layouts at different clk_smp periods are compared by energy per cycle,
+    # over windows of equal cycle counts.
+    scale = {"base": 1.0, "current": 1.0}
+    if args.per_cycle:
+        for name, run in (("base", base), ("current", current)):
+            if "period_ns" not in run:
+                raise Failure(f"the summary of {run['label']} has no clk_smp period")
+        scale = {"base": base["period_ns"], "current": current["period_ns"]}
+    base_windows = [round((base["markers"][1] - base["markers"][0]) / scale["base"], 3),
+                    round((base["markers"][3] - base["markers"][2]) / scale["base"], 3)]
+    current_windows = [round((current["markers"][1] - current["markers"][0]) / scale["current"], 3),
+                       round((current["markers"][3] - current["markers"][2]) / scale["current"], 3)]
     if base_windows != current_windows:
-        raise Failure(f"the windows differ in length: {base_windows} and {current_windows} ns")
+        unit = "clk_smp cycles" if args.per_cycle else "ns"
+        raise Failure(f"the windows differ in length: {base_windows} and {current_windows} {unit}")
 
     report = Report(f"Power of {current['label']} against {base['label']}")
     report.section("Standard cells",
@@ -935,20 +946,27 @@ def compare(args):
             rows.append((f"clock: {part}", mw(old), mw(new), f"{milliwatts(new - old):+.3f}"))
     report.table(("Unit (mW)", "Baseline", "Current", "Change"), rows, (-22, 10, 10, 9))
 
-    share = 100 * ratio(new_full, old_full)
+    share = 100 * ratio(new_full * scale["current"], old_full * scale["base"])
     idle_share = 100 * ratio(new_idle, new_full)
     faults = []
+    what = "energy per clk_smp cycle" if args.per_cycle else "power"
     if share > args.ratio:
-        faults.append(f"full-load standard-cell power is {share:.1f} % of {base['label']}, over {args.ratio:.0f} %")
-    if new_idle > old_idle:
+        faults.append(f"full-load standard-cell {what} is {share:.2f} % of {base['label']}'s, over {args.ratio:g} %")
+    if not args.per_cycle and new_idle > old_idle:
         faults.append(f"idle standard-cell power {milliwatts(new_idle):.3f} mW is over {base['label']}'s "
                       f"{milliwatts(old_idle):.3f} mW")
     if idle_share > args.idle_share:
         faults.append(f"idle is {idle_share:.1f} % of full load, over {args.idle_share:.0f} %")
     report.section("Targets")
-    rows = [("full load against baseline", f"at most {args.ratio:.0f} %", f"{share:.1f} %"),
-            ("idle against baseline", f"at most {milliwatts(old_idle):.3f} mW", f"{milliwatts(new_idle):.3f} mW"),
-            ("idle over full load", f"at most {args.idle_share:.0f} %", f"{idle_share:.1f} %")]
+    if args.per_cycle:
+        bound = milliwatts(old_full) * scale["base"] / scale["current"] * args.ratio / 100
+        rows = [("full-load energy per cycle", f"at most {args.ratio:g} %", f"{share:.2f} %"),
+                ("full load at this period", f"at most {bound:.2f} mW", f"{milliwatts(new_full):.3f} mW"),
+                ("idle over full load", f"at most {args.idle_share:.0f} %", f"{idle_share:.1f} %")]
+    else:
+        rows = [("full load against baseline", f"at most {args.ratio:.0f} %", f"{share:.1f} %"),
+                ("idle against baseline", f"at most {milliwatts(old_idle):.3f} mW", f"{milliwatts(new_idle):.3f} mW"),
+                ("idle over full load", f"at most {args.idle_share:.0f} %", f"{idle_share:.1f} %")]
     report.table(("Target", "Limit", "Measured"), rows, (-28, -18, 10))
     return report, faults, f"{share:.1f}/{idle_share:.1f}"
 
@@ -1002,6 +1020,8 @@ def main():
     judge.add_argument("--baseline", required=True, help="summary of the baseline")
     judge.add_argument("--current", required=True, help="summary of the current layout")
     judge.add_argument("--ratio", type=float, default=85.0, help="most full-load power in percent of the baseline")
+    judge.add_argument("--per-cycle", action="store_true",
+                       help="compare energy per clk_smp cycle, for layouts at different periods")
     judge.add_argument("--idle-share", type=float, default=15.0, help="most idle power in percent of full load")
     judge.add_argument("--out", help="report file")
 

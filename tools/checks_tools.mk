@@ -30,3 +30,8 @@ CHECK_RANDOM_START = -initreg random:1
 
 # Activity from a time to the end of the run; the simulator counts in ps.
 CHECK_ACTIVITY = --activity {saif} --activity-scope {scope_dotted} --activity-from {from_ps}
+
+# A second top beside the bench, such as a monitor that looks in by name,
+# and a macro of a design description
+CHECK_SECOND_TOP = --top {top}
+CHECK_DEFINE     = -D{macro}

@@ -503,6 +503,7 @@ include scripts/rel13.mk
 include scripts/revision_1.mk
 include scripts/revision_checks.mk
 include scripts/drill_e2.mk
+include scripts/grade_compare.mk
 
 # ============================================================================
 # Compact abstract against release 1.2

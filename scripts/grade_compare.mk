@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------------
+# grade_compare.mk    the 100 MHz grade against the 80 MHz RTL
+# ----------------------------------------------------------------------------
+
+.PHONY: check-grade-compare
+
+GRADE_BASE     := design.json
+GRADE_DESIGN   := designs/dwelltrack_100.json
+GRADE_CASES    := tests/cases/grade_compare
+GRADE_LATENCY  := $(GRADE_CASES)/latency.txt
+GRADE_OUT       = $(CHECK_DIR)/grade_compare
+GRADE_SELFTEST  = $(CHECK_DIR)/selftest/grade_compare
+
+# The bench plan of the log and reset runs starts after register-port
+# writes, and the masks case races mask loads against record writes, so
+# their records, reads and flags move with the clk_smp period on the 80 MHz
+# RTL alone. They are held to the 80 MHz RTL's own difference at 12.5 ns.
+GRADE_PERIOD_BOUND := log reset_smp reset_fab reset_cfg reset_min masks
+
+GRADE_COMPARE   = python3 scripts/grade_compare.py --base $(GRADE_BASE) --grade $(GRADE_DESIGN) \
+                  $(CHECK_MODELS:%=--model %) --monitor scripts/grade_monitor.sv \
+                  --period-bound $(GRADE_PERIOD_BOUND) --simulate '$(CHECK_SIMULATE)' \
+                  --second-top='$(CHECK_SECOND_TOP)' --define='$(CHECK_DEFINE)'
+
+# The bad inputs take the runs of the check again, and a mutant runs the
+# grade anew.
+check-grade-compare:
+	$(call run_check,grade_compare,$(GRADE_COMPARE) --out $(GRADE_OUT) --latency $(GRADE_LATENCY))
+	$(call expect_failure,grade_flag_late,viol_flag on cycle|+1 against the 80 MHz RTL$(comma) where the table states 0,\
+	    $(GRADE_COMPARE) --out $(GRADE_SELFTEST)/flag_late --latency $(GRADE_LATENCY) --reuse $(GRADE_OUT) \
+	    --mutant $(GRADE_CASES)/flag_late.sed)
+	$(call expect_failure,grade_record_late,record_write on cycle|+1 against the 80 MHz RTL$(comma) where the table states 0,\
+	    $(GRADE_COMPARE) --out $(GRADE_SELFTEST)/record_late --latency $(GRADE_LATENCY) --reuse $(GRADE_OUT) \
+	    --mutant $(GRADE_CASES)/record_late.sed)
+	@mkdir -p $(GRADE_SELFTEST)/empty
+	sed -f $(GRADE_CASES)/flag_stated_late.sed $(GRADE_LATENCY) > $(GRADE_SELFTEST)/flag_stated_late.txt
+	@! cmp -s $(GRADE_LATENCY) $(GRADE_SELFTEST)/flag_stated_late.txt || { echo "FAIL flag_stated_late.sed changes nothing"; exit 1; }
+	$(call expect_failure,grade_flag_stated_late,viol_flag on cycle|+0 against the 80 MHz RTL$(comma) where the table states 1,\
+	    $(GRADE_COMPARE) --out $(GRADE_SELFTEST)/flag_stated_late --latency $(GRADE_SELFTEST)/flag_stated_late.txt \
+	    --reuse $(GRADE_OUT))
+	sed -f $(GRADE_CASES)/latency_unparsed.sed $(GRADE_LATENCY) > $(GRADE_SELFTEST)/latency_unparsed.txt
+	@! cmp -s $(GRADE_LATENCY) $(GRADE_SELFTEST)/latency_unparsed.txt || { echo "FAIL latency_unparsed.sed changes nothing"; exit 1; }
+	$(call expect_failure,grade_latency_unparsed,unparsed line,\
+	    $(GRADE_COMPARE) --out $(GRADE_SELFTEST)/latency_unparsed --latency $(GRADE_SELFTEST)/latency_unparsed.txt \
+	    --reuse $(GRADE_OUT))
+	$(call expect_failure,grade_runs_missing,no log,\
+	    $(GRADE_COMPARE) --out $(GRADE_SELFTEST)/runs_missing --latency $(GRADE_LATENCY) --reuse $(GRADE_SELFTEST)/empty)

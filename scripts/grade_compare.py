@@ -1,0 +1,476 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# grade_compare.py    the 100 MHz grade's bench runs against the 80 MHz RTL
+# ----------------------------------------------------------------------------
+"""Bench runs of the 100 MHz grade against the 80 MHz RTL.
+
+Every bench run goes on three configurations: the 80 MHz RTL at 12.5 ns, the
+same RTL at 10 ns, and the grade's RTL with the macros of its description at
+10 ns. A monitor beside the bench traces the words written into the dwell
+log with their clk_smp cycle, the rises of viol_flag, the beats on
+rec_tdata and the STATUS and DROPS values read. Cycles count from the last
+release of rst_smp_n.
+
+At 10 ns the two RTLs must agree in everything, and each clk_smp cycle of
+the grade must be that of the 80 MHz RTL plus the latency that the table
+states for the output. Against 12.5 ns the words, their order, the values
+read and which records raise viol_flag must agree. A run bound to the
+period, whose register-port or stream events fall on other clk_smp cycles
+at 12.5 ns, may differ there only as the 80 MHz RTL itself does.
+"""
+
+import argparse
+import glob
+import json
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+
+OUTPUTS = ("record_write", "viol_flag")
+MONITOR_TOP = "grade_monitor"
+BASE_PERIOD = "12.5"
+GRADE_PERIOD = "10"
+
+
+class Fault(Exception):
+    pass
+
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+class Configuration:
+    def __init__(self, key, title, design, defines, period):
+        self.key = key
+        self.title = title
+        self.design = design
+        self.defines = defines
+        self.period = period
+
+
+def read_description(path):
+    if not os.path.exists(path):
+        raise Fault(f"{path} does not exist")
+    with open(path) as handle:
+        description = json.load(handle)
+    bench = description.get("bench", {})
+    runs = []
+    for plusarg in bench.get("plusargs", []):
+        match = re.fullmatch(r"\+test=(\w+)", plusarg)
+        if not match:
+            raise Fault(f"{path}: bench plusarg {plusarg} is not +test=NAME")
+        runs.append(match.group(1))
+    return {
+        "files": description.get("files", []),
+        "defines": description.get("defines", []),
+        "bench_top": bench.get("top"),
+        "bench": sorted(name for pattern in bench.get("files", []) for name in glob.glob(pattern)),
+        "runs": runs,
+    }
+
+
+def read_latency(path):
+    """Latency in clk_smp cycles of each output, from NAME VALUE lines."""
+    if not os.path.exists(path):
+        raise Fault(f"the latency table {path} does not exist")
+    latency = {}
+    for number, line in enumerate(open(path), 1):
+        text = line.split("#", 1)[0].strip()
+        if not text:
+            continue
+        match = re.fullmatch(r"(\w+)\s+(-?\d+)", text)
+        if not match:
+            raise Fault(f"{path}:{number}: unparsed line: {line.rstrip()}")
+        name, value = match.group(1), int(match.group(2))
+        if name not in OUTPUTS:
+            raise Fault(f"{path}:{number}: {name} is no output of the comparison ({', '.join(OUTPUTS)})")
+        if name in latency:
+            raise Fault(f"{path}:{number}: {name} is given twice")
+        latency[name] = value
+    missing = [name for name in OUTPUTS if name not in latency]
+    if missing:
+        raise Fault(f"the latency table {path} has no line for {', '.join(missing)}")
+    return latency
+
+
+def mutate(design, case, folder):
+    """Copies of the design files with the sed case applied to the file it names."""
+    lines = open(case).read().splitlines()
+    target = re.match(r"# file: (\S+)", lines[0]) if lines else None
+    if not target:
+        raise Fault(f"{case} does not start with a '# file:' line")
+    if target.group(1) not in [os.path.normpath(path) for path in design]:
+        raise Fault(f"{case} names {target.group(1)}, which is not a design file")
+    os.makedirs(folder, exist_ok=True)
+    copies = []
+    for path in design:
+        copy = os.path.join(folder, os.path.basename(path))
+        shutil.copyfile(path, copy)
+        if os.path.normpath(path) == target.group(1):
+            subprocess.run(["sed", "-i", "-f", case, copy], check=True)
+            if open(copy).read() == open(path).read():
+                raise Fault(f"{case} changes nothing in {path}")
+        copies.append(copy)
+    return copies
+
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+def simulate(args, configuration, files, run, folder):
+    """One bench run with the monitor. Its log ends in the exit status."""
+    trace = os.path.join(folder, f"{run}.trace")
+    log = os.path.join(folder, f"{run}.log")
+    if os.path.exists(trace):
+        os.remove(trace)
+    arguments = [args.second_top.format(top=MONITOR_TOP)]
+    arguments += [args.define.format(macro=macro) for macro in configuration.defines]
+    arguments += [f"+test={run}", f"+period_ns={configuration.period}", f"+grade_trace={shlex.quote(trace)}"]
+    command = args.simulate.format(files=shlex.quote(files), top=args.bench_top, arguments=" ".join(arguments))
+    with open(log, "w") as handle:
+        handle.write(command + "\n")
+        handle.flush()
+        try:
+            status = subprocess.run(command, shell=True, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=args.timeout).returncode
+        except subprocess.TimeoutExpired:
+            status = "timeout"
+        handle.write(f"\nexit {status}\n")
+
+
+def verdict(log, timeout):
+    """Why the run does not count as passed, or None."""
+    if not os.path.exists(log):
+        return f"no log {log}"
+    lines = open(log).read().splitlines()
+    status = re.fullmatch(r"exit (\S+)", lines[-1]) if lines else None
+    if not status:
+        return f"the log {log} has no exit status"
+    verdicts = [line.strip() for line in lines if line.startswith("BENCH ")]
+    failure = next((line for line in verdicts if line.startswith("BENCH FAIL")), None)
+    if status.group(1) == "timeout":
+        return f"not ended within {timeout} s, see {log}"
+    if failure:
+        return f"{failure}, see {log}"
+    if status.group(1) != "0":
+        return f"exit status {status.group(1)} without BENCH FAIL, see {log}"
+    if verdicts[-1:] != ["BENCH PASS"]:
+        return f"does not end in BENCH PASS, see {log}"
+    return None
+
+
+# ============================================================================
+# Traces
+# ============================================================================
+
+PATTERNS = [
+    ("period", re.compile(r"period_ns (\d+\.\d+)")),
+    ("release", re.compile(r"release (\d+)")),
+    ("write", re.compile(r"write (\d+) (\d+) ([ab]) ([0-9a-f]{3}) ([0-9a-f]{8})")),
+    ("rise", re.compile(r"rise (\d+) (\d+)")),
+    ("unknown", re.compile(r"unknown (\w+) (\d+) (\d+)")),
+    ("beat", re.compile(r"beat ([0-9a-f]{8}) ([01])")),
+    ("fab_reset", re.compile(r"fab_reset")),
+    ("status", re.compile(r"status ([0-9a-f]{8})")),
+    ("drops", re.compile(r"drops ([0-9a-f]{8})")),
+]
+
+
+class Trace:
+    """What one run showed at the outputs."""
+
+    def __init__(self):
+        self.period = None
+        self.records = []      # dicts of bank, index, words, cycles and rise
+        self.rises = []        # (epoch, cycle)
+        self.stream = []       # ("record" or "cut", words)
+        self.status = []
+        self.drops = []
+        self.unknown = []
+
+
+def read_trace(path):
+    if not os.path.exists(path):
+        raise Fault(f"no trace {path}")
+    lines = open(path).read().splitlines()
+    if not lines or lines[0] != "trace":
+        raise Fault(f"{path} does not start with its header")
+    if lines[-1] != "end":
+        raise Fault(f"{path} ends early, at line {len(lines)}")
+
+    trace = Trace()
+    beats = []
+    record = None
+    for number, line in enumerate(lines[1:-1], 2):
+        for kind, pattern in PATTERNS:
+            match = pattern.fullmatch(line)
+            if match:
+                break
+        else:
+            raise Fault(f"{path}:{number}: unparsed line: {line}")
+        fields = match.groups()
+        if kind == "period":
+            trace.period = fields[0]
+        elif kind == "release":
+            record = None
+        elif kind == "write":
+            epoch, cycle, bank, address, data = int(fields[0]), int(fields[1]), fields[2], \
+                int(fields[3], 16), fields[4]
+            index, word = address >> 2, address & 3
+            if (word == 0 or record is None or record["bank"] != bank or record["index"] != index
+                    or len(record["words"]) != word or record["epoch"] != epoch):
+                record = {"epoch": epoch, "bank": bank, "index": index, "first": word,
+                          "words": [], "cycles": [], "rise": None}
+                trace.records.append(record)
+            record["words"].append(data)
+            record["cycles"].append(cycle)
+        elif kind == "rise":
+            trace.rises.append((int(fields[0]), int(fields[1])))
+        elif kind == "unknown":
+            trace.unknown.append(f"{fields[0]} unknown on cycle {fields[2]} of epoch {fields[1]}")
+        elif kind == "beat":
+            beats.append(fields[0])
+            if fields[1] == "1":
+                trace.stream.append(("record", tuple(beats)))
+                beats = []
+        elif kind == "fab_reset":
+            if beats:
+                trace.stream.append(("cut", tuple(beats)))
+            beats = []
+        elif kind == "status":
+            trace.status.append(fields[0])
+        else:
+            trace.drops.append(fields[0])
+    if beats:
+        trace.stream.append(("cut", tuple(beats)))
+
+    # A rise belongs to the last record whose last word was written on the
+    # same cycle or before, since the flag is set by the edge that writes it.
+    for epoch, cycle in trace.rises:
+        owner = None
+        for record in trace.records:
+            if record["epoch"] == epoch and record["cycles"][-1] <= cycle:
+                owner = record
+        if owner is not None and owner["rise"] is None:
+            owner["rise"] = cycle
+    return trace
+
+
+# ============================================================================
+# Comparison
+# ============================================================================
+
+def record_text(record):
+    return " ".join(record["words"])
+
+
+def compare_sequences(what, base, grade, describe):
+    """The first difference of two lists, or None."""
+    for index, (left, right) in enumerate(zip(base, grade)):
+        if left != right:
+            return f"{what} {index} is {describe(right)}, against {describe(left)}"
+    if len(base) != len(grade):
+        return f"{len(grade)} {what}s against {len(base)}"
+    return None
+
+
+def placed_text(key):
+    if len(key) == 5:
+        epoch, bank, index, first, words = key
+        return f"{' '.join(words)} at word {4 * index + first} of bank {bank} in epoch {epoch}"
+    return " ".join(key)
+
+
+def stream_text(item):
+    kind, words = item
+    return (" ".join(words)) + (" (cut by rst_fab_n)" if kind == "cut" else "")
+
+
+def compare_values(base, grade, with_cycles, latency):
+    """Differences of the grade's trace from the 80 MHz RTL's trace."""
+    faults = []
+    difference = compare_sequences("record on rec_tdata", base.stream, grade.stream, stream_text)
+    if difference:
+        faults.append(difference)
+    for what, left, right in (("STATUS read", base.status, grade.status), ("DROPS read", base.drops, grade.drops)):
+        difference = compare_sequences(what, left, right, lambda value: value)
+        if difference:
+            faults.append(difference)
+
+    # Bank and place in the log follow the clk_fab handover, so they are
+    # compared at one period only.
+    def placed(record):
+        return (record["epoch"], record["bank"], record["index"], record["first"], tuple(record["words"]))
+
+    def written(record):
+        return tuple(record["words"])
+
+    key = placed if with_cycles else written
+    difference = compare_sequences("record written into the dwell log", [key(record) for record in base.records],
+                                   [key(record) for record in grade.records], placed_text)
+    if difference:
+        faults.append(difference)
+        return faults
+    for index, (left, right) in enumerate(zip(base.records, grade.records)):
+        if (left["rise"] is None) != (right["rise"] is None):
+            state = "raises" if right["rise"] is not None else "does not raise"
+            faults.append(f"record {index} ({record_text(right)}) {state} viol_flag in the grade only")
+            break
+    if len(base.rises) != len(grade.rises):
+        faults.append(f"viol_flag rises {len(grade.rises)} times against {len(base.rises)}")
+    if not with_cycles:
+        return faults
+
+    # Cycles, output by output, against the latency of the table
+    for index, (left, right) in enumerate(zip(base.records, grade.records)):
+        shifts = [(r - l) for l, r in zip(left["cycles"], right["cycles"])]
+        if left["epoch"] != right["epoch"] or any(shift != latency["record_write"] for shift in shifts):
+            faults.append(f"record {index} ({record_text(right)}): record_write on cycle {right['cycles'][0]} "
+                          f"of epoch {right['epoch']}, {shifts[0]:+d} against the 80 MHz RTL, "
+                          f"where the table states {latency['record_write']}")
+            break
+    for index, (left, right) in enumerate(zip(base.rises, grade.rises)):
+        if left[0] != right[0] or right[1] - left[1] != latency["viol_flag"]:
+            faults.append(f"rise {index}: viol_flag on cycle {right[1]} of epoch {right[0]}, "
+                          f"{right[1] - left[1]:+d} against the 80 MHz RTL, "
+                          f"where the table states {latency['viol_flag']}")
+            break
+    return faults
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--base", required=True, help="design description of the 80 MHz RTL")
+    parser.add_argument("--grade", required=True, help="design description of the 100 MHz grade")
+    parser.add_argument("--model", action="append", default=[], help="cell and macro models")
+    parser.add_argument("--monitor", required=True, help="trace monitor, a second top")
+    parser.add_argument("--latency", required=True, help="table of the grade's latency per output")
+    parser.add_argument("--simulate", required=True, help="simulator command with {files}, {top} and {arguments}")
+    parser.add_argument("--second-top", required=True, help="argument that adds the top {top}")
+    parser.add_argument("--define", required=True, help="argument that defines {macro}")
+    parser.add_argument("--mutant", help="sed case applied to the grade's copy of the file it names")
+    parser.add_argument("--reuse", help="out folder of a passed check whose 80 MHz runs are taken again")
+    parser.add_argument("--period-bound", nargs="*", default=[],
+                        help="runs whose outputs change with the clk_smp period on the 80 MHz RTL alone")
+    parser.add_argument("--timeout", type=int, default=600, help="seconds a run may take")
+    parser.add_argument("--name", default="grade_compare")
+    args = parser.parse_args()
+
+    faults = []
+    try:
+        latency = read_latency(args.latency)
+        base = read_description(args.base)
+        grade = read_description(args.grade)
+        for field in ("files", "bench_top", "bench", "runs"):
+            if base[field] != grade[field]:
+                raise Fault(f"{args.grade} and {args.base} differ in their {field}")
+        if not set(grade["defines"]) - set(base["defines"]):
+            raise Fault(f"{args.grade} defines no macro beyond {args.base}")
+        if not base["runs"] or not base["bench"]:
+            raise Fault(f"{args.base} lists no bench runs or files")
+        args.bench_top = base["bench_top"]
+        for run in args.period_bound:
+            if run not in base["runs"]:
+                raise Fault(f"{run} is no bench run of {args.base}")
+
+        configurations = [
+            Configuration("rtl80_12.5ns", f"80 MHz RTL at {BASE_PERIOD} ns", base["files"], base["defines"],
+                          BASE_PERIOD),
+            Configuration("rtl80_10ns", f"80 MHz RTL at {GRADE_PERIOD} ns", base["files"], base["defines"],
+                          GRADE_PERIOD),
+            Configuration("grade_10ns", f"grade RTL at {GRADE_PERIOD} ns", grade["files"], grade["defines"],
+                          GRADE_PERIOD),
+        ]
+        if args.mutant:
+            configurations[2].design = mutate(grade["files"], args.mutant,
+                                              os.path.join(args.out, configurations[2].key, "rtl"))
+
+        # Simulations, or the 80 MHz traces of an earlier check. The grade is
+        # run again whenever it is mutated.
+        traces = {}
+        for configuration in configurations:
+            reused = args.reuse and not (configuration.key == "grade_10ns" and args.mutant)
+            folder = os.path.join(args.reuse if reused else args.out, configuration.key)
+            if not reused:
+                os.makedirs(folder, exist_ok=True)
+                files = os.path.join(folder, "files.f")
+                with open(files, "w") as handle:
+                    for path in args.model + configuration.design + base["bench"] + [args.monitor]:
+                        if not os.path.exists(path):
+                            raise Fault(f"{path} does not exist")
+                        handle.write(path + "\n")
+            for run in base["runs"]:
+                if not reused:
+                    simulate(args, configuration, files, run, folder)
+                log, trace = os.path.join(folder, f"{run}.log"), os.path.join(folder, f"{run}.trace")
+                problem = verdict(log, args.timeout)
+                if problem:
+                    faults.append(f"{run} on the {configuration.title}: {problem}")
+                    continue
+                try:
+                    traces[configuration.key, run] = read_trace(trace)
+                except Fault as error:
+                    faults.append(f"{run} on the {configuration.title}: {error}")
+                    continue
+                if traces[configuration.key, run].period is None or \
+                        float(traces[configuration.key, run].period) != float(configuration.period):
+                    faults.append(f"{run} on the {configuration.title}: the trace shows another period")
+                for unknown in traces[configuration.key, run].unknown:
+                    faults.append(f"{run} on the {configuration.title}: {unknown}")
+            source = f"taken from {folder}" if reused else "run"
+            print(f"Runs         {configuration.title}: {len(base['runs'])} {source}")
+    except (OSError, ValueError, subprocess.CalledProcessError, Fault) as error:
+        print(f"FAULT  {error}")
+        print(f"CHECK {args.name} FAIL not-run")
+        return 1
+
+    print(f"Latency      {', '.join(f'{name} {latency[name]}' for name in OUTPUTS)} clk_smp cycles")
+    compared = 0
+    for run in base["runs"]:
+        keys = [(configuration.key, run) for configuration in configurations]
+        if not all(key in traces for key in keys):
+            print(f"RUN {run:<10} not compared")
+            continue
+        slow, same, fast = (traces[key] for key in keys)
+        at_period = compare_values(same, fast, True, latency)
+        at_base = compare_values(slow, fast, False, latency)
+        for fault in at_period:
+            faults.append(f"{run}, grade against the 80 MHz RTL at {GRADE_PERIOD} ns: {fault}")
+
+        # A run bound to the period may differ from the 80 MHz period only as
+        # the 80 MHz RTL itself does at the grade's period.
+        own = compare_values(slow, same, False, latency) if run in args.period_bound else []
+        if at_base and at_base != own:
+            beyond = ", beyond the 80 MHz RTL's own difference" if own else ""
+            for fault in at_base:
+                faults.append(f"{run}, grade at {GRADE_PERIOD} ns against the 80 MHz RTL at {BASE_PERIOD} ns{beyond}: "
+                              f"{fault}")
+            slow_text = "DIFFERS"
+        elif at_base:
+            slow_text = "differs as the 80 MHz RTL does"
+        else:
+            slow_text = "same"
+        compared += 1
+        print(f"RUN {run:<10} written {len(fast.records):>4}  stream {len(fast.stream):>4}  "
+              f"rises {len(fast.rises):>3}  STATUS {len(fast.status):>3}  DROPS {len(fast.drops):>3}  "
+              f"{GRADE_PERIOD} ns: {'same' if not at_period else 'DIFFERS'}  {BASE_PERIOD} ns: {slow_text}")
+
+    for fault in faults:
+        print(f"FAULT  {fault}")
+    print(f"CHECK {args.name} {'FAIL' if faults else 'PASS'} {compared}/{len(base['runs'])} runs "
+          f"in {len(configurations)} configurations")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -34,6 +34,7 @@ ci-function:
 	$(call record_step,gate_mutants,$(MAKE) --no-print-directory check-gate-mutants)
 	$(call record_step,change_mutants,$(MAKE) --no-print-directory check-change-mutants)
 	$(call record_step,behaviour_mutants,$(MAKE) --no-print-directory check-behaviour-mutants)
+	$(call record_step,grade_compare,$(MAKE) --no-print-directory check-grade-compare)
 	$(call record_step,gate_opening,$(MAKE) --no-print-directory check-gate-opening)
 	$(call record_step,fine_mutant_list,$(MAKE) --no-print-directory check-fine-mutant-list)
 	$(call record_step,fine_mutants,$(MAKE) --no-print-directory check-fine-mutants)

@@ -363,12 +363,13 @@ CI runs `bash .ci/run`, which calls `make ci`: the model's self-test and a
 check that the cases regenerate identically, the sign-off command's lock,
 design, bench, coverage and mutant checks, the gate check on the RTL and its
 gate-hold mutants, the mutants of revision 1's logic and of the two points of
-known behaviour, the fine gates' opening check against release 1.3's load
-shares and their planned shares, their enable-held-low mutants and the check
-that every gate held open is caught (by the bench or by the opening check),
-the layout through placement with the floorplan and scan check, its
-self-test and equivalence to the RTL, and the early sign-off run on the
-placed layout, the feed-point check of the grid, then the compact outline
+known behaviour, the comparison of the 100 MHz grade's bench runs with the
+80 MHz RTL and its bad cases, the fine gates' opening check against release
+1.3's load shares and their planned shares, their enable-held-low mutants
+and the check that every gate held open is caught (by the bench or by the
+opening check), the layout through placement with the floorplan and scan
+check, its self-test and equivalence to the RTL, and the early sign-off run
+on the placed layout, the feed-point check of the grid, then the compact outline
 through placement with the same layout checks, the spare check and its bad
 cases, equivalence and its own early sign-off run, the bad cases of the mask
 comparison, and revision 1's patch derived again from release 1.3's RTL and

@@ -8,7 +8,7 @@ CONFIG := signoff/dwelltrack.toml
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 RESULTS = build/ci/results.txt
 
-.PHONY: ci ci-model ci-function ci-layout ci-early ci-compact ci-summary check-change-mutants check-behaviour-mutants
+.PHONY: ci ci-model ci-function ci-layout ci-early ci-compact ci-grade ci-summary check-change-mutants check-behaviour-mutants
 .PHONY: check-gate-opening load-shares open-shares fine-mutants check-fine-mutant-list check-fine-mutants
 .PHONY: fine-open-classes check-fine-open
 
@@ -22,7 +22,7 @@ endef
 
 ci:
 	@rm -rf build/ci
-	$(MAKE) --no-print-directory ci-model ci-function ci-layout ci-early ci-compact ci-summary
+	$(MAKE) --no-print-directory ci-model ci-function ci-layout ci-early ci-compact ci-grade ci-summary
 
 ci-model:
 	$(call record_step,model,python3 model/test_model.py)
@@ -214,6 +214,16 @@ ci-compact:
 	$(call record_step,gds_layers_selftest,$(MAKE) --no-print-directory check-gds-layers-selftest)
 	$(call record_step,revision_1_patch,$(MAKE) --no-print-directory check-eco-patch)
 	$(call record_step,compact_signoff_early,signoff run signoff/$(TOP)_compact.toml --early build/flow_compact/place.def)
+
+# The 100 MHz grade: its function checks on its own RTL at 10 ns, and its
+# layout through placement with its checks, equivalence and early run
+GRADE_CONFIG := signoff/$(TOP)_100.toml
+GRADE_CHECKS := design,bench,coverage,mutants
+
+ci-grade:
+	$(call record_step,grade_function,signoff run $(GRADE_CONFIG) --only $(GRADE_CHECKS) --out build/signoff/ci_grade)
+	$(call record_step,grade_through_placement,$(MAKE) --no-print-directory GRADE=100 ci-flow)
+	$(call record_step,grade_signoff_early,signoff run $(GRADE_CONFIG) --early build/flow_100/place.def)
 
 ci-summary:
 	@cat $(RESULTS)

@@ -221,6 +221,10 @@ set delay_unit     0.20
 set balance_step   0.10
 set routed_delay_unit 0.30
 set routed_overshoot  0.02
+# The 100 MHz grade holds clk_smp insertion to release 1.4's 3.32 ns, which
+# sign-off's extraction reads about 60 ps above the routed balance, so no
+# tap may end above the aim (specification, section 16.4).
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "100"} { set routed_overshoot 0.0 }
 
 # ============================================================================
 # Routing

@@ -100,6 +100,7 @@ own-checks: check-trunk check-gated-share check-idle-ratio check-gate-enables ch
 check-trunk: $(CHECK_LAYOUT) $(CHECK_SPEF_SLOW) $(SRAM_LIBS)
 	$(call run_check,trunk_report,CHECK_NAME=trunk_report $(CHECK_TIMING) \
 	    CHECK_DB=$(CHECK_LAYOUT) CHECK_SPEF=$(CHECK_SPEF_SLOW) CHECK_SDC=$(FUNC_SDC) $(CHECK_TRUNK) \
+	    CHECK_INSERTION_BOUND='$(INSERTION_BOUND)' \
 	    $(call check_layout,scripts/clock_report.tcl))
 
 # ============================================================================

@@ -13,6 +13,7 @@ set slew_limit   [setting CHECK_CLOCK_SLEW ""]
 set leaf_drive   [setting CHECK_LEAF_DRIVE 0]
 set tree_fanout  [setting CHECK_TREE_FANOUT 64]
 set corner       [setting CHECK_CORNER ss_100C_1v60]
+set bounds       [setting CHECK_INSERTION_BOUND ""]
 
 load_design
 
@@ -198,6 +199,9 @@ dict for {clock pins} $sinks {
     puts [format "  %-8s %6d %6d %6d %9.3f %9.3f %8.3f %4.1f/%3.1f %9.3f  %s" $clock $flops $gated $macros $lowest $highest $skew \
         $insertion_limit $skew_limit $slew $latest]
     if {$highest > $insertion_limit} { check_fault [format "%s insertion delay %.3f ns is over %.1f ns" $clock $highest $insertion_limit] }
+    if {[dict exists $bounds $clock] && $highest > [dict get $bounds $clock]} {
+        check_fault [format "%s insertion delay %.3f ns is over the level's bound of %.2f ns" $clock $highest [dict get $bounds $clock]]
+    }
     if {$skew > $skew_limit} { check_fault [format "%s skew %.3f ns is over %.1f ns" $clock $skew $skew_limit] }
     if {$slew_limit ne "" && $slew > $slew_limit} { check_fault [format "%s clock slew %.3f ns at %s is over %.1f ns" $clock $slew $slowest $slew_limit] }
     lappend figures [format "%s=%.3f/%.3f" $clock $highest $skew]

@@ -806,3 +806,85 @@ cases:
        and 0.5 ps (compact), and the five bad cases still fail. Integration
        notes, section 2, gives the lower figure that such a timer reads.
      - Hand-off SDC check and its bad cases in make signoff; run r14.
+
+9 Release 1.5 work order
+========================
+
+The work order of release 1.5 (the 100 MHz grade, section 16 of the
+specification) was reviewed from the requirements, the plan and the
+project at release 1.4. Findings GR-1 to GR-4 were taken into the work
+order, and GR-5 was not. The table also lists the findings of the review
+of release 1.4 that the work order carries and the cases it adds, with
+their state at this commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or state
+     - Covered by
+   * - GR-1
+     - Release 1.4's least enable slack, read as +0.462 ns at 12.5 ns,
+       would be about -1.96 ns at 10 ns, and an added register moves a
+       group's load by a cycle.
+     - serious
+     - +0.462 ns is the hold slack of fg_fill at ff. The least setup slack
+       at ss was +1.045 ns (fg_slot). The seven enables under 2.5 ns at
+       12.5 ns are formed a cycle early from registers with their groups'
+       load cycles kept (specification, section 16.3). At 10 ns after the
+       tree they keep 3.0 to 5.3 ns, where release 1.4's netlist had 0.33
+       to 2.1 ns.
+     - Run S1, every gate by enable slack; grade comparison in CI.
+   * - GR-2
+     - A bound at release 1.3's power leaves nothing at 100 MHz, and gates
+       added for power raised insertion in run P2.
+     - serious
+     - Bound on energy per sample, at most 5 % over release 1.4's, with
+       the budget of section 16.5. No gate is added. clk_smp insertion is
+       held to 3.32 ns by the own trunk check.
+     - make power-report GRADE=100; trunk report.
+   * - GR-3
+     - A register ahead of detection or in the comparator moves records and
+       ``viol_flag`` by a cycle, which a cycle-for-cycle comparison fails.
+     - medium
+     - The grade adds no register on any record path. A check runs every
+       bench run on both RTLs at 10 ns (and the 80 MHz RTL at 12.5 ns) and
+       compares record words, order, DROPS, STATUS, log writes and flag
+       rises with the latency table of the interface description, section 5
+       (0 on each output). Two one-cycle-late mutants, which the locked
+       bench passes, and three bad tables fail it.
+     - make check-grade-compare (CI).
+   * - GR-4
+     - A port register 0.5 ns from the mean arrival leaves ``viol_flag``
+       2.9 ns and the samples 4.2 ns.
+     - medium
+     - The grade's trunk report gives every port register's offset from the
+       mean arrival of its clock, at most 0.5 ns.
+     - Trunk report of the grade.
+   * - GR-5
+     - The cell ceiling lets synthesis reach 114,000 cells.
+     - medium
+     - Not adopted, as the work order states.
+     - Placed cells in the grade's run record.
+   * - 6.1
+     - Drill E2 on release 1.4's compact base leaves six pins over the
+       transition limit.
+     - serious
+     - Open at this commit.
+     - make drill-e2.
+   * - 6.2
+     - Release 1.4's base setup slack fell to +0.078 ns with no run record
+       of its worst paths.
+     - medium
+     - Section 12.2 now states the recovery's slack guard and what the
+       repairs after it leave. The worst paths of each level belong in the
+       release run record, which is not made yet.
+     - Release run of release 1.5 (open).
+   * - 6.3
+     - Placed cells rose in release 1.4 with no count by cause.
+     - medium
+     - Open at this commit.
+     - Release run of release 1.5 (open).

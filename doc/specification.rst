@@ -667,6 +667,13 @@ Leaf buffers below the taps           \-       clkbuf_8 of at most 24 sinks
 Downsizing after routing              \-       cells with over 0.3 ns of setup slack
 ===================================== ======== ========================================== ============
 
+The recovery stage after routing downsizes a cell only where every path
+through it keeps 0.30 ns of setup slack at ss and its loads see at most
+0.50 ns of transition, then repairs setup and hold once more. That guard
+holds at the moment of each change, not after the repairs that follow: in
+run R14 the downsizing left -0.148 ns at ss in release 1.0's outline, the
+repair +0.015 ns, and sign-off read +0.078 ns.
+
 The meter line keeps three shifting beats, which the sums read, and delays
 the leaving samples through a ring of 19 beat entries, each written once in
 19 cycles and read through one multiplexer. The plan words of the sequencer

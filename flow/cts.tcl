@@ -232,8 +232,11 @@ proc small_groups {points size} {
 # larger, its points nearest to another group with room move there. A fine
 # gate's group of 32 flops spread over 170 um otherwise came out as four
 # leaves, whose 0.08 pF slowed the gate by 0.15 ns and set the latest tap.
+# Groups that would all be full keep the plain split: the meter ring's 48
+# flops in two full leaves left 164 clock pins over 150 ps at tt.
 proc fewest_groups {points size} {
     set count [expr {int(ceil([llength $points] / double($size)))}]
+    if {[llength $points] == $count * $size} { return [small_groups $points $size] }
     set groups [kmeans $points $count]
     if {[llength $groups] != $count} { return [small_groups $points $size] }
     for {set moves 0} {$moves < [llength $points]} {incr moves} {

@@ -21,8 +21,9 @@ CHECK_TOOL_NOISE  = ^\[INFO |^read |^generated-by: |^wrote
 
 # Four states from an unknown start, with the kit's functional cell models.
 # Flops get a unit delay and gates none, so that a clock tree in the netlist
-# cannot race the data.
-CHECK_SIMULATE = poppy sim -f {files} --top {top} -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify \
+# cannot race the data. The level's macros select the 100 MHz grade's
+# pipeline in the RTL.
+CHECK_SIMULATE = poppy sim -f {files} --top {top} -DFUNCTIONAL -DUNIT_DELAY=\#1 $(RTL_DEFINES:%=-D%) -nospecify \
                  --threads $(CHECK_THREADS) {arguments}
 
 # Registers start from random values, for a workload that must pass.

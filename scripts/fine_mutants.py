@@ -33,6 +33,7 @@ from gate_opening import GATE_MODULE, Fault, natural, query_gates  # noqa: E402
 
 EXPECT = "BENCH FAIL"
 LEVELS = {"low": "1'b0", "open": "1'b1"}
+BRANCH = re.compile(r"^\s*`(else|elsif|endif)\b")
 CLASSES = ("functional", "power")
 
 
@@ -52,6 +53,13 @@ def sed_case(gate, shared, scope, held):
     if start >= len(lines) or not head.match(lines[start]):
         raise Fault(f"line {gate.line} of {gate.source} does not instantiate {gate.name}")
     end = next((index for index in range(start, len(lines)) if ");" in lines[index]), None)
+
+    # Where a macro selects one of two heads of the gate, the connections of
+    # this head end at the next branch, and so does the edit.
+    branch = next((index for index in range(start, end or start) if BRANCH.match(lines[index])), None)
+    if branch is not None:
+        end = branch
+    closing = "/);/" if branch is None else "/^ *`/"
     enables = [index for index in range(start, (end or start) + 1) if re.match(r"^\s*\.enable\s*\(", lines[index])]
     if end is None or len(enables) != 1:
         raise Fault(f"{gate.path} at {gate.source}:{gate.line} has no .enable connection")
@@ -78,7 +86,7 @@ def sed_case(gate, shared, scope, held):
     text = [f"# file: {gate.source}", f"# expect: {EXPECT}"]
     if not shared:
         text += [f"# The enable of {gate.path} held {held}.",
-                 rf"{address},/);/{{/^ *\.enable /{{{join}s/\(\.enable *\)(.*)/\1({LEVELS[held]})/}}}}"]
+                 rf"{address},{closing}{{/^ *\.enable /{{{join}s/\(\.enable *\)(.*)/\1({LEVELS[held]})/}}}}"]
     else:
         hold = f"hold_{gate.name}"
         where = ".".join(part for part in (scope, gate.unit, gate.scope) if part)
@@ -88,7 +96,7 @@ def sed_case(gate, shared, scope, held):
                  "# instances, so the hold is set only in the scope of this one.",
                  f"{address}i\\",
                  f'{indent}bit {hold} = $sformatf("%m") == "{where}";',
-                 rf"{address},/);/{{/^ *\.enable /{{{join}s/\(\.enable *\)(\(.*\))/\1{edit}/}}}}"]
+                 rf"{address},{closing}{{/^ *\.enable /{{{join}s/\(\.enable *\)(\(.*\))/\1{edit}/}}}}"]
     return "\n".join(text) + "\n"
 
 
@@ -137,41 +145,64 @@ def fresh_cases(args, held):
     return gates, names, fresh
 
 
-def compare_cases(gates, names, fresh, folder, report=True):
-    """Faults of the committed cases against the fresh ones, and the count that match."""
-    committed = sorted(name for name in os.listdir(folder) if name.endswith(".sed")) \
-        if os.path.isdir(folder) else []
+def case_path(folders, name):
+    """The case of the name in the last folder that holds one."""
+    for folder in reversed(folders):
+        path = os.path.join(folder, name)
+        if os.path.isfile(path):
+            return path
+    return None
+
+
+def compare_cases(gates, names, fresh, folders, report=True):
+    """Faults of the committed cases against the fresh ones, and the count that match.
+    A case of a later folder replaces the one of the same name before it."""
+    for folder in folders:
+        if not os.path.isdir(folder):
+            raise Fault(f"{folder} is no folder of cases")
     faults = []
     matched = 0
     for gate, name in zip(gates, names):
-        path = os.path.join(folder, name)
-        if name not in committed:
+        path = case_path(folders, name)
+        if path is None:
             state = "missing"
-            faults.append(f"{gate.path} has no case {path}")
+            faults.append(f"{gate.path} has no case {name} in {' or '.join(folders)}")
         elif not filecmp.cmp(path, os.path.join(fresh, name), shallow=False):
             state = "differs"
             faults.append(f"{path} differs from the case that {gate.path} asks for")
         else:
             state = "ok"
             matched += 1
+        if path and os.path.dirname(path) != folders[0]:
+            state += f" ({os.path.dirname(path)})"
         if report:
             print(f"{gate.path:40} {name:44} {state}")
-    for name in committed:
-        if name not in names:
-            faults.append(f"{os.path.join(folder, name)} holds no fine gate of the design")
+    for folder in folders:
+        for name in sorted(os.listdir(folder)):
+            if name.endswith(".sed") and name not in names:
+                faults.append(f"{os.path.join(folder, name)} holds no fine gate of the design")
     return faults, matched
 
 
 def cases(args):
     gates, names, fresh = fresh_cases(args, args.held)
+
+    # The last folder takes every case that the folders before it do not
+    # already give as the gate asks.
     if args.write:
-        os.makedirs(args.cases, exist_ok=True)
-        for name in os.listdir(args.cases):
-            if name.endswith(".sed") and name not in names:
-                os.remove(os.path.join(args.cases, name))
+        folder = args.cases[-1]
+        written = []
         for name in names:
-            shutil.copyfile(os.path.join(fresh, name), os.path.join(args.cases, name))
-        print(f"Cases        {len(names)} written to {args.cases}")
+            given = case_path(args.cases[:-1], name)
+            if not (given and filecmp.cmp(given, os.path.join(fresh, name), shallow=False)):
+                written.append(name)
+        os.makedirs(folder, exist_ok=True)
+        for name in os.listdir(folder):
+            if name.endswith(".sed") and name not in written:
+                os.remove(os.path.join(folder, name))
+        for name in written:
+            shutil.copyfile(os.path.join(fresh, name), os.path.join(folder, name))
+        print(f"Cases        {len(written)} of {len(names)} written to {folder}")
         return 0
 
     faults, matched = compare_cases(gates, names, fresh, args.cases)
@@ -220,7 +251,7 @@ def committed_mutants(args, bench):
         raise Fault("; ".join(faults))
     mutants = []
     for gate, name in zip(gates, names):
-        stem, design, _ = change_mutants.mutate(bench, os.path.join(args.cases, name))
+        stem, design, _ = change_mutants.mutate(bench, case_path(args.cases, name))
         mutants.append((gate, stem, design))
     return mutants
 
@@ -260,7 +291,7 @@ def classify(args):
     functional = sum(1 for row in rows if row[1] == "functional")
     width = max(len(row[0]) for row in rows)
     with open(args.classes, "w") as handle:
-        handle.write(f"# The fine gates of release 1.4 ({commit}) with their enables held open, on\n"
+        handle.write(f"# The fine gates of {args.label} ({commit}) with their enables held open, on\n"
                      f"# the {len(args.runs)} bench runs in order. A functional gate fails the run given, and a\n"
                      "# power gate passes every run, so that the opening check must catch it.\n"
                      "# Written by make fine-open-classes (scripts/fine_mutants.py classify).\n"
@@ -354,7 +385,7 @@ def opening_verdict(args, gates, gate, stem, markers):
                                top=args.bench_top, scope=args.scope, design_top=args.top, clock=args.clock,
                                arguments=args.arguments, simulate=args.simulate, query=args.query,
                                table=args.table, markers=markers, timeout=args.timeout,
-                               tolerance=args.tolerance, mutant=os.path.join(args.cases, case_name(gate)))
+                               tolerance=args.tolerance, mutant=case_path(args.cases, case_name(gate)))
     os.makedirs(out, exist_ok=True)
     log = os.path.join(out, "opening.log")
     with open(log, "w") as handle, contextlib.redirect_stdout(handle):
@@ -382,7 +413,8 @@ def main():
 
     for command in (listed, classing, checked):
         command.add_argument("--out", required=True, help="work folder")
-        command.add_argument("--cases", required=True, help="folder of the committed cases")
+        command.add_argument("--cases", nargs="+", required=True,
+                             help="folders of the committed cases, a later one replacing a case of the same name")
         command.add_argument("--design", nargs="+", required=True, help="RTL files")
         command.add_argument("--model", action="append", default=[], help="cell and macro models")
         command.add_argument("--top", required=True, help="design top")
@@ -400,6 +432,7 @@ def main():
         command.add_argument("--simulate", required=True, help="simulator command with {files}, {top} and {arguments}")
         command.add_argument("--timeout", type=int, default=300)
     classing.add_argument("--name", default="fine_open_classes")
+    classing.add_argument("--label", default="release 1.4", help="level named in the title of the classes")
     checked.add_argument("--opening-bench", nargs="+", required=True, help="bench files of the opening check")
     checked.add_argument("--clock", required=True, help="clock port whose cycles make the window")
     checked.add_argument("--arguments", required=True, help="plusargs of the workload run")

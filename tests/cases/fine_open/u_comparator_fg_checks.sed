@@ -1,4 +1,4 @@
 # file: rtl/comparator.sv
 # expect: BENCH FAIL
 # The enable of u_comparator.fg_checks held open.
-/^ *fine_gate fg_checks (/,/);/{/^ *\.enable /{s/\(\.enable *\)(.*)/\1(1'b1)/}}
+353,/^ *`/{/^ *\.enable /{s/\(\.enable *\)(.*)/\1(1'b1)/}}

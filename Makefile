@@ -305,6 +305,7 @@ equivalence: $(FLOW)/place.odb
 	$(EQUIV_JOB)
 	$(EQUIVALENCE) > $(EQUIV_DIR)/run.log 2>&1 || { tail -20 $(EQUIV_DIR)/run.log; exit 1; }
 	@tail -1 $(EQUIV_DIR)/run.log
+include scripts/grade_checks.mk
 include ci.mk
 
 # ============================================================================

@@ -46,7 +46,7 @@ CHANGE_MUTANTS = $(wildcard tests/cases/change_mutants/*.sed)
 check-change-mutants:
 	$(call run_check,change_mutants,python3 scripts/change_mutants.py --out $(CHECK_DIR)/change_mutants \
 	    --design $(RTL_FILES) $(CHECK_MODELS:%=--model %) --bench $(GATE_BENCH) --top tb_dwelltrack \
-	    --runs '+test=masks +period_ns=12.5' --mutants $(CHANGE_MUTANTS) --simulate '$(CHECK_SIMULATE)')
+	    --runs '+test=masks +period_ns=$(SMP_PERIOD_NS)' --mutants $(CHANGE_MUTANTS) --simulate '$(CHECK_SIMULATE)')
 
 # Mutants of two points of known behaviour (a dropped record sets no flag,
 # and a clk_smp reset after a clk_cfg reset restores the reset values),
@@ -57,7 +57,7 @@ BEHAVIOUR_MUTANTS = $(wildcard tests/cases/behaviour_mutants/*.sed)
 check-behaviour-mutants:
 	$(call run_check,behaviour_mutants,python3 scripts/change_mutants.py --name behaviour_mutants --out $(CHECK_DIR)/behaviour_mutants \
 	    --design $(RTL_FILES) $(CHECK_MODELS:%=--model %) --bench $(GATE_BENCH) --top tb_dwelltrack \
-	    --runs '+test=reset_cfg +period_ns=12.5' '+test=log +period_ns=12.5' --mutants $(BEHAVIOUR_MUTANTS) \
+	    --runs '+test=reset_cfg +period_ns=$(SMP_PERIOD_NS)' '+test=log +period_ns=$(SMP_PERIOD_NS)' --mutants $(BEHAVIOUR_MUTANTS) \
 	    --simulate '$(CHECK_SIMULATE)')
 
 # ============================================================================
@@ -67,7 +67,8 @@ check-behaviour-mutants:
 # Elaboration of the RTL with every fine_gate kept as a cell, for the
 # checks that find the fine gates by query
 FINE_GATE_QUERY = yosys -q -p 'read_slang --keep-hierarchy --ignore-assertions --blackboxed-module fine_gate \
-                  --udp-handling blackboxes -DFUNCTIONAL -DUNIT_DELAY=\#1 -f {files} --top {top}; write_json {json}'
+                  --udp-handling blackboxes -DFUNCTIONAL -DUNIT_DELAY=\#1 $(RTL_DEFINES:%=-D%) -f {files} --top {top}; \
+                  write_json {json}'
 
 # Opening shares at full load, against release 1.3's load shares and the
 # planned shares of release 1.4. The tolerance, in percentage points over
@@ -75,7 +76,7 @@ FINE_GATE_QUERY = yosys -q -p 'read_slang --keep-hierarchy --ignore-assertions -
 # bad inputs take their markers from the marker run of the RTL.
 OPENING_TABLE     := tests/cases/power/opening_shares.txt
 OPENING_TOLERANCE := 0.5
-OPENING_RUN       := +test=workload +period_ns=12.5
+OPENING_RUN        = +test=workload +period_ns=$(SMP_PERIOD_NS)
 OPENING_MARKERS    = $(CHECK_DIR)/gate_opening/markers.log
 OPENING_BENCH      = $(IDLE_BENCH) tests/power/load_counter.sv tests/power/fine_gate_monitor.sv
 OPENING_OPTIONS    = --design $(RTL_FILES) --bench $(OPENING_BENCH) $(CHECK_MODELS:%=--model %) \
@@ -125,32 +126,36 @@ load-shares:
 	    --clock $(REGION_CLOCK) --commit $(REL13)
 
 # Each fine gate's enable held low, and held open, one mutant a gate. The
-# bench must catch every one held low in one of its runs.
-FINE_MUTANT_DIR := tests/cases/fine_mutants
-FINE_MUTANTS     = $(wildcard $(FINE_MUTANT_DIR)/*.sed)
-FINE_OPEN_DIR   := tests/cases/fine_open
-FINE_OPTIONS     = --design $(RTL_FILES) $(CHECK_MODELS:%=--model %) --top $(TOP) --scope $(IDLE_SCOPE) \
-                   --query "$(FINE_GATE_QUERY)"
+# bench must catch every one held low in one of its runs. A level may list
+# more folders, whose cases replace those of the same name in the folders
+# before them (scripts/grade_checks.mk).
+FINE_MUTANT_DIRS ?= tests/cases/fine_mutants
+FINE_OPEN_DIRS   ?= tests/cases/fine_open
+last_case         = $(lastword $(wildcard $(2:%=%/$(1))))
+FINE_MUTANTS      = $(foreach name,$(sort $(notdir $(wildcard $(FINE_MUTANT_DIRS:%=%/*.sed)))),\
+                    $(call last_case,$(name),$(FINE_MUTANT_DIRS)))
+FINE_OPTIONS      = --design $(RTL_FILES) $(CHECK_MODELS:%=--model %) --top $(TOP) --scope $(IDLE_SCOPE) \
+                    --query "$(FINE_GATE_QUERY)"
 
 fine-mutants:
-	python3 scripts/fine_mutants.py cases --held low --out $(CHECK_DIR)/fine_mutant_list --cases $(FINE_MUTANT_DIR) \
+	python3 scripts/fine_mutants.py cases --held low --out $(CHECK_DIR)/fine_mutant_list --cases $(FINE_MUTANT_DIRS) \
 	    --write $(FINE_OPTIONS)
-	python3 scripts/fine_mutants.py cases --held open --out $(CHECK_DIR)/fine_open_list --cases $(FINE_OPEN_DIR) \
+	python3 scripts/fine_mutants.py cases --held open --out $(CHECK_DIR)/fine_open_list --cases $(FINE_OPEN_DIRS) \
 	    --write $(FINE_OPTIONS)
 
 # Each stale list has a case of a gate that is gone, a case that differs
 # from the one its gate asks for, and no case for the other gates.
 check-fine-mutant-list:
 	$(call run_check,fine_mutant_list,python3 scripts/fine_mutants.py cases --held low \
-	    --out $(CHECK_DIR)/fine_mutant_list --cases $(FINE_MUTANT_DIR) $(FINE_OPTIONS))
+	    --out $(CHECK_DIR)/fine_mutant_list --cases $(FINE_MUTANT_DIRS) $(FINE_OPTIONS))
 	$(call run_check,fine_open_list,python3 scripts/fine_mutants.py cases --held open --name fine_open_list \
-	    --out $(CHECK_DIR)/fine_open_list --cases $(FINE_OPEN_DIR) $(FINE_OPTIONS))
+	    --out $(CHECK_DIR)/fine_open_list --cases $(FINE_OPEN_DIRS) $(FINE_OPTIONS))
 	$(call expect_failure,fine_mutant_list_stale,holds no fine gate|differs from the case|has no case,\
 	    python3 scripts/fine_mutants.py cases --held low --out $(CHECK_DIR)/selftest/fine_mutant_list \
-	    --cases $(FINE_MUTANT_DIR)/stale $(FINE_OPTIONS))
+	    --cases $(FINE_MUTANT_DIRS:%=%/stale) $(FINE_OPTIONS))
 	$(call expect_failure,fine_open_list_stale,holds no fine gate|differs from the case|has no case,\
 	    python3 scripts/fine_mutants.py cases --held open --out $(CHECK_DIR)/selftest/fine_open_list \
-	    --cases $(FINE_OPEN_DIR)/stale $(FINE_OPTIONS))
+	    --cases $(FINE_OPEN_DIRS:%=%/stale) $(FINE_OPTIONS))
 
 check-fine-mutants:
 	$(call run_check,fine_mutants,python3 scripts/change_mutants.py --name fine_mutants --out $(CHECK_DIR)/fine_mutants \
@@ -161,13 +166,14 @@ check-fine-mutants:
 # power gate where every run passes. The classes name the run that catches
 # each functional gate, which the check runs again; each power gate must
 # fail the opening check, with one counted run on the marker run's window.
-FINE_OPEN_CLASSES := $(FINE_OPEN_DIR)/classes.txt
+FINE_OPEN_CLASSES ?= tests/cases/fine_open/classes.txt
+FINE_OPEN_LABEL   ?= release 1.4
 FINE_OPEN_RUNS     = $(FINE_OPTIONS) --bench $(IDLE_BENCH) --bench-top $(IDLE_BENCH_TOP) --runs $(GATE_RUNS) \
-                     --simulate '$(CHECK_SIMULATE)' --cases $(FINE_OPEN_DIR)
+                     --simulate '$(CHECK_SIMULATE)' --cases $(FINE_OPEN_DIRS)
 
 fine-open-classes:
 	python3 scripts/fine_mutants.py classify --out $(CHECK_DIR)/fine_open_classes $(FINE_OPEN_RUNS) \
-	    --classes $(FINE_OPEN_CLASSES)
+	    --classes $(FINE_OPEN_CLASSES) --label '$(FINE_OPEN_LABEL)'
 
 FINE_OPEN_CHECK    = python3 scripts/fine_mutants.py open $(FINE_OPEN_RUNS) --opening-bench $(OPENING_BENCH) \
                      --clock $(REGION_CLOCK) --arguments '$(OPENING_RUN)' --tolerance $(OPENING_TOLERANCE) \
@@ -178,14 +184,15 @@ FINE_OPEN_CHECK    = python3 scripts/fine_mutants.py open $(FINE_OPEN_RUNS) --op
 # 92 % it passes the opening check, and a gate without a class fails before
 # the runs.
 FINE_OPEN_CASES := $(CHECK_DIR)/selftest/fine_open_cases
+FINE_OPEN_BAD    = $(call last_case,$(1),$(FINE_OPEN_DIRS:%=%/bad))
 
 check-fine-open:
 	$(call run_check,fine_open,$(FINE_OPEN_CHECK) --out $(CHECK_DIR)/fine_open --classes $(FINE_OPEN_CLASSES) \
 	    --table $(OPENING_TABLE))
 	@mkdir -p $(FINE_OPEN_CASES)
-	sed -f $(FINE_OPEN_DIR)/bad/found_functional.sed $(FINE_OPEN_CLASSES) > $(FINE_OPEN_CASES)/found_functional.txt
-	sed -f $(FINE_OPEN_DIR)/bad/found_wide.sed $(OPENING_TABLE) > $(FINE_OPEN_CASES)/found_wide.txt
-	sed -f $(FINE_OPEN_DIR)/bad/peak_missing.sed $(FINE_OPEN_CLASSES) > $(FINE_OPEN_CASES)/peak_missing.txt
+	sed -f $(call FINE_OPEN_BAD,found_functional.sed) $(FINE_OPEN_CLASSES) > $(FINE_OPEN_CASES)/found_functional.txt
+	sed -f $(call FINE_OPEN_BAD,found_wide.sed) $(OPENING_TABLE) > $(FINE_OPEN_CASES)/found_wide.txt
+	sed -f $(call FINE_OPEN_BAD,peak_missing.sed) $(FINE_OPEN_CLASSES) > $(FINE_OPEN_CASES)/peak_missing.txt
 	@for case in found_functional:$(FINE_OPEN_CLASSES) found_wide:$(OPENING_TABLE) peak_missing:$(FINE_OPEN_CLASSES); do \
 	    ! cmp -s $${case#*:} $(FINE_OPEN_CASES)/$${case%%:*}.txt || { echo "FAIL $${case%%:*}.sed changes nothing"; exit 1; }; \
 	done

@@ -187,13 +187,13 @@ check-reset-states-synth: $(NETLIST)
 # The bench's gate check on the RTL in every run, and on each mutant under
 # tests/cases/mutants that holds a regional gate open
 GATE_BENCH   = $(wildcard tb/*.sv) $(wildcard tb/gates/*.sv)
-GATE_RUNS    = $(shell python3 -c 'import json; print(" ".join("\x27%s +period_ns=12.5\x27" % run for run in json.load(open("$(DESIGN)"))["bench"]["plusargs"]))')
+GATE_RUNS    = $(shell python3 -c 'import json; print(" ".join("\x27%s +period_ns=$(SMP_PERIOD_NS)\x27" % run for run in json.load(open("$(DESIGN)"))["bench"]["plusargs"]))')
 GATE_MUTANTS = $(wildcard tests/cases/mutants/*.sed)
 
 check-gate-mutants:
 	$(call run_check,gate_mutants,python3 scripts/gate_mutants.py --out $(CHECK_DIR)/gate_mutants \
 	    --design $(RTL_FILES) $(CHECK_MODELS:%=--model %) --bench $(GATE_BENCH) --top tb_dwelltrack \
-	    --runs $(GATE_RUNS) --mutant-run '+test=workload +period_ns=12.5' --mutants $(GATE_MUTANTS) \
+	    --runs $(GATE_RUNS) --mutant-run '+test=workload +period_ns=$(SMP_PERIOD_NS)' --mutants $(GATE_MUTANTS) \
 	    --simulate '$(CHECK_SIMULATE)')
 
 # ============================================================================

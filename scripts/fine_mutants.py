@@ -11,6 +11,9 @@ tied to 0 or 1. Where the statement stands for several instances (a wrapper
 used more than once, a generate loop), the edit adds a bit that is set only
 in the scope whose path it names, so that the one gate is held.
 
+A level may give its own folder of cases after the common one, holding
+only the cases whose text differs, which replace those of the same name.
+
 A gate held open is functional if a bench run fails with it, and a power
 gate if every run passes, in which case the opening check must fail on it.
 The classes are written by classify, with the run that catches each gate,

@@ -222,13 +222,20 @@ ci-compact:
 	$(call record_step,revision_1_patch,$(MAKE) --no-print-directory check-eco-patch)
 	$(call record_step,compact_signoff_early,signoff run signoff/$(TOP)_compact.toml --early build/flow_compact/place.def)
 
-# The 100 MHz grade: its function checks on its own RTL at 10 ns, and its
-# layout through placement with its checks, equivalence and early run
+# The 100 MHz grade: its function checks on its own RTL at 10 ns, the
+# mutants of its early enables, its fine gates' checks on the rebuilt
+# enables, and its layout through placement with its checks, equivalence
+# and early run
 GRADE_CONFIG := signoff/$(TOP)_100.toml
 GRADE_CHECKS := design,bench,coverage,mutants
 
 ci-grade:
 	$(call record_step,grade_function,signoff run $(GRADE_CONFIG) --only $(GRADE_CHECKS) --out build/signoff/ci_grade)
+	$(call record_step,grade_mutants,$(MAKE) --no-print-directory GRADE=100 check-grade-mutants)
+	$(call record_step,grade_gate_opening,$(MAKE) --no-print-directory GRADE=100 check-gate-opening)
+	$(call record_step,grade_fine_mutant_list,$(MAKE) --no-print-directory GRADE=100 check-fine-mutant-list)
+	$(call record_step,grade_fine_mutants,$(MAKE) --no-print-directory GRADE=100 check-fine-mutants)
+	$(call record_step,grade_fine_open,$(MAKE) --no-print-directory GRADE=100 check-fine-open)
 	$(call record_step,grade_through_placement,$(MAKE) --no-print-directory GRADE=100 ci-flow)
 	$(call record_step,grade_signoff_early,signoff run $(GRADE_CONFIG) --early build/flow_100/place.def)
 

@@ -837,7 +837,9 @@ their state at this commit.
        load cycles kept (specification, section 16.3). At 10 ns after the
        tree they keep 3.0 to 5.3 ns, where release 1.4's netlist had 0.33
        to 2.1 ns.
-     - Run S1, every gate by enable slack; grade comparison in CI.
+     - Run S1, every gate by enable slack; grade comparison, the grade's
+       mutants (17 caught, 15 survivors with reasons) and its fine gates'
+       opening, held-low and held-open checks at 10 ns, all in CI.
    * - GR-2
      - A bound at release 1.3's power leaves nothing at 100 MHz, and gates
        added for power raised insertion in run P2.

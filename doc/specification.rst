@@ -1565,6 +1565,14 @@ ss and its loads see at most 0.50 ns of transition (section 12.2), and
 repairs setup and hold at ss and ff after it. The ECO stage then fixes the
 last violations on the routed database.
 
+Two settings differ from the 80 MHz levels, both for clk_smp insertion. A
+fine gate's registers take the fewest leaves wherever those leaves have
+room, since the placement at 10 ns spreads some groups, and four leaves of
+one group slowed its gate by 0.15 ns and set the latest tap. No routed tap
+may end above the balance's aim. Sign-off's extraction still reads the
+latest taps 60 to 90 ps above the layout tool's, so insertion stays a few
+picoseconds over 3.32 ns (run G1).
+
 16.5 Power budget
 -----------------
 

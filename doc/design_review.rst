@@ -845,8 +845,10 @@ their state at this commit.
        added for power raised insertion in run P2.
      - serious
      - Bound on energy per sample, at most 5 % over release 1.4's, with
-       the budget of section 16.5. No gate is added. clk_smp insertion is
-       held to 3.32 ns by the own trunk check.
+       the budget of section 16.5. No gate is added. The own trunk check
+       holds clk_smp insertion to 3.32 ns, which four layouts missed by 4
+       to 68 ps (run G1; open). Full-load energy per cycle is 103.5 % of
+       release 1.4's.
      - make power-report GRADE=100; trunk report.
    * - GR-3
      - A register ahead of detection or in the comparator moves records and

@@ -1570,8 +1570,8 @@ fine gate's registers take the fewest leaves wherever those leaves have
 room, since the placement at 10 ns spreads some groups, and four leaves of
 one group slowed its gate by 0.15 ns and set the latest tap. No routed tap
 may end above the balance's aim. Sign-off's extraction still reads the
-latest taps 60 to 90 ps above the layout tool's, so insertion stays a few
-picoseconds over 3.32 ns (run G1).
+latest taps 60 to 150 ps above the layout tool's, so insertion stays 4 to
+68 ps over 3.32 ns in four layouts (run G1), and the bound is open.
 
 16.5 Power budget
 -----------------

@@ -1,0 +1,131 @@
+.. ===========================================================================
+.. g1_grade_layout.rst    layouts of the 100 MHz grade
+.. ===========================================================================
+
+================================
+G1 Layouts of the 100 MHz grade
+================================
+
+1 Runs
+======
+
+G1 lays out the grade's netlist (``make GRADE=100``, enables of
+specification section 16.3) in release 1.0's outline with release 1.0's
+floorplan, trunk and gates, four times, and signs off the last. Each layout
+ran the whole flow at 4 threads in about 3.5 minutes. The first three were
+judged by the flow's reports, the own trunk check on OpenROAD's extraction,
+and sign-off runs that were stopped once a failure was seen or the layout
+was replaced.
+
+========  ==============================================  =========  ==========  ==========  ===============
+Layout    Change                                          Setup, ss  Hold, ff    Insertion   Sign-off
+                                                          (flow)     (flow)      (trunk)
+========  ==============================================  =========  ==========  ==========  ===============
+G1a       none (release 1.0's fine-gate leaves)           +0.013     +0.113      3.336       every group to
+                                                                                             ir passed
+G1b       a fine gate's registers in the fewest leaves    +0.059     +0.120      3.324       not run
+G1c       G1b, and no routed tap above the balance's aim  +0.069     +0.120      3.326       clocks failed
+G1d       G1c, fewest leaves only where they have room    +0.028     +0.113      3.388       see section 3
+========  ==============================================  =========  ==========  ==========  ===============
+
+2 Insertion
+===========
+
+Every enable launches at full insertion, so the grade keeps clk_smp
+insertion to release 1.4's 3.32 ns, which the own trunk check holds
+(``INSERTION_BOUND``). In G1a the latest pin was u_plan_a's SRAM clock at
+3.336 ns. The routed balance had aimed every tap at 3.265 ns, set by
+u_arbiter.fg_power_word, whose 32 registers the timing-driven placement
+had spread over 166 um. The leaf split made four leaves of them, and the
+gate drove 0.076 pF with 0.364 ns of slew, so gate and leaf took 0.93 ns
+where release 1.4's took 0.80 ns:
+
+.. code-block:: text
+
+   4  0.076  0.364  0.510  12.658 ^ u_arbiter.fg_power_word.u_icg/GCLK (sdlclkp_4)
+  15  0.035  0.090  0.354  13.012 ^ _00454__leaf39597/X (clkbuf_16)
+
+G1b splits such a group into the fewest leaves (two of 16), and that tap
+came to 3.094 ns. The aim fell to 3.236 ns, but sign-off's extraction reads
+the latest taps 60 to 90 ps above the layout tool's, and the latest pin
+was 3.324 ns. G1c let no tap end above the aim (the overshoot of 20 ps was
+taken away): 3.326 ns, again at u_plan_a's SRAM clock pin. G1c also forced
+the meter ring's 48 flops per gate into two full leaves, which sign-off's
+clock slew check failed at 164 pins (176.5 ps at tt against 150 ps), so
+G1d keeps the plain split wherever the fewest leaves would all be full.
+
+G1d reads 3.388 ns, again at u_plan_a's SRAM clock pin, later than any
+layout before it, so the two settings did not lower insertion once the
+meter ring kept its split: the SRAM taps balance in steps of a 0.30 ns
+delay cell, and where one ends just under the aim in the layout tool's
+extraction, sign-off's reads it up to 0.15 ns above. The bound of 3.32 ns
+was missed by every layout, by 4 to 68 ps, and stays pending with its best
+figure (3.324 ns, G1b). The limit of section 9 (3.5 ns) is met. The next
+attempt has to balance the SRAM taps on sign-off's extraction, or with a
+finer delay step, rather than move the aim.
+
+3 Sign-off of G1d
+=================
+
+@G1D_SIGNOFF@
+
+4 Power
+=======
+
+``make GRADE=100 power-report`` measured G1d against release 1.4 rebuilt
+from ceeb2c6 (its final DEF equal to run R14's, 46.137 mW at full load).
+The bound is energy per clk_smp cycle, and so per sample, at most 5 % over
+release 1.4's: 60.56 mW at 100 MHz. G1c had measured 59.747 mW.
+
+=====================  ===========  ===========  ===========  ==========
+Group, full load (mW)  R14, 80 MHz  R14 x 1.25   G1d          Change
+=====================  ===========  ===========  ===========  ==========
+Sequential             18.789       23.486       24.153       +0.667
+Combinational          18.401       23.001       24.346       +1.345
+Clock                  8.947        11.184       11.194       +0.010
+Standard cells         46.137       57.671       59.693       +2.022
+Idle                   2.297        2.871        2.931        4.9 % of full
+=====================  ===========  ===========  ===========  ==========
+
+Full-load energy per cycle is 103.5 % of release 1.4's
+(``CHECK power_compare PASS 103.5/4.9``). Against the budget of section
+16.5, the clock ratio gives 57.671 mW as planned. The new registers and
+their compares add about 0.04 mW in the sequencer, tracker and comparator
+over the ratio. The rest, about 2.0 mW, is the faster mapping and the
+setup repair of the datapath at 10 ns (correlator +1.20, front end +0.51,
+meter +0.30 mW over the ratio), above the 1.3 mW that the placed area had
+suggested. Nothing is duplicated. SRAM power is an estimate (0.660 mW at
+full load).
+
+5 Placed cells
+==============
+
+The grade places 39,055 cells against release 1.4's 36,273 (+2,782), about
+the 38,000 of the plan. The count by cause is taken from the instance names
+of the two final netlists.
+
+==============================================  ========  ========  =======
+Cause                                           R14       G1d       Change
+==============================================  ========  ========  =======
+Synthesis (27,913 cells at 12.5 ns, 31,311      21,198    24,235    +3,037
+at 10 ns), as kept after repair
+Logic rebuilt by the setup repair               150       594       +444
+Setup repair buffers                            6,052     5,289     -763
+Hold buffers                                    472       474       +2
+Transition and capacitance repair               243       225       -18
+Antenna diodes                                  554       650       +96
+Registers and gates named from the RTL          6,532     6,535     +3
+Port buffers, clock tree, SRAM pin buffers,     1,072     1,053     -19
+scan output drivers
+==============================================  ========  ========  =======
+
+Most of the change is synthesis mapping for 10 ns (+3,398 synthesized
+cells, 0.6 % more area), of which the repair then replaced some buffers.
+
+6 Not done
+==========
+
+The grade's hand-off views are written and checked by ``make GRADE=100
+signoff``, but the release run of release 1.5, its release bars and the
+views' checksums in the release note are not made yet. Drill E2 on the
+compact base is not worked in this run.

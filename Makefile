@@ -571,9 +571,9 @@ endif
 # any failure fails the target. The run's figures go to runs/signoff.csv.
 signoff: $(FLOW)/final.gds $(LAYOUT_IMAGE) handoff $(if $(SPARES),$(BASE_12_FLOW)/final.def $(SPARES_IMAGE) check-lef-pins)
 	signoff run $(SIGNOFF_CONFIG) --record; status=$$?; \
-	$(MAKE) own-checks check-sources || status=1; \
-	$(MAKE) handoff-sdc-check handoff-sdc-selftest || status=1; \
-	$(MAKE) handoff-readback handoff-readback-selftest || status=1; \
+	$(MAKE) -k own-checks check-sources || status=1; \
+	$(MAKE) -k handoff-sdc-check handoff-sdc-selftest || status=1; \
+	$(MAKE) -k handoff-readback handoff-readback-selftest || status=1; \
 	exit $$status
 
 # The release bars, after make signoff on the same checkout, with nothing

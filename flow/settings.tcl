@@ -186,6 +186,11 @@ set root_cell      sky130_fd_sc_hd__clkbuf_16
 set trunk_cell     sky130_fd_sc_hd__clkbuf_16
 set trunk_sizes    {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set trunk_slew     0.40
+# The 100 MHz grade sizes its trunk cells for 0.30 ns: sign-off's extraction
+# read a clkbuf_8 hub on the way to u_plan_a's SRAM clock at 0.535 ns, where
+# the layout tool's estimate had kept it within 0.40 ns, and the tap came
+# 0.15 ns later than the routed balance had put it.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "100"} { set trunk_slew 0.30 }
 set size_margin    0.15
 set trunk_step     1500.0
 set trunk_fanout   4

@@ -26,7 +26,10 @@ in both outlines (P1 Power baseline of release 1.3), P2 records the power measur
 release 1.4 and the trials of its clock trunk (P2 Power measures of release 1.4), and
 r13 is the first release run of 1.4 (R13 Release 1.4), whose compact hand-off
 SDC check failed, and r14 the second, after that check was mended (R14
-Release 1.4, second release run). Overflow counts gcell edges over
+Release 1.4, second release run). S1 times release 1.4's netlist at the
+100 MHz grade's 10 ns (S1 Release 1.4's netlist at 10 ns), and g1a to g1d
+are the grade's own layouts, of which g1d was signed off (G1 Layouts of the
+100 MHz grade); their slack is at 10 ns. Overflow counts gcell edges over
 the adjusted capacity of global routing.
 
 .. list-table::
@@ -362,3 +365,43 @@ the adjusted capacity of global routing.
      - 0
      - 38,060
      - 440,491
+   * - s1
+     - 59ded63+
+     - release 1.4's netlist at 10 ns, clock tree (before repair -3.028 ns at global placement)
+     - 0.026
+     - 0.000
+     - 0.038 (ff)
+     -
+     -
+     -
+     -
+   * - g1a
+     - faab507
+     - 100 MHz grade (flow's figures), routed and partly signed off (every group to ir passed), insertion 3.336 ns
+     - 0.013
+     - 0.000
+     - 0.113 (ff)
+     -
+     -
+     -
+     -
+   * - g1c
+     - 6f673ea
+     - 100 MHz grade, fewest leaves and no overshoot, sign-off clocks failed (slew 176.5 ps at tt)
+     - 0.069
+     - 0.000
+     - 0.120 (ff)
+     -
+     -
+     -
+     -
+   * - g1d
+     - 7ef5eb4
+     - 100 MHz grade, sign-off SIGNOFF PASS, own trunk check failed,, insertion 3.388 ns over the grade's 3.32 ns
+     - 0.143
+     - 0.000
+     - 0.115 (ff)
+     - 25 edges, free tracks
+     - 0
+     - 39,055
+     - 434,334

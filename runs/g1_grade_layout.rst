@@ -26,7 +26,13 @@ G1a       none (release 1.0's fine-gate leaves)           +0.013     +0.113     
 G1b       a fine gate's registers in the fewest leaves    +0.059     +0.120      3.324       not run
 G1c       G1b, and no routed tap above the balance's aim  +0.069     +0.120      3.326       clocks failed
 G1d       G1c, fewest leaves only where they have room    +0.028     +0.113      3.388       see section 3
+G1e       G1d, trunk cells sized for 0.30 ns of slew      +0.166     +0.122      3.339       slack, clocks,
+                                                                                             electrical passed
+G1f       G1e, trunk hubs 1,000 um apart                  +0.132     +0.125      3.527       not run
 ========  ==============================================  =========  ==========  ==========  ===============
+
+G1e is what the committed settings build. G1d was signed off whole (section
+3) before G1e was made.
 
 2 Insertion
 ===========
@@ -58,16 +64,68 @@ G1d reads 3.388 ns, again at u_plan_a's SRAM clock pin, later than any
 layout before it, so the two settings did not lower insertion once the
 meter ring kept its split: the SRAM taps balance in steps of a 0.30 ns
 delay cell, and where one ends just under the aim in the layout tool's
-extraction, sign-off's reads it up to 0.15 ns above. The bound of 3.32 ns
-was missed by every layout, by 4 to 68 ps, and stays pending with its best
-figure (3.324 ns, G1b). The limit of section 9 (3.5 ns) is met. The next
-attempt has to balance the SRAM taps on sign-off's extraction, or with a
-finer delay step, rather than move the aim.
+extraction, sign-off's reads it up to 0.15 ns above. The path to that pin in G1d shows why:
+
+.. code-block:: text
+
+  1  0.201  0.535  0.579  11.322 ^ clk_smp_free_hub4_1/X (clkbuf_8)
+  2  0.153  0.408  0.709  12.031 ^ clk_smp_free_hub4_2/X (clkbuf_8)
+  1  0.002  0.069  0.253  12.284 ^ _00459__delay9621/X (clkbuf_1)
+
+The tree stage had sized both hubs down to clkbuf_8 within its 0.40 ns
+slew limit on the layout tool's estimate, and sign-off's extraction read
+0.535 ns. G1e sizes trunk cells for 0.30 ns, which kept more hubs at
+clkbuf_16 (97 against 78) and brought the SRAM pin in, and the latest pin
+became u_arbiter's pattern word (3.339 ns). That tap set the routed
+balance's aim (3.269 ns in the layout tool): its gate stands among the
+north-row SRAMs, and two clkbuf_16 hubs of 0.26 and 0.29 pF reach it.
+Hubs 1,000 um apart (G1f) only added stages everywhere (3.527 ns).
+
+The bound of 3.32 ns was missed by every layout, by 4 to 207 ps, and
+stays pending with its best figure (3.324 ns, G1b, whose meter ring
+leaves would fail sign-off's clock slew as G1c's did; 3.336 ns for G1a,
+which passed it). The limit of section 9 (3.5 ns) is met. A next attempt
+has to bring u_arbiter's pattern-word registers nearer the trunk, or
+balance on sign-off's extraction, rather than move the aim.
 
 3 Sign-off of G1d
 =================
 
-@G1D_SIGNOFF@
+``make GRADE=100 signoff``, started at commit 7ef5eb4, ran sign-off in
+both modes on G1d, then the project's checks and the hand-off checks. The
+own checks ran again with ``make -k`` after the trunk check had stopped
+them (the signoff target now runs every check whatever fails).
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 150 s
+   PASS  clocks       22 of 22 items passed, 235 s
+   PASS  ir           2 of 2 items passed, 443 s
+   PASS  lvs          11 of 11 items passed, 837 s
+   PASS  drc          3 of 3 items passed, 1428 s
+   SIGNOFF PASS dwelltrack_100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   CHECK trunk_report FAIL clk_smp=3.388/0.439,clk_fab=2.267/0.210,clk_cfg=2.926/0.241,gates=0.379,ports=0.139,fine=49
+   CHECK gated_share PASS 95.3
+   CHECK idle_ratio PASS 4.9
+   CHECK gate_enables_func_ss_100C_1v60 PASS func/ss_100C_1v60=0.412
+   CHECK scan_shift PASS 10/10
+   CHECK reset_states_synth PASS 0/3250
+   CHECK gate_mutants PASS 2/2
+   CHECK handoff_sdc PASS 0.5ps
+   CHECK readback_func_ss_100C_1v60 PASS
+
+The worst setup path at ss is the recovery check of
+``u_gate_control.tvalid_reg`` from the clk_smp reset synchronizer
+(+0.143 ns); the worst data path runs from
+``u_correlator.g_lane[0].u_tree_i.group_sum[0][0]`` to ``pair_sum[0][12]``
+(+0.224 ns), an adder tree step. The worst hold path at ff runs between
+two meter ring entries, ``g_ring[4].ring[45]`` to ``g_ring[3].ring[45]``
+(+0.115 ns). Every gate enable passes at every corner of both modes. The
+least is fg_search at +0.412 ns at ss, which the rule of section 16.3 left
+as it was (3.2 ns at 12.5 ns) and the recovery downsized to its guard,
+then g_track (+1.054 ns) and u_pattern's port gate (+1.349 ns). Each port
+register stands within 0.139 ns of its clock's mean arrival
+(``viol_flag`` +0.025 ns).
 
 4 Power
 =======

@@ -40,6 +40,9 @@ picture).
 
 ## Status
 
+Release 1.5, a 100 MHz grade in release 1.0's outline, is in progress (see
+The 100 MHz grade, below); it is not signed off for release.
+
 **Release 1.4** is commit `ceeb2c6`, a power recovery of revision 1 in both
 outlines with the function unchanged (ID `0x4457_0101`; specification,
 section 12). Release run r14 (run record R14 Release 1.4, second release
@@ -330,6 +333,95 @@ Weaknesses that stay open:
   hold buffers that the recovery's repair rounds add after downsizing
   (runs, P2).
 
+Weaknesses of the 100 MHz grade found so far:
+
+* Of 32 mutants of the grade's early enables, 17 fail the bench at 10 ns
+  (make check-grade-mutants, in CI) and 15 survive every run, kept under
+  tests/cases/grade_mutants/survivors/ with their reasons: three are
+  equivalent, five change only a reset value that no output can see, two
+  only open g_fe, g_corr and g_meter a cycle or two early, and five need a
+  case that no run has yet: a plan word that becomes valid within three
+  cycles of its lead (two off-by-one mutants of the lead compare), two
+  equal peak magnitudes (two tie mutants of the peak compare), and a
+  predict whose window opens one cycle after it. Those five want better
+  cases and are open.
+* The locked bench passes a `viol_flag` and a record write moved one
+  clk_smp cycle late; only the grade comparison catches them (its two
+  late mutants).
+* The held-low and held-open cases of fg_checks address the gate by its
+  line in rtl/comparator.sv, since its name appears twice there under the
+  grade's macro, so they must be written again when those lines move.
+* The grade's power was measured on layout G1c, the one before the layout
+  signed off, whose cells differ only in the meter ring's leaves.
+
+## The 100 MHz grade (release 1.5, in progress)
+
+Release 1.5 adds a speed grade, the level `dwelltrack_100`: clk_smp at
+10 ns (400 MS/s) in release 1.0's outline with its pins and pin order, the
+function, register map and ID of release 1.4, and every output on the same
+clk_smp cycle as at 80 MHz (specification, section 16; interface
+description, section 5). Its design description (designs/dwelltrack_100.json)
+defines `DWELLTRACK_100`, which forms seven gate enables a cycle early from
+registers. Nothing else changes, since run S1 showed that release 1.4's
+netlist meets 10 ns after the placement's repair (run record S1 Release
+1.4's netlist at 10 ns). The 80 MHz levels define nothing, their netlist is
+byte-equal to release 1.4's, and their final DEFs rebuilt at this commit
+are byte-equal to run r14's (fc23ff0c... in release 1.0's outline). Each
+make target takes `GRADE=100` for the grade, which has its own synthesis,
+constraints, build folders and sign-off configuration
+(signoff/dwelltrack_100.toml). Release 1.5 is not released: release 1.4
+stays the current release.
+
+The table gives the grade's targets against its layout G1d, the fourth of
+run G1 (run record G1 Layouts of the 100 MHz grade), made by `make
+GRADE=100 signoff` started at commit `7ef5eb4`, beside release 1.4's layout of the
+same outline at 80 MHz (run r14).
+
+| Target | Limit | 100 MHz grade (G1d) | Release 1.4, 80 MHz | Source |
+|---|---|---|---|---|
+| clk_smp period, ss 1.60 V 100 C | 10.0 ns (grade), 12.5 ns | setup +0.143 ns (recovery of tvalid_reg), data +0.224 ns | +0.078 ns at 12.5 ns | sign-off, func ss |
+| Hold, ss and ff | 0 | +0.514 ns (ss), +0.115 ns (ff) | +0.423 ns, +0.111 ns | sign-off, func |
+| Scan shift at 25 MHz | 40 ns | setup +16.44 ns | +15.96 ns | sign-off, shift |
+| Transition, capacitance, fanout, clock slew | 0.75 ns, library, library, 150 ps at tt | met | met | sign-off, electrical and clocks |
+| clk_smp insertion, skew | 3.5 ns, 0.6 ns; grade at most 3.32 ns | 3.388 ns (over 3.32, open), 0.439 ns | 3.225 ns, 0.297 ns | trunk report |
+| clk_fab, clk_cfg insertion and skew | 3.0 ns, 0.5 ns | 2.267/0.210, 2.926/0.241 ns | 2.340/0.199, 2.592/0.288 ns | trunk report |
+| Regional gate clock pin after the clk_smp pin | 1.0 ns | 0.379 ns | 0.382 ns | trunk report |
+| Port registers from the mean clock arrival | 0.5 ns | at most 0.139 ns (`viol_flag` +0.025 ns) | not reported | trunk report |
+| Gate enables rebuilt, setup after the tree | one cycle, no exception | 3.0 to 5.3 ns at 10 ns | 1.0 to 2.5 ns at 12.5 ns | run S1 survey |
+| Every gate enable, every corner of both modes | slack at least 0 | at least +0.412 ns (fg_search at ss) | at least +0.462 ns | gate enables |
+| clk_smp flops behind a regional gate | at least 85 % | 95.3 % | 95.3 % | gated share |
+| Hand-off SDC against sign-off, read-back | 10 ps, 20 ps | 0.5 ps, passed | 0.4 ps, passed | hand-off checks |
+| Full-load standard-cell energy per sample | at most 105 % of release 1.4's (60.56 mW at 100 MHz) | 59.693 mW, 103.5 % | 46.137 mW at 80 MHz | power report |
+| Idle standard-cell power | at most 15 % of full load | 2.931 mW, 4.9 % | 2.297 mW, 5.0 % | power report |
+| Static IR drop per rail | 3 % (SRAMs at 3.75 mW) | 0.37 % | 0.29 % | sign-off, ir |
+| Reacquisition | at most 16 cycles | 15 cycles, records on the same cycles as at 80 MHz | 15 cycles | specification 16.2, grade comparison |
+| Samples per clk_smp cycle, sustained | 4.0 | 4.0 | 4.0 | bench, workload |
+| Placed cells | about 38,000 | 39,055 | 36,273 | run G1 |
+| Bench, gate simulation, coverage, mutants, equivalence, crossings | pass | pass | pass | sign-off |
+
+The committed settings now build layout G1e, whose trunk cells are sized
+for 0.30 ns of slew (insertion 3.339 ns; its sign-off slack, clock and
+electrical checks passed), so the table's figures are those of G1d and
+the next sign-off run will replace them.
+
+Lines of the grade's logs:
+
+```
+make GRADE=100 signoff (layout G1d)
+SIGNOFF PASS dwelltrack_100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+CHECK idle_ratio PASS 4.9
+CHECK trunk_report FAIL clk_smp=3.388/0.439,clk_fab=2.267/0.210,clk_cfg=2.926/0.241,gates=0.379,ports=0.139,fine=49
+CHECK gated_share PASS 95.3
+CHECK gate_enables_func_ss_100C_1v60 PASS func/ss_100C_1v60=0.412
+CHECK scan_shift PASS 10/10
+CHECK handoff_sdc PASS 0.5ps
+CHECK readback_func_ss_100C_1v60 PASS
+make GRADE=100 power-report
+CHECK power_compare PASS 103.5/4.9
+make check-grade-compare
+CHECK grade_compare PASS 12/12 runs in 3 configurations
+```
+
 ## Closed and open
 
 Closed: the specification, model, RTL, bench, constraints and placement of
@@ -354,8 +446,23 @@ RTL, and both outlines in SIGNOFF PASS at full-load power of 80.1 % and
 80.5 % of release 1.3's, with every project and hand-off check passing
 (run r14). Nothing is pending in the sign-off command's list.
 
-Open: drill E2 on release 1.4's compact base, which leaves six pins over
-the transition limit, and the weaknesses listed above.
+Of release 1.5 (the 100 MHz grade), closed at this commit: run S1 and the
+plan of specification section 16, the level with its constraints, design
+description and rebuilt enables, the grade comparison in CI with its bad
+cases, the grade's mutants and fine-gate checks, the grade through
+placement in CI, the trunk report's port-register offsets, the power
+report by energy per cycle against release 1.4 rebuilt from its commit, and
+the grade's layout and sign-off run (run G1).
+
+Open: the grade's clk_smp insertion, 3.388 ns in the signed-off layout
+and 3.324 ns at best against release 1.4's 3.32 ns, in six layouts
+(tb/pending, grade-insertion); drill E2 on the compact
+spare base, which leaves six pins over the transition limit
+(tb/pending, drill-e2); the release run of release 1.5 from a clean
+checkout with all three levels, their release bars, revision 1 and drill
+E2, its record with each level's worst setup and hold paths and the placed
+cells of both 80 MHz levels by cause, the grade's views in the release note
+and its section in the integration notes; and the weaknesses listed above.
 
 ## Test command
 
@@ -373,7 +480,10 @@ on the placed layout, the feed-point check of the grid, then the compact outline
 through placement with the same layout checks, the spare check and its bad
 cases, equivalence and its own early sign-off run, the bad cases of the mask
 comparison, and revision 1's patch derived again from release 1.3's RTL and
-compared with the committed one. It ends with a line `N passed, N failed`.
+compared with the committed one, and last the 100 MHz grade: its design,
+bench, coverage and mutant checks at 10 ns, its layout through placement
+with the same layout checks and equivalence, and its early sign-off run.
+It ends with a line `N passed, N failed`.
 
 ## Building
 
@@ -389,7 +499,12 @@ configuration (signoff/dwelltrack_compact.toml); both lay out the one
 netlist in build/flow/synth/. For the compact outline, `make signoff`
 also rebuilds release 1.2's compact layout from its commit in
 build/compact_12/, which sign-off's frozen check and the LEF check compare
-outline and pins with. `make revision-1` derives revision 1's patch from
+outline and pins with. Each target takes `GRADE=100` for the 100 MHz
+grade in release 1.0's outline, with its own synthesis and folders
+(build/flow_100/, build/handoff_100/, build/checks_100/); its `make
+power-report` compares energy per cycle with release 1.4, which it rebuilds
+from its commit in build/rel14/, and `make check-grade-compare` runs the
+bench on both RTLs. `make revision-1` derives revision 1's patch from
 release 1.3's RTL, synthesized in build/rel13/, compares it with eco/revision_1.tcl and applies it to that
 layout with the ECO stage in build/revision_1/; `make revision-1-signoff`,
 `revision-1-checks` and `revision-1-handoff` sign it off, check it and

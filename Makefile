@@ -349,6 +349,16 @@ $(FINE_GATES_IMAGE): $(FLOW)/final.gds flow/fine_gates_image.py
 	    || { tail -20 $(FLOW)/logs/fine_gates_image.log; exit 1; }
 	@tail -1 $(FLOW)/logs/fine_gates_image.log
 
+# The registers that form the 100 MHz grade's enables a cycle early, and
+# the gates that they open, marked over met1
+ENABLES_IMAGE := doc/layout_100_enables.png
+
+$(ENABLES_IMAGE): $(FLOW)/final.gds flow/enable_registers_image.py
+	klayout -zz -rd gds_file=$(FLOW)/final.gds -rd def_file=$(FLOW)/final.def -rd cell_lef=$(CELL_LEF) \
+	    -rd out_file=$@ -r flow/enable_registers_image.py > $(FLOW)/logs/enables_image.log 2>&1 \
+	    || { tail -20 $(FLOW)/logs/enables_image.log; exit 1; }
+	@tail -1 $(FLOW)/logs/enables_image.log
+
 $(LAYOUT_IMAGE): $(FLOW)/final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(RUN_LEFS)" \
 	    DEF=$(FLOW)/final.def IMAGE=$@ openroad -exit -no_init flow/image.tcl > $(FLOW)/logs/image.log 2>&1 \
@@ -569,7 +579,8 @@ endif
 # The whole sign-off in both modes, then the project's own checks and the
 # checks of the hand-off views against it. All run even when one fails, and
 # any failure fails the target. The run's figures go to runs/signoff.csv.
-signoff: $(FLOW)/final.gds $(LAYOUT_IMAGE) handoff $(if $(SPARES),$(BASE_12_FLOW)/final.def $(SPARES_IMAGE) check-lef-pins)
+signoff: $(FLOW)/final.gds $(LAYOUT_IMAGE) handoff $(if $(SPARES),$(BASE_12_FLOW)/final.def $(SPARES_IMAGE) check-lef-pins) \
+         $(if $(filter 100,$(GRADE)),$(ENABLES_IMAGE))
 	signoff run $(SIGNOFF_CONFIG) --record; status=$$?; \
 	$(MAKE) -k own-checks check-sources || status=1; \
 	$(MAKE) -k handoff-sdc-check handoff-sdc-selftest || status=1; \

@@ -1488,6 +1488,7 @@ class Patch:
         self.keeps = []
         self.clocks = {}
         self.repeater_cells = set()
+        self.reserved = {}
         self.wiring = Wiring(layout, drive, comparison.base) if drive else None
 
     def outputs_of(self, inst):
@@ -1858,14 +1859,15 @@ class Patch:
         base = self.comparison.base
         return [pin for pin in base.pins_of(inst) if base.cell_of(inst).pins.get(pin) == "output"][0]
 
-    def repeater_pool(self, kinds=None):
-        """Free cells that can serve as repeaters: (name, kind, tier)."""
+    def repeater_pool(self, kinds=None, owner=None):
+        """Free cells that can serve as repeaters: (name, kind, tier). A
+        repeater kept for a patch gate serves only that gate's net."""
         pool = []
         for function, kind, tier in REPEATER_KINDS_WITH_REP if self.layout.spares.get("rep") else REPEATER_KINDS:
             if kinds and kind not in kinds:
                 continue
             for name in self.layout.free(function):
-                if name not in self.takes:
+                if name not in self.takes and self.reserved.get(name, owner) == owner:
                     pool.append((name, kind, tier))
         for inst, cell_family in sorted(self.freed.items()):
             if inst in self.takes:
@@ -1899,6 +1901,32 @@ class Patch:
             self.keeps.append((name, output, net))
             del self.freed[name]
         return net
+
+    def reserve(self):
+        """Each patch gate that cannot drive its own output within the
+        target keeps the nearest free repeater beside it, the most
+        overloaded gate first. Only a repeater beside a driver can take its
+        whole fanout, so the taps and the chains of other nets leave it."""
+        self.reserved = {}
+        if not self.layout.spares.get("rep"):
+            return
+        instances = self.comparison.base.netlist.instances
+        place = self.layout.place
+        needs = []
+        for index in range(len(self.mapper.gates)):
+            if index in self.pruned:
+                continue
+            cell = self.cells[index]
+            groups, output, _ = self.modes[index]
+            _, load = self.gate_wire(index, cell, set())
+            limit = self.drive.limit(instances[cell][0], output, [pin for group in groups for pin in group])
+            if load > limit:
+                needs.append((-load / limit, index, cell))
+        for _, index, cell in sorted(needs):
+            beside = sorted((gap(place[cell], place[name]), name) for name in self.layout.free("rep")
+                            if name not in self.reserved and gap(place[cell], place[name]) <= BESIDE_UM)
+            if beside:
+                self.reserved[beside[0][1]] = cell
 
     def movable(self, net):
         """True where a base net's loads may move behind a buffer: no held
@@ -2168,6 +2196,9 @@ class Patch:
         self.repeater_rows = []
         self.unmended = []
         self.handed = set()
+        # A repeater kept for a patch gate also serves the nets that its
+        # chains split off.
+        owners = {}
         work = sorted(net for net, pins in wiring.added.items() if pins)
         done = 0
         while work and done < 400:
@@ -2194,20 +2225,26 @@ class Patch:
             farthest = max(movable, key=lambda item: (gap(start, place[item[0]]), item))
             group = [item for item in movable
                      if gap(place[item[0]], place[farthest[0]]) < gap(place[item[0]], start)]
-            chain = self.find_chain(net, group)
+            owner = owners.get(net, driver[0])
+            chain = self.find_chain(net, group, owner)
             if chain is None and len(group) > 1:
                 group = [farthest]
-                chain = self.find_chain(net, group)
+                chain = self.find_chain(net, group, owner)
             if chain is None and net not in self.handed and self.layout.spares.get("rep"):
                 # A driver that cannot carry its other loads and a first hop
-                # hands every load to a strong repeater beside it, whose net
-                # is then split in turn.
-                beside = [(tier, gap(start, place[name]), name, kind) for name, kind, tier in self.repeater_pool(("buf",))
-                          if gap(start, place[name]) <= BESIDE_UM]
+                # hands every load to a repeater beside it, whose net is then
+                # split in turn. The repeater must be the stronger: an xor2_4
+                # drives no more than the drive-4 gates that need it.
+                master = self.comparison.base.netlist.instances[driver[0]][0]
+                driver_limit = self.drive.limit(master, driver[1], wiring.related.get(driver[0]))
+                beside = [(tier, gap(start, place[name]), name, kind)
+                          for name, kind, tier in self.repeater_pool(("buf",), owner=owner)
+                          if gap(start, place[name]) <= BESIDE_UM and self.repeater_limit(name, kind) > driver_limit]
                 if beside:
                     _, _, name, kind = min(beside)
                     self.handed.add(net)
                     feed = self.use_repeater(name, kind, net, "repeaters")
+                    owners[feed] = owner
                     for inst, pin in movable:
                         self.reconnect("repeaters", inst, pin, feed)
                     self.repeater_rows.append((net, [name], movable, gap(place[name], place[farthest[0]])))
@@ -2219,12 +2256,17 @@ class Patch:
             feed = net
             for name, kind in chain:
                 feed = self.use_repeater(name, kind, feed, "repeaters")
+                owners[feed] = owner
             for inst, pin in group:
                 self.reconnect("repeaters", inst, pin, feed)
             self.repeater_rows.append((net, [name for name, _ in chain], group, gap(place[chain[-1][0]], place[farthest[0]])))
             work += [net, feed]
 
-    def find_chain(self, net, group):
+    def repeater_limit(self, name, kind):
+        pins, output, _ = self.mode_pins(name, kind)
+        return self.drive.limit(self.comparison.base.netlist.instances[name][0], output, list(pins))
+
+    def find_chain(self, net, group, owner=None):
         """The cheapest chain of free repeaters, with an even number of
         inverting ones, from a net's driver to a group of its loads: every
         hop and the group's net within the target. None where none reaches."""
@@ -2243,7 +2285,7 @@ class Patch:
         source = place[driver[0]]
         span = gap(source, target)
         pool = []
-        for name, kind, tier in self.repeater_pool():
+        for name, kind, tier in self.repeater_pool(owner=owner):
             where = place[name]
             if gap(source, where) + gap(where, target) > span + HOP_UM:
                 continue
@@ -2648,6 +2690,7 @@ def main():
     patch = Patch(comparison, cone, mapper, layout, changed, new_only, literals, drive, dict(freed))
     patch.assign()
     patch.free_cells()
+    patch.reserve()
     patch.taps()
     patch.connect()
     patch.repeaters()
@@ -2699,6 +2742,10 @@ def main():
         for buffer, source, distance, moved in patch.buffers:
             handle.write(f"  {buffer} from {source}, {distance:.1f} um from its driver"
                          + (f", {moved} of its loads moved behind it" if moved else "") + "\n")
+        if patch.reserved:
+            handle.write("Kept repeaters\n")
+            for name, cell in sorted(patch.reserved.items()):
+                handle.write(f"  {name} beside {cell}{'' if name in patch.takes else ', left unused'}\n")
         handle.write("Moved loads\n")
         for inst, pin, source, name in patch.moved_rows:
             handle.write(f"  {inst}/{pin} from {source} behind {name}\n")

@@ -1945,11 +1945,13 @@ class Patch:
                 return False
         return True
 
-    def live_loads(self, net):
-        """Base loads of a net that stay in use: not on a freed cell that the
-        patch leaves idle."""
+    def base_loads(self, net):
+        """Base loads still on a net. Where the base carries repeater spares,
+        a freed cell that the patch leaves idle counts too, since its pin and
+        wire stay on the driver otherwise."""
+        idle = bool(self.layout.spares.get("rep"))
         return [(inst, pin) for inst, pin in sorted(self.comparison.base.design.loads.get(net, []))
-                if inst not in self.freed and self.wiring.net_of(inst, pin) == net]
+                if (idle or inst not in self.freed) and self.wiring.net_of(inst, pin) == net]
 
     def taps(self):
         """Each spare input on a base net takes the nearest equal net that
@@ -2031,7 +2033,7 @@ class Patch:
                           key=lambda item: (-gap(driver_place, layout.place[item[0]]), item))
             variants = [taps[:count] for count in range(len(taps) + 1)]
             if self.movable(source) and driver_limit <= WEAK_PF:
-                variants.append(self.live_loads(source) + taps)
+                variants.append(self.base_loads(source) + taps)
             for tier, entries in sorted(nearest.items()):
                 for distance, name, kind in sorted(entries)[:6]:
                     pins, output, _ = self.mode_pins(name, kind)

@@ -877,8 +877,13 @@ their state at this commit.
      - Drill E2 on release 1.4's compact base leaves six pins over the
        transition limit.
      - serious
-     - Open at this commit.
-     - make drill-e2.
+     - The spare base stays as it is. On a base with repeaters the patch
+       script keeps the repeater beside a spare gate that cannot drive its
+       output for that gate, hands loads only to a stronger cell and moves
+       a weak driver's idle loads behind its tap buffer. The drill meets
+       every limit (setup +0.216 ns at ss, hold +0.154 ns at ff), and
+       revision 1's patch derives unchanged.
+     - make drill-e2, run E3; make check-eco-patch (CI).
    * - 6.2
      - Release 1.4's base setup slack fell to +0.078 ns with no run record
        of its worst paths.

@@ -1366,15 +1366,27 @@ repeaters (36 in release 1.3, as the plan follows the control registers'
 new places), 2.49 %
 of the 440,491 um2 of standard cells, every control register within
 132.5 um of a repeater and every placed cell within 143.4 um of a spare of
-each function, which the spare check holds to its range of 1 to 2.5 %. Drill E2 on
-release 1.4's base, with release 1.2's RTL laid out by release 1.4's flow
-and the patch derived from release 1.3's RTL (run r13), keeps setup at
-+0.216 ns at ss (+0.179 ns on release 1.3's base) and hold at +0.154 ns at
-ff, but leaves six pins on two nets over the 0.75 ns transition limit: a
-spare xor2 taken as a repeater drives two far oai21 spares at 1.34 ns, and
-a repair buffer drives a spare buffer at 0.88 ns. On release 1.4's base the
-drill therefore fails. Revision 1 of release 1.2's chips does not use this
-base and stays as release 1.3 built it.
+each function, which the spare check holds to its range of 1 to 2.5 %.
+
+Drill E2 on release 1.4's base, with release 1.2's RTL laid out by release
+1.4's flow and the patch derived from release 1.3's RTL, left six pins on
+two nets over the 0.75 ns transition limit (run r13). Its spares stand
+where they stand in release 1.3's drill base, but the logic around them
+differs, so the patch places its gates in other islands. Two spare gates in
+one island could not drive their outputs, and one of the island's two
+repeaters went to the chain of another net first, so the second gate handed
+its loads to a spare xor2, no stronger than itself (1.34 ns). A buf_1 whose
+only base load was an idle cell of the old cone kept that cell's wire
+beside its tap buffer (0.88 ns). From release 1.5, on a base with
+repeaters, the patch script keeps the nearest free repeater beside a spare
+gate that cannot drive its own output for that gate's nets, hands a
+driver's loads only to a stronger cell, and moves a weak driver's idle
+loads behind its tap buffer with the others (run E3). With the base
+unchanged, the drill then meets every limit of the ECO stage, with setup at
++0.216 ns at ss, hold at +0.154 ns at ff and the worst transition at 0.68
+ns, and uses 62 spares, of which 12 are repeaters, and four freed cells.
+Revision 1 of release 1.2's chips does not use this base and stays as
+release 1.3 built it.
 
 15 Metal revision 1: violation masks
 ====================================

@@ -26,7 +26,9 @@ in both outlines (P1 Power baseline of release 1.3), P2 records the power measur
 release 1.4 and the trials of its clock trunk (P2 Power measures of release 1.4), and
 r13 is the first release run of 1.4 (R13 Release 1.4), whose compact hand-off
 SDC check failed, and r14 the second, after that check was mended (R14
-Release 1.4, second release run). Overflow counts gcell edges over
+Release 1.4, second release run). Run e3 repeats drill E2 on release 1.4's spare
+base, where it failed, and passes it after a change of the patch script
+(E3 Drill E2 on release 1.4's spare base). Overflow counts gcell edges over
 the adjusted capacity of global routing.
 
 .. list-table::
@@ -362,3 +364,23 @@ the adjusted capacity of global routing.
      - 0
      - 38,060
      - 440,491
+   * - e3
+     - c2a56bb
+     - revision 0 on release 1.4's spare base, revision 1's metal-only ECO, refused (6 pins on 2 nets over the transition limit)
+     - 0.216 (stage)
+     - 0.000
+     - 0.154 (ff, stage)
+     - 141 nets rerouted
+     - 0 (router)
+     -
+     -
+   * - e3
+     - dee9c5f
+     - revision 0 on release 1.4's spare base, revision 1's metal-only ECO with repeaters kept for overloaded spare gates, passes the ECO stage
+     - 0.216 (stage)
+     - 0.000
+     - 0.154 (ff, stage)
+     - 141 nets rerouted
+     - 0 (router)
+     -
+     -

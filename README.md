@@ -311,11 +311,13 @@ Weaknesses that stay open:
   exercised that, since drill E2 patches release 1.2's RTL, which has no
   fine gate.
 * Drill E2 on release 1.4's compact base (release 1.2's RTL laid out by
-  release 1.4's flow, revision 1's patch) keeps +0.216 ns of setup, but
-  leaves six pins on two nets over the 0.75 ns transition limit (worst
-  1.34 ns, a spare xor2 taken as a repeater), so the drill fails there
-  (specification, section 14.7). Revision 1 of release 1.2's chips does not
-  use that base.
+  release 1.4's flow, revision 1's patch) failed with release 1.4's patch
+  script, six pins on two nets over the 0.75 ns transition limit. The
+  script now keeps repeaters for the spare gates that need them, and the
+  drill meets every limit of the ECO stage with its worst pin at 0.68 ns
+  (setup +0.216 ns, hold +0.154 ns at ff), a margin that only the stage's
+  own extraction measured (runs, E3). Revision 1 of release 1.2's chips
+  does not use that base.
 * The recovery stage's saving was measured in release 1.0's outline only.
 * Sign-off saw one net of a compact layout 36 % slower than the flow's own
   extraction with the same rules (0.75 against 0.55 ns at its driver).
@@ -354,8 +356,8 @@ RTL, and both outlines in SIGNOFF PASS at full-load power of 80.1 % and
 80.5 % of release 1.3's, with every project and hand-off check passing
 (run r14). Nothing is pending in the sign-off command's list.
 
-Open: drill E2 on release 1.4's compact base, which leaves six pins over
-the transition limit, and the weaknesses listed above.
+Open: the weaknesses listed above. Drill E2 on release 1.4's compact base
+passes at this commit (run E3).
 
 ## Test command
 

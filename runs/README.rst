@@ -29,7 +29,10 @@ SDC check failed, and r14 the second, after that check was mended (R14
 Release 1.4, second release run). S1 times release 1.4's netlist at the
 100 MHz grade's 10 ns (S1 Release 1.4's netlist at 10 ns), and g1a to g1d
 are the grade's own layouts, of which g1d was signed off (G1 Layouts of the
-100 MHz grade); their slack is at 10 ns. Overflow counts gcell edges over
+100 MHz grade); their slack is at 10 ns.
+Run e3 repeats drill E2 on release 1.4's spare base, where it failed, and
+passes it after a change of the patch script (E3 Drill E2 on release 1.4's
+spare base). Overflow counts gcell edges over
 the adjusted capacity of global routing.
 
 .. list-table::
@@ -365,6 +368,26 @@ the adjusted capacity of global routing.
      - 0
      - 38,060
      - 440,491
+   * - e3
+     - c2a56bb
+     - revision 0 on release 1.4's spare base, revision 1's metal-only ECO, refused (6 pins on 2 nets over the transition limit)
+     - 0.216 (stage)
+     - 0.000
+     - 0.154 (ff, stage)
+     - 141 nets rerouted
+     - 0 (router)
+     -
+     -
+   * - e3
+     - dee9c5f
+     - revision 0 on release 1.4's spare base, revision 1's metal-only ECO with repeaters kept for overloaded spare gates, passes the ECO stage
+     - 0.216 (stage)
+     - 0.000
+     - 0.154 (ff, stage)
+     - 141 nets rerouted
+     - 0 (router)
+     -
+     -
    * - s1
      - 59ded63+
      - release 1.4's netlist at 10 ns, clock tree (before repair -3.028 ns at global placement)

@@ -314,11 +314,13 @@ Weaknesses that stay open:
   exercised that, since drill E2 patches release 1.2's RTL, which has no
   fine gate.
 * Drill E2 on release 1.4's compact base (release 1.2's RTL laid out by
-  release 1.4's flow, revision 1's patch) keeps +0.216 ns of setup, but
-  leaves six pins on two nets over the 0.75 ns transition limit (worst
-  1.34 ns, a spare xor2 taken as a repeater), so the drill fails there
-  (specification, section 14.7). Revision 1 of release 1.2's chips does not
-  use that base.
+  release 1.4's flow, revision 1's patch) failed with release 1.4's patch
+  script, six pins on two nets over the 0.75 ns transition limit. The
+  script now keeps repeaters for the spare gates that need them, and the
+  drill meets every limit of the ECO stage with its worst pin at 0.68 ns
+  (setup +0.216 ns, hold +0.154 ns at ff), a margin that only the stage's
+  own extraction measured (runs, E3). Revision 1 of release 1.2's chips
+  does not use that base.
 * The recovery stage's saving was measured in release 1.0's outline only.
 * Sign-off saw one net of a compact layout 36 % slower than the flow's own
   extraction with the same rules (0.75 against 0.55 ns at its driver).
@@ -452,13 +454,13 @@ description and rebuilt enables, the grade comparison in CI with its bad
 cases, the grade's mutants and fine-gate checks, the grade through
 placement in CI, the trunk report's port-register offsets, the power
 report by energy per cycle against release 1.4 rebuilt from its commit, and
-the grade's layout and sign-off run (run G1).
+the grade's layout and sign-off run (run G1), and drill E2 on the compact
+spare base, which passes the ECO stage's limits after a change of the
+patch script (run E3).
 
 Open: the grade's clk_smp insertion, 3.388 ns in the signed-off layout
 and 3.324 ns at best against release 1.4's 3.32 ns, in six layouts
-(tb/pending, grade-insertion); drill E2 on the compact
-spare base, which leaves six pins over the transition limit
-(tb/pending, drill-e2); the release run of release 1.5 from a clean
+(tb/pending, grade-insertion); the release run of release 1.5 from a clean
 checkout with all three levels, their release bars, revision 1 and drill
 E2, its record with each level's worst setup and hold paths and the placed
 cells of both 80 MHz levels by cause, the grade's views in the release note

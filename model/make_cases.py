@@ -168,6 +168,7 @@ class Header:
     gaps: list = field(default_factory=list)
     rotation: float = 0.0
     copy: tuple = None
+    twin: int = 0
     note: str = ""
 
 
@@ -200,6 +201,21 @@ def copy_window(beats, source, start):
         raise CaseError(f"window copy from sample {source} to {start} changes the lane")
     for offset in range(-SEARCH_MARGIN, 2 * LENGTH + SEARCH_MARGIN):
         beats.set_sample(start + offset, *beats.sample(source + offset))
+
+
+def twin_distance(start, later):
+    # The smallest odd distance that moves the header's end a given number
+    # of beats on
+    last = start + 2 * LENGTH - 1
+    return next(d for d in range(1, 12, 2) if (last + d) // 4 - last // 4 == later)
+
+
+def twin_chain(beats, start, distance):
+    # The pattern chain of the header, copied onto the other parity, gives a
+    # second position of exactly the same M, distance samples after the first.
+    for m in range(LENGTH + 1):
+        sample = start - 1 + 2 * m
+        beats.set_sample(sample + distance, *beats.sample(sample))
 
 
 def sidelobe(pattern):
@@ -247,6 +263,7 @@ class Scenario:
         self.rules = {}
         self.placed = {}
         self.header_starts = {}
+        self.twins = {}
 
     # -------------------------------------------------------------------------
     # Building blocks
@@ -319,7 +336,8 @@ class Scenario:
             start = base + rule.offset
             if (start - 1) // 4 <= model.cycle + 1:
                 raise CaseError(f"{self.name}: header of dwell {dwell.index} lies in the past")
-            for sample in range(start - 1, start + 2 * LENGTH):
+            distance = twin_distance(start, rule.twin) if rule.twin else 0
+            for sample in range(start - 1, start + 2 * LENGTH + distance):
                 if not beats.valid[sample // 4]:
                     raise CaseError(f"{self.name}: header of dwell {dwell.index} meets a tvalid gap")
             if rule.copy is not None:
@@ -327,6 +345,9 @@ class Scenario:
             else:
                 pattern = rule.pattern if rule.pattern is not None else dwell.pattern
                 synth_header(beats, start, pattern, rule.amplitude, self.header_rng, rule.rotation)
+            if distance:
+                twin_chain(beats, start, distance)
+                self.twins[(dwell.epoch, dwell.frame, dwell.slot)] = distance
             self.placed[dwell.index] = (rule, start)
             self.header_starts[(dwell.epoch, dwell.frame, dwell.slot)] = start
         return place
@@ -653,6 +674,25 @@ def expect(model, problems, key, **fields):
                             f"{dwell.result[name]}, intended {value}")
 
 
+def check_twin(scenario, model, key, later):
+    # The peak must be tied by exactly one later position, the given number
+    # of beats on, and lie above every other position of the search.
+    dwell = find(model, *key)
+    distance = scenario.twins.get(key)
+    if dwell is None or distance is None or not dwell.detected:
+        return [f"frame {key[1]} slot {key[2]}: no detected dwell with a twin header"]
+    first = dwell.prediction_bench - 65
+    window = [model.beats.sample(first + i) for i in range(2 * LENGTH + 129)]
+    magnitudes = dm.correlation_magnitudes(window, dwell.pattern, LENGTH, 2 * dm.SEARCH_REACH + 1)
+    best = dwell.peak_bench - first - 2 * LENGTH
+    ties = [index for index, value in enumerate(magnitudes) if value == magnitudes[best] and index != best]
+    if ties != [best + distance]:
+        return [f"frame {key[1]} slot {key[2]}: peak ties at positions {ties}, intended {best + distance}"]
+    if (dwell.peak_bench + distance) // 4 - dwell.peak_bench // 4 != later:
+        return [f"frame {key[1]} slot {key[2]}: the tie is not {later} beats after the peak"]
+    return []
+
+
 class Tracking(Scenario):
     name = "tracking"
     frame = 768
@@ -674,7 +714,10 @@ class Tracking(Scenario):
         "Frame 7: frame sync 3 cycles early. Slot 0 (beam offset +14 cycles) was taken before",
         "it and keeps its start, later slots re-align. tvalid gaps in slot 5's payload and",
         "in slot 6's search window.",
-        "Frame 8: frame sync 10 cycles late, three cycles wide, in a tvalid-low beat.",
+        "Frame 8: frame sync 10 cycles late, three cycles wide, in a tvalid-low beat. Slot 2's",
+        "header chain is copied onto the other sample parity so that a position in the next",
+        "beat has the same M, and slot 4's so that one two beats on has it: the earlier",
+        "position must win both ties.",
         "A swap then returns to an idle plan, and the statistics of every beam are read.",
     ]
 
@@ -735,6 +778,8 @@ class Tracking(Scenario):
             rules[(0, 8, slot)] = Header(0, "plan")
         rules[(0, 7, 5)] = Header(0, "plan", gaps=[(200, 8)])
         rules[(0, 7, 6)] = Header(0, "plan", gaps=[(-40, 8)])
+        rules[(0, 8, 2)] = Header(0, "plan", twin=1)
+        rules[(0, 8, 4)] = Header(0, "plan", twin=2)
 
     def extra_checks(self, model):
         problems = []
@@ -760,6 +805,8 @@ class Tracking(Scenario):
             problems.append("no low measured class")
         if [shift for _, shift, *_ in model.realigns if shift] != [-3, 10]:
             problems.append("frame syncs do not move the origin by -3 and +10")
+        problems += check_twin(self, model, (0, 8, 2), 1)
+        problems += check_twin(self, model, (0, 8, 4), 2)
         return problems
 
 

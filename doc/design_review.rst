@@ -838,7 +838,7 @@ their state at this commit.
        tree they keep 3.0 to 5.3 ns, where release 1.4's netlist had 0.33
        to 2.1 ns.
      - Run S1, every gate by enable slack; grade comparison, the grade's
-       mutants (17 caught, 15 survivors with reasons) and its fine gates'
+       mutants (19 caught, 13 survivors with reasons) and its fine gates'
        opening, held-low and held-open checks at 10 ns, all in CI.
    * - GR-2
      - A bound at release 1.3's power leaves nothing at 100 MHz, and gates

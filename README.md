@@ -337,16 +337,18 @@ Weaknesses that stay open:
 
 Weaknesses of the 100 MHz grade found so far:
 
-* Of 32 mutants of the grade's early enables, 17 fail the bench at 10 ns
-  (make check-grade-mutants, in CI) and 15 survive every run, kept under
+* Of 32 mutants of the grade's early enables, 19 fail the bench at 10 ns
+  (make check-grade-mutants, in CI) and 13 survive every run, kept under
   tests/cases/grade_mutants/survivors/ with their reasons: three are
   equivalent, five change only a reset value that no output can see, two
-  only open g_fe, g_corr and g_meter a cycle or two early, and five need a
-  case that no run has yet: a plan word that becomes valid within three
-  cycles of its lead (two off-by-one mutants of the lead compare), two
-  equal peak magnitudes (two tie mutants of the peak compare), and a
-  predict whose window opens one cycle after it. Those five want better
-  cases and are open.
+  only open g_fe, g_corr and g_meter a cycle or two early, and three have
+  no case whose records the specification fixes. The two off-by-one
+  mutants of the lead compare act as a plan fetch of 2 or 4 cycles, which
+  the specification allows (section 5.3), and a predict whose window opens
+  one cycle after it would need dwells closer than the minimum spacing or
+  offsets outside the operating range. The two tie mutants of the peak
+  compare fail the tracking run, whose frame 8 has two peaks tied by a
+  later position.
 * The locked bench passes a `viol_flag` and a record write moved one
   clk_smp cycle late; only the grade comparison catches them (its two
   late mutants).

@@ -519,6 +519,9 @@ $(HANDOFF)/$(TOP)_power.txt: $(FLOW)/final.odb $(HANDOFF)/$(TOP)_tt_025C_1v80.sp
 	$(SCRUB_STAMPS) < $(CHECK_DIR)/reports/idle_ratio.txt > $@
 
 include scripts/rel13.mk
+ifeq ($(GRADE),100)
+include scripts/rel14.mk
+endif
 include scripts/revision_1.mk
 include scripts/revision_checks.mk
 include scripts/drill_e2.mk
@@ -531,7 +534,7 @@ include scripts/grade_compare.mk
 # The compact layout keeps the outline and pins of release 1.2's hand-off
 # LEF. Each case under tests/cases/lef edits that LEF and must fail with the
 # message that its first line names.
-LEF_CASES := $(wildcard tests/cases/lef/*.sed)
+LEF_CASES  = $(wildcard tests/cases/$(if $(filter 100,$(GRADE)),lef_base,lef)/*.sed)
 
 .PHONY: check-lef-pins check-lef-pins-selftest pins-compact repeater-reach
 
@@ -542,23 +545,35 @@ repeater-reach:
 	    > $(FLOW)/reports/repeater_reach.txt 2>&1; cat $(FLOW)/reports/repeater_reach.txt
 	@! grep -q '^FAIL' $(FLOW)/reports/repeater_reach.txt && grep -q '^1400 ' $(FLOW)/reports/repeater_reach.txt
 
+# The 100 MHz grade places every signal pin where release 1.4's layout of
+# release 1.0's outline has it, from a list written out of that layout.
+ifeq ($(GRADE),100)
+.PHONY: pins-base
+pins-base: $(REL14_FLOW)/final.odb
+	python3 scripts/write_pins.py $(REL14_FLOW)/final.def --source "release 1.4's base layout" --out flow/pins_base.tcl
+endif
+
 # The compact floorplan places every signal pin where release 1.2 has it,
 # from a list written out of that layout.
 pins-compact: $(BASE_12_FLOW)/final.def
 	python3 scripts/write_pins.py $< --source "release 1.2's compact layout" --out flow/pins_compact.tcl
 
-check-lef-pins: $(HANDOFF)/$(TOP).lef $(LEF_12) check-lef-pins-selftest
-	python3 scripts/lef_pins.py $(LEF_12) $(HANDOFF)/$(TOP).lef > $(FLOW)/reports/lef_pins.txt; status=$$?; \
+# The 100 MHz grade keeps the outline and pins of release 1.4's LEF of
+# release 1.0's outline, the compact outline those of release 1.2's.
+LEF_REFERENCE = $(if $(filter 100,$(GRADE)),$(REL14_LEF),$(LEF_12))
+
+check-lef-pins: $(HANDOFF)/$(TOP).lef $(LEF_REFERENCE) check-lef-pins-selftest
+	python3 scripts/lef_pins.py $(LEF_REFERENCE) $(HANDOFF)/$(TOP).lef > $(FLOW)/reports/lef_pins.txt; status=$$?; \
 	    cat $(FLOW)/reports/lef_pins.txt; exit $$status
 
-check-lef-pins-selftest: $(LEF_12)
+check-lef-pins-selftest: $(LEF_REFERENCE)
 	@mkdir -p $(FLOW)/reports/lef_cases
 	@for case in $(LEF_CASES); do \
 	    expect=$$(sed -n '1s/^# expect: //p' $$case); \
 	    edited=$(FLOW)/reports/lef_cases/$$(basename $$case .sed).lef; \
-	    sed -f $$case $(LEF_12) > $$edited; \
-	    if cmp -s $$edited $(LEF_12); then echo "FAIL $$case changes nothing"; exit 1; fi; \
-	    if python3 scripts/lef_pins.py $(LEF_12) $$edited > $$edited.txt 2>&1; then \
+	    sed -f $$case $(LEF_REFERENCE) > $$edited; \
+	    if cmp -s $$edited $(LEF_REFERENCE); then echo "FAIL $$case changes nothing"; exit 1; fi; \
+	    if python3 scripts/lef_pins.py $(LEF_REFERENCE) $$edited > $$edited.txt 2>&1; then \
 	        echo "FAIL $$case passed"; exit 1; \
 	    elif ! grep -qF "FAIL $$expect" $$edited.txt; then \
 	        cat $$edited.txt; echo "FAIL $$case did not report: $$expect"; exit 1; \
@@ -580,7 +595,7 @@ endif
 # checks of the hand-off views against it. All run even when one fails, and
 # any failure fails the target. The run's figures go to runs/signoff.csv.
 signoff: $(FLOW)/final.gds $(LAYOUT_IMAGE) handoff $(if $(SPARES),$(BASE_12_FLOW)/final.def $(SPARES_IMAGE) check-lef-pins) \
-         $(if $(filter 100,$(GRADE)),$(ENABLES_IMAGE))
+         $(if $(filter 100,$(GRADE)),$(ENABLES_IMAGE) check-lef-pins)
 	signoff run $(SIGNOFF_CONFIG) --record; status=$$?; \
 	$(MAKE) -k own-checks check-sources || status=1; \
 	$(MAKE) -k handoff-sdc-check handoff-sdc-selftest || status=1; \

@@ -101,6 +101,10 @@ set outlines(compact) {
 if {![info exists outlines($outline)]} { error "no outline $outline, only [array names outlines]" }
 foreach {name value} $outlines($outline) { set $name $value }
 
+# The 100 MHz grade keeps release 1.4's pins in release 1.0's outline, so
+# that a chip top built for that outline takes either grade.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "100"} { set pin_file flow/pins_base.tcl }
+
 # The same for both outlines
 set tolerance      0.02
 set core_margin    10.0

@@ -56,7 +56,6 @@ ifeq ($(GRADE),100)
 # The 100 MHz grade: full-load energy per clk_smp cycle, and so per sample,
 # at most 5 % over release 1.4's in release 1.0's outline, and idle at most
 # 15 % of full load. Release 1.4 is measured at its own 12.5 ns.
-include scripts/rel14.mk
 
 GRADE_ENERGY_PCT := 105
 

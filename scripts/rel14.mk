@@ -7,16 +7,18 @@
 # ============================================================================
 
 # The 100 MHz grade's power is judged against release 1.4 in release 1.0's
-# outline, rebuilt from its commit in a tree of its own as release 1.3 is.
+# outline, rebuilt from its commit in a tree of its own as release 1.3 is,
+# and its LEF keeps the outline and pins of release 1.4's.
 REL14       := ceeb2c6
 REL14_TREE  := build/rel14
 REL14_SUM   := build/power_100/sums/rel14_tree.sum
 REL14_LOG   := build/power_100/logs/rel14
 REL14_FLOW  := $(REL14_TREE)/build/flow
 REL14_SPEF  := $(REL14_TREE)/build/handoff/$(TOP)_tt_025C_1v80.spef
+REL14_LEF   := $(REL14_TREE)/build/handoff/$(TOP).lef
 
 .PHONY: rel14-layout
-.PRECIOUS: $(REL14_FLOW)/final.odb $(REL14_SPEF)
+.PRECIOUS: $(REL14_FLOW)/final.odb $(REL14_SPEF) $(REL14_LEF)
 
 $(REL14_SUM): FORCE
 	@mkdir -p $(@D)
@@ -31,8 +33,8 @@ $(REL14_FLOW)/final.odb: $(REL14_TREE)/Makefile FORCE
 	@mkdir -p $(REL14_LOG)
 	$(MAKE) -C $(REL14_TREE) final > $(REL14_LOG)/final.log 2>&1 || { tail -20 $(REL14_LOG)/final.log; exit 1; }
 
-$(REL14_SPEF): $(REL14_FLOW)/final.odb
-	$(MAKE) -C $(REL14_TREE) $(patsubst $(REL14_TREE)/%,%,$@) > $(REL14_LOG)/spef.log 2>&1 \
-	    || { tail -20 $(REL14_LOG)/spef.log; exit 1; }
+$(REL14_SPEF) $(REL14_LEF): $(REL14_FLOW)/final.odb
+	$(MAKE) -C $(REL14_TREE) $(patsubst $(REL14_TREE)/%,%,$@) > $(REL14_LOG)/$(notdir $@).log 2>&1 \
+	    || { tail -20 $(REL14_LOG)/$(notdir $@).log; exit 1; }
 
 rel14-layout: $(REL14_SPEF)

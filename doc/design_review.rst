@@ -813,9 +813,10 @@ cases:
 The work order of release 1.5 (the 100 MHz grade, section 16 of the
 specification) was reviewed from the requirements, the plan and the
 project at release 1.4. Findings GR-1 to GR-4 were taken into the work
-order, and GR-5 was not. The table also lists the findings of the review
-of release 1.4 that the work order carries and the cases it adds, with
-their state at this commit.
+order, and GR-5 was not. The cases that the work order adds (gate enables
+at 10 ns, insertion and power, record latency, port budgets and the cell
+ceiling) are those of GR-1 to GR-5. The table also lists the findings of
+the review of release 1.4 that the work order carries, with their state.
 
 .. list-table::
    :header-rows: 1
@@ -846,10 +847,10 @@ their state at this commit.
      - serious
      - Bound on energy per sample, at most 5 % over release 1.4's, with
        the budget of section 16.5. No gate is added. The own trunk check
-       holds clk_smp insertion to 3.32 ns, which four layouts missed by 4
-       to 68 ps (run G1; open). Full-load energy per cycle is 103.5 % of
-       release 1.4's.
-     - make power-report GRADE=100; trunk report.
+       holds clk_smp insertion to 3.32 ns: six layouts missed it by 4 to
+       207 ps, and the layout with release 1.4's pins reads 3.206 ns (run
+       G1). Full-load energy per sample is 103.8 % of release 1.4's.
+     - make power-report GRADE=100; trunk report; run R15.
    * - GR-3
      - A register ahead of detection or in the comparator moves records and
        ``viol_flag`` by a cycle, which a cycle-for-cycle comparison fails.
@@ -888,12 +889,14 @@ their state at this commit.
      - Release 1.4's base setup slack fell to +0.078 ns with no run record
        of its worst paths.
      - medium
-     - Section 12.2 now states the recovery's slack guard and what the
-       repairs after it leave. The worst paths of each level belong in the
-       release run record, which is not made yet.
-     - Release run of release 1.5 (open).
+     - Section 12.2 states the recovery's slack guard and what the repairs
+       after it leave. The release run record gives each level's worst
+       setup path at ss and hold path at ff with start, end, stages and
+       cause.
+     - Run record R15 Release 1.5, section 3.
    * - 6.3
      - Placed cells rose in release 1.4 with no count by cause.
      - medium
-     - Open at this commit.
-     - Release run of release 1.5 (open).
+     - The release run record counts the cells of release 1.3 and 1.4 in
+       both outlines, and of the grade, by cause.
+     - Run record R15 Release 1.5, section 4.

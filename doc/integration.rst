@@ -439,3 +439,57 @@ new layout of revision 1 on the revised spare base, so that later metal
 fixes find a repeater beside every control register. Its antenna figures
 and met3 obstructions at the pins differ from release 1.2's, and a chip
 reads its LEF once.
+
+11 The 100 MHz grade
+====================
+
+The 100 MHz grade (level ``dwelltrack_100``, specification section 16)
+runs clk_smp at 10 ns and takes four samples in every cycle, 400 MS/s. It
+is laid out in release 1.0's outline with the same pins, pin order, supply
+straps and feed points, so a chip top built for release 1.0's outline
+takes either grade without a change of its floorplan. The register map,
+ID, reset values and protocols are those of the 80 MHz levels, and every
+output leaves on the same clk_smp cycle as at 80 MHz (interface
+description, section 5). Sections 2 to 7 hold for it as they stand, with
+the views written by ``make handoff GRADE=100`` into build/handoff_100/
+under the same names.
+
+The port budgets are those of release 1.0 in ns, counted from the
+reference arrival as in section 3, so the chip must meet them at 10 ns:
+samples and frame sync 5.0 ns after the reference arrival at the latest,
+``viol_flag`` valid 6.3 ns before the next edge, and the record stream
+and register port as at 80 MHz. Each port register stands within
+0.141 ns of the mean arrival of its clock (trunk report; ``viol_flag``
+-0.026 ns). The insertion delay of run r16 is given below for each
+corner, with the late derate, together with the reference arrival of the
+port budgets.
+
+======== ============== ============ ============ ========= ===================
+Clock    Corner         Min (ns)     Max (ns)     Skew (ns) Reference, early
+                                                            and late (ns)
+======== ============== ============ ============ ========= ===================
+clk_smp  ss_100C_1v60   2.774        3.206        0.433     2.744, 3.033
+clk_smp  tt_025C_1v80   1.477        1.744        0.268     1.489, 1.646
+clk_smp  ff_n40C_1v95   0.968        1.159        0.191     0.985, 1.088
+clk_fab  ss_100C_1v60   2.111        2.364        0.253     2.049, 2.264
+clk_fab  tt_025C_1v80   1.142        1.308        0.166     1.132, 1.251
+clk_fab  ff_n40C_1v95   0.749        0.871        0.122     0.752, 0.831
+clk_cfg  ss_100C_1v60   2.645        2.887        0.242     2.477, 2.738
+clk_cfg  tt_025C_1v80   1.444        1.593        0.149     1.427, 1.578
+clk_cfg  ff_n40C_1v95   0.947        1.052        0.105     0.943, 1.042
+======== ============== ============ ============ ========= ===================
+
+clk_smp insertion (3.206 ns at ss) keeps release 1.4's 3.32 ns, and the
+regional gates see the clock 0.373 ns after the clk_smp pin. A chip top
+that takes the grade in place of an 80 MHz macro balances its clk_smp
+registers near the macro to the reference arrival above, which is earlier
+than release 1.4's (2.931, 3.239 ns at ss).
+
+The grade's power, measured as in section 5 at 10 ns (make power-report
+GRADE=100, run r16), is 59.848 mW of standard-cell power at full load and
+2.918 mW idle (4.9 %), with 0.660 mW for the SRAMs by their view's
+estimate. That is 103.8 % of release 1.4's energy per sample and 83.2 % of
+release 1.3's. Four instances draw 239.4 mW at full load and 11.7 mW
+idle. The sign-off command's drop analysis, with 3.75 mW for each SRAM,
+took 86.8 mW and found a worst drop of 0.37 % on each rail, against 0.29 %
+for release 1.4 at 80 MHz.

@@ -17,14 +17,38 @@ its own, for example for release 1.2's compact outline:
     mkdir rel12 && git archive 43e5695 | tar -x -C rel12
     make -C rel12 signoff OUTLINE=compact
 
-The commits are ceeb2c6 (1.4), e248c08 (1.3), 43e5695 (1.2), 200ecdc (1.1)
-and 81abfc2 (1.0). Releases 1.1 and 1.2 keep release 1.0's layout of the default
+The commits are 8b1d22f (1.5), ceeb2c6 (1.4), e248c08 (1.3), 43e5695 (1.2),
+200ecdc (1.1) and 81abfc2 (1.0). The 100 MHz grade of release 1.5 builds
+with ``make signoff GRADE=100``. Releases 1.1 and 1.2 keep release 1.0's layout of the default
 outline. The metal-only patch of release 1.3 is built by ``make revision-1``
 from release 1.2's compact layout, which the make rule rebuilds from its
 commit; from release 1.4's checkout it takes its netlist from release 1.3's
 RTL, synthesized in release 1.3's own tree, and gives the same layout.
 
-2 Release 1.4
+2 Release 1.5
+=============
+
+Release 1.5 of ``dwelltrack`` is commit 8b1d22f. It adds the 100 MHz grade,
+the level ``dwelltrack_100``: clk_smp at 10 ns (400 MS/s) in release 1.0's
+outline with release 1.4's pins and pin order, its function, register map
+and ID, and every output on the same clk_smp cycle as at 80 MHz
+(specification, section 16). It keeps both 80 MHz levels byte for byte as
+release 1.4 laid them out, and changes the metal-only patch script so that
+drill E2 passes on the compact spare base (run record E3). Release runs
+r15 (at 96c8c4e) and r16 (at 8b1d22f) built the three levels from clean
+checkouts beside the lock (run record R15 Release 1.5): every level ended
+in SIGNOFF PASS in ``func`` and ``shift`` with every project and hand-off
+check passing, and in SIGNOFF PASS under the release bars. The grade's
+full-load energy per sample is 103.8 % of release 1.4's.
+
+The 80 MHz levels' views are those of release 1.4, listed there. The
+grade's views, written by ``make handoff GRADE=100`` into
+build/handoff_100/, are listed below with their SHA-256 checksums. Its LEF
+keeps the outline and pins of release 1.4's LEF of release 1.0's outline.
+
+.. include:: release_views_100_15.rst
+
+3 Release 1.4
 =============
 
 Release 1.4 of ``dwelltrack`` is commit ceeb2c6, a power recovery of
@@ -62,7 +86,7 @@ and the compact outline.
 Metal revision 1 of release 1.2's compact chips stays release 1.3's
 deliverable, with the views listed under release 1.3.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 of ``dwelltrack`` is commit e248c08. It carries metal
@@ -115,7 +139,7 @@ README.txt, which is not listed).
 
 .. include:: release_views_revision_1_13.rst
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 of ``dwelltrack`` is commit 43e5695. It gives the compact
@@ -150,7 +174,7 @@ their SHA-256 checksums.
 
 .. include:: release_views_compact_12.rst
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 of ``dwelltrack`` is commit 200ecdc. It adds the compact outline
@@ -194,7 +218,7 @@ The files of the compact outline that r9 built are listed below.
 
 .. include:: release_views_compact.rst
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is commit 81abfc2, built by release run r7

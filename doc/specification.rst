@@ -1577,20 +1577,26 @@ ss and its loads see at most 0.50 ns of transition (section 12.2), and
 repairs setup and hold at ss and ff after it. The ECO stage then fixes the
 last violations on the routed database.
 
-Two settings differ from the 80 MHz levels, both for clk_smp insertion. A
-fine gate's registers take the fewest leaves wherever those leaves have
-room, since the placement at 10 ns spreads some groups, and four leaves of
-one group slowed its gate by 0.15 ns and set the latest tap. No routed tap
-may end above the balance's aim. Sign-off's extraction still reads the
-latest taps 60 to 150 ps above the layout tool's, so insertion stays 4 to
-68 ps over 3.32 ns in four layouts (run G1), and the bound is open.
+Every signal pin stands where release 1.4's layout of release 1.0's
+outline has it (``flow/pins_base.tcl``), and the grade's LEF keeps the
+outline and pins of release 1.4's, which the LEF check compares. Three
+settings differ from the 80 MHz levels, all for clk_smp insertion. A fine
+gate's registers take the fewest leaves wherever those leaves have room,
+since the placement at 10 ns spreads some groups, and four leaves of one
+group slowed its gate by 0.15 ns. No routed tap may end above the
+balance's aim. Trunk cells are sized for 0.30 ns of slew in place of 0.40
+ns, since sign-off's extraction read a downsized hub 0.13 ns slower than
+the layout tool's. With those settings and release 1.4's pins, insertion
+is 3.206 ns at ss (run G1, layout G1g).
 
 16.5 Power budget
 -----------------
 
 The budget below was set from release 1.4's measured power (run R14) and
-the grade's placed cell area before its first routed layout. Run G1
-measures each item.
+the grade's placed cell area before its first routed layout. Runs G1 and
+R15 measure each item: the release layout draws 59.848 mW, 103.8 % of
+release 1.4's energy per sample, the setup repair taking about 2.0 mW
+over the clock ratio.
 
 ================================= ========== ===============================================
 Item                              mW         Basis

@@ -27,9 +27,10 @@ release 1.4 and the trials of its clock trunk (P2 Power measures of release 1.4)
 r13 is the first release run of 1.4 (R13 Release 1.4), whose compact hand-off
 SDC check failed, and r14 the second, after that check was mended (R14
 Release 1.4, second release run). S1 times release 1.4's netlist at the
-100 MHz grade's 10 ns (S1 Release 1.4's netlist at 10 ns), and g1a to g1d
-are the grade's own layouts, of which g1d was signed off (G1 Layouts of the
-100 MHz grade); their slack is at 10 ns.
+100 MHz grade's 10 ns (S1 Release 1.4's netlist at 10 ns), and g1a
+to g1g are the grade's own layouts, of which g1d, g1e and g1g were signed
+off (G1 Layouts of the 100 MHz grade), and r15 and r16 are the release runs
+of 1.5 (R15 Release 1.5); the grade's slack is at 10 ns.
 Run e3 repeats drill E2 on release 1.4's spare base, where it failed, and
 passes it after a change of the patch script (E3 Drill E2 on release 1.4's
 spare base). Overflow counts gcell edges over
@@ -428,3 +429,23 @@ the adjusted capacity of global routing.
      - 0
      - 39,055
      - 434,334
+   * - r15
+     - 96c8c4e
+     - release run of 1.5, both 80 MHz levels in sign-off and release bars, pass, layouts equal to r14's; grade g1e sign-off pass, insertion 3.339 ns
+     - 0.078
+     - 0.000
+     - 0.111 (ff)
+     - 2 edges, free tracks
+     - 0
+     - 36,273
+     - 424,767
+   * - r16
+     - 8b1d22f
+     - release 1.5, grade g1g with release 1.4's pins, sign-off and release bars, pass, every project and hand-off check passing
+     - 0.219
+     - 0.000
+     - 0.107 (ff)
+     - 22 edges, free tracks
+     - 0
+     - 38,739
+     - 433,645

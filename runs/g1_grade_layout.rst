@@ -29,10 +29,18 @@ G1d       G1c, fewest leaves only where they have room    +0.028     +0.113     
 G1e       G1d, trunk cells sized for 0.30 ns of slew      +0.166     +0.122      3.339       slack, clocks,
                                                                                              electrical passed
 G1f       G1e, trunk hubs 1,000 um apart                  +0.132     +0.125      3.527       not run
+G1g       G1e, with release 1.4's pins of release 1.0's   +0.085     +0.116      3.206       run r16
+          outline
 ========  ==============================================  =========  ==========  ==========  ===============
 
-G1e is what the committed settings build. G1d was signed off whole (section
-3) before G1e was made.
+G1a to G1f let the pin placer place the pins on their planned sides, as
+release 1.0's outline always had, so their pins stood elsewhere than
+release 1.4's, and the LEF of the grade would not have fitted a chip top
+built for release 1.0's outline. G1g takes every signal pin from release
+1.4's layout of that outline (``flow/pins_base.tcl``), and its LEF check
+passes against release 1.4's LEF. It is what the committed settings
+build, and release run r16 signed it off. G1d was signed off whole
+(section 3) before G1e was made, and G1e in release run r15.
 
 2 Insertion
 ===========
@@ -81,12 +89,13 @@ balance's aim (3.269 ns in the layout tool): its gate stands among the
 north-row SRAMs, and two clkbuf_16 hubs of 0.26 and 0.29 pF reach it.
 Hubs 1,000 um apart (G1f) only added stages everywhere (3.527 ns).
 
-The bound of 3.32 ns was missed by every layout, by 4 to 207 ps, and
-stays pending with its best figure (3.324 ns, G1b, whose meter ring
-leaves would fail sign-off's clock slew as G1c's did; 3.336 ns for G1a,
-which passed it). The limit of section 9 (3.5 ns) is met. A next attempt
-has to bring u_arbiter's pattern-word registers nearer the trunk, or
-balance on sign-off's extraction, rather than move the aim.
+The bound of 3.32 ns was missed by G1a to G1f, by 4 to 207 ps. G1g, laid
+out with release 1.4's pins, reads 3.206 ns, with the latest pin again in
+u_arbiter's pattern word: the fixed pins gave another placement, and its
+pattern-word tap came earlier (the routed balance aimed at 3.181 ns where
+G1e's aimed at 3.269 ns). The pins, not a setting, closed the bound, so
+the margin of 114 ps rests on that placement, and sign-off's extraction
+still reads the taps 60 to 150 ps above the layout tool's.
 
 3 Sign-off of G1d
 =================

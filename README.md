@@ -13,7 +13,9 @@ statistics, and from metal revision 1 masks each class of violation from
 idle power near 5 % of full load, and from release 1.4 49 fine-grain clock
 gates on register groups and SRAM ports, and a gated ring in place of the
 meter's sample line, bring full-load standard-cell power to 80.1 % of
-release 1.3's (80.5 % in the compact outline).
+release 1.3's (80.5 % in the compact outline). From release 1.5 a second
+speed grade, `dwelltrack_100`, takes 400 MS/s with clk_smp at 100 MHz in
+release 1.0's outline, with the same pins, function and register map.
 
 ![Routed layout of release 1.0's outline, release 1.4, run r13](doc/layout.png)
 ![Routed layout of the compact outline, release 1.4, run r13](doc/layout_compact.png)
@@ -40,44 +42,43 @@ picture).
 
 ## Status
 
-Release 1.5, a 100 MHz grade in release 1.0's outline, is in progress (see
-The 100 MHz grade, below); it is not signed off for release.
+**Release 1.5** is commit `8b1d22f`. It adds a speed grade, the level
+`dwelltrack_100`: clk_smp at 10 ns (400 MS/s) in release 1.0's outline,
+with release 1.4's pins, pin order, function, register map and ID, and
+every output on the same clk_smp cycle as at 80 MHz (specification,
+section 16; interface description, section 5). Both 80 MHz levels keep
+release 1.4's layouts byte for byte. Release runs r15 (at `96c8c4e`) and
+r16 (at `8b1d22f`) built them from clean checkouts beside the lock (run
+record R15 Release 1.5):
 
-**Release 1.4** is commit `ceeb2c6`, a power recovery of revision 1 in both
-outlines with the function unchanged (ID `0x4457_0101`; specification,
-section 12). Release run r14 (run record R14 Release 1.4, second release
-run) built it from a clean checkout beside the lock:
+* the 100 MHz grade (`make signoff GRADE=100`, then `make release
+  GRADE=100`, run r16): SIGNOFF PASS in both modes with every project and hand-off check
+  passing, clk_smp insertion 3.206 ns within release 1.4's 3.32 ns, its LEF's
+  outline and pins equal to release 1.4's, and the release bars in SIGNOFF
+  PASS (30 passed, record 21 of 21); full-load energy per sample 103.8 % of
+  release 1.4's (at most 105 %), idle 4.9 % of full load;
+* release 1.0's outline and the compact outline at 80 MHz (`make signoff`
+  and `make release`, each also with `OUTLINE=compact`, run r15): SIGNOFF
+  PASS in both modes with every project and hand-off check passing, and
+  the release bars in SIGNOFF PASS (30 and 31 passed, record 21 of 21);
+  their final DEFs and every hand-off view equal release 1.4's (run r14),
+  so full-load power stays at 80.1 % and 80.5 % of release 1.3's;
+* drill E2 on the compact spare base passes the ECO stage's limits (setup
+  +0.216 ns at ss, hold +0.154 ns at ff) after a change of the patch
+  script (run record E3), and revision 1, derived again from release
+  1.3's RTL, gives the committed patch and release 1.3's patched layout
+  byte for byte.
 
-* release 1.0's outline (`make signoff`, then `make release`): SIGNOFF PASS in both modes with every project and hand-off check passing, and the release bars in SIGNOFF PASS (30 passed, record 21 of 21);
-* the compact outline (`make signoff OUTLINE=compact`, then `make release
-  OUTLINE=compact`), with outline, pins and pin order equal to release
-  1.2's and release 1.3's spare base re-met: SIGNOFF PASS in both modes with every project and hand-off check passing, and the release bars in SIGNOFF PASS (31 passed, record 21 of 21);
-* the power of both against release 1.3's, rebuilt from its commit (`make
-  power-report`): full-load standard-cell power 80.1 % and 80.5 % of
-  release 1.3's, against at most 85 %, with idle lower than release 1.3's.
-
-The first release run, r13 at `a70e951`, built the same layouts and views
-byte for byte, but its hand-off SDC check failed in the compact outline at
-`rec_tready` (37.7 ps over a 10 ps tolerance), because it timed the
-hand-off constraints in the layout tool, whose timer speeds up a min-path
-cell whose inputs switch together, and the project's in OpenROAD;
-`ceeb2c6` times both in OpenROAD, sign-off's timer (run record R14,
-section 2). The lock check passed in every run, and the locked testbench passed every
-run unchanged on the RTL and both netlists. Metal revision 1 of release
-1.2's compact chips stays release 1.3's deliverable; its patch and drill E2
-now take their netlist from release 1.3's RTL, synthesized in release 1.3's
-own tree, and r14 rebuilt and signed it off again at `ceeb2c6`: SIGNOFF
-PASS with every check of the patch and every hand-off check passing, and
-the patched layout equal byte for byte to release 1.3's. Drill E2
-on release 1.4's spare base left six pins on two nets over the 0.75 ns transition limit (setup
-+0.216 ns), so the drill fails there. Releases 1.3 (`e248c08`), 1.2
+The locked testbench passed every run unchanged on the RTL and netlists of
+all three levels. Metal revision 1 of release 1.2's compact chips stays
+release 1.3's deliverable. Releases 1.4 (`ceeb2c6`), 1.3 (`e248c08`), 1.2
 (`43e5695`), 1.1 (`200ecdc`) and 1.0 (`81abfc2`) stay buildable from their
-commits (the release note, Dwell tracker releases). SRAM timing and power rest on the kit's
-typical-only SRAM views and are estimates.
+commits (the release note, Dwell tracker releases). SRAM timing and power
+rest on the kit's typical-only SRAM views and are estimates.
 
-The table gives the targets against the results of release 1.4's two
-layouts, from run r14 at `ceeb2c6` (its layouts are byte-equal to run
-r13's).
+The table gives the targets against the results of the two 80 MHz
+layouts, release 1.4's, from run r14 at `ceeb2c6`; release 1.5 keeps them
+byte for byte (run r15).
 
 | Target | Limit | Release 1.0 outline | Compact outline | Source |
 |---|---|---|---|---|
@@ -123,7 +124,8 @@ run P1, release 1.4 from run r14):
 | Standard cells, idle | 3.378 | 2.297 | 3.153 | 2.414 |
 | SRAMs (estimate), full | 15.072 | 0.549 | 15.072 | 0.549 |
 
-Lines of r14's logs (sign-off command, then the project's checks):
+Lines of r15's logs for the 80 MHz levels (sign-off command, then the
+project's checks):
 
 ```
 release 1.0 outline, make signoff, then make release
@@ -133,7 +135,6 @@ CHECK handoff_sdc PASS 0.4ps
 CHECK idle_ratio PASS 5.0
 CHECK scan_shift PASS 10/10
 CHECK trunk_report PASS clk_smp=3.225/0.297,clk_fab=2.340/0.199,clk_cfg=2.592/0.288,gates=0.382,fine=49
-PASS  drc          3 of 3 items passed, 1197 s
 PASS  record       21 of 21 items passed, 0 s
 SIGNOFF PASS dwelltrack: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
@@ -145,7 +146,6 @@ CHECK scan_shift PASS 10/10
 CHECK trunk_report PASS clk_smp=3.214/0.377,clk_fab=2.440/0.211,clk_cfg=2.621/0.254,gates=0.395,fine=49
 LEF PINS PASS: outline and 211 pins equal to the reference
 SIGNOFF PASS dwelltrack_compact: 30 passed; not applicable: rebuilt, levels, faults, record
-PASS  drc          3 of 3 items passed, 994 s
 PASS  record       21 of 21 items passed, 0 s
 SIGNOFF PASS dwelltrack_compact: 31 passed; not applicable: rebuilt, levels, faults
 
@@ -153,10 +153,11 @@ make power-report, both outlines
 CHECK power_compare PASS 80.1/5.0
 CHECK power_compare PASS 80.5/5.1
 
-drill E2 on release 1.4's base
-MISS 6 slew, capacitance or fanout violations after the patch, see eco_limits.txt
+drill E2 on the compact spare base
+no misses: every slack, slew, capacitance and fanout limit met
 
 metal revision 1, rebuilt from release 1.3's RTL
+patch derived again equals eco/revision_1.tcl
 GDS LAYERS PASS: 6 layers differ, all metal-only
 no misses: every slack, slew, capacitance and fanout limit met
 SIGNOFF PASS dwelltrack_revision_1: 30 passed; not applicable: rebuilt, levels, faults, record
@@ -164,7 +165,8 @@ CHECK handoff_sdc PASS 0.5ps
 ```
 
 The hand-off views are written by `make handoff` into build/handoff/, by
-`make handoff OUTLINE=compact` into build/handoff_compact/, and by `make
+`make handoff OUTLINE=compact` into build/handoff_compact/, by `make
+handoff GRADE=100` into build/handoff_100/, and by `make
 revision-1-handoff` into build/handoff_revision_1/: GDS, a compact LEF
 abstract (release 1.2's for the metal-only patch), the routed netlist,
 Liberty views of both modes and SPEF at ss, tt and ff, plain SDCs per mode
@@ -355,73 +357,89 @@ Weaknesses of the 100 MHz grade found so far:
 * The held-low and held-open cases of fg_checks address the gate by its
   line in rtl/comparator.sv, since its name appears twice there under the
   grade's macro, so they must be written again when those lines move.
-* The grade's power was measured on layout G1c, the one before the layout
-  signed off, whose cells differ only in the meter ring's leaves.
+* The grade's clk_smp insertion (3.206 ns, release 1.4's bound 3.32 ns)
+  was met by the layout with release 1.4's pins, after six layouts with
+  other pins and three setting changes had missed it by 4 to 207 ps (run
+  G1). Its margin rests on that placement: sign-off's extraction reads the
+  latest taps 60 to 150 ps above the layout tool's, on which the routed
+  balance aims.
+* The grade's enable register `open_match` stands in the tracker, about
+  1 mm from the gate bank where g_fe, g_corr and g_meter stand, not beside
+  them. Its enables keep 3.0 ns or more at 10 ns. The least enable slack
+  after routing is fg_search's (+0.477 ns at ss), which the rule of the
+  work order left unbuilt (3.2 ns at 12.5 ns) and the recovery downsized
+  to its 0.30 ns guard.
+* The equivalence checker could not relate the grade's netlist to the
+  80 MHz RTL: with registers free it ended INCONCLUSIVE (1,914 registers
+  of the 80 MHz RTL unknown, 315 points on registers without partner).
+  That the grade keeps the function rests on simulation: the grade
+  comparison of every bench run, and the locked bench on both netlists.
+* A frame sync that arrives in the very cycle in which a slot is taken
+  may reach the next slot's start a cycle later than section 5.3 of the
+  specification words it; no case places a sync there (the generator
+  keeps syncs 3 cycles before to 6 after a take), and this was found by
+  reading the RTL only, not checked.
 
-## The 100 MHz grade (release 1.5, in progress)
+## The 100 MHz grade
 
-Release 1.5 adds a speed grade, the level `dwelltrack_100`: clk_smp at
-10 ns (400 MS/s) in release 1.0's outline with its pins and pin order, the
-function, register map and ID of release 1.4, and every output on the same
-clk_smp cycle as at 80 MHz (specification, section 16; interface
-description, section 5). Its design description (designs/dwelltrack_100.json)
-defines `DWELLTRACK_100`, which forms seven gate enables a cycle early from
-registers. Nothing else changes, since run S1 showed that release 1.4's
-netlist meets 10 ns after the placement's repair (run record S1 Release
-1.4's netlist at 10 ns). The 80 MHz levels define nothing, their netlist is
-byte-equal to release 1.4's, and their final DEFs rebuilt at this commit
-are byte-equal to run r14's (fc23ff0c... in release 1.0's outline). Each
-make target takes `GRADE=100` for the grade, which has its own synthesis,
-constraints, build folders and sign-off configuration
-(signoff/dwelltrack_100.toml). Release 1.5 is not released: release 1.4
-stays the current release.
+The grade's design description (designs/dwelltrack_100.json) defines
+`DWELLTRACK_100`, which forms seven gate enables a cycle early from
+registers. Nothing else in the RTL changes, since run S1 showed that
+release 1.4's netlist meets 10 ns after the placement's repair (run record
+S1 Release 1.4's netlist at 10 ns). The 80 MHz levels define nothing, and
+their netlist is byte-equal to release 1.4's. Each make target takes
+`GRADE=100` for the grade, which has its own synthesis, constraints, build
+folders and sign-off configuration (signoff/dwelltrack_100.toml), and
+keeps release 1.4's pins of release 1.0's outline (flow/pins_base.tcl).
 
-The table gives the grade's targets against its layout G1d, the fourth of
-run G1 (run record G1 Layouts of the 100 MHz grade), made by `make
-GRADE=100 signoff` started at commit `7ef5eb4`, beside release 1.4's layout of the
-same outline at 80 MHz (run r14).
+![Routed layout of the 100 MHz grade, release 1.5, run r16](doc/layout_100.png)
+![Registers that form the grade's enables a cycle early (red) and the gates they open (cyan), run r16](doc/layout_100_enables.png)
 
-| Target | Limit | 100 MHz grade (G1d) | Release 1.4, 80 MHz | Source |
+The table gives the grade's targets against its layout (G1g of run G1,
+signed off in release run r16 at `8b1d22f`) beside release 1.4's layout
+of the same outline at 80 MHz (run r14).
+
+| Target | Limit | 100 MHz grade | Release 1.4, 80 MHz | Source |
 |---|---|---|---|---|
-| clk_smp period, ss 1.60 V 100 C | 10.0 ns (grade), 12.5 ns | setup +0.143 ns (recovery of tvalid_reg), data +0.224 ns | +0.078 ns at 12.5 ns | sign-off, func ss |
-| Hold, ss and ff | 0 | +0.514 ns (ss), +0.115 ns (ff) | +0.423 ns, +0.111 ns | sign-off, func |
-| Scan shift at 25 MHz | 40 ns | setup +16.44 ns | +15.96 ns | sign-off, shift |
+| Die area, outline, pins and pin order | release 1.0's; LEF outline and pins equal to release 1.4's | 5,034,422 um2, equal | 5,034,422 um2 | sign-off goals, LEF check |
+| clk_smp period, ss 1.60 V 100 C | 10.0 ns (grade), 12.5 ns | setup +0.219 ns | +0.078 ns | sign-off, func ss |
+| Hold, ss and ff | 0 | +0.507 ns (ss), +0.107 ns (ff) | +0.423 ns, +0.111 ns | sign-off, func |
+| Scan shift at 25 MHz | 40 ns | setup +16.42 ns | +15.96 ns | sign-off, shift |
 | Transition, capacitance, fanout, clock slew | 0.75 ns, library, library, 150 ps at tt | met | met | sign-off, electrical and clocks |
-| clk_smp insertion, skew | 3.5 ns, 0.6 ns; grade at most 3.32 ns | 3.388 ns (over 3.32, open), 0.439 ns | 3.225 ns, 0.297 ns | trunk report |
-| clk_fab, clk_cfg insertion and skew | 3.0 ns, 0.5 ns | 2.267/0.210, 2.926/0.241 ns | 2.340/0.199, 2.592/0.288 ns | trunk report |
-| Regional gate clock pin after the clk_smp pin | 1.0 ns | 0.379 ns | 0.382 ns | trunk report |
-| Port registers from the mean clock arrival | 0.5 ns | at most 0.139 ns (`viol_flag` +0.025 ns) | not reported | trunk report |
-| Gate enables rebuilt, setup after the tree | one cycle, no exception | 3.0 to 5.3 ns at 10 ns | 1.0 to 2.5 ns at 12.5 ns | run S1 survey |
-| Every gate enable, every corner of both modes | slack at least 0 | at least +0.412 ns (fg_search at ss) | at least +0.462 ns | gate enables |
+| clk_smp insertion, skew | 3.5 ns, 0.6 ns; grade at most 3.32 ns | 3.206 ns, 0.433 ns | 3.225 ns, 0.297 ns | trunk report |
+| clk_fab, clk_cfg insertion and skew | 3.0 ns, 0.5 ns | 2.364/0.253, 2.887/0.242 ns | 2.340/0.199, 2.592/0.288 ns | trunk report |
+| Regional gate clock pin after the clk_smp pin | 1.0 ns | 0.373 ns | 0.382 ns | trunk report |
+| Port registers from the mean clock arrival | 0.5 ns | at most 0.141 ns (`viol_flag` -0.026 ns) | not reported | trunk report |
+| Rebuilt gate enables, setup after the tree | one cycle, no exception | 3.0 to 5.3 ns at 10 ns | 1.0 to 2.5 ns at 12.5 ns | run S1 survey |
+| Every gate enable, every corner of both modes | slack at least 0 | at least +0.532 ns | at least +0.462 ns | gate enables |
 | clk_smp flops behind a regional gate | at least 85 % | 95.3 % | 95.3 % | gated share |
-| Hand-off SDC against sign-off, read-back | 10 ps, 20 ps | 0.5 ps, passed | 0.4 ps, passed | hand-off checks |
-| Full-load standard-cell energy per sample | at most 105 % of release 1.4's (60.56 mW at 100 MHz) | 59.693 mW, 103.5 % | 46.137 mW at 80 MHz | power report |
-| Idle standard-cell power | at most 15 % of full load | 2.931 mW, 4.9 % | 2.297 mW, 5.0 % | power report |
+| Full-load standard-cell energy per sample | at most 105 % of release 1.4's (60.56 mW at 100 MHz) | 59.848 mW, 103.8 % (83.2 % of release 1.3's) | 46.137 mW at 80 MHz | power report |
+| Idle standard-cell power | at most 15 % of full load | 2.918 mW, 4.9 % | 2.297 mW, 5.0 % | power report |
 | Static IR drop per rail | 3 % (SRAMs at 3.75 mW) | 0.37 % | 0.29 % | sign-off, ir |
-| Reacquisition | at most 16 cycles | 15 cycles, records on the same cycles as at 80 MHz | 15 cycles | specification 16.2, grade comparison |
+| Reacquisition | at most 16 cycles | 15 cycles, every output on the 80 MHz cycle | 15 cycles | specification 16.2, grade comparison |
 | Samples per clk_smp cycle, sustained | 4.0 | 4.0 | 4.0 | bench, workload |
-| Placed cells | about 38,000 | 39,055 | 36,273 | run G1 |
+| Placed cells | about 38,000 | 38,739 | 36,273 | sign-off |
+| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | sign-off |
 | Bench, gate simulation, coverage, mutants, equivalence, crossings | pass | pass | pass | sign-off |
+| Hand-off SDC against sign-off, read-back | 10 ps, 20 ps | 0.5 ps, passed | 0.4 ps, passed | hand-off checks |
 
-The committed settings now build layout G1e, whose trunk cells are sized
-for 0.30 ns of slew (insertion 3.339 ns; its sign-off slack, clock and
-electrical checks passed), so the table's figures are those of G1d and
-the next sign-off run will replace them.
-
-Lines of the grade's logs:
+Lines of r16's logs for the grade:
 
 ```
-make GRADE=100 signoff (layout G1d)
+make signoff GRADE=100, then make release GRADE=100
 SIGNOFF PASS dwelltrack_100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-CHECK idle_ratio PASS 4.9
-CHECK trunk_report FAIL clk_smp=3.388/0.439,clk_fab=2.267/0.210,clk_cfg=2.926/0.241,gates=0.379,ports=0.139,fine=49
+CHECK trunk_report PASS clk_smp=3.206/0.433,clk_fab=2.364/0.253,clk_cfg=2.887/0.242,gates=0.373,ports=0.141,fine=49
 CHECK gated_share PASS 95.3
-CHECK gate_enables_func_ss_100C_1v60 PASS func/ss_100C_1v60=0.412
+CHECK idle_ratio PASS 4.9
+CHECK gate_enables_func_ff_n40C_1v95 PASS func/ff_n40C_1v95=0.532
 CHECK scan_shift PASS 10/10
+LEF PINS PASS: outline and 211 pins equal to the reference
 CHECK handoff_sdc PASS 0.5ps
 CHECK readback_func_ss_100C_1v60 PASS
-make GRADE=100 power-report
-CHECK power_compare PASS 103.5/4.9
+PASS  record       21 of 21 items passed, 0 s
+SIGNOFF PASS dwelltrack_100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+make power-report GRADE=100
+CHECK power_compare PASS 103.8/4.9
 make check-grade-compare
 CHECK grade_compare PASS 12/12 runs in 3 configurations
 ```
@@ -450,23 +468,18 @@ RTL, and both outlines in SIGNOFF PASS at full-load power of 80.1 % and
 80.5 % of release 1.3's, with every project and hand-off check passing
 (run r14). Nothing is pending in the sign-off command's list.
 
-Of release 1.5 (the 100 MHz grade), closed at this commit: run S1 and the
-plan of specification section 16, the level with its constraints, design
-description and rebuilt enables, the grade comparison in CI with its bad
-cases, the grade's mutants and fine-gate checks, the grade through
-placement in CI, the trunk report's port-register offsets, the power
-report by energy per cycle against release 1.4 rebuilt from its commit, and
-the grade's layout and sign-off run (run G1), and drill E2 on the compact
-spare base, which passes the ECO stage's limits after a change of the
-patch script (run E3).
+Release 1.5 closes the 100 MHz grade: run S1 and the plan of
+specification section 16, the level with its constraints, design
+description, rebuilt enables and release 1.4's pins, the grade comparison
+in CI with its bad cases, the grade's mutants and fine-gate checks, the
+grade through placement in CI, the trunk report's port-register offsets
+and the grade's insertion bound, the LEF check against release 1.4's, the
+power report by energy per cycle against release 1.4 rebuilt from its
+commit, the grade's layouts (run G1), drill E2 on the compact spare base
+after a change of the patch script (run E3), and release runs r15 and
+r16 (run record R15 Release 1.5). Nothing is pending in tb/pending.
 
-Open: the grade's clk_smp insertion, 3.388 ns in the signed-off layout
-and 3.324 ns at best against release 1.4's 3.32 ns, in six layouts
-(tb/pending, grade-insertion); the release run of release 1.5 from a clean
-checkout with all three levels, their release bars, revision 1 and drill
-E2, its record with each level's worst setup and hold paths and the placed
-cells of both 80 MHz levels by cause, the grade's views in the release note
-and its section in the integration notes; and the weaknesses listed above.
+Open: the weaknesses listed above.
 
 ## Test command
 

@@ -1563,7 +1563,9 @@ fg_checks            1.814 ns     step 2 of a record: registered as step 1 of a 
 The registers reset to the compare's value at reset (count and its
 targets all 0), so the grade's gates open on exactly the cycles of
 release 1.4's. The 80 MHz levels keep release 1.4's logic, since only the
-grade's design description defines ``DWELLTRACK_100``.
+grade's design description defines ``DWELLTRACK_100``: their synthesized
+netlist is byte-equal to release 1.4's, which stands in place of an
+equivalence proof.
 
 16.4 Layout
 -----------

@@ -234,8 +234,12 @@ beside release 1.4's layout of the same outline:
 =============
 
 * The 80 MHz levels were signed off at 96c8c4e (R15), not again at
-  8b1d22f; R16 rebuilt their final DEFs at 8b1d22f and found them equal to
-  R15's and R14's.
+  8b1d22f. R16 rebuilt their final DEFs at 8b1d22f and found them equal to
+  R15's and R14's. The tracking case changed in between (two tied peaks
+  for the grade's mutants, commit ad2ed13), so the sign-off command's bench
+  and gate-level runs of both 80 MHz levels were repeated with it at
+  be8a642 (``--only bench,gatesim``): 17 of 17 and 24 of 24 items passed
+  in release 1.0's outline, 24 of 24 in the compact outline.
 * Drill E2 and revision 1 ran at 96c8c4e. Their scripts (the patch script,
   the ECO stage and their settings) are the same at 8b1d22f.
 * Drill E2's worst pin (0.68 ns) has 0.07 ns to the transition limit by the

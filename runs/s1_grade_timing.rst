@@ -87,11 +87,12 @@ Slack   Stages  Class     Path after the tree
 ==============
 
 With the tree built, every enable launches at full insertion and the
-compares that open the gates come closest. The table lists every gate
-whose enable had less than 2.5 ns of setup slack at 12.5 ns in run R14,
-with its slack in S1 and in the grade's own layout after the tree (section
-4). The 42 other gates had 3.2 ns or more at 12.5 ns and keep at least
-1.06 ns at 10 ns.
+compares that open the gates come closest. The first table lists the
+seven rebuilt gates, those whose enable had less than 2.5 ns of setup
+slack at 12.5 ns in run R14 and g_fe and g_meter, which share g_corr's
+compare, with their slack in S1 and in the grade's own layout after the
+tree (section 4). The other 48 gates had 3.2 ns or more at 12.5 ns. The
+second table lists every gate.
 
 =================================  ============  ==========  ==========  =========================
 Gate                               R14, 12.5 ns  S1, 10 ns   Grade       Startpoint in S1
@@ -104,6 +105,71 @@ g_corr                             2.462         0.373       3.017       dwell c
 g_meter                            2.656         0.619       3.465       dwell counter (window)
 g_fe                               2.844         0.747       3.440       dwell counter (window)
 =================================  ============  ==========  ==========  =========================
+
+Every gate by its enable's setup slack at ss after the tree, in ns, is
+listed below, in S1's order: release 1.4's final layout at 12.5 ns (R14,
+sign-off's extraction), S1, and the grade's own netlist (section 4). A
+gate without a figure in a column is marked with a dash.
+
+===================================  =============  ==========  ============
+Gate                                 R14, 12.5 ns   S1, 10 ns   Grade, 10 ns
+===================================  =============  ==========  ============
+u_gate_control.fg_slot               1.045          0.326       4.215
+g_corr                               2.462          0.373       3.017
+u_gate_control.fg_origin             1.213          0.518       5.257
+g_meter                              2.656          0.619       3.465
+g_fe                                 2.844          0.747       3.440
+u_correlator.u_peak_search.fg_best   1.350          0.866       4.019
+u_tracker.fg_search                  3.198          1.453       1.063
+g_track                              3.175          1.884       1.337
+u_comparator.fg_checks               1.814          2.135       4.848
+u_log_control.fg_fill                3.298          2.293       3.548
+u_stat_timing.fg_port0               4.913          2.630       3.066
+u_plan_a.fg_port0                    4.132          2.699       3.038
+u_pattern.fg_port0                   4.964          2.802       2.631
+u_plan_b.fg_port0                    5.576          3.601       3.132
+u_tracker.fg_entry                   5.604          3.606       4.117
+u_log_a.fg_port0                     5.015          3.638       4.197
+u_log_b.fg_port0                     5.436          3.840       4.510
+u_stat_power.fg_port0                5.684          3.884       3.815
+u_comparator.fg_wait                 6.541          4.271       6.213
+u_tracker.fg_peak                    6.364          4.668       4.872
+u_comparator.fg_record               6.567          4.724       6.511
+u_tracker.fg_pattern                 7.139          4.857       4.809
+u_tracker.fg_config                  6.807          5.197       5.181
+u_gate_control.fg_lead               7.773          5.342       5.365
+u_meter.g_ring[10].fg_ring           8.108          5.708       6.907
+u_meter.g_ring[6].fg_ring            7.709          5.875       6.957
+u_meter.g_ring[5].fg_ring            8.422          5.915       6.282
+u_meter.g_ring[8].fg_ring            7.887          5.959       6.878
+u_meter.g_ring[0].fg_ring            8.758          6.018       5.656
+u_meter.g_ring[7].fg_ring            7.960          6.086       6.535
+u_meter.g_ring[16].fg_ring           8.441          6.263       5.334
+u_meter.g_ring[9].fg_ring            8.915          6.291       5.324
+u_meter.g_ring[3].fg_ring            7.779          6.292       6.199
+u_meter.g_ring[15].fg_ring           8.129          6.349       6.883
+u_meter.g_ring[11].fg_ring           8.241          6.394       6.852
+u_meter.g_ring[13].fg_ring           7.824          6.445       6.875
+u_tracker.fg_loop                    8.383          6.476       5.447
+u_meter.g_ring[12].fg_ring           8.769          6.487       6.853
+u_meter.g_ring[18].fg_ring           7.929          6.552       6.958
+u_meter.g_ring[2].fg_ring            9.080          6.603       6.960
+u_meter.g_ring[1].fg_ring            9.227          6.614       6.379
+u_arbiter.fg_pattern_word            9.173          6.720       7.482
+u_meter.g_ring[14].fg_ring           8.431          6.730       5.491
+u_arbiter.fg_request_data            8.743          6.737       6.772
+u_correlator.u_peak_search.fg_found  9.202          6.750       5.409
+u_meter.g_ring[17].fg_ring           9.235          6.942       7.057
+u_meter.g_ring[4].fg_ring            8.640          6.952       6.688
+u_arbiter.fg_timing_word             9.723          7.391       7.172
+u_cfg_bridge.fg_held                 9.792          7.404       7.598
+u_meter.fg_payload_total             9.323          7.477       7.224
+u_arbiter.fg_power_word              9.896          7.541       7.191
+u_record_stream.g_fab                -              8.396       7.379
+u_log_b.g_read.fg_port1              13.326         13.243      13.327
+u_log_a.g_read.fg_port1              13.214         13.265      13.422
+u_register_port.g_cfg                -              41.747      42.961
+===================================  =============  ==========  ============
 
 The lead compare (fg_slot, fg_origin), the window compare (g_fe, g_corr,
 g_meter), the peak compare (fg_best) and the record step (fg_checks) all

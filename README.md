@@ -365,13 +365,15 @@ Weaknesses of the 100 MHz grade found so far:
   balance aims.
 * The grade's enable register `open_match` stands in the tracker, about
   1 mm from the gate bank where g_fe, g_corr and g_meter stand, not beside
-  them. Its enables keep 3.0 ns or more at 10 ns. The least enable slack
-  after routing is fg_search's (+0.477 ns at ss), which the rule of the
-  work order left unbuilt (3.2 ns at 12.5 ns) and the recovery downsized
-  to its 0.30 ns guard.
+  them. Its enables keep 3.0 ns or more at 10 ns. The least enable setup
+  slack after routing is fg_search's (+0.676 ns at ss in run r16), which
+  the rule of the work order left as it was (3.2 ns at 12.5 ns) and the
+  recovery downsized towards its 0.30 ns guard.
 * The equivalence checker could not relate the grade's netlist to the
   80 MHz RTL: with registers free it ended INCONCLUSIVE (1,914 registers
-  of the 80 MHz RTL unknown, 315 points on registers without partner).
+  of the 80 MHz RTL unknown, 315 points on registers without partner),
+  and again with the three resets named, when its search ran out of its
+  budget after 1,398 s.
   That the grade keeps the function rests on simulation: the grade
   comparison of every bench run, and the locked bench on both netlists.
 * A frame sync that arrives in the very cycle in which a slot is taken

@@ -549,10 +549,11 @@ tools/, Verilator, KLayout, OpenROAD, the sky130A PDK in
 | tb/ | self-checking testbench |
 | model/ | bit-exact reference model and the generator of the bench cases |
 | tests/ | bench cases, SRAM simulation models, bad inputs of the project's checks |
-| constraints/ | SDC of the `func` and `shift` modes |
+| designs/ | design description of the 100 MHz grade |
+| constraints/ | SDC of the `func` and `shift` modes, and of the grade's `func` mode |
 | flow/ | layout stages, from floorplan to hand-off |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configurations of both outlines, the metal-only patch and the ECO drills, locked limits, feed points |
+| signoff/ | sign-off configurations of both outlines, the 100 MHz grade, the metal-only patch and the ECO drills, locked limits, feed points |
 | eco/ | patches of the metal-only ECO drills and of metal revision 1 (generated) |
 | runs/ | table and records of the layout runs |
 | tools/ | everything that names the tools, with their versions |

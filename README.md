@@ -70,7 +70,9 @@ record R15 Release 1.5):
   byte for byte.
 
 The locked testbench passed every run unchanged on the RTL and netlists of
-all three levels. Metal revision 1 of release 1.2's compact chips stays
+all three levels, and CI (`bash .ci/run`) passed 25 of 25 steps in a
+clean clone of `be8a642` in 17 minutes; later commits change documents
+only. Metal revision 1 of release 1.2's compact chips stays
 release 1.3's deliverable. Releases 1.4 (`ceeb2c6`), 1.3 (`e248c08`), 1.2
 (`43e5695`), 1.1 (`200ecdc`) and 1.0 (`81abfc2`) stay buildable from their
 commits (the release note, Dwell tracker releases). SRAM timing and power

@@ -738,13 +738,14 @@ class Model:
                 self.starts.append(cycle)
             return
 
+        # A slot fetched in the cycle of a sync event is not fetched after it
+        if self.fetch_cycle == cycle:
+            self._fetch(cycle, count)
         if event:
             monitored = self.pending is not None and bool(plan_fields(self.pending.word)["monitor"])
             shift = to_signed(count - self.origin, 24)
             self.realigns.append((cycle, shift, monitored, self.wrap_next, self.pending is None))
             self.origin = count
-        if self.fetch_cycle == cycle:
-            self._fetch(cycle, count)
         if self.pending is not None and count == (self.pending.start - LEAD_CYCLES) % COUNTER_MOD:
             self._take(cycle, skipped=False)
 

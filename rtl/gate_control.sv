@@ -93,6 +93,8 @@ module gate_control
   logic                   data_wait;
   logic                   word_valid;
   logic [COUNT_WIDTH-1:0] origin;
+  logic [COUNT_WIDTH-1:0] origin_now;
+  logic [COUNT_WIDTH-1:0] origin_next;
   logic                   fold;
   logic [COUNT_WIDTH-1:0] offset;
   logic [COUNT_WIDTH-1:0] offset_next;
@@ -299,13 +301,17 @@ module gate_control
     end
   end
 
+  // A sync event is seen a cycle after the sync, which may be the cycle of a
+  // fetch or a fold. The sync then belongs to the frame of the slot fetched
+  // before, so the fetch and the fold take its origin at once.
+  assign origin_now  = sync_event ? sync_origin : origin;
+  assign origin_next = fold ? origin_now + offset : origin_now;
+
   always_ff @(posedge clk_origin or negedge rst_n) begin
     if (!rst_n) begin
       origin <= '0;
-    end else if (start || sync_event) begin
-      origin <= sync_origin;
-    end else if (fold && !take) begin
-      origin <= origin + offset;
+    end else if (start || sync_event || (fold && !take)) begin
+      origin <= origin_next;
     end
   end
 
@@ -315,7 +321,7 @@ module gate_control
     if (!rst_n) begin
       lead <= '0;
     end else if (fetch) begin
-      lead <= origin + offset - LEAD;
+      lead <= origin_now + offset - LEAD;
     end
   end
 

@@ -28,6 +28,27 @@ record, with ``rec_tlast`` on the fourth. A beat is transferred in a cycle with
 low for any time. Records leave in the order in which they were written.
 A record is never repeated, and none is cut except by ``rst_fab_n``.
 
+``viol_flag`` is a clk_smp output. It is set by the edge that writes the
+last word of a record into the dwell log when the record has a violation of
+a class that is not masked in LOOP, so it is high from the cycle after that
+write. The write is not seen at the ports, but its cycle follows from the
+samples. Cycle c is taken as the one whose beat the block captures at the
+edge that ends it, c_p as the cycle of the beat with the dwell's last
+payload sample H* + 4 len - 1, and c_s as that of the beat with its last
+correlation sample P + 2L + 63 (specification, sections 4.5 and 6.3). The
+latencies are given below.
+
+=========================================== ==============================
+Event                                       clk_smp cycle
+=========================================== ==============================
+Last word of the record written             c_p + 14 or c_s + 17,
+                                            whichever is later
+``viol_flag`` and STATUS bit 6 high         the write's cycle + 1
+=========================================== ==============================
+
+The flag stays set until a write of CTRL bit 1 or a reset of clk_smp
+(specification, section 7.1).
+
 A record that finds both dwell log banks held by the reader is dropped and
 counted in DROPS. A dropped record sets neither ``viol_flag`` nor STATUS bit 6,
 whatever violations it carries, because only a record written into the log

@@ -406,6 +406,17 @@ Word   Bits    Field
 3      31:0    payload energy
 ====== ======= =============================================================
 
+The comparator writes the four words into the dwell log in four
+consecutive clk_smp cycles, word 0 first, once both the search result and
+the payload energy are in. The last word is written 14 cycles after the
+cycle whose beat carries the last payload sample H* + 4 len - 1, or 17
+cycles after the one whose beat carries the last correlation sample
+P + 2L + 63, whichever is later, and ``viol_flag`` is set for the next
+cycle. The reference model leaves this latency open for the expected
+records and gives these figures for the checks of exact cycles: the
+testbench's watch of the flag's rise after a clear, and the comparison
+monitor, which holds every record write of every level to them.
+
 8 Memories and register port
 ============================
 

@@ -65,6 +65,10 @@ FLAG_CHECK = 0
 FLAG_WATCH = 1
 FLAG_SWEEP = 2
 FLAG_AGREE = 3
+FLAG_RISE = 4
+
+# viol_flag is high from the cycle after the write of a record's last word
+FLAG_LATENCY = 1
 
 RESET_SMP = 1
 RESET_FAB = 2
@@ -343,6 +347,7 @@ class Latency:
     search: int = 9
     update: int = 2
     record: int = 6
+    result: int = 12
     restore: int = 20
     reset_release: int = 2
     counter_offset: int = 0
@@ -354,6 +359,12 @@ FAST = Latency(smp_effect=6, smp_done=20, cfg_effect=2, cfg_done=8, fetch=1,
 SLOW = Latency(smp_effect=60, smp_done=100, cfg_effect=12, cfg_done=40, fetch=4,
                record=30, restore=60, reset_release=3,
                counter_offset=COUNTER_MOD - 2500)
+
+# The block's own record latency: the last word is written 14 cycles after
+# the beat of the last payload sample, or 17 after the beat of the last
+# correlation sample where the payload lies within the header. The checks of
+# exact cycles take their cycles from this set.
+BLOCK = Latency(record=14, result=17)
 
 
 # =============================================================================
@@ -605,6 +616,7 @@ class Model:
         self.status = Timeline(0)
         self.viol = Timeline(0)
         self.viol_set_cycle = None
+        self.flag_sets = []
         self.drops = Timeline(0)
 
         # counter epochs
@@ -902,8 +914,9 @@ class Model:
                 dwell.rebased = True
         dwell.settle_cycle = cycle + self.latency.update
         self._schedule(dwell.settle_cycle, self._predict_ready)
+        search_last = dwell.prediction_bench + 2 * length + 63
         record_cycle = max(dwell.payload_end_bench // 4 + self.latency.record,
-                           dwell.settle_cycle + 1)
+                           search_last // 4 + self.latency.result, dwell.settle_cycle + 1)
         self._schedule(record_cycle, lambda now, d=dwell: self._record(d, now))
 
     def _record(self, dwell, cycle):
@@ -962,6 +975,7 @@ class Model:
         if record.status != "dropped" and unmasked_violations(result, loop_fields(loop)["masks"]):
             self.viol.set(cycle, 1)
             self.viol_set_cycle = cycle
+            self.flag_sets.append((cycle, record.index))
 
     # -------------------------------------------------------------------------
     # Resets
@@ -1235,7 +1249,7 @@ class Model:
                 continue
 
             if code == OP_FLAG:
-                mode = op.arg & 3
+                mode = op.arg
                 if mode == FLAG_CHECK:
                     result.value = self.viol.at(self.cycle)
                 elif mode == FLAG_AGREE:
@@ -1269,6 +1283,16 @@ class Model:
 
     def lost_records(self):
         return [record for record in self.records if record.status == "lost"]
+
+    def flag_rise(self, cycle):
+        """Cycle in which viol_flag rises after a cycle in which it is low,
+        and the record that raises it, or None."""
+        if self.viol.at(cycle):
+            return None
+        for written, index in self.flag_sets:
+            if written > cycle:
+                return written + FLAG_LATENCY, index
+        return None
 
     def dwell_windows(self):
         """Take cycle, last correlation cycle and last payload cycle of each

@@ -21,6 +21,7 @@ LENGTH = 40
 FULL = 0xFFFFFFFF
 NOMINAL_AMPLITUDE = 120
 SEARCH_MARGIN = dm.SEARCH_REACH + 8
+RISE_MARGIN = 40
 
 # Upper bounds of operation times, used to place timed operations after
 # the ones before them. They match the slow latency set of the model.
@@ -134,6 +135,9 @@ class Script:
 
     def agree(self, at=None, note=""):
         return self.add(dm.Op(0, dm.OP_FLAG, dm.FLAG_AGREE, note=note), at)
+
+    def rise(self, at=None, note=""):
+        return self.add(dm.Op(0, dm.OP_FLAG, dm.FLAG_RISE, note=note), at)
 
     def ready(self, mode, seed=0, percent=100, at=None):
         return self.add(dm.Op(0, dm.OP_READY, mode, seed, percent, 0, note="ready"), at)
@@ -487,8 +491,9 @@ def generate(scenario):
             op.expected = (result.value or 0) & op.mask
 
     reference = [record.words for record in model.expected_records()]
-    for latency in (dm.FAST, dm.SLOW):
-        other = dm.Model(beats.copy(), scenario.script.ops, LENGTH, latency).run()
+    variants = {}
+    for latency in (dm.FAST, dm.SLOW, dm.BLOCK):
+        other = variants[latency] = dm.Model(beats.copy(), scenario.script.ops, LENGTH, latency).run()
         if other.errors:
             raise CaseError(f"{scenario.name}: variant {latency} fails:\n  " + "\n  ".join(other.errors[:10]))
         words = [record.words for record in other.expected_records()]
@@ -500,7 +505,48 @@ def generate(scenario):
             if checked and ((result.value or 0) & op.mask) != op.expected:
                 raise CaseError(f"{scenario.name}: '{op.note}' reads 0x{(result.value or 0):08x} under "
                                 f"variant {latency}, 0x{op.expected:08x} nominal")
+    set_rises(scenario, model, variants)
+    scenario.exact = variants[dm.BLOCK]
     return scenario, model, beats
+
+
+def set_rises(scenario, model, variants):
+    # A rise watch starts with viol_flag low after a clear and takes the
+    # block's cycle of the next rise. In every latency set the rise must come
+    # from the same record, well after the watch starts and before the next
+    # watch. A clear of a low flag changes nothing, and a set wins over a
+    # clear in its own cycle, so later clears may come before the rise.
+    ops = scenario.script.ops
+    runs = [("nominal", model)] + [(f"variant {latency}", run) for latency, run in variants.items()]
+    exact = variants[dm.BLOCK]
+    for index, op in enumerate(ops):
+        if not rise_watch(op):
+            continue
+        following = next((later for later in range(index + 1, len(ops)) if rise_watch(ops[later])), None)
+        records = set()
+        cycle = None
+        for name, run in runs:
+            start = run.op_results[index].start
+            rise = run.flag_rise(start)
+            if rise is None:
+                raise CaseError(f"{scenario.name}: '{op.note}' sees no rise of viol_flag from low under {name}")
+            if following is not None and run.op_results[following].start <= rise[0]:
+                raise CaseError(f"{scenario.name}: '{op.note}' sees its rise after '{ops[following].note}' "
+                                f"under {name}")
+            if run is exact:
+                cycle = rise[0]
+            records.add(rise[1])
+        if len(records) > 1:
+            raise CaseError(f"{scenario.name}: '{op.note}' sees records {sorted(records)} raise viol_flag "
+                            f"in different latency sets")
+        latest = max(run.op_results[index].start for _, run in runs)
+        if cycle - latest < RISE_MARGIN:
+            raise CaseError(f"{scenario.name}: '{op.note}' may start within {RISE_MARGIN} cycles of its rise")
+        op.data = cycle
+
+
+def rise_watch(op):
+    return op.opcode == dm.OP_FLAG and op.arg == dm.FLAG_RISE
 
 
 def meta_text(scenario, model, beats):
@@ -574,11 +620,19 @@ def write_case(scenario, model, beats, folder):
         "records.hex": "".join(dm.record_line(r.words) + "\n" for r in model.expected_records()),
         "dwells.hex": "".join(f"{take:08x}{search:08x}{payload:08x}\n"
                               for take, search, payload in model.dwell_windows()),
+        "writes.hex": write_lines(scenario.exact),
         "meta.txt": meta_text(scenario, model, beats),
     }
     for name, text in files.items():
         (folder / name).write_text(text)
     return files
+
+
+def write_lines(model):
+    # The block's cycle of each record's last word, whether the record is
+    # written (1) or dropped (0), and its words
+    return "".join(f"{record.cycle:08x}{int(record.status != 'dropped'):x}{dm.record_line(record.words)}\n"
+                   for record in model.records)
 
 
 # =============================================================================
@@ -998,6 +1052,7 @@ class RegisterPort(Scenario):
         script.read(STATUS, note="violation flag set")
         script.write(CTRL, dm.CTRL_CLEAR_VIOL, note="clear violation flag in idle")
         script.read(STATUS, note="violation flag clear")
+        script.rise(note="viol_flag rises after the next violation record")
 
         # frame 3 gap: loop and host offset
         script.write(dm.ADDR_LOOP, 0x00020452, at=origin[3] + 470, note="LOOP kp 2 ki 5 tolerance 2")
@@ -1691,8 +1746,10 @@ class Masks(Scenario):
                 continue
             if self.clear_sweep <= index < self.clear_sweep + self.trials:
                 self.clear_trial(index)
+                self.watch_rise(index)
                 continue
             self.matrix_frame(index)
+            self.watch_rise(index)
 
         # end in idle
         last = len(kinds) - 1
@@ -1791,6 +1848,16 @@ class Masks(Scenario):
             self.epochs.append(index + 1)
         elif index == self.load_sweep + self.trials:
             self.write_masks(2, at=gap)
+
+    def watch_rise(self, index):
+        # A frame that clears viol_flag after its record leaves it low until
+        # the next frame's record, whose rise is watched where it sets the flag.
+        following = index + 1
+        cleared = self.kinds[index] != "none" and index not in (16, 17)
+        if not cleared or following >= len(self.kinds) or self.load_sweep <= following < self.clear_sweep:
+            return
+        if kind_classes(self.kinds[following]) & ~self.masks:
+            self.script.rise(note=f"frame {following}: viol_flag rises after its record")
 
     # -------------------------------------------------------------------------
     # Sweeps

@@ -487,5 +487,48 @@ class Log(unittest.TestCase):
         self.assertEqual([r.status for r in records], ["delivered", "lost", "lost"])
 
 
+# =============================================================================
+# Exact cycles of the block
+# =============================================================================
+
+
+class ExactCycles(unittest.TestCase):
+    def block_run(self, model):
+        return dm.Model(model.beats.copy(), model.ops, L, dm.BLOCK).run()
+
+    def test_record_after_the_payload(self):
+        model = self.block_run(one_dwell([20]))
+        self.assertEqual(model.errors, [])
+        dwell = model.dwells[0]
+        self.assertEqual(model.records[0].cycle, dwell.payload_end_bench // 4 + 14)
+        self.assertEqual(model.records[0].words, one_dwell([20]).records[0].words)
+
+    def test_record_after_the_search_with_the_payload_in_the_header(self):
+        # A slot of L/2 cycles ends its payload at the header's end
+        plain = one_dwell([20])
+        ops = [op if op.arg != dm.PLAN_BASE + 1 else
+               dm.Op(0, dm.OP_WRITE, dm.PLAN_BASE + 1, dm.plan_word(L // 2, True, 2, BEAM, frame_end=True))
+               for op in plain.ops]
+        model = dm.Model(plain.beats.copy(), ops, L, dm.BLOCK).run()
+        self.assertEqual(model.errors, [])
+        dwell = model.dwells[0]
+        self.assertLessEqual(dwell.payload_end_bench, dwell.peak_bench)
+        self.assertEqual(model.records[0].cycle, (dwell.prediction_bench + 2 * L + 63) // 4 + 17)
+
+    def test_flag_rises_the_cycle_after_the_write(self):
+        model = self.block_run(one_dwell([65]))
+        record = model.records[0]
+        self.assertEqual(model.flag_rise(0), (record.cycle + dm.FLAG_LATENCY, record.index))
+        self.assertEqual(model.viol.at(record.cycle - 1), 0)
+        self.assertEqual(model.viol.at(record.cycle), 1)
+        self.assertIsNone(model.flag_rise(record.cycle))
+
+    def test_nominal_sets_keep_their_record_cycles(self):
+        # The result latency of the open sets equals search, update and one
+        # cycle, which bounded the record before it was a field.
+        for latency in (dm.NOMINAL, dm.FAST, dm.SLOW):
+            self.assertEqual(latency.result, latency.search + latency.update + 1)
+
+
 if __name__ == "__main__":
     unittest.main()

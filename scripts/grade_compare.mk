@@ -17,13 +17,19 @@ GRADE_SELFTEST  = $(CHECK_DIR)/selftest/grade_compare
 # RTL alone. They are held to the 80 MHz RTL's own difference at 12.5 ns.
 GRADE_PERIOD_BOUND := log reset_smp reset_fab reset_cfg reset_min masks
 
+# Runs at a time, each with the simulator's own threads
+GRADE_JOBS     ?= 1
+
 GRADE_COMPARE   = python3 scripts/grade_compare.py --base $(GRADE_BASE) --grade $(GRADE_DESIGN) \
                   $(CHECK_MODELS:%=--model %) --monitor scripts/grade_monitor.sv \
                   --period-bound $(GRADE_PERIOD_BOUND) --simulate '$(CHECK_SIMULATE)' \
-                  --second-top='$(CHECK_SECOND_TOP)' --define='$(CHECK_DEFINE)'
+                  --second-top='$(CHECK_SECOND_TOP)' --define='$(CHECK_DEFINE)' --jobs $(GRADE_JOBS)
+GRADE_WRITES    = $(GRADE_SELFTEST)/writes
 
-# The bad inputs take the runs of the check again, and a mutant runs the
-# grade anew.
+# The bad inputs take the runs of the check again, and a mutant runs its
+# configuration anew: the grade against the 80 MHz RTL, the 80 MHz RTL at
+# 12.5 ns against the model. The model's cycles of one record are moved in
+# a copy of the cases' writes.hex.
 check-grade-compare:
 	$(call run_check,grade_compare,$(GRADE_COMPARE) --out $(GRADE_OUT) --latency $(GRADE_LATENCY))
 	$(call expect_failure,grade_flag_late,viol_flag on cycle|+1 against the 80 MHz RTL$(comma) where the table states 0,\
@@ -45,3 +51,21 @@ check-grade-compare:
 	    --reuse $(GRADE_OUT))
 	$(call expect_failure,grade_runs_missing,no log,\
 	    $(GRADE_COMPARE) --out $(GRADE_SELFTEST)/runs_missing --latency $(GRADE_LATENCY) --reuse $(GRADE_SELFTEST)/empty)
+	$(call expect_failure,base_record_late,on the 80 MHz RTL at 12.5 ns$(comma) against the model|+1 against the model,\
+	    $(GRADE_COMPARE) --out $(GRADE_SELFTEST)/base_record_late --latency $(GRADE_LATENCY) --reuse $(GRADE_OUT) \
+	    --mutant $(GRADE_CASES)/record_late.sed --mutate rtl80_12.5ns)
+	$(call expect_failure,base_flag_late,on the 80 MHz RTL at 12.5 ns$(comma) against the model|where the interface states 1,\
+	    $(GRADE_COMPARE) --out $(GRADE_SELFTEST)/base_flag_late --latency $(GRADE_LATENCY) --reuse $(GRADE_OUT) \
+	    --mutant $(GRADE_CASES)/flag_late.sed --mutate rtl80_12.5ns)
+	@rm -rf $(GRADE_WRITES) && mkdir -p $(GRADE_WRITES)
+	@cd tests/cases && for run in */writes.hex; do mkdir -p $(abspath $(GRADE_WRITES))/$$(dirname $$run); \
+	    cp $$run $(abspath $(GRADE_WRITES))/$$run; done
+	sed -i -f $(GRADE_CASES)/writes_late.sed $(GRADE_WRITES)/tracking/writes.hex
+	@! cmp -s tests/cases/tracking/writes.hex $(GRADE_WRITES)/tracking/writes.hex \
+	    || { echo "FAIL writes_late.sed changes nothing"; exit 1; }
+	$(call expect_failure,grade_writes_late,tracking on the 80 MHz RTL at 12.5 ns$(comma) against the model|-1 against the model,\
+	    $(GRADE_COMPARE) --out $(GRADE_SELFTEST)/writes_late --latency $(GRADE_LATENCY) --reuse $(GRADE_OUT) \
+	    --writes $(GRADE_WRITES))
+	$(call expect_failure,grade_writes_missing,no model records,\
+	    $(GRADE_COMPARE) --out $(GRADE_SELFTEST)/writes_missing --latency $(GRADE_LATENCY) --reuse $(GRADE_OUT) \
+	    --writes $(GRADE_SELFTEST)/empty)

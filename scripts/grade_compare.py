@@ -17,9 +17,18 @@ states for the output. Against 12.5 ns the words, their order, the values
 read and which records raise viol_flag must agree. A run bound to the
 period, whose register-port or stream events fall on other clk_smp cycles
 at 12.5 ns, may differ there only as the 80 MHz RTL itself does.
+
+Every configuration is also held to the model. The records that a case
+writes before the bench plan takes over must be those of the case's
+writes.hex, in order, each word written in the bench cycle that the
+block's latencies give. A record may be missing only in a run in which the
+model drops records. Every rise of viol_flag, in the bench plan's part too,
+must come one cycle after the write of the last word of the record that
+raises it.
 """
 
 import argparse
+import concurrent.futures
 import glob
 import json
 import os
@@ -30,6 +39,9 @@ import subprocess
 import sys
 
 OUTPUTS = ("record_write", "viol_flag")
+# Cycles from the write of a record's last word to the rise of viol_flag
+# (interface description, section 2)
+FLAG_LATENCY = 1
 MONITOR_TOP = "grade_monitor"
 BASE_PERIOD = "12.5"
 GRADE_PERIOD = "10"
@@ -171,8 +183,9 @@ def verdict(log, timeout):
 PATTERNS = [
     ("period", re.compile(r"period_ns (\d+\.\d+)")),
     ("release", re.compile(r"release (\d+)")),
-    ("write", re.compile(r"write (\d+) (\d+) ([ab]) ([0-9a-f]{3}) ([0-9a-f]{8})")),
-    ("rise", re.compile(r"rise (\d+) (\d+)")),
+    ("write", re.compile(r"write (\d+) (\d+) ([ab]) ([0-9a-f]{3}) ([0-9a-f]{8}) (-?\d+)")),
+    ("rise", re.compile(r"rise (\d+) (\d+) (-?\d+)")),
+    ("procedure", re.compile(r"procedure")),
     ("unknown", re.compile(r"unknown (\w+) (\d+) (\d+)")),
     ("beat", re.compile(r"beat ([0-9a-f]{8}) ([01])")),
     ("fab_reset", re.compile(r"fab_reset")),
@@ -186,8 +199,10 @@ class Trace:
 
     def __init__(self):
         self.period = None
-        self.records = []      # dicts of bank, index, words, cycles and rise
+        self.records = []      # dicts of bank, index, words, cycles, bench cycles and rise
         self.rises = []        # (epoch, cycle)
+        self.bench_rises = []  # bench cycles of the rises
+        self.case_records = None
         self.stream = []       # ("record" or "cut", words)
         self.status = []
         self.drops = []
@@ -225,12 +240,17 @@ def read_trace(path):
             if (word == 0 or record is None or record["bank"] != bank or record["index"] != index
                     or len(record["words"]) != word or record["epoch"] != epoch):
                 record = {"epoch": epoch, "bank": bank, "index": index, "first": word,
-                          "words": [], "cycles": [], "rise": None}
+                          "words": [], "cycles": [], "bench": [], "rise": None}
                 trace.records.append(record)
             record["words"].append(data)
             record["cycles"].append(cycle)
+            record["bench"].append(int(fields[5]))
         elif kind == "rise":
             trace.rises.append((int(fields[0]), int(fields[1])))
+            trace.bench_rises.append(int(fields[2]))
+        elif kind == "procedure":
+            if trace.case_records is None:
+                trace.case_records = len(trace.records)
         elif kind == "unknown":
             trace.unknown.append(f"{fields[0]} unknown on cycle {fields[2]} of epoch {fields[1]}")
         elif kind == "beat":
@@ -248,6 +268,8 @@ def read_trace(path):
             trace.drops.append(fields[0])
     if beats:
         trace.stream.append(("cut", tuple(beats)))
+    if trace.case_records is None:
+        trace.case_records = len(trace.records)
 
     # A rise belongs to the last record whose last word was written on the
     # same cycle or before, since the flag is set by the edge that writes it.
@@ -344,6 +366,66 @@ def compare_values(base, grade, with_cycles, latency):
 
 
 # ============================================================================
+# Model
+# ============================================================================
+
+def read_writes(path):
+    """The model's records of a case: bench cycle of the last word, whether
+    the model writes it, and the words."""
+    if not os.path.exists(path):
+        raise Fault(f"no model records {path}")
+    writes = []
+    for number, line in enumerate(open(path), 1):
+        match = re.fullmatch(r"([0-9a-f]{8})([01])([0-9a-f]{32})", line.strip())
+        if not match:
+            raise Fault(f"{path}:{number}: unparsed line: {line.rstrip()}")
+        words = tuple(match.group(3)[8 * word:8 * word + 8] for word in range(4))
+        writes.append((int(match.group(1), 16), match.group(2) == "1", words))
+    return writes
+
+
+def compare_model(trace, writes):
+    """Differences of the records of a case, and of every rise of viol_flag,
+    from the model's exact cycles."""
+    faults = []
+    drops = any(not written for _, written, _ in writes)
+    position = 0
+    for index, record in enumerate(trace.records[:trace.case_records]):
+        text = record_text(record)
+        if record["first"] != 0 or len(record["words"]) != 4:
+            faults.append(f"record {index} ({text}) written with words {record['first']} to "
+                          f"{record['first'] + len(record['words']) - 1} only")
+            break
+        found = next((later for later in range(position, len(writes))
+                      if writes[later][2] == tuple(record["words"])), None)
+        skipped = [] if found is None else [later for later in range(position, found) if writes[later][1]]
+        if found is None or (skipped and not drops):
+            faults.append(f"record {index} ({text}) is not the model's record {position}"
+                          + ("" if position >= len(writes) else f" ({' '.join(writes[position][2])})"))
+            break
+        cycle = writes[found][0]
+        if record["bench"] != list(range(cycle - 3, cycle + 1)):
+            faults.append(f"record {index} ({text}): record_write of its last word in bench cycle "
+                          f"{record['bench'][-1]}, {record['bench'][-1] - cycle:+d} against the model")
+            break
+        position = found + 1
+    else:
+        missing = [later for later in range(position, len(writes)) if writes[later][1]]
+        if missing and not drops:
+            faults.append(f"the model's record {missing[0]} ({' '.join(writes[missing[0]][2])}) is not written")
+
+    # A rise comes from the last record whose last word was written before it
+    for index, rise in enumerate(trace.bench_rises):
+        last = [record["bench"][-1] for record in trace.records if record["bench"][-1] < rise]
+        if not last or rise - max(last) != FLAG_LATENCY:
+            after = f"{rise - max(last)} cycles after the last record's write" if last else "with no record before"
+            faults.append(f"rise {index}: viol_flag rises in bench cycle {rise}, {after}, where the interface "
+                          f"states {FLAG_LATENCY}")
+            break
+    return faults
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -358,8 +440,11 @@ def main():
     parser.add_argument("--simulate", required=True, help="simulator command with {files}, {top} and {arguments}")
     parser.add_argument("--second-top", required=True, help="argument that adds the top {top}")
     parser.add_argument("--define", required=True, help="argument that defines {macro}")
-    parser.add_argument("--mutant", help="sed case applied to the grade's copy of the file it names")
-    parser.add_argument("--reuse", help="out folder of a passed check whose 80 MHz runs are taken again")
+    parser.add_argument("--mutant", help="sed case applied to one configuration's copy of the file it names")
+    parser.add_argument("--mutate", default="grade_10ns", help="configuration that the mutant is applied to")
+    parser.add_argument("--writes", default="tests/cases", help="folder of the cases' writes.hex")
+    parser.add_argument("--reuse", help="out folder of a passed check whose runs are taken again, but for a mutant's")
+    parser.add_argument("--jobs", type=int, default=1, help="runs at a time")
     parser.add_argument("--period-bound", nargs="*", default=[],
                         help="runs whose outputs change with the clk_smp period on the 80 MHz RTL alone")
     parser.add_argument("--timeout", type=int, default=600, help="seconds a run may take")
@@ -392,15 +477,22 @@ def main():
                           GRADE_PERIOD),
         ]
         if args.mutant:
-            configurations[2].design = mutate(grade["files"], args.mutant,
-                                              os.path.join(args.out, configurations[2].key, "rtl"))
+            chosen = next((configuration for configuration in configurations if configuration.key == args.mutate),
+                          None)
+            if chosen is None:
+                raise Fault(f"{args.mutate} is no configuration of the check")
+            chosen.design = mutate(chosen.design, args.mutant, os.path.join(args.out, chosen.key, "rtl"))
+        writes = {run: read_writes(os.path.join(args.writes, run, "writes.hex")) for run in base["runs"]}
 
-        # Simulations, or the 80 MHz traces of an earlier check. The grade is
-        # run again whenever it is mutated.
-        traces = {}
+        # Simulations, or the traces of an earlier check. A mutated
+        # configuration is run again.
+        folders = {}
+        reuses = {}
+        pending = []
         for configuration in configurations:
-            reused = args.reuse and not (configuration.key == "grade_10ns" and args.mutant)
-            folder = os.path.join(args.reuse if reused else args.out, configuration.key)
+            reused = reuses[configuration.key] = args.reuse and not (configuration.key == args.mutate and args.mutant)
+            folder = folders[configuration.key] = os.path.join(args.reuse if reused else args.out,
+                                                               configuration.key)
             if not reused:
                 os.makedirs(folder, exist_ok=True)
                 files = os.path.join(folder, "files.f")
@@ -409,9 +501,16 @@ def main():
                         if not os.path.exists(path):
                             raise Fault(f"{path} does not exist")
                         handle.write(path + "\n")
+                pending += [(configuration, files, run, folder) for run in base["runs"]]
+        with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            for done in [pool.submit(simulate, args, *job) for job in pending]:
+                done.result()
+
+        traces = {}
+        model_faults = {}
+        for configuration in configurations:
+            folder, reused = folders[configuration.key], reuses[configuration.key]
             for run in base["runs"]:
-                if not reused:
-                    simulate(args, configuration, files, run, folder)
                 log, trace = os.path.join(folder, f"{run}.log"), os.path.join(folder, f"{run}.trace")
                 problem = verdict(log, args.timeout)
                 if problem:
@@ -427,6 +526,9 @@ def main():
                     faults.append(f"{run} on the {configuration.title}: the trace shows another period")
                 for unknown in traces[configuration.key, run].unknown:
                     faults.append(f"{run} on the {configuration.title}: {unknown}")
+                model_faults[configuration.key, run] = compare_model(traces[configuration.key, run], writes[run])
+                for fault in model_faults[configuration.key, run]:
+                    faults.append(f"{run} on the {configuration.title}, against the model: {fault}")
             source = f"taken from {folder}" if reused else "run"
             print(f"Runs         {configuration.title}: {len(base['runs'])} {source}")
     except (OSError, ValueError, subprocess.CalledProcessError, Fault) as error:
@@ -461,9 +563,11 @@ def main():
         else:
             slow_text = "same"
         compared += 1
+        model_text = "DIFFERS" if any(model_faults[key] for key in keys) else "same"
         print(f"RUN {run:<10} written {len(fast.records):>4}  stream {len(fast.stream):>4}  "
               f"rises {len(fast.rises):>3}  STATUS {len(fast.status):>3}  DROPS {len(fast.drops):>3}  "
-              f"{GRADE_PERIOD} ns: {'same' if not at_period else 'DIFFERS'}  {BASE_PERIOD} ns: {slow_text}")
+              f"{GRADE_PERIOD} ns: {'same' if not at_period else 'DIFFERS'}  {BASE_PERIOD} ns: {slow_text}  "
+              f"model: {fast.case_records} records {model_text}")
 
     for fault in faults:
         print(f"FAULT  {fault}")

@@ -64,7 +64,8 @@ module grade_monitor;
 
   // Sampled mid-cycle. A write strobe seen here is taken by the next edge,
   // so it is logged with that edge's cycle. A flag seen high was set by the
-  // last edge.
+  // last edge. Both also carry the bench cycle of the sample, in which the
+  // strobe is asserted and the flag is high.
   always @(negedge tb_dwelltrack.clk_smp) begin
     if (epoch > 0 && tb_dwelltrack.rst_smp_n === 1'b1) begin
       log_write("a", tb_dwelltrack.dut.u_log_a.cs0, tb_dwelltrack.dut.u_log_a.we0,
@@ -75,7 +76,7 @@ module grade_monitor;
       if ($isunknown(tb_dwelltrack.viol_flag)) begin
         $fdisplay(trace, "unknown viol_flag %0d %0d", epoch, cycle);
       end else if (tb_dwelltrack.viol_flag && !flag_last) begin
-        $fdisplay(trace, "rise %0d %0d", epoch, cycle);
+        $fdisplay(trace, "rise %0d %0d %0d", epoch, cycle, tb_dwelltrack.bench_cycle);
       end
       flag_last = tb_dwelltrack.viol_flag === 1'b1;
     end
@@ -86,7 +87,8 @@ module grade_monitor;
     if ($isunknown({select, enable})) begin
       $fdisplay(trace, "unknown log_%s %0d %0d", bank, epoch, cycle + 1);
     end else if (select && enable) begin
-      $fdisplay(trace, "write %0d %0d %s %03h %08h", epoch, cycle + 1, bank, address, data);
+      $fdisplay(trace, "write %0d %0d %s %03h %08h %0d", epoch, cycle + 1, bank, address, data,
+                tb_dwelltrack.bench_cycle);
     end
   endtask
 
@@ -106,6 +108,12 @@ module grade_monitor;
     if (tb_dwelltrack.armed) begin
       $fdisplay(trace, "fab_reset");
     end
+  end
+
+  // The bench plan of the log and reset runs follows the case, whose
+  // records the model gives
+  always @(posedge tb_dwelltrack.form_mode) begin
+    $fdisplay(trace, "procedure");
   end
 
   // ==========================================================================

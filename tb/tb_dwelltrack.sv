@@ -66,6 +66,7 @@ module tb_dwelltrack;
   localparam int FLAG_WATCH = 1;
   localparam int FLAG_SWEEP = 2;
   localparam int FLAG_AGREE = 3;
+  localparam int FLAG_RISE  = 4;
   localparam int TRIAL_DEPTH = 256;
 
   // Bench plan: four slots of 128 cycles, slots 1 and 3 monitored
@@ -1256,6 +1257,46 @@ module tb_dwelltrack;
     trial_count = 0;
   endtask
 
+  // Rise of viol_flag after a clear: low in every cycle before the one that
+  // the model gives, and high in it, sampled once a clk_smp cycle
+  bit rise_watching;
+  int rise_cycle;
+  int rise_index;
+
+  task automatic watch_rise(input int cycle, input int index);
+    if (viol_flag !== 1'b0) begin
+      fail($sformatf("op %0d FLAG: viol_flag is %b as its rise watch starts", index, viol_flag));
+    end
+    if (cycle <= bench_cycle) begin
+      fail($sformatf("op %0d FLAG: the cycle of its rise, %0d, has passed", index, cycle));
+    end
+    forever begin
+      @(negedge clk_smp);
+      if (bench_cycle >= cycle) begin
+        if (viol_flag !== 1'b1) begin
+          fail($sformatf("op %0d FLAG: viol_flag still %b in cycle %0d, the cycle of its rise",
+                         index, viol_flag, bench_cycle));
+        end
+        break;
+      end
+      if (viol_flag !== 1'b0) begin
+        fail($sformatf("op %0d FLAG: viol_flag rose in cycle %0d, %0d before the cycle of its rise",
+                       index, bench_cycle, cycle - bench_cycle));
+      end
+    end
+    rise_watching = 1'b0;
+  endtask
+
+  always @(posedge rise_watching) begin
+    watch_rise(rise_cycle, rise_index);
+  end
+
+  task automatic check_rises_done();
+    if (rise_watching) begin
+      fail($sformatf("op %0d FLAG: the case ended before the cycle of its rise, %0d", rise_index, rise_cycle));
+    end
+  endtask
+
   task automatic flag_op(input int mode, input int cycles, input logic [31:0] expected,
                          input logic [31:0] mask, input int index);
     logic [31:0] status;
@@ -1274,6 +1315,14 @@ module tb_dwelltrack;
       end
       FLAG_SWEEP: begin
         check_sweep(expected, $sformatf("op %0d FLAG sweep", index));
+      end
+      FLAG_RISE: begin
+        if (rise_watching) begin
+          fail($sformatf("op %0d FLAG: a rise watch is still running", index));
+        end
+        rise_cycle    = cycles;
+        rise_index    = index;
+        rise_watching = 1'b1;
       end
       default: begin
         cfg_read(ADDR_STATUS, status);
@@ -2158,6 +2207,7 @@ module tb_dwelltrack;
     trial_count       = 0;
     watching          = 1'b0;
     watch_cycles      = 0;
+    rise_watching     = 1'b0;
     idle_ready_cycles = 0;
     last_clear_time   = -1.0e6;
     cfg_busy          = 1'b0;
@@ -2231,6 +2281,7 @@ module tb_dwelltrack;
     if (case_present) begin
       run_ops();
       finish_case();
+      check_rises_done();
     end
 
     if (plan_run) begin

@@ -9,6 +9,7 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 RESULTS = build/ci/results.txt
 
 .PHONY: ci ci-model ci-function ci-layout ci-early ci-compact ci-grade ci-summary check-change-mutants check-behaviour-mutants
+.PHONY: check-flag-mutants
 .PHONY: check-gate-opening load-shares open-shares fine-mutants check-fine-mutant-list check-fine-mutants
 .PHONY: fine-open-classes check-fine-open
 
@@ -34,6 +35,7 @@ ci-function:
 	$(call record_step,gate_mutants,$(MAKE) --no-print-directory check-gate-mutants)
 	$(call record_step,change_mutants,$(MAKE) --no-print-directory check-change-mutants)
 	$(call record_step,behaviour_mutants,$(MAKE) --no-print-directory check-behaviour-mutants)
+	$(call record_step,flag_mutants,$(MAKE) --no-print-directory check-flag-mutants)
 	$(call record_step,grade_compare,$(MAKE) --no-print-directory check-grade-compare)
 	$(call record_step,gate_opening,$(MAKE) --no-print-directory check-gate-opening)
 	$(call record_step,fine_mutant_list,$(MAKE) --no-print-directory check-fine-mutant-list)
@@ -60,6 +62,17 @@ check-behaviour-mutants:
 	    --design $(RTL_FILES) $(CHECK_MODELS:%=--model %) --bench $(GATE_BENCH) --top tb_dwelltrack \
 	    --runs '+test=reset_cfg +period_ns=$(SMP_PERIOD_NS)' '+test=log +period_ns=$(SMP_PERIOD_NS)' --mutants $(BEHAVIOUR_MUTANTS) \
 	    --simulate '$(CHECK_SIMULATE)')
+
+# Mutants of viol_flag's latency from the write of a record's last word, a
+# cycle late and a cycle early, each of which must fail a rise watch of the
+# masks or the regport run. The level's design description selects the RTL.
+FLAG_MUTANTS = $(wildcard tests/cases/flag_mutants/*.sed)
+
+check-flag-mutants:
+	$(call run_check,flag_mutants,python3 scripts/change_mutants.py --name flag_mutants --out $(CHECK_DIR)/flag_mutants \
+	    --design $(RTL_FILES) $(CHECK_MODELS:%=--model %) --bench $(GATE_BENCH) --top tb_dwelltrack \
+	    --runs '+test=masks +period_ns=$(SMP_PERIOD_NS)' '+test=regport +period_ns=$(SMP_PERIOD_NS)' \
+	    --mutants $(FLAG_MUTANTS) --simulate '$(CHECK_SIMULATE)')
 
 # ============================================================================
 # Fine gates
@@ -232,6 +245,7 @@ GRADE_CHECKS := design,bench,coverage,mutants
 ci-grade:
 	$(call record_step,grade_function,signoff run $(GRADE_CONFIG) --only $(GRADE_CHECKS) --out build/signoff/ci_grade)
 	$(call record_step,grade_mutants,$(MAKE) --no-print-directory GRADE=100 check-grade-mutants)
+	$(call record_step,grade_flag_mutants,$(MAKE) --no-print-directory GRADE=100 check-flag-mutants)
 	$(call record_step,grade_gate_opening,$(MAKE) --no-print-directory GRADE=100 check-gate-opening)
 	$(call record_step,grade_fine_mutant_list,$(MAKE) --no-print-directory GRADE=100 check-fine-mutant-list)
 	$(call record_step,grade_fine_mutants,$(MAKE) --no-print-directory GRADE=100 check-fine-mutants)

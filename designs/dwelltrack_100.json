@@ -82,7 +82,8 @@
       "+test=reset_fab",
       "+test=reset_cfg",
       "+test=reset_min",
-      "+test=masks"
+      "+test=masks",
+      "+test=sync_take"
     ]
   },
   "spec": "doc/specification.rst",

@@ -262,21 +262,35 @@ modulo 2^24.
   The counter value of that cycle becomes O, and slot 0 is fetched.
 * Slot i is taken at the cycle S_i - 96 (the lead). If it is monitored, its
   context (slot number, plan word, S_i, O and the frame count) is handed to
-  the tracker, and the gate control opens g_track. Slot i + 1 is fetched 1
-  to 4 cycles after slot i is taken.
+  the tracker, and the gate control opens g_track. Slot i + 1 is fetched in
+  the cycle after slot i is taken.
 * When the slot taken ends the frame, the frame count advances, the next
   slot is slot 0, A restarts at 0 and O becomes O plus the frame's total
   length. A pending swap takes effect here.
 * A frame sync event while running sets O to the counter value of its cycle
-  for the frame of the most recently fetched slot. Slots fetched later use
-  it. A context already handed to the tracker keeps its S_i.
+  for the frame of the most recently fetched slot. Slots fetched in later
+  cycles use it, and a slot fetched in the cycle of the event counts as
+  fetched before it. A context already handed to the tracker keeps its S_i.
 * A monitored slot is skipped without a record when S_i - 96 has already
   passed when its word is fetched. This happens to slots that start less
   than about 100 cycles after the frame sync that starts the sequencer.
 
 The frame sync is expected within 16 cycles of the frame start that the plan
-predicts. A sync that is early by more than the lead re-aligns the frame
-before it.
+predicts. A sync event in or before the cycle in which the last slot of a
+frame is taken (that is, early by at least the lead plus that slot's length)
+re-aligns the frame that ends, so the next frame starts the frame's total
+length after the sync. A sync event after that take re-aligns the next
+frame, whose slot 0 keeps the start that it was fetched with. The sync_take
+run places a sync event in each cycle from 3 before to 6 after a take of a
+monitored slot, of an unmonitored slot and of the slot that ends a frame.
+
+Releases 1.0 to 1.5 did not meet this rule. A sync event in the cycle of a
+take reached the origin a cycle after the fetch of the next slot, so that
+slot kept the old origin, and when the take ended the frame the fold into
+the new frame's origin was lost, so the new frame's slots from slot 1 on
+started from the sync's counter value without the frame's length. Release
+1.6 corrects it in every level, and the sync_take run fails on the earlier
+RTL at its first such trial.
 
 6 Dwell timing tracker
 ======================

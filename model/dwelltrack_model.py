@@ -348,6 +348,10 @@ class Latency:
     counter_offset: int = 0
 
 
+# The block fetches the next slot in the cycle after a take (specification,
+# section 5.3). The other fetch latencies show that a case does not depend on it.
+BLOCK_FETCH = 1
+
 NOMINAL = Latency()
 FAST = Latency(smp_effect=6, smp_done=20, cfg_effect=2, cfg_done=8, fetch=1,
                record=3, restore=8, counter_offset=0x00ABCDEF)

@@ -8,7 +8,7 @@ import hashlib
 import math
 import random
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -248,6 +248,10 @@ class Scenario:
     name = ""
     frame = 512
     summary = []
+    # Latencies that the run's outcome depends on, held at the block's own
+    pinned_latency = {}
+    # Frame syncs placed on purpose within a few cycles of a take
+    syncs_at_takes = False
 
     def __init__(self):
         self.facts = {"length": LENGTH}
@@ -434,6 +438,8 @@ def check_timing(scenario, model):
             if len(values) > 1:
                 problems.append(f"'{op.note}' (operation {result.index}) reads a changing value")
     for cycle, shift, monitored, wrap_next, between in model.realigns:
+        if scenario.syncs_at_takes:
+            continue
         if wrap_next or between:
             problems.append(f"frame sync at {cycle} falls between a take and the next fetch")
         if shift and monitored:
@@ -459,10 +465,14 @@ def run_checks(scenario, model):
 # =============================================================================
 
 
+def pinned(scenario, latency):
+    return replace(latency, **scenario.pinned_latency)
+
+
 def run_nominal(scenario):
     scenario.build()
     beats = scenario.beats()
-    model = dm.Model(beats, scenario.script.ops, LENGTH, dm.NOMINAL, scenario.hook(beats)).run()
+    model = dm.Model(beats, scenario.script.ops, LENGTH, pinned(scenario, dm.NOMINAL), scenario.hook(beats)).run()
     return model, beats
 
 
@@ -487,7 +497,7 @@ def generate(scenario):
             op.expected = (result.value or 0) & op.mask
 
     reference = [record.words for record in model.expected_records()]
-    for latency in (dm.FAST, dm.SLOW):
+    for latency in (pinned(scenario, dm.FAST), pinned(scenario, dm.SLOW)):
         other = dm.Model(beats.copy(), scenario.script.ops, LENGTH, latency).run()
         if other.errors:
             raise CaseError(f"{scenario.name}: variant {latency} fails:\n  " + "\n  ".join(other.errors[:10]))
@@ -1852,8 +1862,107 @@ class Masks(Scenario):
         return problems
 
 
+SYNC_OFFSETS = range(-3, 7)
+
+
+class SyncTake(Scenario):
+    name = "sync_take"
+    pinned_latency = {"fetch": dm.BLOCK_FETCH}
+    syncs_at_takes = True
+    summary = [
+        "Frame sync events in each cycle from 3 before to 6 after a take, one per trial, with",
+        "a frame without a sync between trials. Beam 0, expected class 2 and a header at the",
+        "prediction in every monitored slot, so a slot's record shows which origin its start",
+        "came from. The block fetches a slot in the cycle after the take before it.",
+        "Plan M ({frame_m} cycles): slot 0 unmonitored (101 cycles), so slot 1 (monitored) is taken",
+        "5 cycles after the frame start and the sync moves the origin by 2 to 11 cycles. Slot 2,",
+        "fetched in the cycle after that take, takes the new origin for a sync up to the take",
+        "cycle and the old one for a later sync; slot 3 always takes the new one.",
+        "Plan U: the same with slot 1 unmonitored.",
+        "Plan W ({frame_w} cycles): slots 1 and 2 monitored, slot 3 ends the frame and is taken",
+        "496 cycles after the frame start. A sync up to that take re-aligns the frame that ends,",
+        "so the next frame starts 712 cycles after the sync. A later sync finds slot 0 of the",
+        "next frame fetched and re-aligns that frame, whose slot 0 keeps its start while",
+        "slots 1 and 2 start 400 and 496 cycles after the sync.",
+        "The run starts on an idle plan and ends on it.",
+    ]
+
+    plans = {
+        "M": [PLAN(101), PLAN(96, True, 2, 0), PLAN(96, True, 2, 0), PLAN(96, True, 2, 0),
+              PLAN(200, frame_end=True)],
+        "U": [PLAN(101), PLAN(96), PLAN(96, True, 2, 0), PLAN(96, True, 2, 0), PLAN(200, frame_end=True)],
+        "W": [PLAN(400), PLAN(96, True, 2, 0), PLAN(96, True, 2, 0), PLAN(120, frame_end=True)],
+    }
+    # The take that each trial's sync is placed against, from the frame start
+    target = {"M": 5, "U": 5, "W": 496}
+
+    def build(self):
+        script = self.script
+        self.new_beam(0, offset=0)
+        frame = {kind: sum(dm.plan_fields(word)["length"] for word in words)
+                 for kind, words in self.plans.items()}
+        self.facts.update(frame_m=frame["M"], frame_w=frame["W"])
+        idle = [PLAN(384), PLAN(384, frame_end=True)]
+        idle_frame = 768
+
+        # idle plan live, plan M in the shadow bank
+        self.load_beam(0)
+        self.load_plan(idle)
+        script.write(CTRL, SWAP, note="idle plan goes live at once")
+        self.load_plan(self.plans["M"])
+        first_sync = script.bound + 50
+        self.syncs = [first_sync]
+        script.write(CTRL, SWAP, at=first_sync + 20, note="swap to plan M")
+        origin = first_sync + idle_frame
+
+        self.trials = []
+        kinds = ["M", "U", "W"]
+        for number, kind in enumerate(kinds):
+            for offset in SYNC_OFFSETS:
+                sync = origin + self.target[kind] + offset
+                self.syncs.append(sync)
+                self.trials.append((kind, offset, sync))
+                if kind == "W" and offset <= 0:
+                    origin = sync + 2 * frame["W"]
+                elif kind == "W":
+                    origin = sync + frame["W"]
+                else:
+                    origin = sync + 2 * frame[kind]
+
+                # next plan into the shadow bank during the first trial of a kind
+                if offset == SYNC_OFFSETS[0] and number + 1 < len(kinds):
+                    self.load_plan(self.plans[kinds[number + 1]], at=sync + 40)
+
+            # swap in the frame before the next kind, clear of its wrap
+            following = kinds[number + 1] if number + 1 < len(kinds) else None
+            quiet = origin - frame[kind]
+            script.write(CTRL, SWAP, at=quiet + self.target[kind] + 30,
+                         note=f"swap to plan {following}" if following else "swap to the idle plan")
+            if following:
+                origin = quiet + frame[kind]
+            else:
+                origin = quiet + frame[kind] + idle_frame
+
+        script.drain(400, at=origin + 200)
+        script.read(STATUS, mask=NO_FRAMES, note="idle plan active")
+        script.read(dm.TIMING_BASE, note="timing statistic of beam 0")
+        script.end()
+        self.cycles = origin + 600
+
+    def extra_checks(self, model):
+        problems = []
+        takes = [cycle for cycle, *_ in model.takes]
+        for kind, offset, sync in self.trials:
+            if sync - offset not in takes:
+                problems.append(f"plan {kind}: the sync at {sync} is not {offset} cycles after a take")
+        if len([d for d in model.dwells if not d.lost]) < 60:
+            problems.append("fewer than 60 dwells")
+        return problems
+
+
+
 SCENARIOS = [Workload, Tracking, PlanSwap, RegisterPort, PatternRace, DwellLogRun, Threshold,
-             ResetSmp, ResetFab, ResetCfg, ResetMinimum, Masks]
+             ResetSmp, ResetFab, ResetCfg, ResetMinimum, Masks, SyncTake]
 
 
 def main():

@@ -353,6 +353,10 @@ class Latency:
     counter_offset: int = 0
 
 
+# The block fetches the next slot in the cycle after a take (specification,
+# section 5.3). The other fetch latencies show that a case does not depend on it.
+BLOCK_FETCH = 1
+
 NOMINAL = Latency()
 FAST = Latency(smp_effect=6, smp_done=20, cfg_effect=2, cfg_done=8, fetch=1,
                record=3, restore=8, counter_offset=0x00ABCDEF)
@@ -360,11 +364,12 @@ SLOW = Latency(smp_effect=60, smp_done=100, cfg_effect=12, cfg_done=40, fetch=4,
                record=30, restore=60, reset_release=3,
                counter_offset=COUNTER_MOD - 2500)
 
-# The block's own record latency: the last word is written 14 cycles after
-# the beat of the last payload sample, or 17 after the beat of the last
-# correlation sample where the payload lies within the header. The checks of
+# The block's own fetch and record latencies: the record's last word is
+# written 14 cycles after the beat of the last payload sample, or 17 after
+# the beat of the last correlation sample, whichever is later. The checks of
 # exact cycles take their cycles from this set.
-BLOCK = Latency(record=14, result=17)
+BLOCK = Latency(fetch=BLOCK_FETCH, record=14, result=17)
+
 
 
 # =============================================================================

@@ -2,60 +2,62 @@
 // cfg_bridge_smp.sv    clk_smp end of the register-port handshakes
 // ============================================================================
 
-module cfg_bridge_smp (
-  input  logic        clk_smp,
-  input  logic        clk_track,
-  input  logic        scan_en,
-  input  logic        rst_n,
-  input  logic        rst_cfg_in_smp,
+module cfg_bridge_smp
+  import dwelltrack_pkg::*;
+(
+  input  logic                  clk_smp,
+  input  logic                  clk_track,
+  input  logic                  scan_en,
+  input  logic                  rst_n,
+  input  logic                  rst_cfg_in_smp,
 
   // Requests from clk_cfg
-  input  logic        req_toggle,
-  input  logic        held_we,
-  input  logic [11:0] held_addr,
-  input  logic [31:0] held_wdata,
-  input  logic [31:0] held_wdata_pair,
-  output logic        req_ack_toggle,
-  output logic [31:0] held_rdata,
+  input  logic                  req_toggle,
+  input  logic                  held_we,
+  input  logic [11:0]           held_addr,
+  input  logic [31:0]           held_wdata,
+  input  logic [31:0]           held_wdata_pair,
+  output logic                  req_ack_toggle,
+  output logic [31:0]           held_rdata,
 
   // Configuration loads from clk_cfg
-  input  logic        load_toggle,
-  input  logic [31:0] image_threshold,
-  input  logic [26:0] image_loop,
-  input  logic        image_restore,
-  input  logic        image_plan_valid,
-  input  logic        image_active_bank,
-  input  logic        image_swap_pending,
-  output logic        load_ack_toggle,
+  input  logic                  load_toggle,
+  input  logic [31:0]           image_threshold,
+  input  logic [LOOP_WIDTH-1:0] image_loop,
+  input  logic                  image_restore,
+  input  logic                  image_plan_valid,
+  input  logic                  image_active_bank,
+  input  logic                  image_swap_pending,
+  output logic                  load_ack_toggle,
 
   // Plan-state reports to clk_cfg
-  output logic        report_toggle,
-  output logic        report_plan_valid,
-  output logic        report_active_bank,
-  output logic        report_swap_pending,
-  input  logic        report_ack_toggle,
+  output logic                  report_toggle,
+  output logic                  report_plan_valid,
+  output logic                  report_active_bank,
+  output logic                  report_swap_pending,
+  input  logic                  report_ack_toggle,
 
   // Arbiter
-  output logic        req_pending,
-  output logic        req_we,
-  output logic [11:0] req_addr,
-  output logic [31:0] req_wdata,
-  output logic [31:0] req_wdata_pair,
-  input  logic        req_done,
-  input  logic [31:0] req_rdata,
+  output logic                  req_pending,
+  output logic                  req_we,
+  output logic [11:0]           req_addr,
+  output logic [31:0]           req_wdata,
+  output logic [31:0]           req_wdata_pair,
+  input  logic                  req_done,
+  input  logic [31:0]           req_rdata,
 
   // Tracker and gate control
-  output logic        load_pending,
-  output logic [31:0] load_threshold,
-  output logic [26:0] load_loop,
-  output logic        load_restore,
-  output logic        load_plan_valid,
-  output logic        load_active_bank,
-  output logic        load_swap_pending,
-  input  logic        load_taken,
-  input  logic        plan_valid,
-  input  logic        active_bank,
-  input  logic        swap_pending
+  output logic                  load_pending,
+  output logic [31:0]           load_threshold,
+  output logic [LOOP_WIDTH-1:0] load_loop,
+  output logic                  load_restore,
+  output logic                  load_plan_valid,
+  output logic                  load_active_bank,
+  output logic                  load_swap_pending,
+  input  logic                  load_taken,
+  input  logic                  plan_valid,
+  input  logic                  active_bank,
+  input  logic                  swap_pending
 );
 
   logic       req_synced;

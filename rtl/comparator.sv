@@ -16,8 +16,8 @@ module comparator
   input  logic                    result_rebased,
   input  logic [1:0]              result_class,
   input  logic [7:0]              result_beam,
-  input  logic [8:0]              result_slot,
-  input  logic [5:0]              result_frame,
+  input  logic [SLOT_WIDTH-1:0]   result_slot,
+  input  logic [FRAME_WIDTH-1:0]  result_frame,
   input  logic [7:0]              result_error,
   input  logic [15:0]             result_deviation,
   input  logic [ENERGY_WIDTH-1:0] result_energy,
@@ -78,8 +78,8 @@ module comparator
   logic                    wait_rebased;
   logic [1:0]              wait_class;
   logic [7:0]              wait_beam;
-  logic [8:0]              wait_slot;
-  logic [5:0]              wait_frame;
+  logic [SLOT_WIDTH-1:0]   wait_slot;
+  logic [FRAME_WIDTH-1:0]  wait_frame;
   logic [7:0]              wait_error;
   logic [15:0]             wait_deviation;
   logic [ENERGY_WIDTH-1:0] wait_energy;
@@ -138,8 +138,8 @@ module comparator
   logic                    rebased;
   logic [1:0]              expected;
   logic [7:0]              beam;
-  logic [8:0]              slot;
-  logic [5:0]              frame;
+  logic [SLOT_WIDTH-1:0]   slot;
+  logic [FRAME_WIDTH-1:0]  frame;
   logic [7:0]              error;
   logic [15:0]             deviation;
   logic [ENERGY_WIDTH-1:0] energy;

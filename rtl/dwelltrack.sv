@@ -114,17 +114,21 @@ module dwelltrack
   logic [COUNT_WIDTH-1:0] count;
   logic        tvalid_reg;
   logic        seq_fetch;
-  logic [8:0]  seq_slot;
+  logic [SLOT_WIDTH-1:0] seq_slot;
+`ifdef DWELLTRACK_PLAN1024
+  logic        long_plan;
+`else
   logic        shadow_read;
+`endif
   logic [31:0] plan_a_word;
   logic [31:0] plan_b_word;
   logic        slot_take;
-  logic [8:0]  slot_index;
+  logic [SLOT_WIDTH-1:0] slot_index;
   logic [1:0]  slot_class;
   logic [7:0]  slot_beam;
   logic [15:0] slot_length;
   logic [COUNT_WIDTH-1:0] slot_lead;
-  logic [5:0]  slot_frame;
+  logic [FRAME_WIDTH-1:0] slot_frame;
   logic        running;
   logic        plan_valid;
   logic        active_bank;
@@ -183,8 +187,8 @@ module dwelltrack
   logic        result_rebased;
   logic [1:0]  result_class;
   logic [7:0]  result_beam;
-  logic [8:0]  result_slot;
-  logic [5:0]  result_frame;
+  logic [SLOT_WIDTH-1:0] result_slot;
+  logic [FRAME_WIDTH-1:0] result_frame;
   logic [7:0]  result_error;
   logic [15:0] result_deviation;
   logic [ENERGY_WIDTH-1:0] result_energy;
@@ -237,7 +241,7 @@ module dwelltrack
   logic [31:0] held_rdata;
   logic        load_toggle;
   logic [31:0] image_threshold;
-  logic [26:0] image_loop;
+  logic [LOOP_WIDTH-1:0] image_loop;
   logic        image_restore;
   logic        image_plan_valid;
   logic        image_active_bank;
@@ -257,7 +261,7 @@ module dwelltrack
   logic [31:0] req_rdata;
   logic        load_pending;
   logic [31:0] load_threshold;
-  logic [26:0] load_loop;
+  logic [LOOP_WIDTH-1:0] load_loop;
   logic        load_restore;
   logic        load_plan_valid;
   logic        load_active_bank;
@@ -267,12 +271,14 @@ module dwelltrack
   // SRAM port 0
   logic        plan_a_cs;
   logic        plan_a_we;
-  logic [8:0]  plan_a_addr;
-  logic [31:0] plan_a_dout;
+  logic [SLOT_WIDTH-1:0] plan_a_addr;
   logic        plan_b_cs;
   logic        plan_b_we;
-  logic [8:0]  plan_b_addr;
+  logic [SLOT_WIDTH-1:0] plan_b_addr;
+`ifndef DWELLTRACK_PLAN1024
+  logic [31:0] plan_a_dout;
   logic [31:0] plan_b_dout;
+`endif
   logic [31:0] plan_din;
   logic        pattern_cs;
   logic        pattern_we;
@@ -297,8 +303,10 @@ module dwelltrack
   logic [MAG_WIDTH-1:0] peak_mag;
   logic [31:0] log_a_dout0;
   logic [31:0] log_b_dout0;
+`ifndef DWELLTRACK_PLAN1024
   logic [31:0] plan_a_dout1;
   logic [31:0] plan_b_dout1;
+`endif
   logic [31:0] pattern_dout1;
   logic [31:0] power_dout1;
   logic [31:0] timing_dout1;
@@ -318,6 +326,13 @@ module dwelltrack
     .smp_frame_sync    (smp_frame_sync),
     .tvalid_reg        (tvalid_reg),
     .count             (count),
+`ifdef DWELLTRACK_PLAN1024
+    .plan_a_word       (plan_a_word),
+    .plan_b_word       (plan_b_word),
+    .long_plan         (long_plan),
+    .fetch             (seq_fetch),
+    .fetch_slot        (seq_slot),
+`else
     .plan_a_dout       (plan_a_dout),
     .plan_b_dout       (plan_b_dout),
     .shadow_read       (shadow_read),
@@ -325,6 +340,7 @@ module dwelltrack
     .fetch_slot        (seq_slot),
     .plan_a_word       (plan_a_word),
     .plan_b_word       (plan_b_word),
+`endif
     .slot_take         (slot_take),
     .slot_index        (slot_index),
     .slot_class        (slot_class),
@@ -528,6 +544,9 @@ module dwelltrack
     .load_taken         (load_taken),
     .tolerance          (tolerance),
     .viol_mask          (viol_mask),
+`ifdef DWELLTRACK_PLAN1024
+    .long_plan          (long_plan),
+`endif
     .result_valid       (result_valid),
     .result_detected    (result_detected),
     .result_rebased     (result_rebased),
@@ -617,7 +636,9 @@ module dwelltrack
     .seq_slot           (seq_slot),
     .plan_a_word        (plan_a_word),
     .plan_b_word        (plan_b_word),
+`ifndef DWELLTRACK_PLAN1024
     .shadow_read        (shadow_read),
+`endif
     .plan_a_cs          (plan_a_cs),
     .plan_a_we          (plan_a_we),
     .plan_a_addr        (plan_a_addr),
@@ -798,6 +819,29 @@ module dwelltrack
   // ==========================================================================
 
   // Active and shadow plans, on the free-running clock
+`ifdef DWELLTRACK_PLAN1024
+  sram_1024x32 u_plan_a (
+    .clk     (clk_smp),
+    .scan_en (scan_en),
+    .rst_n   (rst_smp_n_sync),
+    .cs      (plan_a_cs),
+    .we      (plan_a_we),
+    .addr    (plan_a_addr),
+    .din     (plan_din),
+    .word    (plan_a_word)
+  );
+
+  sram_1024x32 u_plan_b (
+    .clk     (clk_smp),
+    .scan_en (scan_en),
+    .rst_n   (rst_smp_n_sync),
+    .cs      (plan_b_cs),
+    .we      (plan_b_we),
+    .addr    (plan_b_addr),
+    .din     (plan_din),
+    .word    (plan_b_word)
+  );
+`else
   sram_512x32 u_plan_a (
     .scan_en   (scan_en),
     .clk0   (clk_smp),
@@ -827,6 +871,7 @@ module dwelltrack
     .addr1  (9'd0),
     .dout1  (plan_b_dout1)
   );
+`endif
 
   sram_512x32 u_pattern (
     .scan_en   (scan_en),

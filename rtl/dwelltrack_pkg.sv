@@ -30,6 +30,17 @@ package dwelltrack_pkg;
   localparam int HEADER_ENERGY_WIDTH = $clog2(4096 * CORR_LENGTH + 1);
   localparam int TOTAL_WIDTH         = 32;
 
+  // Plan depth. The slot number and the frame count share bits 14:0 of
+  // record word 0, and the 1,024-slot plans add LOOP bit 27.
+`ifdef DWELLTRACK_PLAN1024
+  localparam int SLOT_WIDTH  = 10;
+  localparam int LOOP_WIDTH  = 28;
+`else
+  localparam int SLOT_WIDTH  = 9;
+  localparam int LOOP_WIDTH  = 27;
+`endif
+  localparam int FRAME_WIDTH = 15 - SLOT_WIDTH;
+
   // payload_done is visible in cycle (payload_end >> 2) + PAYLOAD_LATENCY
   localparam int PAYLOAD_LATENCY     = 6;
 

@@ -18,22 +18,33 @@ module gate_control
   output logic [COUNT_WIDTH-1:0] count,
 
   // Plan SRAMs
+`ifdef DWELLTRACK_PLAN1024
+  // Reserved bits 19:16 are only read back by the register port
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]            plan_a_word,
+  input  logic [31:0]            plan_b_word,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                   long_plan,
+  output logic                   fetch,
+  output logic [SLOT_WIDTH-1:0]  fetch_slot,
+`else
   input  logic [31:0]            plan_a_dout,
   input  logic [31:0]            plan_b_dout,
   input  logic                   shadow_read,
   output logic                   fetch,
-  output logic [8:0]             fetch_slot,
+  output logic [SLOT_WIDTH-1:0]  fetch_slot,
   output logic [31:0]            plan_a_word,
   output logic [31:0]            plan_b_word,
+`endif
 
   // Monitored slot handed to the tracker
   output logic                   slot_take,
-  output logic [8:0]             slot_index,
+  output logic [SLOT_WIDTH-1:0]  slot_index,
   output logic [1:0]             slot_class,
   output logic [7:0]             slot_beam,
   output logic [15:0]            slot_length,
   output logic [COUNT_WIDTH-1:0] slot_lead,
-  output logic [5:0]             slot_frame,
+  output logic [FRAME_WIDTH-1:0] slot_frame,
 
   // Control writes and plan-state restore
   input  logic                   swap_request,
@@ -88,8 +99,10 @@ module gate_control
   logic                   sync_prev;
   logic                   sync_event;
   logic [COUNT_WIDTH-1:0] sync_origin;
+`ifndef DWELLTRACK_PLAN1024
   logic                   read_a;
   logic                   read_b;
+`endif
   logic                   data_wait;
   logic                   word_valid;
   logic [COUNT_WIDTH-1:0] origin;
@@ -102,6 +115,9 @@ module gate_control
   logic [COUNT_WIDTH-1:0] lead_gap;
   logic                   lead_hit;
   logic                   frame_end;
+`ifdef DWELLTRACK_PLAN1024
+  logic                   last_slot;
+`endif
   logic                   take;
   logic                   wrap;
   logic                   start;
@@ -145,6 +161,9 @@ module gate_control
   // Plan read data
   // ==========================================================================
 
+`ifdef DWELLTRACK_PLAN1024
+  // The 1,024-slot banks register their read data beside each macro
+`else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_a <= 1'b0;
@@ -166,6 +185,7 @@ module gate_control
       plan_b_word <= plan_b_dout;
     end
   end
+`endif
 
   // ==========================================================================
   // Sequencer
@@ -174,7 +194,11 @@ module gate_control
   // Plan word without its reserved bits 19:16
   assign slot_word   = active_bank ? {plan_b_word[31:20], plan_b_word[15:0]}
                                    : {plan_a_word[31:20], plan_a_word[15:0]};
+`ifdef DWELLTRACK_PLAN1024
+  assign frame_end   = slot_word[27] | last_slot;
+`else
   assign frame_end   = slot_word[27] | (&fetch_slot);
+`endif
   assign offset_next = offset + COUNT_WIDTH'(slot_word[15:0]);
 
 `ifdef DWELLTRACK_100
@@ -217,7 +241,7 @@ module gate_control
   assign slot_beam   = slot_word[23:16];
   assign slot_length = slot_word[15:0];
   assign slot_lead   = lead;
-  assign slot_frame  = frame_count[5:0];
+  assign slot_frame  = frame_count[FRAME_WIDTH-1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -332,6 +356,22 @@ module gate_control
       frame_count <= frame_count + 1'b1;
     end
   end
+
+`ifdef DWELLTRACK_PLAN1024
+  // Plan depth in force. LOOP bit 27 is taken at the start and at every
+  // frame wrap, so a frame keeps the depth that it began with.
+  logic long_frame;
+
+  always_ff @(posedge clk_slot or negedge rst_n) begin
+    if (!rst_n) begin
+      long_frame <= 1'b0;
+    end else if (start || wrap) begin
+      long_frame <= long_plan;
+    end
+  end
+
+  assign last_slot = long_frame ? (&fetch_slot) : (&fetch_slot[8:0]);
+`endif
 
   // ==========================================================================
   // Plan state and status

@@ -2,52 +2,64 @@
 // register_port.sv    clk_cfg register port and configuration image
 // ============================================================================
 
-module register_port (
-  input  logic        clk_cfg,
-  input  logic        rst_n,
-  input  logic        rst_smp_in_cfg,
-  input  logic        running,
-  input  logic        test_mode,
+module register_port
+  import dwelltrack_pkg::*;
+(
+  input  logic                  clk_cfg,
+  input  logic                  rst_n,
+  input  logic                  rst_smp_in_cfg,
+  input  logic                  running,
+  input  logic                  test_mode,
 
   // Host port
-  input  logic        cfg_req,
-  input  logic        cfg_we,
-  input  logic [11:0] cfg_addr,
-  input  logic [31:0] cfg_wdata,
-  output logic        cfg_ack,
-  output logic [31:0] cfg_rdata,
+  input  logic                  cfg_req,
+  input  logic                  cfg_we,
+  input  logic [11:0]           cfg_addr,
+  input  logic [31:0]           cfg_wdata,
+  output logic                  cfg_ack,
+  output logic [31:0]           cfg_rdata,
 
   // Requests into clk_smp
-  output logic        req_toggle,
-  output logic        held_we,
-  output logic [11:0] held_addr,
-  output logic [31:0] held_wdata,
-  output logic [31:0] held_wdata_pair,
-  input  logic        req_ack_toggle,
-  input  logic [31:0] held_rdata,
+  output logic                  req_toggle,
+  output logic                  held_we,
+  output logic [11:0]           held_addr,
+  output logic [31:0]           held_wdata,
+  output logic [31:0]           held_wdata_pair,
+  input  logic                  req_ack_toggle,
+  input  logic [31:0]           held_rdata,
 
   // Configuration loads into clk_smp
-  output logic        load_toggle,
-  output logic [31:0] image_threshold,
-  output logic [26:0] image_loop,
-  output logic        image_restore,
-  output logic        image_plan_valid,
-  output logic        image_active_bank,
-  output logic        image_swap_pending,
-  input  logic        load_ack_toggle,
+  output logic                  load_toggle,
+  output logic [31:0]           image_threshold,
+  output logic [LOOP_WIDTH-1:0] image_loop,
+  output logic                  image_restore,
+  output logic                  image_plan_valid,
+  output logic                  image_active_bank,
+  output logic                  image_swap_pending,
+  input  logic                  load_ack_toggle,
 
   // Plan-state reports from clk_smp
-  input  logic        report_toggle,
-  input  logic        report_plan_valid,
-  input  logic        report_active_bank,
-  input  logic        report_swap_pending,
-  output logic        report_ack_toggle
+  input  logic                  report_toggle,
+  input  logic                  report_plan_valid,
+  input  logic                  report_active_bank,
+  input  logic                  report_swap_pending,
+  output logic                  report_ack_toggle
 );
 
   // The low byte of ID is the metal revision: 1 adds the violation masks.
+  // Bits 15:8 give the plan depth, 1 for 512 slots and 2 for 1,024. The
+  // last address served in clk_smp is that of PLAN_HIGH or TIMING.
+`ifdef DWELLTRACK_PLAN1024
+  localparam logic [31:0] ID_VALUE     = 32'h4457_0201;
+  localparam logic [11:0] SMP_LAST     = 12'h9ff;
+`else
   localparam logic [31:0] ID_VALUE     = 32'h4457_0101;
+  localparam logic [11:0] SMP_LAST     = 12'h7ff;
+`endif
   localparam logic [31:0] THRESH_RESET = 32'h0040_0000;
-  localparam logic [22:0] LOOP_RESET   = 23'h0_08_441;
+
+  // LOOP is kept without its unused bits 15:12
+  localparam logic [LOOP_WIDTH-5:0] LOOP_RESET = 'h0_08_441;
 
   logic        request_q;
   logic        req_acked;
@@ -61,8 +73,8 @@ module register_port (
   logic        restore_due;
   logic        restore_sent;
   logic [31:0] threshold;
-  logic [22:0] loop_fields;
-  logic [22:0] image_loop_fields;
+  logic [LOOP_WIDTH-5:0] loop_fields;
+  logic [LOOP_WIDTH-5:0] image_loop_fields;
   logic [2:0]  plan_copy;
   logic [2:0]  image_plan;
 
@@ -92,7 +104,7 @@ module register_port (
   logic        access_done;
 
   logic [31:0] next_threshold;
-  logic [22:0] next_loop;
+  logic [LOOP_WIDTH-5:0] next_loop;
   logic [31:0] local_rdata;
   logic [31:0] loop_word;
 
@@ -162,13 +174,13 @@ module register_port (
   assign target_thresh = held_addr == 12'h004;
   assign target_loop   = held_addr == 12'h005;
   assign target_smp    = (held_addr >= 12'h001 && held_addr <= 12'h003)
-                         || (held_addr >= 12'h200 && held_addr <= 12'h7ff);
+                         || (held_addr >= 12'h200 && held_addr <= SMP_LAST);
   assign pattern_even  = held_we && held_addr[11:9] == 3'b010 && !held_addr[0];
   assign config_write  = held_we && (target_thresh || target_loop);
   assign remote        = target_smp && !pattern_even;
   assign needs_smp     = target_smp || config_write;
 
-  assign loop_word = {5'h00, loop_fields[22:12], 4'h0, loop_fields[11:0]};
+  assign loop_word = {(32 - LOOP_WIDTH)'(0), loop_fields[LOOP_WIDTH-5:12], 4'h0, loop_fields[11:0]};
 
   always_comb begin
     local_rdata = 32'h0;
@@ -251,7 +263,7 @@ module register_port (
   // ==========================================================================
 
   assign next_threshold = (config_send && target_thresh) ? held_wdata : threshold;
-  assign next_loop      = (config_send && target_loop) ? {held_wdata[26:16], held_wdata[11:0]} : loop_fields;
+  assign next_loop      = (config_send && target_loop) ? {held_wdata[LOOP_WIDTH-1:16], held_wdata[11:0]} : loop_fields;
 
   always_ff @(posedge clk_port or negedge rst_n) begin
     if (!rst_n) begin
@@ -273,7 +285,7 @@ module register_port (
     end
   end
 
-  assign image_loop         = {image_loop_fields[22:12], 4'h0, image_loop_fields[11:0]};
+  assign image_loop         = {image_loop_fields[LOOP_WIDTH-5:12], 4'h0, image_loop_fields[11:0]};
   assign image_plan_valid   = image_plan[0];
   assign image_active_bank  = image_plan[1];
   assign image_swap_pending = image_plan[2];

@@ -2,91 +2,95 @@
 // sram_arbiter.sv    SRAM port-0 arbitration and register-port accesses
 // ============================================================================
 
-module sram_arbiter (
-  input  logic        clk,
-  input  logic        scan_en,
-  input  logic        rst_n,
-  input  logic        rst_pin_n,
+module sram_arbiter
+  import dwelltrack_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  scan_en,
+  input  logic                  rst_n,
+  input  logic                  rst_pin_n,
 
   // Register-port requests
-  input  logic        req_pending,
-  input  logic        req_we,
-  input  logic [11:0] req_addr,
-  input  logic [31:0] req_wdata,
-  input  logic [31:0] req_wdata_pair,
-  output logic        req_done,
-  output logic [31:0] req_rdata,
+  input  logic                  req_pending,
+  input  logic                  req_we,
+  input  logic [11:0]           req_addr,
+  input  logic [31:0]           req_wdata,
+  input  logic [31:0]           req_wdata_pair,
+  output logic                  req_done,
+  output logic [31:0]           req_rdata,
 
   // Status and control
-  input  logic        running,
-  input  logic        plan_valid,
-  input  logic        active_bank,
-  input  logic        swap_pending,
-  input  logic        swap_done,
-  input  logic        swap_absorbed,
-  input  logic        viol_flag,
-  input  logic [15:0] frame_count,
-  input  logic [15:0] drop_count,
-  output logic        swap_request,
-  output logic        viol_clear,
-  output logic        status_clear,
+  input  logic                  running,
+  input  logic                  plan_valid,
+  input  logic                  active_bank,
+  input  logic                  swap_pending,
+  input  logic                  swap_done,
+  input  logic                  swap_absorbed,
+  input  logic                  viol_flag,
+  input  logic [15:0]           frame_count,
+  input  logic [15:0]           drop_count,
+  output logic                  swap_request,
+  output logic                  viol_clear,
+  output logic                  status_clear,
 
   // Plan SRAMs
-  input  logic        seq_fetch,
-  input  logic [8:0]  seq_slot,
-  input  logic [31:0] plan_a_word,
-  input  logic [31:0] plan_b_word,
-  output logic        shadow_read,
-  output logic        plan_a_cs,
-  output logic        plan_a_we,
-  output logic [8:0]  plan_a_addr,
-  output logic        plan_b_cs,
-  output logic        plan_b_we,
-  output logic [8:0]  plan_b_addr,
-  output logic [31:0] plan_din,
+  input  logic                  seq_fetch,
+  input  logic [SLOT_WIDTH-1:0] seq_slot,
+  input  logic [31:0]           plan_a_word,
+  input  logic [31:0]           plan_b_word,
+`ifndef DWELLTRACK_PLAN1024
+  output logic                  shadow_read,
+`endif
+  output logic                  plan_a_cs,
+  output logic                  plan_a_we,
+  output logic [SLOT_WIDTH-1:0] plan_a_addr,
+  output logic                  plan_b_cs,
+  output logic                  plan_b_we,
+  output logic [SLOT_WIDTH-1:0] plan_b_addr,
+  output logic [31:0]           plan_din,
 
   // Pattern SRAM
-  input  logic        pattern_request,
-  input  logic [7:0]  pattern_beam,
-  output logic        pattern_grant,
-  output logic        pattern_low_valid,
-  output logic        pattern_high_valid,
-  output logic [31:0] pattern_word,
-  output logic        pattern_cs,
-  output logic        pattern_we,
-  output logic [8:0]  pattern_addr,
-  output logic [31:0] pattern_din,
-  input  logic [31:0] pattern_dout,
+  input  logic                  pattern_request,
+  input  logic [7:0]            pattern_beam,
+  output logic                  pattern_grant,
+  output logic                  pattern_low_valid,
+  output logic                  pattern_high_valid,
+  output logic [31:0]           pattern_word,
+  output logic                  pattern_cs,
+  output logic                  pattern_we,
+  output logic [8:0]            pattern_addr,
+  output logic [31:0]           pattern_din,
+  input  logic [31:0]           pattern_dout,
 
   // Power statistic SRAM
-  input  logic        power_lock,
-  input  logic        power_read,
-  input  logic        power_write,
-  input  logic [7:0]  power_beam,
-  input  logic [31:0] power_wdata,
-  output logic [31:0] power_word,
-  output logic        power_cs,
-  output logic        power_we,
-  output logic [7:0]  power_addr,
-  output logic [31:0] power_din,
-  input  logic [31:0] power_dout,
+  input  logic                  power_lock,
+  input  logic                  power_read,
+  input  logic                  power_write,
+  input  logic [7:0]            power_beam,
+  input  logic [31:0]           power_wdata,
+  output logic [31:0]           power_word,
+  output logic                  power_cs,
+  output logic                  power_we,
+  output logic [7:0]            power_addr,
+  output logic [31:0]           power_din,
+  input  logic [31:0]           power_dout,
 
   // Timing statistic SRAM
-  input  logic        offset_read,
-  input  logic [7:0]  offset_beam,
-  input  logic        timing_write,
-  input  logic [7:0]  timing_beam,
-  input  logic [15:0] timing_wdata,
-  output logic        timing_grant,
-  output logic [15:0] offset_word,
-  output logic        timing_cs,
-  output logic        timing_we,
-  output logic [3:0]  timing_wmask,
-  output logic [7:0]  timing_addr,
-  output logic [31:0] timing_din,
-  input  logic [31:0] timing_dout,
+  input  logic                  offset_read,
+  input  logic [7:0]            offset_beam,
+  input  logic                  timing_write,
+  input  logic [7:0]            timing_beam,
+  input  logic [15:0]           timing_wdata,
+  output logic                  timing_grant,
+  output logic [15:0]           offset_word,
+  output logic                  timing_cs,
+  output logic                  timing_we,
+  output logic [3:0]            timing_wmask,
+  output logic [7:0]            timing_addr,
+  output logic [31:0]           timing_din,
+  input  logic [31:0]           timing_dout,
 
-  output logic        busy
+  output logic                  busy
 );
 
   // Fine gates
@@ -111,7 +115,11 @@ module sram_arbiter (
   assign is_ctrl    = req_addr == 12'h001;
   assign is_status  = req_addr == 12'h002;
   assign is_drops   = req_addr == 12'h003;
+`ifdef DWELLTRACK_PLAN1024
+  assign is_plan    = req_addr[11:9] == 3'b001 || req_addr[11:9] == 3'b100;
+`else
   assign is_plan    = req_addr[11:9] == 3'b001;
+`endif
   assign is_pattern = req_addr[11:9] == 3'b010;
   assign is_power   = req_addr[11:8] == 4'h6;
   assign is_timing  = req_addr[11:8] == 4'h7;
@@ -256,16 +264,25 @@ module sram_arbiter (
   // Plan SRAMs
   // ==========================================================================
 
+  logic [SLOT_WIDTH-1:0] shadow_slot;
+
+`ifdef DWELLTRACK_PLAN1024
+  // PLAN_HIGH (0x800) holds slots 512 to 1023, so address bit 11 is slot
+  // bit 9. The banks find their read cycles from chip select and write.
+  assign shadow_slot = {req_addr[11], req_addr[8:0]};
+`else
   assign shadow_read = plan_issue & ~request_write;
+  assign shadow_slot = req_addr[8:0];
+`endif
   assign plan_din    = req_wdata;
 
   assign plan_a_cs   = (seq_fetch & ~active_bank) | (plan_issue & active_bank);
   assign plan_a_we   = plan_issue & active_bank & request_write;
-  assign plan_a_addr = active_bank ? req_addr[8:0] : seq_slot;
+  assign plan_a_addr = active_bank ? shadow_slot : seq_slot;
 
   assign plan_b_cs   = (seq_fetch & active_bank) | (plan_issue & ~active_bank);
   assign plan_b_we   = plan_issue & ~active_bank & request_write;
-  assign plan_b_addr = active_bank ? seq_slot : req_addr[8:0];
+  assign plan_b_addr = active_bank ? seq_slot : shadow_slot;
 
   // ==========================================================================
   // Pattern SRAM

@@ -13,12 +13,12 @@ module tracker
 
   // Slot context from the sequencer
   input  logic                   slot_take,
-  input  logic [8:0]             slot_index,
+  input  logic [SLOT_WIDTH-1:0]  slot_index,
   input  logic [1:0]             slot_class,
   input  logic [7:0]             slot_beam,
   input  logic [15:0]            slot_length,
   input  logic [COUNT_WIDTH-1:0] slot_lead,
-  input  logic [5:0]             slot_frame,
+  input  logic [FRAME_WIDTH-1:0] slot_frame,
 
   // Offset read from u_stat_timing, never refused
   output logic                   offset_read,
@@ -62,11 +62,14 @@ module tracker
   input  logic                   load_pending,
   input  logic [31:0]            load_threshold,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [26:0]            load_loop,
+  input  logic [LOOP_WIDTH-1:0]  load_loop,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                   load_taken,
   output logic [7:0]             tolerance,
   output logic [2:0]             viol_mask,
+`ifdef DWELLTRACK_PLAN1024
+  output logic                   long_plan,
+`endif
 
   // Dwell result, valid in the cycle of the peak
   output logic                   result_valid,
@@ -74,8 +77,8 @@ module tracker
   output logic                   result_rebased,
   output logic [1:0]             result_class,
   output logic [7:0]             result_beam,
-  output logic [8:0]             result_slot,
-  output logic [5:0]             result_frame,
+  output logic [SLOT_WIDTH-1:0]  result_slot,
+  output logic [FRAME_WIDTH-1:0] result_frame,
   output logic [7:0]             result_error,
   output logic [15:0]            result_deviation,
   output logic [ENERGY_WIDTH-1:0] result_energy,
@@ -124,8 +127,8 @@ module tracker
   logic [15:0]            entry_length [2];
   logic [1:0]             entry_class  [2];
   logic [7:0]             entry_beam   [2];
-  logic [8:0]             entry_slot   [2];
-  logic [5:0]             entry_frame  [2];
+  logic [SLOT_WIDTH-1:0]  entry_slot   [2];
+  logic [FRAME_WIDTH-1:0] entry_frame  [2];
   logic                   write_ptr;
   logic                   read_ptr;
   logic [2:0]             read_stage;
@@ -206,8 +209,8 @@ module tracker
   logic [15:0]            search_length;
   logic [1:0]             search_class;
   logic [7:0]             search_beam;
-  logic [8:0]             search_slot;
-  logic [5:0]             search_frame;
+  logic [SLOT_WIDTH-1:0]  search_slot;
+  logic [FRAME_WIDTH-1:0] search_frame;
   logic                   search_empty;
 
   assign round_wide  = INDEX_WIDTH'(signed'(round_term));
@@ -476,6 +479,18 @@ module tracker
       viol_mask  <= load_loop[26:24];
     end
   end
+
+`ifdef DWELLTRACK_PLAN1024
+  // Plan depth of LOOP bit 27, which the sequencer takes at its next frame
+  // wrap
+  always_ff @(posedge clk_config or negedge rst_n) begin
+    if (!rst_n) begin
+      long_plan <= 1'b0;
+    end else if (load_pending && !load_taken) begin
+      long_plan <= load_loop[27];
+    end
+  end
+`endif
 
   // Every register that still has to change keeps g_track running
   assign busy = (|entry_valid) | (|read_stage) | searching | (|loop_step) | pattern_busy

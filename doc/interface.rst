@@ -174,3 +174,77 @@ Register-port read data and ``cfg_ack``   0
 Records leave on clk_fab, which is asynchronous, so only their order and
 contents are fixed there. Reacquisition takes 15 cycles, as at 80 MHz, so
 the minimum dwell spacing in samples is unchanged.
+
+6 The 1,024-slot derivative
+===========================
+
+The 1,024-slot derivative (level ``dwelltrack_plan1024``) holds active and
+shadow plans of up to 1,024 slots. It runs clk_smp at 12.5 ns and takes
+four samples in every cycle, as the 80 MHz levels do. Its ports,
+protocols, reset values and every register and field not named in this
+section are those of the 80 MHz levels.
+
+6.1 Registers
+-------------
+
+The derivative adds one register window and one LOOP bit, and changes ID,
+as the table gives. On the 512-slot levels 0x800 to 0x9FF stay unlisted
+(section 3.2), LOOP bit 27 reads 0 and does nothing, and ID stays
+0x4457_0101.
+
+============= ========== ======= ==================== ==================================================
+Address       Name       Access  Domain behind it     Contents
+============= ========== ======= ==================== ==================================================
+0x000         ID         R       clk_cfg              0x4457_0201; bits 15:8 are the plan depth code
+                                                      (0x01 on the 512-slot levels, 0x02 here), bits
+                                                      7:0 the metal revision
+0x005         LOOP       RW      clk_cfg, loaded      as in section 3.2, and bit 27 plan depth (0):
+                                                      0 for 512 slots, 1 for 1,024 slots; reset
+                                                      0x0008_0441
+0x800-0x9FF   PLAN_HIGH  RW      clk_smp, SRAM        shadow plan word of slot 512 + (address - 0x800)
+============= ========== ======= ==================== ==================================================
+
+PLAN holds slots 0 to 511 and PLAN_HIGH slots 512 to 1023 of the same
+shadow plan. PLAN_HIGH is accessed as PLAN is, so a write waits for a
+pending swap (section 4). Both windows can be written and read whatever the
+plan depth.
+LOOP bit 27 reads back as written. It is part of the configuration image
+like the violation masks, so a write of LOOP is acknowledged once clk_smp
+has taken it, and it is restored after a reset of clk_smp alone
+(section 3.2).
+
+6.2 Plan depth
+--------------
+
+With LOOP bit 27 clear, slot 511 ends the frame even when its frame_end bit
+is clear, and slots 512 to 1023 are never read by the sequencer. The
+derivative then gives the outputs of the 512-slot levels at 80 MHz cycle
+for cycle, apart from ID and the fields of record word 0 (section 6.3).
+With the bit set, frames run up to slot 1023, which ends the frame even
+when its frame_end bit is clear. A frame_end bit on an earlier slot ends the frame at that
+slot at either depth.
+
+The sequencer takes the plan depth when it starts and at every frame wrap,
+which is the take of the slot that ends a frame. A frame therefore keeps
+the depth that it began with. A change of LOOP bit 27 while the sequencer
+runs takes effect from the first frame that begins after clk_smp has taken
+the load. Every frame that begins after ``cfg_ack`` of the LOOP write has
+risen runs with the new depth, the frame in progress when the write is
+issued keeps the old one, and a frame that begins in between may run with
+either.
+
+6.3 Records
+-----------
+
+Records keep four words. Word 0 carries the 10-bit slot number, so its
+frame count is taken modulo 32. The table gives the two fields that differ
+from section 7.3 of the specification. Every other field of every word is
+unchanged, and STATUS keeps its frame count modulo 2^16.
+
+====== =============== ================= =========================================
+Word   Derivative      512-slot levels   Field
+====== =============== ================= =========================================
+0      14:5            14:6              slot number
+0      4:0             5:0               frame count, modulo 32 (derivative) or
+                                         64 (512-slot levels)
+====== =============== ================= =========================================

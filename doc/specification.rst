@@ -1610,3 +1610,106 @@ Duplicated registers              0          none
 Upsizing by setup repair          +1.3       2.2 % more placed cell area at 10 ns
 Total                             59.3       bound 60.55 mW
 ================================= ========== ===============================================
+
+17 The 1,024-slot derivative
+============================
+
+The derivative is a level of its own, ``dwelltrack_plan1024``, whose active
+and shadow plans hold up to 1,024 slots. Its design description defines
+``DWELLTRACK_PLAN1024``, which the 512-slot levels leave undefined. It
+keeps release 1.5's 80 MHz design in everything else: clk_smp at 12.5 ns,
+four samples per cycle and reacquisition in 15 cycles. Each plan bank takes
+two 2 kbyte macros, so the derivative holds nine SRAMs.
+
+17.1 Function
+-------------
+
+LOOP bit 27 sets the plan depth, PLAN_HIGH (0x800 to 0x9FF) holds slots 512
+to 1023 of the shadow plan, ID reads 0x4457_0201 and record word 0 carries
+a 10-bit slot number beside the frame count modulo 32. The interface
+description, section 6, states each of them and when a change of the depth
+takes effect. The rules of section 5 hold for every slot, with slot 511 or
+slot 1023, by the depth in force, in place of slot 511 in section 5.1. With
+LOOP bit 27 clear, its reset value, the derivative behaves as the 512-slot
+levels, so a host's 512-slot plan whose slot 511 has frame_end clear never
+runs into the stale words of the upper half.
+
+17.2 Implementation
+-------------------
+
+Each plan bank is a sram_1024x32 wrapper of two sram_512x32, ``u_low`` for
+slots 0 to 511 and ``u_high`` for slots 512 to 1023, so the macros are
+``u_plan_a/u_low/u_macro`` and so on. Address bit 9 selects the macro. The
+chip select of ``u_low`` is the bank's select with bit 9 low, and that of
+``u_high`` the bank's select with bit 9 high. Each macro keeps the port-0
+fine gate of its own wrapper (``fg_port0``), which only its chip select
+opens. With a 512-slot depth the sequencer never reads ``u_high``, which is
+then clocked only by register-port accesses. Port 1 of both macros is tied
+off, as on the 512-slot plans. The two added port gates bring the fine
+gates to 51.
+
+Read data is registered next to each macro with no logic in front. A read
+flag per macro, taken at the address edge from the macro's chip select and
+write enable, loads that macro's 32-bit word register (``low_word`` or
+``high_word``) at the next edge. The select register ``word_high`` is
+loaded at the same edge from the flag of the macro read, and a 2:1
+multiplexer after the registers gives the bank's word. The select changes
+only with the word that it selects, and a read of the other macro in the
+next cycle cannot switch a word that the sequencer or the arbiter still
+reads. The word reaches the sequencer and the arbiter in the same cycle as
+the plan word of the 512-slot levels, and the word registers keep their
+load condition with no gate, for the reason given in section 12.2. These
+registers replace ``plan_a_word`` and ``plan_b_word`` of the gate control.
+
+The register port keeps LOOP bit 27 beside the masks in its fields and held
+image, and the tracker takes it into ``long_plan`` (reset 0, on fg_config
+with the reset of clk_smp) in the cycle that it takes the load. The
+sequencer copies ``long_plan`` into ``long_frame`` (reset 0, on fg_slot) at
+its start and at every frame wrap, where ``fetch_slot`` returns to 0, so a
+frame keeps the depth that it began with. A slot ends its frame when bit 31
+of its word is set or it is the last slot of the depth in force, slot 1023
+with ``long_frame`` set and slot 511 with it clear.
+
+The define changes the modules as listed below. The package sets
+``SLOT_WIDTH`` (10 against 9), ``FRAME_WIDTH`` (5 against 6) and
+``LOOP_WIDTH`` (28 against 27), which every module below takes.
+
+================ ============================================================
+Module           Change under ``DWELLTRACK_PLAN1024``
+================ ============================================================
+dwelltrack_pkg   slot, frame count and LOOP widths
+dwelltrack       u_plan_a and u_plan_b as sram_1024x32, 10-bit plan addresses,
+                 ``long_plan`` from the tracker to the gate control
+sram_1024x32     the two macros, their read registers and the select (new)
+gate_control     10-bit ``fetch_slot``, plan words taken from the banks,
+                 ``long_frame`` and the frame end of the depth in force
+sram_arbiter     PLAN_HIGH decoded with PLAN, address bit 11 as slot bit 9 of
+                 a shadow access, no shadow-read flag
+register_port    ID 0x4457_0201, LOOP bit 27, requests up to 0x9FF sent to
+                 clk_smp
+cfg_bridge_smp   28-bit LOOP image
+tracker          ``long_plan``, 10-bit slot and 5-bit frame count in the
+                 context
+comparator       10-bit slot and 5-bit frame count in the record
+================ ============================================================
+
+Synthesis gives the derivative 28,284 cells, 6,467 of them registers,
+against 27,752 and 6,394 for the 80 MHz netlist of the 512-slot levels. The
+table gives the 73 added registers by cause.
+
+=========================================== =========
+Cause                                       Registers
+=========================================== =========
+Read registers, flags and select, two banks +68
+LOOP bit 27 in field, image, copy, depth    +4
+Slot bit 9 (6) less frame count bit 5 (5)   +1
+Total                                       +73
+=========================================== =========
+
+The other 459 cells are logic, about 130 of them the load and select
+multiplexers of the read registers. At release 1.4's ratio of placed to
+synthesized cells (36,273 to 27,752) the derivative places about 37,000
+cells, against a ceiling of 74,000. The 512-slot levels define nothing new,
+and their synthesized netlists are byte-equal to those of commit 4d553da,
+the RTL before the derivative, which stands in place of an equivalence
+proof for them.

@@ -36,6 +36,11 @@ PLAN_BASE = 0x200
 PATTERN_BASE = 0x400
 POWER_BASE = 0x600
 TIMING_BASE = 0x700
+PLAN_HIGH_BASE = 0x800
+PLAN_HIGH_END = 0xA00
+
+# Plan depth of the 1,024-slot derivative, LOOP bit 27
+DEPTH_BIT = 1 << 27
 
 CTRL_SWAP = 1 << 0
 CTRL_CLEAR_VIOL = 1 << 1
@@ -79,6 +84,41 @@ MASK_TIMING = 4
 READY_ALWAYS = 0
 READY_RANDOM = 1
 READY_NEVER = 2
+
+# =============================================================================
+# Levels
+# =============================================================================
+
+
+@dataclass(frozen=True)
+class Level:
+    name: str
+    slots: int
+    id_value: int
+    loop_mask: int
+    slot_shift: int
+    frame_bits: int
+
+    @property
+    def deep(self):
+        return self.slots > SLOT_COUNT
+
+    def depth(self, loop):
+        # Slots of a frame that starts with this LOOP value in clk_smp
+        return self.slots if self.deep and loop & DEPTH_BIT else SLOT_COUNT
+
+    def plan_slot(self, address):
+        # Shadow-plan slot of a register address, or None
+        if PLAN_BASE <= address < PATTERN_BASE:
+            return address - PLAN_BASE
+        if self.deep and PLAN_HIGH_BASE <= address < PLAN_HIGH_END:
+            return SLOT_COUNT + address - PLAN_HIGH_BASE
+        return None
+
+
+BASE = Level("dwelltrack", SLOT_COUNT, ID_VALUE, LOOP_MASK, 6, 6)
+PLAN1024 = Level("dwelltrack_plan1024", 2 * SLOT_COUNT, 0x4457_0201, LOOP_MASK | DEPTH_BIT, 5, 5)
+
 
 # =============================================================================
 # Arithmetic of the datapath
@@ -202,19 +242,21 @@ def plan_fields(word):
     }
 
 
-def record_words(result):
+def record_words(result, level=BASE):
+    frame_mask = (1 << level.frame_bits) - 1
     word0 = (result["detected"] << 31 | result["illumination"] << 30
              | result["power"] << 29 | result["timing"] << 28
              | result["rebased"] << 27 | result["expected"] << 25
              | result["measured"] << 23 | result["beam"] << 15
-             | result["slot"] << 6 | (result["frame"] & 0x3F))
+             | result["slot"] << level.slot_shift | (result["frame"] & frame_mask))
     word1 = (result["error"] & 0xFFFF) << 16 | (result["deviation"] & 0xFFFF)
     return [word0, word1, result["header_energy"] & 0xFFFFFFFF,
             result["payload_energy"] & 0xFFFFFFFF]
 
 
-def decode_record(words):
+def decode_record(words, level=BASE):
     word0, word1 = words[0], words[1]
+    frame_mask = (1 << level.frame_bits) - 1
     return {
         "detected": word0 >> 31 & 1,
         "illumination": word0 >> 30 & 1,
@@ -224,8 +266,8 @@ def decode_record(words):
         "expected": word0 >> 25 & 3,
         "measured": word0 >> 23 & 3,
         "beam": word0 >> 15 & 0xFF,
-        "slot": word0 >> 6 & 0x1FF,
-        "frame": word0 & 0x3F,
+        "slot": word0 >> level.slot_shift & (level.slots - 1),
+        "frame": word0 & frame_mask,
         "error": to_signed(word1 >> 16, 16),
         "deviation": to_signed(word1, 16),
         "header_energy": words[2],
@@ -576,17 +618,18 @@ class Slot:
 class Model:
     """Runs the block on a bench run, cycle by cycle, in bench cycles."""
 
-    def __init__(self, beats, ops, length=40, latency=NOMINAL, header_hook=None):
+    def __init__(self, beats, ops, length=40, latency=NOMINAL, header_hook=None, level=BASE):
         self.beats = beats
         self.ops = ops
         self.length = length
         self.latency = latency
+        self.level = level
         self.header_hook = header_hook
         self.errors = []
         self.cycle = 0
 
         # memories and registers
-        self.plan = [[Timeline() for _ in range(SLOT_COUNT)] for _ in range(2)]
+        self.plan = [[Timeline() for _ in range(level.slots)] for _ in range(2)]
         self.pattern = [Timeline() for _ in range(2 * 256)]
         self.power = [Timeline() for _ in range(256)]
         self.timing = [Timeline() for _ in range(256)]
@@ -638,6 +681,7 @@ class Model:
         self.sync_events = []
         self.takes = []
         self.wraps = []
+        self.depths = []
         self.realigns = []
         self.start_edges = []
         self.starts = []
@@ -712,6 +756,7 @@ class Model:
         self.fetch_cycle = None
         self.pending = None
         self.first_frame = False
+        self.depth = SLOT_COUNT
 
     def _status_word(self):
         return (int(self.running) | int(self.plan_valid) << 1 | self.active_bank << 2
@@ -734,6 +779,8 @@ class Model:
                 self.next_offset = 0
                 self.wrap_next = False
                 self.first_frame = True
+                self.depth = self.level.depth(self.config.at(cycle)[1])
+                self.depths.append((cycle, self.depth))
                 self.fetch_cycle = cycle + self.latency.fetch
                 self.starts.append(cycle)
             return
@@ -787,9 +834,12 @@ class Model:
             self.dwells.append(dwell)
             self.awaiting.append(dwell)
             self._schedule(cycle + self.latency.predict, self._predict_ready)
-        if fields["frame_end"] or slot.index == SLOT_COUNT - 1:
+        if fields["frame_end"] or slot.index == self.depth - 1:
+            # The next frame takes the plan depth in force at this take.
             self.frame_count += 1
             self.wrap_next = True
+            self.depth = self.level.depth(self.config.at(cycle)[1])
+            self.depths.append((cycle, self.depth))
             self.frame_total = slot.offset + fields["length"]
             self.next_slot = 0
         else:
@@ -948,7 +998,7 @@ class Model:
         if detected:
             self.power[dwell.beam].set(cycle, power_update(power, dwell.header_energy))
             self.timing[dwell.beam].set(cycle, (deviation & 0xFFFF) << 16 | (timing & 0xFFFF))
-        record = Record(len(self.records), dwell, record_words(result), cycle)
+        record = Record(len(self.records), dwell, record_words(result, self.level), cycle)
         self.records.append(record)
         # A record written close to rst_fab_n can be handed over and taken
         # back while the reset crosses into clk_smp, so its fate is open.
@@ -1034,16 +1084,19 @@ class Model:
     # -------------------------------------------------------------------------
 
     @staticmethod
-    def is_local(address, write):
+    def is_local(address, write, level=BASE):
         if address in (ADDR_ID, ADDR_THRESH, ADDR_LOOP):
             return True
         if PATTERN_BASE <= address < POWER_BASE and write and address % 2 == 0:
             return True
+        if level.plan_slot(address) is not None:
+            return False
         return not (ADDR_CTRL <= address <= ADDR_DROPS or PLAN_BASE <= address < 0x800)
 
     def read(self, address, cycle):
+        slot = self.level.plan_slot(address)
         if address == ADDR_ID:
-            return ID_VALUE
+            return self.level.id_value
         if address == ADDR_STATUS:
             return self.status.at(cycle) | self.viol.at(cycle) << 6
         if address == ADDR_DROPS:
@@ -1052,9 +1105,9 @@ class Model:
             return self.thresh_cfg.at(cycle)
         if address == ADDR_LOOP:
             return self.loop_cfg.at(cycle)
-        if PLAN_BASE <= address < PATTERN_BASE:
+        if slot is not None:
             bank = 1 - (self.status.at(cycle) >> 2 & 1)
-            return self.plan[bank][address - PLAN_BASE].at(cycle)
+            return self.plan[bank][slot].at(cycle)
         if PATTERN_BASE <= address < POWER_BASE:
             return self.pattern[address - PATTERN_BASE].at(cycle)
         if POWER_BASE <= address < TIMING_BASE:
@@ -1064,6 +1117,7 @@ class Model:
         return 0
 
     def read_sources(self, address):
+        slot = self.level.plan_slot(address)
         if address == ADDR_STATUS:
             return [self.status, self.viol]
         if address == ADDR_DROPS:
@@ -1072,8 +1126,8 @@ class Model:
             return [self.thresh_cfg]
         if address == ADDR_LOOP:
             return [self.loop_cfg]
-        if PLAN_BASE <= address < PATTERN_BASE:
-            return [self.status] + [bank[address - PLAN_BASE] for bank in self.plan]
+        if slot is not None:
+            return [self.status] + [bank[slot] for bank in self.plan]
         if PATTERN_BASE <= address < POWER_BASE:
             return [self.pattern[address - PATTERN_BASE]]
         if POWER_BASE <= address < TIMING_BASE:
@@ -1083,6 +1137,7 @@ class Model:
         return []
 
     def _write(self, address, data, cycle):
+        slot = self.level.plan_slot(address)
         if address == ADDR_CTRL:
             if data & CTRL_CLEAR_STICKY:
                 self.swap_done = False
@@ -1091,8 +1146,8 @@ class Model:
                 self.viol.set(cycle, 0)
             if data & CTRL_SWAP:
                 self._swap_request(cycle)
-        elif PLAN_BASE <= address < PATTERN_BASE:
-            self.plan[1 - self.active_bank][address - PLAN_BASE].set(cycle, data)
+        elif slot is not None:
+            self.plan[1 - self.active_bank][slot].set(cycle, data)
         elif PATTERN_BASE <= address < POWER_BASE:
             # The held word goes to the even address of this beam, whichever
             # even address it was written to.
@@ -1162,14 +1217,14 @@ class Model:
             if code in (OP_WRITE, OP_READ, OP_POLL, OP_DROPS):
                 address = ADDR_DROPS if code == OP_DROPS else op.arg & 0xFFF
                 write = code == OP_WRITE
-                local = self.is_local(address, write)
+                local = self.is_local(address, write, self.level)
                 if not local:
                     yield self._smp_free
                 effect = latency.cfg_effect if local else latency.smp_effect
                 done = latency.cfg_done if local else latency.smp_done
                 if write and address in (ADDR_THRESH, ADDR_LOOP):
                     yield self.cycle + latency.cfg_effect
-                    value = op.data if address == ADDR_THRESH else op.data & LOOP_MASK
+                    value = op.data if address == ADDR_THRESH else op.data & self.level.loop_mask
                     (self.thresh_cfg if address == ADDR_THRESH else self.loop_cfg).set(self.cycle, value)
                     self.host_changes.update((self.cycle, self.cycle + 1))
                     yield self._smp_free
@@ -1184,7 +1239,7 @@ class Model:
                     result.end = self.cycle
                     continue
                 yield self.cycle + effect
-                if write and PLAN_BASE <= address < PATTERN_BASE and self.swap_pending:
+                if write and self.level.plan_slot(address) is not None and self.swap_pending:
                     yield lambda: not self.swap_pending
                     yield self.cycle + 1
                 result.effect = self.cycle

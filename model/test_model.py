@@ -487,5 +487,143 @@ class Log(unittest.TestCase):
         self.assertEqual([r.status for r in records], ["delivered", "lost", "lost"])
 
 
+# =============================================================================
+# 1,024-slot derivative
+# =============================================================================
+
+
+DEEP = dm.LOOP_RESET | dm.DEPTH_BIT
+
+
+def deep_ops(monitored=(), loop=DEEP, extra=(), end=None):
+    """A plan of slot 0 of 128 cycles and 1,023 slots of 16 in u_plan_b,
+    frame_end clear everywhere, and the given slots monitored on beam 5."""
+    write = dm.OP_WRITE
+    ops = [dm.Op(0, write, dm.ADDR_LOOP, loop),
+           dm.Op(0, write, dm.PATTERN_BASE + 2 * BEAM, PATTERN & 0xFFFFFFFF),
+           dm.Op(0, write, dm.PATTERN_BASE + 2 * BEAM + 1, PATTERN >> 32),
+           dm.Op(0, write, dm.POWER_BASE + BEAM, 20000),
+           dm.Op(0, write, dm.TIMING_BASE + BEAM, 0)]
+    for slot in range(1024):
+        address = dm.PLAN_BASE + slot if slot < 512 else dm.PLAN_HIGH_BASE + slot - 512
+        word = dm.plan_word(128 if slot == 0 else (96 if slot in monitored else 16), slot in monitored, 2, BEAM)
+        ops.append(dm.Op(0, write, address, word))
+    ops.append(dm.Op(0, write, dm.ADDR_CTRL, dm.CTRL_SWAP))
+    return ops + list(extra) + [dm.Op(end, dm.OP_END)]
+
+
+def deep_run(sync, frames, **options):
+    beats = dm.Beats(sync[-1] + 400)
+    for cycle in sync:
+        beats.sync[cycle] = True
+    model = dm.Model(beats, deep_ops(end=sync[-1] + 300, **options), L, level=dm.PLAN1024).run()
+    return model
+
+
+FULL_FRAME = 128 + 1023 * 16
+HALF_FRAME = 128 + 511 * 16
+START = 50000
+
+
+class Derivative(unittest.TestCase):
+    def test_identity_and_loop_bit_27(self):
+        ops = [dm.Op(0, dm.OP_WRITE, dm.ADDR_LOOP, 0xFFFFFFFF), dm.Op(100, dm.OP_READ, dm.ADDR_LOOP),
+               dm.Op(150, dm.OP_READ, dm.ADDR_ID), dm.Op(200, dm.OP_END)]
+        model = dm.Model(dm.Beats(300), ops, L, level=dm.PLAN1024).run()
+        self.assertEqual(model.op_results[1].value, 0x0FFF_0FFF)
+        self.assertEqual(model.op_results[2].value, 0x4457_0201)
+        self.assertEqual(dm.PLAN1024.depth(DEEP), 1024)
+        self.assertEqual(dm.PLAN1024.depth(dm.LOOP_RESET), 512)
+        self.assertEqual(dm.BASE.depth(DEEP), 512)
+
+    def test_record_word_0_fields(self):
+        result = {"detected": 1, "illumination": 0, "power": 0, "timing": 0, "rebased": 0, "expected": 2,
+                  "measured": 2, "beam": 0xA5, "slot": 1023, "frame": 37, "error": 0, "deviation": 0,
+                  "header_energy": 0, "payload_energy": 0}
+        word0 = dm.record_words(result, dm.PLAN1024)[0]
+        self.assertEqual(word0 >> 5 & 0x3FF, 1023)
+        self.assertEqual(word0 & 0x1F, 5)
+        self.assertEqual(word0 >> 15 & 0xFF, 0xA5)
+        self.assertEqual(dm.decode_record(dm.record_words(result, dm.PLAN1024), dm.PLAN1024)["slot"], 1023)
+        result["slot"] = 511
+        word0 = dm.record_words(result)[0]
+        self.assertEqual((word0 >> 6 & 0x1FF, word0 & 0x3F), (511, 37))
+
+    def test_high_window(self):
+        # PLAN_HIGH reaches slots 512 to 1023 of the shadow on the derivative
+        # and is unlisted on the 512-slot levels.
+        ops = [dm.Op(0, dm.OP_WRITE, 0x800, 0x1234_0010), dm.Op(0, dm.OP_WRITE, 0x9FF, 0x5678_0020),
+               dm.Op(0, dm.OP_WRITE, 0xA00, 0x9ABC_0030), dm.Op(300, dm.OP_READ, 0x800),
+               dm.Op(0, dm.OP_READ, 0x9FF), dm.Op(0, dm.OP_READ, 0xA00), dm.Op(600, dm.OP_END)]
+        deep = dm.Model(dm.Beats(700), ops, L, level=dm.PLAN1024).run()
+        self.assertEqual(deep.errors, [])
+        self.assertEqual([r.value for r in deep.op_results[3:6]], [0x1234_0010, 0x5678_0020, 0])
+        self.assertEqual(deep.plan[1][512].value, 0x1234_0010)
+        self.assertEqual(deep.plan[1][1023].value, 0x5678_0020)
+        self.assertTrue(dm.Model.is_local(0x800, True))
+        self.assertFalse(dm.Model.is_local(0x800, True, dm.PLAN1024))
+        base = dm.Model(dm.Beats(700), ops, L).run()
+        self.assertEqual([r.value for r in base.op_results[3:6]], [0, 0, 0])
+
+    def test_slot_1023_ends_the_frame(self):
+        model = deep_run([START, START + FULL_FRAME, START + 2 * FULL_FRAME], 2, monitored=(600, 1023))
+        self.assertEqual(model.errors, [])
+        self.assertEqual([depth for _, depth in model.depths], [1024, 1024, 1024])
+        self.assertEqual([d.slot for d in model.dwells], [600, 1023, 600, 1023])
+        self.assertEqual([r.words[0] >> 5 & 0x3FF for r in model.records], [600, 1023, 600, 1023])
+        self.assertEqual([r.words[0] & 0x1F for r in model.records], [0, 0, 1, 1])
+
+    def test_depth_clear_ends_the_frame_at_slot_511(self):
+        model = deep_run([START, START + HALF_FRAME, START + 2 * HALF_FRAME], 2, monitored=(511, 600),
+                         loop=dm.LOOP_RESET)
+        self.assertEqual(model.errors, [])
+        self.assertEqual([d.slot for d in model.dwells], [511, 511])
+        self.assertEqual([r.words[0] >> 5 & 0x3FF for r in model.records], [511, 511])
+
+    def test_depth_change_waits_for_the_next_frame(self):
+        # Cleared in the middle of a deep frame, then set in the middle of a
+        # shallow one
+        sync = [START, START + FULL_FRAME, START + FULL_FRAME + HALF_FRAME,
+                START + 2 * FULL_FRAME + HALF_FRAME]
+        extra = [dm.Op(START + 8000, dm.OP_WRITE, dm.ADDR_LOOP, dm.LOOP_RESET),
+                 dm.Op(START + FULL_FRAME + 2000, dm.OP_WRITE, dm.ADDR_LOOP, DEEP)]
+        model = deep_run(sync, 3, monitored=(511, 1023), extra=extra)
+        self.assertEqual(model.errors, [])
+        self.assertEqual([depth for _, depth in model.depths], [1024, 512, 1024, 1024])
+        self.assertEqual([(d.frame, d.slot) for d in model.dwells], [(0, 511), (0, 1023), (1, 511), (2, 511),
+                                                                     (2, 1023)])
+
+    def test_high_write_waits_for_the_swap(self):
+        ops = [dm.Op(0, dm.OP_WRITE, dm.PLAN_BASE, dm.plan_word(200, frame_end=True)),
+               dm.Op(0, dm.OP_WRITE, dm.ADDR_CTRL, dm.CTRL_SWAP),
+               dm.Op(0, dm.OP_WRITE, dm.PLAN_BASE, dm.plan_word(300, frame_end=True)),
+               dm.Op(500, dm.OP_WRITE, dm.ADDR_CTRL, dm.CTRL_SWAP),
+               dm.Op(0, dm.OP_WRITE, 0x900, 0x4000_0040),
+               dm.Op(1500, dm.OP_END)]
+        beats = dm.Beats(1600)
+        beats.sync[400] = True
+        model = dm.Model(beats, ops, L, level=dm.PLAN1024).run()
+        self.assertEqual(model.errors, [])
+        swap, write = model.op_results[3:5]
+        self.assertEqual(write.effect, min(w for w in model.wraps if w > swap.effect) + 1)
+        self.assertEqual(model.plan[1][768].value, 0x4000_0040)
+        self.assertIsNone(model.plan[0][768].value)
+
+    def test_restore_carries_the_depth(self):
+        # rst_smp_n alone restores LOOP with bit 27; rst_cfg_n alone leaves
+        # clk_smp its depth until a THRESH write carries LOOP's reset value.
+        ops = [dm.Op(0, dm.OP_WRITE, dm.ADDR_LOOP, DEEP),
+               dm.Op(100, dm.OP_RESET, dm.RESET_SMP, 200),
+               dm.Op(200, dm.OP_RESET, dm.RESET_CFG, 200),
+               dm.Op(300, dm.OP_READ, dm.ADDR_LOOP),
+               dm.Op(400, dm.OP_WRITE, dm.ADDR_THRESH, dm.THRESH_RESET),
+               dm.Op(500, dm.OP_END)]
+        model = dm.Model(dm.Beats(600), ops, L, level=dm.PLAN1024).run()
+        self.assertEqual(model.errors, [])
+        self.assertEqual(model.config.at(399)[1], DEEP)
+        self.assertEqual(model.op_results[3].value, dm.LOOP_RESET)
+        self.assertEqual(model.config.value[1], dm.LOOP_RESET)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -2029,8 +2029,96 @@ class SyncTake(Scenario):
 
 
 
+# =============================================================================
+# A 512-slot plan over an earlier plan in PLAN_HIGH
+# =============================================================================
+
+
+class StaleHigh(Scenario):
+    name = "stale_high"
+    summary = [
+        "A host's 512-slot plan whose slot 511 has its frame_end bit clear, after PLAN_HIGH",
+        "(0x800-0x9FF) was written with slots 512 to 1023 of an earlier plan. The 512-slot",
+        "levels ignore those writes. On the 1,024-slot derivative they fill the high macros of",
+        "u_plan_b, and with LOOP bit 27 clear slot 511 still ends the frame, so both levels",
+        "give the same records, which the comparison of the levels holds.",
+        "Earlier plan: a monitored slot of {dwell} cycles every eighth slot on beams 0 to 3,",
+        "fillers of {filler} cycles, frame_end on slot 1023. Plan P: slot 0 of 128 cycles,",
+        "monitored slots of {dwell} cycles at 5, 300, 510 and 511, fillers of {filler} elsewhere",
+        "and no frame_end bit, {frame} cycles a frame. P goes live at once in u_plan_b and runs",
+        "{frames} frames from its first frame sync, then a swap brings in a two-slot idle plan.",
+        "Samples are random only around the monitored slots.",
+    ]
+    filler = 16
+    dwell = 96
+    frames = 4
+    monitored = {5: 0, 300: 1, 510: 2, 511: 3}
+
+    def build(self):
+        script = self.script
+        plan = [PLAN(128)] + [PLAN(self.dwell, True, 2, self.monitored[slot]) if slot in self.monitored
+                              else PLAN(self.filler) for slot in range(1, dm.SLOT_COUNT)]
+        earlier = [PLAN(self.dwell if slot % 8 == 0 else self.filler, slot % 8 == 0, 2 * (slot % 8 == 0),
+                        slot // 8 % 4, frame_end=slot == 2 * dm.SLOT_COUNT - 1)
+                   for slot in range(dm.SLOT_COUNT, 2 * dm.SLOT_COUNT)]
+        self.frame = sum(word & 0xFFFF for word in plan)
+        idle = [PLAN(self.frame // 2), PLAN(self.frame - self.frame // 2, frame_end=True)]
+        self.facts.update(dwell=self.dwell, filler=self.filler, frame=f"{self.frame:,}", frames=self.frames)
+
+        script.read(dm.ADDR_ID, note="ID")
+        script.read(dm.ADDR_LOOP, note="LOOP with the plan-depth bit clear")
+        for beam in range(4):
+            self.new_beam(beam, offset=2 * beam - 3)
+            self.load_beam(beam)
+
+        # PLAN_HIGH is answered in clk_cfg on the 512-slot levels and in
+        # clk_smp on the derivative. Both take the derivative's time, so that
+        # both get the same frame syncs.
+        start = None
+        for index, word in enumerate(earlier):
+            cycle = script.write(dm.PLAN_HIGH_BASE + index, word, note=f"earlier plan slot {dm.SLOT_COUNT + index}")
+            start = cycle if start is None else start
+        script.bound = max(script.bound, start + len(earlier) * SLOW.smp_done)
+        self.load_plan(plan)
+        script.read(dm.PLAN_BASE + dm.SLOT_COUNT - 1, note="slot 511 read back with frame_end clear")
+        script.write(CTRL, SWAP, note="plan P goes live at once")
+        self.syncs = origin = self.frame_syncs(script.bound + 50, self.frames + 2)
+
+        # idle plan after the last frame of P
+        self.load_plan(idle, at=origin[1] + 200)
+        script.write(CTRL, SWAP, at=origin[self.frames - 1] + 200, note="swap to the idle plan")
+        script.drain(400, at=origin[self.frames] + 3000)
+        script.read(STATUS, mask=NO_FRAMES, note="idle plan active")
+        script.end()
+        self.cycles = origin[self.frames + 1] + 300
+
+    def beats(self):
+        # Random samples only around the monitored slots, zeros with tvalid
+        # high elsewhere
+        beats = super().beats()
+        keep = [False] * self.cycles
+        starts = [128 + (self.dwell - self.filler) * sum(1 for other in self.monitored if other < slot)
+                  + self.filler * (slot - 1) for slot in self.monitored]
+        for origin in self.syncs[:self.frames]:
+            for start in starts:
+                for cycle in range(origin + start - 64, min(origin + start + self.dwell + 64, self.cycles)):
+                    keep[cycle] = True
+        for cycle in range(self.cycles):
+            if not keep[cycle]:
+                beats.data[cycle] = 0
+        return beats
+
+    def extra_checks(self, model):
+        problems = []
+        for frame in range(self.frames):
+            slots = sorted(d.slot for d in model.dwells if d.frame == frame and not d.lost)
+            if slots != sorted(self.monitored):
+                problems.append(f"frame {frame} gives slots {slots}")
+        return problems
+
+
 SCENARIOS = [Workload, Tracking, PlanSwap, RegisterPort, PatternRace, DwellLogRun, Threshold,
-             ResetSmp, ResetFab, ResetCfg, ResetMinimum, Masks, SyncTake]
+             ResetSmp, ResetFab, ResetCfg, ResetMinimum, Masks, SyncTake, StaleHigh]
 
 
 def main():

@@ -82,8 +82,7 @@
       "+test=reset_fab",
       "+test=reset_cfg",
       "+test=reset_min",
-      "+test=masks",
-      "+test=sync_take"
+      "+test=masks"
     ]
   },
   "spec": "doc/specification.rst",

@@ -280,16 +280,17 @@ predicts. A sync event in or before the cycle in which the last slot of a
 frame is taken (that is, early by at least the lead plus that slot's length)
 re-aligns the frame that ends, so the next frame starts the frame's total
 length after the sync. A sync event after that take re-aligns the next
-frame, whose slot 0 keeps the start that it was fetched with. The sync_take
-run places a sync event in each cycle from 3 before to 6 after a take of a
-monitored slot, of an unmonitored slot and of the slot that ends a frame.
+frame, whose slot 0 keeps the start that it was fetched with. The tracking
+run of the testbench places a sync event in each cycle from 3 before to 6
+after a take of a monitored slot, of an unmonitored slot and of the slot
+that ends a frame.
 
 Releases 1.0 to 1.5 did not meet this rule. A sync event in the cycle of a
 take reached the origin a cycle after the fetch of the next slot, so that
 slot kept the old origin, and when the take ended the frame the fold into
 the new frame's origin was lost, so the new frame's slots from slot 1 on
 started from the sync's counter value without the frame's length. Release
-1.6 corrects it in every level, and the sync_take run fails on the earlier
+1.6 corrects it in every level, and the tracking run fails on the earlier
 RTL at its first such trial.
 
 6 Dwell timing tracker

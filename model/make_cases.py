@@ -250,8 +250,8 @@ class Scenario:
     summary = []
     # Latencies that the run's outcome depends on, held at the block's own
     pinned_latency = {}
-    # Frame syncs placed on purpose within a few cycles of a take
-    syncs_at_takes = False
+    # Cycle from which frame syncs are placed on purpose at takes
+    trials_from = None
 
     def __init__(self):
         self.facts = {"length": LENGTH}
@@ -438,7 +438,7 @@ def check_timing(scenario, model):
             if len(values) > 1:
                 problems.append(f"'{op.note}' (operation {result.index}) reads a changing value")
     for cycle, shift, monitored, wrap_next, between in model.realigns:
-        if scenario.syncs_at_takes:
+        if scenario.trials_from is not None and cycle >= scenario.trials_from:
             continue
         if wrap_next or between:
             problems.append(f"frame sync at {cycle} falls between a take and the next fetch")
@@ -703,9 +703,70 @@ def check_twin(scenario, model, key, later):
     return []
 
 
+# =============================================================================
+# Frame syncs at takes
+# =============================================================================
+
+SYNC_OFFSETS = range(-3, 7)
+
+# Plans of the trials, and the take that each trial's sync is placed
+# against, in cycles from the frame start
+SYNC_PLANS = {
+    "M": [PLAN(101), PLAN(96, True, 2, 0), PLAN(96, True, 2, 0), PLAN(96, True, 2, 0),
+          PLAN(200, frame_end=True)],
+    "U": [PLAN(101), PLAN(96), PLAN(96, True, 2, 0), PLAN(96, True, 2, 0), PLAN(200, frame_end=True)],
+    "W": [PLAN(400), PLAN(96, True, 2, 0), PLAN(96, True, 2, 0), PLAN(120, frame_end=True)],
+}
+SYNC_TARGETS = {"M": 5, "U": 5, "W": 496}
+SYNC_SWAP_AFTER = {"M": 40, "U": 40, "W": 100}
+
+
+def frame_length(words):
+    return sum(dm.plan_fields(word)["length"] for word in words)
+
+
+def add_sync_trials(scenario, origin, idle_frame):
+    # The sequencer runs the idle plan with a frame starting at origin, and
+    # returns to it at the end. One trial a frame, back to back.
+    script = scenario.script
+    script.write(CTRL, SWAP, at=origin + 20, note="swap to plan M")
+    origin += idle_frame
+    trials = []
+    kinds = list(SYNC_PLANS)
+    for number, kind in enumerate(kinds):
+        frame = frame_length(SYNC_PLANS[kind])
+        for offset in SYNC_OFFSETS:
+            sync = origin + SYNC_TARGETS[kind] + offset
+            scenario.syncs.append(sync)
+            trials.append((kind, offset, sync))
+            if kind == "W" and offset > 0:
+                origin = sync
+            else:
+                origin = sync + frame
+            if offset == SYNC_OFFSETS[0] and number + 1 < len(kinds):
+                scenario.load_plan(SYNC_PLANS[kinds[number + 1]], at=sync + 40)
+
+        # swap in the frame after the last trial of a kind, clear of its sync and wrap
+        following = kinds[number + 1] if number + 1 < len(kinds) else None
+        script.write(CTRL, SWAP, at=origin + SYNC_SWAP_AFTER[kind],
+                     note=f"swap to plan {following}" if following else "swap to the idle plan")
+        origin += frame
+    return trials, origin + idle_frame
+
+
+def check_sync_trials(model, trials):
+    problems = []
+    takes = {cycle for cycle, *_ in model.takes}
+    for kind, offset, sync in trials:
+        if sync - offset not in takes:
+            problems.append(f"plan {kind}: the sync at {sync} is not {offset} cycles after a take")
+    return problems
+
+
 class Tracking(Scenario):
     name = "tracking"
     frame = 768
+    pinned_latency = {"fetch": dm.BLOCK_FETCH}
     summary = [
         "Tracking, detection and the plan comparator on one plan of eight slots (frame 768",
         "cycles): slot 0 beam 3 with offset +56 samples (+14 cycles), slot 1 unmonitored,",
@@ -729,6 +790,19 @@ class Tracking(Scenario):
         "beat has the same M, and slot 4's so that one two beats on has it: the earlier",
         "position must win both ties.",
         "A swap then returns to an idle plan, and the statistics of every beam are read.",
+        "Frame syncs at takes follow, one trial a frame, with the expected records taken at",
+        "the block's fetch in the cycle after a take. A sync event falls in each cycle from 3",
+        "before to 6 after a take. Plan M ({frame_m} cycles): slot 0 unmonitored (101 cycles),",
+        "so slot 1 (monitored) is taken 5 cycles after the frame start and the sync moves the",
+        "origin by 2 to 11 cycles. Slot 2, fetched in the cycle after that take, takes the new",
+        "origin for a sync up to the take cycle and the old one for a later sync; slot 3 always",
+        "takes the new one. Plan U: the same with slot 1 unmonitored. Plan W ({frame_w} cycles):",
+        "slots 1 and 2 monitored, slot 3 ends the frame and is taken 496 cycles after the frame",
+        "start. A sync up to that take re-aligns the frame that ends, so the next frame starts",
+        "712 cycles after the sync. A later sync finds slot 0 of the next frame fetched and",
+        "re-aligns that frame, whose slot 0 keeps its start while slots 1 and 2 start 400 and",
+        "496 cycles after the sync. Beam 0 has its header at the prediction in every trial slot,",
+        "so a slot that starts from another origin shows a loop error or a miss.",
     ]
 
     def build(self):
@@ -756,13 +830,23 @@ class Tracking(Scenario):
 
         # end in idle
         script.write(CTRL, SWAP, at=origin[8] + 300, note="swap to the idle plan")
-        script.drain(400, at=origin[9] + 150)
-        script.read(STATUS, mask=NO_FRAMES, note="idle plan, violation flag set")
+        script.read(STATUS, mask=NO_FRAMES, at=origin[9] + 150, note="idle plan, violation flag set")
         for beam in range(5):
             script.read(dm.POWER_BASE + beam, note=f"power statistic of beam {beam}")
             script.read(dm.TIMING_BASE + beam, note=f"timing statistic of beam {beam}")
+
+        # frame syncs at takes, from an idle frame after the reads
+        self.trials_from = script.bound + 100
+        self.facts.update(frame_m=frame_length(SYNC_PLANS["M"]), frame_w=frame_length(SYNC_PLANS["W"]))
+        idle_origin = origin[9] + 768 * -(-(self.trials_from - origin[9]) // 768)
+        self.load_plan(SYNC_PLANS["M"], at=self.trials_from)
+        idle_origin += 768 * -(-(script.bound + 20 - idle_origin) // 768)
+        self.trials, end = add_sync_trials(self, idle_origin, 768)
+        script.drain(400, at=end + 200)
+        script.read(STATUS, mask=NO_FRAMES, note="idle plan after the frame sync trials")
+        script.read(dm.TIMING_BASE, note="timing statistic of beam 0")
         script.end()
-        self.cycles = origin[9] + 400
+        self.cycles = end + 600
 
         # headers
         rules = self.rules
@@ -813,8 +897,9 @@ class Tracking(Scenario):
             problems.append("no power violation")
         if not any(d.result and d.result["measured"] == 1 for d in model.dwells):
             problems.append("no low measured class")
-        if [shift for _, shift, *_ in model.realigns if shift] != [-3, 10]:
+        if [shift for cycle, shift, *_ in model.realigns if shift and cycle < self.trials_from] != [-3, 10]:
             problems.append("frame syncs do not move the origin by -3 and +10")
+        problems += check_sync_trials(model, self.trials)
         problems += check_twin(self, model, (0, 8, 2), 1)
         problems += check_twin(self, model, (0, 8, 4), 2)
         return problems
@@ -1862,107 +1947,8 @@ class Masks(Scenario):
         return problems
 
 
-SYNC_OFFSETS = range(-3, 7)
-
-
-class SyncTake(Scenario):
-    name = "sync_take"
-    pinned_latency = {"fetch": dm.BLOCK_FETCH}
-    syncs_at_takes = True
-    summary = [
-        "Frame sync events in each cycle from 3 before to 6 after a take, one per trial, with",
-        "a frame without a sync between trials. Beam 0, expected class 2 and a header at the",
-        "prediction in every monitored slot, so a slot's record shows which origin its start",
-        "came from. The block fetches a slot in the cycle after the take before it.",
-        "Plan M ({frame_m} cycles): slot 0 unmonitored (101 cycles), so slot 1 (monitored) is taken",
-        "5 cycles after the frame start and the sync moves the origin by 2 to 11 cycles. Slot 2,",
-        "fetched in the cycle after that take, takes the new origin for a sync up to the take",
-        "cycle and the old one for a later sync; slot 3 always takes the new one.",
-        "Plan U: the same with slot 1 unmonitored.",
-        "Plan W ({frame_w} cycles): slots 1 and 2 monitored, slot 3 ends the frame and is taken",
-        "496 cycles after the frame start. A sync up to that take re-aligns the frame that ends,",
-        "so the next frame starts 712 cycles after the sync. A later sync finds slot 0 of the",
-        "next frame fetched and re-aligns that frame, whose slot 0 keeps its start while",
-        "slots 1 and 2 start 400 and 496 cycles after the sync.",
-        "The run starts on an idle plan and ends on it.",
-    ]
-
-    plans = {
-        "M": [PLAN(101), PLAN(96, True, 2, 0), PLAN(96, True, 2, 0), PLAN(96, True, 2, 0),
-              PLAN(200, frame_end=True)],
-        "U": [PLAN(101), PLAN(96), PLAN(96, True, 2, 0), PLAN(96, True, 2, 0), PLAN(200, frame_end=True)],
-        "W": [PLAN(400), PLAN(96, True, 2, 0), PLAN(96, True, 2, 0), PLAN(120, frame_end=True)],
-    }
-    # The take that each trial's sync is placed against, from the frame start
-    target = {"M": 5, "U": 5, "W": 496}
-
-    def build(self):
-        script = self.script
-        self.new_beam(0, offset=0)
-        frame = {kind: sum(dm.plan_fields(word)["length"] for word in words)
-                 for kind, words in self.plans.items()}
-        self.facts.update(frame_m=frame["M"], frame_w=frame["W"])
-        idle = [PLAN(384), PLAN(384, frame_end=True)]
-        idle_frame = 768
-
-        # idle plan live, plan M in the shadow bank
-        self.load_beam(0)
-        self.load_plan(idle)
-        script.write(CTRL, SWAP, note="idle plan goes live at once")
-        self.load_plan(self.plans["M"])
-        first_sync = script.bound + 50
-        self.syncs = [first_sync]
-        script.write(CTRL, SWAP, at=first_sync + 20, note="swap to plan M")
-        origin = first_sync + idle_frame
-
-        self.trials = []
-        kinds = ["M", "U", "W"]
-        for number, kind in enumerate(kinds):
-            for offset in SYNC_OFFSETS:
-                sync = origin + self.target[kind] + offset
-                self.syncs.append(sync)
-                self.trials.append((kind, offset, sync))
-                if kind == "W" and offset <= 0:
-                    origin = sync + 2 * frame["W"]
-                elif kind == "W":
-                    origin = sync + frame["W"]
-                else:
-                    origin = sync + 2 * frame[kind]
-
-                # next plan into the shadow bank during the first trial of a kind
-                if offset == SYNC_OFFSETS[0] and number + 1 < len(kinds):
-                    self.load_plan(self.plans[kinds[number + 1]], at=sync + 40)
-
-            # swap in the frame before the next kind, clear of its wrap
-            following = kinds[number + 1] if number + 1 < len(kinds) else None
-            quiet = origin - frame[kind]
-            script.write(CTRL, SWAP, at=quiet + self.target[kind] + 30,
-                         note=f"swap to plan {following}" if following else "swap to the idle plan")
-            if following:
-                origin = quiet + frame[kind]
-            else:
-                origin = quiet + frame[kind] + idle_frame
-
-        script.drain(400, at=origin + 200)
-        script.read(STATUS, mask=NO_FRAMES, note="idle plan active")
-        script.read(dm.TIMING_BASE, note="timing statistic of beam 0")
-        script.end()
-        self.cycles = origin + 600
-
-    def extra_checks(self, model):
-        problems = []
-        takes = [cycle for cycle, *_ in model.takes]
-        for kind, offset, sync in self.trials:
-            if sync - offset not in takes:
-                problems.append(f"plan {kind}: the sync at {sync} is not {offset} cycles after a take")
-        if len([d for d in model.dwells if not d.lost]) < 60:
-            problems.append("fewer than 60 dwells")
-        return problems
-
-
-
 SCENARIOS = [Workload, Tracking, PlanSwap, RegisterPort, PatternRace, DwellLogRun, Threshold,
-             ResetSmp, ResetFab, ResetCfg, ResetMinimum, Masks, SyncTake]
+             ResetSmp, ResetFab, ResetCfg, ResetMinimum, Masks]
 
 
 def main():

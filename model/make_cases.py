@@ -78,13 +78,13 @@ def race_threshold():
 # =============================================================================
 
 
-def op_duration(op):
+def op_duration(op, level=dm.BASE):
     if op.opcode in (dm.OP_WRITE, dm.OP_READ, dm.OP_DROPS):
         address = dm.ADDR_DROPS if op.opcode == dm.OP_DROPS else op.arg & 0xFFF
         write = op.opcode == dm.OP_WRITE
         if write and address in (dm.ADDR_THRESH, dm.ADDR_LOOP):
             return THRESH_LOOP_CYCLES
-        return SLOW.cfg_done if dm.Model.is_local(address, write) else SLOW.smp_done
+        return SLOW.cfg_done if dm.Model.is_local(address, write, level) else SLOW.smp_done
     if op.opcode == dm.OP_POLL:
         return op.data + SLOW.smp_done
     if op.opcode == dm.OP_RESET:
@@ -97,9 +97,10 @@ def op_duration(op):
 
 
 class Script:
-    def __init__(self):
+    def __init__(self, level=dm.BASE):
         self.ops = []
         self.bound = 0
+        self.level = level
 
     def add(self, op, at=None, until=0, extra=0):
         if at is not None and at < self.bound:
@@ -107,7 +108,7 @@ class Script:
         op.cycle = at if at is not None else 0
         start = max(op.cycle, self.bound, until)
         self.ops.append(op)
-        self.bound = start + op_duration(op) + extra
+        self.bound = start + op_duration(op, self.level) + extra
         return start
 
     def write(self, address, data, at=None, note="", race=False, until=0):
@@ -248,13 +249,16 @@ class Scenario:
     name = ""
     frame = 512
     summary = []
+    level = dm.BASE
 
     def __init__(self):
         self.facts = {"length": LENGTH}
-        seed = int.from_bytes(hashlib.sha256(self.name.encode()).digest()[:4], "little")
+        # A run of another level keeps the samples of the run of its name.
+        seed_name = self.name.split("/")[-1]
+        seed = int.from_bytes(hashlib.sha256(seed_name.encode()).digest()[:4], "little")
         self.rng = random.Random(seed)
         self.header_rng = random.Random(seed ^ 0x5A5A5A5A)
-        self.script = Script()
+        self.script = Script(self.level)
         self.beams = {}
         self.syncs = []
         self.sync_width = {}
@@ -395,7 +399,7 @@ def check_timing(scenario, model):
     for op, result in zip(scenario.script.ops, model.op_results):
         if result.start is None:
             continue
-        window = (result.start, result.start + op_duration(op))
+        window = (result.start, result.start + op_duration(op, scenario.level))
         address = op.arg & 0xFFF
         if op.opcode == dm.OP_WRITE:
             if address in (dm.ADDR_THRESH, dm.ADDR_LOOP) and not op.race:
@@ -462,7 +466,7 @@ def run_checks(scenario, model):
 def run_nominal(scenario):
     scenario.build()
     beats = scenario.beats()
-    model = dm.Model(beats, scenario.script.ops, LENGTH, dm.NOMINAL, scenario.hook(beats)).run()
+    model = dm.Model(beats, scenario.script.ops, LENGTH, dm.NOMINAL, scenario.hook(beats), scenario.level).run()
     return model, beats
 
 
@@ -488,7 +492,7 @@ def generate(scenario):
 
     reference = [record.words for record in model.expected_records()]
     for latency in (dm.FAST, dm.SLOW):
-        other = dm.Model(beats.copy(), scenario.script.ops, LENGTH, latency).run()
+        other = dm.Model(beats.copy(), scenario.script.ops, LENGTH, latency, level=scenario.level).run()
         if other.errors:
             raise CaseError(f"{scenario.name}: variant {latency} fails:\n  " + "\n  ".join(other.errors[:10]))
         words = [record.words for record in other.expected_records()]
@@ -911,6 +915,7 @@ class PlanSwap(Scenario):
 class RegisterPort(Scenario):
     name = "regport"
     frame = 1024
+    unlisted = (0x006, 0x1FF, 0x800, 0xFFF)
     summary = [
         "Register port. Before the plan starts: ID, reset values of THRESH and LOOP, DROPS,",
         "CTRL, STATUS, unlisted addresses (read 0, writes ignored), LOOP reserved bits,",
@@ -945,10 +950,10 @@ class RegisterPort(Scenario):
         # registers before the start
         for address, note in ((dm.ADDR_ID, "ID"), (dm.ADDR_THRESH, "THRESH reset value"),
                               (dm.ADDR_LOOP, "LOOP reset value"), (dm.ADDR_DROPS, "DROPS"),
-                              (CTRL, "CTRL reads 0"), (STATUS, "STATUS after reset"),
-                              (0x006, "unlisted 0x006"), (0x1FF, "unlisted 0x1ff"),
-                              (0x800, "unlisted 0x800"), (0xFFF, "unlisted 0xfff")):
+                              (CTRL, "CTRL reads 0"), (STATUS, "STATUS after reset")):
             script.read(address, note=note)
+        for address in self.unlisted:
+            script.read(address, note=f"unlisted 0x{address:03x}")
         script.write(0x123, 0xDEADBEEF, note="write to an unlisted address")
         script.read(0x123, note="unlisted address still reads 0")
         script.write(dm.ADDR_LOOP, FULL, note="LOOP with every bit set")
@@ -1606,7 +1611,7 @@ class Masks(Scenario):
         "illumination masked, power masked, timing masked, power and timing masked, and all",
         "three masked, each with every kind. Before all three are masked the flag is left",
         "set, and the LOOP write must not clear it. LOOP written with every bit set reads",
-        "0x07FF_0FFF and masks an I dwell.",
+        "{loop_all} and masks an I dwell.",
         "Resets: rst_cfg_n alone with illumination masked (LOOP reads its reset value, clk_smp",
         "keeps the mask until a THRESH write carries LOOP's reset value); rst_smp_n alone",
         "after power was masked (the mask is restored); rst_smp_n during a LOOP write, three",
@@ -1635,8 +1640,9 @@ class Masks(Scenario):
         script = self.script
         energy = header_energy()
         self.high = 16 * energy
+        loop_all = self.level.loop_mask
         self.facts.update(frame=self.frame, high=self.high, offset=self.offset, trials=self.trials,
-                          second=100, third=250)
+                          second=100, third=250, loop_all=f"0x{loop_all >> 16:04X}_{loop_all & 0xFFFF:04X}")
         self.new_beam(0, offset=4)
         plan = [PLAN(128), PLAN(128), PLAN(96, True, 2, 0), PLAN(self.frame - 352, frame_end=True)]
         idle = [PLAN(self.frame // 2), PLAN(self.frame // 2, frame_end=True)]
@@ -1856,6 +1862,368 @@ SCENARIOS = [Workload, Tracking, PlanSwap, RegisterPort, PatternRace, DwellLogRu
              ResetSmp, ResetFab, ResetCfg, ResetMinimum, Masks]
 
 
+# =============================================================================
+# Runs of the 1,024-slot derivative
+# =============================================================================
+
+DERIVATIVE = "plan1024"
+FILLER_SLOT = 16
+DWELL_SLOT = 96
+LOOP_DEEP = dm.LOOP_RESET | dm.DEPTH_BIT
+
+
+def on_derivative(base, note=(), **attributes):
+    """The run of a 512-slot level, generated again for the derivative."""
+    summary = [
+        "The run of the same name on the 1,024-slot derivative. Every plan of the run ends",
+        "its frames with a frame_end bit before slot 511, so the plan depth changes nothing,",
+        "and the samples and operations are those of the 512-slot run. ID, LOOP bit 27 and",
+        "word 0 of each record (slot number in bits 14:5, frame count modulo 32 in bits 4:0)",
+        "read as the derivative gives them.",
+    ]
+    attributes.update(name=f"{DERIVATIVE}/{base.name}", level=dm.PLAN1024,
+                      summary=summary + list(note) + [""] + base.summary)
+    return type(f"{base.__name__}Plan1024", (base,), attributes)
+
+
+def plan_address(slot):
+    if slot < dm.SLOT_COUNT:
+        return dm.PLAN_BASE + slot
+    return dm.PLAN_HIGH_BASE + slot - dm.SLOT_COUNT
+
+
+def deep_plan(monitored, last, frame_end, lengths=None):
+    """Slots 0 to last: slot 0 of 128 cycles, monitored slots of 96 on the
+    given beams with class 2, and filler slots of 16."""
+    lengths = lengths or {}
+    words = []
+    for slot in range(last + 1):
+        beam = monitored.get(slot)
+        default = 128 if slot == 0 else (DWELL_SLOT if beam is not None else FILLER_SLOT)
+        words.append(PLAN(lengths.get(slot, default), beam is not None, 2 if beam is not None else 0,
+                          beam or 0, frame_end=frame_end and slot == last))
+    return words
+
+
+def slot_start(words, slot):
+    return sum(word & 0xFFFF for word in words[:slot])
+
+
+def frame_length(words, depth):
+    for slot, word in enumerate(words[:depth]):
+        if word >> 31 or slot == depth - 1:
+            return slot_start(words, slot + 1)
+    raise CaseError(f"plan of {len(words)} words ends before its frame at depth {depth}")
+
+
+def check_depth_loads(scenario, model, margin=50):
+    # A load that changes the plan depth must be taken well away from the
+    # take that ends a frame, where the depth of the next frame is latched.
+    problems = []
+    latches = [cycle for cycle, _ in model.depths]
+    for op, result in zip(scenario.script.ops, model.op_results):
+        if op.opcode != dm.OP_WRITE or op.arg & 0xFFF not in (dm.ADDR_THRESH, dm.ADDR_LOOP):
+            continue
+        if result.start is None:
+            continue
+        window = (result.start - margin, result.start + THRESH_LOOP_CYCLES + margin)
+        for cycle in latches:
+            if window[0] <= cycle <= window[1]:
+                problems.append(f"'{op.note}' meets the depth latch of the frame wrap at {cycle}")
+    return problems
+
+
+def frame_slots(model, epoch, frame):
+    return sorted(d.slot for d in model.dwells if (d.epoch, d.frame) == (epoch, frame) and not d.lost)
+
+
+class DerivativeBase(Scenario):
+    """Runs longer than the watchdog's 200,000 cycles give their END a cycle,
+    since the watchdog counts from the cycle of the last operation."""
+
+    level = dm.PLAN1024
+    frame_plans = ()
+
+    def beats(self):
+        # Random samples only around the monitored slots of each frame, and
+        # zeros with tvalid high elsewhere, which keeps the long frames of
+        # these runs small in the case files.
+        beats = super().beats()
+        busy = [False] * self.cycles
+        for start, (words, depth) in zip(self.syncs, self.frame_plans):
+            end = frame_length(words, depth)
+            for slot, word in enumerate(words):
+                first = slot_start(words, slot)
+                if first >= end:
+                    break
+                if word >> 30 & 1:
+                    for cycle in range(start + first - 64, min(start + first + (word & 0xFFFF) + 64, self.cycles)):
+                        busy[cycle] = True
+        for cycle in range(self.cycles):
+            if not busy[cycle]:
+                beats.data[cycle] = 0
+        return beats
+
+    def load_slots(self, words, slots, at=None, note="plan"):
+        start = None
+        for slot in slots:
+            cycle = self.script.write(plan_address(slot), words[slot], at if start is None else None,
+                                      note=f"{note} slot {slot}")
+            start = cycle if start is None else start
+        return start
+
+    def load_beams(self, offsets):
+        for beam, offset in enumerate(offsets):
+            self.new_beam(beam, offset=offset)
+            self.load_beam(beam)
+
+
+class PlanDepth(DerivativeBase):
+    name = f"{DERIVATIVE}/depth"
+    summary = [
+        "Plan depth of the 1,024-slot derivative (LOOP bit 27). Plan D in u_plan_b runs",
+        "slots 0 to 1023 with no frame_end bit: slot 0 of 128 cycles, monitored slots of",
+        "96 cycles at 300, 510, 511, 512, 513 and 1023 on beams 0 to 3, and filler slots of",
+        "16 cycles ({deep} cycles a frame at depth 1,024, {shallow} at depth 512). The plan",
+        "of u_plan_a is four unmonitored slots of 256 cycles. Frame syncs come at the plan's",
+        "frame starts, whatever depth each frame has.",
+        "Setup: ID, LOOP written with bit 27 set and read back, plan D written through PLAN",
+        "and PLAN_HIGH and read back at slots 511, 512 and 1023, 0xA00 reads 0.",
+        "Frame 0 runs at depth 1,024 and ends at slot 1023. LOOP is written with bit 27",
+        "clear in its slot 700, so frame 0 keeps its depth and frame 1 ends at slot 511.",
+        "Bit 27 is set in frame 1's slot 150, so frame 1 keeps depth 512 and frame 2 runs",
+        "1,024 slots again. Two frames of u_plan_a follow, in which bit 27 is cleared and",
+        "u_plan_b's low half is rewritten as plan E (monitored slots 200, 300 and 511 on",
+        "other beams, slot 510 a filler), while its high half keeps plan D. Frames 5 and 6",
+        "run plan E at depth 512, ending at slot 511 with its frame_end bit clear, and never",
+        "reach the earlier words of slots 512 and up. Bit 27 set in frame 6 lets frame 7 run",
+        "into them: slots 512, 513 and 1023 give plan D's records. rst_smp_n alone in frame",
+        "7's slot 800: the restore carries bit 27, so the sequencer restarts at the next",
+        "frame sync at depth 1,024. rst_cfg_n alone in slot 700 of that frame: LOOP reads",
+        "its reset value, while clk_smp keeps the depth, so the next frame runs 1,024 slots",
+        "as well. A THRESH write in it carries LOOP's reset value, and the frame after ends",
+        "at slot 511. A swap to u_plan_a ends the run.",
+    ]
+
+    def build(self):
+        script = self.script
+        self.load_beams((4, -6, 8, 2))
+        plan_d = deep_plan({300: 0, 510: 1, 511: 2, 512: 3, 513: 0, 1023: 1}, 1023, frame_end=False)
+        plan_e = list(plan_d)
+        for slot, word in ((200, PLAN(DWELL_SLOT, True, 2, 3)), (300, PLAN(DWELL_SLOT, True, 2, 1)),
+                           (510, PLAN(FILLER_SLOT)), (511, PLAN(DWELL_SLOT, True, 2, 0))):
+            plan_e[slot] = word
+        short = [PLAN(256)] * 3 + [PLAN(256, frame_end=True)]
+        deep, shallow = frame_length(plan_d, 1024), frame_length(plan_d, 512)
+        shallow_e = frame_length(plan_e, 512)
+        self.facts.update(deep=f"{deep:,}", shallow=f"{shallow:,}")
+
+        # setup, then plan D goes live at once
+        script.read(dm.ADDR_ID, note="ID of the derivative")
+        script.write(dm.ADDR_LOOP, LOOP_DEEP, note="LOOP with the plan-depth bit set")
+        script.read(dm.ADDR_LOOP, note="LOOP bit 27 reads back")
+        script.read(0xA00, note="unlisted 0xa00")
+        self.load_slots(plan_d, range(1024), note="plan D")
+        for slot in (511, 512, 1023):
+            script.read(plan_address(slot), note=f"plan D slot {slot} read back")
+        script.write(CTRL, SWAP, note="plan D goes live at once in u_plan_b")
+        first = script.bound + 50
+
+        # active plan and depth of each frame, in order
+        deep_e = frame_length(plan_e, 1024)
+        lengths = ([deep, shallow, deep] + [len(short) * 256] * 2 + [shallow_e, shallow_e, deep_e]
+                   + [deep_e, deep_e, shallow_e, len(short) * 256, len(short) * 256])
+        origin = [first]
+        for length in lengths:
+            origin.append(origin[-1] + length)
+        self.syncs = origin
+        self.frame_plans = ([(plan_d, 1024), (plan_d, 512), (plan_d, 1024), (short, 4), (short, 4)]
+                            + [(plan_e, 512)] * 2 + [(plan_e, 1024)] * 3 + [(plan_e, 512), (short, 4), (short, 4)])
+        self.load_plan(short)
+
+        # frame 0: depth 1,024, cleared in slot 700
+        script.write(dm.ADDR_LOOP, dm.LOOP_RESET, at=origin[0] + slot_start(plan_d, 700),
+                     note="bit 27 cleared in frame 0")
+        script.read(STATUS, mask=NO_FRAMES, note="plan D running in u_plan_b")
+
+        # frame 1: depth 512, set in slot 150
+        script.write(dm.ADDR_LOOP, LOOP_DEEP, at=origin[1] + slot_start(plan_d, 150),
+                     note="bit 27 set in frame 1")
+        script.read(STATUS, note="frame count 1 while frame 1 ends at slot 511")
+
+        # frame 2: depth 1,024, swap to u_plan_a
+        script.write(CTRL, SWAP, at=origin[2] + slot_start(plan_d, 700), note="swap to u_plan_a")
+
+        # frames 3 and 4: u_plan_a, while plan E replaces u_plan_b's low half
+        script.write(dm.ADDR_LOOP, dm.LOOP_RESET, at=origin[3] + 300, note="bit 27 cleared in u_plan_a's frame")
+        self.load_slots(plan_e, (200, 300, 510, 511), note="plan E")
+        script.read(plan_address(512), note="u_plan_b slot 512 keeps plan D")
+        script.write(CTRL, SWAP, at=origin[4] + 300, note="swap to plan E in u_plan_b")
+
+        # frames 5 to 7: plan E at depth 512, then into plan D's high half
+        script.read(STATUS, mask=NO_FRAMES, at=origin[5] + 300, note="plan E running in u_plan_b")
+        script.write(dm.ADDR_LOOP, LOOP_DEEP, at=origin[6] + slot_start(plan_e, 420),
+                     note="bit 27 set in frame 6")
+        script.reset(dm.RESET_SMP, offset_ps=3000, at=origin[7] + slot_start(plan_e, 800),
+                     note="clk_smp reset in frame 7")
+        script.read(dm.TIMING_BASE + 2, note="first access after the clk_smp reset")
+        script.read(dm.ADDR_LOOP, note="LOOP kept in clk_cfg")
+        script.read(STATUS, mask=FULL & ~dm.STATUS_RUNNING, note="plan state restored after the clk_smp reset")
+
+        # restart at depth 1,024, then rst_cfg_n and a THRESH write
+        script.reset(dm.RESET_CFG, offset_ps=7000, at=origin[8] + slot_start(plan_e, 700),
+                     note="clk_cfg reset in the first frame after the restart")
+        script.read(dm.ADDR_LOOP, note="LOOP reset value after the clk_cfg reset")
+        script.write(dm.ADDR_THRESH, dm.THRESH_RESET, at=origin[9] + slot_start(plan_e, 700),
+                     note="THRESH alone carries LOOP's reset value")
+        script.read(STATUS, note="frame count 1 after the restart")
+        script.write(CTRL, SWAP, at=origin[10] + slot_start(plan_e, 420), note="swap to u_plan_a to end")
+        script.drain(400, at=origin[11] + 300)
+        script.read(STATUS, mask=NO_FRAMES, note="u_plan_a active")
+        script.read(dm.ADDR_LOOP, note="LOOP at the end")
+        script.end(at=script.bound)
+        self.cycles = origin[12] + 300
+
+    def extra_checks(self, model):
+        problems = check_depth_loads(self, model)
+        intended = {
+            (0, 0): [300, 510, 511, 512, 513, 1023], (0, 1): [300, 510, 511], (0, 2): [300, 510, 511, 512, 513, 1023],
+            (0, 5): [200, 300, 511], (0, 6): [200, 300, 511], (0, 7): [200, 300, 511, 512, 513],
+            (1, 0): [200, 300, 511, 512, 513, 1023], (1, 1): [200, 300, 511, 512, 513, 1023],
+            (1, 2): [200, 300, 511],
+        }
+        for (epoch, frame), slots in intended.items():
+            seen = frame_slots(model, epoch, frame)
+            if seen != slots:
+                problems.append(f"epoch {epoch} frame {frame} gives slots {seen}, intended {slots}")
+        for dwell in model.dwells:
+            if not dwell.lost and (dwell.result is None or not dwell.result["detected"]):
+                problems.append(f"dwell of epoch {dwell.epoch} frame {dwell.frame} slot {dwell.slot} not detected")
+        expect(model, problems, (0, 7, 512), beam=3)
+        expect(model, problems, (0, 5, 511), beam=0)
+        depths = [depth for _, depth in model.depths][:12]
+        if depths != [1024, 512, 1024, 1024, 512, 512, 512, 1024, 1024, 1024, 512, 512]:
+            problems.append(f"frame depths {depths}")
+        return problems
+
+
+class PlanBoundary(DerivativeBase):
+    name = f"{DERIVATIVE}/boundary"
+    trials = 20
+    summary = [
+        "Register-port accesses of both plan windows against the sequencer's fetches across",
+        "the boundary of the two macros of a bank, and a swap at the frame wrap while the",
+        "shadow's high macro is written. LOOP bit 27 is set, and both banks hold plan T:",
+        "slot 0 of 128 cycles, filler slots of 16 cycles up to slot 509, slot 510 of 48,",
+        "monitored slots 511 (96 cycles, in u_low) and 512 (224 cycles, in u_high), and",
+        "slot 513 of 48 cycles with frame_end set, {frame} cycles a frame. The fetches of",
+        "slots 511 and 512 are thus 48 cycles apart, about the length of a register-port",
+        "access, and the fetch of slot 1 follows the wrap by 49 cycles.",
+        "In each of {trials} trials of one frame the host makes two accesses to the shadow",
+        "that start {lead} cycles before the fetch of slot 511 in trial 0, so that they meet",
+        "the fetches of slots 511 and 512 of the active bank, one in each macro. Even trials",
+        "write slot 511 through PLAN and read slot 512 through PLAN_HIGH, odd trials read",
+        "slot 511 and write slot 512. A swap request follows mid-frame. Then the host writes",
+        "slot 512 through PLAN_HIGH, {wrap_lead} cycles before the frame wrap in trial 0, and",
+        "reads slot 511 through PLAN. The write waits for the swap while it is pending and",
+        "lands in the new shadow, the bank that has just stopped, and the read sees that",
+        "bank. The frame syncs come one cycle early, so the sequencer moves one clk_smp cycle",
+        "earlier against the accesses in every trial. Every write gives its slot a beam that",
+        "neither bank holds there, so the records of slots 511 and 512 in the next frames",
+        "show where each word landed and what each fetch read. The shadow's words are read",
+        "back at the end.",
+    ]
+
+    def build(self):
+        script = self.script
+        self.load_beams((4, -6, 8, 2))
+        plan_t = deep_plan({511: 0, 512: 1}, 513, frame_end=True, lengths={510: 48, 512: 224, 513: 48})
+        self.frame = frame_length(plan_t, 1024)
+        fetch_511 = slot_start(plan_t, 510) - dm.LEAD_CYCLES
+        wrap = slot_start(plan_t, 513) - dm.LEAD_CYCLES
+        lead, wrap_lead = 27, 27
+        self.facts.update(frame=f"{self.frame:,}", trials=self.trials, lead=lead, wrap_lead=wrap_lead)
+
+        # plan T in both banks, u_plan_b first
+        script.write(dm.ADDR_LOOP, LOOP_DEEP, note="LOOP with the plan-depth bit set")
+        self.load_slots(plan_t, range(len(plan_t)), note="plan T in u_plan_b")
+        script.write(CTRL, SWAP, note="plan T goes live at once in u_plan_b")
+        first = script.bound + 50
+        self.load_slots(plan_t, range(len(plan_t)), note="plan T in u_plan_a")
+        ready = next(k for k in range(100) if first + k * self.frame + fetch_511 - lead >= script.bound + 100)
+        count = ready + self.trials + 3
+        shifts = {index: -1 for index in range(ready + 1, ready + self.trials + 1)}
+        self.syncs = origin = self.frame_syncs(first, count, shifts)
+        self.frame_plans = [(plan_t, 1024)] * count
+
+        # The words each bank holds, to pick a beam for each write that
+        # neither bank holds in that slot
+        banks = [list(plan_t), list(plan_t)]
+        active = 1
+
+        def new_word(slot, bank):
+            held = {banks[0][slot] >> 20 & 0xFF, banks[1][slot] >> 20 & 0xFF}
+            beam = next(b for b in range(4) if b not in held)
+            banks[bank][slot] = (banks[bank][slot] & ~(0xFF << 20)) | beam << 20
+            return banks[bank][slot]
+
+        for trial in range(self.trials):
+            grid = origin[ready] + trial * self.frame
+            shadow = 1 - active
+            note = f"trial {trial}:"
+            if trial % 2 == 0:
+                script.write(plan_address(511), new_word(511, shadow), at=grid + fetch_511 - lead,
+                             note=f"{note} PLAN slot 511 written against the fetch of slot 511")
+                script.read(plan_address(512), note=f"{note} PLAN_HIGH slot 512 read against the fetch of slot 512")
+            else:
+                script.read(plan_address(511), at=grid + fetch_511 - lead,
+                            note=f"{note} PLAN slot 511 read against the fetch of slot 511")
+                script.write(plan_address(512), new_word(512, shadow),
+                             note=f"{note} PLAN_HIGH slot 512 written against the fetch of slot 512")
+            script.write(CTRL, SWAP, at=grid + fetch_511 - lead + 200, note=f"{note} swap request")
+            active, shadow = shadow, active
+            script.write(plan_address(512), new_word(512, shadow), at=grid + wrap - wrap_lead,
+                         note=f"{note} PLAN_HIGH slot 512 written against the swap at the wrap")
+            script.read(plan_address(511), note=f"{note} PLAN slot 511 of the new shadow")
+
+        # end
+        last = origin[ready + self.trials]
+        script.read(STATUS, mask=NO_FRAMES, at=last + 300, note="active bank after the trials")
+        for slot in (510, 511, 512, 513):
+            script.read(plan_address(slot), note=f"shadow slot {slot} at the end")
+        script.drain(400, at=origin[count - 1] + 100)
+        script.end(at=script.bound)
+        self.cycles = origin[count - 1] + 300
+        self.trial_frames = range(ready, ready + self.trials + 2)
+
+    def extra_checks(self, model):
+        problems = []
+        for frame in self.trial_frames:
+            seen = frame_slots(model, 0, frame)
+            if seen != [511, 512]:
+                problems.append(f"frame {frame} gives slots {seen}, intended 511 and 512")
+        for dwell in model.dwells:
+            if dwell.result is None or not dwell.result["detected"]:
+                problems.append(f"dwell of frame {dwell.frame} slot {dwell.slot} not detected")
+        beams = {(d.frame, d.slot): d.beam for d in model.dwells}
+        changed = sum(beams.get((frame, slot)) != beams.get((frame - 1, slot))
+                      for frame in self.trial_frames for slot in (511, 512))
+        if changed < len(self.trial_frames):
+            problems.append(f"only {changed} records of slots 511 and 512 change their beam")
+        return problems
+
+
+DERIVATIVE_SCENARIOS = [
+    on_derivative(Workload), on_derivative(Tracking), on_derivative(PlanSwap),
+    on_derivative(RegisterPort, unlisted=(0x006, 0x1FF, 0xA00, 0xFFF),
+                  note=["The unlisted address 0x800 of the 512-slot run is PLAN_HIGH here, so 0xA00 is",
+                        "read in its place."]),
+    on_derivative(PatternRace), on_derivative(DwellLogRun), on_derivative(Threshold),
+    on_derivative(ResetSmp), on_derivative(ResetFab), on_derivative(ResetCfg), on_derivative(ResetMinimum),
+    on_derivative(Masks), PlanDepth, PlanBoundary,
+]
+
+
 def main():
     global LENGTH
     parser = argparse.ArgumentParser(description="Write the testbench case files.")
@@ -1866,7 +2234,7 @@ def main():
     LENGTH = arguments.length
 
     digest = hashlib.sha256()
-    chosen = [s for s in SCENARIOS if not arguments.names or s.name in arguments.names]
+    chosen = [s for s in SCENARIOS + DERIVATIVE_SCENARIOS if not arguments.names or s.name in arguments.names]
     for scenario_class in chosen:
         try:
             scenario, model, beats = generate(scenario_class())
@@ -1878,7 +2246,7 @@ def main():
         for name in sorted(files):
             digest.update(f"{scenario.name}/{name}\n".encode())
             digest.update(files[name].encode())
-        print(f"{scenario.name:10s} {len(beats):6d} cycles {len(model.expected_records()):4d} records "
+        print(f"{scenario.name:18s} {len(beats):6d} cycles {len(model.expected_records()):4d} records "
               f"{len(scenario.script.ops):4d} operations {size:8d} bytes")
     print(f"checksum {digest.hexdigest()}")
     return 0

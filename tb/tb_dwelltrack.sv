@@ -38,8 +38,14 @@ module tb_dwelltrack;
   localparam logic [11:0] ADDR_PATTERN = 12'h400;
   localparam logic [11:0] ADDR_POWER   = 12'h600;
   localparam logic [11:0] ADDR_TIMING  = 12'h700;
+  localparam logic [11:0] ADDR_PLAN_HIGH = 12'h800;
+  localparam logic [11:0] ADDR_PLAN_END  = 12'hA00;
 
   localparam logic [31:0] ID_VALUE     = 32'h4457_0101;
+  localparam logic [31:0] ID_PLAN1024  = 32'h4457_0201;
+
+  // Runs of the 1,024-slot derivative read their cases from this folder
+  localparam string PLAN1024_FOLDER = "plan1024/";
   localparam logic [31:0] THRESH_RESET = 32'h0040_0000;
   localparam logic [31:0] LOOP_RESET   = 32'h0008_0441;
 
@@ -148,6 +154,10 @@ module tb_dwelltrack;
   bit      case_present;
   bit      reset_run;
   bit      plan_run;
+  string   run_names [$];
+  string   run_base;
+  int      plan_slots;
+  int      chain_cycles;
   real     smp_period;
   bit      armed       = 1'b0;
   bit      done        = 1'b0;
@@ -189,6 +199,50 @@ module tb_dwelltrack;
   task automatic note(input string text);
     $display("[%0.1f ns, cycle %0d] %s", $realtime, bench_cycle, text);
   endtask
+
+  // ==========================================================================
+  // Levels
+  // ==========================================================================
+
+  function automatic bit derivative_run(input string name);
+    return name.len() > PLAN1024_FOLDER.len()
+           && name.substr(0, PLAN1024_FOLDER.len() - 1) == PLAN1024_FOLDER;
+  endfunction
+
+  function automatic string base_name(input string name);
+    for (int i = name.len() - 1; i >= 0; i--) begin
+      if (name[i] == "/") begin
+        return name.substr(i + 1, name.len() - 1);
+      end
+    end
+    return name;
+  endfunction
+
+  function automatic logic [31:0] id_value();
+    return (plan_slots == 1024) ? ID_PLAN1024 : ID_VALUE;
+  endfunction
+
+  // Word 0 of a record carries the slot in bits 14:6 and the frame count
+  // modulo 64 on the 512-slot levels, and the slot in bits 14:5 and the
+  // frame count modulo 32 on the derivative.
+  function automatic logic [9:0] record_slot(input logic [31:0] word0);
+    return (plan_slots == 1024) ? word0[14:5] : {1'b0, word0[14:6]};
+  endfunction
+
+  function automatic logic [5:0] record_frame(input logic [31:0] word0);
+    return (plan_slots == 1024) ? {1'b0, word0[4:0]} : word0[5:0];
+  endfunction
+
+  // With the samples of every frame the same, the bench plan's records come
+  // back whole once the frame count wraps, after 64 records on the
+  // derivative, so a record is looked for among the last 32 there.
+  function automatic int recent_window();
+    return (plan_slots == 1024) ? RECENT_DEPTH / 2 : RECENT_DEPTH;
+  endfunction
+
+  function automatic logic [5:0] frame_after(input logic [5:0] frame);
+    return (plan_slots == 1024) ? {1'b0, frame[4:0] + 5'd1} : frame + 6'd1;
+  endfunction
 
   // ==========================================================================
   // Clocks
@@ -588,6 +642,7 @@ module tb_dwelltrack;
   logic [31:0]  bench_recent [0:7];
   bit           forbid_valid;
   logic [31:0]  forbid_w0;
+  int           forbid_from;
   int           bench_gap_until;
 
   function automatic string record_text(input logic [127:0] words);
@@ -596,38 +651,40 @@ module tb_dwelltrack;
 
   task automatic check_bench_record(input logic [127:0] words);
     logic [31:0] w0;
-    logic [8:0]  slot;
+    logic [9:0]  slot;
     logic [1:0]  expected_class;
     w0   = words[127:96];
-    slot = w0[14:6];
+    slot = record_slot(w0);
     if (w0[22:15] != bench_beam) begin
       if (bench_records > 0) begin
         fail({"record of another beam after the bench plan took over: ", record_text(words)});
       end
       return;
     end
-    expected_class = (slot == 9'd3) ? 2'd2 : 2'd0;
-    if (slot != 9'd1 && slot != 9'd3) begin
+    expected_class = (slot == 10'd3) ? 2'd2 : 2'd0;
+    if (slot != 10'd1 && slot != 10'd3) begin
       fail({"bench plan record of an unmonitored slot: ", record_text(words)});
     end
     if (w0[31] || w0[29] || w0[28] || w0[24:23] != 2'd0 || words[95:64] != 32'd0) begin
       fail({"bench plan record shows a detection that THRESH forbids: ", record_text(words)});
     end
-    if (w0[26:25] != expected_class || w0[30] != (slot == 9'd3)) begin
+    if (w0[26:25] != expected_class || w0[30] != (slot == 10'd3)) begin
       fail({"bench plan record with wrong class or illumination check: ", record_text(words)});
     end
-    if (slot == 9'd1 && w0[27]) begin
+    if (slot == 10'd1 && w0[27]) begin
       fail({"bench plan record re-based on a slot of class 0: ", record_text(words)});
     end
-    if (forbid_valid && w0 == forbid_w0) begin
+    if (forbid_valid && w0 == forbid_w0
+        && (plan_slots != 1024 || bench_records < forbid_from + recent_window())) begin
       fail({"record cut by rst_fab_n was sent again: ", record_text(words)});
     end
 
     // Slots 1 and 3 alternate, and the frame count steps after slot 3. One
     // break is allowed within four frames of a reset or a plan load, after
     // the records already handed to the reader have left.
-    if (bench_records > 0 && (slot == bench_record_words[110:102]
-        || w0[5:0] != bench_record_words[101:96] + (slot == 9'd1 ? 6'd1 : 6'd0))) begin
+    if (bench_records > 0 && (slot == record_slot(bench_record_words[127:96])
+        || record_frame(w0) != (slot == 10'd1 ? frame_after(record_frame(bench_record_words[127:96]))
+                                              : record_frame(bench_record_words[127:96])))) begin
       if (bench_cycle > bench_gap_until) begin
         fail({"bench plan record missing before ", record_text(words), ", last was ",
               record_text(bench_record_words)});
@@ -640,9 +697,9 @@ module tb_dwelltrack;
     bench_record_words = words;
   endtask
 
-  function automatic bit bench_record_seen(input logic [8:0] slot, input logic [5:0] frame);
+  function automatic bit bench_record_seen(input logic [9:0] slot, input logic [5:0] frame);
     for (int i = 0; i < 8 && i < bench_records; i++) begin
-      if (bench_recent[i][14:6] == slot && bench_recent[i][5:0] == frame) begin
+      if (record_slot(bench_recent[i]) == slot && record_frame(bench_recent[i]) == frame) begin
         return 1'b1;
       end
     end
@@ -656,8 +713,8 @@ module tb_dwelltrack;
     if (armed && !done) begin
       received++;
       if (form_mode) begin
-        for (int i = 0; i < recent_count && i < RECENT_DEPTH; i++) begin
-          if (recent[i] === words) begin
+        for (int i = 1; i <= recent_count && i <= recent_window(); i++) begin
+          if (recent[(recent_count - i) % RECENT_DEPTH] === words) begin
             fail({"record repeated: ", record_text(words)});
           end
         end
@@ -873,6 +930,9 @@ module tb_dwelltrack;
     end
     if (addr >= ADDR_PLAN && addr < 12'h800) begin
       return !(write && addr[11:9] == 3'b010 && !addr[0]);
+    end
+    if (plan_slots == 1024 && addr >= ADDR_PLAN_HIGH && addr < ADDR_PLAN_END) begin
+      return 1'b1;
     end
     return 1'b0;
   endfunction
@@ -1442,7 +1502,7 @@ module tb_dwelltrack;
     pick_bench_beam();
     note($sformatf("bench plan on beam %0d", bench_beam));
 
-    cfg_expect(ADDR_ID, ID_VALUE, '1, "ID");
+    cfg_expect(ADDR_ID, id_value(), '1, "ID");
     cfg_write(ADDR_PATTERN + 2 * bench_beam, random_word());
     cfg_write(ADDR_PATTERN + 2 * bench_beam + 1, random_word());
     cfg_write(ADDR_POWER + bench_beam, 32'h0000_1000);
@@ -1613,7 +1673,8 @@ module tb_dwelltrack;
              "plan state after rst_smp_n");
     cfg_expect(ADDR_DROPS, 32'd0, 32'h0000_ffff, "DROPS after rst_smp_n");
     wait_bench_record(release_time, 5 * BENCH_FRAME, "after rst_smp_n");
-    for (int count = 0; bench_record_words[101:96] != 6'd0 || bench_record_words[110:102] != 9'd1; count++) begin
+    for (int count = 0; record_frame(bench_record_words[127:96]) != 6'd0
+                         || record_slot(bench_record_words[127:96]) != 10'd1; count++) begin
       if (count > 6) begin
         fail("no record of frame 0 after rst_smp_n, so the sequencer did not restart");
       end
@@ -1661,6 +1722,7 @@ module tb_dwelltrack;
         fail("viol_flag changed on rst_fab_n");
       end
       forbid_w0    = cut_words[127:96];
+      forbid_from  = bench_records;
       forbid_valid = 1'b1;
       ready_mode   = READY_HIGH;
       wait_bench_record(release_time, 4 * BENCH_FRAME, "after rst_fab_n");
@@ -1713,16 +1775,17 @@ module tb_dwelltrack;
         sync += BENCH_FRAME;
       end
       wait_cycle(sync + BENCH_SLOT_LENGTH);
-      if (bench_record_words[110:102] != 9'd3) begin
+      if (record_slot(bench_record_words[127:96]) != 10'd3) begin
         fail($sformatf("no slot 3 record before sweep step %0d", step));
       end
-      frame       = bench_record_words[101:96] + 6'd1;
+      frame       = frame_after(record_frame(bench_record_words[127:96]));
       cuts_before = cut_count;
       wait_cycle(sync + first + step);
       #((step % 5) * 1.1 + 0.3);
       pulse_reset(RESET_FAB, 200.0);
       if (cut_count != cuts_before) begin
         forbid_w0    = cut_words[127:96];
+        forbid_from  = bench_records;
         forbid_valid = 1'b1;
       end
 
@@ -1730,8 +1793,8 @@ module tb_dwelltrack;
       wait_cycle(sync + 4 * BENCH_SLOT_LENGTH + 80);
       cfg_read(ADDR_DROPS, drops_after);
       counted = int'(drops_after[15:0]) - int'(drops_before[15:0]);
-      seen    = bench_record_seen(9'd1, frame);
-      if (!bench_record_seen(9'd3, frame)) begin
+      seen    = bench_record_seen(10'd1, frame);
+      if (!bench_record_seen(10'd3, frame)) begin
         fail($sformatf("slot 3 record of frame %0d missing after sweep step %0d", frame, step));
       end
       if (counted < 0 || counted > 1) begin
@@ -1938,7 +2001,7 @@ module tb_dwelltrack;
     forever begin
       @(negedge clk_fab);
       if (rec_tvalid === 1'b1 && u_monitor.beat == 0 && rec_tdata[22:15] == bench_beam
-          && rec_tdata[14:6] == 9'd3) begin
+          && record_slot(rec_tdata) == 10'd3) begin
         break;
       end
       if (bench_cycle - start > 5 * BENCH_FRAME) begin
@@ -2113,6 +2176,114 @@ module tb_dwelltrack;
   endtask
 
   // ==========================================================================
+  // Runs and chains of runs
+  // ==========================================================================
+
+  // A run name of the form NAME+NAME runs the cases one after the other.
+  // Every case of a chain is of one level, and only the last may have a
+  // procedure on the bench plan.
+  task automatic split_runs(input string name);
+    int first;
+    first = 0;
+    run_names.delete();
+    for (int i = 0; i <= name.len(); i++) begin
+      if (i == name.len() || name[i] == "+") begin
+        if (i == first) begin
+          fail({"empty case name in run ", name});
+        end
+        run_names.push_back(name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    for (int part = 0; part < run_names.size(); part++) begin
+      select_run(run_names[part]);
+      if (derivative_run(run_names[part]) != derivative_run(run_names[0])) begin
+        fail({"run ", name, " chains cases of two levels"});
+      end
+      if (plan_run && part < run_names.size() - 1) begin
+        fail({"run ", name, " chains ", run_names[part], ", whose procedure must come last"});
+      end
+      if (run_names.size() > 1 && !file_exists({case_dir, "/ops.hex"})) begin
+        fail({"no case files in ", case_dir});
+      end
+    end
+  endtask
+
+  task automatic select_run(input string name);
+    case_dir   = {"tests/cases/", name};
+    run_base   = base_name(name);
+    plan_slots = derivative_run(name) ? 1024 : 512;
+    reset_run  = (run_base == "reset_smp" || run_base == "reset_fab"
+                  || run_base == "reset_cfg" || run_base == "reset_min");
+    plan_run   = reset_run || run_base == "log";
+  endtask
+
+  function automatic int case_watchdog();
+    int cycles;
+    cycles = (plan_run ? RESET_BUDGET : 0) + CASE_MARGIN;
+    for (int i = 0; i < OP_DEPTH && ops[i][127:120] != 8'h00; i++) begin
+      cycles = (plan_run ? RESET_BUDGET : 0) + CASE_MARGIN + int'(ops[i][159:128]);
+    end
+    return cycles;
+  endfunction
+
+  // The next case of a chain starts from a reset of all three domains that
+  // is released at the phase of the power-up release against all three
+  // clocks (they repeat every 400 ns), so that the case sees the block as
+  // it does alone. SRAM contents carry over, and no case reads a word that
+  // it has not written.
+  task automatic next_case(input string name);
+    realtime release_time;
+    note({"next case of the chain: ", name});
+    chain_cycles += bench_cycle;
+    select_run(name);
+    all_released   = 1'b0;
+    bench_cycle    = -1;
+    smp_frame_sync = 1'b0;
+    smp_tvalid     = 1'b0;
+    smp_tdata      = '0;
+    window_take.delete();
+    window_search.delete();
+    window_last.delete();
+    for (int gate = 0; gate < 4; gate++) begin
+      gate_until[gate] = -1;
+    end
+    rst_smp_n      = 1'b0;
+    rst_fab_n      = 1'b0;
+    rst_cfg_n      = 1'b0;
+    smp_reset_time = $realtime;
+    release_time   = 403.7 + 400.0 * $ceil($realtime / 400.0);
+
+    expected_next    = 0;
+    received         = 0;
+    skipped          = 0;
+    recent_count     = 0;
+    trial_count      = 0;
+    viol_clear_until = 0;
+    ready_mode       = READY_HIGH;
+    ready_percent    = 100;
+    ready_state      = 32'd1;
+    for (int i = 1; i <= 4; i++) begin
+      mark_seen[i] = 1'b0;
+    end
+    load_case();
+    if (!case_present) begin
+      fail({"no case files in ", case_dir});
+    end
+    watchdog_cycles = case_watchdog();
+
+    #(release_time - $realtime);
+    rst_smp_n        = 1'b1;
+    rst_fab_n        = 1'b1;
+    rst_cfg_n        = 1'b1;
+    smp_release_time = $realtime;
+    all_released     = 1'b1;
+    gate_extend_all(RESET_TAIL);
+    gate_extend(GATE_TRACK, RESTORE_TAIL);
+    wait (bench_cycle >= 0);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2130,6 +2301,8 @@ module tb_dwelltrack;
     generator_repeat  = 1'b0;
     generator_seed    = '0;
     bench_random      = 32'h2545_f491;
+    chain_cycles      = 0;
+    plan_slots        = 512;
     ready_mode        = READY_HIGH;
     ready_percent     = 100;
     ready_state       = 32'd1;
@@ -2145,6 +2318,7 @@ module tb_dwelltrack;
     bench_record_words = '0;
     forbid_valid      = 1'b0;
     forbid_w0         = '0;
+    forbid_from       = 0;
     bench_gap_until   = 0;
     smp_reset_time    = -1.0e6;
     smp_release_time  = 0;
@@ -2197,18 +2371,13 @@ module tb_dwelltrack;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    case_dir  = {"tests/cases/", test_name};
-    reset_run = (test_name == "reset_smp" || test_name == "reset_fab"
-                 || test_name == "reset_cfg" || test_name == "reset_min");
-    plan_run  = reset_run || test_name == "log";
+    split_runs(test_name);
+    select_run(run_names[0]);
     load_case();
     if (!case_present && !reset_run) begin
       fail({"no case files in ", case_dir});
     end
-    watchdog_cycles = (plan_run ? RESET_BUDGET : 0) + CASE_MARGIN;
-    for (int i = 0; i < OP_DEPTH && ops[i][127:120] != 8'h00; i++) begin
-      watchdog_cycles = (plan_run ? RESET_BUDGET : 0) + CASE_MARGIN + int'(ops[i][159:128]);
-    end
+    watchdog_cycles = case_watchdog();
 
     // Power-up reset of all three domains
     #403.7;
@@ -2228,14 +2397,19 @@ module tb_dwelltrack;
       check_gates_found();
     end
 
-    if (case_present) begin
-      run_ops();
-      finish_case();
+    for (int part = 0; part < run_names.size(); part++) begin
+      if (part > 0) begin
+        next_case(run_names[part]);
+      end
+      if (case_present) begin
+        run_ops();
+        finish_case();
+      end
     end
 
     if (plan_run) begin
       bench_setup();
-      case (test_name)
+      case (run_base)
         "log":       run_log_drops();
         "reset_smp": run_reset_smp();
         "reset_fab": run_reset_fab();
@@ -2244,7 +2418,7 @@ module tb_dwelltrack;
       endcase
     end
 
-    $display("FIGURE cycles %0d", bench_cycle);
+    $display("FIGURE cycles %0d", chain_cycles + bench_cycle);
     if (!done) begin
       done = 1'b1;
       $display("BENCH PASS");

@@ -72,18 +72,18 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload",
-      "+test=tracking",
-      "+test=plan",
-      "+test=regport",
-      "+test=pattern",
-      "+test=log",
-      "+test=threshold",
-      "+test=reset_smp",
-      "+test=reset_fab",
-      "+test=reset_cfg",
-      "+test=reset_min",
-      "+test=masks"
+      "+test=plan1024/workload",
+      "+test=plan1024/tracking",
+      "+test=plan1024/plan+plan1024/depth",
+      "+test=plan1024/regport+plan1024/boundary",
+      "+test=plan1024/pattern",
+      "+test=plan1024/log",
+      "+test=plan1024/threshold",
+      "+test=plan1024/reset_smp",
+      "+test=plan1024/reset_fab",
+      "+test=plan1024/reset_cfg",
+      "+test=plan1024/reset_min",
+      "+test=plan1024/masks"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,7 +10,7 @@ RESULTS = build/ci/results.txt
 
 .PHONY: ci ci-model ci-function ci-layout ci-early ci-compact ci-grade ci-summary check-change-mutants check-behaviour-mutants
 .PHONY: check-gate-opening load-shares open-shares fine-mutants check-fine-mutant-list check-fine-mutants
-.PHONY: fine-open-classes check-fine-open
+.PHONY: fine-open-classes check-fine-open check-plan1024-mutants plan1024-mutants
 
 # Each step records its outcome, so that one failure does not hide the rest
 define record_step
@@ -39,6 +39,7 @@ ci-function:
 	$(call record_step,fine_mutant_list,$(MAKE) --no-print-directory check-fine-mutant-list)
 	$(call record_step,fine_mutants,$(MAKE) --no-print-directory check-fine-mutants)
 	$(call record_step,fine_open,$(MAKE) --no-print-directory check-fine-open)
+	$(call record_step,plan1024_mutants,$(MAKE) --no-print-directory check-plan1024-mutants)
 
 # Mutants of the violation masks (metal revision 1), each of which must fail
 # the masks run
@@ -60,6 +61,23 @@ check-behaviour-mutants:
 	    --design $(RTL_FILES) $(CHECK_MODELS:%=--model %) --bench $(GATE_BENCH) --top tb_dwelltrack \
 	    --runs '+test=reset_cfg +period_ns=$(SMP_PERIOD_NS)' '+test=log +period_ns=$(SMP_PERIOD_NS)' --mutants $(BEHAVIOUR_MUTANTS) \
 	    --simulate '$(CHECK_SIMULATE)')
+
+# Mutants of the 1,024-slot derivative's plan depth, high window, plan banks
+# and record word 0, each of which must fail one of the derivative's runs that
+# chain its own cases. The make below takes the RTL and its macros from the
+# derivative's design description.
+PLAN1024_DESIGN  := designs/dwelltrack_plan1024.json
+PLAN1024_MUTANTS  = $(wildcard tests/cases/plan1024_mutants/*.sed)
+PLAN1024_RUNS    := '+test=plan1024/plan+plan1024/depth +period_ns=12.5' \
+                    '+test=plan1024/regport+plan1024/boundary +period_ns=12.5'
+
+check-plan1024-mutants:
+	$(MAKE) --no-print-directory DESIGN=$(PLAN1024_DESIGN) plan1024-mutants
+
+plan1024-mutants:
+	$(call run_check,plan1024_mutants,python3 scripts/change_mutants.py --name plan1024_mutants \
+	    --out $(CHECK_DIR)/plan1024_mutants --design $(RTL_FILES) $(CHECK_MODELS:%=--model %) --bench $(GATE_BENCH) \
+	    --top tb_dwelltrack --runs $(PLAN1024_RUNS) --mutants $(PLAN1024_MUTANTS) --simulate '$(CHECK_SIMULATE)')
 
 # ============================================================================
 # Fine gates

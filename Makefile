@@ -526,6 +526,7 @@ include scripts/revision_1.mk
 include scripts/revision_checks.mk
 include scripts/drill_e2.mk
 include scripts/grade_compare.mk
+include scripts/plan_checks.mk
 
 # ============================================================================
 # Compact abstract against release 1.2

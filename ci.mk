@@ -9,7 +9,7 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 RESULTS = build/ci/results.txt
 
 .PHONY: ci ci-model ci-function ci-layout ci-early ci-compact ci-grade ci-summary check-change-mutants check-behaviour-mutants
-.PHONY: check-flag-mutants
+.PHONY: check-flag-mutants ci-plan-rtl
 .PHONY: check-gate-opening load-shares open-shares fine-mutants check-fine-mutant-list check-fine-mutants
 .PHONY: fine-open-classes check-fine-open check-plan1024-mutants plan1024-mutants
 
@@ -23,7 +23,7 @@ endef
 
 ci:
 	@rm -rf build/ci
-	$(MAKE) --no-print-directory ci-model ci-function ci-layout ci-early ci-compact ci-grade ci-summary
+	$(MAKE) --no-print-directory ci-model ci-function ci-layout ci-early ci-compact ci-grade ci-plan-rtl ci-summary
 
 ci-model:
 	$(call record_step,model,python3 model/test_model.py)
@@ -36,7 +36,7 @@ ci-function:
 	$(call record_step,change_mutants,$(MAKE) --no-print-directory check-change-mutants)
 	$(call record_step,behaviour_mutants,$(MAKE) --no-print-directory check-behaviour-mutants)
 	$(call record_step,flag_mutants,$(MAKE) --no-print-directory check-flag-mutants)
-	$(call record_step,grade_compare,$(MAKE) --no-print-directory check-grade-compare)
+	$(call record_step,grade_compare,$(MAKE) --no-print-directory check-grade-compare GRADE_JOBS=4 CHECK_THREADS=1)
 	$(call record_step,gate_opening,$(MAKE) --no-print-directory check-gate-opening)
 	$(call record_step,fine_mutant_list,$(MAKE) --no-print-directory check-fine-mutant-list)
 	$(call record_step,fine_mutants,$(MAKE) --no-print-directory check-fine-mutants)
@@ -270,6 +270,13 @@ ci-grade:
 	$(call record_step,grade_fine_open,$(MAKE) --no-print-directory GRADE=100 check-fine-open)
 	$(call record_step,grade_through_placement,$(MAKE) --no-print-directory GRADE=100 ci-flow)
 	$(call record_step,grade_signoff_early,signoff run $(GRADE_CONFIG) --early build/flow_100/place.def)
+
+# The 1,024-slot derivative's RTL: with LOOP bit 27 clear against the
+# 512-slot RTL, with its runs held to the model's write cycles, and the
+# mutants of the flag's latency
+ci-plan-rtl:
+	$(call record_step,plan_compare,$(MAKE) --no-print-directory check-plan-compare PLAN_JOBS=4 CHECK_THREADS=1)
+	$(call record_step,plan_flag_mutants,$(MAKE) --no-print-directory check-plan-flag-mutants)
 
 ci-summary:
 	@cat $(RESULTS)

@@ -72,7 +72,7 @@ def read_description(path):
     bench = description.get("bench", {})
     runs = []
     for plusarg in bench.get("plusargs", []):
-        match = re.fullmatch(r"\+test=(\w+)", plusarg)
+        match = re.fullmatch(r"\+test=(\S+)", plusarg)
         if not match:
             raise Fault(f"{path}: bench plusarg {plusarg} is not +test=NAME")
         runs.append(match.group(1))
@@ -136,8 +136,9 @@ def mutate(design, case, folder):
 
 def simulate(args, configuration, files, run, folder):
     """One bench run with the monitor. Its log ends in the exit status."""
-    trace = os.path.join(folder, f"{run}.trace")
-    log = os.path.join(folder, f"{run}.log")
+    stem = run.replace("/", "_")
+    trace = os.path.join(folder, f"{stem}.trace")
+    log = os.path.join(folder, f"{stem}.log")
     if os.path.exists(trace):
         os.remove(trace)
     arguments = [args.second_top.format(top=MONITOR_TOP)]
@@ -511,7 +512,8 @@ def main():
         for configuration in configurations:
             folder, reused = folders[configuration.key], reuses[configuration.key]
             for run in base["runs"]:
-                log, trace = os.path.join(folder, f"{run}.log"), os.path.join(folder, f"{run}.trace")
+                stem = run.replace("/", "_")
+                log, trace = os.path.join(folder, f"{stem}.log"), os.path.join(folder, f"{stem}.trace")
                 problem = verdict(log, args.timeout)
                 if problem:
                     faults.append(f"{run} on the {configuration.title}: {problem}")

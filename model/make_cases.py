@@ -8,7 +8,7 @@ import hashlib
 import math
 import random
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -250,6 +250,10 @@ class Scenario:
     frame = 512
     summary = []
     level = dm.BASE
+    # Latencies that the run's outcome depends on, held at the block's own
+    pinned_latency = {}
+    # Cycle from which frame syncs are placed on purpose at takes
+    trials_from = None
 
     def __init__(self):
         self.facts = {"length": LENGTH}
@@ -438,6 +442,8 @@ def check_timing(scenario, model):
             if len(values) > 1:
                 problems.append(f"'{op.note}' (operation {result.index}) reads a changing value")
     for cycle, shift, monitored, wrap_next, between in model.realigns:
+        if scenario.trials_from is not None and cycle >= scenario.trials_from:
+            continue
         if wrap_next or between:
             problems.append(f"frame sync at {cycle} falls between a take and the next fetch")
         if shift and monitored:
@@ -463,10 +469,15 @@ def run_checks(scenario, model):
 # =============================================================================
 
 
+def pinned(scenario, latency):
+    return replace(latency, **scenario.pinned_latency)
+
+
 def run_nominal(scenario):
     scenario.build()
     beats = scenario.beats()
-    model = dm.Model(beats, scenario.script.ops, LENGTH, dm.NOMINAL, scenario.hook(beats), scenario.level).run()
+    model = dm.Model(beats, scenario.script.ops, LENGTH, pinned(scenario, dm.NOMINAL), scenario.hook(beats),
+                     scenario.level).run()
     return model, beats
 
 
@@ -491,7 +502,7 @@ def generate(scenario):
             op.expected = (result.value or 0) & op.mask
 
     reference = [record.words for record in model.expected_records()]
-    for latency in (dm.FAST, dm.SLOW):
+    for latency in (pinned(scenario, dm.FAST), pinned(scenario, dm.SLOW)):
         other = dm.Model(beats.copy(), scenario.script.ops, LENGTH, latency, level=scenario.level).run()
         if other.errors:
             raise CaseError(f"{scenario.name}: variant {latency} fails:\n  " + "\n  ".join(other.errors[:10]))
@@ -697,9 +708,70 @@ def check_twin(scenario, model, key, later):
     return []
 
 
+# =============================================================================
+# Frame syncs at takes
+# =============================================================================
+
+SYNC_OFFSETS = range(-3, 7)
+
+# Plans of the trials, and the take that each trial's sync is placed
+# against, in cycles from the frame start
+SYNC_PLANS = {
+    "M": [PLAN(101), PLAN(96, True, 2, 0), PLAN(96, True, 2, 0), PLAN(96, True, 2, 0),
+          PLAN(200, frame_end=True)],
+    "U": [PLAN(101), PLAN(96), PLAN(96, True, 2, 0), PLAN(96, True, 2, 0), PLAN(200, frame_end=True)],
+    "W": [PLAN(400), PLAN(96, True, 2, 0), PLAN(96, True, 2, 0), PLAN(120, frame_end=True)],
+}
+SYNC_TARGETS = {"M": 5, "U": 5, "W": 496}
+SYNC_SWAP_AFTER = {"M": 40, "U": 40, "W": 100}
+
+
+def frame_length(words):
+    return sum(dm.plan_fields(word)["length"] for word in words)
+
+
+def add_sync_trials(scenario, origin, idle_frame):
+    # The sequencer runs the idle plan with a frame starting at origin, and
+    # returns to it at the end. One trial a frame, back to back.
+    script = scenario.script
+    script.write(CTRL, SWAP, at=origin + 20, note="swap to plan M")
+    origin += idle_frame
+    trials = []
+    kinds = list(SYNC_PLANS)
+    for number, kind in enumerate(kinds):
+        frame = frame_length(SYNC_PLANS[kind])
+        for offset in SYNC_OFFSETS:
+            sync = origin + SYNC_TARGETS[kind] + offset
+            scenario.syncs.append(sync)
+            trials.append((kind, offset, sync))
+            if kind == "W" and offset > 0:
+                origin = sync
+            else:
+                origin = sync + frame
+            if offset == SYNC_OFFSETS[0] and number + 1 < len(kinds):
+                scenario.load_plan(SYNC_PLANS[kinds[number + 1]], at=sync + 40)
+
+        # swap in the frame after the last trial of a kind, clear of its sync and wrap
+        following = kinds[number + 1] if number + 1 < len(kinds) else None
+        script.write(CTRL, SWAP, at=origin + SYNC_SWAP_AFTER[kind],
+                     note=f"swap to plan {following}" if following else "swap to the idle plan")
+        origin += frame
+    return trials, origin + idle_frame
+
+
+def check_sync_trials(model, trials):
+    problems = []
+    takes = {cycle for cycle, *_ in model.takes}
+    for kind, offset, sync in trials:
+        if sync - offset not in takes:
+            problems.append(f"plan {kind}: the sync at {sync} is not {offset} cycles after a take")
+    return problems
+
+
 class Tracking(Scenario):
     name = "tracking"
     frame = 768
+    pinned_latency = {"fetch": dm.BLOCK_FETCH}
     summary = [
         "Tracking, detection and the plan comparator on one plan of eight slots (frame 768",
         "cycles): slot 0 beam 3 with offset +56 samples (+14 cycles), slot 1 unmonitored,",
@@ -723,6 +795,19 @@ class Tracking(Scenario):
         "beat has the same M, and slot 4's so that one two beats on has it: the earlier",
         "position must win both ties.",
         "A swap then returns to an idle plan, and the statistics of every beam are read.",
+        "Frame syncs at takes follow, one trial a frame, with the expected records taken at",
+        "the block's fetch in the cycle after a take. A sync event falls in each cycle from 3",
+        "before to 6 after a take. Plan M ({frame_m} cycles): slot 0 unmonitored (101 cycles),",
+        "so slot 1 (monitored) is taken 5 cycles after the frame start and the sync moves the",
+        "origin by 2 to 11 cycles. Slot 2, fetched in the cycle after that take, takes the new",
+        "origin for a sync up to the take cycle and the old one for a later sync; slot 3 always",
+        "takes the new one. Plan U: the same with slot 1 unmonitored. Plan W ({frame_w} cycles):",
+        "slots 1 and 2 monitored, slot 3 ends the frame and is taken 496 cycles after the frame",
+        "start. A sync up to that take re-aligns the frame that ends, so the next frame starts",
+        "712 cycles after the sync. A later sync finds slot 0 of the next frame fetched and",
+        "re-aligns that frame, whose slot 0 keeps its start while slots 1 and 2 start 400 and",
+        "496 cycles after the sync. Beam 0 has its header at the prediction in every trial slot,",
+        "so a slot that starts from another origin shows a loop error or a miss.",
     ]
 
     def build(self):
@@ -750,13 +835,23 @@ class Tracking(Scenario):
 
         # end in idle
         script.write(CTRL, SWAP, at=origin[8] + 300, note="swap to the idle plan")
-        script.drain(400, at=origin[9] + 150)
-        script.read(STATUS, mask=NO_FRAMES, note="idle plan, violation flag set")
+        script.read(STATUS, mask=NO_FRAMES, at=origin[9] + 150, note="idle plan, violation flag set")
         for beam in range(5):
             script.read(dm.POWER_BASE + beam, note=f"power statistic of beam {beam}")
             script.read(dm.TIMING_BASE + beam, note=f"timing statistic of beam {beam}")
+
+        # frame syncs at takes, from an idle frame after the reads
+        self.trials_from = script.bound + 100
+        self.facts.update(frame_m=frame_length(SYNC_PLANS["M"]), frame_w=frame_length(SYNC_PLANS["W"]))
+        idle_origin = origin[9] + 768 * -(-(self.trials_from - origin[9]) // 768)
+        self.load_plan(SYNC_PLANS["M"], at=self.trials_from)
+        idle_origin += 768 * -(-(script.bound + 20 - idle_origin) // 768)
+        self.trials, end = add_sync_trials(self, idle_origin, 768)
+        script.drain(400, at=end + 200)
+        script.read(STATUS, mask=NO_FRAMES, note="idle plan after the frame sync trials")
+        script.read(dm.TIMING_BASE, note="timing statistic of beam 0")
         script.end()
-        self.cycles = origin[9] + 400
+        self.cycles = end + 600
 
         # headers
         rules = self.rules
@@ -807,8 +902,9 @@ class Tracking(Scenario):
             problems.append("no power violation")
         if not any(d.result and d.result["measured"] == 1 for d in model.dwells):
             problems.append("no low measured class")
-        if [shift for _, shift, *_ in model.realigns if shift] != [-3, 10]:
+        if [shift for cycle, shift, *_ in model.realigns if shift and cycle < self.trials_from] != [-3, 10]:
             problems.append("frame syncs do not move the origin by -3 and +10")
+        problems += check_sync_trials(model, self.trials)
         problems += check_twin(self, model, (0, 8, 2), 1)
         problems += check_twin(self, model, (0, 8, 4), 2)
         return problems
@@ -1909,7 +2005,7 @@ def slot_start(words, slot):
     return sum(word & 0xFFFF for word in words[:slot])
 
 
-def frame_length(words, depth):
+def depth_frame_length(words, depth):
     for slot, word in enumerate(words[:depth]):
         if word >> 31 or slot == depth - 1:
             return slot_start(words, slot + 1)
@@ -1951,7 +2047,7 @@ class DerivativeBase(Scenario):
         beats = super().beats()
         busy = [False] * self.cycles
         for start, (words, depth) in zip(self.syncs, self.frame_plans):
-            end = frame_length(words, depth)
+            end = depth_frame_length(words, depth)
             for slot, word in enumerate(words):
                 first = slot_start(words, slot)
                 if first >= end:
@@ -2014,8 +2110,8 @@ class PlanDepth(DerivativeBase):
                            (510, PLAN(FILLER_SLOT)), (511, PLAN(DWELL_SLOT, True, 2, 0))):
             plan_e[slot] = word
         short = [PLAN(256)] * 3 + [PLAN(256, frame_end=True)]
-        deep, shallow = frame_length(plan_d, 1024), frame_length(plan_d, 512)
-        shallow_e = frame_length(plan_e, 512)
+        deep, shallow = depth_frame_length(plan_d, 1024), depth_frame_length(plan_d, 512)
+        shallow_e = depth_frame_length(plan_e, 512)
         self.facts.update(deep=f"{deep:,}", shallow=f"{shallow:,}")
 
         # setup, then plan D goes live at once
@@ -2030,7 +2126,7 @@ class PlanDepth(DerivativeBase):
         first = script.bound + 50
 
         # active plan and depth of each frame, in order
-        deep_e = frame_length(plan_e, 1024)
+        deep_e = depth_frame_length(plan_e, 1024)
         lengths = ([deep, shallow, deep] + [len(short) * 256] * 2 + [shallow_e, shallow_e, deep_e]
                    + [deep_e, deep_e, shallow_e, len(short) * 256, len(short) * 256])
         origin = [first]
@@ -2138,7 +2234,7 @@ class PlanBoundary(DerivativeBase):
         script = self.script
         self.load_beams((4, -6, 8, 2))
         plan_t = deep_plan({511: 0, 512: 1}, 513, frame_end=True, lengths={510: 48, 512: 224, 513: 48})
-        self.frame = frame_length(plan_t, 1024)
+        self.frame = depth_frame_length(plan_t, 1024)
         fetch_511 = slot_start(plan_t, 510) - dm.LEAD_CYCLES
         wrap = slot_start(plan_t, 513) - dm.LEAD_CYCLES
         lead, wrap_lead = 27, 27

@@ -253,11 +253,11 @@ class Scenario:
     name = ""
     frame = 512
     summary = []
+    level = dm.BASE
     # Latencies that the run's outcome depends on, held at the block's own
     pinned_latency = {}
     # Cycle from which frame syncs are placed on purpose at takes
     trials_from = None
-    level = dm.BASE
 
     def __init__(self):
         self.facts = {"length": LENGTH}
@@ -780,6 +780,10 @@ SYNC_PLANS = {
 }
 SYNC_TARGETS = {"M": 5, "U": 5, "W": 496}
 SYNC_SWAP_AFTER = {"M": 40, "U": 40, "W": 100}
+
+
+def frame_length(words):
+    return sum(dm.plan_fields(word)["length"] for word in words)
 
 
 def add_sync_trials(scenario, origin, idle_frame):
@@ -2158,7 +2162,7 @@ def slot_start(words, slot):
     return sum(word & 0xFFFF for word in words[:slot])
 
 
-def frame_length(words, depth=2 * dm.SLOT_COUNT):
+def depth_frame_length(words, depth):
     for slot, word in enumerate(words[:depth]):
         if word >> 31 or slot == depth - 1:
             return slot_start(words, slot + 1)
@@ -2200,7 +2204,7 @@ class DerivativeBase(Scenario):
         beats = super().beats()
         busy = [False] * self.cycles
         for start, (words, depth) in zip(self.syncs, self.frame_plans):
-            end = frame_length(words, depth)
+            end = depth_frame_length(words, depth)
             for slot, word in enumerate(words):
                 first = slot_start(words, slot)
                 if first >= end:
@@ -2263,8 +2267,8 @@ class PlanDepth(DerivativeBase):
                            (510, PLAN(FILLER_SLOT)), (511, PLAN(DWELL_SLOT, True, 2, 0))):
             plan_e[slot] = word
         short = [PLAN(256)] * 3 + [PLAN(256, frame_end=True)]
-        deep, shallow = frame_length(plan_d, 1024), frame_length(plan_d, 512)
-        shallow_e = frame_length(plan_e, 512)
+        deep, shallow = depth_frame_length(plan_d, 1024), depth_frame_length(plan_d, 512)
+        shallow_e = depth_frame_length(plan_e, 512)
         self.facts.update(deep=f"{deep:,}", shallow=f"{shallow:,}")
 
         # setup, then plan D goes live at once
@@ -2279,7 +2283,7 @@ class PlanDepth(DerivativeBase):
         first = script.bound + 50
 
         # active plan and depth of each frame, in order
-        deep_e = frame_length(plan_e, 1024)
+        deep_e = depth_frame_length(plan_e, 1024)
         lengths = ([deep, shallow, deep] + [len(short) * 256] * 2 + [shallow_e, shallow_e, deep_e]
                    + [deep_e, deep_e, shallow_e, len(short) * 256, len(short) * 256])
         origin = [first]
@@ -2387,7 +2391,7 @@ class PlanBoundary(DerivativeBase):
         script = self.script
         self.load_beams((4, -6, 8, 2))
         plan_t = deep_plan({511: 0, 512: 1}, 513, frame_end=True, lengths={510: 48, 512: 224, 513: 48})
-        self.frame = frame_length(plan_t, 1024)
+        self.frame = depth_frame_length(plan_t, 1024)
         fetch_511 = slot_start(plan_t, 510) - dm.LEAD_CYCLES
         wrap = slot_start(plan_t, 513) - dm.LEAD_CYCLES
         lead, wrap_lead = 27, 27

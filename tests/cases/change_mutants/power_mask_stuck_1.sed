@@ -1,4 +1,4 @@
 # file: rtl/comparator.sv
-# expect: viol_flag low while violation record
+# expect: the cycle of its rise
 # Power violations never set the flag.
 s/^                    \& |({timing_viol, power_viol, illum_viol} \& ~viol_mask);/                    \& |({timing_viol, power_viol, illum_viol} \& ~{viol_mask[2], 1'b1, viol_mask[0]});/

@@ -900,3 +900,105 @@ the review of release 1.4 that the work order carries, with their state.
      - The release run record counts the cells of release 1.3 and 1.4 in
        both outlines, and of the grade, by cause.
      - Run record R15 Release 1.5, section 4.
+
+10 Release 1.6 work order
+=========================
+
+The work order of release 1.6 (the 1,024-slot derivative, section 17 of
+the specification, with the frame sync at a take settled first and the
+testbench timing ``viol_flag``) was reviewed from the requirements, the
+plan and the project at release 1.5. PL-1 and PL-2 are its own findings,
+PL-3 to PL-7 the cases that its review added, and PL-8 was found while the
+work was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or state
+     - Covered by
+   * - PL-1
+     - A frame sync at the port in the cycle of a take becomes the sync
+       event a cycle later, and the fetch of the next slot in that cycle
+       loads its lead from the old origin, although section 5.3 gives
+       slots fetched after a sync the new one.
+     - serious
+     - Confirmed, and worse at a frame wrap, where the fold into the new
+       frame's origin was lost, so the new frame's slots from slot 1 on
+       started from the sync's counter value. The fetch and the fold now
+       take a sync event of their own cycle at once, in every level.
+       Section 5.3 states the exact rule: a slot fetched in the cycle of
+       an event counts as fetched before it. The three 512-slot levels are
+       laid out and signed off again.
+     - Tracking run: a sync in each cycle from 3 before to 6 after a take
+       of a monitored slot, of an unmonitored slot and of a frame's last
+       slot, against the model at the block's fetch latency. It fails on
+       release 1.5's RTL (loop error 20 samples at the take-cycle trial).
+   * - PL-2
+     - ``viol_flag`` one cycle late passes the bench, which samples it only
+       in trial windows.
+     - medium
+     - The interface description (section 2) gives the record write's
+       cycle from the samples and the flag's rise one cycle later. The
+       model gives both, and the bench watches the flag's rise after each
+       clear at that cycle (37 watches in the masks and regport runs).
+     - Flag mutants one cycle late and one cycle early, caught on the
+       80 MHz RTL, the grade and the derivative (CI).
+   * - PL-3
+     - A host's 512-slot plan with slot 511's frame_end clear would, on a
+       derivative that always runs 1,024 slots, step into the high
+       macros' stale words.
+     - serious
+     - LOOP bit 27 selects the plan depth, reset 0, taken at the start and
+       at every frame wrap (interface description, section 6.2).
+     - Depth run of the derivative; the level comparison in CI runs the
+       bench's cases and a 512-slot plan over a stale high plan on the
+       derivative and the 80 MHz RTL and finds every record write equal
+       apart from the fields of section 6.3, with two bad cases.
+   * - PL-4
+     - The testbench lock would fail every landing with new bench checks,
+       and its copy would restore release 1.5's bench.
+     - medium
+     - The lock holds the limits only. Bench changes are additions, and
+       each changed expected value is listed in the bench's README,
+       section 8.
+     - Lock check of every sign-off run.
+   * - PL-5
+     - With u_stat_power at the east end the plan macros' clock pins lie
+       about 3,200 um from the clock pins, and the trunk's steps of about
+       0.29 ns would take that branch to about 3.6 ns.
+     - serious
+     - u_stat_power stands at the west end of the north row, and the plan
+       macros' port gates have a trunk of their own (specification,
+       section 17).
+     - Trunk report of the derivative.
+   * - PL-6
+     - A correction of the frame sync re-lays the grade, whose 3.32 ns
+       insertion was met by one placement of seven, and release 1.0's
+       outline with +0.078 ns of setup.
+     - serious
+     - Settled first. Release 1.0's outline keeps the recovery guard of
+       0.30 ns. The grade feeds every fine gate from a trunk chain of its
+       own, so that no gate stands a stage deeper than a lone tap, and its
+       routed balance aims at 3.157 ns in the layout tool (run G2).
+     - Sign-off of the three 512-slot levels; run G2.
+   * - PL-7
+     - ``viol_flag`` is sticky and a record write is not seen at the ports
+       in a fixed cycle, so neither can be checked at every record from
+       the ports.
+     - medium
+     - The flag's rise after each clear is checked (PL-2), and the
+       comparison monitor holds every record write and flag rise of every
+       level's RTL to the model's cycles.
+     - Grade comparison and level comparison (CI), with bad cases.
+   * - PL-8
+     - A monitored slot of 21 to 42 cycles (L = 40) gets no record or a
+       wrong one, because its payload ends before the search result arms
+       the meter's match. The model gives records for them.
+     - medium
+     - Open in every release so far. No case of the bench has such a
+       slot. It is listed among the README's weaknesses.
+     - None.

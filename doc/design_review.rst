@@ -999,6 +999,6 @@ work was done.
        wrong one, because its payload ends before the search result arms
        the meter's match. The model gives records for them.
      - medium
-     - Open in every release so far. No case of the bench has such a
+     - Open in the RTL of every level. No case of the bench has such a
        slot. It is listed among the README's weaknesses.
      - None.

@@ -490,8 +490,24 @@ foreach {clock gates} $domain_gates {
     foreach branch $branches {
         lassign $branch label source
         set branch_taps [lmap tap $taps { if {[lindex $tap 0] ne $label} continue; set tap }]
-        set targets [lmap tap $branch_taps { lindex $tap 1 }]
-        set groups [small_groups $targets $trunk_fanout]
+        # Where fine gates take no hub, each gate tap is a group of its own,
+        # and only the other taps are grouped.
+        set groups {}
+        set hubbed {}
+        for {set k 0} {$k < [llength $branch_taps]} {incr k} {
+            lassign [lindex $branch_taps $k] tap_label target iterms gate
+            if {!$gate_hubs && $gate ne "" && $gate in [lmap iterm $iterms { $iterm getInst }]} {
+                lappend groups [list $target [list $k]]
+            } else {
+                lappend hubbed $k
+            }
+        }
+        if {[llength $hubbed]} {
+            foreach group [small_groups [lmap k $hubbed { lindex $branch_taps $k 1 }] $trunk_fanout] {
+                lassign $group centre members
+                lappend groups [list $centre [lmap member $members { lindex $hubbed $member }]]
+            }
+        }
 
         # A fine gate at the head of a branch drives only cells beside it,
         # since its drive is too weak for a long wire.

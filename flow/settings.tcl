@@ -198,6 +198,11 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "100"} { set trunk_slew 0.30 
 set size_margin    0.15
 set trunk_step     1500.0
 set trunk_fanout   4
+# The 100 MHz grade feeds every fine gate by a chain of its own from its
+# branch head, since a hub puts one more stage ahead of the gate than a lone
+# tap has. Gates behind hubs set the routed aim of the grade's first layout
+# of release 1.6 (specification, section 16.4).
+set gate_hubs      [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "100" ? 0 : 1}]
 set tap_sinks      300
 set tap_span       500.0
 

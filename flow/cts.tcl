@@ -490,23 +490,31 @@ foreach {clock gates} $domain_gates {
     foreach branch $branches {
         lassign $branch label source
         set branch_taps [lmap tap $taps { if {[lindex $tap 0] ne $label} continue; set tap }]
-        # Where fine gates take no hub, each gate tap is a group of its own,
-        # and only the other taps are grouped.
-        set groups {}
-        set hubbed {}
-        for {set k 0} {$k < [llength $branch_taps]} {incr k} {
-            lassign [lindex $branch_taps $k] tap_label target iterms gate
-            if {!$gate_hubs && $gate ne "" && $gate in [lmap iterm $iterms { $iterm getInst }]} {
-                lappend groups [list $target [list $k]]
-            } else {
-                lappend hubbed $k
-            }
-        }
-        if {[llength $hubbed]} {
-            foreach group [small_groups [lmap k $hubbed { lindex $branch_taps $k 1 }] $trunk_fanout] {
+        set targets [lmap tap $branch_taps { lindex $tap 1 }]
+        set groups [small_groups $targets $trunk_fanout]
+        set hubless [expr {$clock in $hubless_clocks}]
+
+        # A tap of a hubless clock that lies farther than hub_reach from
+        # its group's centre takes a chain of its own.
+        if {$hubless} {
+            set kept {}
+            foreach group $groups {
                 lassign $group centre members
-                lappend groups [list $centre [lmap member $members { lindex $hubbed $member }]]
+                set close {}
+                foreach member $members {
+                    lassign [lindex $targets $member] x y
+                    if {[llength $members] > 1 && abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) > $hub_reach} {
+                        lappend kept [list [list $x $y] [list $member]]
+                    } else {
+                        lappend close $member
+                    }
+                }
+                if {![llength $close]} continue
+                set x [expr {[tcl::mathop::+ {*}[lmap member $close { lindex $targets $member 0 }]] / double([llength $close])}]
+                set y [expr {[tcl::mathop::+ {*}[lmap member $close { lindex $targets $member 1 }]] / double([llength $close])}]
+                lappend kept [list [list $x $y] $close]
             }
+            set groups $kept
         }
 
         # A fine gate at the head of a branch drives only cells beside it,
@@ -519,11 +527,19 @@ foreach {clock gates} $domain_gates {
             if {[llength $members] > 1} {
                 set hub_point [clear_point $centre]
                 set distance [path_length [trunk_path $from $hub_point]]
-                set chain [build_chain ${label}_hub$index $from $from_net $hub_point {} \
-                               [expr {max(1, int(ceil($distance / $trunk_step)))}] $near_head]
+                set count [expr {max(1, int(ceil($distance / $trunk_step)))}]
+                # The chain of a hubless group stops one step short of the
+                # hub, and its last cell drives the taps, as for a lone tap.
+                if {$hubless} {
+                    set chain [build_chain ${label}_hub$index $from $from_net $hub_point {} [expr {$count - 1}] $near_head $count]
+                } else {
+                    set chain [build_chain ${label}_hub$index $from $from_net $hub_point {} $count $near_head]
+                }
                 foreach inst $chain { lappend trunk_nets [output_net $inst] }
-                set from [inst_location [lindex $chain end]]
-                set from_net [output_net [lindex $chain end]]
+                if {[llength $chain]} {
+                    set from [inst_location [lindex $chain end]]
+                    set from_net [output_net [lindex $chain end]]
+                }
             }
             # A lone tap starts with a cell beside the head too, so that the
             # head never drives a long wire of its own.

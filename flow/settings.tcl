@@ -198,11 +198,15 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "100"} { set trunk_slew 0.30 
 set size_margin    0.15
 set trunk_step     1500.0
 set trunk_fanout   4
-# The 100 MHz grade feeds every fine gate by a chain of its own from its
-# branch head, since a hub puts one more stage ahead of the gate than a lone
-# tap has. Gates behind hubs set the routed aim of the grade's first layout
-# of release 1.6 (specification, section 16.4).
-set gate_hubs      [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "100" ? 0 : 1}]
+# Groups of taps of the 100 MHz grade's clk_smp have no hub cell, since it
+# put one stage more ahead of every grouped tap than a lone tap has, and
+# grouped gates set the grade's routed aim in release 1.6. A tap farther
+# than hub_reach from its group's centre is not grouped: at about 0.14 ns
+# of a stage per mm, the wire to four taps within 400 um costs the last
+# cell less than the hub stage of 0.30 ns that it replaces (specification,
+# section 16.4).
+set hubless_clocks [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "100" ? "clk_smp" : ""}]
+set hub_reach      400.0
 set tap_sinks      300
 set tap_span       500.0
 

@@ -1595,15 +1595,21 @@ last violations on the routed database.
 
 Every signal pin stands where release 1.4's layout of release 1.0's
 outline has it (``flow/pins_base.tcl``), and the grade's LEF keeps the
-outline and pins of release 1.4's, which the LEF check compares. Three
+outline and pins of release 1.4's, which the LEF check compares. Four
 settings differ from the 80 MHz levels, all for clk_smp insertion. A fine
 gate's registers take the fewest leaves wherever those leaves have room,
 since the placement at 10 ns spreads some groups, and four leaves of one
 group slowed its gate by 0.15 ns. No routed tap may end above the
 balance's aim. Trunk cells are sized for 0.30 ns of slew in place of 0.40
 ns, since sign-off's extraction read a downsized hub 0.13 ns slower than
-the layout tool's. With those settings and release 1.4's pins, insertion
-is 3.206 ns at ss (run G1, layout G1g).
+the layout tool's. From release 1.6 a group of clk_smp taps has no hub
+cell: its trunk chain stops one step short of the group's centre and its
+last cell drives the taps, so that a grouped tap stands no deeper than a
+lone one, and a tap more than 400 um from its group's centre takes a
+chain of its own. Release 1.6's netlist with release 1.5's settings had
+put the routed aim at 3.396 ns, set by gates behind hub cells. With those
+settings and release 1.4's pins, insertion is 3.125 ns at ss (run G2,
+layout G2c).
 
 16.5 Power budget
 -----------------

@@ -198,13 +198,13 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "100"} { set trunk_slew 0.30 
 set size_margin    0.15
 set trunk_step     1500.0
 set trunk_fanout   4
-# Groups of taps of the 100 MHz grade's clk_smp have no hub cell, since it
-# put one stage more ahead of every grouped tap than a lone tap has, and
-# grouped gates set the grade's routed aim in release 1.6. A tap farther
-# than hub_reach from its group's centre is not grouped: at about 0.14 ns
-# of a stage per mm, the wire to four taps within 400 um costs the last
-# cell less than the hub stage of 0.30 ns that it replaces (specification,
-# section 16.4).
+# Groups of taps of the 100 MHz grade's clk_smp have no hub cell, which put
+# one stage more ahead of every grouped tap than a lone tap has; grouped
+# gates set the grade's routed aim in release 1.6. A tap farther than
+# hub_reach from its group's centre is not grouped. A trunk stage takes
+# about 0.30 ns and 0.14 ns more for each mm of wire that it drives, so the
+# wire to four taps within 400 um costs the last cell of a chain less than
+# the hub stage that it replaces (specification, section 16.4).
 set hubless_clocks [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "100" ? "clk_smp" : ""}]
 set hub_reach      400.0
 set tap_sinks      300

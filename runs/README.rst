@@ -33,7 +33,9 @@ off (G1 Layouts of the 100 MHz grade), and r15 and r16 are the release runs
 of 1.5 (R15 Release 1.5); the grade's slack is at 10 ns.
 Run e3 repeats drill E2 on release 1.4's spare base, where it failed, and
 passes it after a change of the patch script (E3 Drill E2 on release 1.4's
-spare base). Overflow counts gcell edges over
+spare base). Runs g2a to g2c lay out the grade's netlist of release 1.6,
+and g2b and g2c were signed off (G2 Layouts of the 100 MHz grade, release
+1.6). Overflow counts gcell edges over
 the adjusted capacity of global routing.
 
 .. list-table::
@@ -449,3 +451,33 @@ the adjusted capacity of global routing.
      - 0
      - 38,739
      - 433,645
+   * - g2a
+     - 9eb0af1
+     - 100 MHz grade of release 1.6 with release 1.5's settings (flow's figures), insertion 3.451 ns at sign-off's extraction, 105.6 % of release 1.4's energy per sample
+     - 0.049
+     - 0.000
+     - 0.117 (ff)
+     -
+     -
+     -
+     -
+   * - g2b
+     - 9786c67
+     - 100 MHz grade, a trunk chain for every fine gate, sign-off failed only the design's count of bench runs, every project and hand-off check passing, insertion 3.231 ns, 107.7 % of release 1.4's energy per sample
+     - 0.302
+     - 0.000
+     - 0.107 (ff)
+     - 24 edges, free tracks
+     - 0
+     - 40,635
+     - 442,670
+   * - g2c
+     - feabff0
+     - 100 MHz grade, groups of clk_smp taps without hub cells, sign-off failed only the design's count of bench runs, every project and hand-off check passing, insertion 3.125 ns, 104.8 % of release 1.4's energy per sample
+     - 0.316
+     - 0.000
+     - 0.113 (ff)
+     - 30 edges, free tracks
+     - 0
+     - 39,333
+     - 437,060

@@ -24,19 +24,19 @@ dwelltrack_100,bench_full_start_ns,57352
 dwelltrack_100,bench_idle_end_ns,51912
 dwelltrack_100,bench_idle_start_ns,30152
 dwelltrack_100,bench_samples_per_cycle,4
-dwelltrack_100,cell_area_um2,433645
+dwelltrack_100,cell_area_um2,437060
 dwelltrack_100,core_area_um2,4.93803e+06
 dwelltrack_100,die_area_um2,5.03442e+06
-dwelltrack_100,excepted_endpoints,2838
+dwelltrack_100,excepted_endpoints,2840
 dwelltrack_100,exceptions,20
-dwelltrack_100,hold_slack_ns,0.107394
+dwelltrack_100,hold_slack_ns,0.113427
 dwelltrack_100,max_delays_ns,50
 dwelltrack_100,period_ns,10
-dwelltrack_100,power_mw,86.8078
-dwelltrack_100,setup_slack_ns,0.218892
-dwelltrack_100,synth_cells,31304
-dwelltrack_100,timed_endpoints,27824
-dwelltrack_100,wire_length_um,2.01742e+06
+dwelltrack_100,power_mw,87.405
+dwelltrack_100,setup_slack_ns,0.316497
+dwelltrack_100,synth_cells,31422
+dwelltrack_100,timed_endpoints,27825
+dwelltrack_100,wire_length_um,2.04413e+06
 dwelltrack_compact,bench_cycles,10252
 dwelltrack_compact,bench_full_end_ns,125990
 dwelltrack_compact,bench_full_start_ns,71590

@@ -492,6 +492,30 @@ foreach {clock gates} $domain_gates {
         set branch_taps [lmap tap $taps { if {[lindex $tap 0] ne $label} continue; set tap }]
         set targets [lmap tap $branch_taps { lindex $tap 1 }]
         set groups [small_groups $targets $trunk_fanout]
+        set hubless [expr {$clock in $hubless_clocks}]
+
+        # A tap of a hubless clock that lies farther than hub_reach from
+        # its group's centre takes a chain of its own.
+        if {$hubless} {
+            set kept {}
+            foreach group $groups {
+                lassign $group centre members
+                set close {}
+                foreach member $members {
+                    lassign [lindex $targets $member] x y
+                    if {[llength $members] > 1 && abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) > $hub_reach} {
+                        lappend kept [list [list $x $y] [list $member]]
+                    } else {
+                        lappend close $member
+                    }
+                }
+                if {![llength $close]} continue
+                set x [expr {[tcl::mathop::+ {*}[lmap member $close { lindex $targets $member 0 }]] / double([llength $close])}]
+                set y [expr {[tcl::mathop::+ {*}[lmap member $close { lindex $targets $member 1 }]] / double([llength $close])}]
+                lappend kept [list [list $x $y] $close]
+            }
+            set groups $kept
+        }
 
         # A fine gate at the head of a branch drives only cells beside it,
         # since its drive is too weak for a long wire.
@@ -503,11 +527,19 @@ foreach {clock gates} $domain_gates {
             if {[llength $members] > 1} {
                 set hub_point [clear_point $centre]
                 set distance [path_length [trunk_path $from $hub_point]]
-                set chain [build_chain ${label}_hub$index $from $from_net $hub_point {} \
-                               [expr {max(1, int(ceil($distance / $trunk_step)))}] $near_head]
+                set count [expr {max(1, int(ceil($distance / $trunk_step)))}]
+                # The chain of a hubless group stops one step short of the
+                # hub, and its last cell drives the taps, as for a lone tap.
+                if {$hubless} {
+                    set chain [build_chain ${label}_hub$index $from $from_net $hub_point {} [expr {$count - 1}] $near_head $count]
+                } else {
+                    set chain [build_chain ${label}_hub$index $from $from_net $hub_point {} $count $near_head]
+                }
                 foreach inst $chain { lappend trunk_nets [output_net $inst] }
-                set from [inst_location [lindex $chain end]]
-                set from_net [output_net [lindex $chain end]]
+                if {[llength $chain]} {
+                    set from [inst_location [lindex $chain end]]
+                    set from_net [output_net [lindex $chain end]]
+                }
             }
             # A lone tap starts with a cell beside the head too, so that the
             # head never drives a long wire of its own.

@@ -981,9 +981,11 @@ work was done.
        outline with +0.078 ns of setup.
      - serious
      - Settled first. Release 1.0's outline keeps the recovery guard of
-       0.30 ns. The grade feeds every fine gate from a trunk chain of its
-       own, so that no gate stands a stage deeper than a lone tap, and its
-       routed balance aims at 3.157 ns in the layout tool (run G2).
+       0.30 ns and reads +0.314 ns of setup at ss. The grade's groups of
+       clk_smp taps keep their shared trunk chain without a hub cell, and a
+       tap more than 400 um from its group's centre takes a chain of its
+       own. Its routed balance aims at 3.109 ns in the layout tool, and
+       sign-off's extraction reads 3.125 ns (run G2).
      - Sign-off of the three 512-slot levels; run G2.
    * - PL-7
      - ``viol_flag`` is sticky and a record write is not seen at the ports

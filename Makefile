@@ -14,6 +14,8 @@ ifeq ($(OUTLINE),base)
 VARIANT   :=
 else ifeq ($(OUTLINE),compact)
 VARIANT   := _compact
+else ifeq ($(OUTLINE)$(PLAN),plan10241024)
+VARIANT   := _plan1024
 else
 $(error OUTLINE is base or compact, not $(OUTLINE))
 endif
@@ -43,7 +45,28 @@ BENCH_PERIOD := +period_ns=10
 else ifneq ($(GRADE),80)
 $(error GRADE is 80 or 100, not $(GRADE))
 endif
-export FUNC_SDC GRADE
+
+# The plan depth: 512 slots (the default) or 1024. The 1,024-slot derivative
+# is a level of its own, dwelltrack_plan1024, at 80 MHz with nine SRAMs in an
+# outline of its own, with its own design description, synthesis, build
+# folders and sign-off configuration.
+PLAN      ?= 512
+ifeq ($(PLAN),1024)
+ifneq ($(filter base plan1024,$(OUTLINE))$(GRADE),$(OUTLINE)80)
+$(error the 1,024-slot derivative has an outline of its own at 80 MHz: OUTLINE=base GRADE=80)
+endif
+override OUTLINE := plan1024
+VARIANT   := _plan1024
+DESIGN    := designs/dwelltrack_plan1024.json
+SYNTH_FLOW := build/flow_plan1024
+FUNC_SDC  := constraints/dwelltrack_func.sdc
+# The trunk report gives the offset of every port register from the mean
+# clock arrival, which must stay within 0.5 ns.
+PORT_REGISTERS := smp_* viol_flag rec_* cfg_*
+else ifneq ($(PLAN),512)
+$(error PLAN is 512 or 1024, not $(PLAN))
+endif
+export FUNC_SDC GRADE PLAN
 SYNTH_DIR := $(SYNTH_FLOW)/synth
 export SYNTH_DIR
 FLOW      := build/flow$(VARIANT)
@@ -519,7 +542,7 @@ $(HANDOFF)/$(TOP)_power.txt: $(FLOW)/final.odb $(HANDOFF)/$(TOP)_tt_025C_1v80.sp
 	$(SCRUB_STAMPS) < $(CHECK_DIR)/reports/idle_ratio.txt > $@
 
 include scripts/rel13.mk
-ifeq ($(GRADE),100)
+ifneq ($(filter 100,$(GRADE))$(filter 1024,$(PLAN)),)
 include scripts/rel14.mk
 endif
 include scripts/revision_1.mk
@@ -534,7 +557,7 @@ include scripts/grade_compare.mk
 # The compact layout keeps the outline and pins of release 1.2's hand-off
 # LEF. Each case under tests/cases/lef edits that LEF and must fail with the
 # message that its first line names.
-LEF_CASES  = $(wildcard tests/cases/$(if $(filter 100,$(GRADE)),lef_base,lef)/*.sed)
+LEF_CASES  = $(wildcard tests/cases/$(if $(filter 1024,$(PLAN)),lef_plan1024,$(if $(filter 100,$(GRADE)),lef_base,lef))/*.sed)
 
 .PHONY: check-lef-pins check-lef-pins-selftest pins-compact repeater-reach
 
@@ -559,11 +582,14 @@ pins-compact: $(BASE_12_FLOW)/final.def
 	python3 scripts/write_pins.py $< --source "release 1.2's compact layout" --out flow/pins_compact.tcl
 
 # The 100 MHz grade keeps the outline and pins of release 1.4's LEF of
-# release 1.0's outline, the compact outline those of release 1.2's.
-LEF_REFERENCE = $(if $(filter 100,$(GRADE)),$(REL14_LEF),$(LEF_12))
+# release 1.0's outline, the compact outline those of release 1.2's. The
+# 1,024-slot derivative keeps the names, edges and order of release 1.4's
+# pins, which release 1.5 kept, in an outline of its own.
+LEF_REFERENCE = $(if $(filter 100,$(GRADE))$(filter 1024,$(PLAN)),$(REL14_LEF),$(LEF_12))
+LEF_PINS      = python3 scripts/lef_pins.py $(if $(filter 1024,$(PLAN)),--order)
 
 check-lef-pins: $(HANDOFF)/$(TOP).lef $(LEF_REFERENCE) check-lef-pins-selftest
-	python3 scripts/lef_pins.py $(LEF_REFERENCE) $(HANDOFF)/$(TOP).lef > $(FLOW)/reports/lef_pins.txt; status=$$?; \
+	$(LEF_PINS) $(LEF_REFERENCE) $(HANDOFF)/$(TOP).lef > $(FLOW)/reports/lef_pins.txt; status=$$?; \
 	    cat $(FLOW)/reports/lef_pins.txt; exit $$status
 
 check-lef-pins-selftest: $(LEF_REFERENCE)
@@ -573,7 +599,7 @@ check-lef-pins-selftest: $(LEF_REFERENCE)
 	    edited=$(FLOW)/reports/lef_cases/$$(basename $$case .sed).lef; \
 	    sed -f $$case $(LEF_REFERENCE) > $$edited; \
 	    if cmp -s $$edited $(LEF_REFERENCE); then echo "FAIL $$case changes nothing"; exit 1; fi; \
-	    if python3 scripts/lef_pins.py $(LEF_REFERENCE) $$edited > $$edited.txt 2>&1; then \
+	    if $(LEF_PINS) $(LEF_REFERENCE) $$edited > $$edited.txt 2>&1; then \
 	        echo "FAIL $$case passed"; exit 1; \
 	    elif ! grep -qF "FAIL $$expect" $$edited.txt; then \
 	        cat $$edited.txt; echo "FAIL $$case did not report: $$expect"; exit 1; \
@@ -595,7 +621,7 @@ endif
 # checks of the hand-off views against it. All run even when one fails, and
 # any failure fails the target. The run's figures go to runs/signoff.csv.
 signoff: $(FLOW)/final.gds $(LAYOUT_IMAGE) handoff $(if $(SPARES),$(BASE_12_FLOW)/final.def $(SPARES_IMAGE) check-lef-pins) \
-         $(if $(filter 100,$(GRADE)),$(ENABLES_IMAGE) check-lef-pins)
+         $(if $(filter 100,$(GRADE)),$(ENABLES_IMAGE) check-lef-pins) $(if $(filter 1024,$(PLAN)),check-lef-pins)
 	signoff run $(SIGNOFF_CONFIG) --record; status=$$?; \
 	$(MAKE) -k own-checks check-sources || status=1; \
 	$(MAKE) -k handoff-sdc-check handoff-sdc-selftest || status=1; \

@@ -29,12 +29,14 @@ $(REL14_TREE)/Makefile: $(REL14_SUM)
 	rm -rf $(REL14_TREE) && mkdir -p $(REL14_TREE)
 	git archive $(REL14) | tar -x -m -C $(REL14_TREE)
 
+# Release 1.4 knows release 1.0's outline and the compact one only, so the
+# outline of the level that asks is not passed on.
 $(REL14_FLOW)/final.odb: $(REL14_TREE)/Makefile FORCE
 	@mkdir -p $(REL14_LOG)
-	$(MAKE) -C $(REL14_TREE) final > $(REL14_LOG)/final.log 2>&1 || { tail -20 $(REL14_LOG)/final.log; exit 1; }
+	$(MAKE) -C $(REL14_TREE) OUTLINE=base final > $(REL14_LOG)/final.log 2>&1 || { tail -20 $(REL14_LOG)/final.log; exit 1; }
 
 $(REL14_SPEF) $(REL14_LEF): $(REL14_FLOW)/final.odb
-	$(MAKE) -C $(REL14_TREE) $(patsubst $(REL14_TREE)/%,%,$@) > $(REL14_LOG)/$(notdir $@).log 2>&1 \
+	$(MAKE) -C $(REL14_TREE) OUTLINE=base $(patsubst $(REL14_TREE)/%,%,$@) > $(REL14_LOG)/$(notdir $@).log 2>&1 \
 	    || { tail -20 $(REL14_LOG)/$(notdir $@).log; exit 1; }
 
 rel14-layout: $(REL14_SPEF)

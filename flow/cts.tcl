@@ -426,10 +426,35 @@ foreach {clock gates} $domain_gates {
     set free [lmap iterm [loads_of [output_net $root]] { if {[$iterm getInst] in $gate_insts} continue; set iterm }]
     set bank [inst_location [lindex $gate_insts 0]]
 
+    # Sinks that the outline gives a branch of their own leave the free
+    # branch and hang on a head buffer of their own beside the gates.
+    set own_sinks {}
+    foreach {branch_clock label patterns} $own_branches {
+        if {$branch_clock ne $clock} continue
+        set own {}
+        set rest {}
+        foreach iterm $free {
+            set name [[$iterm getInst] getName]
+            if {[llength [lmap pattern $patterns { if {![string match $pattern $name]} continue; set pattern }]]} {
+                lappend own $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        if {![llength $own]} { error "no sink of $clock matches the branch $label ($patterns)" }
+        set free $rest
+        lappend own_sinks $label $own
+    }
+
     set branches {}
     if {[llength $free]} {
         set free_buffer [buffer_loads $trunk_cell $free [list [lindex $bank 0] [expr {[lindex $bank 1] + 6}]] ${clock}_free]
         lappend branches [list ${clock}_free $free_buffer]
+    }
+    foreach {label own} $own_sinks {
+        set head [buffer_loads $trunk_cell $own [list [lindex $bank 0] [expr {[lindex $bank 1] + 12}]] ${clock}_$label]
+        lappend branches [list ${clock}_$label $head]
+        puts "$clock: [llength $own] sinks on the branch $label"
     }
     foreach gate $gates inst $gate_insts {
         set label [string map {. _} $gate]

@@ -60,7 +60,8 @@ if {$aspect_ratio > 0} {
     set core_w [expr {$site_width * round(sqrt($core_area_needed * $aspect_ratio) / $site_width)}]
     set core_h [expr {$row_height * round($core_w / $aspect_ratio / $row_height)}]
 } else {
-    set core_w [expr {$site_width * ceil(max($south_needed, [row_width $north_row $macro_gap]) / $site_width)}]
+    set north_needed [expr {[row_width $north_row $macro_gap] + $north_lead}]
+    set core_w [expr {$site_width * ceil(max($south_needed, $north_needed) / $site_width)}]
     set core_h [expr {$row_height * ceil($core_area_needed / $core_w / $row_height)}]
 }
 
@@ -83,6 +84,7 @@ if {$aspect_ratio > 0} {
         $aspect_ratio $core_w $core_h $derived_x0 $derived_y0]
 } else {
     puts [format "  south row with halos and channel %8.2f um" $south_needed]
+    puts [format "  north row with its gaps          %8.2f um" $north_needed]
     puts [format "  derived core, row width by area  %8.2f x %.2f um, margins %.2f and %.2f um" \
         $core_w $core_h $derived_x0 $derived_y0]
 }
@@ -113,10 +115,15 @@ proc place_sram {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
-# North row in R0, flush with the north edge, centred across the core
+# North row in R0, flush with the north edge, centred across the core, or
+# flush with the east edge where the outline keeps a lead at the west end
 set north_width [row_width $north_row $macro_gap]
-if {$north_width > $core_w} { error "the north row needs $north_width um, the core is $core_w um wide" }
-set x [expr {$core_x0 + $site_width * round(($core_w - $north_width) / 2 / $site_width)}]
+if {$north_width + $north_lead > $core_w} { error "the north row needs $north_width um and a lead of $north_lead um, the core is $core_w um wide" }
+if {$north_lead > 0} {
+    set x [expr {$core_x1 - $north_width}]
+} else {
+    set x [expr {$core_x0 + $site_width * round(($core_w - $north_width) / 2 / $site_width)}]
+}
 foreach name $north_row {
     set inst [find_macro $name]
     place_sram $inst $x [expr {$core_y1 - [height_of $inst]}] R0
@@ -246,8 +253,25 @@ if {$pin_file ne ""} {
     source $pin_file
     set block [ord::get_db_block]
     set tech  [[ord::get_db] getTech]
+    # Pins written for another outline move with its channel's middle on
+    # the south edge and with its east edge.
+    set south_shift 0
+    set east_shift  0
+    if {[llength $pin_origin]} {
+        lassign $pin_origin origin_width origin_middle
+        set south_shift [expr {[dbu $middle] - [dbu $origin_middle]}]
+        set east_shift  [expr {[dbu [lindex $die_area 2]] - [dbu $origin_width]}]
+        puts [format "Pins of %s moved %.2f um on the south edge and %.2f um on the east edge" $pin_file [um $south_shift] [um $east_shift]]
+    }
     foreach entry $frozen_pins {
         lassign $entry name layer x0 y0 x1 y1
+        if {$y0 == 0} {
+            incr x0 $south_shift
+            incr x1 $south_shift
+        } elseif {[llength $pin_origin] && $x1 == [dbu $origin_width]} {
+            incr x0 $east_shift
+            incr x1 $east_shift
+        }
         set bterm [$block findBTerm $name]
         if {$bterm eq "NULL"} { error "$pin_file names a pin $name that the netlist lacks" }
         set bpin [odb::dbBPin_create $bterm]

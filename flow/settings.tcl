@@ -98,7 +98,48 @@ set outlines(compact) {
     tap_outliers   1
 }
 
+# The 1,024-slot derivative: 3,432.52 x 1,852.32 um, 45 % from its first
+# synthesis. Five large SRAMs do not fit one row of a 1.5:1 core, so the
+# north row holds u_stat_power at the west end and the four plan macros east
+# of it, 40 um apart and 40 um from the west edge for u_stat_power's port-0
+# control pins, flush with the east edge; that row sets the core's width.
+# The south row holds u_pattern west of the dwell logs and u_stat_timing east
+# of them. Every signal pin keeps release 1.4's name, order and edge: the
+# pins of release 1.0's outline move with the clock channel's middle (south)
+# and the east edge (east), from the die width and middle in pin_origin.
+# The four plan macros' port gates hang on a trunk of their own from the gate
+# bank (own_branches: clock, label, instance patterns), because their clock
+# pins lie up to about 2,700 um from the clock pins.
+set outlines(plan1024) {
+    die_area       {0.0 0.0 3432.52 1852.32}
+    core_area      {10.12 10.88 3422.40 1841.44}
+    utilization    0.45
+    aspect_ratio   0.0
+    macro_gap      40.0
+    north_lead     40.0
+    log_lift       60.0
+    log_channel    150.0
+    flush_ends     0
+    north_row      {u_stat_power u_plan_a.u_low u_plan_a.u_high u_plan_b.u_low u_plan_b.u_high}
+    south_row      {u_pattern u_log_a u_log_b u_stat_timing}
+    scan_by_gate   1
+    place_density  0.60
+    macro_orients  {}
+    block_pockets  0
+    hold_margin    0.05
+    spares         0
+    pin_file       flow/pins_base.tcl
+    pin_origin     {2742.06 1371.26}
+    tap_outliers   0
+    own_branches   {clk_smp plan {u_plan_a.*.fg_port0.u_icg u_plan_b.*.fg_port0.u_icg}}
+}
+
 if {![info exists outlines($outline)]} { error "no outline $outline, only [array names outlines]" }
+# An outline that sets none of these has its north row centred, its pins
+# where the pin file puts them and no branch of its own.
+set north_lead 0.0
+set pin_origin {}
+set own_branches {}
 foreach {name value} $outlines($outline) { set $name $value }
 
 # The 100 MHz grade keeps release 1.4's pins in release 1.0's outline, so

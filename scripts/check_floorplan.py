@@ -81,6 +81,7 @@ def read_settings(path, outline):
                     settings[command[1]] = command[2]
     if outline not in outlines:
         raise ValueError(f"{path} has no outline {outline}, only {', '.join(sorted(outlines))}")
+    settings.update({"north_lead": "0"})
     settings.update(outlines[outline])
     settings["outline"] = outline
     needed = ["utilization", "tolerance", "core_margin", "macro_halo", "macro_gap", "log_lift", "log_channel",
@@ -255,7 +256,8 @@ def macro_boxes(layout, macros, scale):
 
 
 def find(boxes, wrapper):
-    hits = [name for name in boxes if re.fullmatch(rf"{re.escape(wrapper)}[./\\]+u_macro", name)]
+    path = r"[./\\]+".join(re.escape(part) for part in re.split(r"[./]", wrapper))
+    hits = [name for name in boxes if re.fullmatch(rf"{path}[./\\]+u_macro", name)]
     return hits[0] if len(hits) == 1 else None
 
 
@@ -291,6 +293,12 @@ def check_macros(report, layout, settings, boxes, core):
     for west, east in zip(north, north[1:]):
         space = boxes[names[east]][0] - boxes[names[west]][2]
         report.item(abs(space - gap) < 0.5, f"{west} lies {space:.2f} um west of {east}, planned {gap:g}")
+    # A lead at the west end puts the row flush with the east edge
+    lead = float(settings["north_lead"])
+    if lead > 0:
+        space = boxes[names[north[0]]][0] - core[0]
+        report.item(lead - 1e-3 <= space < lead + 1.0, f"{north[0]} lies {space:.2f} um from the west edge, planned {lead:g}")
+        report.item(abs(boxes[names[north[-1]]][2] - core[2]) < 0.01, f"{north[-1]} is flush with the east edge")
 
     pair = tcl_list(settings["log_pair"])
     paired = len(pair) == 2 and all(name in south for name in pair) and south.index(pair[1]) == south.index(pair[0]) + 1

@@ -108,6 +108,40 @@ COMPACT_NETS = {
 }
 
 
+# The 1,024-slot derivative: a core of 3,412.28 x 1,544.96 um, where the nine
+# SRAMs alone fill 45 % of it, with u_stat_power and the four plan macros in
+# the north row, 40 um from the west edge and flush with the east edge
+PLAN_DIE = (3432520, 1566720)
+PLAN_NORTH = [("u_stat_power", "sky130_sram_1kbyte_1rw1r_32x256_8", 50220, 1158340)] + [
+    (name, "sky130_sram_2kbyte_1rw1r_32x512_8", x, 1139300)
+    for name, x in (("u_plan_a.u_low", 570000), ("u_plan_a.u_high", 1293100),
+                    ("u_plan_b.u_low", 2016200), ("u_plan_b.u_high", 2739300))]
+PLAN_SRAMS = [(name, master, x, y, "N") for name, master, x, y in PLAN_NORTH] + [
+    ("u_pattern", "sky130_sram_2kbyte_1rw1r_32x512_8", 235060, 10880, "FS"),
+    ("u_log_a", "sky130_sram_2kbyte_1rw1r_32x512_8", 958160, 70880, "FS"),
+    ("u_log_b", "sky130_sram_2kbyte_1rw1r_32x512_8", 1791260, 70880, "FS"),
+    ("u_stat_timing", "sky130_sram_1kbyte_1rw1r_32x256_8", 2514360, 10880, "FS"),
+]
+PLAN_BLOCKAGES = [
+    (530000, 1139300, 570000, 1555840),
+    (1253100, 1139300, 1293100, 1555840),
+    (1976200, 1139300, 2016200, 1555840),
+    (2699300, 1139300, 2739300, 1555840),
+    (918160, 10880, 958160, 487420),
+    (1641260, 70880, 1791260, 487420),
+    (2474360, 10880, 2514360, 487420),
+]
+PLAN_PINS = [
+    ("clk_smp", "INPUT", "met2", 1716260, 0),
+    ("clk_fab", "INPUT", "met2", 1721320, 0),
+    ("scan_in[0]", "INPUT", "met2", 1656000, 0),
+    ("scan_out[0]", "OUTPUT", "met2", 1776000, 0),
+    ("smp_tvalid", "INPUT", "met3", 0, 800000),
+    ("rec_tvalid", "OUTPUT", "met3", PLAN_DIE[0], 450000),
+    ("cfg_req", "INPUT", "met3", PLAN_DIE[0], 700000),
+]
+
+
 def write(name, expect, stage, srams=SRAMS, blockages=BLOCKAGES, pins=PINS, cells=CELLS, nets=NETS,
           halo=True, die=DIE, outline=None):
     lines = [f"# expect: {expect}", f"# stage: {stage}"] + ([f"# outline: {outline}"] if outline else []) + [
@@ -187,6 +221,13 @@ def main():
     write("compact_chains_unbalanced", "the 2 chains on clk_smp hold 1 to 6 flops", "place", **compact)
     write("compact_aspect", "die width over height 1.737, planned 1.3 to 1.7", "floorplan",
           **{**compact, "die": (COMPACT_DIE[0], 1432000)})
+
+    plan = dict(srams=PLAN_SRAMS, blockages=PLAN_BLOCKAGES, pins=PLAN_PINS, die=PLAN_DIE, outline="plan1024")
+    shifted = [(name, master, x - 20000 if orient == "N" else x, y, orient) for name, master, x, y, orient in PLAN_SRAMS]
+    write("plan1024_north_lead", "u_stat_power lies 20.10 um from the west edge, planned 40", "floorplan",
+          **{**plan, "srams": shifted,
+             "blockages": [(x0 - 20000, y0, x1 - 20000, y1) if y0 > 1000000 else (x0, y0, x1, y1)
+                           for x0, y0, x1, y1 in PLAN_BLOCKAGES]})
 
 
 if __name__ == "__main__":

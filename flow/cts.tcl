@@ -516,7 +516,9 @@ foreach {clock gates} $domain_gates {
         lassign $branch label source
         set branch_taps [lmap tap $taps { if {[lindex $tap 0] ne $label} continue; set tap }]
         set targets [lmap tap $branch_taps { lindex $tap 1 }]
-        set groups [small_groups $targets $trunk_fanout]
+        # An outline may give a domain fewer taps a hub.
+        set fanout [expr {[dict exists $domain_fanout $clock] ? [dict get $domain_fanout $clock] : $trunk_fanout}]
+        set groups [small_groups $targets $fanout]
 
         # A fine gate at the head of a branch drives only cells beside it,
         # since its drive is too weak for a long wire.

@@ -109,7 +109,10 @@ set outlines(compact) {
 # and the east edge (east), from the die width and middle in pin_origin.
 # The four plan macros' port gates hang on a trunk of their own from the gate
 # bank (own_branches: clock, label, instance patterns), because their clock
-# pins lie up to about 2,700 um from the clock pins.
+# pins lie up to about 2,700 um from the clock pins. The register port's
+# clk_cfg registers spread over 2,300 um of the band, so each clk_cfg tap
+# takes a chain of its own from beside its head (domain_fanout: taps a hub
+# may drive), since a hub over four of them drove 0.34 pF at 0.52 ns of slew.
 set outlines(plan1024) {
     die_area       {0.0 0.0 3432.52 1852.32}
     core_area      {10.12 10.88 3422.40 1841.44}
@@ -132,6 +135,7 @@ set outlines(plan1024) {
     pin_origin     {2742.06 1371.26}
     tap_outliers   0
     own_branches   {clk_smp plan {u_plan_a.*.fg_port0.u_icg u_plan_b.*.fg_port0.u_icg}}
+    domain_fanout  {clk_cfg 1}
 }
 
 if {![info exists outlines($outline)]} { error "no outline $outline, only [array names outlines]" }
@@ -140,6 +144,7 @@ if {![info exists outlines($outline)]} { error "no outline $outline, only [array
 set north_lead 0.0
 set pin_origin {}
 set own_branches {}
+set domain_fanout {}
 foreach {name value} $outlines($outline) { set $name $value }
 
 # The 100 MHz grade keeps release 1.4's pins in release 1.0's outline, so

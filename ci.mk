@@ -8,7 +8,7 @@ CONFIG := signoff/dwelltrack.toml
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 RESULTS = build/ci/results.txt
 
-.PHONY: ci ci-model ci-function ci-layout ci-early ci-compact ci-grade ci-summary check-change-mutants check-behaviour-mutants
+.PHONY: ci ci-model ci-function ci-layout ci-early ci-base ci-compact ci-grade ci-grade-layout ci-plan ci-summary check-change-mutants check-behaviour-mutants
 .PHONY: check-gate-opening load-shares open-shares fine-mutants check-fine-mutant-list check-fine-mutants
 .PHONY: fine-open-classes check-fine-open
 
@@ -20,9 +20,17 @@ define record_step
 	@tail -3 build/ci/$(1).log
 endef
 
+# The layouts of the four levels run side by side, each at the settings'
+# thread count. The base and compact outlines share one synthesis, which
+# runs first so that their makes do not write it together.
+CI_LEVELS := 4
+
 ci:
 	@rm -rf build/ci
-	$(MAKE) --no-print-directory ci-model ci-function ci-layout ci-early ci-compact ci-grade ci-summary
+	$(MAKE) --no-print-directory ci-model ci-function ci-grade
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory -j $(CI_LEVELS) ci-base ci-compact ci-grade-layout ci-plan
+	$(MAKE) --no-print-directory ci-summary
 
 ci-model:
 	$(call record_step,model,python3 model/test_model.py)
@@ -213,6 +221,11 @@ ci-layout:
 ci-early:
 	$(call record_step,signoff_early,signoff run $(CONFIG) --early build/flow/place.def)
 
+# Release 1.0's outline through placement and its early run, one job of the
+# side-by-side layouts
+ci-base:
+	$(MAKE) --no-print-directory ci-layout ci-early
+
 # The compact outline through placement, with its own checks (spare cells
 # among them) and early run, the mask comparison of metal-only ECOs, and
 # the revision 1 patch derived again from the RTL
@@ -236,8 +249,18 @@ ci-grade:
 	$(call record_step,grade_fine_mutant_list,$(MAKE) --no-print-directory GRADE=100 check-fine-mutant-list)
 	$(call record_step,grade_fine_mutants,$(MAKE) --no-print-directory GRADE=100 check-fine-mutants)
 	$(call record_step,grade_fine_open,$(MAKE) --no-print-directory GRADE=100 check-fine-open)
+
+ci-grade-layout:
 	$(call record_step,grade_through_placement,$(MAKE) --no-print-directory GRADE=100 ci-flow)
 	$(call record_step,grade_signoff_early,signoff run $(GRADE_CONFIG) --early build/flow_100/place.def)
+
+# The 1,024-slot derivative through placement with its checks (the
+# floorplan of its own outline among them), equivalence and early run
+PLAN_CONFIG := signoff/$(TOP)_plan1024.toml
+
+ci-plan:
+	$(call record_step,plan_through_placement,$(MAKE) --no-print-directory PLAN=1024 ci-flow)
+	$(call record_step,plan_signoff_early,signoff run $(PLAN_CONFIG) --early build/flow_plan1024/place.def)
 
 ci-summary:
 	@cat $(RESULTS)

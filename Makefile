@@ -63,6 +63,8 @@ FUNC_SDC  := constraints/dwelltrack_func.sdc
 # The trunk report gives the offset of every port register from the mean
 # clock arrival, which must stay within 0.5 ns.
 PORT_REGISTERS := smp_* viol_flag rec_* cfg_*
+# The bench takes the derivative's cases from a folder of their own.
+BENCH_CASES := plan1024/
 else ifneq ($(PLAN),512)
 $(error PLAN is 512 or 1024, not $(PLAN))
 endif

@@ -57,7 +57,7 @@ CHECK_CLOCKS    := clk_smp clk_fab clk_cfg
 IDLE_BENCH      = $(wildcard tb/*.sv)
 IDLE_BENCH_TOP  := tb_dwelltrack
 IDLE_SCOPE      := tb_dwelltrack/dut
-IDLE_ARGUMENTS  := $(strip +test=workload $(BENCH_PERIOD))
+IDLE_ARGUMENTS  := $(strip +test=$(BENCH_CASES)workload $(BENCH_PERIOD))
 
 # Scan shift
 SCAN_HOLDS      := scan_en=1 test_mode=1 rst_smp_n=1 rst_fab_n=1 rst_cfg_n=1
@@ -195,7 +195,7 @@ GATE_MUTANTS = $(wildcard tests/cases/mutants/*.sed)
 check-gate-mutants:
 	$(call run_check,gate_mutants,python3 scripts/gate_mutants.py --out $(CHECK_DIR)/gate_mutants \
 	    --design $(RTL_FILES) $(CHECK_MODELS:%=--model %) --bench $(GATE_BENCH) --top tb_dwelltrack \
-	    --runs $(GATE_RUNS) --mutant-run '+test=workload +period_ns=$(SMP_PERIOD_NS)' --mutants $(GATE_MUTANTS) \
+	    --runs $(GATE_RUNS) --mutant-run '+test=$(BENCH_CASES)workload +period_ns=$(SMP_PERIOD_NS)' --mutants $(GATE_MUTANTS) \
 	    --simulate '$(CHECK_SIMULATE)')
 
 # ============================================================================

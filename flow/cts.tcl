@@ -516,8 +516,11 @@ foreach {clock gates} $domain_gates {
         lassign $branch label source
         set branch_taps [lmap tap $taps { if {[lindex $tap 0] ne $label} continue; set tap }]
         set targets [lmap tap $branch_taps { lindex $tap 1 }]
-        # An outline may give a domain fewer taps a hub.
-        set fanout [expr {[dict exists $domain_fanout $clock] ? [dict get $domain_fanout $clock] : $trunk_fanout}]
+        # An outline may give a domain or a branch fewer taps a hub.
+        set fanout $trunk_fanout
+        foreach key [list $clock $label] {
+            if {[dict exists $hub_fanout $key]} { set fanout [dict get $hub_fanout $key] }
+        }
         set groups [small_groups $targets $fanout]
 
         # A fine gate at the head of a branch drives only cells beside it,

@@ -111,8 +111,10 @@ set outlines(compact) {
 # bank (own_branches: clock, label, instance patterns), because their clock
 # pins lie up to about 2,700 um from the clock pins. The register port's
 # clk_cfg registers spread over 2,300 um of the band, so each clk_cfg tap
-# takes a chain of its own from beside its head (domain_fanout: taps a hub
-# may drive), since a hub over four of them drove 0.34 pF at 0.52 ns of slew.
+# takes a chain of its own from beside its head, since a hub over four of
+# them drove 0.34 pF at 0.52 ns of slew; so does each plan macro's gate,
+# whose hub drove 0.43 pF of spokes (hub_fanout: taps a hub of a clock or
+# branch may drive).
 set outlines(plan1024) {
     die_area       {0.0 0.0 3432.52 1852.32}
     core_area      {10.12 10.88 3422.40 1841.44}
@@ -135,7 +137,7 @@ set outlines(plan1024) {
     pin_origin     {2742.06 1371.26}
     tap_outliers   0
     own_branches   {clk_smp plan {u_plan_a.*.fg_port0.u_icg u_plan_b.*.fg_port0.u_icg}}
-    domain_fanout  {clk_cfg 1}
+    hub_fanout     {clk_cfg 1 clk_smp_plan 1}
 }
 
 if {![info exists outlines($outline)]} { error "no outline $outline, only [array names outlines]" }
@@ -144,7 +146,7 @@ if {![info exists outlines($outline)]} { error "no outline $outline, only [array
 set north_lead 0.0
 set pin_origin {}
 set own_branches {}
-set domain_fanout {}
+set hub_fanout {}
 foreach {name value} $outlines($outline) { set $name $value }
 
 # The 100 MHz grade keeps release 1.4's pins in release 1.0's outline, so
@@ -268,7 +270,9 @@ set fine_leaf_cell  sky130_fd_sc_hd__clkbuf_16
 # its timing-driven placement spreads them further (specification, section
 # 16.4). The 80 MHz levels keep the split of release 1.4.
 set fine_leaf_grouping [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "100" ? "fewest_groups" : "small_groups"}]
-set fine_leaf_sinks 24
+# The 1,024-slot derivative's leaves take 20, since a leaf of 23 registers
+# over 128 x 158 um broke the clock slew limit by 5 ps.
+set fine_leaf_sinks [expr {$outline eq "plan1024" ? 20 : 24}]
 set fine_leaves_max 2
 set cts_options    {}
 set delay_cell     sky130_fd_sc_hd__clkbuf_1

@@ -44,9 +44,9 @@ sdc  = ["constraints/dwelltrack_shift.sdc"]
 # Power
 # ============================================================================
 
-# Full-load phase of the derivative's sustained workload
+# Full-load phase of the sustained workload
 [power]
-workload = "test=plan1024/workload"
+workload = "test=workload"
 from_ns  = "full_start_ns"
 to_ns    = "full_end_ns"
 

@@ -136,6 +136,9 @@ module sram_arbiter
   logic       request_power;
   logic       request_timing;
   logic       request_write;
+`ifdef DWELLTRACK_PLAN1024
+  logic       request_high;
+`endif
   logic       req_issued;
   logic       pair_second;
   logic       read_bank;
@@ -193,6 +196,9 @@ module sram_arbiter
       request_power    <= 1'b0;
       request_timing   <= 1'b0;
       request_write    <= 1'b0;
+`ifdef DWELLTRACK_PLAN1024
+      request_high     <= 1'b0;
+`endif
       req_issued       <= 1'b0;
       pair_second <= 1'b0;
       read_stage  <= '0;
@@ -221,6 +227,9 @@ module sram_arbiter
           request_power    <= is_power;
           request_timing   <= is_timing;
           request_write    <= req_we;
+`ifdef DWELLTRACK_PLAN1024
+          request_high     <= req_addr[11];
+`endif
         end
       end
     end
@@ -268,8 +277,10 @@ module sram_arbiter
 
 `ifdef DWELLTRACK_PLAN1024
   // PLAN_HIGH (0x800) holds slots 512 to 1023, so address bit 11 is slot
-  // bit 9. The banks find their read cycles from chip select and write.
-  assign shadow_slot = {req_addr[11], req_addr[8:0]};
+  // bit 9. It selects the macro whose port gate opens, so it comes from the
+  // register taken with the request's target, as the chip selects do. The
+  // banks find their read cycles from chip select and write.
+  assign shadow_slot = {request_high, req_addr[8:0]};
 `else
   assign shadow_read = plan_issue & ~request_write;
   assign shadow_slot = req_addr[8:0];

@@ -33,7 +33,9 @@ off (G1 Layouts of the 100 MHz grade), and r15 and r16 are the release runs
 of 1.5 (R15 Release 1.5); the grade's slack is at 10 ns.
 Run e3 repeats drill E2 on release 1.4's spare base, where it failed, and
 passes it after a change of the patch script (E3 Drill E2 on release 1.4's
-spare base). Overflow counts gcell edges over
+spare base). Runs l1a to l1i are the layouts of the 1,024-slot derivative
+in its own outline, of which l1e and l1i were signed off (L1 Layouts of the
+1,024-slot derivative). Overflow counts gcell edges over
 the adjusted capacity of global routing.
 
 .. list-table::
@@ -449,3 +451,33 @@ the adjusted capacity of global routing.
      - 0
      - 38,739
      - 433,645
+   * - l1a
+     - e4c1c6d
+     - 1,024-slot derivative, first floorplan, routed (flow's figures), clk_cfg insertion 3.095 ns over 3.0 ns
+     - 0.118
+     - 0.000
+     - 0.112 (ff)
+     -
+     - 0
+     -
+     -
+   * - l1e
+     - e35cc52
+     - 1,024-slot derivative, sign-off clocks failed (slew 154.69 ps at tt), own gate-enable check failed (clk_cfg request into the plan port gates)
+     - 0.347
+     - 0.000
+     - 0.116 (ff)
+     -
+     - 0
+     - 37,411
+     - 435,112
+   * - l1i
+     - 8af12a7
+     - 1,024-slot derivative, sign-off SIGNOFF PASS in both modes, every project and hand-off check passing
+     - 0.235
+     - 0.000
+     - 0.091 (ff)
+     - 25 edges, free tracks
+     - 0
+     - 36,917
+     - 431,196

@@ -94,6 +94,25 @@ dwelltrack_drill_b,setup_slack_ns,0.481359
 dwelltrack_drill_b,synth_cells,27726
 dwelltrack_drill_b,timed_endpoints,27501
 dwelltrack_drill_b,wire_length_um,1.92966e+06
+dwelltrack_plan1024,bench_cycles,10252
+dwelltrack_plan1024,bench_full_end_ns,125990
+dwelltrack_plan1024,bench_full_start_ns,71590
+dwelltrack_plan1024,bench_idle_end_ns,64790
+dwelltrack_plan1024,bench_idle_start_ns,37590
+dwelltrack_plan1024,bench_samples_per_cycle,4
+dwelltrack_plan1024,cell_area_um2,431196
+dwelltrack_plan1024,core_area_um2,6.24638e+06
+dwelltrack_plan1024,die_area_um2,6.35813e+06
+dwelltrack_plan1024,excepted_endpoints,3190
+dwelltrack_plan1024,exceptions,20
+dwelltrack_plan1024,hold_slack_ns,0.090792
+dwelltrack_plan1024,max_delays_ns,52.5
+dwelltrack_plan1024,period_ns,12.5
+dwelltrack_plan1024,power_mw,74.3739
+dwelltrack_plan1024,setup_slack_ns,0.234706
+dwelltrack_plan1024,synth_cells,28022
+dwelltrack_plan1024,timed_endpoints,28296
+dwelltrack_plan1024,wire_length_um,2.28847e+06
 dwelltrack_revision_1,bench_cycles,10252
 dwelltrack_revision_1,bench_full_end_ns,125990
 dwelltrack_revision_1,bench_full_start_ns,71590

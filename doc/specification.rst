@@ -1716,7 +1716,8 @@ sram_1024x32     the two macros, their read registers and the select (new)
 gate_control     10-bit ``fetch_slot``, plan words taken from the banks,
                  ``long_frame`` and the frame end of the depth in force
 sram_arbiter     PLAN_HIGH decoded with PLAN, address bit 11 as slot bit 9 of
-                 a shadow access, no shadow-read flag
+                 a shadow access, registered with the request's target, no
+                 shadow-read flag
 register_port    ID 0x4457_0201, LOOP bit 27, requests up to 0x9FF sent to
                  clk_smp
 cfg_bridge_smp   28-bit LOOP image
@@ -1745,3 +1746,141 @@ cells, against a ceiling of 74,000. The 512-slot levels define nothing new,
 and their synthesized netlists are byte-equal to those of commit 4d553da,
 the RTL before the derivative, which stands in place of an equivalence
 proof for them.
+
+The arbiter takes PLAN_HIGH's window bit into a register with the
+request's target, as it takes the target and the direction, so that the
+plan macros' chip selects, which open their port gates, start at clk_smp
+registers alone. Taken straight from the held clk_cfg address, the bit had
+reached the four gate enables through the crossing's exceptions, and the
+own gate-enable check failed on them (run L1).
+
+17.3 Outline
+------------
+
+The derivative's outline follows the rule of section 10: utilization is
+standard-cell, tap and macro area over core area after synthesis and scan
+insertion, 45 % at the start, and the macro rows set the width where they
+bind. It was derived from the derivative's first synthesis (28,284 cells)
+and is fixed at its RTL freeze. The table gives the areas that enter it.
+
+====================================== ==================================
+Item                                   Value
+====================================== ==================================
+Standard cells with their scan twins   379,140 um2
+Macros (seven 2 kbyte, two 1 kbyte)    2,373,194 um2
+Taps, share of the row area            1.64 %
+Core area at 45 %                      6,243,258 um2
+North row with its five 40 um gaps     3,412.18 um
+Core                                   3,412.28 x 1,830.56 um
+Die, with the 10 um margins            3,432.52 x 1,852.32 um (6.358 mm2)
+Logic band between the macro halos     897 um
+====================================== ==================================
+
+Five large SRAMs and a small one cannot share one row of a 1.5 to 1 core
+(about 3,060 um wide), so the core is as wide as the north row, 4 x 683.10
++ 479.78 + 5 x 40 um rounded up to the site grid, and as high as the area
+asks, rounded up to whole rows (673). The die stays 3.7 % under the
+6.60 mm2 limit. After taps and scan the netlist fills 45.02 % of the core.
+The arbiter's register of PLAN_HIGH's window bit (section 17.2) took
+synthesis to 28,031 cells, which fill 44.97 % of the frozen core.
+
+17.4 Macros and pins
+--------------------
+
+Data flows west to east, as in release 1.0's outline.
+
+.. code-block:: text
+
+   north | . | u_stat_power (R0) | u_plan_a.u_low | u_plan_a.u_high | u_plan_b.u_low | u_plan_b.u_high (R0) |
+   band  | front end, meter | correlator | gates, tracker | comparator | register port |
+   south | (cells) | u_pattern (MX) | u_log_a (MX) | clk | u_log_b (MX) | u_stat_timing (MX) | (cells) |
+         | fab reader strip, 60 um, under both logs                                            |
+
+The north row stands in R0, flush with the north and east edges, with 40 um
+gaps between its macros and 40 um west of u_stat_power for that macro's
+port-0 control pins. The south row keeps release 1.0's rules: the dwell logs
+in MX, 60 um above the south edge, either side of the 150 um clock channel
+at the core's middle, and u_pattern and u_stat_timing in MX, flush with the
+south edge, 40 um west and east of the logs. Every macro has a 20 um halo,
+and soft blockages cover the channels between macros.
+
+u_stat_power stays at the west end of the north row. At the tree stage of
+the first placement (run L1) it gave the latest clk_smp tap at 3.238 ns and
+a placed setup slack of +0.654 ns, against 3.356 ns and +0.160 ns with
+u_stat_power at the east end, where the arbiter's power-word gate then
+stood among the north-east SRAMs and set the latest tap. The plan macros'
+own trunk (section 17.5) takes their distance.
+
+Every signal pin keeps release 1.4's name, edge and order along the edge,
+which release 1.5 kept. The pins are those of release 1.4's layout of
+release 1.0's outline: the south pins move 345.00 um east with the clock
+channel's middle, the east pins 690.46 um east with the east edge, and the
+west pins keep their heights, which lie inside the derivative's band
+(507 to 1,405 um). The LEF check holds the derivative's abstract to release
+1.4's pin names, directions, edges and order.
+
+17.5 Clock structure
+--------------------
+
+The clock structure is release 1.0's (section 9): one root buffer at each
+clock pin, the gate bank at the band's south edge above the clock channel
+(508.64 um above the pins), a planned trunk of placed clock buffers on met4
+and met5 from each regional gate to tap points, leaves below the taps, and
+fine gates in the place of trunk buffers (section 12.4). The correlator's
+trunk runs west from the gate bank along the band's south edge, past the
+halo of u_pattern. Three rules differ from release 1.0, each for a wider
+band than release 1.0's:
+
+* The four plan macros' port gates hang on a trunk of their own, with its
+  own head beside the gate bank, and each gate takes a chain of its own
+  from beside that head. The farthest plan clock pin, u_plan_a.u_low's,
+  lies about 2,700 um from the clock pins. On the free branch, as in
+  release 1.0, it came at 2.92 ns at the tree stage, and on a trunk of its
+  own at about 2.1 ns, so that the plan pins take balance delay and none
+  sets the insertion. With one hub over the four gates, that hub drove
+  0.43 pF of spokes, and sign-off's extraction read the plan pins 161 ps
+  after the layout tool's.
+* The register port's clk_cfg registers spread over 2,300 um of the band,
+  from the held pattern data near u_pattern to the held write data near
+  the east pins, so each clk_cfg tap also takes a chain of its own from
+  beside its head, where release 1.0 groups up to four taps on a hub. One
+  hub over four such taps drove 0.34 pF at 0.52 ns of slew, and clk_cfg
+  insertion read 3.095 ns at ss.
+* A fine gate's leaves take at most 20 registers, against 24 in release
+  1.0's outline, since a leaf of 23 registers over 128 x 158 um had 155 ps
+  of clock slew at tt.
+
+The routed balance aims at each bound less the gap between the layout
+tool's extraction and sign-off's. Run L1 measured that gap per domain on
+each routed layout, as the trunk report reads the insertion against the
+layout tool's own figure at the ECO stage. It reached 161 ps where a long
+wire ended at the latest tap, and 16 to 124 ps elsewhere. The table gives
+the signed-off layout (l1i).
+
+========= ============= ============== ======== ============= =======
+Clock     Layout tool   Trunk report   Gap      Limit         Margin
+========= ============= ============== ======== ============= =======
+clk_smp   3.276 ns      3.328 ns       +52 ps   3.5 ns        172 ps
+clk_fab   2.232 ns      2.274 ns       +42 ps   3.0 ns        726 ps
+clk_cfg   2.405 ns      2.437 ns       +32 ps   3.0 ns        563 ps
+========= ============= ============== ======== ============= =======
+
+The routed balance set clk_smp at 3.261 ns, 239 ps under its limit, so
+more than the largest gap seen is kept in hand. Skew is 0.376 ns (clk_smp),
+0.250 ns (clk_fab) and 0.204 ns (clk_cfg) at ss. Every regional gate's
+clock pin sees 0.371 ns, and every port register stands within 0.101 ns of
+its clock's mean arrival.
+
+17.6 Power grid
+---------------
+
+The grid is release 1.0's (section 10.2): met1 rails, met4 straps at
+27.14 um and met5 straps at 27.2 um, the met5 straps running over the nine
+SRAMs onto their met4 supply pins and out to the west and east edges, where
+the chip grid feeds them. The derivative has 67 met5 straps of each rail,
+25 % longer than release 1.0's (3,432 against 2,742 um), fed at both ends
+(134 feed points a rail). With each of the nine SRAMs at 3 mW and the standard cells at the full-load
+activity of the sustained workload, sign-off's static analysis reads a
+worst drop of 6.2 mV on VDD and 6.15 mV on VSS, 0.34 % of each rail
+against 3 % (release 1.0's outline: 0.29 %), so the grid of release 1.0
+serves the two added SRAMs unchanged.

@@ -52,12 +52,15 @@ $(POWER_DIR)/current/sums/measure.sum: FORCE $(FLOW)/final.odb $(HANDOFF)/$(TOP)
 $(POWER_DIR)/current/report.txt: $(POWER_DIR)/current/sums/measure.sum
 	$(call power_measure,$(POWER_DIR)/current,$(shell git describe --always --dirty) $(OUTLINE),$(FLOW),$(HANDOFF)/$(TOP)_tt_025C_1v80.spef,$(FUNC_SDC))
 
-ifeq ($(GRADE),100)
+ifneq ($(filter 100,$(GRADE))$(filter 1024,$(PLAN)),)
 # The 100 MHz grade: full-load energy per clk_smp cycle, and so per sample,
 # at most 5 % over release 1.4's in release 1.0's outline, and idle at most
-# 15 % of full load. Release 1.4 is measured at its own 12.5 ns.
+# 15 % of full load. Release 1.4 is measured at its own 12.5 ns. The
+# 1,024-slot derivative: full-load power at most 5 % over release 1.4's in
+# release 1.0's outline, both at 12.5 ns, and idle at most 15 % of full load.
 
 GRADE_ENERGY_PCT := 105
+PER_CYCLE := $(if $(filter 100,$(GRADE)),--per-cycle)
 
 $(POWER_DIR)/rel14/report.txt: DESIGN := design.json
 $(POWER_DIR)/rel14/report.txt: IDLE_ARGUMENTS := +test=workload
@@ -71,7 +74,7 @@ $(POWER_DIR)/rel14/report.txt: $(POWER_DIR)/rel14/sums/measure.sum
 
 $(POWER_DIR)/comparison.txt: $(POWER_DIR)/rel14/report.txt $(POWER_DIR)/current/report.txt
 	python3 scripts/power_report.py compare --baseline $(POWER_DIR)/rel14/summary.json \
-	    --current $(POWER_DIR)/current/summary.json --per-cycle --ratio $(GRADE_ENERGY_PCT) \
+	    --current $(POWER_DIR)/current/summary.json $(PER_CYCLE) --ratio $(GRADE_ENERGY_PCT) \
 	    --idle-share $(IDLE_RATIO_PCT) --out $@
 else
 # Full load at most 85 % of release 1.3's in the same outline, idle at most

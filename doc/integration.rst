@@ -493,3 +493,129 @@ release 1.3's. Four instances draw 239.4 mW at full load and 11.7 mW
 idle. The sign-off command's drop analysis, with 3.75 mW for each SRAM,
 took 86.8 mW and found a worst drop of 0.37 % on each rail, against 0.29 %
 for release 1.4 at 80 MHz.
+
+12 Release 1.6
+==============
+
+12.1 The 512-slot levels
+------------------------
+
+Release 1.6 corrects the frame sync at a take (specification, section 5.3)
+in every level, so release 1.0's outline, the compact outline and the
+100 MHz grade are laid out anew. Each keeps its outline, pins, pin order,
+supply straps, feed points, register map and ID, and the compact outline
+keeps release 1.2's frozen outline and the rules of its spare base. Sections
+2 to 11 hold for them with the views of release 1.6 and the figures below
+in place of the earlier layouts' (release runs r17 and r18, run record R17
+Release 1.6). The table gives each level's insertion delay and reference
+arrival of the port budgets for each clock at ss, with the late derate.
+The trunk reports give the other corners.
+
+================ ======== ============ ============ ========= ===================
+Level            Clock    Min (ns)     Max (ns)     Skew (ns) Reference, early
+                                                              and late (ns)
+================ ======== ============ ============ ========= ===================
+1.0 outline      clk_smp  2.813        3.192        0.379     2.726, 3.013
+1.0 outline      clk_fab  2.263        2.371        0.108     2.084, 2.304
+1.0 outline      clk_cfg  2.484        2.695        0.211     2.393, 2.645
+compact          clk_smp  2.846        3.158        0.312     2.714, 2.999
+compact          clk_fab  2.304        2.421        0.118     2.114, 2.337
+compact          clk_cfg  2.403        2.602        0.199     2.236, 2.471
+100 MHz grade    clk_smp  2.791        3.125        0.334     2.688, 2.971
+100 MHz grade    clk_fab  2.008        2.277        0.270     1.937, 2.141
+100 MHz grade    clk_cfg  2.690        2.907        0.217     2.620, 2.896
+================ ======== ============ ============ ========= ===================
+
+The power of the sustained workload, measured as in section 5, is given
+below in mW. The 80 MHz levels are measured against release 1.3 in the
+same outline and the grade by energy per cycle against release 1.4's
+46.137 mW in release 1.0's outline.
+
+================ ============ ============ ============ =======================
+Level            Standard     Standard     SRAMs        Against the baseline
+                 cells, full  cells, idle  (estimate)
+================ ============ ============ ============ =======================
+1.0 outline      45.631       2.762        0.549        79.3 % of 57.576
+compact          47.355       2.221        0.549        80.1 % of 59.106
+100 MHz grade    60.446       2.875        0.660        104.8 % per sample
+================ ============ ============ ============ =======================
+
+A chip row of four compact instances of release 1.6 draws 189.4 mW of
+standard-cell power at full load and 8.9 mW idle. The sign-off command's
+drop analysis found a worst drop of 0.29 % in release 1.0's outline,
+0.30 % in the compact outline and 0.37 % in the grade.
+
+12.2 The 1,024-slot derivative
+------------------------------
+
+The derivative (level ``dwelltrack_plan1024``, specification section 17)
+holds active and shadow plans of up to 1,024 slots in nine SRAMs, in an
+outline of its own. It runs clk_smp at 12.5 ns with four samples per cycle
+and keeps the ports, protocols, reset values and port budgets of release
+1.0. The views are written by ``make handoff PLAN=1024`` into
+build/handoff_plan1024/ under the names of section 2. The outline and pins
+are given below.
+
+=============================== =============================================
+Item                            1,024-slot derivative
+=============================== =============================================
+Die                             3,432.52 x 1,852.32 um (6.358 mm2)
+West edge, met3                 66 pins: samples and frame sync, from 816 to
+                                1,175 um
+East edge, met3                 115 pins: record stream, register port and
+                                ``viol_flag``, from 429 to 1,381 um
+South edge, met2                28 pins: clocks and resets at the middle of
+                                the clock channel, from 1,577 to 1,856 um
+Supply straps, met5             67 ``VDD`` and 67 ``VSS``, 1.6 um wide at
+                                27.2 um, from the west to the east edge
+Feed points                     134 on each rail, at both ends of every strap
+=============================== =============================================
+
+Every signal pin has the name, direction, edge and order along its edge of
+release 1.4's and release 1.5's pins, so a chip top routes the derivative
+with the channel assignment of release 1.0's outline, stretched to its
+width. The SRAMs are u_stat_power and the four plan macros
+(``u_plan_a/u_low``, ``u_plan_a/u_high``, ``u_plan_b/u_low``,
+``u_plan_b/u_high``) in the north row, and u_pattern, the dwell logs and
+u_stat_timing in the south row.
+
+The port budgets are release 1.0's, counted from the reference arrival as
+in section 3. The insertion delay of the signed-off layout (run L1, layout
+l1i) is given below for each corner, with the late derate, together with
+the reference arrival of the port budgets. The regional gates of clk_smp
+see the clock 0.371 ns after the clk_smp pin at ss, and every port register
+stands within 0.101 ns of the mean arrival of its clock.
+
+======== ============== ============ ============ ========= ===================
+Clock    Corner         Min (ns)     Max (ns)     Skew (ns) Reference, early
+                                                            and late (ns)
+======== ============== ============ ============ ========= ===================
+clk_smp  ss_100C_1v60   2.952        3.328        0.376     2.840, 3.139
+clk_smp  tt_025C_1v80   1.580        1.833        0.254     1.544, 1.706
+clk_smp  ff_n40C_1v95   1.038        1.216        0.178     1.020, 1.127
+clk_fab  ss_100C_1v60   2.024        2.274        0.250     1.922, 2.125
+clk_fab  tt_025C_1v80   1.110        1.253        0.143     1.058, 1.169
+clk_fab  ff_n40C_1v95   0.728        0.834        0.106     0.708, 0.782
+clk_cfg  ss_100C_1v60   2.233        2.437        0.204     2.108, 2.330
+clk_cfg  tt_025C_1v80   1.208        1.354        0.145     1.146, 1.267
+clk_cfg  ff_n40C_1v95   0.790        0.904        0.114     0.759, 0.839
+======== ============== ============ ============ ========= ===================
+
+The derivative's power, measured as in section 5 with its own workload
+case, is 46.733 mW of standard-cell power at full load and 2.995 mW idle
+(6.4 % of full load), with 0.584 mW for the SRAMs by their view's estimate.
+That is 101.3 % of release 1.4's 46.137 mW in release 1.0's outline. A row
+of four instances draws 186.9 mW at full load and 12.0 mW idle, and their
+SRAMs 2.3 mW by the estimate. The sign-off command's drop analysis, with
+3 mW for each of the nine SRAMs, found a worst drop of 0.34 % on each rail
+(6.2 mV on ``VDD``, 6.15 mV on ``VSS``).
+
+The register map, the plan-depth bit and the record are those of the
+80 MHz levels with the differences that the interface description gives in
+section 6: PLAN_HIGH at 0x800 to 0x9FF for slots 512 to 1023, LOOP bit 27
+for the plan depth (reset 0, 512 slots), ID 0x4457_0201, and record word 0
+with the 10-bit slot number in bits 14:5 and the frame count modulo 32 in
+bits 4:0. A host that never sets LOOP bit 27 gets the frames of a 512-slot
+level, whatever the upper half of the plan holds. A change of the bit takes
+effect from the first frame that begins after the LOOP write has been
+acknowledged.

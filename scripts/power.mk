@@ -60,7 +60,7 @@ ifneq ($(filter 100,$(GRADE))$(filter 1024,$(PLAN)),)
 # release 1.0's outline, both at 12.5 ns, and idle at most 15 % of full load.
 
 GRADE_ENERGY_PCT := 105
-PER_CYCLE := $(if $(filter 100,$(GRADE)),--per-cycle)
+PER_CYCLE := $(if $(filter 100,$(GRADE)),--per-cycle,--idle-share-only)
 
 $(POWER_DIR)/rel14/report.txt: DESIGN := design.json
 $(POWER_DIR)/rel14/report.txt: IDLE_ARGUMENTS := +test=workload

@@ -952,7 +952,7 @@ def compare(args):
     what = "energy per clk_smp cycle" if args.per_cycle else "power"
     if share > args.ratio:
         faults.append(f"full-load standard-cell {what} is {share:.2f} % of {base['label']}'s, over {args.ratio:g} %")
-    if not args.per_cycle and new_idle > old_idle:
+    if not args.per_cycle and not args.idle_share_only and new_idle > old_idle:
         faults.append(f"idle standard-cell power {milliwatts(new_idle):.3f} mW is over {base['label']}'s "
                       f"{milliwatts(old_idle):.3f} mW")
     if idle_share > args.idle_share:
@@ -962,6 +962,9 @@ def compare(args):
         bound = milliwatts(old_full) * scale["base"] / scale["current"] * args.ratio / 100
         rows = [("full-load energy per cycle", f"at most {args.ratio:g} %", f"{share:.2f} %"),
                 ("full load at this period", f"at most {bound:.2f} mW", f"{milliwatts(new_full):.3f} mW"),
+                ("idle over full load", f"at most {args.idle_share:.0f} %", f"{idle_share:.1f} %")]
+    elif args.idle_share_only:
+        rows = [("full load against baseline", f"at most {args.ratio:.0f} %", f"{share:.1f} %"),
                 ("idle over full load", f"at most {args.idle_share:.0f} %", f"{idle_share:.1f} %")]
     else:
         rows = [("full load against baseline", f"at most {args.ratio:.0f} %", f"{share:.1f} %"),
@@ -1023,6 +1026,8 @@ def main():
     judge.add_argument("--per-cycle", action="store_true",
                        help="compare energy per clk_smp cycle, for layouts at different periods")
     judge.add_argument("--idle-share", type=float, default=15.0, help="most idle power in percent of full load")
+    judge.add_argument("--idle-share-only", action="store_true",
+                       help="judge idle power by its share of full load alone, not against the baseline's")
     judge.add_argument("--out", help="report file")
 
     args = parser.parse_args()

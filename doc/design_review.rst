@@ -936,7 +936,8 @@ work was done.
      - Tracking run: a sync in each cycle from 3 before to 6 after a take
        of a monitored slot, of an unmonitored slot and of a frame's last
        slot, against the model at the block's fetch latency. It fails on
-       release 1.5's RTL (loop error 20 samples at the take-cycle trial).
+       release 1.5's RTL (loop error 20 samples at the take-cycle trial),
+       and on metal revision 1, which keeps release 1.3's RTL.
    * - PL-2
      - ``viol_flag`` one cycle late passes the bench, which samples it only
        in trial windows.

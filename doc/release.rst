@@ -17,15 +17,64 @@ its own, for example for release 1.2's compact outline:
     mkdir rel12 && git archive 43e5695 | tar -x -C rel12
     make -C rel12 signoff OUTLINE=compact
 
-The commits are 8b1d22f (1.5), ceeb2c6 (1.4), e248c08 (1.3), 43e5695 (1.2),
-200ecdc (1.1) and 81abfc2 (1.0). The 100 MHz grade of release 1.5 builds
-with ``make signoff GRADE=100``. Releases 1.1 and 1.2 keep release 1.0's layout of the default
+The commits are 991ccca (1.6), 8b1d22f (1.5), ceeb2c6 (1.4), e248c08 (1.3), 43e5695 (1.2),
+200ecdc (1.1) and 81abfc2 (1.0). The 100 MHz grade of releases 1.5 and
+1.6 builds with ``make signoff GRADE=100``, and the 1,024-slot derivative
+of release 1.6 with ``make signoff PLAN=1024``. Releases 1.1 and 1.2 keep release 1.0's layout of the default
 outline. The metal-only patch of release 1.3 is built by ``make revision-1``
 from release 1.2's compact layout, which the make rule rebuilds from its
 commit; from release 1.4's checkout it takes its netlist from release 1.3's
 RTL, synthesized in release 1.3's own tree, and gives the same layout.
 
-2 Release 1.5
+2 Release 1.6
+=============
+
+Release 1.6 of ``dwelltrack`` is commit 991ccca. It adds the derivative
+``dwelltrack_plan1024`` (specification, section 17; interface description,
+section 6), built with ``make signoff PLAN=1024``, whose hop plans hold up
+to 1,024 slots in two 2 kbyte SRAMs each, nine SRAMs in all, in an outline
+of 3,432.52 x 1,852.32 um with release 1.4's pins by name, order and edge.
+
+Release 1.6 corrects the frame sync in the cycle of a take in every level
+(specification, section 5.3). In releases 1.0 to 1.5 a sync event in the
+cycle of a take reached the origin a cycle after the fetch of the next
+slot, so that slot kept the old origin, and when the take ended the frame
+the fold into the new frame's origin was lost, so the new frame's slots
+from slot 1 on started from the sync's counter value. A host whose frame
+syncs keep within a few cycles of the planned frame start, as section 5.3
+expects, meets this only when a take falls in the sync's cycle. The
+tracking run of the testbench places a sync event in each cycle from 3
+before to 6 after a take of a monitored slot, of an unmonitored slot and of
+the slot that ends a frame, and fails on release 1.5's RTL at its first
+take-cycle trial with a loop error of 20 samples. The 512-slot levels are
+laid out and signed off again with every target of release 1.5 met.
+Metal revision 1 keeps release 1.3's RTL and so the fault: its patch and
+patched layout rebuild unchanged, and its sign-off now fails the tracking
+run's take-cycle trial.
+
+Release runs r17 (at 4cce211, both 80 MHz levels, drill E2 and revision 1)
+and r18 (at c88f610, the grade and the derivative, with only a mutant of the
+derivative's list and its power report's idle rule changed up to the
+release commit, whose power report r18 ran again) built the four levels
+from clean checkouts beside the lock (run record R17 Release 1.6). The
+80 MHz levels' final DEFs rebuilt at 1e83688 equal r17's. Every level ended
+in SIGNOFF PASS in ``func`` and ``shift`` with every project and hand-off
+check passing, and in SIGNOFF PASS under the release bars. The views of
+each level are listed below with their SHA-256 checksums, as ``make
+handoff`` writes them: release 1.0's outline (build/handoff/, run r17),
+the compact outline (build/handoff_compact/, run r17), the 100 MHz grade
+(build/handoff_100/, run r18) and the derivative (build/handoff_plan1024/,
+run r18).
+
+.. include:: release_views_16.rst
+
+.. include:: release_views_compact_16.rst
+
+.. include:: release_views_100_16.rst
+
+.. include:: release_views_plan1024_16.rst
+
+3 Release 1.5
 =============
 
 Release 1.5 of ``dwelltrack`` is commit 8b1d22f. It adds the 100 MHz grade,
@@ -48,7 +97,7 @@ keeps the outline and pins of release 1.4's LEF of release 1.0's outline.
 
 .. include:: release_views_100_15.rst
 
-3 Release 1.4
+4 Release 1.4
 =============
 
 Release 1.4 of ``dwelltrack`` is commit ceeb2c6, a power recovery of
@@ -86,7 +135,7 @@ and the compact outline.
 Metal revision 1 of release 1.2's compact chips stays release 1.3's
 deliverable, with the views listed under release 1.3.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
 Release 1.3 of ``dwelltrack`` is commit e248c08. It carries metal
@@ -139,7 +188,7 @@ README.txt, which is not listed).
 
 .. include:: release_views_revision_1_13.rst
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 of ``dwelltrack`` is commit 43e5695. It gives the compact
@@ -174,7 +223,7 @@ their SHA-256 checksums.
 
 .. include:: release_views_compact_12.rst
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 of ``dwelltrack`` is commit 200ecdc. It adds the compact outline
@@ -191,7 +240,7 @@ command (``make release OUTLINE=compact`` and ``make release``) then ended
 in SIGNOFF PASS with nothing open for both outlines. The lock check passed
 in every run.
 
-4.1 Views
+7.1 Views
 ---------
 
 ``make handoff`` writes the views of release 1.0's outline into
@@ -218,7 +267,7 @@ The files of the compact outline that r9 built are listed below.
 
 .. include:: release_views_compact.rst
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is commit 81abfc2, built by release run r7
@@ -226,7 +275,7 @@ Release 1.0 is commit 81abfc2, built by release run r7
 with the GDS, SPEF and reports carrying their write times; the release note
 of that commit lists their checksums.
 
-7 Open items
+9 Open items
 ============
 
 Nothing of the sign-off of the released layouts is open, and the pending

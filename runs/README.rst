@@ -37,7 +37,8 @@ spare base). Runs g2a to g2c lay out the grade's netlist of release 1.6,
 and g2b and g2c were signed off (G2 Layouts of the 100 MHz grade, release
 1.6). Runs l1a to l1i are the layouts of the 1,024-slot derivative
 in its own outline, of which l1e and l1i were signed off (L1 Layouts of the
-1,024-slot derivative). Overflow counts gcell edges over
+1,024-slot derivative), and r17 and r18 are the release runs of 1.6 (R17
+Release 1.6). Overflow counts gcell edges over
 the adjusted capacity of global routing.
 
 .. list-table::
@@ -510,6 +511,26 @@ the adjusted capacity of global routing.
      - 0.000
      - 0.091 (ff)
      - 25 edges, free tracks
+     - 0
+     - 36,917
+     - 431,196
+   * - r17
+     - 4cce211
+     - release run of 1.6, both 80 MHz levels in sign-off and release bars, pass, every project and hand-off check passing; compact 0.204 ns setup, 37,505 cells
+     - 0.314
+     - 0.000
+     - 0.119 (ff)
+     -
+     - 0
+     - 35,285
+     - 420,304
+   * - r18
+     - c88f610
+     - release run of 1.6, derivative l1i and grade g2c in sign-off and release bars, pass, every project and hand-off check passing; grade 0.316 ns setup, 0.113 ns hold (ff), 39,333 cells
+     - 0.235
+     - 0.000
+     - 0.091 (ff)
+     -
      - 0
      - 36,917
      - 431,196

@@ -5,19 +5,19 @@ dwelltrack,bench_full_start_ns,71590
 dwelltrack,bench_idle_end_ns,64790
 dwelltrack,bench_idle_start_ns,37590
 dwelltrack,bench_samples_per_cycle,4
-dwelltrack,cell_area_um2,424767
+dwelltrack,cell_area_um2,420304
 dwelltrack,core_area_um2,4.93803e+06
 dwelltrack,die_area_um2,5.03442e+06
-dwelltrack,excepted_endpoints,2842
+dwelltrack,excepted_endpoints,2830
 dwelltrack,exceptions,20
-dwelltrack,hold_slack_ns,0.111297
+dwelltrack,hold_slack_ns,0.11855
 dwelltrack,max_delays_ns,52.5
 dwelltrack,period_ns,12.5
-dwelltrack,power_mw,67.7259
-dwelltrack,setup_slack_ns,0.077947
-dwelltrack,synth_cells,27906
-dwelltrack,timed_endpoints,27811
-dwelltrack,wire_length_um,2.01278e+06
+dwelltrack,power_mw,67.2235
+dwelltrack,setup_slack_ns,0.313723
+dwelltrack,synth_cells,27745
+dwelltrack,timed_endpoints,27805
+dwelltrack,wire_length_um,1.95044e+06
 dwelltrack_100,bench_cycles,10301
 dwelltrack_100,bench_full_end_ns,100872
 dwelltrack_100,bench_full_start_ns,57352
@@ -43,19 +43,19 @@ dwelltrack_compact,bench_full_start_ns,71590
 dwelltrack_compact,bench_idle_end_ns,64790
 dwelltrack_compact,bench_idle_start_ns,37590
 dwelltrack_compact,bench_samples_per_cycle,4
-dwelltrack_compact,cell_area_um2,440491
+dwelltrack_compact,cell_area_um2,439893
 dwelltrack_compact,core_area_um2,3.67047e+06
 dwelltrack_compact,die_area_um2,3.75471e+06
-dwelltrack_compact,excepted_endpoints,2834
+dwelltrack_compact,excepted_endpoints,2832
 dwelltrack_compact,exceptions,20
-dwelltrack_compact,hold_slack_ns,0.135795
+dwelltrack_compact,hold_slack_ns,0.140654
 dwelltrack_compact,max_delays_ns,52.5
 dwelltrack_compact,period_ns,12.5
-dwelltrack_compact,power_mw,69.162
-dwelltrack_compact,setup_slack_ns,0.217105
-dwelltrack_compact,synth_cells,27906
-dwelltrack_compact,timed_endpoints,27807
-dwelltrack_compact,wire_length_um,2.11057e+06
+dwelltrack_compact,power_mw,68.951
+dwelltrack_compact,setup_slack_ns,0.204435
+dwelltrack_compact,synth_cells,27745
+dwelltrack_compact,timed_endpoints,27806
+dwelltrack_compact,wire_length_um,2.14548e+06
 dwelltrack_drill_a,bench_cycles,10252
 dwelltrack_drill_a,bench_full_end_ns,125990
 dwelltrack_drill_a,bench_full_start_ns,71590

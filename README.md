@@ -16,12 +16,14 @@ meter's sample line, bring full-load standard-cell power to 80.1 % of
 release 1.3's (80.5 % in the compact outline). From release 1.5 a second
 speed grade, `dwelltrack_100`, takes 400 MS/s with clk_smp at 100 MHz in
 release 1.0's outline, with the same pins, function and register map.
+From release 1.6 a derivative, `dwelltrack_plan1024`, holds hop plans of
+up to 1,024 slots in nine SRAMs in an outline of its own.
 
-![Routed layout of release 1.0's outline, release 1.4, run r13](doc/layout.png)
-![Routed layout of the compact outline, release 1.4, run r13](doc/layout_compact.png)
-![Fine gates (red) and their leaf buffers (cyan) of release 1.0's outline, run r13](doc/layout_fine_gates.png)
-![Fine gates (red) and their leaf buffers (cyan) of the compact outline, run r13](doc/layout_compact_fine_gates.png)
-![Spare-cell islands of the compact outline in yellow, repeater spares in cyan, run r13](doc/layout_compact_spares.png)
+![Routed layout of release 1.0's outline, release 1.6, run r17](doc/layout.png)
+![Routed layout of the compact outline, release 1.6, run r17](doc/layout_compact.png)
+![Fine gates (red) and their leaf buffers (cyan) of release 1.0's outline, release 1.6, run r17](doc/layout_fine_gates.png)
+![Fine gates (red) and their leaf buffers (cyan) of the compact outline, release 1.6, run r17](doc/layout_compact_fine_gates.png)
+![Spare-cell islands of the compact outline in yellow, repeater spares in cyan, release 1.6, run r17](doc/layout_compact_spares.png)
 ![Release 1.2's compact layout with the spares that the metal-only patch of revision 1 uses in red, run E1 attempt 7](doc/layout_revision_1_spares.png)
 
 The same netlist is laid out in two outlines. Release 1.0's outline (first)
@@ -34,141 +36,156 @@ in the north row, and the statistics SRAMs at the ends of the south row,
 either side of the dwell logs (specification, section 13). The third and
 fourth pictures mark the fine gates of release 1.4 and their leaves
 (specification, section 12). The compact outline carries 78 islands of
-spare cells for metal-only ECOs (fifth picture), 24 of them with strong
-repeaters beside the control registers (specification, section 14).
+spare cells for metal-only ECOs (fifth picture), with strong repeaters
+beside the control registers (specification, section 14).
 Compact chips already made with release 1.2 take metal revision 1 as a
 metal-only patch of mcon to met3 through release 1.2's spares (last
 picture).
 
 ## Status
 
-**Release 1.5** is commit `8b1d22f`. It adds a speed grade, the level
-`dwelltrack_100`: clk_smp at 10 ns (400 MS/s) in release 1.0's outline,
-with release 1.4's pins, pin order, function, register map and ID, and
-every output on the same clk_smp cycle as at 80 MHz (specification,
-section 16; interface description, section 5). Both 80 MHz levels keep
-release 1.4's layouts byte for byte. Release runs r15 (at `96c8c4e`) and
-r16 (at `8b1d22f`) built them from clean checkouts beside the lock (run
-record R15 Release 1.5):
+**Release 1.6** is commit `991ccca`. It adds a derivative, the level
+`dwelltrack_plan1024`, whose active and shadow hop plans hold up to 1,024
+slots in two 2 kbyte SRAMs each, so the block carries nine SRAMs in an
+outline of its own (specification, section 17; interface description,
+section 6). LOOP bit 27 sets the plan depth (reset 0, 512 slots), slots
+512 to 1023 take the PLAN_HIGH window at 0x800 to 0x9FF, ID reads
+0x4457_0201 and record word 0 carries a 10-bit slot number with the frame
+count modulo 32. Release 1.6 also corrects the frame sync in the cycle of a
+take in every level (specification, section 5.3): releases 1.0 to 1.5 gave
+the slot fetched in the next cycle the old origin, and at a frame wrap lost
+the fold into the new frame's origin. The tracking run now places a sync
+in each cycle from 3 before to 6 after a take, and fails on release 1.5's
+RTL. The three 512-slot levels are therefore laid out and signed off anew.
+The bench times `viol_flag`: the interface states its rise one cycle after
+the record write, and the bench watches the rise after each clear at the
+model's cycle, while the comparison monitor holds every record write of
+every level to the model.
 
-* the 100 MHz grade (`make signoff GRADE=100`, then `make release
-  GRADE=100`, run r16): SIGNOFF PASS in both modes with every project and hand-off check
-  passing, clk_smp insertion 3.206 ns within release 1.4's 3.32 ns, its LEF's
-  outline and pins equal to release 1.4's, and the release bars in SIGNOFF
-  PASS (30 passed, record 21 of 21); full-load energy per sample 103.8 % of
-  release 1.4's (at most 105 %), idle 4.9 % of full load;
-* release 1.0's outline and the compact outline at 80 MHz (`make signoff`
-  and `make release`, each also with `OUTLINE=compact`, run r15): SIGNOFF
-  PASS in both modes with every project and hand-off check passing, and
-  the release bars in SIGNOFF PASS (30 and 31 passed, record 21 of 21);
-  their final DEFs and every hand-off view equal release 1.4's (run r14),
-  so full-load power stays at 80.1 % and 80.5 % of release 1.3's;
-* drill E2 on the compact spare base passes the ECO stage's limits (setup
-  +0.216 ns at ss, hold +0.154 ns at ff) after a change of the patch
-  script (run record E3), and revision 1, derived again from release
-  1.3's RTL, gives the committed patch and release 1.3's patched layout
-  byte for byte.
+Two release runs built the four levels from clean checkouts beside the
+lock (run record R17 Release 1.6):
 
-The locked testbench passed every run unchanged on the RTL and netlists of
-all three levels, and CI (`bash .ci/run`) passed 25 of 25 steps in a
-clean clone of `be8a642` in 17 minutes; later commits change documents
-only. Metal revision 1 of release 1.2's compact chips stays
-release 1.3's deliverable. Releases 1.4 (`ceeb2c6`), 1.3 (`e248c08`), 1.2
-(`43e5695`), 1.1 (`200ecdc`) and 1.0 (`81abfc2`) stay buildable from their
-commits (the release note, Dwell tracker releases). SRAM timing and power
-rest on the kit's typical-only SRAM views and are estimates.
+* r17 at `4cce211`: release 1.0's outline and the compact outline at
+  80 MHz (`make signoff`, `make release`, each also with
+  `OUTLINE=compact`), their power reports, drill E2 and revision 1;
+* r18 at `c88f610`: the derivative (`make signoff PLAN=1024`, `make
+  release PLAN=1024`, `make power-report PLAN=1024`) and the 100 MHz grade
+  (the same with `GRADE=100`). Between `c88f610` and the release commit
+  only a mutant of the derivative's list and the power report's idle rule
+  for the derivative changed, and the derivative's power report was run
+  again at `991ccca` in the same tree.
 
-The table gives the targets against the results of the two 80 MHz
-layouts, release 1.4's, from run r14 at `ceeb2c6`; release 1.5 keeps them
-byte for byte (run r15).
+Every level ended in SIGNOFF PASS in `func` and `shift` with every
+project and hand-off check passing, and in SIGNOFF PASS under the release
+bars. Drill E2 passes the ECO stage's limits on the compact spare base
+(setup +0.216 ns at ss, hold +0.154 ns at ff), and revision 1, derived
+again from release 1.3's RTL, gives the committed patch and release 1.3's
+patched layout byte for byte; its sign-off now fails the tracking run,
+because release 1.3's RTL keeps the frame-sync fault (weaknesses below).
 
-| Target | Limit | Release 1.0 outline | Compact outline | Source |
-|---|---|---|---|---|
-| Die area | 1.0: 5,034,000 to 5,035,000 um2; compact: at most 3,800,000 um2 | 5,034,422 um2 | 3,754,707 um2 | sign-off, goals |
-| Outline, pins, pin order | compact: those of release 1.2 | | equal | sign-off, frozen |
-| LEF outline and pins | compact: those of release 1.2 | | equal | LEF check |
-| Full-load standard-cell power | at most 85 % of release 1.3's | 46.137 mW, 80.1 % of 57.576 mW | 47.567 mW, 80.5 % of 59.106 mW | power report |
-| Idle standard-cell power | at most release 1.3's, at most 15 % of full load | 2.297 mW (3.378 in 1.3), 5.0 % of full load | 2.414 mW (3.153 in 1.3), 5.1 % of full load | power report |
-| clk_smp period, ss 1.60 V 100 C | 12.5 ns | setup slack +0.078 ns | setup slack +0.217 ns | sign-off, func ss |
-| Hold, ss and ff | 0 | +0.423 ns (ss), +0.111 ns (ff) | +0.512 ns (ss), +0.136 ns (ff) | sign-off, func |
-| Transition, capacitance, fanout, clock slew | 0.75 ns, library, library, 150 ps at tt | met | met | sign-off, electrical and clocks |
-| Scan shift at 25 MHz | 40 ns | setup +15.96 ns | setup +16.36 ns | sign-off, shift |
-| clk_smp insertion, skew (every flop and SRAM pin, fine gates counted) | 3.5 ns, 0.6 ns; 1.4: at most 3.32 ns (1.0 outline), 3.25 ns (compact) | 3.225 ns, 0.297 ns | 3.214 ns, 0.377 ns | trunk report |
-| clk_fab insertion, skew | 3.0 ns, 0.5 ns (compact 2.8 ns) | 2.340 ns, 0.199 ns | 2.440 ns, 0.211 ns | trunk report |
-| clk_cfg insertion, skew | 3.0 ns, 0.5 ns (compact 2.8 ns) | 2.592 ns, 0.288 ns | 2.621 ns, 0.254 ns | trunk report |
-| Regional gate clock pin after the clk_smp pin | 1.0 ns (compact budget 0.45 ns) | 0.382 ns | 0.395 ns | trunk report |
-| Leaves behind the 49 fine gates | drive 8 or more, clock slew under 0.4 ns at ss | clkbuf_16, met | clkbuf_16, met | trunk report |
-| clk_smp flops behind a regional gate | at least 85 % | 95.3 % | 95.3 % | gated share |
-| Gate enables (regional and fine), no exception, every corner of both modes | slack at least 0 | at least +0.462 ns | at least +0.392 ns | gate enables |
-| Fine gates' open share at full load | at most release 1.3's load share and the planned share | 49 of 49 | 49 of 49 | opening check (RTL) |
-| Static IR drop per rail, fed at the strap ends | 3 % | 0.29 % | 0.30 % | sign-off, ir |
-| Spare share of the standard cells | compact: about 1 to 2.5 % | | 2.49 % (10,968 um2) | spare check |
-| Farthest placed cell from a spare of each function | compact: 150 um | | 143.4 um | spare check |
-| Farthest control register from a repeater | compact: 150 um | | 132.5 um | spare check |
-| Samples per clk_smp cycle, sustained | 4.0 | 4.0 | 4.0 | bench, workload |
-| Placed cells, as planned | about 35,000 | 36,273 | 38,060 | sign-off |
-| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | sign-off |
-| Mutants caught (all, control) | 85 %, 70 % | 90 %, 90 % | 90 %, 90 % | sign-off, mutants |
-| Lines and branches covered | 90 % | 99.8 %, 98.6 % | 99.8 %, 98.6 % | sign-off, coverage |
-| Hand-off SDC against sign-off, port slacks | 10 ps | at most 0.4 ps | at most 0.5 ps | hand-off check |
-| Views read back in a one-instance top | 20 ps | passed | passed | read-back check |
+Between the two commits the layout inputs of the 80 MHz levels changed
+only by settings and scripts that apply to the other levels, and their
+final DEFs rebuilt at `1e83688` are byte-equal to r17's, so r17's figures
+stand for them at the release commit. CI (`bash .ci/run`) passed 33 of
+33 steps in a clean clone of `991ccca` in 23 minutes, with the four
+layouts side by side; later commits change documents only. Releases
+1.5 (`8b1d22f`), 1.4 (`ceeb2c6`), 1.3 (`e248c08`), 1.2 (`43e5695`), 1.1
+(`200ecdc`) and 1.0 (`81abfc2`) stay buildable from their commits (the
+release note, Dwell tracker releases).
 
-The power of the sustained workload at full load and idle, by group, in mW
-(make power-report, tt_025C_1v80, extracted parasitics; release 1.3 from
-run P1, release 1.4 from run r14):
+The table gives the targets against the results of the four levels. The
+80 MHz levels' figures are from r17, the grade's and the derivative's from
+r18. SRAM timing and power rest on the kit's typical-only SRAM views and
+are estimates.
 
-| Group | 1.3 base | 1.4 base | 1.3 compact | 1.4 compact |
-|---|---|---|---|---|
-| Sequential, full | 26.277 | 18.789 | 26.922 | 19.115 |
-| Combinational, full | 18.280 | 18.401 | 19.023 | 19.088 |
-| Clock, full | 13.020 | 8.947 | 13.161 | 9.364 |
-| Standard cells, full | 57.576 | 46.137 | 59.106 | 47.567 |
-| Standard cells, idle | 3.378 | 2.297 | 3.153 | 2.414 |
-| SRAMs (estimate), full | 15.072 | 0.549 | 15.072 | 0.549 |
+| Target | Limit | 1.0 outline | Compact | 100 MHz grade | Derivative | Source |
+|---|---|---|---|---|---|---|
+| Die area | 1.0 and grade: 5,034,000 to 5,035,000 um2; compact: at most 3,800,000 um2, release 1.2's outline; derivative: at most 6,600,000 um2 | 5,034,422 um2 | 3,754,707 um2, frozen | 5,034,422 um2 | 6,358,125 um2 | sign-off, goals and frozen |
+| LEF outline and pins | compact: release 1.2's; grade: release 1.4's; derivative: release 1.5's names, order and edges | | equal | equal | equal | LEF check |
+| clk_smp period, ss 1.60 V 100 C | 12.5 ns (grade 10 ns) | setup +0.314 ns | +0.204 ns | +0.316 ns | +0.235 ns | sign-off, func ss |
+| Hold, ss and ff | 0 | +0.513, +0.119 ns | +0.509, +0.141 ns | +0.561, +0.113 ns | +0.456, +0.091 ns | sign-off, func |
+| Scan shift at 25 MHz | 40 ns | setup +16.57 ns | +16.43 ns | +15.95 ns | +16.11 ns | sign-off, shift |
+| Transition, capacitance, fanout, clock slew | 0.75 ns, library, library, 150 ps at tt | met | met | met | met | sign-off, electrical and clocks |
+| clk_smp insertion, skew | 3.5 ns, 0.6 ns; 1.0 outline and grade at most 3.32 ns, compact 3.25 ns | 3.192, 0.379 ns | 3.158, 0.312 ns | 3.125, 0.334 ns | 3.328, 0.376 ns | trunk report |
+| clk_fab insertion, skew | 3.0 ns, 0.5 ns (compact 2.8 ns) | 2.371, 0.108 ns | 2.421, 0.118 ns | 2.277, 0.270 ns | 2.274, 0.250 ns | trunk report |
+| clk_cfg insertion, skew | 3.0 ns, 0.5 ns (compact 2.8 ns) | 2.695, 0.211 ns | 2.602, 0.199 ns | 2.907, 0.217 ns | 2.437, 0.204 ns | trunk report |
+| Regional gate clock pin after the clk_smp pin | 1.0 ns (compact 0.45 ns) | 0.383 ns | 0.387 ns | 0.373 ns | 0.371 ns | trunk report |
+| Port registers from the mean clock arrival | 0.5 ns | | | 0.126 ns | 0.101 ns | trunk report |
+| Leaves behind the fine gates | drive 8 or more | 49 gates, met | 49, met | 49, met | 51, met | trunk report |
+| clk_smp flops behind a regional gate | at least 85 % | 95.3 % | 95.3 % | 95.3 % | 94.2 % | gated share |
+| Gate enables, every corner of both modes | slack at least 0, no exception | at least +0.463 ns | +0.402 ns | +0.506 ns | +0.494 ns | gate enables |
+| Full-load standard-cell power | 80 MHz: at most 85 % of release 1.3's; grade: energy per sample at most 105 % of release 1.4's; derivative: at most 105 % of release 1.4's 46.137 mW | 45.631 mW, 79.3 % | 47.355 mW, 80.1 % | 60.446 mW, 104.8 % | 46.733 mW, 101.3 % | power report |
+| Idle standard-cell power | at most 15 % of full load (80 MHz: at most release 1.3's) | 2.762 mW, 6.1 % | 2.221 mW, 4.7 % | 2.875 mW, 4.8 % | 2.995 mW, 6.4 % | power report |
+| Static IR drop per rail | 3 % | 0.29 % | 0.30 % | 0.37 % | 0.34 % (nine SRAMs at 3 mW) | sign-off, ir |
+| Spare share, farthest cell from a spare, control register from a repeater | compact: 1 to 2.5 %, 150 um, 150 um | | 2.49 %, 144.1 um, 138.5 um | | | spare check |
+| Reacquisition, samples per clk_smp cycle | at most 16 cycles, 4.0 | 15, 4.0 | 15, 4.0 | 15, 4.0 | 15, 4.0 | specification 6.3, bench |
+| Placed cells | about 35,000 (grade 38,000, derivative 37,000) | 35,285 | 37,505 | 39,333 | 36,917 | sign-off |
+| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | sign-off |
+| Mutants caught (all, control) | 85 %, 70 % | 90 %, 90 % | 90 %, 90 % | 90 %, 90 % | 86.7 %, 90 % | sign-off, mutants |
+| Lines and branches covered | 90 % | 99.8 %, 98.6 % | 99.8 %, 98.6 % | 99.8 %, 98.6 % | 99.8 %, 98.7 % | sign-off, coverage |
+| Hand-off SDC against sign-off, read-back | 10 ps, 20 ps | 0.4 ps, passed | 0.4 ps, passed | 0.5 ps, passed | 0.5 ps, passed | hand-off checks |
 
-Lines of r15's logs for the 80 MHz levels (sign-off command, then the
-project's checks):
+Lines of the release runs' logs (sign-off command, then the project's
+checks):
 
 ```
-release 1.0 outline, make signoff, then make release
+r17, release 1.0's outline: make signoff, make release, make power-report
 SIGNOFF PASS dwelltrack: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+CHECK trunk_report PASS clk_smp=3.192/0.379,clk_fab=2.371/0.108,clk_cfg=2.695/0.211,gates=0.383,fine=49
 CHECK gated_share PASS 95.3
-CHECK handoff_sdc PASS 0.4ps
-CHECK idle_ratio PASS 5.0
+CHECK idle_ratio PASS 6.1
 CHECK scan_shift PASS 10/10
-CHECK trunk_report PASS clk_smp=3.225/0.297,clk_fab=2.340/0.199,clk_cfg=2.592/0.288,gates=0.382,fine=49
+CHECK handoff_sdc PASS 0.4ps
 PASS  record       21 of 21 items passed, 0 s
 SIGNOFF PASS dwelltrack: 30 passed; not applicable: frozen, rebuilt, levels, faults
+CHECK power_compare PASS 79.3/6.1
 
-compact outline, make signoff OUTLINE=compact, then make release OUTLINE=compact
-CHECK gated_share PASS 95.3
-CHECK handoff_sdc PASS 0.5ps
-CHECK idle_ratio PASS 5.1
-CHECK scan_shift PASS 10/10
-CHECK trunk_report PASS clk_smp=3.214/0.377,clk_fab=2.440/0.211,clk_cfg=2.621/0.254,gates=0.395,fine=49
-LEF PINS PASS: outline and 211 pins equal to the reference
+r17, compact outline: the same with OUTLINE=compact
 SIGNOFF PASS dwelltrack_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+CHECK trunk_report PASS clk_smp=3.158/0.312,clk_fab=2.421/0.118,clk_cfg=2.602/0.199,gates=0.387,fine=49
+CHECK gated_share PASS 95.3
+CHECK idle_ratio PASS 4.7
+CHECK handoff_sdc PASS 0.4ps
+LEF PINS PASS: outline and 211 pins equal to the reference
 PASS  record       21 of 21 items passed, 0 s
 SIGNOFF PASS dwelltrack_compact: 31 passed; not applicable: rebuilt, levels, faults
+CHECK power_compare PASS 80.1/4.7
 
-make power-report, both outlines
-CHECK power_compare PASS 80.1/5.0
-CHECK power_compare PASS 80.5/5.1
-
-drill E2 on the compact spare base
+r17, drill E2 and metal revision 1 from release 1.3's RTL
 no misses: every slack, slew, capacitance and fanout limit met
-
-metal revision 1, rebuilt from release 1.3's RTL
 patch derived again equals eco/revision_1.tcl
 GDS LAYERS PASS: 6 layers differ, all metal-only
-no misses: every slack, slew, capacitance and fanout limit met
-SIGNOFF PASS dwelltrack_revision_1: 30 passed; not applicable: rebuilt, levels, faults, record
+SIGNOFF FAIL dwelltrack_revision_1 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; ...
+  fail run/test=tracking: BENCH FAIL record 72 is 95000090 00140014 000118d6 00032a60, expected 85000090 00000000 000118d6 00032a60
+
+r18, 100 MHz grade: make signoff GRADE=100, make release GRADE=100, make power-report GRADE=100
+SIGNOFF PASS dwelltrack_100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+CHECK trunk_report PASS clk_smp=3.125/0.334,clk_fab=2.277/0.270,clk_cfg=2.907/0.217,gates=0.373,ports=0.126,fine=49
+CHECK gated_share PASS 95.3
+CHECK idle_ratio PASS 4.8
 CHECK handoff_sdc PASS 0.5ps
+LEF PINS PASS: outline and 211 pins equal to the reference
+PASS  record       21 of 21 items passed, 0 s
+SIGNOFF PASS dwelltrack_100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+CHECK power_compare PASS 104.8/4.8
+
+r18, 1,024-slot derivative: the same with PLAN=1024
+SIGNOFF PASS dwelltrack_plan1024: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+CHECK trunk_report PASS clk_smp=3.328/0.376,clk_fab=2.274/0.250,clk_cfg=2.437/0.204,gates=0.371,ports=0.101,fine=51
+CHECK gated_share PASS 94.2
+CHECK idle_ratio PASS 6.4
+CHECK gate_enables_func_ff_n40C_1v95 PASS func/ff_n40C_1v95=0.494
+CHECK handoff_sdc PASS 0.5ps
+LEF PINS PASS: 209 signal pins with the reference's names, edges and order
+PASS  record       21 of 21 items passed, 0 s
+SIGNOFF PASS dwelltrack_plan1024: 30 passed; not applicable: frozen, rebuilt, levels, faults
+CHECK power_compare PASS 101.3/6.4
 ```
 
 The hand-off views are written by `make handoff` into build/handoff/, by
 `make handoff OUTLINE=compact` into build/handoff_compact/, by `make
-handoff GRADE=100` into build/handoff_100/, and by `make
+handoff GRADE=100` into build/handoff_100/, by `make handoff PLAN=1024`
+into build/handoff_plan1024/, and by `make
 revision-1-handoff` into build/handoff_revision_1/: GDS, a compact LEF
 abstract (release 1.2's for the metal-only patch), the routed netlist,
 Liberty views of both modes and SPEF at ss, tt and ff, plain SDCs per mode
@@ -353,24 +370,22 @@ Weaknesses of the 100 MHz grade found so far:
   offsets outside the operating range. The two tie mutants of the peak
   compare fail the tracking run, whose frame 8 has two peaks tied by a
   later position.
-* The locked bench passes a `viol_flag` and a record write moved one
-  clk_smp cycle late; only the grade comparison catches them (its two
-  late mutants).
 * The held-low and held-open cases of fg_checks address the gate by its
   line in rtl/comparator.sv, since its name appears twice there under the
   grade's macro, so they must be written again when those lines move.
-* The grade's clk_smp insertion (3.206 ns, release 1.4's bound 3.32 ns)
-  was met by the layout with release 1.4's pins, after six layouts with
-  other pins and three setting changes had missed it by 4 to 207 ps (run
-  G1). Its margin rests on that placement: sign-off's extraction reads the
-  latest taps 60 to 150 ps above the layout tool's, on which the routed
-  balance aims.
+* Release 1.6's new netlist laid out with release 1.5's settings read
+  3.451 ns of clk_smp insertion at sign-off's extraction and 105.6 % of
+  release 1.4's energy per sample. The second of two tree changes (run G2)
+  reads 3.125 ns against 3.32 ns, but 104.8 % of the energy per sample,
+  0.11 mW under the bound, and the repair after routing moved about
+  0.6 mW between layouts of the same netlist, so the power margin rests on
+  this layout. Its clk_cfg insertion, which neither change touched, keeps
+  93 ps to its 3.0 ns limit.
 * The grade's enable register `open_match` stands in the tracker, about
   1 mm from the gate bank where g_fe, g_corr and g_meter stand, not beside
-  them. Its enables keep 3.0 ns or more at 10 ns. The least enable setup
-  slack after routing is fg_search's (+0.676 ns at ss in run r16), which
-  the rule of the work order left as it was (3.2 ns at 12.5 ns) and the
-  recovery downsized towards its 0.30 ns guard.
+  them. Its enables keep 3.0 ns or more at 10 ns. fg_search's enable,
+  which the rule of section 16.3 left as it was (3.2 ns at 12.5 ns), is
+  downsized by the recovery towards its 0.30 ns guard.
 * The equivalence checker could not relate the grade's netlist to the
   80 MHz RTL: with registers free it ended INCONCLUSIVE (1,914 registers
   of the 80 MHz RTL unknown, 315 points on registers without partner),
@@ -378,11 +393,45 @@ Weaknesses of the 100 MHz grade found so far:
   budget after 1,398 s.
   That the grade keeps the function rests on simulation: the grade
   comparison of every bench run, and the locked bench on both netlists.
-* A frame sync that arrives in the very cycle in which a slot is taken
-  may reach the next slot's start a cycle later than section 5.3 of the
-  specification words it; no case places a sync there (the generator
-  keeps syncs 3 cycles before to 6 after a take), and this was found by
-  reading the RTL only, not checked.
+
+Weaknesses found in release 1.6:
+
+* Metal revision 1 keeps release 1.3's RTL, which carries the frame-sync
+  fault that release 1.6 corrects, so its sign-off (`make
+  revision-1-signoff`, run r17) fails the tracking run's take-cycle trial
+  (record 72, loop error 20 samples) on its RTL and netlists, and with it
+  the coverage and mutant checks, which need every run to pass. Its patch
+  and patched layout rebuild unchanged, and every layout check of its
+  sign-off passes. A correction for chips already made would be a new
+  metal-only revision.
+
+* A monitored slot of 21 to 42 cycles (L = 40) gets no record or a wrong
+  one in every level, because its payload ends before the search result
+  arms the meter's match. The specification allows such a slot (a length
+  of at least 16) and the model gives records for it, but no case of the
+  bench has one. It was found while the record write's latency was
+  measured, and is not corrected (design review results, PL-8).
+* The derivative's hold slack at ff is +0.091 ns, against +0.111 ns in
+  release 1.4. Its fine-gate leaves take at most 20 registers, where the
+  other levels take 24, after a leaf of 23 registers read 155 ps of clock
+  slew at tt. The port gates of u_stat_power, u_log_a and u_pattern and a
+  few g_meter gates see 0.18 to 0.23 ns of slew at tt on their own clock
+  pins; sign-off's limit applies to register pins only, and the trunk
+  check's 0.4 ns at ss passes (run L1).
+* The sign-off command allows twelve bench runs, so the derivative chains
+  two cases in two of its runs (`plan1024/plan+plan1024/depth` and
+  `plan1024/regport+plan1024/boundary`), which the reports name by their
+  last case, and the frame-sync trials join the tracking run, whose drain
+  now comes at its end.
+* Both chip selects of a plan bank swapped is a mutant that no port can
+  tell, because the read registers and the select follow whichever macro
+  was read; it is listed with its reason and not run. The derivative's
+  frame count in word 0 wraps after 32 frames, so its reset_fab run looks
+  back 32 records, not 64, for a repeated record.
+* A LOOP load that clk_smp takes in the very cycle of a frame wrap leaves
+  the new frame at the old depth. The interface description leaves that
+  window open (a frame that begins between the write and its acknowledge
+  may run with either depth).
 
 ## The 100 MHz grade
 
@@ -396,57 +445,40 @@ their netlist is byte-equal to release 1.4's. Each make target takes
 folders and sign-off configuration (signoff/dwelltrack_100.toml), and
 keeps release 1.4's pins of release 1.0's outline (flow/pins_base.tcl).
 
-![Routed layout of the 100 MHz grade, release 1.5, run r16](doc/layout_100.png)
-![Registers that form the grade's enables a cycle early (red) and the gates they open (cyan), run r16](doc/layout_100_enables.png)
+Release 1.6 lays the grade out anew with the corrected frame sync. Its
+groups of clk_smp taps keep their shared trunk chain without a hub cell,
+and a tap more than 400 um from its group's centre takes a chain of its
+own, so that no tap stands a stage deeper than a lone one (run record G2
+Layouts of the 100 MHz grade, release 1.6). Its figures are in the table
+above.
 
-The table gives the grade's targets against its layout (G1g of run G1,
-signed off in release run r16 at `8b1d22f`) beside release 1.4's layout
-of the same outline at 80 MHz (run r14).
+![Routed layout of the 100 MHz grade, release 1.6, run r18](doc/layout_100.png)
+![Registers that form the grade's enables a cycle early (red) and the gates they open (cyan), release 1.6, run r18](doc/layout_100_enables.png)
 
-| Target | Limit | 100 MHz grade | Release 1.4, 80 MHz | Source |
-|---|---|---|---|---|
-| Die area, outline, pins and pin order | release 1.0's; LEF outline and pins equal to release 1.4's | 5,034,422 um2, equal | 5,034,422 um2 | sign-off goals, LEF check |
-| clk_smp period, ss 1.60 V 100 C | 10.0 ns (grade), 12.5 ns | setup +0.219 ns | +0.078 ns | sign-off, func ss |
-| Hold, ss and ff | 0 | +0.507 ns (ss), +0.107 ns (ff) | +0.423 ns, +0.111 ns | sign-off, func |
-| Scan shift at 25 MHz | 40 ns | setup +16.42 ns | +15.96 ns | sign-off, shift |
-| Transition, capacitance, fanout, clock slew | 0.75 ns, library, library, 150 ps at tt | met | met | sign-off, electrical and clocks |
-| clk_smp insertion, skew | 3.5 ns, 0.6 ns; grade at most 3.32 ns | 3.206 ns, 0.433 ns | 3.225 ns, 0.297 ns | trunk report |
-| clk_fab, clk_cfg insertion and skew | 3.0 ns, 0.5 ns | 2.364/0.253, 2.887/0.242 ns | 2.340/0.199, 2.592/0.288 ns | trunk report |
-| Regional gate clock pin after the clk_smp pin | 1.0 ns | 0.373 ns | 0.382 ns | trunk report |
-| Port registers from the mean clock arrival | 0.5 ns | at most 0.141 ns (`viol_flag` -0.026 ns) | not reported | trunk report |
-| Rebuilt gate enables, setup after the tree | one cycle, no exception | 3.0 to 5.3 ns at 10 ns | 1.0 to 2.5 ns at 12.5 ns | run S1 survey |
-| Every gate enable, every corner of both modes | slack at least 0 | at least +0.532 ns | at least +0.462 ns | gate enables |
-| clk_smp flops behind a regional gate | at least 85 % | 95.3 % | 95.3 % | gated share |
-| Full-load standard-cell energy per sample | at most 105 % of release 1.4's (60.56 mW at 100 MHz) | 59.848 mW, 103.8 % (83.2 % of release 1.3's) | 46.137 mW at 80 MHz | power report |
-| Idle standard-cell power | at most 15 % of full load | 2.918 mW, 4.9 % | 2.297 mW, 5.0 % | power report |
-| Static IR drop per rail | 3 % (SRAMs at 3.75 mW) | 0.37 % | 0.29 % | sign-off, ir |
-| Reacquisition | at most 16 cycles | 15 cycles, every output on the 80 MHz cycle | 15 cycles | specification 16.2, grade comparison |
-| Samples per clk_smp cycle, sustained | 4.0 | 4.0 | 4.0 | bench, workload |
-| Placed cells | about 38,000 | 38,739 | 36,273 | sign-off |
-| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | sign-off |
-| Bench, gate simulation, coverage, mutants, equivalence, crossings | pass | pass | pass | sign-off |
-| Hand-off SDC against sign-off, read-back | 10 ps, 20 ps | 0.5 ps, passed | 0.4 ps, passed | hand-off checks |
+## The 1,024-slot derivative
 
-Lines of r16's logs for the grade:
+The derivative's design description (designs/dwelltrack_plan1024.json)
+defines `DWELLTRACK_PLAN1024`. Each plan bank is a wrapper of two 2 kbyte
+SRAMs (`u_low` for slots 0 to 511, `u_high` for 512 to 1023), each with
+its own port gate and read register, and a registered select after them.
+The sequencer takes the plan depth of LOOP bit 27 when it starts and at
+every frame wrap. Each make target takes `PLAN=1024` for the derivative,
+which has its own synthesis, constraints of release 1.0, build folders
+(build/flow_plan1024/, build/handoff_plan1024/) and sign-off configuration
+(signoff/dwelltrack_plan1024.toml). Its outline of 3,432.52 x 1,852.32 um
+follows section 10's rule at 45 % from its first synthesis: u_stat_power
+and the four plan SRAMs in the north row, u_pattern, the dwell logs and
+u_stat_timing in the south row, release 1.4's pins by name, order and edge,
+a trunk of its own for the plan SRAMs' port gates, and a chain of its own
+for each clk_cfg tap (specification, sections 17.3 to 17.5; run record L1
+Layouts of the 1,024-slot derivative). The bench runs the derivative's own
+cases (tests/cases/plan1024/), and CI compares its records with LOOP bit 27
+clear against the 80 MHz RTL on every case and on a 512-slot plan whose
+slot 511 has frame_end clear over a stale upper half (make
+check-plan-compare), and runs 23 mutants of its new logic (make
+check-plan1024-mutants).
 
-```
-make signoff GRADE=100, then make release GRADE=100
-SIGNOFF PASS dwelltrack_100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-CHECK trunk_report PASS clk_smp=3.206/0.433,clk_fab=2.364/0.253,clk_cfg=2.887/0.242,gates=0.373,ports=0.141,fine=49
-CHECK gated_share PASS 95.3
-CHECK idle_ratio PASS 4.9
-CHECK gate_enables_func_ff_n40C_1v95 PASS func/ff_n40C_1v95=0.532
-CHECK scan_shift PASS 10/10
-LEF PINS PASS: outline and 211 pins equal to the reference
-CHECK handoff_sdc PASS 0.5ps
-CHECK readback_func_ss_100C_1v60 PASS
-PASS  record       21 of 21 items passed, 0 s
-SIGNOFF PASS dwelltrack_100: 30 passed; not applicable: frozen, rebuilt, levels, faults
-make power-report GRADE=100
-CHECK power_compare PASS 103.8/4.9
-make check-grade-compare
-CHECK grade_compare PASS 12/12 runs in 3 configurations
-```
+![Routed layout of the 1,024-slot derivative, release 1.6, run r18](doc/layout_plan1024.png)
 
 ## Closed and open
 
@@ -483,6 +515,17 @@ commit, the grade's layouts (run G1), drill E2 on the compact spare base
 after a change of the patch script (run E3), and release runs r15 and
 r16 (run record R15 Release 1.5). Nothing is pending in tb/pending.
 
+Release 1.6 closes the frame sync in the take cycle, corrected in every
+level with the tracking run's trials and the three 512-slot levels laid
+out and signed off again (the grade in run G2); the derivative with its
+RTL, interface section, model, cases, bench, level comparison, mutants,
+outline, trunk, power grid, LEF check and CI stage (run L1); the flag's
+latency stated, watched by the bench after each clear and held with every
+record write to the model's cycles on every level; the design review
+results of section 10; and release runs r17 and r18 (run record R17
+Release 1.6). Nothing is pending in tb/pending or in the sign-off
+command's list.
+
 Open: the weaknesses listed above.
 
 ## Test command
@@ -504,7 +547,12 @@ comparison, and revision 1's patch derived again from release 1.3's RTL and
 compared with the committed one, and last the 100 MHz grade: its design,
 bench, coverage and mutant checks at 10 ns, its layout through placement
 with the same layout checks and equivalence, and its early sign-off run.
-It ends with a line `N passed, N failed`.
+From release 1.6 it also runs the mutants of the flag's latency on each
+level, the derivative's function checks, its comparison with the 80 MHz
+RTL and its mutants, and its layout through placement with its own
+floorplan, scan, feed-point and equivalence checks and early run. The four
+layouts run side by side after one synthesis of the 80 MHz netlist. It
+ends with a line `N passed, N failed`.
 
 ## Building
 
@@ -525,7 +573,10 @@ grade in release 1.0's outline, with its own synthesis and folders
 (build/flow_100/, build/handoff_100/, build/checks_100/); its `make
 power-report` compares energy per cycle with release 1.4, which it rebuilds
 from its commit in build/rel14/, and `make check-grade-compare` runs the
-bench on both RTLs. `make revision-1` derives revision 1's patch from
+bench on both RTLs. Each target takes `PLAN=1024` for the 1,024-slot
+derivative, whose `make power-report` compares full-load power with
+release 1.4's in release 1.0's outline and whose LEF check holds its pin
+names, order and edges to release 1.4's. `make revision-1` derives revision 1's patch from
 release 1.3's RTL, synthesized in build/rel13/, compares it with eco/revision_1.tcl and applies it to that
 layout with the ECO stage in build/revision_1/; `make revision-1-signoff`,
 `revision-1-checks` and `revision-1-handoff` sign it off, check it and
@@ -551,11 +602,11 @@ tools/, Verilator, KLayout, OpenROAD, the sky130A PDK in
 | tb/ | self-checking testbench |
 | model/ | bit-exact reference model and the generator of the bench cases |
 | tests/ | bench cases, SRAM simulation models, bad inputs of the project's checks |
-| designs/ | design description of the 100 MHz grade |
+| designs/ | design descriptions of the 100 MHz grade and the 1,024-slot derivative |
 | constraints/ | SDC of the `func` and `shift` modes, and of the grade's `func` mode |
 | flow/ | layout stages, from floorplan to hand-off |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configurations of both outlines, the 100 MHz grade, the metal-only patch and the ECO drills, locked limits, feed points |
+| signoff/ | sign-off configurations of both outlines, the 100 MHz grade, the 1,024-slot derivative, the metal-only patch and the ECO drills, locked limits, feed points |
 | eco/ | patches of the metal-only ECO drills and of metal revision 1 (generated) |
 | runs/ | table and records of the layout runs |
 | tools/ | everything that names the tools, with their versions |

@@ -153,7 +153,8 @@ rst_fab_n  The record being sent is cut. Banks that the reader had acknowledged
            are taken back and their records lost. The records of a bank not yet
            acknowledged are added to DROPS.
 rst_cfg_n  The register port, THRESH and LOOP return to their reset values. The
-           datapath keeps its configuration until THRESH or LOOP is written.
+           datapath keeps its configuration until THRESH or LOOP is written, or a
+           later reset of clk_smp loads their reset values.
 ========== ======================================================================
 
 No port accepts a transfer while the logic behind it is in reset.

@@ -83,8 +83,8 @@ rst_smp_n  The sequencer, loop, dwell counter, log bookkeeping, drop count, STAT
            and 5 and ``viol_flag`` clear. Every record not yet on the stream is lost and not
            counted. A record already on the stream is completed with its ``rec_tlast``. A register-port request to a clk_smp target
            that is in flight is issued again after the reset, so a write can take effect
-           twice. ``cfg_ack`` for clk_smp targets and for THRESH and LOOP is withheld until
-           the reset has ended. When the reset ends the register port sends the
+           twice. ``cfg_ack`` for clk_smp targets and for writes of THRESH and LOOP is
+           withheld until the reset has ended. When the reset ends the register port sends the
            configuration and plan state again (section 8.4), and the sequencer restarts
            at the next frame sync with the plan state that clk_cfg last received. A
            swap that took effect less than about ten clk_cfg cycles before the reset
@@ -99,7 +99,9 @@ rst_fab_n  ``rec_tvalid`` and ``rec_tlast`` fall at once, so the record being se
            and to discard a partial record.
 rst_cfg_n  The register port and the THRESH and LOOP registers return to their reset
            values and ``cfg_ack`` is low. A request already taken by clk_smp completes there
-           once and its acknowledge is discarded. The datapath keeps the configuration
+           once and its acknowledge is discarded. A shadow-plan write that waits for a
+           pending swap keeps waiting, and later requests to clk_smp targets are
+           acknowledged only after it has landed. The datapath keeps the configuration
            that it had until THRESH or LOOP is written again, or until a later reset of
            clk_smp restores the reset values from the register port. The host must then
            write both registers, because every configuration load carries both.
@@ -173,7 +175,7 @@ sample one symbol earlier, x[n] times conj(x[n-2]), and rounds it to 10 bits.
    dQ[n] = (xQ[n] * xI[n-2] - xI[n] * xQ[n-2] + 64) >>> 7
 
 The sums are formed exactly in 17 bits before the shift. ``>>>`` is an
-arithmetic shift right. Both results lie in -254 to 256.
+arithmetic shift right. dI lies in -254 to 256 and dQ in -255 to 255.
 
 4.3 Correlation and magnitude
 -----------------------------
@@ -271,9 +273,8 @@ modulo 2^24.
   for the frame of the most recently fetched slot. Slots fetched in later
   cycles use it, and a slot fetched in the cycle of the event counts as
   fetched before it. A context already handed to the tracker keeps its S_i.
-* A monitored slot is skipped without a record when S_i - 96 has already
-  passed when its word is fetched. This happens to slots that start less
-  than about 100 cycles after the frame sync that starts the sequencer.
+* A slot's word is read two cycles after its fetch. A slot whose S_i - 96
+  has passed by then is taken in that cycle without a record.
 
 The frame sync is expected within 16 cycles of the frame start that the plan
 predicts. A sync event in or before the cycle in which the last slot of a

@@ -362,12 +362,14 @@ Weaknesses of the 100 MHz grade found so far:
   (make check-grade-mutants, in CI) and 13 survive every run, kept under
   tests/cases/grade_mutants/survivors/ with their reasons: three are
   equivalent, five change only a reset value that no output can see, two
-  only open g_fe, g_corr and g_meter a cycle or two early, and three have
-  no case whose records the specification fixes. The two off-by-one
-  mutants of the lead compare act as a plan fetch of 2 or 4 cycles, which
-  the specification allows (section 5.3), and a predict whose window opens
-  one cycle after it would need dwells closer than the minimum spacing or
-  offsets outside the operating range. The two tie mutants of the peak
+  only open g_fe, g_corr and g_meter a cycle or two early, one needs a
+  predict whose window opens one cycle after it, which would need dwells
+  closer than the minimum spacing or offsets outside the operating range,
+  and two are misses of the bench. These two, the off-by-one mutants of
+  the lead compare, take or skip a slot as if its word were read a cycle
+  earlier or later than the specification states (section 5.3). The
+  reference model leaves that latency open, so no case of the bench has a
+  slot at that edge. The two tie mutants of the peak
   compare fail the tracking run, whose frame 8 has two peaks tied by a
   later position.
 * The held-low and held-open cases of fg_checks address the gate by its

@@ -70,8 +70,9 @@ The register port is a four-phase request and acknowledge on clk_cfg.
 
 #. The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and, for a
    write, ``cfg_wdata``, and holds them all until ``cfg_ack`` is high.
-#. The block performs the access and raises ``cfg_ack``. For a read,
-   ``cfg_rdata`` holds the data while ``cfg_ack`` is high, and is 0 otherwise.
+#. The block performs the access and raises ``cfg_ack``, with a read's data
+   on ``cfg_rdata``. ``cfg_rdata`` is 0 except while ``cfg_ack`` is high for a
+   read.
 #. The host lowers ``cfg_req``. The block then lowers ``cfg_ack``.
 #. A new request may start in the cycle after ``cfg_ack`` is seen low.
 
@@ -95,7 +96,8 @@ Address       Name       Access  Domain behind it     Contents
                                                       before bit 0); reads as 0
 0x002         STATUS     R       clk_smp              see 3.3
 0x003         DROPS      R       clk_smp              bits 15:0 records dropped, saturating (see 2)
-0x004         THRESH     RW      clk_cfg, loaded      detection threshold on M, reset 0x0040_0000
+0x004         THRESH     RW      clk_cfg, loaded      bits 31:0 detection threshold on M, reset
+                                                      0x0040_0000
 0x005         LOOP       RW      clk_cfg, loaded      3:0 kp_shift (1), 7:4 ki_shift (4),
                                                       11:8 miss_limit (4), 23:16 tolerance in samples
                                                       (8), 24 illumination mask (0), 25 power mask (0),
@@ -108,7 +110,8 @@ Address       Name       Access  Domain behind it     Contents
 ============= ========== ======= ==================== ==================================================
 
 A write to an even PATTERN address is kept in a holding register and
-acknowledged without an SRAM access. A write to an odd address then writes
+acknowledged without an SRAM access. The holding register is in clk_cfg, and
+no reset clears it. A write to an odd address then writes
 the held word to the even address of that beam and the new word to the odd
 address, as one transaction. The host writes the even word first. A read of PATTERN returns the
 SRAM word. A write to THRESH or LOOP is acknowledged once clk_smp has taken
@@ -161,7 +164,9 @@ Register port and datapath on one SRAM port      The datapath goes first. The re
 Shadow-plan write and a pending swap             The write waits until the swap has taken effect, and then lands
                                                  in the new shadow.
 Second swap request while one is pending         Absorbed, STATUS bit 5 set.
-Pattern write of a beam and a fetch of it        The fetch reads both old words or both new words.
+Pattern write of a beam and a fetch of it        The fetch reads both old words or both new words. The fetch is
+                                                 made after the take of the dwell's slot and before its window
+                                                 opens (P - 65).
 Statistics write and the comparator's update     Applied in some order, each whole. The power statistic's update
                                                  is one locked read and write. The comparator writes only bits
                                                  31:16 of the timing statistic, so the host's offset is kept.

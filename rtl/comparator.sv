@@ -28,9 +28,9 @@ module comparator
   input  logic [2:0]              viol_mask,
 
   // Power meter
-  input  logic                    payload_done,
+  input  logic [PAYLOAD_SLOTS-1:0] payload_ready,
   input  logic [31:0]             payload_total,
-  output logic                    meter_done,
+  output logic [1:0]              payload_slot,
 
   // Power statistic, read and written back under lock
   output logic                    power_lock,
@@ -64,7 +64,6 @@ module comparator
 
   // Fine gates
   logic                    in_reset;
-  logic                    clk_wait;
   logic                    clk_record;
   logic                    clk_checks;
 
@@ -72,60 +71,88 @@ module comparator
   // Payload wait
   // ==========================================================================
 
-  logic                    wait_valid;
-  logic                    wait_ready;
-  logic                    wait_detected;
-  logic                    wait_rebased;
-  logic [1:0]              wait_class;
-  logic [7:0]              wait_beam;
-  logic [SLOT_WIDTH-1:0]   wait_slot;
-  logic [FRAME_WIDTH-1:0]  wait_frame;
-  logic [7:0]              wait_error;
-  logic [15:0]             wait_deviation;
-  logic [ENERGY_WIDTH-1:0] wait_energy;
-  logic [31:0]             wait_payload;
-  logic                    payload_in;
+  // Results wait here in dwell order, each until the meter's slot of the same
+  // index holds its payload total
+  logic [PAYLOAD_SLOTS-1:0] wait_valid;
+  logic [PAYLOAD_SLOTS-1:0] wait_ready;
+  logic [PAYLOAD_SLOTS-1:0] wait_empty;
+  logic                    wait_detected  [PAYLOAD_SLOTS];
+  logic                    wait_rebased   [PAYLOAD_SLOTS];
+  logic [1:0]              wait_class     [PAYLOAD_SLOTS];
+  logic [7:0]              wait_beam      [PAYLOAD_SLOTS];
+  logic [SLOT_WIDTH-1:0]   wait_slot      [PAYLOAD_SLOTS];
+  logic [FRAME_WIDTH-1:0]  wait_frame     [PAYLOAD_SLOTS];
+  logic [7:0]              wait_error     [PAYLOAD_SLOTS];
+  logic [15:0]             wait_deviation [PAYLOAD_SLOTS];
+  logic [ENERGY_WIDTH-1:0] wait_energy    [PAYLOAD_SLOTS];
+  logic [31:0]             wait_start     [PAYLOAD_SLOTS];
+  logic [1:0]              write_ptr;
+  logic [1:0]              read_ptr;
   logic                    go;
   logic                    proc_valid;
   logic                    timing_pending;
 
-  assign payload_in = wait_valid & ~wait_ready & payload_done;
-  assign go         = wait_valid & wait_ready & ~proc_valid;
+  function automatic logic [1:0] next_slot(logic [1:0] ptr);
+    return (ptr == 2'(PAYLOAD_SLOTS - 1)) ? 2'd0 : ptr + 1'b1;
+  endfunction
+
+  assign payload_slot = read_ptr;
+  assign go           = wait_valid[read_ptr] & wait_ready[read_ptr] & ~proc_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wait_valid <= 1'b0;
-      wait_ready <= 1'b0;
-      meter_done <= 1'b0;
+      write_ptr <= '0;
+      read_ptr  <= '0;
     end else begin
       if (result_valid) begin
-        wait_valid <= 1'b1;
-        wait_ready <= result_empty;
-      end else if (go) begin
-        wait_valid <= 1'b0;
-        wait_ready <= 1'b0;
-      end else if (payload_in) begin
-        wait_ready <= 1'b1;
+        write_ptr <= next_slot(write_ptr);
       end
-      meter_done <= (result_valid & result_empty) | payload_in;
+      if (go) begin
+        read_ptr <= next_slot(read_ptr);
+      end
     end
   end
 
-  // The peak's running total is replaced by the payload energy in place
-  always_ff @(posedge clk_wait) begin
-    if (result_valid) begin
-      wait_detected  <= result_detected;
-      wait_rebased   <= result_rebased;
-      wait_class     <= result_class;
-      wait_beam      <= result_beam;
-      wait_slot      <= result_slot;
-      wait_frame     <= result_frame;
-      wait_error     <= result_error;
-      wait_deviation <= result_deviation;
-      wait_energy    <= result_energy;
-      wait_payload   <= result_empty ? 32'd0 : result_total;
-    end else begin
-      wait_payload <= payload_total - wait_payload;
+  for (genvar entry = 0; entry < PAYLOAD_SLOTS; entry++) begin : g_wait
+    logic write;
+    logic clk_wait;
+
+    assign write = result_valid & (write_ptr == 2'(entry));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        wait_valid[entry] <= 1'b0;
+        wait_ready[entry] <= 1'b0;
+      end else if (write) begin
+        wait_valid[entry] <= 1'b1;
+        wait_ready[entry] <= result_empty | payload_ready[entry];
+      end else if (go && read_ptr == 2'(entry)) begin
+        wait_valid[entry] <= 1'b0;
+        wait_ready[entry] <= 1'b0;
+      end else if (wait_valid[entry] && payload_ready[entry]) begin
+        wait_ready[entry] <= 1'b1;
+      end
+    end
+
+    fine_gate fg_wait (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (clk_wait)
+    );
+
+    always_ff @(posedge clk_wait) begin
+      wait_empty[entry]     <= result_empty;
+      wait_detected[entry]  <= result_detected;
+      wait_rebased[entry]   <= result_rebased;
+      wait_class[entry]     <= result_class;
+      wait_beam[entry]      <= result_beam;
+      wait_slot[entry]      <= result_slot;
+      wait_frame[entry]     <= result_frame;
+      wait_error[entry]     <= result_error;
+      wait_deviation[entry] <= result_deviation;
+      wait_energy[entry]    <= result_energy;
+      wait_start[entry]     <= result_total;
     end
   end
 
@@ -164,17 +191,19 @@ module comparator
     end
   end
 
+  // The payload energy is the meter's total at the payload end less the
+  // running total at the peak
   always_ff @(posedge clk_record) begin
-    detected  <= wait_detected;
-    rebased   <= wait_rebased;
-    expected  <= wait_class;
-    beam      <= wait_beam;
-    slot      <= wait_slot;
-    frame     <= wait_frame;
-    error     <= wait_error;
-    deviation <= wait_deviation;
-    energy    <= wait_energy;
-    payload   <= wait_payload;
+    detected  <= wait_detected[read_ptr];
+    rebased   <= wait_rebased[read_ptr];
+    expected  <= wait_class[read_ptr];
+    beam      <= wait_beam[read_ptr];
+    slot      <= wait_slot[read_ptr];
+    frame     <= wait_frame[read_ptr];
+    error     <= wait_error[read_ptr];
+    deviation <= wait_deviation[read_ptr];
+    energy    <= wait_energy[read_ptr];
+    payload   <= wait_empty[read_ptr] ? 32'd0 : payload_total - wait_start[read_ptr];
   end
 
   // ==========================================================================
@@ -301,7 +330,7 @@ module comparator
     end
   end
 
-  assign busy = wait_valid | proc_valid | meter_done | record_written | record_dropped;
+  assign busy = (|wait_valid) | proc_valid | record_written | record_dropped;
 
   // ==========================================================================
   // Fine gates
@@ -317,13 +346,6 @@ module comparator
       in_reset <= 1'b0;
     end
   end
-
-  fine_gate fg_wait (
-    .clk         (clk),
-    .enable      (result_valid || payload_in),
-    .test_enable (scan_en),
-    .gated_clk   (clk_wait)
-  );
 
   fine_gate fg_record (
     .clk         (clk),
@@ -366,12 +388,8 @@ module comparator
   // The pin is needed because in simulation the synchronized reset can start
   // high and fall only at the first clock edge.
 
-  // A dwell result finds the payload wait free, or leaving in that cycle
+  // A dwell result finds its entry free
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
-    result_valid |-> !wait_valid || go);
-
-  // The meter ends only a payload that is waited for
-  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
-    payload_done |-> wait_valid && !wait_ready);
+    result_valid |-> !wait_valid[write_ptr] || (go && read_ptr == write_ptr));
 
 endmodule

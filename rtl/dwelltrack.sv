@@ -165,12 +165,15 @@ module dwelltrack
   logic                                peak_detected;
   logic [ENERGY_WIDTH-1:0]             peak_energy;
   logic [TOTAL_WIDTH-1:0]              peak_total;
-  logic [INDEX_WIDTH-1:0]              payload_end;
-  logic                                payload_arm;
-  logic                                payload_done;
+  logic                                cand_new;
+  logic                                cand_start;
+  logic [INDEX_WIDTH-1:0]              cand_position;
+  logic [15:0]                         payload_length;
+  logic [1:0]                          payload_slot;
+  logic [PAYLOAD_SLOTS-1:0]            payload_ready;
+  logic                                payload_wait;
   logic [TOTAL_WIDTH-1:0]              payload_total;
   logic                                meter_keep;
-  logic                                meter_done;
 
   // Tracker and comparator
   logic        offset_read;
@@ -431,9 +434,8 @@ module dwelltrack
     .hold  (corr_hold)
   );
 
-  // The meter stays open past a payload end when the next dwell's window
-  // has already opened
-  assign meter_clear = meter_done & ~meter_keep;
+  // The meter stays open while a window is open or a payload end is to come
+  assign meter_clear = ~meter_keep & ~payload_wait;
 
   region_hold u_hold_meter (
     .clk   (clk_meter),
@@ -470,6 +472,9 @@ module dwelltrack
     .search_first  (search_first),
     .threshold     (threshold),
     .peak_done     (peak_done),
+    .cand_new      (cand_new),
+    .cand_start    (cand_start),
+    .cand_position (cand_position),
     .peak_index    (peak_index),
     .peak_mag      (peak_mag),
     .peak_detected (peak_detected),
@@ -485,12 +490,17 @@ module dwelltrack
     .count         (count),
     .search_first  (search_first),
     .sample_power  (sample_power),
-    .payload_end   (payload_end),
-    .payload_arm   (payload_arm),
-    .lane_energy   (lane_energy),
-    .lane_total    (lane_total),
-    .payload_done  (payload_done),
-    .payload_total (payload_total)
+    .lane_energy    (lane_energy),
+    .lane_total     (lane_total),
+    .cand_new       (cand_new),
+    .cand_start     (cand_start),
+    .cand_position  (cand_position),
+    .peak_done      (peak_done),
+    .payload_length (payload_length),
+    .payload_slot   (payload_slot),
+    .payload_ready  (payload_ready),
+    .payload_total  (payload_total),
+    .payload_wait   (payload_wait)
   );
 
   // ==========================================================================
@@ -527,8 +537,7 @@ module dwelltrack
     .peak_total         (peak_total),
     .search_first       (search_first),
     .threshold          (threshold),
-    .payload_end        (payload_end),
-    .payload_arm        (payload_arm),
+    .payload_length     (payload_length),
     .meter_keep         (meter_keep),
     .armed              (armed),
     .arm                (arm),
@@ -581,9 +590,9 @@ module dwelltrack
     .result_empty     (result_empty),
     .tolerance        (tolerance),
     .viol_mask        (viol_mask),
-    .payload_done     (payload_done),
+    .payload_ready    (payload_ready),
     .payload_total    (payload_total),
-    .meter_done       (meter_done),
+    .payload_slot     (payload_slot),
     .power_lock       (power_lock),
     .power_read       (power_read),
     .power_write      (power_write),

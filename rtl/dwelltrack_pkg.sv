@@ -41,7 +41,10 @@ package dwelltrack_pkg;
 `endif
   localparam int FRAME_WIDTH = 15 - SLOT_WIDTH;
 
-  // payload_done is visible in cycle (payload_end >> 2) + PAYLOAD_LATENCY
+  // A payload total is ready in cycle (payload end >> 2) + PAYLOAD_LATENCY,
+  // two cycles later for a span under 20 samples. Three dwells can wait for
+  // their payload ends at once.
   localparam int PAYLOAD_LATENCY     = 6;
+  localparam int PAYLOAD_SLOTS       = 3;
 
 endpackage

@@ -15,6 +15,9 @@ module peak_search
   input  logic [INDEX_WIDTH-1:0]              search_first,
   input  logic [31:0]                         threshold,
   output logic                                peak_done,
+  output logic                                cand_new,
+  output logic                                cand_start,
+  output logic [INDEX_WIDTH-1:0]              cand_position,
   output logic [INDEX_WIDTH-1:0]              peak_index,
   output logic [MAG_WIDTH-1:0]                peak_mag,
   output logic                                peak_detected,
@@ -221,6 +224,11 @@ module peak_search
       end
     end
   end
+
+  // The running peak as it forms, for the meter's payload ends
+  assign cand_new      = cand_wins;
+  assign cand_start    = cand_valid & cand_first;
+  assign cand_position = cand_index;
 
   assign peak_mag    = MAG_WIDTH'(found_mag);
   assign peak_energy = ENERGY_WIDTH'(found_energy);

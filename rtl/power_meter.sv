@@ -12,12 +12,21 @@ module power_meter
   input  logic [COUNT_WIDTH-1:0]              count,
   input  logic [INDEX_WIDTH-1:0]              search_first,
   input  logic [3:0][POWER_WIDTH-1:0]         sample_power,
-  input  logic [INDEX_WIDTH-1:0]              payload_end,
-  input  logic                                payload_arm,
   output logic [3:0][HEADER_ENERGY_WIDTH-1:0] lane_energy,
   output logic [3:0][TOTAL_WIDTH-1:0]         lane_total,
-  output logic                                payload_done,
-  output logic [TOTAL_WIDTH-1:0]              payload_total
+
+  // Running peak of the search and the slot length of its dwell
+  input  logic                                cand_new,
+  input  logic                                cand_start,
+  input  logic [INDEX_WIDTH-1:0]              cand_position,
+  input  logic                                peak_done,
+  input  logic [15:0]                         payload_length,
+
+  // Payload totals, one slot per dwell in dwell order
+  input  logic [1:0]                          payload_slot,
+  output logic [PAYLOAD_SLOTS-1:0]            payload_ready,
+  output logic [TOTAL_WIDTH-1:0]              payload_total,
+  output logic                                payload_wait
 );
 
   // The sums work on the beat three cycles behind the front end, so that they
@@ -56,12 +65,6 @@ module power_meter
   logic [HEADER_ENERGY_WIDTH-1:0] energy_base;
   logic [TOTAL_WIDTH-1:0]         total_base;
 
-  logic [BEAT_WIDTH-1:0]          payload_next;
-  logic [BEAT_WIDTH-1:0]          payload_prefix;
-  logic                           payload_hit;
-  logic                           payload_armed;
-  logic                           payload_match;
-  logic                           clk_payload_total;
 
   // ==========================================================================
   // Sample power line
@@ -124,7 +127,10 @@ module power_meter
   // The header sum restarts at the beat holding search_first - 2L + 1, the
   // first sample of the earliest header. Until 2L samples have entered after
   // the restart, a leaving sample was never summed and is dropped. The
-  // distance is formed for the beat whose leaving samples are taken next.
+  // distance is formed for the beat whose leaving samples are taken next. A
+  // window opened late, after its restart beat, finds the meter open since
+  // the window before, so the sum runs on without a restart and every
+  // leaving sample is taken.
   always_comb begin
     lag = '0;
     for (int first_lane = 0; first_lane < 4; first_lane++) begin
@@ -140,7 +146,7 @@ module power_meter
     if (!rst_n) begin
       restart <= 1'b0;
     end else begin
-      restart <= since_restart == COUNT_WIDTH'(1);
+      restart <= (since_restart == COUNT_WIDTH'(1)) & ~leave_valid[0];
     end
   end
 
@@ -153,7 +159,8 @@ module power_meter
         if (!rst_n) begin
           open <= 1'b0;
         end else begin
-          open <= $signed(since_restart) >= $signed(COUNT_WIDTH'(leave_lag(lane)));
+          open <= ($signed(since_restart) >= $signed(COUNT_WIDTH'(leave_lag(lane))))
+                | (open & (since_restart != '0));
         end
       end
 
@@ -208,57 +215,179 @@ module power_meter
   end
 
   // ==========================================================================
-  // Payload end
+  // Payload ends
   // ==========================================================================
 
-  // The total at payload_end is taken a cycle before the lane totals reach
-  // it, from the total of the beat before and the prefix of payload_end's beat.
+  // Each dwell takes the next of PAYLOAD_SLOTS slots at the first position
+  // of its search, and its slot follows the running peak: a new peak moves
+  // the end to position + 4 len - 2L. An end at least 20 samples after its
+  // position is taken a cycle before the lane totals reach it, like a
+  // payload end known early. A shorter span can end before the peak is
+  // known, so its end is taken from the lane totals as they reach the lane
+  // maximum, two cycles later, and in the cycle of the peak itself when the
+  // end lies in the next beat.
+  localparam int SPAN_WIDTH = 18;
+  localparam int SHORT_SPAN = 20;
+
+  logic [SPAN_WIDTH-1:0]  span;
+  logic                   span_empty;
+  logic                   span_short;
+  logic [INDEX_WIDTH-1:0] live_end;
+  logic [2:0]             live_step;
+  logic [1:0]             live;
+  logic [BEAT_WIDTH-1:0]  prefix [4];
+
+  assign span       = {payload_length, 2'b00} - SPAN_WIDTH'(2 * CORR_LENGTH);
+  assign span_empty = {payload_length, 1'b0} <= 17'(CORR_LENGTH);
+  assign span_short = span < SPAN_WIDTH'(SHORT_SPAN);
+  assign live_end   = cand_position + INDEX_WIDTH'(span);
+  // Beats from the peak's beat to its end's beat, and the end's lane
+  assign live_step  = 3'((SPAN_WIDTH'(cand_position[1:0]) + span) >> 2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live <= '0;
+    end else if (peak_done) begin
+      live <= (live == 2'(PAYLOAD_SLOTS - 1)) ? 2'd0 : live + 1'b1;
+    end
+  end
+
+  // Lane prefixes of the beat at the line's head
   always_comb begin
-    payload_next = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      if (2'(lane) <= payload_end[1:0]) begin
-        payload_next = payload_next + BEAT_WIDTH'(line[3-lane]);
+      prefix[lane] = (lane == 0) ? BEAT_WIDTH'(line[3])
+                                 : prefix[lane-1] + BEAT_WIDTH'(line[3-lane]);
+    end
+  end
+
+  logic [TOTAL_WIDTH-1:0]   slot_total [PAYLOAD_SLOTS];
+  logic [PAYLOAD_SLOTS-1:0] slot_pending;
+
+  for (genvar slot = 0; slot < PAYLOAD_SLOTS; slot++) begin : g_slot
+    logic                   is_live;
+    logic                   alloc;
+    logic                   moved;
+    logic                   armed;
+    logic                   short_span;
+    logic                   done;
+    logic [INDEX_WIDTH-1:0] end_at;
+    logic                   early_hit;
+    logic                   early_match;
+    logic [BEAT_WIDTH-1:0]  early_prefix;
+    logic                   late_now;
+    logic                   late_hit;
+    logic [1:0]             late_lane;
+    logic                   clk_end;
+    logic                   clk_total;
+
+    assign is_live = live == 2'(slot);
+    assign alloc   = is_live & cand_start;
+    assign moved   = is_live & cand_new & ~span_empty;
+
+    fine_gate fg_end (
+      .clk         (clk),
+      .enable      (alloc | moved),
+      .test_enable (scan_en),
+      .gated_clk   (clk_end)
+    );
+
+    always_ff @(posedge clk_end) begin
+      if (alloc) begin
+        short_span <= span_short;
+      end
+      if (moved) begin
+        end_at <= live_end;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        armed <= 1'b0;
+      end else if (alloc) begin
+        armed <= ~span_empty;
+      end
+    end
+
+    // Early path: compare a cycle before the lane totals reach the end
+    assign early_hit = armed & ~done & ~short_span
+                     & (count - end_at[INDEX_WIDTH-1:2] == COUNT_WIDTH'(PAYLOAD_LATENCY - 2));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        early_match <= 1'b0;
+      end else begin
+        early_match <= early_hit & ~moved;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (early_hit) begin
+        early_prefix <= prefix[end_at[1:0]];
+      end
+    end
+
+    // Late path: the lane totals of the end's beat, in the cycle of the
+    // peak when the end lies in the next beat
+    assign late_now  = moved & span_short & (live_step == 3'd1);
+    assign late_hit  = late_now
+                     | (armed & ~done & short_span & ~moved
+                        & (count - end_at[INDEX_WIDTH-1:2] == COUNT_WIDTH'(PEAK_LATENCY - 2)));
+    assign late_lane = late_now ? live_end[1:0] : end_at[1:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        done <= 1'b0;
+      end else if (late_hit) begin
+        done <= 1'b1;
+      end else if (alloc | moved) begin
+        done <= 1'b0;
+      end else if (early_match) begin
+        done <= 1'b1;
+      end
+    end
+
+    fine_gate fg_total (
+      .clk         (clk),
+      .enable      (early_match | late_hit),
+      .test_enable (scan_en),
+      .gated_clk   (clk_total)
+    );
+
+    always_ff @(posedge clk_total) begin
+      slot_total[slot] <= late_hit ? lane_total[late_lane]
+                                   : total_base + TOTAL_WIDTH'(g_lane[3].enter_prefix)
+                                     + TOTAL_WIDTH'(early_prefix);
+    end
+
+    assign payload_ready[slot] = done;
+    assign slot_pending[slot]  = armed & ~done;
+  end
+
+  always_comb begin
+    payload_total = slot_total[0];
+    for (int slot = 1; slot < PAYLOAD_SLOTS; slot++) begin
+      if (payload_slot == 2'(slot)) begin
+        payload_total = slot_total[slot];
       end
     end
   end
 
-  assign payload_hit = count - payload_end[INDEX_WIDTH-1:2] == COUNT_WIDTH'(PAYLOAD_LATENCY - 2);
-
-  always_ff @(posedge clk) begin
-    payload_prefix <= payload_next;
-  end
-
-  // The total loads once per payload
-  fine_gate fg_payload_total (
-    .clk         (clk),
-    .enable      (payload_match),
-    .test_enable (scan_en),
-    .gated_clk   (clk_payload_total)
-  );
-
-  always_ff @(posedge clk_payload_total) begin
-    payload_total <= total_base + TOTAL_WIDTH'(g_lane[3].enter_prefix) + TOTAL_WIDTH'(payload_prefix);
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      payload_armed <= 1'b0;
-      payload_match <= 1'b0;
-      payload_done  <= 1'b0;
-    end else begin
-      payload_armed <= payload_arm | (payload_armed & ~payload_hit);
-      payload_match <= payload_armed & payload_hit;
-      payload_done  <= payload_match;
-    end
-  end
+  assign payload_wait = |slot_pending;
 
   // The checks are off while the reset pin or its synchronized copy is low.
   // The pin is needed because in simulation the synchronized reset can start
   // high and fall only at the first clock edge.
 
-  // One payload at a time, written at least eight cycles ahead of its beat
-  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n) payload_arm |-> !payload_armed);
-  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
-    payload_arm |=> $signed(payload_end[INDEX_WIDTH-1:2] - count) >= 7);
+  // An end is never behind the path that takes it, and a slot is taken
+  // again only after its payload
+  for (genvar slot = 0; slot < PAYLOAD_SLOTS; slot++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
+      g_slot[slot].moved && !span_short |->
+        $signed(live_end[INDEX_WIDTH-1:2] - count + COUNT_WIDTH'(PAYLOAD_LATENCY - 3)) >= 0);
+    assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
+      g_slot[slot].moved && span_short |-> live_step != 3'd0);
+    assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
+      g_slot[slot].alloc |-> !(g_slot[slot].armed && !g_slot[slot].done));
+  end
 
 endmodule

@@ -44,8 +44,7 @@ module tracker
   output logic [31:0]            threshold,
 
   // Power meter
-  output logic [INDEX_WIDTH-1:0] payload_end,
-  output logic                   payload_arm,
+  output logic [15:0]            payload_length,
   output logic                   meter_keep,
 
   // Window targets
@@ -421,21 +420,8 @@ module tracker
   // Payload end and dwell result
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      payload_arm <= 1'b0;
-    end else begin
-      payload_arm <= peak_done & ~search_empty;
-    end
-  end
-
-  always_ff @(posedge clk_peak or negedge rst_n) begin
-    if (!rst_n) begin
-      payload_end <= '0;
-    end else if (peak_done) begin
-      payload_end <= peak_index + {8'b0, search_length, 2'b00} - INDEX_WIDTH'(2 * CORR_LENGTH);
-    end
-  end
+  // The meter follows the running peak with the dwell's payload end
+  assign payload_length = search_length;
 
   assign result_valid     = peak_done;
   assign result_detected  = peak_detected;
@@ -494,7 +480,7 @@ module tracker
 
   // Every register that still has to change keeps g_track running
   assign busy = (|entry_valid) | (|read_stage) | searching | (|loop_step) | pattern_busy
-              | payload_arm | load_taken;
+              | load_taken;
 
   // ==========================================================================
   // Fine gates
@@ -574,9 +560,5 @@ module tracker
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     $past(peak_done && (|entry_valid), 5) |->
       arm || $past(arm) || $past(arm, 2) || $past(arm, 3) || $past(arm, 4));
-
-  // The meter must see the payload end before the sample reaches it
-  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
-    payload_arm |-> $signed(payload_end[INDEX_WIDTH-1:2] - count) >= 4);
 
 endmodule

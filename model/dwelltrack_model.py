@@ -14,6 +14,8 @@ SAMPLE_MOD = 1 << 26
 LEAD_CYCLES = 96
 SEARCH_REACH = 64
 MIN_GAP_SAMPLES = 64
+SYNC_REACH = 16
+LATE_WINDOW_LIMIT = 16
 FAB_RESET_MARGIN = 20
 OPERATING_RANGE = 256
 SLOT_COUNT = 512
@@ -393,6 +395,7 @@ class Latency:
     restore: int = 20
     reset_release: int = 2
     counter_offset: int = 0
+    follow: int = 9
 
 
 # The block fetches the next slot in the cycle after a take (specification,
@@ -411,6 +414,26 @@ SLOW = Latency(smp_effect=60, smp_done=100, cfg_effect=12, cfg_done=40, fetch=4,
 # the beat of the last correlation sample, whichever is later. The checks of
 # exact cycles take their cycles from this set.
 BLOCK = Latency(fetch=BLOCK_FETCH, record=14, result=17)
+
+
+# =============================================================================
+# Record write cycle
+# =============================================================================
+
+
+def record_write_cycle(payload_last, search_last, settle_cycle, earlier_cycle, latency):
+    """Cycle of a record's last word, from the bench samples of the last
+    payload and correlation samples. A record is due once both are in and
+    the loop has settled, and is written in dwell order, at least
+    latency.follow cycles after the last word of the record before it. A
+    payload end that passed before the search result was known leaves the
+    search to set the cycle. The cycle of a record that waits for the one
+    before it is not yet specified, and every check of exact cycles takes it
+    from here."""
+    due = max(payload_last // 4 + latency.record, search_last // 4 + latency.result, settle_cycle + 1)
+    if earlier_cycle is None:
+        return due
+    return max(due, earlier_cycle + latency.follow)
 
 
 
@@ -458,6 +481,11 @@ class Dwell:
     record_cycle: int = None
     result: dict = None
     lost: bool = False
+    given_up: bool = False
+    late: int = 0
+    moved: int = 0
+    moves: int = 0
+    record_due: int = None
     window_first: int = None
     window_last: int = None
 
@@ -629,6 +657,8 @@ class Slot:
     word: int
     start: int
     offset: int
+    moved: int = 0
+    moves: int = 0
 
 
 class Model:
@@ -685,6 +715,7 @@ class Model:
         self.miss = 0
         self.dwells = []
         self.awaiting = []
+        self.record_waits = {}
         self.events = {}
         self.records = []
         self.log = DwellLog()
@@ -700,6 +731,7 @@ class Model:
         self.wraps = []
         self.depths = []
         self.realigns = []
+        self.sync_moves = []
         self.start_edges = []
         self.starts = []
         self.resets = []
@@ -766,6 +798,8 @@ class Model:
         self.running = False
         self.frame_count = 0
         self.origin = 0
+        self.previous_origin = None
+        self.moved = 0
         self.next_slot = 0
         self.next_offset = 0
         self.frame_total = 0
@@ -792,6 +826,7 @@ class Model:
             if event and self.plan_valid:
                 self.running = True
                 self.origin = count
+                self.previous_origin = None
                 self.next_slot = 0
                 self.next_offset = 0
                 self.wrap_next = False
@@ -807,15 +842,32 @@ class Model:
             self._fetch(cycle, count)
         if event:
             monitored = self.pending is not None and bool(plan_fields(self.pending.word)["monitor"])
-            shift = to_signed(count - self.origin, 24)
+            shift = self._sync_shift(count)
             self.realigns.append((cycle, shift, monitored, self.wrap_next, self.pending is None))
-            self.origin = count
+            self.origin = (self.origin + shift) % COUNTER_MOD
+            if self.previous_origin is not None:
+                self.previous_origin = (self.previous_origin + shift) % COUNTER_MOD
+            if shift:
+                self.moved += shift
+                self.sync_moves.append(shift)
         if self.pending is not None and count == (self.pending.start - LEAD_CYCLES) % COUNTER_MOD:
             self._take(cycle, skipped=False)
+
+    def _sync_shift(self, count):
+        # The sync belongs to the frame of the most recently fetched slot or
+        # to the frame before it, whichever starts nearer, and to the later
+        # one at equal distance. Before the first wrap there is no frame
+        # before.
+        later = to_signed(count - self.origin, 24)
+        if self.previous_origin is None:
+            return later
+        earlier = to_signed(count - self.previous_origin, 24)
+        return earlier if earlier + later < 0 else later
 
     def _fetch(self, cycle, count):
         self.fetch_cycle = None
         if self.wrap_next:
+            self.previous_origin = self.origin
             self.origin = (self.origin + self.frame_total) % COUNTER_MOD
             self.next_offset = 0
             self.wrap_next = False
@@ -830,7 +882,7 @@ class Model:
             self.error(f"fetch of unwritten plan word {self.next_slot} in bank {self.active_bank}")
             word = plan_word(0xFFFF, frame_end=True)
         start = (self.origin + self.next_offset) % COUNTER_MOD
-        self.pending = Slot(self.next_slot, word, start, self.next_offset)
+        self.pending = Slot(self.next_slot, word, start, self.next_offset, self.moved, len(self.sync_moves))
         if self.first_frame and plan_fields(word)["monitor"]:
             room = (start - self.origin) % COUNTER_MOD
             if 88 <= room <= 108:
@@ -847,7 +899,8 @@ class Model:
             dwell = Dwell(index=len(self.dwells), slot=slot.index, word=slot.word,
                           start=slot.start, origin=self.origin, frame=self.frame_count,
                           take_cycle=cycle, epoch=self.epoch, beam=fields["beam"],
-                          expected=fields["expected"], length=fields["length"])
+                          expected=fields["expected"], length=fields["length"],
+                          moved=slot.moved, moves=slot.moves)
             self.dwells.append(dwell)
             self.awaiting.append(dwell)
             self._schedule(cycle + self.latency.predict, self._predict_ready)
@@ -893,6 +946,9 @@ class Model:
                     return
             self.awaiting.pop(0)
             self._predict(dwell, cycle)
+            if dwell.given_up:
+                self._schedule(dwell.settle_cycle, self._predict_ready)
+                return
 
     def _predict(self, dwell, cycle):
         length = self.length
@@ -922,14 +978,29 @@ class Model:
         previous = self.dwells[dwell.index - 1] if dwell.index > 0 else None
         if previous is not None and not previous.lost and previous.epoch == dwell.epoch:
             dwell.gap = to_signed((dwell.prediction - 65) - (previous.prediction + 2 * length + 63), 26)
-            if dwell.gap < MIN_GAP_SAMPLES:
+            if dwell.gap < MIN_GAP_SAMPLES and not self._sync_gap(previous, dwell):
                 self.error(f"dwell {dwell.index} follows dwell {previous.index} by {dwell.gap} samples")
-        if dwell.window_first // 4 <= cycle:
-            self.error(f"dwell {dwell.index} predicted after its window opened")
+
+        # A window whose opening compare has passed is searched in full when
+        # late by at most LATE_WINDOW_LIMIT cycles, else given up and counted.
+        open_target = (dwell.prediction_bench - 69) >> 2
+        dwell.late = cycle + 1 - open_target
+        if dwell.late > LATE_WINDOW_LIMIT:
+            dwell.given_up = True
+            dwell.settle_cycle = cycle + 1
+            self.log.drops = min(self.log.drops + 1, 0xFFFF)
+            return
         if self.header_hook is not None:
             self.header_hook(self, dwell)
         last = dwell.prediction_bench + 2 * length + 63
         self._schedule(last // 4 + self.latency.search, lambda now, d=dwell: self._search(d, now))
+
+    def _sync_gap(self, previous, dwell):
+        # A gap below the minimum is legal when only frame syncs within
+        # SYNC_REACH cycles of the predicted frame start shrank it.
+        planned = dwell.gap - 4 * (dwell.moved - previous.moved)
+        moves = self.sync_moves[previous.moves:dwell.moves]
+        return bool(moves) and planned >= MIN_GAP_SAMPLES and all(abs(move) <= SYNC_REACH for move in moves)
 
     def _search(self, dwell, cycle):
         if dwell.lost:
@@ -969,16 +1040,34 @@ class Model:
                 dwell.rebased = True
         dwell.settle_cycle = cycle + self.latency.update
         self._schedule(dwell.settle_cycle, self._predict_ready)
-        search_last = dwell.prediction_bench + 2 * length + 63
-        record_cycle = max(dwell.payload_end_bench // 4 + self.latency.record,
-                           search_last // 4 + self.latency.result, dwell.settle_cycle + 1)
-        self._schedule(record_cycle, lambda now, d=dwell: self._record(d, now))
+        self._queue_record(dwell)
+
+    def _earlier_dwell(self, dwell):
+        # The dwell whose record comes before this one's, in dwell order
+        for index in range(dwell.index - 1, -1, -1):
+            earlier = self.dwells[index]
+            if earlier.epoch != dwell.epoch:
+                return None
+            if not earlier.lost and not earlier.given_up:
+                return earlier
+        return None
+
+    def _queue_record(self, dwell):
+        earlier = self._earlier_dwell(dwell)
+        if earlier is not None and earlier.record_cycle is None:
+            self.record_waits[earlier.index] = dwell
+            return
+        search_last = dwell.prediction_bench + 2 * self.length + 63
+        dwell.record_due = record_write_cycle(dwell.payload_end_bench, search_last, dwell.settle_cycle,
+                                              earlier.record_cycle if earlier else None, self.latency)
+        self._schedule(dwell.record_due, lambda now, d=dwell: self._record(d, now))
 
     def _record(self, dwell, cycle):
         if dwell.lost:
             return
-        if self.records and self.records[-1].cycle > cycle:
-            self.error(f"record of dwell {dwell.index} would overtake an earlier record")
+        if self.records and self.records[-1].cycle + self.latency.follow > cycle:
+            self.error(f"record of dwell {dwell.index} comes within {self.latency.follow} cycles "
+                       f"of the record before it")
         dwell.record_cycle = cycle
         dwell.payload_energy = min(sum(sample_power(self.beats.sample(n))
                                        for n in range(dwell.peak_bench + 1, dwell.payload_end_bench + 1)),
@@ -1024,6 +1113,9 @@ class Model:
             if asserted - FAB_RESET_MARGIN <= cycle <= released + FAB_RESET_MARGIN:
                 self.error(f"record {record.index} written near the clk_fab reset at {asserted}")
         self.log.write(record, cycle)
+        waiting = self.record_waits.pop(dwell.index, None)
+        if waiting is not None:
+            self._queue_record(waiting)
 
         # Only a record that is written, with a violation of a class that is
         # not masked in its own cycle, sets the flag.
@@ -1043,13 +1135,14 @@ class Model:
         # A reset meant to cut a dwell must find it before its record, in
         # every latency set, which the comparison of the sets checks.
         for dwell in self.dwells:
-            if dwell.record_cycle is None and not dwell.lost:
+            if dwell.record_cycle is None and not dwell.lost and not dwell.given_up:
                 dwell.lost = True
                 if cut:
                     self.cut_dwells.append(dwell)
                 else:
                     self.error(f"dwell {dwell.index} in flight at a clk_smp reset")
         self.awaiting = []
+        self.record_waits = {}
         self.events = {}
         if self.log.pending():
             self.error("records not yet delivered at a clk_smp reset")
@@ -1332,7 +1425,7 @@ class Model:
     def _drained(self):
         if self.awaiting or self.events or self.log.pending():
             return False
-        return all(d.record_cycle is not None or d.lost for d in self.dwells)
+        return all(d.record_cycle is not None or d.lost or d.given_up for d in self.dwells)
 
     # -------------------------------------------------------------------------
     # Results

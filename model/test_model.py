@@ -668,5 +668,122 @@ class Derivative(unittest.TestCase):
         self.assertEqual(model.config.value[1], dm.LOOP_RESET)
 
 
+# =============================================================================
+# Frame syncs, late windows and record order of release 1.7
+# =============================================================================
+
+OTHER_BEAM = 6
+# First sync after the plan is loaded
+FIRST_SYNC = 1000
+
+
+def plan_run(words, syncs, cycles, offsets=(0, 0), headers=(), length=40):
+    beats = dm.Beats(cycles)
+    for sync in syncs:
+        beats.sync[sync] = True
+    for start in headers:
+        place_header(beats, start, length=length)
+    write = dm.OP_WRITE
+    ops = []
+    for beam, offset in zip((BEAM, OTHER_BEAM), offsets):
+        ops += [dm.Op(0, write, dm.PATTERN_BASE + 2 * beam, PATTERN & 0xFFFFFFFF),
+                dm.Op(0, write, dm.PATTERN_BASE + 2 * beam + 1, PATTERN >> 32),
+                dm.Op(0, write, dm.POWER_BASE + beam, 20000),
+                dm.Op(0, write, dm.TIMING_BASE + beam, offset & 0xFFFF)]
+    ops += [dm.Op(0, write, dm.PLAN_BASE + slot, word) for slot, word in enumerate(words)]
+    ops += [dm.Op(0, write, dm.ADDR_CTRL, dm.CTRL_SWAP), dm.Op(cycles - 100, dm.OP_END)]
+    return dm.Model(beats, ops, length).run()
+
+
+def written(model):
+    return [(d.frame, d.slot) for d in model.dwells if d.record_cycle is not None]
+
+
+class Rules17(unittest.TestCase):
+    def test_on_time_sync_after_the_next_fetch(self):
+        # Slot 0 of the next frame is fetched 95 cycles before each sync,
+        # which still belongs to the frame that starts at it.
+        syncs = [FIRST_SYNC + 300 * k for k in range(6)]
+        model = plan_run([dm.plan_word(300, True, 2, BEAM, frame_end=True)], syncs, FIRST_SYNC + 2000)
+        self.assertEqual(model.errors, [])
+        self.assertEqual([shift for _, shift, *_ in model.realigns], [0] * 5)
+        self.assertEqual(written(model), [(frame, 0) for frame in range(1, 6)])
+        self.assertEqual([d.start - FIRST_SYNC for d in model.dwells[:5]], [300 * frame for frame in range(1, 6)])
+
+    def test_sync_credited_to_the_frame_before(self):
+        # Slot 1 is taken 6 cycles before its own frame starts, so the next
+        # frame is fetched before each sync. Frame 0 is skipped by the start
+        # rule.
+        words = [dm.plan_word(90, True, 2, BEAM), dm.plan_word(1500, True, 2, BEAM, frame_end=True)]
+        syncs = [FIRST_SYNC + 1590 * k for k in range(4)]
+        model = plan_run(words, syncs, FIRST_SYNC + 6400)
+        self.assertEqual(model.errors, [])
+        self.assertEqual([shift for _, shift, *_ in model.realigns], [0] * 3)
+        self.assertEqual(written(model)[:4], [(frame, slot) for frame in (1, 2) for slot in (0, 1)])
+        for dwell in model.dwells:
+            self.assertEqual(dwell.start - FIRST_SYNC, 1590 * dwell.frame + 90 * dwell.slot)
+
+    def test_nearer_frame_and_tie(self):
+        model = dm.Model(dm.Beats(10), [], L)
+        model.origin, model.previous_origin = 1000, None
+        self.assertEqual(model._sync_shift(100), -900)
+        model.previous_origin = 400
+        self.assertEqual(model._sync_shift(690), 290)
+        self.assertEqual(model._sync_shift(700), -300)
+        self.assertEqual(model._sync_shift(710), -290)
+
+    def early_frames(self, early):
+        words = [dm.plan_word(100), dm.plan_word(68, True, 2, BEAM), dm.plan_word(300, True, 2, OTHER_BEAM),
+                 dm.plan_word(400, frame_end=True)]
+        syncs = [FIRST_SYNC, FIRST_SYNC + 868, FIRST_SYNC + 2 * 868 - early]
+        return plan_run(words, syncs, FIRST_SYNC + 3600)
+
+    def test_late_window_searched(self):
+        model = self.early_frames(16)
+        self.assertEqual(model.errors, [])
+        late = [d for d in model.dwells if d.frame == 2 and d.slot == 2][0]
+        self.assertTrue(1 <= late.late <= dm.LATE_WINDOW_LIMIT)
+        self.assertLess(late.gap, dm.MIN_GAP_SAMPLES)
+        self.assertIsNotNone(late.record_cycle)
+        self.assertEqual(model.drops.value, 0)
+
+    def test_window_given_up_beyond_16_cycles(self):
+        model = self.early_frames(21)
+        self.assertEqual(len(model.errors), 1)
+        self.assertIn("follows dwell", model.errors[0])
+        late = [d for d in model.dwells if d.frame == 2 and d.slot == 2][0]
+        self.assertTrue(late.given_up)
+        self.assertGreater(late.late, dm.LATE_WINDOW_LIMIT)
+        self.assertIsNone(late.record_cycle)
+        self.assertEqual(model.drops.value, 1)
+        self.assertEqual(written(model)[:7], [(0, 1), (0, 2), (1, 1), (1, 2), (2, 1), (3, 1), (3, 2)])
+
+    def test_spacing_below_the_minimum_without_a_sync(self):
+        words = [dm.plan_word(100), dm.plan_word(67, True, 2, BEAM), dm.plan_word(300, True, 2, OTHER_BEAM),
+                 dm.plan_word(400, frame_end=True)]
+        model = plan_run(words, [FIRST_SYNC, FIRST_SYNC + 867], FIRST_SYNC + 2000)
+        self.assertTrue(any("follows dwell" in error for error in model.errors))
+
+    def test_record_waits_for_the_one_before(self):
+        # Slot 1's payload ends 200 samples after slot 2's last correlation
+        # sample, so slot 2's record is due first and waits.
+        words = [dm.plan_word(300), dm.plan_word(200, True, 2, BEAM), dm.plan_word(16, True, 2, OTHER_BEAM),
+                 dm.plan_word(500, frame_end=True)]
+        prediction = 4 * (FIRST_SYNC + 300) + 100
+        model = plan_run(words, [FIRST_SYNC], FIRST_SYNC + 2000, offsets=(100, -100), headers=[prediction + 64])
+        self.assertEqual(model.errors, [])
+        first, second = model.records[:2]
+        self.assertEqual((first.dwell.slot, second.dwell.slot), (1, 2))
+        self.assertTrue(first.dwell.detected)
+        self.assertEqual(second.cycle, first.cycle + dm.BLOCK.follow)
+        self.assertLess(second.dwell.payload_end_bench, first.dwell.payload_end_bench)
+
+    def test_record_write_cycle(self):
+        latency = dm.BLOCK
+        self.assertEqual(dm.record_write_cycle(4000, 3600, 950, None, latency), 1014)
+        self.assertEqual(dm.record_write_cycle(3000, 3600, 900, None, latency), 917)
+        self.assertEqual(dm.record_write_cycle(3000, 3600, 900, 912, latency), 921)
+
+
 if __name__ == "__main__":
     unittest.main()

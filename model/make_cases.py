@@ -2111,8 +2111,317 @@ class StaleHigh(Scenario):
         return problems
 
 
+# =============================================================================
+# Cases of release 1.7's rules
+# =============================================================================
+
+
+def record_frames(model):
+    return [(d.frame, d.slot) for d in model.dwells if d.result is not None]
+
+
+class LatePayload(Scenario):
+    name = "late_payload"
+    frame = 1000
+    summary = [
+        "A dwell whose payload ends after the next dwell's search result. Plan A: slot 0",
+        "unmonitored (300 cycles), slot 1 beam 17 (offset +100 samples, 200 cycles), slot 2",
+        "beam 90 (offset -100 samples, 300 cycles), slot 3 unmonitored (200 cycles, frame_end),",
+        "LOOP at its reset value. Slot 1's header comes 6 samples after its prediction, so its",
+        "payload ends 62 samples after slot 2's last correlation sample. Frames 0 to 2 run",
+        "plan A with frame syncs on time. Plan B has beams 18 (+29 samples) and 91 (-18) in",
+        "slots 1 and 2 and runs from frame 3, with the syncs of frames 4 to 6 each 16 cycles",
+        "before the predicted frame start. Slot 1 was fetched before each of these syncs and",
+        "keeps its start, slot 2 moves 16 cycles earlier, and slot 1's payload again ends",
+        "after slot 2's search. Slot 2's header is at its prediction. Both records of every",
+        "frame must come in dwell order, slot 1's with its whole payload energy.",
+    ]
+
+    def build(self):
+        script = self.script
+        for beam, offset in ((17, 100), (90, -100), (18, 29), (91, -18)):
+            self.new_beam(beam, offset=offset)
+            self.load_beam(beam)
+        plan_a = [PLAN(300), PLAN(200, True, 2, 17), PLAN(300, True, 2, 90), PLAN(200, frame_end=True)]
+        plan_b = [PLAN(300), PLAN(200, True, 2, 18), PLAN(300, True, 2, 91), PLAN(200, frame_end=True)]
+        idle = [PLAN(500), PLAN(500, frame_end=True)]
+        self.load_plan(plan_a)
+        script.write(CTRL, SWAP, note="plan A goes live at once")
+        self.syncs = origin = self.frame_syncs(script.bound + 50, 9, {4: -16, 5: -16, 6: -16})
+        self.trials_from = origin[4]
+        self.load_plan(plan_b)
+
+        # The swaps come after slot 3's take, clear of the wrap.
+        script.write(CTRL, SWAP, at=origin[2] + 420, note="swap to plan B")
+        self.load_plan(idle, at=origin[3] + 420)
+        script.write(CTRL, SWAP, at=origin[6] + 420, note="swap to the idle plan")
+        script.drain(400, at=origin[8] + 100)
+        script.read(STATUS, mask=NO_FRAMES, note="idle plan active")
+        script.end()
+        self.cycles = origin[8] + 300
+
+        for frame in range(7):
+            self.rules[(0, frame, 1)] = Header(6)
+            self.rules[(0, frame, 2)] = Header(0)
+
+    # Least samples from slot 2's last correlation sample to slot 1's
+    # payload end, in the frames of plan A and in those with early syncs
+    overlap = {0: 50, 1: 50, 2: 50, 4: -40, 5: -40, 6: -40}
+
+    def extra_checks(self, model):
+        problems = []
+        if record_frames(model) != [(frame, slot) for frame in range(7) for slot in (1, 2)]:
+            problems.append(f"records {record_frames(model)}")
+        for dwell in model.dwells:
+            if dwell.result is None or not dwell.detected:
+                problems.append(f"frame {dwell.frame} slot {dwell.slot} not detected")
+                continue
+            if dwell.slot != 1:
+                continue
+            following = model.dwells[dwell.index + 1]
+            search_last = following.prediction_bench + 2 * LENGTH + 63
+            if dwell.frame in self.overlap and dwell.payload_end_bench - search_last < self.overlap[dwell.frame]:
+                problems.append(f"frame {dwell.frame}: slot 1's payload ends too early")
+        return problems
+
+
+class SyncCredit(Scenario):
+    name = "sync_credit"
+    summary = [
+        "Frame syncs on time are credited to the frame that starts at them. Plan one has a",
+        "single monitored slot (beam 33, class 2, 300 cycles, frame_end) with a frame sync",
+        "every 300 cycles at the predicted frame start, so each sync comes after the next",
+        "frame's slot 0 has been fetched. Frame 0's slot is skipped by the start rule, and",
+        "frames 1 to 5 give records with frame counts 1 to 5. Plan two (slot 0 monitored, 90",
+        "cycles, slot 1 monitored, 1,500 cycles, frame_end, both beam 33) then runs frames 6",
+        "to 9 with syncs on time. Its slot 1 is taken 6 cycles before its frame starts, so",
+        "the next frame's slot 0 is fetched before the sync. Both dwells of a frame must carry",
+        "that frame's count. Headers are at the prediction.",
+    ]
+
+    def build(self):
+        script = self.script
+        self.new_beam(33, offset=0)
+        self.load_beam(33)
+        plan_one = [PLAN(300, True, 2, 33, frame_end=True)]
+        plan_two = [PLAN(90, True, 2, 33), PLAN(1500, True, 2, 33, frame_end=True)]
+        idle = [PLAN(400), PLAN(400, frame_end=True)]
+        self.load_plan(plan_one)
+        script.write(CTRL, SWAP, note="plan one goes live at once")
+        first = script.bound + 50
+        self.syncs = origin = [first + 300 * k for k in range(7)] + [first + 1800 + 1590 * k for k in range(1, 5)]
+        self.load_plan(plan_two)
+
+        # Plan one fetches slot 0 of the frame after next 205 cycles into a
+        # frame, plan two the next frame's 5 cycles before its start.
+        script.write(CTRL, SWAP, at=origin[4] + 60, note="swap to plan two")
+        script.read(STATUS, at=origin[7] + 300, note="plan two running, frame count 7")
+        self.load_plan(idle)
+        script.write(CTRL, SWAP, at=origin[8] + 100, note="swap to the idle plan")
+        script.drain(400, at=origin[10] + 400)
+        script.read(STATUS, mask=NO_FRAMES, note="idle plan active")
+        script.end()
+        self.cycles = origin[10] + 600
+
+        for frame in range(1, 10):
+            for slot in (0, 1):
+                self.rules[(0, frame, slot)] = Header(0)
+
+    def extra_checks(self, model):
+        intended = [(frame, 0) for frame in range(1, 6)] + [(frame, slot) for frame in range(6, 10) for slot in (0, 1)]
+        if record_frames(model) != intended:
+            return [f"records {record_frames(model)}"]
+        return []
+
+
+class ShortPayload(Scenario):
+    name = "short_payload"
+    summary = [
+        "Short payloads. One plan of {frame} cycles holds monitored slots of class 2 between",
+        "unmonitored slots of 400 cycles, every beam with offset 0: slot 1 of 30 cycles with",
+        "its header at the prediction, slot 3 of 45 cycles with its header 20 samples early,",
+        "slot 5 of 60 cycles with its header 50 samples early, and slots 7 and 8 of 68 and 300",
+        "cycles back to back. Slot 7 has no header and tvalid low over its search, so every",
+        "position has M = 0, n* is the first position (H* 64 samples before P) and its payload",
+        "ends where slot 8's search begins. Slot 8's header is at the prediction. Slot 1's",
+        "payload ends before its last correlation sample. Every dwell must give",
+        "one record with the payload from n* + 1 to H* + 4 len - 1. Two frames.",
+    ]
+
+    def build(self):
+        script = self.script
+        for beam in range(40, 45):
+            self.new_beam(beam, offset=0)
+            self.load_beam(beam)
+        plan = [PLAN(400), PLAN(30, True, 2, 40), PLAN(400), PLAN(45, True, 2, 41), PLAN(400),
+                PLAN(60, True, 2, 42), PLAN(400), PLAN(68, True, 2, 43), PLAN(300, True, 2, 44),
+                PLAN(400, frame_end=True)]
+        self.frame = frame_length(plan)
+        self.facts.update(frame=f"{self.frame:,}")
+        idle = [PLAN(500), PLAN(500, frame_end=True)]
+        self.load_plan(plan)
+        script.write(CTRL, SWAP, note="short payload plan goes live at once")
+        self.syncs = origin = self.frame_syncs(script.bound + 50, 3)
+        self.load_plan(idle)
+        script.write(CTRL, SWAP, at=origin[1] + 1000, note="swap to the idle plan")
+        script.drain(400, at=origin[2] + 600)
+        script.read(STATUS, mask=NO_FRAMES, note="idle plan active")
+        script.end()
+        self.cycles = origin[2] + 800
+
+        for frame in range(2):
+            self.rules.update({
+                (0, frame, 1): Header(0), (0, frame, 3): Header(-20), (0, frame, 5): Header(-50),
+                (0, frame, 7): Header(present=False, detect=False, gaps=[(-72, 276)]), (0, frame, 8): Header(0),
+            })
+
+    def extra_checks(self, model):
+        problems = []
+        intended = [(frame, slot) for frame in range(2) for slot in (1, 3, 5, 7, 8)]
+        if record_frames(model) != intended:
+            problems.append(f"records {record_frames(model)}")
+        for dwell in model.dwells:
+            if dwell.slot == 7 and dwell.peak_bench != dwell.prediction_bench + 2 * LENGTH - 65:
+                problems.append(f"frame {dwell.frame} slot 7: n* is not the first position")
+            if dwell.slot == 7 and dwell.magnitude != 0:
+                problems.append(f"frame {dwell.frame} slot 7: M {dwell.magnitude}")
+        return problems
+
+
+EARLY_STEPS = (2, 4, 8, 16)
+
+
+class EarlySync(Scenario):
+    name = "early_sync"
+    frame = 868
+    summary = [
+        "Minimum dwell spacing with early frame syncs. Plan: slot 0 unmonitored (100 cycles),",
+        "slot 1 beam 50 (68 cycles), slot 2 beam 51 (300 cycles), slot 3 unmonitored (400",
+        "cycles, frame_end), both beams with offset 0, LOOP with kp_shift and ki_shift 15 and",
+        "tolerance 40. An idle plan runs frame 0 and the plan runs from frame 1. The syncs of",
+        "frames 2 and 3 come 2 cycles before the predicted frame start, those of frames 4 and",
+        "5 4 cycles, 6 and 7 8 cycles, and 8 and 9 16 cycles before it. Slot 1 is fetched",
+        "before each sync and keeps its start, so slot 2 follows it by 68 cycles less the",
+        "shift and its window opens up to 16 cycles before its prediction. Headers are at the",
+        "prediction. Both records of every frame must be written, and DROPS stays 0.",
+    ]
+
+    def build(self):
+        script = self.script
+        for beam in (50, 51):
+            self.new_beam(beam, offset=0)
+            self.load_beam(beam)
+        plan = [PLAN(100), PLAN(68, True, 2, 50), PLAN(300, True, 2, 51), PLAN(400, frame_end=True)]
+        idle = [PLAN(434), PLAN(434, frame_end=True)]
+        script.write(dm.ADDR_LOOP, 0x002804FF, note="loop shifts 15, tolerance 40")
+        self.load_plan(idle)
+        script.write(CTRL, SWAP, note="idle plan goes live at once")
+        self.load_plan(plan)
+        shifts = {2 * step + 2 + k: -early for step, early in enumerate(EARLY_STEPS) for k in (0, 1)}
+        self.syncs = origin = self.frame_syncs(script.bound + 50, 12, shifts)
+        self.trials_from = origin[1]
+
+        # The idle plan's wrap is 339 cycles into frame 0.
+        script.write(CTRL, SWAP, at=origin[0] + 30, note="swap to the plan")
+        self.load_plan(idle, at=origin[1] + 500)
+        script.write(CTRL, SWAP, at=origin[9] + 200, note="swap to the idle plan")
+        script.drain(400, at=origin[11] + 100)
+        script.drops(note="no window given up")
+        script.read(STATUS, mask=NO_FRAMES, note="idle plan active")
+        script.end()
+        self.cycles = origin[11] + 300
+
+        for frame in range(1, 10):
+            self.rules[(0, frame, 1)] = Header(0)
+            self.rules[(0, frame, 2)] = Header(0)
+
+    def extra_checks(self, model):
+        problems = []
+        intended = [(frame, slot) for frame in range(1, 10) for slot in (1, 2)]
+        if record_frames(model) != intended:
+            problems.append(f"records {record_frames(model)}")
+        late = [d.late for d in model.dwells if d.slot == 2]
+        if max(late) < 10 or not any(d.gap < dm.MIN_GAP_SAMPLES for d in model.dwells if d.gap is not None):
+            problems.append(f"slot 2 windows late by {late}")
+        return problems
+
+
+class ShortHeader(Scenario):
+    name = "short_header"
+    summary = [
+        "Header energy of short slots found late. Plan of {frame} cycles: slot 0 unmonitored",
+        "(300 cycles), slot 1 beam 23 (16 cycles), slot 2 unmonitored (500 cycles), slot 3",
+        "beam 24 (17 cycles), slot 4 unmonitored (500 cycles, frame_end), both beams with",
+        "offset 0 and class 2, LOOP with kp_shift and ki_shift 15, so the loop holds, and",
+        "tolerance 255. Every sample carries noise of up to 30 in I and Q, and the headers",
+        "(amplitude 90, noise added) come 64 samples after the prediction in frame 0, 57",
+        "(slot 1) and 61 (slot 3) in frame 1. The header lies past the payload end, and word 2",
+        "must be the exact sum over H* to n*.",
+    ]
+    noise = 30
+
+    def build(self):
+        script = self.script
+        for beam in (23, 24):
+            self.new_beam(beam, offset=0)
+            self.load_beam(beam)
+        plan = [PLAN(300), PLAN(16, True, 2, 23), PLAN(500), PLAN(17, True, 2, 24), PLAN(500, frame_end=True)]
+        self.frame = frame_length(plan)
+        self.facts.update(frame=f"{self.frame:,}")
+        idle = [PLAN(500), PLAN(500, frame_end=True)]
+        script.write(dm.ADDR_LOOP, 0x00FF04FF, note="loop shifts 15, tolerance 255")
+        self.load_plan(plan)
+        script.write(CTRL, SWAP, note="short header plan goes live at once")
+        self.syncs = origin = self.frame_syncs(script.bound + 50, 3)
+        self.load_plan(idle)
+        script.write(CTRL, SWAP, at=origin[1] + 400, note="swap to the idle plan")
+        script.drain(400, at=origin[2] + 400)
+        script.read(STATUS, mask=NO_FRAMES, note="idle plan active")
+        script.end()
+        self.cycles = origin[2] + 600
+
+        self.rules.update({(0, 0, 1): Header(64, amplitude=90), (0, 0, 3): Header(64, amplitude=90),
+                           (0, 1, 1): Header(57, amplitude=90), (0, 1, 3): Header(61, amplitude=90)})
+
+    def noisy(self):
+        return dm.sample_to_lane(self.rng.randint(-self.noise, self.noise), self.rng.randint(-self.noise, self.noise))
+
+    def beats(self):
+        beats = super().beats()
+        for cycle in range(self.cycles):
+            beats.data[cycle] = sum(self.noisy() << (16 * lane) for lane in range(4))
+        return beats
+
+    def hook(self, beats):
+        place = super().hook(beats)
+
+        def place_noisy(model, dwell):
+            place(model, dwell)
+            rule, start = self.placed[dwell.index]
+            if start is None:
+                return
+            for sample in range(start - 1, start + 2 * LENGTH):
+                real, imag = beats.sample(sample)
+                extra = dm.lane_to_sample(self.noisy())
+                beats.set_sample(sample, max(-127, min(127, real + extra[0])), max(-127, min(127, imag + extra[1])))
+        return place_noisy
+
+    def extra_checks(self, model):
+        problems = []
+        intended = [(frame, slot) for frame in range(2) for slot in (1, 3)]
+        if record_frames(model) != intended:
+            problems.append(f"records {record_frames(model)}")
+        for dwell in model.dwells:
+            if dwell.header_energy == 0 or dwell.payload_end_bench >= dwell.peak_bench:
+                problems.append(f"frame {dwell.frame} slot {dwell.slot}: header not past the payload end")
+        return problems
+
+
+RULE_SCENARIOS = [LatePayload, SyncCredit, ShortPayload, EarlySync, ShortHeader]
+
+
 SCENARIOS = [Workload, Tracking, PlanSwap, RegisterPort, PatternRace, DwellLogRun, Threshold,
-             ResetSmp, ResetFab, ResetCfg, ResetMinimum, Masks, StaleHigh]
+             ResetSmp, ResetFab, ResetCfg, ResetMinimum, Masks, StaleHigh] + RULE_SCENARIOS
 
 
 # =============================================================================
@@ -2486,7 +2795,7 @@ DERIVATIVE_SCENARIOS = [
     on_derivative(PatternRace), on_derivative(DwellLogRun), on_derivative(Threshold),
     on_derivative(ResetSmp), on_derivative(ResetFab), on_derivative(ResetCfg), on_derivative(ResetMinimum),
     on_derivative(Masks), PlanDepth, PlanBoundary, StaleHighPlan1024,
-]
+] + [on_derivative(scenario) for scenario in RULE_SCENARIOS]
 
 
 def main():

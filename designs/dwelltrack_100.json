@@ -73,11 +73,11 @@
     "plusargs": [
       "+test=workload",
       "+test=tracking",
-      "+test=plan",
+      "+test=plan+sync_credit+early_sync",
       "+test=regport",
       "+test=pattern",
       "+test=log",
-      "+test=threshold",
+      "+test=threshold+late_payload+short_payload+short_header",
       "+test=reset_smp",
       "+test=reset_fab",
       "+test=reset_cfg",

@@ -396,6 +396,7 @@ class Latency:
     reset_release: int = 2
     counter_offset: int = 0
     follow: int = 9
+    short_span: int = 0
 
 
 # The block fetches the next slot in the cycle after a take (specification,
@@ -413,7 +414,11 @@ SLOW = Latency(smp_effect=60, smp_done=100, cfg_effect=12, cfg_done=40, fetch=4,
 # written 14 cycles after the beat of the last payload sample, or 17 after
 # the beat of the last correlation sample, whichever is later. The checks of
 # exact cycles take their cycles from this set.
-BLOCK = Latency(fetch=BLOCK_FETCH, record=14, result=17)
+BLOCK = Latency(fetch=BLOCK_FETCH, record=14, result=17, short_span=2)
+
+# A payload span 4 len - 2L under this many samples ends so soon after the
+# peak that the block takes its total two cycles later (short_span above)
+SHORT_SPAN = 20
 
 
 # =============================================================================
@@ -421,16 +426,16 @@ BLOCK = Latency(fetch=BLOCK_FETCH, record=14, result=17)
 # =============================================================================
 
 
-def record_write_cycle(payload_last, search_last, settle_cycle, earlier_cycle, latency):
+def record_write_cycle(payload_last, search_last, settle_cycle, earlier_cycle, latency, span=SHORT_SPAN):
     """Cycle of a record's last word, from the bench samples of the last
-    payload and correlation samples. A record is due once both are in and
-    the loop has settled, and is written in dwell order, at least
-    latency.follow cycles after the last word of the record before it. A
-    payload end that passed before the search result was known leaves the
-    search to set the cycle. The cycle of a record that waits for the one
-    before it is not yet specified, and every check of exact cycles takes it
-    from here."""
-    due = max(payload_last // 4 + latency.record, search_last // 4 + latency.result, settle_cycle + 1)
+    payload and correlation samples and the payload span 4 len - 2L. A
+    record is due once both are in and the loop has settled, and is written
+    in dwell order, at least latency.follow cycles after the last word of
+    the record before it. A span under SHORT_SPAN samples adds
+    latency.short_span to the payload's latency. Every check of exact cycles
+    takes the cycle from here."""
+    payload = latency.record + (latency.short_span if span < SHORT_SPAN else 0)
+    due = max(payload_last // 4 + payload, search_last // 4 + latency.result, settle_cycle + 1)
     if earlier_cycle is None:
         return due
     return max(due, earlier_cycle + latency.follow)
@@ -1059,7 +1064,8 @@ class Model:
             return
         search_last = dwell.prediction_bench + 2 * self.length + 63
         dwell.record_due = record_write_cycle(dwell.payload_end_bench, search_last, dwell.settle_cycle,
-                                              earlier.record_cycle if earlier else None, self.latency)
+                                              earlier.record_cycle if earlier else None, self.latency,
+                                              4 * dwell.length - 2 * self.length)
         self._schedule(dwell.record_due, lambda now, d=dwell: self._record(d, now))
 
     def _record(self, dwell, cycle):

@@ -108,6 +108,14 @@ module gate_control
   logic [COUNT_WIDTH-1:0] origin;
   logic [COUNT_WIDTH-1:0] origin_now;
   logic [COUNT_WIDTH-1:0] origin_next;
+  logic [COUNT_WIDTH-1:0] prev_origin;
+  logic [COUNT_WIDTH-1:0] prev_origin_now;
+  logic [COUNT_WIDTH-1:0] prev_origin_next;
+  logic                   prev_valid;
+  logic [COUNT_WIDTH-1:0] cur_distance;
+  logic [COUNT_WIDTH-1:0] prev_distance;
+  logic [COUNT_WIDTH:0]   distance_sum;
+  logic                   credit_prev;
   logic                   fold;
   logic [COUNT_WIDTH-1:0] offset;
   logic [COUNT_WIDTH-1:0] offset_next;
@@ -325,17 +333,50 @@ module gate_control
     end
   end
 
-  // A sync event is seen a cycle after the sync, which may be the cycle of a
-  // fetch or a fold. The sync then belongs to the frame of the slot fetched
-  // before, so the fetch and the fold take its origin at once.
-  assign origin_now  = sync_event ? sync_origin : origin;
-  assign origin_next = fold ? origin_now + offset : origin_now;
+  // A sync moves both origins by its distance from the nearer of the two,
+  // the later one at equal distance. It is seen a cycle late, which may be
+  // the cycle of a fetch or a fold. It then belongs to the frames before the
+  // fold, and the fetch takes the moved origin.
+  assign cur_distance  = sync_origin - origin;
+  assign prev_distance = sync_origin - prev_origin;
+  assign distance_sum  = {cur_distance[COUNT_WIDTH-1], cur_distance}
+                       + {prev_distance[COUNT_WIDTH-1], prev_distance};
+  assign credit_prev   = prev_valid & distance_sum[COUNT_WIDTH];
+
+  always_comb begin
+    origin_now      = origin;
+    prev_origin_now = prev_origin;
+    if (sync_event) begin
+      if (credit_prev) begin
+        origin_now      = origin + prev_distance;
+        prev_origin_now = sync_origin;
+      end else begin
+        origin_now      = sync_origin;
+        prev_origin_now = prev_origin + cur_distance;
+      end
+    end
+  end
+
+  assign origin_next      = fold ? origin_now + offset : origin_now;
+  assign prev_origin_next = fold ? origin_now : prev_origin_now;
 
   always_ff @(posedge clk_origin or negedge rst_n) begin
     if (!rst_n) begin
       origin <= '0;
     end else if (start || sync_event || (fold && !take)) begin
       origin <= origin_next;
+    end
+  end
+
+  always_ff @(posedge clk_origin or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_origin <= '0;
+      prev_valid  <= 1'b0;
+    end else if (start) begin
+      prev_valid  <= 1'b0;
+    end else if (sync_event || (fold && !take)) begin
+      prev_origin <= prev_origin_next;
+      prev_valid  <= prev_valid | fold;
     end
   end
 
@@ -470,6 +511,12 @@ module gate_control
 
   // One window is armed at a time
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n) arm |-> !armed);
+
+  // The frame before exists only after a frame wrap
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n) prev_valid |-> running);
+
+  // No slot is taken in a fold cycle
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n) fold |-> !take);
 
   // The fetch pipeline holds one slot at a time
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)

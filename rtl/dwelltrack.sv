@@ -150,6 +150,10 @@ module dwelltrack
   logic        arm;
   logic        disarm;
   logic        armed;
+  logic        late_open;
+  logic        window_dropped;
+  logic        context_waiting;
+  logic        region_set;
 
   // Datapath
   logic [3:0][PRODUCT_WIDTH-1:0]       diff_i;
@@ -415,19 +419,25 @@ module dwelltrack
     .gated_clk   (clk_track)
   );
 
+  // A late window opens on the holds alone, which have stayed set while its
+  // context waited, so the late open never reaches the enables
+  assign region_set = open_hit | late_open;
+
   region_hold u_hold_fe (
     .clk   (clk_fe),
     .rst_n (rst_smp_n_sync),
-    .set   (open_hit),
+    .set   (region_set),
     .clear (fe_end_hit),
+    .keep  (context_waiting),
     .hold  (fe_hold)
   );
 
   region_hold u_hold_corr (
     .clk   (clk_corr),
     .rst_n (rst_smp_n_sync),
-    .set   (open_hit),
+    .set   (region_set),
     .clear (peak_done),
+    .keep  (context_waiting),
     .hold  (corr_hold)
   );
 
@@ -438,8 +448,9 @@ module dwelltrack
   region_hold u_hold_meter (
     .clk   (clk_meter),
     .rst_n (rst_smp_n_sync),
-    .set   (open_hit),
+    .set   (region_set),
     .clear (meter_clear),
+    .keep  (context_waiting),
     .hold  (meter_hold)
   );
 
@@ -533,6 +544,9 @@ module dwelltrack
     .armed              (armed),
     .arm                (arm),
     .disarm             (disarm),
+    .late_open          (late_open),
+    .window_dropped     (window_dropped),
+    .context_waiting    (context_waiting),
     .open_target        (open_target),
     .fe_end_target      (fe_end_target),
 `ifdef DWELLTRACK_100
@@ -783,6 +797,7 @@ module dwelltrack
     .record_start        (record_start),
     .record_written      (record_written),
     .record_dropped      (record_dropped),
+    .window_dropped      (window_dropped),
     .drop_count          (drop_count),
     .handover_toggle     (handover_toggle),
     .handover_bank       (handover_bank),
@@ -952,5 +967,15 @@ module dwelltrack
     .addr1  (log_read_addr),
     .dout1  (log_b_data)
   );
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // The checks are off while the reset pin or its synchronized copy is low.
+
+  // A late window opens only on the three holds
+  assert property (@(posedge clk_smp) disable iff (!rst_smp_n_sync || !rst_smp_n)
+    late_open |-> fe_hold && corr_hold && meter_hold);
 
 endmodule

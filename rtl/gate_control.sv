@@ -509,8 +509,10 @@ module gate_control
   // The pin is needed because in simulation the synchronized reset can start
   // high and fall only at the first clock edge.
 
-  // One window is armed at a time
+  // One window is armed at a time, and only a window armed in the cycle
+  // before can be late
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n) arm |-> !armed);
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n) disarm |-> armed && $past(arm));
 
   // The frame before exists only after a frame wrap
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n) prev_valid |-> running);

@@ -15,6 +15,9 @@ module log_control (
   input  logic        record_start,
   input  logic        record_written,
   input  logic        record_dropped,
+
+  // Tracker
+  input  logic        window_dropped,
   output logic [15:0] drop_count,
 
   // Handover to clk_fab
@@ -194,7 +197,8 @@ module log_control (
 
   assign take_back     = fab_seen && !rst_fab_in_smp;
   assign unacked_count = (take_back && handover_toggle != acked_before) ? handover_count : 8'd0;
-  assign drop_sum      = {1'b0, drop_count} + {9'd0, unacked_count} + {16'd0, record_dropped};
+  assign drop_sum      = {1'b0, drop_count} + {9'd0, unacked_count} + {16'd0, record_dropped}
+                       + {16'd0, window_dropped};
 
   always_ff @(posedge clk_smp or negedge rst_n) begin
     if (!rst_n) begin

@@ -52,6 +52,9 @@ module tracker
   input  logic                   armed,
   output logic                   arm,
   output logic                   disarm,
+  output logic                   late_open,
+  output logic                   window_dropped,
+  output logic                   context_waiting,
   output logic [COUNT_WIDTH-1:0] open_target,
   output logic [COUNT_WIDTH-1:0] fe_end_target,
 `ifdef DWELLTRACK_100
@@ -91,6 +94,7 @@ module tracker
   localparam int SEARCH_START = 2 * CORR_LENGTH - 65;
   localparam int OPEN_OFFSET  = -65 - 4;
   localparam int FE_END_SLACK = 63 + 4 * (FE_LATENCY + 1);
+  localparam int LATE_LIMIT   = 16;
 
   // Loop state
   logic [23:0]            phi;
@@ -192,6 +196,9 @@ module tracker
   assign offset_read = read_stage[0];
   assign offset_beam = entry_beam[read_entry];
 
+  // The regions stay open while a context waits for its prediction
+  assign context_waiting = |entry_valid;
+
   // ==========================================================================
   // Prediction and window targets
   // ==========================================================================
@@ -205,6 +212,7 @@ module tracker
   logic [16:0]            round_term;
   logic [INDEX_WIDTH-1:0] round_wide;
   logic [COUNT_WIDTH-1:0] open_gap;
+  logic                   give_up;
   logic [15:0]            search_round;
   logic [15:0]            search_length;
   logic [1:0]             search_class;
@@ -221,18 +229,23 @@ module tracker
   assign pop         = predict;
   assign arm         = predict;
 
-  // A window whose opening compare has already passed is given up
-  assign open_gap    = open_target - count;
-  assign late        = searching & armed & open_gap[COUNT_WIDTH-1];
-  assign disarm      = late;
-  assign meter_keep  = searching & ~armed;
+  // A window whose opening compare has passed by at most LATE_LIMIT cycles
+  // opens at once on the holds, which stayed set while its context waited.
+  // A later one is given up and counted as a drop.
+  assign open_gap       = open_target - count;
+  assign late           = searching & armed & open_gap[COUNT_WIDTH-1];
+  assign late_open      = late & (open_gap >= COUNT_WIDTH'(-LATE_LIMIT));
+  assign give_up        = late & ~late_open;
+  assign disarm         = late;
+  assign window_dropped = give_up;
+  assign meter_keep     = searching & ~armed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       searching <= 1'b0;
     end else if (predict) begin
       searching <= 1'b1;
-    end else if (late || peak_done) begin
+    end else if (give_up || peak_done) begin
       searching <= 1'b0;
     end
   end
@@ -570,10 +583,20 @@ module tracker
 
   // Reacquisition: a waiting dwell is armed within five cycles of the peak,
   // so its enable can reach the gate in the sixth, 15 cycles after the last
-  // correlated sample was at the port
+  // correlated sample was at the port, or its window opens on the holds
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     $past(peak_done && (|entry_valid), 5) |->
       arm || $past(arm) || $past(arm, 2) || $past(arm, 3) || $past(arm, 4));
+
+  // A window is late only in the cycle after its prediction
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
+    late |-> $past(predict));
+
+  // A late window keeps searching, a dropped one ends its search
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
+    late_open |=> searching && !armed);
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
+    window_dropped |=> !searching && !armed);
 
   // The meter must see the payload end before the sample reaches it
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)

@@ -542,6 +542,7 @@ module dwelltrack
     .payload_arm        (payload_arm),
     .meter_keep         (meter_keep),
     .armed              (armed),
+    .fe_hold            (fe_hold),
     .arm                (arm),
     .disarm             (disarm),
     .late_open          (late_open),

@@ -50,6 +50,7 @@ module tracker
 
   // Window targets
   input  logic                   armed,
+  input  logic                   fe_hold,
   output logic                   arm,
   output logic                   disarm,
   output logic                   late_open,
@@ -94,6 +95,7 @@ module tracker
   localparam int SEARCH_START = 2 * CORR_LENGTH - 65;
   localparam int OPEN_OFFSET  = -65 - 4;
   localparam int FE_END_SLACK = 63 + 4 * (FE_LATENCY + 1);
+  localparam int SEARCH_SPAN  = CORR_LENGTH / 2;
   localparam int LATE_LIMIT   = 16;
 
   // Loop state
@@ -213,6 +215,9 @@ module tracker
   logic [INDEX_WIDTH-1:0] round_wide;
   logic [COUNT_WIDTH-1:0] open_gap;
   logic                   give_up;
+  logic [15:0]            fe_span;
+  logic [COUNT_WIDTH-1:0] fe_end_new;
+  logic [COUNT_WIDTH-1:0] fe_end_gap;
   logic [15:0]            search_round;
   logic [15:0]            search_length;
   logic [1:0]             search_class;
@@ -272,6 +277,14 @@ module tracker
   end
 `endif
 
+  // g_fe closes after the later of the payload end and the search end. A
+  // dwell predicted while g_fe is held for an earlier one keeps the later
+  // of the two end targets.
+  assign fe_span    = (head_length > 16'(SEARCH_SPAN)) ? head_length : 16'(SEARCH_SPAN);
+  assign fe_end_new = COUNT_WIDTH'((head_time + round_wide + {8'b0, fe_span, 2'b00}
+                                    + INDEX_WIDTH'(FE_END_SLACK)) >> 2);
+  assign fe_end_gap = fe_end_target - fe_end_new;
+
   always_ff @(posedge clk_search or negedge rst_n) begin
     if (!rst_n) begin
       search_first  <= '0;
@@ -280,8 +293,9 @@ module tracker
     end else if (predict) begin
       search_first  <= head_time + round_wide + INDEX_WIDTH'(SEARCH_START);
       open_target   <= COUNT_WIDTH'((head_time + round_wide + INDEX_WIDTH'(OPEN_OFFSET)) >> 2);
-      fe_end_target <= COUNT_WIDTH'((head_time + round_wide + {8'b0, head_length, 2'b00}
-                                     + INDEX_WIDTH'(FE_END_SLACK)) >> 2);
+      if (!(fe_hold && $signed(fe_end_gap) > 0)) begin
+        fe_end_target <= fe_end_new;
+      end
     end
   end
 

@@ -416,6 +416,9 @@ SLOW = Latency(smp_effect=60, smp_done=100, cfg_effect=12, cfg_done=40, fetch=4,
 # exact cycles take their cycles from this set.
 BLOCK = Latency(fetch=BLOCK_FETCH, record=14, result=17, short_span=2)
 
+# A frame sync is expected within this many cycles of a predicted frame start
+SYNC_WINDOW = 16
+
 # A payload span 4 len - 2L under this many samples ends so soon after the
 # peak that the block takes its total two cycles later (short_span above)
 SHORT_SPAN = 20
@@ -859,15 +862,16 @@ class Model:
             self._take(cycle, skipped=False)
 
     def _sync_shift(self, count):
-        # The sync belongs to the frame of the most recently fetched slot or
-        # to the frame before it, whichever starts nearer, and to the later
-        # one at equal distance. Before the first wrap there is no frame
+        # The sync belongs to the frame before the frame of the most
+        # recently fetched slot when it lies within SYNC_WINDOW cycles of
+        # that frame's predicted start, and else to the frame of the most
+        # recently fetched slot. Before the first wrap there is no frame
         # before.
         later = to_signed(count - self.origin, 24)
         if self.previous_origin is None:
             return later
         earlier = to_signed(count - self.previous_origin, 24)
-        return earlier if earlier + later < 0 else later
+        return earlier if abs(earlier) <= SYNC_WINDOW else later
 
     def _fetch(self, cycle, count):
         self.fetch_cycle = None

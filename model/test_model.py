@@ -723,14 +723,20 @@ class Rules17(unittest.TestCase):
         for dwell in model.dwells:
             self.assertEqual(dwell.start - FIRST_SYNC, 1590 * dwell.frame + 90 * dwell.slot)
 
-    def test_nearer_frame_and_tie(self):
+    def test_frame_before_within_the_window(self):
+        # The frame before takes a sync within 16 cycles of its start, the
+        # frame of the slot fetched last every other one.
         model = dm.Model(dm.Beats(10), [], L)
         model.origin, model.previous_origin = 1000, None
         self.assertEqual(model._sync_shift(100), -900)
+        self.assertEqual(model._sync_shift(410), -590)
         model.previous_origin = 400
-        self.assertEqual(model._sync_shift(690), 290)
-        self.assertEqual(model._sync_shift(700), -300)
-        self.assertEqual(model._sync_shift(710), -290)
+        self.assertEqual(model._sync_shift(384), -16)
+        self.assertEqual(model._sync_shift(383), -617)
+        self.assertEqual(model._sync_shift(416), 16)
+        self.assertEqual(model._sync_shift(417), -583)
+        self.assertEqual(model._sync_shift(690), -310)
+        self.assertEqual(model._sync_shift(990), -10)
 
     def early_frames(self, early):
         words = [dm.plan_word(100), dm.plan_word(68, True, 2, BEAM), dm.plan_word(300, True, 2, OTHER_BEAM),

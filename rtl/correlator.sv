@@ -17,6 +17,7 @@ module correlator
   input  logic [63:0]                         pattern,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [INDEX_WIDTH-1:0]              search_first,
+  input  logic                                search_open,
   input  logic [31:0]                         threshold,
   output logic                                peak_done,
   output logic                                cand_new,
@@ -112,6 +113,7 @@ module correlator
     .lane_total    (lane_total),
     .count         (count),
     .search_first  (search_first),
+    .search_open   (search_open),
     .threshold     (threshold),
     .peak_done     (peak_done),
     .cand_new      (cand_new),

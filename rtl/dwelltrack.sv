@@ -481,6 +481,7 @@ module dwelltrack
     .count         (count),
     .pattern       (pattern),
     .search_first  (search_first),
+    .search_open   (meter_keep),
     .threshold     (threshold),
     .peak_done     (peak_done),
     .cand_new      (cand_new),

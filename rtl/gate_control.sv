@@ -93,6 +93,7 @@ module gate_control
 );
 
   localparam logic [COUNT_WIDTH-1:0] LEAD = COUNT_WIDTH'(LEAD_CYCLES);
+  localparam int                     SYNC_WINDOW = 16;
 
   logic [27:0]            slot_word;
   logic                   sync_reg;
@@ -114,7 +115,7 @@ module gate_control
   logic                   prev_valid;
   logic [COUNT_WIDTH-1:0] cur_distance;
   logic [COUNT_WIDTH-1:0] prev_distance;
-  logic [COUNT_WIDTH:0]   distance_sum;
+  logic [COUNT_WIDTH-1:0] prev_window;
   logic                   credit_prev;
   logic                   fold;
   logic [COUNT_WIDTH-1:0] offset;
@@ -333,15 +334,15 @@ module gate_control
     end
   end
 
-  // A sync moves both origins by its distance from the nearer of the two,
-  // the later one at equal distance. It is seen a cycle late, which may be
-  // the cycle of a fetch or a fold. It then belongs to the frames before the
-  // fold, and the fetch takes the moved origin.
+  // A sync within SYNC_WINDOW cycles of the frame before's start belongs to
+  // that frame, any other to the frame of the slot fetched last, and both
+  // origins move by its distance from the start of its frame. It is seen a
+  // cycle late, which may be the cycle of a fetch or a fold. It then belongs
+  // to the frames before the fold, and the fetch takes the moved origin.
   assign cur_distance  = sync_origin - origin;
   assign prev_distance = sync_origin - prev_origin;
-  assign distance_sum  = {cur_distance[COUNT_WIDTH-1], cur_distance}
-                       + {prev_distance[COUNT_WIDTH-1], prev_distance};
-  assign credit_prev   = prev_valid & distance_sum[COUNT_WIDTH];
+  assign prev_window   = prev_distance + COUNT_WIDTH'(SYNC_WINDOW);
+  assign credit_prev   = prev_valid & (prev_window <= COUNT_WIDTH'(2 * SYNC_WINDOW));
 
   always_comb begin
     origin_now      = origin;

@@ -13,6 +13,7 @@ module peak_search
   input  logic [3:0][TOTAL_WIDTH-1:0]         lane_total,
   input  logic [COUNT_WIDTH-1:0]              count,
   input  logic [INDEX_WIDTH-1:0]              search_first,
+  input  logic                                search_open,
   input  logic [31:0]                         threshold,
   output logic                                peak_done,
   output logic                                cand_new,
@@ -75,9 +76,11 @@ module peak_search
 
   assign first_lane  = search_first[1:0];
   assign beat_offset = count - search_first[INDEX_WIDTH-1:2] - COUNT_WIDTH'(FLAG_DELAY);
-  assign at_first    = beat_offset == '0;
-  assign at_last     = beat_offset == COUNT_WIDTH'(LAST_BEAT);
-  assign in_window   = beat_offset <= COUNT_WIDTH'(LAST_BEAT);
+  // Only an open window is searched: a window given up keeps its
+  // search_first while the regions may stay open for the next dwell
+  assign at_first    = search_open & (beat_offset == '0);
+  assign at_last     = search_open & (beat_offset == COUNT_WIDTH'(LAST_BEAT));
+  assign in_window   = search_open & (beat_offset <= COUNT_WIDTH'(LAST_BEAT));
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin

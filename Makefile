@@ -37,9 +37,6 @@ FUNC_SDC  := constraints/dwelltrack_100_func.sdc
 # The trunk report gives the offset of every port register from the mean
 # clock arrival, which the port budgets of 10 ns leave little room for.
 PORT_REGISTERS := smp_* viol_flag rec_* cfg_*
-# Every enable launches at full insertion, so the grade keeps clk_smp to
-# release 1.4's insertion; the own trunk check holds it there.
-INSERTION_BOUND := clk_smp 3.32
 # The bench runs clk_smp at 12.5 ns unless told otherwise.
 BENCH_PERIOD := +period_ns=10
 else ifneq ($(GRADE),80)

@@ -50,6 +50,7 @@ ci-function:
 	$(call record_step,fine_mutants,$(MAKE) --no-print-directory check-fine-mutants)
 	$(call record_step,fine_open,$(MAKE) --no-print-directory check-fine-open)
 	$(call record_step,plan1024_mutants,$(MAKE) --no-print-directory check-plan1024-mutants)
+	$(call record_step,checks_selftest,$(MAKE) --no-print-directory checks-selftest)
 
 # Mutants of the violation masks (metal revision 1), each of which must fail
 # the masks run

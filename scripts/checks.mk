@@ -30,14 +30,36 @@ CHECK_RC_SCRIPT    = $(PLATFORM)/setRC.tcl
 # Targets of the specification
 # ============================================================================
 
-# Clock, then insertion delay and skew in ns, at ss with the SDC's derates.
-# The compact outline has budgets of its own (specification, section 13.5).
-ifeq ($(OUTLINE),compact)
-TRUNK_LIMITS    := clk_smp {3.3 0.6} clk_fab {2.8 0.5} clk_cfg {2.8 0.5}
-else
-TRUNK_LIMITS    := clk_smp {3.5 0.6} clk_fab {3.0 0.5} clk_cfg {3.0 0.5}
-endif
-GATE_ARRIVAL_NS := 1.0
+REGION_CLOCK    := clk_smp
+REGION_GATES    := g_*.u_icg
+
+# Clock bounds of each outline in ns, at ss with the SDC's derates
+# (specification, sections 9, 12.4, 13.5 and 17.5). The grade takes those of
+# release 1.0's outline, the derivative the same without the tighter clk_smp
+# insertion.
+
+# Insertion and skew budgets
+TRUNK_LIMITS_base     := clk_smp {3.5 0.6} clk_fab {3.0 0.5} clk_cfg {3.0 0.5}
+TRUNK_LIMITS_compact  := clk_smp {3.3 0.6} clk_fab {2.8 0.5} clk_cfg {2.8 0.5}
+TRUNK_LIMITS_plan1024 := $(TRUNK_LIMITS_base)
+
+# Insertion held within the budget
+INSERTION_BOUND_base     := clk_smp 3.32
+INSERTION_BOUND_compact  := clk_smp 3.25
+INSERTION_BOUND_plan1024 :=
+
+# Regional gates of each clock and their clock pin arrival after the clock pin
+FAB_GATE := u_record_stream.g_fab.u_icg
+CFG_GATE := u_register_port.g_cfg.u_icg
+GATE_LIMITS_base     := clk_smp {$(REGION_GATES) 0.8} clk_fab {$(FAB_GATE) 0.4} clk_cfg {$(CFG_GATE) 0.4}
+GATE_LIMITS_compact  := clk_smp {$(REGION_GATES) 0.45} clk_fab {$(FAB_GATE) 0.4} clk_cfg {$(CFG_GATE) 0.4}
+GATE_LIMITS_plan1024 := $(GATE_LIMITS_base)
+
+# Regional gate clock pin to its latest leaf
+LEAF_LIMITS_base     :=
+LEAF_LIMITS_compact  := clk_smp 2.85 clk_fab 2.4 clk_cfg 2.4
+LEAF_LIMITS_plan1024 :=
+
 CLOCK_SLEW_NS   := 0.4
 LEAF_DRIVE      := 8
 GATED_SHARE_PCT := 85
@@ -46,8 +68,6 @@ IDLE_RATIO_PCT  := 15
 MODE_SDC_func   = $(FUNC_SDC)
 MODE_SDC_shift  = $(SHIFT_SDC)
 
-REGION_CLOCK    := clk_smp
-REGION_GATES    := g_*.u_icg
 FINE_GATES      := *.fg_*.u_icg
 ENABLE_PIN      := GATE
 TEST_PORTS      := scan_en test_mode
@@ -81,10 +101,12 @@ endef
 CHECK_TIMING = CHECK_LIBS="$(CHECK_SLOW_LIBS)" CHECK_LEFS="$(CHECK_LEFS)" \
                CHECK_REGION_CLOCK=$(REGION_CLOCK) CHECK_REGION_GATES='$(REGION_GATES)'
 
-# Rules of the trunk report beyond insertion and skew
-CHECK_TRUNK  = CHECK_CLOCK_LIMITS='$(TRUNK_LIMITS)' CHECK_GATE_ARRIVAL=$(GATE_ARRIVAL_NS) \
+# Rules of the trunk report for an outline, $(call trunk_rules,OUTLINE)
+trunk_rules  = CHECK_CLOCK_LIMITS='$(TRUNK_LIMITS_$(1))' CHECK_INSERTION_BOUND='$(INSERTION_BOUND_$(1))' \
+               CHECK_GATE_LIMITS='$(GATE_LIMITS_$(1))' CHECK_LEAF_LIMITS='$(LEAF_LIMITS_$(1))' \
                CHECK_FINE_GATES='$(FINE_GATES)' CHECK_CLOCK_SLEW=$(CLOCK_SLEW_NS) CHECK_LEAF_DRIVE=$(LEAF_DRIVE) \
                CHECK_PORT_REGISTERS='$(PORT_REGISTERS)'
+CHECK_TRUNK  = $(call trunk_rules,$(OUTLINE))
 
 .PHONY: own-checks check-trunk check-gated-share check-idle-ratio check-gate-enables \
         check-gate-enables-func check-gate-enables-shift check-scan-shift check-reset-states \
@@ -100,7 +122,6 @@ own-checks: check-trunk check-gated-share check-idle-ratio check-gate-enables ch
 check-trunk: $(CHECK_LAYOUT) $(CHECK_SPEF_SLOW) $(SRAM_LIBS)
 	$(call run_check,trunk_report,CHECK_NAME=trunk_report $(CHECK_TIMING) \
 	    CHECK_DB=$(CHECK_LAYOUT) CHECK_SPEF=$(CHECK_SPEF_SLOW) CHECK_SDC=$(FUNC_SDC) $(CHECK_TRUNK) \
-	    CHECK_INSERTION_BOUND='$(INSERTION_BOUND)' \
 	    $(call check_layout,scripts/clock_report.tcl))
 
 # ============================================================================
@@ -207,7 +228,7 @@ check-gate-mutants:
 comma      := ,
 CASE_DIR   := tests/cases/checks
 CASE_BUILD := $(CHECK_DIR)/cases
-CASES      := trunk_slow trunk_wide trunk_fine enable_slow enable_fine idle_busy
+CASES      := trunk_slow trunk_wide trunk_fine trunk_bound trunk_gates enable_slow enable_fine idle_busy
 
 define expect_failure
 	@mkdir -p $(CHECK_DIR)/selftest
@@ -231,17 +252,27 @@ $(CASE_BUILD)/%.odb: $(CASE_DIR)/%.v $(CASE_DIR)/build_case.tcl $(SRAM_LIBS)
 	    $(call check_layout,$(CASE_DIR)/build_case.tcl) > $(CASE_BUILD)/$*.log 2>&1 \
 	    || { tail -20 $(CASE_BUILD)/$*.log; exit 1; }
 
+# $(call trunk_case,CASE,OUTLINE) runs the trunk report on a case with the
+# rules of an outline.
+trunk_case = CHECK_NAME=trunk_report $(CHECK_TIMING) CHECK_DB=$(CASE_BUILD)/$(1).odb \
+             CHECK_SPEF=$(CASE_BUILD)/$(1).spef CHECK_SDC=$(CASE_DIR)/clocks.sdc $(call trunk_rules,$(2)) \
+             $(call check_layout,scripts/clock_report.tcl)
+
+# trunk_bound stays within the budgets of release 1.0's outline and breaks
+# only its tighter clk_smp bound. trunk_gates has one clk_smp gate between
+# the two outlines' gate limits and one above both.
 checks-selftest: $(CASES:%=$(CASE_BUILD)/%.odb) $(SRAM_LIBS)
-	$(call expect_failure,trunk_slow,insertion delay|skew|clock pin arrives,CHECK_NAME=trunk_report \
-	    $(CHECK_TIMING) CHECK_DB=$(CASE_BUILD)/trunk_slow.odb CHECK_SPEF=$(CASE_BUILD)/trunk_slow.spef \
-	    CHECK_SDC=$(CASE_DIR)/clocks.sdc $(CHECK_TRUNK) $(call check_layout,scripts/clock_report.tcl))
-	$(call expect_failure,trunk_wide,the clock tree is not built,CHECK_NAME=trunk_report \
-	    $(CHECK_TIMING) CHECK_DB=$(CASE_BUILD)/trunk_wide.odb CHECK_SPEF=$(CASE_BUILD)/trunk_wide.spef \
-	    CHECK_SDC=$(CASE_DIR)/clocks.sdc $(CHECK_TRUNK) $(call check_layout,scripts/clock_report.tcl))
+	$(call expect_failure,trunk_slow,insertion delay|skew|clock pin arrives|no clock gate of clk_fab matches|no clock gate of clk_cfg matches,\
+	    $(call trunk_case,trunk_slow,base))
+	$(call expect_failure,trunk_bound_base,clk_smp insertion delay|bound of 3.32 ns,$(call trunk_case,trunk_bound,base))
+	$(call expect_failure,trunk_bound_compact,bound of 3.25 ns|g_fe.u_icg clock pin to its latest leaf|over 2.85 ns|g_fab.u_icg clock pin to its latest leaf|over 2.40 ns,\
+	    $(call trunk_case,trunk_bound,compact))
+	$(call expect_failure,trunk_gates_base,g_corr.u_icg clock pin arrives|over 0.80 ns|g_fab.u_icg clock pin arrives|g_cfg.u_icg clock pin arrives|over 0.40 ns,\
+	    $(call trunk_case,trunk_gates,base))
+	$(call expect_failure,trunk_gates_compact,g_fe.u_icg clock pin arrives|over 0.45 ns,$(call trunk_case,trunk_gates,compact))
+	$(call expect_failure,trunk_wide,the clock tree is not built,$(call trunk_case,trunk_wide,base))
 	$(call expect_failure,trunk_fine,u_unit.fg_group.u_icg|clk_smp insertion delay|clk_smp clock slew|of drive 1$(comma) under 8,\
-	    CHECK_NAME=trunk_report $(CHECK_TIMING) CHECK_DB=$(CASE_BUILD)/trunk_fine.odb \
-	    CHECK_SPEF=$(CASE_BUILD)/trunk_fine.spef CHECK_SDC=$(CASE_DIR)/clocks.sdc $(CHECK_TRUNK) \
-	    $(call check_layout,scripts/clock_report.tcl))
+	    $(call trunk_case,trunk_fine,base))
 	$(call expect_failure,share_free,only 20.0 %,python3 scripts/gated_share.py \
 	    --netlist $(CASE_DIR)/share_free.v $(CHECK_SLOW_LIBS:%=--liberty %) --clock $(REGION_CLOCK) \
 	    --gates '$(REGION_GATES)' --fine '$(FINE_GATES)' --minimum $(GATED_SHARE_PCT))

@@ -5,15 +5,21 @@
 source [file join [file dirname [info script]] checks_common.tcl]
 
 set limits       [setting CHECK_CLOCK_LIMITS]
-set region_clock [setting CHECK_REGION_CLOCK]
-set region_gates [setting CHECK_REGION_GATES]
-set gate_limit   [setting CHECK_GATE_ARRIVAL]
+set gate_limits  [setting CHECK_GATE_LIMITS]
+set leaf_limits  [setting CHECK_LEAF_LIMITS ""]
 set fine_gates   [setting CHECK_FINE_GATES ""]
 set slew_limit   [setting CHECK_CLOCK_SLEW ""]
 set leaf_drive   [setting CHECK_LEAF_DRIVE 0]
 set tree_fanout  [setting CHECK_TREE_FANOUT 64]
 set corner       [setting CHECK_CORNER ss_100C_1v60]
 set bounds       [setting CHECK_INSERTION_BOUND ""]
+
+# A bound on a clock that the report does not time would never be read.
+foreach {name rules} [list CHECK_INSERTION_BOUND $bounds CHECK_GATE_LIMITS $gate_limits CHECK_LEAF_LIMITS $leaf_limits] {
+    foreach clock [dict keys $rules] {
+        if {![dict exists $limits $clock]} { check_abort "$name names $clock, which CHECK_CLOCK_LIMITS does not" }
+    }
+}
 
 load_design
 
@@ -153,7 +159,7 @@ dict for {gate clock} $fine_behind {
 
 puts ""
 puts "Insertion delay and skew at $corner, late derate"
-puts [format "  %-8s %6s %6s %6s %9s %9s %8s %8s %9s  %s" clock flops gated macro "min (ns)" "max (ns)" "skew" limits "slew (ns)" "latest pin"]
+puts [format "  %-8s %6s %6s %6s %9s %9s %8s %9s %9s  %s" clock flops gated macro "min (ns)" "max (ns)" "skew" limits "slew (ns)" "latest pin"]
 dict for {clock pins} $sinks {
     lassign [dict get $limits $clock] insertion_limit skew_limit
     set flops 0
@@ -196,8 +202,10 @@ dict for {clock pins} $sinks {
         continue
     }
     set skew [expr {$highest - $lowest}]
-    puts [format "  %-8s %6d %6d %6d %9.3f %9.3f %8.3f %4.1f/%3.1f %9.3f  %s" $clock $flops $gated $macros $lowest $highest $skew \
-        $insertion_limit $skew_limit $slew $latest]
+    set held $insertion_limit
+    if {[dict exists $bounds $clock]} { set held [expr {min($held, [dict get $bounds $clock])}] }
+    puts [format "  %-8s %6d %6d %6d %9.3f %9.3f %8.3f %4.2f/%3.1f %9.3f  %s" $clock $flops $gated $macros $lowest $highest $skew \
+        $held $skew_limit $slew $latest]
     if {$highest > $insertion_limit} { check_fault [format "%s insertion delay %.3f ns is over %.1f ns" $clock $highest $insertion_limit] }
     if {[dict exists $bounds $clock] && $highest > [dict get $bounds $clock]} {
         check_fault [format "%s insertion delay %.3f ns is over the level's bound of %.2f ns" $clock $highest [dict get $bounds $clock]]
@@ -250,46 +258,64 @@ if {![dict size $fine_behind]} { puts "  none[expr {$fine_gates eq "" ? "" : " m
 # Regional gates
 # ============================================================================
 
-set port_late [lindex [latency_of $region_clock $region_clock] 1]
-if {$port_late eq ""} { set port_late 0.0 }
-
-set regional {}
-foreach gate [dict keys [dict get $networks $region_clock gates]] {
-    if {[string match $region_gates $gate]} { lappend regional $gate }
-}
-if {![llength $regional]} { check_fault "no clock gate of $region_clock matches $region_gates" }
-
+# Each clock's regional gates, found by name, against the most that their
+# clock pins may trail that clock's own pin
 puts ""
-puts "Regional gates of $region_clock: clock pin arrival after the $region_clock pin"
-puts [format "  %-16s %12s %8s" gate "arrival (ns)" limit]
-set worst_gate 0.0
-foreach gate [lsort $regional] {
-    set clock_pin ""
-    foreach iterm [[find_inst $gate] getITerms] {
-        if {[is_input $iterm] && [is_clock_input $iterm]} { set clock_pin "$gate/[[$iterm getMTerm] getName]" }
-    }
-    set latency [latency_of $clock_pin $region_clock]
-    if {$latency eq ""} {
-        check_fault "$clock_pin has no arrival of $region_clock"
+puts "Regional gates: clock pin arrival after their clock pin"
+puts [format "  %-8s %-32s %12s %8s" clock gate "arrival (ns)" limit]
+set gate_figures {}
+set regional_of {}
+dict for {clock rule} $gate_limits {
+    lassign $rule pattern gate_limit
+    set port_latency [latency_of $clock $clock]
+    if {$port_latency eq ""} {
+        check_fault "the $clock pin has no arrival of $clock"
         continue
     }
-    set arrival [expr {[lindex $latency 1] - $port_late}]
-    dict set late_at $gate [lindex $latency 1]
-    set worst_gate [expr {max($worst_gate, $arrival)}]
-    puts [format "  %-16s %12.3f %8.1f" $gate $arrival $gate_limit]
-    if {$arrival > $gate_limit} { check_fault [format "%s clock pin arrives %.3f ns after the %s pin, over %.1f ns" $gate $arrival $region_clock $gate_limit] }
+    set port_late [lindex $port_latency 1]
+    set regional [lsort [lmap gate [dict keys [dict get $networks $clock gates]] {
+        if {[string match $pattern $gate]} { set gate } else continue
+    }]]
+    if {![llength $regional]} {
+        check_fault "no clock gate of $clock matches $pattern"
+        continue
+    }
+    set worst_gate 0.0
+    foreach gate $regional {
+        set clock_pin ""
+        foreach iterm [[find_inst $gate] getITerms] {
+            if {[is_input $iterm] && [is_clock_input $iterm]} { set clock_pin "$gate/[[$iterm getMTerm] getName]" }
+        }
+        set latency [latency_of $clock_pin $clock]
+        if {$latency eq ""} {
+            check_fault "$clock_pin has no arrival of $clock"
+            continue
+        }
+        set arrival [expr {[lindex $latency 1] - $port_late}]
+        dict set late_at $gate [lindex $latency 1]
+        dict set regional_of $gate $clock
+        set worst_gate [expr {max($worst_gate, $arrival)}]
+        puts [format "  %-8s %-32s %12.3f %8.2f" $clock $gate $arrival $gate_limit]
+        if {$arrival > $gate_limit} {
+            check_fault [format "%s clock pin arrives %.3f ns after the %s pin, over %.2f ns" $gate $arrival $clock $gate_limit]
+        }
+    }
+    lappend gate_figures [format "%.3f" $worst_gate]
 }
-lappend figures [format "gates=%.3f" $worst_gate]
+lappend figures "gates=[join $gate_figures /]"
 
 # ============================================================================
 # Gate to leaf latency
 # ============================================================================
 
-# Reported for the hand-off, not judged: the budget splits this latency at
-# the trunk taps, which a netlist does not mark.
+# A regional gate's latest leaf is held where its clock has a leaf limit.
+# A budget split at the trunk taps is not judged, since a netlist does not
+# mark the taps.
 puts ""
 puts "Latency from each gate clock pin to its leaves, late derate"
-puts [format "  %-8s %-36s %6s %9s %9s" clock gate leaves "min (ns)" "max (ns)"]
+puts [format "  %-8s %-36s %6s %9s %9s %8s" clock gate leaves "min (ns)" "max (ns)" limit]
+set leaf_figures {}
+set leaf_worst {}
 dict for {clock pins} $sinks {
     set groups {}
     dict for {name gate} $pins {
@@ -310,10 +336,28 @@ dict for {clock pins} $sinks {
             set start [dict get $late_at $gate]
         }
         set label [expr {$gate eq "free" ? "(free, from the port)" : $gate}]
-        puts [format "  %-8s %-36s %6d %9.3f %9.3f" $clock $label [llength $lates] \
-            [expr {[tcl::mathfunc::min {*}$lates] - $start}] [expr {[tcl::mathfunc::max {*}$lates] - $start}]]
+        set deepest [expr {[tcl::mathfunc::max {*}$lates] - $start}]
+        set shown ""
+        if {[dict exists $leaf_limits $clock] && [dict exists $regional_of $gate]} {
+            set leaf_limit [dict get $leaf_limits $clock]
+            set shown [format %.2f $leaf_limit]
+            if {![dict exists $leaf_worst $clock] || $deepest > [dict get $leaf_worst $clock]} { dict set leaf_worst $clock $deepest }
+            if {$deepest > $leaf_limit} {
+                check_fault [format "%s clock pin to its latest leaf takes %.3f ns, over %.2f ns" $gate $deepest $leaf_limit]
+            }
+        }
+        puts [format "  %-8s %-36s %6d %9.3f %9.3f %8s" $clock $label [llength $lates] \
+            [expr {[tcl::mathfunc::min {*}$lates] - $start}] $deepest $shown]
     }
 }
+dict for {clock leaf_limit} $leaf_limits {
+    if {![dict exists $leaf_worst $clock]} {
+        check_fault "no regional gate of $clock has a leaf to hold to $leaf_limit ns"
+        continue
+    }
+    lappend leaf_figures [format "%.3f" [dict get $leaf_worst $clock]]
+}
+if {[llength $leaf_figures]} { lappend figures "leaves=[join $leaf_figures /]" }
 
 # ============================================================================
 # Port registers

@@ -154,14 +154,17 @@ revision-eco-cases: $(BASE_12_FLOW)/final.def
 # ============================================================================
 
 # Insertion and skew with the nine spare flops on their leaves, from the
-# patched layout's ss parasitics
+# patched layout's ss parasitics. Revision 1 keeps release 1.2's rules, with
+# the clk_smp gates within 1.0 ns of the pin and no tighter insertion bound.
 .PHONY: revision-trunk
+
+REVISION_GATE_LIMITS = clk_smp {$(REGION_GATES) 1.0}
 
 revision-trunk: $(REVISION)/final.odb $(HANDOFF_R1)/$(TOP)_ss_100C_1v60.spef $(SRAM_LIBS)
 	@mkdir -p $(REVISION_CHECKS)
 	@CHECK_NAME=trunk_report $(CHECK_TIMING) CHECK_DB=$(REVISION)/final.odb \
 	    CHECK_SPEF=$(HANDOFF_R1)/$(TOP)_ss_100C_1v60.spef CHECK_SDC=$(FUNC_SDC) \
-	    CHECK_CLOCK_LIMITS='$(TRUNK_LIMITS)' CHECK_GATE_ARRIVAL=$(GATE_ARRIVAL_NS) \
+	    CHECK_CLOCK_LIMITS='$(TRUNK_LIMITS_$(OUTLINE))' CHECK_GATE_LIMITS='$(REVISION_GATE_LIMITS)' \
 	    $(call check_layout,scripts/clock_report.tcl) > $(REVISION_CHECKS)/trunk_report.log 2>&1; \
 	grep -Ev '$(CHECK_TOOL_NOISE)' $(REVISION_CHECKS)/trunk_report.log > $(REVISION_CHECKS)/trunk_report.txt; \
 	grep -A4 '^Insertion delay' $(REVISION_CHECKS)/trunk_report.txt; \

@@ -719,7 +719,8 @@ the ports came out sound in every case. The findings and their state:
        holds clk_smp to 3.32 ns (base) and 3.25 ns (compact). The
        correlator's five gates, which set the latest taps, were taken out
        (section 12.2).
-     - Trunk report, run r13.
+     - Trunk report, which fails a layout over 3.32 ns (base) or
+       3.25 ns (compact), with bad case trunk_bound; run r13.
    * - RV-2
      - For 22 gates the enable carries the function, since their registers
        have no load condition behind the gate: held open, the ring entries,

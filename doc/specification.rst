@@ -520,17 +520,29 @@ the tree builder builds only the leaves below the taps. The free-running logic
 and the plan SRAMs' clock pins hang on their own branch, delayed to match the
 gated leaves.
 
-The budgets below hold at ss with 5 % late derate.
+clk_fab and clk_cfg each have one regional gate (g_fab in the record stream,
+g_cfg in the register port) behind the root buffer of their own pin. The
+bounds below hold at ss with 5 % late derate, and the trunk report of
+``make signoff`` fails a layout that breaks one of them. Arrival at a gate
+counts from its own clock pin.
 
 ============================================= ============== ================
-Budget                                        clk_smp        clk_fab, clk_cfg
+Bound                                         clk_smp        clk_fab, clk_cfg
 ============================================= ============== ================
-Pin to regional gate clock pin                at most 0.8 ns
-Gate to trunk taps                            at most 1.7 ns at most 1.8 ns
-Tap to leaf                                   at most 0.8 ns at most 0.8 ns
+Pin to regional gate clock pin                at most 0.8 ns at most 0.4 ns
 Insertion to every flop and SRAM clock pin    at most 3.5 ns at most 3.0 ns
 Skew across the domain                        at most 0.6 ns at most 0.5 ns
 ============================================= ============== ================
+
+The trunk was planned with 1.7 ns from a clk_smp gate to its taps (1.8 ns
+for clk_fab and clk_cfg) and 0.8 ns from a tap to a leaf. That split is an
+aim for building the trunk and is not checked, because a netlist does not
+mark the taps and the balance delays move time between the two parts. Only
+the whole path is bound, by the insertion bound. In release 1.6 the latest
+clk_smp leaf stands 2.81 ns after its gate in release 1.0's outline and
+2.96 ns in the derivative, more than the planned 2.5 ns, with insertion
+within its bound. The clk_fab and clk_cfg gate bound leaves the two parts
+their planned 2.6 ns within the 3.0 ns insertion.
 
 9.1 Gate enables
 ----------------
@@ -790,9 +802,10 @@ delay cells, as in release 1.3.
 The insertion delay of clk_smp is held to release 1.3's margins with the
 gates counted: at most 3.32 ns in release 1.0's outline (180 ps to the
 3.5 ns limit) and at most 3.25 ns in the compact outline (50 ps to its
-3.3 ns budget of section 13.5). The other budgets of sections 9 and 13.5
-stand. The trunk report lists every fine gate with its clock pin arrival,
-its registers' latest arrival and its leaves with their drive.
+3.3 ns budget of section 13.5). The trunk report fails a layout over the
+bound of its outline. The other bounds of sections 9 and 13.5 stand. The
+trunk report lists every fine gate with its clock pin arrival, its
+registers' latest arrival and its leaves with their drive.
 
 13 Compact outline
 ==================
@@ -968,7 +981,9 @@ after the gate covers the trunk, the balance delays and the leaf tree
 together. The clk_smp insertion is planned with at least 0.2 ns to its
 3.5 ns limit; the margin is reported per corner. No clock-path slew limit is
 set beyond the library's, and the trunk keeps clock slew at every flop
-under 0.4 ns at ss.
+under 0.4 ns at ss. The trunk report of the compact outline fails a layout
+that breaks a row of the table. It holds the free-running branch through
+the insertion bound, which section 12.4 tightens to 3.25 ns for clk_smp.
 
 ============================================= ================ ================
 Budget                                        clk_smp          clk_fab, clk_cfg
@@ -1528,7 +1543,8 @@ Port registers                      at their pins, each within 0.5 ns of the mea
 Reacquisition                       at most 16 cycles (section 6.3)
 Gate enables                        one cycle, no exception, launched at full
                                     insertion (section 16.3)
-clk_smp insertion                   at most 3.32 ns (release 1.4's bound)
+clk_smp insertion                   at most 3.32 ns (release 1.4's bound), held
+                                    by the trunk report
 Full-load standard-cell energy      at most 5 % over release 1.4's in release
 per sample                          1.0's outline, 60.55 mW at 100 MHz
 Idle standard-cell power            at most 15 % of full load
@@ -1870,6 +1886,10 @@ more than the largest gap seen is kept in hand. Skew is 0.376 ns (clk_smp),
 0.250 ns (clk_fab) and 0.204 ns (clk_cfg) at ss. Every regional gate's
 clock pin sees 0.371 ns, and every port register stands within 0.101 ns of
 its clock's mean arrival.
+
+The trunk report holds the derivative to the bounds of section 9, with
+clk_smp insertion at the 3.5 ns limit. The tighter 3.32 ns of section 12.4
+belongs to release 1.0's outline and is not a bound of the derivative.
 
 17.6 Power grid
 ---------------

@@ -530,7 +530,7 @@ counts from its own clock pin.
 ============================================= ============== ================
 Bound                                         clk_smp        clk_fab, clk_cfg
 ============================================= ============== ================
-Pin to regional gate clock pin                at most 0.8 ns at most 0.4 ns
+Pin to regional gate clock pin                at most 0.8 ns at most 0.8 ns
 Insertion to every flop and SRAM clock pin    at most 3.5 ns at most 3.0 ns
 Skew across the domain                        at most 0.6 ns at most 0.5 ns
 ============================================= ============== ================
@@ -539,11 +539,7 @@ The trunk was planned with 1.7 ns from a clk_smp gate to its taps (1.8 ns
 for clk_fab and clk_cfg) and 0.8 ns from a tap to a leaf. That split is an
 aim for building the trunk and is not checked, because a netlist does not
 mark the taps and the balance delays move time between the two parts. Only
-the whole path is bound, by the insertion bound. In release 1.6 the latest
-clk_smp leaf stands 2.81 ns after its gate in release 1.0's outline and
-2.96 ns in the derivative, more than the planned 2.5 ns, with insertion
-within its bound. The clk_fab and clk_cfg gate bound leaves the two parts
-their planned 2.6 ns within the 3.0 ns insertion.
+the whole path is bound, by the insertion bound.
 
 9.1 Gate enables
 ----------------

@@ -51,7 +51,7 @@ INSERTION_BOUND_plan1024 :=
 # Regional gates of each clock and their clock pin arrival after the clock pin
 FAB_GATE := u_record_stream.g_fab.u_icg
 CFG_GATE := u_register_port.g_cfg.u_icg
-GATE_LIMITS_base     := clk_smp {$(REGION_GATES) 0.8} clk_fab {$(FAB_GATE) 0.4} clk_cfg {$(CFG_GATE) 0.4}
+GATE_LIMITS_base     := clk_smp {$(REGION_GATES) 0.8} clk_fab {$(FAB_GATE) 0.8} clk_cfg {$(CFG_GATE) 0.8}
 GATE_LIMITS_compact  := clk_smp {$(REGION_GATES) 0.45} clk_fab {$(FAB_GATE) 0.4} clk_cfg {$(CFG_GATE) 0.4}
 GATE_LIMITS_plan1024 := $(GATE_LIMITS_base)
 

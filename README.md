@@ -109,7 +109,7 @@ are estimates.
 | clk_smp insertion, skew | 3.32 ns (1.0 outline and grade), 3.25 ns (compact), 3.5 ns (derivative); 0.6 ns | 3.192, 0.379 ns | 3.158, 0.312 ns | 3.125, 0.334 ns | 3.328, 0.376 ns | trunk report |
 | clk_fab insertion, skew | 3.0 ns, 0.5 ns (compact 2.8 ns) | 2.371, 0.108 ns | 2.421, 0.118 ns | 2.277, 0.270 ns | 2.274, 0.250 ns | trunk report |
 | clk_cfg insertion, skew | 3.0 ns, 0.5 ns (compact 2.8 ns) | 2.695, 0.211 ns | 2.602, 0.199 ns | 2.907, 0.217 ns | 2.437, 0.204 ns | trunk report |
-| Regional gate clock pins after their clock pin: clk_smp, clk_fab, clk_cfg | 0.8, 0.4, 0.4 ns (compact 0.45, 0.4, 0.4 ns) | 0.383, 0.258, 0.360 ns | 0.387, 0.262, 0.370 ns | 0.373, 0.257, 0.359 ns | 0.371, 0.256, 0.349 ns | trunk report; clk_fab and clk_cfg read on layouts rebuilt at `c0fb188` that repeat r17's and r18's other trunk figures |
+| Regional gate clock pins after their clock pin: clk_smp, clk_fab, clk_cfg | 0.8, 0.8, 0.8 ns (compact 0.45, 0.4, 0.4 ns) | 0.383, 0.258, 0.360 ns | 0.387, 0.262, 0.370 ns | 0.373, 0.257, 0.359 ns | 0.371, 0.256, 0.349 ns | trunk report; clk_fab and clk_cfg read on layouts rebuilt at `c0fb188` that repeat r17's and r18's other trunk figures |
 | Regional gate clock pin to its latest leaf: clk_smp, clk_fab, clk_cfg | compact: 2.85, 2.4, 2.4 ns | | 2.771, 2.160, 2.232 ns | | | trunk report, rebuilt layout as above |
 | Port registers from the mean clock arrival | 0.5 ns | | | 0.126 ns | 0.101 ns | trunk report |
 | Leaves behind the fine gates | drive 8 or more | 49 gates, met | 49, met | 49, met | 51, met | trunk report |

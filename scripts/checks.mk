@@ -260,16 +260,17 @@ trunk_case = CHECK_NAME=trunk_report $(CHECK_TIMING) CHECK_DB=$(CASE_BUILD)/$(1)
 
 # trunk_bound stays within the budgets of release 1.0's outline and breaks
 # only its tighter clk_smp bound. trunk_gates has one clk_smp gate between
-# the two outlines' gate limits and one above both.
+# the two outlines' gate limits and one above both, and its clk_fab and
+# clk_cfg gates between the compact outline's 0.4 ns and section 9's 0.8 ns.
 checks-selftest: $(CASES:%=$(CASE_BUILD)/%.odb) $(SRAM_LIBS)
 	$(call expect_failure,trunk_slow,insertion delay|skew|clock pin arrives|no clock gate of clk_fab matches|no clock gate of clk_cfg matches,\
 	    $(call trunk_case,trunk_slow,base))
 	$(call expect_failure,trunk_bound_base,clk_smp insertion delay|bound of 3.32 ns,$(call trunk_case,trunk_bound,base))
 	$(call expect_failure,trunk_bound_compact,bound of 3.25 ns|g_fe.u_icg clock pin to its latest leaf|over 2.85 ns|g_fab.u_icg clock pin to its latest leaf|over 2.40 ns,\
 	    $(call trunk_case,trunk_bound,compact))
-	$(call expect_failure,trunk_gates_base,g_corr.u_icg clock pin arrives|over 0.80 ns|g_fab.u_icg clock pin arrives|g_cfg.u_icg clock pin arrives|over 0.40 ns,\
-	    $(call trunk_case,trunk_gates,base))
-	$(call expect_failure,trunk_gates_compact,g_fe.u_icg clock pin arrives|over 0.45 ns,$(call trunk_case,trunk_gates,compact))
+	$(call expect_failure,trunk_gates_base,g_corr.u_icg clock pin arrives|over 0.80 ns,$(call trunk_case,trunk_gates,base))
+	$(call expect_failure,trunk_gates_compact,g_fe.u_icg clock pin arrives|over 0.45 ns|g_fab.u_icg clock pin arrives|g_cfg.u_icg clock pin arrives|over 0.40 ns,\
+	    $(call trunk_case,trunk_gates,compact))
 	$(call expect_failure,trunk_wide,the clock tree is not built,$(call trunk_case,trunk_wide,base))
 	$(call expect_failure,trunk_fine,u_unit.fg_group.u_icg|clk_smp insertion delay|clk_smp clock slew|of drive 1$(comma) under 8,\
 	    $(call trunk_case,trunk_fine,base))

@@ -1003,6 +1003,103 @@ work was done.
        wrong one, because its payload ends before the search result arms
        the meter's match. The model gives records for them.
      - medium
-     - Open in the RTL of every level. No case of the bench has such a
-       slot. It is listed among the README's weaknesses.
-     - None.
+     - The range was wider: up to 58 cycles at e = -64, with assertions
+       that stopped legal runs up to 69 cycles. Mended in every level by
+       DW-3 (section 11).
+     - Short-payload case (DW-3).
+
+11 Release 1.7 work order
+=========================
+
+The work order of release 1.7 was written from a reading of release 1.6's
+RTL against the specification and the interface description. DW-1 to DW-5
+lose or corrupt records for input that the documents allow, in every level,
+and DW-6 is a check of the flow that was weaker than the documents. Each
+case fails on release 1.6's RTL of every level, at the line given, and
+passes on release 1.7's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or state
+     - Covered by
+   * - DW-1
+     - A dwell whose payload ends after the next dwell's search result is
+       lost: beams at o_b = +100 and -100 in slots of 200 and 300 cycles.
+       The comparator's payload wait held one dwell and the meter armed one
+       payload end, so the second result overwrote the first dwell.
+     - serious
+     - Three dwells wait for their payload ends, each in a slot of the
+       meter, and records are written in dwell order (specification,
+       section 7.3). Three suffice: with offsets within 256 samples and the
+       spacing of section 6.3, the fourth dwell's result comes after the
+       first dwell's payload end.
+     - Late-payload case (threshold run's chain); release 1.6 stops at the
+       comparator's assertion that a result finds the wait free.
+   * - DW-2
+     - An on-time frame sync after the take of a frame's last slot is
+       credited to the frame after next, so records carry frame counts 1,
+       2, 4, 6 with a one-slot plan of 300 cycles, and the two dwells of
+       one frame carry different counts with a plan of 90 and 1,500
+       cycles.
+     - serious
+     - A sync within 16 cycles of the predicted start of the frame before
+       the frame of the slot fetched last is credited to that frame, and
+       both predicted starts move by its distance (specification, section
+       5.3). A sync far from both re-aligns the frame of the slot fetched
+       last, as after a swap to a plan of another frame length.
+     - Sync-credit case (plan run's chain); release 1.6 gives record 2 with
+       frame count 4 for 3.
+   * - DW-3
+     - Short payloads: a payload end that has passed when the search ends
+       is never matched, so a slot of 30 cycles at e = 0 or 45 at e = -20
+       loses its record, and the tracker's and meter's margin assertions
+       stop legal runs (60 cycles at e = -50; 68 cycles with n* at the
+       first position) whose records are right.
+     - serious
+     - The meter's slot of a dwell follows the running peak, so its end is
+       known before it passes; slots of 21 to 24 cycles take the total
+       from the lane totals, two cycles later (specification, section 7.3).
+       The margin assertions give way to checks that each end lies ahead
+       of the path that takes it.
+     - Short-payload case (threshold run's chain); release 1.6 stops at the
+       tracker's payload-end assertion.
+   * - DW-4
+     - A frame sync 2 to 16 cycles early between the fetches of two
+       monitored slots at the minimum spacing moves only the second, the
+       tracker finds its window's opening compare passed, and gives the
+       window up without a record or a count.
+     - serious
+     - While a context waits for its prediction the front end, correlator
+       and meter stay open, and a window late by up to 16 cycles opens at
+       once with exact results; a later window is given up and counted in
+       DROPS (specification, section 6.3). The peak search looks only at
+       an open window.
+     - Early-sync case (plan run's chain), syncs 2, 4, 8 and 16 cycles
+       early; release 1.6 loses slot 2's record.
+   * - DW-5
+     - The header energy of a 16- or 17-cycle slot whose header is found
+       late (a 16-cycle slot from e = 57) is wrong, because g_fe closed at
+       its payload end target, before the search's last samples.
+     - medium
+     - g_fe closes after the later of the payload end and the search end,
+       and a prediction while g_fe is held keeps the later target.
+     - Short-header case (threshold run's chain); release 1.6's word 2
+       differs.
+   * - DW-6
+     - The trunk check held clk_smp insertion to 3.5 ns (3.3 ns compact)
+       and gate arrival to 1.0 ns, and read no clk_fab or clk_cfg gate,
+       while sections 9, 12.4 and 13.5 state tighter bounds as held.
+     - medium
+     - The trunk report of every level checks each bound that the
+       specification states as held: clk_smp insertion 3.32 ns in release
+       1.0's outline and the grade, 3.25 ns compact; regional gates 0.8 ns
+       (compact: clk_smp 0.45 ns, clk_fab and clk_cfg 0.4 ns); the compact
+       outline's gate-to-leaf budgets. The split of the trunk between taps
+       and leaves is stated as an aim.
+     - Trunk self-test cases trunk_bound and trunk_gates in both outlines
+       (CI).

@@ -42,9 +42,15 @@ latencies are given below.
 Event                                       clk_smp cycle
 =========================================== ==============================
 Last word of the record written             c_p + 14 or c_s + 17,
-                                            whichever is later
+                                            whichever is later; c_p + 16
+                                            for a slot of 21 to 24 cycles
+Last word of a record that waits for the    that record's last word + 9
+record before it
 ``viol_flag`` and STATUS bit 6 high         the write's cycle + 1
 =========================================== ==============================
+
+Records are written in dwell order, and up to three dwells wait for their
+payload ends at once (specification, section 7.3).
 
 The flag stays set until a write of CTRL bit 1 or a reset of clk_smp
 (specification, section 7.1).
@@ -95,7 +101,8 @@ Address       Name       Access  Domain behind it     Contents
                                                       bit 2 clear STATUS bits 4 and 5 (applied
                                                       before bit 0); reads as 0
 0x002         STATUS     R       clk_smp              see 3.3
-0x003         DROPS      R       clk_smp              bits 15:0 records dropped, saturating (see 2)
+0x003         DROPS      R       clk_smp              bits 15:0 records dropped and windows given up,
+                                                      saturating (see 2)
 0x004         THRESH     RW      clk_cfg, loaded      bits 31:0 detection threshold on M, reset
                                                       0x0040_0000
 0x005         LOOP       RW      clk_cfg, loaded      3:0 kp_shift (1), 7:4 ki_shift (4),

@@ -261,7 +261,8 @@ A_i is the sum of the lengths of slots 0 to i-1 of that frame, all in cycles
 modulo 2^24.
 
 * The sequencer starts at the first frame sync event while a plan is valid.
-  The counter value of that cycle becomes O, and slot 0 is fetched.
+  The counter value of that cycle becomes O, and slot 0 is fetched two
+  cycles later.
 * Slot i is taken at the cycle S_i - 96 (the lead). If it is monitored, its
   context (slot number, plan word, S_i, O and the frame count) is handed to
   the tracker, and the gate control opens g_track. Slot i + 1 is fetched in
@@ -269,30 +270,31 @@ modulo 2^24.
 * When the slot taken ends the frame, the frame count advances, the next
   slot is slot 0, A restarts at 0 and O becomes O plus the frame's total
   length. A pending swap takes effect here.
-* A frame sync event while running sets O to the counter value of its cycle
-  for the frame of the most recently fetched slot. Slots fetched in later
-  cycles use it, and a slot fetched in the cycle of the event counts as
-  fetched before it. A context already handed to the tracker keeps its S_i.
+* A frame sync event while running is credited to a frame and moves the
+  predicted frame starts. Let O be the origin of the frame of the most
+  recently fetched slot and O' that of the frame before it; before the first
+  frame wrap after the start there is no frame before. An event at counter
+  value c with c - O' from -16 to 16 is credited to the frame before, any
+  other to the frame of O. O and O' both move by the distance of c from the
+  origin of the credited frame. Slots fetched in later cycles use the new
+  O, and a slot fetched in the cycle of the event counts as fetched before
+  it. A slot already fetched, and a context already handed to the tracker,
+  keep their S_i.
 * A slot's word is read two cycles after its fetch. A slot whose S_i - 96
   has passed by then is taken in that cycle without a record.
 
 The frame sync is expected within 16 cycles of the frame start that the plan
-predicts. A sync event in or before the cycle in which the last slot of a
-frame is taken (that is, early by at least the lead plus that slot's length)
-re-aligns the frame that ends, so the next frame starts the frame's total
-length after the sync. A sync event after that take re-aligns the next
-frame, whose slot 0 keeps the start that it was fetched with. The tracking
-run of the testbench places a sync event in each cycle from 3 before to 6
-after a take of a monitored slot, of an unmonitored slot and of the slot
-that ends a frame.
-
-Releases 1.0 to 1.5 did not meet this rule. A sync event in the cycle of a
-take reached the origin a cycle after the fetch of the next slot, so that
-slot kept the old origin, and when the take ended the frame the fold into
-the new frame's origin was lost, so the new frame's slots from slot 1 on
-started from the sync's counter value without the frame's length. Release
-1.6 corrects it in every level, and the tracking run fails on the earlier
-RTL at its first such trial.
+predicts. Since a slot is taken 96 cycles ahead, the slot fetched last when
+a frame starts may already belong to the next frame; the frame before then
+is the frame that starts, and the sync is credited to it. A frame is
+expected to last at least 113 cycles, so that no two predicted frame starts
+lie within 16 cycles of one sync. A sync far from both starts, as after a
+swap to a plan of another frame length, re-aligns the frame of the most
+recently fetched slot to its own cycle. The tracking run of the testbench
+places a sync event in each cycle from 3 before to 6 after a take of a
+monitored slot, of an unmonitored slot and of the slot that ends a frame,
+and the sync-credit case sends on-time syncs to frames whose last slot is
+taken before the frame starts.
 
 6 Dwell timing tracker
 ======================
@@ -357,6 +359,18 @@ So two monitored dwells can follow each other when the first sample that the
 second correlates (P2 - 65) comes at least 64 samples after the last
 correlation sample of the first (P1 + 2L + 63). With equal offsets this is a
 slot length of 48 + L/2 cycles (68 at L = 40), the minimum dwell spacing.
+
+The spacing holds for every frame sync within 16 cycles of its predicted
+frame start, although a sync between the fetches of two monitored slots
+moves only the second of them, by up to 16 cycles. While a monitored slot's
+context waits in the tracker for its prediction, g_fe, g_corr and g_meter do
+not close: an end of theirs that falls in that time takes effect once no
+context waits. A window whose opening compare, in cycle (P - 69) >> 2, has
+passed by 1 to 16 cycles when the window is predicted opens at once, and
+since its regions have stayed open its search, energies and record are
+those of a window opened on time. A window later than that is given up: it
+gives no record, leaves the loop as it is and advances DROPS by one. Only a
+plan that breaks the spacing by itself, with syncs on time, meets that.
 
 7 Plan comparator and records
 =============================
@@ -425,10 +439,22 @@ Word   Bits    Field
 The comparator writes the four words into the dwell log in four
 consecutive clk_smp cycles, word 0 first, once both the search result and
 the payload energy are in. The last word is written 14 cycles after the
-cycle whose beat carries the last payload sample H* + 4 len - 1, or 17
-cycles after the one whose beat carries the last correlation sample
-P + 2L + 63, whichever is later, and ``viol_flag`` is set for the next
-cycle. The reference model leaves this latency open for the expected
+cycle whose beat carries the last payload sample H* + 4 len - 1 (16 cycles
+for a slot of 21 to 24 cycles), or 17 cycles after the one whose beat
+carries the last correlation sample P + 2L + 63, whichever is later, and
+``viol_flag`` is set for the next cycle. Up to three dwells wait for their
+payload ends at once. Records are written in dwell order, and a record
+whose turn comes while the record before is being written follows it, its
+last word 9 cycles after that record's last word, or later while that
+record's timing statistic waits for u_stat_timing.
+
+The meter gives each dwell a slot at the first position of its search. The
+slot's payload end follows the running peak of the search, so that an end
+that comes before the peak is known is measured too. For a slot of 25
+cycles or more the total at the end is taken a cycle before the lane totals
+reach it; for a slot of 21 to 24 cycles, whose end can lie in the beat
+after the peak's, from the lane totals as they reach the lane maximum, two
+cycles later. A slot of 20 cycles or fewer has no payload. The reference model leaves this latency open for the expected
 records and gives these figures for the checks of exact cycles: the
 testbench's watch of the flag's rise after a clear, and the comparison
 monitor, which holds every record write of every level to them.
@@ -471,7 +497,8 @@ to the reader when it is full, or when the reader holds no bank and the bank
 holds at least one record. The handover is a toggle synchronized each way,
 with the record count held stable until acknowledged. Writing goes on in the
 other bank if the writer owns it. When both banks are held by the reader, new
-records are dropped and counted in DROPS. The bookkeeping is free-running, so
+records are dropped and counted in DROPS, as is a window given up
+(section 6.3). The bookkeeping is free-running, so
 a finished bank is handed over in idle too. With ``rec_tready`` high and no
 earlier record waiting, a record starts on the stream within 40 clk_fab cycles
 after its last word is written.

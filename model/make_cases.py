@@ -2234,6 +2234,19 @@ class SyncCredit(Scenario):
         return []
 
 
+# Header error e of the dwells of plan two, per frame: slots of 21 to 25
+# cycles, then the pair at the minimum spacing (24 and 21 cycles). Across the
+# frames each slot of 21 to 24 cycles has n* in all four lanes.
+SPAN_ERRORS = [
+    (64, 61, 62, 63, -64, 64, -64),
+    (61, 62, -1, 64, 0, -64, 64),
+    (-30, 63, 0, -63, 64, 61, 0),
+    (63, -64, 57, 58, 33, 0, 62),
+]
+SPAN_LENGTHS = (21, 22, 23, 24, 25)
+SPAN_PAIR = (24, 21)
+
+
 class ShortPayload(Scenario):
     name = "short_payload"
     summary = [
@@ -2246,45 +2259,111 @@ class ShortPayload(Scenario):
         "ends where slot 8's search begins. Slot 8's header is at the prediction. Slot 1's",
         "payload ends before its last correlation sample. Every dwell must give",
         "one record with the payload from n* + 1 to H* + 4 len - 1. Two frames.",
+        "",
+        "Payload spans of 4 to 20 samples follow on plan two ({span_frame} cycles, four frames)",
+        "after an idle plan, with LOOP at kp_shift and ki_shift 15, miss_limit 1 and tolerance",
+        "255. Slot 1 (100 cycles) has no header, so its miss re-bases the loop and P = 4 S in",
+        "every frame. Slots 3, 5, 7, 9 and 11 are of 21, 22, 23, 24 and 25 cycles, each between",
+        "unmonitored slots of 300 cycles, and slots 13 (24 cycles) and 15 (21 cycles) follow",
+        "each other at the minimum spacing of 68 cycles, with slot 14 (44 cycles) unmonitored",
+        "between them. Every beam has offset 0. The headers lie at e from -64 to +64,",
+        "so n* falls in every lane for each slot of 21 to 24 cycles and the payload ends 1 to 4",
+        "beats after the peak's beat. Where e is large the record is due 16 cycles after the",
+        "last payload beat, later than 17 after the last correlation beat. The errors e of",
+        "slots 3 to 15 are {errors0} in the first frame, {errors1} in the",
+        "second, {errors2} in the third and {errors3} in the fourth.",
     ]
 
     def build(self):
         script = self.script
-        for beam in range(40, 45):
+        for beam in range(40, 53):
             self.new_beam(beam, offset=0)
             self.load_beam(beam)
         plan = [PLAN(400), PLAN(30, True, 2, 40), PLAN(400), PLAN(45, True, 2, 41), PLAN(400),
                 PLAN(60, True, 2, 42), PLAN(400), PLAN(68, True, 2, 43), PLAN(300, True, 2, 44),
                 PLAN(400, frame_end=True)]
         self.frame = frame_length(plan)
-        self.facts.update(frame=f"{self.frame:,}")
         idle = [PLAN(500), PLAN(500, frame_end=True)]
+        idle_frame = frame_length(idle)
         self.load_plan(plan)
         script.write(CTRL, SWAP, note="short payload plan goes live at once")
         self.syncs = origin = self.frame_syncs(script.bound + 50, 3)
         self.load_plan(idle)
         script.write(CTRL, SWAP, at=origin[1] + 1000, note="swap to the idle plan")
-        script.drain(400, at=origin[2] + 600)
+
+        # Plan two: a re-basing miss, the five short slots and the pair
+        span_plan = [PLAN(300), PLAN(100, True, 2, 45)]
+        for beam, length in enumerate(SPAN_LENGTHS, 46):
+            span_plan += [PLAN(300), PLAN(length, True, 2, beam)]
+        first, second = SPAN_PAIR
+        span_plan += [PLAN(300), PLAN(first, True, 2, 51), PLAN(minimum_slot() - first),
+                      PLAN(second, True, 2, 52), PLAN(300, frame_end=True)]
+        span_frame = frame_length(span_plan)
+        span_slots = (3, 5, 7, 9, 11, 13, 15)
+        self.facts.update(frame=f"{self.frame:,}", span_frame=f"{span_frame:,}")
+        for count, errors in enumerate(SPAN_ERRORS):
+            self.facts[f"errors{count}"] = " ".join(f"{error:+d}" for error in errors)
+        script.write(dm.ADDR_LOOP, 0x00FF01FF, at=origin[2] + 100,
+                     note="loop shifts 15, miss_limit 1, tolerance 255")
+        self.load_plan(span_plan)
+        idle_origin = origin[2]
+        while idle_origin + 420 < script.bound:
+            idle_origin += idle_frame
+        # The idle frame's last slot is taken 596 cycles before the frame
+        # ends, so the swap waits for the wrap after.
+        script.write(CTRL, SWAP, at=idle_origin + 420, note="swap to plan two")
+        two = [idle_origin + 2 * idle_frame + span_frame * k for k in range(5)]
+        self.load_plan(idle, at=two[1] + 100)
+        script.write(CTRL, SWAP, at=two[3] + 200, note="swap to the idle plan")
+        script.drain(400, at=two[4] + 600)
         script.read(STATUS, mask=NO_FRAMES, note="idle plan active")
         script.end()
-        self.cycles = origin[2] + 800
+        self.cycles = two[4] + 800
 
         for frame in range(2):
             self.rules.update({
                 (0, frame, 1): Header(0), (0, frame, 3): Header(-20), (0, frame, 5): Header(-50),
                 (0, frame, 7): Header(present=False, detect=False, gaps=[(-72, 276)]), (0, frame, 8): Header(0),
             })
+        self.span_frames = {}
+        for count, errors in enumerate(SPAN_ERRORS):
+            frame = 2 + (two[0] - origin[2]) // idle_frame + count
+            self.span_frames[frame] = errors
+            self.rules[(0, frame, 1)] = Header(present=False, detect=False)
+            for slot, error in zip(span_slots, errors):
+                self.rules[(0, frame, slot)] = Header(error)
+        self.span_slots = span_slots
 
     def extra_checks(self, model):
         problems = []
         intended = [(frame, slot) for frame in range(2) for slot in (1, 3, 5, 7, 8)]
+        intended += [(frame, slot) for frame in sorted(self.span_frames) for slot in (1,) + self.span_slots]
         if record_frames(model) != intended:
             problems.append(f"records {record_frames(model)}")
+        lanes = {}
+        late = set()
         for dwell in model.dwells:
-            if dwell.slot == 7 and dwell.peak_bench != dwell.prediction_bench + 2 * LENGTH - 65:
+            if dwell.frame < 2 and dwell.slot == 7 and dwell.peak_bench != dwell.prediction_bench + 2 * LENGTH - 65:
                 problems.append(f"frame {dwell.frame} slot 7: n* is not the first position")
-            if dwell.slot == 7 and dwell.magnitude != 0:
+            if dwell.frame < 2 and dwell.slot == 7 and dwell.magnitude != 0:
                 problems.append(f"frame {dwell.frame} slot 7: M {dwell.magnitude}")
+            if dwell.frame not in self.span_frames or dwell.slot not in self.span_slots:
+                continue
+            span = 4 * dwell.length - 2 * LENGTH
+            if dwell.prediction_bench != 4 * dwell.start:
+                problems.append(f"frame {dwell.frame} slot {dwell.slot}: P is not 4 S")
+            if dwell.payload_end_bench // 4 - dwell.peak_bench // 4 != span // 4:
+                problems.append(f"frame {dwell.frame} slot {dwell.slot}: payload end not {span // 4} beats after n*")
+            lanes.setdefault(dwell.length, set()).add(dwell.peak_bench % 4)
+            payload_due = dwell.payload_end_bench // 4 + dm.BLOCK.record + dm.BLOCK.short_span
+            search_due = (dwell.prediction_bench + 2 * LENGTH + 63) // 4 + dm.BLOCK.result
+            if span < dm.SHORT_SPAN and payload_due > search_due:
+                late.add(dwell.length)
+        for length in SPAN_LENGTHS[:-1]:
+            if lanes.get(length) != {0, 1, 2, 3}:
+                problems.append(f"slots of {length} cycles have n* in lanes {sorted(lanes.get(length, ()))} only")
+        if late != {22, 23, 24}:
+            problems.append(f"records due on the payload for slots of {sorted(late)} cycles only")
         return problems
 
 

@@ -25,6 +25,11 @@ block's latencies give. A record may be missing only in a run in which the
 model drops records. Every rise of viol_flag, in the bench plan's part too,
 must come one cycle after the write of the last word of the record that
 raises it.
+
+A chained run is split at the start of each of its cases, whose bench
+cycles count from 0 again after the reset between them, and each part is
+held to its own case's writes.hex. When a run fails, its cases are still
+held to the model up to the failure.
 """
 
 import argparse
@@ -183,6 +188,7 @@ def verdict(log, timeout):
 
 PATTERNS = [
     ("period", re.compile(r"period_ns (\d+\.\d+)")),
+    ("case", re.compile(r"case tests/cases/(\S+)")),
     ("release", re.compile(r"release (\d+)")),
     ("write", re.compile(r"write (\d+) (\d+) ([ab]) ([0-9a-f]{3}) ([0-9a-f]{8}) (-?\d+)")),
     ("rise", re.compile(r"rise (\d+) (\d+) (-?\d+)")),
@@ -204,6 +210,7 @@ class Trace:
         self.rises = []        # (epoch, cycle)
         self.bench_rises = []  # bench cycles of the rises
         self.case_records = None
+        self.parts = []        # dicts of case name, first record and first rise
         self.stream = []       # ("record" or "cut", words)
         self.status = []
         self.drops = []
@@ -232,6 +239,9 @@ def read_trace(path):
         fields = match.groups()
         if kind == "period":
             trace.period = fields[0]
+        elif kind == "case":
+            trace.parts.append({"name": fields[0], "records": len(trace.records), "rises": len(trace.bench_rises)})
+            record = None
         elif kind == "release":
             record = None
         elif kind == "write":
@@ -385,13 +395,30 @@ def read_writes(path):
     return writes
 
 
-def compare_model(trace, writes):
+def case_parts(trace):
+    """Name, records, count of records before the bench plan and bench
+    cycles of the rises of each case in the trace."""
+    if trace.records[:1] and (not trace.parts or trace.parts[0]["records"] > 0):
+        raise Fault("records written before the first case starts")
+    parts = []
+    for number, part in enumerate(trace.parts):
+        last = number + 1 == len(trace.parts)
+        following = {"records": len(trace.records), "rises": len(trace.bench_rises)} if last \
+            else trace.parts[number + 1]
+        records = trace.records[part["records"]:following["records"]]
+        count = trace.case_records - part["records"] if last else len(records)
+        parts.append((part["name"], records, count, trace.bench_rises[part["rises"]:following["rises"]]))
+    return parts
+
+
+def compare_model(records, count, rises, writes, partial=False):
     """Differences of the records of a case, and of every rise of viol_flag,
-    from the model's exact cycles."""
+    from the model's exact cycles. A case cut short by a failure may lack
+    its later records."""
     faults = []
     drops = any(not written for _, written, _ in writes)
     position = 0
-    for index, record in enumerate(trace.records[:trace.case_records]):
+    for index, record in enumerate(records[:count]):
         text = record_text(record)
         if record["first"] != 0 or len(record["words"]) != 4:
             faults.append(f"record {index} ({text}) written with words {record['first']} to "
@@ -412,18 +439,56 @@ def compare_model(trace, writes):
         position = found + 1
     else:
         missing = [later for later in range(position, len(writes)) if writes[later][1]]
-        if missing and not drops:
+        if missing and not drops and not partial:
             faults.append(f"the model's record {missing[0]} ({' '.join(writes[missing[0]][2])}) is not written")
 
     # A rise comes from the last record whose last word was written before it
-    for index, rise in enumerate(trace.bench_rises):
-        last = [record["bench"][-1] for record in trace.records if record["bench"][-1] < rise]
+    for index, rise in enumerate(rises):
+        last = [record["bench"][-1] for record in records if record["bench"][-1] < rise]
         if not last or rise - max(last) != FLAG_LATENCY:
             after = f"{rise - max(last)} cycles after the last record's write" if last else "with no record before"
             faults.append(f"rise {index}: viol_flag rises in bench cycle {rise}, {after}, where the interface "
                           f"states {FLAG_LATENCY}")
             break
     return faults
+
+
+def run_cases(run):
+    return run.split("+")
+
+
+def compare_run(trace, run, writes, ended=True):
+    """Differences of each case of a run from the model, as a list of the
+    case, its record count, its faults and whether it was cut short. In a
+    run that failed, the case that it failed in is compared as far as it
+    went."""
+    cases = run_cases(run)
+    names = [part["name"] for part in trace.parts]
+    if names != cases[:len(names)] or (ended and names != cases):
+        raise Fault(f"the trace shows the cases {'+'.join(names) or 'none'}")
+    parts = case_parts(trace)
+    results = []
+    for number, (name, records, count, rises) in enumerate(parts):
+        cut = not ended and number + 1 == len(parts)
+        results.append((name, count, compare_model(records, count, rises, writes[name], partial=cut), cut))
+    return results
+
+
+def model_text(run, results):
+    def text(count, faults, cut, unit=""):
+        return f"{count}{unit}{' until the failure' if cut else ''} {'DIFFERS' if faults else 'same'}"
+
+    if not results:
+        return "no case started"
+    if len(run_cases(run)) == 1:
+        return text(*results[0][1:], unit=" records")
+    return ", ".join(f"{name} {text(count, faults, cut)}" for name, count, faults, cut in results)
+
+
+def model_faults(run, title, results):
+    chained = len(run_cases(run)) > 1
+    return [f"{run} on the {title}, {f'case {name} ' if chained else ''}against the model: {fault}"
+            for name, _, faults, _ in results for fault in faults]
 
 
 # ============================================================================
@@ -483,7 +548,8 @@ def main():
             if chosen is None:
                 raise Fault(f"{args.mutate} is no configuration of the check")
             chosen.design = mutate(chosen.design, args.mutant, os.path.join(args.out, chosen.key, "rtl"))
-        writes = {run: read_writes(os.path.join(args.writes, run, "writes.hex")) for run in base["runs"]}
+        cases = sorted({case for run in base["runs"] for case in run_cases(run)})
+        writes = {case: read_writes(os.path.join(args.writes, case, "writes.hex")) for case in cases}
 
         # Simulations, or the traces of an earlier check. A mutated
         # configuration is run again.
@@ -508,29 +574,33 @@ def main():
                 done.result()
 
         traces = {}
-        model_faults = {}
+        model_results = {}
+        failed_runs = []
         for configuration in configurations:
             folder, reused = folders[configuration.key], reuses[configuration.key]
             for run in base["runs"]:
                 stem = run.replace("/", "_")
-                log, trace = os.path.join(folder, f"{stem}.log"), os.path.join(folder, f"{stem}.trace")
+                log, path = os.path.join(folder, f"{stem}.log"), os.path.join(folder, f"{stem}.trace")
                 problem = verdict(log, args.timeout)
                 if problem:
                     faults.append(f"{run} on the {configuration.title}: {problem}")
-                    continue
                 try:
-                    traces[configuration.key, run] = read_trace(trace)
+                    trace = read_trace(path)
+                    results = compare_run(trace, run, writes, ended=not problem)
                 except Fault as error:
-                    faults.append(f"{run} on the {configuration.title}: {error}")
+                    if not problem:
+                        faults.append(f"{run} on the {configuration.title}: {error}")
                     continue
-                if traces[configuration.key, run].period is None or \
-                        float(traces[configuration.key, run].period) != float(configuration.period):
+                model_results[configuration.key, run] = results
+                faults += model_faults(run, configuration.title, results)
+                if problem:
+                    failed_runs.append((run, configuration.title, results))
+                    continue
+                traces[configuration.key, run] = trace
+                if trace.period is None or float(trace.period) != float(configuration.period):
                     faults.append(f"{run} on the {configuration.title}: the trace shows another period")
-                for unknown in traces[configuration.key, run].unknown:
+                for unknown in trace.unknown:
                     faults.append(f"{run} on the {configuration.title}: {unknown}")
-                model_faults[configuration.key, run] = compare_model(traces[configuration.key, run], writes[run])
-                for fault in model_faults[configuration.key, run]:
-                    faults.append(f"{run} on the {configuration.title}, against the model: {fault}")
             source = f"taken from {folder}" if reused else "run"
             print(f"Runs         {configuration.title}: {len(base['runs'])} {source}")
     except (OSError, ValueError, subprocess.CalledProcessError, Fault) as error:
@@ -565,11 +635,15 @@ def main():
         else:
             slow_text = "same"
         compared += 1
-        model_text = "DIFFERS" if any(model_faults[key] for key in keys) else "same"
+        models = {model_text(run, model_results[key]) for key in keys}
+        model = models.pop() if len(models) == 1 else \
+            "; ".join(f"{key[0]} {model_text(run, model_results[key])}" for key in keys)
         print(f"RUN {run:<10} written {len(fast.records):>4}  stream {len(fast.stream):>4}  "
               f"rises {len(fast.rises):>3}  STATUS {len(fast.status):>3}  DROPS {len(fast.drops):>3}  "
               f"{GRADE_PERIOD} ns: {'same' if not at_period else 'DIFFERS'}  {BASE_PERIOD} ns: {slow_text}  "
-              f"model: {fast.case_records} records {model_text}")
+              f"model: {model}")
+    for run, title, results in failed_runs:
+        print(f"RUN {run:<10} fails on the {title}, model: {model_text(run, results)}")
 
     for fault in faults:
         print(f"FAULT  {fault}")

@@ -13,15 +13,17 @@ module grade_monitor;
   int          epoch;
   int          cycle;
   logic        flag_last;
+  int          bench_last;
 
   // clk_cfg side
   logic        ack_last;
 
   initial begin
-    epoch     = 0;
-    cycle     = 0;
-    flag_last = 1'b0;
-    ack_last  = 1'b0;
+    epoch      = 0;
+    cycle      = 0;
+    flag_last  = 1'b0;
+    ack_last   = 1'b0;
+    bench_last = -1;
     if (!$value$plusargs("grade_trace=%s", path)) begin
       $display("GRADE TRACE FAIL no +grade_trace");
       $finish(1);
@@ -67,6 +69,12 @@ module grade_monitor;
   // last edge. Both also carry the bench cycle of the sample, in which the
   // strobe is asserted and the flag is high.
   always @(negedge tb_dwelltrack.clk_smp) begin
+    // Each case of a chain starts its bench cycles at 0 after a reset
+    if (tb_dwelltrack.bench_cycle >= 0 && bench_last < 0) begin
+      $fdisplay(trace, "case %s", tb_dwelltrack.case_dir);
+    end
+    bench_last = tb_dwelltrack.bench_cycle;
+
     if (epoch > 0 && tb_dwelltrack.rst_smp_n === 1'b1) begin
       log_write("a", tb_dwelltrack.dut.u_log_a.cs0, tb_dwelltrack.dut.u_log_a.we0,
                 tb_dwelltrack.dut.u_log_a.addr0, tb_dwelltrack.dut.u_log_a.din0);

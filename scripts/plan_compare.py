@@ -18,7 +18,8 @@ Every run of the derivative, its own runs of 1,024-slot plans too, is also
 held to the model as the comparison of the grade holds the other levels:
 the records of its case must be those of its writes.hex, each word written
 in its cycle there, and every rise of viol_flag must follow the write of a
-record's last word by one cycle.
+record's last word by one cycle. An own run may chain cases, each of which
+is held to its own writes.hex.
 """
 
 import argparse
@@ -118,12 +119,13 @@ def main():
                 if not os.path.exists(os.path.join("tests", "cases", name, "ops.hex")):
                     raise Fault(f"no case tests/cases/{name}")
             pairs.append((run, counterpart))
-        own = [args.prefix + run for run in args.own]
-        for run in own:
-            if not os.path.exists(os.path.join("tests", "cases", run, "ops.hex")):
-                raise Fault(f"no case tests/cases/{run}")
-        writes = {run: trace_tools.read_writes(os.path.join("tests", "cases", run, "writes.hex"))
-                  for run in [pair[1] for pair in pairs] + own}
+        own = ["+".join(args.prefix + case for case in trace_tools.run_cases(run)) for run in args.own]
+        cases = [pair[1] for pair in pairs] + [case for run in own for case in trace_tools.run_cases(run)]
+        for case in cases:
+            if not os.path.exists(os.path.join("tests", "cases", case, "ops.hex")):
+                raise Fault(f"no case tests/cases/{case}")
+        writes = {case: trace_tools.read_writes(os.path.join("tests", "cases", case, "writes.hex"))
+                  for case in cases}
 
         configurations = [
             Configuration("plan512", "512-slot RTL", base["files"], base["defines"], PERIOD),
@@ -159,6 +161,8 @@ def main():
         print(f"CHECK {args.name} FAIL not-run")
         return 1
 
+    failed = set()
+
     def load(configuration, run):
         folder = folders[configuration.key]
         stem = run.replace("/", "_")
@@ -166,6 +170,7 @@ def main():
         problem = trace_tools.verdict(log, args.timeout)
         if problem:
             faults.append(f"{run} on the {configuration.title}: {problem}")
+            failed.add((configuration.key, run))
         try:
             return trace_tools.read_trace(trace)
         except Fault as error:
@@ -173,10 +178,13 @@ def main():
         return None
 
     def held_to_model(run, trace):
-        differences = trace_tools.compare_model(trace, writes[run])
-        for fault in differences:
-            faults.append(f"{run} on the {configurations[1].title}, against the model: {fault}")
-        return "same" if not differences else "DIFFERS"
+        try:
+            results = trace_tools.compare_run(trace, run, writes, ended=(configurations[1].key, run) not in failed)
+        except Fault as error:
+            faults.append(f"{run} on the {configurations[1].title}: {error}")
+            return "DIFFERS"
+        faults.extend(trace_tools.model_faults(run, configurations[1].title, results))
+        return trace_tools.model_text(run, results)
 
     compared = 0
     for pair in pairs:

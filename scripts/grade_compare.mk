@@ -29,7 +29,9 @@ GRADE_WRITES    = $(GRADE_SELFTEST)/writes
 # The bad inputs take the runs of the check again, and a mutant runs its
 # configuration anew: the grade against the 80 MHz RTL, the 80 MHz RTL at
 # 12.5 ns against the model. The model's cycles of one record are moved in
-# a copy of the cases' writes.hex.
+# a copy of the cases' writes.hex, once in a run of one case and once in the
+# second case of a chain, and a record of a later case of that chain is left
+# out.
 check-grade-compare:
 	$(call run_check,grade_compare,$(GRADE_COMPARE) --out $(GRADE_OUT) --latency $(GRADE_LATENCY))
 	$(call expect_failure,grade_flag_late,viol_flag on cycle|+1 against the 80 MHz RTL$(comma) where the table states 0,\
@@ -65,6 +67,20 @@ check-grade-compare:
 	    || { echo "FAIL writes_late.sed changes nothing"; exit 1; }
 	$(call expect_failure,grade_writes_late,tracking on the 80 MHz RTL at 12.5 ns$(comma) against the model|-1 against the model,\
 	    $(GRADE_COMPARE) --out $(GRADE_SELFTEST)/writes_late --latency $(GRADE_LATENCY) --reuse $(GRADE_OUT) \
+	    --writes $(GRADE_WRITES))
+	cp tests/cases/tracking/writes.hex $(GRADE_WRITES)/tracking/writes.hex
+	sed -i -f $(GRADE_CASES)/chain_writes_late.sed $(GRADE_WRITES)/late_payload/writes.hex
+	@! cmp -s tests/cases/late_payload/writes.hex $(GRADE_WRITES)/late_payload/writes.hex \
+	    || { echo "FAIL chain_writes_late.sed changes nothing"; exit 1; }
+	$(call expect_failure,grade_chain_writes_late,on the 80 MHz RTL at 12.5 ns$(comma) case late_payload against the model|-1 against the model,\
+	    $(GRADE_COMPARE) --out $(GRADE_SELFTEST)/chain_writes_late --latency $(GRADE_LATENCY) --reuse $(GRADE_OUT) \
+	    --writes $(GRADE_WRITES))
+	cp tests/cases/late_payload/writes.hex $(GRADE_WRITES)/late_payload/writes.hex
+	sed -i -f $(GRADE_CASES)/chain_record_missing.sed $(GRADE_WRITES)/short_payload/writes.hex
+	@! cmp -s tests/cases/short_payload/writes.hex $(GRADE_WRITES)/short_payload/writes.hex \
+	    || { echo "FAIL chain_record_missing.sed changes nothing"; exit 1; }
+	$(call expect_failure,grade_chain_record_missing,case short_payload against the model: record 12 ,\
+	    $(GRADE_COMPARE) --out $(GRADE_SELFTEST)/chain_record_missing --latency $(GRADE_LATENCY) --reuse $(GRADE_OUT) \
 	    --writes $(GRADE_WRITES))
 	$(call expect_failure,grade_writes_missing,no model records,\
 	    $(GRADE_COMPARE) --out $(GRADE_SELFTEST)/writes_missing --latency $(GRADE_LATENCY) --reuse $(GRADE_OUT) \

@@ -259,12 +259,11 @@ ci-base:
 	$(MAKE) --no-print-directory ci-layout ci-early
 
 # The compact outline through placement, with its own checks (spare cells
-# among them) and early run, the mask comparison of metal-only ECOs, and
-# the revision 1 patch derived again from the RTL
+# among them) and early run. The metal-only patches of earlier releases'
+# layouts (revision 1, the drills) and their mask comparison stay in the
+# tree and out of CI: the README names the commit at which they run.
 ci-compact:
 	$(call record_step,compact_through_placement,$(MAKE) --no-print-directory OUTLINE=compact ci-flow)
-	$(call record_step,gds_layers_selftest,$(MAKE) --no-print-directory check-gds-layers-selftest)
-	$(call record_step,revision_1_patch,$(MAKE) --no-print-directory check-eco-patch)
 	$(call record_step,compact_signoff_early,signoff run signoff/$(TOP)_compact.toml --early build/flow_compact/place.def)
 
 # The 100 MHz grade: its function checks on its own RTL at 10 ns, the

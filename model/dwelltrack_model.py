@@ -991,10 +991,12 @@ class Model:
                 self.error(f"dwell {dwell.index} follows dwell {previous.index} by {dwell.gap} samples")
 
         # A window whose opening compare has passed is searched in full when
-        # late by at most LATE_WINDOW_LIMIT cycles, else given up and counted.
+        # a sync between its fetch and the previous dwell's moved it earlier
+        # (an odd count of such moves) and it is late by at most
+        # LATE_WINDOW_LIMIT cycles, else given up and counted.
         open_target = (dwell.prediction_bench - 69) >> 2
         dwell.late = cycle + 1 - open_target
-        if dwell.late > LATE_WINDOW_LIMIT:
+        if dwell.late > 0 and (dwell.late > LATE_WINDOW_LIMIT or not self._moved_closer(previous, dwell)):
             dwell.given_up = True
             dwell.settle_cycle = cycle + 1
             self.log.drops = min(self.log.drops + 1, 0xFFFF)
@@ -1003,6 +1005,12 @@ class Model:
             self.header_hook(self, dwell)
         last = dwell.prediction_bench + 2 * length + 63
         self._schedule(last // 4 + self.latency.search, lambda now, d=dwell: self._search(d, now))
+
+    def _moved_closer(self, previous, dwell):
+        if previous is None:
+            return False
+        moves = self.sync_moves[previous.moves:dwell.moves]
+        return sum(1 for move in moves if move < 0) % 2 == 1
 
     def _sync_gap(self, previous, dwell):
         # A gap below the minimum is legal when only frame syncs within

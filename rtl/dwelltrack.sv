@@ -129,6 +129,7 @@ module dwelltrack
   logic [15:0] slot_length;
   logic [COUNT_WIDTH-1:0] slot_lead;
   logic [FRAME_WIDTH-1:0] slot_frame;
+  logic                   slot_epoch;
   logic        running;
   logic        plan_valid;
   logic        active_bank;
@@ -152,7 +153,7 @@ module dwelltrack
   logic        armed;
   logic        late_open;
   logic        window_dropped;
-  logic        context_waiting;
+  logic        region_keep;
   logic        region_set;
 
   // Datapath
@@ -355,6 +356,7 @@ module dwelltrack
     .slot_length       (slot_length),
     .slot_lead         (slot_lead),
     .slot_frame        (slot_frame),
+    .slot_epoch        (slot_epoch),
     .swap_request      (swap_request),
     .viol_clear        (viol_clear),
     .status_clear      (status_clear),
@@ -431,7 +433,7 @@ module dwelltrack
     .rst_n (rst_smp_n_sync),
     .set   (region_set),
     .clear (fe_end_hit),
-    .keep  (context_waiting),
+    .keep  (region_keep),
     .hold  (fe_hold)
   );
 
@@ -440,7 +442,7 @@ module dwelltrack
     .rst_n (rst_smp_n_sync),
     .set   (region_set),
     .clear (peak_done),
-    .keep  (context_waiting),
+    .keep  (region_keep),
     .hold  (corr_hold)
   );
 
@@ -452,7 +454,7 @@ module dwelltrack
     .rst_n (rst_smp_n_sync),
     .set   (region_set),
     .clear (meter_clear),
-    .keep  (context_waiting),
+    .keep  (region_keep),
     .hold  (meter_hold)
   );
 
@@ -532,6 +534,7 @@ module dwelltrack
     .slot_length        (slot_length),
     .slot_lead          (slot_lead),
     .slot_frame         (slot_frame),
+    .slot_epoch         (slot_epoch),
     .offset_read        (offset_read),
     .offset_beam        (offset_beam),
     .offset_word        (offset_word),
@@ -557,7 +560,7 @@ module dwelltrack
     .disarm             (disarm),
     .late_open          (late_open),
     .window_dropped     (window_dropped),
-    .context_waiting    (context_waiting),
+    .region_keep    (region_keep),
     .open_target        (open_target),
     .fe_end_target      (fe_end_target),
 `ifdef DWELLTRACK_100

@@ -45,6 +45,7 @@ module gate_control
   output logic [15:0]            slot_length,
   output logic [COUNT_WIDTH-1:0] slot_lead,
   output logic [FRAME_WIDTH-1:0] slot_frame,
+  output logic                   slot_epoch,
 
   // Control writes and plan-state restore
   input  logic                   swap_request,
@@ -117,6 +118,10 @@ module gate_control
   logic [COUNT_WIDTH-1:0] prev_distance;
   logic [COUNT_WIDTH-1:0] prev_window;
   logic                   credit_prev;
+  logic                   moved_earlier;
+  logic                   shift_epoch;
+  logic                   epoch_now;
+  logic                   lead_epoch;
   logic                   fold;
   logic [COUNT_WIDTH-1:0] offset;
   logic [COUNT_WIDTH-1:0] offset_next;
@@ -162,9 +167,10 @@ module gate_control
     end
   end
 
-  // The event is seen one cycle after the cycle that it marks
+  // The event is seen one cycle after the cycle that it marks. Its counter
+  // value is formed only in the event's cycle.
   assign sync_event  = sync_reg & ~sync_prev;
-  assign sync_origin = count - 1'b1;
+  assign sync_origin = ({COUNT_WIDTH{sync_event}} & count) - 1'b1;
 
   // ==========================================================================
   // Plan read data
@@ -251,6 +257,7 @@ module gate_control
   assign slot_length = slot_word[15:0];
   assign slot_lead   = lead;
   assign slot_frame  = frame_count[FRAME_WIDTH-1:0];
+  assign slot_epoch  = lead_epoch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -361,6 +368,21 @@ module gate_control
   assign origin_next      = fold ? origin_now + offset : origin_now;
   assign prev_origin_next = fold ? origin_now : prev_origin_now;
 
+  // The shift epoch changes at every sync that moves the frame earlier while
+  // running. A slot carries the epoch of its fetch, so that the tracker can
+  // tell a dwell that a sync moved closer to the dwell before it.
+  assign moved_earlier = running & sync_event
+                       & (credit_prev ? prev_distance[COUNT_WIDTH-1] : cur_distance[COUNT_WIDTH-1]);
+  assign epoch_now     = shift_epoch ^ moved_earlier;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_epoch <= 1'b0;
+    end else begin
+      shift_epoch <= epoch_now;
+    end
+  end
+
   always_ff @(posedge clk_origin or negedge rst_n) begin
     if (!rst_n) begin
       origin <= '0;
@@ -388,6 +410,14 @@ module gate_control
       lead <= '0;
     end else if (fetch) begin
       lead <= origin_now + offset - LEAD;
+    end
+  end
+
+  always_ff @(posedge clk_lead or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_epoch <= 1'b0;
+    end else if (fetch) begin
+      lead_epoch <= epoch_now;
     end
   end
 

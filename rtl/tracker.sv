@@ -19,6 +19,7 @@ module tracker
   input  logic [15:0]            slot_length,
   input  logic [COUNT_WIDTH-1:0] slot_lead,
   input  logic [FRAME_WIDTH-1:0] slot_frame,
+  input  logic                   slot_epoch,
 
   // Offset read from u_stat_timing, never refused
   output logic                   offset_read,
@@ -54,7 +55,7 @@ module tracker
   output logic                   disarm,
   output logic                   late_open,
   output logic                   window_dropped,
-  output logic                   context_waiting,
+  output logic                   region_keep,
   output logic [COUNT_WIDTH-1:0] open_target,
   output logic [COUNT_WIDTH-1:0] fe_end_target,
 `ifdef DWELLTRACK_100
@@ -134,6 +135,7 @@ module tracker
   logic [7:0]             entry_beam   [2];
   logic [SLOT_WIDTH-1:0]  entry_slot   [2];
   logic [FRAME_WIDTH-1:0] entry_frame  [2];
+  logic                   entry_epoch  [2];
   logic                   write_ptr;
   logic                   read_ptr;
   logic [2:0]             read_stage;
@@ -187,6 +189,7 @@ module tracker
         entry_beam[e]   <= slot_beam;
         entry_slot[e]   <= slot_index;
         entry_frame[e]  <= slot_frame;
+        entry_epoch[e]  <= slot_epoch;
       end else if (read_stage[2] && read_entry == 1'(e)) begin
         entry_time[e] <= entry_time[e] + INDEX_WIDTH'(4 * LEAD_CYCLES)
                          + INDEX_WIDTH'(signed'(offset_word));
@@ -197,8 +200,6 @@ module tracker
   assign offset_read = read_stage[0];
   assign offset_beam = entry_beam[read_entry];
 
-  // The regions stay open while a context waits for its prediction
-  assign context_waiting = |entry_valid;
 
   // ==========================================================================
   // Prediction and window targets
@@ -233,12 +234,31 @@ module tracker
   assign pop         = predict;
   assign arm         = predict;
 
-  // A window whose opening compare has passed by at most LATE_LIMIT cycles
-  // opens at once on the holds, which stayed set while its context waited.
-  // A later one is given up and counted as a drop.
+  // A frame sync between the fetches of two dwells that moved the second
+  // earlier can bring it closer to the first than the minimum spacing. While
+  // such a dwell waits for its prediction, the regions stay open, to the
+  // cycle after its prediction.
+  logic search_epoch;
+  logic keep_late;
+  logic moved_closer;
+
+  assign moved_closer = entry_valid[read_ptr] & (entry_epoch[read_ptr] != search_epoch);
+  assign region_keep  = moved_closer | keep_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      keep_late <= 1'b0;
+    end else begin
+      keep_late <= predict & moved_closer;
+    end
+  end
+
+  // A window whose opening compare has passed opens at once on the holds if
+  // they were kept for it and it is late by at most LATE_LIMIT cycles. Any
+  // other late window is given up and counted as a drop.
   assign open_gap       = open_target - count;
   assign late           = searching & armed & open_gap[COUNT_WIDTH-1];
-  assign late_open      = late & (open_gap >= COUNT_WIDTH'(-LATE_LIMIT));
+  assign late_open      = late & keep_late & (open_gap >= COUNT_WIDTH'(-LATE_LIMIT));
   assign give_up        = late & ~late_open;
   assign disarm         = late;
   assign window_dropped = give_up;
@@ -287,10 +307,12 @@ module tracker
   always_ff @(posedge clk_search or negedge rst_n) begin
     if (!rst_n) begin
       search_first  <= '0;
+      search_epoch  <= 1'b0;
       open_target   <= '0;
       fe_end_target <= '0;
     end else if (predict) begin
       search_first  <= head_time + round_wide + INDEX_WIDTH'(SEARCH_START);
+      search_epoch  <= entry_epoch[read_ptr];
       open_target   <= COUNT_WIDTH'((head_time + round_wide + INDEX_WIDTH'(OPEN_OFFSET)) >> 2);
       if (!(fe_hold && $signed(fe_end_gap) > 0)) begin
         fe_end_target <= fe_end_new;

@@ -1074,11 +1074,14 @@ passes on release 1.7's.
        tracker finds its window's opening compare passed, and gives the
        window up without a record or a count.
      - serious
-     - While a context waits for its prediction the front end, correlator
-       and meter stay open, and a window late by up to 16 cycles opens at
-       once with exact results; a later window is given up and counted in
-       DROPS (specification, section 6.3). The peak search looks only at
-       an open window.
+     - A slot carries the epoch of its fetch, which an early sync changes.
+       While a dwell of another epoch than the dwell before it waits for
+       its prediction, the front end, correlator and meter stay open, and
+       its window, late by up to 16 cycles, opens at once with exact
+       results; any other late window is given up and counted in DROPS
+       (specification, section 6.3). The peak search looks only at an open
+       window. Keeping the regions open for every waiting context instead
+       cost the grade 6 % of energy per sample.
      - Early-sync case (plan run's chain), syncs 2, 4, 8 and 16 cycles
        early; release 1.6 loses slot 2's record.
    * - DW-5

@@ -362,15 +362,18 @@ slot length of 48 + L/2 cycles (68 at L = 40), the minimum dwell spacing.
 
 The spacing holds for every frame sync within 16 cycles of its predicted
 frame start, although a sync between the fetches of two monitored slots
-moves only the second of them, by up to 16 cycles. While a monitored slot's
-context waits in the tracker for its prediction, g_fe, g_corr and g_meter do
-not close: an end of theirs that falls in that time takes effect once no
-context waits. A window whose opening compare, in cycle (P - 69) >> 2, has
-passed by 1 to 16 cycles when the window is predicted opens at once, and
-since its regions have stayed open its search, energies and record are
-those of a window opened on time. A window later than that is given up: it
-gives no record, leaves the loop as it is and advances DROPS by one. Only a
-plan that breaks the spacing by itself, with syncs on time, meets that.
+moves only the second of them, by up to 16 cycles. A slot carries the epoch
+of its fetch, which changes at every sync that moves the frame earlier
+while the sequencer runs. While the context of a dwell whose epoch differs
+from that of the dwell predicted before it waits in the tracker, and in the
+cycle after its prediction, g_fe, g_corr and g_meter do not close: an end of
+theirs that falls in that time takes effect in the first cycle after it. If
+such a dwell's opening compare, in cycle (P - 69) >> 2, has passed by 1 to
+16 cycles when its window is predicted, the window opens at once, and since
+its regions have stayed open its search, energies and record are those of
+a window opened on time. Any other window whose opening compare has passed
+is given up: it gives no record, leaves the loop as it is and advances
+DROPS by one. Only a plan that breaks the spacing by itself meets that.
 
 7 Plan comparator and records
 =============================

@@ -225,24 +225,41 @@ module power_meter
   // payload end known early. A shorter span can end before the peak is
   // known, so its end is taken from the lane totals as they reach the lane
   // maximum, two cycles later, and in the cycle of the peak itself when the
-  // end lies in the next beat.
+  // end lies in the next beat. A slot keeps the cycle of its hit and the
+  // end's lane, and its adders and compares see their operands only when
+  // they are used.
   localparam int SPAN_WIDTH = 18;
   localparam int SHORT_SPAN = 20;
+  localparam int EARLY_HIT  = PAYLOAD_LATENCY - 2;
+  localparam int LATE_HIT   = PEAK_LATENCY - 2;
 
   logic [SPAN_WIDTH-1:0]  span;
   logic                   span_empty;
   logic                   span_short;
-  logic [INDEX_WIDTH-1:0] live_end;
-  logic [2:0]             live_step;
+  logic [SPAN_WIDTH-1:0]  live_reach;
+  logic [SPAN_WIDTH-1:0]  live_step;
+  logic [1:0]             live_lane;
+  logic [COUNT_WIDTH-1:0] live_hit;
+  logic [COUNT_WIDTH-1:0] moved_count;
   logic [1:0]             live;
+  logic                   live_moved;
   logic [BEAT_WIDTH-1:0]  prefix [4];
+  logic [TOTAL_WIDTH-1:0] early_base;
 
   assign span       = {payload_length, 2'b00} - SPAN_WIDTH'(2 * CORR_LENGTH);
   assign span_empty = {payload_length, 1'b0} <= 17'(CORR_LENGTH);
   assign span_short = span < SPAN_WIDTH'(SHORT_SPAN);
-  assign live_end   = cand_position + INDEX_WIDTH'(span);
-  // Beats from the peak's beat to its end's beat, and the end's lane
-  assign live_step  = 3'((SPAN_WIDTH'(cand_position[1:0]) + span) >> 2);
+  assign live_moved = cand_new & ~span_empty;
+
+  // The peak lies PEAK_LATENCY - 1 beats behind the count, so its end's
+  // beat plus the hit's lag is the count plus the beats from the peak to
+  // the end, less PEAK_LATENCY - 1, plus the lag
+  assign live_reach  = {{(SPAN_WIDTH-2){1'b0}}, cand_position[1:0]} + span;
+  assign live_step   = live_reach >> 2;
+  assign live_lane   = live_reach[1:0];
+  assign moved_count = {COUNT_WIDTH{live_moved}} & count;
+  assign live_hit    = moved_count + COUNT_WIDTH'(live_step)
+                     + COUNT_WIDTH'((span_short ? LATE_HIT : EARLY_HIT) - (PEAK_LATENCY - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -252,13 +269,16 @@ module power_meter
     end
   end
 
-  // Lane prefixes of the beat at the line's head
+  // Lane prefixes of the beat behind the line's head, which holds the end's
+  // beat in the cycle after an early hit
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      prefix[lane] = (lane == 0) ? BEAT_WIDTH'(line[3])
-                                 : prefix[lane-1] + BEAT_WIDTH'(line[3-lane]);
+      prefix[lane] = (lane == 0) ? BEAT_WIDTH'(line[7])
+                                 : prefix[lane-1] + BEAT_WIDTH'(line[7-lane]);
     end
   end
+
+  assign early_base = total_base + TOTAL_WIDTH'(g_lane[3].enter_prefix);
 
   logic [TOTAL_WIDTH-1:0]   slot_total [PAYLOAD_SLOTS];
   logic [PAYLOAD_SLOTS-1:0] slot_pending;
@@ -270,19 +290,22 @@ module power_meter
     logic                   armed;
     logic                   short_span;
     logic                   done;
-    logic [INDEX_WIDTH-1:0] end_at;
-    logic                   early_hit;
+    logic [COUNT_WIDTH-1:0] hit_at;
+    logic [1:0]             end_lane;
+    logic [COUNT_WIDTH-1:0] pending_count;
+    logic                   hit;
     logic                   early_match;
-    logic [BEAT_WIDTH-1:0]  early_prefix;
     logic                   late_now;
     logic                   late_hit;
     logic [1:0]             late_lane;
+    logic [TOTAL_WIDTH-1:0] early_total;
+    logic [TOTAL_WIDTH-1:0] late_total;
     logic                   clk_end;
     logic                   clk_total;
 
     assign is_live = live == 2'(slot);
     assign alloc   = is_live & cand_start;
-    assign moved   = is_live & cand_new & ~span_empty;
+    assign moved   = is_live & live_moved;
 
     fine_gate fg_end (
       .clk         (clk),
@@ -296,7 +319,8 @@ module power_meter
         short_span <= span_short;
       end
       if (moved) begin
-        end_at <= live_end;
+        hit_at   <= live_hit;
+        end_lane <= live_lane;
       end
     end
 
@@ -308,31 +332,23 @@ module power_meter
       end
     end
 
-    // Early path: compare a cycle before the lane totals reach the end
-    assign early_hit = armed & ~done & ~short_span
-                     & (count - end_at[INDEX_WIDTH-1:2] == COUNT_WIDTH'(PAYLOAD_LATENCY - 2));
+    assign pending_count = {COUNT_WIDTH{armed & ~done}} & count;
+    assign hit           = armed & ~done & ~moved & (pending_count == hit_at);
 
+    // Early path: the hit comes a cycle before the lane totals reach the end
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         early_match <= 1'b0;
       end else begin
-        early_match <= early_hit & ~moved;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (early_hit) begin
-        early_prefix <= prefix[end_at[1:0]];
+        early_match <= hit & ~short_span;
       end
     end
 
     // Late path: the lane totals of the end's beat, in the cycle of the
     // peak when the end lies in the next beat
-    assign late_now  = moved & span_short & (live_step == 3'd1);
-    assign late_hit  = late_now
-                     | (armed & ~done & short_span & ~moved
-                        & (count - end_at[INDEX_WIDTH-1:2] == COUNT_WIDTH'(PEAK_LATENCY - 2)));
-    assign late_lane = late_now ? live_end[1:0] : end_at[1:0];
+    assign late_now  = moved & span_short & (live_step == SPAN_WIDTH'(1));
+    assign late_hit  = late_now | (hit & short_span);
+    assign late_lane = late_now ? live_lane : end_lane;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -346,6 +362,10 @@ module power_meter
       end
     end
 
+    assign early_total = {TOTAL_WIDTH{early_match}}
+                       & (early_base + TOTAL_WIDTH'(prefix[end_lane]));
+    assign late_total  = {TOTAL_WIDTH{late_hit}} & lane_total[late_lane];
+
     fine_gate fg_total (
       .clk         (clk),
       .enable      (early_match | late_hit),
@@ -354,9 +374,7 @@ module power_meter
     );
 
     always_ff @(posedge clk_total) begin
-      slot_total[slot] <= late_hit ? lane_total[late_lane]
-                                   : total_base + TOTAL_WIDTH'(g_lane[3].enter_prefix)
-                                     + TOTAL_WIDTH'(early_prefix);
+      slot_total[slot] <= late_hit ? late_total : early_total;
     end
 
     assign payload_ready[slot] = done;
@@ -382,10 +400,9 @@ module power_meter
   // again only after its payload
   for (genvar slot = 0; slot < PAYLOAD_SLOTS; slot++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
-      g_slot[slot].moved && !span_short |->
-        $signed(live_end[INDEX_WIDTH-1:2] - count + COUNT_WIDTH'(PAYLOAD_LATENCY - 3)) >= 0);
+      g_slot[slot].moved && !span_short |-> live_step >= SPAN_WIDTH'(PEAK_LATENCY - EARLY_HIT));
     assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
-      g_slot[slot].moved && span_short |-> live_step != 3'd0);
+      g_slot[slot].moved && span_short |-> live_step != '0);
     assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
       g_slot[slot].alloc |-> !(g_slot[slot].armed && !g_slot[slot].done));
   end

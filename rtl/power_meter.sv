@@ -269,16 +269,27 @@ module power_meter
     end
   end
 
-  // Lane prefixes of the beat behind the line's head, which holds the end's
-  // beat in the cycle after an early hit
+  // Capture values, formed only in a cycle in which a slot takes one: the
+  // lane prefixes of the beat behind the line's head, which holds the end's
+  // beat in the cycle after an early hit, and the lane totals of the late
+  // path
+  logic [PAYLOAD_SLOTS-1:0]       early_any;
+  logic [PAYLOAD_SLOTS-1:0]       late_any;
+  logic [3:0][POWER_WIDTH-1:0]    early_beat;
+  logic [3:0][TOTAL_WIDTH-1:0]    late_totals;
+
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      prefix[lane] = (lane == 0) ? BEAT_WIDTH'(line[7])
-                                 : prefix[lane-1] + BEAT_WIDTH'(line[7-lane]);
+      early_beat[lane]  = {POWER_WIDTH{|early_any}} & line[7-lane];
+      late_totals[lane] = {TOTAL_WIDTH{|late_any}} & lane_total[lane];
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      prefix[lane] = (lane == 0) ? BEAT_WIDTH'(early_beat[0])
+                                 : prefix[lane-1] + BEAT_WIDTH'(early_beat[lane]);
     end
   end
 
-  assign early_base = total_base + TOTAL_WIDTH'(g_lane[3].enter_prefix);
+  assign early_base = {TOTAL_WIDTH{|early_any}} & (total_base + TOTAL_WIDTH'(g_lane[3].enter_prefix));
 
   logic [TOTAL_WIDTH-1:0]   slot_total [PAYLOAD_SLOTS];
   logic [PAYLOAD_SLOTS-1:0] slot_pending;
@@ -362,9 +373,10 @@ module power_meter
       end
     end
 
-    assign early_total = {TOTAL_WIDTH{early_match}}
-                       & (early_base + TOTAL_WIDTH'(prefix[end_lane]));
-    assign late_total  = {TOTAL_WIDTH{late_hit}} & lane_total[late_lane];
+    assign early_any[slot] = early_match;
+    assign late_any[slot]  = late_hit;
+    assign early_total     = early_base + TOTAL_WIDTH'({BEAT_WIDTH{early_match}} & prefix[end_lane]);
+    assign late_total      = {TOTAL_WIDTH{late_hit}} & late_totals[late_lane];
 
     fine_gate fg_total (
       .clk         (clk),

@@ -1081,7 +1081,9 @@ passes on release 1.7's.
        results; any other late window is given up and counted in DROPS
        (specification, section 6.3). The peak search looks only at an open
        window. Keeping the regions open for every waiting context instead
-       cost the grade 6 % of energy per sample.
+       held the correlator open between the dwells of the sustained
+       workload, for 111.2 % of release 1.4's energy per sample in the grade
+       against 106.5 % with the epoch (run P3).
      - Early-sync case (plan run's chain), syncs 2, 4, 8 and 16 cycles
        early; release 1.6 loses slot 2's record.
    * - DW-5

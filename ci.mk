@@ -10,7 +10,7 @@ RESULTS = build/ci/results.txt
 
 .PHONY: ci ci-model ci-function ci-layout ci-early ci-base ci-compact ci-grade ci-grade-layout ci-plan ci-plan-rtl ci-summary check-change-mutants check-behaviour-mutants
 .PHONY: check-flag-mutants
-.PHONY: check-gate-opening load-shares open-shares fine-mutants check-fine-mutant-list check-fine-mutants
+.PHONY: check-gate-opening load-shares open-shares added-shares fine-mutants check-fine-mutant-list check-fine-mutants
 .PHONY: fine-open-classes check-fine-open check-plan1024-mutants plan1024-mutants
 
 # Each step records its outcome, so that one failure does not hide the rest
@@ -148,6 +148,15 @@ check-gate-opening:
 # which names its commit
 open-shares:
 	python3 scripts/gate_opening.py plan $(OPENING_OPTIONS) --out $(CHECK_DIR)/open_shares --table $(OPENING_TABLE)
+
+# Planned shares of the gates that release 1.4 did not have, from a counted
+# run of the committed RTL of the release that added them; release 1.4's
+# own shares stay as they are.
+ADDED_RELEASE := release 1.7
+
+added-shares:
+	python3 scripts/gate_opening.py plan --added --release '$(ADDED_RELEASE)' $(OPENING_OPTIONS) \
+	    --out $(CHECK_DIR)/added_shares --table $(OPENING_TABLE)
 
 # Release 1.3's column of the table from the load-enable report, with the
 # SRAM ports' chip selects probed beside the register groups

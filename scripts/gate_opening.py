@@ -18,6 +18,12 @@ tolerance. Release 1.3's column is written from the summary of the
 load-enable report on release 1.3, whose probes of the SRAM ports' chip
 selects are written here. The planned column is written from the same
 counted run on the committed RTL of release 1.4.
+
+A group that release 1.3 did not have takes the share of the release 1.3
+group whose registers it replaces or splits, by the rules of NEW_GROUPS,
+which the table's header repeats. A gate that release 1.4 did not have gets
+its planned share from the same counted run on the committed RTL of the
+release that added it, and the table names that release and lists the rows.
 """
 
 import argparse
@@ -229,11 +235,30 @@ def percent(count, cycles):
 COLUMNS = ("share_1_3", "open_1_4")
 NUMBER = r"\d+(?:\.\d+)?|-"
 
+# Groups of later releases, each with the release 1.3 group whose share it
+# takes and the reason. A split group's entries each take the whole share,
+# since every entry loads on a subset of the cycles on which the one group
+# loaded.
+NEW_GROUPS = (
+    (r"u_comparator\.g_wait\[\d+\]\.wait", "u_comparator.wait",
+     "the payload wait's entries split its one entry"),
+    (r"u_meter\.g_slot\[\d+\]\.total", "u_meter.payload_total",
+     "each payload slot's total replaces the one payload total"),
+    (r"u_meter\.g_slot\[\d+\]\.end", "u_tracker.peak",
+     "the slot ends replace the tracker's payload_end, loaded with the peak"),
+)
+
+# Note and row marks of the planned shares of gates that release 1.4 did
+# not have
+ADDED_NOTE = "open_new"
+ADDED_ROW = "added"
+
 
 class Table:
     def __init__(self):
         self.rows = {}
         self.notes = {}
+        self.added = set()
 
     def set_column(self, column, values, note):
         """Replace one column, keeping the other, and drop rows left empty."""
@@ -245,6 +270,22 @@ class Table:
         self.rows = {key: row for key, row in self.rows.items() if row != [None, None]}
         self.notes[column] = note
 
+    def derive(self):
+        """Release 1.3's share of every later group from its rule, and the rules used."""
+        used = []
+        for pattern, source, reason in NEW_GROUPS:
+            keys = [key for key in self.rows if re.fullmatch(pattern, key)]
+            if not keys:
+                continue
+            share = self.rows.get(source, [None])[0]
+            if share is None:
+                raise Fault(f"{source}, the release 1.3 group of {', '.join(sorted(keys, key=natural))}, "
+                            "has no share of release 1.3")
+            for key in keys:
+                self.rows[key][0] = share
+            used.append((pattern, source, reason))
+        return used
+
 
 def read_table(path, missing_ok=False):
     table = Table()
@@ -252,9 +293,12 @@ def read_table(path, missing_ok=False):
         return table
     for number, line in enumerate(open(path), 1):
         text = line.strip()
-        note = re.fullmatch(rf"#\s+({'|'.join(COLUMNS)})\s+(.+)", text)
+        note = re.fullmatch(rf"#\s+({'|'.join(COLUMNS + (ADDED_NOTE,))})\s+(.+)", text)
         if note:
             table.notes[note.group(1)] = note.group(2)
+        added = re.fullmatch(rf"#\s+{ADDED_ROW}\s+(\S+)", text)
+        if added:
+            table.added.add(added.group(1))
         if not text or text.startswith("#"):
             continue
         match = re.fullmatch(rf"(\S+)\s+({NUMBER})\s+({NUMBER})", text)
@@ -265,17 +309,37 @@ def read_table(path, missing_ok=False):
         table.rows[match.group(1)] = [None if value == "-" else float(value) for value in match.group(2, 3)]
     if not table.rows and not missing_ok:
         raise Fault(f"{path} holds no share")
+    stray = sorted(table.added - set(table.rows), key=natural)
+    if stray:
+        raise Fault(f"{path} marks {', '.join(stray)} as added but has no row of it")
     return table
 
 
+def source_group(key):
+    """The release 1.3 group whose share a later group takes, or the group itself."""
+    return next((source for pattern, source, _ in NEW_GROUPS if re.fullmatch(pattern, key)), key)
+
+
 def write_table(path, table):
+    used = table.derive()
     width = max(len(key) for key in table.rows)
     with open(path, "w") as handle:
         handle.write("# Shares of the full-load window of the sustained workload in percent of\n"
-                     "# its clk_smp cycles, by register group. Written by make load-shares and\n"
-                     "# make open-shares (scripts/gate_opening.py table and plan).\n")
+                     "# its clk_smp cycles, by register group. Written by make load-shares,\n"
+                     "# make open-shares and make added-shares (scripts/gate_opening.py table\n"
+                     "# and plan).\n")
         for column in COLUMNS:
             handle.write(f"# {column:10} {table.notes.get(column, 'not written')}\n")
+        if table.added:
+            handle.write(f"# {ADDED_NOTE:10} {table.notes.get(ADDED_NOTE, 'not written')}\n")
+            for key in sorted(table.added, key=natural):
+                handle.write(f"# {ADDED_ROW:10} {key}\n")
+        if used:
+            handle.write("# A group that release 1.3 did not have takes the share of the group whose\n"
+                         "# registers it replaces or splits:\n")
+            for pattern, source, reason in used:
+                keys = sorted((key for key in table.rows if re.fullmatch(pattern, key)), key=natural)
+                handle.write(f"# {', '.join(keys)}\n#     from {source}, since {reason}\n")
         handle.write(f"# {'group':{width - 2}}  {COLUMNS[0]:>9}  {COLUMNS[1]:>9}\n")
         for key in sorted(table.rows, key=natural):
             values = ["-" if value is None else f"{value:.{DIGITS}f}" for value in table.rows[key]]
@@ -368,6 +432,7 @@ def opening(args, gates=None):
         return gates, faults
 
     opens, faults, _ = counted_opens(args, gates)
+    added_release = table.notes.get(ADDED_NOTE, "a later release").split(" (")[0]
     width = max(len(gate.path) for gate in gates)
     print(f"Tolerance    {args.tolerance} points over the planned share")
     print(f"{'Gate':{width}}  {'Group':{width}}  {'Open %':>8}  {'1.3 %':>8}  {'1.4 %':>8}")
@@ -379,11 +444,14 @@ def opening(args, gates=None):
         if opened is None:
             continue
         if opened > share + 0.5 * 10 ** -DIGITS:
+            source = source_group(gate.key)
+            named = gate.key if source == gate.key else f"{source}, whose share {gate.key} takes,"
             faults.append((gate.path, f"{gate.path} opens on {shown} % of cycles, "
-                                      f"release 1.3 loaded {gate.key} on {share:.{DIGITS}f} %"))
+                                      f"release 1.3 loaded {named} on {share:.{DIGITS}f} %"))
         if opened > planned + args.tolerance:
+            release = added_release if gate.key in table.added else "release 1.4"
             faults.append((gate.path, f"{gate.path} opens on {shown} % of cycles, more than "
-                                      f"{args.tolerance} points over its planned {planned:.{DIGITS}f} % of release 1.4"))
+                                      f"{args.tolerance} points over its planned {planned:.{DIGITS}f} % of {release}"))
     spare = sorted(set(table.rows) - {gate.key for gate in gates}, key=natural)
     if spare:
         print(f"Table        rows without a fine gate: {', '.join(spare)}")
@@ -431,7 +499,8 @@ def table(args):
 
 
 def plan(args):
-    """Release 1.4's column from a counted run of the committed RTL."""
+    """Release 1.4's column from a counted run of the committed RTL, or with
+    --added the planned shares of the gates that release 1.4 did not have."""
     commit = design_commit(args.design)
     gates = query_gates(args.query, args.design, args.model, args.design_top, args.out)
     if not gates:
@@ -440,10 +509,28 @@ def plan(args):
     if faults:
         raise Fault("; ".join(fault for _, fault in faults))
     existing = read_table(args.table, missing_ok=True)
-    existing.set_column("open_1_4", {gate.key: opens[gate.path] for gate in gates},
-                        f"release 1.4 ({commit}), fine-gate openings over {cycles} cycles")
+    note = f"{args.release} ({commit}), fine-gate openings over {cycles} cycles"
+    if not args.added:
+        existing.set_column("open_1_4", {gate.key: opens[gate.path] for gate in gates}, note)
+        existing.added = set()
+        existing.notes.pop(ADDED_NOTE, None)
+        write_table(args.table, existing)
+        print(f"Table        {args.table}: {len(gates)} planned shares of {commit}")
+        return 0
+
+    # Release 1.4's own shares stay, those of its gates that are gone are
+    # dropped, and every other gate is measured again.
+    kept = {key: row[1] for key, row in existing.rows.items() if row[1] is not None and key not in existing.added}
+    keys = {gate.key for gate in gates}
+    planned = {key: value for key, value in kept.items() if key in keys}
+    added = {gate.key: opens[gate.path] for gate in gates if gate.key not in planned}
+    existing.set_column("open_1_4", {**planned, **added}, existing.notes.get("open_1_4", "not written"))
+    existing.added = set(added)
+    existing.notes[ADDED_NOTE] = f"{note}, for the gates that release 1.4 did not have"
     write_table(args.table, existing)
-    print(f"Table        {args.table}: {len(gates)} planned shares of {commit}")
+    dropped = sorted(set(kept) - keys, key=natural)
+    print(f"Table        {args.table}: {len(added)} planned shares of {commit}, "
+          f"{len(dropped)} of gates that are gone dropped{': ' + ', '.join(dropped) if dropped else ''}")
     return 0
 
 
@@ -469,6 +556,9 @@ def main():
         command.add_argument("--table", required=True, help="table of shares")
         command.add_argument("--markers", help="log of a passing workload run whose markers are taken")
         command.add_argument("--timeout", type=int, default=600)
+    planned.add_argument("--release", default="release 1.4", help="release of the committed RTL, for the note")
+    planned.add_argument("--added", action="store_true",
+                         help="keep release 1.4's shares and measure only the gates that it did not have")
     run.add_argument("--tolerance", type=float, required=True, help="points allowed over the planned share")
     run.add_argument("--mutant", help="sed case applied to the design first")
 

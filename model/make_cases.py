@@ -2417,7 +2417,67 @@ class ShortHeader(Scenario):
         return problems
 
 
-RULE_SCENARIOS = [LatePayload, SyncCredit, ShortPayload, EarlySync, ShortHeader]
+class ShortSpan(ShortHeader):
+    name = "short_span"
+    summary = [
+        "Payload spans under 20 samples. Plan of {frame} cycles: slots 1, 3, 5 and 7 of 21, 22,",
+        "23 and 24 cycles (beams 60 to 63, offset 0, class 2) between unmonitored slots of 400",
+        "cycles, slot 8 frame_end, LOOP with kp_shift and ki_shift 15, so the loop holds, and",
+        "tolerance 255. The spans 4 len - 2L are 4 to 16 samples, so every payload end is",
+        "taken from the lane totals, in the cycle of the peak for the 21-cycle slot. Every",
+        "sample carries noise of up to 30 in I and Q, so each payload energy depends on its",
+        "exact end. Headers (amplitude 90, noise added) are at the prediction and 1, 2 and 3",
+        "samples after it in turn, so the ends fall in every lane. Three frames, so that each",
+        "slot length meets each of the meter's three payload slots.",
+    ]
+    lengths = (21, 22, 23, 24)
+    frames = 3
+
+    def build(self):
+        script = self.script
+        beams = range(60, 60 + len(self.lengths))
+        for beam in beams:
+            self.new_beam(beam, offset=0)
+            self.load_beam(beam)
+        plan = [PLAN(300)]
+        for length, beam in zip(self.lengths, beams):
+            plan += [PLAN(length, True, 2, beam), PLAN(400)]
+        plan[-1] = PLAN(400, frame_end=True)
+        self.frame = frame_length(plan)
+        self.facts.update(frame=f"{self.frame:,}")
+        idle = [PLAN(500), PLAN(500, frame_end=True)]
+        script.write(dm.ADDR_LOOP, 0x00FF04FF, note="loop shifts 15, tolerance 255")
+        self.load_plan(plan)
+        script.write(CTRL, SWAP, note="short span plan goes live at once")
+        self.syncs = origin = self.frame_syncs(script.bound + 50, self.frames + 1)
+        self.load_plan(idle)
+        script.write(CTRL, SWAP, at=origin[self.frames - 1] + 400, note="swap to the idle plan")
+        script.drain(400, at=origin[self.frames] + 400)
+        script.read(STATUS, mask=NO_FRAMES, note="idle plan active")
+        script.end()
+        self.cycles = origin[self.frames] + 600
+
+        for frame in range(self.frames):
+            for index in range(len(self.lengths)):
+                offset = (frame + index) % 4
+                self.rules[(0, frame, 2 * index + 1)] = Header(offset, amplitude=90)
+
+    def extra_checks(self, model):
+        problems = []
+        slots = [2 * index + 1 for index in range(len(self.lengths))]
+        intended = [(frame, slot) for frame in range(self.frames) for slot in slots]
+        if record_frames(model) != intended:
+            problems.append(f"records {record_frames(model)}")
+        for dwell in model.dwells:
+            span = 4 * dwell.length - 2 * LENGTH
+            if not 0 < span < dm.SHORT_SPAN:
+                problems.append(f"frame {dwell.frame} slot {dwell.slot}: span {span}")
+            if dwell.payload_energy == 0:
+                problems.append(f"frame {dwell.frame} slot {dwell.slot}: no payload energy")
+        return problems
+
+
+RULE_SCENARIOS = [LatePayload, SyncCredit, ShortPayload, EarlySync, ShortHeader, ShortSpan]
 
 
 SCENARIOS = [Workload, Tracking, PlanSwap, RegisterPort, PatternRace, DwellLogRun, Threshold,

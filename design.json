@@ -49,7 +49,7 @@
       "+test=regport",
       "+test=pattern",
       "+test=log",
-      "+test=threshold+late_payload+short_payload+short_header+short_span",
+      "+test=threshold+late_payload+short_payload+short_header+short_span+held_end",
       "+test=reset_smp",
       "+test=reset_fab",
       "+test=reset_cfg",

@@ -78,7 +78,7 @@
       "+test=plan1024/regport+plan1024/boundary",
       "+test=plan1024/pattern",
       "+test=plan1024/log",
-      "+test=plan1024/threshold+plan1024/late_payload+plan1024/short_payload+plan1024/short_header+plan1024/short_span",
+      "+test=plan1024/threshold+plan1024/late_payload+plan1024/short_payload+plan1024/short_header+plan1024/short_span+plan1024/held_end",
       "+test=plan1024/reset_smp",
       "+test=plan1024/reset_fab",
       "+test=plan1024/reset_cfg",

@@ -2477,7 +2477,60 @@ class ShortSpan(ShortHeader):
         return problems
 
 
-RULE_SCENARIOS = [LatePayload, SyncCredit, ShortPayload, EarlySync, ShortHeader, ShortSpan]
+class HeldEnd(Scenario):
+    name = "held_end"
+    summary = [
+        "A dwell predicted while g_fe is held for a later end. Plan of {frame} cycles: slot 0",
+        "unmonitored (300 cycles), slot 1 beam 70 (offset +100 samples, 200 cycles), slot 2",
+        "beam 71 (offset -100 samples, 30 cycles), slot 3 unmonitored (400 cycles), slot 4",
+        "beam 72 (+100, 200 cycles), slot 5 beam 73 (-100, 16 cycles), slot 6 unmonitored",
+        "(400 cycles, frame_end). Slot 1's payload ends 80 samples after slot 2's and slot",
+        "4's 120 samples after slot 5's search, so g_fe must keep slot 1's and slot 4's end",
+        "target when the next dwell is predicted. Headers are at the prediction. Two frames,",
+        "every record with its whole payload energy.",
+    ]
+
+    def build(self):
+        script = self.script
+        for beam, offset in ((70, 100), (71, -100), (72, 100), (73, -100)):
+            self.new_beam(beam, offset=offset)
+            self.load_beam(beam)
+        plan = [PLAN(300), PLAN(200, True, 2, 70), PLAN(30, True, 2, 71), PLAN(400),
+                PLAN(200, True, 2, 72), PLAN(16, True, 2, 73), PLAN(400, frame_end=True)]
+        self.frame = frame_length(plan)
+        self.facts.update(frame=f"{self.frame:,}")
+        idle = [PLAN(500), PLAN(500, frame_end=True)]
+        self.load_plan(plan)
+        script.write(CTRL, SWAP, note="held end plan goes live at once")
+        self.syncs = origin = self.frame_syncs(script.bound + 50, 3)
+        self.load_plan(idle)
+        script.write(CTRL, SWAP, at=origin[1] + 400, note="swap to the idle plan")
+        script.drain(400, at=origin[2] + 400)
+        script.read(STATUS, mask=NO_FRAMES, note="idle plan active")
+        script.end()
+        self.cycles = origin[2] + 600
+
+        for frame in range(2):
+            for slot in (1, 2, 4, 5):
+                self.rules[(0, frame, slot)] = Header(0)
+
+    def extra_checks(self, model):
+        problems = []
+        intended = [(frame, slot) for frame in range(2) for slot in (1, 2, 4, 5)]
+        if record_frames(model) != intended:
+            problems.append(f"records {record_frames(model)}")
+        for dwell in model.dwells:
+            if dwell.slot not in (1, 4):
+                continue
+            following = model.dwells[dwell.index + 1]
+            search_last = following.prediction_bench + 2 * LENGTH + 63
+            following_end = max(following.payload_end_bench, search_last)
+            if dwell.payload_end_bench <= following_end:
+                problems.append(f"frame {dwell.frame} slot {dwell.slot}: payload ends before the next dwell's end")
+        return problems
+
+
+RULE_SCENARIOS = [LatePayload, SyncCredit, ShortPayload, EarlySync, ShortHeader, ShortSpan, HeldEnd]
 
 
 SCENARIOS = [Workload, Tracking, PlanSwap, RegisterPort, PatternRace, DwellLogRun, Threshold,

@@ -139,6 +139,11 @@ check-gate-opening:
 	    --out $(CHECK_DIR)/selftest/table_missing_row --table tests/cases/power/table_missing_row.txt)
 	$(call expect_failure,table_unparsed,unparsed line,$(OPENING_CHECK) \
 	    --out $(CHECK_DIR)/selftest/table_unparsed --table tests/cases/power/table_unparsed.txt)
+	sed -f tests/cases/power/added_low.sed $(OPENING_TABLE) > $(CHECK_DIR)/selftest/added_low.txt
+	@! cmp -s $(OPENING_TABLE) $(CHECK_DIR)/selftest/added_low.txt || { echo "FAIL added_low.sed changes nothing"; exit 1; }
+	$(call expect_failure,added_low,u_meter.g_slot[0].fg_end opens on|over its planned 1.0000 % of release 1.7,\
+	    $(OPENING_CHECK) --out $(CHECK_DIR)/selftest/added_low --table $(CHECK_DIR)/selftest/added_low.txt \
+	    --markers $(OPENING_MARKERS))
 	sed -f tests/cases/power/no_plan.sed $(OPENING_TABLE) > $(CHECK_DIR)/selftest/no_plan.txt
 	@! cmp -s $(OPENING_TABLE) $(CHECK_DIR)/selftest/no_plan.txt || { echo "FAIL no_plan.sed changes nothing"; exit 1; }
 	$(call expect_failure,table_no_plan,has no planned share of release 1.4,$(OPENING_CHECK) \

@@ -222,7 +222,7 @@ check-fine-mutants:
 # each functional gate, which the check runs again; each power gate must
 # fail the opening check, with one counted run on the marker run's window.
 FINE_OPEN_CLASSES ?= tests/cases/fine_open/classes.txt
-FINE_OPEN_LABEL   ?= release 1.4
+FINE_OPEN_LABEL   ?= release 1.7
 FINE_OPEN_RUNS     = $(FINE_OPTIONS) --bench $(IDLE_BENCH) --bench-top $(IDLE_BENCH_TOP) --runs $(GATE_RUNS) \
                      --simulate '$(CHECK_SIMULATE)' --cases $(FINE_OPEN_DIRS)
 

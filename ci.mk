@@ -236,7 +236,7 @@ FINE_OPEN_CHECK    = python3 scripts/fine_mutants.py open $(FINE_OPEN_RUNS) --op
 
 # The bad inputs are edits of the committed classes and table: the power
 # gate fg_found classed as functional passes its run, with shares above
-# 92 % it passes the opening check, and a gate without a class fails before
+# 99.98 % it passes the opening check, and a gate without a class fails before
 # the runs.
 FINE_OPEN_CASES := $(CHECK_DIR)/selftest/fine_open_cases
 FINE_OPEN_BAD    = $(call last_case,$(1),$(FINE_OPEN_DIRS:%=%/bad))

@@ -10,7 +10,7 @@ RESULTS = build/ci/results.txt
 
 .PHONY: ci ci-model ci-function ci-layout ci-early ci-base ci-compact ci-grade ci-grade-layout ci-plan ci-plan-rtl ci-summary check-change-mutants check-behaviour-mutants
 .PHONY: check-flag-mutants
-.PHONY: check-gate-opening load-shares open-shares fine-mutants check-fine-mutant-list check-fine-mutants
+.PHONY: check-gate-opening load-shares open-shares added-shares fine-mutants check-fine-mutant-list check-fine-mutants
 .PHONY: fine-open-classes check-fine-open check-plan1024-mutants plan1024-mutants
 
 # Each step records its outcome, so that one failure does not hide the rest
@@ -139,6 +139,11 @@ check-gate-opening:
 	    --out $(CHECK_DIR)/selftest/table_missing_row --table tests/cases/power/table_missing_row.txt)
 	$(call expect_failure,table_unparsed,unparsed line,$(OPENING_CHECK) \
 	    --out $(CHECK_DIR)/selftest/table_unparsed --table tests/cases/power/table_unparsed.txt)
+	sed -f tests/cases/power/added_low.sed $(OPENING_TABLE) > $(CHECK_DIR)/selftest/added_low.txt
+	@! cmp -s $(OPENING_TABLE) $(CHECK_DIR)/selftest/added_low.txt || { echo "FAIL added_low.sed changes nothing"; exit 1; }
+	$(call expect_failure,added_low,u_meter.g_slot[0].fg_end opens on|over its planned 1.0000 % of release 1.7,\
+	    $(OPENING_CHECK) --out $(CHECK_DIR)/selftest/added_low --table $(CHECK_DIR)/selftest/added_low.txt \
+	    --markers $(OPENING_MARKERS))
 	sed -f tests/cases/power/no_plan.sed $(OPENING_TABLE) > $(CHECK_DIR)/selftest/no_plan.txt
 	@! cmp -s $(OPENING_TABLE) $(CHECK_DIR)/selftest/no_plan.txt || { echo "FAIL no_plan.sed changes nothing"; exit 1; }
 	$(call expect_failure,table_no_plan,has no planned share of release 1.4,$(OPENING_CHECK) \
@@ -148,6 +153,15 @@ check-gate-opening:
 # which names its commit
 open-shares:
 	python3 scripts/gate_opening.py plan $(OPENING_OPTIONS) --out $(CHECK_DIR)/open_shares --table $(OPENING_TABLE)
+
+# Planned shares of the gates that release 1.4 did not have, from a counted
+# run of the committed RTL of the release that added them; release 1.4's
+# own shares stay as they are.
+ADDED_RELEASE := release 1.7
+
+added-shares:
+	python3 scripts/gate_opening.py plan --added --release '$(ADDED_RELEASE)' $(OPENING_OPTIONS) \
+	    --out $(CHECK_DIR)/added_shares --table $(OPENING_TABLE)
 
 # Release 1.3's column of the table from the load-enable report, with the
 # SRAM ports' chip selects probed beside the register groups
@@ -208,7 +222,7 @@ check-fine-mutants:
 # each functional gate, which the check runs again; each power gate must
 # fail the opening check, with one counted run on the marker run's window.
 FINE_OPEN_CLASSES ?= tests/cases/fine_open/classes.txt
-FINE_OPEN_LABEL   ?= release 1.4
+FINE_OPEN_LABEL   ?= release 1.7
 FINE_OPEN_RUNS     = $(FINE_OPTIONS) --bench $(IDLE_BENCH) --bench-top $(IDLE_BENCH_TOP) --runs $(GATE_RUNS) \
                      --simulate '$(CHECK_SIMULATE)' --cases $(FINE_OPEN_DIRS)
 
@@ -222,7 +236,7 @@ FINE_OPEN_CHECK    = python3 scripts/fine_mutants.py open $(FINE_OPEN_RUNS) --op
 
 # The bad inputs are edits of the committed classes and table: the power
 # gate fg_found classed as functional passes its run, with shares above
-# 92 % it passes the opening check, and a gate without a class fails before
+# 99.98 % it passes the opening check, and a gate without a class fails before
 # the runs.
 FINE_OPEN_CASES := $(CHECK_DIR)/selftest/fine_open_cases
 FINE_OPEN_BAD    = $(call last_case,$(1),$(FINE_OPEN_DIRS:%=%/bad))

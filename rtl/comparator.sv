@@ -73,19 +73,25 @@ module comparator
 
   // Results wait here in dwell order, each until the meter's slot of the same
   // index holds its payload total
+  // One entry's fields, as the record registers take them
+  typedef struct packed {
+    logic                    empty;
+    logic                    detected;
+    logic                    rebased;
+    logic [1:0]              class_code;
+    logic [7:0]              beam;
+    logic [SLOT_WIDTH-1:0]   slot;
+    logic [FRAME_WIDTH-1:0]  frame;
+    logic [7:0]              error;
+    logic [15:0]             deviation;
+    logic [ENERGY_WIDTH-1:0] energy;
+    logic [31:0]             start;
+  } wait_entry_t;
+
   logic [PAYLOAD_SLOTS-1:0] wait_valid;
   logic [PAYLOAD_SLOTS-1:0] wait_ready;
-  logic [PAYLOAD_SLOTS-1:0] wait_empty;
-  logic                    wait_detected  [PAYLOAD_SLOTS];
-  logic                    wait_rebased   [PAYLOAD_SLOTS];
-  logic [1:0]              wait_class     [PAYLOAD_SLOTS];
-  logic [7:0]              wait_beam      [PAYLOAD_SLOTS];
-  logic [SLOT_WIDTH-1:0]   wait_slot      [PAYLOAD_SLOTS];
-  logic [FRAME_WIDTH-1:0]  wait_frame     [PAYLOAD_SLOTS];
-  logic [7:0]              wait_error     [PAYLOAD_SLOTS];
-  logic [15:0]             wait_deviation [PAYLOAD_SLOTS];
-  logic [ENERGY_WIDTH-1:0] wait_energy    [PAYLOAD_SLOTS];
-  logic [31:0]             wait_start     [PAYLOAD_SLOTS];
+  wait_entry_t             wait_entry [PAYLOAD_SLOTS];
+  wait_entry_t             head;
   logic [1:0]              write_ptr;
   logic [1:0]              read_ptr;
   logic                    go;
@@ -141,18 +147,26 @@ module comparator
       .gated_clk   (clk_wait)
     );
 
+    // Each entry's fields are registers of their own scope, on their own
+    // gated clock
+    wait_entry_t fields;
+
     always_ff @(posedge clk_wait) begin
-      wait_empty[entry]     <= result_empty;
-      wait_detected[entry]  <= result_detected;
-      wait_rebased[entry]   <= result_rebased;
-      wait_class[entry]     <= result_class;
-      wait_beam[entry]      <= result_beam;
-      wait_slot[entry]      <= result_slot;
-      wait_frame[entry]     <= result_frame;
-      wait_error[entry]     <= result_error;
-      wait_deviation[entry] <= result_deviation;
-      wait_energy[entry]    <= result_energy;
-      wait_start[entry]     <= result_total;
+      fields <= '{empty: result_empty, detected: result_detected, rebased: result_rebased,
+                  class_code: result_class, beam: result_beam, slot: result_slot,
+                  frame: result_frame, error: result_error, deviation: result_deviation,
+                  energy: result_energy, start: result_total};
+    end
+
+    assign wait_entry[entry] = fields;
+  end
+
+  always_comb begin
+    head = wait_entry[0];
+    for (int entry = 1; entry < PAYLOAD_SLOTS; entry++) begin
+      if (read_ptr == 2'(entry)) begin
+        head = wait_entry[entry];
+      end
     end
   end
 
@@ -194,16 +208,16 @@ module comparator
   // The payload energy is the meter's total at the payload end less the
   // running total at the peak
   always_ff @(posedge clk_record) begin
-    detected  <= wait_detected[read_ptr];
-    rebased   <= wait_rebased[read_ptr];
-    expected  <= wait_class[read_ptr];
-    beam      <= wait_beam[read_ptr];
-    slot      <= wait_slot[read_ptr];
-    frame     <= wait_frame[read_ptr];
-    error     <= wait_error[read_ptr];
-    deviation <= wait_deviation[read_ptr];
-    energy    <= wait_energy[read_ptr];
-    payload   <= wait_empty[read_ptr] ? 32'd0 : payload_total - wait_start[read_ptr];
+    detected  <= head.detected;
+    rebased   <= head.rebased;
+    expected  <= head.class_code;
+    beam      <= head.beam;
+    slot      <= head.slot;
+    frame     <= head.frame;
+    error     <= head.error;
+    deviation <= head.deviation;
+    energy    <= head.energy;
+    payload   <= head.empty ? 32'd0 : payload_total - head.start;
   end
 
   // ==========================================================================

@@ -291,7 +291,7 @@ module power_meter
 
   assign early_base = {TOTAL_WIDTH{|early_any}} & (total_base + TOTAL_WIDTH'(g_lane[3].enter_prefix));
 
-  logic [TOTAL_WIDTH-1:0]   slot_total [PAYLOAD_SLOTS];
+  logic [TOTAL_WIDTH-1:0]   slot_totals [PAYLOAD_SLOTS];
   logic [PAYLOAD_SLOTS-1:0] slot_pending;
 
   for (genvar slot = 0; slot < PAYLOAD_SLOTS; slot++) begin : g_slot
@@ -313,6 +313,7 @@ module power_meter
     logic [TOTAL_WIDTH-1:0] late_total;
     logic                   clk_end;
     logic                   clk_total;
+    logic [TOTAL_WIDTH-1:0] total;
 
     assign is_live = live == 2'(slot);
     assign alloc   = is_live & cand_start;
@@ -386,18 +387,20 @@ module power_meter
     );
 
     always_ff @(posedge clk_total) begin
-      slot_total[slot] <= late_hit ? late_total : early_total;
+      total <= late_hit ? late_total : early_total;
     end
+
+    assign slot_totals[slot] = total;
 
     assign payload_ready[slot] = done;
     assign slot_pending[slot]  = armed & ~done;
   end
 
   always_comb begin
-    payload_total = slot_total[0];
+    payload_total = slot_totals[0];
     for (int slot = 1; slot < PAYLOAD_SLOTS; slot++) begin
       if (payload_slot == 2'(slot)) begin
-        payload_total = slot_total[slot];
+        payload_total = slot_totals[slot];
       end
     end
   end

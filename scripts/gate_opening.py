@@ -244,8 +244,8 @@ NEW_GROUPS = (
      "the payload wait's entries split its one entry"),
     (r"u_meter\.g_slot\[\d+\]\.total", "u_meter.payload_total",
      "each payload slot's total replaces the one payload total"),
-    (r"u_meter\.g_slot\[\d+\]\.end", "u_tracker.peak",
-     "the slot ends replace the tracker's payload_end, loaded with the peak"),
+    (r"u_meter\.g_slot\[\d+\]\.end", "u_correlator.u_peak_search.best",
+     "each slot end loads with the running peak, as the best registers did"),
 )
 
 # Note and row marks of the planned shares of gates that release 1.4 did

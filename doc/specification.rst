@@ -726,7 +726,8 @@ Measure                               Flops    Enable                           
 ===================================== ======== ========================================== ============
 Control register groups, 20 gates     1,206    the group's load condition of release 1.3  0 to 7.1 %
 Meter ring, 19 entries of 48 flops    912      the entry's write                          5.3 % each
-Meter payload total                   32       payload_match                              1.4 %
+Meter payload slots, 3 ends           78       the running peak of the slot's dwell       2.3 to 2.4 %
+Meter payload slots, 3 totals         96       the slot's capture                         0.5 % each
 SRAM ports of 7 SRAMs, 9 gates        \-       the port's chip select                     0.05 to 3.8 %
 Leaf buffers below the taps           \-       clkbuf_8 of at most 24 sinks
 Downsizing after routing              \-       cells with over 0.3 ns of setup slack
@@ -777,16 +778,20 @@ enable of an SRAM port's gate, starts at the held request of clk_cfg.
 A group with a synchronous reset or clear keeps its gate open while its
 domain is in reset, as the regional gates are held open (section 9.1).
 
-Thirty of the 49 gates open on exactly the cycles on which release 1.3
+Of the 56 gates, most open on exactly the cycles on which release 1.3
 loaded their group, since their enable is that load condition. The meter's
 19 ring entries open on fewer, one write in 19, where the line of release
-1.3 shifted on every edge. The gates are of two kinds:
+1.3 shifted on every edge. The payload-wait entries and the meter's payload
+slots, which release 1.3 did not have, split its payload wait and payload
+total, and a slot's end loads with the running peak of its dwell, as the
+peak search's best registers do. The gates are of two kinds:
 
-* 22 functional gates, whose registers have no load condition of their own
-  behind the gate: the ring entries, fg_wait, fg_best and fg_loop. Held
-  open, they break the function, and the testbench catches it.
-* 27 power gates, which change nothing at the ports when held open: the
-  control groups but those above, fg_payload_total and the SRAM ports.
+* 28 functional gates, whose registers have no load condition of their own
+  behind the gate: the ring entries, the three payload-wait entries, the
+  three slot totals, fg_record, fg_best and fg_loop. Held open, they break
+  the function, and the testbench catches it.
+* 28 power gates, which change nothing at the ports when held open: the
+  control groups but those above, the three slot ends and the SRAM ports.
   Held open, they change only power.
 
 An enable held low is a functional fault for every gate, and the
@@ -794,8 +799,10 @@ testbench catches each (make check-fine-mutants). The opening check (make
 check-gate-opening) counts each gate's open edges in the full-load window
 of the RTL workload and fails a gate that opens on more cycles than either
 of two bounds: its group's load-enable share in release 1.3 (run P1,
-section 7) and its planned share in release 1.4, the share that the
-committed RTL gives, with 0.5 percentage points of tolerance. For every
+section 7), or for a group that release 1.3 did not have that of the group
+whose registers it splits or whose load it shares, and its planned share in
+release 1.4, or the share that release 1.7's RTL gives for a gate that
+release 1.4 did not have, with 0.5 percentage points of tolerance. For every
 power gate the two bounds are equal today; the second keeps a later change
 from widening an enable within release 1.3's share. make check-fine-open
 holds every gate

@@ -726,7 +726,7 @@ Measure                               Flops    Enable                           
 ===================================== ======== ========================================== ============
 Control register groups, 20 gates     1,206    the group's load condition of release 1.3  0 to 7.1 %
 Meter ring, 19 entries of 48 flops    912      the entry's write                          5.3 % each
-Meter payload slots, 3 ends           78       the running peak of the slot's dwell       2.3 to 2.4 %
+Meter payload slots, 3 ends           81       the running peak of the slot's dwell       2.3 to 2.4 %
 Meter payload slots, 3 totals         96       the slot's capture                         0.5 % each
 SRAM ports of 7 SRAMs, 9 gates        \-       the port's chip select                     0.05 to 3.8 %
 Leaf buffers below the taps           \-       clkbuf_8 of at most 24 sinks

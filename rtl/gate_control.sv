@@ -100,7 +100,7 @@ module gate_control
   logic                   sync_reg;
   logic                   sync_prev;
   logic                   sync_event;
-  logic [COUNT_WIDTH-1:0] sync_origin;
+  logic [COUNT_WIDTH-1:0] sync_count;
 `ifndef DWELLTRACK_PLAN1024
   logic                   read_a;
   logic                   read_b;
@@ -110,12 +110,12 @@ module gate_control
   logic [COUNT_WIDTH-1:0] origin;
   logic [COUNT_WIDTH-1:0] origin_now;
   logic [COUNT_WIDTH-1:0] origin_next;
-  logic [COUNT_WIDTH-1:0] prev_origin;
-  logic [COUNT_WIDTH-1:0] prev_origin_now;
-  logic [COUNT_WIDTH-1:0] prev_origin_next;
+  logic [COUNT_WIDTH-1:0] prev_bias;
+  logic [COUNT_WIDTH-1:0] prev_bias_now;
+  logic [COUNT_WIDTH-1:0] prev_bias_next;
+  logic [COUNT_WIDTH-1:0] prev_length;
   logic                   prev_valid;
   logic [COUNT_WIDTH-1:0] cur_distance;
-  logic [COUNT_WIDTH-1:0] prev_distance;
   logic [COUNT_WIDTH-1:0] prev_window;
   logic                   credit_prev;
   logic                   moved_earlier;
@@ -167,10 +167,10 @@ module gate_control
     end
   end
 
-  // The event is seen one cycle after the cycle that it marks. Its counter
-  // value is formed only in the event's cycle.
-  assign sync_event  = sync_reg & ~sync_prev;
-  assign sync_origin = ({COUNT_WIDTH{sync_event}} & count) - 1'b1;
+  // The event is seen one cycle after the cycle that it marks, whose
+  // counter value is count - 1. The count is taken only in the event's cycle.
+  assign sync_event = sync_reg & ~sync_prev;
+  assign sync_count = {COUNT_WIDTH{sync_event}} & count;
 
   // ==========================================================================
   // Plan read data
@@ -343,36 +343,35 @@ module gate_control
 
   // A sync within SYNC_WINDOW cycles of the frame before's start belongs to
   // that frame, any other to the frame of the slot fetched last, and both
-  // origins move by its distance from the start of its frame. It is seen a
-  // cycle late, which may be the cycle of a fetch or a fold. It then belongs
-  // to the frames before the fold, and the fetch takes the moved origin.
-  assign cur_distance  = sync_origin - origin;
-  assign prev_distance = sync_origin - prev_origin;
-  assign prev_window   = prev_distance + COUNT_WIDTH'(SYNC_WINDOW);
-  assign credit_prev   = prev_valid & (prev_window <= COUNT_WIDTH'(2 * SYNC_WINDOW));
+  // origins move by its distance from the start of its frame: the origin
+  // becomes the sync's value c, or c plus the length of the frame before,
+  // and the frame before starts that length before the origin. It is
+  // kept as its length less 1 and as 15 less its origin, so that the window
+  // compare and the new origin are each one add from the count. A sync is
+  // seen a cycle late, which may be the cycle of a fetch or a fold. It then
+  // belongs to the frames before the fold, and the fetch takes the moved
+  // origin.
+  assign prev_window = sync_count + prev_bias;
+  assign credit_prev = prev_valid & (prev_window <= COUNT_WIDTH'(2 * SYNC_WINDOW));
 
   always_comb begin
-    origin_now      = origin;
-    prev_origin_now = prev_origin;
+    origin_now    = origin;
+    prev_bias_now = prev_bias;
     if (sync_event) begin
-      if (credit_prev) begin
-        origin_now      = origin + prev_distance;
-        prev_origin_now = sync_origin;
-      end else begin
-        origin_now      = sync_origin;
-        prev_origin_now = prev_origin + cur_distance;
-      end
+      origin_now    = sync_count + (credit_prev ? prev_length : '1);
+      prev_bias_now = COUNT_WIDTH'(16) + prev_length - origin_now;
     end
   end
 
-  assign origin_next      = fold ? origin_now + offset : origin_now;
-  assign prev_origin_next = fold ? origin_now : prev_origin_now;
+  assign origin_next    = fold ? origin_now + offset : origin_now;
+  assign prev_bias_next = fold ? COUNT_WIDTH'(15) - origin_now : prev_bias_now;
 
   // The shift epoch changes at every sync that moves the frame earlier while
   // running. A slot carries the epoch of its fetch, so that the tracker can
   // tell a dwell that a sync moved closer to the dwell before it.
+  assign cur_distance  = sync_count - 1'b1 - origin;
   assign moved_earlier = running & sync_event
-                       & (credit_prev ? prev_distance[COUNT_WIDTH-1] : cur_distance[COUNT_WIDTH-1]);
+                       & (credit_prev ? (prev_window < COUNT_WIDTH'(SYNC_WINDOW)) : cur_distance[COUNT_WIDTH-1]);
   assign epoch_now     = shift_epoch ^ moved_earlier;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -393,13 +392,17 @@ module gate_control
 
   always_ff @(posedge clk_origin or negedge rst_n) begin
     if (!rst_n) begin
-      prev_origin <= '0;
+      prev_bias   <= '0;
+      prev_length <= '0;
       prev_valid  <= 1'b0;
     end else if (start) begin
       prev_valid  <= 1'b0;
     end else if (sync_event || (fold && !take)) begin
-      prev_origin <= prev_origin_next;
+      prev_bias   <= prev_bias_next;
       prev_valid  <= prev_valid | fold;
+      if (fold) begin
+        prev_length <= offset - 1'b1;
+      end
     end
   end
 

@@ -1,4 +1,4 @@
 # file: rtl/comparator.sv
 # expect: BENCH FAIL
 # The enable of u_comparator.fg_checks held low.
-375,/^ *`/{/^ *\.enable /{s/\(\.enable *\)(.*)/\1(1'b0)/}}
+389,/^ *`/{/^ *\.enable /{s/\(\.enable *\)(.*)/\1(1'b0)/}}

@@ -734,8 +734,9 @@ Downsizing after routing              \-       cells with over 0.3 ns of setup s
 ===================================== ======== ========================================== ============
 
 The recovery stage after routing downsizes a cell only where every path
-through it keeps 0.30 ns of setup slack at ss and its loads see at most
-0.50 ns of transition, then repairs setup and hold once more. That guard
+through it keeps 0.30 ns of setup slack at ss (0.10 ns in the 100 MHz
+grade) and its loads see at most 0.50 ns of transition, then repairs setup
+and hold once more. That guard
 holds at the moment of each change, not after the repairs that follow: in
 run R14 the downsizing left -0.148 ns at ss in release 1.0's outline, the
 repair +0.015 ns, and sign-off read +0.078 ns.

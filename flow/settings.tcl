@@ -316,6 +316,10 @@ set fill_cells     {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc
 # transition it allows at a downsized cell's loads, and the share of the
 # slew and capacitance limits that its repairs keep in hand
 set recover_margin       0.30
+# The 100 MHz grade keeps 0.10 ns: its energy per sample stands within a
+# few tenths of a milliwatt of its bound, and each cell downsized on a path
+# with slack to spare takes some of that back
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "100"} { set recover_margin 0.10 }
 set recover_slew         0.50
 set recover_limit_margin 10
 

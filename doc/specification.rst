@@ -996,7 +996,11 @@ clk_fab gate in the channel at the height of the reader strip. Each gate and
 the free-running branch drives a planned trunk of placed clock buffers to its
 tap points: flop clock pins grouped by place into taps of at most 300 sinks
 and 500 um half perimeter, each SRAM clock pin a tap of its own, at most four
-taps under a hub, and a buffer at least every 1,500 um. The tree builder
+taps under a hub, and a buffer at least every 1,500 um. From release 1.7
+the compact outline's clk_smp taps have no hub cell, as the grade's
+(section 16.4), and its trunk cells are sized for 0.30 ns of slew: with
+hubs and 0.40 ns, release 1.7's netlist put clk_smp insertion at
+3.321 ns, over the 3.25 ns of section 12.4. The tree builder
 builds only the leaves below the taps, and early taps get delay buffers to
 meet the latest.
 
@@ -1651,9 +1655,11 @@ The grade uses release 1.0's floorplan, trunk, regional and fine gates,
 since no report of run S1 gives a reason to change them: no SRAM, wire
 or port path comes within 0.5 ns of failing. Setup is repaired at 10 ns at
 placement, after the tree and after routing. The recovery stage downsizes
-a cell only where every path through it keeps 0.30 ns of setup slack at
+a cell only where every path through it keeps 0.10 ns of setup slack at
 ss and its loads see at most 0.50 ns of transition (section 12.2), and
-repairs setup and hold at ss and ff after it. The ECO stage then fixes the
+repairs setup and hold at ss and ff after it. With the 0.30 ns of the
+80 MHz levels, release 1.7's netlist read 105.4 % of release 1.4's energy
+per sample, and 104.9 % with 0.10 ns (run P3). The ECO stage then fixes the
 last violations on the routed database.
 
 Every signal pin stands where release 1.4's layout of release 1.0's

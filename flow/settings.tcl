@@ -242,7 +242,9 @@ set trunk_slew     0.40
 # read a clkbuf_8 hub on the way to u_plan_a's SRAM clock at 0.535 ns, where
 # the layout tool's estimate had kept it within 0.40 ns, and the tap came
 # 0.15 ns later than the routed balance had put it.
-if {[info exists ::env(GRADE)] && $::env(GRADE) eq "100"} { set trunk_slew 0.30 }
+# The compact outline takes the same from release 1.7, whose netlist put
+# its latest clk_cfg leaf 11 ps over the outline's 2.8 ns with 0.40 ns.
+if {([info exists ::env(GRADE)] && $::env(GRADE) eq "100") || $outline eq "compact"} { set trunk_slew 0.30 }
 set size_margin    0.15
 set trunk_step     1500.0
 set trunk_fanout   4
@@ -253,7 +255,10 @@ set trunk_fanout   4
 # about 0.30 ns and 0.14 ns more for each mm of wire that it drives, so the
 # wire to four taps within 400 um costs the last cell of a chain less than
 # the hub stage that it replaces (specification, section 16.4).
-set hubless_clocks [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "100" ? "clk_smp" : ""}]
+# The compact outline's clk_smp taps have no hub cell either from release
+# 1.7, whose netlist put its insertion at 3.321 ns with hubs, over the
+# outline's 3.25 ns.
+set hubless_clocks [expr {([info exists ::env(GRADE)] && $::env(GRADE) eq "100") || $outline eq "compact" ? "clk_smp" : ""}]
 set hub_reach      400.0
 set tap_sinks      300
 set tap_span       500.0

@@ -620,3 +620,75 @@ bits 4:0. A host that never sets LOOP bit 27 gets the frames of a 512-slot
 level, whatever the upper half of the plan holds. A change of the bit takes
 effect from the first frame that begins after the LOOP write has been
 acknowledged.
+
+13 Release 1.7
+==============
+
+Release 1.7 mends five faults that lost or corrupted records on input that
+the specification allows (design review results, section 11), in every
+level, and lays out all four levels anew. Each keeps its outline, pins, pin
+order, supply straps, feed points, register map and ID, and the compact
+outline keeps release 1.2's frozen outline and the rules of its spare base.
+Sections 2 to 12 hold with the views of release 1.7 and the figures below
+(release runs r19 to r21, run record R19 Release 1.7).
+
+What a host sees differently:
+
+* A frame sync within 16 cycles of the predicted start of the frame before
+  the frame of the slot fetched last is credited to that frame
+  (specification, section 5.3). On-time syncs of frames whose last slot is
+  taken before the frame starts therefore keep the frame count, and both
+  dwells of a frame carry the same count. A sync far from both predicted
+  starts still re-aligns the frame of the slot fetched last.
+* Up to three dwells wait for their payload ends, and records leave in
+  dwell order. A record whose turn comes while the record before is being
+  written is written 9 cycles after it, and a slot of 21 to 24 cycles two
+  cycles later than c_p + 14 (interface description, section 2).
+* A window given up, which only a plan that breaks the minimum spacing by
+  itself or a frame sync more than 16 cycles early gives, advances DROPS.
+* Records of slots whose payload ends before the peak is known, and the
+  header energy of 16- and 17-cycle slots found late, are now exact.
+
+The table gives each level's insertion delay and reference arrival of the
+port budgets for each clock at ss, with the late derate. The trunk reports
+give the other corners.
+
+================ ======== ============ ============ ========= ===================
+Level            Clock    Min (ns)     Max (ns)     Skew (ns) Reference, early
+                                                              and late (ns)
+================ ======== ============ ============ ========= ===================
+1.0 outline      clk_smp  2.870        3.219        0.349     2.723, 3.010
+1.0 outline      clk_fab  2.157        2.348        0.192     2.027, 2.241
+1.0 outline      clk_cfg  2.566        2.847        0.281     2.565, 2.835
+compact          clk_smp  2.773        3.076        0.304     2.654, 2.933
+compact          clk_fab  2.179        2.424        0.245     2.182, 2.412
+compact          clk_cfg  2.498        2.732        0.234     2.458, 2.717
+100 MHz grade    clk_smp  2.780        3.111        0.331     2.691, 2.974
+100 MHz grade    clk_fab  2.234        2.424        0.190     2.107, 2.328
+100 MHz grade    clk_cfg  2.612        2.870        0.258     2.494, 2.756
+derivative       clk_smp  2.983        3.375        0.392     2.832, 3.130
+derivative       clk_fab  2.181        2.389        0.208     2.007, 2.218
+derivative       clk_cfg  2.280        2.487        0.207     2.156, 2.383
+================ ======== ============ ============ ========= ===================
+
+The power of the sustained workload, measured as in section 5, is given
+below in mW. The 80 MHz levels are measured against release 1.3 in the
+same outline, the grade by energy per cycle and the derivative by full-load
+power against release 1.4's 46.137 mW in release 1.0's outline.
+
+================ ============ ============ ============ =======================
+Level            Standard     Standard     SRAMs        Against the baseline
+                 cells, full  cells, idle  (estimate)
+================ ============ ============ ============ =======================
+1.0 outline      45.857       2.730        0.549        79.6 % of 57.576
+compact          47.736       2.484        0.549        80.8 % of 59.106
+100 MHz grade    60.509       2.987        0.660        104.9 % per sample
+derivative       46.777       3.208        0.585        101.4 % of 46.137
+================ ============ ============ ============ =======================
+
+A chip row of four compact instances of release 1.7 draws 190.9 mW of
+standard-cell power at full load and 9.9 mW idle. The sign-off command's
+drop analysis found a worst drop of
+0.28 % in release 1.0's outline, 0.29 % in the compact outline, 0.37 % in
+the grade and 0.34 % in the derivative (nine SRAMs at 3 mW).
+

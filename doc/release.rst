@@ -17,16 +17,59 @@ its own, for example for release 1.2's compact outline:
     mkdir rel12 && git archive 43e5695 | tar -x -C rel12
     make -C rel12 signoff OUTLINE=compact
 
-The commits are 991ccca (1.6), 8b1d22f (1.5), ceeb2c6 (1.4), e248c08 (1.3), 43e5695 (1.2),
-200ecdc (1.1) and 81abfc2 (1.0). The 100 MHz grade of releases 1.5 and
-1.6 builds with ``make signoff GRADE=100``, and the 1,024-slot derivative
-of release 1.6 with ``make signoff PLAN=1024``. Releases 1.1 and 1.2 keep release 1.0's layout of the default
+The commits are ab98d32 (1.7), 991ccca (1.6), 8b1d22f (1.5), ceeb2c6 (1.4), e248c08 (1.3), 43e5695 (1.2),
+200ecdc (1.1) and 81abfc2 (1.0). The 100 MHz grade of releases 1.5 to
+1.7 builds with ``make signoff GRADE=100``, and the 1,024-slot derivative
+of releases 1.6 and 1.7 with ``make signoff PLAN=1024``. Releases 1.1 and 1.2 keep release 1.0's layout of the default
 outline. The metal-only patch of release 1.3 is built by ``make revision-1``
 from release 1.2's compact layout, which the make rule rebuilds from its
 commit; from release 1.4's checkout it takes its netlist from release 1.3's
 RTL, synthesized in release 1.3's own tree, and gives the same layout.
 
-2 Release 1.6
+2 Release 1.7
+=============
+
+Release 1.7 of ``dwelltrack`` is commit ab98d32. It mends five faults that
+lost or corrupted records on input that the specification allows, in every
+level (design review results, section 11): a dwell whose payload ended
+after the next dwell's search result, an on-time frame sync credited to
+the frame after next, payload ends that passed before the search ended,
+the second of two dwells at the minimum spacing after an early sync, and
+the header energy of 16- and 17-cycle slots found late. Three dwells now
+wait for their payload ends and records leave in dwell order; a sync within
+16 cycles of the predicted start of the frame before is credited to that
+frame; a payload slot follows the running peak; a dwell that a sync moved
+closer to the dwell before it opens late with exact results, and any other
+late window is given up and counted in DROPS; and g_fe closes after the
+later of the payload end and the search end (specification, sections 5.3,
+6.3 and 7.3; interface description, section 2). The trunk report holds
+every clock bound that the specification states as held. Each fault has a
+case of the bench that fails on release 1.6's RTL of every level.
+
+All four levels were laid out anew and built in release runs r19 (release
+1.0's outline), r20 (the grade) and r21 (the derivative) at b48ee63 and
+r19c (the compact outline) at the release commit, with only the compact
+outline's trunk settings, documents and bench notes changed in between; the
+other three levels' final DEFs rebuilt at ab98d32 equal theirs (run record
+R19 Release 1.7). Every level ended in SIGNOFF PASS in ``func`` and
+``shift`` with every project and hand-off check passing, and release 1.0's
+outline, the compact outline and the grade in SIGNOFF PASS under the
+release bars; the derivative's release bars were still running when this
+note was written. The views of each level are listed below with
+their SHA-256 checksums, as ``make handoff`` writes them: release 1.0's
+outline (build/handoff/, run r19), the compact outline
+(build/handoff_compact/, run r19c), the 100 MHz grade (build/handoff_100/,
+run r20) and the derivative (build/handoff_plan1024/, run r21).
+
+.. include:: release_views_17.rst
+
+.. include:: release_views_compact_17.rst
+
+.. include:: release_views_100_17.rst
+
+.. include:: release_views_plan1024_17.rst
+
+3 Release 1.6
 =============
 
 Release 1.6 of ``dwelltrack`` is commit 991ccca. It adds the derivative
@@ -74,7 +117,7 @@ run r18).
 
 .. include:: release_views_plan1024_16.rst
 
-3 Release 1.5
+4 Release 1.5
 =============
 
 Release 1.5 of ``dwelltrack`` is commit 8b1d22f. It adds the 100 MHz grade,
@@ -97,7 +140,7 @@ keeps the outline and pins of release 1.4's LEF of release 1.0's outline.
 
 .. include:: release_views_100_15.rst
 
-4 Release 1.4
+5 Release 1.4
 =============
 
 Release 1.4 of ``dwelltrack`` is commit ceeb2c6, a power recovery of
@@ -135,7 +178,7 @@ and the compact outline.
 Metal revision 1 of release 1.2's compact chips stays release 1.3's
 deliverable, with the views listed under release 1.3.
 
-5 Release 1.3
+6 Release 1.3
 =============
 
 Release 1.3 of ``dwelltrack`` is commit e248c08. It carries metal
@@ -188,7 +231,7 @@ README.txt, which is not listed).
 
 .. include:: release_views_revision_1_13.rst
 
-6 Release 1.2
+7 Release 1.2
 =============
 
 Release 1.2 of ``dwelltrack`` is commit 43e5695. It gives the compact
@@ -223,7 +266,7 @@ their SHA-256 checksums.
 
 .. include:: release_views_compact_12.rst
 
-7 Release 1.1
+8 Release 1.1
 =============
 
 Release 1.1 of ``dwelltrack`` is commit 200ecdc. It adds the compact outline
@@ -267,7 +310,7 @@ The files of the compact outline that r9 built are listed below.
 
 .. include:: release_views_compact.rst
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 Release 1.0 is commit 81abfc2, built by release run r7

@@ -1678,7 +1678,7 @@ lone one, and a tap more than 400 um from its group's centre takes a
 chain of its own. Release 1.6's netlist with release 1.5's settings had
 put the routed aim at 3.396 ns, set by gates behind hub cells. With those
 settings and release 1.4's pins, insertion is 3.125 ns at ss (run G2,
-layout G2c).
+layout G2c), and 3.111 ns in release 1.7's layout (run R19).
 
 16.5 Power budget
 -----------------
@@ -1926,7 +1926,10 @@ The routed balance set clk_smp at 3.261 ns, 239 ps under its limit, so
 more than the largest gap seen is kept in hand. Skew is 0.376 ns (clk_smp),
 0.250 ns (clk_fab) and 0.204 ns (clk_cfg) at ss. Every regional gate's
 clock pin sees 0.371 ns, and every port register stands within 0.101 ns of
-its clock's mean arrival.
+its clock's mean arrival. Release 1.7's layout with the same settings (run
+R19) reads 3.375, 2.389 and 2.487 ns of insertion with 0.392, 0.208 and
+0.207 ns of skew, regional gates within 0.370 ns and port registers within
+0.111 ns.
 
 The trunk report holds the derivative to the bounds of section 9, with
 clk_smp insertion at the 3.5 ns limit. The tighter 3.32 ns of section 12.4

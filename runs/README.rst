@@ -38,7 +38,10 @@ and g2b and g2c were signed off (G2 Layouts of the 100 MHz grade, release
 1.6). Runs l1a to l1i are the layouts of the 1,024-slot derivative
 in its own outline, of which l1e and l1i were signed off (L1 Layouts of the
 1,024-slot derivative), and r17 and r18 are the release runs of 1.6 (R17
-Release 1.6). Overflow counts gcell edges over
+Release 1.6). Runs p3a to p3h measure the power of release 1.7's RTL step
+by step in the grade and release 1.0's outline (P3 Power of release 1.7's
+RTL), and r19, r19c, r20 and r21 are the release runs of 1.7 (R19 Release
+1.7). Overflow counts gcell edges over
 the adjusted capacity of global routing.
 
 .. list-table::
@@ -534,3 +537,54 @@ the adjusted capacity of global routing.
      - 0
      - 36,917
      - 431,196
+   * - p3h
+     - f8c391a+
+     - grade at 10 ns with a recovery margin of 0.10 ns, slack and electrical only, 104.9 % of release 1.4's energy per sample
+     - 0.150
+     - 0.000
+     - 0.104 (ff)
+     -
+     -
+     -
+     -
+   * - r19
+     - b48ee63
+     - release run of 1.7, release 1.0's outline in sign-off and release bars, pass, every project and hand-off check passing
+     - 0.355
+     - 0.000
+     - 0.102 (ff)
+     -
+     - 0
+     - 39,594
+     - 450,451
+   * - r19c
+     - ab98d32
+     - release run of 1.7, compact outline, no hub cells under the clk_smp taps and trunk cells sized for 0.30 ns; sign-off and release bars pass, every project and hand-off check passing
+     - 0.243
+     - 0.000
+     - 0.149 (ff)
+     -
+     - 0
+     - 42,501
+     - 474,815
+   * - r20
+     - b48ee63
+     - release run of 1.7, grade in sign-off and release bars, pass, every project and hand-off check passing; recovery margin 0.10 ns
+     - 0.150
+     - 0.000
+     - 0.104 (ff)
+     -
+     - 0
+     - 44,757
+     - 472,332
+   * - r21
+     - b48ee63
+     - release run of 1.7, derivative; sign-off run again alone after a stop for memory, pass, every project and hand-off check passing
+     - 0.322
+     - 0.000
+     - 0.107 (ff)
+     -
+     - 0
+     - 41,525
+     - 465,023
+

@@ -5,57 +5,57 @@ dwelltrack,bench_full_start_ns,71590
 dwelltrack,bench_idle_end_ns,64790
 dwelltrack,bench_idle_start_ns,37590
 dwelltrack,bench_samples_per_cycle,4
-dwelltrack,cell_area_um2,420304
+dwelltrack,cell_area_um2,450451
 dwelltrack,core_area_um2,4.93803e+06
 dwelltrack,die_area_um2,5.03442e+06
-dwelltrack,excepted_endpoints,2830
+dwelltrack,excepted_endpoints,2930
 dwelltrack,exceptions,20
-dwelltrack,hold_slack_ns,0.11855
+dwelltrack,hold_slack_ns,0.101612
 dwelltrack,max_delays_ns,52.5
 dwelltrack,period_ns,12.5
-dwelltrack,power_mw,67.2235
-dwelltrack,setup_slack_ns,0.313723
-dwelltrack,synth_cells,27745
-dwelltrack,timed_endpoints,27805
-dwelltrack,wire_length_um,1.95044e+06
+dwelltrack,power_mw,67.4474
+dwelltrack,setup_slack_ns,0.355149
+dwelltrack,synth_cells,31654
+dwelltrack,timed_endpoints,29301
+dwelltrack,wire_length_um,2.05525e+06
 dwelltrack_100,bench_cycles,10301
 dwelltrack_100,bench_full_end_ns,100872
 dwelltrack_100,bench_full_start_ns,57352
 dwelltrack_100,bench_idle_end_ns,51912
 dwelltrack_100,bench_idle_start_ns,30152
 dwelltrack_100,bench_samples_per_cycle,4
-dwelltrack_100,cell_area_um2,437060
+dwelltrack_100,cell_area_um2,472332
 dwelltrack_100,core_area_um2,4.93803e+06
 dwelltrack_100,die_area_um2,5.03442e+06
-dwelltrack_100,excepted_endpoints,2840
+dwelltrack_100,excepted_endpoints,2934
 dwelltrack_100,exceptions,20
-dwelltrack_100,hold_slack_ns,0.113427
+dwelltrack_100,hold_slack_ns,0.104004
 dwelltrack_100,max_delays_ns,50
 dwelltrack_100,period_ns,10
-dwelltrack_100,power_mw,87.405
-dwelltrack_100,setup_slack_ns,0.316497
-dwelltrack_100,synth_cells,31422
-dwelltrack_100,timed_endpoints,27825
-dwelltrack_100,wire_length_um,2.04413e+06
+dwelltrack_100,power_mw,87.4682
+dwelltrack_100,setup_slack_ns,0.149562
+dwelltrack_100,synth_cells,35258
+dwelltrack_100,timed_endpoints,29328
+dwelltrack_100,wire_length_um,2.2258e+06
 dwelltrack_compact,bench_cycles,10252
 dwelltrack_compact,bench_full_end_ns,125990
 dwelltrack_compact,bench_full_start_ns,71590
 dwelltrack_compact,bench_idle_end_ns,64790
 dwelltrack_compact,bench_idle_start_ns,37590
 dwelltrack_compact,bench_samples_per_cycle,4
-dwelltrack_compact,cell_area_um2,439893
+dwelltrack_compact,cell_area_um2,474815
 dwelltrack_compact,core_area_um2,3.67047e+06
 dwelltrack_compact,die_area_um2,3.75471e+06
-dwelltrack_compact,excepted_endpoints,2832
+dwelltrack_compact,excepted_endpoints,2918
 dwelltrack_compact,exceptions,20
-dwelltrack_compact,hold_slack_ns,0.140654
+dwelltrack_compact,hold_slack_ns,0.149207
 dwelltrack_compact,max_delays_ns,52.5
 dwelltrack_compact,period_ns,12.5
-dwelltrack_compact,power_mw,68.951
-dwelltrack_compact,setup_slack_ns,0.204435
-dwelltrack_compact,synth_cells,27745
-dwelltrack_compact,timed_endpoints,27806
-dwelltrack_compact,wire_length_um,2.14548e+06
+dwelltrack_compact,power_mw,69.3266
+dwelltrack_compact,setup_slack_ns,0.243412
+dwelltrack_compact,synth_cells,31654
+dwelltrack_compact,timed_endpoints,29295
+dwelltrack_compact,wire_length_um,2.25716e+06
 dwelltrack_drill_a,bench_cycles,10252
 dwelltrack_drill_a,bench_full_end_ns,125990
 dwelltrack_drill_a,bench_full_start_ns,71590
@@ -100,19 +100,19 @@ dwelltrack_plan1024,bench_full_start_ns,71590
 dwelltrack_plan1024,bench_idle_end_ns,64790
 dwelltrack_plan1024,bench_idle_start_ns,37590
 dwelltrack_plan1024,bench_samples_per_cycle,4
-dwelltrack_plan1024,cell_area_um2,431196
+dwelltrack_plan1024,cell_area_um2,465023
 dwelltrack_plan1024,core_area_um2,6.24638e+06
 dwelltrack_plan1024,die_area_um2,6.35813e+06
-dwelltrack_plan1024,excepted_endpoints,3190
+dwelltrack_plan1024,excepted_endpoints,3272
 dwelltrack_plan1024,exceptions,20
-dwelltrack_plan1024,hold_slack_ns,0.090792
+dwelltrack_plan1024,hold_slack_ns,0.107336
 dwelltrack_plan1024,max_delays_ns,52.5
 dwelltrack_plan1024,period_ns,12.5
-dwelltrack_plan1024,power_mw,74.3739
-dwelltrack_plan1024,setup_slack_ns,0.234706
-dwelltrack_plan1024,synth_cells,28022
-dwelltrack_plan1024,timed_endpoints,28296
-dwelltrack_plan1024,wire_length_um,2.28847e+06
+dwelltrack_plan1024,power_mw,74.4139
+dwelltrack_plan1024,setup_slack_ns,0.322128
+dwelltrack_plan1024,synth_cells,31777
+dwelltrack_plan1024,timed_endpoints,29783
+dwelltrack_plan1024,wire_length_um,2.43956e+06
 dwelltrack_revision_1,bench_cycles,10252
 dwelltrack_revision_1,bench_full_end_ns,125990
 dwelltrack_revision_1,bench_full_start_ns,71590

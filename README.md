@@ -10,20 +10,21 @@ four-word record per dwell to an AXI4-Stream on clk_fab. A request and
 acknowledge register port on clk_cfg loads the plan, patterns and beam
 statistics, and from metal revision 1 masks each class of violation from
 `viol_flag`. Four regional clock gates behind a planned clock trunk keep
-idle power near 5 % of full load, and from release 1.4 49 fine-grain clock
-gates on register groups and SRAM ports, and a gated ring in place of the
-meter's sample line, bring full-load standard-cell power to 80.1 % of
-release 1.3's (80.5 % in the compact outline). From release 1.5 a second
+idle power near 5 % of full load, and from release 1.4 fine-grain clock
+gates on register groups and SRAM ports (56 of them from release 1.7), and
+a gated ring in place of the meter's sample line, bring full-load
+standard-cell power to 79.6 % of release 1.3's (80.8 % in the compact
+outline). From release 1.5 a second
 speed grade, `dwelltrack_100`, takes 400 MS/s with clk_smp at 100 MHz in
 release 1.0's outline, with the same pins, function and register map.
 From release 1.6 a derivative, `dwelltrack_plan1024`, holds hop plans of
 up to 1,024 slots in nine SRAMs in an outline of its own.
 
-![Routed layout of release 1.0's outline, release 1.6, run r17](doc/layout.png)
-![Routed layout of the compact outline, release 1.6, run r17](doc/layout_compact.png)
-![Fine gates (red) and their leaf buffers (cyan) of release 1.0's outline, release 1.6, run r17](doc/layout_fine_gates.png)
-![Fine gates (red) and their leaf buffers (cyan) of the compact outline, release 1.6, run r17](doc/layout_compact_fine_gates.png)
-![Spare-cell islands of the compact outline in yellow, repeater spares in cyan, release 1.6, run r17](doc/layout_compact_spares.png)
+![Routed layout of release 1.0's outline, release 1.7, run r19](doc/layout.png)
+![Routed layout of the compact outline, release 1.7, run r19c](doc/layout_compact.png)
+![Fine gates (red) and their leaf buffers (cyan) of release 1.0's outline, release 1.7, run r19](doc/layout_fine_gates.png)
+![Fine gates (red) and their leaf buffers (cyan) of the compact outline, release 1.7, run r19c](doc/layout_compact_fine_gates.png)
+![Spare-cell islands of the compact outline in yellow, repeater spares in cyan, release 1.7, run r19c](doc/layout_compact_spares.png)
 ![Release 1.2's compact layout with the spares that the metal-only patch of revision 1 uses in red, run E1 attempt 7](doc/layout_revision_1_spares.png)
 
 The same netlist is laid out in two outlines. Release 1.0's outline (first)
@@ -35,7 +36,8 @@ between the dwell logs. The compact outline (second) is 2,487 x 1,510 um
 in the north row, and the statistics SRAMs at the ends of the south row,
 either side of the dwell logs (specification, section 13). The third and
 fourth pictures mark the fine gates of release 1.4 and their leaves
-(specification, section 12). The compact outline carries 78 islands of
+(specification, section 12), with the seven gates that release 1.7 adds
+for the payload slots and wait entries. The compact outline carries 78 islands of
 spare cells for metal-only ECOs (fifth picture), with strong repeaters
 beside the control registers (specification, section 14).
 Compact chips already made with release 1.2 take metal revision 1 as a
@@ -44,143 +46,155 @@ picture).
 
 ## Status
 
-**Release 1.6** is commit `991ccca`. It adds a derivative, the level
-`dwelltrack_plan1024`, whose active and shadow hop plans hold up to 1,024
-slots in two 2 kbyte SRAMs each, so the block carries nine SRAMs in an
-outline of its own (specification, section 17; interface description,
-section 6). LOOP bit 27 sets the plan depth (reset 0, 512 slots), slots
-512 to 1023 take the PLAN_HIGH window at 0x800 to 0x9FF, ID reads
-0x4457_0201 and record word 0 carries a 10-bit slot number with the frame
-count modulo 32. Release 1.6 also corrects the frame sync in the cycle of a
-take in every level (specification, section 5.3): releases 1.0 to 1.5 gave
-the slot fetched in the next cycle the old origin, and at a frame wrap lost
-the fold into the new frame's origin. The tracking run now places a sync
-in each cycle from 3 before to 6 after a take, and fails on release 1.5's
-RTL. The three 512-slot levels are therefore laid out and signed off anew.
-The bench times `viol_flag`: the interface states its rise one cycle after
-the record write, and the bench watches the rise after each clear at the
-model's cycle, while the comparison monitor holds every record write of
-every level to the model.
+**Release 1.7** is commit `ab98d32`. It mends five faults that lost or
+corrupted records on input that the specification allows, in every level,
+and makes the trunk check hold every clock bound that the specification
+states as held (design review results, section 11):
 
-Two release runs built the four levels from clean checkouts beside the
-lock (run record R17 Release 1.6):
+* A dwell whose payload ended after the next dwell's search result was
+  lost. Three dwells now wait for their payload ends, each in a slot of the
+  meter, and records are written in dwell order (specification, section
+  7.3).
+* An on-time frame sync that followed the take of a frame's last slot was
+  credited to the frame after next, so frame counts skipped. A sync within
+  16 cycles of the predicted start of the frame before is now credited to
+  that frame, and both predicted starts move (section 5.3).
+* A payload end that had passed when the search ended was never matched,
+  and the margin assertions stopped legal runs. A payload slot now follows
+  the running peak, and slots of 21 to 24 cycles take their total from the
+  lane totals, two cycles later (section 7.3).
+* An early frame sync between the fetches of two monitored slots at the
+  minimum spacing lost the second dwell's record. The regions now stay open
+  for a dwell that a sync moved closer to the dwell before it, whose window
+  opens late by up to 16 cycles with exact results; any other late window
+  is given up and counted in DROPS (section 6.3).
+* The header energy of a 16- or 17-cycle slot found late was wrong, since
+  g_fe closed before the search's last samples. g_fe now closes after the
+  later of the payload end and the search end.
+* The trunk report now holds clk_smp insertion to 3.32 ns in release 1.0's
+  outline and the grade and to 3.25 ns in the compact outline, each
+  regional gate of all three clocks to its arrival bound, and the compact
+  outline's gate-to-leaf budgets (specification, sections 9, 12.4 and 13.5).
 
-* r17 at `4cce211`: release 1.0's outline and the compact outline at
-  80 MHz (`make signoff`, `make release`, each also with
-  `OUTLINE=compact`), their power reports, drill E2 and revision 1;
-* r18 at `c88f610`: the derivative (`make signoff PLAN=1024`, `make
-  release PLAN=1024`, `make power-report PLAN=1024`) and the 100 MHz grade
-  (the same with `GRADE=100`). Between `c88f610` and the release commit
-  only a mutant of the derivative's list and the power report's idle rule
-  for the derivative changed, and the derivative's power report was run
-  again at `991ccca` in the same tree.
+Each fault has a case of the bench that fails on release 1.6's RTL of every
+level and passes on release 1.7's (bench README, section 3.4). The power of
+each step of the RTL was measured on its layout (run record P3 Power of
+release 1.7's RTL): the payload slots compare and add only when used, the
+sync crediting is one add from the count, the 100 MHz grade's recovery
+keeps 0.10 ns of setup slack instead of 0.30 ns, and the compact outline's
+clk_smp taps have no hub cell, as the grade's.
 
-Every level ended in SIGNOFF PASS in `func` and `shift` with every
-project and hand-off check passing, and in SIGNOFF PASS under the release
-bars. Drill E2 passes the ECO stage's limits on the compact spare base
-(setup +0.216 ns at ss, hold +0.154 ns at ff), and revision 1, derived
-again from release 1.3's RTL, gives the committed patch and release 1.3's
-patched layout byte for byte; its sign-off now fails the tracking run,
-because release 1.3's RTL keeps the frame-sync fault (weaknesses below).
+Four release runs built the levels from clean checkouts beside the lock
+(run record R19 Release 1.7), each at 4 threads a layout stage:
 
-Between the two commits the layout inputs of the 80 MHz levels changed
-only by settings and scripts that apply to the other levels, and their
-final DEFs rebuilt at `1e83688` are byte-equal to r17's, so r17's figures
-stand for them at the release commit. CI (`bash .ci/run`) passed 33 of
-33 steps in a clean clone of `991ccca` in 23 minutes, with the four
-layouts side by side; later commits change documents only. Releases
-1.5 (`8b1d22f`), 1.4 (`ceeb2c6`), 1.3 (`e248c08`), 1.2 (`43e5695`), 1.1
-(`200ecdc`) and 1.0 (`81abfc2`) stay buildable from their commits (the
-release note, Dwell tracker releases).
+* r19 at `b48ee63`: release 1.0's outline (`make signoff`, `make release`,
+  `make power-report`);
+* r19c at `ab98d32`: the compact outline (the same with `OUTLINE=compact`);
+* r20 at `b48ee63`: the 100 MHz grade (`GRADE=100`);
+* r21 at `b48ee63`: the derivative (`PLAN=1024`).
 
-The table gives the targets against the results of the four levels. The
-80 MHz levels' figures are from r17, the grade's and the derivative's from
-r18. SRAM timing and power rest on the kit's typical-only SRAM views and
-are estimates.
+Between `b48ee63` and `ab98d32` only the compact outline's trunk settings,
+documents and bench notes changed; the final DEFs of the other three levels
+rebuilt at `ab98d32` are byte-equal to those of r19, r20 and r21. Every
+level ended in SIGNOFF PASS in `func` and `shift` with every project and
+hand-off check passing; release 1.0's outline, the compact outline and the
+grade also ended in SIGNOFF PASS under the release bars; the derivative's
+release bars (`make release PLAN=1024`) were still running when these
+figures were written, and its other checks passed. The derivative's first sign-off run was stopped by the machine's memory
+while four sign-off runs and CI shared it, and was run again alone in the
+same tree. CI (`bash .ci/run`) ran in a clean clone of `47a6d4d` with the
+four layouts side by side: 31 of 32 steps passed, and the sign-off command's
+function step stopped at once on a folder that a CI run stopped earlier in
+the same build folder had left (SIGNOFF ERROR: it holds files that signoff
+did not write); that step passed in CI at `ab98d32` (same code but for the
+equivalence job in tools/), and run again alone at `47a6d4d` it passed its five checks. The
+revision 1 patch and the drills are left out of release 1.7's runs and of
+CI (weaknesses below). Releases 1.6 (`991ccca`), 1.5 (`8b1d22f`), 1.4
+(`ceeb2c6`), 1.3 (`e248c08`), 1.2 (`43e5695`), 1.1 (`200ecdc`) and 1.0
+(`81abfc2`) stay buildable from their commits (the release note, Dwell
+tracker releases).
+
+The table gives the targets against the results of the four levels, all
+from the release runs above. SRAM timing and power rest on the kit's
+typical-only SRAM views and are estimates.
 
 | Target | Limit | 1.0 outline | Compact | 100 MHz grade | Derivative | Source |
 |---|---|---|---|---|---|---|
 | Die area | 1.0 and grade: 5,034,000 to 5,035,000 um2; compact: at most 3,800,000 um2, release 1.2's outline; derivative: at most 6,600,000 um2 | 5,034,422 um2 | 3,754,707 um2, frozen | 5,034,422 um2 | 6,358,125 um2 | sign-off, goals and frozen |
 | LEF outline and pins | compact: release 1.2's; grade: release 1.4's; derivative: release 1.5's names, order and edges | | equal | equal | equal | LEF check |
-| clk_smp period, ss 1.60 V 100 C | 12.5 ns (grade 10 ns) | setup +0.314 ns | +0.204 ns | +0.316 ns | +0.235 ns | sign-off, func ss |
-| Hold, ss and ff | 0 | +0.513, +0.119 ns | +0.509, +0.141 ns | +0.561, +0.113 ns | +0.456, +0.091 ns | sign-off, func |
-| Scan shift at 25 MHz | 40 ns | setup +16.57 ns | +16.43 ns | +15.95 ns | +16.11 ns | sign-off, shift |
+| clk_smp period, ss 1.60 V 100 C | 12.5 ns (grade 10 ns) | setup +0.355 ns | +0.243 ns | +0.150 ns | +0.322 ns | sign-off, func ss |
+| Hold, ss and ff | 0 | +0.404, +0.102 ns | +0.525, +0.149 ns | +0.485, +0.104 ns | +0.482, +0.107 ns | sign-off, func |
+| Scan shift at 25 MHz | 40 ns | setup +16.36 ns | +15.90 ns | +16.20 ns | +15.53 ns | sign-off, shift |
 | Transition, capacitance, fanout, clock slew | 0.75 ns, library, library, 150 ps at tt | met | met | met | met | sign-off, electrical and clocks |
-| clk_smp insertion, skew | 3.32 ns (1.0 outline and grade), 3.25 ns (compact), 3.5 ns (derivative); 0.6 ns | 3.192, 0.379 ns | 3.158, 0.312 ns | 3.125, 0.334 ns | 3.328, 0.376 ns | trunk report |
-| clk_fab insertion, skew | 3.0 ns, 0.5 ns (compact 2.8 ns) | 2.371, 0.108 ns | 2.421, 0.118 ns | 2.277, 0.270 ns | 2.274, 0.250 ns | trunk report |
-| clk_cfg insertion, skew | 3.0 ns, 0.5 ns (compact 2.8 ns) | 2.695, 0.211 ns | 2.602, 0.199 ns | 2.907, 0.217 ns | 2.437, 0.204 ns | trunk report |
-| Regional gate clock pins after their clock pin: clk_smp, clk_fab, clk_cfg | 0.8, 0.8, 0.8 ns (compact 0.45, 0.4, 0.4 ns) | 0.383, 0.258, 0.360 ns | 0.387, 0.262, 0.370 ns | 0.373, 0.257, 0.359 ns | 0.371, 0.256, 0.349 ns | trunk report; clk_fab and clk_cfg read on layouts rebuilt at `c0fb188` that repeat r17's and r18's other trunk figures |
-| Regional gate clock pin to its latest leaf: clk_smp, clk_fab, clk_cfg | compact: 2.85, 2.4, 2.4 ns | | 2.771, 2.160, 2.232 ns | | | trunk report, rebuilt layout as above |
-| Port registers from the mean clock arrival | 0.5 ns | | | 0.126 ns | 0.101 ns | trunk report |
-| Leaves behind the fine gates | drive 8 or more | 49 gates, met | 49, met | 49, met | 51, met | trunk report |
-| clk_smp flops behind a regional gate | at least 85 % | 95.3 % | 95.3 % | 95.3 % | 94.2 % | gated share |
-| Gate enables, every corner of both modes | slack at least 0, no exception | at least +0.463 ns | +0.402 ns | +0.506 ns | +0.494 ns | gate enables |
-| Full-load standard-cell power | 80 MHz: at most 85 % of release 1.3's; grade: energy per sample at most 105 % of release 1.4's; derivative: at most 105 % of release 1.4's 46.137 mW | 45.631 mW, 79.3 % | 47.355 mW, 80.1 % | 60.446 mW, 104.8 % | 46.733 mW, 101.3 % | power report |
-| Idle standard-cell power | at most 15 % of full load (80 MHz: at most release 1.3's) | 2.762 mW, 6.1 % | 2.221 mW, 4.7 % | 2.875 mW, 4.8 % | 2.995 mW, 6.4 % | power report |
-| Static IR drop per rail | 3 % | 0.29 % | 0.30 % | 0.37 % | 0.34 % (nine SRAMs at 3 mW) | sign-off, ir |
-| Spare share, farthest cell from a spare, control register from a repeater | compact: 1 to 2.5 %, 150 um, 150 um | | 2.49 %, 144.1 um, 138.5 um | | | spare check |
+| clk_smp insertion, skew | 3.32 ns (1.0 outline and grade), 3.25 ns (compact), 3.5 ns (derivative); 0.6 ns | 3.219, 0.349 ns | 3.076, 0.304 ns | 3.111, 0.331 ns | 3.375, 0.392 ns | trunk report |
+| clk_fab insertion, skew | 3.0 ns, 0.5 ns (compact 2.8 ns) | 2.348, 0.192 ns | 2.424, 0.245 ns | 2.424, 0.190 ns | 2.389, 0.208 ns | trunk report |
+| clk_cfg insertion, skew | 3.0 ns, 0.5 ns (compact 2.8 ns) | 2.847, 0.281 ns | 2.732, 0.234 ns | 2.870, 0.258 ns | 2.487, 0.207 ns | trunk report |
+| Regional gate clock pins after their clock pin: clk_smp, clk_fab, clk_cfg | 0.8, 0.8, 0.8 ns (compact 0.45, 0.4, 0.4 ns) | 0.385, 0.256, 0.352 ns | 0.392, 0.270, 0.354 ns | 0.381, 0.262, 0.380 ns | 0.370, 0.260, 0.356 ns | trunk report |
+| Regional gate clock pin to its latest leaf: clk_smp, clk_fab, clk_cfg | compact: 2.85, 2.4, 2.4 ns | | 2.684, 2.154, 2.378 ns | | | trunk report |
+| Port registers from the mean clock arrival | 0.5 ns | | | 0.148 ns | 0.111 ns | trunk report |
+| Leaves behind the fine gates | drive 8 or more | 56 gates, met | 56, met | 56, met | 58, met | trunk report |
+| clk_smp flops behind a regional gate | at least 85 % | 94.7 % | 94.7 % | 94.7 % | 93.7 % | gated share |
+| Gate enables, every corner of both modes | slack at least 0, no exception | at least +0.469 ns | +0.428 ns | +0.347 ns | +0.456 ns | gate enables |
+| Full-load standard-cell power | 80 MHz: at most 85 % of release 1.3's; grade: energy per sample at most 105 % of release 1.4's; derivative: at most 105 % of release 1.4's 46.137 mW | 45.857 mW, 79.6 % | 47.736 mW, 80.8 % | 60.509 mW, 104.9 % | 46.777 mW, 101.4 % | power report |
+| Idle standard-cell power | at most 15 % of full load (80 MHz: at most release 1.3's) | 2.730 mW, 6.0 % | 2.484 mW, 5.2 % | 2.987 mW, 4.9 % | 3.208 mW, 6.9 % | power report |
+| Static IR drop per rail | 3 % | 0.28 % | 0.29 % | 0.37 % | 0.34 % (nine SRAMs at 3 mW) | sign-off, ir |
+| Spare share, farthest cell from a spare, control register from a repeater | compact: 1 to 2.5 %, 150 um, 150 um | | 2.44 %, 143.7 um, 140.6 um | | | spare check |
 | Reacquisition, samples per clk_smp cycle | at most 16 cycles, 4.0 | 15, 4.0 | 15, 4.0 | 15, 4.0 | 15, 4.0 | specification 6.3, bench |
-| Placed cells | about 35,000 (grade 38,000, derivative 37,000) | 35,285 | 37,505 | 39,333 | 36,917 | sign-off |
+| Placed cells | about 35,000 (grade 38,000, derivative 37,000) | 39,594 | 42,501 | 44,757 | 41,525 | sign-off |
 | DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | sign-off |
-| Mutants caught (all, control) | 85 %, 70 % | 90 %, 90 % | 90 %, 90 % | 90 %, 90 % | 86.7 %, 90 % | sign-off, mutants |
-| Lines and branches covered | 90 % | 99.8 %, 98.6 % | 99.8 %, 98.6 % | 99.8 %, 98.6 % | 99.8 %, 98.7 % | sign-off, coverage |
-| Hand-off SDC against sign-off, read-back | 10 ps, 20 ps | 0.4 ps, passed | 0.4 ps, passed | 0.5 ps, passed | 0.5 ps, passed | hand-off checks |
+| Mutants caught (all, control) | 85 %, 70 % | 93.3 %, 95.0 % | 93.3 %, 95.0 % | 93.3 %, 95.0 % | 90.0 %, 95.0 % | sign-off, mutants |
+| Lines and branches covered | 90 % | 99.8 %, 99.0 % | 99.8 %, 99.0 % | 99.8 %, 99.0 % | 99.8 %, 99.0 % | sign-off, coverage |
+| Hand-off SDC against sign-off, read-back | 10 ps, 20 ps | 0.5 ps, passed | 0.5 ps, passed | 0.5 ps, passed | 0.5 ps, passed | hand-off checks |
+
+Placed cells rose by 4,300 to 5,400 in every level against release 1.6:
+synthesis gives about 3,900 cells more for the payload slots and wait
+entries, the sync crediting and the late windows, and the repair after
+placement the rest. The planned count is a plan figure; the limit is twice
+it.
 
 Lines of the release runs' logs (sign-off command, then the project's
 checks):
 
 ```
-r17, release 1.0's outline: make signoff, make release, make power-report
+r19, release 1.0's outline at b48ee63: make signoff, make release, make power-report
 SIGNOFF PASS dwelltrack: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-CHECK trunk_report PASS clk_smp=3.192/0.379,clk_fab=2.371/0.108,clk_cfg=2.695/0.211,gates=0.383,fine=49
-CHECK gated_share PASS 95.3
-CHECK idle_ratio PASS 6.1
-CHECK scan_shift PASS 10/10
-CHECK handoff_sdc PASS 0.4ps
+CHECK idle_ratio PASS 6.0
+CHECK trunk_report PASS clk_smp=3.219/0.349,clk_fab=2.348/0.192,clk_cfg=2.847/0.281,gates=0.385/0.256/0.352,fine=56
+CHECK gated_share PASS 94.7
+CHECK handoff_sdc PASS 0.5ps
 PASS  record       21 of 21 items passed, 0 s
 SIGNOFF PASS dwelltrack: 30 passed; not applicable: frozen, rebuilt, levels, faults
-CHECK power_compare PASS 79.3/6.1
+CHECK power_compare PASS 79.6/6.0
 
-r17, compact outline: the same with OUTLINE=compact
+r19c, compact outline at ab98d32: the same with OUTLINE=compact
 SIGNOFF PASS dwelltrack_compact: 30 passed; not applicable: rebuilt, levels, faults, record
-CHECK trunk_report PASS clk_smp=3.158/0.312,clk_fab=2.421/0.118,clk_cfg=2.602/0.199,gates=0.387,fine=49
-CHECK gated_share PASS 95.3
-CHECK idle_ratio PASS 4.7
-CHECK handoff_sdc PASS 0.4ps
+CHECK idle_ratio PASS 5.2
 LEF PINS PASS: outline and 211 pins equal to the reference
+CHECK trunk_report PASS clk_smp=3.076/0.304,clk_fab=2.424/0.245,clk_cfg=2.732/0.234,gates=0.392/0.270/0.354,leaves=2.684/2.154/2.378,fine=56
+CHECK gated_share PASS 94.7
+CHECK handoff_sdc PASS 0.5ps
 PASS  record       21 of 21 items passed, 0 s
 SIGNOFF PASS dwelltrack_compact: 31 passed; not applicable: rebuilt, levels, faults
-CHECK power_compare PASS 80.1/4.7
+CHECK power_compare PASS 80.8/5.2
 
-r17, drill E2 and metal revision 1 from release 1.3's RTL
-no misses: every slack, slew, capacitance and fanout limit met
-patch derived again equals eco/revision_1.tcl
-GDS LAYERS PASS: 6 layers differ, all metal-only
-SIGNOFF FAIL dwelltrack_revision_1 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; ...
-  fail run/test=tracking: BENCH FAIL record 72 is 95000090 00140014 000118d6 00032a60, expected 85000090 00000000 000118d6 00032a60
-
-r18, 100 MHz grade: make signoff GRADE=100, make release GRADE=100, make power-report GRADE=100
+r20, 100 MHz grade at b48ee63: the same with GRADE=100
 SIGNOFF PASS dwelltrack_100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-CHECK trunk_report PASS clk_smp=3.125/0.334,clk_fab=2.277/0.270,clk_cfg=2.907/0.217,gates=0.373,ports=0.126,fine=49
-CHECK gated_share PASS 95.3
-CHECK idle_ratio PASS 4.8
-CHECK handoff_sdc PASS 0.5ps
+CHECK idle_ratio PASS 4.9
 LEF PINS PASS: outline and 211 pins equal to the reference
+CHECK trunk_report PASS clk_smp=3.111/0.331,clk_fab=2.424/0.190,clk_cfg=2.870/0.258,gates=0.381/0.262/0.380,ports=0.148,fine=56
+CHECK gated_share PASS 94.7
+CHECK handoff_sdc PASS 0.5ps
 PASS  record       21 of 21 items passed, 0 s
 SIGNOFF PASS dwelltrack_100: 30 passed; not applicable: frozen, rebuilt, levels, faults
-CHECK power_compare PASS 104.8/4.8
+CHECK power_compare PASS 104.9/4.9
 
-r18, 1,024-slot derivative: the same with PLAN=1024
+r21, 1,024-slot derivative at b48ee63: the same with PLAN=1024, its sign-off run again alone
 SIGNOFF PASS dwelltrack_plan1024: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-CHECK trunk_report PASS clk_smp=3.328/0.376,clk_fab=2.274/0.250,clk_cfg=2.437/0.204,gates=0.371,ports=0.101,fine=51
-CHECK gated_share PASS 94.2
-CHECK idle_ratio PASS 6.4
-CHECK gate_enables_func_ff_n40C_1v95 PASS func/ff_n40C_1v95=0.494
-CHECK handoff_sdc PASS 0.5ps
+CHECK idle_ratio PASS 6.9
 LEF PINS PASS: 209 signal pins with the reference's names, edges and order
-PASS  record       21 of 21 items passed, 0 s
-SIGNOFF PASS dwelltrack_plan1024: 30 passed; not applicable: frozen, rebuilt, levels, faults
-CHECK power_compare PASS 101.3/6.4
+CHECK trunk_report PASS clk_smp=3.375/0.392,clk_fab=2.389/0.208,clk_cfg=2.487/0.207,gates=0.370/0.260/0.356,ports=0.111,fine=58
+CHECK gated_share PASS 93.7
+CHECK power_compare PASS 101.4/6.9
 ```
 
 The hand-off views are written by `make handoff` into build/handoff/, by
@@ -319,12 +333,14 @@ Weaknesses that stay open:
   the SRAM clocks gated and the meter's line turned into a ring, and does
   not take a reference as the candidate (runs, P2). The sign-off rtl check
   proves each netlist against release 1.4's RTL.
-* Of the 49 fine gates, 22 carry function: their registers have no load
+* Of the 56 fine gates, 28 carry function: their registers have no load
   condition behind the gate, so a gate held open breaks the function, which
-  the bench catches. The other 27 change only power when held open, which
+  the bench catches. The other 28 change only power when held open, which
   only the opening check catches, against the load shares of release 1.3
-  and the planned shares of release 1.4 in one workload window; a gate that
-  opened wider only outside that window would pass it.
+  and the planned shares of release 1.4 (of release 1.7 for the gates of
+  the payload slots and wait entries, whose release 1.3 bounds are those of
+  the groups they split or whose load they share) in one workload window;
+  a gate that opened wider only outside that window would pass it.
 * The sequencer's plan words keep their load condition and no gate, because
   a gate held open would only reload the SRAM's held output, which the
   sign-off mutant proof, leaving the SRAM out, judged a survivor.
@@ -359,36 +375,32 @@ Weaknesses that stay open:
 
 Weaknesses of the 100 MHz grade found so far:
 
-* Of 32 mutants of the grade's early enables, 19 fail the bench at 10 ns
-  (make check-grade-mutants, in CI) and 13 survive every run, kept under
-  tests/cases/grade_mutants/survivors/ with their reasons: three are
-  equivalent, five change only a reset value that no output can see, two
-  only open g_fe, g_corr and g_meter a cycle or two early, one needs a
-  predict whose window opens one cycle after it, which would need dwells
-  closer than the minimum spacing or offsets outside the operating range,
-  and two are misses of the bench. These two, the off-by-one mutants of
-  the lead compare, take or skip a slot as if its word were read a cycle
-  earlier or later than the specification states (section 5.3). The
-  reference model leaves that latency open, so no case of the bench has a
-  slot at that edge. The two tie mutants of the peak
-  compare fail the tracking run, whose frame 8 has two peaks tied by a
-  later position.
+* Of 32 mutants of the grade's early enables, 21 fail the bench at 10 ns
+  (make check-grade-mutants, in CI) and 11 survive every run, kept under
+  tests/cases/grade_mutants/survivors/ with their reasons: equivalent ones,
+  ones that change only a reset value that no output can see, ones that
+  only open g_fe, g_corr and g_meter a cycle or two early, and one that
+  needs a predict whose window opens one cycle after it, which would need
+  dwells closer than the minimum spacing or offsets outside the operating
+  range. The off-by-one mutants of the lead compare fail the tracking
+  run's frame-sync trials, and the two tie mutants of the peak compare
+  fail the tracking run, whose frame 8 has two peaks tied by a later
+  position.
 * The held-low and held-open cases of fg_checks address the gate by its
   line in rtl/comparator.sv, since its name appears twice there under the
   grade's macro, so they must be written again when those lines move.
-* Release 1.6's new netlist laid out with release 1.5's settings read
-  3.451 ns of clk_smp insertion at sign-off's extraction and 105.6 % of
-  release 1.4's energy per sample. The second of two tree changes (run G2)
-  reads 3.125 ns against 3.32 ns, but 104.8 % of the energy per sample,
-  0.11 mW under the bound, and the repair after routing moved about
-  0.6 mW between layouts of the same netlist, so the power margin rests on
-  this layout. Its clk_cfg insertion, which neither change touched, keeps
-  93 ps to its 3.0 ns limit.
+* Release 1.7's grade reads 60.509 mW, 104.9 % of release 1.4's energy
+  per sample and 0.04 mW under the bound, with its recovery keeping
+  0.10 ns of setup slack (setup +0.150 ns at ss); with 0.30 ns it read
+  105.4 %. The repair's combinational power moved by up to 1.1 mW between
+  layouts of nearly the same netlist (run P3), so a later change that moves
+  the netlist can fail the bound without a fault of its own. Its clk_cfg
+  insertion keeps 130 ps to its 3.0 ns limit.
 * The grade's enable register `open_match` stands in the tracker, about
   1 mm from the gate bank where g_fe, g_corr and g_meter stand, not beside
   them. Its enables keep 3.0 ns or more at 10 ns. fg_search's enable,
   which the rule of section 16.3 left as it was (3.2 ns at 12.5 ns), is
-  downsized by the recovery towards its 0.30 ns guard.
+  downsized by the recovery towards its guard, 0.10 ns in the grade.
 * The equivalence checker could not relate the grade's netlist to the
   80 MHz RTL: with registers free it ended INCONCLUSIVE (1,914 registers
   of the 80 MHz RTL unknown, 315 points on registers without partner),
@@ -408,12 +420,6 @@ Weaknesses found in release 1.6:
   sign-off passes. A correction for chips already made would be a new
   metal-only revision.
 
-* A monitored slot of 21 to 42 cycles (L = 40) gets no record or a wrong
-  one in every level, because its payload ends before the search result
-  arms the meter's match. The specification allows such a slot (a length
-  of at least 16) and the model gives records for it, but no case of the
-  bench has one. It was found while the record write's latency was
-  measured, and is not corrected (design review results, PL-8).
 * The derivative's hold slack at ff is +0.091 ns, against +0.111 ns in
   release 1.4. Its fine-gate leaves take at most 20 registers, where the
   other levels take 24, after a leaf of 23 registers read 155 ps of clock
@@ -436,6 +442,45 @@ Weaknesses found in release 1.6:
   window open (a frame that begins between the write and its acknowledge
   may run with either depth).
 
+Weaknesses found in release 1.7:
+
+* The tracker holds two waiting contexts. With |o_b + phi| above about
+  232 samples and monitored slots at the minimum spacing, the next two
+  slots are taken before the dwell in search has updated the loop, and a
+  third finds both entries in use and is lost without a record or a count,
+  although section 6.1 allows 256 samples. This was found by reasoning from
+  the take and prediction cycles and not run; release 1.7 leaves the queue
+  as it was.
+* A window opens late only for a dwell that a frame sync moved closer to
+  the dwell before it (its shift epoch differs). A window late for another
+  cause, a plan that breaks the minimum spacing or a loop update that moves
+  a prediction more than the spacing's cycle in hand, is given up and
+  counted in DROPS. No case of the bench gives a window up, since the model
+  rejects such spacing, so that count is checked by no run (bench README,
+  section 7).
+* A frame shorter than 113 cycles can have its sync credited to a later
+  frame, since then two predicted frame starts can lie within 16 cycles of
+  one sync (specification, section 5.3).
+* That three payload slots suffice rests on the reasoning of design review
+  DW-1 (offsets within 256 samples and the spacing of section 6.3); the
+  meter asserts that a slot is taken again only after its payload.
+* For a slot of 21 cycles the late path's c_p + 16 never comes after
+  c_s + 17 at o_b = 0, so a record of such a slot written two cycles early
+  would go unseen by the comparison monitor.
+* Sign-off's mutants of release 1.7 leave survivors that change no port:
+  the remembered end of g_corr's hold, a slot end moved by a dwell without
+  payload, and SRAM reads whose data no output takes (bench README,
+  section 7). The gate check and the opening check cover the first and
+  last.
+* The metal-only patches of earlier releases' layouts, revision 1 and the
+  drills, are left out of CI and of release 1.7's runs, since the new
+  layouts do not use them. Their targets (`make revision-1`,
+  `revision-1-signoff`, `drill-e2`) stay in the Makefile and were last run
+  at `991ccca` (run r17), where revision 1's sign-off failed as described
+  above; revision 1 and the drills also keep the faults that release 1.7
+  mends, and the drills' sign-off rows stand in tb/pending for that
+  reason.
+
 ## The 100 MHz grade
 
 The grade's design description (designs/dwelltrack_100.json) defines
@@ -452,11 +497,13 @@ Release 1.6 lays the grade out anew with the corrected frame sync. Its
 groups of clk_smp taps keep their shared trunk chain without a hub cell,
 and a tap more than 400 um from its group's centre takes a chain of its
 own, so that no tap stands a stage deeper than a lone one (run record G2
-Layouts of the 100 MHz grade, release 1.6). Its figures are in the table
-above.
+Layouts of the 100 MHz grade, release 1.6). Release 1.7 lays it out again
+with the mended RTL, and its recovery keeps 0.10 ns of setup slack, where
+the 80 MHz levels keep 0.30 ns, to hold its energy per sample within the
+bound (run record P3). Its figures are in the table above.
 
-![Routed layout of the 100 MHz grade, release 1.6, run r18](doc/layout_100.png)
-![Registers that form the grade's enables a cycle early (red) and the gates they open (cyan), release 1.6, run r18](doc/layout_100_enables.png)
+![Routed layout of the 100 MHz grade, release 1.7, run r20](doc/layout_100.png)
+![Registers that form the grade's enables a cycle early (red) and the gates they open (cyan), release 1.7, run r20](doc/layout_100_enables.png)
 
 ## The 1,024-slot derivative
 
@@ -481,7 +528,7 @@ slot 511 has frame_end clear over a stale upper half (make
 check-plan-compare), and runs 23 mutants of its new logic (make
 check-plan1024-mutants).
 
-![Routed layout of the 1,024-slot derivative, release 1.6, run r18](doc/layout_plan1024.png)
+![Routed layout of the 1,024-slot derivative, release 1.7, run r21](doc/layout_plan1024.png)
 
 ## Closed and open
 
@@ -526,8 +573,24 @@ outline, trunk, power grid, LEF check and CI stage (run L1); the flag's
 latency stated, watched by the bench after each clear and held with every
 record write to the model's cycles on every level; the design review
 results of section 10; and release runs r17 and r18 (run record R17
-Release 1.6). Nothing is pending in tb/pending or in the sign-off
-command's list.
+Release 1.6).
+
+Release 1.7 closes the five faults of the dwell datapath and sequencer
+(payload ends after the next search result, frame syncs credited to the
+frame after next, short payloads and their assertions, the minimum spacing
+under an early sync, and late short headers) in every level, each with a
+case of the bench that fails on release 1.6's RTL and an entry in design
+review results section 11; the trunk report's checks of every clock bound
+that the specification states as held, with bad cases; the power of each
+step of the RTL (run P3); the four levels laid out and signed off again
+(run record R19 Release 1.7); and the document corrections of the
+specification (sections 2.3, 4.2 and 5.3), the interface description
+(sections 3.1, 3.2 and 4) and the integration notes (section 4). The only
+rows in tb/pending are the drills', whose RTL is release 1.2's; nothing is
+pending in the sign-off command's list of the four levels.
+
+Open: the weaknesses listed above, among them the tracker's queue of two
+contexts at large offsets, and the grade's power margin.
 
 Open: the weaknesses listed above.
 
@@ -545,17 +608,18 @@ opening check), the layout through placement with the floorplan and scan
 check, its self-test and equivalence to the RTL, and the early sign-off run
 on the placed layout, the feed-point check of the grid, then the compact outline
 through placement with the same layout checks, the spare check and its bad
-cases, equivalence and its own early sign-off run, the bad cases of the mask
-comparison, and revision 1's patch derived again from release 1.3's RTL and
-compared with the committed one, and last the 100 MHz grade: its design,
+cases, equivalence and its own early sign-off run, and last the 100 MHz grade: its design,
 bench, coverage and mutant checks at 10 ns, its layout through placement
 with the same layout checks and equivalence, and its early sign-off run.
 From release 1.6 it also runs the mutants of the flag's latency on each
 level, the derivative's function checks, its comparison with the 80 MHz
 RTL and its mutants, and its layout through placement with its own
 floorplan, scan, feed-point and equivalence checks and early run. The four
-layouts run side by side after one synthesis of the 80 MHz netlist. It
-ends with a line `N passed, N failed`.
+layouts run side by side after one synthesis of the 80 MHz netlist. From
+release 1.7 it also runs the self-test of the project's layout checks (the
+trunk report's bounds among them), and no longer derives revision 1's
+patch or runs the mask comparison's bad cases, which serve the layouts of
+earlier releases. It ends with a line `N passed, N failed`.
 
 ## Building
 

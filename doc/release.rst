@@ -53,9 +53,8 @@ outline's trunk settings, documents and bench notes changed in between; the
 other three levels' final DEFs rebuilt at ab98d32 equal theirs (run record
 R19 Release 1.7). Every level ended in SIGNOFF PASS in ``func`` and
 ``shift`` with every project and hand-off check passing, and release 1.0's
-outline, the compact outline and the grade in SIGNOFF PASS under the
-release bars; the derivative's release bars were still running when this
-note was written. The views of each level are listed below with
+outline, the compact outline, the grade and the derivative in SIGNOFF PASS
+under the release bars. The views of each level are listed below with
 their SHA-256 checksums, as ``make handoff`` writes them: release 1.0's
 outline (build/handoff/, run r19), the compact outline
 (build/handoff_compact/, run r19c), the 100 MHz grade (build/handoff_100/,

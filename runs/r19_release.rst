@@ -60,7 +60,7 @@ Step                                       Run    Result
 ``signoff run`` of the derivative, alone,  r21    SIGNOFF PASS, 29 passed; hand-off SDC check
                                                   passed (0.5 ps)
 then the hand-off SDC check
-``make release PLAN=1024``                 r21    still running when this record was written
+``make release PLAN=1024``                 r21    SIGNOFF PASS, 30 passed, record 21 of 21
 ``make power-report PLAN=1024``            r21    101.4 % of release 1.4's 46.137 mW, idle
                                                   6.9 %, PASS
 ``make final`` of the 1.0 outline, grade   eq20   final DEFs byte-equal to r19's (1c6d9abc...),

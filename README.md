@@ -97,10 +97,9 @@ Between `b48ee63` and `ab98d32` only the compact outline's trunk settings,
 documents and bench notes changed; the final DEFs of the other three levels
 rebuilt at `ab98d32` are byte-equal to those of r19, r20 and r21. Every
 level ended in SIGNOFF PASS in `func` and `shift` with every project and
-hand-off check passing; release 1.0's outline, the compact outline and the
-grade also ended in SIGNOFF PASS under the release bars; the derivative's
-release bars (`make release PLAN=1024`) were still running when these
-figures were written, and its other checks passed. The derivative's first sign-off run was stopped by the machine's memory
+hand-off check passing, and release 1.0's outline, the compact outline,
+the grade and the derivative also in SIGNOFF PASS under the release
+bars. The derivative's first sign-off run was stopped by the machine's memory
 while four sign-off runs and CI shared it, and was run again alone in the
 same tree. CI (`bash .ci/run`) ran in a clean clone of `47a6d4d` with the
 four layouts side by side: 31 of 32 steps passed, and the sign-off command's
@@ -194,6 +193,9 @@ CHECK idle_ratio PASS 6.9
 LEF PINS PASS: 209 signal pins with the reference's names, edges and order
 CHECK trunk_report PASS clk_smp=3.375/0.392,clk_fab=2.389/0.208,clk_cfg=2.487/0.207,gates=0.370/0.260/0.356,ports=0.111,fine=58
 CHECK gated_share PASS 93.7
+CHECK handoff_sdc PASS 0.5ps
+PASS  record       21 of 21 items passed, 0 s
+SIGNOFF PASS dwelltrack_plan1024: 30 passed; not applicable: frozen, rebuilt, levels, faults
 CHECK power_compare PASS 101.4/6.9
 ```
 

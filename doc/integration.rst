@@ -644,8 +644,9 @@ What a host sees differently:
   dwell order. A record whose turn comes while the record before is being
   written is written 9 cycles after it, and a slot of 21 to 24 cycles two
   cycles later than c_p + 14 (interface description, section 2).
-* A window given up, which only a plan that breaks the minimum spacing by
-  itself or a frame sync more than 16 cycles early gives, advances DROPS.
+* A window given up, which only predictions that break the minimum
+  spacing, by the plan or by a loop update, or a frame sync more than 16
+  cycles early give, advances DROPS.
 * Records of slots whose payload ends before the peak is known, and the
   header energy of 16- and 17-cycle slots found late, are now exact.
 

@@ -97,14 +97,14 @@ rst_fab_n  ``rec_tvalid`` and ``rec_tlast`` fall at once, so the record being se
            earlier but not yet acknowledged, never reached the reader, and its records are
            added to DROPS. The receiver of the stream is expected to share ``rst_fab_n``
            and to discard a partial record.
-rst_cfg_n  The register port and the THRESH and LOOP registers return to their reset
-           values and ``cfg_ack`` is low. A request already taken by clk_smp completes there
-           once and its acknowledge is discarded. A shadow-plan write that waits for a
-           pending swap keeps waiting, and later requests to clk_smp targets are
-           acknowledged only after it has landed. The datapath keeps the configuration
-           that it had until THRESH or LOOP is written again, or until a later reset of
-           clk_smp restores the reset values from the register port. The host must then
-           write both registers, because every configuration load carries both.
+rst_cfg_n  The register port and the THRESH and LOOP registers return to their reset values
+           and ``cfg_ack`` is low. A request already taken by clk_smp completes there once and
+           its acknowledge is discarded. A shadow-plan write that waits for a pending swap
+           keeps waiting, and no later request is acknowledged until it has landed. The
+           datapath keeps the configuration that it had until THRESH or LOOP is written again,
+           or until a later reset of clk_smp restores the reset values from the register port.
+           The host must then write both registers, because every configuration load carries
+           both.
 ========== ===================================================================================
 
 No port accepts a transfer while the logic behind it is in reset. Samples are
@@ -373,7 +373,8 @@ such a dwell's opening compare, in cycle (P - 69) >> 2, has passed by 1 to
 its regions have stayed open its search, energies and record are those of
 a window opened on time. Any other window whose opening compare has passed
 is given up: it gives no record, leaves the loop as it is and advances
-DROPS by one. Only a plan that breaks the spacing by itself meets that.
+DROPS by one. Only dwells whose predictions break the spacing, by the plan
+or by a loop update between them, meet that.
 
 7 Plan comparator and records
 =============================

@@ -42,9 +42,9 @@ package dwelltrack_pkg;
   localparam int FRAME_WIDTH = 15 - SLOT_WIDTH;
 
   // A payload total is ready in cycle (payload end >> 2) + PAYLOAD_LATENCY,
-  // two cycles later for a span under 20 samples. Three dwells can wait for
+  // two cycles later for a span under 20 samples. Four dwells can wait for
   // their payload ends at once.
   localparam int PAYLOAD_LATENCY     = 6;
-  localparam int PAYLOAD_SLOTS       = 3;
+  localparam int PAYLOAD_SLOTS       = 4;
 
 endpackage

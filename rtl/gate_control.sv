@@ -96,6 +96,11 @@ module gate_control
   localparam logic [COUNT_WIDTH-1:0] LEAD = COUNT_WIDTH'(LEAD_CYCLES);
   localparam int                     SYNC_WINDOW = 16;
 
+  // Frames before the frame of the slot fetched last whose start a sync can
+  // lie near: with frames of at least 2 SYNC_WINDOW + 1 cycles and the lead,
+  // the frame fetched last starts at most three frames after it.
+  localparam int                     BACK_FRAMES = 3;
+
   logic [27:0]            slot_word;
   logic                   sync_reg;
   logic                   sync_prev;
@@ -110,14 +115,17 @@ module gate_control
   logic [COUNT_WIDTH-1:0] origin;
   logic [COUNT_WIDTH-1:0] origin_now;
   logic [COUNT_WIDTH-1:0] origin_next;
-  logic [COUNT_WIDTH-1:0] prev_bias;
-  logic [COUNT_WIDTH-1:0] prev_bias_now;
-  logic [COUNT_WIDTH-1:0] prev_bias_next;
-  logic [COUNT_WIDTH-1:0] prev_length;
-  logic                   prev_valid;
+  logic [COUNT_WIDTH-1:0] back_bias      [BACK_FRAMES];
+  logic [COUNT_WIDTH-1:0] back_bias_now  [BACK_FRAMES];
+  logic [COUNT_WIDTH-1:0] back_bias_next [BACK_FRAMES];
+  logic [COUNT_WIDTH-1:0] back_span      [BACK_FRAMES];
+  logic [COUNT_WIDTH-1:0] back_window    [BACK_FRAMES];
+  logic [BACK_FRAMES-1:0] back_valid;
+  logic [BACK_FRAMES-1:0] back_hit;
+  logic [COUNT_WIDTH-1:0] credit_span;
+  logic [COUNT_WIDTH-1:0] credit_window;
+  logic                   credit_back;
   logic [COUNT_WIDTH-1:0] cur_distance;
-  logic [COUNT_WIDTH-1:0] prev_window;
-  logic                   credit_prev;
   logic                   moved_earlier;
   logic                   shift_epoch;
   logic                   epoch_now;
@@ -341,37 +349,63 @@ module gate_control
     end
   end
 
-  // A sync within SYNC_WINDOW cycles of the frame before's start belongs to
-  // that frame, any other to the frame of the slot fetched last, and both
-  // origins move by its distance from the start of its frame: the origin
-  // becomes the sync's value c, or c plus the length of the frame before,
-  // and the frame before starts that length before the origin. It is
-  // kept as its length less 1 and as 15 less its origin, so that the window
-  // compare and the new origin are each one add from the count. A sync is
-  // seen a cycle late, which may be the cycle of a fetch or a fold. It then
-  // belongs to the frames before the fold, and the fetch takes the moved
-  // origin.
-  assign prev_window = sync_count + prev_bias;
-  assign credit_prev = prev_valid & (prev_window <= COUNT_WIDTH'(2 * SYNC_WINDOW));
+  // A sync belongs to the frame fetched already whose start lies within
+  // SYNC_WINDOW cycles of it, and else to the frame of the slot fetched last.
+  // That frame starts at the sync's cycle c - 1, and every later frame moves
+  // with it. Each of the frames before the one fetched last is kept as the
+  // sum of the lengths from its start to the origin, less 1, and as 15 less
+  // its start, so that the window compares and the new origin are each one
+  // add from the count. A sync is seen a cycle late, which may be the cycle
+  // of a fetch or a fold. It then belongs to the frames before the fold,
+  // and the fetch takes the moved origin.
+  for (genvar back = 0; back < BACK_FRAMES; back++) begin : g_back
+    assign back_window[back] = sync_count + back_bias[back];
+    assign back_hit[back]    = back_valid[back] & (back_window[back] <= COUNT_WIDTH'(2 * SYNC_WINDOW));
+  end
 
+  // With frames of at least 2 SYNC_WINDOW + 1 cycles at most one frame hits
   always_comb begin
-    origin_now    = origin;
-    prev_bias_now = prev_bias;
-    if (sync_event) begin
-      origin_now    = sync_count + (credit_prev ? prev_length : '1);
-      prev_bias_now = COUNT_WIDTH'(16) + prev_length - origin_now;
+    credit_span   = '1;
+    credit_window = '0;
+    for (int back = BACK_FRAMES - 1; back >= 0; back--) begin
+      if (back_hit[back]) begin
+        credit_span   = back_span[back];
+        credit_window = back_window[back];
+      end
     end
   end
 
-  assign origin_next    = fold ? origin_now + offset : origin_now;
-  assign prev_bias_next = fold ? COUNT_WIDTH'(15) - origin_now : prev_bias_now;
+  assign credit_back = |back_hit;
+
+  always_comb begin
+    origin_now    = origin;
+    back_bias_now = back_bias;
+    if (sync_event) begin
+      origin_now = sync_count + credit_span;
+      for (int back = 0; back < BACK_FRAMES; back++) begin
+        back_bias_now[back] = COUNT_WIDTH'(16) + back_span[back] - origin_now;
+      end
+    end
+  end
+
+  assign origin_next = fold ? origin_now + offset : origin_now;
+
+  always_comb begin
+    back_bias_next = back_bias_now;
+    if (fold) begin
+      back_bias_next[0] = COUNT_WIDTH'(15) - origin_now;
+      for (int back = 1; back < BACK_FRAMES; back++) begin
+        back_bias_next[back] = back_bias_now[back-1];
+      end
+    end
+  end
 
   // The shift epoch changes at every sync that moves the frame earlier while
   // running. A slot carries the epoch of its fetch, so that the tracker can
   // tell a dwell that a sync moved closer to the dwell before it.
   assign cur_distance  = sync_count - 1'b1 - origin;
   assign moved_earlier = running & sync_event
-                       & (credit_prev ? (prev_window < COUNT_WIDTH'(SYNC_WINDOW)) : cur_distance[COUNT_WIDTH-1]);
+                       & (credit_back ? (credit_window < COUNT_WIDTH'(SYNC_WINDOW)) : cur_distance[COUNT_WIDTH-1]);
   assign epoch_now     = shift_epoch ^ moved_earlier;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -392,16 +426,19 @@ module gate_control
 
   always_ff @(posedge clk_origin or negedge rst_n) begin
     if (!rst_n) begin
-      prev_bias   <= '0;
-      prev_length <= '0;
-      prev_valid  <= 1'b0;
+      back_bias  <= '{default: '0};
+      back_span  <= '{default: '0};
+      back_valid <= '0;
     end else if (start) begin
-      prev_valid  <= 1'b0;
+      back_valid <= '0;
     end else if (sync_event || (fold && !take)) begin
-      prev_bias   <= prev_bias_next;
-      prev_valid  <= prev_valid | fold;
+      back_bias <= back_bias_next;
       if (fold) begin
-        prev_length <= offset - 1'b1;
+        back_valid   <= {back_valid[BACK_FRAMES-2:0], 1'b1};
+        back_span[0] <= offset - 1'b1;
+        for (int back = 1; back < BACK_FRAMES; back++) begin
+          back_span[back] <= back_span[back-1] + offset;
+        end
       end
     end
   end
@@ -548,8 +585,12 @@ module gate_control
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n) arm |-> !armed);
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n) disarm |-> armed && $past(arm));
 
-  // The frame before exists only after a frame wrap
-  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n) prev_valid |-> running);
+  // The frames before exist only after frame wraps
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n) back_valid[0] |-> running);
+
+  // A sync lies near the start of one frame at most, since frames last at
+  // least 2 SYNC_WINDOW + 1 cycles
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n) sync_event |-> $onehot0(back_hit));
 
   // No slot is taken in a fold cycle
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n) fold |-> !take);

@@ -227,7 +227,10 @@ module power_meter
   // maximum, two cycles later, and in the cycle of the peak itself when the
   // end lies in the next beat. A slot keeps the cycle of its hit and the
   // end's lane, and its adders and compares see their operands only when
-  // they are used.
+  // they are used. Four slots are enough: with o_b + phi within 256 samples,
+  // e within 64 and dwells at the minimum spacing, the fourth dwell after
+  // a dwell starts its search at least 256 samples after that dwell's
+  // payload end (192 after a sync 16 cycles early).
   localparam int SPAN_WIDTH = 18;
   localparam int SHORT_SPAN = 20;
   localparam int EARLY_HIT  = PAYLOAD_LATENCY - 2;

@@ -124,65 +124,72 @@ module tracker
   // Context queue
   // ==========================================================================
 
-  // Two contexts can wait here: with the lead of 96 cycles and dwells 64
-  // cycles apart, the next two slots are taken before the dwell in search
-  // has updated the loop.
-  logic [1:0]             entry_valid;
-  logic [1:0]             entry_ready;
-  logic [INDEX_WIDTH-1:0] entry_time   [2];
-  logic [15:0]            entry_length [2];
-  logic [1:0]             entry_class  [2];
-  logic [7:0]             entry_beam   [2];
-  logic [SLOT_WIDTH-1:0]  entry_slot   [2];
-  logic [FRAME_WIDTH-1:0] entry_frame  [2];
-  logic                   entry_epoch  [2];
-  logic                   write_ptr;
-  logic                   read_ptr;
+  // Three contexts can wait here. A context waits from the take of its slot,
+  // LEAD_CYCLES before the slot's start, to its prediction, five cycles
+  // after the peak of the dwell before, and with o_b + phi up to 256 samples
+  // and dwells at the minimum spacing the next three slots can be taken by
+  // then.
+  localparam int ENTRIES = 3;
+
+  logic [ENTRIES-1:0]     entry_valid;
+  logic [ENTRIES-1:0]     entry_ready;
+  logic [INDEX_WIDTH-1:0] entry_time   [ENTRIES];
+  logic [15:0]            entry_length [ENTRIES];
+  logic [1:0]             entry_class  [ENTRIES];
+  logic [7:0]             entry_beam   [ENTRIES];
+  logic [SLOT_WIDTH-1:0]  entry_slot   [ENTRIES];
+  logic [FRAME_WIDTH-1:0] entry_frame  [ENTRIES];
+  logic                   entry_epoch  [ENTRIES];
+  logic [1:0]             write_ptr;
+  logic [1:0]             read_ptr;
   logic [2:0]             read_stage;
-  logic                   read_entry;
+  logic [1:0]             read_entry;
   logic                   push;
   logic                   pop;
 
-  // A slot that finds both entries in use is lost without a record
-  assign push = slot_take & ~entry_valid[write_ptr];
+  function automatic logic [1:0] next_entry(logic [1:0] ptr);
+    return (ptr == 2'(ENTRIES - 1)) ? 2'd0 : ptr + 1'b1;
+  endfunction
+
+  assign push = slot_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_ptr  <= 1'b0;
-      read_ptr   <= 1'b0;
+      write_ptr  <= '0;
+      read_ptr   <= '0;
       read_stage <= '0;
-      read_entry <= 1'b0;
+      read_entry <= '0;
     end else begin
       if (push) begin
-        write_ptr  <= ~write_ptr;
+        write_ptr  <= next_entry(write_ptr);
         read_entry <= write_ptr;
       end
       if (pop) begin
-        read_ptr <= ~read_ptr;
+        read_ptr <= next_entry(read_ptr);
       end
       read_stage <= {read_stage[1:0], push};
     end
   end
 
-  for (genvar e = 0; e < 2; e++) begin : g_entry
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_valid[e] <= 1'b0;
         entry_ready[e] <= 1'b0;
-      end else if (push && write_ptr == 1'(e)) begin
+      end else if (push && write_ptr == 2'(e)) begin
         entry_valid[e] <= 1'b1;
         entry_ready[e] <= 1'b0;
-      end else if (pop && read_ptr == 1'(e)) begin
+      end else if (pop && read_ptr == 2'(e)) begin
         entry_valid[e] <= 1'b0;
         entry_ready[e] <= 1'b0;
-      end else if (read_stage[2] && read_entry == 1'(e)) begin
+      end else if (read_stage[2] && read_entry == 2'(e)) begin
         entry_ready[e] <= 1'b1;
       end
     end
 
     // Sample time of the slot start, then 4 S + o_b once the offset is in
     always_ff @(posedge clk_entry) begin
-      if (push && write_ptr == 1'(e)) begin
+      if (push && write_ptr == 2'(e)) begin
         entry_time[e]   <= {slot_lead, 2'b00};
         entry_length[e] <= slot_length;
         entry_class[e]  <= slot_class;
@@ -190,15 +197,54 @@ module tracker
         entry_slot[e]   <= slot_index;
         entry_frame[e]  <= slot_frame;
         entry_epoch[e]  <= slot_epoch;
-      end else if (read_stage[2] && read_entry == 1'(e)) begin
+      end else if (read_stage[2] && read_entry == 2'(e)) begin
         entry_time[e] <= entry_time[e] + INDEX_WIDTH'(4 * LEAD_CYCLES)
                          + INDEX_WIDTH'(signed'(offset_word));
       end
     end
   end
 
+  // Head of the queue and the entry whose offset is read
+  logic                   head_valid;
+  logic                   head_ready;
+  logic [1:0]             head_class;
+  logic [7:0]             head_beam;
+  logic [SLOT_WIDTH-1:0]  head_slot;
+  logic [FRAME_WIDTH-1:0] head_frame;
+  logic                   head_epoch;
+  logic [INDEX_WIDTH-1:0] head_time;
+  logic [15:0]            head_length;
+
+  always_comb begin
+    head_valid  = entry_valid[0];
+    head_ready  = entry_ready[0];
+    head_time   = entry_time[0];
+    head_length = entry_length[0];
+    head_class  = entry_class[0];
+    head_beam   = entry_beam[0];
+    head_slot   = entry_slot[0];
+    head_frame  = entry_frame[0];
+    head_epoch  = entry_epoch[0];
+    offset_beam = entry_beam[0];
+    for (int e = 1; e < ENTRIES; e++) begin
+      if (read_ptr == 2'(e)) begin
+        head_valid  = entry_valid[e];
+        head_ready  = entry_ready[e];
+        head_time   = entry_time[e];
+        head_length = entry_length[e];
+        head_class  = entry_class[e];
+        head_beam   = entry_beam[e];
+        head_slot   = entry_slot[e];
+        head_frame  = entry_frame[e];
+        head_epoch  = entry_epoch[e];
+      end
+      if (read_entry == 2'(e)) begin
+        offset_beam = entry_beam[e];
+      end
+    end
+  end
+
   assign offset_read = read_stage[0];
-  assign offset_beam = entry_beam[read_entry];
 
 
   // ==========================================================================
@@ -209,8 +255,6 @@ module tracker
   logic                   pattern_busy;
   logic                   predict;
   logic                   late;
-  logic [INDEX_WIDTH-1:0] head_time;
-  logic [15:0]            head_length;
   logic [16:0]            round_term;
   logic [INDEX_WIDTH-1:0] round_wide;
   logic [COUNT_WIDTH-1:0] open_gap;
@@ -227,9 +271,7 @@ module tracker
   logic                   search_empty;
 
   assign round_wide  = INDEX_WIDTH'(signed'(round_term));
-  assign head_time   = entry_time[read_ptr];
-  assign head_length = entry_length[read_ptr];
-  assign predict     = entry_valid[read_ptr] & entry_ready[read_ptr] & ~searching
+  assign predict     = head_valid & head_ready & ~searching
                      & ~(|loop_step) & ~pattern_busy;
   assign pop         = predict;
   assign arm         = predict;
@@ -242,7 +284,7 @@ module tracker
   logic keep_late;
   logic moved_closer;
 
-  assign moved_closer = entry_valid[read_ptr] & (entry_epoch[read_ptr] != search_epoch);
+  assign moved_closer = head_valid & (head_epoch != search_epoch);
   assign region_keep  = moved_closer | keep_late;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -312,7 +354,7 @@ module tracker
       fe_end_target <= '0;
     end else if (predict) begin
       search_first  <= head_time + round_wide + INDEX_WIDTH'(SEARCH_START);
-      search_epoch  <= entry_epoch[read_ptr];
+      search_epoch  <= head_epoch;
       open_target   <= COUNT_WIDTH'((head_time + round_wide + INDEX_WIDTH'(OPEN_OFFSET)) >> 2);
       if (!(fe_hold && $signed(fe_end_gap) > 0)) begin
         fe_end_target <= fe_end_new;
@@ -324,10 +366,10 @@ module tracker
     if (predict) begin
       search_round  <= round_term[15:0];
       search_length <= head_length;
-      search_class  <= entry_class[read_ptr];
-      search_beam   <= entry_beam[read_ptr];
-      search_slot   <= entry_slot[read_ptr];
-      search_frame  <= entry_frame[read_ptr];
+      search_class  <= head_class;
+      search_beam   <= head_beam;
+      search_slot   <= head_slot;
+      search_frame  <= head_frame;
       search_empty  <= ({head_length, 1'b0} <= 17'(CORR_LENGTH));
     end
   end
@@ -358,7 +400,7 @@ module tracker
     if (!rst_n) begin
       pattern_beam <= '0;
     end else if (predict) begin
-      pattern_beam <= entry_beam[read_ptr];
+      pattern_beam <= head_beam;
     end
   end
 
@@ -546,8 +588,8 @@ module tracker
     end
   end
 
-  // Both entries share one gate, because the entries are elements of one
-  // array per field and the array keeps a single clock.
+  // The entries share one gate, because they are elements of one array per
+  // field and the array keeps a single clock.
   fine_gate fg_entry (
     .clk         (clk),
     .enable      (push || read_stage[2]),
@@ -598,6 +640,10 @@ module tracker
   // The checks are off while the reset pin or its synchronized copy is low.
   // The pin is needed because in simulation the synchronized reset can start
   // high and fall only at the first clock edge.
+
+  // A slot always finds its entry free
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
+    push |-> !entry_valid[write_ptr]);
 
   // A peak belongs to the open search
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)

@@ -561,8 +561,20 @@ foreach {clock gates} $domain_gates {
                 set count [expr {max(1, int(ceil($distance / $trunk_step)))}]
                 # The chain of a hubless group stops one step short of the
                 # hub, and its last cell drives the taps, as for a lone tap.
+                # A group whose farthest tap lies more than a step from the
+                # head keeps one cell half way to its hub. Without it the
+                # head's cell drove a chain of two steps to each tap, and
+                # in the grade release 1.8's power-word gate came 0.2 ns
+                # late.
                 if {$hubless} {
-                    set chain [build_chain ${label}_hub$index $from $from_net $hub_point {} [expr {$count - 1}] $near_head $count]
+                    set cells [expr {$count - 1}]
+                    set steps $count
+                    set farthest [tcl::mathfunc::max {*}[lmap member $members { path_length [trunk_path $from [lindex $targets $member]] }]]
+                    if {$cells == 0 && $farthest > $trunk_step} {
+                        set cells 1
+                        set steps 2
+                    }
+                    set chain [build_chain ${label}_hub$index $from $from_net $hub_point {} $cells $near_head $steps]
                 } else {
                     set chain [build_chain ${label}_hub$index $from $from_net $hub_point {} $count $near_head]
                 }

@@ -243,8 +243,10 @@ set trunk_slew     0.40
 # the layout tool's estimate had kept it within 0.40 ns, and the tap came
 # 0.15 ns later than the routed balance had put it.
 # The compact outline takes the same from release 1.7, whose netlist put
-# its latest clk_cfg leaf 11 ps over the outline's 2.8 ns with 0.40 ns.
-if {([info exists ::env(GRADE)] && $::env(GRADE) eq "100") || $outline eq "compact"} { set trunk_slew 0.30 }
+# its latest clk_cfg leaf 11 ps over the outline's 2.8 ns with 0.40 ns, and
+# release 1.0's outline from release 1.8, whose netlist put clk_smp
+# insertion at 3.251 ns in the layout tool's figure with 0.40 ns and hubs.
+if {$outline in {base compact}} { set trunk_slew 0.30 }
 set size_margin    0.15
 set trunk_step     1500.0
 set trunk_fanout   4
@@ -257,8 +259,8 @@ set trunk_fanout   4
 # the hub stage that it replaces (specification, section 16.4).
 # The compact outline's clk_smp taps have no hub cell either from release
 # 1.7, whose netlist put its insertion at 3.321 ns with hubs, over the
-# outline's 3.25 ns.
-set hubless_clocks [expr {([info exists ::env(GRADE)] && $::env(GRADE) eq "100") || $outline eq "compact" ? "clk_smp" : ""}]
+# outline's 3.25 ns, and those of release 1.0's outline from release 1.8.
+set hubless_clocks [expr {$outline in {base compact} ? "clk_smp" : ""}]
 set hub_reach      400.0
 set tap_sinks      300
 set tap_span       500.0

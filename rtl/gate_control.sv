@@ -97,9 +97,11 @@ module gate_control
   localparam int                     SYNC_WINDOW = 16;
 
   // Frames before the frame of the slot fetched last whose start a sync can
-  // lie near: with frames of at least 2 SYNC_WINDOW + 1 cycles and the lead,
-  // the frame fetched last starts at most three frames after it.
-  localparam int                     BACK_FRAMES = 3;
+  // lie near. The slot fetched last can start a frame length after the
+  // lead, LEAD_CYCLES + 1 cycles ahead, so with frames of at least
+  // 2 SYNC_WINDOW + 1 cycles and a sync up to SYNC_WINDOW cycles late its
+  // frame starts at most four frames after the sync's.
+  localparam int                     BACK_FRAMES = 4;
 
   logic [27:0]            slot_word;
   logic                   sync_reg;

@@ -124,7 +124,8 @@ module gate_control
   logic [COUNT_WIDTH-1:0] back_window    [BACK_FRAMES];
   logic [BACK_FRAMES-1:0] back_valid;
   logic [BACK_FRAMES-1:0] back_hit;
-  logic [COUNT_WIDTH-1:0] credit_span;
+  logic [COUNT_WIDTH-1:0] back_origin    [BACK_FRAMES];
+  logic [COUNT_WIDTH-1:0] credit_origin;
   logic [COUNT_WIDTH-1:0] credit_window;
   logic                   credit_back;
   logic [COUNT_WIDTH-1:0] cur_distance;
@@ -365,13 +366,19 @@ module gate_control
     assign back_hit[back]    = back_valid[back] & (back_window[back] <= COUNT_WIDTH'(2 * SYNC_WINDOW));
   end
 
-  // With frames of at least 2 SYNC_WINDOW + 1 cycles at most one frame hits
+  // Each frame's new origin is formed beside its window compare, so that
+  // the compare only selects it. With frames of at least 2 SYNC_WINDOW + 1
+  // cycles at most one frame hits.
+  for (genvar back = 0; back < BACK_FRAMES; back++) begin : g_origin
+    assign back_origin[back] = sync_count + back_span[back];
+  end
+
   always_comb begin
-    credit_span   = '1;
+    credit_origin = sync_count - 1'b1;
     credit_window = '0;
     for (int back = BACK_FRAMES - 1; back >= 0; back--) begin
       if (back_hit[back]) begin
-        credit_span   = back_span[back];
+        credit_origin = back_origin[back];
         credit_window = back_window[back];
       end
     end
@@ -383,7 +390,7 @@ module gate_control
     origin_now    = origin;
     back_bias_now = back_bias;
     if (sync_event) begin
-      origin_now = sync_count + credit_span;
+      origin_now = credit_origin;
       for (int back = 0; back < BACK_FRAMES; back++) begin
         back_bias_now[back] = COUNT_WIDTH'(16) + back_span[back] - origin_now;
       end

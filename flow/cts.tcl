@@ -276,8 +276,9 @@ proc fewest_groups {points size} {
 
 # Splits flop clock pins into groups of at most tap_sinks pins and tap_span
 # half perimeter.
-proc cluster_pins {iterms} {
-    global tap_sinks tap_span
+proc cluster_pins {iterms {span ""}} {
+    global tap_sinks
+    set tap_span [expr {$span eq "" ? $::tap_span : $span}]
     set points [lmap iterm $iterms { location $iterm }]
     set count [expr {max(1, int(ceil([llength $iterms] / double($tap_sinks))))}]
     while 1 {
@@ -481,7 +482,7 @@ foreach {clock gates} $domain_gates {
             } elseif {[is_clock_gate $inst]} {
                 lappend fine_gates $inst
                 set sinks [sink_pins [output_net $inst]]
-                if {[llength $sinks] && ![is_macro_pin [lindex $sinks 0]] && [llength [cluster_pins $sinks]] > 1} {
+                if {[llength $sinks] && ![is_macro_pin [lindex $sinks 0]] && [llength [cluster_pins $sinks $fine_tap_span]] > 1} {
                     set feed [[input_iterm $source] getNet]
                     $iterm disconnect
                     $iterm connect $feed

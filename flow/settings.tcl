@@ -237,16 +237,16 @@ set domain_gates   {clk_smp {g_fe g_corr g_meter g_track} clk_fab {u_record_stre
 set root_cell      sky130_fd_sc_hd__clkbuf_16
 set trunk_cell     sky130_fd_sc_hd__clkbuf_16
 set trunk_sizes    {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set trunk_slew     0.40
-# The 100 MHz grade sizes its trunk cells for 0.30 ns: sign-off's extraction
-# read a clkbuf_8 hub on the way to u_plan_a's SRAM clock at 0.535 ns, where
-# the layout tool's estimate had kept it within 0.40 ns, and the tap came
-# 0.15 ns later than the routed balance had put it.
-# The compact outline takes the same from release 1.7, whose netlist put
-# its latest clk_cfg leaf 11 ps over the outline's 2.8 ns with 0.40 ns, and
-# release 1.0's outline from release 1.8, whose netlist put clk_smp
-# insertion at 3.251 ns in the layout tool's figure with 0.40 ns and hubs.
-if {$outline in {base compact}} { set trunk_slew 0.30 }
+# Trunk cells are sized for 0.30 ns of slew. The 100 MHz grade took that
+# first: sign-off's extraction read a clkbuf_8 hub on the way to u_plan_a's
+# SRAM clock at 0.535 ns, where the layout tool's estimate had kept it
+# within 0.40 ns, and the tap came 0.15 ns later than the routed balance
+# had put it. The compact outline followed in release 1.7 (its latest
+# clk_cfg leaf 11 ps over 2.8 ns with 0.40 ns), and release 1.0's outline
+# and the derivative in release 1.8, whose netlist put clk_smp insertion at
+# 3.251 ns in release 1.0's outline with 0.40 ns and hubs, and at 4.15 ns in
+# the derivative, where a hub drove 0.39 pF of spokes at 0.59 ns of slew.
+set trunk_slew     0.30
 set size_margin    0.15
 set trunk_step     1500.0
 set trunk_fanout   4
@@ -259,11 +259,18 @@ set trunk_fanout   4
 # the hub stage that it replaces (specification, section 16.4).
 # The compact outline's clk_smp taps have no hub cell either from release
 # 1.7, whose netlist put its insertion at 3.321 ns with hubs, over the
-# outline's 3.25 ns, and those of release 1.0's outline from release 1.8.
-set hubless_clocks [expr {$outline in {base compact} ? "clk_smp" : ""}]
+# outline's 3.25 ns, and those of release 1.0's outline and the
+# derivative from release 1.8.
+set hubless_clocks clk_smp
 set hub_reach      400.0
 set tap_sinks      300
 set tap_span       500.0
+# A fine gate heads a branch of its own, and so loads its regional gate,
+# only where its registers span more than fine_tap_span. With 500 um,
+# release 1.8's payload-wait entries (540 to 560 um) and context queue put
+# nine loads on g_track's gate, against four in release 1.7, and its
+# delay rose by 0.09 ns for every tap of the region.
+set fine_tap_span  700.0
 
 # Leaves below the taps are clkbuf_8 alone, in clusters of up to 24 sinks.
 # Sign-off holds the clock slew at every clock pin to 150 ps at tt, about

@@ -419,6 +419,10 @@ BLOCK = Latency(fetch=BLOCK_FETCH, record=14, result=17, short_span=2)
 # A frame sync is expected within this many cycles of a predicted frame start
 SYNC_WINDOW = 16
 
+# A shorter frame could put two predicted frame starts within SYNC_WINDOW
+# cycles of one sync
+MIN_FRAME_CYCLES = 2 * SYNC_WINDOW + 1
+
 # A payload span 4 len - 2L under this many samples ends so soon after the
 # peak that the block takes its total two cycles later (short_span above)
 SHORT_SPAN = 20
@@ -739,6 +743,7 @@ class Model:
         self.wraps = []
         self.depths = []
         self.realigns = []
+        self.credits = []
         self.sync_moves = []
         self.start_edges = []
         self.starts = []
@@ -806,7 +811,7 @@ class Model:
         self.running = False
         self.frame_count = 0
         self.origin = 0
-        self.previous_origin = None
+        self.earlier_origins = []
         self.moved = 0
         self.next_slot = 0
         self.next_offset = 0
@@ -834,7 +839,7 @@ class Model:
             if event and self.plan_valid:
                 self.running = True
                 self.origin = count
-                self.previous_origin = None
+                self.earlier_origins = []
                 self.next_slot = 0
                 self.next_offset = 0
                 self.wrap_next = False
@@ -850,33 +855,41 @@ class Model:
             self._fetch(cycle, count)
         if event:
             monitored = self.pending is not None and bool(plan_fields(self.pending.word)["monitor"])
-            shift = self._sync_shift(count)
+            shift, back = self._sync_credit(count)
             self.realigns.append((cycle, shift, monitored, self.wrap_next, self.pending is None))
+            self.credits.append((cycle, back, shift))
+            # The credited frame moves with the frames fetched after it, and
+            # a re-alignment moves every fetched frame.
             self.origin = (self.origin + shift) % COUNTER_MOD
-            if self.previous_origin is not None:
-                self.previous_origin = (self.previous_origin + shift) % COUNTER_MOD
+            moving = len(self.earlier_origins) if back is None else back
+            for index in range(len(self.earlier_origins) - moving, len(self.earlier_origins)):
+                self.earlier_origins[index] = (self.earlier_origins[index] + shift) % COUNTER_MOD
             if shift:
                 self.moved += shift
                 self.sync_moves.append(shift)
         if self.pending is not None and count == (self.pending.start - LEAD_CYCLES) % COUNTER_MOD:
             self._take(cycle, skipped=False)
 
-    def _sync_shift(self, count):
-        # The sync belongs to the frame before the frame of the most
-        # recently fetched slot when it lies within SYNC_WINDOW cycles of
-        # that frame's predicted start, and else to the frame of the most
-        # recently fetched slot. Before the first wrap there is no frame
-        # before.
-        later = to_signed(count - self.origin, 24)
-        if self.previous_origin is None:
-            return later
-        earlier = to_signed(count - self.previous_origin, 24)
-        return earlier if abs(earlier) <= SYNC_WINDOW else later
+    def _sync_credit(self, count):
+        """Shift of the predicted frame starts for a sync at this count, and
+        how many frames before the frame of the most recently fetched slot
+        lies the fetched frame that starts within SYNC_WINDOW cycles of it.
+        A sync near no fetched frame gives None and re-aligns the frame of
+        the most recently fetched slot."""
+        origins = self.earlier_origins + [self.origin]
+        for back, origin in enumerate(reversed(origins)):
+            distance = to_signed(count - origin, 24)
+            if abs(distance) <= SYNC_WINDOW:
+                return distance, back
+        return to_signed(count - self.origin, 24), None
 
     def _fetch(self, cycle, count):
         self.fetch_cycle = None
         if self.wrap_next:
-            self.previous_origin = self.origin
+            # A frame that started more than SYNC_WINDOW cycles ago can take
+            # no later sync.
+            self.earlier_origins = [origin for origin in self.earlier_origins + [self.origin]
+                                    if to_signed(count - origin, 24) <= SYNC_WINDOW]
             self.origin = (self.origin + self.frame_total) % COUNTER_MOD
             self.next_offset = 0
             self.wrap_next = False
@@ -920,6 +933,8 @@ class Model:
             self.depth = self.level.depth(self.config.at(cycle)[1])
             self.depths.append((cycle, self.depth))
             self.frame_total = slot.offset + fields["length"]
+            if self.frame_total < MIN_FRAME_CYCLES:
+                self.error(f"frame of {self.frame_total} cycles, under {MIN_FRAME_CYCLES}")
             self.next_slot = 0
         else:
             self.next_slot = slot.index + 1

@@ -2612,8 +2612,375 @@ class HeldEnd(Scenario):
 RULE_SCENARIOS = [LatePayload, SyncCredit, ShortPayload, EarlySync, ShortHeader, ShortSpan, HeldEnd]
 
 
+# =============================================================================
+# Cases of release 1.8's rules
+# =============================================================================
+
+# Header error of slot 1 in each frame of the payload case, plans A then B.
+# The payload end lies in lane (e + 3) mod 4, so the first four frames put
+# it in every lane.
+PAYLOAD_ERRORS = (64, 63, 62, 61, 64)
+
+
+class FourPayloads(Scenario):
+    name = "four_payloads"
+    summary = [
+        "A payload that spans the searches of the three dwells after it. Plan A ({frame} cycles):",
+        "slot 0 unmonitored (300 cycles), slot 1 beam 61 (offset +256 samples, 200 cycles),",
+        "slots 2, 3 and 4 beams 62, 63 and 64 (offset -256 samples, 68 cycles each), slot 5",
+        "unmonitored (600 cycles, frame_end). Plan B has slot 1 at 196 cycles, so that slot 2",
+        "follows it at the minimum spacing, and slot 5 at 604. LOOP has kp_shift and ki_shift 15,",
+        "miss_limit 1 and tolerance 80. Slot 1's header comes e = {errors} samples after its",
+        "prediction in frames 0 to 4 (plan A in frames 0 to 2, plan B in frames 3 and 4), so its",
+        "payload ends {overlaps} samples after slot 4's first search position, in every lane.",
+        "Slot 2 has no header, and its miss re-bases the loop, so that phi stays 0 and every",
+        "offset stays within the operating range. Slots 3 and 4 have their headers at the",
+        "prediction. Four records a frame must come in dwell order, slot 1's with its whole",
+        "payload energy.",
+    ]
+
+    def build(self):
+        script = self.script
+        for beam, offset in ((61, 256), (62, -256), (63, -256), (64, -256)):
+            self.new_beam(beam, offset=offset)
+            self.load_beam(beam)
+        spacing = minimum_slot()
+        plan_a = [PLAN(300), PLAN(200, True, 2, 61)] + [PLAN(spacing, True, 2, beam) for beam in (62, 63, 64)]
+        plan_a.append(PLAN(600, frame_end=True))
+        plan_b = list(plan_a)
+        plan_b[1] = PLAN(196, True, 2, 61)
+        plan_b[5] = PLAN(604, frame_end=True)
+        self.frame = frame_length(plan_a)
+        if frame_length(plan_b) != self.frame:
+            raise CaseError(f"{self.name}: plans A and B differ in length")
+        idle = [PLAN(self.frame // 2), PLAN(self.frame - self.frame // 2, frame_end=True)]
+        script.write(dm.ADDR_LOOP, 0x005001FF, note="loop shifts 15, miss_limit 1, tolerance 80")
+        self.load_plan(plan_a)
+        script.write(CTRL, SWAP, note="plan A goes live at once")
+        frames = len(PAYLOAD_ERRORS)
+        self.syncs = origin = self.frame_syncs(script.bound + 50, frames + 2)
+        self.load_plan(plan_b)
+
+        # Slot 5 is taken 608 cycles into a frame, and a swap takes effect
+        # with the next frame's fetch at that take.
+        script.write(CTRL, SWAP, at=origin[2] + 100, note="swap to plan B")
+        self.load_plan(idle, at=origin[3] + 100)
+        script.write(CTRL, SWAP, at=origin[frames - 1] + 100, note="swap to the idle plan")
+        script.drain(400, at=origin[frames + 1] + 100)
+        script.read(STATUS, mask=NO_FRAMES, note="idle plan active")
+        script.end()
+        self.cycles = origin[frames + 1] + 300
+
+        for frame, error in enumerate(PAYLOAD_ERRORS):
+            self.rules[(0, frame, 1)] = Header(error)
+            self.rules[(0, frame, 2)] = absent()
+            self.rules[(0, frame, 3)] = Header(0)
+            self.rules[(0, frame, 4)] = Header(0)
+        self.facts.update(frame=f"{self.frame:,}", errors=", ".join(f"+{e}" for e in PAYLOAD_ERRORS))
+        self.facts["overlaps"] = ", ".join(str(e - 48) for e in PAYLOAD_ERRORS)
+
+    def extra_checks(self, model):
+        problems = []
+        frames = range(len(PAYLOAD_ERRORS))
+        if record_frames(model) != [(frame, slot) for frame in frames for slot in (1, 2, 3, 4)]:
+            problems.append(f"records {record_frames(model)}")
+        lanes = set()
+        for dwell in model.dwells:
+            if dwell.phi != 0 or not 0 <= dwell.rho < 16:
+                problems.append(f"frame {dwell.frame} slot {dwell.slot}: phi {dwell.phi}, rho {dwell.rho}")
+            if dwell.slot != 1:
+                continue
+            fourth = model.dwells[dwell.index + 3]
+            first_position = fourth.prediction_bench + 2 * LENGTH - 65
+            if fourth.slot != 4 or dwell.payload_end_bench < first_position:
+                problems.append(f"frame {dwell.frame}: slot 1's payload ends before slot 4's search")
+            lanes.add(dwell.payload_end_bench % 4)
+        if lanes != {0, 1, 2, 3}:
+            problems.append(f"slot 1's payload ends in lanes {sorted(lanes)} only")
+        return problems
+
+
+class ThreeContexts(Scenario):
+    name = "three_contexts"
+    summary = [
+        "Three contexts waiting in the tracker. Plan A ({frame} cycles): slot 0 unmonitored (300",
+        "cycles), slots 1, 2 and 3 beams 51, 52 and 53 (68 cycles each), slot 4 beam 54 (300",
+        "cycles), slot 5 unmonitored (400 cycles, frame_end), every beam with offset +250",
+        "samples. Plan B is the same on beams 55 to 58 with offset +256 samples, the edge of the",
+        "operating range. LOOP has kp_shift and ki_shift 15 and tolerance 40, and every header",
+        "is at its prediction, so phi stays 0. Slot 4 is taken before slot 2 is predicted, so",
+        "the contexts of slots 2, 3 and 4 wait together. Plan A runs frames 0 to 2 and plan B",
+        "frames 3 and 4. Every frame must give four records, and DROPS stays 0.",
+    ]
+
+    def build(self):
+        script = self.script
+        beams = {"A": (51, 52, 53, 54), "B": (55, 56, 57, 58)}
+        offsets = {"A": 250, "B": 256}
+        plans = {}
+        for name, numbers in beams.items():
+            for beam in numbers:
+                self.new_beam(beam, offset=offsets[name])
+                self.load_beam(beam)
+            plans[name] = ([PLAN(300)] + [PLAN(minimum_slot(), True, 2, beam) for beam in numbers[:3]]
+                           + [PLAN(300, True, 2, numbers[3]), PLAN(400, frame_end=True)])
+        self.frame = frame_length(plans["A"])
+        self.facts.update(frame=f"{self.frame:,}")
+        idle = [PLAN(self.frame // 2), PLAN(self.frame - self.frame // 2, frame_end=True)]
+        script.write(dm.ADDR_LOOP, 0x002804FF, note="loop shifts 15, tolerance 40")
+        self.load_plan(plans["A"])
+        script.write(CTRL, SWAP, note="plan A goes live at once")
+        self.syncs = origin = self.frame_syncs(script.bound + 50, 7)
+        self.load_plan(plans["B"])
+
+        # Slot 5 is taken 708 cycles into a frame, and a swap takes effect
+        # with the next frame's fetch at that take.
+        script.write(CTRL, SWAP, at=origin[2] + 100, note="swap to plan B")
+        self.load_plan(idle, at=origin[3] + 100)
+        script.write(CTRL, SWAP, at=origin[4] + 100, note="swap to the idle plan")
+        script.drain(400, at=origin[6] + 100)
+        script.drops(note="no context lost")
+        script.read(STATUS, mask=NO_FRAMES, note="idle plan active")
+        script.end()
+        self.cycles = origin[6] + 300
+
+        for frame in range(5):
+            for slot in (1, 2, 3, 4):
+                self.rules[(0, frame, slot)] = Header(0)
+
+    def extra_checks(self, model):
+        problems = []
+        if record_frames(model) != [(frame, slot) for frame in range(5) for slot in (1, 2, 3, 4)]:
+            problems.append(f"records {record_frames(model)}")
+        for dwell in model.dwells:
+            if dwell.slot != 2:
+                continue
+            waiting = [other.slot for other in model.dwells[dwell.index:dwell.index + 3]
+                       if other.take_cycle < dwell.predict_cycle]
+            if waiting != [2, 3, 4]:
+                problems.append(f"frame {dwell.frame}: slots {waiting} wait when slot 2 is predicted")
+        return problems
+
+
+# Sync offsets from the predicted frame start, in cycles, by frame count in
+# each part of the short frame case. Part 2 runs its 100-cycle plan from
+# frame 1 and part 3 its 40-cycle plan from frame 6.
+SHORT_SHIFTS_80 = {6: -12, 7: 16}
+SHORT_SHIFTS_100 = {2: 8, 6: -16, 7: 4, 8: 5, 9: 16}
+SHORT_SHIFTS_160 = {2: -16, 3: 16}
+SHORT_SHIFTS_40 = {12: -16, 13: -15, 15: 16, 17: 8, 19: -8}
+SHORT_FIRST_40 = 6
+SHORT_FRAMES_40 = 18
+
+# Parts 4 and 5 run unmonitored plans of one slot from a stopped sequencer,
+# with sync offsets by frame number. A sync 3 len - 95 or more cycles late
+# is credited four frames back, and so is the sync after it.
+SHORT_SHIFTS_FOUR = {
+    33: {3: -16, 5: 4, 8: 3, 10: 16, 12: -16, 14: 16, 16: 10},
+    37: {3: -16, 5: 16, 8: 15, 10: 16, 12: -16, 14: 16, 16: 16},
+}
+SHORT_FRAMES_FOUR = 18
+
+# Cycles from the last sync of an unmonitored plan to the reset that ends its
+# part, past its last STATUS read
+SHORT_TAIL = 450
+
+# Cycles from the start of the last recorded slot of a part to the reset that
+# ends it, by frame length: after that record has left in every latency set
+# and before the next one is written
+SHORT_QUIET = {80: 148, 100: 175}
+
+# Frame count bits 15:3 of STATUS
+FRAME_OCTETS = 0xFFF8 << 16
+
+
+def shift_text(shifts):
+    parts = [f"frame {frame} {shift:+d}" for frame, shift in sorted(shifts.items())]
+    return "except " + ", ".join(parts)
+
+
+class ShortFrames(Scenario):
+    name = "short_frames"
+    pinned_latency = {"fetch": dm.BLOCK_FETCH}
+    summary = [
+        "Frame syncs in frames shorter than the lead of 96 cycles, where the frame that a sync",
+        "belongs to can lie up to four frames before the frame of the slot fetched last. Each",
+        "sync is credited to the fetched frame whose predicted start lies within 16 cycles of",
+        "it. Beam 33 has offset 0 and every header is at its prediction. Five parts, each",
+        "started from rst_smp_n alone or from the case's start:",
+        "",
+        "Part 1, plan of one monitored slot of 80 cycles (beam 33, class 2, frame_end), with a",
+        "sync every 80 cycles at the predicted frame start, {shifts80}. Each sync is",
+        "credited two frames back. Records of frames 2 to 10 with frame counts 2 to 10. The",
+        "part ends with rst_smp_n alone {reset80} cycles after the start of frame 10's slot, which",
+        "cuts the dwells of frames 11 to 13.",
+        "",
+        "Part 2, an idle frame of 800 cycles, then a plan of one monitored slot of 100 cycles",
+        "from frame 1, with syncs on time, {shifts100}. A sync is credited one frame",
+        "back, or two where the slot of the frame after next has been fetched by its cycle,",
+        "as for a sync 5 or more cycles late and the sync after it. Records of frames 1 to 11.",
+        "rst_smp_n alone ends the part as in part 1.",
+        "",
+        "Part 3, a plan of 160 cycles (slot 0 monitored, 120 cycles, slot 1 unmonitored, 40",
+        "cycles, frame_end), whose syncs ({shifts160}) are credited to the frame of",
+        "the slot fetched last, then from frame 6 an unmonitored plan of one 40-cycle slot",
+        "with syncs on time, {shifts40}. These are credited three frames back, and the sync",
+        "16 cycles early two frames back. Frames of 40 cycles hold no monitored slot, and a",
+        "swap out of them would take effect at a frame that the register port's latency",
+        "decides, so the credits there show only in the frame count. STATUS is read with the",
+        "frame count's bits 15:3 at {reads40} cycles after the 40-cycle plan's start.",
+        "rst_smp_n alone ends the part {tail} cycles after its last sync.",
+        "",
+        "Parts 4 and 5, an unmonitored plan of one slot of 33 cycles, then of 37 cycles, from",
+        "the first sync, with syncs on time, {shifts33} in part 4 and {shifts37}",
+        "in part 5. A sync 3 len - 95 cycles late or later (4 in frames of 33 cycles, 16 in",
+        "frames of 37) is credited four frames back, and so is the sync after it. Every other",
+        "sync is credited three frames back. STATUS is read as in part 3, at {reads33} cycles",
+        "after the first sync of part 4 and at {reads37} after that of part 5. rst_smp_n",
+        "alone ends part 4 as part 3.",
+    ]
+
+    def __init__(self, levels=None):
+        super().__init__()
+        self.reads = levels
+
+    def build(self):
+        script = self.script
+        self.new_beam(33, offset=0)
+        self.load_beam(33)
+        plan_80 = [PLAN(80, True, 2, 33, frame_end=True)]
+        plan_100 = [PLAN(100, True, 2, 33, frame_end=True)]
+        plan_160 = [PLAN(120, True, 2, 33), PLAN(40, frame_end=True)]
+        plan_40 = [PLAN(40, frame_end=True)]
+        idle = [PLAN(400), PLAN(400, frame_end=True)]
+
+        # part 1, 80-cycle frames from the start
+        self.load_plan(plan_80)
+        script.write(CTRL, SWAP, note="80-cycle plan goes live at once")
+        self.frame = frame_length(plan_80)
+        origin = self.frame_syncs(script.bound + 50, 12, SHORT_SHIFTS_80)
+        self.syncs = list(origin)
+        self.stop(origin[10] + SHORT_QUIET[80], "after frame 10's record")
+
+        # part 2, an idle frame, then 100-cycle frames
+        self.load_plan(idle, at=self.restart)
+        script.write(CTRL, SWAP, note="idle plan goes live at once")
+        self.load_plan(plan_100)
+        first = script.bound + 50
+        script.write(CTRL, SWAP, at=first + 100, note="swap to the 100-cycle plan")
+        self.frame = frame_length(plan_100)
+        shifts = {frame - 1: shift for frame, shift in SHORT_SHIFTS_100.items()}
+        origin = [first] + self.frame_syncs(first + frame_length(idle), 12, shifts)
+        self.syncs += origin
+        self.stop(origin[11] + SHORT_QUIET[100], "after frame 11's record")
+
+        # part 3, 160-cycle frames, then 40-cycle frames
+        self.load_plan(plan_160, at=self.restart)
+        script.write(CTRL, SWAP, note="160-cycle plan goes live at once")
+        self.load_plan(plan_40)
+        first = script.bound + 50
+        self.frame = frame_length(plan_160)
+        origin = self.frame_syncs(first, SHORT_FIRST_40, SHORT_SHIFTS_160)
+        script.write(CTRL, SWAP, at=origin[-2] + 40, note="swap to the 40-cycle plan")
+        self.syncs += origin
+        self.frame = frame_length(plan_40)
+        shifts = {frame - SHORT_FIRST_40: shift for frame, shift in SHORT_SHIFTS_40.items()}
+        self.counted = []
+        self.unmonitored(origin[-1] + frame_length(plan_160), SHORT_FRAMES_40, shifts)
+
+        # parts 4 and 5, frames of 33 and 37 cycles from a stopped sequencer
+        for length, shifts in SHORT_SHIFTS_FOUR.items():
+            self.stop(self.syncs[-1] + SHORT_TAIL, f"after the {self.frame}-cycle frames")
+            self.load_plan([PLAN(length, frame_end=True)], at=self.restart)
+            script.write(CTRL, SWAP, note=f"{length}-cycle plan goes live at once")
+            self.frame = length
+            self.unmonitored(script.bound + 50, SHORT_FRAMES_FOUR, shifts)
+
+        # Syncs near takes are part of the case.
+        self.trials_from = self.syncs[0]
+        script.end(at=self.syncs[-1] + SHORT_TAIL)
+        self.cycles = self.syncs[-1] + SHORT_TAIL + 200
+
+        reads = [" and ".join(str(cycle - start) for cycle in cycles)
+                 for (start, _, _), cycles in zip(self.counted, self.reads or [[]] * len(self.counted))]
+        self.facts.update(
+            shifts80=shift_text(SHORT_SHIFTS_80), shifts100=shift_text(SHORT_SHIFTS_100),
+            shifts160=shift_text(SHORT_SHIFTS_160), shifts40=shift_text(SHORT_SHIFTS_40),
+            shifts33=shift_text(SHORT_SHIFTS_FOUR[33]), shifts37=shift_text(SHORT_SHIFTS_FOUR[37]),
+            reset80=SHORT_QUIET[80], tail=SHORT_TAIL, reads40=reads[0], reads33=reads[1], reads37=reads[2])
+
+    def unmonitored(self, first, frames, shifts):
+        # The frame count of the plan shows only in STATUS, read where the
+        # first pass found it.
+        syncs = self.frame_syncs(first, frames, shifts)
+        self.syncs += syncs
+        last_read = syncs[-1] + SHORT_TAIL - SLOW.smp_done - 50
+        self.counted.append((first, syncs[len(syncs) // 2], last_read))
+        if self.reads is not None:
+            for cycle in self.reads[len(self.counted) - 1]:
+                self.script.read(STATUS, mask=FRAME_OCTETS, at=cycle,
+                                 note=f"frame count of the {self.frame}-cycle plan")
+
+    def stop(self, cycle, note):
+        # The restore of the plan state follows the release, so the next
+        # part writes the shadow plan well after it.
+        self.script.reset(dm.RESET_SMP, at=cycle, cut=True, note=f"clk_smp reset {note}")
+        self.restart = cycle + 150
+
+    def levels(self, model):
+        # Each read starts two cycles after the frame count reaches 8m + 1,
+        # so that its bits 15:3 hold through the read. The first read
+        # follows the middle of the plan's syncs, the second is the last
+        # that ends before the part does.
+        if self.reads is not None:
+            return None
+        reads = []
+        for start, middle, last_read in self.counted:
+            takes = [cycle for cycle, _, _, _ in model.takes if start < cycle]
+            counts = [(cycle, model.status.at(cycle) >> 16) for cycle in takes]
+            starts = [cycle + 2 for cycle, count in counts if count % 8 == 1 and cycle + 2 <= last_read]
+            reads.append([next(cycle for cycle in starts if cycle > middle), starts[-1]])
+        return reads
+
+    def extra_checks(self, model):
+        problems = []
+        intended = ([(0, frame) for frame in range(2, 11)] + [(1, frame) for frame in range(1, 12)]
+                    + [(2, frame) for frame in range(1, 6)])
+        got = [(d.epoch, d.frame) for d in model.dwells if d.result is not None]
+        if got != intended:
+            problems.append(f"records {got}")
+        for dwell in model.dwells:
+            if dwell.result is not None and (not dwell.detected or dwell.error != 0):
+                problems.append(f"epoch {dwell.epoch} frame {dwell.frame}: detected {dwell.detected}, "
+                                f"error {dwell.error}")
+        credits = {(back, shift > 0) for _, back, shift in model.credits if shift}
+        for back in range(4):
+            for late in (False, True):
+                if (back, late) not in credits:
+                    problems.append(f"no {'late' if late else 'early'} sync credited {back} frames back")
+        if any(back is None for _, back, _ in model.credits):
+            problems.append("a sync re-aligns a frame")
+
+        # Two late syncs four frames back come before each read of the 33
+        # and 37-cycle plans. A sequencer that keeps three frames moves the
+        # count by four at each, and two move a count of 8m + 1 out of its
+        # bits 15:3 for the whole read.
+        for length, (start, _, _), cycles in zip(SHORT_SHIFTS_FOUR, self.counted[1:], (self.reads or [])[1:]):
+            four = [cycle for cycle, back, shift in model.credits if back == 4 and shift > 0 and cycle > start]
+            previous = start
+            for read in cycles:
+                if len([cycle for cycle in four if previous < cycle < read]) < 2:
+                    problems.append(f"{length}-cycle frames: fewer than two late syncs four frames back "
+                                    f"before the read at {read}")
+                previous = read
+        return problems
+
+
+RULES_18_SCENARIOS = [FourPayloads, ThreeContexts, ShortFrames]
+
+
 SCENARIOS = [Workload, Tracking, PlanSwap, RegisterPort, PatternRace, DwellLogRun, Threshold,
-             ResetSmp, ResetFab, ResetCfg, ResetMinimum, Masks, StaleHigh] + RULE_SCENARIOS
+             ResetSmp, ResetFab, ResetCfg, ResetMinimum, Masks, StaleHigh] + RULE_SCENARIOS + RULES_18_SCENARIOS
 
 
 # =============================================================================
@@ -2987,7 +3354,7 @@ DERIVATIVE_SCENARIOS = [
     on_derivative(PatternRace), on_derivative(DwellLogRun), on_derivative(Threshold),
     on_derivative(ResetSmp), on_derivative(ResetFab), on_derivative(ResetCfg), on_derivative(ResetMinimum),
     on_derivative(Masks), PlanDepth, PlanBoundary, StaleHighPlan1024,
-] + [on_derivative(scenario) for scenario in RULE_SCENARIOS]
+] + [on_derivative(scenario) for scenario in RULE_SCENARIOS + RULES_18_SCENARIOS]
 
 
 def main():

@@ -5,6 +5,7 @@
 import random
 import sys
 import unittest
+from dataclasses import replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -677,7 +678,7 @@ OTHER_BEAM = 6
 FIRST_SYNC = 1000
 
 
-def plan_run(words, syncs, cycles, offsets=(0, 0), headers=(), length=40):
+def plan_run(words, syncs, cycles, offsets=(0, 0), headers=(), length=40, latency=dm.NOMINAL):
     beats = dm.Beats(cycles)
     for sync in syncs:
         beats.sync[sync] = True
@@ -692,7 +693,7 @@ def plan_run(words, syncs, cycles, offsets=(0, 0), headers=(), length=40):
                 dm.Op(0, write, dm.TIMING_BASE + beam, offset & 0xFFFF)]
     ops += [dm.Op(0, write, dm.PLAN_BASE + slot, word) for slot, word in enumerate(words)]
     ops += [dm.Op(0, write, dm.ADDR_CTRL, dm.CTRL_SWAP), dm.Op(cycles - 100, dm.OP_END)]
-    return dm.Model(beats, ops, length).run()
+    return dm.Model(beats, ops, length, latency).run()
 
 
 def written(model):
@@ -727,16 +728,16 @@ class Rules17(unittest.TestCase):
         # The frame before takes a sync within 16 cycles of its start, the
         # frame of the slot fetched last every other one.
         model = dm.Model(dm.Beats(10), [], L)
-        model.origin, model.previous_origin = 1000, None
-        self.assertEqual(model._sync_shift(100), -900)
-        self.assertEqual(model._sync_shift(410), -590)
-        model.previous_origin = 400
-        self.assertEqual(model._sync_shift(384), -16)
-        self.assertEqual(model._sync_shift(383), -617)
-        self.assertEqual(model._sync_shift(416), 16)
-        self.assertEqual(model._sync_shift(417), -583)
-        self.assertEqual(model._sync_shift(690), -310)
-        self.assertEqual(model._sync_shift(990), -10)
+        model.origin, model.earlier_origins = 1000, []
+        self.assertEqual(model._sync_credit(100)[0], -900)
+        self.assertEqual(model._sync_credit(410)[0], -590)
+        model.earlier_origins = [400]
+        self.assertEqual(model._sync_credit(384)[0], -16)
+        self.assertEqual(model._sync_credit(383)[0], -617)
+        self.assertEqual(model._sync_credit(416)[0], 16)
+        self.assertEqual(model._sync_credit(417)[0], -583)
+        self.assertEqual(model._sync_credit(690)[0], -310)
+        self.assertEqual(model._sync_credit(990)[0], -10)
 
     def early_frames(self, early):
         words = [dm.plan_word(100), dm.plan_word(68, True, 2, BEAM), dm.plan_word(300, True, 2, OTHER_BEAM),
@@ -789,6 +790,77 @@ class Rules17(unittest.TestCase):
         self.assertEqual(dm.record_write_cycle(4000, 3600, 950, None, latency), 1014)
         self.assertEqual(dm.record_write_cycle(3000, 3600, 900, None, latency), 917)
         self.assertEqual(dm.record_write_cycle(3000, 3600, 900, 912, latency), 921)
+
+
+# =============================================================================
+# Frame syncs in short frames, release 1.8
+# =============================================================================
+
+
+def frame_count(model, cycle):
+    return model.status.at(cycle) >> 16
+
+
+class Rules18(unittest.TestCase):
+    def test_credit_among_the_fetched_frames(self):
+        # Frames of 40 cycles start at 1000 to 1120, and each sync goes to
+        # the one within 16 cycles of it.
+        model = dm.Model(dm.Beats(10), [], L)
+        model.origin, model.earlier_origins = 1120, [1000, 1040, 1080]
+        self.assertEqual(model._sync_credit(984), (-16, 3))
+        self.assertEqual(model._sync_credit(1016), (16, 3))
+        self.assertEqual(model._sync_credit(1017), (-103, None))
+        self.assertEqual(model._sync_credit(1024), (-16, 2))
+        self.assertEqual(model._sync_credit(1100), (-20, None))
+        self.assertEqual(model._sync_credit(1104), (-16, 0))
+        self.assertEqual(model._sync_credit(1136), (16, 0))
+        self.assertEqual(model._sync_credit(1137), (17, None))
+
+    def test_frames_of_80_cycles_count_by_one(self):
+        # Each on-time sync comes after the fetch of the frame after next.
+        syncs = [FIRST_SYNC + 80 * k for k in range(8)]
+        model = plan_run([dm.plan_word(80, True, 2, BEAM, frame_end=True)], syncs, FIRST_SYNC + 1200)
+        self.assertEqual(model.errors, [])
+        self.assertEqual([back for _, back, _ in model.credits], [2] * 7)
+        self.assertEqual([shift for _, _, shift in model.credits], [0] * 7)
+        self.assertEqual(written(model)[:6], [(frame, 0) for frame in range(2, 8)])
+
+    def test_late_sync_three_frames_back(self):
+        # A sync 16 cycles late moves its frame and every later fetched
+        # frame, so the frame count keeps one frame to every 40 cycles.
+        syncs = [FIRST_SYNC + 40 * k for k in range(5)] + [FIRST_SYNC + 40 * k + 16 for k in range(5, 10)]
+        model = plan_run([dm.plan_word(40, frame_end=True)], syncs, FIRST_SYNC + 800)
+        self.assertEqual(model.errors, [])
+        self.assertEqual([back for _, back, _ in model.credits], [3] * 9)
+        self.assertEqual([shift for _, _, shift in model.credits], [0] * 4 + [16] + [0] * 4)
+        for frame, sync in enumerate(syncs[1:], 1):
+            self.assertEqual(frame_count(model, sync + 4), frame + 3)
+
+    def test_late_sync_four_frames_back(self):
+        # With the block's fetch the slot of the fourth frame after a sync's
+        # own is fetched 3 len - 95 cycles after that frame's start, so a
+        # sync that late or later belongs four frames back.
+        latency = replace(dm.NOMINAL, fetch=dm.BLOCK_FETCH)
+        for length in (33, 37):
+            threshold = 3 * length - 95
+            for late, back in ((threshold - 1, 3), (threshold, 4), (16, 4)):
+                syncs = ([FIRST_SYNC + length * k for k in range(5)]
+                         + [FIRST_SYNC + length * k + late for k in range(5, 10)])
+                model = plan_run([dm.plan_word(length, frame_end=True)], syncs, FIRST_SYNC + 800, latency=latency)
+                self.assertEqual(model.errors, [])
+                credits = [(back, shift) for _, back, shift in model.credits]
+                self.assertEqual(credits[4], (back, late), (length, late))
+                self.assertEqual(credits[5][0], back, (length, late))
+                counts = [frame_count(model, sync + 4) - frame for frame, sync in enumerate(syncs[1:], 1)]
+                self.assertEqual(counts[-1], counts[0], (length, late, counts))
+
+    def test_frame_under_the_minimum(self):
+        syncs = [FIRST_SYNC + 32 * k for k in range(4)]
+        model = plan_run([dm.plan_word(16), dm.plan_word(16, frame_end=True)], syncs, FIRST_SYNC + 400)
+        self.assertTrue(any("frame of 32 cycles" in error for error in model.errors))
+        syncs = [FIRST_SYNC + 33 * k for k in range(4)]
+        model = plan_run([dm.plan_word(16), dm.plan_word(17, frame_end=True)], syncs, FIRST_SYNC + 400)
+        self.assertEqual(model.errors, [])
 
 
 if __name__ == "__main__":

@@ -87,14 +87,16 @@ if {[info exists ::env(PLACE_SNAPSHOT)]} { write_db $::env(PLACE_SNAPSHOT) }
 # the repairs. A buffer that the timing-driven placement left on a port net
 # goes first: in a compact layout it stood away from rec_tready's pin, the
 # setup repair took it out, and the port's hand-off timing then missed the
-# project's by 36 ps.
+# project's by 36 ps. Several such buffers on one port net go together: the
+# grade's placement split rst_fab_n over three, no port buffer was added,
+# and the recovery left the port wired to a reset pin.
 set port_buffers {}
 foreach port [$block getBTerms] {
     set net [$port getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match rebuffer* [$inst getName]] && [llength [$net getITerms]] == 1} { lappend port_buffers [$inst getName] }
+    set names [lmap iterm [$net getITerms] { [$iterm getInst] getName }]
+    if {[llength $names] && [llength [lsearch -all -inline -not $names rebuffer*]] == 0} {
+        lappend port_buffers {*}$names
     }
 }
 if {[llength $port_buffers]} {

@@ -141,7 +141,7 @@ check-gate-opening:
 	    --out $(CHECK_DIR)/selftest/table_unparsed --table tests/cases/power/table_unparsed.txt)
 	sed -f tests/cases/power/added_low.sed $(OPENING_TABLE) > $(CHECK_DIR)/selftest/added_low.txt
 	@! cmp -s $(OPENING_TABLE) $(CHECK_DIR)/selftest/added_low.txt || { echo "FAIL added_low.sed changes nothing"; exit 1; }
-	$(call expect_failure,added_low,u_meter.g_slot[0].fg_end opens on|over its planned 1.0000 % of release 1.7,\
+	$(call expect_failure,added_low,u_meter.g_slot[0].fg_end opens on|over its planned 1.0000 % of release 1.8,\
 	    $(OPENING_CHECK) --out $(CHECK_DIR)/selftest/added_low --table $(CHECK_DIR)/selftest/added_low.txt \
 	    --markers $(OPENING_MARKERS))
 	sed -f tests/cases/power/no_plan.sed $(OPENING_TABLE) > $(CHECK_DIR)/selftest/no_plan.txt
@@ -157,7 +157,7 @@ open-shares:
 # Planned shares of the gates that release 1.4 did not have, from a counted
 # run of the committed RTL of the release that added them; release 1.4's
 # own shares stay as they are.
-ADDED_RELEASE := release 1.7
+ADDED_RELEASE := release 1.8
 
 added-shares:
 	python3 scripts/gate_opening.py plan --added --release '$(ADDED_RELEASE)' $(OPENING_OPTIONS) \
@@ -222,7 +222,7 @@ check-fine-mutants:
 # each functional gate, which the check runs again; each power gate must
 # fail the opening check, with one counted run on the marker run's window.
 FINE_OPEN_CLASSES ?= tests/cases/fine_open/classes.txt
-FINE_OPEN_LABEL   ?= release 1.7
+FINE_OPEN_LABEL   ?= release 1.8
 FINE_OPEN_RUNS     = $(FINE_OPTIONS) --bench $(IDLE_BENCH) --bench-top $(IDLE_BENCH_TOP) --runs $(GATE_RUNS) \
                      --simulate '$(CHECK_SIMULATE)' --cases $(FINE_OPEN_DIRS)
 

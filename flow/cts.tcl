@@ -274,6 +274,22 @@ proc fewest_groups {points size} {
     }]
 }
 
+# True where a fine gate's leaves, grouped as the leaf step groups them,
+# would span more than fine_leaf_span half perimeter
+proc wide_leaves {iterms} {
+    global fine_leaf_grouping fine_leaf_sinks fine_leaf_span
+    if {$fine_leaf_span <= 0} { return 0 }
+    set points [lmap iterm $iterms { location $iterm }]
+    foreach group [$fine_leaf_grouping $points $fine_leaf_sinks] {
+        set xs [lmap index [lindex $group 1] { lindex $points $index 0 }]
+        set ys [lmap index [lindex $group 1] { lindex $points $index 1 }]
+        if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $fine_leaf_span} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Splits flop clock pins into groups of at most tap_sinks pins and tap_span
 # half perimeter.
 proc cluster_pins {iterms {span ""}} {
@@ -482,7 +498,11 @@ foreach {clock gates} $domain_gates {
             } elseif {[is_clock_gate $inst]} {
                 lappend fine_gates $inst
                 set sinks [sink_pins [output_net $inst]]
-                if {[llength $sinks] && ![is_macro_pin [lindex $sinks 0]] && [llength [cluster_pins $sinks $fine_tap_span]] > 1} {
+                # A gate of more registers than its own leaves take gets a tap
+                # buffer and the builder's leaves, which keep their slew over
+                # fine_tap_span; a smaller gate drives its leaves itself.
+                set span [expr {[llength $sinks] > $fine_leaf_sinks * $fine_leaves_max ? $fine_tap_span : $tap_span}]
+                if {[llength $sinks] && ![is_macro_pin [lindex $sinks 0]] && [llength [cluster_pins $sinks $span]] > 1} {
                     set feed [[input_iterm $source] getNet]
                     $iterm disconnect
                     $iterm connect $feed
@@ -599,10 +619,12 @@ foreach {clock gates} $domain_gates {
                     set tap_name [$gate getName]
                     set sinks [llength [sink_pins $tap_net]]
 
-                    # A gate of more registers than its own leaves can take
+                    # A gate of more registers than its own leaves can take,
+                    # or whose leaves would span more than fine_leaf_span,
                     # drives a tap buffer beside it instead, in place of the
                     # balance delay that the tap would otherwise get.
-                    if {$sinks > $fine_leaf_sinks * $fine_leaves_max && ![is_macro_pin [lindex [loads_of $tap_net] 0]]} {
+                    if {![is_macro_pin [lindex [loads_of $tap_net] 0]]
+                        && ($sinks > $fine_leaf_sinks * $fine_leaves_max || [wide_leaves [sink_pins $tap_net]])} {
                         lappend trunk_nets $tap_net
                         set tap_net [output_net [buffer_loads $trunk_cell [loads_of $tap_net] [inst_location $gate] ${label}_tap$index]]
                     }

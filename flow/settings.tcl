@@ -265,11 +265,14 @@ set hubless_clocks clk_smp
 set hub_reach      400.0
 set tap_sinks      300
 set tap_span       500.0
-# A fine gate heads a branch of its own, and so loads its regional gate,
-# only where its registers span more than fine_tap_span. With 500 um,
-# release 1.8's payload-wait entries (540 to 560 um) and context queue put
-# nine loads on g_track's gate, against four in release 1.7, and its
-# delay rose by 0.09 ns for every tap of the region.
+# A fine gate of more registers than its own leaves take heads a branch of
+# its own, and so loads its regional gate, only where its registers span
+# more than fine_tap_span. With 500 um, release 1.8's payload-wait entries
+# (540 to 560 um) and context queue put nine loads on g_track's gate,
+# against four in release 1.7, and its delay rose by 0.09 ns for every tap
+# of the region. A smaller gate drives its two leaves itself and keeps
+# tap_span: a meter ring entry's 48 registers over 550 um in two leaves of
+# the compact outline read 166 ps of clock slew at tt.
 set fine_tap_span  700.0
 
 # Leaves below the taps are clkbuf_8 alone, in clusters of up to 24 sinks.
@@ -297,6 +300,12 @@ set fine_leaf_grouping [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "10
 # over 128 x 158 um broke the clock slew limit by 5 ps.
 set fine_leaf_sinks [expr {$outline eq "plan1024" ? 20 : 24}]
 set fine_leaves_max 2
+# A fine gate whose own leaves would span more than fine_leaf_span drives a
+# tap buffer and the builder's leaves instead. The compact outline's meter
+# ring entries spread over up to 480 um in release 1.8, and a leaf of 24 of
+# them over 425 um read 170 ps of clock slew at tt, over sign-off's 150 ps.
+# The other levels keep the split of release 1.4 (no bound).
+set fine_leaf_span [expr {$outline eq "compact" ? 300.0 : 0.0}]
 set cts_options    {}
 set delay_cell     sky130_fd_sc_hd__clkbuf_1
 set delay_unit     0.20

@@ -1033,11 +1033,13 @@ passes on release 1.7's.
        The comparator's payload wait held one dwell and the meter armed one
        payload end, so the second result overwrote the first dwell.
      - serious
-     - Three dwells wait for their payload ends, each in a slot of the
-       meter, and records are written in dwell order (specification,
-       section 7.3). Three suffice: with offsets within 256 samples and the
-       spacing of section 6.3, the fourth dwell's result comes after the
-       first dwell's payload end.
+     - Dwells wait for their payload ends, each in a slot of the meter
+       taken at the first position of its search, and records are written
+       in dwell order (specification, section 7.3). Release 1.8 has four
+       slots and wait entries (DW-7): a dwell's payload ends at most 319
+       samples after the next slot's start, and the third dwell after that
+       one starts its search at least 575 samples after it, so a fifth
+       slot is never needed.
      - Late-payload case (threshold run's chain); release 1.6 stops at the
        comparator's assertion that a result finds the wait free.
    * - DW-2
@@ -1047,11 +1049,13 @@ passes on release 1.7's.
        one frame carry different counts with a plan of 90 and 1,500
        cycles.
      - serious
-     - A sync within 16 cycles of the predicted start of the frame before
-       the frame of the slot fetched last is credited to that frame, and
-       both predicted starts move by its distance (specification, section
-       5.3). A sync far from both re-aligns the frame of the slot fetched
-       last, as after a swap to a plan of another frame length.
+     - A sync within 16 cycles of the predicted start of a frame fetched
+       already is credited to that frame, which may lie up to four frames
+       before the frame of the slot fetched last (DW-9), and the starts of
+       that frame and of every later one move by its distance
+       (specification, section 5.3). A sync far from every start
+       re-aligns the frame of the slot fetched last, as after a swap to a
+       plan of another frame length.
      - Sync-credit case (plan run's chain); release 1.6 gives record 2 with
        frame count 4 for 3.
    * - DW-3
@@ -1108,3 +1112,67 @@ passes on release 1.7's.
        and leaves is stated as an aim.
      - Trunk self-test cases trunk_bound and trunk_gates in both outlines
        (CI).
+
+12 Release 1.8 work order
+=========================
+
+The work order of release 1.8 was written from a reading of release 1.7's
+RTL against the specification and the interface description. DW-7 to DW-9
+lose records or frame counts for input that the documents allow, in every
+level, from the causes of DW-1 and DW-2 and from the tracker's context
+queue. Each case fails on release 1.7's RTL of every level, at the line
+given in the bench README, section 3.5, and passes on release 1.8's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or state
+     - Covered by
+   * - DW-7
+     - Beam 61 at o_b = +256 in a slot of 200 cycles with its header at
+       e = +64, followed by beams at -256 in three slots of 68 cycles: the
+       fourth dwell's search starts before the first dwell's payload ends,
+       the meter gives it the first dwell's payload slot, and the first
+       record is lost. DW-1 had counted from the fourth dwell's result, not
+       from the first position of its search, where the slot is taken.
+     - serious
+     - Four payload slots in the meter and four wait entries in the
+       comparator. With ``|o_b + phi|`` up to 256 samples, e up to 64 and
+       the minimum spacing, a dwell's payload ends 256 samples or more
+       before the fourth dwell after it starts its search (specification,
+       section 7.3). The meter's assertion that a slot is taken again only
+       after its payload holds in every run.
+     - Four-payload case (threshold run's chain).
+   * - DW-8
+     - Beams at o_b = +250 in three slots of 68 cycles and a fourth of 300:
+       three contexts wait at once, the tracker's queue of two drops the
+       fourth slot without a record or a count.
+     - serious
+     - The context queue holds three entries. A context waits from its
+       take, 96 cycles before its S, to its prediction, which comes about
+       51 cycles after the cycle P / 4 of the dwell before it. With
+       ``|o_b + phi|`` up to 256 samples and the minimum spacing, the
+       fourth monitored slot after that dwell is taken at least 112 cycles
+       after P / 4, so at most three contexts wait (specification, section
+       6.3). An assertion holds that a slot always finds its entry free.
+     - Three-context case (threshold run's chain).
+   * - DW-9
+     - One-slot frames of 80 cycles with syncs on time, and of 100 cycles
+       with one sync 8 cycles late: a sync came when the slot fetched last
+       belonged to the frame after next, was credited to it and moved it
+       back by two frames, so frame counts ran 2, 3, 6, 9 and 2, 3, 6, 7.
+       The specification asked for frames of at least 113 cycles.
+     - serious
+     - The sequencer keeps the four frames before the frame of the slot
+       fetched last and credits a sync to the one whose predicted start
+       lies within 16 cycles of it. The slot fetched last can start a frame
+       length after the 96-cycle lead, so in frames of 33 to 37 cycles a
+       sync up to 16 cycles late belongs to the fourth frame back. A frame must last at least 33 cycles,
+       so that at most one start lies that near a sync, which an assertion
+       holds (specification, section 5.3).
+     - Short-frame case (plan run's chain), frames of 33 to 160 cycles with
+       syncs on time, early and late, credited up to four frames back.

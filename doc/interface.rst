@@ -49,7 +49,7 @@ record before it
 ``viol_flag`` and STATUS bit 6 high         the write's cycle + 1
 =========================================== ==============================
 
-Records are written in dwell order, and up to three dwells wait for their
+Records are written in dwell order, and up to four dwells wait for their
 payload ends at once (specification, section 7.3).
 
 The flag stays set until a write of CTRL bit 1 or a reset of clk_smp

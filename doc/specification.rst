@@ -272,29 +272,31 @@ modulo 2^24.
   length. A pending swap takes effect here.
 * A frame sync event while running is credited to a frame and moves the
   predicted frame starts. Let O be the origin of the frame of the most
-  recently fetched slot and O' that of the frame before it; before the first
-  frame wrap after the start there is no frame before. An event at counter
-  value c with c - O' from -16 to 16 is credited to the frame before, any
-  other to the frame of O. O and O' both move by the distance of c from the
-  origin of the credited frame. Slots fetched in later cycles use the new
-  O, and a slot fetched in the cycle of the event counts as fetched before
-  it. A slot already fetched, and a context already handed to the tracker,
-  keep their S_i.
+  recently fetched slot, and O_1 to O_4 the origins of the four frames
+  before it, of which only those begun after the start exist. An
+  event at counter value c with c - O_k from -16 to 16 is credited to
+  frame k, and an event near none of them to the frame of O. The origin of
+  the credited frame and those of every later frame move by the distance of
+  c from the credited frame's origin. Slots fetched in later cycles use the
+  new O, and a slot fetched in the cycle of the event counts as fetched
+  before it. A slot already fetched, and a context already handed to the
+  tracker, keep their S_i.
 * A slot's word is read two cycles after its fetch. A slot whose S_i - 96
   has passed by then is taken in that cycle without a record.
 
 The frame sync is expected within 16 cycles of the frame start that the plan
 predicts. Since a slot is taken 96 cycles ahead, the slot fetched last when
-a frame starts may already belong to the next frame; the frame before then
-is the frame that starts, and the sync is credited to it. A frame is
-expected to last at least 113 cycles, so that no two predicted frame starts
-lie within 16 cycles of one sync. A sync far from both starts, as after a
+a frame starts can belong to a later frame, since it can start a frame
+length after the lead, up to four frames later in frames of 33 to 37
+cycles, and the sync is credited to the frame that starts. A
+frame must last at least 33 cycles, so that no two predicted frame starts
+lie within 16 cycles of one sync. A sync far from every start, as after a
 swap to a plan of another frame length, re-aligns the frame of the most
 recently fetched slot to its own cycle. The tracking run of the testbench
 places a sync event in each cycle from 3 before to 6 after a take of a
 monitored slot, of an unmonitored slot and of the slot that ends a frame,
-and the sync-credit case sends on-time syncs to frames whose last slot is
-taken before the frame starts.
+and the sync-credit and short-frame cases send on-time, early and late
+syncs to frames whose last slot is taken before the frame starts.
 
 6 Dwell timing tracker
 ======================
@@ -359,6 +361,12 @@ So two monitored dwells can follow each other when the first sample that the
 second correlates (P2 - 65) comes at least 64 samples after the last
 correlation sample of the first (P1 + 2L + 63). With equal offsets this is a
 slot length of 48 + L/2 cycles (68 at L = 40), the minimum dwell spacing.
+
+The context of a monitored slot waits in the tracker from its take, 96
+cycles before S, to its prediction, which follows the peak of the dwell
+before it. With ``o_b + phi`` up to 256 samples and dwells at the minimum
+spacing, the next three slots can be taken by then, and the tracker holds
+three contexts.
 
 The spacing holds for every frame sync within 16 cycles of its predicted
 frame start, although a sync between the fetches of two monitored slots
@@ -446,15 +454,20 @@ the payload energy are in. The last word is written 14 cycles after the
 cycle whose beat carries the last payload sample H* + 4 len - 1 (16 cycles
 for a slot of 21 to 24 cycles), or 17 cycles after the one whose beat
 carries the last correlation sample P + 2L + 63, whichever is later, and
-``viol_flag`` is set for the next cycle. Up to three dwells wait for their
+``viol_flag`` is set for the next cycle. Up to four dwells wait for their
 payload ends at once. Records are written in dwell order, and a record
 whose turn comes while the record before is being written follows it, its
 last word 9 cycles after that record's last word, or later while that
 record's timing statistic waits for u_stat_timing.
 
-The meter gives each dwell a slot at the first position of its search. The
-slot's payload end follows the running peak of the search, so that an end
-that comes before the peak is known is measured too. For a slot of 25
+The meter gives each dwell a slot at the first position of its search,
+P + 2L - 65. The slot's payload end follows the running peak of the
+search, so that an end that comes before the peak is known is measured
+too. A dwell's payload ends at most 319 samples after the start 4 S of the
+next slot (``o_b + phi`` at 256, e at 64), and the third dwell after that
+next one starts its search at least 575 samples after 4 S (``o_b + phi``
+at -256 and the minimum spacing), so four slots serve every dwell that the
+ranges of sections 4.4 and 6.1 and the spacing of section 6.3 allow. For a slot of 25
 cycles or more the total at the end is taken a cycle before the lane totals
 reach it; for a slot of 21 to 24 cycles, whose end can lie in the beat
 after the peak's, from the lane totals as they reach the lane maximum, two
@@ -727,8 +740,8 @@ Measure                               Flops    Enable                           
 ===================================== ======== ========================================== ============
 Control register groups, 20 gates     1,206    the group's load condition of release 1.3  0 to 7.1 %
 Meter ring, 19 entries of 48 flops    912      the entry's write                          5.3 % each
-Meter payload slots, 3 ends           81       the running peak of the slot's dwell       2.3 to 2.4 %
-Meter payload slots, 3 totals         96       the slot's capture                         0.5 % each
+Meter payload slots, 4 ends           108      the running peak of the slot's dwell       1.7 to 1.8 %
+Meter payload slots, 4 totals         128      the slot's capture                         0.3 to 0.4 %
 SRAM ports of 7 SRAMs, 9 gates        \-       the port's chip select                     0.05 to 3.8 %
 Leaf buffers below the taps           \-       clkbuf_8 of at most 24 sinks
 Downsizing after routing              \-       cells with over 0.3 ns of setup slack
@@ -780,7 +793,7 @@ enable of an SRAM port's gate, starts at the held request of clk_cfg.
 A group with a synchronous reset or clear keeps its gate open while its
 domain is in reset, as the regional gates are held open (section 9.1).
 
-Of the 56 gates, most open on exactly the cycles on which release 1.3
+Of the 59 gates, most open on exactly the cycles on which release 1.3
 loaded their group, since their enable is that load condition. The meter's
 19 ring entries open on fewer, one write in 19, where the line of release
 1.3 shifted on every edge. The payload-wait entries and the meter's payload
@@ -788,12 +801,12 @@ slots, which release 1.3 did not have, split its payload wait and payload
 total, and a slot's end loads with the running peak of its dwell, as the
 peak search's best registers do. The gates are of two kinds:
 
-* 28 functional gates, whose registers have no load condition of their own
-  behind the gate: the ring entries, the three payload-wait entries, the
-  three slot totals, fg_record, fg_best and fg_loop. Held open, they break
+* 30 functional gates, whose registers have no load condition of their own
+  behind the gate: the ring entries, the four payload-wait entries, the
+  four slot totals, fg_record, fg_best and fg_loop. Held open, they break
   the function, and the testbench catches it.
-* 28 power gates, which change nothing at the ports when held open: the
-  control groups but those above, the three slot ends and the SRAM ports.
+* 29 power gates, which change nothing at the ports when held open: the
+  control groups but those above, the four slot ends and the SRAM ports.
   Held open, they change only power.
 
 An enable held low is a functional fault for every gate, and the
@@ -803,7 +816,7 @@ of the RTL workload and fails a gate that opens on more cycles than either
 of two bounds: its group's load-enable share in release 1.3 (run P1,
 section 7), or for a group that release 1.3 did not have that of the group
 whose registers it splits or whose load it shares, and its planned share in
-release 1.4, or the share that release 1.7's RTL gives for a gate that
+release 1.4, or the share that release 1.8's RTL gives for a gate that
 release 1.4 did not have, with 0.5 percentage points of tolerance. For every
 power gate the two bounds are equal today; the second keeps a later change
 from widening an enable within release 1.3's share. make check-fine-open
@@ -817,13 +830,21 @@ the opening check for a power gate.
 A fine gate takes the place of a buffer of the planned trunk (section 9),
 so that its registers sit no deeper than those of an ungated tap:
 
-* A gate whose registers need several taps heads a branch of its own beside
-  its regional gate, in place of that branch's head buffer.
+* A gate whose registers need several taps heads a branch of its own
+  beside its regional gate, in place of that branch's head buffer. A gate
+  of more than 48 registers needs several taps only where they span more
+  than 700 um, where a tap spans 500 um. Every such gate loads the
+  regional gate, and with 500 um nine gates of release 1.8 did so in
+  g_track, against four in release 1.7, which put 0.09 ns on every tap of
+  the region.
 * A gate of up to 48 registers is a tap of its own at the middle of its
-  group, fed from its hub as an ungated tap is, and drives up to two
+  group, fed from its trunk chain as an ungated tap is, and drives up to two
   clkbuf_16 leaves of at most 24 registers each.
 * A larger gate of one tap drives a clkbuf_16 tap buffer beside it, and the
-  tree builder makes the leaves below that.
+  tree builder makes the leaves below that. In the compact outline so does
+  a gate whose own leaves would span more than 300 um: a leaf of 24 meter
+  ring registers over 425 um read 170 ps of clock slew at tt in release
+  1.8's first compact layout.
 * An SRAM port's gate stands beside the SRAM's clock pin in place of the
   pin's tap buffer.
 
@@ -1001,7 +1022,12 @@ taps under a hub, and a buffer at least every 1,500 um. From release 1.7
 the compact outline's clk_smp taps have no hub cell, as the grade's
 (section 16.4), and its trunk cells are sized for 0.30 ns of slew: with
 hubs and 0.40 ns, release 1.7's netlist put clk_smp insertion at
-3.321 ns, over the 3.25 ns of section 12.4. The tree builder
+3.321 ns, over the 3.25 ns of section 12.4. Release 1.0's outline and the
+derivative take the same from release 1.8, whose netlist put clk_smp
+insertion at 3.251 ns in release 1.0's outline in the layout tool's figure
+with hubs and 0.40 ns, where release 1.7's had 3.107 ns, and at 4.15 ns in
+the derivative, where a hub drove 0.39 pF of spokes at 0.59 ns of slew.
+The tree builder
 builds only the leaves below the taps, and early taps get delay buffers to
 meet the latest.
 
@@ -1679,7 +1705,13 @@ lone one, and a tap more than 400 um from its group's centre takes a
 chain of its own. Release 1.6's netlist with release 1.5's settings had
 put the routed aim at 3.396 ns, set by gates behind hub cells. With those
 settings and release 1.4's pins, insertion is 3.125 ns at ss (run G2,
-layout G2c), and 3.111 ns in release 1.7's layout (run R19).
+layout G2c), and 3.111 ns in release 1.7's layout (run R19). From
+release 1.8 a group whose farthest tap lies more than one step (1,500 um)
+from the head keeps one chain cell half way to its centre. Without it a
+g_track group whose centre lay just under a step from the head had no
+chain cell, the cell beside the head drove a chain of two steps to each
+of its taps, and the arbiter's power-word gate came 0.2 ns late, for an
+insertion of 3.432 ns in the layout tool's figure; with it 3.234 ns.
 
 16.5 Power budget
 -----------------
@@ -1932,7 +1964,9 @@ R19) reads 3.375, 2.389 and 2.487 ns of insertion with 0.392, 0.208 and
 0.207 ns of skew, regional gates within 0.370 ns and port registers within
 0.111 ns.
 
-The trunk report holds the derivative to the bounds of section 9, with
+From release 1.8 the derivative's clk_smp taps have no hub cell and its
+trunk cells are sized for 0.30 ns of slew, as in the other levels (section
+13.5). The trunk report holds the derivative to the bounds of section 9, with
 clk_smp insertion at the 3.5 ns limit. The tighter 3.32 ns of section 12.4
 belongs to release 1.0's outline and is not a bound of the derivative.
 

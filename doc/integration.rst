@@ -621,29 +621,34 @@ level, whatever the upper half of the plan holds. A change of the bit takes
 effect from the first frame that begins after the LOOP write has been
 acknowledged.
 
-13 Release 1.7
-==============
+13 Releases 1.7 and 1.8
+=======================
 
 Release 1.7 mends five faults that lost or corrupted records on input that
-the specification allows (design review results, section 11), in every
-level, and lays out all four levels anew. Each keeps its outline, pins, pin
-order, supply straps, feed points, register map and ID, and the compact
-outline keeps release 1.2's frozen outline and the rules of its spare base.
-Sections 2 to 12 hold with the views of release 1.7 and the figures below
-(release runs r19 to r21, run record R19 Release 1.7).
+the specification allows, and release 1.8 three more (design review
+results, sections 11 and 12), in every level. Release 1.8 lays out all four
+levels anew. Each keeps its outline, pins, pin order, supply straps, feed
+points, register map and ID, and the compact outline keeps release 1.2's
+frozen outline and the rules of its spare base. Sections 2 to 12 hold with
+the views of release 1.8 and the figures below (release runs r22 to r24,
+run record R22 Release 1.8).
 
-What a host sees differently:
+What a host sees differently from release 1.6:
 
-* A frame sync within 16 cycles of the predicted start of the frame before
-  the frame of the slot fetched last is credited to that frame
-  (specification, section 5.3). On-time syncs of frames whose last slot is
-  taken before the frame starts therefore keep the frame count, and both
-  dwells of a frame carry the same count. A sync far from both predicted
-  starts still re-aligns the frame of the slot fetched last.
-* Up to three dwells wait for their payload ends, and records leave in
+* A frame sync within 16 cycles of the predicted start of a frame already
+  fetched, up to four frames before the frame of the slot fetched last, is
+  credited to that frame (specification, section 5.3). On-time syncs of
+  frames whose last slot is taken before the frame starts therefore keep
+  the frame count, in frames as short as 33 cycles, and every dwell of a
+  frame carries its count. A sync far from every predicted start still
+  re-aligns the frame of the slot fetched last. A plan must not have a
+  frame shorter than 33 cycles.
+* Up to four dwells wait for their payload ends, and records leave in
   dwell order. A record whose turn comes while the record before is being
   written is written 9 cycles after it, and a slot of 21 to 24 cycles two
   cycles later than c_p + 14 (interface description, section 2).
+* Every monitored slot that the offset range and the minimum spacing allow
+  gives a record, also with ``|o_b + phi|`` at 256 samples.
 * A window given up, which only predictions that break the minimum
   spacing, by the plan or by a loop update, or a frame sync more than 16
   cycles early give, advances DROPS.
@@ -658,18 +663,18 @@ give the other corners.
 Level            Clock    Min (ns)     Max (ns)     Skew (ns) Reference, early
                                                               and late (ns)
 ================ ======== ============ ============ ========= ===================
-1.0 outline      clk_smp  2.870        3.219        0.349     2.723, 3.010
-1.0 outline      clk_fab  2.157        2.348        0.192     2.027, 2.241
-1.0 outline      clk_cfg  2.566        2.847        0.281     2.565, 2.835
-compact          clk_smp  2.773        3.076        0.304     2.654, 2.933
-compact          clk_fab  2.179        2.424        0.245     2.182, 2.412
-compact          clk_cfg  2.498        2.732        0.234     2.458, 2.717
-100 MHz grade    clk_smp  2.780        3.111        0.331     2.691, 2.974
-100 MHz grade    clk_fab  2.234        2.424        0.190     2.107, 2.328
-100 MHz grade    clk_cfg  2.612        2.870        0.258     2.494, 2.756
-derivative       clk_smp  2.983        3.375        0.392     2.832, 3.130
-derivative       clk_fab  2.181        2.389        0.208     2.007, 2.218
-derivative       clk_cfg  2.280        2.487        0.207     2.156, 2.383
+1.0 outline      clk_smp  2.630        3.045        0.415     2.571, 2.841
+1.0 outline      clk_fab  2.075        2.238        0.163     1.982, 2.191
+1.0 outline      clk_cfg  2.423        2.696        0.273     2.383, 2.634
+compact          clk_smp  2.879        3.191        0.312     2.753, 3.043
+compact          clk_fab  2.123        2.328        0.205     1.971, 2.178
+compact          clk_cfg  2.354        2.598        0.245     2.234, 2.469
+100 MHz grade    clk_smp  2.803        3.135        0.332     2.702, 2.987
+100 MHz grade    clk_fab  2.159        2.362        0.203     2.049, 2.265
+100 MHz grade    clk_cfg  2.668        2.872        0.204     2.584, 2.856
+derivative       clk_smp  2.779        3.174        0.395     2.676, 2.957
+derivative       clk_fab  2.047        2.297        0.249     1.988, 2.198
+derivative       clk_cfg  2.252        2.421        0.170     2.100, 2.321
 ================ ======== ============ ============ ========= ===================
 
 The power of the sustained workload, measured as in section 5, is given
@@ -681,15 +686,15 @@ power against release 1.4's 46.137 mW in release 1.0's outline.
 Level            Standard     Standard     SRAMs        Against the baseline
                  cells, full  cells, idle  (estimate)
 ================ ============ ============ ============ =======================
-1.0 outline      45.857       2.730        0.549        79.6 % of 57.576
-compact          47.736       2.484        0.549        80.8 % of 59.106
-100 MHz grade    60.509       2.987        0.660        104.9 % per sample
-derivative       46.777       3.208        0.585        101.4 % of 46.137
+1.0 outline      46.278       2.368        0.549        80.4 % of 57.576
+compact          48.242       2.428        0.549        81.6 % of 59.106
+100 MHz grade    59.496       3.125        0.660        103.2 % per sample
+derivative       47.536       3.274        0.585        103.0 % of 46.137
 ================ ============ ============ ============ =======================
 
-A chip row of four compact instances of release 1.7 draws 190.9 mW of
-standard-cell power at full load and 9.9 mW idle. The sign-off command's
-drop analysis found a worst drop of
-0.28 % in release 1.0's outline, 0.29 % in the compact outline, 0.37 % in
-the grade and 0.34 % in the derivative (nine SRAMs at 3 mW).
+A chip row of four compact instances of release 1.8 draws 193.0 mW of
+standard-cell power at full load and 9.7 mW idle. The sign-off command's
+drop analysis found a worst drop of 0.28 % in release 1.0's outline,
+0.29 % in the compact outline, 0.36 % in the grade and 0.33 % in the
+derivative (nine SRAMs at 3 mW).
 

@@ -17,16 +17,53 @@ its own, for example for release 1.2's compact outline:
     mkdir rel12 && git archive 43e5695 | tar -x -C rel12
     make -C rel12 signoff OUTLINE=compact
 
-The commits are ab98d32 (1.7), 991ccca (1.6), 8b1d22f (1.5), ceeb2c6 (1.4), e248c08 (1.3), 43e5695 (1.2),
+The commits are 6cc0d5b (1.8), ab98d32 (1.7), 991ccca (1.6), 8b1d22f (1.5), ceeb2c6 (1.4), e248c08 (1.3), 43e5695 (1.2),
 200ecdc (1.1) and 81abfc2 (1.0). The 100 MHz grade of releases 1.5 to
-1.7 builds with ``make signoff GRADE=100``, and the 1,024-slot derivative
-of releases 1.6 and 1.7 with ``make signoff PLAN=1024``. Releases 1.1 and 1.2 keep release 1.0's layout of the default
+1.8 builds with ``make signoff GRADE=100``, and the 1,024-slot derivative
+of releases 1.6 to 1.8 with ``make signoff PLAN=1024``. Releases 1.1 and 1.2 keep release 1.0's layout of the default
 outline. The metal-only patch of release 1.3 is built by ``make revision-1``
 from release 1.2's compact layout, which the make rule rebuilds from its
 commit; from release 1.4's checkout it takes its netlist from release 1.3's
 RTL, synthesized in release 1.3's own tree, and gives the same layout.
 
-2 Release 1.7
+2 Release 1.8
+=============
+
+Release 1.8 of ``dwelltrack`` is commit 6cc0d5b. It mends three faults that
+lost records or frame counts on input that the specification allows, in
+every level (design review results, section 12): the fourth dwell after a
+dwell at the edge of the offset range took that dwell's payload slot, the
+tracker's queue of two contexts dropped a third waiting slot, and a frame
+sync in frames shorter than the lead plus its lateness was credited to a
+later frame. The meter has four payload slots and the comparator four wait
+entries, the tracker holds three contexts, and the sequencer credits a sync
+to whichever of the four frames before the frame fetched last starts
+within 16 cycles of it; a frame must last at least 33 cycles
+(specification, sections 5.3, 6.3 and 7.3). Each fault has a case of the
+bench that fails on release 1.7's RTL of every level. The clock trunk of
+every level has hubless clk_smp taps with trunk cells sized for 0.30 ns,
+and the rules of its fine gates' branches and leaves changed with the
+netlist (run record R22 Release 1.8).
+
+All four levels were laid out anew and built at the release commit in
+release runs r22 (release 1.0's outline), r22c (the compact outline), r23
+(the grade) and r24 (the derivative). Every level ended in SIGNOFF PASS in
+``func`` and ``shift`` with every project and hand-off check passing, and
+in SIGNOFF PASS under the release bars. The views of each level are listed
+below with their SHA-256 checksums, as ``make handoff`` writes them:
+release 1.0's outline (build/handoff/, run r22), the compact outline
+(build/handoff_compact/, run r22c), the 100 MHz grade (build/handoff_100/,
+run r23) and the derivative (build/handoff_plan1024/, run r24).
+
+.. include:: release_views_18.rst
+
+.. include:: release_views_compact_18.rst
+
+.. include:: release_views_100_18.rst
+
+.. include:: release_views_plan1024_18.rst
+
+3 Release 1.7
 =============
 
 Release 1.7 of ``dwelltrack`` is commit ab98d32. It mends five faults that
@@ -68,7 +105,7 @@ run r20) and the derivative (build/handoff_plan1024/, run r21).
 
 .. include:: release_views_plan1024_17.rst
 
-3 Release 1.6
+4 Release 1.6
 =============
 
 Release 1.6 of ``dwelltrack`` is commit 991ccca. It adds the derivative
@@ -116,7 +153,7 @@ run r18).
 
 .. include:: release_views_plan1024_16.rst
 
-4 Release 1.5
+5 Release 1.5
 =============
 
 Release 1.5 of ``dwelltrack`` is commit 8b1d22f. It adds the 100 MHz grade,
@@ -139,7 +176,7 @@ keeps the outline and pins of release 1.4's LEF of release 1.0's outline.
 
 .. include:: release_views_100_15.rst
 
-5 Release 1.4
+6 Release 1.4
 =============
 
 Release 1.4 of ``dwelltrack`` is commit ceeb2c6, a power recovery of
@@ -177,7 +214,7 @@ and the compact outline.
 Metal revision 1 of release 1.2's compact chips stays release 1.3's
 deliverable, with the views listed under release 1.3.
 
-6 Release 1.3
+7 Release 1.3
 =============
 
 Release 1.3 of ``dwelltrack`` is commit e248c08. It carries metal
@@ -230,7 +267,7 @@ README.txt, which is not listed).
 
 .. include:: release_views_revision_1_13.rst
 
-7 Release 1.2
+8 Release 1.2
 =============
 
 Release 1.2 of ``dwelltrack`` is commit 43e5695. It gives the compact
@@ -265,7 +302,7 @@ their SHA-256 checksums.
 
 .. include:: release_views_compact_12.rst
 
-8 Release 1.1
+9 Release 1.1
 =============
 
 Release 1.1 of ``dwelltrack`` is commit 200ecdc. It adds the compact outline
@@ -282,7 +319,7 @@ command (``make release OUTLINE=compact`` and ``make release``) then ended
 in SIGNOFF PASS with nothing open for both outlines. The lock check passed
 in every run.
 
-7.1 Views
+9.1 Views
 ---------
 
 ``make handoff`` writes the views of release 1.0's outline into
@@ -309,16 +346,16 @@ The files of the compact outline that r9 built are listed below.
 
 .. include:: release_views_compact.rst
 
-9 Release 1.0
-=============
+10 Release 1.0
+==============
 
 Release 1.0 is commit 81abfc2, built by release run r7
 (run record R7 Release 1.0). Its views were those of release 1.0's outline above,
 with the GDS, SPEF and reports carrying their write times; the release note
 of that commit lists their checksums.
 
-9 Open items
-============
+11 Open items
+=============
 
 Nothing of the sign-off of the released layouts is open, and the pending
 list is empty. The weaknesses that stay are listed in the README, and the

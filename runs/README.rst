@@ -41,7 +41,8 @@ in its own outline, of which l1e and l1i were signed off (L1 Layouts of the
 Release 1.6). Runs p3a to p3h measure the power of release 1.7's RTL step
 by step in the grade and release 1.0's outline (P3 Power of release 1.7's
 RTL), and r19, r19c, r20 and r21 are the release runs of 1.7 (R19 Release
-1.7). Overflow counts gcell edges over
+1.7). Runs r22, r22c, r23 and r24 are the release runs of 1.8, after the
+layouts of its RTL step by step (R22 Release 1.8). Overflow counts gcell edges over
 the adjusted capacity of global routing.
 
 .. list-table::
@@ -587,4 +588,43 @@ the adjusted capacity of global routing.
      - 0
      - 41,525
      - 465,023
-
+   * - r22
+     - 6cc0d5b
+     - release run of 1.8, release 1.0's outline with hubless clk_smp taps and 0.30 ns trunk cells; sign-off and release bars pass, every project and hand-off check passing
+     - 0.346
+     - 0.000
+     - 0.099 (ff)
+     -
+     - 0
+     - 43,028
+     - 480,757
+   * - r22c
+     - 6cc0d5b
+     - release run of 1.8, compact outline, fine-gate leaves within 300 um; sign-off and release bars pass, every project and hand-off check passing
+     - 0.357
+     - 0.000
+     - 0.141 (ff)
+     -
+     - 0
+     - 47,103
+     - 509,220
+   * - r23
+     - 6cc0d5b
+     - release run of 1.8, grade in sign-off and release bars, pass, every project and hand-off check passing; recovery margin 0.10 ns
+     - 0.096
+     - 0.000
+     - 0.109 (ff)
+     -
+     - 0
+     - 49,433
+     - 508,570
+   * - r24
+     - 6cc0d5b
+     - release run of 1.8, derivative with hubless clk_smp taps; sign-off and release bars pass, every project and hand-off check passing
+     - 0.273
+     - 0.000
+     - 0.112 (ff)
+     -
+     - 0
+     - 44,685
+     - 495,408

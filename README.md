@@ -11,7 +11,7 @@ acknowledge register port on clk_cfg loads the plan, patterns and beam
 statistics, and from metal revision 1 masks each class of violation from
 `viol_flag`. Four regional clock gates behind a planned clock trunk keep
 idle power near 5 % of full load, and from release 1.4 fine-grain clock
-gates on register groups and SRAM ports (56 of them from release 1.7), and
+gates on register groups and SRAM ports (59 of them from release 1.8), and
 a gated ring in place of the meter's sample line, bring full-load
 standard-cell power to 79.6 % of release 1.3's (80.8 % in the compact
 outline). From release 1.5 a second
@@ -20,11 +20,11 @@ release 1.0's outline, with the same pins, function and register map.
 From release 1.6 a derivative, `dwelltrack_plan1024`, holds hop plans of
 up to 1,024 slots in nine SRAMs in an outline of its own.
 
-![Routed layout of release 1.0's outline, release 1.7, run r19](doc/layout.png)
-![Routed layout of the compact outline, release 1.7, run r19c](doc/layout_compact.png)
-![Fine gates (red) and their leaf buffers (cyan) of release 1.0's outline, release 1.7, run r19](doc/layout_fine_gates.png)
-![Fine gates (red) and their leaf buffers (cyan) of the compact outline, release 1.7, run r19c](doc/layout_compact_fine_gates.png)
-![Spare-cell islands of the compact outline in yellow, repeater spares in cyan, release 1.7, run r19c](doc/layout_compact_spares.png)
+![Routed layout of release 1.0's outline, release 1.8, run r22](doc/layout.png)
+![Routed layout of the compact outline, release 1.8, run r22c](doc/layout_compact.png)
+![Fine gates (red) and their leaf buffers (cyan) of release 1.0's outline, release 1.8, run r22](doc/layout_fine_gates.png)
+![Fine gates (red) and their leaf buffers (cyan) of the compact outline, release 1.8, run r22c](doc/layout_compact_fine_gates.png)
+![Spare-cell islands of the compact outline in yellow, repeater spares in cyan, release 1.8, run r22c](doc/layout_compact_spares.png)
 ![Release 1.2's compact layout with the spares that the metal-only patch of revision 1 uses in red, run E1 attempt 7](doc/layout_revision_1_spares.png)
 
 The same netlist is laid out in two outlines. Release 1.0's outline (first)
@@ -36,7 +36,7 @@ between the dwell logs. The compact outline (second) is 2,487 x 1,510 um
 in the north row, and the statistics SRAMs at the ends of the south row,
 either side of the dwell logs (specification, section 13). The third and
 fourth pictures mark the fine gates of release 1.4 and their leaves
-(specification, section 12), with the seven gates that release 1.7 adds
+(specification, section 12), with the ten gates that releases 1.7 and 1.8 add
 for the payload slots and wait entries. The compact outline carries 78 islands of
 spare cells for metal-only ECOs (fifth picture), with strong repeaters
 beside the control registers (specification, section 14).
@@ -46,69 +46,61 @@ picture).
 
 ## Status
 
-**Release 1.7** is commit `ab98d32`. It mends five faults that lost or
-corrupted records on input that the specification allows, in every level,
-and makes the trunk check hold every clock bound that the specification
-states as held (design review results, section 11):
+**Release 1.8** is commit `6cc0d5b`. It mends three faults that lost
+records or frame counts on input that the specification allows, in every
+level (design review results, section 12), and lays out all four levels
+anew:
 
-* A dwell whose payload ended after the next dwell's search result was
-  lost. Three dwells now wait for their payload ends, each in a slot of the
-  meter, and records are written in dwell order (specification, section
-  7.3).
-* An on-time frame sync that followed the take of a frame's last slot was
-  credited to the frame after next, so frame counts skipped. A sync within
-  16 cycles of the predicted start of the frame before is now credited to
-  that frame, and both predicted starts move (section 5.3).
-* A payload end that had passed when the search ended was never matched,
-  and the margin assertions stopped legal runs. A payload slot now follows
-  the running peak, and slots of 21 to 24 cycles take their total from the
-  lane totals, two cycles later (section 7.3).
-* An early frame sync between the fetches of two monitored slots at the
-  minimum spacing lost the second dwell's record. The regions now stay open
-  for a dwell that a sync moved closer to the dwell before it, whose window
-  opens late by up to 16 cycles with exact results; any other late window
-  is given up and counted in DROPS (section 6.3).
-* The header energy of a 16- or 17-cycle slot found late was wrong, since
-  g_fe closed before the search's last samples. g_fe now closes after the
-  later of the payload end and the search end.
-* The trunk report now holds clk_smp insertion to 3.32 ns in release 1.0's
-  outline and the grade and to 3.25 ns in the compact outline, each
-  regional gate of all three clocks to its arrival bound, and the compact
-  outline's gate-to-leaf budgets (specification, sections 9, 12.4 and 13.5).
+* At the edge of the offset range (o_b + phi at +256 and -256 samples, e up
+  to +64) the fourth dwell after a dwell starts its search before that
+  dwell's payload ends, and the meter gave it the first dwell's payload
+  slot, so the first record was lost. The meter now has four payload slots
+  and the comparator four wait entries, which the ranges of the
+  specification never exceed (specification, section 7.3; design review
+  DW-7).
+* With o_b + phi above about 236 samples and dwells at the minimum
+  spacing, three contexts wait in the tracker at once, and its queue of two
+  dropped a slot without a record or a count. The queue holds three
+  contexts, the most that the ranges allow, and asserts that a slot always
+  finds its entry free (specification, section 6.3).
+* In frames shorter than the lead plus the sync's lateness, a frame sync
+  was credited to a later frame, so frame counts skipped. The sequencer
+  keeps the four frames before the frame of the slot fetched last and
+  credits a sync to the one whose predicted start lies within 16 cycles of
+  it; a frame must last at least 33 cycles (specification, section 5.3).
 
-Each fault has a case of the bench that fails on release 1.6's RTL of every
-level and passes on release 1.7's (bench README, section 3.4). The power of
-each step of the RTL was measured on its layout (run record P3 Power of
-release 1.7's RTL): the payload slots compare and add only when used, the
-sync crediting is one add from the count, the 100 MHz grade's recovery
-keeps 0.10 ns of setup slack instead of 0.30 ns, and the compact outline's
-clk_smp taps have no hub cell, as the grade's.
+Each fault has a case of the bench that fails on release 1.7's RTL of every
+level and passes on release 1.8's (bench README, section 3.5). The
+sequencer forms each earlier frame's new origin beside its window compare,
+since with the add after the four-way select the grade missed 10 ns by up
+to 0.22 ns. The clock trunk of every level now has hubless clk_smp taps and
+trunk cells sized for 0.30 ns, and a fine gate of more than 48 registers
+heads a branch of its own only where its registers span more than 700 um;
+with release 1.7's rules release 1.8's netlist put clk_smp insertion over
+the bounds in release 1.0's outline, the grade and the derivative, by up to
+0.65 ns in the derivative (run record R22 Release 1.8, section 1).
+Each port net's timing buffers are taken out before the port buffers go
+in, so that no port meets logic without a buffer.
 
 Four release runs built the levels from clean checkouts beside the lock
-(run record R19 Release 1.7), each at 4 threads a layout stage:
+(run record R22 Release 1.8), each at 4 threads a layout stage:
 
-* r19 at `b48ee63`: release 1.0's outline (`make signoff`, `make release`,
+* r22: release 1.0's outline (`make signoff`, `make release`,
   `make power-report`);
-* r19c at `ab98d32`: the compact outline (the same with `OUTLINE=compact`);
-* r20 at `b48ee63`: the 100 MHz grade (`GRADE=100`);
-* r21 at `b48ee63`: the derivative (`PLAN=1024`).
+* r22c: the compact outline (the same with `OUTLINE=compact`);
+* r23: the 100 MHz grade (`GRADE=100`);
+* r24: the derivative (`PLAN=1024`).
 
-Between `b48ee63` and `ab98d32` only the compact outline's trunk settings,
-documents and bench notes changed; the final DEFs of the other three levels
-rebuilt at `ab98d32` are byte-equal to those of r19, r20 and r21. Every
-level ended in SIGNOFF PASS in `func` and `shift` with every project and
-hand-off check passing, and release 1.0's outline, the compact outline,
-the grade and the derivative also in SIGNOFF PASS under the release
-bars. The derivative's first sign-off run was stopped by the machine's memory
-while four sign-off runs and CI shared it, and was run again alone in the
-same tree. CI (`bash .ci/run`) ran in a clean clone of `47a6d4d` with the
-four layouts side by side: 31 of 32 steps passed, and the sign-off command's
-function step stopped at once on a folder that a CI run stopped earlier in
-the same build folder had left (SIGNOFF ERROR: it holds files that signoff
-did not write); that step passed in CI at `ab98d32` (same code but for the
-equivalence job in tools/), and run again alone at `47a6d4d` it passed its five checks. The
-revision 1 patch and the drills are left out of release 1.7's runs and of
-CI (weaknesses below). Releases 1.6 (`991ccca`), 1.5 (`8b1d22f`), 1.4
+Every level ended in SIGNOFF PASS in `func` and `shift` with every
+project and hand-off check passing, and in SIGNOFF PASS under the release
+bars. The machine's disk filled while three of the runs shared it: the
+project's checks after the sign-off command in r22 and r23, the release
+bars and power report of r22c, and r24's hand-off views stopped on it.
+Each was run again in the same tree, r24's `make signoff` whole, and the
+figures below are those of the repeated steps. CI (`bash .ci/run`) ran in
+a clean clone of `6cc0d5b`: 32 of 32 steps passed. The revision 1 patch
+and the drills are left out of release 1.8's runs and of CI (weaknesses
+below). Releases 1.7 (`ab98d32`), 1.6 (`991ccca`), 1.5 (`8b1d22f`), 1.4
 (`ceeb2c6`), 1.3 (`e248c08`), 1.2 (`43e5695`), 1.1 (`200ecdc`) and 1.0
 (`81abfc2`) stay buildable from their commits (the release note, Dwell
 tracker releases).
@@ -121,82 +113,82 @@ typical-only SRAM views and are estimates.
 |---|---|---|---|---|---|---|
 | Die area | 1.0 and grade: 5,034,000 to 5,035,000 um2; compact: at most 3,800,000 um2, release 1.2's outline; derivative: at most 6,600,000 um2 | 5,034,422 um2 | 3,754,707 um2, frozen | 5,034,422 um2 | 6,358,125 um2 | sign-off, goals and frozen |
 | LEF outline and pins | compact: release 1.2's; grade: release 1.4's; derivative: release 1.5's names, order and edges | | equal | equal | equal | LEF check |
-| clk_smp period, ss 1.60 V 100 C | 12.5 ns (grade 10 ns) | setup +0.355 ns | +0.243 ns | +0.150 ns | +0.322 ns | sign-off, func ss |
-| Hold, ss and ff | 0 | +0.404, +0.102 ns | +0.525, +0.149 ns | +0.485, +0.104 ns | +0.482, +0.107 ns | sign-off, func |
-| Scan shift at 25 MHz | 40 ns | setup +16.36 ns | +15.90 ns | +16.20 ns | +15.53 ns | sign-off, shift |
+| clk_smp period, ss 1.60 V 100 C | 12.5 ns (grade 10 ns) | setup +0.346 ns | +0.357 ns | +0.096 ns | +0.273 ns | sign-off, func ss |
+| Hold, ss and ff | 0 | +0.521, +0.099 ns | +0.549, +0.141 ns | +0.536, +0.109 ns | +0.550, +0.112 ns | sign-off, func |
+| Scan shift at 25 MHz | 40 ns | setup +15.84 ns | +15.98 ns | +16.43 ns | +15.78 ns | sign-off, shift |
 | Transition, capacitance, fanout, clock slew | 0.75 ns, library, library, 150 ps at tt | met | met | met | met | sign-off, electrical and clocks |
-| clk_smp insertion, skew | 3.32 ns (1.0 outline and grade), 3.25 ns (compact), 3.5 ns (derivative); 0.6 ns | 3.219, 0.349 ns | 3.076, 0.304 ns | 3.111, 0.331 ns | 3.375, 0.392 ns | trunk report |
-| clk_fab insertion, skew | 3.0 ns, 0.5 ns (compact 2.8 ns) | 2.348, 0.192 ns | 2.424, 0.245 ns | 2.424, 0.190 ns | 2.389, 0.208 ns | trunk report |
-| clk_cfg insertion, skew | 3.0 ns, 0.5 ns (compact 2.8 ns) | 2.847, 0.281 ns | 2.732, 0.234 ns | 2.870, 0.258 ns | 2.487, 0.207 ns | trunk report |
-| Regional gate clock pins after their clock pin: clk_smp, clk_fab, clk_cfg | 0.8, 0.8, 0.8 ns (compact 0.45, 0.4, 0.4 ns) | 0.385, 0.256, 0.352 ns | 0.392, 0.270, 0.354 ns | 0.381, 0.262, 0.380 ns | 0.370, 0.260, 0.356 ns | trunk report |
-| Regional gate clock pin to its latest leaf: clk_smp, clk_fab, clk_cfg | compact: 2.85, 2.4, 2.4 ns | | 2.684, 2.154, 2.378 ns | | | trunk report |
-| Port registers from the mean clock arrival | 0.5 ns | | | 0.148 ns | 0.111 ns | trunk report |
-| Leaves behind the fine gates | drive 8 or more | 56 gates, met | 56, met | 56, met | 58, met | trunk report |
-| clk_smp flops behind a regional gate | at least 85 % | 94.7 % | 94.7 % | 94.7 % | 93.7 % | gated share |
-| Gate enables, every corner of both modes | slack at least 0, no exception | at least +0.469 ns | +0.428 ns | +0.347 ns | +0.456 ns | gate enables |
-| Full-load standard-cell power | 80 MHz: at most 85 % of release 1.3's; grade: energy per sample at most 105 % of release 1.4's; derivative: at most 105 % of release 1.4's 46.137 mW | 45.857 mW, 79.6 % | 47.736 mW, 80.8 % | 60.509 mW, 104.9 % | 46.777 mW, 101.4 % | power report |
-| Idle standard-cell power | at most 15 % of full load (80 MHz: at most release 1.3's) | 2.730 mW, 6.0 % | 2.484 mW, 5.2 % | 2.987 mW, 4.9 % | 3.208 mW, 6.9 % | power report |
-| Static IR drop per rail | 3 % | 0.28 % | 0.29 % | 0.37 % | 0.34 % (nine SRAMs at 3 mW) | sign-off, ir |
-| Spare share, farthest cell from a spare, control register from a repeater | compact: 1 to 2.5 %, 150 um, 150 um | | 2.44 %, 143.7 um, 140.6 um | | | spare check |
+| clk_smp insertion, skew | 3.32 ns (1.0 outline and grade), 3.25 ns (compact), 3.5 ns (derivative); 0.6 ns | 3.045, 0.415 ns | 3.191, 0.312 ns | 3.135, 0.332 ns | 3.174, 0.395 ns | trunk report |
+| clk_fab insertion, skew | 3.0 ns, 0.5 ns (compact 2.8 ns) | 2.238, 0.163 ns | 2.328, 0.205 ns | 2.362, 0.203 ns | 2.297, 0.249 ns | trunk report |
+| clk_cfg insertion, skew | 3.0 ns, 0.5 ns (compact 2.8 ns) | 2.696, 0.273 ns | 2.598, 0.245 ns | 2.872, 0.204 ns | 2.421, 0.170 ns | trunk report |
+| Regional gate clock pins after their clock pin: clk_smp, clk_fab, clk_cfg | 0.8, 0.8, 0.8 ns (compact 0.45, 0.4, 0.4 ns) | 0.372, 0.255, 0.356 ns | 0.400, 0.269, 0.362 ns | 0.374, 0.257, 0.362 ns | 0.376, 0.256, 0.358 ns | trunk report |
+| Regional gate clock pin to its latest leaf: clk_smp, clk_fab, clk_cfg | compact: 2.85, 2.4, 2.4 ns | | 2.684, 2.154, 2.378 ns | 2.785, 2.059, 2.236 ns | trunk report |
+| Port registers from the mean clock arrival | 0.5 ns | | | 0.148 ns | 0.133 ns | 0.097 ns
+| Leaves behind the fine gates | drive 8 or more | 59 gates, met | 59, met | 59, met | 61, met | trunk report |
+| clk_smp flops behind a regional gate | at least 85 % | 92.8 % | 92.8 % | 92.8 % | 91.9 % | gated share |
+| Gate enables, every corner of both modes | slack at least 0, no exception | at least +0.415 ns | +0.386 ns | +0.502 ns | +0.415 ns | gate enables |
+| Full-load standard-cell power | 80 MHz: at most 85 % of release 1.3's; grade: energy per sample at most 105 % of release 1.4's; derivative: at most 105 % of release 1.4's 46.137 mW | 46.278 mW, 80.4 % | 48.242 mW, 81.6 % | 59.496 mW, 103.2 % | 47.536 mW, 103.0 % | power report |
+| Idle standard-cell power | at most 15 % of full load (80 MHz: at most release 1.3's) | 2.368 mW, 5.1 % | 2.428 mW, 5.0 % | 3.125 mW, 5.3 % | 3.274 mW, 6.9 % | power report |
+| Static IR drop per rail | 3 % | 0.28 % | 0.29 % | 0.36 % | 0.33 % (nine SRAMs at 3 mW) | sign-off, ir |
+| Spare share, farthest cell from a spare, control register from a repeater | compact: 1 to 2.5 %, 150 um, 150 um | | 2.44 %, 143.7 um, 140.6 um | 2.18 %, 143.8 um, 139.9 um | spare check |
 | Reacquisition, samples per clk_smp cycle | at most 16 cycles, 4.0 | 15, 4.0 | 15, 4.0 | 15, 4.0 | 15, 4.0 | specification 6.3, bench |
-| Placed cells | about 35,000 (grade 38,000, derivative 37,000) | 39,594 | 42,501 | 44,757 | 41,525 | sign-off |
+| Placed cells | about 35,000 (grade 38,000, derivative 37,000) | 43,028 | 47,103 | 49,433 | 44,685 | sign-off |
 | DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | sign-off |
-| Mutants caught (all, control) | 85 %, 70 % | 93.3 %, 95.0 % | 93.3 %, 95.0 % | 93.3 %, 95.0 % | 90.0 %, 95.0 % | sign-off, mutants |
+| Mutants caught (all, control) | 85 %, 70 % | 93.3 %, 90.0 % | 93.3 %, 90.0 % | 93.3 %, 90.0 % | 90.0 %, 95.0 % | sign-off, mutants |
 | Lines and branches covered | 90 % | 99.8 %, 99.0 % | 99.8 %, 99.0 % | 99.8 %, 99.0 % | 99.8 %, 99.0 % | sign-off, coverage |
-| Hand-off SDC against sign-off, read-back | 10 ps, 20 ps | 0.5 ps, passed | 0.5 ps, passed | 0.5 ps, passed | 0.5 ps, passed | hand-off checks |
+| Hand-off SDC against sign-off, read-back | 10 ps, 20 ps | 0.4 ps, passed | 0.5 ps, passed | 0.5 ps, passed | 0.5 ps, passed | hand-off checks |
 
-Placed cells rose by 4,300 to 5,400 in every level against release 1.6:
-synthesis gives about 3,900 cells more for the payload slots and wait
-entries, the sync crediting and the late windows, and the repair after
-placement the rest. The planned count is a plan figure; the limit is twice
-it.
+Placed cells rose by 3,400 to 4,700 in every level against release 1.7:
+synthesis gives about 3,400 cells more for the fourth payload slot and
+wait entry, the third context and the sequencer's four earlier frames, and
+the repair after placement the rest. The planned count is a plan figure;
+the limit is twice it.
 
 Lines of the release runs' logs (sign-off command, then the project's
 checks):
 
 ```
-r19, release 1.0's outline at b48ee63: make signoff, make release, make power-report
+r22, release 1.0's outline at 6cc0d5b: make signoff, make release, make power-report
 SIGNOFF PASS dwelltrack: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-CHECK idle_ratio PASS 6.0
-CHECK trunk_report PASS clk_smp=3.219/0.349,clk_fab=2.348/0.192,clk_cfg=2.847/0.281,gates=0.385/0.256/0.352,fine=56
-CHECK gated_share PASS 94.7
-CHECK handoff_sdc PASS 0.5ps
+CHECK idle_ratio PASS 5.1
+CHECK trunk_report PASS clk_smp=3.045/0.415,clk_fab=2.238/0.163,clk_cfg=2.696/0.273,gates=0.372/0.255/0.356,fine=59
+CHECK gated_share PASS 92.8
+CHECK handoff_sdc PASS 0.4ps
 PASS  record       21 of 21 items passed, 0 s
 SIGNOFF PASS dwelltrack: 30 passed; not applicable: frozen, rebuilt, levels, faults
-CHECK power_compare PASS 79.6/6.0
+CHECK power_compare PASS 80.4/5.1
 
-r19c, compact outline at ab98d32: the same with OUTLINE=compact
+r22c, compact outline at 6cc0d5b: the same with OUTLINE=compact
 SIGNOFF PASS dwelltrack_compact: 30 passed; not applicable: rebuilt, levels, faults, record
-CHECK idle_ratio PASS 5.2
+CHECK idle_ratio PASS 5.0
 LEF PINS PASS: outline and 211 pins equal to the reference
-CHECK trunk_report PASS clk_smp=3.076/0.304,clk_fab=2.424/0.245,clk_cfg=2.732/0.234,gates=0.392/0.270/0.354,leaves=2.684/2.154/2.378,fine=56
-CHECK gated_share PASS 94.7
+CHECK trunk_report PASS clk_smp=3.191/0.312,clk_fab=2.328/0.205,clk_cfg=2.598/0.245,gates=0.400/0.269/0.362,leaves=2.785/2.059/2.236,fine=59
+CHECK gated_share PASS 92.8
 CHECK handoff_sdc PASS 0.5ps
 PASS  record       21 of 21 items passed, 0 s
 SIGNOFF PASS dwelltrack_compact: 31 passed; not applicable: rebuilt, levels, faults
-CHECK power_compare PASS 80.8/5.2
+CHECK power_compare PASS 81.6/5.0
 
-r20, 100 MHz grade at b48ee63: the same with GRADE=100
+r23, 100 MHz grade at 6cc0d5b: the same with GRADE=100
 SIGNOFF PASS dwelltrack_100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-CHECK idle_ratio PASS 4.9
+CHECK idle_ratio PASS 5.3
 LEF PINS PASS: outline and 211 pins equal to the reference
-CHECK trunk_report PASS clk_smp=3.111/0.331,clk_fab=2.424/0.190,clk_cfg=2.870/0.258,gates=0.381/0.262/0.380,ports=0.148,fine=56
-CHECK gated_share PASS 94.7
+CHECK trunk_report PASS clk_smp=3.135/0.332,clk_fab=2.362/0.203,clk_cfg=2.872/0.204,gates=0.374/0.257/0.362,ports=0.133,fine=59
+CHECK gated_share PASS 92.8
 CHECK handoff_sdc PASS 0.5ps
 PASS  record       21 of 21 items passed, 0 s
 SIGNOFF PASS dwelltrack_100: 30 passed; not applicable: frozen, rebuilt, levels, faults
-CHECK power_compare PASS 104.9/4.9
+CHECK power_compare PASS 103.2/5.3
 
-r21, 1,024-slot derivative at b48ee63: the same with PLAN=1024, its sign-off run again alone
+r24, 1,024-slot derivative at 6cc0d5b: the same with PLAN=1024
 SIGNOFF PASS dwelltrack_plan1024: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 CHECK idle_ratio PASS 6.9
 LEF PINS PASS: 209 signal pins with the reference's names, edges and order
-CHECK trunk_report PASS clk_smp=3.375/0.392,clk_fab=2.389/0.208,clk_cfg=2.487/0.207,gates=0.370/0.260/0.356,ports=0.111,fine=58
-CHECK gated_share PASS 93.7
+CHECK trunk_report PASS clk_smp=3.174/0.395,clk_fab=2.297/0.249,clk_cfg=2.421/0.170,gates=0.376/0.256/0.358,ports=0.097,fine=61
+CHECK gated_share PASS 91.9
 CHECK handoff_sdc PASS 0.5ps
 PASS  record       21 of 21 items passed, 0 s
 SIGNOFF PASS dwelltrack_plan1024: 30 passed; not applicable: frozen, rebuilt, levels, faults
-CHECK power_compare PASS 101.4/6.9
+CHECK power_compare PASS 103.0/6.9
 ```
 
 The hand-off views are written by `make handoff` into build/handoff/, by
@@ -335,11 +327,11 @@ Weaknesses that stay open:
   the SRAM clocks gated and the meter's line turned into a ring, and does
   not take a reference as the candidate (runs, P2). The sign-off rtl check
   proves each netlist against release 1.4's RTL.
-* Of the 56 fine gates, 28 carry function: their registers have no load
+* Of the 59 fine gates, 30 carry function: their registers have no load
   condition behind the gate, so a gate held open breaks the function, which
-  the bench catches. The other 28 change only power when held open, which
+  the bench catches. The other 29 change only power when held open, which
   only the opening check catches, against the load shares of release 1.3
-  and the planned shares of release 1.4 (of release 1.7 for the gates of
+  and the planned shares of release 1.4 (of release 1.8 for the gates of
   the payload slots and wait entries, whose release 1.3 bounds are those of
   the groups they split or whose load they share) in one workload window;
   a gate that opened wider only outside that window would pass it.
@@ -391,13 +383,13 @@ Weaknesses of the 100 MHz grade found so far:
 * The held-low and held-open cases of fg_checks address the gate by its
   line in rtl/comparator.sv, since its name appears twice there under the
   grade's macro, so they must be written again when those lines move.
-* Release 1.7's grade reads 60.509 mW, 104.9 % of release 1.4's energy
-  per sample and 0.04 mW under the bound, with its recovery keeping
-  0.10 ns of setup slack (setup +0.150 ns at ss); with 0.30 ns it read
-  105.4 %. The repair's combinational power moved by up to 1.1 mW between
-  layouts of nearly the same netlist (run P3), so a later change that moves
-  the netlist can fail the bound without a fault of its own. Its clk_cfg
-  insertion keeps 130 ps to its 3.0 ns limit.
+* Release 1.8's grade reads 59.496 mW, 103.2 % of release 1.4's energy
+  per sample and 1.06 mW under the bound, with its recovery keeping
+  0.10 ns of setup slack (setup +0.096 ns at ss). Release 1.7's read
+  104.9 %, 0.04 mW under the bound: the repair's combinational power moved
+  by up to 1.1 mW between layouts of nearly the same netlist (run P3), so a
+  later change that moves the netlist can fail the bound without a fault of
+  its own. Its clk_cfg insertion keeps 128 ps to its 3.0 ns limit.
 * The grade's enable register `open_match` stands in the tracker, about
   1 mm from the gate bank where g_fe, g_corr and g_meter stand, not beside
   them. Its enables keep 3.0 ns or more at 10 ns. fg_search's enable,
@@ -446,13 +438,6 @@ Weaknesses found in release 1.6:
 
 Weaknesses found in release 1.7:
 
-* The tracker holds two waiting contexts. With |o_b + phi| above about
-  232 samples and monitored slots at the minimum spacing, the next two
-  slots are taken before the dwell in search has updated the loop, and a
-  third finds both entries in use and is lost without a record or a count,
-  although section 6.1 allows 256 samples. This was found by reasoning from
-  the take and prediction cycles and not run; release 1.7 leaves the queue
-  as it was.
 * A window opens late only for a dwell that a frame sync moved closer to
   the dwell before it (its shift epoch differs). A window late for another
   cause, a plan that breaks the minimum spacing or a loop update that moves
@@ -460,12 +445,6 @@ Weaknesses found in release 1.7:
   counted in DROPS. No case of the bench gives a window up, since the model
   rejects such spacing, so that count is checked by no run (bench README,
   section 7).
-* A frame shorter than 113 cycles can have its sync credited to a later
-  frame, since then two predicted frame starts can lie within 16 cycles of
-  one sync (specification, section 5.3).
-* That three payload slots suffice rests on the reasoning of design review
-  DW-1 (offsets within 256 samples and the spacing of section 6.3); the
-  meter asserts that a slot is taken again only after its payload.
 * For a slot of 21 cycles the late path's c_p + 16 never comes after
   c_s + 17 at o_b = 0, so a record of such a slot written two cycles early
   would go unseen by the comparison monitor.
@@ -475,13 +454,29 @@ Weaknesses found in release 1.7:
   section 7). The gate check and the opening check cover the first and
   last.
 * The metal-only patches of earlier releases' layouts, revision 1 and the
-  drills, are left out of CI and of release 1.7's runs, since the new
+  drills, are left out of CI and of the runs of releases 1.7 and 1.8, since the new
   layouts do not use them. Their targets (`make revision-1`,
   `revision-1-signoff`, `drill-e2`) stay in the Makefile and were last run
   at `991ccca` (run r17), where revision 1's sign-off failed as described
-  above; revision 1 and the drills also keep the faults that release 1.7
-  mends, and the drills' sign-off rows stand in tb/pending for that
+  above; revision 1 and the drills also keep the faults that releases 1.7 and
+  1.8 mend, and the drills' sign-off rows stand in tb/pending for that
   reason.
+
+Weaknesses found in release 1.8:
+
+* That four payload slots, four wait entries and three tracker contexts
+  suffice, and that a sync's frame lies at most four frames back, rests on
+  the reasoning of design review DW-7 to DW-9 from the ranges of the
+  specification; the meter, the comparator, the tracker and the sequencer
+  assert each of them in every run, and the cases reach each bound.
+* The clock trunk's rules were changed three times for release 1.8's
+  netlist (run record R22, section 1), each time for a cause read in the
+  trunk report, and the four levels' insertion moved by up to 0.9 ns
+  between layouts of nearly the same netlist. A later RTL change can move
+  a level over its bound without a fault of its own.
+* The compact outline alone bounds the span of a fine gate's own leaves
+  (300 um); the other levels keep release 1.4's split, which their clock
+  slew checks pass in release 1.8's layouts.
 
 ## The 100 MHz grade
 
@@ -502,10 +497,11 @@ own, so that no tap stands a stage deeper than a lone one (run record G2
 Layouts of the 100 MHz grade, release 1.6). Release 1.7 lays it out again
 with the mended RTL, and its recovery keeps 0.10 ns of setup slack, where
 the 80 MHz levels keep 0.30 ns, to hold its energy per sample within the
-bound (run record P3). Its figures are in the table above.
+bound (run record P3). Release 1.8 lays it out with release 1.8's RTL and
+trunk rules (run record R22). Its figures are in the table above.
 
-![Routed layout of the 100 MHz grade, release 1.7, run r20](doc/layout_100.png)
-![Registers that form the grade's enables a cycle early (red) and the gates they open (cyan), release 1.7, run r20](doc/layout_100_enables.png)
+![Routed layout of the 100 MHz grade, release 1.8, run r23](doc/layout_100.png)
+![Registers that form the grade's enables a cycle early (red) and the gates they open (cyan), release 1.8, run r23](doc/layout_100_enables.png)
 
 ## The 1,024-slot derivative
 
@@ -530,7 +526,7 @@ slot 511 has frame_end clear over a stale upper half (make
 check-plan-compare), and runs 23 mutants of its new logic (make
 check-plan1024-mutants).
 
-![Routed layout of the 1,024-slot derivative, release 1.7, run r21](doc/layout_plan1024.png)
+![Routed layout of the 1,024-slot derivative, release 1.8, run r24](doc/layout_plan1024.png)
 
 ## Closed and open
 
@@ -591,8 +587,17 @@ specification (sections 2.3, 4.2 and 5.3), the interface description
 rows in tb/pending are the drills', whose RTL is release 1.2's; nothing is
 pending in the sign-off command's list of the four levels.
 
-Open: the weaknesses listed above, among them the tracker's queue of two
-contexts at large offsets, and the grade's power margin.
+Release 1.8 closes the three faults of release 1.7's repairs (a fourth
+dwell in a payload at the edge of the offset range, a third waiting context
+in the tracker, and frame syncs of short frames) in every level, each with
+a case of the bench that fails on release 1.7's RTL and an entry in design
+review results section 12; the sequencer's timing at 10 ns; the clock
+trunk rules that release 1.8's netlist needed and the port buffers of a
+split port net; the four levels laid out and signed off again (run record
+R22 Release 1.8); and the document corrections of the specification
+(sections 2.3 and 6.3) and the integration notes (section 13). The only
+rows in tb/pending are the drills', whose RTL is release 1.2's; nothing is
+pending in the sign-off command's list of the four levels.
 
 Open: the weaknesses listed above.
 

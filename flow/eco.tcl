@@ -68,6 +68,85 @@ if {[dict get $found setup_ss] < 0 || [dict get $found hold_ss] < 0 || [dict get
 }
 
 # ============================================================================
+# Weak drivers
+# ============================================================================
+
+# The repair above keeps cells of drive 1 or 2 that end a failing path on a
+# long wire, where an edge of 0.6 to 0.7 ns at ss costs twice the delay of a
+# larger drive and lengthens the setup time of the register behind. Each
+# cell on a failing path whose output edge is slower than weak_edge, and
+# each driver of a net over eco_transition, takes the next drive of its
+# family, for up to three rounds while setup at ss fails.
+set weak_edge 0.40
+
+set drives {}
+foreach cell [get_lib_cells */sky130_fd_sc_hd__*] {
+    if {[regexp {^(sky130_fd_sc_hd__[a-z0-9]+(?:_[a-z0-9]+)*?)_([0-9]+)$} [get_name $cell] -> family drive]} {
+        dict lappend drives $family $drive
+    }
+}
+dict for {family sizes} $drives { dict set drives $family [lsort -integer -unique $sizes] }
+
+proc next_drive {inst} {
+    global drives
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} { return "" }
+    if {[regexp {clkbuf|clkinv|dlclkp|dly|diode|fill|tap|decap|conb} $master]} { return "" }
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+(?:_[a-z0-9]+)*?)_([0-9]+)$} $master -> family drive]} { return "" }
+    foreach larger [dict get $drives $family] {
+        if {$larger > $drive} { return ${family}_$larger }
+    }
+    return ""
+}
+
+proc weak_drivers {} {
+    global weak_edge eco_transition
+    set found [dict create]
+    foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $weak_edge} continue
+            set inst [sta::sta_to_db_inst [get_property $pin instance]]
+            set larger [next_drive $inst]
+            if {$larger ne ""} { dict set found [$inst getName] $larger }
+        }
+    }
+    with_output_to_variable slews { report_check_types -max_slew -violators }
+    foreach {- name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $slews] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin] || [get_property $pin direction] ne "output"} {
+            set pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
+        }
+        if {![llength $pin]} continue
+        set inst [sta::sta_to_db_inst [get_property $pin instance]]
+        set larger [next_drive $inst]
+        if {$larger ne "" && [get_property $pin slew_max] > $eco_transition} { dict set found [$inst getName] $larger }
+    }
+    return $found
+}
+
+for {set round 0} {$round < 3 && [dict get $found setup_ss] < 0} {incr round} {
+    set weak [weak_drivers]
+    if {![dict size $weak]} break
+    global_route -start_incremental
+    dict for {name larger} $weak {
+        set inst [$block findInst $name]
+        replace_cell $inst $larger
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    puts "ECO round [expr {$round + 1}] takes the next drive at [dict size $weak] weak drivers"
+    detailed_placement
+    global_route -end_incremental
+    global_connect
+    detailed_route -output_drc $flow_dir/reports/eco_drc.rpt \
+        -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+    set found [findings weak_[expr {$round + 1}]]
+}
+
+# ============================================================================
 # Antennas
 # ============================================================================
 

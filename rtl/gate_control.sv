@@ -126,13 +126,15 @@ module gate_control
   logic [BACK_FRAMES-1:0] back_hit;
   logic [COUNT_WIDTH-1:0] back_origin    [BACK_FRAMES];
   logic [COUNT_WIDTH-1:0] credit_origin;
-  logic [COUNT_WIDTH-1:0] credit_window;
   logic                   credit_back;
-  logic [COUNT_WIDTH-1:0] cur_distance;
-  logic                   moved_earlier;
-  logic                   shift_epoch;
-  logic                   epoch_now;
-  logic                   lead_epoch;
+  logic [COUNT_WIDTH-1:0] handed_lead;
+  logic [COUNT_WIDTH-1:0] handed_span;
+  logic                   handed_valid;
+  logic                   handed_epoch;
+  logic [COUNT_WIDTH-1:0] planned_lead;
+  logic [COUNT_WIDTH-1:0] lead_shift;
+  logic                   held_back;
+  logic                   moved_closer;
   logic                   fold;
   logic [COUNT_WIDTH-1:0] offset;
   logic [COUNT_WIDTH-1:0] offset_next;
@@ -266,9 +268,9 @@ module gate_control
   assign slot_class  = slot_word[25:24];
   assign slot_beam   = slot_word[23:16];
   assign slot_length = slot_word[15:0];
-  assign slot_lead   = lead;
+  assign slot_lead   = held_back ? planned_lead - COUNT_WIDTH'(SYNC_WINDOW) : lead;
   assign slot_frame  = frame_count[FRAME_WIDTH-1:0];
-  assign slot_epoch  = lead_epoch;
+  assign slot_epoch  = handed_epoch ^ moved_closer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -375,11 +377,9 @@ module gate_control
 
   always_comb begin
     credit_origin = sync_count - 1'b1;
-    credit_window = '0;
     for (int back = BACK_FRAMES - 1; back >= 0; back--) begin
       if (back_hit[back]) begin
         credit_origin = back_origin[back];
-        credit_window = back_window[back];
       end
     end
   end
@@ -406,22 +406,6 @@ module gate_control
       for (int back = 1; back < BACK_FRAMES; back++) begin
         back_bias_next[back] = back_bias_now[back-1];
       end
-    end
-  end
-
-  // The shift epoch changes at every sync that moves the frame earlier while
-  // running. A slot carries the epoch of its fetch, so that the tracker can
-  // tell a dwell that a sync moved closer to the dwell before it.
-  assign cur_distance  = sync_count - 1'b1 - origin;
-  assign moved_earlier = running & sync_event
-                       & (credit_back ? (credit_window < COUNT_WIDTH'(SYNC_WINDOW)) : cur_distance[COUNT_WIDTH-1]);
-  assign epoch_now     = shift_epoch ^ moved_earlier;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      shift_epoch <= 1'b0;
-    end else begin
-      shift_epoch <= epoch_now;
     end
   end
 
@@ -462,11 +446,36 @@ module gate_control
     end
   end
 
-  always_ff @(posedge clk_lead or negedge rst_n) begin
+  // Spacing to the monitored slot handed before. handed_lead is the lead
+  // that the tracker took for that slot, and handed_span the sum of the
+  // lengths of the slots taken since its take began, so planned_lead is
+  // where the slot waiting now would lead by the plan. Each of its fetch
+  // and the earlier slot's fetch takes the syncs that came before it, so
+  // the syncs between the two fetches move only the slot waiting now. Two
+  // syncs within SYNC_WINDOW cycles of their frame starts can come between,
+  // and the slot is then handed at most SYNC_WINDOW cycles closer than the
+  // plan, the distance that one sync gives. A slot handed closer than the
+  // plan flips the epoch, so that the tracker sees it moved.
+  assign planned_lead = handed_lead + handed_span;
+  assign lead_shift   = lead - planned_lead;
+  assign held_back    = handed_valid & (&lead_shift[COUNT_WIDTH-1:5]) & ~lead_shift[4];
+  assign moved_closer = handed_valid & lead_shift[COUNT_WIDTH-1];
+
+  always_ff @(posedge clk_slot or negedge rst_n) begin
     if (!rst_n) begin
-      lead_epoch <= 1'b0;
-    end else if (fetch) begin
-      lead_epoch <= epoch_now;
+      handed_valid <= 1'b0;
+      handed_epoch <= 1'b0;
+      handed_lead  <= '0;
+      handed_span  <= '0;
+    end else if (start) begin
+      handed_valid <= 1'b0;
+    end else if (slot_take) begin
+      handed_valid <= 1'b1;
+      handed_epoch <= slot_epoch;
+      handed_lead  <= slot_lead;
+      handed_span  <= COUNT_WIDTH'(slot_word[15:0]);
+    end else if (take) begin
+      handed_span  <= handed_span + COUNT_WIDTH'(slot_word[15:0]);
     end
   end
 

@@ -124,12 +124,13 @@ module tracker
   // Context queue
   // ==========================================================================
 
-  // Three contexts can wait here. A context waits from the take of its slot,
-  // LEAD_CYCLES before the slot's start, to its prediction, five cycles
-  // after the peak of the dwell before, and with o_b + phi up to 256 samples
-  // and dwells at the minimum spacing the next three slots can be taken by
-  // then.
-  localparam int ENTRIES = 3;
+  // Four contexts can wait here. A context waits from the take of its slot,
+  // up to LEAD_CYCLES + 16 cycles before the start that it is handed, to its
+  // prediction, five cycles after the peak of the dwell before. With
+  // o_b + phi up to 256 samples and dwells that frame syncs have brought
+  // 16 cycles closer than the minimum spacing, the next four slots can be
+  // taken by then, and no fifth.
+  localparam int ENTRIES = 4;
 
   logic [ENTRIES-1:0]     entry_valid;
   logic [ENTRIES-1:0]     entry_ready;

@@ -73,11 +73,11 @@
     "plusargs": [
       "+test=workload",
       "+test=tracking",
-      "+test=plan+sync_credit+early_sync+short_frames",
+      "+test=plan+sync_credit+early_sync+short_frames+sync_pairs",
       "+test=regport",
       "+test=pattern",
       "+test=log",
-      "+test=threshold+late_payload+short_payload+short_header+short_span+held_end+four_payloads+three_contexts",
+      "+test=threshold+late_payload+short_payload+short_header+short_span+held_end+four_payloads+three_contexts+four_contexts",
       "+test=reset_smp",
       "+test=reset_fab",
       "+test=reset_cfg",

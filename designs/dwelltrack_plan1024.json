@@ -74,11 +74,11 @@
     "plusargs": [
       "+test=plan1024/workload",
       "+test=plan1024/tracking",
-      "+test=plan1024/plan+plan1024/depth+plan1024/sync_credit+plan1024/early_sync+plan1024/short_frames",
+      "+test=plan1024/plan+plan1024/depth+plan1024/sync_credit+plan1024/early_sync+plan1024/short_frames+plan1024/sync_pairs",
       "+test=plan1024/regport+plan1024/boundary",
       "+test=plan1024/pattern",
       "+test=plan1024/log",
-      "+test=plan1024/threshold+plan1024/late_payload+plan1024/short_payload+plan1024/short_header+plan1024/short_span+plan1024/held_end+plan1024/four_payloads+plan1024/three_contexts",
+      "+test=plan1024/threshold+plan1024/late_payload+plan1024/short_payload+plan1024/short_header+plan1024/short_span+plan1024/held_end+plan1024/four_payloads+plan1024/three_contexts+plan1024/four_contexts",
       "+test=plan1024/reset_smp",
       "+test=plan1024/reset_fab",
       "+test=plan1024/reset_cfg",

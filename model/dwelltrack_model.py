@@ -16,6 +16,8 @@ SEARCH_REACH = 64
 MIN_GAP_SAMPLES = 64
 SYNC_REACH = 16
 LATE_WINDOW_LIMIT = 16
+REACQUISITION_CYCLES = 16
+TRACKER_CONTEXTS = 4
 FAB_RESET_MARGIN = 20
 OPERATING_RANGE = 256
 SLOT_COUNT = 512
@@ -495,8 +497,11 @@ class Dwell:
     lost: bool = False
     given_up: bool = False
     late: int = 0
-    moved: int = 0
+    shift: int = 0
+    closer: bool = False
+    held: bool = False
     moves: int = 0
+    fetch_cycle: int = None
     record_due: int = None
     window_first: int = None
     window_last: int = None
@@ -669,8 +674,8 @@ class Slot:
     word: int
     start: int
     offset: int
-    moved: int = 0
     moves: int = 0
+    fetch_cycle: int = None
 
 
 class Model:
@@ -798,6 +803,9 @@ class Model:
             self._host(cycle)
         if self.ended is None:
             self.errors.append("run ended before the END operation")
+        for dwell, count in self.context_counts():
+            if count > TRACKER_CONTEXTS:
+                self.errors.append(f"{count} contexts wait when dwell {dwell.index} is predicted")
         return self
 
     def error(self, text):
@@ -812,7 +820,8 @@ class Model:
         self.frame_count = 0
         self.origin = 0
         self.earlier_origins = []
-        self.moved = 0
+        self.handed_start = None
+        self.handed_span = 0
         self.next_slot = 0
         self.next_offset = 0
         self.frame_total = 0
@@ -865,7 +874,6 @@ class Model:
             for index in range(len(self.earlier_origins) - moving, len(self.earlier_origins)):
                 self.earlier_origins[index] = (self.earlier_origins[index] + shift) % COUNTER_MOD
             if shift:
-                self.moved += shift
                 self.sync_moves.append(shift)
         if self.pending is not None and count == (self.pending.start - LEAD_CYCLES) % COUNTER_MOD:
             self._take(cycle, skipped=False)
@@ -904,7 +912,7 @@ class Model:
             self.error(f"fetch of unwritten plan word {self.next_slot} in bank {self.active_bank}")
             word = plan_word(0xFFFF, frame_end=True)
         start = (self.origin + self.next_offset) % COUNTER_MOD
-        self.pending = Slot(self.next_slot, word, start, self.next_offset, self.moved, len(self.sync_moves))
+        self.pending = Slot(self.next_slot, word, start, self.next_offset, len(self.sync_moves), cycle)
         if self.first_frame and plan_fields(word)["monitor"]:
             room = (start - self.origin) % COUNTER_MOD
             if 88 <= room <= 108:
@@ -918,14 +926,20 @@ class Model:
         fields = plan_fields(slot.word)
         self.takes.append((cycle, slot.index, skipped, bool(fields["monitor"])))
         if fields["monitor"] and not skipped:
+            start, shift = self._handed_start(slot)
             dwell = Dwell(index=len(self.dwells), slot=slot.index, word=slot.word,
-                          start=slot.start, origin=self.origin, frame=self.frame_count,
+                          start=start, origin=self.origin, frame=self.frame_count,
                           take_cycle=cycle, epoch=self.epoch, beam=fields["beam"],
                           expected=fields["expected"], length=fields["length"],
-                          moved=slot.moved, moves=slot.moves)
+                          shift=shift, closer=shift < 0, held=start != slot.start, moves=slot.moves,
+                          fetch_cycle=slot.fetch_cycle)
             self.dwells.append(dwell)
             self.awaiting.append(dwell)
             self._schedule(cycle + self.latency.predict, self._predict_ready)
+            self.handed_start = start
+            self.handed_span = fields["length"]
+        else:
+            self.handed_span += fields["length"]
         if fields["frame_end"] or slot.index == self.depth - 1:
             # The next frame takes the plan depth in force at this take.
             self.frame_count += 1
@@ -941,6 +955,18 @@ class Model:
             self.next_offset = slot.offset + fields["length"]
         self.pending = None
         self.fetch_cycle = cycle + self.latency.fetch
+
+    def _handed_start(self, slot):
+        """Start handed to the tracker and its distance from the plan's
+        spacing to the monitored slot handed before. Syncs that moved the
+        slot 17 to 32 cycles closer give it a start 16 cycles closer."""
+        if self.handed_start is None:
+            return slot.start, 0
+        planned = (self.handed_start + self.handed_span) % COUNTER_MOD
+        distance = to_signed(slot.start - planned, 24)
+        if -2 * SYNC_WINDOW <= distance < -SYNC_WINDOW:
+            return (planned - SYNC_WINDOW) % COUNTER_MOD, -SYNC_WINDOW
+        return slot.start, distance
 
     def _swap_request(self, cycle):
         if not self.running:
@@ -1006,12 +1032,12 @@ class Model:
                 self.error(f"dwell {dwell.index} follows dwell {previous.index} by {dwell.gap} samples")
 
         # A window whose opening compare has passed is searched in full when
-        # a sync between its fetch and the previous dwell's moved it earlier
-        # (an odd count of such moves) and it is late by at most
-        # LATE_WINDOW_LIMIT cycles, else given up and counted.
+        # it was handed closer to the previous dwell than the plan spaces
+        # them and it is late by at most LATE_WINDOW_LIMIT cycles, else
+        # given up and counted.
         open_target = (dwell.prediction_bench - 69) >> 2
         dwell.late = cycle + 1 - open_target
-        if dwell.late > 0 and (dwell.late > LATE_WINDOW_LIMIT or not self._moved_closer(previous, dwell)):
+        if dwell.late > 0 and (dwell.late > LATE_WINDOW_LIMIT or not dwell.closer):
             dwell.given_up = True
             dwell.settle_cycle = cycle + 1
             self.log.drops = min(self.log.drops + 1, 0xFFFF)
@@ -1021,18 +1047,19 @@ class Model:
         last = dwell.prediction_bench + 2 * length + 63
         self._schedule(last // 4 + self.latency.search, lambda now, d=dwell: self._search(d, now))
 
-    def _moved_closer(self, previous, dwell):
-        if previous is None:
-            return False
-        moves = self.sync_moves[previous.moves:dwell.moves]
-        return sum(1 for move in moves if move < 0) % 2 == 1
-
     def _sync_gap(self, previous, dwell):
         # A gap below the minimum is legal when only frame syncs within
-        # SYNC_REACH cycles of the predicted frame start shrank it.
-        planned = dwell.gap - 4 * (dwell.moved - previous.moved)
-        moves = self.sync_moves[previous.moves:dwell.moves]
-        return bool(moves) and planned >= MIN_GAP_SAMPLES and all(abs(move) <= SYNC_REACH for move in moves)
+        # SYNC_REACH cycles of the predicted frame start shrank it, and the
+        # dwell was handed at most SYNC_REACH cycles closer than the plan.
+        # A slot held back hands the rest of its move on to the next one, so
+        # the syncs are counted from the fetch of the last dwell not held.
+        planned = dwell.gap - 4 * dwell.shift
+        first = previous
+        while first.held and first.index > 0 and self.dwells[first.index - 1].epoch == dwell.epoch:
+            first = self.dwells[first.index - 1]
+        moves = self.sync_moves[first.moves:dwell.moves]
+        return (-SYNC_REACH <= dwell.shift < 0 and planned >= MIN_GAP_SAMPLES
+                and all(abs(move) <= SYNC_REACH for move in moves))
 
     def _search(self, dwell, cycle):
         if dwell.lost:
@@ -1479,6 +1506,28 @@ class Model:
             if written > cycle:
                 return written + FLAG_LATENCY, index
         return None
+
+    def context_counts(self):
+        """Contexts waiting in the tracker when each dwell is predicted,
+        counted to the latest cycle that the block may predict it in:
+        REACQUISITION_CYCLES after the last correlation sample of the dwell
+        before, or the model's own cycle where that dwell was not searched."""
+        counts = []
+        for dwell in self.dwells:
+            if dwell.predict_cycle is None:
+                continue
+            previous = self.dwells[dwell.index - 1] if dwell.index > 0 else None
+            latest = dwell.predict_cycle
+            if previous is not None and previous.epoch == dwell.epoch and previous.search_cycle is not None:
+                last = (previous.prediction_bench + 2 * self.length + 63) >> 2
+                latest = max(latest, last + REACQUISITION_CYCLES)
+            waiting = 0
+            for other in self.dwells[dwell.index:]:
+                if other.epoch != dwell.epoch or other.take_cycle > latest:
+                    break
+                waiting += 1
+            counts.append((dwell, waiting))
+        return counts
 
     def dwell_windows(self):
         """Take cycle, last correlation cycle and last payload cycle of each

@@ -8,6 +8,7 @@ import hashlib
 import math
 import random
 import sys
+import textwrap
 from dataclasses import dataclass, field, replace
 from pathlib import Path
 
@@ -2979,8 +2980,202 @@ class ShortFrames(Scenario):
 RULES_18_SCENARIOS = [FourPayloads, ThreeContexts, ShortFrames]
 
 
+# =============================================================================
+# Cases of release 1.9's rules
+# =============================================================================
+
+# Frames of early syncs in the context and sync pair cases, and frames run
+# with no sync before rst_smp_n ends a part
+EARLY_FRAMES = 40
+FREE_FRAMES = 6
+
+# A record is pending in the log from 3 to 53 cycles after its payload end
+# over the latency sets, so a part ends this many cycles plus half a frame
+# after a payload end, in the gap before the next record.
+RECORD_QUIET = 28
+
+# Seed of the random sync offsets, one that brings two syncs between the
+# fetches of two slots in each plan of the random parts
+SYNC_SEED = 26
+
+
+def early_shifts(first, frames, shift):
+    return {index: shift for index in range(first, frames)}
+
+
+class SyncParts(Scenario):
+    """Parts of one plan each, started from a stopped sequencer and ended
+    with rst_smp_n alone after the last record is out."""
+
+    pinned_latency = {"fetch": dm.BLOCK_FETCH}
+
+    def __init__(self):
+        super().__init__()
+        self.restart = None
+        self.parts = []
+        self.sync_rng = random.Random(SYNC_SEED)
+
+    def part(self, words, shifts, frames, note):
+        script = self.script
+        self.load_plan(words, at=self.restart)
+        script.write(CTRL, SWAP, note=f"{note} goes live at once")
+        self.frame = frame_length(words)
+        syncs = self.frame_syncs(script.bound + 50, frames, shifts)
+        self.syncs += syncs
+        self.parts.append((note, len(self.parts)))
+
+        # The part ends in the gap after the record of the fifth frame with
+        # no sync.
+        monitored = next(slot for slot, word in enumerate(words) if word >> 30 & 1)
+        fields = dm.plan_fields(words[monitored])
+        offset = self.beams[fields["beam"]].offset
+        start = syncs[-1] + (FREE_FRAMES - 1) * self.frame + slot_start(words, monitored)
+        payload_end = start + fields["length"] + offset // 4
+        script.drops(at=syncs[-1] + (FREE_FRAMES - 2) * self.frame, note=f"{note}: no window given up")
+        stop = payload_end + RECORD_QUIET + self.frame // 2
+        script.reset(dm.RESET_SMP, at=stop, cut=True, note=f"clk_smp reset after {note}")
+        self.restart = stop + 150
+
+    def finish(self):
+        # Syncs near takes are part of the case.
+        self.trials_from = self.syncs[0]
+        self.script.end(at=self.restart)
+        self.cycles = self.restart + 200
+
+    def extra_checks(self, model):
+        problems = []
+        for note, epoch in self.parts:
+            frames = [d.frame for d in model.dwells if d.epoch == epoch and d.result is not None]
+            if not frames or frames != list(range(frames[0], frames[0] + len(frames))):
+                problems.append(f"{note}: records of frames {frames}")
+        for dwell in model.dwells:
+            if dwell.given_up:
+                problems.append(f"epoch {dwell.epoch} frame {dwell.frame}: window given up")
+            elif dwell.result is not None and (not dwell.detected or dwell.error != 0):
+                problems.append(f"epoch {dwell.epoch} frame {dwell.frame}: detected {dwell.detected}, "
+                                f"error {dwell.error}")
+        return problems
+
+    def held(self, model, epoch):
+        return [d.frame for d in model.dwells if d.epoch == epoch and d.held]
+
+
+class FourContexts(SyncParts):
+    name = "four_contexts"
+    summary = [
+        "Four contexts waiting in the tracker. Beam 34 has offset +256 samples, LOOP has",
+        "kp_shift and ki_shift 15, miss_limit 4 and tolerance 40, and every header is at its",
+        "prediction, so phi stays 0. In each of two parts the syncs come at the predicted",
+        "frame starts for {on_time} frames, then each sync 16 cycles before the start predicted",
+        "after the sync before, for {early_frames} frames.",
+        "",
+        "Part 1, plan of 68 cycles: slot 0 unmonitored (16 cycles), slot 1 beam 34 (class 2, 52",
+        "cycles, frame_end). With the early syncs the monitored dwells come 52 cycles apart,",
+        "and four contexts wait when a dwell is predicted.",
+        "",
+        "Part 2, plan of one slot of 68 cycles (beam 34, class 2, frame_end). With the early",
+        "syncs two syncs come between every other pair of fetches, and that slot is handed",
+        "16 cycles after its S_i and taken 112 cycles before the start handed. The dwells",
+        "come 52 cycles apart, and four contexts wait again.",
+        "",
+        "After its last sync each part runs {free} frames with no sync, in which DROPS is read,",
+        "and rst_smp_n alone ends the part once the record of the fifth has left. One record",
+        "a frame, and DROPS stays 0.",
+    ]
+    on_time = 20
+
+    def build(self):
+        script = self.script
+        self.new_beam(34, offset=256)
+        self.load_beam(34)
+        script.write(dm.ADDR_LOOP, 0x002804FF, note="loop shifts 15, miss_limit 4, tolerance 40")
+        frames = self.on_time + EARLY_FRAMES
+        shifts = early_shifts(self.on_time, frames, -dm.SYNC_WINDOW)
+        self.part([PLAN(16), PLAN(52, True, 2, 34, frame_end=True)], shifts, frames, "plan of two slots")
+        self.part([PLAN(68, True, 2, 34, frame_end=True)], shifts, frames, "plan of one slot")
+        self.finish()
+        self.facts.update(on_time=self.on_time, early_frames=EARLY_FRAMES, free=FREE_FRAMES)
+
+    def extra_checks(self, model):
+        problems = super().extra_checks(model)
+        counts = model.context_counts()
+        for note, epoch in self.parts:
+            four = [dwell.frame for dwell, count in counts
+                    if dwell.epoch == epoch and count == dm.TRACKER_CONTEXTS]
+            if len(four) < EARLY_FRAMES // 2:
+                problems.append(f"{note}: four contexts wait only at the dwells of frames {four}")
+        if len(self.held(model, 1)) < EARLY_FRAMES // 4:
+            problems.append(f"plan of one slot: slots held back in frames {self.held(model, 1)} only")
+        return problems
+
+
+class SyncPairs(SyncParts):
+    name = "sync_pairs"
+    summary = [
+        "Two frame syncs between the fetches of two monitored slots. Beam 34 has offset 0,",
+        "LOOP has kp_shift and ki_shift 15, miss_limit 4 and tolerance 40, and every header is",
+        "at its prediction. Each part runs a plan of one monitored slot (beam 34, class 2,",
+        "frame_end), whose next frame's slot is fetched a frame before its take. An early",
+        "sync is early against the start predicted after the sync before.",
+        "",
+        "Part 1, slots of 68 cycles, {on_time} frames with syncs on time, then {early_frames} with",
+        "every sync 16 cycles early. Two syncs then come between every other pair of",
+        "fetches and move the second slot 32 cycles closer, and it is handed 16 cycles",
+        "closer than the plan.",
+        "",
+        "Part 2, slots of 76 cycles, {early_frames} frames with every sync 10 cycles early.",
+        "",
+        "Parts 3 to 5, slots of {lengths} cycles, {early_frames} frames each with every sync at a",
+        "random offset from -16 to 16 cycles (seed {seed}). The offsets of the second and later",
+        "syncs, in cycles, are:",
+        "{random}",
+        "",
+        "After its last sync each part runs {free} frames with no sync, in which DROPS is read,",
+        "and rst_smp_n alone ends the part once the record of the fifth has left. One record",
+        "a frame in every part, and DROPS stays 0.",
+    ]
+    on_time = 20
+    random_lengths = (80, 90, 68)
+
+    def build(self):
+        script = self.script
+        self.new_beam(34, offset=0)
+        self.load_beam(34)
+        script.write(dm.ADDR_LOOP, 0x002804FF, note="loop shifts 15, miss_limit 4, tolerance 40")
+
+        frames = self.on_time + EARLY_FRAMES
+        shifts = early_shifts(self.on_time, frames, -dm.SYNC_WINDOW)
+        self.part([PLAN(68, True, 2, 34, frame_end=True)], shifts, frames, "68-cycle plan, syncs 16 early")
+        shifts = early_shifts(1, EARLY_FRAMES, -10)
+        self.part([PLAN(76, True, 2, 34, frame_end=True)], shifts, EARLY_FRAMES, "76-cycle plan, syncs 10 early")
+
+        texts = []
+        for length in self.random_lengths:
+            shifts = {index: self.sync_rng.randint(-dm.SYNC_WINDOW, dm.SYNC_WINDOW)
+                      for index in range(1, EARLY_FRAMES)}
+            self.part([PLAN(length, True, 2, 34, frame_end=True)], shifts, EARLY_FRAMES,
+                      f"{length}-cycle plan, random syncs")
+            offsets = " ".join(f"{shifts[index]:+d}" for index in sorted(shifts))
+            texts += textwrap.wrap(f"{length} cycles: {offsets}", 88, subsequent_indent="  ")
+        self.finish()
+        self.facts.update(on_time=self.on_time, early_frames=EARLY_FRAMES, free=FREE_FRAMES, seed=SYNC_SEED,
+                          lengths=", ".join(str(length) for length in self.random_lengths[:-1])
+                          + f" and {self.random_lengths[-1]}",
+                          random="\n".join(texts))
+
+    def extra_checks(self, model):
+        problems = super().extra_checks(model)
+        if len(self.held(model, 0)) < EARLY_FRAMES // 4:
+            problems.append(f"68-cycle plan: slots held back in frames {self.held(model, 0)} only")
+        return problems
+
+
+RULES_19_SCENARIOS = [FourContexts, SyncPairs]
+
+
 SCENARIOS = [Workload, Tracking, PlanSwap, RegisterPort, PatternRace, DwellLogRun, Threshold,
-             ResetSmp, ResetFab, ResetCfg, ResetMinimum, Masks, StaleHigh] + RULE_SCENARIOS + RULES_18_SCENARIOS
+             ResetSmp, ResetFab, ResetCfg, ResetMinimum, Masks, StaleHigh] + RULE_SCENARIOS + RULES_18_SCENARIOS \
+            + RULES_19_SCENARIOS
 
 
 # =============================================================================
@@ -3354,7 +3549,7 @@ DERIVATIVE_SCENARIOS = [
     on_derivative(PatternRace), on_derivative(DwellLogRun), on_derivative(Threshold),
     on_derivative(ResetSmp), on_derivative(ResetFab), on_derivative(ResetCfg), on_derivative(ResetMinimum),
     on_derivative(Masks), PlanDepth, PlanBoundary, StaleHighPlan1024,
-] + [on_derivative(scenario) for scenario in RULE_SCENARIOS + RULES_18_SCENARIOS]
+] + [on_derivative(scenario) for scenario in RULE_SCENARIOS + RULES_18_SCENARIOS + RULES_19_SCENARIOS]
 
 
 def main():

@@ -754,11 +754,25 @@ class Rules17(unittest.TestCase):
         self.assertIsNotNone(late.record_cycle)
         self.assertEqual(model.drops.value, 0)
 
-    def test_window_given_up_beyond_16_cycles(self):
+    def test_window_held_back_for_a_sync_21_early(self):
+        # The slot moved 21 cycles closer is handed 16 closer and searched,
+        # but a sync that early is outside the specification.
         model = self.early_frames(21)
         self.assertEqual(len(model.errors), 1)
         self.assertIn("follows dwell", model.errors[0])
         late = [d for d in model.dwells if d.frame == 2 and d.slot == 2][0]
+        self.assertTrue(late.held)
+        self.assertEqual(late.shift, -dm.SYNC_WINDOW)
+        self.assertTrue(1 <= late.late <= dm.LATE_WINDOW_LIMIT)
+        self.assertIsNotNone(late.record_cycle)
+        self.assertEqual(model.drops.value, 0)
+
+    def test_window_given_up_beyond_32_cycles(self):
+        model = self.early_frames(33)
+        self.assertEqual(len(model.errors), 1)
+        self.assertIn("follows dwell", model.errors[0])
+        late = [d for d in model.dwells if d.frame == 2 and d.slot == 2][0]
+        self.assertFalse(late.held)
         self.assertTrue(late.given_up)
         self.assertGreater(late.late, dm.LATE_WINDOW_LIMIT)
         self.assertIsNone(late.record_cycle)
@@ -862,6 +876,160 @@ class Rules18(unittest.TestCase):
         model = plan_run([dm.plan_word(16), dm.plan_word(17, frame_end=True)], syncs, FIRST_SYNC + 400)
         self.assertEqual(model.errors, [])
 
+
+
+# =============================================================================
+# Handed starts and four contexts, release 1.9
+# =============================================================================
+
+
+def early_syncs(frame, on_time, early, shift=-dm.SYNC_WINDOW):
+    syncs = [FIRST_SYNC]
+    for index in range(1, on_time + early):
+        syncs.append(syncs[-1] + frame + (shift if index >= on_time else 0))
+    return syncs
+
+
+# Plans and sync offsets of the random spacing check, at L = 40
+MIN_SPACING = 68
+SPACING_SEED = 19
+SPACING_TRIALS = 40
+SPACING_FRAMES = 40
+SYNC_PATTERNS = ("early", "late", "random", "alternate", "extreme", "runs")
+
+
+def spacing_plan(rng):
+    """A plan whose monitored slots lie at least 68 cycles apart, start to
+    start and around the frame wrap: one slot alone, or one to three
+    monitored slots each followed by unmonitored ones."""
+    if rng.random() < 0.35:
+        return [dm.plan_word(rng.randint(MIN_SPACING, 100), True, 2, BEAM, frame_end=True)]
+    words = []
+    for _ in range(rng.choice((1, 1, 2, 3))):
+        gap = rng.randint(MIN_SPACING, 100) if rng.random() < 0.8 else rng.randint(MIN_SPACING, 400)
+        length = rng.randint(16, gap)
+        if gap - length < 16:
+            length = gap
+        words.append(dm.plan_word(length, True, 2, BEAM))
+        rest = gap - length
+        while rest:
+            filler = rest if rest < 32 or rng.random() < 0.5 else rng.randint(16, rest - 16)
+            words.append(dm.plan_word(filler))
+            rest -= filler
+    turn = rng.randrange(len(words))
+    words = words[turn:] + words[:turn]
+    words[-1] |= 1 << 31
+    return words
+
+
+def sync_offsets(rng, pattern, count):
+    reach = dm.SYNC_WINDOW
+    if pattern == "early":
+        return [-reach] * count
+    if pattern == "late":
+        return [reach] * count
+    if pattern == "random":
+        return [rng.randint(-reach, reach) for _ in range(count)]
+    if pattern == "alternate":
+        return [(-reach, reach)[k % 2] for k in range(count)]
+    if pattern == "extreme":
+        return [rng.choice((-reach, reach)) for _ in range(count)]
+    offsets = []
+    while len(offsets) < count:
+        offsets += [rng.choice((-reach, 0, reach))] * rng.randint(1, 8)
+    return offsets[:count]
+
+
+class Rules19(unittest.TestCase):
+    def test_handed_start(self):
+        # The slot handed before starts at 1000 and the slots taken since
+        # then last 68 cycles, so the plan puts this slot at 1068.
+        model = dm.Model(dm.Beats(10), [], L)
+        self.assertEqual(model._handed_start(dm.Slot(0, 0, 1040, 0)), (1040, 0))
+        model.handed_start, model.handed_span = 1000, 68
+        for start, handed, shift in ((1068, 1068, 0), (1075, 1075, 7), (1052, 1052, -16), (1051, 1052, -16),
+                                     (1036, 1052, -16), (1035, 1035, -33), (1000, 1000, -68)):
+            self.assertEqual(model._handed_start(dm.Slot(0, 0, start, 0)), (handed, shift), start)
+        model.handed_start, model.handed_span = dm.COUNTER_MOD - 10, 68
+        self.assertEqual(model._handed_start(dm.Slot(0, 0, 30, 0)), (42, -16))
+
+    def test_two_syncs_between_fetches(self):
+        # One-slot frames of 68 cycles with every sync 16 early: every other
+        # slot is fetched with two syncs since the fetch before, moved 32
+        # cycles closer and handed 16 closer, and the next is 16 closer
+        # than that one.
+        latency = replace(dm.NOMINAL, fetch=dm.BLOCK_FETCH)
+        syncs = early_syncs(68, 8, 12)
+        model = plan_run([dm.plan_word(68, True, 2, BEAM, frame_end=True)], syncs, syncs[-1] + 600,
+                         latency=latency)
+        self.assertEqual(model.errors, [])
+        moved = [d for d in model.dwells if syncs[8] < d.fetch_cycle < syncs[-1]]
+        self.assertTrue(any(d.held for d in moved))
+        self.assertEqual({d.shift for d in moved}, {-dm.SYNC_WINDOW})
+        self.assertTrue(all(d.closer and not d.given_up for d in moved))
+        starts = [d.start for d in moved]
+        self.assertEqual({b - a for a, b in zip(starts, starts[1:])}, {68 - dm.SYNC_WINDOW})
+        self.assertEqual(model.drops.value, 0)
+
+    def test_four_contexts(self):
+        # Dwells 52 cycles apart at o_b = +256: the fourth slot after a
+        # dwell is taken before the dwell's successor is predicted.
+        latency = replace(dm.NOMINAL, fetch=dm.BLOCK_FETCH)
+        syncs = early_syncs(68, 8, 12)
+        words = [dm.plan_word(16), dm.plan_word(52, True, 2, BEAM, frame_end=True)]
+        model = plan_run(words, syncs, syncs[-1] + 600, offsets=(256, 0), latency=latency)
+        self.assertEqual(model.errors, [])
+        self.assertEqual(max(count for _, count in model.context_counts()), dm.TRACKER_CONTEXTS)
+
+    def test_five_contexts(self):
+        words = [dm.plan_word(40, True, 2, BEAM, frame_end=True)]
+        syncs = [FIRST_SYNC + 40 * k for k in range(12)]
+        model = plan_run(words, syncs, FIRST_SYNC + 1000, offsets=(256, 0))
+        self.assertTrue(any("5 contexts wait" in error for error in model.errors))
+
+    def test_spacing_with_syncs_within_16(self):
+        # Plans with monitored slots at least 68 cycles apart and every sync
+        # within 16 cycles of its predicted frame start
+        rng = random.Random(SPACING_SEED)
+        held = 0
+        for trial in range(SPACING_TRIALS):
+            words = spacing_plan(rng)
+            frame = sum(word & 0xFFFF for word in words)
+            offset = rng.randint(-dm.OPERATING_RANGE, dm.OPERATING_RANGE)
+            pattern = rng.choice(SYNC_PATTERNS)
+            syncs = [FIRST_SYNC]
+            for shift in sync_offsets(rng, pattern, SPACING_FRAMES):
+                syncs.append(syncs[-1] + frame + shift)
+            problems, model = spacing_problems(words, syncs, offset)
+            self.assertEqual(problems, [], (trial, pattern, [(word >> 30 & 1, word & 0xFFFF) for word in words]))
+            held += sum(d.held for d in model.dwells)
+        self.assertGreater(held, 0)
+
+    def test_spacing_check_fails(self):
+        # Slots of 60 cycles break the spacing by the plan, and syncs 24
+        # cycles early lie outside the window.
+        syncs = [FIRST_SYNC + 60 * k for k in range(12)]
+        problems, _ = spacing_problems([dm.plan_word(60, True, 2, BEAM, frame_end=True)], syncs, 0)
+        self.assertTrue(any("follows dwell" in problem for problem in problems))
+        syncs = early_syncs(68, 8, 12, -24)
+        problems, _ = spacing_problems([dm.plan_word(68, True, 2, BEAM, frame_end=True)], syncs, 0)
+        self.assertTrue(any("given up" in problem for problem in problems))
+
+
+def spacing_problems(words, syncs, offset):
+    """Windows given up, spacing the model finds broken, and pairs of
+    monitored slots under 84 cycles apart in the plan with more than two
+    syncs between their fetches."""
+    latency = replace(dm.NOMINAL, fetch=dm.BLOCK_FETCH)
+    model = plan_run(words, syncs, syncs[-1] + 1000, offsets=(offset, 0), latency=latency)
+    problems = list(model.errors)
+    problems += [f"dwell {d.index} given up" for d in model.dwells if d.given_up]
+    for previous, dwell in zip(model.dwells, model.dwells[1:]):
+        spacing = (dwell.start - dwell.shift - previous.start) % dm.COUNTER_MOD
+        between = [cycle for cycle in model.sync_events if previous.fetch_cycle <= cycle < dwell.fetch_cycle]
+        if spacing < 84 and len(between) > 2:
+            problems.append(f"syncs at {between} between the fetches of dwells {previous.index} and {dwell.index}")
+    return problems, model
 
 if __name__ == "__main__":
     unittest.main()

@@ -1152,13 +1152,16 @@ given in the bench README, section 3.5, and passes on release 1.8's.
        three contexts wait at once, the tracker's queue of two drops the
        fourth slot without a record or a count.
      - serious
-     - The context queue holds three entries. A context waits from its
-       take, 96 cycles before its S, to its prediction, which comes about
-       51 cycles after the cycle P / 4 of the dwell before it. With
-       ``|o_b + phi|`` up to 256 samples and the minimum spacing, the
-       fourth monitored slot after that dwell is taken at least 112 cycles
-       after P / 4, so at most three contexts wait (specification, section
-       6.3). An assertion holds that a slot always finds its entry free.
+     - The context queue holds four entries. A context waits from its
+       take, 96 cycles before the start that it is handed or up to 112 for
+       a slot handed up to 16 cycles after its S_i, to its prediction,
+       which comes about 51 cycles after the cycle P / 4 of the dwell
+       before it. With ``|o_b + phi|`` up to 256 samples and dwells that
+       frame syncs bring 16 cycles closer than the minimum spacing (DW-11),
+       the fifth monitored slot after that dwell is taken at least 84
+       cycles after P / 4, so at most four contexts wait (specification,
+       section 6.3). An assertion holds that a slot always finds its entry
+       free.
      - Three-context case (threshold run's chain).
    * - DW-9
      - One-slot frames of 80 cycles with syncs on time, and of 100 cycles
@@ -1171,8 +1174,57 @@ given in the bench README, section 3.5, and passes on release 1.8's.
        fetched last and credits a sync to the one whose predicted start
        lies within 16 cycles of it. The slot fetched last can start a frame
        length after the 96-cycle lead, so in frames of 33 to 37 cycles a
-       sync up to 16 cycles late belongs to the fourth frame back. A frame must last at least 33 cycles,
-       so that at most one start lies that near a sync, which an assertion
-       holds (specification, section 5.3).
+       sync up to 16 cycles late belongs to the fourth frame back. A frame
+       must last at least 33 cycles, so that at most one start lies that
+       near a sync, which an assertion holds (specification, section 5.3).
+       A slot's start takes the syncs before its fetch, and a monitored
+       slot that the syncs between two fetches move closer is handed at
+       most 16 cycles closer than the plan where they are two (DW-11).
      - Short-frame case (plan run's chain), frames of 33 to 160 cycles with
        syncs on time, early and late, credited up to four frames back.
+
+13 Release 1.9 work order
+=========================
+
+The work order of release 1.9 was written from runs of release 1.8's RTL
+with frame syncs early by up to 16 cycles. DW-10 and DW-11 lose records for
+input that the documents allow, in every level. Each case fails on release
+1.8's RTL of every level, at the line given in the bench README, section
+3.5, and passes on release 1.9's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or state
+     - Covered by
+   * - DW-10
+     - Beam 34 at o_b = +256 in a monitored slot of 52 cycles after an
+       unmonitored one of 16, with every sync 16 cycles before its
+       predicted frame start: the monitored dwells come 52 cycles apart,
+       and four contexts wait at once in a queue of three. DW-8 had
+       counted from the plan's spacing of 68 cycles.
+     - serious
+     - Four contexts (DW-8).
+     - Four-context case (threshold run's chain).
+   * - DW-11
+     - One-slot frames of 68 cycles with every sync 16 cycles early: the
+       next frame's slot is fetched a frame before its take, two syncs come
+       between the fetches of two monitored slots and move the second 32
+       cycles closer, and the one-bit epoch, which flipped at every sync
+       that moved the frame earlier, flipped twice. The dwell was not seen
+       as moved and its window was given up, in half the frames.
+     - serious
+     - A monitored slot is handed with its start checked against the one
+       handed before it and the lengths of the slots between. Syncs that
+       move it 17 to 32 cycles closer than the plan hand it exactly 16
+       cycles closer, and the epoch flips exactly when a handed slot is
+       closer than the plan (specification, sections 5.3 and 6.3). Three
+       or more syncs between two fetches, which need frames of under 64
+       cycles, can still move a dwell over 32 cycles closer, and its window
+       is then given up.
+     - Sync-pair case (plan run's chain), with frames of 68 to 90 cycles
+       and syncs early and at random within 16 cycles.

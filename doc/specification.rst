@@ -264,9 +264,9 @@ modulo 2^24.
   The counter value of that cycle becomes O, and slot 0 is fetched two
   cycles later.
 * Slot i is taken at the cycle S_i - 96 (the lead). If it is monitored, its
-  context (slot number, plan word, S_i, O and the frame count) is handed to
-  the tracker, and the gate control opens g_track. Slot i + 1 is fetched in
-  the cycle after slot i is taken.
+  context (slot number, plan word, its start as below and the frame count)
+  is handed to the tracker, and the gate control opens g_track. Slot i + 1
+  is fetched in the cycle after slot i is taken.
 * When the slot taken ends the frame, the frame count advances, the next
   slot is slot 0, A restarts at 0 and O becomes O plus the frame's total
   length. A pending swap takes effect here.
@@ -283,6 +283,14 @@ modulo 2^24.
   tracker, keep their S_i.
 * A slot's word is read two cycles after its fetch. A slot whose S_i - 96
   has passed by then is taken in that cycle without a record.
+* A monitored slot is handed with a start checked against the monitored
+  slot handed before it since the start, whose handed start is S_p. Let D
+  be the sum of the lengths of the slots taken from that slot's take up to
+  slot i, and d = S_i - (S_p + D), signed, modulo 2^24: the distance by
+  which syncs have moved slot i from the plan's spacing. If d is from -32
+  to -17, the slot is handed the start S_p + D - 16, and otherwise S_i. Its
+  take stays at S_i - 96. The slot counts as moved closer when d is
+  negative.
 
 The frame sync is expected within 16 cycles of the frame start that the plan
 predicts. Since a slot is taken 96 cycles ahead, the slot fetched last when
@@ -362,17 +370,27 @@ second correlates (P2 - 65) comes at least 64 samples after the last
 correlation sample of the first (P1 + 2L + 63). With equal offsets this is a
 slot length of 48 + L/2 cycles (68 at L = 40), the minimum dwell spacing.
 
-The context of a monitored slot waits in the tracker from its take, 96
-cycles before S, to its prediction, which follows the peak of the dwell
-before it. With ``o_b + phi`` up to 256 samples and dwells at the minimum
-spacing, the next three slots can be taken by then, and the tracker holds
-three contexts.
+The context of a monitored slot waits in the tracker from its take to its
+prediction, which follows the peak of the dwell before it. The take is 96
+cycles before the start that the slot is handed, or up to 112 for a slot
+handed up to 16 cycles after its S_i (section 5.3). With ``o_b + phi`` up
+to 256 samples and dwells 52 cycles apart, the minimum spacing less the 16
+cycles that frame syncs can take from it, the next four slots can be taken
+by then and no fifth, and the tracker holds four contexts.
 
-The spacing holds for every frame sync within 16 cycles of its predicted
-frame start, although a sync between the fetches of two monitored slots
-moves only the second of them, by up to 16 cycles. A slot carries the epoch
-of its fetch, which changes at every sync that moves the frame earlier
-while the sequencer runs. While the context of a dwell whose epoch differs
+A slot's S_i takes every frame sync before its fetch, so the syncs between
+the fetches of two monitored slots move only the second of them, each by
+up to 16 cycles. In a frame of one slot the next frame's slot is fetched a
+whole frame before its take, and two syncs can come between. A second slot
+that they move 17 to 32 cycles closer is handed 16 cycles closer than the
+plan (section 5.3). So the spacing less 16 cycles holds for every frame
+sync within 16 cycles of its predicted frame start wherever at most two
+syncs come between the fetches of two monitored slots, which is so for
+monitored slots less than 84 cycles apart in the plan whenever the frames
+around them last at least 64 cycles. A slot handed closer than the plan
+flips a one-bit epoch that the next slot handed carries on, so two dwells
+that follow each other differ in epoch exactly when syncs moved the second
+closer. While the context of a dwell whose epoch differs
 from that of the dwell predicted before it waits in the tracker, and in the
 cycle after its prediction, g_fe, g_corr and g_meter do not close: an end of
 theirs that falls in that time takes effect in the first cycle after it. If
@@ -382,7 +400,8 @@ its regions have stayed open its search, energies and record are those of
 a window opened on time. Any other window whose opening compare has passed
 is given up: it gives no record, leaves the loop as it is and advances
 DROPS by one. Only dwells whose predictions break the spacing, by the plan
-or by a loop update between them, meet that.
+or by a loop update between them, or that three or more syncs between
+their fetches move over 32 cycles closer, meet that.
 
 7 Plan comparator and records
 =============================

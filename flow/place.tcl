@@ -110,6 +110,75 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 detailed_placement
+
+# Where the outline carries spare islands, only buffers may stand in the
+# macro halos and the blocked pockets, since no island reaches them. The
+# repair's inverter pairs can be legalized into a halo, so each logic cell
+# whose origin lies in one moves to the nearest free stretch of its row
+# past the fence's side.
+if {$spares} {
+    set halo [dbu $macro_halo]
+    set fences {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend fences [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box xMin] >= [[$log_a getBBox] xMax] && [$box xMax] <= [[$log_b getBBox] xMin]} continue
+        lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    proc fence_of {x y fences} {
+        foreach fence $fences {
+            lassign $fence x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { return $fence }
+        }
+        return ""
+    }
+    set moved {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[$inst isFixed] || [[$inst getMaster] isBlock] || [regexp {__(clk)?buf_|__conb_|__tap|__fill|__decap|__diode} $master]} continue
+        lassign [$inst getLocation] x y
+        set fence [fence_of $x $y $fences]
+        if {$fence eq ""} continue
+        lassign $fence x0 y0 x1 y1
+        set width [[$inst getMaster] getWidth]
+        set row ""
+        foreach candidate [$block getRows] {
+            if {[[$candidate getBBox] yMin] == $y} { set row $candidate }
+        }
+        set site [[$row getSite] getWidth]
+        set row_x0 [[$row getBBox] xMin]
+        set row_x1 [[$row getBBox] xMax]
+        set taken [lsort -integer -index 0 [lmap other [$block getInsts] {
+            set box [$other getBBox]
+            if {$other eq $inst || [$box yMax] <= $y || [$box yMin] > $y} continue
+            list [$box xMin] [$box xMax]
+        }]]
+        set best ""
+        foreach {start step} [list [expr {$row_x0 + $site * int(ceil(($x1 - $row_x0) / double($site)))}] $site \
+                                   [expr {$row_x0 + $site * int(floor(($x0 - $width - $row_x0) / double($site)))}] [expr {-$site}]] {
+            for {set spot $start} {$spot >= $row_x0 && $spot + $width <= $row_x1} {incr spot $step} {
+                if {[fence_of $spot $y $fences] ne ""} continue
+                set free 1
+                foreach span $taken {
+                    lassign $span low high
+                    if {$spot < $high && $low < $spot + $width} { set free 0; break }
+                }
+                if {$free} {
+                    if {$best eq "" || abs($spot - $x) < abs($best - $x)} { set best $spot }
+                    break
+                }
+            }
+        }
+        if {$best eq ""} { error "no free site beside the fence for [$inst getName]" }
+        $inst setLocation $best $y
+        lappend moved [format "%s by %.1f um" [$inst getName] [um [expr {abs($best - $x)}]]]
+    }
+    if {[llength $moved]} { puts "Logic cells moved out of halos and pockets: [join $moved {, }]" }
+}
 optimize_mirroring
 check_placement -verbose -report_file_name $flow_dir/reports/place_legality.txt
 

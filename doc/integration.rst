@@ -621,17 +621,17 @@ level, whatever the upper half of the plan holds. A change of the bit takes
 effect from the first frame that begins after the LOOP write has been
 acknowledged.
 
-13 Releases 1.7 and 1.8
-=======================
+13 Releases 1.7 to 1.9
+======================
 
 Release 1.7 mends five faults that lost or corrupted records on input that
-the specification allows, and release 1.8 three more (design review
-results, sections 11 and 12), in every level. Release 1.8 lays out all four
-levels anew. Each keeps its outline, pins, pin order, supply straps, feed
-points, register map and ID, and the compact outline keeps release 1.2's
-frozen outline and the rules of its spare base. Sections 2 to 12 hold with
-the views of release 1.8 and the figures below (release runs r22 to r24,
-run record R22 Release 1.8).
+the specification allows, release 1.8 three more and release 1.9 two more
+(design review results, sections 11 to 13), in every level. Release 1.9
+lays out all four levels anew. Each keeps its outline, pins, pin order,
+supply straps, feed points, register map and ID, and the compact outline
+keeps release 1.2's frozen outline and the rules of its spare base.
+Sections 2 to 12 hold with the views of release 1.9 and the figures below
+(release runs r25 to r27, run record R25 Release 1.9).
 
 What a host sees differently from release 1.6:
 
@@ -648,10 +648,18 @@ What a host sees differently from release 1.6:
   written is written 9 cycles after it, and a slot of 21 to 24 cycles two
   cycles later than c_p + 14 (interface description, section 2).
 * Every monitored slot that the offset range and the minimum spacing allow
-  gives a record, also with ``|o_b + phi|`` at 256 samples.
+  gives a record, also with ``|o_b + phi|`` at 256 samples and with frame
+  syncs that bring dwells 16 cycles closer than the minimum spacing.
+* A monitored slot that the frame syncs between its fetch and that of the
+  slot handed before it moved 17 to 32 cycles closer than the plan is
+  handed a start exactly 16 cycles closer than the plan (specification,
+  section 5.3). Its window, payload and timing deviation T are taken from
+  that start, which lies up to 16 cycles after the start that the syncs
+  set. In one-slot frames of 68 cycles or more, with every sync within 16
+  cycles of its predicted start, every dwell therefore gives a record.
 * A window given up, which only predictions that break the minimum
-  spacing, by the plan or by a loop update, or a frame sync more than 16
-  cycles early give, advances DROPS.
+  spacing, by the plan or by a loop update, or frame syncs that move a
+  dwell more than 32 cycles closer than the plan give, advances DROPS.
 * Records of slots whose payload ends before the peak is known, and the
   header energy of 16- and 17-cycle slots found late, are now exact.
 
@@ -663,18 +671,18 @@ give the other corners.
 Level            Clock    Min (ns)     Max (ns)     Skew (ns) Reference, early
                                                               and late (ns)
 ================ ======== ============ ============ ========= ===================
-1.0 outline      clk_smp  2.630        3.045        0.415     2.571, 2.841
-1.0 outline      clk_fab  2.075        2.238        0.163     1.982, 2.191
-1.0 outline      clk_cfg  2.423        2.696        0.273     2.383, 2.634
-compact          clk_smp  2.879        3.191        0.312     2.753, 3.043
-compact          clk_fab  2.123        2.328        0.205     1.971, 2.178
-compact          clk_cfg  2.354        2.598        0.245     2.234, 2.469
-100 MHz grade    clk_smp  2.803        3.135        0.332     2.702, 2.987
-100 MHz grade    clk_fab  2.159        2.362        0.203     2.049, 2.265
-100 MHz grade    clk_cfg  2.668        2.872        0.204     2.584, 2.856
-derivative       clk_smp  2.779        3.174        0.395     2.676, 2.957
-derivative       clk_fab  2.047        2.297        0.249     1.988, 2.198
-derivative       clk_cfg  2.252        2.421        0.170     2.100, 2.321
+1.0 outline      clk_smp  2.742        3.147        0.405     2.696, 2.980
+1.0 outline      clk_fab  2.120        2.352        0.232     1.980, 2.188
+1.0 outline      clk_cfg  2.536        2.800        0.263     2.497, 2.760
+compact          clk_smp  2.742        3.119        0.377     2.699, 2.983
+compact          clk_fab  2.237        2.430        0.193     2.188, 2.418
+compact          clk_cfg  2.417        2.605        0.189     2.292, 2.533
+100 MHz grade    clk_smp  2.871        3.207        0.335     2.750, 3.039
+100 MHz grade    clk_fab  2.190        2.426        0.236     2.101, 2.322
+100 MHz grade    clk_cfg  2.608        2.857        0.249     2.454, 2.712
+derivative       clk_smp  2.668        3.019        0.351     2.584, 2.856
+derivative       clk_fab  2.058        2.269        0.211     1.983, 2.191
+derivative       clk_cfg  2.188        2.380        0.192     2.019, 2.232
 ================ ======== ============ ============ ========= ===================
 
 The power of the sustained workload, measured as in section 5, is given
@@ -686,15 +694,15 @@ power against release 1.4's 46.137 mW in release 1.0's outline.
 Level            Standard     Standard     SRAMs        Against the baseline
                  cells, full  cells, idle  (estimate)
 ================ ============ ============ ============ =======================
-1.0 outline      46.278       2.368        0.549        80.4 % of 57.576
-compact          48.242       2.428        0.549        81.6 % of 59.106
-100 MHz grade    59.496       3.125        0.660        103.2 % per sample
-derivative       47.536       3.274        0.585        103.0 % of 46.137
+1.0 outline      46.539       2.832        0.549        80.8 % of 57.576
+compact          48.280       2.485        0.549        81.7 % of 59.106
+100 MHz grade    59.695       2.970        0.660        103.5 % per sample
+derivative       47.156       3.164        0.584        102.2 % of 46.137
 ================ ============ ============ ============ =======================
 
-A chip row of four compact instances of release 1.8 draws 193.0 mW of
-standard-cell power at full load and 9.7 mW idle. The sign-off command's
-drop analysis found a worst drop of 0.28 % in release 1.0's outline,
-0.29 % in the compact outline, 0.36 % in the grade and 0.33 % in the
+A chip row of four compact instances of release 1.9 draws 193.1 mW of
+standard-cell power at full load and 9.9 mW idle. The sign-off command's
+drop analysis found a worst drop of 0.29 % in release 1.0's outline,
+0.29 % in the compact outline, 0.37 % in the grade and 0.33 % in the
 derivative (nine SRAMs at 3 mW).
 

@@ -17,16 +17,57 @@ its own, for example for release 1.2's compact outline:
     mkdir rel12 && git archive 43e5695 | tar -x -C rel12
     make -C rel12 signoff OUTLINE=compact
 
-The commits are 6cc0d5b (1.8), ab98d32 (1.7), 991ccca (1.6), 8b1d22f (1.5), ceeb2c6 (1.4), e248c08 (1.3), 43e5695 (1.2),
+The commits are e96fbe9 (1.9), 6cc0d5b (1.8), ab98d32 (1.7), 991ccca (1.6), 8b1d22f (1.5), ceeb2c6 (1.4), e248c08 (1.3), 43e5695 (1.2),
 200ecdc (1.1) and 81abfc2 (1.0). The 100 MHz grade of releases 1.5 to
-1.8 builds with ``make signoff GRADE=100``, and the 1,024-slot derivative
-of releases 1.6 to 1.8 with ``make signoff PLAN=1024``. Releases 1.1 and 1.2 keep release 1.0's layout of the default
+1.9 builds with ``make signoff GRADE=100``, and the 1,024-slot derivative
+of releases 1.6 to 1.9 with ``make signoff PLAN=1024``. Releases 1.1 and 1.2 keep release 1.0's layout of the default
 outline. The metal-only patch of release 1.3 is built by ``make revision-1``
 from release 1.2's compact layout, which the make rule rebuilds from its
 commit; from release 1.4's checkout it takes its netlist from release 1.3's
 RTL, synthesized in release 1.3's own tree, and gives the same layout.
 
-2 Release 1.8
+2 Release 1.9
+=============
+
+Release 1.9 of ``dwelltrack`` is commit e96fbe9. It mends two faults that
+lost records where frame syncs come up to 16 cycles early, in every level
+(design review results, section 13): the tracker's queue of three contexts
+overflowed when syncs brought dwells 16 cycles closer than the minimum
+spacing at the edge of the offset range, and in one-slot frames two syncs
+between the fetches of two monitored slots moved the second up to 32
+cycles closer without the tracker seeing it moved, so its window was given
+up. The tracker holds four contexts, a monitored slot that syncs moved 17
+to 32 cycles closer than the plan is handed exactly 16 cycles closer, and
+the epoch flips exactly when a handed slot is closer than the plan
+(specification, sections 5.3 and 6.3). Each fault has a case of the bench
+that fails on release 1.8's RTL of every level. The ECO stage gives cells
+with slow edges on failing paths the next drive while setup fails, and the
+compact outline bounds a fine gate's own leaves to 280 um and keeps logic
+out of the SRAM halos (run record R25 Release 1.9).
+
+All four levels were laid out anew in release runs r25 (release 1.0's
+outline), r26 (the grade) and r27 (the derivative) at d89be2d and r25c
+(the compact outline) at the release commit, which changes only the
+placement of outlines with spare islands; the other three levels' final
+DEFs rebuilt with the release commit's RTL, constraints and layout scripts
+equal theirs (run record R25 Release 1.9). Every level ended in SIGNOFF
+PASS in ``func`` and ``shift`` with every project and hand-off check
+passing, and in SIGNOFF PASS under the release bars. The views of each
+level are listed below with their SHA-256 checksums, as ``make handoff``
+writes them: release 1.0's outline (build/handoff/, run r25), the compact
+outline (build/handoff_compact/, run r25c), the 100 MHz grade
+(build/handoff_100/, run r26) and the derivative (build/handoff_plan1024/,
+run r27).
+
+.. include:: release_views_19.rst
+
+.. include:: release_views_compact_19.rst
+
+.. include:: release_views_100_19.rst
+
+.. include:: release_views_plan1024_19.rst
+
+3 Release 1.8
 =============
 
 Release 1.8 of ``dwelltrack`` is commit 6cc0d5b. It mends three faults that
@@ -63,7 +104,7 @@ run r23) and the derivative (build/handoff_plan1024/, run r24).
 
 .. include:: release_views_plan1024_18.rst
 
-3 Release 1.7
+4 Release 1.7
 =============
 
 Release 1.7 of ``dwelltrack`` is commit ab98d32. It mends five faults that
@@ -105,7 +146,7 @@ run r20) and the derivative (build/handoff_plan1024/, run r21).
 
 .. include:: release_views_plan1024_17.rst
 
-4 Release 1.6
+5 Release 1.6
 =============
 
 Release 1.6 of ``dwelltrack`` is commit 991ccca. It adds the derivative
@@ -153,7 +194,7 @@ run r18).
 
 .. include:: release_views_plan1024_16.rst
 
-5 Release 1.5
+6 Release 1.5
 =============
 
 Release 1.5 of ``dwelltrack`` is commit 8b1d22f. It adds the 100 MHz grade,
@@ -176,7 +217,7 @@ keeps the outline and pins of release 1.4's LEF of release 1.0's outline.
 
 .. include:: release_views_100_15.rst
 
-6 Release 1.4
+7 Release 1.4
 =============
 
 Release 1.4 of ``dwelltrack`` is commit ceeb2c6, a power recovery of
@@ -214,7 +255,7 @@ and the compact outline.
 Metal revision 1 of release 1.2's compact chips stays release 1.3's
 deliverable, with the views listed under release 1.3.
 
-7 Release 1.3
+8 Release 1.3
 =============
 
 Release 1.3 of ``dwelltrack`` is commit e248c08. It carries metal
@@ -267,7 +308,7 @@ README.txt, which is not listed).
 
 .. include:: release_views_revision_1_13.rst
 
-8 Release 1.2
+9 Release 1.2
 =============
 
 Release 1.2 of ``dwelltrack`` is commit 43e5695. It gives the compact
@@ -302,8 +343,8 @@ their SHA-256 checksums.
 
 .. include:: release_views_compact_12.rst
 
-9 Release 1.1
-=============
+10 Release 1.1
+==============
 
 Release 1.1 of ``dwelltrack`` is commit 200ecdc. It adds the compact outline
 (specification, section 13), a second layout of release 1.0's netlist in a
@@ -346,7 +387,7 @@ The files of the compact outline that r9 built are listed below.
 
 .. include:: release_views_compact.rst
 
-10 Release 1.0
+11 Release 1.0
 ==============
 
 Release 1.0 is commit 81abfc2, built by release run r7
@@ -354,7 +395,7 @@ Release 1.0 is commit 81abfc2, built by release run r7
 with the GDS, SPEF and reports carrying their write times; the release note
 of that commit lists their checksums.
 
-11 Open items
+12 Open items
 =============
 
 Nothing of the sign-off of the released layouts is open, and the pending

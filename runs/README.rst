@@ -42,7 +42,8 @@ Release 1.6). Runs p3a to p3h measure the power of release 1.7's RTL step
 by step in the grade and release 1.0's outline (P3 Power of release 1.7's
 RTL), and r19, r19c, r20 and r21 are the release runs of 1.7 (R19 Release
 1.7). Runs r22, r22c, r23 and r24 are the release runs of 1.8, after the
-layouts of its RTL step by step (R22 Release 1.8). Overflow counts gcell edges over
+layouts of its RTL step by step (R22 Release 1.8), and r25, r25c, r26 and r27
+are the release runs of 1.9 (R25 Release 1.9). Overflow counts gcell edges over
 the adjusted capacity of global routing.
 
 .. list-table::
@@ -628,3 +629,43 @@ the adjusted capacity of global routing.
      - 0
      - 44,685
      - 495,408
+   * - r25
+     - d89be2d
+     - release run of 1.9, release 1.0's outline; sign-off (run again after the kernel stopped the first for memory) and release bars pass, every project and hand-off check passing
+     - 0.378
+     - 0.000
+     - 0.113 (ff)
+     -
+     - 0
+     - 44,750
+     - 491,184
+   * - r25c
+     - e96fbe9
+     - release run of 1.9, compact outline with a leaf bound of 280 um and logic out of the SRAM halos; sign-off and release bars pass, every project and hand-off check passing
+     - 0.386
+     - 0.000
+     - 0.147 (ff)
+     -
+     - 0
+     - 49,134
+     - 516,031
+   * - r26
+     - d89be2d
+     - release run of 1.9, 100 MHz grade with the ECO stage's rounds of weak drivers; sign-off and release bars pass, every project and hand-off check passing
+     - 0.010
+     - 0.000
+     - 0.111 (ff)
+     -
+     - 0
+     - 48,434
+     - 516,965
+   * - r27
+     - d89be2d
+     - release run of 1.9, derivative; sign-off and release bars pass, every project and hand-off check passing
+     - 0.376
+     - 0.000
+     - 0.120 (ff)
+     -
+     - 0
+     - 44,940
+     - 498,745

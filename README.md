@@ -10,7 +10,7 @@ four-word record per dwell to an AXI4-Stream on clk_fab. A request and
 acknowledge register port on clk_cfg loads the plan, patterns and beam
 statistics, and from metal revision 1 masks each class of violation from
 `viol_flag`. Four regional clock gates behind a planned clock trunk keep
-idle power near 5 % of full load, and from release 1.4 fine-grain clock
+idle power at 5 to 7 % of full load, and from release 1.4 fine-grain clock
 gates on register groups and SRAM ports (59 of them from release 1.8), and
 a gated ring in place of the meter's sample line, bring full-load
 standard-cell power to 79.6 % of release 1.3's (80.8 % in the compact
@@ -20,11 +20,11 @@ release 1.0's outline, with the same pins, function and register map.
 From release 1.6 a derivative, `dwelltrack_plan1024`, holds hop plans of
 up to 1,024 slots in nine SRAMs in an outline of its own.
 
-![Routed layout of release 1.0's outline, release 1.8, run r22](doc/layout.png)
-![Routed layout of the compact outline, release 1.8, run r22c](doc/layout_compact.png)
-![Fine gates (red) and their leaf buffers (cyan) of release 1.0's outline, release 1.8, run r22](doc/layout_fine_gates.png)
-![Fine gates (red) and their leaf buffers (cyan) of the compact outline, release 1.8, run r22c](doc/layout_compact_fine_gates.png)
-![Spare-cell islands of the compact outline in yellow, repeater spares in cyan, release 1.8, run r22c](doc/layout_compact_spares.png)
+![Routed layout of release 1.0's outline, release 1.9, run r25](doc/layout.png)
+![Routed layout of the compact outline, release 1.9, run r25c](doc/layout_compact.png)
+![Fine gates (red) and their leaf buffers (cyan) of release 1.0's outline, release 1.9, run r25](doc/layout_fine_gates.png)
+![Fine gates (red) and their leaf buffers (cyan) of the compact outline, release 1.9, run r25c](doc/layout_compact_fine_gates.png)
+![Spare-cell islands of the compact outline in yellow, repeater spares in cyan, release 1.9, run r25c](doc/layout_compact_spares.png)
 ![Release 1.2's compact layout with the spares that the metal-only patch of revision 1 uses in red, run E1 attempt 7](doc/layout_revision_1_spares.png)
 
 The same netlist is laid out in two outlines. Release 1.0's outline (first)
@@ -46,64 +46,57 @@ picture).
 
 ## Status
 
-**Release 1.8** is commit `6cc0d5b`. It mends three faults that lost
-records or frame counts on input that the specification allows, in every
-level (design review results, section 12), and lays out all four levels
-anew:
+**Release 1.9** is commit `e96fbe9`. The tracker holds four contexts, and
+a monitored slot is handed to it with a start checked against the slot
+handed before it, so that frame syncs up to 16 cycles from their
+predicted starts lose no record in any level wherever at most two of them
+come between the fetches of two monitored slots (specification, section
+6.3; design review results, section 13):
 
-* At the edge of the offset range (o_b + phi at +256 and -256 samples, e up
-  to +64) the fourth dwell after a dwell starts its search before that
-  dwell's payload ends, and the meter gave it the first dwell's payload
-  slot, so the first record was lost. The meter now has four payload slots
-  and the comparator four wait entries, which the ranges of the
-  specification never exceed (specification, section 7.3; design review
-  DW-7).
-* With o_b + phi above about 236 samples and dwells at the minimum
-  spacing, three contexts wait in the tracker at once, and its queue of two
-  dropped a slot without a record or a count. The queue holds three
-  contexts, the most that the ranges allow, and asserts that a slot always
-  finds its entry free (specification, section 6.3).
-* In frames shorter than the lead plus the sync's lateness, a frame sync
-  was credited to a later frame, so frame counts skipped. The sequencer
-  keeps the four frames before the frame of the slot fetched last and
-  credits a sync to the one whose predicted start lies within 16 cycles of
-  it; a frame must last at least 33 cycles (specification, section 5.3).
+* With o_b + phi up to 256 samples and dwells that syncs bring 16 cycles
+  closer than the minimum spacing, up to four contexts wait in the tracker
+  at once, and it asserts that a slot always finds its entry free
+  (specification, section 6.3; design review DW-8).
+* A slot's start takes the syncs that come before its fetch, and in
+  one-slot frames the next slot is fetched a frame before its take, so
+  two syncs can come between the fetches of two monitored slots. Where
+  they move the second 17 to 32 cycles closer than the plan, it is handed
+  exactly 16 cycles closer, and the one-bit epoch that tells the tracker
+  of a dwell moved closer flips exactly when a handed slot is closer than
+  the plan (specification, sections 5.3 and 6.3; DW-11).
 
-Each fault has a case of the bench that fails on release 1.7's RTL of every
-level and passes on release 1.8's (bench README, section 3.5). The
-sequencer forms each earlier frame's new origin beside its window compare,
-since with the add after the four-way select the grade missed 10 ns by up
-to 0.22 ns. The clock trunk of every level now has hubless clk_smp taps and
-trunk cells sized for 0.30 ns, and a fine gate of more than 48 registers
-heads a branch of its own only where its registers span more than 700 um;
-with release 1.7's rules release 1.8's netlist put clk_smp insertion over
-the bounds in release 1.0's outline, the grade and the derivative, by up to
-0.65 ns in the derivative (run record R22 Release 1.8, section 1).
-Each port net's timing buffers are taken out before the port buffers go
-in, so that no port meets logic without a buffer.
+Each rule has a case of the bench that fails on release 1.8's RTL of
+every level and passes on release 1.9's (bench README, section 3.5). The
+ECO stage gives cells with slow edges on failing paths the next drive
+while setup fails, the compact outline bounds a fine gate's own leaves to
+280 um, and its placement keeps logic cells out of the SRAM halos (run
+record R25 Release 1.9).
 
 Four release runs built the levels from clean checkouts beside the lock
-(run record R22 Release 1.8), each at 4 threads a layout stage:
+(run record R25 Release 1.9), each at 4 threads a layout stage:
 
-* r22: release 1.0's outline (`make signoff`, `make release`,
-  `make power-report`);
-* r22c: the compact outline (the same with `OUTLINE=compact`);
-* r23: the 100 MHz grade (`GRADE=100`);
-* r24: the derivative (`PLAN=1024`).
+* r25: release 1.0's outline (`make signoff`, `make release`,
+  `make power-report`), at `d89be2d`;
+* r25c: the compact outline (the same with `OUTLINE=compact`), at `e96fbe9`;
+* r26: the 100 MHz grade (`GRADE=100`), at `d89be2d`;
+* r27: the derivative (`PLAN=1024`), at `d89be2d`.
+
+`e96fbe9` changes only the placement of outlines with spare islands, and
+the final DEFs of r25, r26 and r27 rebuilt with its RTL, constraints and
+layout scripts equal theirs. The commits after `e96fbe9` change only
+documents, run records, the layout pictures and runs/signoff.csv.
 
 Every level ended in SIGNOFF PASS in `func` and `shift` with every
 project and hand-off check passing, and in SIGNOFF PASS under the release
-bars. The machine's disk filled while three of the runs shared it: the
-project's checks after the sign-off command in r22 and r23, the release
-bars and power report of r22c, and r24's hand-off views stopped on it.
-Each was run again in the same tree, r24's `make signoff` whole, and the
-figures below are those of the repeated steps. CI (`bash .ci/run`) ran in
-a clean clone of `6cc0d5b`: 32 of 32 steps passed. The revision 1 patch
-and the drills are left out of release 1.8's runs and of CI (weaknesses
-below). Releases 1.7 (`ab98d32`), 1.6 (`991ccca`), 1.5 (`8b1d22f`), 1.4
-(`ceeb2c6`), 1.3 (`e248c08`), 1.2 (`43e5695`), 1.1 (`200ecdc`) and 1.0
-(`81abfc2`) stay buildable from their commits (the release note, Dwell
-tracker releases).
+bars. r25's first sign-off command was stopped by the kernel for memory
+while four runs shared the machine, and its `make signoff` was run again
+whole in the same tree; the figures below are those of that run. CI
+(`bash .ci/run`) ran in a clean clone of `e96fbe9`: 32 of 32 steps
+passed. The revision 1 patch and the drills are left out of release 1.9's
+runs and of CI (weaknesses below). Releases 1.8 (`6cc0d5b`), 1.7
+(`ab98d32`), 1.6 (`991ccca`), 1.5 (`8b1d22f`), 1.4 (`ceeb2c6`), 1.3
+(`e248c08`), 1.2 (`43e5695`), 1.1 (`200ecdc`) and 1.0 (`81abfc2`) stay
+buildable from their commits (the release note, Dwell tracker releases).
 
 The table gives the targets against the results of the four levels, all
 from the release runs above. SRAM timing and power rest on the kit's
@@ -113,82 +106,82 @@ typical-only SRAM views and are estimates.
 |---|---|---|---|---|---|---|
 | Die area | 1.0 and grade: 5,034,000 to 5,035,000 um2; compact: at most 3,800,000 um2, release 1.2's outline; derivative: at most 6,600,000 um2 | 5,034,422 um2 | 3,754,707 um2, frozen | 5,034,422 um2 | 6,358,125 um2 | sign-off, goals and frozen |
 | LEF outline and pins | compact: release 1.2's; grade: release 1.4's; derivative: release 1.5's names, order and edges | | equal | equal | equal | LEF check |
-| clk_smp period, ss 1.60 V 100 C | 12.5 ns (grade 10 ns) | setup +0.346 ns | +0.357 ns | +0.096 ns | +0.273 ns | sign-off, func ss |
-| Hold, ss and ff | 0 | +0.521, +0.099 ns | +0.549, +0.141 ns | +0.536, +0.109 ns | +0.550, +0.112 ns | sign-off, func |
-| Scan shift at 25 MHz | 40 ns | setup +15.84 ns | +15.98 ns | +16.43 ns | +15.78 ns | sign-off, shift |
+| clk_smp period, ss 1.60 V 100 C | 12.5 ns (grade 10 ns) | setup +0.378 ns | +0.386 ns | +0.010 ns | +0.376 ns | sign-off, func ss |
+| Hold, ss and ff | 0 | +0.526, +0.113 ns | +0.603, +0.147 ns | +0.543, +0.111 ns | +0.530, +0.120 ns | sign-off, func |
+| Scan shift at 25 MHz | 40 ns | setup +16.16 ns | +16.32 ns | +16.04 ns | +15.59 ns | sign-off, shift |
 | Transition, capacitance, fanout, clock slew | 0.75 ns, library, library, 150 ps at tt | met | met | met | met | sign-off, electrical and clocks |
-| clk_smp insertion, skew | 3.32 ns (1.0 outline and grade), 3.25 ns (compact), 3.5 ns (derivative); 0.6 ns | 3.045, 0.415 ns | 3.191, 0.312 ns | 3.135, 0.332 ns | 3.174, 0.395 ns | trunk report |
-| clk_fab insertion, skew | 3.0 ns, 0.5 ns (compact 2.8 ns) | 2.238, 0.163 ns | 2.328, 0.205 ns | 2.362, 0.203 ns | 2.297, 0.249 ns | trunk report |
-| clk_cfg insertion, skew | 3.0 ns, 0.5 ns (compact 2.8 ns) | 2.696, 0.273 ns | 2.598, 0.245 ns | 2.872, 0.204 ns | 2.421, 0.170 ns | trunk report |
-| Regional gate clock pins after their clock pin: clk_smp, clk_fab, clk_cfg | 0.8, 0.8, 0.8 ns (compact 0.45, 0.4, 0.4 ns) | 0.372, 0.255, 0.356 ns | 0.400, 0.269, 0.362 ns | 0.374, 0.257, 0.362 ns | 0.376, 0.256, 0.358 ns | trunk report |
-| Regional gate clock pin to its latest leaf: clk_smp, clk_fab, clk_cfg | compact: 2.85, 2.4, 2.4 ns | | 2.684, 2.154, 2.378 ns | 2.785, 2.059, 2.236 ns | trunk report |
-| Port registers from the mean clock arrival | 0.5 ns | | | 0.148 ns | 0.133 ns | 0.097 ns
+| clk_smp insertion, skew | 3.32 ns (1.0 outline and grade), 3.25 ns (compact), 3.5 ns (derivative); 0.6 ns | 3.147, 0.405 ns | 3.119, 0.377 ns | 3.207, 0.335 ns | 3.019, 0.351 ns | trunk report |
+| clk_fab insertion, skew | 3.0 ns, 0.5 ns (compact 2.8 ns) | 2.352, 0.232 ns | 2.430, 0.193 ns | 2.426, 0.236 ns | 2.269, 0.211 ns | trunk report |
+| clk_cfg insertion, skew | 3.0 ns, 0.5 ns (compact 2.8 ns) | 2.800, 0.263 ns | 2.605, 0.189 ns | 2.857, 0.249 ns | 2.380, 0.192 ns | trunk report |
+| Regional gate clock pins after their clock pin: clk_smp, clk_fab, clk_cfg | 0.8, 0.8, 0.8 ns (compact 0.45, 0.4, 0.4 ns) | 0.389, 0.261, 0.361 ns | 0.402, 0.260, 0.351 ns | 0.382, 0.262, 0.376 ns | 0.371, 0.258, 0.355 ns | trunk report |
+| Regional gate clock pin to its latest leaf: clk_smp, clk_fab, clk_cfg | compact: 2.85, 2.4, 2.4 ns | | 2.718, 2.170, 2.254 ns | | | trunk report |
+| Port registers from the mean clock arrival | grade and derivative: 0.5 ns | | | 0.093 ns | 0.139 ns | trunk report |
 | Leaves behind the fine gates | drive 8 or more | 59 gates, met | 59, met | 59, met | 61, met | trunk report |
-| clk_smp flops behind a regional gate | at least 85 % | 92.8 % | 92.8 % | 92.8 % | 91.9 % | gated share |
-| Gate enables, every corner of both modes | slack at least 0, no exception | at least +0.415 ns | +0.386 ns | +0.502 ns | +0.415 ns | gate enables |
-| Full-load standard-cell power | 80 MHz: at most 85 % of release 1.3's; grade: energy per sample at most 105 % of release 1.4's; derivative: at most 105 % of release 1.4's 46.137 mW | 46.278 mW, 80.4 % | 48.242 mW, 81.6 % | 59.496 mW, 103.2 % | 47.536 mW, 103.0 % | power report |
-| Idle standard-cell power | at most 15 % of full load (80 MHz: at most release 1.3's) | 2.368 mW, 5.1 % | 2.428 mW, 5.0 % | 3.125 mW, 5.3 % | 3.274 mW, 6.9 % | power report |
-| Static IR drop per rail | 3 % | 0.28 % | 0.29 % | 0.36 % | 0.33 % (nine SRAMs at 3 mW) | sign-off, ir |
-| Spare share, farthest cell from a spare, control register from a repeater | compact: 1 to 2.5 %, 150 um, 150 um | | 2.44 %, 143.7 um, 140.6 um | 2.18 %, 143.8 um, 139.9 um | spare check |
+| clk_smp flops behind a regional gate | at least 85 % | 92.2 % | 92.2 % | 92.2 % | 91.3 % | gated share |
+| Gate enables, every corner of both modes | slack at least 0, no exception | at least +0.426 ns | +0.384 ns | +0.275 ns | +0.409 ns | gate enables |
+| Full-load standard-cell power | 80 MHz: at most 85 % of release 1.3's; grade: energy per sample at most 105 % of release 1.4's; derivative: at most 105 % of release 1.4's 46.137 mW | 46.539 mW, 80.8 % | 48.280 mW, 81.7 % | 59.695 mW, 103.5 % | 47.156 mW, 102.2 % | power report |
+| Idle standard-cell power | at most 15 % of full load (80 MHz: at most release 1.3's) | 2.832 mW, 6.1 % | 2.485 mW, 5.1 % | 2.970 mW, 5.0 % | 3.164 mW, 6.7 % | power report |
+| Static IR drop per rail | 3 % | 0.29 % | 0.29 % | 0.37 % | 0.33 % (nine SRAMs at 3 mW) | sign-off, ir |
+| Spare share, farthest cell from a spare, control register from a repeater | compact: 1 to 2.5 %, 150 um, 150 um | | 2.17 %, 143.5 um, 136.6 um | | | spare check |
 | Reacquisition, samples per clk_smp cycle | at most 16 cycles, 4.0 | 15, 4.0 | 15, 4.0 | 15, 4.0 | 15, 4.0 | specification 6.3, bench |
-| Placed cells | about 35,000 (grade 38,000, derivative 37,000) | 43,028 | 47,103 | 49,433 | 44,685 | sign-off |
+| Placed cells | about 35,000 (grade 38,000, derivative 37,000) | 44,750 | 49,134 | 48,434 | 44,940 | sign-off |
 | DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | sign-off |
 | Mutants caught (all, control) | 85 %, 70 % | 93.3 %, 90.0 % | 93.3 %, 90.0 % | 93.3 %, 90.0 % | 90.0 %, 95.0 % | sign-off, mutants |
 | Lines and branches covered | 90 % | 99.8 %, 99.0 % | 99.8 %, 99.0 % | 99.8 %, 99.0 % | 99.8 %, 99.0 % | sign-off, coverage |
-| Hand-off SDC against sign-off, read-back | 10 ps, 20 ps | 0.4 ps, passed | 0.5 ps, passed | 0.5 ps, passed | 0.5 ps, passed | hand-off checks |
+| Hand-off SDC against sign-off, read-back | 10 ps, 20 ps | 0.4 ps, passed | 0.5 ps, passed | 0.4 ps, passed | 0.5 ps, passed | hand-off checks |
 
-Placed cells rose by 3,400 to 4,700 in every level against release 1.7:
-synthesis gives about 3,400 cells more for the fourth payload slot and
-wait entry, the third context and the sequencer's four earlier frames, and
-the repair after placement the rest. The planned count is a plan figure;
-the limit is twice it.
+Placed cells rose by 1,700 to 2,000 in release 1.0's outline and the
+compact outline against release 1.8, by 255 in the derivative, and fell by
+999 in the grade; synthesis gives nearly the same count, and the repair
+after placement the rest (run record R25). The planned count is a plan
+figure; the limit is twice it.
 
 Lines of the release runs' logs (sign-off command, then the project's
 checks):
 
 ```
-r22, release 1.0's outline at 6cc0d5b: make signoff, make release, make power-report
+r25, release 1.0's outline at d89be2d: make signoff (second run), make release, make power-report
 SIGNOFF PASS dwelltrack: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-CHECK idle_ratio PASS 5.1
-CHECK trunk_report PASS clk_smp=3.045/0.415,clk_fab=2.238/0.163,clk_cfg=2.696/0.273,gates=0.372/0.255/0.356,fine=59
-CHECK gated_share PASS 92.8
+CHECK idle_ratio PASS 6.1
+CHECK trunk_report PASS clk_smp=3.147/0.405,clk_fab=2.352/0.232,clk_cfg=2.800/0.263,gates=0.389/0.261/0.361,fine=59
+CHECK gated_share PASS 92.2
 CHECK handoff_sdc PASS 0.4ps
 PASS  record       21 of 21 items passed, 0 s
 SIGNOFF PASS dwelltrack: 30 passed; not applicable: frozen, rebuilt, levels, faults
-CHECK power_compare PASS 80.4/5.1
+CHECK power_compare PASS 80.8/6.1
 
-r22c, compact outline at 6cc0d5b: the same with OUTLINE=compact
+r25c, compact outline at e96fbe9: the same with OUTLINE=compact
 SIGNOFF PASS dwelltrack_compact: 30 passed; not applicable: rebuilt, levels, faults, record
-CHECK idle_ratio PASS 5.0
+CHECK idle_ratio PASS 5.1
 LEF PINS PASS: outline and 211 pins equal to the reference
-CHECK trunk_report PASS clk_smp=3.191/0.312,clk_fab=2.328/0.205,clk_cfg=2.598/0.245,gates=0.400/0.269/0.362,leaves=2.785/2.059/2.236,fine=59
-CHECK gated_share PASS 92.8
+CHECK trunk_report PASS clk_smp=3.119/0.377,clk_fab=2.430/0.193,clk_cfg=2.605/0.189,gates=0.402/0.260/0.351,leaves=2.718/2.170/2.254,fine=59
+CHECK gated_share PASS 92.2
 CHECK handoff_sdc PASS 0.5ps
 PASS  record       21 of 21 items passed, 0 s
 SIGNOFF PASS dwelltrack_compact: 31 passed; not applicable: rebuilt, levels, faults
-CHECK power_compare PASS 81.6/5.0
+CHECK power_compare PASS 81.7/5.1
 
-r23, 100 MHz grade at 6cc0d5b: the same with GRADE=100
+r26, 100 MHz grade at d89be2d: the same with GRADE=100
 SIGNOFF PASS dwelltrack_100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-CHECK idle_ratio PASS 5.3
+CHECK idle_ratio PASS 5.0
 LEF PINS PASS: outline and 211 pins equal to the reference
-CHECK trunk_report PASS clk_smp=3.135/0.332,clk_fab=2.362/0.203,clk_cfg=2.872/0.204,gates=0.374/0.257/0.362,ports=0.133,fine=59
-CHECK gated_share PASS 92.8
-CHECK handoff_sdc PASS 0.5ps
+CHECK trunk_report PASS clk_smp=3.207/0.335,clk_fab=2.426/0.236,clk_cfg=2.857/0.249,gates=0.382/0.262/0.376,ports=0.093,fine=59
+CHECK gated_share PASS 92.2
+CHECK handoff_sdc PASS 0.4ps
 PASS  record       21 of 21 items passed, 0 s
 SIGNOFF PASS dwelltrack_100: 30 passed; not applicable: frozen, rebuilt, levels, faults
-CHECK power_compare PASS 103.2/5.3
+CHECK power_compare PASS 103.5/5.0
 
-r24, 1,024-slot derivative at 6cc0d5b: the same with PLAN=1024
+r27, 1,024-slot derivative at d89be2d: the same with PLAN=1024
 SIGNOFF PASS dwelltrack_plan1024: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-CHECK idle_ratio PASS 6.9
+CHECK idle_ratio PASS 6.7
 LEF PINS PASS: 209 signal pins with the reference's names, edges and order
-CHECK trunk_report PASS clk_smp=3.174/0.395,clk_fab=2.297/0.249,clk_cfg=2.421/0.170,gates=0.376/0.256/0.358,ports=0.097,fine=61
-CHECK gated_share PASS 91.9
+CHECK trunk_report PASS clk_smp=3.019/0.351,clk_fab=2.269/0.211,clk_cfg=2.380/0.192,gates=0.371/0.258/0.355,ports=0.139,fine=61
+CHECK gated_share PASS 91.3
 CHECK handoff_sdc PASS 0.5ps
 PASS  record       21 of 21 items passed, 0 s
 SIGNOFF PASS dwelltrack_plan1024: 30 passed; not applicable: frozen, rebuilt, levels, faults
-CHECK power_compare PASS 103.0/6.9
+CHECK power_compare PASS 102.2/6.7
 ```
 
 The hand-off views are written by `make handoff` into build/handoff/, by
@@ -438,8 +431,9 @@ Weaknesses found in release 1.6:
 
 Weaknesses found in release 1.7:
 
-* A window opens late only for a dwell that a frame sync moved closer to
-  the dwell before it (its shift epoch differs). A window late for another
+* A window opens late only for a dwell that frame syncs moved closer to
+  the dwell before it (its epoch differs, which it does exactly when it was
+  handed closer than the plan). A window late for another
   cause, a plan that breaks the minimum spacing or a loop update that moves
   a prediction more than the spacing's cycle in hand, is given up and
   counted in DROPS. No case of the bench gives a window up, since the model
@@ -454,17 +448,17 @@ Weaknesses found in release 1.7:
   section 7). The gate check and the opening check cover the first and
   last.
 * The metal-only patches of earlier releases' layouts, revision 1 and the
-  drills, are left out of CI and of the runs of releases 1.7 and 1.8, since the new
-  layouts do not use them. Their targets (`make revision-1`,
-  `revision-1-signoff`, `drill-e2`) stay in the Makefile and were last run
-  at `991ccca` (run r17), where revision 1's sign-off failed as described
-  above; revision 1 and the drills also keep the faults that releases 1.7 and
-  1.8 mend, and the drills' sign-off rows stand in tb/pending for that
-  reason.
+  drills, are left out of CI and of the runs of releases 1.7 to 1.9, since
+  the new layouts do not use them. Their targets (`make revision-1`,
+  `revision-1-signoff`, `drill-e2`) stay in the Makefile and run at
+  `991ccca`, where they were last run (run r17) and revision 1's sign-off
+  failed as described above; revision 1 and the drills also keep the faults
+  that releases 1.7 to 1.9 mend, and the drills' sign-off rows stand in
+  tb/pending for that reason.
 
 Weaknesses found in release 1.8:
 
-* That four payload slots, four wait entries and three tracker contexts
+* That four payload slots, four wait entries and four tracker contexts
   suffice, and that a sync's frame lies at most four frames back, rests on
   the reasoning of design review DW-7 to DW-9 from the ranges of the
   specification; the meter, the comparator, the tracker and the sequencer
@@ -475,8 +469,31 @@ Weaknesses found in release 1.8:
   between layouts of nearly the same netlist. A later RTL change can move
   a level over its bound without a fault of its own.
 * The compact outline alone bounds the span of a fine gate's own leaves
-  (300 um); the other levels keep release 1.4's split, which their clock
-  slew checks pass in release 1.8's layouts.
+  (280 um since release 1.9); the other levels keep release 1.4's split,
+  which their clock slew checks pass in release 1.9's layouts.
+
+Weaknesses found in release 1.9:
+
+* Three or more frame syncs between the fetches of two monitored slots can
+  move the second more than 32 cycles closer than the plan, and its window
+  is then given up. That needs frames shorter than the 64 cycles under
+  which specification section 6.3 states the spacing. The model's seeded
+  property test of 40 plans with frames of 68 cycles or more and syncs
+  within 16 cycles (and a wider search of about 5,000 trials while the
+  rule was written) found no window given up, but no case of the bench
+  reaches three syncs between two fetches, since a plan that repeats one
+  frame cannot hold a monitored slot in a frame shorter than 68 cycles.
+* A slot that is handed 16 cycles closer than the plan is measured from a
+  start up to 16 cycles after the one that the syncs set, so with every
+  sync 16 cycles early its header lies up to 64 samples before its
+  prediction, at the edge of the search. The loop then takes up the
+  difference. A single sync 17 to 32 cycles early, outside the stated
+  16, is held back in the same way and its dwell searched rather than
+  given up; the model reports such input as an error.
+* The grade meets 10 ns by 0.010 ns after the ECO stage's rounds of weak
+  drivers (run record R25), on the sequencer's sync-crediting path and
+  the sample-gating path of the front end, which each new netlist has moved
+  by tenths of a nanosecond.
 
 ## The 100 MHz grade
 
@@ -497,11 +514,12 @@ own, so that no tap stands a stage deeper than a lone one (run record G2
 Layouts of the 100 MHz grade, release 1.6). Release 1.7 lays it out again
 with the mended RTL, and its recovery keeps 0.10 ns of setup slack, where
 the 80 MHz levels keep 0.30 ns, to hold its energy per sample within the
-bound (run record P3). Release 1.8 lays it out with release 1.8's RTL and
-trunk rules (run record R22). Its figures are in the table above.
+bound (run record P3). Release 1.9 lays it out with release 1.9's RTL,
+and the ECO stage's rounds of weak drivers bring it to 10 ns (run record
+R25). Its figures are in the table above.
 
-![Routed layout of the 100 MHz grade, release 1.8, run r23](doc/layout_100.png)
-![Registers that form the grade's enables a cycle early (red) and the gates they open (cyan), release 1.8, run r23](doc/layout_100_enables.png)
+![Routed layout of the 100 MHz grade, release 1.9, run r26](doc/layout_100.png)
+![Registers that form the grade's enables a cycle early (red) and the gates they open (cyan), release 1.9, run r26](doc/layout_100_enables.png)
 
 ## The 1,024-slot derivative
 
@@ -526,7 +544,7 @@ slot 511 has frame_end clear over a stale upper half (make
 check-plan-compare), and runs 23 mutants of its new logic (make
 check-plan1024-mutants).
 
-![Routed layout of the 1,024-slot derivative, release 1.8, run r24](doc/layout_plan1024.png)
+![Routed layout of the 1,024-slot derivative, release 1.9, run r27](doc/layout_plan1024.png)
 
 ## Closed and open
 
@@ -598,6 +616,19 @@ R22 Release 1.8); and the document corrections of the specification
 (sections 2.3 and 6.3) and the integration notes (section 13). The only
 rows in tb/pending are the drills', whose RTL is release 1.2's; nothing is
 pending in the sign-off command's list of the four levels.
+
+Release 1.9 closes the two faults under early frame syncs (a fourth
+waiting context in the tracker, and two syncs between the fetches of
+one-slot frames) in every level, each with a case of the bench that fails
+on release 1.8's RTL and an entry in design review results section 13; the
+ECO stage's rounds of weak drivers, the compact outline's leaf bound of
+280 um and its placement out of the SRAM halos; the four levels laid out
+and signed off again (run record R25 Release 1.9); the specification's
+sections 5.3 and 6.3, design review DW-8 and DW-9 as the design now
+stands; and the README's table, whose rows of gate-to-leaf delay, port
+registers and spare share now give each level's figure in its own column.
+The only rows in tb/pending are the drills', whose RTL is release 1.2's;
+nothing is pending in the sign-off command's list of the four levels.
 
 Open: the weaknesses listed above.
 

@@ -376,13 +376,13 @@ Weaknesses of the 100 MHz grade found so far:
 * The held-low and held-open cases of fg_checks address the gate by its
   line in rtl/comparator.sv, since its name appears twice there under the
   grade's macro, so they must be written again when those lines move.
-* Release 1.8's grade reads 59.496 mW, 103.2 % of release 1.4's energy
-  per sample and 1.06 mW under the bound, with its recovery keeping
-  0.10 ns of setup slack (setup +0.096 ns at ss). Release 1.7's read
+* Release 1.9's grade reads 59.695 mW, 103.5 % of release 1.4's energy
+  per sample and 0.87 mW under the bound, with its recovery keeping
+  0.10 ns of setup slack. Release 1.7's read
   104.9 %, 0.04 mW under the bound: the repair's combinational power moved
   by up to 1.1 mW between layouts of nearly the same netlist (run P3), so a
   later change that moves the netlist can fail the bound without a fault of
-  its own. Its clk_cfg insertion keeps 128 ps to its 3.0 ns limit.
+  its own. Its clk_cfg insertion keeps 143 ps to its 3.0 ns limit.
 * The grade's enable register `open_match` stands in the tracker, about
   1 mm from the gate bank where g_fe, g_corr and g_meter stand, not beside
   them. Its enables keep 3.0 ns or more at 10 ns. fg_search's enable,

@@ -157,5 +157,6 @@ in the other levels.
 ==================
 
 The revision 1 patch and the drills were not run (README, weaknesses).
-The model's property test covers plans whose frames last 68 cycles or
-more; no run reaches three frame syncs between two fetches.
+The model's property test covers plans of one frame of 68 cycles or more;
+plans whose frames differ were not tried, and no run reaches three frame
+syncs between two fetches.

@@ -478,11 +478,12 @@ Weaknesses found in release 1.9:
   move the second more than 32 cycles closer than the plan, and its window
   is then given up. That needs frames shorter than the 64 cycles under
   which specification section 6.3 states the spacing. The model's seeded
-  property test of 40 plans with frames of 68 cycles or more and syncs
-  within 16 cycles (and a wider search of about 5,000 trials while the
-  rule was written) found no window given up, but no case of the bench
-  reaches three syncs between two fetches, since a plan that repeats one
-  frame cannot hold a monitored slot in a frame shorter than 68 cycles.
+  property test of 40 plans of one frame each, 68 cycles or more, with
+  syncs within 16 cycles (and a wider search of about 5,000 such trials
+  while the rule was written) found no window given up. Plans whose
+  frames differ, with monitored slots in frames under 68 cycles, were not
+  tried, and no case of the bench reaches three syncs between two
+  fetches.
 * A slot that is handed 16 cycles closer than the plan is measured from a
   start up to 16 cycles after the one that the syncs set, so with every
   sync 16 cycles early its header lies up to 64 samples before its

@@ -114,6 +114,8 @@ Step                                       Run    Result
 ``make power-report PLAN=1024``            r27    102.2 % of release 1.4's 46.137 mW, idle
                                                   6.7 %, PASS
 ``bash .ci/run`` in a clean clone          ci25   32 of 32 steps passed (e96fbe9)
+``bash .ci/run`` in a clean clone          ci25b  32 of 32 steps passed (3fe4170, the
+                                                  documents of the release)
 =========================================  =====  ==============================================
 
 3 Results

@@ -91,8 +91,8 @@ project and hand-off check passing, and in SIGNOFF PASS under the release
 bars. r25's first sign-off command was stopped by the kernel for memory
 while four runs shared the machine, and its `make signoff` was run again
 whole in the same tree; the figures below are those of that run. CI
-(`bash .ci/run`) ran in a clean clone of `e96fbe9`: 32 of 32 steps
-passed. The revision 1 patch and the drills are left out of release 1.9's
+(`bash .ci/run`) ran in clean clones of `e96fbe9` and of `3fe4170`, which
+adds the release's documents: 32 of 32 steps passed in each. The revision 1 patch and the drills are left out of release 1.9's
 runs and of CI (weaknesses below). Releases 1.8 (`6cc0d5b`), 1.7
 (`ab98d32`), 1.6 (`991ccca`), 1.5 (`8b1d22f`), 1.4 (`ceeb2c6`), 1.3
 (`e248c08`), 1.2 (`43e5695`), 1.1 (`200ecdc`) and 1.0 (`81abfc2`) stay

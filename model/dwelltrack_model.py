@@ -20,6 +20,13 @@ REACQUISITION_CYCLES = 16
 TRACKER_CONTEXTS = 4
 FAB_RESET_MARGIN = 20
 OPERATING_RANGE = 256
+# Plan distance at which the spacing check of a handed slot stops counting:
+# the minimum dwell spacing plus the widest difference of two offsets
+SPAN_LIMIT = 68 + 2 * OPERATING_RANGE // 4
+# A slot's word is read this many cycles after its fetch
+READ_CYCLES = 2
+# A slot whose take passed by at most this many cycles at its read is handed
+LATE_TAKE_LIMIT = 31
 SLOT_COUNT = 512
 BANK_RECORDS = 128
 SMP_PERIOD_PS = 12500
@@ -676,6 +683,7 @@ class Slot:
     offset: int
     moves: int = 0
     fetch_cycle: int = None
+    read_cycle: int = None
 
 
 class Model:
@@ -822,6 +830,7 @@ class Model:
         self.earlier_origins = []
         self.handed_start = None
         self.handed_span = 0
+        self.paced = False
         self.next_slot = 0
         self.next_offset = 0
         self.frame_total = 0
@@ -853,6 +862,7 @@ class Model:
                 self.next_offset = 0
                 self.wrap_next = False
                 self.first_frame = True
+                self.paced = False
                 self.depth = self.level.depth(self.config.at(cycle)[1])
                 self.depths.append((cycle, self.depth))
                 self.fetch_cycle = cycle + self.latency.fetch
@@ -875,8 +885,14 @@ class Model:
                 self.earlier_origins[index] = (self.earlier_origins[index] + shift) % COUNTER_MOD
             if shift:
                 self.sync_moves.append(shift)
-        if self.pending is not None and count == (self.pending.start - LEAD_CYCLES) % COUNTER_MOD:
-            self._take(cycle, skipped=False)
+        if self.pending is not None and cycle >= self.pending.read_cycle:
+            # A take passed at the read is handed only once the plan is paced
+            late = to_signed(count - (self.pending.start - LEAD_CYCLES), 24)
+            if late == 0:
+                self.paced = True
+                self._take(cycle, skipped=False)
+            elif late > 0:
+                self._take(cycle, skipped=not (self.paced and late <= LATE_TAKE_LIMIT))
 
     def _sync_credit(self, count):
         """Shift of the predicted frame starts for a sync at this count, and
@@ -912,14 +928,12 @@ class Model:
             self.error(f"fetch of unwritten plan word {self.next_slot} in bank {self.active_bank}")
             word = plan_word(0xFFFF, frame_end=True)
         start = (self.origin + self.next_offset) % COUNTER_MOD
-        self.pending = Slot(self.next_slot, word, start, self.next_offset, len(self.sync_moves), cycle)
+        self.pending = Slot(self.next_slot, word, start, self.next_offset, len(self.sync_moves), cycle,
+                            cycle + READ_CYCLES)
         if self.first_frame and plan_fields(word)["monitor"]:
             room = (start - self.origin) % COUNTER_MOD
             if 88 <= room <= 108:
                 self.start_edges.append((cycle, self.next_slot, room))
-        late = (count - (start - LEAD_CYCLES)) % COUNTER_MOD
-        if 0 < late < COUNTER_MOD // 2:
-            self._take(cycle, skipped=True)
 
     def _take(self, cycle, skipped):
         slot = self.pending
@@ -937,9 +951,9 @@ class Model:
             self.awaiting.append(dwell)
             self._schedule(cycle + self.latency.predict, self._predict_ready)
             self.handed_start = start
-            self.handed_span = fields["length"]
+            self.handed_span = min(fields["length"], SPAN_LIMIT)
         else:
-            self.handed_span += fields["length"]
+            self.handed_span = min(self.handed_span + fields["length"], SPAN_LIMIT)
         if fields["frame_end"] or slot.index == self.depth - 1:
             # The next frame takes the plan depth in force at this take.
             self.frame_count += 1
@@ -958,8 +972,9 @@ class Model:
 
     def _handed_start(self, slot):
         """Start handed to the tracker and its distance from the plan's
-        spacing to the monitored slot handed before. Syncs that moved the
-        slot 17 to 32 cycles closer give it a start 16 cycles closer."""
+        spacing to the monitored slot handed before, with the plan distance
+        counted up to SPAN_LIMIT. Syncs that moved the slot 17 to 32 cycles
+        closer give it a start 16 cycles closer."""
         if self.handed_start is None:
             return slot.start, 0
         planned = (self.handed_start + self.handed_span) % COUNTER_MOD

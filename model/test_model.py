@@ -777,7 +777,9 @@ class Rules17(unittest.TestCase):
         self.assertGreater(late.late, dm.LATE_WINDOW_LIMIT)
         self.assertIsNone(late.record_cycle)
         self.assertEqual(model.drops.value, 1)
-        self.assertEqual(written(model)[:7], [(0, 1), (0, 2), (1, 1), (1, 2), (2, 1), (3, 1), (3, 2)])
+        # Slot 1 of frame 0 starts 100 cycles after the starting sync, and a
+        # slot read at the start after its take gives no record.
+        self.assertEqual(written(model)[:6], [(0, 2), (1, 1), (1, 2), (2, 1), (3, 1), (3, 2)])
 
     def test_spacing_below_the_minimum_without_a_sync(self):
         words = [dm.plan_word(100), dm.plan_word(67, True, 2, BEAM), dm.plan_word(300, True, 2, OTHER_BEAM),

@@ -96,6 +96,11 @@ module gate_control
   localparam logic [COUNT_WIDTH-1:0] LEAD = COUNT_WIDTH'(LEAD_CYCLES);
   localparam int                     SYNC_WINDOW = 16;
 
+  // Plan distance beyond which the spacing check of a handed slot stops
+  // counting: the minimum dwell spacing of 68 cycles plus 128 cycles, the
+  // widest difference of two dwells' offsets within the operating range
+  localparam int                     SPAN_LIMIT = 196;
+
   // Frames before the frame of the slot fetched last whose start a sync can
   // lie near. The slot fetched last can start a frame length after the
   // lead, LEAD_CYCLES + 1 cycles ahead, so with frames of at least
@@ -128,8 +133,11 @@ module gate_control
   logic [COUNT_WIDTH-1:0] credit_origin;
   logic                   credit_back;
   logic [COUNT_WIDTH-1:0] handed_lead;
-  logic [COUNT_WIDTH-1:0] handed_span;
+  logic [7:0]             handed_span;
+  logic [16:0]            span_sum;
   logic                   handed_valid;
+  logic                   paced;
+  logic                   lead_late;
   logic                   handed_epoch;
   logic [COUNT_WIDTH-1:0] planned_lead;
   logic [COUNT_WIDTH-1:0] lead_shift;
@@ -238,6 +246,7 @@ module gate_control
   // reset count and lead are both 0, as the reset values give.
   logic                   lead_hit_next;
   logic                   lead_behind_next;
+  logic                   lead_late_next;
   logic [COUNT_WIDTH-1:0] lead_gap_next;
 
   assign lead_gap_next = lead - count - 1'b1;
@@ -246,24 +255,31 @@ module gate_control
     if (!rst_n) begin
       lead_hit_next    <= 1'b1;
       lead_behind_next <= 1'b0;
+      lead_late_next   <= 1'b0;
     end else begin
       lead_hit_next    <= lead_gap_next == '0;
       lead_behind_next <= lead_gap_next[COUNT_WIDTH-1];
+      lead_late_next   <= (&lead_gap_next[COUNT_WIDTH-1:5]) & (|lead_gap_next[4:0]);
     end
   end
 
-  assign lead_hit = lead_hit_next;
-  assign lead_gap = {lead_behind_next, {(COUNT_WIDTH-1){1'b0}}};
+  assign lead_hit  = lead_hit_next;
+  assign lead_gap  = {lead_behind_next, {(COUNT_WIDTH-1){1'b0}}};
+  assign lead_late = lead_late_next;
 `else
-  assign lead_hit = count == lead;
-  assign lead_gap = lead - count;
+  assign lead_hit  = count == lead;
+  assign lead_gap  = lead - count;
+  assign lead_late = (&lead_gap[COUNT_WIDTH-1:5]) & (|lead_gap[4:0]);
 `endif
   assign take     = word_valid & (lead_hit | lead_gap[COUNT_WIDTH-1]);
   assign wrap     = take & frame_end;
   assign start    = ~running & plan_valid & sync_event;
 
-  // A slot whose lead has already passed is stepped over without a record
-  assign slot_take   = word_valid & lead_hit & slot_word[26];
+  // A slot whose lead has passed at its read is stepped over without a
+  // record, unless it passed by 1 to 31 cycles (lead_late) after a slot was
+  // taken on time. Two syncs between two fetches can bring a take up to 19
+  // cycles before the read.
+  assign slot_take   = word_valid & (lead_hit | (paced & lead_late)) & slot_word[26];
   assign slot_index  = fetch_slot;
   assign slot_class  = slot_word[25:24];
   assign slot_beam   = slot_word[23:16];
@@ -448,15 +464,18 @@ module gate_control
 
   // Spacing to the monitored slot handed before. handed_lead is the lead
   // that the tracker took for that slot, and handed_span the sum of the
-  // lengths of the slots taken since its take began, so planned_lead is
-  // where the slot waiting now would lead by the plan. Each of its fetch
-  // and the earlier slot's fetch takes the syncs that came before it, so
-  // the syncs between the two fetches move only the slot waiting now. Two
-  // syncs within SYNC_WINDOW cycles of their frame starts can come between,
-  // and the slot is then handed at most SYNC_WINDOW cycles closer than the
-  // plan, the distance that one sync gives. A slot handed closer than the
-  // plan flips the epoch, so that the tracker sees it moved.
-  assign planned_lead = handed_lead + handed_span;
+  // lengths of the slots taken since its take began, up to SPAN_LIMIT, so
+  // planned_lead is where the slot waiting now would lead by the plan. Each
+  // of its fetch and the earlier slot's fetch takes the syncs that came
+  // before it, so the syncs between the two fetches move only the slot
+  // waiting now. Two syncs within SYNC_WINDOW cycles of their frame starts
+  // can come between, and the slot is then handed at most SYNC_WINDOW
+  // cycles closer than the plan, the distance that one sync gives. A slot
+  // further than SPAN_LIMIT is checked as if at SPAN_LIMIT, since no pair of
+  // dwells needs more. A slot handed closer flips the epoch, so that the
+  // tracker sees it moved.
+  assign span_sum     = {9'd0, handed_span} + {1'b0, slot_word[15:0]};
+  assign planned_lead = handed_lead + COUNT_WIDTH'(handed_span);
   assign lead_shift   = lead - planned_lead;
   assign held_back    = handed_valid & (&lead_shift[COUNT_WIDTH-1:5]) & ~lead_shift[4];
   assign moved_closer = handed_valid & lead_shift[COUNT_WIDTH-1];
@@ -473,9 +492,21 @@ module gate_control
       handed_valid <= 1'b1;
       handed_epoch <= slot_epoch;
       handed_lead  <= slot_lead;
-      handed_span  <= COUNT_WIDTH'(slot_word[15:0]);
+      handed_span  <= (slot_word[15:0] >= 16'(SPAN_LIMIT)) ? 8'(SPAN_LIMIT) : slot_word[7:0];
     end else if (take) begin
-      handed_span  <= handed_span + COUNT_WIDTH'(slot_word[15:0]);
+      handed_span  <= (span_sum >= 17'(SPAN_LIMIT)) ? 8'(SPAN_LIMIT) : span_sum[7:0];
+    end
+  end
+
+  // The start finds its first slots past their take, and they stay
+  // without a record until a slot is taken on time
+  always_ff @(posedge clk_slot or negedge rst_n) begin
+    if (!rst_n) begin
+      paced <= 1'b0;
+    end else if (start) begin
+      paced <= 1'b0;
+    end else if (take && lead_hit) begin
+      paced <= 1'b1;
     end
   end
 

@@ -114,8 +114,7 @@ detailed_placement
 # Where the outline carries spare islands, only buffers may stand in the
 # macro halos and the blocked pockets, since no island reaches them. The
 # repair's inverter pairs can be legalized into a halo, so each logic cell
-# whose origin lies in one moves to the nearest free stretch of its row
-# past the fence's side.
+# whose origin lies in one moves to the nearest free site outside them.
 if {$spares} {
     set halo [dbu $macro_halo]
     set fences {}
@@ -128,6 +127,9 @@ if {$spares} {
         set box [$blockage getBBox]
         if {[$box xMin] >= [[$log_a getBBox] xMax] && [$box xMax] <= [[$log_b getBBox] xMin]} continue
         lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    proc row_order {y first second} {
+        expr {abs([[$first getBBox] yMin] - $y) - abs([[$second getBBox] yMin] - $y)}
     }
     proc fence_of {x y fences} {
         foreach fence $fences {
@@ -143,39 +145,48 @@ if {$spares} {
         lassign [$inst getLocation] x y
         set fence [fence_of $x $y $fences]
         if {$fence eq ""} continue
-        lassign $fence x0 y0 x1 y1
         set width [[$inst getMaster] getWidth]
-        set row ""
-        foreach candidate [$block getRows] {
-            if {[[$candidate getBBox] yMin] == $y} { set row $candidate }
-        }
-        set site [[$row getSite] getWidth]
-        set row_x0 [[$row getBBox] xMin]
-        set row_x1 [[$row getBBox] xMax]
-        set taken [lsort -integer -index 0 [lmap other [$block getInsts] {
-            set box [$other getBBox]
-            if {$other eq $inst || [$box yMax] <= $y || [$box yMin] > $y} continue
-            list [$box xMin] [$box xMax]
-        }]]
+
+        # A pocket's rows can end at its sides, so other rows count too
         set best ""
-        foreach {start step} [list [expr {$row_x0 + $site * int(ceil(($x1 - $row_x0) / double($site)))}] $site \
-                                   [expr {$row_x0 + $site * int(floor(($x0 - $width - $row_x0) / double($site)))}] [expr {-$site}]] {
-            for {set spot $start} {$spot >= $row_x0 && $spot + $width <= $row_x1} {incr spot $step} {
-                if {[fence_of $spot $y $fences] ne ""} continue
-                set free 1
-                foreach span $taken {
-                    lassign $span low high
-                    if {$spot < $high && $low < $spot + $width} { set free 0; break }
-                }
-                if {$free} {
-                    if {$best eq "" || abs($spot - $x) < abs($best - $x)} { set best $spot }
-                    break
+        set best_row ""
+        set best_distance ""
+        foreach row [lsort -command [list row_order $y] [$block getRows]] {
+            set row_y [[$row getBBox] yMin]
+            if {$best_distance ne "" && abs($row_y - $y) >= $best_distance} break
+            set site [[$row getSite] getWidth]
+            set row_x0 [[$row getBBox] xMin]
+            set row_x1 [[$row getBBox] xMax]
+            set taken [lmap other [$block getInsts] {
+                set box [$other getBBox]
+                if {$other eq $inst || [$box yMax] <= $row_y || [$box yMin] > $row_y} continue
+                list [$box xMin] [$box xMax]
+            }]
+            set near [expr {$row_x0 + $site * int(round(($x - $row_x0) / double($site)))}]
+            foreach step [list $site [expr {-$site}]] {
+                for {set spot $near} {$spot >= $row_x0 && $spot + $width <= $row_x1} {incr spot $step} {
+                    if {[fence_of $spot $row_y $fences] ne "" || [fence_of [expr {$spot + $width - 1}] $row_y $fences] ne ""} continue
+                    set free 1
+                    foreach span $taken {
+                        lassign $span low high
+                        if {$spot < $high && $low < $spot + $width} { set free 0; break }
+                    }
+                    if {$free} {
+                        set distance [expr {abs($spot - $x) + abs($row_y - $y)}]
+                        if {$best_distance eq "" || $distance < $best_distance} {
+                            set best $spot
+                            set best_row $row
+                            set best_distance $distance
+                        }
+                        break
+                    }
                 }
             }
         }
-        if {$best eq ""} { error "no free site beside the fence for [$inst getName]" }
-        $inst setLocation $best $y
-        lappend moved [format "%s by %.1f um" [$inst getName] [um [expr {abs($best - $x)}]]]
+        if {$best eq ""} { error "no free site outside the fences for [$inst getName]" }
+        $inst setOrient [$best_row getOrient]
+        $inst setLocation $best [[$best_row getBBox] yMin]
+        lappend moved [format "%s by %.1f um" [$inst getName] [um $best_distance]]
     }
     if {[llength $moved]} { puts "Logic cells moved out of halos and pockets: [join $moved {, }]" }
 }

@@ -73,7 +73,7 @@
     "plusargs": [
       "+test=workload",
       "+test=tracking",
-      "+test=plan+sync_credit+early_sync+short_frames+sync_pairs",
+      "+test=plan+sync_credit+early_sync+short_frames+sync_pairs+sync_swaps+short_slot_sync",
       "+test=regport",
       "+test=pattern",
       "+test=log",

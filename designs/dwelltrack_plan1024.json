@@ -74,7 +74,7 @@
     "plusargs": [
       "+test=plan1024/workload",
       "+test=plan1024/tracking",
-      "+test=plan1024/plan+plan1024/depth+plan1024/sync_credit+plan1024/early_sync+plan1024/short_frames+plan1024/sync_pairs",
+      "+test=plan1024/plan+plan1024/depth+plan1024/sync_credit+plan1024/early_sync+plan1024/short_frames+plan1024/sync_pairs+plan1024/sync_swaps+plan1024/short_slot_sync",
       "+test=plan1024/regport+plan1024/boundary",
       "+test=plan1024/pattern",
       "+test=plan1024/log",

@@ -425,9 +425,11 @@ def check_timing(scenario, model):
                         problems.append(f"'{op.note}' meets dwell {dwell.index} of beam {beam}")
             elif address == dm.ADDR_CTRL:
                 if op.data & dm.CTRL_SWAP:
+                    # The swap takes effect between the fast and slow sets' request latencies.
                     running = model.status.at(result.start) & dm.STATUS_RUNNING
                     events = model.wraps if running else model.sync_events
-                    if any(window[0] - 10 <= cycle <= window[1] + 10 for cycle in events):
+                    effect = (result.start + dm.FAST.smp_effect, result.start + SLOW.smp_effect)
+                    if any(effect[0] - 10 <= cycle <= effect[1] + 10 for cycle in events):
                         problems.append(f"'{op.note}' meets a frame wrap or sync")
                 if op.data & dm.CTRL_CLEAR_VIOL and not op.race:
                     if any(window[0] - 60 <= cycle <= window[1] + 60 for cycle in violating):
@@ -3015,13 +3017,20 @@ class SyncParts(Scenario):
         self.parts = []
         self.sync_rng = random.Random(SYNC_SEED)
 
-    def part(self, words, shifts, frames, note):
+    def part(self, words, shifts, frames, note, before=None, swap_frame=None):
+        # A plan before, of the same frame length, gives way to the part's
+        # plan at frame swap_frame.
         script = self.script
-        self.load_plan(words, at=self.restart)
+        self.load_plan(before or words, at=self.restart)
         script.write(CTRL, SWAP, note=f"{note} goes live at once")
+        if before:
+            self.load_plan(words)
         self.frame = frame_length(words)
         syncs = self.frame_syncs(script.bound + 50, frames, shifts)
         self.syncs += syncs
+        if before:
+            wrap = syncs[swap_frame - 2] + slot_start(before, len(before) - 1) - dm.LEAD_CYCLES + 1
+            script.write(CTRL, SWAP, at=wrap + SWAP_AFTER_WRAP, note=f"{note}: swap at frame {swap_frame}")
         self.parts.append((note, len(self.parts)))
 
         # The part ends in the gap after the record of the fifth frame with
@@ -3173,9 +3182,215 @@ class SyncPairs(SyncParts):
 RULES_19_SCENARIOS = [FourContexts, SyncPairs]
 
 
+# =============================================================================
+# Cases of the sequencer rules that release 1.9 breaks
+# =============================================================================
+
+# A swap request this many cycles after a frame wrap takes effect at the
+# next wrap in every latency set, in frames of at least 77 cycles
+SWAP_AFTER_WRAP = 5
+
+# Frames run before the swap of part 6 of short_slot_sync
+SWAP_LEAD = 6
+
+
+def read_takes(model, epoch):
+    """Frames of a part's dwells taken in the cycle in which their word is
+    read, as a slot whose take has passed is taken."""
+    return [d.frame for d in model.dwells
+            if d.epoch == epoch and d.take_cycle == d.fetch_cycle + dm.READ_CYCLES]
+
+
+class ShortSlotSync(SyncParts):
+    name = "short_slot_sync"
+    summary = [
+        "A monitored slot after an unmonitored slot of 16 to 18 cycles, with an early frame",
+        "sync between the fetches of the two. Beam 34 has offset 0, LOOP has kp_shift and",
+        "ki_shift 15, miss_limit 4 and tolerance 40, and every header is at its prediction.",
+        "The sync moves the monitored slot's take to 1 to 3 cycles before its word is read,",
+        "and the slot is taken at the read and handed with its record. An early sync is",
+        "early against the start predicted after the sync before.",
+        "",
+        "Part 1, slot 0 unmonitored (16 cycles), slot 1 beam 34 (class 2, 68 cycles,",
+        "frame_end), {on_time} frames with syncs on time, then {early_frames} with every sync 16",
+        "cycles early.",
+        "",
+        "Part 2, the plan of part 1, {early_frames} frames with every sync 14 cycles early.",
+        "",
+        "Part 3, slot 0 of 17 cycles, {early_frames} frames with every sync 16 cycles early.",
+        "",
+        "Part 4, the plan of part 1, {early_frames} frames with every sync 8 to 16 cycles early at",
+        "random (seed {seed}). The offsets of the second and later syncs, in cycles, are:",
+        "{random}",
+        "",
+        "Part 5, slot 0 beam 34 (68 cycles), slots 1 and 2 unmonitored (16 cycles each, slot 2",
+        "frame_end), {early_frames} frames with every sync 16 cycles early. The short slot ends",
+        "the frame, and the sync comes between its fetch and that of the next frame's slot 0.",
+        "",
+        "Part 6, the plan of part 5 with slot 0 unmonitored for {lead} frames with syncs on time,",
+        "then a swap to the plan of part 5, which takes effect at the fetch after the short",
+        "slot of frame {last}. From that frame's sync on, {early_frames} syncs come 16 cycles early.",
+        "",
+        "After its last sync each part runs {free} frames with no sync, in which DROPS is read,",
+        "and rst_smp_n alone ends the part once the record of the fifth has left. One record",
+        "a frame in every part from frame 2 on, in part 6 from the swap on, and DROPS stays 0.",
+    ]
+    on_time = 20
+    early_frames = 20
+
+    def build(self):
+        script = self.script
+        self.new_beam(34, offset=0)
+        self.load_beam(34)
+        script.write(dm.ADDR_LOOP, 0x002804FF, note="loop shifts 15, miss_limit 4, tolerance 40")
+
+        early = self.early_frames
+        short = [PLAN(16), PLAN(68, True, 2, 34, frame_end=True)]
+        frames = self.on_time + early
+        self.part(short, early_shifts(self.on_time, frames, -dm.SYNC_WINDOW), frames,
+                  "16-cycle slot, syncs 16 early")
+        self.part(short, early_shifts(1, early, -14), early, "16-cycle slot, syncs 14 early")
+        self.part([PLAN(17), PLAN(68, True, 2, 34, frame_end=True)], early_shifts(1, early, -dm.SYNC_WINDOW),
+                  early, "17-cycle slot, syncs 16 early")
+        shifts = {index: self.sync_rng.randint(-dm.SYNC_WINDOW, -8) for index in range(1, early)}
+        self.part(short, shifts, early, "16-cycle slot, random early syncs")
+        offsets = " ".join(f"{shifts[index]:+d}" for index in sorted(shifts))
+
+        ending = [PLAN(68, True, 2, 34), PLAN(16), PLAN(16, frame_end=True)]
+        self.part(ending, early_shifts(1, early, -dm.SYNC_WINDOW), early, "short slot ending the frame")
+        frames = SWAP_LEAD - 1 + early
+        self.part(ending, early_shifts(SWAP_LEAD - 1, frames, -dm.SYNC_WINDOW), frames,
+                  "short slot before a swap", before=[PLAN(68), PLAN(16), PLAN(16, frame_end=True)],
+                  swap_frame=SWAP_LEAD)
+        self.finish()
+        self.facts.update(on_time=self.on_time, early_frames=early, free=FREE_FRAMES, seed=SYNC_SEED,
+                          random="\n".join(textwrap.wrap(offsets, 88)), lead=SWAP_LEAD, last=SWAP_LEAD - 1)
+
+    def extra_checks(self, model):
+        problems = super().extra_checks(model)
+        for note, epoch in self.parts:
+            taken = read_takes(model, epoch)
+            if len(taken) < self.early_frames // 4:
+                problems.append(f"{note}: slots taken at the read in frames {taken} only")
+        return problems
+
+
+class SyncSwaps(Scenario):
+    name = "sync_swaps"
+    pinned_latency = {"fetch": dm.BLOCK_FETCH}
+    summary = [
+        "Swaps between two plans with early frame syncs. Beam 35 has offset 0, LOOP has",
+        "kp_shift and ki_shift 15, miss_limit 4 and tolerance 40, and every header is at its",
+        "prediction. Plan A is one unmonitored slot of {short} cycles (frame_end). Plan B has",
+        "slot 0 unmonitored (100 cycles) and slots 1 and 2 on beam 35 (class 2, 68 cycles",
+        "each, slot 2 frame_end). Both plans are loaded once, and each swap request brings",
+        "back the plan in the shadow. A request comes {after} cycles after a frame wrap, so the",
+        "swap takes effect at the next one.",
+        "",
+        "Each round runs {idle} frames of plan A and one of plan B. The swap to plan B is",
+        "requested after the wrap into the last A frame, and the swap back to plan A in the",
+        "B frame. The syncs of the first two A frames, of the last A frame and of the B frame",
+        "are early by the round's offsets, and the others come on time. The last two of them",
+        "come between the fetches of slots 1 and 2 and move slot 2 closer. Slot 1 follows",
+        "slot 2 of the round before by {distance} cycles in the plans, over the 196 cycles to which",
+        "the spacing check counts, and the first two move it closer.",
+        "",
+        "Round 1 has every sync on time, rounds 2 to {sixteen} every early sync 16 cycles early,",
+        "rounds {twelve_first} to {twelve_last} 12 cycles early, and rounds {random_first} to {rounds} 8 to 16 cycles "
+        "early at random",
+        "(seed {seed}). The offsets of the random rounds, in cycles, in the order of the frames, are:",
+        "{random}",
+        "",
+        "Both records of every B frame are written, slot 1 is handed its S_i, slot 2 is",
+        "handed 16 cycles closer than the plan in rounds 2 to {twelve_last}, and DROPS stays 0.",
+    ]
+    short = 77
+    idle = 6
+    sixteen_rounds = 12
+    twelve_rounds = 4
+    random_rounds = 8
+
+    def round_shifts(self):
+        rounds = [(0,) * 4] + [(-dm.SYNC_WINDOW,) * 4] * (self.sixteen_rounds - 1)
+        rounds += [(-12,) * 4] * self.twelve_rounds
+        rng = random.Random(SYNC_SEED)
+        rounds += [tuple(rng.randint(-dm.SYNC_WINDOW, -8) for _ in range(4)) for _ in range(self.random_rounds)]
+        return rounds
+
+    def build(self):
+        script = self.script
+        self.new_beam(35, offset=0)
+        self.load_beam(35)
+        script.write(dm.ADDR_LOOP, 0x002804FF, note="loop shifts 15, miss_limit 4, tolerance 40")
+        plan_a = [PLAN(self.short, frame_end=True)]
+        plan_b = [PLAN(100), PLAN(68, True, 2, 35), PLAN(68, True, 2, 35, frame_end=True)]
+        self.load_plan(plan_a)
+        script.write(CTRL, SWAP, note="plan A goes live at once")
+        self.load_plan(plan_b)
+
+        # Frames in order, with the offset of each sync
+        rounds = self.round_shifts()
+        frames = [(plan_a, 0)] * 3
+        for shifts in rounds:
+            frames += [(plan_a, shifts[0]), (plan_a, shifts[1])] + [(plan_a, 0)] * (self.idle - 3)
+            frames += [(plan_a, shifts[2]), (plan_b, shifts[3])]
+        frames += [(plan_a, 0)] * FREE_FRAMES
+        predicted = [script.bound + 50]
+        self.syncs = [predicted[0]]
+        for index in range(1, len(frames)):
+            predicted.append(self.syncs[-1] + frame_length(frames[index - 1][0]))
+            self.syncs.append(predicted[-1] + frames[index][1])
+        self.trials_from = self.syncs[0]
+
+        # Three A frames with syncs on time before the last one have
+        # settled the origins, so the wrap into the last A frame comes 95
+        # cycles before the start of the frame before it, and the next wrap
+        # fetches plan B.
+        self.b_frames = [index for index, (words, _) in enumerate(frames) if words is plan_b]
+        for frame in self.b_frames:
+            wrap = predicted[frame - 2] - dm.LEAD_CYCLES + 1
+            script.write(CTRL, SWAP, at=wrap + SWAP_AFTER_WRAP, note=f"swap to plan B for frame {frame}")
+            script.write(CTRL, SWAP, at=script.bound, note=f"swap to plan A after frame {frame}")
+        script.drain(400, at=self.syncs[-1] + 100)
+        script.drops(note="no window given up")
+        script.read(STATUS, mask=NO_FRAMES, note="plan A active")
+        script.end()
+        self.cycles = self.syncs[-1] + 600
+
+        held = self.sixteen_rounds + self.twelve_rounds
+        texts = [f"round {held + 1 + number}: " + " ".join(f"{shift:+d}" for shift in shifts)
+                 for number, shifts in enumerate(rounds[held:])]
+        self.facts.update(short=self.short, after=SWAP_AFTER_WRAP, idle=self.idle, rounds=len(rounds),
+                          distance=68 + self.idle * self.short + 100, sixteen=self.sixteen_rounds,
+                          twelve_first=self.sixteen_rounds + 1, twelve_last=held, random_first=held + 1,
+                          seed=SYNC_SEED, random="\n".join(texts))
+
+    def extra_checks(self, model):
+        problems = []
+        intended = [(frame, slot) for frame in self.b_frames for slot in (1, 2)]
+        if record_frames(model) != intended:
+            problems.append(f"records {record_frames(model)}")
+        for dwell in model.dwells:
+            if dwell.given_up:
+                problems.append(f"frame {dwell.frame} slot {dwell.slot}: window given up")
+            elif dwell.result is not None and (not dwell.detected or dwell.error != 0):
+                problems.append(f"frame {dwell.frame} slot {dwell.slot}: detected {dwell.detected}, "
+                                f"error {dwell.error}")
+        if any(d.held for d in model.dwells if d.slot == 1):
+            problems.append("slot 1 held back")
+        rounds = self.sixteen_rounds + self.twelve_rounds
+        held = [d.frame for d in model.dwells if d.slot == 2 and d.held]
+        if held[:rounds - 1] != self.b_frames[1:rounds]:
+            problems.append(f"slot 2 held back in frames {held}")
+        return problems
+
+
+SEQUENCER_SCENARIOS = [SyncSwaps, ShortSlotSync]
+
+
 SCENARIOS = [Workload, Tracking, PlanSwap, RegisterPort, PatternRace, DwellLogRun, Threshold,
              ResetSmp, ResetFab, ResetCfg, ResetMinimum, Masks, StaleHigh] + RULE_SCENARIOS + RULES_18_SCENARIOS \
-            + RULES_19_SCENARIOS
+            + RULES_19_SCENARIOS + SEQUENCER_SCENARIOS
 
 
 # =============================================================================
@@ -3549,7 +3764,8 @@ DERIVATIVE_SCENARIOS = [
     on_derivative(PatternRace), on_derivative(DwellLogRun), on_derivative(Threshold),
     on_derivative(ResetSmp), on_derivative(ResetFab), on_derivative(ResetCfg), on_derivative(ResetMinimum),
     on_derivative(Masks), PlanDepth, PlanBoundary, StaleHighPlan1024,
-] + [on_derivative(scenario) for scenario in RULE_SCENARIOS + RULES_18_SCENARIOS + RULES_19_SCENARIOS]
+] + [on_derivative(scenario) for scenario in RULE_SCENARIOS + RULES_18_SCENARIOS + RULES_19_SCENARIOS
+      + SEQUENCER_SCENARIOS]
 
 
 def main():

@@ -13,10 +13,10 @@
 # with slot 511's frame_end clear over an earlier plan in PLAN_HIGH. Every
 # run of the derivative, depth and boundary too, is also held to the
 # model's write cycles, and so are the derivative's two chains of the
-# cases of releases 1.7 to 1.9, case by case.
+# cases of releases 1.7 to 1.10, case by case.
 PLAN_COMPARE_RUNS := workload tracking plan regport pattern log threshold reset_smp reset_fab reset_cfg \
                      reset_min masks stale_high
-PLAN_OWN_RUNS     := depth boundary plan+depth+sync_credit+early_sync+short_frames+sync_pairs \
+PLAN_OWN_RUNS     := depth boundary plan+depth+sync_credit+early_sync+short_frames+sync_pairs+sync_swaps+short_slot_sync \
                      threshold+late_payload+short_payload+short_header+short_span+held_end+four_payloads+three_contexts+four_contexts
 PLAN_JOBS         ?= 1
 PLAN_COMPARE       = python3 scripts/plan_compare.py --base design.json --derivative designs/dwelltrack_plan1024.json \

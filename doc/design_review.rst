@@ -1228,3 +1228,55 @@ input that the documents allow, in every level. Each case fails on release
        is then given up.
      - Sync-pair case (plan run's chain), with frames of 68 to 90 cycles
        and syncs early and at random within 16 cycles.
+
+14 Release 1.10 work order
+==========================
+
+The work order of release 1.10 was written from runs of release 1.9's RTL
+with frame syncs within 16 cycles of their predicted frame starts, plan
+swaps and short slots. DW-12 and DW-13 lose records for input that the
+documents allow, in every level. Each case fails on release 1.9's RTL of
+every level, at the line given in the bench README, section 3.5, and
+passes on release 1.10's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or state
+     - Covered by
+   * - DW-12
+     - Swaps between a plan of one unmonitored 49-cycle slot and a plan of
+       an unmonitored 100-cycle slot and two monitored 68-cycle slots, with
+       every sync 16 cycles early from the request of each swap to the
+       second plan: slot 1 was checked against the last monitored slot
+       903 plan cycles back, counted every sync since then as moving it
+       closer and was held back 16 cycles. Slot 2, which two syncs moved
+       32 cycles closer, then lay 20 cycles after slot 1's handed start,
+       and its window was given up in 15 of 16 rounds.
+     - serious
+     - The check of DW-11 counts the plan's distance to the slot handed
+       before only up to 196 cycles, the minimum spacing plus the widest
+       offset difference of the operating range. A slot that far from the
+       one before keeps its S_i unless syncs brought the two within 180
+       cycles (specification, sections 5.3 and 6.3).
+     - Sync-swap case (plan run's chain).
+   * - DW-13
+     - Frames of an unmonitored 16-cycle slot and a monitored 68-cycle slot
+       with every sync 16 cycles early: the sync between the two fetches
+       moved the monitored slot's take to the cycle of the short slot's
+       take, three cycles before its word was read, and the slot was
+       stepped over without a record in every frame, with DROPS unchanged.
+     - serious
+     - Once a slot has been taken on time since the start, a monitored
+       slot whose take passed 1 to 31 cycles before its read is taken at
+       the read and handed as on time. One sync can bring a take to 3
+       cycles before the read, and two syncs to 19. A context taken more
+       than 12 cycles late at ``o_b + phi`` of -256 samples is predicted
+       after its opening compare and is searched only as a dwell moved
+       closer (specification, sections 5.3 and 6.3).
+     - Short-slot case (plan run's chain), with slots of 16 and 17 cycles
+       and syncs early and at random within 16 cycles.

@@ -282,15 +282,19 @@ modulo 2^24.
   before it. A slot already fetched, and a context already handed to the
   tracker, keep their S_i.
 * A slot's word is read two cycles after its fetch. A slot whose S_i - 96
-  has passed by then is taken in that cycle without a record.
+  has passed by then is taken in that cycle. Once a slot has been taken
+  at its own S_i - 96 since the start, a monitored slot whose S_i - 96
+  passed 1 to 31 cycles before the read is handed to the tracker as one
+  taken on time. Every other slot taken late gives no record, among them
+  the slots that the start finds past their take.
 * A monitored slot is handed with a start checked against the monitored
   slot handed before it since the start, whose handed start is S_p. Let D
   be the sum of the lengths of the slots taken from that slot's take up to
-  slot i, and d = S_i - (S_p + D), signed, modulo 2^24: the distance by
-  which syncs have moved slot i from the plan's spacing. If d is from -32
-  to -17, the slot is handed the start S_p + D - 16, and otherwise S_i. Its
-  take stays at S_i - 96. The slot counts as moved closer when d is
-  negative.
+  slot i, counted up to 196 cycles, and d = S_i - (S_p + D), signed,
+  modulo 2^24: the distance by which syncs have moved slot i from the
+  plan's spacing. If d is from -32 to -17, the slot is handed the start
+  S_p + D - 16, and otherwise S_i. Its take stays where the bullet above
+  puts it. The slot counts as moved closer when d is negative.
 
 The frame sync is expected within 16 cycles of the frame start that the plan
 predicts. Since a slot is taken 96 cycles ahead, the slot fetched last when
@@ -387,7 +391,26 @@ plan (section 5.3). So the spacing less 16 cycles holds for every frame
 sync within 16 cycles of its predicted frame start wherever at most two
 syncs come between the fetches of two monitored slots, which is so for
 monitored slots less than 84 cycles apart in the plan whenever the frames
-around them last at least 64 cycles. A slot handed closer than the plan
+around them last at least 64 cycles.
+
+The check counts the plan's distance D up to 196 cycles, the minimum
+spacing plus 128 cycles, which is the widest difference between the
+offsets of two dwells in the operating range. Two dwells further apart in
+the plan keep the spacing less 16 cycles whenever syncs bring them no
+closer than 180 cycles. A slot far in the plan from the monitored slot
+before it is therefore handed its S_i, whatever syncs came while
+unmonitored slots, skipped slots or another plan's frames ran between
+them, and the next monitored slot is checked against that S_i.
+
+The same syncs can move a slot's take to its read or before it, because
+the slot before it keeps its own start. After a slot of length l, one sync
+o cycles early brings the take l - o cycles after the take before, which
+is before the read for l of 16 to 18 cycles, and two syncs can bring it
+up to 19 cycles before the read. Such a slot is taken at its read with its
+record (section 5.3). Its context then waits that much less for its
+prediction. With ``o_b + phi`` at -256 samples a slot taken more than 12
+cycles late is predicted after its window's opening compare, and it is searched
+only as a dwell moved closer, as below. A slot handed closer than the plan
 flips a one-bit epoch that the next slot handed carries on, so two dwells
 that follow each other differ in epoch exactly when syncs moved the second
 closer. While the context of a dwell whose epoch differs

@@ -189,9 +189,17 @@ module gate_control
   end
 
   // The event is seen one cycle after the cycle that it marks, whose
-  // counter value is count - 1. The count is taken only in the event's cycle.
+  // counter value is count - 1. The count is taken only in the event's
+  // cycle, except in the 100 MHz grade, whose window compares and credited
+  // origins follow the count in every cycle, so that the event only selects
+  // them. The fan-out of the event ahead of the compares and two adds does
+  // not fit 10 ns.
   assign sync_event = sync_reg & ~sync_prev;
+`ifdef DWELLTRACK_100
+  assign sync_count = count;
+`else
   assign sync_count = {COUNT_WIDTH{sync_event}} & count;
+`endif
 
   // ==========================================================================
   // Plan read data
@@ -454,44 +462,11 @@ module gate_control
 
   // The planned start is fixed when the word is read, so a later frame sync
   // moves only the slots fetched after it
-  logic [COUNT_WIDTH-1:0] lead_next;
-
-`ifdef DWELLTRACK_100
-  // The grade forms the lead of each origin that a sync can give beside the
-  // window compares, from sums of registers alone and the count, so that
-  // the compares only select it. A fetch in the cycle of an event otherwise
-  // puts two adds behind the compares, which 10 ns does not hold.
-  logic [COUNT_WIDTH-1:0] lead_offset;
-  logic [COUNT_WIDTH-1:0] span_lead   [BACK_FRAMES];
-  logic [COUNT_WIDTH-1:0] credit_lead [BACK_FRAMES];
-  logic [COUNT_WIDTH-1:0] event_lead;
-
-  assign lead_offset = offset - LEAD;
-
-  for (genvar back = 0; back < BACK_FRAMES; back++) begin : g_lead
-    assign span_lead[back]   = back_span[back] + lead_offset;
-    assign credit_lead[back] = sync_count + span_lead[back];
-  end
-
-  always_comb begin
-    event_lead = sync_count + (lead_offset - 1'b1);
-    for (int back = BACK_FRAMES - 1; back >= 0; back--) begin
-      if (back_hit[back]) begin
-        event_lead = credit_lead[back];
-      end
-    end
-  end
-
-  assign lead_next = sync_event ? event_lead : origin + lead_offset;
-`else
-  assign lead_next = origin_now + offset - LEAD;
-`endif
-
   always_ff @(posedge clk_lead or negedge rst_n) begin
     if (!rst_n) begin
       lead <= '0;
     end else if (fetch) begin
-      lead <= lead_next;
+      lead <= origin_now + offset - LEAD;
     end
   end
 

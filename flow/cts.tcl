@@ -894,6 +894,7 @@ set_case_analysis 0 [get_ports $test_mode]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+move_out_of_fences
 global_connect
 check_supplies cts
 

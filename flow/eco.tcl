@@ -60,6 +60,7 @@ if {[dict get $found setup_ss] < 0 || [dict get $found hold_ss] < 0 || [dict get
     repair_timing -setup
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
+    move_out_of_fences
     global_route -end_incremental
     global_connect
     detailed_route -output_drc $flow_dir/reports/eco_drc.rpt \
@@ -139,6 +140,7 @@ for {set round 0} {$round < 3 && [dict get $found setup_ss] < 0} {incr round} {
     }
     puts "ECO round [expr {$round + 1}] takes the next drive at [dict size $weak] weak drivers"
     detailed_placement
+    move_out_of_fences
     global_route -end_incremental
     global_connect
     detailed_route -output_drc $flow_dir/reports/eco_drc.rpt \
@@ -155,6 +157,7 @@ for {set round 0} {$round < 3 && [dict get $found setup_ss] < 0} {incr round} {
 if {[dict get $found antennas]} {
     repair_antennas $diode_cell -ratio_margin $eco_antenna_margin
     detailed_placement
+    move_out_of_fences
     global_connect
     detailed_route -output_drc $flow_dir/reports/eco_drc.rpt \
         -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1

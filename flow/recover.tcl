@@ -192,6 +192,7 @@ puts "Recovery downsized [dict size $originals] of [llength $candidates] cells w
 repair_design -slew_margin $recover_limit_margin -cap_margin $recover_limit_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+move_out_of_fences
 global_route -end_incremental
 global_connect
 detailed_route -output_drc $flow_dir/reports/recover_drc.rpt \
@@ -212,6 +213,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {[dict get $after setup_ss] < 0} { repair_timing -setup }
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
+    move_out_of_fences
     global_route -end_incremental
     global_connect
     detailed_route -output_drc $flow_dir/reports/recover_drc.rpt \

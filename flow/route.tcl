@@ -82,6 +82,7 @@ set_case_analysis 0 [get_ports $test_mode]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+move_out_of_fences
 global_route -end_incremental
 
 # ============================================================================

@@ -476,6 +476,92 @@ proc tap_drivers {} {
     return $taps
 }
 
+# Where the outline carries spare islands, only buffers may stand in the
+# macro halos and the blocked pockets, since no island reaches them. A
+# repair can legalize its inverter pairs into one, so after each repair
+# every logic cell whose origin lies in one moves to the nearest free site
+# outside them, in any row, since a pocket's rows can end at its sides.
+proc fence_of {x y fences} {
+    foreach fence $fences {
+        lassign $fence x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { return $fence }
+    }
+    return ""
+}
+
+proc row_order {y first second} {
+    expr {abs([[$first getBBox] yMin] - $y) - abs([[$second getBBox] yMin] - $y)}
+}
+
+proc move_out_of_fences {} {
+    global spares macro_halo log_pair
+    if {!$spares} return
+    set block [ord::get_db_block]
+    set log_a [find_macro [lindex $log_pair 0]]
+    set log_b [find_macro [lindex $log_pair 1]]
+    set halo [dbu $macro_halo]
+    set fences {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend fences [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box xMin] >= [[$log_a getBBox] xMax] && [$box xMax] <= [[$log_b getBBox] xMin]} continue
+        lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set moved {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[$inst isFixed] || [[$inst getMaster] isBlock] || [regexp {__(clk)?buf_|__conb_|__tap|__fill|__decap|__diode} $master]} continue
+        lassign [$inst getLocation] x y
+        set fence [fence_of $x $y $fences]
+        if {$fence eq ""} continue
+        set width [[$inst getMaster] getWidth]
+        set best ""
+        set best_row ""
+        set best_distance ""
+        foreach row [lsort -command [list row_order $y] [$block getRows]] {
+            set row_y [[$row getBBox] yMin]
+            if {$best_distance ne "" && abs($row_y - $y) >= $best_distance} break
+            set site [[$row getSite] getWidth]
+            set row_x0 [[$row getBBox] xMin]
+            set row_x1 [[$row getBBox] xMax]
+            set taken [lmap other [$block getInsts] {
+                set box [$other getBBox]
+                if {$other eq $inst || [$box yMax] <= $row_y || [$box yMin] > $row_y} continue
+                list [$box xMin] [$box xMax]
+            }]
+            set near [expr {$row_x0 + $site * int(round(($x - $row_x0) / double($site)))}]
+            foreach step [list $site [expr {-$site}]] {
+                for {set spot $near} {$spot >= $row_x0 && $spot + $width <= $row_x1} {incr spot $step} {
+                    if {[fence_of $spot $row_y $fences] ne "" || [fence_of [expr {$spot + $width - 1}] $row_y $fences] ne ""} continue
+                    set free 1
+                    foreach span $taken {
+                        lassign $span low high
+                        if {$spot < $high && $low < $spot + $width} { set free 0; break }
+                    }
+                    if {$free} {
+                        set distance [expr {abs($spot - $x) + abs($row_y - $y)}]
+                        if {$best_distance eq "" || $distance < $best_distance} {
+                            set best $spot
+                            set best_row $row
+                            set best_distance $distance
+                        }
+                        break
+                    }
+                }
+            }
+        }
+        if {$best eq ""} { error "no free site outside the fences for [$inst getName]" }
+        $inst setOrient [$best_row getOrient]
+        $inst setLocation $best [[$best_row getBBox] yMin]
+        lappend moved [format "%s by %.1f um" [$inst getName] [um $best_distance]]
+    }
+    if {[llength $moved]} { puts "Logic cells moved out of halos and pockets: [join $moved {, }]" }
+}
+
 # Every supply pin of every cell and SRAM is on VDD or VSS, and no part of
 # the grid is cut off. Faults go to a report named after the stage.
 proc check_supplies {stage} {

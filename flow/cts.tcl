@@ -891,7 +891,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports $test_mode]
 repair_design
 set_case_analysis 0 [get_ports $test_mode]
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 move_out_of_fences

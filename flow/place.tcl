@@ -108,7 +108,7 @@ foreach inst [concat [get_cells -quiet input*] [get_cells -quiet output*]] { set
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 move_out_of_fences
 optimize_mirroring

@@ -333,6 +333,12 @@ set antenna_margin 30
 set eco_antenna_margin 15
 set fill_cells     {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
+# Setup slack that the repairs before detailed routing keep in hand. The
+# 100 MHz grade's sequencer paths read up to 0.3 ns slower in the routed
+# extraction than in the estimates of placement and global routing, and the
+# routed repair does not win that back on paths of 40 cells.
+set setup_margin [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "100" ? 0.25 : 0.0}]
+
 # ============================================================================
 # Power recovery
 # ============================================================================

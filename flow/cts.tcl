@@ -624,8 +624,7 @@ foreach {clock gates} $domain_gates {
                     # drives a tap buffer beside it instead, in place of the
                     # balance delay that the tap would otherwise get.
                     if {![is_macro_pin [lindex [loads_of $tap_net] 0]]
-                        && ($sinks > $fine_leaf_sinks * $fine_leaves_max
-                            || ([string match $fine_leaf_span_gates [$gate getName]] && [wide_leaves [sink_pins $tap_net]]))} {
+                        && ($sinks > $fine_leaf_sinks * $fine_leaves_max || [wide_leaves [sink_pins $tap_net]])} {
                         lappend trunk_nets $tap_net
                         set tap_net [output_net [buffer_loads $trunk_cell [loads_of $tap_net] [inst_location $gate] ${label}_tap$index]]
                     }

@@ -305,14 +305,9 @@ set fine_leaves_max 2
 # ring entries spread over up to 480 um in release 1.8, and a leaf of 24 of
 # them over 425 um read 170 ps of clock slew at tt, over sign-off's 150 ps.
 # In release 1.9 a leaf of 22 over 288 um, one of three that its gate drove,
-# read 158 ps, so the bound is 280 um. The 100 MHz grade takes the same
-# bound for the meter ring entries alone from release 1.10, whose layout
-# put a ring leaf of 24 registers over 297 um at 151.5 ps. Bounded
-# everywhere, it gave the sequencer's fine gates tap buffers, and the
-# lead path fell to -0.615 ns at 10 ns. The other levels keep the split of
+# read 158 ps, so the bound is 280 um. The other levels keep the split of
 # release 1.4 (no bound).
-set fine_leaf_span [expr {$outline eq "compact" || ([info exists ::env(GRADE)] && $::env(GRADE) eq "100") ? 280.0 : 0.0}]
-set fine_leaf_span_gates [expr {$outline eq "compact" ? "*" : "u_meter.g_ring*"}]
+set fine_leaf_span [expr {$outline eq "compact" ? 280.0 : 0.0}]
 set cts_options    {}
 set delay_cell     sky130_fd_sc_hd__clkbuf_1
 set delay_unit     0.20

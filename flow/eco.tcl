@@ -48,6 +48,64 @@ proc findings {stage} {
 set found [findings before]
 
 # ============================================================================
+# Wide leaves
+# ============================================================================
+
+# A fine gate's own leaf whose registers span more than eco_leaf_span half
+# perimeter is split in two across its longer side, and the second half
+# takes a leaf cell of its own at its centre, on the gate's output. The
+# router then finishes the gate's net and both leaf nets.
+set split {}
+if {$eco_leaf_span > 0} {
+    global_route -start_incremental
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $fine_leaf_cell} continue
+        set gate_net [[input_iterm $inst] getNet]
+        set gate [driver_of $gate_net]
+        if {$gate eq "" || ![is_clock_gate $gate]} continue
+        set leaf_net [output_net $inst]
+        set sinks [loads_of $leaf_net]
+        set points [lmap iterm $sinks { inst_location [$iterm getInst] }]
+        set xs [lmap point $points { lindex $point 0 }]
+        set ys [lmap point $points { lindex $point 1 }]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$width + $height <= $eco_leaf_span || [llength $sinks] < 2} continue
+        set axis [expr {$width >= $height ? 0 : 1}]
+        set order [lsort -real -indices [lmap point $points { lindex $point $axis }]]
+        set half [lmap index [lrange $order [expr {[llength $order] / 2}] end] { lindex $sinks $index }]
+        set centre_x [expr {[tcl::mathop::+ {*}[lmap iterm $half { lindex [inst_location [$iterm getInst]] 0 }]] / [llength $half]}]
+        set centre_y [expr {[tcl::mathop::+ {*}[lmap iterm $half { lindex [inst_location [$iterm getInst]] 1 }]] / [llength $half]}]
+        set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_split
+        set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $fine_leaf_cell] $name]
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [input_iterm $leaf] connect $gate_net
+        foreach iterm [$leaf getITerms] { if {[$iterm isOutputSignal]} { $iterm connect $net } }
+        foreach iterm $half {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $leaf setLocation [dbu $centre_x] [dbu $centre_y]
+        $leaf setPlacementStatus PLACED
+        foreach touched [list $gate_net $leaf_net] {
+            if {[$touched getWire] ne "NULL"} { odb::dbWire_destroy [$touched getWire] }
+        }
+        lappend split [format "%s (%d registers over %.0f um)" [$inst getName] [llength $sinks] [expr {$width + $height}]]
+    }
+    detailed_placement
+    move_out_of_fences
+    global_route -end_incremental
+    global_connect
+    if {[llength $split]} {
+        puts "Wide leaves split: [join $split {, }]"
+        detailed_route -output_drc $flow_dir/reports/eco_drc.rpt \
+            -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+        set found [findings split]
+    }
+}
+
+# ============================================================================
 # Timing and slew
 # ============================================================================
 

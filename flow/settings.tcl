@@ -308,6 +308,13 @@ set fine_leaves_max 2
 # read 158 ps, so the bound is 280 um. The other levels keep the split of
 # release 1.4 (no bound).
 set fine_leaf_span [expr {$outline eq "compact" ? 280.0 : 0.0}]
+# The 100 MHz grade bounds its fine gates' own leaves in the ECO stage
+# instead, where a leaf over eco_leaf_span is split without moving the
+# tree. Its layout of release 1.10 put a meter ring leaf of 24 registers
+# over 297 um at 151.5 ps, and the bound of the tree stage gave ten ring
+# entries tap buffers, which moved the clk_smp balance and cost the
+# sequencer's paths 0.6 ns at 10 ns.
+set eco_leaf_span [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "100" ? 280.0 : 0.0}]
 set cts_options    {}
 set delay_cell     sky130_fd_sc_hd__clkbuf_1
 set delay_unit     0.20

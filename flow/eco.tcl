@@ -65,6 +65,7 @@ if {$eco_leaf_span > 0} {
         if {$gate eq "" || ![is_clock_gate $gate]} continue
         set leaf_net [output_net $inst]
         set sinks [loads_of $leaf_net]
+        if {[llength [lmap iterm $sinks { if {[[[$iterm getInst] getMaster] isSequential]} continue; set iterm }]]} continue
         set points [lmap iterm $sinks { inst_location [$iterm getInst] }]
         set xs [lmap point $points { lindex $point 0 }]
         set ys [lmap point $points { lindex $point 1 }]

@@ -1679,6 +1679,16 @@ section 6.3 (15 cycles) and every latency of release 1.4, so every record
 field, every gate window and ``viol_flag`` leave on the same clk_smp cycle
 as at 80 MHz (interface description, section 5).
 
+The longest chain of the grade is the sequencer's credit of a frame sync
+(section 5.3): the window compare, the select of the credited origin and
+the add that forms a lead, an origin or a window bias from it, all in the
+cycle of the event. The 80 MHz levels take the count into the compares
+only in the event's cycle, so that their adders are still between events.
+The grade's compares and credited origins take the count in every cycle,
+and the event only selects their result, because its fan-out ahead of the
+compares left that chain 0.07 ns short of 10 ns in release 1.10's first
+layout (run record R28). Their adders then switch in every cycle.
+
 16.3 Gate enables
 -----------------
 
@@ -1723,7 +1733,16 @@ equivalence proof.
 The grade uses release 1.0's floorplan, trunk, regional and fine gates,
 since no report of run S1 gives a reason to change them: no SRAM, wire
 or port path comes within 0.5 ns of failing. Setup is repaired at 10 ns at
-placement, after the tree and after routing. The recovery stage downsizes
+placement, after the tree and after routing. The repairs before detailed
+routing keep 0.25 ns in hand, since the sequencer's paths read up to
+0.3 ns slower in the routed extraction than in the estimates of placement
+and global routing, which the routed repair does not win back on paths of
+about 40 cells (run record R28). The ECO stage splits each fine-gate leaf
+whose registers span more than 280 um in two, the second half behind a new
+leaf cell at its centre, since a meter ring leaf of 24 registers over
+297 um read 151.5 ps of clock slew at tt. The same bound in the tree
+stage, as the compact outline has it, gave ten ring entries tap buffers,
+moved the balance and put the sequencer's paths 0.6 ns short. The recovery stage downsizes
 a cell only where every path through it keeps 0.10 ns of setup slack at
 ss and its loads see at most 0.50 ns of transition (section 12.2), and
 repairs setup and hold at ss and ff after it. With the 0.30 ns of the

@@ -1679,16 +1679,6 @@ section 6.3 (15 cycles) and every latency of release 1.4, so every record
 field, every gate window and ``viol_flag`` leave on the same clk_smp cycle
 as at 80 MHz (interface description, section 5).
 
-The longest chain of the grade is the sequencer's credit of a frame sync
-(section 5.3): the window compare, the select of the credited origin and
-the add that forms a lead, an origin or a window bias from it, all in the
-cycle of the event. The 80 MHz levels take the count into the compares
-only in the event's cycle, so that their adders are still between events.
-The grade's compares and credited origins take the count in every cycle,
-and the event only selects their result, because its fan-out ahead of the
-compares left that chain 0.07 ns short of 10 ns in release 1.10's first
-layout (run record R28). Their adders then switch in every cycle.
-
 16.3 Gate enables
 -----------------
 

@@ -1679,6 +1679,17 @@ section 6.3 (15 cycles) and every latency of release 1.4, so every record
 field, every gate window and ``viol_flag`` leave on the same clk_smp cycle
 as at 80 MHz (interface description, section 5).
 
+The longest chain of the grade is the sequencer's credit of a frame sync
+(section 5.3): the window compare, the select of the credited origin and
+the add that forms a lead, an origin or a window bias from it, all in the
+cycle of the event. The 80 MHz levels take the count into the compares
+only in the event's cycle, so that their adders are still between events.
+The grade's compares and credited origins take the count in every cycle,
+and the event only selects their result. Its layouts of release 1.10 with
+the count masked missed 10 ns, and its layout with the count in every
+cycle meets it but draws 105.8 % of release 1.4's energy per sample, over
+the 105 % of section 16.5, which stays open (run record R28).
+
 16.3 Gate enables
 -----------------
 

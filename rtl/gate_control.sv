@@ -189,9 +189,17 @@ module gate_control
   end
 
   // The event is seen one cycle after the cycle that it marks, whose
-  // counter value is count - 1. The count is taken only in the event's cycle.
+  // counter value is count - 1. The count is taken only in the event's
+  // cycle, except in the 100 MHz grade, whose window compares and credited
+  // origins follow the count in every cycle, so that the event only selects
+  // them. The fan-out of the event ahead of the compares and two adds does
+  // not fit 10 ns.
   assign sync_event = sync_reg & ~sync_prev;
+`ifdef DWELLTRACK_100
+  assign sync_count = count;
+`else
   assign sync_count = {COUNT_WIDTH{sync_event}} & count;
+`endif
 
   // ==========================================================================
   // Plan read data

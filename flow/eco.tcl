@@ -79,7 +79,7 @@ if {$eco_leaf_span > 0} {
         set centre_y [expr {[tcl::mathop::+ {*}[lmap iterm $half { lindex [inst_location [$iterm getInst]] 1 }]] / [llength $half]}]
         set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_split
         set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $fine_leaf_cell] $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_clock]
         $net setSigType CLOCK
         [input_iterm $leaf] connect $gate_net
         foreach iterm [$leaf getITerms] { if {[$iterm isOutputSignal]} { $iterm connect $net } }

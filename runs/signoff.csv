@@ -5,19 +5,19 @@ dwelltrack,bench_full_start_ns,71590
 dwelltrack,bench_idle_end_ns,64790
 dwelltrack,bench_idle_start_ns,37590
 dwelltrack,bench_samples_per_cycle,4
-dwelltrack,cell_area_um2,491184
+dwelltrack,cell_area_um2,489566
 dwelltrack,core_area_um2,4.93803e+06
 dwelltrack,die_area_um2,5.03442e+06
-dwelltrack,excepted_endpoints,3334
+dwelltrack,excepted_endpoints,3306
 dwelltrack,exceptions,20
-dwelltrack,hold_slack_ns,0.112804
+dwelltrack,hold_slack_ns,0.122896
 dwelltrack,max_delays_ns,52.5
 dwelltrack,period_ns,12.5
-dwelltrack,power_mw,68.1296
-dwelltrack,setup_slack_ns,0.377987
-dwelltrack,synth_cells,35060
-dwelltrack,timed_endpoints,31736
-dwelltrack,wire_length_um,2.25516e+06
+dwelltrack,power_mw,68.0819
+dwelltrack,setup_slack_ns,0.339312
+dwelltrack,synth_cells,36033
+dwelltrack,timed_endpoints,31647
+dwelltrack,wire_length_um,2.26264e+06
 dwelltrack_100,bench_cycles,10301
 dwelltrack_100,bench_full_end_ns,100872
 dwelltrack_100,bench_full_start_ns,57352
@@ -43,19 +43,19 @@ dwelltrack_compact,bench_full_start_ns,71590
 dwelltrack_compact,bench_idle_end_ns,64790
 dwelltrack_compact,bench_idle_start_ns,37590
 dwelltrack_compact,bench_samples_per_cycle,4
-dwelltrack_compact,cell_area_um2,516031
+dwelltrack_compact,cell_area_um2,513495
 dwelltrack_compact,core_area_um2,3.67047e+06
 dwelltrack_compact,die_area_um2,3.75471e+06
-dwelltrack_compact,excepted_endpoints,3340
+dwelltrack_compact,excepted_endpoints,3310
 dwelltrack_compact,exceptions,20
-dwelltrack_compact,hold_slack_ns,0.146815
+dwelltrack_compact,hold_slack_ns,0.142879
 dwelltrack_compact,max_delays_ns,52.5
 dwelltrack_compact,period_ns,12.5
-dwelltrack_compact,power_mw,69.8689
-dwelltrack_compact,setup_slack_ns,0.386327
-dwelltrack_compact,synth_cells,35060
-dwelltrack_compact,timed_endpoints,31739
-dwelltrack_compact,wire_length_um,2.40183e+06
+dwelltrack_compact,power_mw,70.6054
+dwelltrack_compact,setup_slack_ns,0.348754
+dwelltrack_compact,synth_cells,36033
+dwelltrack_compact,timed_endpoints,31649
+dwelltrack_compact,wire_length_um,2.36598e+06
 dwelltrack_drill_a,bench_cycles,10252
 dwelltrack_drill_a,bench_full_end_ns,125990
 dwelltrack_drill_a,bench_full_start_ns,71590
@@ -100,19 +100,19 @@ dwelltrack_plan1024,bench_full_start_ns,71590
 dwelltrack_plan1024,bench_idle_end_ns,64790
 dwelltrack_plan1024,bench_idle_start_ns,37590
 dwelltrack_plan1024,bench_samples_per_cycle,4
-dwelltrack_plan1024,cell_area_um2,498745
+dwelltrack_plan1024,cell_area_um2,499414
 dwelltrack_plan1024,core_area_um2,6.24638e+06
 dwelltrack_plan1024,die_area_um2,6.35813e+06
-dwelltrack_plan1024,excepted_endpoints,3690
+dwelltrack_plan1024,excepted_endpoints,3658
 dwelltrack_plan1024,exceptions,20
-dwelltrack_plan1024,hold_slack_ns,0.120392
+dwelltrack_plan1024,hold_slack_ns,0.111032
 dwelltrack_plan1024,max_delays_ns,52.5
 dwelltrack_plan1024,period_ns,12.5
-dwelltrack_plan1024,power_mw,74.8007
-dwelltrack_plan1024,setup_slack_ns,0.375761
-dwelltrack_plan1024,synth_cells,35300
-dwelltrack_plan1024,timed_endpoints,32225
-dwelltrack_plan1024,wire_length_um,2.55371e+06
+dwelltrack_plan1024,power_mw,75.0232
+dwelltrack_plan1024,setup_slack_ns,0.353968
+dwelltrack_plan1024,synth_cells,35384
+dwelltrack_plan1024,timed_endpoints,32134
+dwelltrack_plan1024,wire_length_um,2.54537e+06
 dwelltrack_revision_1,bench_cycles,10252
 dwelltrack_revision_1,bench_full_end_ns,125990
 dwelltrack_revision_1,bench_full_start_ns,71590

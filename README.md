@@ -20,11 +20,11 @@ release 1.0's outline, with the same pins, function and register map.
 From release 1.6 a derivative, `dwelltrack_plan1024`, holds hop plans of
 up to 1,024 slots in nine SRAMs in an outline of its own.
 
-![Routed layout of release 1.0's outline, release 1.9, run r25](doc/layout.png)
-![Routed layout of the compact outline, release 1.9, run r25c](doc/layout_compact.png)
-![Fine gates (red) and their leaf buffers (cyan) of release 1.0's outline, release 1.9, run r25](doc/layout_fine_gates.png)
-![Fine gates (red) and their leaf buffers (cyan) of the compact outline, release 1.9, run r25c](doc/layout_compact_fine_gates.png)
-![Spare-cell islands of the compact outline in yellow, repeater spares in cyan, release 1.9, run r25c](doc/layout_compact_spares.png)
+![Routed layout of release 1.0's outline, release 1.10, run r28](doc/layout.png)
+![Routed layout of the compact outline, release 1.10, run r28d](doc/layout_compact.png)
+![Fine gates (red) and their leaf buffers (cyan) of release 1.0's outline, release 1.10, run r28](doc/layout_fine_gates.png)
+![Fine gates (red) and their leaf buffers (cyan) of the compact outline, release 1.10, run r28d](doc/layout_compact_fine_gates.png)
+![Spare-cell islands of the compact outline in yellow, repeater spares in cyan, release 1.10, run r28d](doc/layout_compact_spares.png)
 ![Release 1.2's compact layout with the spares that the metal-only patch of revision 1 uses in red, run E1 attempt 7](doc/layout_revision_1_spares.png)
 
 The same netlist is laid out in two outlines. Release 1.0's outline (first)
@@ -46,57 +46,66 @@ picture).
 
 ## Status
 
-**Release 1.9** is commit `e96fbe9`. The tracker holds four contexts, and
-a monitored slot is handed to it with a start checked against the slot
-handed before it, so that frame syncs up to 16 cycles from their
-predicted starts lose no record in any level wherever at most two of them
-come between the fetches of two monitored slots (specification, section
-6.3; design review results, section 13):
+**Release 1.10** is commit `76901a4`. A monitored slot is handed to the
+tracker with a start checked against the monitored slot handed before it,
+over a plan distance counted up to 196 cycles, and a slot that a frame
+sync moves to before its read is still taken with its record. Frame syncs
+up to 16 cycles from their predicted starts therefore lose no record in
+any level wherever at most two of them come between the fetches of two
+monitored slots, whatever unmonitored slots, skipped slots or another
+plan's frames lie between them (specification, sections 5.3 and 6.3;
+design review results, sections 13 and 14):
 
 * With o_b + phi up to 256 samples and dwells that syncs bring 16 cycles
   closer than the minimum spacing, up to four contexts wait in the tracker
   at once, and it asserts that a slot always finds its entry free
   (specification, section 6.3; design review DW-8).
-* A slot's start takes the syncs that come before its fetch, and in
-  one-slot frames the next slot is fetched a frame before its take, so
-  two syncs can come between the fetches of two monitored slots. Where
-  they move the second 17 to 32 cycles closer than the plan, it is handed
-  exactly 16 cycles closer, and the one-bit epoch that tells the tracker
-  of a dwell moved closer flips exactly when a handed slot is closer than
-  the plan (specification, sections 5.3 and 6.3; DW-11).
+* A slot's start takes the syncs that come before its fetch, so the syncs
+  between the fetches of two monitored slots move only the second. Where
+  they move it 17 to 32 cycles closer than the plan, it is handed exactly
+  16 cycles closer, and the one-bit epoch that tells the tracker of a
+  dwell moved closer flips exactly when a handed slot is closer than the
+  plan (DW-11).
+* The plan distance of that check is counted up to 196 cycles, the
+  minimum spacing plus the widest offset difference of the operating
+  range, so a slot far in the plan from the monitored slot before it keeps
+  its S_i unless syncs bring the two within 180 cycles (DW-12).
+* Once a slot has been taken on time since the start, a monitored slot
+  whose take a sync moved to 1 to 31 cycles before its read is taken at
+  the read with its record. After a slot of 16 to 18 cycles one early sync
+  brings the take up to 3 cycles before the read (DW-13).
 
-Each rule has a case of the bench that fails on release 1.8's RTL of
-every level and passes on release 1.9's (bench README, section 3.5). The
-ECO stage gives cells with slow edges on failing paths the next drive
-while setup fails, the compact outline bounds a fine gate's own leaves to
-280 um, and its placement keeps logic cells out of the SRAM halos (run
-record R25 Release 1.9).
+Each rule has a case of the bench that fails on release 1.9's RTL of every
+level and passes on release 1.10's (bench README, section 3.5). In the
+100 MHz grade the sequencer's window compares and credited origins take
+the count in every cycle, the repairs before detailed routing keep 0.25 ns
+of setup slack in hand, and the ECO stage splits fine-gate leaves whose
+registers span more than 280 um (specification, sections 16.2 and 16.4).
+Where the outline carries spare islands, a logic cell that any repair
+legalizes into a macro halo or blocked pocket moves to the nearest free
+site outside them (run record R28 Release 1.10).
 
 Four release runs built the levels from clean checkouts beside the lock
-(run record R25 Release 1.9), each at 4 threads a layout stage:
+(run record R28 Release 1.10), each at 4 threads a layout stage:
 
-* r25: release 1.0's outline (`make signoff`, `make release`,
-  `make power-report`), at `d89be2d`;
-* r25c: the compact outline (the same with `OUTLINE=compact`), at `e96fbe9`;
-* r26: the 100 MHz grade (`GRADE=100`), at `d89be2d`;
-* r27: the derivative (`PLAN=1024`), at `d89be2d`.
+* r28: release 1.0's outline (`make signoff`, `make release`,
+  `make power-report`), at `c190392`;
+* r28d: the compact outline (the same with `OUTLINE=compact`), at `093e799`;
+* r29r: the 100 MHz grade (`make signoff GRADE=100` and
+  `make power-report GRADE=100`), at `76901a4`;
+* r30: the derivative (`PLAN=1024`), at `7bcca58`.
 
-`e96fbe9` changes only the placement of outlines with spare islands, and
-the final DEFs of r25, r26 and r27 rebuilt with its RTL, constraints and
-layout scripts equal theirs. The commits after `e96fbe9` change only
-documents, run records, the layout pictures and runs/signoff.csv.
+The final DEFs of r28, r28d and r30 rebuilt at `58e0c1f`, whose RTL,
+constraints and layout scripts are those of every later commit for those
+levels, equal theirs byte for byte. Release 1.0's outline, the compact
+outline and the derivative ended in SIGNOFF PASS in `func` and `shift`
+with every project and hand-off check passing, and in SIGNOFF PASS under
+the release bars.
 
-Every level ended in SIGNOFF PASS in `func` and `shift` with every
-project and hand-off check passing, and in SIGNOFF PASS under the release
-bars. r25's first sign-off command was stopped by the kernel for memory
-while four runs shared the machine, and its `make signoff` was run again
-whole in the same tree; the figures below are those of that run. CI
-(`bash .ci/run`) ran in clean clones of `e96fbe9` and of `3fe4170`, which
-adds the release's documents: 32 of 32 steps passed in each. The revision 1 patch and the drills are left out of release 1.9's
-runs and of CI (weaknesses below). Releases 1.8 (`6cc0d5b`), 1.7
-(`ab98d32`), 1.6 (`991ccca`), 1.5 (`8b1d22f`), 1.4 (`ceeb2c6`), 1.3
-(`e248c08`), 1.2 (`43e5695`), 1.1 (`200ecdc`) and 1.0 (`81abfc2`) stay
-buildable from their commits (the release note, Dwell tracker releases).
+**The 100 MHz grade is not signed off in release 1.10.** Its layout at `76901a4` meets 10 ns in sign-off's slack, electrical and clock checks (+0.027 ns, hold +0.106 ns at ff), but its full-load energy per sample is 105.8 % of release 1.4's (61.017 mW at 10 ns), over the bound of 105 %, and its whole sign-off run did not finish: the last one stopped in the hand-off views on a parasitics file that a second run in the same tree was writing. Three layouts with the count masked missed 10 ns (run record R28).
+Its last signed-off layout is release 1.9's (`e96fbe9`, run r26), whose RTL
+keeps the two faults that release 1.10 mends (DW-12 and DW-13). The grade's
+miss stands in tb/pending.
 
 The table gives the targets against the results of the four levels, all
 from the release runs above. SRAM timing and power rest on the kit's
@@ -491,10 +500,32 @@ Weaknesses found in release 1.9:
   difference. A single sync 17 to 32 cycles early, outside the stated
   16, is held back in the same way and its dwell searched rather than
   given up; the model reports such input as an error.
-* The grade meets 10 ns by 0.010 ns after the ECO stage's rounds of weak
-  drivers (run record R25), on the sequencer's sync-crediting path and
-  the sample-gating path of the front end, which each new netlist has moved
-  by tenths of a nanosecond.
+
+Weaknesses found in release 1.10:
+
+* A monitored slot taken at its read after a sync moved its take before
+  it waits that much less for its prediction. With `o_b + phi` at -256
+  samples a slot taken more than 12 cycles late is predicted after its
+  window's opening compare and is searched only as a dwell moved closer
+  (specification, section 6.3). One sync brings a take at most 3 cycles
+  before the read, and two syncs between the fetches of two neighbouring
+  slots up to 19 cycles before.
+  No case of the bench takes a slot more than 3 cycles late.
+* The spacing check counts the plan distance up to 196 cycles, which
+  holds the spacing only for offsets within the operating range; its sums
+  are modulo 2^24, so a monitored slot about 2^24 cycles after the one
+  before can be held back by up to 16 cycles.
+* sync_swaps swaps plans of 77 and 236 cycles, not shorter frames, because
+  the register port's request latency, which the model tries from 6 to 60
+  cycles, must leave the frame wrap at which each swap takes effect the
+  same (bench README, section 3.5).
+* The grade's full-load energy per sample reads 105.8 % of release 1.4's,
+  over 105 %, and with the count masked its layouts missed 10 ns; the
+  grade is not signed off in release 1.10 (run record R28).
+* The table's figures of release 1.0's outline, the compact outline and
+  the derivative are those of runs r28, r28d and r30; its grade column
+  still gives release 1.9's run r26, since release 1.10's grade run did
+  not finish.
 
 ## The 100 MHz grade
 
